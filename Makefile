@@ -1,0 +1,61 @@
+# bebhionn-mr build and test entry points
+
+BUILD     ?= build
+PYTHON    ?= python3
+SEED      ?= 1
+RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
+
+.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test pins synth pnr pack \
+        model cases-full full release clean
+
+# CI test command
+test:
+	$(PYTHON) tools/testsuite.py
+
+tools-check:
+	@for tool in yosys nextpnr-ecp5 ecppack verilator iverilog gcc g++ $(PYTHON); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mr_top $(RTL_FILES) $(PRIMITIVES)
+
+# reference model
+refmodel:
+	$(MAKE) -C refmodel BUILD_DIR=$(abspath $(BUILD))/refmodel
+
+refmodel-test: refmodel
+	$(PYTHON) refmodel/tests/run_tests.py $(BUILD)/refmodel/mrmodel
+
+# unit testbenches
+engine-test: refmodel
+	$(MAKE) -C tb/engine test
+
+sdram-test:
+	$(MAKE) -C tb/sdram test
+
+# implementation
+pins:
+	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv
+
+synth:
+	mkdir -p $(BUILD)/impl
+	yosys -q -l $(BUILD)/impl/synth.log -s flow/synth.ys
+
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+pack:
+	flow/pack.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C protocol model
+
+# full-size inputs, outside CI
+cases-full:
+	$(PYTHON) tests/cases/generate.py --full $(BUILD)/cases-full
+
+clean:
+	rm -rf $(BUILD)/*

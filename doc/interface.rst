@@ -1,0 +1,419 @@
+=======================================
+bebhionn-mr interface specification
+=======================================
+
+This is everything the accelerator shows at its pins, in its packets and in
+its registers. It is written so that the design can be verified from it
+alone. How the design works is in the accelerator specification.
+
+The host talks to the device over gigabit Ethernet in UDP packets of the
+format below. It configures the device with register writes, may send a host
+marker for each frame, and receives for every frame either its result lines
+followed by a status packet or, for a flagged frame, the status packet
+alone.
+
+Pins
+====
+
+The pin and bank plan is in ``constraints/mr_top.lpf`` and is checked against
+the device database by ``tools/check_pins.py``, which prints the table below
+from the same file.
+
+.. include:: pins.inc
+
+Banks 0 and 1 are the only banks at 2.5 V and carry nothing but the PHY.
+Banks 4 and 8 have no primary clock input in this package, so the camera
+clock enters on H2 (PCLKT6_0) in bank 6.
+
+Frame geometry
+==============
+
+FRAME_WIDTH is a multiple of 4 from 8 to 2048, and FRAME_HEIGHT is from 2 to
+2048. Both are taken at each start of frame. A frame whose geometry registers
+hold a value out of range is flagged with bit 1 and not processed.
+
+UDP packets
+===========
+
+Packets are Ethernet II frames carrying IPv4 (no options, never fragmented)
+and UDP. Requests go to DEVICE_PORT at DEVICE_IP. Every UDP payload starts
+with a 16-byte header, with every field big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 2
+     - magic, 0x4D52
+   * - 2
+     - 1
+     - version, 1
+   * - 3
+     - 1
+     - type
+   * - 4
+     - 2
+     - frame number, or frame tag of a host marker
+   * - 6
+     - 2
+     - sequence number
+   * - 8
+     - 2
+     - line
+   * - 10
+     - 2
+     - first pixel x
+   * - 12
+     - 2
+     - payload length in bytes, after the header
+   * - 14
+     - 2
+     - flags
+
+A reply has the request's type with bit 7 set and echoes its sequence
+number. A request that is malformed, of unknown type or of the wrong length
+is answered with type 0xFF and an error code (u32) as its payload, and
+counted in RX_ERRORS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error code
+     - Meaning
+   * - 1
+     - bad magic or version
+   * - 2
+     - unknown type or unmapped register address
+   * - 3
+     - bad length
+   * - 4
+     - refused (protected flash range, or flash busy)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Direction
+     - Payload
+   * - 0x01 REGISTER_WRITE
+     - host to device
+     - N x {address u32, data u32}, N from 1 to 64. Reply 0x81 with a status
+       u32, 0 for success or an error code.
+   * - 0x02 REGISTER_READ
+     - host to device
+     - N x {address u32}, N from 1 to 64. Reply 0x82 with N x {address u32,
+       data u32}.
+   * - 0x10 MARKER_LINE
+     - host to device
+     - Up to 1024 pixels of one host-marker line, a multiple of 4, starting
+       at x. The frame field is the frame tag, line is y. Sequence numbers
+       start at 0 for each tag and count packets. No reply.
+   * - 0x20 RESULT_LINE
+     - device to host
+     - Up to 1024 pixels of one result line starting at x. The sequence
+       number is the packet index within the frame. Flags bit 0 is set in
+       residue mode, bit 1 on the last result packet of the frame.
+   * - 0x21 FRAME_STATUS
+     - device to host
+     - The frame's status, below. Sent after the frame's last result packet,
+       or alone for a flagged frame.
+   * - 0x30 FLASH_ERASE
+     - host to device
+     - {address u32} of a 64 KB sector. Reply 0xB0 with a status u32 when the
+       erase has finished.
+   * - 0x31 FLASH_PROGRAM
+     - host to device
+     - {address u32} of a 256-byte page, then the 256 bytes. Reply 0xB1 with
+       a status u32 when programming has finished.
+   * - 0x32 FLASH_CHECK
+     - host to device
+     - {start u32, length u32, crc32 u32}. The device reads the range back and
+       replies 0xB2 with {status u32, computed crc32 u32}. Status 0 means the
+       CRC-32 (IEEE 802.3 polynomial, reflected, initial and final value
+       0xFFFFFFFF) matched.
+   * - 0x33 FLASH_REBOOT
+     - host to device
+     - {key u32 = 0x5245424F}. Reply 0xB3, then the device drives PROGRAM_N
+       low and the FPGA reconfigures from flash. A wrong key is answered with
+       error 3.
+
+A line of W pixels goes in one packet when W is at most 1024, and in two
+otherwise (x = 0 and x = 1024), so a frame of H lines gives H or 2H result
+packets. Host-marker lines use the same split.
+
+Frame status payload, every field a u32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Field
+   * - 0
+     - flags, below
+   * - 1, 2
+     - width, height
+   * - 3, 4
+     - marker mode, output mode
+   * - 5
+     - passes, summed over every visit
+   * - 6
+     - tiles in the frame
+   * - 7
+     - tile visits
+   * - 8
+     - tiles revisited (visits after the first, summed)
+   * - 9
+     - queue overflows, summed
+   * - 10
+     - processing time in microseconds, from the last pixel to convergence
+   * - 11
+     - latency in microseconds, from the last pixel to the last result
+       packet being queued for transmission
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag bit
+     - Meaning
+   * - 0
+     - short frame (fewer lines than FRAME_HEIGHT)
+   * - 1
+     - line length error, or geometry out of range
+   * - 2
+     - camera clock lost
+   * - 3
+     - host marker incomplete, late or with a sequence gap
+   * - 4
+     - dropped, no free context or image buffer
+   * - 5
+     - abandoned by a domain reset
+   * - 6
+     - overdue, informational (the frame is still sent)
+   * - 7
+     - overrun, abandoned as a third overdue frame
+   * - 8
+     - capture FIFO overflow
+
+A frame with any flag other than bit 6 sends only its status packet.
+
+Host markers
+------------
+
+Host-marker packets carry as their frame tag the frame number of the camera
+frame they belong to. NEXT_FRAME tells the host which number the next start
+of frame will get, and every status packet names its frame. Lines may arrive
+up to one frame ahead of their frame's start of frame. Sequence numbers must
+rise by one from 0. A repeated or missing sequence number, or a marker not
+complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
+bit 3. Marker packets whose tag is neither the frame being captured, a frame
+still waiting for its marker, nor the next frame are discarded and counted in
+RX_ERRORS.
+
+Results and status go to the MAC, IP address and UDP port that sent the
+latest accepted REGISTER_WRITE (HOST_MAC, HOST_IP, HOST_PORT).
+
+ARP requests for DEVICE_IP are answered. Other traffic is ignored, and is
+counted in RX_ERRORS only when it is addressed to DEVICE_PORT.
+
+Registers
+=========
+
+Registers are 32 bits wide at byte addresses. Reads of an unmapped address
+return 0 with error code 2 in the reply, and writes to it are ignored with
+the same error. Writes to read-only registers are ignored without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D520001
+     - design and interface version
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy, bits
+       11:8 context overdue
+   * - 0x008
+     - SOFT_RESET
+     - WO, self-clearing
+     - 0
+     - bit 0 clk_sys, bit 1 clk_eng, bit 2 clk_cam, bit 3 clk_rx
+   * - 0x00C
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 capture enable
+   * - 0x010
+     - FRAME_WIDTH
+     - RW
+     - 2048
+     - pixels
+   * - 0x014
+     - FRAME_HEIGHT
+     - RW
+     - 2048
+     - lines
+   * - 0x018
+     - MARKER_MODE
+     - RW
+     - 0
+     - 0 mask minus offset, 1 border, 2 host marker
+   * - 0x01C
+     - MARKER_OFFSET
+     - RW
+     - 0
+     - subtracted value, 8 bits
+   * - 0x020
+     - OUTPUT_MODE
+     - RW
+     - 0
+     - 0 reconstruction, 1 residue
+   * - 0x024
+     - NEXT_FRAME
+     - RO
+     - 0
+     - frame number of the next start of frame
+   * - 0x028
+     - MARKER_TIMEOUT
+     - RW
+     - 20000
+     - microseconds after the last pixel by which a host marker must be
+       complete
+   * - 0x02C
+     - OVERDUE_BOUND
+     - RW
+     - 80000
+     - microseconds after the last pixel at which a frame becomes overdue
+   * - 0x040
+     - DEVICE_MAC_HIGH
+     - RW
+     - 0x0200
+     - upper 16 bits of the device MAC address
+   * - 0x044
+     - DEVICE_MAC_LOW
+     - RW
+     - 0x00004D52
+     - lower 32 bits
+   * - 0x048
+     - DEVICE_IP
+     - RW
+     - 0x0A000002
+     - device IPv4 address
+   * - 0x04C
+     - DEVICE_PORT
+     - RW
+     - 0x4D52
+     - device UDP port
+   * - 0x050
+     - HOST_IP
+     - RO
+     - 0
+     - source of the latest accepted register write
+   * - 0x054
+     - HOST_PORT
+     - RO
+     - 0
+     - its UDP port
+   * - 0x058
+     - HOST_MAC_HIGH
+     - RO
+     - 0
+     - its MAC address, upper 16 bits
+   * - 0x05C
+     - HOST_MAC_LOW
+     - RO
+     - 0
+     - lower 32 bits
+   * - 0x100
+     - FRAMES_STARTED
+     - RO
+     - 0
+     - start-of-frame count
+   * - 0x104
+     - FRAMES_SENT
+     - RO
+     - 0
+     - frames whose last result packet was sent
+   * - 0x108
+     - FRAMES_FLAGGED
+     - RO
+     - 0
+     - frames sent as status alone
+   * - 0x10C
+     - FRAMES_DROPPED
+     - RO
+     - 0
+     - frames dropped for want of a context or buffer
+   * - 0x110
+     - RX_PACKETS
+     - RO
+     - 0
+     - packets accepted
+   * - 0x114
+     - RX_ERRORS
+     - RO
+     - 0
+     - bad FCS, bad format, unknown type, stray marker packets
+   * - 0x118
+     - TX_PACKETS
+     - RO
+     - 0
+     - packets sent
+   * - 0x200
+     - FLASH_STATUS
+     - RO
+     - 0
+     - bit 0 busy, bit 1 last check passed, bit 2 last command refused
+
+Counters are 32 bits and wrap. They restart from zero only at a clk_sys
+reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two writes to one register in one REGISTER_WRITE packet
+     - Applied in payload order, so the later one stays.
+   * - Register requests in different packets
+     - Applied in arrival order, each reply before the next request is
+       taken.
+   * - A write to a frame-shaping register while a frame is in progress
+     - The frame keeps the values copied at its start of frame. The write
+       takes effect at the next start of frame. Whether a write that arrives
+       in the same clk_sys cycle as the start of frame is taken by that frame
+       is free.
+   * - SOFT_RESET bit 0 (clk_sys)
+     - The reply is not sent, because the reset clears the transmit path. The
+       host reads ID to see the device back.
+   * - SOFT_RESET bits 1 to 3
+     - The reply is sent. Frames in progress in that domain are flagged with
+       bit 5.
+   * - Result packets of two frames ready together
+     - Interleaved packet by packet, the timely frame with the earlier
+       deadline first and overdue frames last. The host sorts by frame number
+       and sequence number.
+   * - A flash command while another is running
+     - Refused with error 4. FLASH_STATUS bit 0 tells when the controller is
+       free.
+   * - FLASH_ERASE or FLASH_PROGRAM at or above 0x800000
+     - Refused with error 4. The golden image and the jump sector can never
+       be reached from the network.
+   * - A host-marker line sent twice
+     - The repeat breaks the sequence and flags the frame with bit 3.
+   * - A register read of a counter that is counting
+     - Returns the value before or after the increment, never a mix.
