@@ -138,9 +138,9 @@ void mr_reconstruct_hybrid(const mr_image *mask, mr_image *j)
 }
 
 /* Plain iteration J <- min(dilation(J), I) until nothing changes. Every step is
-   a full parallel update. To keep large frames quick, a row is evaluated only over
-   the columns next to pixels that changed in the step before, because no other
-   pixel of it can change. */
+   a full parallel update. To keep large frames quick, a step evaluates only the
+   rows next to a row that changed in the step before, and only over the columns
+   next to the changed ones, because no other pixel can change. */
 
 void mr_reconstruct_iterate(const mr_image *mask, mr_image *j)
 {
@@ -149,42 +149,52 @@ void mr_reconstruct_iterate(const mr_image *mask, mr_image *j)
     uint8_t *current = j->data;
     size_t size = (size_t)width * (size_t)height;
     uint8_t *next = checked_realloc(NULL, size);
-    int *low = checked_realloc(NULL, 2 * (size_t)height * sizeof(int));
-    int *high = low + height;
-    int *new_low = checked_realloc(NULL, 2 * (size_t)height * sizeof(int));
-    int *new_high = new_low + height;
-    int changed = 1;
+    int *low = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int *high = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int *changed = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int *active = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int *range_low = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int *range_high = checked_realloc(NULL, (size_t)height * sizeof(int));
+    int changed_rows = height, active_rows;
 
     memcpy(next, current, size);
 
     /* the first step covers every pixel */
     for (int y = 0; y < height; y++) {
+        changed[y] = y;
         low[y] = 0;
         high[y] = width - 1;
+        range_low[y] = width;
+        range_high[y] = -1;
     }
 
-    while (changed) {
-        changed = 0;
-
-        /* evaluate every row against the previous step */
-        for (int y = 0; y < height; y++) {
-            int from = width, to = -1;
-
+    while (changed_rows) {
+        /* rows to evaluate, each with its column range, in ascending order */
+        active_rows = 0;
+        for (int k = 0; k < changed_rows; k++) {
+            int y = changed[k];
             for (int row = y - 1; row <= y + 1; row++) {
-                if (row < 0 || row >= height || low[row] > high[row])
+                if (row < 0 || row >= height)
                     continue;
-                if (low[row] - 1 < from)
-                    from = low[row] - 1;
-                if (high[row] + 1 > to)
-                    to = high[row] + 1;
+                if (range_low[row] > range_high[row])
+                    active[active_rows++] = row;
+                if (low[y] - 1 < range_low[row])
+                    range_low[row] = low[y] - 1;
+                if (high[y] + 1 > range_high[row])
+                    range_high[row] = high[y] + 1;
             }
-            if (from < 0)
-                from = 0;
-            if (to > width - 1)
-                to = width - 1;
+        }
 
-            new_low[y] = width;
-            new_high[y] = -1;
+        /* evaluate against the previous step */
+        changed_rows = 0;
+        for (int k = 0; k < active_rows; k++) {
+            int y = active[k];
+            int from = range_low[y] < 0 ? 0 : range_low[y];
+            int to = range_high[y] > width - 1 ? width - 1 : range_high[y];
+            int first = width, last = -1;
+
+            range_low[y] = width;
+            range_high[y] = -1;
             for (int x = from; x <= to; x++) {
                 size_t p = (size_t)y * width + x;
                 uint8_t value = current[p];
@@ -203,26 +213,31 @@ void mr_reconstruct_iterate(const mr_image *mask, mr_image *j)
                 value = min8(value, in[p]);
                 next[p] = value;
                 if (value != current[p]) {
-                    if (x < new_low[y])
-                        new_low[y] = x;
-                    new_high[y] = x;
+                    if (first == width)
+                        first = x;
+                    last = x;
                 }
+            }
+            if (last >= 0) {
+                changed[changed_rows++] = y;
+                low[y] = first;
+                high[y] = last;
             }
         }
 
         /* commit the step */
-        for (int y = 0; y < height; y++) {
-            low[y] = new_low[y];
-            high[y] = new_high[y];
-            if (low[y] <= high[y]) {
-                size_t p = (size_t)y * width + low[y];
-                memcpy(current + p, next + p, (size_t)(high[y] - low[y] + 1));
-                changed = 1;
-            }
+        for (int k = 0; k < changed_rows; k++) {
+            int y = changed[k];
+            size_t p = (size_t)y * width + low[y];
+            memcpy(current + p, next + p, (size_t)(high[y] - low[y] + 1));
         }
     }
 
     free(next);
     free(low);
-    free(new_low);
+    free(high);
+    free(changed);
+    free(active);
+    free(range_low);
+    free(range_high);
 }
