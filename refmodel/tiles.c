@@ -23,6 +23,12 @@
  * its last committed J, any other area the clamped initial marker. Commit is at
  * the end of the store, when the scheduler sets visited, marks the flagged
  * neighbours dirty and clears busy.
+ *
+ * Dispatch takes first visits before dirty tiles, each in tile raster order. A
+ * dirty tile is one that has been visited, and one with none of its eight
+ * neighbours busy is taken before one next to a busy tile. The job goes to the
+ * engine that holds the fewest jobs, the lowest-numbered on a tie. Sequential
+ * dispatch keeps a single job in the whole machine.
  */
 
 #define LOAD_CYCLES 4290.0

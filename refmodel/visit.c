@@ -16,9 +16,9 @@
  * Drain: one cycle for every D0 slot, from the drain's first cycle up to and
  * including the first cycle in which D0 finds every sub-queue empty while no pop
  * is in D1 to D4. A cycle in which D0 sees no entry but pops are in flight is a
- * bubble. A drain with pops therefore costs pops + bubbles + 5 cycles, where the
- * last five are the tail after the last pop. A drain that starts with an empty
- * queue costs 1 cycle.
+ * bubble. A drain with pops therefore costs pops + bubbles + 5 cycles, counting
+ * the bubbles before the last pop, and the last five cycles are the tail after the
+ * last pop. A drain that starts with an empty queue costs 1 cycle.
  *
  * Queue timing. A pop issued by D0 in cycle t is evaluated at once, seeing every
  * write of the pops before it (the RTL forwards them). Its pushes are made by D4
@@ -33,7 +33,6 @@
 #define W MR_REGION_WIDTH
 #define SCAN_PIXELS (MR_TILE_WIDTH * MR_TILE_HEIGHT)
 #define SCAN_TAIL 5
-#define DRAIN_TAIL 5
 #define PUSH_STAGES 4
 
 typedef struct {
