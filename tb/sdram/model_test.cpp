@@ -522,9 +522,12 @@ std::vector<Case> cases() {
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
+  // With --expect-none every case must raise nothing, so each bad sequence has to fail.
+  bool expect_none = argc > 1 && std::string(argv[1]) == "--expect-none";
   int passed = 0, failed = 0;
-  for (const Case& test : cases()) {
+  for (Case test : cases()) {
+    if (expect_none) test.expected.clear();
     SdramConfig config = config_for(test.mode);
     if (test.adjust) test.adjust(config);
     Driver driver(config);
