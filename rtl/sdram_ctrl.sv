@@ -483,7 +483,9 @@ module sdram_ctrl
         match_now[e][b] = bank_row[b] == entry[e].row;
   end
 
-  assign request_ready = initialized && !entry_valid[1];
+  // rst is synchronous, so both handshakes are gated by it to keep the
+  // ports from taking anything in the clock that applies the reset
+  assign request_ready = initialized && !entry_valid[1] && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -595,7 +597,7 @@ module sdram_ctrl
     issue_tag     <= beat_tag;
   end
 
-  assign wr_accept = issue_write_beat;
+  assign wr_accept = issue_write_beat && !rst;
 
   // pin registers, meant for the I/O cells
   always_ff @(posedge clk) begin
