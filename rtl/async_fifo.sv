@@ -1,0 +1,136 @@
+// Dual-clock FIFO in distributed RAM.
+// Pointers cross between the clocks as gray code through two-flop
+// synchronizers, and the read end presents its head word from a register.
+// A reset of either end stops both ports, both ends clear their pointers,
+// and the end that was not reset restarts only after the one that was
+// (see sync_reset_handshake).
+module async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+
+  typedef logic [ADDRESS_BITS:0] pointer_t;
+
+  if (DEPTH < 4 || DEPTH != 2 ** ADDRESS_BITS) begin : depth_check
+    $error("async_fifo DEPTH must be a power of two, at least 4");
+  end
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // joint reset
+  logic [1:0] wr_phase, wr_echo, rd_phase, rd_echo;
+  logic       wr_stop, wr_clear, rd_stop, rd_clear;
+
+  sync_reset_handshake wr_reset (
+    .clk       (wr_clk),
+    .reset     (wr_rst),
+    .phase     (wr_phase),
+    .echo      (wr_echo),
+    .far_phase (rd_phase),
+    .far_echo  (rd_echo),
+    .stop      (wr_stop),
+    .clear     (wr_clear)
+  );
+
+  sync_reset_handshake rd_reset (
+    .clk       (rd_clk),
+    .reset     (rd_rst),
+    .phase     (rd_phase),
+    .echo      (rd_echo),
+    .far_phase (wr_phase),
+    .far_echo  (wr_echo),
+    .stop      (rd_stop),
+    .clear     (rd_clear)
+  );
+
+  (* ram_style = "distributed" *)
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  pointer_t wr_binary, wr_gray, wr_gray_seen;
+  pointer_t rd_binary, rd_gray, rd_gray_seen;
+
+  // write end
+  logic full;
+  logic write;
+
+  sync_level #(.WIDTH(ADDRESS_BITS + 1)) rd_pointer_sync (
+    .clk   (wr_clk),
+    .clear (wr_stop),
+    .d     (rd_gray),
+    .q     (rd_gray_seen)
+  );
+
+  assign full     = wr_gray == {~rd_gray_seen[ADDRESS_BITS -: 2], rd_gray_seen[ADDRESS_BITS-2:0]};
+  assign wr_ready = !wr_stop && !full;
+  assign write    = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk)
+    if (write)
+      memory[wr_binary[ADDRESS_BITS-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk)
+    if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (write) begin
+      wr_binary <= wr_binary + 1'b1;
+      wr_gray   <= to_gray(wr_binary + 1'b1);
+    end
+
+  // read end
+  logic stored;
+  logic holding;
+  logic take;
+
+  sync_level #(.WIDTH(ADDRESS_BITS + 1)) wr_pointer_sync (
+    .clk   (rd_clk),
+    .clear (rd_stop),
+    .d     (wr_gray),
+    .q     (wr_gray_seen)
+  );
+
+  assign stored = rd_gray != wr_gray_seen;
+  assign take   = !rd_stop && stored && (!holding || rd_ready);
+
+  always_ff @(posedge rd_clk)
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+      holding   <= 1'b0;
+    end else if (!rd_stop) begin
+      if (take) begin
+        rd_binary <= rd_binary + 1'b1;
+        rd_gray   <= to_gray(rd_binary + 1'b1);
+      end
+      if (take)
+        holding <= 1'b1;
+      else if (rd_ready)
+        holding <= 1'b0;
+    end
+
+  // The word is read from the RAM only after its pointer has crossed, so
+  // the path from the write clock into this register is bounded by the
+  // synchronizer latency rather than by either clock period.
+  always_ff @(posedge rd_clk)
+    if (take)
+      rd_data <= memory[rd_binary[ADDRESS_BITS-1:0]];
+
+  assign rd_valid = holding && !rd_stop;
+
+endmodule
