@@ -603,16 +603,14 @@ module sdram_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_INHIBIT;
-      sdram_cke   <= 1'b0;
-      sdram_dqm   <= 4'hF;
-      sdram_dq_oe <= 1'b0;
-      wr_done     <= 1'b0;
+      sdram_cke <= 1'b0;
+      sdram_dqm <= 4'hF;
+      wr_done   <= 1'b0;
     end else begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= issue_command;
-      sdram_cke   <= issue_cke;
-      sdram_dqm   <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
-      sdram_dq_oe <= issue_write_beat;
-      wr_done     <= issue_write_beat && issue_last;
+      sdram_cke <= issue_cke;
+      sdram_dqm <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
+      wr_done   <= issue_write_beat && issue_last;
     end
   end
 
@@ -620,15 +618,23 @@ module sdram_ctrl
     sdram_a     <= issue_address;
     sdram_ba    <= issue_bank;
     wr_done_tag <= issue_tag;
-    if (issue_write_beat)
-      sdram_dq_out <= wr_data;
   end
 
-  // Read capture. READ is on the pins in stage 0 and the part takes it at
-  // the end of that clock, so its first word is in dq_capture CAS latency
-  // clocks later, plus READ_CAPTURE_DELAY.
+  // The output, tristate and input registers of one DQ pin share the clock
+  // enable and reset of their I/O cell, so all three take the same reset
+  // and none has an enable. READ is on the pins in read stage 0 and the part
+  // takes it at the end of that clock, so its first word reaches dq_capture
+  // CAS latency clocks later, plus READ_CAPTURE_DELAY.
   always_ff @(posedge clk) begin
-    dq_capture <= sdram_dq_in;
+    if (rst) begin
+      sdram_dq_out <= '0;
+      sdram_dq_oe  <= 1'b0;
+      dq_capture   <= '0;
+    end else begin
+      sdram_dq_out <= wr_data;
+      sdram_dq_oe  <= issue_write_beat;
+      dq_capture   <= sdram_dq_in;
+    end
   end
 
   always_ff @(posedge clk) begin
