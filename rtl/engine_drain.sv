@@ -1,0 +1,213 @@
+// Queue drain, one pop a cycle. D1 reads the 3 x 3 window of the popped pixel p,
+// one word from each bank, and the EBR output registers return it in D2. D3
+// forwards the write sets of the three previous pops into the window, then
+// raises every interior neighbour q with J(q) < J(p) and J(q) < I(q) to
+// min(J(p), I(q)). D4 writes the raised neighbours and pushes each one into the
+// sub-queue of its direction. We work in bank order throughout: bank
+// (x mod 3, y mod 3) holds exactly one window pixel, so a write set and a
+// window meet only in the same bank, at the same word address.
+module engine_drain (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             pop_valid,
+  input  logic [14:0]      pop_location,
+  output logic [8:0][9:0]  read_address,
+  input  logic [8:0][17:0] read_data,
+  output logic [8:0][9:0]  write_address,
+  output logic [8:0][8:0]  write_low,
+  output logic [8:0]       write_enable,
+  output logic [7:0]       push_valid,
+  output logic [7:0][14:0] push_location,
+  output logic             busy
+);
+
+  // Location of a region pixel: {y / 3, y mod 3, x / 3, x mod 3}
+  function automatic logic [9:0] row_base(input logic [4:0] block);
+    row_base = '0;
+    for (int k = 0; k < 23; k++)
+      if (block == 5'(k))
+        row_base = 10'(k * 44);
+  endfunction
+
+  function automatic logic [1:0] phase_add(input logic [1:0] phase, input int delta);
+    phase_add = 2'((int'(phase) + delta + 3) % 3);
+  endfunction
+
+  // neighbour of p in direction 0 N, 1 NE, 2 E, 3 SE, 4 S, 5 SW, 6 W, 7 NW
+  function automatic logic [14:0] neighbour(input logic [14:0] location, input int direction);
+    logic [4:0] row_block;
+    logic [1:0] row_phase, column_phase;
+    logic [5:0] column_block;
+    int dx, dy;
+    {row_block, row_phase, column_block, column_phase} = location;
+    dx = (direction >= 1 && direction <= 3) ? 1 : (direction >= 5) ? -1 : 0;
+    dy = (direction == 0 || direction == 1 || direction == 7) ? -1 : (direction >= 3 && direction <= 5) ? 1 : 0;
+    if (dx == 1 && column_phase == 2'd2)
+      column_block = column_block + 6'd1;
+    if (dx == -1 && column_phase == 2'd0)
+      column_block = column_block - 6'd1;
+    if (dy == 1 && row_phase == 2'd2)
+      row_block = row_block + 5'd1;
+    if (dy == -1 && row_phase == 2'd0)
+      row_block = row_block - 5'd1;
+    neighbour = {row_block, phase_add(row_phase, dy), column_block, phase_add(column_phase, dx)};
+  endfunction
+
+  // D1 window addresses and per-bank roles
+  logic [4:0] p_row_block;
+  logic [1:0] p_row_phase, p_column_phase;
+  logic [5:0] p_column_block;
+  logic [9:0] base_minus, base_zero, base_plus;
+  logic       first_column, last_column, first_row, last_row;
+  logic [8:0] center, testable;
+
+  assign {p_row_block, p_row_phase, p_column_block, p_column_phase} = pop_location;
+  assign base_minus = row_base(p_row_block - 5'd1);
+  assign base_zero = row_base(p_row_block);
+  assign base_plus = row_base(p_row_block + 5'd1);
+  assign first_column = p_column_block == 6'd0 && p_column_phase == 2'd1;
+  assign last_column = p_column_block == 6'd42 && p_column_phase == 2'd2;
+  assign first_row = p_row_block == 5'd0 && p_row_phase == 2'd1;
+  assign last_row = p_row_block == 5'd21 && p_row_phase == 2'd1;
+
+  always_comb begin
+    for (int bank = 0; bank < 9; bank++) begin
+      logic [1:0] x, y;
+      logic       left, right, up, down;
+      logic [9:0] row_address;
+      logic [5:0] column_address;
+      x = 2'(bank % 3);
+      y = 2'(bank / 3);
+      right = x == phase_add(p_column_phase, 1);
+      left = x == phase_add(p_column_phase, -1);
+      down = y == phase_add(p_row_phase, 1);
+      up = y == phase_add(p_row_phase, -1);
+      row_address = (y == 2'd0 && p_row_phase == 2'd2) ? base_plus :
+                    (y == 2'd2 && p_row_phase == 2'd0) ? base_minus : base_zero;
+      column_address = (x == 2'd0 && p_column_phase == 2'd2) ? p_column_block + 6'd1 :
+                       (x == 2'd2 && p_column_phase == 2'd0) ? p_column_block - 6'd1 : p_column_block;
+      read_address[bank] = row_address + 10'(column_address);
+      center[bank] = !left && !right && !up && !down;
+      testable[bank] = !center[bank] && !(left && first_column) && !(right && last_column) &&
+                       !(up && first_row) && !(down && last_row);
+    end
+  end
+
+  // pipeline registers
+  logic             d2_valid, d3_valid, d4_valid;
+  logic [14:0]      d2_location, d3_location;
+  logic [8:0][9:0]  d2_address, d3_address, d4_address, w1_address;
+  logic [8:0]       d2_center, d3_center, d2_testable, d3_testable;
+  logic [8:0]       d4_raise, w1_raise;
+  logic [8:0][7:0]  d4_j, d4_i, w1_j, w1_i;
+
+  // D2: match the window against the two older write sets (the one in D4 now and
+  // the one written at the sampling edge) and against the pop in D3
+  logic [8:0]      match_newest, early_valid;
+  logic [8:0][7:0] early_j, early_i;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 9; bank++) begin
+      logic older, oldest;
+      older = d4_raise[bank] && d2_address[bank] == d4_address[bank];
+      oldest = w1_raise[bank] && d2_address[bank] == w1_address[bank];
+      match_newest[bank] <= d2_address[bank] == d3_address[bank];
+      early_valid[bank] <= older || oldest;
+      early_j[bank] <= older ? d4_j[bank] : w1_j[bank];
+      early_i[bank] <= older ? d4_i[bank] : w1_i[bank];
+    end
+  end
+
+  // D3: forward, then test
+  logic [8:0][7:0] word_j, word_i, new_j;
+  logic [8:0]      raise;
+  logic [7:0]      center_j;
+
+  always_comb begin
+    center_j = '0;
+    for (int bank = 0; bank < 9; bank++) begin
+      if (match_newest[bank] && d4_raise[bank]) begin
+        word_j[bank] = d4_j[bank];
+        word_i[bank] = d4_i[bank];
+      end else if (early_valid[bank]) begin
+        word_j[bank] = early_j[bank];
+        word_i[bank] = early_i[bank];
+      end else begin
+        word_j[bank] = read_data[bank][7:0];
+        word_i[bank] = read_data[bank][16:9];
+      end
+      center_j = center_j | (d3_center[bank] ? word_j[bank] : 8'd0);
+    end
+    for (int bank = 0; bank < 9; bank++) begin
+      raise[bank] = d3_valid && d3_testable[bank] && word_j[bank] < center_j && word_j[bank] < word_i[bank];
+      new_j[bank] = center_j < word_i[bank] ? center_j : word_i[bank];
+    end
+  end
+
+  // D4 push targets, in direction order
+  logic [7:0][14:0] d4_neighbour;
+  logic [7:0][8:0]  d4_direction_bank;
+
+  always_ff @(posedge clk) begin
+    for (int direction = 0; direction < 8; direction++) begin
+      logic [14:0] q;
+      q = neighbour(d3_location, direction);
+      d4_neighbour[direction] <= q;
+      d4_direction_bank[direction] <= 9'b1 << (q[9:8] * 3 + q[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d2_address <= read_address;
+    d2_location <= pop_location;
+    d2_center <= center;
+    d2_testable <= testable;
+    d3_address <= d2_address;
+    d3_location <= d2_location;
+    d3_center <= d2_center;
+    d3_testable <= d2_testable;
+    d4_address <= d3_address;
+    d4_j <= new_j;
+    d4_i <= word_i;
+    w1_address <= d4_address;
+    w1_j <= d4_j;
+    w1_i <= d4_i;
+    if (rst) begin
+      d2_valid <= 1'b0;
+      d3_valid <= 1'b0;
+      d4_valid <= 1'b0;
+      d4_raise <= '0;
+      w1_raise <= '0;
+    end else begin
+      d2_valid <= pop_valid;
+      d3_valid <= d2_valid;
+      d4_valid <= d3_valid;
+      d4_raise <= raise;
+      w1_raise <= d4_raise;
+    end
+  end
+
+  // D4 writes and pushes
+  always_comb begin
+    write_address = d4_address;
+    write_enable = d4_raise;
+    for (int bank = 0; bank < 9; bank++)
+      write_low[bank] = {1'b1, d4_j[bank]};
+    for (int direction = 0; direction < 8; direction++)
+      push_valid[direction] = (d4_direction_bank[direction] & d4_raise) != 9'd0;
+    push_location = d4_neighbour;
+  end
+
+  assign busy = pop_valid || d2_valid || d3_valid || d4_valid;
+
+`ifndef SYNTHESIS
+  // J only rises, so the newest matching set also has the largest J and the
+  // priority select above equals the larger-J merge
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 9; bank++)
+      if (!rst && d3_valid && match_newest[bank] && d4_raise[bank] && early_valid[bank])
+        assert (d4_j[bank] > early_j[bank])
+          else $error("drain forwarding: newer write set not larger in bank %0d", bank);
+`endif
+
+endmodule

@@ -1,0 +1,113 @@
+// Tile region load, two region words a beat into the banks of one buffer
+module engine_load (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 active,
+  input  logic                 buffer,
+  input  logic                 load_valid,
+  output logic                 load_ready,
+  input  logic [35:0]          load_data,
+  output logic                 finished,
+  output logic                 write_buffer,
+  output logic [8:0][9:0]      write_address,
+  output logic [8:0][17:0]     write_data,
+  output logic [8:0]           write_enable,
+  output logic [1:0][7:0][7:0] entry_j
+);
+
+  logic       beat;
+  logic [6:0] pair, row;
+  logic [1:0] column_phase, row_phase;
+  logic [5:0] column_block;
+  logic [9:0] row_base;
+  logic       row_end, last;
+
+  assign load_ready = active && !rst;
+  assign beat = load_valid && load_ready;
+  assign row_end = pair == 7'd64;
+  assign last = row_end && row == 7'd65;
+  assign finished = beat && last;
+
+  // region position of the even word
+  always_ff @(posedge clk) begin
+    if (rst || finished) begin
+      pair <= '0;
+      row <= '0;
+      column_phase <= '0;
+      column_block <= '0;
+      row_phase <= '0;
+      row_base <= '0;
+    end else if (beat) begin
+      if (row_end) begin
+        pair <= '0;
+        column_phase <= '0;
+        column_block <= '0;
+        row <= row + 7'd1;
+        row_phase <= row_phase == 2'd2 ? 2'd0 : row_phase + 2'd1;
+        if (row_phase == 2'd2)
+          row_base <= row_base + 10'd44;
+      end else begin
+        pair <= pair + 7'd1;
+        column_phase <= column_phase == 2'd0 ? 2'd2 : column_phase - 2'd1;
+        if (column_phase != 2'd0)
+          column_block <= column_block + 6'd1;
+      end
+    end
+  end
+
+  logic unused_load_bits;
+  assign unused_load_bits = ^{load_data[35], load_data[26], load_data[17], load_data[8]};
+
+  // bank writes, one cycle after the beat
+  logic [1:0]  odd_phase;
+  logic [3:0]  even_bank, odd_bank;
+  logic [9:0]  even_address, odd_address;
+  logic [17:0] even_word, odd_word;
+
+  always_comb begin
+    odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
+    even_bank = 4'(row_phase) * 4'd3 + 4'(column_phase);
+    odd_bank = 4'(row_phase) * 4'd3 + 4'(odd_phase);
+    even_address = row_base + 10'(column_block);
+    odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
+    // raised and spare always start at 0, whatever the load words carry
+    even_word = {1'b0, load_data[16:9], 1'b0, load_data[7:0]};
+    odd_word = {1'b0, load_data[34:27], 1'b0, load_data[25:18]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 9; bank++) begin
+      write_enable[bank] <= beat && (4'(bank) == even_bank || 4'(bank) == odd_bank);
+      write_address[bank] <= 4'(bank) == odd_bank ? odd_address : even_address;
+      write_data[bank] <= 4'(bank) == odd_bank ? odd_word : even_word;
+    end
+    write_buffer <= buffer;
+    if (rst)
+      write_enable <= '0;
+  end
+
+  // Halo J that starts the first row of each pass, caught on the way in:
+  // raster (0,0) (1,0) (2,0) and left halo (0,1), anti-raster (129,65)
+  // (128,65) (127,65) and right halo (129,64).
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      if (row == 7'd0 && pair == 7'd0) begin
+        entry_j[buffer][0] <= load_data[7:0];
+        entry_j[buffer][1] <= load_data[25:18];
+      end
+      if (row == 7'd0 && pair == 7'd1)
+        entry_j[buffer][2] <= load_data[7:0];
+      if (row == 7'd1 && pair == 7'd0)
+        entry_j[buffer][3] <= load_data[7:0];
+      if (row == 7'd65 && pair == 7'd64) begin
+        entry_j[buffer][4] <= load_data[25:18];
+        entry_j[buffer][5] <= load_data[7:0];
+      end
+      if (row == 7'd65 && pair == 7'd63)
+        entry_j[buffer][6] <= load_data[25:18];
+      if (row == 7'd64 && pair == 7'd64)
+        entry_j[buffer][7] <= load_data[25:18];
+    end
+  end
+
+endmodule

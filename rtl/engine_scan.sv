@@ -1,0 +1,422 @@
+// Raster and anti-raster passes, one interior pixel a cycle with no gap between
+// rows. We count positions i = 1..128 along the row in scan order (rx = i, or
+// rx = 129 - i when mirrored) and call the row already scanned the lead row.
+// Each slot reads the pixel p at i and the lead row at i + 2, so the largest
+// lead-row J of the three above p is ready one cycle before p arrives, and B is
+// formed in one stage. The loop stage then has only two compares and a select.
+// Slots 127 and 128 also fetch the start of the next row, and the first row of a
+// pass starts from halo J caught during the load.
+module engine_scan (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+  input  logic             mirror,
+  input  logic [7:0][7:0]  entry_j,
+  output logic             last_write,
+  output logic [8:0][9:0]  read_address,
+  input  logic [8:0][17:0] read_data,
+  output logic [8:0][9:0]  write_address,
+  output logic [8:0][8:0]  write_low,
+  output logic [8:0]       write_enable,
+  output logic             push_valid,
+  output logic [2:0]       push_subqueue,
+  output logic [14:0]      push_location
+);
+
+  // A column is {x / 3, x mod 3}, a row is {y / 3, y mod 3, bank word base}.
+  typedef struct packed {
+    logic [5:0] block;
+    logic [1:0] phase;
+  } column_t;
+
+  typedef struct packed {
+    logic [4:0] block;
+    logic [1:0] phase;
+    logic [9:0] base;
+  } row_t;
+
+  function automatic column_t column_of(input int x);
+    column_of.block = 6'(x / 3);
+    column_of.phase = 2'(x % 3);
+  endfunction
+
+  function automatic row_t row_of(input int y);
+    row_of.block = 5'(y / 3);
+    row_of.phase = 2'(y % 3);
+    row_of.base = 10'(y / 3 * 44);
+  endfunction
+
+  function automatic column_t column_step(input column_t column, input logic back);
+    column_step = column;
+    if (!back) begin
+      column_step.phase = column.phase == 2'd2 ? 2'd0 : column.phase + 2'd1;
+      if (column.phase == 2'd2)
+        column_step.block = column.block + 6'd1;
+    end else begin
+      column_step.phase = column.phase == 2'd0 ? 2'd2 : column.phase - 2'd1;
+      if (column.phase == 2'd0)
+        column_step.block = column.block - 6'd1;
+    end
+  endfunction
+
+  function automatic row_t row_step(input row_t row, input logic back);
+    row_step = row;
+    if (!back) begin
+      row_step.phase = row.phase == 2'd2 ? 2'd0 : row.phase + 2'd1;
+      if (row.phase == 2'd2) begin
+        row_step.block = row.block + 5'd1;
+        row_step.base = row.base + 10'd44;
+      end
+    end else begin
+      row_step.phase = row.phase == 2'd0 ? 2'd2 : row.phase - 2'd1;
+      if (row.phase == 2'd0) begin
+        row_step.block = row.block - 5'd1;
+        row_step.base = row.base - 10'd44;
+      end
+    end
+  endfunction
+
+  // column of position i in scan order
+  function automatic column_t position(input int i, input logic back);
+    position = column_of(back ? 129 - i : i);
+  endfunction
+
+  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
+    bank_bit = 9'b1 << (row_phase * 3 + column_phase);
+  endfunction
+
+  function automatic logic [7:0] max8(input logic [7:0] a, input logic [7:0] b);
+    max8 = a > b ? a : b;
+  endfunction
+
+  // Walker. It holds the slot that S0 presents next.
+  logic       walking, back;
+  logic [6:0] index;
+  logic [5:0] line;
+  column_t    c_column, a_column;
+  row_t       c_row, a_row;
+
+  logic       slot_go;
+  logic       slot_back;
+  logic [6:0] slot_index;
+  logic [5:0] slot_line;
+  column_t    slot_c_column, slot_a_column;
+  row_t       slot_c_row, slot_a_row;
+
+  always_comb begin
+    slot_go = start || walking;
+    slot_back = start ? mirror : back;
+    slot_index = start ? 7'd0 : index;
+    slot_line = start ? 6'd0 : line;
+    slot_c_column = start ? position(1, mirror) : c_column;
+    slot_a_column = start ? position(3, mirror) : a_column;
+    slot_c_row = start ? (mirror ? row_of(64) : row_of(1)) : c_row;
+    slot_a_row = start ? (mirror ? row_of(65) : row_of(0)) : a_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walking <= 1'b0;
+    end else if (slot_go) begin
+      back <= slot_back;
+      if (slot_index == 7'd127) begin
+        walking <= slot_line != 6'd63;
+        index <= '0;
+        line <= slot_line + 6'd1;
+        c_column <= position(1, slot_back);
+        a_column <= position(3, slot_back);
+        c_row <= row_step(slot_c_row, slot_back);
+        a_row <= slot_c_row;
+      end else begin
+        walking <= 1'b1;
+        index <= slot_index + 7'd1;
+        line <= slot_line;
+        c_column <= column_step(slot_c_column, slot_back);
+        a_column <= column_step(slot_a_column, slot_back);
+        c_row <= slot_c_row;
+        a_row <= slot_a_row;
+      end
+    end
+  end
+
+  // S0: bank addresses of the slot's reads. Every slot reads p (word C) and the
+  // lead row at i + 2 (word A). Slot 127 also reads the row at i = 0 and i = 2
+  // and the next row's halo at i = 0, slot 128 reads the row at i = 1 as word A.
+  logic [8:0]      s0_select_c, s0_select_a, s0_select_halo, s0_select_second, s0_select_next;
+  logic            s0_valid;
+  logic [6:0]      s0_index;
+  logic [5:0]      s0_line;
+  logic [14:0]     s0_location;
+  logic [9:0]      s0_address;
+
+  always_ff @(posedge clk) begin
+    logic [9:0]  c_address, a_address, halo_address, second_address, next_address;
+    logic [8:0]  c_bit, a_bit, halo_bit, second_bit, next_bit;
+    logic        at_127, at_128;
+    logic [1:0]  next_phase;
+    logic [9:0]  next_base;
+    column_t     column_0, column_1, column_2;
+
+    at_127 = slot_index == 7'd126;
+    at_128 = slot_index == 7'd127;
+    if (!slot_back) begin
+      next_phase = slot_c_row.phase == 2'd2 ? 2'd0 : slot_c_row.phase + 2'd1;
+      next_base = slot_c_row.phase == 2'd2 ? slot_c_row.base + 10'd44 : slot_c_row.base;
+    end else begin
+      next_phase = slot_c_row.phase == 2'd0 ? 2'd2 : slot_c_row.phase - 2'd1;
+      next_base = slot_c_row.phase == 2'd0 ? slot_c_row.base - 10'd44 : slot_c_row.base;
+    end
+    column_0 = position(0, slot_back);
+    column_1 = position(1, slot_back);
+    column_2 = position(2, slot_back);
+
+    c_address = slot_c_row.base + 10'(slot_c_column.block);
+    c_bit = bank_bit(slot_c_row.phase, slot_c_column.phase);
+    if (at_128) begin
+      a_address = slot_c_row.base + 10'(column_1.block);
+      a_bit = bank_bit(slot_c_row.phase, column_1.phase);
+    end else begin
+      a_address = slot_a_row.base + 10'(slot_a_column.block);
+      a_bit = bank_bit(slot_a_row.phase, slot_a_column.phase);
+    end
+    halo_address = slot_c_row.base + 10'(column_0.block);
+    halo_bit = at_127 ? bank_bit(slot_c_row.phase, column_0.phase) : 9'd0;
+    second_address = slot_c_row.base + 10'(column_2.block);
+    second_bit = at_127 ? bank_bit(slot_c_row.phase, column_2.phase) : 9'd0;
+    next_address = next_base + 10'(column_0.block);
+    next_bit = at_127 ? bank_bit(next_phase, column_0.phase) : 9'd0;
+
+    for (int bank = 0; bank < 9; bank++)
+      read_address[bank] <= (c_bit[bank] ? c_address : 10'd0) | (a_bit[bank] ? a_address : 10'd0) |
+                            (halo_bit[bank] ? halo_address : 10'd0) |
+                            (second_bit[bank] ? second_address : 10'd0) |
+                            (next_bit[bank] ? next_address : 10'd0);
+    s0_select_c <= c_bit;
+    s0_select_a <= a_bit;
+    s0_select_halo <= halo_bit;
+    s0_select_second <= second_bit;
+    s0_select_next <= next_bit;
+    s0_index <= slot_index;
+    s0_line <= slot_line;
+    s0_location <= {slot_c_row.block, slot_c_row.phase, slot_c_column};
+    s0_address <= c_address;
+    s0_valid <= slot_go && !rst;
+    if (!slot_go || rst)
+      read_address <= '0;
+  end
+
+  // S1, S2: EBR input and output registers
+  logic            s1_valid, s2_valid;
+  logic [6:0]      s1_index, s2_index;
+  logic [5:0]      s1_line, s2_line;
+  logic [14:0]     s1_location, s2_location;
+  logic [9:0]      s1_address, s2_address;
+  logic [8:0]      s1_bank, s2_bank;
+  logic [4:0][8:0] s1_select, s2_select;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= s0_valid && !rst;
+    s1_index <= s0_index;
+    s1_line <= s0_line;
+    s1_location <= s0_location;
+    s1_address <= s0_address;
+    s1_bank <= s0_select_c;
+    s1_select <= {s0_select_next, s0_select_second, s0_select_halo, s0_select_a, s0_select_c};
+    s2_valid <= s1_valid && !rst;
+    s2_index <= s1_index;
+    s2_line <= s1_line;
+    s2_location <= s1_location;
+    s2_address <= s1_address;
+    s2_bank <= s1_bank;
+    s2_select <= s1_select;
+  end
+
+  // S2: pick the words out of the banks
+  logic [4:0][17:0] s2_word;
+
+  always_comb
+    for (int word = 0; word < 5; word++) begin
+      s2_word[word] = '0;
+      for (int bank = 0; bank < 9; bank++)
+        if (s2_select[word][bank])
+          s2_word[word] = s2_word[word] | read_data[bank];
+    end
+
+  logic            s3_valid;
+  logic [6:0]      s3_index;
+  logic [5:0]      s3_line;
+  logic [14:0]     s3_location;
+  logic [9:0]      s3_address;
+  logic [8:0]      s3_bank;
+  logic [16:0]     c_word, a_word, second_word;
+  logic [7:0]      halo_j, next_j;
+
+  always_ff @(posedge clk) begin
+    s3_valid <= s2_valid && !rst;
+    s3_index <= s2_index;
+    s3_line <= s2_line;
+    s3_location <= s2_location;
+    s3_address <= s2_address;
+    s3_bank <= s2_bank;
+    c_word <= s2_word[0][16:0];
+    a_word <= s2_word[1][16:0];
+    halo_j <= s2_word[2][7:0];
+    second_word <= s2_word[3][16:0];
+    next_j <= s2_word[4][7:0];
+  end
+
+  // S3: B for the pixel, lead-row window for the next slot. lead_1, lead_2 and
+  // lead_3 hold the lead row at i + 1, i and i - 1; lead_max is the largest J of
+  // those three and lead_pair the larger J at i and i + 1 (for the next slot).
+  logic [16:0] lead_1, lead_2, lead_3;
+  logic [7:0]  lead_max, lead_pair, start_halo;
+  logic [7:0]  held_max, held_halo_j;
+  logic [16:0] held_second;
+  logic        mirror_pass;
+
+  logic [7:0]  p_j, p_i, b_value, larger;
+  logic        p_first, p_after_first, p_before_last, below_inside;
+
+  always_comb begin
+    p_j = c_word[7:0];
+    p_i = c_word[16:9];
+    larger = p_j > lead_max ? p_j : lead_max;
+    b_value = (p_j >= p_i || lead_max >= p_i) ? p_i : larger;
+    p_first = s3_index == 7'd0;
+    p_after_first = s3_index != 7'd0;
+    p_before_last = s3_index != 7'd127;
+    below_inside = mirror_pass && s3_line != 6'd0;
+  end
+
+  // S4 registers
+  logic        s4_valid, s4_first, s4_last, s4_right;
+  logic [7:0]  s4_b, s4_i, s4_j, s4_halo;
+  logic        s4_raised;
+  logic [2:0][7:0] s4_q_j;
+  logic [2:0]  s4_q_ok, s4_q_below_i;
+  logic [14:0] s4_location;
+  logic [9:0]  s4_address;
+  logic [8:0]  s4_bank;
+  logic [2:0]  s4_subqueue;
+
+  always_ff @(posedge clk) begin
+    logic [16:0] q [3];
+
+    if (start) begin
+      // first row: lead row at i = 0, 1, 2 and the halo before i = 1
+      logic [7:0] j0, j1, j2;
+      j0 = entry_j[mirror ? 4 : 0];
+      j1 = entry_j[mirror ? 5 : 1];
+      j2 = entry_j[mirror ? 6 : 2];
+      lead_1 <= {9'd0, j2};
+      lead_2 <= {9'd0, j1};
+      lead_3 <= {9'd0, j0};
+      lead_pair <= max8(j1, j2);
+      lead_max <= max8(j0, max8(j1, j2));
+      start_halo <= entry_j[mirror ? 7 : 3];
+      mirror_pass <= mirror;
+    end else if (s3_valid) begin
+      if (s3_index == 7'd127) begin
+        lead_max <= max8(held_max, a_word[7:0]);
+        lead_pair <= max8(a_word[7:0], held_second[7:0]);
+        lead_1 <= held_second;
+        lead_2 <= a_word;
+        lead_3 <= {9'd0, held_halo_j};
+      end else begin
+        lead_max <= max8(lead_pair, a_word[7:0]);
+        lead_pair <= max8(lead_1[7:0], a_word[7:0]);
+        lead_1 <= a_word;
+        lead_2 <= lead_1;
+        lead_3 <= lead_2;
+      end
+      if (s3_index == 7'd126) begin
+        held_max <= max8(halo_j, second_word[7:0]);
+        held_second <= second_word;
+        held_halo_j <= halo_j;
+        start_halo <= next_j;
+      end
+    end
+
+    // queue test inputs, lower-right, lower and lower-left in the mirrored pass
+    q[0] = lead_3;
+    q[1] = lead_2;
+    q[2] = lead_1;
+    for (int k = 0; k < 3; k++) begin
+      s4_q_j[k] <= q[k][7:0];
+      s4_q_below_i[k] <= q[k][7:0] < p_i;
+      s4_q_ok[k] <= below_inside && q[k][7:0] < q[k][16:9];
+    end
+    if (!p_after_first)
+      s4_q_ok[0] <= 1'b0;
+    if (!p_before_last)
+      s4_q_ok[2] <= 1'b0;
+    s4_right <= mirror_pass && p_after_first;
+
+    s4_valid <= s3_valid && !rst;
+    s4_first <= p_first;
+    s4_last <= s3_index == 7'd127 && s3_line == 6'd63;
+    s4_b <= b_value;
+    s4_i <= p_i;
+    s4_j <= p_j;
+    s4_raised <= c_word[8];
+    s4_halo <= start_halo;
+    s4_location <= s3_location;
+    s4_address <= s3_address;
+    s4_bank <= s3_bank;
+    s4_subqueue <= mirror_pass ? 3'(3'd0 - s3_index[2:0]) : 3'(s3_index[2:0] + 3'd1);
+  end
+
+  // S4: the loop. The left value is the previous result, or the halo for the
+  // first pixel of a row. The queue test uses the new J of p with the right
+  // neighbour's new J (the previous result) and the lower row as read.
+  logic [7:0] result, previous_i, left, new_j;
+  logic       reach, exceed, push_now;
+
+  always_comb begin
+    left = s4_first ? s4_halo : result;
+    reach = left >= s4_i;
+    exceed = left > s4_b;
+    new_j = reach ? s4_i : exceed ? left : s4_b;
+    push_now = s4_right && result < s4_b && result < previous_i;
+    for (int k = 0; k < 3; k++)
+      if (s4_q_ok[k] && (reach ? s4_q_below_i[k] : exceed ? s4_q_j[k] < left : s4_q_j[k] < s4_b))
+        push_now = 1'b1;
+  end
+
+  logic        s5_valid, s5_last, s5_push, s5_raised;
+  logic [7:0]  s5_j;
+  logic [14:0] s5_location;
+  logic [9:0]  s5_address;
+  logic [8:0]  s5_bank;
+  logic [2:0]  s5_subqueue;
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      result <= new_j;
+      previous_i <= s4_i;
+    end
+    s5_valid <= s4_valid && !rst;
+    s5_last <= s4_valid && s4_last;
+    s5_push <= s4_valid && push_now;
+    s5_j <= s4_j;
+    s5_raised <= s4_raised;
+    s5_location <= s4_location;
+    s5_address <= s4_address;
+    s5_bank <= s4_bank;
+    s5_subqueue <= s4_subqueue;
+  end
+
+  // S5: write p, push p
+  always_comb begin
+    for (int bank = 0; bank < 9; bank++) begin
+      write_address[bank] = s5_address;
+      write_low[bank] = {s5_raised || result > s5_j, result};
+    end
+    write_enable = s5_valid ? s5_bank : 9'd0;
+    push_valid = s5_valid && s5_push;
+    push_subqueue = s5_subqueue;
+    push_location = s5_location;
+    last_write = s5_valid && s5_last;
+  end
+
+endmodule

@@ -1,0 +1,357 @@
+// Reconstruction engine. Two tile buffers take turns: one is loaded and later
+// stored while the other is processed by a raster pass, an anti-raster pass
+// with the queue test, a drain, anti-raster pass and drain again while a push
+// was dropped, and the ring test. Jobs, loads, processing, stores and
+// completions all run in job order, so each stage follows its own buffer pointer.
+module recon_engine
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        job_valid,
+  output logic        job_ready,
+  input  job_t        job,
+  input  logic        load_valid,
+  output logic        load_ready,
+  input  logic [35:0] load_data,
+  output logic        store_valid,
+  input  logic        store_ready,
+  output logic [15:0] store_data,
+  output logic        done_valid,
+  input  logic        done_ready,
+  output completion_t done
+);
+
+  typedef enum logic [2:0] {
+    BUFFER_FREE, BUFFER_LOAD, BUFFER_READY, BUFFER_PROCESS, BUFFER_STORE
+  } buffer_state_t;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE, PHASE_RASTER, PHASE_ANTI, PHASE_DRAIN, PHASE_RING
+  } phase_t;
+
+  buffer_state_t [1:0] buffer_state;
+  logic [1:0]          processing;
+  job_t [1:0]          buffer_job;
+  logic [1:0][7:0]     buffer_flags, buffer_passes;
+  logic [1:0][15:0]    buffer_overflows;
+  logic                job_pointer, load_pointer, process_pointer, store_pointer;
+  phase_t              phase;
+
+  // unit connections
+  logic                 load_finished, load_write_buffer;
+  logic [8:0][9:0]      load_write_address;
+  logic [8:0][17:0]     load_write_data;
+  logic [8:0]           load_write_enable;
+  logic [1:0][7:0][7:0] entry_j;
+
+  logic                 store_start, store_busy, store_finished;
+  logic [8:0][9:0]      store_read_address;
+
+  logic                 scan_start, scan_mirror, scan_last_write;
+  logic [8:0][9:0]      scan_read_address, scan_write_address;
+  logic [8:0][8:0]      scan_write_low;
+  logic [8:0]           scan_write_enable;
+  logic                 scan_push;
+  logic [2:0]           scan_subqueue;
+  logic [14:0]          scan_push_location;
+
+  logic                 queue_restart, queue_pop_enable, queue_popped, queue_empty;
+  logic [14:0]          queue_location;
+  logic [7:0]           queue_push, queue_dropped;
+  logic [7:0][14:0]     queue_push_location;
+
+  logic [8:0][9:0]      drain_read_address, drain_write_address;
+  logic [8:0][8:0]      drain_write_low;
+  logic [8:0]           drain_write_enable;
+  logic [7:0]           drain_push;
+  logic [7:0][14:0]     drain_push_location;
+  logic                 drain_busy, drain_end;
+
+  logic                 ring_start, ring_finished;
+  logic [7:0]           ring_flags;
+  logic [8:0][9:0]      ring_read_address;
+
+  logic [8:0][9:0]      process_read_address, process_write_address;
+  logic [8:0][8:0]      process_write_low;
+  logic [8:0]           process_write_enable;
+  logic [1:0][8:0][17:0] buffer_read_data;
+  logic [8:0][17:0]     process_read_data, store_read_data;
+
+  // tile buffers; the processing unit owns both ports of its buffer, load and
+  // store share the other one
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
+    logic [8:0][9:0]  read_address, write_address;
+    logic [8:0][17:0] write_data;
+    logic [8:0][1:0]  write_lanes;
+
+    always_comb
+      for (int bank = 0; bank < 9; bank++) begin
+        if (processing[buffer]) begin
+          read_address[bank] = process_read_address[bank];
+          write_address[bank] = process_write_address[bank];
+          write_data[bank] = {9'd0, process_write_low[bank]};
+          write_lanes[bank] = {1'b0, process_write_enable[bank]};
+        end else begin
+          read_address[bank] = store_read_address[bank];
+          write_address[bank] = load_write_address[bank];
+          write_data[bank] = load_write_data[bank];
+          write_lanes[bank] = {2{load_write_enable[bank] && load_write_buffer == 1'(buffer)}};
+        end
+      end
+
+    tile_buffer banks (
+      .clk           (clk),
+      .read_address  (read_address),
+      .read_data     (buffer_read_data[buffer]),
+      .write_address (write_address),
+      .write_data    (write_data),
+      .write_lanes   (write_lanes)
+    );
+  end
+
+  assign process_read_data = buffer_read_data[process_pointer];
+  assign store_read_data = buffer_read_data[store_pointer];
+
+  // processing unit port sharing by phase
+  always_comb begin
+    if (phase == PHASE_DRAIN) begin
+      process_read_address = drain_read_address;
+      process_write_address = drain_write_address;
+      process_write_low = drain_write_low;
+      process_write_enable = drain_write_enable;
+    end else begin
+      process_read_address = scan_read_address | ring_read_address;
+      process_write_address = scan_write_address;
+      process_write_low = scan_write_low;
+      process_write_enable = scan_write_enable;
+    end
+  end
+
+  // jobs and buffers
+  logic job_accept, process_begin, process_end;
+  logic [1:0] completions;
+
+  assign job_ready = buffer_state[job_pointer] == BUFFER_FREE && !rst;
+  assign job_accept = job_valid && job_ready;
+  assign process_begin = phase == PHASE_IDLE && buffer_state[process_pointer] == BUFFER_READY;
+  assign process_end = phase == PHASE_RING && ring_finished;
+  assign store_start = !store_busy && buffer_state[store_pointer] == BUFFER_STORE && completions != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_state <= {BUFFER_FREE, BUFFER_FREE};
+      processing <= '0;
+      job_pointer <= 1'b0;
+      load_pointer <= 1'b0;
+      process_pointer <= 1'b0;
+      store_pointer <= 1'b0;
+    end else begin
+      if (job_accept) begin
+        buffer_state[job_pointer] <= BUFFER_LOAD;
+        buffer_job[job_pointer] <= job;
+        job_pointer <= !job_pointer;
+      end
+      if (load_finished) begin
+        buffer_state[load_pointer] <= BUFFER_READY;
+        load_pointer <= !load_pointer;
+      end
+      if (process_begin) begin
+        buffer_state[process_pointer] <= BUFFER_PROCESS;
+        processing[process_pointer] <= 1'b1;
+      end
+      if (process_end) begin
+        buffer_state[process_pointer] <= BUFFER_STORE;
+        processing[process_pointer] <= 1'b0;
+        process_pointer <= !process_pointer;
+      end
+      if (store_finished) begin
+        buffer_state[store_pointer] <= BUFFER_FREE;
+        store_pointer <= !store_pointer;
+      end
+    end
+  end
+
+  // processing sequence
+  logic [7:0]  passes;
+  logic [15:0] overflows;
+  logic        dropped;
+  logic [3:0]  drop_count;
+
+  assign drain_end = phase == PHASE_DRAIN && queue_empty && !drain_busy;
+  assign scan_start = process_begin || (phase == PHASE_RASTER && scan_last_write) || (drain_end && dropped);
+  assign scan_mirror = !process_begin;
+  assign ring_start = drain_end && !dropped;
+  assign queue_restart = phase == PHASE_ANTI && scan_last_write;
+  assign queue_pop_enable = phase == PHASE_DRAIN;
+
+  always_ff @(posedge clk) begin
+    logic [15:0] total;
+
+    if (rst) begin
+      phase <= PHASE_IDLE;
+    end else begin
+      case (phase)
+        PHASE_IDLE:
+          if (process_begin)
+            phase <= PHASE_RASTER;
+        PHASE_RASTER:
+          if (scan_last_write)
+            phase <= PHASE_ANTI;
+        PHASE_ANTI:
+          if (scan_last_write)
+            phase <= PHASE_DRAIN;
+        PHASE_DRAIN:
+          if (drain_end)
+            phase <= dropped ? PHASE_ANTI : PHASE_RING;
+        PHASE_RING:
+          if (ring_finished)
+            phase <= PHASE_IDLE;
+        default:
+          phase <= PHASE_IDLE;
+      endcase
+    end
+
+    if (process_begin)
+      passes <= 8'd1;
+    else if (scan_start && passes != 8'hFF)
+      passes <= passes + 8'd1;
+
+    if (scan_start)
+      dropped <= 1'b0;
+    else if (queue_dropped != 8'd0)
+      dropped <= 1'b1;
+
+    // overflow count, one cycle behind the drops
+    drop_count <= 4'($countones(queue_dropped));
+    total = overflows + 16'(drop_count);
+    if (process_begin)
+      overflows <= '0;
+    else
+      overflows <= total < overflows ? 16'hFFFF : total;
+
+    if (process_end) begin
+      buffer_flags[process_pointer] <= ring_flags;
+      buffer_passes[process_pointer] <= passes;
+      buffer_overflows[process_pointer] <= overflows;
+    end
+  end
+
+  // completion records, two deep so that a finished job frees its buffer at
+  // its last store beat
+  completion_t [1:0] completion;
+  logic              completion_read, completion_write;
+
+  assign done_valid = completions != 2'd0 && !rst;
+  assign done = completion[completion_read];
+
+  always_ff @(posedge clk) begin
+    if (store_finished)
+      completion[completion_write] <= {buffer_job[store_pointer], buffer_flags[store_pointer],
+                                       buffer_passes[store_pointer], buffer_overflows[store_pointer]};
+    if (rst) begin
+      completions <= '0;
+      completion_read <= 1'b0;
+      completion_write <= 1'b0;
+    end else begin
+      completions <= completions + 2'(store_finished) - 2'(done_valid && done_ready);
+      if (store_finished)
+        completion_write <= !completion_write;
+      if (done_valid && done_ready)
+        completion_read <= !completion_read;
+    end
+  end
+
+  // units
+  engine_load load_unit (
+    .clk           (clk),
+    .rst           (rst),
+    .active        (buffer_state[load_pointer] == BUFFER_LOAD),
+    .buffer        (load_pointer),
+    .load_valid    (load_valid),
+    .load_ready    (load_ready),
+    .load_data     (load_data),
+    .finished      (load_finished),
+    .write_buffer  (load_write_buffer),
+    .write_address (load_write_address),
+    .write_data    (load_write_data),
+    .write_enable  (load_write_enable),
+    .entry_j       (entry_j)
+  );
+
+  engine_store store_unit (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (store_start),
+    .busy         (store_busy),
+    .finished     (store_finished),
+    .read_address (store_read_address),
+    .read_data    (store_read_data),
+    .store_valid  (store_valid),
+    .store_ready  (store_ready),
+    .store_data   (store_data)
+  );
+
+  engine_scan scan_unit (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (scan_start),
+    .mirror        (scan_mirror),
+    .entry_j       (entry_j[process_pointer]),
+    .last_write    (scan_last_write),
+    .read_address  (scan_read_address),
+    .read_data     (process_read_data),
+    .write_address (scan_write_address),
+    .write_low     (scan_write_low),
+    .write_enable  (scan_write_enable),
+    .push_valid    (scan_push),
+    .push_subqueue (scan_subqueue),
+    .push_location (scan_push_location)
+  );
+
+  always_comb begin
+    for (int sub = 0; sub < 8; sub++) begin
+      queue_push[sub] = drain_push[sub] || (scan_push && scan_subqueue == 3'(sub));
+      queue_push_location[sub] = phase == PHASE_DRAIN ? drain_push_location[sub] : scan_push_location;
+    end
+  end
+
+  engine_queue queue_unit (
+    .clk             (clk),
+    .rst             (rst),
+    .restart         (queue_restart),
+    .pop_enable      (queue_pop_enable),
+    .popped_valid    (queue_popped),
+    .popped_location (queue_location),
+    .empty           (queue_empty),
+    .push_valid      (queue_push),
+    .push_location   (queue_push_location),
+    .push_dropped    (queue_dropped)
+  );
+
+  engine_drain drain_unit (
+    .clk           (clk),
+    .rst           (rst),
+    .pop_valid     (queue_popped),
+    .pop_location  (queue_location),
+    .read_address  (drain_read_address),
+    .read_data     (process_read_data),
+    .write_address (drain_write_address),
+    .write_low     (drain_write_low),
+    .write_enable  (drain_write_enable),
+    .push_valid    (drain_push),
+    .push_location (drain_push_location),
+    .busy          (drain_busy)
+  );
+
+  engine_ring ring_unit (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (ring_start),
+    .finished     (ring_finished),
+    .flags        (ring_flags),
+    .read_address (ring_read_address),
+    .read_data    (process_read_data)
+  );
+
+endmodule
