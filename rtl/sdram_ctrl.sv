@@ -1,14 +1,13 @@
 // Controller for one 32-bit SDR SDRAM channel on clk_sys.
 //
-// The part runs in full-page burst mode, so every request costs one READ or
-// WRITE whatever its length, and the burst is cut at its end by the next
-// request's column command or by BURST TERMINATE. Requests wait in a two-entry
-// queue and take their column slot strictly in order. While a burst runs, the
-// free command slots precharge and activate the rows of the two queued
-// requests in other banks, so a chain of requests to different banks streams
-// without gaps. Commands are decided one clock ahead of the pin registers,
-// which lets the write data go straight from wr_data into the DQ output
-// register on the clock after wr_accept.
+// The part runs in full-page burst mode, so a request of any length costs
+// one READ or WRITE, and the burst is cut at its end by the next request's
+// column command or by BURST TERMINATE. Requests wait in a two-entry queue
+// and take their column slot strictly in order, while the free command slots
+// of a running burst precharge and activate the rows of both queued requests
+// in other banks. Each command is planned a clock before it is issued and
+// reaches the pins a clock after, so wr_data goes straight into the DQ
+// output register on the clock after wr_accept.
 module sdram_ctrl
   import mr_pkg::*;
 #(
@@ -58,6 +57,7 @@ module sdram_ctrl
   localparam int T_RFC       = 9;
   localparam int T_MRD       = 2;
   localparam int T_RRD       = 2;
+  localparam int T_REFI      = 975;
 
   // The part drives a read word until shortly after the clock that follows
   // it, so a WRITE keeps one idle clock after the last read word on the bus.
@@ -81,14 +81,20 @@ module sdram_ctrl
   localparam int POWER_UP_BITS = $clog2(POWER_UP_CYCLES + 1);
 
   // A burst's bank is never precharged before the clock after its end
-  // clock, which is exactly tWR after the last write word, and every
-  // ACTIVE blocks the next clock for tRRD. Longer figures would need
+  // clock, which is exactly tWR after the last write word, and no ACTIVE
+  // follows another in the next clock. Longer tWR or tRRD would need
   // counters of their own.
   if (T_WR > 2 || T_RRD > 2) begin : g_spacing_check
     $error("tWR or tRRD above two clocks is not covered");
   end
-  if (REFRESH_LATE + 64 + T_RP + 4 > 975 || REFRESH_EARLY > REFRESH_LATE) begin : g_refresh_check
+
+  // A forced refresh waits for the flag, a 64-word burst planned just
+  // before it, the end clock, PRECHARGE ALL and tRP.
+  if (REFRESH_LATE + 1 + 64 + 2 + T_RP > T_REFI || REFRESH_EARLY > REFRESH_LATE) begin : g_refresh_check
     $error("refresh thresholds leave no room for the longest burst");
+  end
+  if (READ_CAPTURE_DELAY < 0 || READ_TO_WRITE > 8) begin : g_capture_check
+    $error("READ_CAPTURE_DELAY must be 0 to 3");
   end
 
   typedef enum logic [2:0] {
