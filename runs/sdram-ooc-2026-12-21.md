@@ -52,8 +52,8 @@ ACTIVE of another bank, which a running burst hides.
 
 ## Testbench and efficiency
 
-`make sdram-test` at 55c04d3 passes 83 of 83 (seeds 1 and 5; seeds 2 to 4
-passed at 7850c3d). Its pattern runs include refresh and give, for one
+`make sdram-test` passes 83 of 83 at 55c04d3 (seeds 1 and 5) and at f226cfb
+(seed 1). Seeds 2 to 4 passed at 7850c3d. Its pattern runs include refresh and give, for one
 channel:
 
 | pattern | words | clocks | efficiency |
@@ -78,6 +78,8 @@ The input and output ports are not timed out of context, so the path from the
 requester's registers into `request_ready`, `idle` and the pin registers is
 checked only in the full design. Whether the pin registers really go into the
 I/O cells is decided and checked by the top level. The elaboration checks
-(`T_WR` or `T_RRD` above two clocks, refresh thresholds too late) were seen to
-fail on a bad value: Verilator reports USERERROR with `-GREFRESH_LATE=950`
-and with `T_WR = 3`, and read_slang stops elaboration on the latter.
+(`T_WR` or `T_RRD` above two clocks, refresh thresholds too late, capture
+delay out of range) were seen to fail on a bad value. Verilator reports
+USERERROR with `-GREFRESH_LATE=906` (905 is the largest value that passes),
+with `-GREAD_CAPTURE_DELAY=4` and with `T_WR = 3` in a copy, and read_slang
+stops elaboration on the last.
