@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build/tb_engine
 RTL_DIR ?= $(ROOT)/rtl
 RTL_FILES ?= $(RTL_DIR)/mr_pkg.sv $(RTL_DIR)/recon_engine.sv
 MODEL_DIR ?= $(ROOT)/refmodel
-MODEL_BUILD ?= $(ROOT)/build/refmodel
+MODEL_BUILD ?= $(BUILD)/refmodel
 MODEL_LIB := $(MODEL_BUILD)/libmrmodel.a
 OBJ ?= $(BUILD)/obj
 EXTRA_SOURCES ?=
@@ -16,7 +16,7 @@ SEED ?= 1
 SOAK_VISITS ?= 2000
 BENCH_ARGS ?=
 
-VERILATOR_FLAGS := --cc --exe --build -j 2 --no-timing -O3 \
+VERILATOR_FLAGS := --cc --exe --build -j 2 --no-timing -O3 --assert \
 	--x-assign unique --x-initial unique \
 	-Wno-fatal -Wno-lint -Wno-style \
 	--top-module recon_engine -y $(RTL_DIR) --Mdir $(OBJ) \

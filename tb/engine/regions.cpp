@@ -208,6 +208,15 @@ Stimulus make_clamp_r1()
     put(stimulus, 0, 9, 200, 200);
     put(stimulus, 128, 50, 10, 0);
     put(stimulus, 129, 51, 200, 200);
+
+    // A later pass clamps a J left above its mask, so these give the wrong
+    // value a pixel of mask 255 to leak into within the same pass.
+    put(stimulus, 40, 10, 10, 0);
+    put(stimulus, 40, 9, 200, 200);
+    put(stimulus, 40, 11, 255, 0);
+    put(stimulus, 80, 50, 10, 0);
+    put(stimulus, 80, 51, 200, 200);
+    put(stimulus, 80, 49, 255, 0);
     clamp_marker(stimulus);
     stimulus.want_flags = 0;
     stimulus.want_queue = QueueIntent::clean;
@@ -307,6 +316,28 @@ Stimulus make_hooks_r4(int count, Random &rng)
     stimulus.want_flags = 0;
     if (count > MR_SUBQUEUES * MR_SUBQUEUE_DEPTH)
         stimulus.want_queue = QueueIntent::overflow;
+    return stimulus;
+}
+
+// Hooks whose middle pixels all fall in one sub-queue (rx mod 8 = residue),
+// so every drop happens in the anti-raster pass. The drain pushes the third
+// pixels into sub-queue 5 at the rate it pops, so it never drops.
+Stimulus make_hooks_one_subqueue_r4(int count, int residue)
+{
+    Stimulus stimulus = blank("r4-hooks-subqueue-" + std::to_string(residue) + "-" + std::to_string(count));
+    int placed = 0;
+    for (int y = 1; y + 1 <= tile_height && placed < count; y += 3)
+        for (int x = 2; x + 1 <= tile_width && placed < count; x++) {
+            if (x % MR_SUBQUEUES != residue)
+                continue;
+            put(stimulus, x + 1, y, 200, 140);
+            put(stimulus, x, y, 150, 90);
+            put(stimulus, x - 1, y + 1, 150, 90);
+            placed++;
+        }
+    clamp_marker(stimulus);
+    stimulus.want_flags = 0;
+    stimulus.want_queue = count > MR_SUBQUEUE_DEPTH ? QueueIntent::overflow : QueueIntent::clean;
     return stimulus;
 }
 
@@ -467,4 +498,36 @@ unsigned ring_flags(const mr_region &loaded, const Plane &result)
             }
         }
     return flags;
+}
+
+// Raisable halo below the bottom row and right of the last column, whose ring
+// pixels cannot rise, beside hooks that fill one sub-queue to just below full.
+// A queue test that pushed for halo pixels would add 16 pushes to every
+// sub-queue (or 64 to sub-queue 0) and overflow.
+Stimulus make_halo_beside_hooks_r6(int hooks, int residue)
+{
+    Stimulus stimulus = make_hooks_one_subqueue_r4(0, residue);
+    stimulus.name = "r6-halo-beside-hooks";
+    int placed = 0;
+    for (int y = 4; y + 1 <= tile_height - 4 && placed < hooks; y += 3)
+        for (int x = 2; x + 1 <= tile_width - 2 && placed < hooks; x++) {
+            if (x % MR_SUBQUEUES != residue)
+                continue;
+            put(stimulus, x + 1, y, 200, 140);
+            put(stimulus, x, y, 150, 90);
+            put(stimulus, x - 1, y + 1, 150, 90);
+            placed++;
+        }
+    for (int x = 1; x <= tile_width; x++) {
+        put(stimulus, x, tile_height, 100, 100);
+        put(stimulus, x, region_height - 1, 255, 0);
+    }
+    for (int y = 1; y <= tile_height; y++) {
+        put(stimulus, tile_width, y, 100, 100);
+        put(stimulus, region_width - 1, y, 255, 0);
+    }
+    clamp_marker(stimulus);
+    stimulus.want_flags = 0;
+    stimulus.want_queue = QueueIntent::clean;
+    return stimulus;
 }

@@ -72,6 +72,7 @@ planted tamper-done-without-job assert.done_without_job --tamper=done_without_jo
 planted tamper-early-done assert.done_after_store --tamper=early_done
 planted tamper-hold assert.hold --tamper=hold
 planted tamper-third-job assert.two_jobs --tamper=third_job
+planted tamper-assertion rtl.assertion --tamper=assertion
 planted tamper-stall-progress rtl.progress --tamper=stall
 planted tamper-stall-completed rtl.completed --tamper=stall
 planted empty-run bench.ran --empty
@@ -104,7 +105,7 @@ else
         cp -r "$rtl" "$copy/rtl"
         if ! python3 - "$copy/rtl" "$line" > "$copy/apply.log" 2>&1 <<'PYTHON'
 import sys
-folder, line = sys.argv[1], sys.argv[2]
+folder, line = sys.argv[1], sys.argv[2] + " "
 name, file, locate, old, new = [field.strip() for field in line.split(" | ")]
 path = folder + "/" + file
 text = open(path).read().split("\n")
@@ -123,7 +124,7 @@ PYTHON
             result missed "mutant $name: does not build"
             continue
         fi
-        "$copy/obj/Vrecon_engine" --short > "$copy/run.log" 2>&1
+        "$copy/obj/Vrecon_engine" > "$copy/run.log" 2>&1
         status=$?
         if [ "$status" -ne 0 ]; then
             result caught "mutant $name ($(cat "$copy/apply.log")): $(grep '^FAIL' "$copy/run.log" | awk '{ print $2 }' | sort -u | tr '\n' ' ')"

@@ -130,7 +130,7 @@ struct Observed {
 
 struct CycleReport {
     long compared = 0, outside = 0;
-    long worst = 0;
+    long worst = 0, lowest = 0, highest = 0;
     double sum = 0;
     std::string worst_name;
 };
@@ -183,6 +183,8 @@ public:
         context_ = std::make_unique<VerilatedContext>();
         context_->randReset(2);
         context_->randSeed(int(options.seed & 0x7fffffff));
+        // RTL assertions are counted as a check instead of stopping the run
+        context_->fatalOnError(false);
         top_ = std::make_unique<Vrecon_engine>(context_.get(), "top");
     }
 
@@ -336,7 +338,8 @@ void Bench::run(Segment &segment)
 {
     static const char *const assertions[] = {
         "assert.ready_in_reset", "assert.valid_in_reset", "assert.store_without_job",
-        "assert.done_without_job", "assert.done_after_store", "assert.hold", "assert.two_jobs", "rtl.progress",
+        "assert.done_without_job", "assert.done_after_store", "assert.hold", "assert.two_jobs", "rtl.assertion",
+        "rtl.progress",
     };
     std::map<std::string, std::string> violations;
     std::map<std::string, long> counts;
@@ -452,7 +455,10 @@ void Bench::run(Segment &segment)
             } else if (tamper == "third_job" && job_presented && !seen.job_ready && in_flight.size() == 2 &&
                        in_flight.front()->store_beats < store_beats_per_job)
                 seen.job_ready = tampered_ = true;
-            else if (tamper == "stall" && visits_checked_ > 0)
+            else if (tamper == "assertion" && visits_checked_ > 0) {
+                context_->gotError(true);
+                tampered_ = true;
+            } else if (tamper == "stall" && visits_checked_ > 0)
                 seen.store_valid = false;
         }
         if (in_reset)
@@ -496,6 +502,10 @@ void Bench::run(Segment &segment)
         top_->clk = 1;
         top_->eval();
         cycle_++;
+        if (context_->gotError()) {
+            violation(violations, counts, "rtl.assertion", "an RTL assertion failed, see its message above");
+            context_->gotError(false);
+        }
 
         // transfers
         if (job_fire) {
@@ -607,6 +617,8 @@ void Bench::evaluate(Visit &visit, const std::string &segment)
         const long measured = visit.first_store_cycle - visit.load_end_cycle;
         const long difference = measured - long(visit.stats.cycles);
         const long tolerance = long(visit.stats.cycles) / 50 + 600;
+        cycles_.lowest = cycles_.compared ? std::min(cycles_.lowest, difference) : difference;
+        cycles_.highest = cycles_.compared ? std::max(cycles_.highest, difference) : difference;
         cycles_.compared++;
         cycles_.sum += double(difference);
         if (std::labs(difference) > tolerance) {
@@ -628,9 +640,10 @@ void Bench::cycle_summary() const
         std::printf("cycles: no visit measured\n");
         return;
     }
-    std::printf("cycles: %ld visits measured, %ld outside 2%% + 600 of the model, mean difference %+.0f, worst %+ld (%s)\n",
-                cycles_.compared, cycles_.outside, cycles_.sum / double(cycles_.compared), cycles_.worst,
-                cycles_.worst_name.c_str());
+    std::printf("cycles: %ld visits measured, %ld outside 2%% + 600 of the model, difference %+ld to %+ld, "
+                "mean %+.0f, worst %s\n",
+                cycles_.compared, cycles_.outside, cycles_.lowest, cycles_.highest,
+                cycles_.sum / double(cycles_.compared), cycles_.worst_name.c_str());
 }
 
 // stimulus plan
@@ -649,8 +662,11 @@ std::vector<Stimulus> directed_regions(Random &rng)
     list.push_back(make_ring_rise_no_raise(rng));
     list.push_back(make_hooks_r4(300, rng));
     list.push_back(make_hooks_r4(572, rng));
+    list.push_back(make_hooks_one_subqueue_r4(40, 2));
+    list.push_back(make_hooks_one_subqueue_r4(32, 6));
     list.push_back(make_halo_only_r6(false));
     list.push_back(make_halo_only_r6(true));
+    list.push_back(make_halo_beside_hooks_r6(24, 3));
     list.push_back(make_frame_edge(rng, 3, region_width - 1, region_height - 1));
     list.push_back(make_frame_edge(rng, 0, tile_width, tile_height));
     list.push_back(make_frame_edge(rng, 3, 8, 2));
@@ -733,7 +749,8 @@ int parse(int argc, char **argv, Options &options)
     static const char *const corruptions[] = {"", "model", "model_raised", "model_flags", "j", "flags",
                                               "passes", "overflows", "id", "scenario"};
     static const char *const tampers[] = {"", "ready_in_reset", "valid_in_reset", "store_without_job",
-                                          "done_without_job", "early_done", "hold", "third_job", "stall"};
+                                          "done_without_job", "early_done", "hold", "third_job", "assertion",
+                                          "stall"};
     if (std::find_if(std::begin(corruptions), std::end(corruptions),
                      [&](const char *name) { return options.corrupt == name; }) == std::end(corruptions) ||
         std::find_if(std::begin(tampers), std::end(tampers),
@@ -801,8 +818,6 @@ int main(int argc, char **argv)
         {"reset-second-loading", Phase::load, 1, 100, 10, back_to_back},
     };
     for (const ResetCase &reset : reset_cases) {
-        if (options.short_run && reset.phase != Phase::process)
-            continue;
         std::vector<Stimulus> regions;
         regions.push_back(reset.at < 0 ? make_maze(rng) : make_domes(rng));
         regions.push_back(make_random_mix(rng));
