@@ -72,10 +72,15 @@ planted tamper-done-without-job assert.done_without_job --tamper=done_without_jo
 planted tamper-early-done assert.done_after_store --tamper=early_done
 planted tamper-hold assert.hold --tamper=hold
 planted tamper-third-job assert.two_jobs --tamper=third_job
+planted tamper-early-load assert.load_without_job --tamper=early_load
 planted tamper-assertion rtl.assertion --tamper=assertion
 planted tamper-stall-progress rtl.progress --tamper=stall
 planted tamper-stall-completed rtl.completed --tamper=stall
 planted empty-run bench.ran --empty
+planted no-reset coverage.reset --tamper=no_reset
+planted no-overlap coverage.overlap --tamper=no_overlap
+planted no-stall coverage.stall --tamper=no_stall
+planted no-eager-load coverage.eager_load --tamper=no_eager
 
 # missing inputs must stop the build
 passthrough=(${RTL_DIR:+RTL_DIR="$RTL_DIR"} ${MODEL_DIR:+MODEL_DIR="$MODEL_DIR"} ${MODEL_BUILD:+MODEL_BUILD="$MODEL_BUILD"}

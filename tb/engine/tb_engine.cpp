@@ -103,6 +103,7 @@ struct Visit {
 
 struct Traffic {
     bool overlap = true;
+    bool eager_load = false;
     double job_idle = 0, load_idle = 0, store_stall = 0, done_stall = 0;
 };
 
@@ -306,6 +307,8 @@ bool Bench::triggered(const ResetEvent &event, const Segment &segment) const
 {
     if (event.phase == Phase::start)
         return true;
+    if (options_.tamper == "no_reset")
+        return false;
     const Visit &visit = *segment.visits.at(event.visit);
     switch (event.phase) {
     case Phase::load: return visit.load_beats >= event.at;
@@ -338,7 +341,8 @@ void Bench::run(Segment &segment)
 {
     static const char *const assertions[] = {
         "assert.ready_in_reset", "assert.valid_in_reset", "assert.store_without_job",
-        "assert.done_without_job", "assert.done_after_store", "assert.hold", "assert.two_jobs", "rtl.assertion",
+        "assert.done_without_job", "assert.done_after_store", "assert.hold", "assert.two_jobs",
+        "assert.load_without_job", "rtl.assertion",
         "rtl.progress",
     };
     std::map<std::string, std::string> violations;
@@ -359,6 +363,7 @@ void Bench::run(Segment &segment)
     uint64_t done_held = 0;
     long last_progress = cycle_;
     int tail = 0;
+    long overlapped = 0, store_stalls = 0, done_stalls = 0, eager_offers = 0;
 
     std::printf("segment %s: %zu visits\n", segment.name.c_str(), segment.visits.size());
     for (;;) {
@@ -403,8 +408,9 @@ void Bench::run(Segment &segment)
             top_->store_ready = chance(0.5);
             top_->done_ready = chance(0.5);
         } else {
+            const bool overlap = traffic.overlap && options_.tamper != "no_overlap";
             if (!job_presented && next < segment.visits.size() &&
-                (first_after_reset || ((traffic.overlap || in_flight.empty()) && !chance(traffic.job_idle)))) {
+                (first_after_reset || ((overlap || in_flight.empty()) && !chance(traffic.job_idle)))) {
                 job_presented = true;
                 top_->job = segment.visits[next]->job;
             }
@@ -413,6 +419,10 @@ void Bench::run(Segment &segment)
             if (!job_presented)
                 top_->job = unsigned(rng_()) & 0x7ff;
 
+            // An eager load offers the region of a job still waiting for
+            // job_ready, as the engine slot's FIFOs can.
+            if (!load_target && traffic.eager_load && job_presented && options_.tamper != "no_eager")
+                load_target = segment.visits[next];
             if (!load_presented && load_target && !chance(traffic.load_idle)) {
                 load_presented = true;
                 load_visit = load_target;
@@ -421,9 +431,21 @@ void Bench::run(Segment &segment)
                             (tile_word(load_target->stimulus.region, index + 1) << 18);
             }
             top_->load_valid = load_presented;
+            eager_offers += load_presented && std::find(in_flight.begin(), in_flight.end(), load_visit) == in_flight.end();
             top_->load_data = load_presented ? load_word : rng_() & ((uint64_t(1) << 36) - 1);
-            top_->store_ready = !chance(traffic.store_stall) && !(options_.tamper == "stall" && visits_checked_ > 0);
-            top_->done_ready = !hold_done && !chance(traffic.done_stall);
+            // Where the traffic stalls at all, the first store beat and the
+            // completion of every job are stalled once, so each segment sees both.
+            const bool steady = options_.tamper == "no_stall";
+            Visit *first_beat = nullptr;
+            for (Visit *visit : in_flight)
+                if (visit->store_beats < store_beats_per_job) {
+                    first_beat = visit->first_store_cycle < 0 ? visit : nullptr;
+                    break;
+                }
+            const bool first_offer = !in_flight.empty() && in_flight.front()->done_presented == 0;
+            top_->store_ready = (steady || (!chance(traffic.store_stall) && !(traffic.store_stall > 0 && first_beat))) &&
+                                !(options_.tamper == "stall" && visits_checked_ > 0);
+            top_->done_ready = !hold_done && (steady || (!chance(traffic.done_stall) && !(traffic.done_stall > 0 && first_offer)));
         }
         top_->clk = 0;
         top_->eval();
@@ -455,6 +477,10 @@ void Bench::run(Segment &segment)
             } else if (tamper == "third_job" && job_presented && !seen.job_ready && in_flight.size() == 2 &&
                        in_flight.front()->store_beats < store_beats_per_job)
                 seen.job_ready = tampered_ = true;
+            else if (tamper == "early_load" && load_presented && next < segment.visits.size() &&
+                     load_visit == segment.visits[next] &&
+                     job_presented && !seen.job_ready)
+                seen.load_ready = tampered_ = true;
             else if (tamper == "assertion" && visits_checked_ > 0) {
                 context_->gotError(true);
                 tampered_ = true;
@@ -517,8 +543,13 @@ void Bench::run(Segment &segment)
             if (held > 2)
                 violation(violations, counts, "assert.two_jobs",
                           format("job accepted with %ld jobs holding a tile buffer", held));
+            overlapped += held == 2;
         }
         if (load_fire) {
+            if (std::find(in_flight.begin(), in_flight.end(), load_visit) == in_flight.end())
+                violation(violations, counts, "assert.load_without_job",
+                          format("load beat %d of %s taken before its job", load_visit->load_beats,
+                                 load_visit->stimulus.name.c_str()));
             if (++load_visit->load_beats == load_beats_per_job)
                 load_visit->load_end_cycle = cycle_;
             load_presented = false;
@@ -534,6 +565,8 @@ void Bench::run(Segment &segment)
             evaluate(*done_target, segment.name);
         }
         store_stalled = !in_reset && seen.store_valid && !store_ready;
+        store_stalls += store_stalled;
+        done_stalls += !in_reset && seen.done_valid && !done_ready;
         store_held = seen.store_data;
         done_stalled = !in_reset && seen.done_valid && !done_ready;
         done_held = seen.done;
@@ -558,9 +591,41 @@ void Bench::run(Segment &segment)
     for (Visit *visit : segment.visits)
         if (!visit->finished && !visit->abandoned)
             checks_.expect("rtl.completed", false, visit->stimulus.name, "no completion");
+
+    // After a stuck segment the engine still holds its jobs. Reset it
+    // unchecked, so the next segment starts clean.
+    if (counts["rtl.progress"] > 0) {
+        top_->rst = 1;
+        top_->job_valid = top_->load_valid = 0;
+        for (int k = 0; k < 8; k++) {
+            top_->clk = 0;
+            top_->eval();
+            top_->clk = 1;
+            top_->eval();
+            cycle_++;
+        }
+        top_->rst = 0;
+    }
     for (const char *check : assertions)
         checks_.expect(check, counts[check] == 0, segment.name,
                        counts[check] ? format("%ld violations, first at %s", counts[check], violations[check].c_str()) : "");
+
+    // the traffic the segment was meant to make
+    const long kept = std::count_if(segment.visits.begin(), segment.visits.end(),
+                                    [](const Visit *visit) { return !visit->abandoned; });
+    if (!segment.resets.empty())
+        checks_.expect("coverage.reset", next_reset == segment.resets.size(), segment.name,
+                       format("%zu of %zu resets happened", next_reset, segment.resets.size()));
+    if (traffic.overlap && kept >= 2)
+        checks_.expect("coverage.overlap", overlapped > 0, segment.name,
+                       "no job was accepted while another held a tile buffer");
+    if (traffic.eager_load && kept >= 2)
+        checks_.expect("coverage.eager_load", eager_offers > 0, segment.name,
+                       "no load beat was offered ahead of its job");
+    if (traffic.store_stall > 0 && kept >= 1)
+        checks_.expect("coverage.stall", store_stalls > 0, segment.name, "no store beat was stalled");
+    if (traffic.done_stall > 0 && kept >= 1)
+        checks_.expect("coverage.stall", done_stalls > 0, segment.name, "no completion was stalled");
 }
 
 void Bench::evaluate(Visit &visit, const std::string &segment)
@@ -750,7 +815,8 @@ int parse(int argc, char **argv, Options &options)
                                               "passes", "overflows", "id", "scenario"};
     static const char *const tampers[] = {"", "ready_in_reset", "valid_in_reset", "store_without_job",
                                           "done_without_job", "early_done", "hold", "third_job", "assertion",
-                                          "stall"};
+                                          "stall", "no_reset", "no_overlap", "no_stall", "no_eager",
+                                          "early_load"};
     if (std::find_if(std::begin(corruptions), std::end(corruptions),
                      [&](const char *name) { return options.corrupt == name; }) == std::end(corruptions) ||
         std::find_if(std::begin(tampers), std::end(tampers),
@@ -775,12 +841,14 @@ int main(int argc, char **argv)
     Traffic sequential;
     sequential.overlap = false;
     Traffic back_to_back;
+    back_to_back.eager_load = true;
     Traffic stalls;
     stalls.job_idle = 0.3;
     stalls.load_idle = 0.5;
     stalls.store_stall = 0.7;
     stalls.done_stall = 0.7;
     Traffic bursty;
+    bursty.eager_load = true;
     bursty.load_idle = 0.05;
     bursty.store_stall = 0.2;
     bursty.done_stall = 0.95;
