@@ -221,42 +221,46 @@ def dome_per_tile(width, height, background=50, height_above=100, radius=24):
     return frame
 
 
-def hook_positions(per_tile=300):
-    """Hook anchors (x, y) in tile coordinates, one anti-raster push each.
+# second 150 and the 200 of a hook, relative to its anchor 150
+HOOK_SHAPES = {
+    "SW": ((-1, 1), (1, 1)),
+    "E": ((1, 0), (-1, 1)),
+    "SE": ((1, 1), (-1, 1)),
+}
 
-    A hook is a 150 at (x, y), a 150 at (x - 1, y + 1) and a 200 at
-    (x + 1, y + 1). Only the anti-raster pass lifts (x, y), and its queue
-    test then pushes it for its lower-left neighbour. Rows of hooks shift
-    by one pixel so that the anchors cover every sub-queue (x + 1) mod 8,
-    and every hook stays two pixels clear of the tile edges.
+
+def hook_layout(band_pairs=7):
+    """Hooks (x, y, shape) in tile coordinates, 322 for seven band pairs.
+
+    A hook is a 150 anchor, a second 150 beside it and a 200 below. Only
+    the anti-raster pass lifts the anchor, and its queue test then pushes it
+    for the second 150. Anchors sit at region x (x + 1) = 0, 4 or 1 mod 8, so
+    the scan fills sub-queues 0, 4 and 1 and drops the rest. The second 150
+    lies SW, SE or E of the anchor, so drain pushes go to sub-queues 5, 3 and
+    2, which stay short, and every drop happens in an anti-raster pass.
     """
-    anchors = []
-    band = 0
-    while len(anchors) < per_tile:
+    hooks = []
+    for band in range(2 * band_pairs):
         y = 2 + 3 * band
-        x = 3 + band % 4
-        while x + 1 <= TILE_WIDTH - 3 and len(anchors) < per_tile:
-            anchors.append((x, y))
-            x += 4
-        band += 1
-    if 2 + 3 * (band - 1) + 1 > TILE_HEIGHT - 3:
-        raise ValueError("hooks do not fit in a tile")
-    return anchors
+        if band % 2 == 0:
+            for region_x in range(4, 126, 4):
+                hooks.append((region_x - 1, y, "SW" if region_x % 8 == 0 else "SE"))
+        else:
+            for region_x in range(9, 126, 8):
+                hooks.append((region_x - 1, y, "E"))
+    return hooks
 
 
-def draw_hooks(frame, left, top, anchors):
-    for x, y in anchors:
-        frame.set(left + x, top + y, 150)
-        frame.set(left + x - 1, top + y + 1, 150)
-        frame.set(left + x + 1, top + y + 1, 200)
-
-
-def hooks(width, height, per_tile=300):
+def hooks(width, height):
     frame = Frame(width, height)
-    anchors = hook_positions(per_tile)
+    layout = hook_layout()
     for top in range(0, height - TILE_HEIGHT + 1, TILE_HEIGHT):
         for left in range(0, width - TILE_WIDTH + 1, TILE_WIDTH):
-            draw_hooks(frame, left, top, anchors)
+            for x, y, shape in layout:
+                (second_x, second_y), (bright_x, bright_y) = HOOK_SHAPES[shape]
+                frame.set(left + x, top + y, 150)
+                frame.set(left + x + second_x, top + y + second_y, 150)
+                frame.set(left + x + bright_x, top + y + bright_y, 200)
     return frame
 
 
@@ -341,7 +345,7 @@ def small_cases():
     add("r3_dome_per_tile_512x256", dome_per_tile(512, 256),
         "R3: one dome per tile raises every ring, still rated", offset=30)
     add("r4_hooks_256x128", hooks(256, 128),
-        "R4: 300 anti-raster pushes per tile overflow the queue", offset=60)
+        "R4: 322 anti-raster pushes per tile overflow the queue, the drains drop none", offset=60)
     add("r6_border_flat_384x192", Frame(384, 192, 200),
         "R6: border clearing next to unvisited tiles needs no queue", mode="border")
     mask, marker = bands(768, 192)
