@@ -23,7 +23,7 @@ minutes and not hours.
 | Group | Basis of the expected result |
 |---|---|
 | Hand frames (ramps, a valley, saturating subtraction, R1 pairs, plateaus joined only through diagonal gaps, border clearing with a residue of 155 and 255, clamping, ramps across tile borders) | typed in, each run through `reconstruct` hybrid, `reconstruct` iterate and `tiles` |
-| Every manifest case in `tests/cases/cases.tsv` | an independent bucket-queue reconstruction in the runner, J <= I, J >= min(marker, I), reconstructing from the result gives the result, residue = I - J, hybrid = iterate = `--algorithm both`, `tiles` equal to the whole frame and a consistent report under wavefront, free and sequential dispatch, one engine with one buffer, and lines twenty times faster |
+| Every manifest case in `tests/cases/cases.tsv` | an independent bucket-queue reconstruction in the runner, J <= I, J >= min(marker, I), reconstructing from the result gives the result, residue = I - J, hybrid = iterate = `--algorithm both`, `tiles` equal to the whole frame and a consistent report under wavefront, free and sequential dispatch, one engine with one buffer, and lines forty times faster |
 | Review cases | R1 pairs settle at 10, R2 has no revisit and no pop, R3 and the band frame are rated under wavefront dispatch, R4 gives exactly 5 passes, 390 overflows and 644 pops a tile, R6 needs no pop |
 | `visit` regions | typed-in results, flags and counts for R1, one hook, R4, R6, each neighbour flag alone, a ring that rises without raising its halo, a ring that does not rise next to a raisable halo, and every side flagged; the runner's own reconstruction and flag rule for three random regions; halo never written and cycles at least passes x 8192 + pops in every region |
 | Input errors | exit status 2 with a message for missing, ASCII, 16-bit and truncated PGM files, a host marker of another size or missing, unknown options, modes and commands, and a short region file |
