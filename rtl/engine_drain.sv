@@ -10,83 +10,96 @@ module engine_drain (
   input  logic             clk,
   input  logic             rst,
   input  logic             pop_valid,
-  input  logic [14:0]      pop_location,
+  input  logic [13:0]      pop_location,
   output logic [8:0][9:0]  read_address,
   input  logic [8:0][17:0] read_data,
   output logic [8:0][9:0]  write_address,
   output logic [8:0][8:0]  write_low,
   output logic [8:0]       write_enable,
   output logic [7:0]       push_valid,
-  output logic [7:0][14:0] push_location,
-  output logic             busy
+  output logic [7:0][13:0] push_location,
+  output logic             busy,
+  output logic             clear_next
 );
 
-  // Location of a region pixel: {y / 3, y mod 3, x / 3, x mod 3}
-  function automatic logic [9:0] row_base(input logic [4:0] block);
-    row_base = '0;
-    for (int k = 0; k < 23; k++)
-      if (block == 5'(k))
-        row_base = 10'(k * 44);
-  endfunction
-
+  // A location is {bank word address, y mod 3, x mod 3}. Moving one pixel
+  // changes the word address by 1 across a column phase wrap and by 44 across
+  // a row phase wrap.
   function automatic logic [1:0] phase_add(input logic [1:0] phase, input int delta);
     phase_add = 2'((int'(phase) + delta + 3) % 3);
   endfunction
 
+  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
+    for (int bank = 0; bank < 9; bank++)
+      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
+  endfunction
+
+  function automatic logic [9:0] word_offset(input logic [1:0] row_phase, input logic [1:0] column_phase,
+                                             input int dx, input int dy);
+    int offset;
+    offset = 0;
+    if (dx == 1 && column_phase == 2'd2)
+      offset += 1;
+    if (dx == -1 && column_phase == 2'd0)
+      offset -= 1;
+    if (dy == 1 && row_phase == 2'd2)
+      offset += 44;
+    if (dy == -1 && row_phase == 2'd0)
+      offset -= 44;
+    word_offset = 10'(offset);
+  endfunction
+
   // neighbour of p in direction 0 N, 1 NE, 2 E, 3 SE, 4 S, 5 SW, 6 W, 7 NW
-  function automatic logic [14:0] neighbour(input logic [14:0] location, input int direction);
-    logic [4:0] row_block;
+  function automatic logic [13:0] neighbour(input logic [13:0] location, input int direction);
+    logic [9:0] address;
     logic [1:0] row_phase, column_phase;
-    logic [5:0] column_block;
     int dx, dy;
-    {row_block, row_phase, column_block, column_phase} = location;
+    {address, row_phase, column_phase} = location;
     dx = (direction >= 1 && direction <= 3) ? 1 : (direction >= 5) ? -1 : 0;
     dy = (direction == 0 || direction == 1 || direction == 7) ? -1 : (direction >= 3 && direction <= 5) ? 1 : 0;
-    if (dx == 1 && column_phase == 2'd2)
-      column_block = column_block + 6'd1;
-    if (dx == -1 && column_phase == 2'd0)
-      column_block = column_block - 6'd1;
-    if (dy == 1 && row_phase == 2'd2)
-      row_block = row_block + 5'd1;
-    if (dy == -1 && row_phase == 2'd0)
-      row_block = row_block - 5'd1;
-    neighbour = {row_block, phase_add(row_phase, dy), column_block, phase_add(column_phase, dx)};
+    neighbour = {address + word_offset(row_phase, column_phase, dx, dy),
+                 phase_add(row_phase, dy), phase_add(column_phase, dx)};
+  endfunction
+
+  // word addresses x / 3 = 0 and x / 3 = 42 in a row of 44
+  function automatic logic row_start(input logic [9:0] address);
+    row_start = 1'b0;
+    for (int row = 0; row < 22; row++)
+      if (address == 10'(row * 44))
+        row_start = 1'b1;
+  endfunction
+
+  function automatic logic row_end(input logic [9:0] address);
+    row_end = 1'b0;
+    for (int row = 0; row < 22; row++)
+      if (address == 10'(row * 44 + 42))
+        row_end = 1'b1;
   endfunction
 
   // D1 window addresses and per-bank roles
-  logic [4:0] p_row_block;
+  logic [9:0] p_address;
   logic [1:0] p_row_phase, p_column_phase;
-  logic [5:0] p_column_block;
-  logic [9:0] base_minus, base_zero, base_plus;
   logic       first_column, last_column, first_row, last_row;
   logic [8:0] center, testable;
 
-  assign {p_row_block, p_row_phase, p_column_block, p_column_phase} = pop_location;
-  assign base_minus = row_base(p_row_block - 5'd1);
-  assign base_zero = row_base(p_row_block);
-  assign base_plus = row_base(p_row_block + 5'd1);
-  assign first_column = p_column_block == 6'd0 && p_column_phase == 2'd1;
-  assign last_column = p_column_block == 6'd42 && p_column_phase == 2'd2;
-  assign first_row = p_row_block == 5'd0 && p_row_phase == 2'd1;
-  assign last_row = p_row_block == 5'd21 && p_row_phase == 2'd1;
+  assign {p_address, p_row_phase, p_column_phase} = pop_location;
+  assign first_column = p_column_phase == 2'd1 && row_start(p_address);
+  assign last_column = p_column_phase == 2'd2 && row_end(p_address);
+  assign first_row = p_row_phase == 2'd1 && p_address < 10'd44;
+  assign last_row = p_row_phase == 2'd1 && p_address >= 10'd924;
 
   always_comb begin
     for (int bank = 0; bank < 9; bank++) begin
       logic [1:0] x, y;
       logic       left, right, up, down;
-      logic [9:0] row_address;
-      logic [5:0] column_address;
       x = 2'(bank % 3);
       y = 2'(bank / 3);
       right = x == phase_add(p_column_phase, 1);
       left = x == phase_add(p_column_phase, -1);
       down = y == phase_add(p_row_phase, 1);
       up = y == phase_add(p_row_phase, -1);
-      row_address = (y == 2'd0 && p_row_phase == 2'd2) ? base_plus :
-                    (y == 2'd2 && p_row_phase == 2'd0) ? base_minus : base_zero;
-      column_address = (x == 2'd0 && p_column_phase == 2'd2) ? p_column_block + 6'd1 :
-                       (x == 2'd2 && p_column_phase == 2'd0) ? p_column_block - 6'd1 : p_column_block;
-      read_address[bank] = row_address + 10'(column_address);
+      read_address[bank] = p_address + word_offset(p_row_phase, p_column_phase,
+                                                   right ? 1 : left ? -1 : 0, down ? 1 : up ? -1 : 0);
       center[bank] = !left && !right && !up && !down;
       testable[bank] = !center[bank] && !(left && first_column) && !(right && last_column) &&
                        !(up && first_row) && !(down && last_row);
@@ -95,7 +108,7 @@ module engine_drain (
 
   // pipeline registers
   logic             d2_valid, d3_valid, d4_valid;
-  logic [14:0]      d2_location, d3_location;
+  logic [13:0]      d2_location, d3_location;
   logic [8:0][9:0]  d2_address, d3_address, d4_address, w1_address;
   logic [8:0]       d2_center, d3_center, d2_testable, d3_testable;
   logic [8:0]       d4_raise, w1_raise;
@@ -145,15 +158,15 @@ module engine_drain (
   end
 
   // D4 push targets, in direction order
-  logic [7:0][14:0] d4_neighbour;
+  logic [7:0][13:0] d4_neighbour;
   logic [7:0][8:0]  d4_direction_bank;
 
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < 8; direction++) begin
-      logic [14:0] q;
+      logic [13:0] q;
       q = neighbour(d3_location, direction);
       d4_neighbour[direction] <= q;
-      d4_direction_bank[direction] <= 9'b1 << (q[9:8] * 3 + q[1:0]);
+      d4_direction_bank[direction] <= bank_bit(q[3:2], q[1:0]);
     end
   end
 
@@ -199,6 +212,7 @@ module engine_drain (
   end
 
   assign busy = pop_valid || d2_valid || d3_valid || d4_valid;
+  assign clear_next = !pop_valid && !d2_valid && !d3_valid;
 
 `ifndef SYNTHESIS
   // J only rises, so the newest matching set also has the largest J and the

@@ -15,6 +15,11 @@ module engine_load (
   output logic [1:0][7:0][7:0] entry_j
 );
 
+  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
+    for (int bank = 0; bank < 9; bank++)
+      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
+  endfunction
+
   logic       beat;
   logic [6:0] pair, row;
   logic [1:0] column_phase, row_phase;
@@ -60,14 +65,14 @@ module engine_load (
 
   // bank writes, one cycle after the beat
   logic [1:0]  odd_phase;
-  logic [3:0]  even_bank, odd_bank;
+  logic [8:0]  even_bank, odd_bank;
   logic [9:0]  even_address, odd_address;
   logic [17:0] even_word, odd_word;
 
   always_comb begin
     odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
-    even_bank = 4'(row_phase) * 4'd3 + 4'(column_phase);
-    odd_bank = 4'(row_phase) * 4'd3 + 4'(odd_phase);
+    even_bank = bank_bit(row_phase, column_phase);
+    odd_bank = bank_bit(row_phase, odd_phase);
     even_address = row_base + 10'(column_block);
     odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
     // raised and spare always start at 0, whatever the load words carry
@@ -77,9 +82,9 @@ module engine_load (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 9; bank++) begin
-      write_enable[bank] <= beat && (4'(bank) == even_bank || 4'(bank) == odd_bank);
-      write_address[bank] <= 4'(bank) == odd_bank ? odd_address : even_address;
-      write_data[bank] <= 4'(bank) == odd_bank ? odd_word : even_word;
+      write_enable[bank] <= beat && (even_bank[bank] || odd_bank[bank]);
+      write_address[bank] <= odd_bank[bank] ? odd_address : even_address;
+      write_data[bank] <= odd_bank[bank] ? odd_word : even_word;
     end
     write_buffer <= buffer;
     if (rst)

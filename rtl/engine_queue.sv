@@ -8,22 +8,22 @@ module engine_queue (
   input  logic            restart,
   input  logic            pop_enable,
   output logic            popped_valid,
-  output logic [14:0]     popped_location,
+  output logic [13:0]     popped_location,
   output logic            empty,
+  output logic            empty_next,
   input  logic [7:0]      push_valid,
-  input  logic [7:0][14:0] push_location,
+  input  logic [7:0][13:0] push_location,
   output logic [7:0]      push_dropped
 );
 
   logic [7:0][4:0]  head, tail;
   logic [7:0][5:0]  count;
   logic [7:0]       occupied, pop, accept;
-  logic [7:0][14:0] head_entry;
-  logic [2:0]       start;
+  logic [7:0][13:0] head_entry;
 
   // storage
   for (genvar sub = 0; sub < 8; sub++) begin : subqueues
-    logic [14:0] storage [32];
+    logic [13:0] storage [32];
 
     always_ff @(posedge clk)
       if (accept[sub])
@@ -32,20 +32,25 @@ module engine_queue (
     assign head_entry[sub] = storage[head[sub]];
   end
 
-  // D0 round robin pick
-  logic [7:0]  chosen;
-  logic [2:0]  chosen_index;
-  logic [14:0] chosen_entry;
+  // D0 round robin pick: the first occupied sub-queue at or after start, else
+  // the first occupied one. later holds the sub-queues at or after start.
+  logic [7:0]  later, chosen, early_first, later_first;
+  logic [13:0] chosen_entry;
 
   always_comb begin
-    chosen = '0;
-    chosen_index = start;
-    for (int step = 7; step >= 0; step--) begin
-      if (occupied[3'(start + 3'(step))]) begin
-        chosen = 8'b1 << 3'(start + 3'(step));
-        chosen_index = 3'(start + 3'(step));
+    logic [7:0] waiting;
+    waiting = occupied & later;
+    for (int sub = 0; sub < 8; sub++) begin
+      early_first[sub] = occupied[sub];
+      later_first[sub] = waiting[sub];
+      for (int prior = 0; prior < sub; prior++) begin
+        if (occupied[prior])
+          early_first[sub] = 1'b0;
+        if (waiting[prior])
+          later_first[sub] = 1'b0;
       end
     end
+    chosen = waiting != 8'd0 ? later_first : early_first;
     chosen_entry = '0;
     for (int sub = 0; sub < 8; sub++)
       if (chosen[sub])
@@ -53,6 +58,14 @@ module engine_queue (
   end
 
   assign empty = occupied == 8'd0;
+
+  // empty in the next cycle with nothing popped in this one
+  always_comb begin
+    empty_next = pop == 8'd0;
+    for (int sub = 0; sub < 8; sub++)
+      if (accept[sub] || count[sub] > 6'd1 || (count[sub] == 6'd1 && !pop[sub]))
+        empty_next = 1'b0;
+  end
   assign pop = pop_enable ? chosen : 8'd0;
 
   // a full sub-queue is full for the whole cycle, even if D0 pops it
@@ -68,7 +81,7 @@ module engine_queue (
       tail <= '0;
       count <= '0;
       occupied <= '0;
-      start <= '0;
+      later <= 8'hFF;
       popped_valid <= 1'b0;
     end else begin
       for (int sub = 0; sub < 8; sub++) begin
@@ -79,10 +92,12 @@ module engine_queue (
         count[sub] <= count[sub] + 6'(accept[sub]) - 6'(pop[sub]);
         occupied[sub] <= accept[sub] || count[sub] > 6'd1 || (count[sub] == 6'd1 && !pop[sub]);
       end
-      if (restart)
-        start <= '0;
+      // after popping s the search starts at s + 1
+      if (restart || pop[7])
+        later <= 8'hFF;
       else if (pop != 8'd0)
-        start <= chosen_index + 3'd1;
+        for (int sub = 0; sub < 8; sub++)
+          later[sub] <= (pop & ((8'd1 << sub) - 8'd1)) != 8'd0;
       popped_valid <= pop != 8'd0;
     end
     popped_location <= chosen_entry;

@@ -37,6 +37,11 @@ module engine_ring (
     end
   endfunction
 
+  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
+    for (int bank = 0; bank < 9; bank++)
+      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
+  endfunction
+
   // sweeps: 0 north (halo row 0), 1 south (row 65), 2 west (column 0), 3 east (column 129)
   function automatic cursor_t halo_start(input logic [1:0] sweep);
     case (sweep)
@@ -82,8 +87,8 @@ module engine_ring (
 
   always_ff @(posedge clk) begin
     logic [8:0] halo_bit, ring_bit;
-    halo_bit = 9'b1 << (halo.row_phase * 3 + halo.column_phase);
-    ring_bit = 9'b1 << (ring.row_phase * 3 + ring.column_phase);
+    halo_bit = bank_bit(halo.row_phase, halo.column_phase);
+    ring_bit = bank_bit(ring.row_phase, ring.column_phase);
 
     for (int bank = 0; bank < 9; bank++)
       read_address[bank] <= (walking && halo_bit[bank] ? halo.address : 10'd0) |

@@ -20,7 +20,7 @@ module engine_scan (
   output logic [8:0]       write_enable,
   output logic             push_valid,
   output logic [2:0]       push_subqueue,
-  output logic [14:0]      push_location
+  output logic [13:0]      push_location
 );
 
   // A column is {x / 3, x mod 3}, a row is {y / 3, y mod 3, bank word base}.
@@ -82,146 +82,178 @@ module engine_scan (
   endfunction
 
   function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
-    bank_bit = 9'b1 << (row_phase * 3 + column_phase);
+    for (int bank = 0; bank < 9; bank++)
+      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
   endfunction
 
   function automatic logic [7:0] max8(input logic [7:0] a, input logic [7:0] b);
     max8 = a > b ? a : b;
   endfunction
 
-  // Walker. It holds the slot that S0 presents next.
-  logic       walking, back;
-  logic [6:0] index;
-  logic [5:0] line;
-  column_t    c_column, a_column;
-  row_t       c_row, a_row;
+  // Walker. The cursor is the slot that S0 presents next.
+  typedef struct packed {
+    logic       back;
+    logic [6:0] index;
+    logic [5:0] line;
+    column_t    c_column, a_column;
+    row_t       c_row, a_row;
+  } cursor_t;
 
-  logic       slot_go;
-  logic       slot_back;
-  logic [6:0] slot_index;
-  logic [5:0] slot_line;
-  column_t    slot_c_column, slot_a_column;
-  row_t       slot_c_row, slot_a_row;
+  // the five words a slot can read, and what the later stages need of it
+  typedef struct packed {
+    logic [4:0][9:0] address;
+    logic [4:0][8:0] select;
+    logic [6:0]      index;
+    logic [5:0]      line;
+    logic [13:0]     location;
+  } words_t;
 
-  always_comb begin
-    slot_go = start || walking;
-    slot_back = start ? mirror : back;
-    slot_index = start ? 7'd0 : index;
-    slot_line = start ? 6'd0 : line;
-    slot_c_column = start ? position(1, mirror) : c_column;
-    slot_a_column = start ? position(3, mirror) : a_column;
-    slot_c_row = start ? (mirror ? row_of(64) : row_of(1)) : c_row;
-    slot_a_row = start ? (mirror ? row_of(65) : row_of(0)) : a_row;
-  end
+  // the same reads per bank
+  typedef struct packed {
+    logic [8:0][9:0] address;
+    logic [4:0][8:0] select;
+    logic [6:0]      index;
+    logic [5:0]      line;
+    logic [13:0]     location;
+    logic [9:0]      p_address;
+  } slot_t;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      walking <= 1'b0;
-    end else if (slot_go) begin
-      back <= slot_back;
-      if (slot_index == 7'd127) begin
-        walking <= slot_line != 6'd63;
-        index <= '0;
-        line <= slot_line + 6'd1;
-        c_column <= position(1, slot_back);
-        a_column <= position(3, slot_back);
-        c_row <= row_step(slot_c_row, slot_back);
-        a_row <= slot_c_row;
-      end else begin
-        walking <= 1'b1;
-        index <= slot_index + 7'd1;
-        line <= slot_line;
-        c_column <= column_step(slot_c_column, slot_back);
-        a_column <= column_step(slot_a_column, slot_back);
-        c_row <= slot_c_row;
-        a_row <= slot_a_row;
-      end
-    end
-  end
+  function automatic cursor_t first_cursor(input logic back);
+    first_cursor.back = back;
+    first_cursor.index = '0;
+    first_cursor.line = '0;
+    first_cursor.c_column = position(1, back);
+    first_cursor.a_column = position(3, back);
+    first_cursor.c_row = back ? row_of(64) : row_of(1);
+    first_cursor.a_row = back ? row_of(65) : row_of(0);
+  endfunction
 
-  // S0: bank addresses of the slot's reads. Every slot reads p (word C) and the
-  // lead row at i + 2 (word A). Slot 127 also reads the row at i = 0 and i = 2
-  // and the next row's halo at i = 0, slot 128 reads the row at i = 1 as word A.
-  logic [8:0]      s0_select_c, s0_select_a, s0_select_halo, s0_select_second, s0_select_next;
-  logic            s0_valid;
-  logic [6:0]      s0_index;
-  logic [5:0]      s0_line;
-  logic [14:0]     s0_location;
-  logic [9:0]      s0_address;
-
-  always_ff @(posedge clk) begin
-    logic [9:0]  c_address, a_address, halo_address, second_address, next_address;
-    logic [8:0]  c_bit, a_bit, halo_bit, second_bit, next_bit;
-    logic        at_127, at_128;
-    logic [1:0]  next_phase;
-    logic [9:0]  next_base;
-    column_t     column_0, column_1, column_2;
-
-    at_127 = slot_index == 7'd126;
-    at_128 = slot_index == 7'd127;
-    if (!slot_back) begin
-      next_phase = slot_c_row.phase == 2'd2 ? 2'd0 : slot_c_row.phase + 2'd1;
-      next_base = slot_c_row.phase == 2'd2 ? slot_c_row.base + 10'd44 : slot_c_row.base;
+  function automatic cursor_t next_cursor(input cursor_t cursor);
+    next_cursor = cursor;
+    if (cursor.index == 7'd127) begin
+      next_cursor.index = '0;
+      next_cursor.line = cursor.line + 6'd1;
+      next_cursor.c_column = position(1, cursor.back);
+      next_cursor.a_column = position(3, cursor.back);
+      next_cursor.c_row = row_step(cursor.c_row, cursor.back);
+      next_cursor.a_row = cursor.c_row;
     end else begin
-      next_phase = slot_c_row.phase == 2'd0 ? 2'd2 : slot_c_row.phase - 2'd1;
-      next_base = slot_c_row.phase == 2'd0 ? slot_c_row.base - 10'd44 : slot_c_row.base;
+      next_cursor.index = cursor.index + 7'd1;
+      next_cursor.c_column = column_step(cursor.c_column, cursor.back);
+      next_cursor.a_column = column_step(cursor.a_column, cursor.back);
     end
-    column_0 = position(0, slot_back);
-    column_1 = position(1, slot_back);
-    column_2 = position(2, slot_back);
+  endfunction
 
-    c_address = slot_c_row.base + 10'(slot_c_column.block);
-    c_bit = bank_bit(slot_c_row.phase, slot_c_column.phase);
+  // Every slot reads p (word C) and the lead row at i + 2 (word A). Slot 127
+  // also reads the row at i = 0 and i = 2 and the next row's halo at i = 0, and
+  // slot 128 reads the row at i = 1 as its word A.
+  function automatic words_t slot_words(input cursor_t cursor);
+    logic       at_127, at_128;
+    logic [1:0] next_phase;
+    logic [9:0] next_base;
+    column_t    column_0, column_1, column_2;
+
+    at_127 = cursor.index == 7'd126;
+    at_128 = cursor.index == 7'd127;
+    {next_phase, next_base} = 12'(row_step(cursor.c_row, cursor.back));
+    column_0 = position(0, cursor.back);
+    column_1 = position(1, cursor.back);
+    column_2 = position(2, cursor.back);
+
+    slot_words.address[0] = cursor.c_row.base + 10'(cursor.c_column.block);
+    slot_words.select[0] = bank_bit(cursor.c_row.phase, cursor.c_column.phase);
     if (at_128) begin
-      a_address = slot_c_row.base + 10'(column_1.block);
-      a_bit = bank_bit(slot_c_row.phase, column_1.phase);
+      slot_words.address[1] = cursor.c_row.base + 10'(column_1.block);
+      slot_words.select[1] = bank_bit(cursor.c_row.phase, column_1.phase);
     end else begin
-      a_address = slot_a_row.base + 10'(slot_a_column.block);
-      a_bit = bank_bit(slot_a_row.phase, slot_a_column.phase);
+      slot_words.address[1] = cursor.a_row.base + 10'(cursor.a_column.block);
+      slot_words.select[1] = bank_bit(cursor.a_row.phase, cursor.a_column.phase);
     end
-    halo_address = slot_c_row.base + 10'(column_0.block);
-    halo_bit = at_127 ? bank_bit(slot_c_row.phase, column_0.phase) : 9'd0;
-    second_address = slot_c_row.base + 10'(column_2.block);
-    second_bit = at_127 ? bank_bit(slot_c_row.phase, column_2.phase) : 9'd0;
-    next_address = next_base + 10'(column_0.block);
-    next_bit = at_127 ? bank_bit(next_phase, column_0.phase) : 9'd0;
+    slot_words.address[2] = cursor.c_row.base + 10'(column_0.block);
+    slot_words.select[2] = at_127 ? bank_bit(cursor.c_row.phase, column_0.phase) : 9'd0;
+    slot_words.address[3] = cursor.c_row.base + 10'(column_2.block);
+    slot_words.select[3] = at_127 ? bank_bit(cursor.c_row.phase, column_2.phase) : 9'd0;
+    slot_words.address[4] = next_base + 10'(column_0.block);
+    slot_words.select[4] = at_127 ? bank_bit(next_phase, column_0.phase) : 9'd0;
+    slot_words.index = cursor.index;
+    slot_words.line = cursor.line;
+    slot_words.location = {slot_words.address[0], cursor.c_row.phase, cursor.c_column.phase};
+  endfunction
 
-    for (int bank = 0; bank < 9; bank++)
-      read_address[bank] <= (c_bit[bank] ? c_address : 10'd0) | (a_bit[bank] ? a_address : 10'd0) |
-                            (halo_bit[bank] ? halo_address : 10'd0) |
-                            (second_bit[bank] ? second_address : 10'd0) |
-                            (next_bit[bank] ? next_address : 10'd0);
-    s0_select_c <= c_bit;
-    s0_select_a <= a_bit;
-    s0_select_halo <= halo_bit;
-    s0_select_second <= second_bit;
-    s0_select_next <= next_bit;
-    s0_index <= slot_index;
-    s0_line <= slot_line;
-    s0_location <= {slot_c_row.block, slot_c_row.phase, slot_c_column};
-    s0_address <= c_address;
-    s0_valid <= slot_go && !rst;
-    if (!slot_go || rst)
-      read_address <= '0;
+  function automatic slot_t slot_banks(input words_t words);
+    for (int bank = 0; bank < 9; bank++) begin
+      slot_banks.address[bank] = '0;
+      for (int word = 0; word < 5; word++)
+        if (words.select[word][bank])
+          slot_banks.address[bank] = slot_banks.address[bank] | words.address[word];
+    end
+    slot_banks.select = words.select;
+    slot_banks.index = words.index;
+    slot_banks.line = words.line;
+    slot_banks.location = words.location;
+    slot_banks.p_address = words.address[0];
+  endfunction
+
+  // The walker runs two slots ahead of S0: the cursor, then the slot's word
+  // addresses, then the per-bank addresses in S0. A start loads constants into
+  // all three, so a pass can follow the drain's last cycle without a gap and
+  // every adder here is fed by registers only.
+  localparam slot_t   RASTER_SLOT = slot_banks(slot_words(first_cursor(1'b0)));
+  localparam slot_t   MIRROR_SLOT = slot_banks(slot_words(first_cursor(1'b1)));
+  localparam words_t  RASTER_WORDS = slot_words(next_cursor(first_cursor(1'b0)));
+  localparam words_t  MIRROR_WORDS = slot_words(next_cursor(first_cursor(1'b1)));
+  localparam cursor_t RASTER_CURSOR = next_cursor(next_cursor(first_cursor(1'b0)));
+  localparam cursor_t MIRROR_CURSOR = next_cursor(next_cursor(first_cursor(1'b1)));
+
+  cursor_t cursor;
+  words_t  words;
+  slot_t   s0;
+  logic    cursor_valid, words_valid, s0_valid;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      s0 <= mirror ? MIRROR_SLOT : RASTER_SLOT;
+      words <= mirror ? MIRROR_WORDS : RASTER_WORDS;
+      cursor <= mirror ? MIRROR_CURSOR : RASTER_CURSOR;
+    end else begin
+      if (words_valid)
+        s0 <= slot_banks(words);
+      else
+        s0.address <= '0;
+      words <= slot_words(cursor);
+      cursor <= next_cursor(cursor);
+    end
+    if (rst) begin
+      cursor_valid <= 1'b0;
+      words_valid <= 1'b0;
+      s0_valid <= 1'b0;
+      s0.address <= '0;
+    end else begin
+      cursor_valid <= start || (cursor_valid && !(cursor.index == 7'd127 && cursor.line == 6'd63));
+      words_valid <= start || cursor_valid;
+      s0_valid <= start || words_valid;
+    end
   end
+
+  assign read_address = s0.address;
 
   // S1, S2: EBR input and output registers
   logic            s1_valid, s2_valid;
   logic [6:0]      s1_index, s2_index;
   logic [5:0]      s1_line, s2_line;
-  logic [14:0]     s1_location, s2_location;
+  logic [13:0]     s1_location, s2_location;
   logic [9:0]      s1_address, s2_address;
   logic [8:0]      s1_bank, s2_bank;
   logic [4:0][8:0] s1_select, s2_select;
 
   always_ff @(posedge clk) begin
     s1_valid <= s0_valid && !rst;
-    s1_index <= s0_index;
-    s1_line <= s0_line;
-    s1_location <= s0_location;
-    s1_address <= s0_address;
-    s1_bank <= s0_select_c;
-    s1_select <= {s0_select_next, s0_select_second, s0_select_halo, s0_select_a, s0_select_c};
+    s1_index <= s0.index;
+    s1_line <= s0.line;
+    s1_location <= s0.location;
+    s1_address <= s0.p_address;
+    s1_bank <= s0.select[0];
+    s1_select <= s0.select;
     s2_valid <= s1_valid && !rst;
     s2_index <= s1_index;
     s2_line <= s1_line;
@@ -245,7 +277,7 @@ module engine_scan (
   logic            s3_valid;
   logic [6:0]      s3_index;
   logic [5:0]      s3_line;
-  logic [14:0]     s3_location;
+  logic [13:0]     s3_location;
   logic [9:0]      s3_address;
   logic [8:0]      s3_bank;
   logic [16:0]     c_word, a_word, second_word;
@@ -294,7 +326,7 @@ module engine_scan (
   logic        s4_raised;
   logic [2:0][7:0] s4_q_j;
   logic [2:0]  s4_q_ok, s4_q_below_i;
-  logic [14:0] s4_location;
+  logic [13:0] s4_location;
   logic [9:0]  s4_address;
   logic [8:0]  s4_bank;
   logic [2:0]  s4_subqueue;
@@ -385,7 +417,7 @@ module engine_scan (
 
   logic        s5_valid, s5_last, s5_push, s5_raised;
   logic [7:0]  s5_j;
-  logic [14:0] s5_location;
+  logic [13:0] s5_location;
   logic [9:0]  s5_address;
   logic [8:0]  s5_bank;
   logic [2:0]  s5_subqueue;

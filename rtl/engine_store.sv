@@ -14,6 +14,11 @@ module engine_store (
 
   localparam int DEPTH = 8;
 
+  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
+    for (int bank = 0; bank < 9; bank++)
+      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
+  endfunction
+
   // read issue, region (2 * pair + 1, row + 1) and its right neighbour
   logic       issuing;
   logic [5:0] pair, row;
@@ -58,29 +63,36 @@ module engine_store (
   end
 
   logic [1:0] odd_phase;
-  logic [3:0] even_bank, odd_bank;
+  logic [8:0] even_bank, odd_bank;
   logic [9:0] even_address, odd_address;
 
   always_comb begin
     odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
-    even_bank = 4'(row_phase) * 4'd3 + 4'(column_phase);
-    odd_bank = 4'(row_phase) * 4'd3 + 4'(odd_phase);
+    even_bank = bank_bit(row_phase, column_phase);
+    odd_bank = bank_bit(row_phase, odd_phase);
     even_address = row_base + 10'(column_block);
     odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
   end
 
   // addresses are registered, then the EBR input and output registers follow
-  logic [2:0][3:0] even_select, odd_select;
+  logic [2:0][8:0] even_select, odd_select;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 9; bank++)
-      read_address[bank] <= 4'(bank) == odd_bank ? odd_address : even_address;
+      read_address[bank] <= odd_bank[bank] ? odd_address : even_address;
     flight <= {flight[1:0], issue};
     even_select <= {even_select[1:0], even_bank};
     odd_select <= {odd_select[1:0], odd_bank};
     if (rst)
       flight <= '0;
   end
+
+  function automatic logic [7:0] pick(input logic [8:0] select);
+    pick = '0;
+    for (int bank = 0; bank < 9; bank++)
+      if (select[bank])
+        pick = pick | read_data[bank][7:0];
+  endfunction
 
   // output FIFO
   logic [15:0] fifo [DEPTH];
@@ -97,7 +109,7 @@ module engine_store (
 
   always_ff @(posedge clk) begin
     if (arrive)
-      fifo[fifo_write] <= {read_data[odd_select[2]][7:0], read_data[even_select[2]][7:0]};
+      fifo[fifo_write] <= {pick(odd_select[2]), pick(even_select[2])};
     if (rst) begin
       fill <= '0;
       fifo_write <= '0;

@@ -37,6 +37,7 @@ module recon_engine
   logic [1:0][15:0]    buffer_overflows;
   logic                job_pointer, load_pointer, process_pointer, store_pointer;
   phase_t              phase;
+  logic                draining;
 
   // unit connections
   logic                 load_finished, load_write_buffer;
@@ -54,25 +55,25 @@ module recon_engine
   logic [8:0]           scan_write_enable;
   logic                 scan_push;
   logic [2:0]           scan_subqueue;
-  logic [14:0]          scan_push_location;
+  logic [13:0]          scan_push_location;
 
   logic                 queue_restart, queue_pop_enable, queue_popped, queue_empty;
-  logic [14:0]          queue_location;
+  logic [13:0]          queue_location;
   logic [7:0]           queue_push, queue_dropped;
-  logic [7:0][14:0]     queue_push_location;
+  logic [7:0][13:0]     queue_push_location;
 
   logic [8:0][9:0]      drain_read_address, drain_write_address;
   logic [8:0][8:0]      drain_write_low;
   logic [8:0]           drain_write_enable;
   logic [7:0]           drain_push;
-  logic [7:0][14:0]     drain_push_location;
-  logic                 drain_busy, drain_end;
+  logic [7:0][13:0]     drain_push_location;
+  logic                 drain_busy, drain_clear_next, drain_end, queue_empty_next;
 
   logic                 ring_start, ring_finished;
   logic [7:0]           ring_flags;
   logic [8:0][9:0]      ring_read_address;
 
-  logic [8:0][9:0]      process_read_address, process_write_address;
+  logic [8:0][9:0]      process_write_address;
   logic [8:0][8:0]      process_write_low;
   logic [8:0]           process_write_enable;
   logic [1:0][8:0][17:0] buffer_read_data;
@@ -85,15 +86,19 @@ module recon_engine
     logic [8:0][17:0] write_data;
     logic [8:0][1:0]  write_lanes;
 
+    // The drain's window addresses come from an adder in D1, so they pass a
+    // single select; every other source is a register.
     always_comb
       for (int bank = 0; bank < 9; bank++) begin
+        logic [9:0] other_address;
+        other_address = processing[buffer] ? scan_read_address[bank] | ring_read_address[bank]
+                                           : store_read_address[bank];
+        read_address[bank] = draining && processing[buffer] ? drain_read_address[bank] : other_address;
         if (processing[buffer]) begin
-          read_address[bank] = process_read_address[bank];
           write_address[bank] = process_write_address[bank];
           write_data[bank] = {9'd0, process_write_low[bank]};
           write_lanes[bank] = {1'b0, process_write_enable[bank]};
         end else begin
-          read_address[bank] = store_read_address[bank];
           write_address[bank] = load_write_address[bank];
           write_data[bank] = load_write_data[bank];
           write_lanes[bank] = {2{load_write_enable[bank] && load_write_buffer == 1'(buffer)}};
@@ -115,13 +120,11 @@ module recon_engine
 
   // processing unit port sharing by phase
   always_comb begin
-    if (phase == PHASE_DRAIN) begin
-      process_read_address = drain_read_address;
+    if (draining) begin
       process_write_address = drain_write_address;
       process_write_low = drain_write_low;
       process_write_enable = drain_write_enable;
     end else begin
-      process_read_address = scan_read_address | ring_read_address;
       process_write_address = scan_write_address;
       process_write_low = scan_write_low;
       process_write_enable = scan_write_enable;
@@ -178,12 +181,33 @@ module recon_engine
   logic        dropped;
   logic [3:0]  drop_count;
 
-  assign drain_end = phase == PHASE_DRAIN && queue_empty && !drain_busy;
+  // The drain ends in the first cycle in which D0 finds every sub-queue empty
+  // and no pop is in D1 to D4. We decide it a cycle ahead, so that the next
+  // pass can start from a register.
+  logic drain_over;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      drain_over <= 1'b0;
+    else
+      drain_over <= ((phase == PHASE_ANTI && scan_last_write) || (draining && !drain_over)) &&
+                    queue_empty_next && drain_clear_next;
+  end
+
+  assign drain_end = draining && drain_over;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && draining)
+      assert (drain_over == (queue_empty && !drain_busy))
+        else $error("drain end decided a cycle ahead differs from the queue and pipeline state");
+`endif
   assign scan_start = process_begin || (phase == PHASE_RASTER && scan_last_write) || (drain_end && dropped);
   assign scan_mirror = !process_begin;
   assign ring_start = drain_end && !dropped;
   assign queue_restart = phase == PHASE_ANTI && scan_last_write;
-  assign queue_pop_enable = phase == PHASE_DRAIN;
+  assign queue_pop_enable = draining;
+  assign draining = phase == PHASE_DRAIN;
 
   always_ff @(posedge clk) begin
     logic [15:0] total;
@@ -324,6 +348,7 @@ module recon_engine
     .popped_valid    (queue_popped),
     .popped_location (queue_location),
     .empty           (queue_empty),
+    .empty_next      (queue_empty_next),
     .push_valid      (queue_push),
     .push_location   (queue_push_location),
     .push_dropped    (queue_dropped)
@@ -341,7 +366,8 @@ module recon_engine
     .write_enable  (drain_write_enable),
     .push_valid    (drain_push),
     .push_location (drain_push_location),
-    .busy          (drain_busy)
+    .busy          (drain_busy),
+    .clear_next    (drain_clear_next)
   );
 
   engine_ring ring_unit (
