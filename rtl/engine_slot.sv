@@ -33,6 +33,17 @@ module engine_slot
   output completion_t done
 );
 
+  // Local copies of both resets keep the wide reset nets off the ready
+  // paths. The whole slot, engine included, takes the copies, so no port
+  // is open while the logic behind it is in reset.
+  logic slot_rst_sys, slot_rst_eng;
+
+  always_ff @(posedge clk_sys)
+    slot_rst_sys <= rst_sys;
+
+  always_ff @(posedge clk_eng)
+    slot_rst_eng <= rst_eng;
+
   job_t        engine_job;
   logic        engine_job_valid, engine_job_ready;
   logic [35:0] engine_load_data;
@@ -45,12 +56,12 @@ module engine_slot
   // clk_sys to clk_eng
   async_fifo #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH)) job_fifo (
     .wr_clk   (clk_sys),
-    .wr_rst   (rst_sys),
+    .wr_rst   (slot_rst_sys),
     .wr_valid (job_valid),
     .wr_ready (job_ready),
     .wr_data  (job),
     .rd_clk   (clk_eng),
-    .rd_rst   (rst_eng),
+    .rd_rst   (slot_rst_eng),
     .rd_valid (engine_job_valid),
     .rd_ready (engine_job_ready),
     .rd_data  (engine_job)
@@ -58,12 +69,12 @@ module engine_slot
 
   async_fifo #(.WIDTH(36), .DEPTH(LOAD_DEPTH)) load_fifo (
     .wr_clk   (clk_sys),
-    .wr_rst   (rst_sys),
+    .wr_rst   (slot_rst_sys),
     .wr_valid (load_valid),
     .wr_ready (load_ready),
     .wr_data  (load_data),
     .rd_clk   (clk_eng),
-    .rd_rst   (rst_eng),
+    .rd_rst   (slot_rst_eng),
     .rd_valid (engine_load_valid),
     .rd_ready (engine_load_ready),
     .rd_data  (engine_load_data)
@@ -72,7 +83,7 @@ module engine_slot
   // engine
   recon_engine engine (
     .clk         (clk_eng),
-    .rst         (rst_eng),
+    .rst         (slot_rst_eng),
     .job_valid   (engine_job_valid),
     .job_ready   (engine_job_ready),
     .job         (engine_job),
@@ -90,12 +101,12 @@ module engine_slot
   // clk_eng to clk_sys
   async_fifo #(.WIDTH(16), .DEPTH(STORE_DEPTH)) store_fifo (
     .wr_clk   (clk_eng),
-    .wr_rst   (rst_eng),
+    .wr_rst   (slot_rst_eng),
     .wr_valid (engine_store_valid),
     .wr_ready (engine_store_ready),
     .wr_data  (engine_store_data),
     .rd_clk   (clk_sys),
-    .rd_rst   (rst_sys),
+    .rd_rst   (slot_rst_sys),
     .rd_valid (store_valid),
     .rd_ready (store_ready),
     .rd_data  (store_data)
@@ -103,12 +114,12 @@ module engine_slot
 
   async_fifo #(.WIDTH($bits(completion_t)), .DEPTH(DONE_DEPTH)) done_fifo (
     .wr_clk   (clk_eng),
-    .wr_rst   (rst_eng),
+    .wr_rst   (slot_rst_eng),
     .wr_valid (engine_done_valid),
     .wr_ready (engine_done_ready),
     .wr_data  (engine_done),
     .rd_clk   (clk_sys),
-    .rd_rst   (rst_sys),
+    .rd_rst   (slot_rst_sys),
     .rd_valid (done_valid),
     .rd_ready (done_ready),
     .rd_data  (done)

@@ -1,0 +1,19 @@
+#!/bin/sh
+# Place and route mr_top on the LFE5U-85F-7 CABGA554 with one seed
+# usage: flow/pnr.sh [seed], after synthesis; run from anywhere
+set -eu
+cd "$(dirname "$0")/.."
+
+seed=${1:-1}
+impl=build/impl
+
+nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
+  --json $impl/mr_top.json --lpf constraints/mr_top.lpf \
+  --placer static --seed "$seed" \
+  --textcfg $impl/mr_top-seed$seed.config \
+  --report $impl/report-seed$seed.json \
+  --write $impl/mr_top-routed-seed$seed.json \
+  --log $impl/pnr-seed$seed.log
+
+python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
+  --stat $impl/synth_stat.txt

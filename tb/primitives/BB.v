@@ -1,0 +1,12 @@
+// Behavioural ECP5 bidirectional buffer for testbenches
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
