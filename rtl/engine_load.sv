@@ -12,7 +12,9 @@ module engine_load (
   output logic [8:0][9:0]      write_address,
   output logic [8:0][17:0]     write_data,
   output logic [8:0]           write_enable,
-  output logic [1:0][7:0][7:0] entry_j
+  output logic [1:0][7:0][7:0] entry_j,
+  output logic [1:0][1:0][7:0] entry_max,
+  output logic [1:0][1:0][7:0] entry_pair
 );
 
   function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
@@ -114,5 +116,18 @@ module engine_load (
         entry_j[buffer][7] <= load_data[25:18];
     end
   end
+
+  // their maxima, settled long before the buffer is processed
+  function automatic logic [7:0] max8(input logic [7:0] a, input logic [7:0] b);
+    max8 = a > b ? a : b;
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int buffer_index = 0; buffer_index < 2; buffer_index++)
+      for (int pass = 0; pass < 2; pass++) begin
+        entry_pair[buffer_index][pass] <= max8(entry_j[buffer_index][4 * pass + 1], entry_j[buffer_index][4 * pass + 2]);
+        entry_max[buffer_index][pass] <= max8(entry_j[buffer_index][4 * pass],
+                                              max8(entry_j[buffer_index][4 * pass + 1], entry_j[buffer_index][4 * pass + 2]));
+      end
 
 endmodule

@@ -12,6 +12,8 @@ module engine_scan (
   input  logic             start,
   input  logic             mirror,
   input  logic [7:0][7:0]  entry_j,
+  input  logic [1:0][7:0]  entry_max,
+  input  logic [1:0][7:0]  entry_pair,
   output logic             last_write,
   output logic [8:0][9:0]  read_address,
   input  logic [8:0][17:0] read_data,
@@ -343,8 +345,8 @@ module engine_scan (
       lead_1 <= {9'd0, j2};
       lead_2 <= {9'd0, j1};
       lead_3 <= {9'd0, j0};
-      lead_pair <= max8(j1, j2);
-      lead_max <= max8(j0, max8(j1, j2));
+      lead_pair <= entry_pair[mirror];
+      lead_max <= entry_max[mirror];
       start_halo <= entry_j[mirror ? 7 : 3];
       mirror_pass <= mirror;
     end else if (s3_valid) begin

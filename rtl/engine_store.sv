@@ -6,7 +6,7 @@ module engine_store (
   output logic             busy,
   output logic             finished,
   output logic [8:0][9:0]  read_address,
-  input  logic [8:0][17:0] read_data,
+  input  logic [8:0][7:0]  read_data,
   output logic             store_valid,
   input  logic             store_ready,
   output logic [15:0]      store_data
@@ -91,7 +91,7 @@ module engine_store (
     pick = '0;
     for (int bank = 0; bank < 9; bank++)
       if (select[bank])
-        pick = pick | read_data[bank][7:0];
+        pick = pick | read_data[bank];
   endfunction
 
   // output FIFO

@@ -45,6 +45,7 @@ module recon_engine
   logic [8:0][17:0]     load_write_data;
   logic [8:0]           load_write_enable;
   logic [1:0][7:0][7:0] entry_j;
+  logic [1:0][1:0][7:0] entry_max, entry_pair;
 
   logic                 store_start, store_busy, store_finished;
   logic [8:0][9:0]      store_read_address;
@@ -77,7 +78,8 @@ module recon_engine
   logic [8:0][8:0]      process_write_low;
   logic [8:0]           process_write_enable;
   logic [1:0][8:0][17:0] buffer_read_data;
-  logic [8:0][17:0]     process_read_data, store_read_data;
+  logic [8:0][17:0]     process_read_data;
+  logic [8:0][7:0]      store_read_data;
 
   // tile buffers; the processing unit owns both ports of its buffer, load and
   // store share the other one
@@ -115,8 +117,12 @@ module recon_engine
     );
   end
 
-  assign process_read_data = buffer_read_data[process_pointer];
-  assign store_read_data = buffer_read_data[store_pointer];
+  // the EBR output register, after the choice of buffer
+  always_ff @(posedge clk) begin
+    process_read_data <= buffer_read_data[process_pointer];
+    for (int bank = 0; bank < 9; bank++)
+      store_read_data[bank] <= buffer_read_data[store_pointer][bank][7:0];
+  end
 
   // processing unit port sharing by phase
   always_comb begin
@@ -300,7 +306,9 @@ module recon_engine
     .write_address (load_write_address),
     .write_data    (load_write_data),
     .write_enable  (load_write_enable),
-    .entry_j       (entry_j)
+    .entry_j       (entry_j),
+    .entry_max     (entry_max),
+    .entry_pair    (entry_pair)
   );
 
   engine_store store_unit (
@@ -322,6 +330,8 @@ module recon_engine
     .start         (scan_start),
     .mirror        (scan_mirror),
     .entry_j       (entry_j[process_pointer]),
+    .entry_max     (entry_max[process_pointer]),
+    .entry_pair    (entry_pair[process_pointer]),
     .last_write    (scan_last_write),
     .read_address  (scan_read_address),
     .read_data     (process_read_data),

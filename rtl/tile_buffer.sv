@@ -1,4 +1,6 @@
-// One tile region in nine 1024 x 18 banks, read on port A, written on port B
+// One tile region in nine 1024 x 18 banks, read on port A, written on port B.
+// Read data follows one cycle after the address is sampled; the engine adds the
+// output register after it has chosen between its two buffers.
 module tile_buffer (
   input  logic             clk,
   input  logic [8:0][9:0]  read_address,
@@ -10,21 +12,22 @@ module tile_buffer (
 
   for (genvar bank = 0; bank < 9; bank++) begin : banks
     logic [9:0]  ra, wa;
-    logic [17:0] wd, rd;
+    logic [17:0] wd;
     logic [1:0]  lanes;
 
     assign ra = read_address[bank];
     assign wa = write_address[bank];
     assign wd = write_data[bank];
     assign lanes = write_lanes[bank];
-    assign read_data[bank] = rd;
 
-    // Yosys maps each bank to one DP16KD without its output register, so the
-    // second read register is in the fabric. no_rw_check drops the collision
-    // logic Yosys would add: a read that meets a write to its word is never used.
+    // Yosys maps each bank to one DP16KD without its output register.
+    // no_rw_check drops the collision logic Yosys would add: a read that meets
+    // a write to its word is never used.
     (* no_rw_check *)
     logic [17:0] memory [1024];
     logic [17:0] array_word;
+
+    assign read_data[bank] = array_word;
 
     always_ff @(posedge clk) begin
       if (lanes[0])
@@ -41,7 +44,6 @@ module tile_buffer (
       if (lanes != 2'b00 && wa == ra)
         array_word <= ~memory[ra];
 `endif
-      rd <= array_word;
     end
   end
 
