@@ -171,7 +171,8 @@ std::vector<Case> cases() {
     size_t issued = d.seen.size() - 1;
     d.nop(1, 0x2);   // masks lane 1 of the beat at issued + 3
     d.nop(5, 0x0);
-    return (d.seen[issued + 3] & 0xFFFF00FF) == 0x01020004;
+    uint32_t word = d.seen[issued + 3];
+    return (word & 0xFFFF00FF) == 0x01020004 && ((word >> 8) & 0xFF) != 0x03;
   }});
 
   list.push_back({"burst of 8, sequential wrap", {}, [](Driver& d) {

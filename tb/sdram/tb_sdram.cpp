@@ -238,6 +238,19 @@ public:
     return false;
   }
 
+  // Keeps at most `depth` requests waiting to be presented
+  void throttle(size_t depth) {
+    uint64_t start = cycle;
+    while (waiting.size() > depth) {
+      if (cycle - start > 100000) {
+        error("request_stalled", "no request taken for 100000 clocks");
+        waiting.clear();
+        return;
+      }
+      tick();
+    }
+  }
+
   bool busy() const { return presenting || !waiting.empty() || !outstanding.empty() || !expected_accesses.empty(); }
 
   // Runs until every submitted request has completed
@@ -763,7 +776,7 @@ std::vector<Test> tests() {
       Request request = random_request(bench, true);
       request.gap = step++ % 23;
       bench.submit(request);
-      while (bench.waiting.size() > 4) bench.tick();
+      bench.throttle(4);
     }
     bench.drain();
     uint64_t seen = bench.coverage.refresh_collisions - before;
@@ -786,7 +799,7 @@ std::vector<Test> tests() {
   list.push_back({"random traffic over a few rows", [](Bench& bench) {
     for (int i = 0; i < bench.options.random_requests; i++) {
       bench.submit(random_request(bench, true));
-      while (bench.waiting.size() > 8) bench.tick();
+      bench.throttle(8);
     }
     return bench.drain();
   }});
@@ -794,7 +807,7 @@ std::vector<Test> tests() {
   list.push_back({"random traffic over the whole part", [](Bench& bench) {
     for (int i = 0; i < bench.options.random_requests / 2; i++) {
       bench.submit(random_request(bench, false));
-      while (bench.waiting.size() > 8) bench.tick();
+      bench.throttle(8);
     }
     return bench.drain();
   }});
@@ -815,6 +828,24 @@ std::vector<Test> tests() {
       requests.insert(requests.end(), store.begin(), store.end());
     }
     return measure(bench, "tile stores (8 x 64 writes of 32 words)", requests);
+  }});
+
+  list.push_back({"efficiency, tile loads and stores alternating", [](Bench& bench) {
+    // Each line read is followed by a line written to another buffer, so
+    // every request turns the bus round.
+    std::vector<Request> requests;
+    for (int tile = 1; tile <= 8; tile++) {
+      std::vector<Request> load = line_pattern(bench, false, 66, 34, 32 * tile - 1);
+      std::vector<Request> store = line_pattern(bench, true, 64, 32, 32 * tile);
+      for (size_t line = 0; line < load.size(); line++) {
+        requests.push_back(load[line]);
+        if (line < store.size()) {
+          store[line].row += 256;
+          requests.push_back(store[line]);
+        }
+      }
+    }
+    return measure(bench, "tile loads and stores alternating (8 x (66 reads of 34, 64 writes of 32))", requests);
   }});
 
   list.push_back({"efficiency, line writes", [](Bench& bench) {
@@ -848,7 +879,7 @@ std::vector<Test> tests() {
     for (int i = 0; i < 8; i++) bench.submit(bench.make(false, i % 4, 3100, 0, 64));
     bench.run_until([&] { return bench.seen_rd_valid; }, 20000);
     bench.run(30);
-    bench.reset_controller(1);
+    bench.reset_controller(3);
     bench.drain(80000);
     for (int i = 0; i < 40; i++) bench.submit(random_request(bench, true));
     return bench.drain();
@@ -857,7 +888,7 @@ std::vector<Test> tests() {
   list.push_back({"reset of an idle controller with a request presented", [](Bench& bench) {
     bench.drain();
     bench.run(50);
-    bench.reset_controller(3);
+    bench.reset_controller(1);
     bench.drain(80000);
     for (int i = 0; i < 20; i++) bench.submit(random_request(bench, true));
     return bench.drain();
@@ -953,6 +984,7 @@ bool parse(int argc, char** argv, Options& options) {
 }  // namespace
 
 int main(int argc, char** argv) {
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   Options options;
   if (!parse(argc, argv, options)) {
     std::printf("0 passed, 1 failed\n");
