@@ -10,9 +10,9 @@
 #include <unordered_map>
 #include <vector>
 
-// Timing figures of the part. Every figure here is assumed (no data sheet is
-// named by the project); tRRD is not in the interface list and takes the
-// usual 12 ns.
+// Timing figures of the part. Every figure here is assumed, because the
+// project names no data sheet. tRRD is not in the interface list and takes
+// the usual 12 ns.
 struct SdramTiming {
   double clock_ns = 8.0;
   double trcd_ns = 18.0;
@@ -54,7 +54,7 @@ struct SdramConfig {
 
   uint64_t seed = 1;
 
-  // Errors stored with their text; later ones are only counted.
+  // Errors stored with their text. Later ones are only counted.
   size_t max_error_records = 200;
 };
 
