@@ -115,8 +115,10 @@ module engine_drain (
   logic [8:0][7:0]  d4_j, d4_i, w1_j, w1_i;
 
   // D2: match the window against the two older write sets (the one in D4 now and
-  // the one written at the sampling edge) and against the pop in D3
-  logic [8:0]      match_newest, early_valid;
+  // the one written at the sampling edge) and against the pop in D3. I never
+  // changes, but the read that met a write is undefined in both lanes, so I is
+  // taken from the oldest set's record too.
+  logic [8:0]      match_newest, early_valid, sampled_write;
   logic [8:0][7:0] early_j, early_i;
 
   always_ff @(posedge clk) begin
@@ -126,8 +128,9 @@ module engine_drain (
       oldest = w1_raise[bank] && d2_address[bank] == w1_address[bank];
       match_newest[bank] <= d2_address[bank] == d3_address[bank];
       early_valid[bank] <= older || oldest;
+      sampled_write[bank] <= oldest;
       early_j[bank] <= older ? d4_j[bank] : w1_j[bank];
-      early_i[bank] <= older ? d4_i[bank] : w1_i[bank];
+      early_i[bank] <= w1_i[bank];
     end
   end
 
@@ -139,16 +142,13 @@ module engine_drain (
   always_comb begin
     center_j = '0;
     for (int bank = 0; bank < 9; bank++) begin
-      if (match_newest[bank] && d4_raise[bank]) begin
+      if (match_newest[bank] && d4_raise[bank])
         word_j[bank] = d4_j[bank];
-        word_i[bank] = d4_i[bank];
-      end else if (early_valid[bank]) begin
+      else if (early_valid[bank])
         word_j[bank] = early_j[bank];
-        word_i[bank] = early_i[bank];
-      end else begin
+      else
         word_j[bank] = read_data[bank][7:0];
-        word_i[bank] = read_data[bank][16:9];
-      end
+      word_i[bank] = sampled_write[bank] ? early_i[bank] : read_data[bank][16:9];
       center_j = center_j | (d3_center[bank] ? word_j[bank] : 8'd0);
     end
     for (int bank = 0; bank < 9; bank++) begin

@@ -101,10 +101,10 @@ module engine_scan (
     row_t       c_row, a_row;
   } cursor_t;
 
-  // the five words a slot can read, and what the later stages need of it
+  // the three words a slot can read, and what the later stages need of it
   typedef struct packed {
-    logic [4:0][9:0] address;
-    logic [4:0][8:0] select;
+    logic [2:0][9:0] address;
+    logic [2:0][8:0] select;
     logic [6:0]      index;
     logic [5:0]      line;
     logic [13:0]     location;
@@ -113,7 +113,7 @@ module engine_scan (
   // the same reads per bank
   typedef struct packed {
     logic [8:0][9:0] address;
-    logic [4:0][8:0] select;
+    logic [2:0][8:0] select;
     logic [6:0]      index;
     logic [5:0]      line;
     logic [13:0]     location;
@@ -146,17 +146,15 @@ module engine_scan (
     end
   endfunction
 
-  // Every slot reads p (word C) and the lead row at i + 2 (word A). Slot 127
-  // also reads the row at i = 0 and i = 2 and the next row's halo at i = 0, and
-  // slot 128 reads the row at i = 1 as its word A.
+  // Every slot reads p (word C) and the lead row at i + 2 (word A). Slot 128
+  // reads the row at i = 1 as its word A. Slots 125, 126 and 127 read a third
+  // word (word E): the row at i = 0, the row at i = 2 and the next row's halo at
+  // i = 0. The banks of each slot's words differ in both scan directions.
   function automatic words_t slot_words(input cursor_t cursor);
-    logic       at_127, at_128;
     logic [1:0] next_phase;
     logic [9:0] next_base;
     column_t    column_0, column_1, column_2;
 
-    at_127 = cursor.index == 7'd126;
-    at_128 = cursor.index == 7'd127;
     {next_phase, next_base} = 12'(row_step(cursor.c_row, cursor.back));
     column_0 = position(0, cursor.back);
     column_1 = position(1, cursor.back);
@@ -164,19 +162,31 @@ module engine_scan (
 
     slot_words.address[0] = cursor.c_row.base + 10'(cursor.c_column.block);
     slot_words.select[0] = bank_bit(cursor.c_row.phase, cursor.c_column.phase);
-    if (at_128) begin
+    if (cursor.index == 7'd127) begin
       slot_words.address[1] = cursor.c_row.base + 10'(column_1.block);
       slot_words.select[1] = bank_bit(cursor.c_row.phase, column_1.phase);
     end else begin
       slot_words.address[1] = cursor.a_row.base + 10'(cursor.a_column.block);
       slot_words.select[1] = bank_bit(cursor.a_row.phase, cursor.a_column.phase);
     end
-    slot_words.address[2] = cursor.c_row.base + 10'(column_0.block);
-    slot_words.select[2] = at_127 ? bank_bit(cursor.c_row.phase, column_0.phase) : 9'd0;
-    slot_words.address[3] = cursor.c_row.base + 10'(column_2.block);
-    slot_words.select[3] = at_127 ? bank_bit(cursor.c_row.phase, column_2.phase) : 9'd0;
-    slot_words.address[4] = next_base + 10'(column_0.block);
-    slot_words.select[4] = at_127 ? bank_bit(next_phase, column_0.phase) : 9'd0;
+    case (cursor.index)
+      7'd124: begin
+        slot_words.address[2] = cursor.c_row.base + 10'(column_0.block);
+        slot_words.select[2] = bank_bit(cursor.c_row.phase, column_0.phase);
+      end
+      7'd125: begin
+        slot_words.address[2] = cursor.c_row.base + 10'(column_2.block);
+        slot_words.select[2] = bank_bit(cursor.c_row.phase, column_2.phase);
+      end
+      7'd126: begin
+        slot_words.address[2] = next_base + 10'(column_0.block);
+        slot_words.select[2] = bank_bit(next_phase, column_0.phase);
+      end
+      default: begin
+        slot_words.address[2] = '0;
+        slot_words.select[2] = '0;
+      end
+    endcase
     slot_words.index = cursor.index;
     slot_words.line = cursor.line;
     slot_words.location = {slot_words.address[0], cursor.c_row.phase, cursor.c_column.phase};
@@ -185,7 +195,7 @@ module engine_scan (
   function automatic slot_t slot_banks(input words_t words);
     for (int bank = 0; bank < 9; bank++) begin
       slot_banks.address[bank] = '0;
-      for (int word = 0; word < 5; word++)
+      for (int word = 0; word < 3; word++)
         if (words.select[word][bank])
           slot_banks.address[bank] = slot_banks.address[bank] | words.address[word];
     end
@@ -246,7 +256,7 @@ module engine_scan (
   logic [13:0]     s1_location, s2_location;
   logic [9:0]      s1_address, s2_address;
   logic [8:0]      s1_bank, s2_bank;
-  logic [4:0][8:0] s1_select, s2_select;
+  logic [2:0][8:0] s1_select, s2_select;
 
   always_ff @(posedge clk) begin
     s1_valid <= s0_valid && !rst;
@@ -266,10 +276,10 @@ module engine_scan (
   end
 
   // S2: pick the words out of the banks
-  logic [4:0][17:0] s2_word;
+  logic [2:0][17:0] s2_word;
 
   always_comb
-    for (int word = 0; word < 5; word++) begin
+    for (int word = 0; word < 3; word++) begin
       s2_word[word] = '0;
       for (int bank = 0; bank < 9; bank++)
         if (s2_select[word][bank])
@@ -282,8 +292,7 @@ module engine_scan (
   logic [13:0]     s3_location;
   logic [9:0]      s3_address;
   logic [8:0]      s3_bank;
-  logic [16:0]     c_word, a_word, second_word;
-  logic [7:0]      halo_j, next_j;
+  logic [16:0]     c_word, a_word, e_word;
 
   always_ff @(posedge clk) begin
     s3_valid <= s2_valid && !rst;
@@ -294,9 +303,7 @@ module engine_scan (
     s3_bank <= s2_bank;
     c_word <= s2_word[0][16:0];
     a_word <= s2_word[1][16:0];
-    halo_j <= s2_word[2][7:0];
-    second_word <= s2_word[3][16:0];
-    next_j <= s2_word[4][7:0];
+    e_word <= s2_word[2][16:0];
   end
 
   // S3: B for the pixel, lead-row window for the next slot. lead_1, lead_2 and
@@ -363,12 +370,14 @@ module engine_scan (
         lead_2 <= lead_1;
         lead_3 <= lead_2;
       end
-      if (s3_index == 7'd126) begin
-        held_max <= max8(halo_j, second_word[7:0]);
-        held_second <= second_word;
-        held_halo_j <= halo_j;
-        start_halo <= next_j;
+      if (s3_index == 7'd124)
+        held_halo_j <= e_word[7:0];
+      if (s3_index == 7'd125) begin
+        held_max <= max8(held_halo_j, e_word[7:0]);
+        held_second <= e_word;
       end
+      if (s3_index == 7'd126)
+        start_halo <= e_word[7:0];
     end
 
     // queue test inputs, lower-right, lower and lower-left in the mirrored pass

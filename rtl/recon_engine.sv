@@ -96,13 +96,15 @@ module recon_engine
         other_address = processing[buffer] ? scan_read_address[bank] | ring_read_address[bank]
                                            : store_read_address[bank];
         read_address[bank] = draining && processing[buffer] ? drain_read_address[bank] : other_address;
+        // only the load writes the I lane
+        write_data[bank][17:9] = load_write_data[bank][17:9];
         if (processing[buffer]) begin
           write_address[bank] = process_write_address[bank];
-          write_data[bank] = {9'd0, process_write_low[bank]};
+          write_data[bank][8:0] = process_write_low[bank];
           write_lanes[bank] = {1'b0, process_write_enable[bank]};
         end else begin
           write_address[bank] = load_write_address[bank];
-          write_data[bank] = load_write_data[bank];
+          write_data[bank][8:0] = load_write_data[bank][8:0];
           write_lanes[bank] = {2{load_write_enable[bank] && load_write_buffer == 1'(buffer)}};
         end
       end
