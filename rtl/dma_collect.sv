@@ -1,0 +1,152 @@
+// Store collection of the tile DMA: engine store beats into the line slots of both channels.
+// One engine is granted a clock ahead, round robin among those with a beat
+// waiting and room for it, so store_ready leaves a register. Each beat is
+// turned into the stored form (J, or I - J in residue mode) and written as
+// one half of a slot word, and a finished line is handed to its channel.
+module dma_collect
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        halt,
+  input  logic        clear,
+
+  // per-engine store jobs
+  input  logic        store_active  [ENGINES],
+  input  logic        store_start   [ENGINES],
+  input  logic        store_residue [ENGINES],
+
+  // line slots of both channels
+  input  logic        store_space         [2][ENGINES],
+  output logic        store_line_done     [2][ENGINES],
+  output logic [8:0]  store_write_address [2],
+  output logic [3:0]  store_write_lanes   [2],
+  output logic [35:0] store_write_data    [2],
+
+  // engine store ports
+  input  logic        engine_store_valid [ENGINES],
+  output logic        engine_store_ready [ENGINES],
+  input  logic [31:0] engine_store_data  [ENGINES],
+
+  output logic        idle
+);
+
+  localparam int BEATS = STORE_BEATS;
+
+  logic [12:0] beats        [ENGINES];
+  logic        collect_slot [ENGINES][2];
+  logic [ENGINES-1:0] take, wanted;
+  logic [12:0] after [ENGINES];
+
+  // grant for the next clock
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      take[engine]   = engine_store_ready[engine] && engine_store_valid[engine];
+      after[engine]  = beats[engine] + 13'(take[engine]);
+      wanted[engine] = store_active[engine] && !store_start[engine] && !halt && !clear &&
+                       engine_store_valid[engine] && after[engine] < 13'(BEATS) &&
+                       store_space[after[engine][6]][engine];
+    end
+
+  logic [2:0] last_engine;
+  logic       picked;
+  logic [2:0] pick;
+
+  always_comb begin
+    picked = 1'b0;
+    pick = '0;
+    for (int offset = ENGINES; offset >= 1; offset--)
+      if (wanted[(int'(last_engine) + offset) % ENGINES]) begin
+        picked = 1'b1;
+        pick = 3'((int'(last_engine) + offset) % ENGINES);
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      last_engine <= 3'(ENGINES - 1);
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_store_ready[engine] <= 1'b0;
+    end else begin
+      if (picked)
+        last_engine <= pick;
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_store_ready[engine] <= picked && pick == 3'(engine);
+    end
+  end
+
+  // beat positions
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (rst || clear || store_start[engine]) begin
+        beats[engine]           <= '0;
+        collect_slot[engine][0] <= 1'b0;
+        collect_slot[engine][1] <= 1'b0;
+      end else if (take[engine]) begin
+        beats[engine] <= after[engine];
+        if (beats[engine][5:0] == 6'd63)
+          collect_slot[engine][beats[engine][6]] <= !collect_slot[engine][beats[engine][6]];
+      end
+    end
+
+  // stage 1: the taken beat
+  logic [2:0] granted_engine;
+
+  // the grant is one-hot and registered, so it selects the data
+  always_comb begin
+    granted_engine = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (engine_store_ready[engine])
+        granted_engine = 3'(engine);
+  end
+
+  logic        stage1_valid;
+  logic [2:0]  stage1_engine;
+  logic [31:0] stage1_data;
+  logic [6:0]  stage1_beat;
+  logic        stage1_slot;
+
+  always_ff @(posedge clk) begin
+    stage1_valid  <= |take && !(rst || clear);
+    stage1_engine <= granted_engine;
+    stage1_data   <= engine_store_data[granted_engine];
+    stage1_beat   <= beats[granted_engine][6:0];
+    stage1_slot   <= collect_slot[granted_engine][beats[granted_engine][6]];
+  end
+
+  // stage 2: stored form, placed in its half of the slot word
+  logic        stage2_valid;
+  logic [2:0]  stage2_engine;
+  logic        stage2_channel;
+  logic        stage2_line_end;
+  logic [8:0]  stage2_address;
+  logic [3:0]  stage2_lanes;
+  logic [15:0] stage2_pixels;
+
+  always_ff @(posedge clk) begin
+    stage2_valid    <= stage1_valid && !(rst || clear);
+    stage2_engine   <= stage1_engine;
+    stage2_channel  <= stage1_beat[6];
+    stage2_line_end <= stage1_beat[5:0] == 6'd63;
+    stage2_address  <= {stage1_engine, stage1_slot, stage1_beat[5:1]};
+    stage2_lanes    <= stage1_beat[0] ? 4'b1100 : 4'b0011;
+    if (store_residue[stage1_engine])
+      stage2_pixels <= {stage1_data[31:24] - stage1_data[15:8], stage1_data[23:16] - stage1_data[7:0]};
+    else
+      stage2_pixels <= stage1_data[15:0];
+  end
+
+  always_comb
+    for (int channel = 0; channel < 2; channel++) begin
+      store_write_address[channel] = stage2_address;
+      store_write_lanes[channel]   = stage2_valid && stage2_channel == 1'(channel) ? stage2_lanes : 4'b0000;
+      store_write_data[channel]    = {1'b0, stage2_pixels[15:8], 1'b0, stage2_pixels[7:0],
+                                      1'b0, stage2_pixels[15:8], 1'b0, stage2_pixels[7:0]};
+      for (int engine = 0; engine < ENGINES; engine++)
+        store_line_done[channel][engine] = stage2_valid && stage2_line_end &&
+                                           stage2_channel == 1'(channel) && stage2_engine == 3'(engine);
+    end
+
+  assign idle = !stage1_valid && !stage2_valid;
+
+endmodule

@@ -1,0 +1,357 @@
+// Load stream of the tile DMA: region words from the line slots to the engines.
+// Each clock one engine is picked round robin among those with a filled line
+// and a free place in their output queue, and one step of its line goes down
+// a six-stage pipeline: slot read, frame and source flags, initial marker or
+// result conversion, and the beat. A line takes 66 steps, a first one that
+// keeps only the lane 3 pixel of slot word 0 and then one beat a step, each
+// reading the slot word its right pixel lies in.
+module dma_stream
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        halt,
+  input  logic        clear,
+
+  // context table
+  input  logic [11:0] context_width         [CONTEXTS],
+  input  logic [11:0] context_height        [CONTEXTS],
+  input  logic [1:0]  context_marker_mode   [CONTEXTS],
+  input  logic [7:0]  context_marker_offset [CONTEXTS],
+  input  logic        context_output_mode   [CONTEXTS],
+
+  // per-engine load jobs
+  input  logic        load_start       [ENGINES],
+  input  context_id_t load_context     [ENGINES],
+  input  tile_id_t    load_tile        [ENGINES],
+  input  logic [8:0]  load_from_result [ENGINES],
+  output logic        load_finished    [ENGINES],
+
+  // line slots of both channels
+  input  logic        line_ready   [2][ENGINES],
+  output logic        line_release [2][ENGINES],
+  output logic [8:0]  slot_read_address,
+  input  logic [35:0] slot_mask    [2],
+  input  logic [35:0] slot_source  [2],
+
+  // engine load ports
+  output logic        engine_load_valid [ENGINES],
+  input  logic        engine_load_ready [ENGINES],
+  output logic [35:0] engine_load_data  [ENGINES],
+
+  output logic        idle
+);
+
+  localparam int CREDITS     = 8;
+  localparam int STEPS       = 66;
+  localparam int LAST_ROW    = REGION_HEIGHT - 1;
+
+  // per-engine position
+  logic       active     [ENGINES];
+  logic [6:0] row        [ENGINES];
+  logic [6:0] step       [ENGINES];
+  logic       read_slot  [ENGINES][2];
+  logic [3:0] credit     [ENGINES];
+  logic [ENGINES-1:0] eligible;
+
+  // region row r lives in channel 0 when r is odd, channel 1 when even
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      eligible[engine] = active[engine] && !halt && line_ready[!row[engine][0]][engine] &&
+                         (step[engine] == '0 || credit[engine] != '0);
+
+  // pick
+  logic [2:0] last_engine;
+  logic       picked;
+  logic [2:0] pick;
+
+  always_comb begin
+    picked = 1'b0;
+    pick = '0;
+    for (int offset = ENGINES; offset >= 1; offset--)
+      if (eligible[(int'(last_engine) + offset) % ENGINES]) begin
+        picked = 1'b1;
+        pick = 3'((int'(last_engine) + offset) % ENGINES);
+      end
+  end
+
+  logic [ENGINES-1:0] beat_out;
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      load_finished[engine] <= 1'b0;
+      line_release[0][engine] <= 1'b0;
+      line_release[1][engine] <= 1'b0;
+    end
+    if (rst || clear) begin
+      last_engine <= 3'(ENGINES - 1);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        active[engine]       <= 1'b0;
+        credit[engine]       <= 4'(CREDITS);
+        read_slot[engine][0] <= 1'b0;
+        read_slot[engine][1] <= 1'b0;
+      end
+    end else begin
+      if (picked)
+        last_engine <= pick;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (load_start[engine]) begin
+          active[engine]       <= 1'b1;
+          row[engine]          <= '0;
+          step[engine]         <= '0;
+          read_slot[engine][0] <= 1'b0;
+          read_slot[engine][1] <= 1'b0;
+        end else if (picked && pick == 3'(engine)) begin
+          if (step[engine] == 7'(STEPS - 1)) begin
+            step[engine] <= '0;
+            row[engine]  <= row[engine] + 1'b1;
+            line_release[!row[engine][0]][engine] <= 1'b1;
+            read_slot[engine][!row[engine][0]] <= !read_slot[engine][!row[engine][0]];
+            if (row[engine] == 7'(LAST_ROW)) begin
+              active[engine]        <= 1'b0;
+              load_finished[engine] <= 1'b1;
+            end
+          end else begin
+            step[engine] <= step[engine] + 1'b1;
+          end
+        end
+        credit[engine] <= credit[engine] - 4'(picked && pick == 3'(engine) && step[engine] != '0) +
+                          4'(beat_out[engine]);
+      end
+    end
+  end
+
+  // stage 1: slot address
+  logic       stage1_valid;
+  logic [2:0] stage1_engine;
+  logic [6:0] stage1_row, stage1_step;
+  logic       stage1_channel;
+  logic       stage1_slot;
+
+  always_ff @(posedge clk) begin
+    stage1_valid <= picked && !(rst || clear);
+    stage1_engine  <= pick;
+    stage1_row     <= row[pick];
+    stage1_step    <= step[pick];
+    stage1_channel <= !row[pick][0];
+    stage1_slot    <= read_slot[pick][!row[pick][0]];
+  end
+
+  logic [5:0] stage1_word;
+  logic [3:0] stage1_slot_index;
+
+  assign stage1_word       = 6'((stage1_step + 7'd1) >> 1);
+  assign stage1_slot_index = {stage1_engine, stage1_slot};
+  assign slot_read_address = {stage1_slot_index, 5'd0} + {4'd0, stage1_slot_index, 1'b0} + 9'(stage1_word);
+
+  // stage 2: job fields of the engine
+  logic        stage2_valid;
+  logic [2:0]  stage2_engine;
+  logic [6:0]  stage2_row, stage2_step;
+  logic [5:0]  stage2_word;
+  logic        stage2_channel;
+  tile_id_t    stage2_tile;
+  logic [8:0]  stage2_from_result;
+  context_id_t stage2_context;
+
+  always_ff @(posedge clk) begin
+    stage2_valid       <= stage1_valid && !(rst || clear);
+    stage2_engine      <= stage1_engine;
+    stage2_row         <= stage1_row;
+    stage2_step        <= stage1_step;
+    stage2_word        <= stage1_word;
+    stage2_channel     <= stage1_channel;
+    stage2_tile        <= load_tile[stage1_engine];
+    stage2_from_result <= load_from_result[stage1_engine];
+    stage2_context     <= load_context[stage1_engine];
+  end
+
+  // Stage 3 flags. Region word k is frame word 32c - 1 + k, "available" is
+  // the count of frame words from 32c on, so the frame's last word is region
+  // word "available" when that is at most 33.
+  logic [11:0] width, height;
+  logic [9:0]  frame_words, available;
+  logic [12:0] frame_line;
+  logic        line_in_frame, word_in_frame;
+  logic [1:0]  row_segment, column_segment;
+  logic [3:0]  lanes_in_frame, border_lanes;
+  logic        last_word, line_border;
+  logic [1:0]  last_lane;
+
+  always_comb begin
+    width  = context_width[stage2_context];
+    height = context_height[stage2_context];
+    frame_words = width[11:2] + 10'(width[1:0] != 2'd0);
+    available   = frame_words - {stage2_tile.column, 5'd0};
+    frame_line  = {2'b00, stage2_tile.row, 6'd0} + 13'(stage2_row) - 13'd1;
+    line_in_frame = !frame_line[12] && frame_line[11:0] < height;
+    line_border   = frame_line[11:0] == '0 || frame_line[11:0] == height - 12'd1;
+
+    word_in_frame = (stage2_word != '0 || stage2_tile.column != '0) && 10'(stage2_word) <= available;
+    last_word     = 10'(stage2_word) == available;
+    last_lane     = width[1:0] - 2'd1;
+    lanes_in_frame = '0;
+    if (line_in_frame && word_in_frame)
+      lanes_in_frame = last_word && width[1:0] != 2'd0 ? (4'd1 << width[1:0]) - 4'd1 : 4'hF;
+
+    border_lanes = '0;
+    if (line_border)
+      border_lanes = 4'hF;
+    if (stage2_word == 6'd1 && stage2_tile.column == '0)
+      border_lanes[0] = 1'b1;
+    if (last_word)
+      border_lanes[last_lane] = 1'b1;
+
+    row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
+    column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
+  end
+
+  logic        stage3_valid;
+  logic [2:0]  stage3_engine;
+  logic [6:0]  stage3_step;
+  logic        stage3_channel;
+  logic [3:0]  stage3_lanes, stage3_border;
+  logic        stage3_visited;
+  context_id_t stage3_context;
+
+  always_ff @(posedge clk) begin
+    stage3_valid   <= stage2_valid && !(rst || clear);
+    stage3_engine  <= stage2_engine;
+    stage3_step    <= stage2_step;
+    stage3_channel <= stage2_channel;
+    stage3_lanes   <= lanes_in_frame;
+    stage3_border  <= border_lanes & lanes_in_frame;
+    stage3_visited <= stage2_from_result[3 * row_segment + column_segment];
+    stage3_context <= stage2_context;
+  end
+
+  // stage 4: slot words of the channel
+  logic        stage4_valid;
+  logic [2:0]  stage4_engine;
+  logic [6:0]  stage4_step;
+  logic [3:0]  stage4_lanes, stage4_border;
+  logic        stage4_visited;
+  logic [31:0] stage4_mask, stage4_source;
+  logic [1:0]  stage4_mode;
+  logic [7:0]  stage4_offset;
+  logic        stage4_residue;
+
+  // the slot RAMs never hold the spare bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] slot_bytes(input logic [35:0] word);
+    return {word[34:27], word[25:18], word[16:9], word[7:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    stage4_valid   <= stage3_valid && !(rst || clear);
+    stage4_engine  <= stage3_engine;
+    stage4_step    <= stage3_step;
+    stage4_lanes   <= stage3_lanes;
+    stage4_border  <= stage3_border;
+    stage4_visited <= stage3_visited;
+    stage4_mask    <= slot_bytes(slot_mask[stage3_channel]);
+    stage4_source  <= slot_bytes(slot_source[stage3_channel]);
+    stage4_mode    <= context_marker_mode[stage3_context];
+    stage4_offset  <= context_marker_offset[stage3_context];
+    stage4_residue <= context_output_mode[stage3_context];
+  end
+
+  // stage 5: initial marker, or J back from the result buffer
+  logic [3:0][7:0] marker;
+
+  marker_gen #(.LANES(4)) marker_unit (
+    .clk    (clk),
+    .mode   (stage4_mode),
+    .offset (stage4_offset),
+    .mask   (stage4_mask),
+    .host   (stage4_source),
+    .border (stage4_border),
+    .marker (marker)
+  );
+
+  logic            stage5_valid;
+  logic [2:0]      stage5_engine;
+  logic [6:0]      stage5_step;
+  logic [3:0]      stage5_lanes;
+  logic            stage5_visited;
+  logic [3:0][7:0] stage5_mask, stage5_result;
+
+  always_ff @(posedge clk) begin
+    stage5_valid   <= stage4_valid && !(rst || clear);
+    stage5_engine  <= stage4_engine;
+    stage5_step    <= stage4_step;
+    stage5_lanes   <= stage4_lanes;
+    stage5_visited <= stage4_visited;
+    stage5_mask    <= stage4_mask;
+    for (int lane = 0; lane < 4; lane++)
+      stage5_result[lane] <= stage4_residue ? stage4_mask[8*lane +: 8] - stage4_source[8*lane +: 8]
+                                            : stage4_source[8*lane +: 8];
+  end
+
+  // stage 6: tile words and the beat
+  logic [3:0][17:0] tile_word;
+  logic [17:0]      leftover [ENGINES];
+  logic [35:0]      beat;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      tile_word[lane] = '0;
+      if (stage5_lanes[lane])
+        tile_word[lane] = {1'b0, stage5_mask[lane], 1'b0, stage5_visited ? stage5_result[lane] : marker[lane]};
+    end
+    beat = stage5_step[0] ? {tile_word[0], leftover[stage5_engine]} : {tile_word[2], tile_word[1]};
+  end
+
+  always_ff @(posedge clk)
+    if (stage5_valid && !stage5_step[0])
+      leftover[stage5_engine] <= tile_word[3];
+
+  // output queues, one per engine, and the load port registers
+  logic beat_write [ENGINES];
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      beat_write[engine] = stage5_valid && stage5_engine == 3'(engine) && stage5_step != '0;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : queues
+    logic [35:0] entries [CREDITS];
+    logic [2:0]  write_pointer, read_pointer;
+    logic [3:0]  count;
+    logic        move;
+
+    always_ff @(posedge clk)
+      if (beat_write[engine])
+        entries[write_pointer] <= beat;
+
+    assign move = count != '0 && (!engine_load_valid[engine] || engine_load_ready[engine]);
+    assign beat_out[engine] = engine_load_valid[engine] && engine_load_ready[engine];
+
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        count         <= '0;
+        engine_load_valid[engine] <= 1'b0;
+      end else begin
+        if (beat_write[engine])
+          write_pointer <= write_pointer + 1'b1;
+        if (move)
+          read_pointer <= read_pointer + 1'b1;
+        count <= count + 4'(beat_write[engine]) - 4'(move);
+        if (move)
+          engine_load_valid[engine] <= 1'b1;
+        else if (engine_load_ready[engine])
+          engine_load_valid[engine] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (move)
+        engine_load_data[engine] <= entries[read_pointer];
+  end
+
+  assign idle = !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+
+endmodule

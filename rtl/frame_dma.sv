@@ -1,0 +1,396 @@
+// Tile DMA between the memory arbiter and the six engine slots.
+// Jobs from the scheduler wait in a two-entry table per engine. The oldest
+// unloaded job of an engine is sent to its job port and loaded line by line:
+// both channels fetch region lines into slots (dma_channel), and the stream
+// turns slot words into region words for the engine (dma_stream). The engine's
+// store beats are collected into line slots (dma_collect) and written back by
+// the channels, and when every line of the tile is acknowledged the engine's
+// completion record goes to the scheduler as the commit of its oldest job.
+// An engine reset halts new work, lets every SDRAM transfer finish, and then
+// drops every job.
+module frame_dma
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        engine_reset,
+
+  // jobs from the scheduler
+  input  logic        dma_job_valid,
+  output logic        dma_job_ready,
+  input  logic [2:0]  dma_job_engine,
+  input  context_id_t dma_job_context,
+  input  tile_id_t    dma_job_tile,
+  input  logic [8:0]  dma_job_from_result,
+  output logic [ENGINES-1:0] engine_available,
+
+  // commits to the scheduler
+  output logic        dma_commit_valid,
+  input  logic        dma_commit_ready,
+  output completion_t dma_commit,
+  output logic [2:0]  dma_commit_engine,
+  output logic [3:0]  context_transfers [CONTEXTS],
+
+  // context table
+  input  logic [11:0] context_width              [CONTEXTS],
+  input  logic [11:0] context_height             [CONTEXTS],
+  input  logic [1:0]  context_marker_mode        [CONTEXTS],
+  input  logic [7:0]  context_marker_offset      [CONTEXTS],
+  input  logic        context_output_mode        [CONTEXTS],
+  input  buffer_id_t  context_mask_buffer        [CONTEXTS],
+  input  buffer_id_t  context_result_buffer      [CONTEXTS],
+  input  buffer_id_t  context_host_marker_buffer [CONTEXTS],
+
+  // engine slots
+  output logic        engine_job_valid   [ENGINES],
+  input  logic        engine_job_ready   [ENGINES],
+  output job_t        engine_job         [ENGINES],
+  output logic        engine_load_valid  [ENGINES],
+  input  logic        engine_load_ready  [ENGINES],
+  output logic [35:0] engine_load_data   [ENGINES],
+  input  logic        engine_store_valid [ENGINES],
+  output logic        engine_store_ready [ENGINES],
+  input  logic [31:0] engine_store_data  [ENGINES],
+  input  logic        engine_done_valid  [ENGINES],
+  output logic        engine_done_ready  [ENGINES],
+  input  completion_t engine_done        [ENGINES],
+
+  // memory arbiter, client 3, one port per channel
+  output logic        req_valid  [2],
+  input  logic        req_ready  [2],
+  output logic        req_write  [2],
+  output buffer_id_t  req_buffer [2],
+  output logic [10:0] req_line   [2],
+  output logic [8:0]  req_word   [2],
+  output logic [5:0]  req_last   [2],
+  output logic [31:0] wr_data    [2],
+  output logic [3:0]  wr_enable  [2],
+  input  logic        wr_accept  [2],
+  input  logic        rd_valid   [2],
+  input  logic [31:0] rd_data    [2],
+  input  logic        rd_last    [2],
+  input  logic        wr_done    [2]
+);
+
+  localparam int TILE_LINES = TILE_HEIGHT;
+
+  // job table, two entries per engine in acceptance order
+  logic        entry_valid       [ENGINES][2];
+  context_id_t entry_context     [ENGINES][2];
+  tile_id_t    entry_tile        [ENGINES][2];
+  logic [8:0]  entry_from_result [ENGINES][2];
+  logic        head       [ENGINES];
+  logic [1:0]  job_count  [ENGINES];
+  logic [1:0]  load_index [ENGINES];
+  logic        load_running [ENGINES];
+  logic        load_start   [ENGINES];
+  logic        store_start  [ENGINES];
+  logic        job_pending  [ENGINES];
+  logic [6:0]  lines_acked  [ENGINES];
+
+  // unit connections
+  logic        load_finished [ENGINES];
+  context_id_t load_context [ENGINES];
+  tile_id_t    load_tile [ENGINES];
+  logic [8:0]  load_from_result [ENGINES];
+  logic        store_active [ENGINES];
+  context_id_t store_context [ENGINES];
+  tile_id_t    store_tile [ENGINES];
+  logic        store_residue [ENGINES];
+  logic        line_ready [2][ENGINES];
+  logic        line_release [2][ENGINES];
+  logic [8:0]  slot_read_address;
+  logic [35:0] slot_mask [2];
+  logic [35:0] slot_source [2];
+  logic        store_space [2][ENGINES];
+  logic        store_line_done [2][ENGINES];
+  logic [8:0]  store_write_address [2];
+  logic [3:0]  store_write_lanes [2];
+  logic [35:0] store_write_data [2];
+  logic        store_acked [2][ENGINES];
+  logic        store_skipped [2][ENGINES];
+  logic        channel_idle [2];
+  logic        stream_idle, collect_idle;
+  logic        stream_load_valid [ENGINES];
+
+  // flush after an engine reset
+  logic flushing, flushed, clear;
+  logic commit_picking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing <= 1'b0;
+      flushed  <= 1'b0;
+      clear    <= 1'b0;
+    end else begin
+      clear <= 1'b0;
+      if (engine_reset && !flushing) begin
+        flushing <= 1'b1;
+        flushed  <= 1'b0;
+      end else if (flushing && !flushed) begin
+        if (channel_idle[0] && channel_idle[1] && stream_idle && collect_idle && !commit_picking && !clear) begin
+          clear   <= 1'b1;
+          flushed <= 1'b1;
+        end
+      end else if (flushing && flushed && !engine_reset) begin
+        flushing <= 1'b0;
+        flushed  <= 1'b0;
+      end
+    end
+  end
+
+  // job fields seen by the units
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      load_context[engine]     = entry_context[engine][head[engine] ^ load_index[engine][0]];
+      load_tile[engine]        = entry_tile[engine][head[engine] ^ load_index[engine][0]];
+      load_from_result[engine] = entry_from_result[engine][head[engine] ^ load_index[engine][0]];
+      store_active[engine]     = job_count[engine] != '0 && load_index[engine] != '0;
+      store_context[engine]    = entry_context[engine][head[engine]];
+      store_tile[engine]       = entry_tile[engine][head[engine]];
+      store_residue[engine]    = context_output_mode[store_context[engine]];
+      engine_available[engine] = !flushing && job_count[engine] != 2'd2;
+    end
+
+  // acceptance
+  logic accept;
+  logic [ENGINES-1:0] accepted;
+
+  always_comb begin
+    dma_job_ready = !flushing && dma_job_engine < 3'(ENGINES) && job_count[dma_job_engine] != 2'd2;
+    accept = dma_job_valid && dma_job_ready;
+    accepted = '0;
+    if (accept)
+      accepted[dma_job_engine] = 1'b1;
+  end
+
+  // commit: the oldest job of an engine is committed when every line of its
+  // store is acknowledged and its completion record is there
+  logic [ENGINES-1:0] commit_wanted;
+  logic [2:0] commit_last, commit_pick;
+  logic       commit_found;
+  logic [2:0] commit_engine_q;
+  logic [ENGINES-1:0] retire;
+
+  always_comb begin
+    for (int engine = 0; engine < ENGINES; engine++)
+      commit_wanted[engine] = store_active[engine] && lines_acked[engine] == 7'(TILE_LINES) &&
+                              engine_done_valid[engine] && !store_start[engine];
+    commit_found = 1'b0;
+    commit_pick = '0;
+    for (int offset = ENGINES; offset >= 1; offset--)
+      if (commit_wanted[(int'(commit_last) + offset) % ENGINES]) begin
+        commit_found = 1'b1;
+        commit_pick = 3'((int'(commit_last) + offset) % ENGINES);
+      end
+    if (flushing || commit_picking || dma_commit_valid)
+      commit_found = 1'b0;
+
+    retire = '0;
+    if (commit_picking && engine_done_valid[commit_engine_q])
+      retire[commit_engine_q] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_picking   <= 1'b0;
+      commit_last      <= 3'(ENGINES - 1);
+      dma_commit_valid <= 1'b0;
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_done_ready[engine] <= 1'b0;
+    end else begin
+      commit_picking <= commit_found;
+      if (commit_found) begin
+        commit_last     <= commit_pick;
+        commit_engine_q <= commit_pick;
+      end
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_done_ready[engine] <= commit_found && commit_pick == 3'(engine);
+      if (|retire)
+        dma_commit_valid <= 1'b1;
+      else if (dma_commit_ready)
+        dma_commit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (|retire) begin
+      dma_commit        <= engine_done[commit_engine_q];
+      dma_commit_engine <= commit_engine_q;
+    end
+
+  // per-engine job state
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      load_start[engine]  <= 1'b0;
+      store_start[engine] <= 1'b0;
+
+      if (rst || clear) begin
+        head[engine]             <= 1'b0;
+        job_count[engine]        <= '0;
+        load_index[engine]       <= '0;
+        load_running[engine]     <= 1'b0;
+        job_pending[engine]      <= 1'b0;
+        lines_acked[engine]      <= '0;
+        entry_valid[engine][0]   <= 1'b0;
+        entry_valid[engine][1]   <= 1'b0;
+      end else begin
+        if (accepted[engine]) begin
+          entry_valid[engine][head[engine] ^ job_count[engine][0]]       <= 1'b1;
+          entry_context[engine][head[engine] ^ job_count[engine][0]]     <= dma_job_context;
+          entry_tile[engine][head[engine] ^ job_count[engine][0]]        <= dma_job_tile;
+          entry_from_result[engine][head[engine] ^ job_count[engine][0]] <= dma_job_from_result;
+        end
+        if (retire[engine])
+          entry_valid[engine][head[engine]] <= 1'b0;
+        job_count[engine] <= job_count[engine] + 2'(accepted[engine]) - 2'(retire[engine]);
+        if (retire[engine])
+          head[engine] <= !head[engine];
+
+        // load of the oldest job not loaded yet
+        if (!load_running[engine] && !flushing && !job_pending[engine] && !load_start[engine] &&
+            load_index[engine] != job_count[engine]) begin
+          load_running[engine] <= 1'b1;
+          load_start[engine]   <= 1'b1;
+          job_pending[engine]  <= 1'b1;
+          engine_job[engine]   <= '{context_id: load_context[engine], tile: load_tile[engine]};
+        end else if (job_pending[engine] && engine_job_ready[engine] && !flushing) begin
+          job_pending[engine] <= 1'b0;
+        end
+        if (load_finished[engine])
+          load_running[engine] <= 1'b0;
+        load_index[engine] <= load_index[engine] + 2'(load_finished[engine]) - 2'(retire[engine]);
+
+        // acknowledged lines of the oldest job
+        if (retire[engine]) begin
+          lines_acked[engine] <= '0;
+          store_start[engine] <= 1'b1;
+        end else begin
+          lines_acked[engine] <= lines_acked[engine] + 7'(store_acked[0][engine]) + 7'(store_acked[1][engine]) +
+                                 7'(store_skipped[0][engine]) + 7'(store_skipped[1][engine]);
+        end
+      end
+    end
+  end
+
+  // Engine ports are closed while flushing, so a load beat or job left in a
+  // register never reaches an engine FIFO that has just come out of reset.
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      engine_job_valid[engine]  = job_pending[engine] && !flushing;
+      engine_load_valid[engine] = stream_load_valid[engine] && !flushing;
+    end
+
+  // jobs held per context; no SDRAM transfer outlives its job's entry
+  always_ff @(posedge clk)
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      context_transfers[context_index] <= '0;
+      if (!rst) begin
+        logic [3:0] held;
+        held = '0;
+        for (int engine = 0; engine < ENGINES; engine++)
+          for (int entry = 0; entry < 2; entry++)
+            held = held + 4'(entry_valid[engine][entry] && entry_context[engine][entry] == 2'(context_index));
+        context_transfers[context_index] <= held;
+      end
+    end
+
+  // channels
+  for (genvar channel = 0; channel < 2; channel++) begin : channels
+    dma_channel #(.CHANNEL(channel)) unit (
+      .clk                        (clk),
+      .rst                        (rst),
+      .halt                       (flushing),
+      .clear                      (clear),
+      .context_width              (context_width),
+      .context_height             (context_height),
+      .context_marker_mode        (context_marker_mode),
+      .context_mask_buffer        (context_mask_buffer),
+      .context_result_buffer      (context_result_buffer),
+      .context_host_marker_buffer (context_host_marker_buffer),
+      .load_start                 (load_start),
+      .load_running               (load_running),
+      .load_context               (load_context),
+      .load_tile                  (load_tile),
+      .load_from_result           (load_from_result),
+      .store_start                (store_start),
+      .store_context              (store_context),
+      .store_tile                 (store_tile),
+      .line_ready                 (line_ready[channel]),
+      .line_release               (line_release[channel]),
+      .slot_read_address          (slot_read_address),
+      .slot_mask                  (slot_mask[channel]),
+      .slot_source                (slot_source[channel]),
+      .store_space                (store_space[channel]),
+      .store_line_done            (store_line_done[channel]),
+      .store_write_address        (store_write_address[channel]),
+      .store_write_lanes          (store_write_lanes[channel]),
+      .store_write_data           (store_write_data[channel]),
+      .store_acked                (store_acked[channel]),
+      .store_skipped              (store_skipped[channel]),
+      .idle                       (channel_idle[channel]),
+      .req_valid                  (req_valid[channel]),
+      .req_ready                  (req_ready[channel]),
+      .req_write                  (req_write[channel]),
+      .req_buffer                 (req_buffer[channel]),
+      .req_line                   (req_line[channel]),
+      .req_word                   (req_word[channel]),
+      .req_last                   (req_last[channel]),
+      .wr_data                    (wr_data[channel]),
+      .wr_enable                  (wr_enable[channel]),
+      .wr_accept                  (wr_accept[channel]),
+      .rd_valid                   (rd_valid[channel]),
+      .rd_data                    (rd_data[channel]),
+      .rd_last                    (rd_last[channel]),
+      .wr_done                    (wr_done[channel])
+    );
+  end
+
+  // load stream
+  dma_stream stream (
+    .clk                   (clk),
+    .rst                   (rst),
+    .halt                  (flushing),
+    .clear                 (clear),
+    .context_width         (context_width),
+    .context_height        (context_height),
+    .context_marker_mode   (context_marker_mode),
+    .context_marker_offset (context_marker_offset),
+    .context_output_mode   (context_output_mode),
+    .load_start            (load_start),
+    .load_context          (load_context),
+    .load_tile             (load_tile),
+    .load_from_result      (load_from_result),
+    .load_finished         (load_finished),
+    .line_ready            (line_ready),
+    .line_release          (line_release),
+    .slot_read_address     (slot_read_address),
+    .slot_mask             (slot_mask),
+    .slot_source           (slot_source),
+    .engine_load_valid     (stream_load_valid),
+    .engine_load_ready     (engine_load_ready),
+    .engine_load_data      (engine_load_data),
+    .idle                  (stream_idle)
+  );
+
+  // store collection
+  dma_collect collect (
+    .clk                 (clk),
+    .rst                 (rst),
+    .halt                (flushing),
+    .clear               (clear),
+    .store_active        (store_active),
+    .store_start         (store_start),
+    .store_residue       (store_residue),
+    .store_space         (store_space),
+    .store_line_done     (store_line_done),
+    .store_write_address (store_write_address),
+    .store_write_lanes   (store_write_lanes),
+    .store_write_data    (store_write_data),
+    .engine_store_valid  (engine_store_valid),
+    .engine_store_ready  (engine_store_ready),
+    .engine_store_data   (engine_store_data),
+    .idle                (collect_idle)
+  );
+
+endmodule

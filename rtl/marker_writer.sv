@@ -1,0 +1,414 @@
+// Host-marker writer: MARKER_LINE packets into the host-marker buffer of their frame context.
+// A packet is looked up by its tag among the open contexts and checked
+// against what that context expects next (sequence number, line and first
+// pixel in raster order), then its words go into a block RAM queue and out
+// to the memory arbiter in bursts of up to 64 words. A context counts a line
+// when the last burst of the line is acknowledged, in order per channel, and
+// flags a gap on any packet that does not continue its marker.
+module marker_writer
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // MARKER_LINE packets; the header fields hold for every beat of a packet
+  input  logic        marker_valid,
+  output logic        marker_ready,
+  input  logic [15:0] marker_tag,
+  input  logic [15:0] marker_line,
+  input  logic [15:0] marker_x,
+  input  logic [15:0] marker_sequence,
+  input  logic [31:0] marker_data,
+  input  logic        marker_last,
+
+  // frame contexts
+  input  logic        context_marker_open        [CONTEXTS],
+  input  logic [15:0] context_frame              [CONTEXTS],
+  input  logic [11:0] context_width              [CONTEXTS],
+  input  logic [11:0] context_height             [CONTEXTS],
+  input  buffer_id_t  context_host_marker_buffer [CONTEXTS],
+
+  output logic [11:0] marker_lines [CONTEXTS],
+  output logic        marker_gap   [CONTEXTS],
+  output logic        marker_busy  [CONTEXTS],
+
+  // memory arbiter, client 1, one port per channel
+  output logic        req_valid  [2],
+  input  logic        req_ready  [2],
+  output logic        req_write  [2],
+  output buffer_id_t  req_buffer [2],
+  output logic [10:0] req_line   [2],
+  output logic [8:0]  req_word   [2],
+  output logic [5:0]  req_last   [2],
+  output logic [31:0] wr_data    [2],
+  output logic [3:0]  wr_enable  [2],
+  input  logic        wr_accept  [2],
+  input  logic        wr_done    [2]
+);
+
+  localparam int QUEUE_WORDS = 512;
+  localparam int QUEUE_LIMIT = QUEUE_WORDS - 8;
+  localparam int BURST_DEPTH = 4;
+  localparam int ACK_DEPTH   = 8;
+  localparam int SKID_DEPTH  = 4;
+
+  typedef enum logic [1:0] {
+    PACKET_IDLE,
+    PACKET_LOOKUP,
+    PACKET_CHECK,
+    PACKET_DATA
+  } packet_state_t;
+
+  // per-context progress
+  logic [15:0] expected_sequence [CONTEXTS];
+  logic [10:0] expected_line     [CONTEXTS];
+  logic [9:0]  expected_word     [CONTEXTS];
+  logic [10:0] acked_lines       [2][CONTEXTS];
+  logic [5:0]  outstanding       [CONTEXTS];
+  logic        open_seen         [CONTEXTS];
+
+  // packet
+  packet_state_t packet_state;
+  logic          packet_match;
+  context_id_t   packet_context;
+  logic          packet_ok;
+  logic [9:0]    packet_frame_words;
+  logic [9:0]    packet_word;
+  logic [10:0]   packet_line;
+  buffer_id_t    packet_buffer;
+  logic [6:0]    burst_words;
+  logic [8:0]    burst_first;
+
+  logic beat;
+  logic queue_room;
+
+  assign marker_ready = packet_state == PACKET_DATA && queue_room && !burst_full && !rst;
+  assign beat = marker_valid && marker_ready;
+
+  // lookup and checks of the first beat
+  logic        match_found;
+  context_id_t match_context;
+  logic [9:0]  frame_words;
+  logic        header_ok;
+
+  always_comb begin
+    match_found   = 1'b0;
+    match_context = '0;
+    for (int index = CONTEXTS - 1; index >= 0; index--)
+      if (context_marker_open[index] && context_frame[index] == marker_tag) begin
+        match_found   = 1'b1;
+        match_context = 2'(index);
+      end
+
+    frame_words = context_width[packet_context][11:2] + 10'(context_width[packet_context][1:0] != 2'd0);
+    header_ok = marker_x[1:0] == 2'd0 && marker_x[15:2] < 14'(frame_words) &&
+                marker_line < 16'(context_height[packet_context]) &&
+                marker_line[10:0] == expected_line[packet_context] &&
+                marker_x[11:2] == expected_word[packet_context] && marker_x[15:12] == '0 &&
+                marker_sequence == expected_sequence[packet_context];
+  end
+
+  // burst closing
+  logic        word_write;
+  logic        word_over;
+  logic        burst_close;
+  logic        line_complete;
+  logic [9:0]  word_next;
+  logic [6:0]  words_next;
+
+  always_comb begin
+    word_over  = packet_word >= packet_frame_words;
+    word_write = beat && packet_ok && !word_over;
+    word_next  = packet_word + 10'(word_write);
+    words_next = burst_words + 7'(word_write);
+    burst_close   = beat && words_next != '0 && (words_next == 7'd64 || marker_last);
+    line_complete = packet_ok && word_next == packet_frame_words;
+  end
+
+  typedef struct packed {
+    logic        channel;
+    buffer_id_t  buffer;
+    logic [10:0] line;
+    logic [8:0]  word;
+    logic [5:0]  last;
+    context_id_t context_id;
+    logic        line_end;
+  } burst_t;
+
+  burst_t     burst_queue [BURST_DEPTH];
+  logic [1:0] burst_head, burst_tail;
+  logic [2:0] burst_count;
+  logic       burst_push, burst_pop;
+  logic       burst_full;
+
+  assign burst_full = burst_count == 3'(BURST_DEPTH);
+  assign burst_push = burst_close;
+
+  always_ff @(posedge clk)
+    if (burst_push)
+      burst_queue[burst_tail] <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line,
+                                   word: burst_first, last: 6'(words_next - 7'd1),
+                                   context_id: packet_context, line_end: marker_last && line_complete};
+
+  // packet sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_state <= PACKET_IDLE;
+    end else begin
+      case (packet_state)
+        PACKET_IDLE:
+          if (marker_valid)
+            packet_state <= PACKET_LOOKUP;
+        PACKET_LOOKUP: begin
+          packet_state   <= PACKET_CHECK;
+          packet_match   <= match_found;
+          packet_context <= match_context;
+        end
+        PACKET_CHECK: begin
+          packet_state       <= PACKET_DATA;
+          packet_ok          <= packet_match && header_ok;
+          packet_frame_words <= frame_words;
+          packet_word        <= marker_x[11:2];
+          packet_line        <= marker_line[10:0];
+          packet_buffer      <= context_host_marker_buffer[packet_context];
+          burst_words        <= '0;
+          burst_first        <= marker_x[10:2];
+        end
+        default: begin
+          if (beat) begin
+            packet_word <= word_next;
+            if (burst_close) begin
+              burst_words <= '0;
+              burst_first <= word_next[8:0];
+            end else begin
+              burst_words <= words_next;
+            end
+            if (marker_last)
+              packet_state <= PACKET_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // per-context state
+  logic [CONTEXTS-1:0] packet_end, packet_bad;
+  logic                ack_valid [2];
+  logic                ack_line_end [2];
+  context_id_t         ack_context [2];
+
+  always_comb
+    for (int index = 0; index < CONTEXTS; index++) begin
+      packet_end[index] = beat && marker_last && packet_match && packet_context == 2'(index);
+      packet_bad[index] = packet_end[index] && (!packet_ok || word_over);
+    end
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < CONTEXTS; index++) begin
+      open_seen[index] <= !rst && context_marker_open[index];
+      if (rst || (context_marker_open[index] && !open_seen[index])) begin
+        expected_sequence[index] <= '0;
+        expected_line[index]     <= '0;
+        expected_word[index]     <= '0;
+        acked_lines[0][index]    <= '0;
+        acked_lines[1][index]    <= '0;
+        marker_gap[index]        <= 1'b0;
+      end else begin
+        if (packet_end[index]) begin
+          expected_sequence[index] <= marker_sequence + 1'b1;
+          if (packet_ok && line_complete) begin
+            expected_line[index] <= packet_line + 1'b1;
+            expected_word[index] <= '0;
+          end else if (packet_ok) begin
+            expected_word[index] <= word_next;
+          end
+        end
+        if (packet_bad[index])
+          marker_gap[index] <= 1'b1;
+        for (int channel = 0; channel < 2; channel++)
+          if (ack_valid[channel] && ack_line_end[channel] && ack_context[channel] == 2'(index))
+            acked_lines[channel][index] <= acked_lines[channel][index] + 1'b1;
+      end
+    end
+
+  // Lines 0 to n - 1 are complete when both channels have acknowledged
+  // their share of them, in order: channel 0 holds the even lines.
+  always_ff @(posedge clk)
+    for (int index = 0; index < CONTEXTS; index++) begin
+      logic [11:0] even_cover, odd_cover;
+      even_cover = {acked_lines[0][index], 1'b0};
+      odd_cover  = {acked_lines[1][index], 1'b1};
+      marker_lines[index] <= even_cover < odd_cover ? even_cover : odd_cover;
+    end
+
+  // word queue in block RAM
+  logic [9:0]  write_pointer, read_pointer, closed_pointer;
+  logic [35:0] queue_read_data;
+  logic        read_issue;
+  logic [1:0]  read_flight;
+  logic [35:0] skid [SKID_DEPTH];
+  logic [1:0]  skid_head, skid_tail;
+  logic [2:0]  skid_count, skid_claimed;
+  logic        word_taken;
+
+  assign word_taken   = wr_accept[0] || wr_accept[1];
+  assign skid_claimed = skid_count - 3'(word_taken) + 3'(read_flight[0]) + 3'(read_flight[1]);
+  assign read_issue   = read_pointer != closed_pointer && skid_claimed < 3'(SKID_DEPTH);
+
+  always_ff @(posedge clk)
+    queue_room <= !rst && 10'(write_pointer - read_pointer) < 10'(QUEUE_LIMIT);
+
+  dma_ram queue (
+    .clk           (clk),
+    .write_address (write_pointer[8:0]),
+    .write_lanes   ({4{word_write}}),
+    .write_data    ({1'b0, marker_data[31:24], 1'b0, marker_data[23:16],
+                     1'b0, marker_data[15:8], 1'b0, marker_data[7:0]}),
+    .read_address  (read_pointer[8:0]),
+    .read_data     (queue_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      closed_pointer <= '0;
+      read_flight    <= '0;
+      skid_head      <= '0;
+      skid_tail      <= '0;
+      skid_count     <= '0;
+    end else begin
+      if (word_write)
+        write_pointer <= write_pointer + 1'b1;
+      if (burst_close)
+        closed_pointer <= write_pointer + 10'(word_write);
+      if (read_issue)
+        read_pointer <= read_pointer + 1'b1;
+      read_flight <= {read_flight[0], read_issue};
+      if (read_flight[1])
+        skid_tail <= skid_tail + 1'b1;
+      if (word_taken)
+        skid_head <= skid_head + 1'b1;
+      skid_count <= skid_count + 3'(read_flight[1]) - 3'(word_taken);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (read_flight[1])
+      skid[skid_tail] <= queue_read_data;
+
+  always_comb
+    for (int channel = 0; channel < 2; channel++) begin
+      wr_data[channel]   = {skid[skid_head][34:27], skid[skid_head][25:18], skid[skid_head][16:9],
+                            skid[skid_head][7:0]};
+      wr_enable[channel] = 4'hF;
+    end
+
+  // Requests go in burst order. The queue has one read port, so a burst is
+  // requested on one channel only while no word of the other channel is
+  // still to be taken, and only with the skid full or holding every closed
+  // word, which keeps a word waiting at every wr_accept.
+  burst_t     burst_front;
+  logic [9:0] pending_words;
+  logic       pending_channel;
+  logic       request_open;
+  logic       data_ready;
+  logic       handshake;
+  logic [3:0] ack_count [2];
+  logic       ack_full [2];
+
+  assign burst_front = burst_queue[burst_head];
+  assign data_ready  = skid_count == 3'(SKID_DEPTH) ||
+                       (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0);
+  assign handshake   = request_open && req_ready[burst_front.channel];
+  assign burst_pop   = handshake;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_open <= 1'b0;
+    end else if (handshake) begin
+      request_open <= 1'b0;
+    end else if (!request_open && burst_count != '0 && data_ready && !ack_full[burst_front.channel] &&
+                 (pending_words == '0 || pending_channel == burst_front.channel)) begin
+      request_open <= 1'b1;
+    end
+  end
+
+  always_comb
+    for (int channel = 0; channel < 2; channel++) begin
+      req_valid[channel]  = request_open && burst_front.channel == 1'(channel);
+      req_write[channel]  = 1'b1;
+      req_buffer[channel] = burst_front.buffer;
+      req_line[channel]   = burst_front.line;
+      req_word[channel]   = burst_front.word;
+      req_last[channel]   = burst_front.last;
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_head    <= '0;
+      burst_tail    <= '0;
+      burst_count   <= '0;
+      pending_words <= '0;
+    end else begin
+      if (burst_push)
+        burst_tail <= burst_tail + 1'b1;
+      if (burst_pop)
+        burst_head <= burst_head + 1'b1;
+      burst_count   <= burst_count + 3'(burst_push) - 3'(burst_pop);
+      pending_words <= pending_words + (handshake ? 10'(burst_front.last) + 10'd1 : 10'd0) - 10'(word_taken);
+    end
+    if (handshake)
+      pending_channel <= burst_front.channel;
+  end
+
+  // acknowledges, in request order per channel
+  logic        ack_line_queue    [2][ACK_DEPTH];
+  context_id_t ack_context_queue [2][ACK_DEPTH];
+  logic [2:0]  ack_head [2], ack_tail [2];
+
+  always_ff @(posedge clk)
+    for (int channel = 0; channel < 2; channel++) begin
+      if (handshake && burst_front.channel == 1'(channel)) begin
+        ack_line_queue[channel][ack_tail[channel]]    <= burst_front.line_end;
+        ack_context_queue[channel][ack_tail[channel]] <= burst_front.context_id;
+      end
+      if (rst) begin
+        ack_head[channel]  <= '0;
+        ack_tail[channel]  <= '0;
+        ack_count[channel] <= '0;
+      end else begin
+        if (handshake && burst_front.channel == 1'(channel))
+          ack_tail[channel] <= ack_tail[channel] + 1'b1;
+        if (wr_done[channel])
+          ack_head[channel] <= ack_head[channel] + 1'b1;
+        ack_count[channel] <= ack_count[channel] + 4'(handshake && burst_front.channel == 1'(channel)) -
+                              4'(wr_done[channel]);
+      end
+    end
+
+  always_comb
+    for (int channel = 0; channel < 2; channel++) begin
+      ack_full[channel]     = ack_count[channel] == 4'(ACK_DEPTH);
+      ack_valid[channel]    = wr_done[channel];
+      ack_line_end[channel] = ack_line_queue[channel][ack_head[channel]];
+      ack_context[channel]  = ack_context_queue[channel][ack_head[channel]];
+    end
+
+  // work in hand per context: closed bursts not yet acknowledged, and the
+  // packet being received
+  always_ff @(posedge clk)
+    for (int index = 0; index < CONTEXTS; index++)
+      if (rst)
+        outstanding[index] <= '0;
+      else
+        outstanding[index] <= outstanding[index] + 6'(burst_push && packet_context == 2'(index)) -
+                              6'(ack_valid[0] && ack_context[0] == 2'(index)) -
+                              6'(ack_valid[1] && ack_context[1] == 2'(index));
+
+  always_comb
+    for (int index = 0; index < CONTEXTS; index++)
+      marker_busy[index] = outstanding[index] != '0 ||
+                           (packet_state != PACKET_IDLE && packet_match && packet_context == 2'(index));
+
+endmodule
