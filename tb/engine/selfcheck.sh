@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Plants errors in the expected data, the observed ports and copies of the RTL;
-# every check of the engine bench must catch its own.
+# Planted errors that every check of the engine bench must catch
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
