@@ -651,6 +651,7 @@ void PhyHostModel::decode_udp(const DeviceFrame& frame) {
   }
 
   DeviceMessage message;
+  message.start_time = frame.start_time;
   message.time = frame.end_time;
   message.destination_mac = get48(bytes, 0);
   message.source_mac = get48(bytes, 6);
@@ -851,6 +852,15 @@ void PhyHostModel::set_partner(bool present) {
     resolved.clear();
   } else if (!link && !phy_reset) {
     link_at = now + config.autoneg_ps;
+  }
+}
+
+void PhyHostModel::set_keep_link(bool keep) {
+  config.keep_link = keep;
+  if (keep) {
+    link = true;
+    link_at = NEVER;
+    resolved = "1000FD";
   }
 }
 

@@ -123,7 +123,8 @@ struct DeviceFrame {
 
 // A UDP message of the project's format sent by the device
 struct DeviceMessage {
-  uint64_t time = 0;
+  uint64_t start_time = 0;   // first preamble byte
+  uint64_t time = 0;         // last byte
   uint64_t destination_mac = 0, source_mac = 0;
   uint32_t source_ip = 0, destination_ip = 0;
   uint16_t source_port = 0, destination_port = 0;
@@ -255,6 +256,7 @@ public:
 
   // link and management
   void set_partner(bool present);
+  void set_keep_link(bool keep);
   bool link_up() const { return link; }
   bool autoneg_complete() const { return link; }
   bool in_reset() const { return phy_reset; }
