@@ -1,19 +1,25 @@
 #!/bin/sh
 # Place and route mr_top on the LFE5U-85F-7 CABGA554 with one seed
-# usage: flow/pnr.sh [seed], after synthesis; run from anywhere
+# usage: flow/pnr.sh [seed], after synthesis (flow/synth.tcl)
 set -eu
 cd "$(dirname "$0")/.."
 
 seed=${1:-1}
 impl=build/impl
+status=0
 
-nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
+# nextpnr stops with an error when a clock misses its target, after writing
+# its report, so the summary below runs in either case.
+nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
   --json $impl/mr_top.json --lpf constraints/mr_top.lpf \
   --placer static --seed "$seed" \
   --textcfg $impl/mr_top-seed$seed.config \
   --report $impl/report-seed$seed.json \
   --write $impl/mr_top-routed-seed$seed.json \
-  --log $impl/pnr-seed$seed.log
+  --log $impl/pnr-seed$seed.log || status=1
 
 python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
-  --stat $impl/synth_stat.txt
+  --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || status=1
+cat $impl/timing-seed$seed.txt
+
+exit $status

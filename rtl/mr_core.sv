@@ -118,7 +118,18 @@ module mr_core
     assign done_ready[e]  = 1'b0;
   end
 
-  // SDRAM controllers, channel A holds even lines and channel B odd lines
+  // SDRAM controllers, channel A holds even lines and channel B odd lines.
+  // Each unit takes its own copy of rst_sys, released next to it, because
+  // one reset net across the die costs more than a clk_sys period. The kept
+  // hierarchy stops synthesis from merging the copies again.
+  logic sdram_a_rst, sdram_b_rst;
+
+  (* keep_hierarchy *)
+  reset_sync #(.STAGES(2)) sdram_a_reset (.clk(clk_sys), .reset_in(rst_sys), .reset_out(sdram_a_rst));
+
+  (* keep_hierarchy *)
+  reset_sync #(.STAGES(2)) sdram_b_reset (.clk(clk_sys), .reset_in(rst_sys), .reset_out(sdram_b_rst));
+
   sdram_request_t sdram_request       [2];
   logic           sdram_request_valid [2];
   logic [31:0]    sdram_wr_data       [2];
@@ -138,7 +149,7 @@ module mr_core
   (* keep_hierarchy *)
   sdram_ctrl sdram_a_controller (
     .clk           (clk_sys),
-    .rst           (rst_sys),
+    .rst           (sdram_a_rst),
     .request_valid (sdram_request_valid[0]),
     .request_ready (sdram_request_ready[0]),
     .request       (sdram_request[0]),
@@ -167,7 +178,7 @@ module mr_core
   (* keep_hierarchy *)
   sdram_ctrl sdram_b_controller (
     .clk           (clk_sys),
-    .rst           (rst_sys),
+    .rst           (sdram_b_rst),
     .request_valid (sdram_request_valid[1]),
     .request_ready (sdram_request_ready[1]),
     .request       (sdram_request[1]),

@@ -121,7 +121,12 @@ module mr_top #(
   assign clk_rx  = rgmii_rxc;
 
   // domain resets
-  logic       rst_sys, rst_eng, rst_cam, rst_rx;
+  // rst_sys is a synchronous reset in most units and the asynchronous input
+  // of the local reset copies that mr_core places next to its units.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       rst_sys;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       rst_eng, rst_cam, rst_rx;
   logic [3:0] soft_reset;
   logic       hard_reset;
   logic       pll_locked_sys;
