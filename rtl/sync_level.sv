@@ -9,17 +9,18 @@ module sync_level #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stages [STAGES];
+  logic [STAGES*WIDTH-1:0] stages;
+
+  if (STAGES < 2) begin : stage_check
+    $error("sync_level needs at least two stages");
+  end
 
   always_ff @(posedge clk)
     if (clear)
-      stages <= '{default: '0};
-    else begin
-      stages[0] <= d;
-      for (int i = 1; i < STAGES; i++)
-        stages[i] <= stages[i-1];
-    end
+      stages <= '0;
+    else
+      stages <= {stages[(STAGES-1)*WIDTH-1:0], d};
 
-  assign q = stages[STAGES-1];
+  assign q = stages[STAGES*WIDTH-1 -: WIDTH];
 
 endmodule
