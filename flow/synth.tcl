@@ -17,9 +17,10 @@ foreach name [lsort -unique $names] {
   lappend primitives --blackboxed-module $name
 }
 
-# sources
+# sources; every other module is found in rtl/ by its file name, so only
+# what mr_top instantiates is read
 yosys read_slang --top mr_top --best-effort-hierarchy --allow-lib-module-redef {*}$primitives \
-  -v $library/cells_sim.v -v $library/cells_bb.v {*}[lsort [glob rtl/*.sv]]
+  -v $library/cells_sim.v -v $library/cells_bb.v -y rtl --libext .sv rtl/mr_pkg.sv rtl/mr_top.sv
 yosys hierarchy -check -top mr_top
 
 # The engine slots come from one generate loop without per-slot parameters,
