@@ -1,0 +1,664 @@
+// Camera capture: clk_cam front end, crossing, frame checks and the mask writer.
+// On clk_cam every beat of two pixels and the in-band markers (start of
+// frame, end of line, end of frame) go into a dual-clock FIFO. On clk_sys a
+// parser packs beats into 32-bit words in a block RAM ring and cuts them into
+// segments of at most 64 words, and the writer asks the scheduler for a
+// context at each start of frame, writes each line into the mask buffer
+// through the arbiter's camera ports, checks line length and line count
+// against the context, and reports every acknowledged line and the frame end.
+module cam_capture
+  import mr_pkg::*;
+#(
+  // clk_sys cycles without a toggle of the clk_cam divider (1.024 us)
+  parameter int WATCHDOG_CYCLES = 128
+) (
+  // camera, registered in the I/O cells on clk_cam
+  input  logic        clk_cam,
+  input  logic        rst_cam,
+  input  logic [15:0] cam_data,
+  input  logic        cam_fv,
+  input  logic        cam_lv,
+
+  // clk_sys
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        capture_enable,
+  output logic [15:0] next_frame,
+  output logic        clock_lost,
+
+  // scheduler
+  output logic        frame_start,
+  output logic [15:0] frame_number,
+  input  logic        frame_accept,
+  input  context_id_t accept_context,
+  input  buffer_id_t  accept_buffer,
+  input  logic        frame_drop,
+  input  logic [11:0] context_width  [CONTEXTS],
+  input  logic [11:0] context_height [CONTEXTS],
+  output logic        line_done,
+  output context_id_t line_done_context,
+  output logic        frame_end,
+  output context_id_t frame_end_context,
+  output logic [8:0]  frame_end_flags,
+
+  // memory arbiter, client 0, one port per channel
+  output logic        req_valid  [2],
+  input  logic        req_ready  [2],
+  output logic        req_write  [2],
+  output buffer_id_t  req_buffer [2],
+  output logic [10:0] req_line   [2],
+  output logic [8:0]  req_word   [2],
+  output logic [5:0]  req_last   [2],
+  output logic [31:0] wr_data    [2],
+  output logic [3:0]  wr_enable  [2],
+  input  logic        wr_accept  [2],
+  input  logic        wr_done    [2]
+);
+
+  // Two EBRs of 1024 x 18 hold 32.8 us of camera data at the peak rate.
+  localparam int RING_WORDS    = 1024;
+  localparam int RING_BITS     = 10;
+  localparam int SEGMENT_DEPTH = 16;
+  localparam int WATCHDOG_BITS = $clog2(WATCHDOG_CYCLES);
+
+  // marker bits, with bit 16 set
+  localparam int MARK_START    = 0;
+  localparam int MARK_LINE     = 1;
+  localparam int MARK_FRAME    = 2;
+  localparam int MARK_OVERFLOW = 3;
+
+  // camera side on clk_cam
+
+  // Beats go into the FIFO a clock late, so the start marker, taken from
+  // FV as it arrives, never meets a beat, and the line and frame markers
+  // never meet one either because they follow the last beat.
+  logic [15:0] data_late;
+  logic        frame_late, line_late, frame_later, beat_later;
+  logic        overflow_pending;
+  logic [2:0]  divider;
+
+  logic        beat, frame_rise, frame_fall, line_close, marker_write;
+  logic        cam_valid, cam_ready;
+  logic [16:0] cam_word;
+
+  assign beat         = frame_late && line_late;
+  assign frame_rise   = cam_fv && !frame_late;
+  assign frame_fall   = frame_later && !frame_late;
+  assign line_close   = beat_later && !beat;
+  assign marker_write = frame_rise || frame_fall || line_close;
+  assign cam_valid    = beat || marker_write;
+  assign cam_word     = marker_write ? {1'b1, 12'd0, overflow_pending, frame_fall, line_close, frame_rise}
+                                     : {1'b0, data_late};
+
+  // FV is taken as high when reset ends, so a frame already running is
+  // never seen to start and the clk_sys side skips it whole.
+  always_ff @(posedge clk_cam)
+    if (rst_cam) begin
+      frame_late       <= 1'b1;
+      frame_later      <= 1'b1;
+      line_late        <= 1'b0;
+      beat_later       <= 1'b0;
+      overflow_pending <= 1'b0;
+      divider          <= '0;
+    end else begin
+      frame_late  <= cam_fv;
+      frame_later <= frame_late;
+      line_late   <= cam_lv;
+      beat_later  <= beat;
+      divider     <= divider + 1'b1;
+      if (cam_valid && !cam_ready)
+        overflow_pending <= 1'b1;
+      else if (marker_write)
+        overflow_pending <= 1'b0;
+    end
+
+  always_ff @(posedge clk_cam)
+    data_late <= cam_data;
+
+  // crossing into clk_sys
+
+  logic        fifo_valid, fifo_ready;
+  logic [16:0] fifo_word;
+
+  async_fifo #(.WIDTH(17), .DEPTH(16)) crossing (
+    .wr_clk   (clk_cam),
+    .wr_rst   (rst_cam),
+    .wr_valid (cam_valid),
+    .wr_ready (cam_ready),
+    .wr_data  (cam_word),
+    .rd_clk   (clk),
+    .rd_rst   (rst),
+    .rd_valid (fifo_valid),
+    .rd_ready (fifo_ready),
+    .rd_data  (fifo_word)
+  );
+
+  // clock watchdog and camera reset
+  logic                     toggle_seen, toggle_previous, camera_reset_seen;
+  logic [WATCHDOG_BITS-1:0] watchdog;
+  logic                     camera_down;
+
+  sync_level #(.WIDTH(2)) camera_sync (
+    .clk   (clk),
+    .clear (rst),
+    .d     ({divider[2], rst_cam}),
+    .q     ({toggle_seen, camera_reset_seen})
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      toggle_previous <= 1'b0;
+      watchdog        <= '0;
+      clock_lost      <= 1'b0;
+    end else begin
+      toggle_previous <= toggle_seen;
+      if (toggle_seen != toggle_previous) begin
+        watchdog   <= '0;
+        clock_lost <= 1'b0;
+      end else if (watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1))
+        clock_lost <= 1'b1;
+      else
+        watchdog <= watchdog + 1'b1;
+    end
+
+  assign camera_down = clock_lost || camera_reset_seen;
+
+  // parser
+
+  // A segment is up to 64 ring words of one line, with the line and frame
+  // events that follow them and the start of the next frame.
+  typedef struct packed {
+    logic [6:0] words;
+    logic       line_end;
+    logic       half;
+    logic       frame_end;
+    logic       start;
+    logic       overflow;
+    logic       lost;
+    logic       reset;
+  } segment_t;
+
+  segment_t   segment_queue [SEGMENT_DEPTH];
+  logic [3:0] segment_head, segment_tail;
+  logic [4:0] segment_count;
+  logic       segment_push, segment_pop;
+  segment_t   segment_in;
+
+  logic [RING_BITS:0]   ring_used;
+  logic [RING_BITS-1:0] ring_write_address;
+  logic                 ring_write;
+  logic                 ring_pop;
+
+  logic        in_frame;
+  logic [16:0] word;
+  logic        word_valid;
+  logic [15:0] pending;
+  logic        pending_valid;
+  logic [5:0]  burst_words;
+  logic        abort_lost, abort_reset;
+  logic        room, inject, take, marker;
+
+  // A frame cut by a lost clock or a camera reset is closed by a segment of
+  // our own, held until there is room for it. Words taken meanwhile are
+  // dropped.
+  assign inject     = (abort_lost || abort_reset) && room;
+  assign fifo_ready = !rst && room && !abort_lost && !abort_reset;
+  assign take       = word_valid && !inject;
+  assign marker     = word[16];
+
+  always_ff @(posedge clk) begin
+    word_valid <= fifo_valid && fifo_ready;
+    word       <= fifo_word;
+    if (rst)
+      word_valid <= 1'b0;
+  end
+
+  // One marker can end a line and a frame and start the next frame. A
+  // start inside a frame also closes that frame, whose end marker was lost.
+  always_comb begin
+    segment_push = 1'b0;
+    segment_in   = '0;
+    ring_write   = 1'b0;
+
+    if (inject) begin
+      segment_push         = 1'b1;
+      segment_in.words     = 7'(burst_words);
+      segment_in.frame_end = 1'b1;
+      segment_in.lost      = abort_lost;
+      segment_in.reset     = abort_reset;
+    end else if (take && !camera_down) begin
+      if (!marker) begin
+        ring_write       = in_frame && pending_valid;
+        segment_push     = ring_write && burst_words == 6'd63;
+        segment_in.words = 7'd64;
+      end else begin
+        // the odd last beat of a line goes out as a word of its own
+        ring_write           = in_frame && pending_valid && word[MARK_LINE];
+        segment_push         = in_frame || word[MARK_START];
+        segment_in.words     = in_frame ? 7'(burst_words) + 7'(ring_write) : '0;
+        segment_in.half      = ring_write;
+        segment_in.line_end  = in_frame && word[MARK_LINE];
+        segment_in.frame_end = in_frame && (word[MARK_FRAME] || word[MARK_START]);
+        segment_in.start     = word[MARK_START];
+        segment_in.overflow  = in_frame && word[MARK_OVERFLOW];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      abort_lost  <= 1'b0;
+      abort_reset <= 1'b0;
+    end else if (inject) begin
+      abort_lost  <= 1'b0;
+      abort_reset <= 1'b0;
+    end else if (in_frame) begin
+      if (clock_lost)
+        abort_lost <= 1'b1;
+      if (camera_reset_seen)
+        abort_reset <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (rst || inject) begin
+      in_frame      <= 1'b0;
+      pending_valid <= 1'b0;
+      burst_words   <= '0;
+    end else if (take && !camera_down) begin
+      if (!marker) begin
+        pending_valid <= !pending_valid;
+        if (pending_valid)
+          burst_words <= burst_words + 6'd1;
+      end else begin
+        pending_valid <= 1'b0;
+        burst_words   <= '0;
+        if (word[MARK_START])
+          in_frame <= 1'b1;
+        else if (word[MARK_FRAME])
+          in_frame <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (take && !marker && !pending_valid)
+      pending <= word[15:0];
+
+  // Room is decided two clocks ahead of the write it allows, so it keeps
+  // places to spare for the writes and pushes already on their way.
+  always_ff @(posedge clk)
+    room <= ring_used < (RING_BITS + 1)'(RING_WORDS - 4) && segment_count < 5'(SEGMENT_DEPTH - 3);
+
+  // segment queue
+  always_ff @(posedge clk)
+    if (segment_push)
+      segment_queue[segment_tail] <= segment_in;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      segment_head  <= '0;
+      segment_tail  <= '0;
+      segment_count <= '0;
+    end else begin
+      if (segment_push)
+        segment_tail <= segment_tail + 1'b1;
+      if (segment_pop)
+        segment_head <= segment_head + 1'b1;
+      segment_count <= segment_count + 5'(segment_push) - 5'(segment_pop);
+    end
+
+  // ring
+
+  // The ring is read through both stages of the EBR read port, the array
+  // (clock enable CE) and the output register (OCE), so the head word is
+  // the output register and follows wr_accept every clock without a path
+  // from the array into the fabric.
+  logic [RING_BITS-1:0] ring_read_address;
+  logic [31:0]          head_word;
+  logic                 array_valid, head_valid;
+  logic                 ring_available, advance, fetch;
+
+  assign ring_available = ring_write_address != ring_read_address;
+  assign advance        = !head_valid || ring_pop;
+  assign fetch          = ring_available && (!array_valid || advance);
+
+`ifdef SYNTHESIS
+  for (genvar half = 0; half < 2; half++) begin : g_ring
+    logic [15:0] write_half;
+    logic [17:0] read_half;
+
+    assign write_half = half == 0 ? pending : word[15:0];
+    assign head_word[16*half +: 16] = read_half[15:0];
+
+    // 1024 x 18, port A writes, port B reads through its output register
+    DP16KD #(
+      .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+      .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+      .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+      .GSR("DISABLED")
+    ) ram (
+      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(ring_write), .RSTA(1'b0),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .ADA13(ring_write_address[9]), .ADA12(ring_write_address[8]), .ADA11(ring_write_address[7]),
+      .ADA10(ring_write_address[6]), .ADA9(ring_write_address[5]), .ADA8(ring_write_address[4]),
+      .ADA7(ring_write_address[3]), .ADA6(ring_write_address[2]), .ADA5(ring_write_address[1]),
+      .ADA4(ring_write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+      .DIA17(1'b0), .DIA16(1'b0), .DIA15(write_half[15]), .DIA14(write_half[14]),
+      .DIA13(write_half[13]), .DIA12(write_half[12]), .DIA11(write_half[11]), .DIA10(write_half[10]),
+      .DIA9(write_half[9]), .DIA8(write_half[8]), .DIA7(write_half[7]), .DIA6(write_half[6]),
+      .DIA5(write_half[5]), .DIA4(write_half[4]), .DIA3(write_half[3]), .DIA2(write_half[2]),
+      .DIA1(write_half[1]), .DIA0(write_half[0]),
+      .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+      .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+      .CLKB(clk), .CEB(fetch), .OCEB(advance), .WEB(1'b0), .RSTB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+      .ADB13(ring_read_address[9]), .ADB12(ring_read_address[8]), .ADB11(ring_read_address[7]),
+      .ADB10(ring_read_address[6]), .ADB9(ring_read_address[5]), .ADB8(ring_read_address[4]),
+      .ADB7(ring_read_address[3]), .ADB6(ring_read_address[2]), .ADB5(ring_read_address[1]),
+      .ADB4(ring_read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+      .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+      .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+      .DOB17(read_half[17]), .DOB16(read_half[16]), .DOB15(read_half[15]), .DOB14(read_half[14]),
+      .DOB13(read_half[13]), .DOB12(read_half[12]), .DOB11(read_half[11]), .DOB10(read_half[10]),
+      .DOB9(read_half[9]), .DOB8(read_half[8]), .DOB7(read_half[7]), .DOB6(read_half[6]),
+      .DOB5(read_half[5]), .DOB4(read_half[4]), .DOB3(read_half[3]), .DOB2(read_half[2]),
+      .DOB1(read_half[1]), .DOB0(read_half[0])
+    );
+  end
+`else
+  logic [31:0] ring [RING_WORDS];
+  logic [31:0] array_word;
+
+  always_ff @(posedge clk)
+    if (ring_write)
+      ring[ring_write_address] <= {word[15:0], pending};
+
+  always_ff @(posedge clk) begin
+    if (fetch)
+      array_word <= ring[ring_read_address];
+    if (advance)
+      head_word <= array_word;
+  end
+`endif
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ring_write_address <= '0;
+      ring_read_address  <= '0;
+      array_valid        <= 1'b0;
+      head_valid         <= 1'b0;
+      ring_used          <= '0;
+    end else begin
+      if (ring_write)
+        ring_write_address <= ring_write_address + 1'b1;
+      if (fetch)
+        ring_read_address <= ring_read_address + 1'b1;
+      array_valid <= fetch || (array_valid && !advance);
+      if (advance)
+        head_valid <= array_valid;
+      ring_used <= ring_used + (RING_BITS + 1)'(ring_write) - (RING_BITS + 1)'(ring_pop);
+    end
+
+  // writer
+
+  typedef enum logic [3:0] {
+    NEXT,
+    ROUTE,
+    REQUEST,
+    STREAM,
+    DISCARD,
+    LINE,
+    CLOSE,
+    OPEN,
+    ANSWER,
+    SETTLE
+  } writer_state_t;
+
+  typedef enum logic [1:0] {
+    FRAME_NONE,
+    FRAME_SKIP,
+    FRAME_WRITE
+  } frame_mode_t;
+
+  writer_state_t state;
+  frame_mode_t   mode;
+  segment_t      segment;
+  context_id_t   frame_context;
+  buffer_id_t    frame_buffer;
+  logic [9:0]    line_words;
+  logic [11:0]   frame_lines;
+  logic [11:0]   line;
+  logic [4:0]    block;
+  logic [5:0]    write_last, write_count;
+  logic [6:0]    segment_left;
+  logic          channel;
+  logic          length_error, overflow_seen, lost_seen, reset_seen;
+
+  // acknowledges per channel and lines waiting for them
+  logic [2:0] outstanding      [2];
+  logic [2:0] outstanding_next [2];
+  logic [2:0] remaining        [2];
+  logic       waiting          [2];
+  logic       granted          [2];
+  logic       report_channel;
+
+  logic       line_inside, block_inside, block_last, length_good;
+  logic       line_fits;
+  logic [3:0] line_blocks;
+  logic [5:0] line_rest;
+  logic       stream_pop, discard_pop, lines_clear;
+
+  // Segments start on 64-word blocks of the line, so the line position is
+  // kept in blocks. A line of line_words words is line_blocks whole blocks
+  // and line_rest words.
+  assign line_blocks  = line_words[9:6];
+  assign line_rest    = line_words[5:0];
+  assign block_inside = 5'(line_blocks) > block;
+  assign block_last   = 5'(line_blocks) == block && line_rest != '0;
+  assign length_good  = segment.words[6] ? 5'(line_blocks) == block + 5'd1 && line_rest == '0
+                                         : 5'(line_blocks) == block && line_rest == segment.words[5:0];
+
+  assign stream_pop  = state == STREAM && wr_accept[channel];
+  assign discard_pop = state == DISCARD && head_valid;
+  assign ring_pop    = stream_pop || discard_pop;
+  assign segment_pop = state == NEXT && segment_count != '0;
+  assign lines_clear = !waiting[0] && !waiting[1] && outstanding[0] == '0 && outstanding[1] == '0;
+
+  // Geometry is read from the context table while the frame runs, so the
+  // table entry must hold from the clock after frame_accept on.
+  always_ff @(posedge clk) begin
+    line_words  <= context_width[frame_context][11] ? 10'd512 : 10'(context_width[frame_context][10:2]);
+    frame_lines <= context_height[frame_context][11] ? 12'd2048 : context_height[frame_context];
+    line_inside <= mode == FRAME_WRITE && line < frame_lines;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state           <= NEXT;
+      mode            <= FRAME_NONE;
+      frame_start     <= 1'b0;
+      frame_end       <= 1'b0;
+      next_frame      <= '0;
+      frame_number    <= '0;
+      frame_context   <= '0;
+      frame_end_flags <= '0;
+      channel         <= 1'b0;
+    end else begin
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+
+      case (state)
+        NEXT:
+          if (segment_pop) begin
+            segment <= segment_queue[segment_head];
+            state   <= ROUTE;
+          end
+
+        // burst words, written while inside the line and the frame
+        ROUTE: begin
+          channel      <= line[0];
+          line_fits    <= length_good && !segment.half && line < frame_lines;
+          write_count  <= '0;
+          segment_left <= segment.words - 7'd1;
+          write_last   <= block_last && (segment.words[6] || line_rest < segment.words[5:0]) ?
+                          line_rest - 6'd1 : 6'(segment.words - 7'd1);
+          if (segment.words == '0)
+            state <= LINE;
+          else if (line_inside && (block_inside || block_last))
+            state <= REQUEST;
+          else
+            state <= DISCARD;
+        end
+
+        REQUEST:
+          if (req_valid[channel] && req_ready[channel])
+            state <= STREAM;
+
+        STREAM:
+          if (stream_pop) begin
+            write_count  <= write_count + 6'd1;
+            segment_left <= segment_left - 7'd1;
+            if (write_count == write_last)
+              state <= segment_left == '0 ? LINE : DISCARD;
+          end
+
+        DISCARD:
+          if (discard_pop) begin
+            segment_left <= segment_left - 7'd1;
+            if (segment_left == '0)
+              state <= LINE;
+          end
+
+        // line checks and the wait for its acknowledges
+        LINE:
+          if (!segment.line_end) begin
+            if (block != 5'h1F)
+              block <= block + 5'd1;
+            state <= CLOSE;
+          end else if (!(line_inside && waiting[line[0]])) begin
+            if (!line_fits)
+              length_error <= 1'b1;
+            if (line != 12'hFFF)
+              line <= line + 12'd1;
+            block <= '0;
+            state <= CLOSE;
+          end
+
+        CLOSE: begin
+          if (segment.overflow)
+            overflow_seen <= 1'b1;
+          if (segment.lost)
+            lost_seen <= 1'b1;
+          if (segment.reset)
+            reset_seen <= 1'b1;
+          if (!segment.frame_end)
+            state <= OPEN;
+          else if (mode != FRAME_WRITE) begin
+            mode  <= FRAME_NONE;
+            state <= OPEN;
+          end else if (lines_clear) begin
+            frame_end       <= 1'b1;
+            frame_end_flags <= {overflow_seen || segment.overflow, 2'b00, reset_seen || segment.reset, 2'b00,
+                                lost_seen || segment.lost, length_error, line < frame_lines};
+            mode            <= FRAME_NONE;
+            state           <= OPEN;
+          end
+        end
+
+        OPEN:
+          if (!segment.start)
+            state <= NEXT;
+          else if (capture_enable) begin
+            frame_start  <= 1'b1;
+            frame_number <= next_frame;
+            next_frame   <= next_frame + 16'd1;
+            state        <= ANSWER;
+          end else begin
+            mode  <= FRAME_SKIP;
+            state <= NEXT;
+          end
+
+        // geometry and line_inside settle before the first segment
+        ANSWER:
+          if (frame_accept) begin
+            mode          <= FRAME_WRITE;
+            frame_context <= accept_context;
+            frame_buffer  <= accept_buffer;
+            state         <= SETTLE;
+          end else if (frame_drop) begin
+            mode  <= FRAME_SKIP;
+            state <= NEXT;
+          end
+
+        SETTLE:
+          state <= NEXT;
+
+        default:
+          state <= NEXT;
+      endcase
+
+      // per-frame counts restart with every start
+      if (state == OPEN && segment.start) begin
+        line          <= '0;
+        block         <= '0;
+        length_error  <= 1'b0;
+        overflow_seen <= 1'b0;
+        lost_seen     <= 1'b0;
+        reset_seen    <= 1'b0;
+      end
+    end
+
+  // requests
+  always_comb
+    for (int port = 0; port < 2; port++) begin
+      req_valid[port]  = state == REQUEST && channel == 1'(port) && head_valid && !rst;
+      req_write[port]  = 1'b1;
+      req_buffer[port] = frame_buffer;
+      req_line[port]   = line[10:0];
+      req_word[port]   = {block[2:0], 6'd0};
+      req_last[port]   = write_last;
+      wr_data[port]    = head_word;
+      wr_enable[port]  = 4'hF;
+      granted[port]    = req_valid[port] && req_ready[port];
+      outstanding_next[port] = outstanding[port] + 3'(granted[port]) - 3'(wr_done[port]);
+    end
+
+  // A line counts once every burst granted up to its end is acknowledged.
+  // Lines are reported in order, so the scheduler's count never covers a
+  // line of one channel that is still waiting behind the other channel.
+  always_ff @(posedge clk)
+    if (rst) begin
+      outstanding    <= '{default: '0};
+      remaining      <= '{default: '0};
+      waiting        <= '{default: 1'b0};
+      report_channel <= 1'b0;
+      line_done      <= 1'b0;
+    end else begin
+      line_done <= 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        outstanding[port] <= outstanding_next[port];
+        if (wr_done[port] && remaining[port] != '0)
+          remaining[port] <= remaining[port] - 3'd1;
+      end
+
+      if (state == LINE && segment.line_end && line_inside && !waiting[line[0]]) begin
+        waiting[line[0]]   <= 1'b1;
+        remaining[line[0]] <= outstanding_next[line[0]];
+      end
+
+      if (waiting[report_channel] && remaining[report_channel] == '0) begin
+        waiting[report_channel] <= 1'b0;
+        report_channel          <= !report_channel;
+        line_done               <= 1'b1;
+      end
+
+      if (state == ANSWER && frame_accept)
+        report_channel <= 1'b0;
+    end
+
+  assign line_done_context = frame_context;
+  assign frame_end_context = frame_context;
+
+endmodule
