@@ -1,5 +1,5 @@
 // Queue drain, one pop a cycle. D1 reads the 3 x 3 window of the popped pixel p,
-// one word from each bank, and the EBR output registers return it in D2. D3
+// one word from each bank, and the window comes back through the D2 register. D3
 // forwards the write sets of the three previous pops into the window, then
 // raises every interior neighbour q with J(q) < J(p) and J(q) < I(q) to
 // min(J(p), I(q)). D4 writes the raised neighbours and pushes each one into the
@@ -76,41 +76,57 @@ module engine_drain (
         row_end = 1'b1;
   endfunction
 
-  // D1 window addresses and per-bank roles
+  // D1 window addresses
   logic [9:0] p_address;
   logic [1:0] p_row_phase, p_column_phase;
-  logic       first_column, last_column, first_row, last_row;
-  logic [8:0] center, testable;
 
   assign {p_address, p_row_phase, p_column_phase} = pop_location;
-  assign first_column = p_column_phase == 2'd1 && row_start(p_address);
-  assign last_column = p_column_phase == 2'd2 && row_end(p_address);
-  assign first_row = p_row_phase == 2'd1 && p_address < 10'd44;
-  assign last_row = p_row_phase == 2'd1 && p_address >= 10'd924;
 
-  always_comb begin
+  always_comb
+    for (int bank = 0; bank < 9; bank++) begin
+      logic [1:0] x, y;
+      x = 2'(bank % 3);
+      y = 2'(bank / 3);
+      read_address[bank] = p_address + word_offset(p_row_phase, p_column_phase,
+                                                   x == phase_add(p_column_phase, 1) ? 1 :
+                                                   x == phase_add(p_column_phase, -1) ? -1 : 0,
+                                                   y == phase_add(p_row_phase, 1) ? 1 :
+                                                   y == phase_add(p_row_phase, -1) ? -1 : 0);
+    end
+
+  // D2 roles of the banks: the center p, and the neighbours inside the tile
+  logic [13:0] d2_location;
+  logic [9:0]  d2_p_address;
+  logic [1:0]  d2_row_phase, d2_column_phase;
+  logic        first_column, last_column, first_row, last_row;
+  logic [8:0]  center, testable;
+
+  assign {d2_p_address, d2_row_phase, d2_column_phase} = d2_location;
+  assign first_column = d2_column_phase == 2'd1 && row_start(d2_p_address);
+  assign last_column = d2_column_phase == 2'd2 && row_end(d2_p_address);
+  assign first_row = d2_row_phase == 2'd1 && d2_p_address < 10'd44;
+  assign last_row = d2_row_phase == 2'd1 && d2_p_address >= 10'd924;
+
+  always_comb
     for (int bank = 0; bank < 9; bank++) begin
       logic [1:0] x, y;
       logic       left, right, up, down;
       x = 2'(bank % 3);
       y = 2'(bank / 3);
-      right = x == phase_add(p_column_phase, 1);
-      left = x == phase_add(p_column_phase, -1);
-      down = y == phase_add(p_row_phase, 1);
-      up = y == phase_add(p_row_phase, -1);
-      read_address[bank] = p_address + word_offset(p_row_phase, p_column_phase,
-                                                   right ? 1 : left ? -1 : 0, down ? 1 : up ? -1 : 0);
+      right = x == phase_add(d2_column_phase, 1);
+      left = x == phase_add(d2_column_phase, -1);
+      down = y == phase_add(d2_row_phase, 1);
+      up = y == phase_add(d2_row_phase, -1);
       center[bank] = !left && !right && !up && !down;
       testable[bank] = !center[bank] && !(left && first_column) && !(right && last_column) &&
                        !(up && first_row) && !(down && last_row);
     end
-  end
 
   // pipeline registers
   logic             d2_valid, d3_valid, d4_valid;
-  logic [13:0]      d2_location, d3_location;
+  logic [13:0]      d3_location;
   logic [8:0][9:0]  d2_address, d3_address, d4_address, w1_address;
-  logic [8:0]       d2_center, d3_center, d2_testable, d3_testable;
+  logic [8:0]       d3_center, d3_testable;
   logic [8:0]       d4_raise, w1_raise;
   logic [8:0][7:0]  d4_j, d4_i, w1_j, w1_i;
 
@@ -173,12 +189,10 @@ module engine_drain (
   always_ff @(posedge clk) begin
     d2_address <= read_address;
     d2_location <= pop_location;
-    d2_center <= center;
-    d2_testable <= testable;
     d3_address <= d2_address;
     d3_location <= d2_location;
-    d3_center <= d2_center;
-    d3_testable <= d2_testable;
+    d3_center <= center;
+    d3_testable <= testable;
     d4_address <= d3_address;
     d4_j <= new_j;
     d4_i <= word_i;
@@ -216,12 +230,17 @@ module engine_drain (
 
 `ifndef SYNTHESIS
   // J only rises, so the newest matching set also has the largest J and the
-  // priority select above equals the larger-J merge
+  // priority selects above equal the larger-J merge
   always_ff @(posedge clk)
-    for (int bank = 0; bank < 9; bank++)
+    for (int bank = 0; bank < 9; bank++) begin
       if (!rst && d3_valid && match_newest[bank] && d4_raise[bank] && early_valid[bank])
         assert (d4_j[bank] > early_j[bank])
-          else $error("drain forwarding: newer write set not larger in bank %0d", bank);
+          else $error("drain forwarding: newest write set not larger in bank %0d", bank);
+      if (!rst && d2_valid && d4_raise[bank] && w1_raise[bank] &&
+          d2_address[bank] == d4_address[bank] && d2_address[bank] == w1_address[bank])
+        assert (d4_j[bank] > w1_j[bank])
+          else $error("drain forwarding: older write set not larger in bank %0d", bank);
+    end
 `endif
 
 endmodule

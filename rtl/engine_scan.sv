@@ -4,8 +4,9 @@
 // Each slot reads the pixel p at i and the lead row at i + 2, so the largest
 // lead-row J of the three above p is ready one cycle before p arrives, and B is
 // formed in one stage. The loop stage then has only two compares and a select.
-// Slots 127 and 128 also fetch the start of the next row, and the first row of a
-// pass starts from halo J caught during the load.
+// Slots 125 to 128 also fetch the start of the next row, and the first row of a
+// pass starts from halo J caught during the load. A pass takes 8192 slots, and
+// its last write and push land five cycles after its last slot was issued.
 module engine_scan (
   input  logic             clk,
   input  logic             rst,
@@ -25,14 +26,13 @@ module engine_scan (
   output logic [13:0]      push_location
 );
 
-  // A column is {x / 3, x mod 3}, a row is {y / 3, y mod 3, bank word base}.
+  // A column is {x / 3, x mod 3}, a row is {y mod 3, bank word address of y / 3}.
   typedef struct packed {
     logic [5:0] block;
     logic [1:0] phase;
   } column_t;
 
   typedef struct packed {
-    logic [4:0] block;
     logic [1:0] phase;
     logic [9:0] base;
   } row_t;
@@ -43,7 +43,6 @@ module engine_scan (
   endfunction
 
   function automatic row_t row_of(input int y);
-    row_of.block = 5'(y / 3);
     row_of.phase = 2'(y % 3);
     row_of.base = 10'(y / 3 * 44);
   endfunction
@@ -65,16 +64,12 @@ module engine_scan (
     row_step = row;
     if (!back) begin
       row_step.phase = row.phase == 2'd2 ? 2'd0 : row.phase + 2'd1;
-      if (row.phase == 2'd2) begin
-        row_step.block = row.block + 5'd1;
+      if (row.phase == 2'd2)
         row_step.base = row.base + 10'd44;
-      end
     end else begin
       row_step.phase = row.phase == 2'd0 ? 2'd2 : row.phase - 2'd1;
-      if (row.phase == 2'd0) begin
-        row_step.block = row.block - 5'd1;
+      if (row.phase == 2'd0)
         row_step.base = row.base - 10'd44;
-      end
     end
   endfunction
 
@@ -117,7 +112,6 @@ module engine_scan (
     logic [6:0]      index;
     logic [5:0]      line;
     logic [13:0]     location;
-    logic [9:0]      p_address;
   } slot_t;
 
   function automatic cursor_t first_cursor(input logic back);
@@ -151,11 +145,10 @@ module engine_scan (
   // word (word E): the row at i = 0, the row at i = 2 and the next row's halo at
   // i = 0. The banks of each slot's words differ in both scan directions.
   function automatic words_t slot_words(input cursor_t cursor);
-    logic [1:0] next_phase;
-    logic [9:0] next_base;
+    row_t       next_row;
     column_t    column_0, column_1, column_2;
 
-    {next_phase, next_base} = 12'(row_step(cursor.c_row, cursor.back));
+    next_row = row_step(cursor.c_row, cursor.back);
     column_0 = position(0, cursor.back);
     column_1 = position(1, cursor.back);
     column_2 = position(2, cursor.back);
@@ -179,8 +172,8 @@ module engine_scan (
         slot_words.select[2] = bank_bit(cursor.c_row.phase, column_2.phase);
       end
       7'd126: begin
-        slot_words.address[2] = next_base + 10'(column_0.block);
-        slot_words.select[2] = bank_bit(next_phase, column_0.phase);
+        slot_words.address[2] = next_row.base + 10'(column_0.block);
+        slot_words.select[2] = bank_bit(next_row.phase, column_0.phase);
       end
       default: begin
         slot_words.address[2] = '0;
@@ -203,7 +196,6 @@ module engine_scan (
     slot_banks.index = words.index;
     slot_banks.line = words.line;
     slot_banks.location = words.location;
-    slot_banks.p_address = words.address[0];
   endfunction
 
   // The walker runs two slots ahead of S0: the cursor, then the slot's word
@@ -254,8 +246,6 @@ module engine_scan (
   logic [6:0]      s1_index, s2_index;
   logic [5:0]      s1_line, s2_line;
   logic [13:0]     s1_location, s2_location;
-  logic [9:0]      s1_address, s2_address;
-  logic [8:0]      s1_bank, s2_bank;
   logic [2:0][8:0] s1_select, s2_select;
 
   always_ff @(posedge clk) begin
@@ -263,15 +253,11 @@ module engine_scan (
     s1_index <= s0.index;
     s1_line <= s0.line;
     s1_location <= s0.location;
-    s1_address <= s0.p_address;
-    s1_bank <= s0.select[0];
     s1_select <= s0.select;
     s2_valid <= s1_valid && !rst;
     s2_index <= s1_index;
     s2_line <= s1_line;
     s2_location <= s1_location;
-    s2_address <= s1_address;
-    s2_bank <= s1_bank;
     s2_select <= s1_select;
   end
 
@@ -290,7 +276,6 @@ module engine_scan (
   logic [6:0]      s3_index;
   logic [5:0]      s3_line;
   logic [13:0]     s3_location;
-  logic [9:0]      s3_address;
   logic [8:0]      s3_bank;
   logic [16:0]     c_word, a_word, e_word;
 
@@ -299,8 +284,7 @@ module engine_scan (
     s3_index <= s2_index;
     s3_line <= s2_line;
     s3_location <= s2_location;
-    s3_address <= s2_address;
-    s3_bank <= s2_bank;
+    s3_bank <= s2_select[0];
     c_word <= s2_word[0][16:0];
     a_word <= s2_word[1][16:0];
     e_word <= s2_word[2][16:0];
@@ -336,7 +320,6 @@ module engine_scan (
   logic [2:0][7:0] s4_q_j;
   logic [2:0]  s4_q_ok, s4_q_below_i;
   logic [13:0] s4_location;
-  logic [9:0]  s4_address;
   logic [8:0]  s4_bank;
   logic [2:0]  s4_subqueue;
 
@@ -404,9 +387,9 @@ module engine_scan (
     s4_raised <= c_word[8];
     s4_halo <= start_halo;
     s4_location <= s3_location;
-    s4_address <= s3_address;
     s4_bank <= s3_bank;
-    s4_subqueue <= mirror_pass ? 3'(3'd0 - s3_index[2:0]) : 3'(s3_index[2:0] + 3'd1);
+    // pushes come from the mirrored pass only, where rx = 128 - index
+    s4_subqueue <= 3'd0 - s3_index[2:0];
   end
 
   // S4: the loop. The left value is the previous result, or the halo for the
@@ -429,7 +412,6 @@ module engine_scan (
   logic        s5_valid, s5_last, s5_push, s5_raised;
   logic [7:0]  s5_j;
   logic [13:0] s5_location;
-  logic [9:0]  s5_address;
   logic [8:0]  s5_bank;
   logic [2:0]  s5_subqueue;
 
@@ -444,7 +426,6 @@ module engine_scan (
     s5_j <= s4_j;
     s5_raised <= s4_raised;
     s5_location <= s4_location;
-    s5_address <= s4_address;
     s5_bank <= s4_bank;
     s5_subqueue <= s4_subqueue;
   end
@@ -452,7 +433,7 @@ module engine_scan (
   // S5: write p, push p
   always_comb begin
     for (int bank = 0; bank < 9; bank++) begin
-      write_address[bank] = s5_address;
+      write_address[bank] = s5_location[13:4];
       write_low[bank] = {s5_raised || result > s5_j, result};
     end
     write_enable = s5_valid ? s5_bank : 9'd0;

@@ -25,11 +25,12 @@ module engine_store (
   logic [1:0] column_phase, row_phase;
   logic [5:0] column_block;
   logic [9:0] row_base;
-  logic [3:0] fill;
+  logic [3:0] fill, credits;
   logic [2:0] flight;
   logic       issue;
 
-  assign issue = issuing && 4'(fill) + 4'(flight[0]) + 4'(flight[1]) + 4'(flight[2]) < 4'(DEPTH);
+  // credits count the FIFO entries neither filled nor claimed by a read in flight
+  assign issue = issuing && credits != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,11 +113,13 @@ module engine_store (
       fifo[fifo_write] <= {pick(odd_select[2]), pick(even_select[2])};
     if (rst) begin
       fill <= '0;
+      credits <= 4'(DEPTH);
       fifo_write <= '0;
       fifo_read <= '0;
       beats <= '0;
     end else begin
       fill <= fill + 4'(arrive) - 4'(leave);
+      credits <= credits - 4'(issue) + 4'(leave);
       if (arrive)
         fifo_write <= fifo_write + 3'd1;
       if (leave) begin

@@ -1,8 +1,9 @@
 // Reconstruction engine. Two tile buffers take turns: one is loaded and later
-// stored while the other is processed by a raster pass, an anti-raster pass
-// with the queue test, a drain, anti-raster pass and drain again while a push
-// was dropped, and the ring test. Jobs, loads, processing, stores and
-// completions all run in job order, so each stage follows its own buffer pointer.
+// stored while the other is processed by a raster pass, an anti-raster pass with
+// the queue test and a drain, the anti-raster pass and drain again for as long as
+// a push was dropped since the anti-raster pass began, and the ring test. Jobs,
+// loads, processing, stores and completions all run in job order, so each stage
+// follows its own buffer pointer.
 module recon_engine
   import mr_pkg::*;
 (
@@ -31,7 +32,7 @@ module recon_engine
   } phase_t;
 
   buffer_state_t [1:0] buffer_state;
-  logic [1:0]          processing;
+  logic [1:0]          loading, processing;
   job_t [1:0]          buffer_job;
   logic [1:0][7:0]     buffer_flags, buffer_passes;
   logic [1:0][15:0]    buffer_overflows;
@@ -152,6 +153,7 @@ module recon_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_state <= {BUFFER_FREE, BUFFER_FREE};
+      loading <= '0;
       processing <= '0;
       job_pointer <= 1'b0;
       load_pointer <= 1'b0;
@@ -160,11 +162,13 @@ module recon_engine
     end else begin
       if (job_accept) begin
         buffer_state[job_pointer] <= BUFFER_LOAD;
+        loading[job_pointer] <= 1'b1;
         buffer_job[job_pointer] <= job;
         job_pointer <= !job_pointer;
       end
       if (load_finished) begin
         buffer_state[load_pointer] <= BUFFER_READY;
+        loading[load_pointer] <= 1'b0;
         load_pointer <= !load_pointer;
       end
       if (process_begin) begin
@@ -205,6 +209,12 @@ module recon_engine
   assign drain_end = draining && drain_over;
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int buffer = 0; buffer < 2; buffer++)
+      assert (rst || (loading[buffer] == (buffer_state[buffer] == BUFFER_LOAD) &&
+                      processing[buffer] == (buffer_state[buffer] == BUFFER_PROCESS)))
+        else $error("buffer %0d: owner flags differ from its state", buffer);
+
   always_ff @(posedge clk)
     if (!rst && draining)
       assert (drain_over == (queue_empty && !drain_busy))
@@ -298,7 +308,7 @@ module recon_engine
   engine_load load_unit (
     .clk           (clk),
     .rst           (rst),
-    .active        (buffer_state[load_pointer] == BUFFER_LOAD),
+    .active        (loading[load_pointer]),
     .buffer        (load_pointer),
     .load_valid    (load_valid),
     .load_ready    (load_ready),
