@@ -89,8 +89,8 @@ module recon_engine
     logic [8:0][17:0] write_data;
     logic [8:0][1:0]  write_lanes;
 
-    // The drain's window addresses come from an adder in D1, so they pass a
-    // single select; every other source is a register.
+    // The drain's window addresses come from an adder in D1, so they are
+    // selected last; every other source is a register.
     always_comb
       for (int bank = 0; bank < 9; bank++) begin
         logic [9:0] other_address;
@@ -207,19 +207,6 @@ module recon_engine
   end
 
   assign drain_end = draining && drain_over;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    for (int buffer = 0; buffer < 2; buffer++)
-      assert (rst || (loading[buffer] == (buffer_state[buffer] == BUFFER_LOAD) &&
-                      processing[buffer] == (buffer_state[buffer] == BUFFER_PROCESS)))
-        else $error("buffer %0d: owner flags differ from its state", buffer);
-
-  always_ff @(posedge clk)
-    if (!rst && draining)
-      assert (drain_over == (queue_empty && !drain_busy))
-        else $error("drain end decided a cycle ahead differs from the queue and pipeline state");
-`endif
   assign scan_start = process_begin || (phase == PHASE_RASTER && scan_last_write) || (drain_end && dropped);
   assign scan_mirror = !process_begin;
   assign ring_start = drain_end && !dropped;
@@ -401,5 +388,19 @@ module recon_engine
     .read_address (ring_read_address),
     .read_data    (process_read_data)
   );
+
+`ifndef SYNTHESIS
+  // owner flags and the early drain end against what they stand for
+  always_ff @(posedge clk)
+    for (int buffer = 0; buffer < 2; buffer++)
+      assert (rst || (loading[buffer] == (buffer_state[buffer] == BUFFER_LOAD) &&
+                      processing[buffer] == (buffer_state[buffer] == BUFFER_PROCESS)))
+        else $error("buffer %0d: owner flags differ from its state", buffer);
+
+  always_ff @(posedge clk)
+    if (!rst && draining)
+      assert (drain_over == (queue_empty && !drain_busy))
+        else $error("drain end decided a cycle ahead differs from the queue and pipeline state");
+`endif
 
 endmodule
