@@ -6,6 +6,8 @@ IOBUF PORT "clk_ref" IO_TYPE=LVCMOS33;
 LOCATE COMP "reset_n" SITE "C1";
 IOBUF PORT "reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 FREQUENCY PORT "clk_ref" 25 MHz;
+
+# PLL outputs
 FREQUENCY NET "clk_sys" 125 MHz;
 FREQUENCY NET "clk_eng" 75 MHz;
 FREQUENCY NET "clk_sdram" 125 MHz;
