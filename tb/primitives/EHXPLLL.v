@@ -117,56 +117,61 @@ module EHXPLLL #(
       end
     end
 
-  // outputs
-  always begin
+  // Edges are scheduled on absolute times so that rounding to the
+  // simulator precision never accumulates.
+  always begin : clkop_output
+    real next_edge;
     CLKOP = 1'b0;
     wait (running);
-    #(offset_of(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE));
+    next_edge = $realtime + offset_of(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
     while (running && CLKOP_ENABLE == "ENABLED") begin
-      CLKOP = 1'b1;
-      #(period_of(CLKOP_DIV) / 2.0);
-      CLKOP = 1'b0;
-      #(period_of(CLKOP_DIV) / 2.0);
+      #(next_edge - $realtime);
+      CLKOP = ~CLKOP;
+      next_edge = next_edge + period_of(CLKOP_DIV) / 2.0;
     end
+    CLKOP = 1'b0;
     wait (!running);
   end
 
-  always begin
+  always begin : clkos_output
+    real next_edge;
     CLKOS = 1'b0;
     wait (running);
-    #(offset_of(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+    next_edge = $realtime + offset_of(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
     while (running && CLKOS_ENABLE == "ENABLED") begin
-      CLKOS = 1'b1;
-      #(period_of(CLKOS_DIV) / 2.0);
-      CLKOS = 1'b0;
-      #(period_of(CLKOS_DIV) / 2.0);
+      #(next_edge - $realtime);
+      CLKOS = ~CLKOS;
+      next_edge = next_edge + period_of(CLKOS_DIV) / 2.0;
     end
+    CLKOS = 1'b0;
     wait (!running);
   end
 
-  always begin
+  always begin : clkos2_output
+    real next_edge;
     CLKOS2 = 1'b0;
     wait (running);
-    #(offset_of(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+    next_edge = $realtime + offset_of(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
     while (running && CLKOS2_ENABLE == "ENABLED") begin
-      CLKOS2 = 1'b1;
-      #(period_of(CLKOS2_DIV) / 2.0);
-      CLKOS2 = 1'b0;
-      #(period_of(CLKOS2_DIV) / 2.0);
+      #(next_edge - $realtime);
+      CLKOS2 = ~CLKOS2;
+      next_edge = next_edge + period_of(CLKOS2_DIV) / 2.0;
     end
+    CLKOS2 = 1'b0;
     wait (!running);
   end
 
-  always begin
+  always begin : clkos3_output
+    real next_edge;
     CLKOS3 = 1'b0;
     wait (running);
-    #(offset_of(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+    next_edge = $realtime + offset_of(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
     while (running && CLKOS3_ENABLE == "ENABLED") begin
-      CLKOS3 = 1'b1;
-      #(period_of(CLKOS3_DIV) / 2.0);
-      CLKOS3 = 1'b0;
-      #(period_of(CLKOS3_DIV) / 2.0);
+      #(next_edge - $realtime);
+      CLKOS3 = ~CLKOS3;
+      next_edge = next_edge + period_of(CLKOS3_DIV) / 2.0;
     end
+    CLKOS3 = 1'b0;
     wait (!running);
   end
 
