@@ -2,7 +2,8 @@
 
 `recon_engine` was synthesized alone and placed out of context at 100 MHz, a
 third above clk_eng, on three seeds side by side. The final figures are from
-commit 7ca89c7.
+commit 7ca89c7, and commit dd4f359 (comments and simulation assertions only)
+gave the same figures on all three seeds.
 
 ```
 flow/ooc_engine.sh 1 2 3
