@@ -6,8 +6,8 @@ SEED      ?= 1
 RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
 
-.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test pins synth pnr pack \
-        model cases-full full release clean
+.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test \
+        pins synth pnr pack impl timing model cases-full full release clean
 
 # CI test command
 test:
@@ -35,19 +35,35 @@ engine-test: refmodel
 sdram-test:
 	$(MAKE) -C tb/sdram test
 
+network-test:
+	$(MAKE) -C tb/network test
+
+models-test:
+	$(MAKE) -C tb/models test
+
 # implementation
 pins:
 	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv
 
 synth:
 	mkdir -p $(BUILD)/impl
-	yosys -q -l $(BUILD)/impl/synth.log -s flow/synth.ys
+	yosys -q -l $(BUILD)/impl/synth.log -c flow/synth.tcl
 
 pnr: synth
 	flow/pnr.sh $(SEED)
 
 pack:
-	flow/pack.sh
+	flow/pack.sh $(SEED)
+
+# CI: synthesis, a place and route that must complete, and the bitstream;
+# whether every clock is met is the separate timing step
+impl: synth
+	flow/pnr.sh $(SEED) || [ $$? -eq 1 ]
+	flow/pack.sh $(SEED)
+
+timing:
+	$(PYTHON) tools/report_timing.py $(BUILD)/impl/report-seed$(SEED).json --log $(BUILD)/impl/pnr-seed$(SEED).log \
+	  --stat $(BUILD)/impl/synth_stat.txt --lpf constraints/mr_top.lpf
 
 # protocol models, outside CI
 model:

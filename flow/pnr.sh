@@ -1,6 +1,7 @@
 #!/bin/sh
 # Place and route mr_top on the LFE5U-85F-7 CABGA554 with one seed
 # usage: flow/pnr.sh [seed], after synthesis (flow/synth.tcl)
+# exit status 2 when nextpnr fails, 1 when only the timing report fails
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -16,10 +17,10 @@ nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
   --textcfg $impl/mr_top-seed$seed.config \
   --report $impl/report-seed$seed.json \
   --write $impl/mr_top-routed-seed$seed.json \
-  --log $impl/pnr-seed$seed.log || status=1
+  --log $impl/pnr-seed$seed.log || status=2
 
 python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
-  --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || status=1
+  --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || [ $status -ne 0 ] || status=1
 cat $impl/timing-seed$seed.txt
 
 exit $status

@@ -26,7 +26,7 @@ module engine_slot
 
   output logic        store_valid,
   input  logic        store_ready,
-  output logic [15:0] store_data,
+  output logic [31:0] store_data,
 
   output logic        done_valid,
   input  logic        done_ready,
@@ -48,7 +48,7 @@ module engine_slot
   logic        engine_job_valid, engine_job_ready;
   logic [35:0] engine_load_data;
   logic        engine_load_valid, engine_load_ready;
-  logic [15:0] engine_store_data;
+  logic [31:0] engine_store_data;
   logic        engine_store_valid, engine_store_ready;
   completion_t engine_done;
   logic        engine_done_valid, engine_done_ready;
@@ -99,7 +99,7 @@ module engine_slot
   );
 
   // clk_eng to clk_sys
-  async_fifo #(.WIDTH(16), .DEPTH(STORE_DEPTH)) store_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH(STORE_DEPTH)) store_fifo (
     .wr_clk   (clk_eng),
     .wr_rst   (slot_rst_eng),
     .wr_valid (engine_store_valid),

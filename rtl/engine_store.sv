@@ -1,4 +1,4 @@
-// Store of the tile interior J, two pixels a beat, from the banks of one buffer
+// Store of the tile interior J and I, two pixels a beat, from the banks of one buffer
 module engine_store (
   input  logic             clk,
   input  logic             rst,
@@ -6,10 +6,10 @@ module engine_store (
   output logic             busy,
   output logic             finished,
   output logic [8:0][9:0]  read_address,
-  input  logic [8:0][7:0]  read_data,
+  input  logic [8:0][15:0] read_data,
   output logic             store_valid,
   input  logic             store_ready,
-  output logic [15:0]      store_data
+  output logic [31:0]      store_data
 );
 
   localparam int DEPTH = 8;
@@ -88,7 +88,8 @@ module engine_store (
       flight <= '0;
   end
 
-  function automatic logic [7:0] pick(input logic [8:0] select);
+  // {I, J} of the selected bank
+  function automatic logic [15:0] pick(input logic [8:0] select);
     pick = '0;
     for (int bank = 0; bank < 9; bank++)
       if (select[bank])
@@ -96,7 +97,8 @@ module engine_store (
   endfunction
 
   // output FIFO
-  logic [15:0] fifo [DEPTH];
+  logic [31:0] fifo [DEPTH];
+  logic [15:0] even_word, odd_word;
   logic [2:0]  fifo_write, fifo_read;
   logic        arrive, leave;
   logic [12:0] beats;
@@ -108,9 +110,12 @@ module engine_store (
   assign finished = leave && beats == 13'd4095;
   assign busy = issuing || flight != 3'd0 || fill != 4'd0;
 
+  assign even_word = pick(even_select[2]);
+  assign odd_word = pick(odd_select[2]);
+
   always_ff @(posedge clk) begin
     if (arrive)
-      fifo[fifo_write] <= {pick(odd_select[2]), pick(even_select[2])};
+      fifo[fifo_write] <= {odd_word[15:8], even_word[15:8], odd_word[7:0], even_word[7:0]};
     if (rst) begin
       fill <= '0;
       credits <= 4'(DEPTH);

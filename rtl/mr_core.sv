@@ -82,7 +82,7 @@ module mr_core
   logic        job_ready   [ENGINES];
   logic        load_ready  [ENGINES];
   logic        store_valid [ENGINES];
-  logic [15:0] store_data  [ENGINES];
+  logic [31:0] store_data  [ENGINES];
   logic        done_valid  [ENGINES];
   completion_t done        [ENGINES];
   /* verilator lint_on UNUSEDSIGNAL */

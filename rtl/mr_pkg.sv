@@ -1,4 +1,6 @@
 // Shared sizes, tile word, job and completion formats
+// Not every unit uses every constant, so unused parameters are expected here.
+/* verilator lint_off UNUSEDPARAM */
 package mr_pkg;
 
   // frame and tile geometry
@@ -81,3 +83,4 @@ package mr_pkg;
   localparam logic OUTPUT_RESIDUE        = 1'b1;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -17,7 +17,7 @@ module recon_engine
   input  logic [35:0] load_data,
   output logic        store_valid,
   input  logic        store_ready,
-  output logic [15:0] store_data,
+  output logic [31:0] store_data,
   output logic        done_valid,
   input  logic        done_ready,
   output completion_t done
@@ -80,7 +80,7 @@ module recon_engine
   logic [8:0]           process_write_enable;
   logic [1:0][8:0][17:0] buffer_read_data;
   logic [8:0][17:0]     process_read_data;
-  logic [8:0][7:0]      store_read_data;
+  logic [8:0][15:0]     store_read_data;
 
   // tile buffers; the processing unit owns both ports of its buffer, load and
   // store share the other one
@@ -124,7 +124,8 @@ module recon_engine
   always_ff @(posedge clk) begin
     process_read_data <= buffer_read_data[process_pointer];
     for (int bank = 0; bank < 9; bank++)
-      store_read_data[bank] <= buffer_read_data[store_pointer][bank][7:0];
+      store_read_data[bank] <= {buffer_read_data[store_pointer][bank][16:9],
+                                buffer_read_data[store_pointer][bank][7:0]};
   end
 
   // processing unit port sharing by phase

@@ -96,7 +96,7 @@ struct Visit {
     int load_beats = 0, store_beats = 0;
     long load_end_cycle = -1, first_store_cycle = -1;
     long done_presented = 0;
-    std::vector<uint16_t> stored;
+    std::vector<uint32_t> stored;
     uint64_t completion = 0;
     bool finished = false, abandoned = false;
 };
@@ -125,7 +125,7 @@ struct Segment {
 
 struct Observed {
     bool job_ready, load_ready, store_valid, done_valid;
-    uint16_t store_data;
+    uint32_t store_data;
     uint64_t done;
 };
 
@@ -359,7 +359,7 @@ void Bench::run(Segment &segment)
     Visit *load_visit = nullptr;
     uint64_t load_word = 0;
     bool store_stalled = false, done_stalled = false;
-    uint16_t store_held = 0;
+    uint32_t store_held = 0;
     uint64_t done_held = 0;
     long last_progress = cycle_;
     int tail = 0;
@@ -635,8 +635,8 @@ void Bench::evaluate(Visit &visit, const std::string &segment)
     checks_.expect("rtl.completed", visit.store_beats == store_beats_per_job, where,
                    format("completion after %d store beats", visit.store_beats));
 
-    int wrong = 0;
-    std::string first;
+    int wrong = 0, wrong_mask = 0;
+    std::string first, first_mask;
     for (int beat = 0; beat < visit.store_beats; beat++)
         for (int half = 0; half < 2; half++) {
             const int index = 2 * beat + half;
@@ -646,9 +646,15 @@ void Bench::evaluate(Visit &visit, const std::string &segment)
             if (got != want && wrong++ == 0)
                 first = format("first at region (%d, %d): J %d, expected %d (loaded J %d I %d)", x, y, got, want,
                                visit.stimulus.region.j[y][x], visit.stimulus.region.i[y][x]);
+            const int got_mask = (visit.stored[beat] >> (16 + 8 * half)) & 0xff;
+            const int want_mask = visit.stimulus.region.i[y][x];
+            if (got_mask != want_mask && wrong_mask++ == 0)
+                first_mask = format("first at region (%d, %d): I %d, loaded %d", x, y, got_mask, want_mask);
         }
     checks_.expect("rtl.j", wrong == 0 && visit.store_beats == store_beats_per_job, where,
                    format("%d of %d pixels differ, %s", wrong, 2 * visit.store_beats, first.c_str()));
+    checks_.expect("rtl.i", wrong_mask == 0 && visit.store_beats == store_beats_per_job, where,
+                   format("%d of %d stored masks differ, %s", wrong_mask, 2 * visit.store_beats, first_mask.c_str()));
 
     const uint64_t completion = visit.completion;
     const unsigned expected_job = options_.corrupt == "id" && visit.stimulus.name.rfind("000-", 0) == 0
