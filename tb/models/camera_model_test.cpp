@@ -97,7 +97,10 @@ struct Capture {
     lv = pins.lv && pins.fv;
   }
 
+  // Stops at `limit`, when `done` holds, or 100 ms on, so a broken model cannot hang the test
   void run_until(uint64_t limit, const std::function<bool()>& done = nullptr) {
+    uint64_t give_up = camera.next_event() == UINT64_MAX ? 0 : camera.next_event() + 100000000000ull;
+    limit = std::min(limit, give_up);
     while (true) {
       uint64_t next = camera.next_event();
       if (next > limit) break;

@@ -435,6 +435,7 @@ void PhyHostModel::observe(uint64_t time, const PhyDevicePins& device) {
     } else {
       phy_reset = false;
       reset_rise = time;
+      reset_log.push_back({reset_fall, time});
       reset_flagged = false;
       if (time - reset_fall < config.reset_min_ps)
         report("phy.reset_pulse", format("PHY_RST_N low for %llu ns, the PHY needs %llu ns",

@@ -264,6 +264,7 @@ public:
   uint16_t phy_register(int reg) const;
   std::vector<MdioAccess> mdio_log;
   uint64_t phy_resets() const { return reset_count; }
+  std::vector<std::pair<uint64_t, uint64_t>> reset_log;   // PHY_RST_N fell, rose
 
   // errors, stored with their text; later ones only counted
   struct Error {

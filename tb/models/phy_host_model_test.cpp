@@ -273,6 +273,17 @@ uint16_t mdio_frame(Harness& harness, bool read, int phy, int reg, uint16_t data
 }  // namespace
 
 int main() {
+  run("CRC-32 and checksum reference values", [] {
+    const char* digits = "123456789";
+    uint32_t crc = crc32(reinterpret_cast<const uint8_t*>(digits), 9);
+    expect(crc == 0xCBF43926u, "CRC-32 of 123456789 is 0x%08X, 0xCBF43926 expected", crc);
+    // a sample IPv4 header with its checksum field cleared
+    const uint8_t header[20] = {0x45, 0x00, 0x00, 0x73, 0x00, 0x00, 0x40, 0x00, 0x40, 0x11,
+                                0x00, 0x00, 0xC0, 0xA8, 0x00, 0x01, 0xC0, 0xA8, 0x00, 0xC7};
+    uint16_t sum = internet_checksum(header, 20);
+    expect(sum == 0xB861, "header checksum 0x%04X, 0xB861 expected", sum);
+  });
+
   run("host frames on RXD with preamble, FCS and receive delay", [] {
     Harness harness(quick());
     harness.run_for(2000000);

@@ -11,13 +11,14 @@ RTL_FILES ?= $(addprefix $(RTL_DIR)/,eth_mac.sv eth_rx.sv eth_tx.sv mdio_master.
 	sync_level.sv reset_sync.sv)
 PRIMITIVE_FILES := $(PRIMITIVES)/IDDRX1F.v $(PRIMITIVES)/ODDRX1F.v
 OBJ ?= $(BUILD)/obj
+VERILATOR_PARAMETERS ?=
 
 SEED ?= 1
 BENCH_ARGS ?=
 
 VERILATOR_FLAGS := --cc --exe --build -j 2 --no-timing -O2 \
 	--x-assign unique --x-initial unique \
-	-Wno-fatal -Wno-lint -Wno-style \
+	-Wno-fatal -Wno-lint -Wno-style $(VERILATOR_PARAMETERS) \
 	--top-module tb_network_top --Mdir $(OBJ) \
 	-CFLAGS "-O2 -std=c++17 -I$(MODELS)"
 

@@ -217,7 +217,7 @@ public:
     test_name = name;
     tallies.clear();
     phy_errors_before = phy.error_counts();
-    violations_ready = violations_valid = violations_hold = 0;
+    violations_ready = violations_valid = violations_hold = violations_crossing = 0;
     test_start_cycle = cycle;
   }
 
@@ -245,6 +245,9 @@ public:
            static_cast<unsigned long long>(violations_valid), first_valid_violation.c_str());
     expect("assert.hold", violations_hold == 0, "%llu stalled transfers changed (%s)",
            static_cast<unsigned long long>(violations_hold), first_hold_violation.c_str());
+    expect("crossing.order", violations_crossing == 0,
+           "%llu words read from the receive crossing out of order, twice or never written (%s)",
+           static_cast<unsigned long long>(violations_crossing), first_crossing_violation.c_str());
     std::string leftover;
     for (const DeviceMessage& message : phy.messages)
       leftover += format(" type 0x%02X seq %u to %s;", message.header.type, message.header.sequence,
@@ -287,6 +290,7 @@ public:
     top->mdio_in = pins.mdio;
     bool sys_edge = time == next_sys_edge;
     if (!sys_edge && !rx_clock) return;
+    if (rx_clock && pins.rxc) crossing_write();
     if (sys_edge) {
       next_sys_edge += SYS_HALF_PS;
       sys_high = !sys_high;
@@ -329,9 +333,35 @@ public:
     return true;
   }
 
+  // Every word read from the receive crossing was written, in order, once; a reset may lose words
+  void crossing_write() {
+    if (top->rst_rx) return;
+    if (top->rx_write) crossing_queue.push_back({static_cast<uint16_t>(top->rx_write_word), crossing_epoch});
+  }
+
+  void crossing_read() {
+    if (!top->rx_read || top->rst_sys) return;
+    uint16_t word = top->rx_read_word;
+    if (!crossing_queue.empty() && crossing_queue.front().first != word &&
+        crossing_queue.front().second < crossing_epoch)
+      while (!crossing_queue.empty() && crossing_queue.front().second < crossing_epoch) crossing_queue.pop_front();
+    if (crossing_queue.empty() || crossing_queue.front().first != word) {
+      if (!violations_crossing)
+        first_crossing_violation = format("read 0x%03X at clock %llu, %s", word, static_cast<unsigned long long>(cycle),
+                                          crossing_queue.empty() ? "nothing written"
+                                                                 : format("0x%03X expected", crossing_queue.front().first).c_str());
+      violations_crossing++;
+      return;
+    }
+    crossing_queue.pop_front();
+  }
+
   void watch_rx_reset() {
     bool reset = top->rst_rx;
-    if (reset && !rx_reset_seen) rx_reset_pulses++;
+    if (reset && !rx_reset_seen) {
+      rx_reset_pulses++;
+      crossing_epoch++;
+    }
     if (!reset && rx_reset_seen) {
       rx_release_time = now;
       if (on_rx_release) {
@@ -347,6 +377,8 @@ public:
   void before_rising() {
     cycle++;
     bool reset = top->rst_sys;
+    if (reset && !sys_reset_seen) crossing_epoch++;
+    crossing_read();
 
     if (reset) {
       std::string ready, valid;
@@ -368,10 +400,13 @@ public:
     }
 
     // marker port
-    if (marker_stalled && top->marker_valid) {
-      if (top->marker_tag != held_marker.tag || top->marker_line != held_marker.line ||
-          top->marker_sequence != held_marker.sequence || top->marker_data != held_marker.words[0] ||
-          top->marker_last != held_marker_last) {
+    if (marker_stalled && !reset) {
+      if (!top->marker_valid) {
+        if (!violations_hold) first_hold_violation = "marker_valid fell before its beat was taken";
+        violations_hold++;
+      } else if (top->marker_tag != held_marker.tag || top->marker_line != held_marker.line ||
+                 top->marker_sequence != held_marker.sequence || top->marker_data != held_marker.words[0] ||
+                 top->marker_last != held_marker_last) {
         if (!violations_hold) first_hold_violation = "marker beat changed while stalled";
         violations_hold++;
       }
@@ -435,8 +470,8 @@ public:
       }
     }
 
-    // register bus
-    if (top->reg_valid && !top->reg_ready && !reset) {
+    // register bus, an access counted when reg_ready ends it
+    if (top->reg_valid && top->reg_ready && !reset) {
       if (top->reg_write) register_writes.push_back({top->reg_address, top->reg_write_data});
       register_accesses.push_back({top->reg_write != 0, top->reg_address, top->reg_write_data, cycle,
                                    started_driven});
@@ -476,6 +511,10 @@ public:
       result_queue.clear();
       result_active = false;
       result_offering = false;
+    } else if (reset) {
+      // a source that keeps its packets offers the interrupted one again from its header
+      result_active = false;
+      result_word = 0;
     }
     if (!result_active && !result_queue.empty() && result_enable) {
       const ResultPacket& packet = result_queue.front();
@@ -580,6 +619,7 @@ public:
     next_sys_edge = SYS_HALF_PS;
     run(20);
     top->reset_n = 1;
+    board_release_time = now;
     run(10);
   }
 
@@ -771,6 +811,7 @@ public:
   uint16_t sequence_counter = 1;
 
   uint64_t now = 0;
+  uint64_t board_release_time = 0;
   uint64_t next_sys_edge = 0;
   bool sys_high = false;
   uint64_t cycle = 0;
@@ -781,8 +822,10 @@ public:
   std::set<std::string> seen_checks;
   int passed = 0, failed = 0;
   uint64_t test_start_cycle = 0;
-  uint64_t violations_ready = 0, violations_valid = 0, violations_hold = 0;
-  std::string first_ready_violation, first_valid_violation, first_hold_violation;
+  uint64_t violations_ready = 0, violations_valid = 0, violations_hold = 0, violations_crossing = 0;
+  std::string first_ready_violation, first_valid_violation, first_hold_violation, first_crossing_violation;
+  std::deque<std::pair<uint16_t, uint64_t>> crossing_queue;   // word, reset epoch when written
+  uint64_t crossing_epoch = 0;
 
   // marker sink
   int marker_ready_percent = 100;
@@ -823,7 +866,7 @@ public:
     bool write;
     uint32_t address, data;
     uint64_t cycle;
-    uint64_t started;   // frame_started pulses counted before this access
+    uint64_t started;   // frame_started pulses counted before the access ended
   };
   std::vector<std::pair<uint32_t, uint32_t>> register_writes;
   std::vector<RegisterAccess> register_accesses;
@@ -849,7 +892,10 @@ void startup(Bench& bench) {
   bool up = bench.wait_link(200000);
   bench.expect("link.up", up, "link_up not high within 200000 clocks (model link %d, mode %s)", bench.phy.link_up(),
                bench.phy.resolved_mode().c_str());
-  bench.expect("mdio.reset_pulse", bench.phy.phy_resets() >= 1, "PHY_RST_N never pulsed low");
+  bool pulsed = false;
+  for (const auto& pulse : bench.phy.reset_log)
+    pulsed = pulsed || (pulse.second > bench.board_release_time && pulse.second - pulse.first >= 200 * 8000);
+  bench.expect("mdio.reset_pulse", pulsed, "PHY_RST_N not held low for 200 clocks after the board reset");
   bench.expect("mdio.resolved", bench.phy.resolved_mode() == "1000FD", "link resolved to %s",
                bench.phy.resolved_mode().c_str());
 
@@ -1320,7 +1366,7 @@ void request_order(Bench& bench) {
     in_order = replies[i].start_time > replies[i - 1].start_time;
     // the reply to request i - 1 has started before request i is carried out
     uint64_t reply_start_cycle = replies[i - 1].start_time / (2 * SYS_HALF_PS);
-    if (reply_start_cycle > executed[i] + (bench.corrupt("order.replies") ? 0 : 40)) in_order = false;
+    if (reply_start_cycle + (bench.corrupt("order.replies") ? 1000 : 0) > executed[i] + 40) in_order = false;
   }
   bench.expect("order.replies", in_order, "replies out of order, or a request carried out before the reply to the "
                                           "one ahead of it was on its way");
@@ -1354,8 +1400,8 @@ void counter_reads(Bench& bench) {
   bool crossed = false;
   std::string worst;
   for (size_t i = 0; consistent && i < values.size(); i++) {
-    // the value before or after the increment of the read's own clock edge
-    if (values[i] != counted[i] && values[i] != counted[i] + 1) {
+    // the value before or after an increment close to the access, which takes a few clocks
+    if (values[i] + 3 < counted[i] || values[i] > counted[i] + 1) {
       consistent = false;
       worst = format("read %zu gave 0x%08X with 0x%08X pulses counted", i, values[i],
                      static_cast<uint32_t>(counted[i]));
@@ -1562,7 +1608,11 @@ void marker_blocked(Bench& bench) {
   for (const SentMarker& marker : sent) send_marker(bench, marker);
   bench.drain_line();
   bench.run(3000);
-  bench.expect("marker.blocked_holds", bench.markers.empty(), "marker beats taken while marker_ready was low");
+  bench.expect("marker.blocked_holds",
+               bench.markers.empty() && bench.top->marker_valid && bench.top->marker_sequence == 0 &&
+                   bench.top->marker_data == (sent[0].pixels[0] | sent[0].pixels[1] << 8 | sent[0].pixels[2] << 16 |
+                                              static_cast<uint32_t>(sent[0].pixels[3]) << 24),
+               "the first beat of the first packet is not waiting on the blocked port");
   bench.marker_blocked = false;
   bench.run(20000);
 
@@ -1863,7 +1913,8 @@ void rx_reset_sweep(Bench& bench) {
     } else {
       bench.expect("rx_reset.reply", !replied, "offset %d: reply without a command", offset);
     }
-    bench.expect("rx_reset.cut_discarded", static_cast<size_t>(offset) >= length - 4 || commands == 0,
+    size_t threshold = bench.corrupt("rx_reset.cut_discarded") ? 0 : length - 4;
+    bench.expect("rx_reset.cut_discarded", static_cast<size_t>(offset) >= threshold || commands == 0,
                  "offset %d of %zu: a packet cut on the line was executed", offset, length);
     uint32_t id_value = bench.read_one(address::ID);
     bench.expect("rx_reset.recovers", id_value == 0x4D520001, "offset %d: no register access after the reset",
@@ -1917,7 +1968,10 @@ void rx_reset_first_cycle(Bench& bench) {
       // RXC edges from the release of the reset to the first preamble sample
       double edges = (static_cast<double>(packet->start_time) + 2000.0 - static_cast<double>(bench.rx_release_time)) /
                      static_cast<double>(bench.options.rx_period_ps);
-      bench.expect("rx_reset.first_cycle_stimulus", edges > 0.5 && edges < 1.5,
+      // the PHY puts the first preamble byte out at its first clock after the release
+      bench.expect("rx_reset.first_cycle_stimulus",
+                   packet->start_time > bench.rx_release_time &&
+                       packet->start_time - bench.rx_release_time < bench.options.rx_period_ps,
                    "first preamble byte sampled %.2f clk_rx cycles after the reset ended", edges);
     }
     bench.expect("rx_reset.cut_discarded", bench.markers.empty(), "offset %d: the cut marker packet was delivered",
@@ -2144,7 +2198,8 @@ void sys_reset_first_cycle(Bench& bench) {
   if (packet) {
     double edges = (static_cast<double>(packet->start_time) + 2000.0 - static_cast<double>(release_time)) /
                    static_cast<double>(bench.options.rx_period_ps);
-    bench.expect("sys_reset.first_cycle_stimulus", edges > 0 && edges < 1.0 + (bench.corrupt("stimulus") ? -1 : 0),
+    bench.expect("sys_reset.first_cycle_stimulus",
+                 packet->start_time > release_time && packet->start_time - release_time < bench.options.rx_period_ps,
                  "first preamble byte sampled %.2f clk_rx cycles after the clk_sys reset ended", edges);
   }
   bench.drain_line();

@@ -48,6 +48,12 @@ module tb_network_top #(
   output logic [31:0] marker_timeout,
   output logic [31:0] overdue_bound,
 
+  // both ends of the receive crossing, seen from the bench
+  output logic        rx_write,
+  output logic [10:0] rx_write_word,
+  output logic        rx_read,
+  output logic [10:0] rx_read_word,
+
   // register bus, seen from the bench
   output logic        reg_valid,
   output logic        reg_write,
@@ -162,6 +168,12 @@ module tb_network_top #(
     .rgmii_tx_data (rgmii_tx_data),
     .rgmii_tx_ctl  (rgmii_tx_ctl_edges)
   );
+
+  // The read end is inside udp_core, so it is reached by name.
+  assign rx_write      = mac_rx_valid && mac_rx_ready;
+  assign rx_write_word = {mac_rx_first, mac_rx_last, mac_rx_good, mac_rx_data};
+  assign rx_read       = udp.in_valid;
+  assign rx_read_word  = {udp.in_first, udp.in_last, udp.in_good, udp.in_data};
 
   // register file
   logic [47:0] device_mac, host_mac, host_learn_mac;
