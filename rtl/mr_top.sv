@@ -4,8 +4,10 @@
 // clocks enter on their own pins, and each of the four logic domains gets
 // its reset from RESET_N, PLL lock and its soft reset bit.
 module mr_top #(
-  // clk_sdram shift against clk_sys, in VCO periods (1.333 ns) and eighths
-  parameter int SDRAM_PHASE_STEPS = 3,
+  // clk_sdram shift against clk_sys, in VCO periods (1.333 ns) and eighths.
+  // Two steps (2.67 ns) sit inside the 2.3 to 3.6 ns window of the SDRAM
+  // timing budget, whose FPGA figures are still assumed.
+  parameter int SDRAM_PHASE_STEPS = 2,
   parameter int SDRAM_PHASE_FINE  = 0
 ) (
   // clock and reset
