@@ -1,0 +1,598 @@
+// Result formatter: converged frames from the scheduler to RESULT_LINE and FRAME_STATUS packets.
+// Two frame slots hold what the packets need. A reader picks the frame of
+// each next packet (timely before overdue, then the older frame), queues the
+// packet and reads its words from the result buffer into a block RAM ring
+// through the arbiter's result ports, so packets are read well ahead of the
+// link. A sender hands each queued packet to udp_core once all its words are
+// in the ring, and the FRAME_STATUS packet follows a frame's last result
+// packet, or goes alone for a flagged frame.
+module result_fmt
+  import mr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // microsecond time and the overdue bound from the register file
+  input  logic [31:0] time_us,
+  input  logic [31:0] overdue_bound,
+
+  // converged frames: eleven beats carrying the values of status payload
+  // words 0 to 10, with the frame fields held for all of them
+  input  logic        frame_valid,
+  output logic        frame_ready,
+  input  logic [15:0] frame_number,
+  input  buffer_id_t  frame_buffer,
+  input  logic [11:0] frame_width,
+  input  logic [11:0] frame_height,
+  input  logic        frame_residue,
+  input  logic        frame_status_only,
+  input  logic [31:0] frame_last_pixel_time,
+  input  logic [31:0] frame_status_word,
+  input  logic        frame_status_last,
+
+  // frame results
+  output logic        buffer_release,
+  output buffer_id_t  buffer_release_id,
+  output logic        frame_sent,
+  output logic        frame_flagged,
+
+  // memory arbiter, client 2, one port per channel
+  output logic        req_valid  [2],
+  input  logic        req_ready  [2],
+  output logic        req_write  [2],
+  output buffer_id_t  req_buffer [2],
+  output logic [10:0] req_line   [2],
+  output logic [8:0]  req_word   [2],
+  output logic [5:0]  req_last   [2],
+  output logic [31:0] wr_data    [2],
+  output logic [3:0]  wr_enable  [2],
+  input  logic        wr_accept  [2],
+  input  logic        rd_valid   [2],
+  input  logic [31:0] rd_data    [2],
+  input  logic        rd_last    [2],
+  input  logic        wr_done    [2],
+
+  // packets to udp_core
+  output logic        result_valid,
+  input  logic        result_ready,
+  output logic [7:0]  result_type,
+  output logic [15:0] result_frame,
+  output logic [15:0] result_sequence,
+  output logic [15:0] result_line,
+  output logic [15:0] result_x,
+  output logic [10:0] result_length,
+  output logic [15:0] result_flags,
+  output logic        result_data_valid,
+  input  logic        result_data_ready,
+  output logic [31:0] result_data
+);
+
+  // The ring takes words 0 to 479 of the EBR, almost two packets of 1024
+  // pixels, and each slot keeps its status words in 16 of words 480 to 511.
+  localparam int RING_WORDS   = 480;
+  localparam int PACKET_DEPTH = 16;
+  localparam int STATUS_WORDS = 12;
+
+  localparam logic [7:0] RESULT_LINE  = 8'h20;
+  localparam logic [7:0] FRAME_STATUS = 8'h21;
+
+  // status payload fields are big-endian u32
+  function automatic logic [31:0] swap(input logic [31:0] word);
+    return {word[7:0], word[15:8], word[23:16], word[31:24]};
+  endfunction
+
+  // frame slots, kept in flip-flops
+  (* ram_style = "logic" *) logic [15:0] slot_number     [2];
+  (* ram_style = "logic" *) logic [31:0] slot_last_pixel [2];
+  (* ram_style = "logic" *) buffer_id_t  slot_buffer     [2];
+  (* ram_style = "logic" *) logic [9:0]  slot_words      [2];
+  (* ram_style = "logic" *) logic [11:0] slot_height     [2];
+  logic [10:0] slot_line       [2];
+  logic        slot_valid       [2];
+  logic        slot_ready       [2];
+  logic        slot_residue     [2];
+  logic        slot_status_only [2];
+  logic        slot_half        [2];
+  logic        slot_reads_done  [2];
+  logic        slot_queued      [2];
+  logic        slot_overdue     [2];
+
+  // packet queue, in the order the reader issued the packets
+  typedef struct packed {
+    logic        status;
+    logic        slot;
+    logic        last;
+    logic [10:0] line;
+    logic        half;
+    logic [8:0]  words;
+  } packet_t;
+
+  packet_t    queue [PACKET_DEPTH];
+  logic [3:0] queue_head, queue_tail;
+  logic [4:0] queue_count;
+  logic       queue_push, queue_pop;
+  packet_t    queue_in;
+
+  // ring accounting
+  logic [8:0] free_words, landed_words;
+  logic [2:0] outstanding_bursts;
+  logic       outstanding_channel;
+  logic [8:0] land_address;
+  logic       landing;
+  logic [31:0] land_data;
+  logic       sender_ring_read;
+
+  // sender handshakes
+  logic       sending_slot, sending_status;
+  logic       slot_done;
+
+  // frame intake, into the free slot chosen while no frame is loading
+  logic       loading, loading_slot;
+  logic [3:0] beat_index;
+  logic       beat, opening;
+
+  assign frame_ready = !rst && !landing && (loading || !slot_valid[loading_slot]);
+  assign beat        = frame_valid && frame_ready;
+  assign opening     = beat && !loading;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      loading      <= 1'b0;
+      loading_slot <= 1'b0;
+      beat_index   <= '0;
+      slot_valid   <= '{default: 1'b0};
+      slot_ready   <= '{default: 1'b0};
+    end else begin
+      if (!loading && !beat)
+        loading_slot <= slot_valid[0];
+      if (beat) begin
+        beat_index <= frame_status_last ? '0 : beat_index + 4'd1;
+        loading    <= !frame_status_last;
+        if (!loading)
+          slot_valid[loading_slot] <= 1'b1;
+        if (frame_status_last)
+          slot_ready[loading_slot] <= 1'b1;
+      end
+      if (slot_done) begin
+        slot_valid[sending_slot] <= 1'b0;
+        slot_ready[sending_slot] <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (opening) begin
+      slot_number[loading_slot]      <= frame_number;
+      slot_buffer[loading_slot]      <= frame_buffer;
+      slot_words[loading_slot]       <= frame_width[11] ? 10'd512 : 10'(frame_width[10:2]);
+      slot_height[loading_slot]      <= frame_height;
+      slot_residue[loading_slot]     <= frame_residue;
+      slot_status_only[loading_slot] <= frame_status_only;
+      slot_last_pixel[loading_slot]  <= frame_last_pixel_time;
+    end
+
+  // Age of each slot's frame, one slot a clock: overdue once the age
+  // reaches the bound, and the latency taken when the frame asks for it.
+  logic        age_slot, age_slot_late;
+  logic [31:0] age;
+  logic        latency_wanted, latency_slot;
+  logic [31:0] latency;
+
+  always_ff @(posedge clk) begin
+    age_slot      <= !age_slot;
+    age_slot_late <= age_slot;
+    age           <= time_us - slot_last_pixel[age_slot];
+    if (rst) begin
+      age_slot     <= 1'b0;
+      slot_overdue <= '{default: 1'b0};
+    end else if (slot_ready[age_slot_late])
+      slot_overdue[age_slot_late] <= age >= overdue_bound;
+    else
+      slot_overdue[age_slot_late] <= 1'b0;
+  end
+
+  // reader
+  typedef enum logic [2:0] {
+    PICK,
+    LOAD,
+    PLAN,
+    PUSH,
+    ISSUE
+  } reader_state_t;
+
+  // A packet is read as 64-word bursts and a shorter tail, from its first
+  // word at x = 0 or 1024, so no burst crosses the end of the line.
+  reader_state_t reader_state;
+  logic          reader_slot;
+  packet_t       plan;
+  logic          candidate [2];
+  logic          choose, older_first;
+  logic [10:0]   issue_line;
+  logic          issue_half;
+  logic [1:0]    issue_block;
+  logic [2:0]    issue_blocks;
+  logic [5:0]    issue_tail;
+  logic          issue_last;
+  logic          room, can_issue, granted, issue_done;
+  logic [11:0]   line_next;
+
+  // the chosen slot's fields, taken into registers before the packet is planned
+  logic [10:0]   work_line;
+  logic          work_half, work_status, work_status_only;
+  logic [9:0]    line_words;
+  logic [11:0]   work_height;
+  logic          line_split;
+
+  // A line of more than 256 words goes out in two packets, the first of
+  // 256, so the second has line_words - 256 words, at most 256.
+  assign line_split = line_words > 10'd256;
+
+  // Frame numbers only change at intake, so the order of the two frames is
+  // kept in a register, and so are the queue levels the two sides look at.
+  logic queue_room, queue_filled;
+
+  always_ff @(posedge clk) begin
+    older_first  <= 16'(slot_number[0] - slot_number[1]) >= 16'h8000;
+    queue_room   <= queue_count < 5'(PACKET_DEPTH - 2);
+    queue_filled <= queue_count != '0;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      candidate[s] = slot_ready[s] && !slot_queued[s];
+    if (candidate[0] && candidate[1])
+      choose = slot_overdue[0] != slot_overdue[1] ? slot_overdue[0] : !older_first;
+    else
+      choose = candidate[1];
+  end
+
+  // Two bursts of room, so the room seen a clock late is still enough.
+  assign room       = free_words[8:7] != '0;
+  assign can_issue  = reader_state == ISSUE && room &&
+                      (outstanding_bursts == '0 || outstanding_channel == issue_line[0]);
+  assign granted    = can_issue && req_ready[issue_line[0]];
+  assign issue_done = issue_blocks == '0 || (issue_blocks == 3'd1 && issue_tail == '0);
+  assign line_next  = 12'(work_line) + 12'd1;
+
+  assign queue_push = reader_state == PUSH;
+
+  always_comb begin
+    queue_in   = '0;
+    queue_in.slot = reader_slot;
+    if (work_status) begin
+      queue_in.status = 1'b1;
+      queue_in.line   = work_status_only ? '0 : work_height[10:0];
+      queue_in.words  = 9'(STATUS_WORDS);
+    end else begin
+      queue_in.line  = work_line;
+      queue_in.half  = work_half;
+      queue_in.words = !line_split ? line_words[8:0] : work_half ? {line_words[9], line_words[7:0]} : 9'd256;
+      queue_in.last  = line_next == work_height && (work_half || !line_split);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      reader_state    <= PICK;
+      slot_queued     <= '{default: 1'b0};
+      slot_line       <= '{default: '0};
+      slot_half       <= '{default: 1'b0};
+      slot_reads_done <= '{default: 1'b0};
+    end else begin
+      case (reader_state)
+        // room for a result packet and the status packet behind it
+        PICK:
+          if ((candidate[0] || candidate[1]) && queue_room) begin
+            reader_slot  <= choose;
+            reader_state <= LOAD;
+          end
+
+        LOAD: begin
+          work_line        <= slot_line[reader_slot];
+          work_half        <= slot_half[reader_slot];
+          work_status      <= slot_status_only[reader_slot] || slot_reads_done[reader_slot];
+          work_status_only <= slot_status_only[reader_slot];
+          line_words       <= slot_words[reader_slot];
+          work_height      <= slot_height[reader_slot];
+          reader_state     <= PLAN;
+        end
+
+        PLAN: begin
+          plan         <= queue_in;
+          reader_state <= PUSH;
+        end
+
+        // the status packet ends the slot's reads and clears its progress
+        PUSH: begin
+          if (plan.status) begin
+            slot_queued[reader_slot]     <= 1'b1;
+            slot_line[reader_slot]       <= '0;
+            slot_half[reader_slot]       <= 1'b0;
+            slot_reads_done[reader_slot] <= 1'b0;
+          end else begin
+            if (plan.last)
+              slot_reads_done[reader_slot] <= 1'b1;
+            if (line_split && !plan.half)
+              slot_half[reader_slot] <= 1'b1;
+            else begin
+              slot_half[reader_slot] <= 1'b0;
+              slot_line[reader_slot] <= line_next[10:0];
+            end
+          end
+          issue_line   <= plan.line;
+          issue_half   <= plan.half;
+          issue_block  <= '0;
+          issue_blocks <= plan.words[8:6];
+          issue_tail   <= plan.words[5:0];
+          issue_last   <= plan.last;
+          reader_state <= plan.status ? PICK : ISSUE;
+        end
+
+        // The status packet follows the last result packet directly.
+        ISSUE:
+          if (granted) begin
+            issue_block <= issue_block + 2'd1;
+            if (issue_blocks != '0)
+              issue_blocks <= issue_blocks - 3'd1;
+            if (issue_done)
+              reader_state <= issue_last ? LOAD : PICK;
+          end
+
+        default:
+          reader_state <= PICK;
+      endcase
+
+      if (opening)
+        slot_queued[loading_slot] <= 1'b0;
+    end
+
+  always_comb
+    for (int port = 0; port < 2; port++) begin
+      req_valid[port]  = can_issue && issue_line[0] == 1'(port) && !rst;
+      req_write[port]  = 1'b0;
+      req_buffer[port] = slot_buffer[reader_slot];
+      req_line[port]   = issue_line;
+      req_word[port]   = {issue_half, issue_block, 6'd0};
+      req_last[port]   = issue_blocks != '0 ? 6'd63 : issue_tail - 6'd1;
+      wr_data[port]    = '0;
+      wr_enable[port]  = '0;
+    end
+
+  // Read words of one channel come back in request order, and a request
+  // on the other channel waits until they have landed, so the ring fills
+  // strictly in the order the packets were queued.
+  assign landing   = rd_valid[0] || rd_valid[1];
+  assign land_data = outstanding_channel ? rd_data[1] : rd_data[0];
+
+  logic [6:0] burst;
+  logic       burst_landed;
+
+  assign burst        = issue_blocks != '0 ? 7'd64 : 7'(issue_tail);
+  assign burst_landed = landing && (outstanding_channel ? rd_last[1] : rd_last[0]);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      free_words          <= 9'(RING_WORDS);
+      landed_words        <= '0;
+      outstanding_bursts  <= '0;
+      outstanding_channel <= 1'b0;
+      land_address        <= '0;
+    end else begin
+      free_words         <= free_words - (granted ? 9'(burst) : '0) + 9'(sender_ring_read);
+      landed_words       <= landed_words + 9'(landing) - 9'(sender_ring_read);
+      outstanding_bursts <= outstanding_bursts + 3'(granted) - 3'(burst_landed);
+      if (granted)
+        outstanding_channel <= issue_line[0];
+      if (landing)
+        land_address <= land_address == 9'(RING_WORDS - 1) ? '0 : land_address + 9'd1;
+    end
+
+  // ring and status words
+  logic        ram_write;
+  logic [8:0]  ram_write_address, ram_read_address;
+  logic [31:0] ram_write_data, ram_read_data;
+
+  assign ram_write         = landing || beat;
+  assign ram_write_address = landing ? land_address : {4'b1111, loading_slot, beat_index};
+  assign ram_write_data    = landing ? land_data : swap(frame_status_word);
+
+`ifdef SYNTHESIS
+  logic [35:0] ram_write_word, ram_read_word;
+
+  assign ram_write_word = {4'd0, ram_write_data};
+  assign ram_read_data  = ram_read_word[31:0];
+
+  // 512 x 36, port A writes with its byte lanes on AD[3:0], port B reads
+  // through its output register, and the word is split over both ports
+  DP16KD #(
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+    .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+    .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+    .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+    .GSR("DISABLED")
+  ) ram (
+    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(ram_write_address[8]), .ADA12(ram_write_address[7]), .ADA11(ram_write_address[6]),
+    .ADA10(ram_write_address[5]), .ADA9(ram_write_address[4]), .ADA8(ram_write_address[3]),
+    .ADA7(ram_write_address[2]), .ADA6(ram_write_address[1]), .ADA5(ram_write_address[0]),
+    .ADA4(1'b0), .ADA3(ram_write), .ADA2(ram_write), .ADA1(ram_write), .ADA0(ram_write),
+    .DIA17(ram_write_word[17]), .DIA16(ram_write_word[16]), .DIA15(ram_write_word[15]),
+    .DIA14(ram_write_word[14]), .DIA13(ram_write_word[13]), .DIA12(ram_write_word[12]),
+    .DIA11(ram_write_word[11]), .DIA10(ram_write_word[10]), .DIA9(ram_write_word[9]),
+    .DIA8(ram_write_word[8]), .DIA7(ram_write_word[7]), .DIA6(ram_write_word[6]),
+    .DIA5(ram_write_word[5]), .DIA4(ram_write_word[4]), .DIA3(ram_write_word[3]),
+    .DIA2(ram_write_word[2]), .DIA1(ram_write_word[1]), .DIA0(ram_write_word[0]),
+    .DOA17(ram_read_word[17]), .DOA16(ram_read_word[16]), .DOA15(ram_read_word[15]),
+    .DOA14(ram_read_word[14]), .DOA13(ram_read_word[13]), .DOA12(ram_read_word[12]),
+    .DOA11(ram_read_word[11]), .DOA10(ram_read_word[10]), .DOA9(ram_read_word[9]),
+    .DOA8(ram_read_word[8]), .DOA7(ram_read_word[7]), .DOA6(ram_read_word[6]),
+    .DOA5(ram_read_word[5]), .DOA4(ram_read_word[4]), .DOA3(ram_read_word[3]),
+    .DOA2(ram_read_word[2]), .DOA1(ram_read_word[1]), .DOA0(ram_read_word[0]),
+    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(ram_read_address[8]), .ADB12(ram_read_address[7]), .ADB11(ram_read_address[6]),
+    .ADB10(ram_read_address[5]), .ADB9(ram_read_address[4]), .ADB8(ram_read_address[3]),
+    .ADB7(ram_read_address[2]), .ADB6(ram_read_address[1]), .ADB5(ram_read_address[0]),
+    .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .DIB17(ram_write_word[35]), .DIB16(ram_write_word[34]), .DIB15(ram_write_word[33]),
+    .DIB14(ram_write_word[32]), .DIB13(ram_write_word[31]), .DIB12(ram_write_word[30]),
+    .DIB11(ram_write_word[29]), .DIB10(ram_write_word[28]), .DIB9(ram_write_word[27]),
+    .DIB8(ram_write_word[26]), .DIB7(ram_write_word[25]), .DIB6(ram_write_word[24]),
+    .DIB5(ram_write_word[23]), .DIB4(ram_write_word[22]), .DIB3(ram_write_word[21]),
+    .DIB2(ram_write_word[20]), .DIB1(ram_write_word[19]), .DIB0(ram_write_word[18]),
+    .DOB17(ram_read_word[35]), .DOB16(ram_read_word[34]), .DOB15(ram_read_word[33]),
+    .DOB14(ram_read_word[32]), .DOB13(ram_read_word[31]), .DOB12(ram_read_word[30]),
+    .DOB11(ram_read_word[29]), .DOB10(ram_read_word[28]), .DOB9(ram_read_word[27]),
+    .DOB8(ram_read_word[26]), .DOB7(ram_read_word[25]), .DOB6(ram_read_word[24]),
+    .DOB5(ram_read_word[23]), .DOB4(ram_read_word[22]), .DOB3(ram_read_word[21]),
+    .DOB2(ram_read_word[20]), .DOB1(ram_read_word[19]), .DOB0(ram_read_word[18])
+  );
+`else
+  logic [31:0] ram [512];
+  logic [31:0] ram_array;
+
+  always_ff @(posedge clk) begin
+    if (ram_write)
+      ram[ram_write_address] <= ram_write_data;
+    ram_array     <= ram[ram_read_address];
+    ram_read_data <= ram_array;
+  end
+`endif
+
+  // sender
+  typedef enum logic [1:0] {
+    WAIT,
+    CHECK,
+    HEADER,
+    PAYLOAD
+  } sender_state_t;
+
+  sender_state_t sender_state;
+  packet_t       head;
+  logic [8:0]    ring_read_address;
+  logic [8:0]    words_left;
+  logic [3:0]    status_index;
+  logic [1:0]    settle;
+  logic          data_take;
+
+  // The head packet is taken from the queue into a register, and it is
+  // presented once every word of it has landed.
+  logic head_complete;
+
+  assign queue_pop = sender_state == WAIT && queue_filled;
+
+  always_ff @(posedge clk)
+    head_complete <= sender_state == CHECK && (head.status || landed_words >= head.words);
+  assign data_take = result_data_valid && result_data_ready;
+
+  assign result_data_valid = sender_state == PAYLOAD && settle == '0 && !rst;
+  assign result_data       = sending_status && status_index == 4'd11 ? swap(latency) : ram_read_data;
+  assign ram_read_address  = sending_status ? {4'b1111, sending_slot, status_index} : ring_read_address;
+  assign sender_ring_read  = data_take && !sending_status;
+  assign slot_done         = data_take && sending_status && words_left == 9'd1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sender_state      <= WAIT;
+      result_valid      <= 1'b0;
+      ring_read_address <= '0;
+      latency_wanted    <= 1'b0;
+      buffer_release    <= 1'b0;
+      frame_sent        <= 1'b0;
+      frame_flagged     <= 1'b0;
+    end else begin
+      buffer_release <= 1'b0;
+      frame_sent     <= 1'b0;
+      frame_flagged  <= 1'b0;
+
+      case (sender_state)
+        WAIT:
+          if (queue_pop) begin
+            head         <= queue[queue_head];
+            sender_state <= CHECK;
+          end
+
+        CHECK:
+          if (head_complete) begin
+            result_valid    <= 1'b1;
+            result_type     <= head.status ? FRAME_STATUS : RESULT_LINE;
+            result_frame    <= slot_number[head.slot];
+            result_sequence <= 16'(slot_words[head.slot] > 10'd256 ? {head.line, head.half} : {1'b0, head.line});
+            result_line     <= head.status ? '0 : 16'(head.line);
+            result_x        <= {5'd0, head.half, 10'd0};
+            result_length   <= {head.words, 2'b00};
+            result_flags    <= head.status ? '0 : {14'd0, head.last, slot_residue[head.slot]};
+            sending_slot    <= head.slot;
+            sending_status  <= head.status;
+            words_left      <= head.words;
+            status_index    <= '0;
+            sender_state    <= HEADER;
+          end
+
+        // the latency is taken as the frame's last packet is handed over
+        HEADER:
+          if (result_ready) begin
+            result_valid <= 1'b0;
+            settle       <= 2'd2;
+            sender_state <= PAYLOAD;
+            if (result_flags[1] || (sending_status && slot_status_only[sending_slot])) begin
+              latency_wanted <= 1'b1;
+              latency_slot   <= sending_slot;
+            end
+          end
+
+        PAYLOAD:
+          if (settle != '0)
+            settle <= settle - 2'd1;
+          else if (data_take) begin
+            words_left <= words_left - 9'd1;
+            settle     <= 2'd2;
+            if (sending_status)
+              status_index <= status_index + 4'd1;
+            else
+              ring_read_address <= ring_read_address == 9'(RING_WORDS - 1) ? '0 : ring_read_address + 9'd1;
+            if (words_left == 9'd1) begin
+              sender_state <= WAIT;
+              if (slot_done) begin
+                buffer_release    <= !slot_status_only[sending_slot];
+                buffer_release_id <= slot_buffer[sending_slot];
+                frame_sent        <= !slot_status_only[sending_slot];
+                frame_flagged     <= slot_status_only[sending_slot];
+              end
+            end
+          end
+
+        default:
+          sender_state <= WAIT;
+      endcase
+
+      if (latency_wanted && age_slot_late == latency_slot) begin
+        latency        <= age;
+        latency_wanted <= 1'b0;
+      end
+    end
+
+  // packet queue
+  always_ff @(posedge clk)
+    if (queue_push)
+      queue[queue_tail] <= plan;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push)
+        queue_tail <= queue_tail + 1'b1;
+      if (queue_pop)
+        queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+    end
+
+  // the result client only reads, and widths are whole words
+  logic unused_inputs;
+  assign unused_inputs = ^{wr_accept[0], wr_accept[1], wr_done[0], wr_done[1], frame_width[1:0]};
+
+endmodule
