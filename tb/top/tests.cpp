@@ -1,0 +1,1188 @@
+// Tests of the top-level bench and its command line
+#include "bench.h"
+
+#include "Vtb_top.h"
+#include "mr_model.h"
+#include <verilated.h>
+
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <sstream>
+
+using namespace ethernet;
+
+namespace {
+
+// units each group of tests needs under mr_core
+const std::vector<std::string> NETWORK = {"eth_mac", "udp_core", "reg_bus", "mdio_master"};
+const std::vector<std::string> FRAME_PATH = {"eth_mac",   "udp_core",  "reg_bus",        "mdio_master",
+                                             "cam_capture", "mem_arbiter", "frame_dma", "tile_scheduler",
+                                             "result_fmt"};
+const std::vector<std::string> HOST_PATH = {"eth_mac",     "udp_core",  "reg_bus",        "mdio_master",
+                                            "cam_capture", "mem_arbiter", "frame_dma",      "tile_scheduler",
+                                            "result_fmt",  "marker_writer"};
+const std::vector<std::string> FLASH_PATH = {"eth_mac", "udp_core", "reg_bus", "mdio_master", "flash_ctrl"};
+
+struct Test {
+  std::string name;
+  std::string suite;
+  std::vector<std::string> needs;
+  std::function<void(Bench&)> body;
+  bool simulated = true;
+};
+
+CameraTiming camera_timing(const Options& options) {
+  CameraTiming timing;
+  timing.period_ps = options.camera_period_ps;
+  return timing;
+}
+
+PhyConfig phy_config(const Options& options) {
+  PhyConfig config;
+  config.rx_period_ps = options.rx_period_ps;
+  return config;
+}
+
+FrameRun plain(Bench& bench, FrameCase* frame_case) {
+  FrameRun run;
+  run.frame_case = frame_case;
+  if (frame_case) run.expected = bench.expect_of(frame_case);
+  return run;
+}
+
+// Simulated time a small frame may take from its last pixel to its status
+uint64_t frame_limit(const std::vector<FrameRun>& runs) {
+  uint64_t limit = 3 * MS;
+  for (const FrameRun& run : runs) {
+    if (!run.frame_case) continue;
+    const GrayImage& mask = run.frame_case->mask;
+    limit += static_cast<uint64_t>(mask.width) * static_cast<uint64_t>(mask.height) * 60 * NS / 1000;
+    if (run.expected) limit += static_cast<uint64_t>(4 * run.expected->time_us[0]) * US;
+  }
+  return limit;
+}
+
+bool run_cases(Bench& bench, const std::vector<std::string>& names) {
+  std::vector<FrameRun> runs;
+  for (const std::string& name : names) {
+    FrameCase* frame_case = bench.load_case(name);
+    if (!frame_case) return false;
+    runs.push_back(plain(bench, frame_case));
+  }
+  return bench.run_frames(runs, frame_limit(runs));
+}
+
+FrameCase* with_output(Bench& bench, const std::string& name, bool residue) {
+  FrameCase* original = bench.load_case(name);
+  if (!original) return nullptr;
+  if (original->residue == residue) return original;
+  return bench.make_case(name + (residue ? "_residue" : "_reconstruction"), original->mask, original->marker_mode,
+                         original->offset, residue,
+                         original->marker_mode == MarkerMode::host ? &original->host_marker : nullptr);
+}
+
+void check_counters(Bench& bench, uint32_t started, uint32_t sent, uint32_t flagged, uint32_t dropped) {
+  std::vector<uint32_t> values;
+  if (!bench.read_registers({reg::FRAMES_STARTED, reg::FRAMES_SENT, reg::FRAMES_FLAGGED, reg::FRAMES_DROPPED},
+                            values) ||
+      values.size() != 4)
+    return;
+  bench.check("register.frame_counters",
+              values[0] == started && values[1] == sent && values[2] == flagged && values[3] == dropped,
+              "FRAMES_STARTED %u SENT %u FLAGGED %u DROPPED %u, expected %u %u %u %u", values[0], values[1],
+              values[2], values[3], started, sent, flagged, dropped);
+}
+
+// Reads back every register of the map that has a reset value
+struct RegisterInfo {
+  uint32_t address;
+  const char* name;
+  bool writable;
+  uint32_t reset;
+  uint32_t probe;
+};
+
+const std::vector<RegisterInfo>& register_map() {
+  static const std::vector<RegisterInfo> map = {
+      {reg::ID, "ID", false, 0x4D520001, 0},
+      {reg::CONTROL, "CONTROL", true, 0, 1},
+      {reg::FRAME_WIDTH, "FRAME_WIDTH", true, 2048, 1000},
+      {reg::FRAME_HEIGHT, "FRAME_HEIGHT", true, 2048, 999},
+      {reg::MARKER_MODE, "MARKER_MODE", true, 0, 2},
+      {reg::MARKER_OFFSET, "MARKER_OFFSET", true, 0, 0xA5},
+      {reg::OUTPUT_MODE, "OUTPUT_MODE", true, 0, 1},
+      {reg::NEXT_FRAME, "NEXT_FRAME", false, 0, 0},
+      {reg::MARKER_TIMEOUT, "MARKER_TIMEOUT", true, 20000, 12345},
+      {reg::OVERDUE_BOUND, "OVERDUE_BOUND", true, 80000, 54321},
+      {reg::DEVICE_MAC_HIGH, "DEVICE_MAC_HIGH", true, 0x0200, 0x0200},
+      {reg::DEVICE_MAC_LOW, "DEVICE_MAC_LOW", true, 0x00004D52, 0x00004D52},
+      {reg::DEVICE_IP, "DEVICE_IP", true, 0x0A000002, 0x0A000002},
+      {reg::DEVICE_PORT, "DEVICE_PORT", true, 0x4D52, 0x4D52},
+      {reg::FRAMES_STARTED, "FRAMES_STARTED", false, 0, 0},
+      {reg::FRAMES_SENT, "FRAMES_SENT", false, 0, 0},
+      {reg::FRAMES_FLAGGED, "FRAMES_FLAGGED", false, 0, 0},
+      {reg::FRAMES_DROPPED, "FRAMES_DROPPED", false, 0, 0},
+      {reg::FLASH_STATUS, "FLASH_STATUS", false, 0, 0},
+  };
+  return map;
+}
+
+// harness tests, no simulation
+
+void harness_compare(Bench& bench) {
+  std::vector<uint8_t> frame(64 * 32);
+  for (size_t i = 0; i < frame.size(); i++) frame[i] = static_cast<uint8_t>(i * 7);
+  size_t mismatches = 99;
+  compare_pixels(frame, frame, 64, 32, &mismatches);
+  bench.check("compare.equal", mismatches == 0, "identical frames give %zu mismatches", mismatches);
+  std::vector<uint8_t> bad = frame;
+  bad[5 * 64 + 9] ^= 0x10;
+  std::string text = compare_pixels(bad, frame, 64, 32, &mismatches);
+  bench.check("compare.one_pixel", mismatches == 1 && text.find("x 9 y 5") != std::string::npos,
+              "one flipped pixel gives %zu mismatches (%s)", mismatches, text.c_str());
+  bad.pop_back();
+  compare_pixels(bad, frame, 64, 32, &mismatches);
+  bench.check("compare.size", mismatches == frame.size(), "a short frame gives %zu mismatches", mismatches);
+}
+
+void harness_reference(Bench& bench) {
+  FrameCase* frame_case = bench.load_case("noise_200x100_s1");
+  if (!frame_case) return;
+  auto expected = bench.expect_of(frame_case);
+  mr_image mask{}, j{};
+  mr_image_alloc(&mask, 200, 100);
+  mr_image_alloc(&j, 200, 100);
+  std::memcpy(mask.data, frame_case->mask.pixels.data(), 200 * 100);
+  mr_marker_subtract(&mask, frame_case->offset, &j);
+  mr_reconstruct_iterate(&mask, &j);
+  std::vector<uint8_t> iterated(j.data, j.data + 200 * 100);
+  mr_image_free(&mask);
+  mr_image_free(&j);
+  size_t mismatches = 0;
+  std::string first = compare_pixels(expected->pixels, iterated, 200, 100, &mismatches);
+  bench.check("reference.iterate", mismatches == 0, "hybrid and plain iteration differ in %zu pixels, %s",
+              mismatches, first.c_str());
+  bench.check("reference.tiles", expected->tiles == 4, "tile-level mode counts %d tiles of 200 x 100",
+              expected->tiles);
+}
+
+void harness_manifest(Bench& bench) {
+  std::ifstream file(bench.cases_dir + "/cases.tsv");
+  if (!bench.check("manifest.open", static_cast<bool>(file), "cannot read %s/cases.tsv", bench.cases_dir.c_str()))
+    return;
+  std::string line;
+  int rows = 0;
+  while (std::getline(file, line)) {
+    if (line.empty() || line[0] == '#' || line.rfind("name\t", 0) == 0) continue;
+    std::string name = line.substr(0, line.find('\t'));
+    std::string size = line.substr(0, line.rfind('\t'));
+    size = size.substr(size.rfind('\t') + 1);
+    FrameCase* frame_case = bench.load_case(name);
+    if (!frame_case) continue;
+    char text[32];
+    std::snprintf(text, sizeof text, "%dx%d", frame_case->mask.width, frame_case->mask.height);
+    bench.check("manifest.size", size == text, "case %s is %s, the manifest says %s", name.c_str(), text,
+                size.c_str());
+    bench.check("manifest.geometry",
+                frame_case->mask.width % 4 == 0 && frame_case->mask.width >= 8 && frame_case->mask.width <= 2048 &&
+                    frame_case->mask.height >= 2 && frame_case->mask.height <= 2048,
+                "case %s has a size the device does not take", name.c_str());
+    rows++;
+  }
+  bench.check("manifest.rows", rows >= 27, "%d cases in the manifest", rows);
+}
+
+// clocks, resets and SDRAM, runnable on mr_top as it is
+
+void boot_clocks(Bench& bench) {
+  // RESET_N is held low across PLL lock, as the board's supervisor does. A
+  // start with RESET_N high is left out, because a simulator starts the
+  // reset synchronizers at random values where the device starts them set.
+  bench.reset_n = false;
+  if (!bench.run_until([&] { return bench.top->pll_locked; }, 5 * US, "pll_lock")) return;
+  uint64_t lock = bench.now;
+  bench.check("pll.lock_time", lock >= 16 * bench.options.ref_period_ps && lock <= 2 * US,
+              "PLL locked at %.3f us", lock / 1e6);
+  bench.run_for(1 * US);
+  bench.check("reset.held", bench.top->rst_sys && bench.top->rst_eng && bench.top->rst_cam && bench.top->rst_rx,
+              "with RESET_N low and the PLL locked: resets sys %d eng %d cam %d rx %d", bench.top->rst_sys,
+              bench.top->rst_eng, bench.top->rst_cam, bench.top->rst_rx);
+  std::array<uint64_t, 4> falls = bench.reset_falls;
+  uint64_t release = bench.now;
+  bench.reset_n = true;
+  bench.run_for(1 * US);
+  for (int domain = 0; domain < 4; domain++)
+    bench.check("reset.release", bench.reset_falls[domain] == falls[domain] + 1 &&
+                                     bench.reset_fall_time[domain] > release &&
+                                     bench.reset_fall_time[domain] < release + (domain == 1 ? 200 : 100) * NS,
+                "domain %d released %llu times, last %.1f ns after RESET_N rose", domain,
+                (unsigned long long)(bench.reset_falls[domain] - falls[domain]),
+                (static_cast<double>(bench.reset_fall_time[domain]) - release) / 1e3);
+  bench.check("reset.eng_after_sys", bench.reset_fall_time[1] > bench.reset_fall_time[0],
+              "clk_eng reset released at %.3f us, clk_sys at %.3f us", bench.reset_fall_time[1] / 1e6,
+              bench.reset_fall_time[0] / 1e6);
+
+  // frequencies over 100 us
+  uint64_t sys = bench.sys_cycles, eng = bench.eng_cycles, cam = bench.cam_cycles, rx = bench.rx_cycles;
+  uint64_t sdram_a = bench.sdram_clocks[0], sdram_b = bench.sdram_clocks[1];
+  bench.run_for(100 * US);
+  auto near = [](uint64_t count, double expected) { return std::fabs(count - expected) <= 1.0 + expected * 1e-4; };
+  uint64_t sys_count = bench.sys_cycles - sys, eng_count = bench.eng_cycles - eng;
+  bench.check("clock.sys", near(sys_count, 12500), "%llu clk_sys cycles in 100 us", (unsigned long long)sys_count);
+  bench.check("clock.eng", near(eng_count, 7500), "%llu clk_eng cycles in 100 us", (unsigned long long)eng_count);
+  bench.check("clock.sdram", bench.sdram_clocks[0] - sdram_a == sys_count && bench.sdram_clocks[1] - sdram_b == sys_count,
+              "SDRAM clock pins gave %llu and %llu edges against %llu clk_sys cycles",
+              (unsigned long long)(bench.sdram_clocks[0] - sdram_a), (unsigned long long)(bench.sdram_clocks[1] - sdram_b),
+              (unsigned long long)sys_count);
+  bench.check("clock.cam", near(bench.cam_cycles - cam, 1e8 / bench.options.camera_period_ps * 1000 / 1000),
+              "%llu camera clocks in 100 us", (unsigned long long)(bench.cam_cycles - cam));
+  bench.check("clock.rx", near(bench.rx_cycles - rx, 1e8 / bench.options.rx_period_ps),
+              "%llu RXC cycles in 100 us", (unsigned long long)(bench.rx_cycles - rx));
+
+  // The parts take command pins at the rising edge of their clock pin,
+  // which clk_sdram puts 3 VCO steps (4 ns) after clk_sys.
+  for (int channel = 0; channel < 2; channel++)
+    bench.check("clock.sdram_phase",
+                bench.sdram_phase_min[channel] >= 3900 && bench.sdram_phase_max[channel] <= 4100,
+                "channel %c clock pin rises %.3f to %.3f ns after clk_sys", channel ? 'B' : 'A',
+                bench.sdram_phase_min[channel] / 1e3, bench.sdram_phase_max[channel] / 1e3);
+}
+
+void boot_reset_n(Bench& bench) {
+  if (!bench.boot(false)) return;
+  bench.run_for(300 * US);
+  // RESET_N low in mid-operation asserts every domain at once
+  std::array<uint64_t, 4> rises = bench.reset_rises;
+  bench.reset_n = false;
+  bench.step();
+  bench.check("reset.async_assert", bench.top->rst_sys && bench.top->rst_eng && bench.top->rst_cam && bench.top->rst_rx,
+              "one evaluation after RESET_N fell: sys %d eng %d cam %d rx %d", bench.top->rst_sys,
+              bench.top->rst_eng, bench.top->rst_cam, bench.top->rst_rx);
+  bench.run_for(1 * US);
+  for (int domain = 0; domain < 4; domain++)
+    bench.check("reset.held", bench.reset_rises[domain] == rises[domain] + 1 && bench.reset_falls[domain] == rises[domain],
+                "domain %d: %llu assertions, %llu releases during RESET_N", domain,
+                (unsigned long long)(bench.reset_rises[domain] - rises[domain]),
+                (unsigned long long)(bench.reset_falls[domain] - rises[domain]));
+  uint64_t release = bench.now;
+  bench.reset_n = true;
+  bench.run_for(1 * US);
+  for (int domain = 0; domain < 4; domain++)
+    bench.check("reset.release_time", bench.reset_fall_time[domain] > release &&
+                                          bench.reset_fall_time[domain] < release + (domain == 1 ? 200 : 100) * NS,
+                "domain %d released %.1f ns after RESET_N rose", domain,
+                (static_cast<double>(bench.reset_fall_time[domain]) - release) / 1e3);
+  // both controllers start the power-up of their parts again
+  if (!bench.wait_sdram_ready()) return;
+  for (int channel = 0; channel < 2; channel++)
+    bench.check("sdram.reinit", bench.sdram[channel]->statistics().initialisations == 2,
+                "channel %c initialised %llu times", channel ? 'B' : 'A',
+                (unsigned long long)bench.sdram[channel]->statistics().initialisations);
+  bench.run_for(100 * US);
+}
+
+void sdram_power_up(Bench& bench) {
+  if (!bench.boot(false)) return;
+  uint64_t ready = bench.now;
+  double from_release = (ready - bench.reset_fall_time[0]) / 1e6;
+  bench.check("sdram.init_time", from_release >= 200.0 && from_release <= 210.0,
+              "both parts ready %.1f us after the clk_sys reset ended", from_release);
+  for (int channel = 0; channel < 2; channel++) {
+    bench.check("sdram.mode", bench.sdram[channel]->mode_register() == 0x0037, "channel %c mode register 0x%04X",
+                channel ? 'B' : 'A', bench.sdram[channel]->mode_register());
+    bench.check("sdram.init_count",
+                bench.sdram[channel]->statistics().initialisations == (bench.corrupt("sdram_init_count") ? 2u : 1u),
+                "channel %c initialised %llu times", channel ? 'B' : 'A',
+                (unsigned long long)bench.sdram[channel]->statistics().initialisations);
+  }
+  std::array<uint64_t, 2> before = {bench.sdram[0]->statistics().refreshes, bench.sdram[1]->statistics().refreshes};
+  bench.run_for(1 * MS);
+  for (int channel = 0; channel < 2; channel++) {
+    uint64_t count = bench.sdram[channel]->statistics().refreshes - before[channel];
+    bench.check("sdram.refresh", count >= 128, "channel %c: %llu refreshes in 1 ms idle",
+                channel ? 'B' : 'A', (unsigned long long)count);
+    bench.check("sdram.idle", bench.sdram[channel]->statistics().reads == 0 &&
+                                  bench.sdram[channel]->statistics().writes == 0,
+                "channel %c: accesses while nothing asks for memory", channel ? 'B' : 'A');
+  }
+}
+
+// network
+
+bool boot_network(Bench& bench) {
+  if (!bench.boot(true)) return false;
+  uint32_t status = 1;
+  bool ok = bench.write_registers({{reg::CONTROL, 0}}, &status);
+  return bench.check("host.first_write", ok && status == 0, "first register write: status %u", status);
+}
+
+void net_link(Bench& bench) {
+  if (!bench.boot(true)) return;
+  bench.check("phy.mode", bench.phy.resolved_mode() == "1000FD", "link resolved to '%s'",
+              bench.phy.resolved_mode().c_str());
+  bench.check("phy.reset_released", bench.top->phy_rst_n, "PHY_RST_N still low");
+  bool wrote = false;
+  for (const MdioAccess& access : bench.phy.mdio_log) wrote = wrote || access.write;
+  bench.check("phy.configured", wrote, "no MDIO write before the link came up");
+}
+
+void net_registers(Bench& bench) {
+  if (!bench.boot(true)) return;
+  // reset values, read before any write
+  std::vector<uint32_t> addresses, values;
+  for (const RegisterInfo& info : register_map()) addresses.push_back(info.address);
+  addresses.push_back(reg::HOST_IP);
+  addresses.push_back(reg::STATUS);
+  if (bench.read_registers(addresses, values) && values.size() == addresses.size()) {
+    for (size_t i = 0; i < register_map().size(); i++) {
+      const RegisterInfo& info = register_map()[i];
+      uint32_t expected = info.reset;
+      if (bench.corrupt("register_reset") && info.address == reg::FRAME_WIDTH) expected++;
+      bench.check("register.reset_value", values[i] == expected, "%s reads 0x%X, reset value 0x%X", info.name,
+                  values[i], expected);
+    }
+    bench.check("register.host_before_write", values[register_map().size()] == 0, "HOST_IP 0x%08X before any write",
+                values[register_map().size()]);
+    bench.check("register.status_lock", values.back() & 1, "STATUS 0x%X without the PLL lock bit", values.back());
+  }
+
+  // write and read back
+  std::vector<std::pair<uint32_t, uint32_t>> writes;
+  for (const RegisterInfo& info : register_map())
+    if (info.writable) writes.push_back({info.address, info.probe});
+  writes.push_back({reg::ID, 0x12345678});
+  uint32_t status = 1;
+  if (bench.write_registers(writes, &status))
+    bench.check("register.write_status", status == 0, "write of every RW register and ID: status %u", status);
+  if (bench.read_registers(addresses, values) && values.size() == addresses.size()) {
+    for (size_t i = 0; i < register_map().size(); i++) {
+      const RegisterInfo& info = register_map()[i];
+      uint32_t expected = info.writable ? info.probe : info.reset;
+      bench.check("register.readback", values[i] == expected, "%s reads 0x%X after writing, 0x%X expected", info.name,
+                  values[i], expected);
+    }
+  }
+  std::vector<uint32_t> host;
+  if (bench.read_registers({reg::HOST_IP, reg::HOST_PORT, reg::HOST_MAC_HIGH, reg::HOST_MAC_LOW}, host) &&
+      host.size() == 4)
+    bench.check("register.host",
+                host[0] == bench.host.ip && host[1] == bench.host.port && host[2] == (bench.host.mac >> 32) &&
+                    host[3] == static_cast<uint32_t>(bench.host.mac),
+                "HOST_IP 0x%08X PORT %u MAC %04X%08X", host[0], host[1], host[2], host[3]);
+
+  // unmapped address
+  uint32_t error = 0;
+  if (bench.read_registers({0x300}, values, &error))
+    bench.check("register.unmapped_read", error == 2, "read of 0x300 gave error %u", error);
+  status = 0;
+  if (bench.write_registers({{0x304, 1}}, &status))
+    bench.check("register.unmapped_write", status == 2, "write of 0x304 gave status %u", status);
+
+  // later write of two to one register wins
+  if (bench.write_registers({{reg::MARKER_OFFSET, 3}, {reg::MARKER_OFFSET, 4}}, &status)) {
+    uint32_t value = 0;
+    if (bench.read_register(reg::MARKER_OFFSET, value))
+      bench.check("register.payload_order", value == 4, "MARKER_OFFSET %u after writing 3 then 4", value);
+  }
+}
+
+void net_arp(Bench& bench) {
+  if (!bench.boot(true)) return;
+  bench.phy.send(build_arp(bench.host, bench.device.ip));
+  bench.phy.send(build_arp(bench.host, bench.device.ip + 1));
+  bench.run_until([&] { return !bench.phy.arp_messages.empty(); }, 100 * US, "arp_reply");
+  bench.run_for(50 * US);
+  bench.check("arp.count", bench.phy.arp_messages.size() == 1, "%zu ARP replies to two requests, one for us",
+              bench.phy.arp_messages.size());
+  if (!bench.phy.arp_messages.empty()) {
+    const ArpMessage& arp = bench.phy.arp_messages.front();
+    bench.check("arp.reply", arp.operation == 2 && arp.sender_mac == bench.device.mac &&
+                                 arp.sender_ip == bench.device.ip && arp.target_mac == bench.host.mac &&
+                                 arp.target_ip == bench.host.ip && arp.destination_mac == bench.host.mac,
+                "ARP reply op %u from %s %s to %s", arp.operation, mac_text(arp.sender_mac).c_str(),
+                ip_text(arp.sender_ip).c_str(), mac_text(arp.destination_mac).c_str());
+  }
+  bench.phy.arp_messages.clear();
+}
+
+void net_errors(Bench& bench) {
+  if (!boot_network(bench)) return;
+  uint32_t before = 0, after = 0;
+  if (!bench.read_register(reg::RX_ERRORS, before)) return;
+
+  // bad magic, unknown type, bad length
+  struct Bad {
+    const char* what;
+    MessageHeader header;
+    std::vector<uint8_t> body;
+    int length_field;
+    uint32_t code;
+  };
+  std::vector<Bad> bad;
+  Bad magic{"bad magic", MessageHeader(), register_read_body({reg::ID}), -1, 1};
+  magic.header.magic = 0x4D53;
+  magic.header.type = message_type::REGISTER_READ;
+  bad.push_back(magic);
+  Bad type{"unknown type", MessageHeader(), register_read_body({reg::ID}), -1, 2};
+  type.header.type = 0x55;
+  bad.push_back(type);
+  Bad length{"bad length", MessageHeader(), register_read_body({reg::ID}), 12, 3};
+  length.header.type = message_type::REGISTER_READ;
+  bad.push_back(length);
+  for (Bad& item : bad) {
+    item.header.sequence = bench.next_sequence++;
+    bench.phy.send(build_udp(bench.host, bench.device, build_message(item.header, item.body, item.length_field)));
+    DeviceMessage reply;
+    if (!bench.wait_reply(item.header.sequence, reply)) continue;
+    bench.check("error.reply", reply.header.type == message_type::ERROR && reply.word(0) == item.code,
+                "%s answered with type 0x%02X code %u, 0xFF code %u expected", item.what, reply.header.type,
+                reply.word(0), item.code);
+  }
+
+  // a frame with a bad FCS is dropped and counted
+  LineOptions fcs;
+  fcs.corrupt_fcs = true;
+  bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID}), fcs);
+  bench.run_for(30 * US);
+  if (bench.read_register(reg::RX_ERRORS, after))
+    bench.check("error.count", after == before + 4, "RX_ERRORS went from %u to %u after four bad requests", before,
+                after);
+}
+
+// A domain reset through SOFT_RESET, with the domain index
+bool soft_reset(Bench& bench, int domain, bool expect_reply = true) {
+  uint64_t rises = bench.reset_rises[domain];
+  if (expect_reply) {
+    uint32_t status = 1;
+    if (!bench.write_registers({{reg::SOFT_RESET, 1u << domain}}, &status)) return false;
+    bench.check("reset.soft_status", status == 0, "SOFT_RESET write: status %u", status);
+  } else {
+    bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::SOFT_RESET, 1u << domain}}));
+  }
+  return bench.run_until([&] { return bench.reset_rises[domain] > rises; }, 100 * US, "soft_reset");
+}
+
+// A register read whose preamble meets the first clk_rx or clk_sys cycle after a reset ends
+void access_after_release(Bench& bench, int domain) {
+  uint16_t sequence = 0;
+  uint64_t release = 0, packet = 0;
+  bench.on_reset_release = [&](int released) {
+    if (released != domain || sequence) return;
+    release = bench.now;
+    sequence = bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID}));
+    packet = bench.last_packet_id;
+  };
+  if (!soft_reset(bench, domain, domain != 0)) return;
+  if (!bench.run_until([&] { return sequence != 0; }, 100 * US, "reset_release")) return;
+  bench.on_reset_release = nullptr;
+  DeviceMessage reply;
+  if (!bench.wait_reply(sequence, reply)) return;
+  bench.check("reset.first_access", reply.header.type == 0x82 && reply.word(1) == 0x4D520001,
+              "read sent at the release answered with type 0x%02X, ID 0x%08X", reply.header.type, reply.word(1));
+  const LinePacket* line = bench.phy.packet(packet);
+  if (bench.check("reset.first_access_time", line && line->start_time >= release &&
+                                                 line->start_time - release <= bench.options.rx_period_ps,
+                  "the read started on the line %.1f ns after the reset ended",
+                  line ? (static_cast<double>(line->start_time) - release) / 1e3 : -1.0))
+    bench.note("read started on the line %.1f ns after the reset ended", (line->start_time - release) / 1e3);
+}
+
+void reset_rx(Bench& bench) {
+  if (!boot_network(bench)) return;
+  // mid-traffic: reads on the line behind the reset
+  std::vector<uint16_t> sequences;
+  uint16_t reset_sequence =
+      bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::SOFT_RESET, 1u << 3}}));
+  for (int i = 0; i < 12; i++)
+    sequences.push_back(bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID})));
+  DeviceMessage reply;
+  if (bench.wait_reply(reset_sequence, reply))
+    bench.check("reset.soft_status", reply.header.type == 0x81 && reply.word(0) == 0, "SOFT_RESET rx answered 0x%02X %u",
+                reply.header.type, reply.word(0));
+  bench.run_until([&] { return bench.phy.line_idle(); }, 200 * US, "line_idle");
+  bench.run_for(50 * US);
+  bench.check("reset.pulse", bench.reset_rises[3] == 2, "clk_rx reset asserted %llu times (boot included)",
+              (unsigned long long)bench.reset_rises[3]);
+  int answered = 0;
+  for (uint16_t sequence : sequences)
+    for (auto it = bench.phy.messages.begin(); it != bench.phy.messages.end(); ++it)
+      if (it->header.sequence == sequence) {
+        bench.check("reset.reply_intact", it->header.type == 0x82 && it->word(1) == 0x4D520001,
+                    "read %u answered 0x%02X 0x%08X", sequence, it->header.type, it->word(1));
+        bench.phy.messages.erase(it);
+        answered++;
+        break;
+      }
+  bench.note("%d of 12 reads behind the clk_rx reset were answered", answered);
+
+  // then a reset with a read arriving in the first clk_rx cycle after it
+  access_after_release(bench, 3);
+}
+
+void reset_sys_network(Bench& bench) {
+  if (!boot_network(bench)) return;
+  uint32_t status = 1;
+  bench.write_registers({{reg::MARKER_OFFSET, 77}, {reg::OUTPUT_MODE, 1}}, &status);
+  bench.phy.set_keep_link(true);
+  bench.phy.allow_cut(bench.now, bench.now + 100 * US);
+  access_after_release(bench, 0);
+  std::vector<uint32_t> values;
+  if (bench.read_registers({reg::MARKER_OFFSET, reg::OUTPUT_MODE, reg::FRAMES_STARTED}, values) && values.size() == 3)
+    bench.check("reset.register_values", values[0] == 0 && values[1] == 0 && values[2] == 0,
+                "after the clk_sys reset MARKER_OFFSET %u OUTPUT_MODE %u FRAMES_STARTED %u", values[0], values[1],
+                values[2]);
+  if (!bench.wait_sdram_ready()) return;
+  for (int channel = 0; channel < 2; channel++)
+    bench.check("sdram.reinit", bench.sdram[channel]->statistics().initialisations == 2,
+                "channel %c initialised %llu times", channel ? 'B' : 'A',
+                (unsigned long long)bench.sdram[channel]->statistics().initialisations);
+  bench.run_for(50 * US);
+}
+
+// frames
+
+void frame_modes(Bench& bench) {
+  if (!boot_network(bench)) return;
+  std::vector<FrameRun> runs;
+  runs.push_back(plain(bench, with_output(bench, "blobs_384x192_s3", false)));           // subtract, J
+  runs.push_back(plain(bench, with_output(bench, "blobs_260x130_s2", true)));            // subtract, residue
+  runs.push_back(plain(bench, with_output(bench, "maze_border_260x130_s13", false)));    // border, J
+  runs.push_back(plain(bench, with_output(bench, "border_objects_384x192_s9", true)));   // border, residue
+  runs.push_back(plain(bench, with_output(bench, "host_clamp_200x100_s11", false)));     // host, J
+  runs.push_back(plain(bench, with_output(bench, "host_seeds_384x192_s10", true)));      // host, residue
+  for (const FrameRun& run : runs)
+    if (!run.frame_case) return;
+  bench.run_frames(runs, frame_limit(runs));
+}
+
+void frame_small(Bench& bench) {
+  if (!boot_network(bench)) return;
+  run_cases(bench, {"noise_8x2_s6", "blobs_132x65_s5", "noise_200x100_s1"});
+}
+
+const std::set<std::string>& cases_elsewhere() {
+  static const std::set<std::string> names = {
+      "blobs_384x192_s3",        "blobs_260x130_s2",     "maze_border_260x130_s13", "border_objects_384x192_s9",
+      "host_clamp_200x100_s11",  "host_seeds_384x192_s10", "noise_8x2_s6",           "blobs_132x65_s5",
+      "noise_200x100_s1",        "r1_bright_above_dark_200x100", "r2_no_rise_256x128", "r3_dome_per_tile_512x256",
+      "r4_hooks_256x128",        "r6_border_flat_384x192", "maze_384x192_s12",       "spiral_384x192",
+      "checker1_260x130"};
+  return names;
+}
+
+void frame_cases(Bench& bench) {
+  if (!boot_network(bench)) return;
+  std::ifstream file(bench.cases_dir + "/cases.tsv");
+  std::string line;
+  std::vector<std::string> names;
+  while (std::getline(file, line)) {
+    if (line.empty() || line[0] == '#' || line.rfind("name\t", 0) == 0) continue;
+    std::string name = line.substr(0, line.find('\t'));
+    if (!cases_elsewhere().count(name)) names.push_back(name);
+  }
+  bench.check("case.list", !names.empty(), "no case left for this test");
+  // in groups of three, so a broken frame does not hide the rest
+  for (size_t i = 0; i < names.size(); i += 3) {
+    std::vector<std::string> group(names.begin() + static_cast<long>(i),
+                                   names.begin() + static_cast<long>(std::min(names.size(), i + 3)));
+    run_cases(bench, group);
+  }
+}
+
+void review_case(Bench& bench, const std::string& name) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case(name);
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  runs[0].counts_exact = true;
+  bench.check("review.model_order_free", runs[0].expected->counts[0][0] == 0,
+              "%s: the tile-level mode revisits %lu tiles in wavefront order, so its counts are not fixed",
+              name.c_str(), runs[0].expected->counts[0][0]);
+  bench.run_frames(runs, frame_limit(runs));
+}
+
+void review_r5(Bench& bench) {
+  if (!boot_network(bench)) return;
+  // Slow lines leave engines idle while a frame arrives. A tile taken before
+  // its lines were written reads the previous frame's mask from the buffer.
+  FrameCase* first = bench.load_case("noise_256x128_s4");
+  FrameCase* second = bench.load_case("r2_no_rise_256x128");
+  if (!first || !second) return;
+  std::vector<FrameRun> runs = {plain(bench, first), plain(bench, second), plain(bench, first)};
+  bench.run_frames(runs, frame_limit(runs) + 4 * MS);
+}
+
+void review_r11(Bench& bench) {
+  if (!boot_network(bench)) return;
+  run_cases(bench, {"maze_384x192_s12", "spiral_384x192", "checker1_260x130"});
+}
+
+void frame_back_to_back(Bench& bench) {
+  if (!boot_network(bench)) return;
+  // consecutive frames with other settings, each written while the frame before is captured (R8)
+  FrameCase* a = bench.load_case("domes_260x130_s14");
+  FrameCase* b = bench.load_case("border_objects_260x130_s8");
+  if (!a || !b) return;
+  FrameCase* c = bench.make_case("domes_260x130_offset5", a->mask, MarkerMode::subtract, 5, false);
+  FrameCase* d = bench.make_case("border_objects_260x130_j", b->mask, MarkerMode::border, 0, false);
+  std::vector<FrameRun> runs = {plain(bench, a), plain(bench, b), plain(bench, c), plain(bench, d), plain(bench, a)};
+  bench.run_frames(runs, frame_limit(runs));
+}
+
+void stall_refresh(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("domes_384x192_s7");
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  uint64_t refreshes = bench.refreshes(), words = bench.words_read() + bench.words_written(), start = bench.now;
+  bench.run_frames(runs, frame_limit(runs));
+  double span_us = (bench.now - start) / 1e6;
+  uint64_t count = bench.refreshes() - refreshes, moved = bench.words_read() + bench.words_written() - words;
+  bench.check("stall.refreshes", count >= static_cast<uint64_t>(2 * (span_us / 7.8 - 2)),
+              "%llu refreshes over both parts in %.0f us of traffic", (unsigned long long)count, span_us);
+  bench.check("stall.traffic", moved > 3 * 384 * 192 / 4, "%llu words moved for a 384 x 192 frame",
+              (unsigned long long)moved);
+}
+
+void stall_link(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("blobs_384x192_s3");
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  if (!bench.start_frame(runs[0])) return;
+  // When results start, the host asks for register reads as fast as the link
+  // takes them, so replies and result packets compete for the transmitter.
+  bench.run_until([&] { return !bench.phy.open_frames.empty(); }, frame_limit(runs), "first_result");
+  std::vector<uint16_t> sequences;
+  for (int i = 0; i < 150; i++)
+    sequences.push_back(bench.send_message(message_type::REGISTER_READ,
+                                           register_read_body({reg::ID, reg::FRAMES_STARTED, reg::RX_PACKETS})));
+  bench.finish_frames(runs, frame_limit(runs));
+  int answered = 0;
+  for (uint16_t sequence : sequences) {
+    DeviceMessage reply;
+    if (bench.wait_reply(sequence, reply, 500 * US) && reply.header.type == 0x82 && reply.word(1) == 0x4D520001)
+      answered++;
+  }
+  bench.check("stall.replies", answered == 150, "%d of 150 reads answered while results were sent", answered);
+}
+
+void error_frame(Bench& bench, const std::string& name, const FrameFaults& faults, uint32_t required,
+                 uint32_t allowed) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case(name);
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case), plain(bench, frame_case)};
+  runs[0].faults = faults;
+  runs[0].flags_required = required;
+  runs[0].flags_allowed = allowed;
+  bench.run_frames(runs, frame_limit(runs) + faults.stop_ps);
+  check_counters(bench, 2, 1, 1, 0);
+}
+
+void error_geometry(Bench& bench) {
+  if (!boot_network(bench)) return;
+  // 202 is not a multiple of 4
+  FrameCase* bad = bench.make_case("pattern_202x100", GrayImage::pattern(202, 100, 7), MarkerMode::subtract, 20, false);
+  FrameCase* good = bench.load_case("noise_200x100_s1");
+  if (!good) return;
+  std::vector<FrameRun> runs = {plain(bench, bad), plain(bench, good)};
+  runs[0].flags_required = flag::LINE_LENGTH;
+  bench.run_frames(runs, frame_limit(runs));
+  check_counters(bench, 2, 1, 1, 0);
+}
+
+void error_marker(Bench& bench, int drop, int repeat) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("host_clamp_200x100_s11");
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case), plain(bench, frame_case)};
+  runs[0].marker_drop_packet = drop;
+  runs[0].marker_repeat_packet = repeat;
+  runs[0].flags_required = flag::MARKER;
+  bench.run_frames(runs, frame_limit(runs) + 2 * MS);
+  check_counters(bench, 2, 1, 1, 0);
+}
+
+void error_marker_late(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("host_clamp_200x100_s11");
+  if (!frame_case) return;
+  uint32_t status = 1;
+  bench.write_registers({{reg::MARKER_TIMEOUT, 100}}, &status);
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  runs[0].marker_late = true;
+  runs[0].flags_required = flag::MARKER;
+  if (!bench.start_frame(runs[0])) return;
+  bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 2 * MS, "frame_end");
+  bench.run_for(300 * US);
+  bench.send_host_marker(runs[0]);   // too late, discarded
+  bench.finish_frames(runs, frame_limit(runs));
+  bench.write_registers({{reg::MARKER_TIMEOUT, 20000}}, &status);
+  std::vector<FrameRun> next = {plain(bench, frame_case)};
+  bench.run_frames(next, frame_limit(next));
+  check_counters(bench, 2, 1, 1, 0);
+}
+
+void reset_eng(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* slow = bench.load_case("maze_384x192_s12");
+  FrameCase* next = bench.load_case("blobs_260x130_s2");
+  if (!slow || !next) return;
+  std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, next)};
+  runs[0].flags_required = flag::ABANDONED;
+  runs[1].may_be_abandoned = true;
+  for (FrameRun& run : runs)
+    if (!bench.start_frame(run)) return;
+  // the last tile row of the first frame is processed after its last pixel
+  bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 4 * MS, "frame_end");
+  bench.run_for(20 * US);
+  soft_reset(bench, 1);
+  bench.finish_frames(runs, frame_limit(runs));
+  std::vector<FrameRun> after = {plain(bench, slow)};
+  bench.run_frames(after, frame_limit(after));
+}
+
+void reset_cam(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("noise_200x100_s1");
+  if (!frame_case) return;
+  // mid-capture: the rest of the frame arrives without a start of frame
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  runs[0].flags_required = flag::ABANDONED;
+  runs[0].flags_allowed = flag::SHORT | flag::LINE_LENGTH;
+  if (!bench.start_frame(runs[0])) return;
+  bench.run_for(100 * (100 + 16) * 16 * NS / 2);
+  soft_reset(bench, 2);
+  bench.finish_frames(runs, frame_limit(runs));
+  bench.run_until([&] { return bench.camera.idle(); }, 2 * MS, "camera_idle");
+
+  // camera idle: the next frame starts in the first clk_cam cycle after the reset ends
+  FrameRun next = plain(bench, frame_case);
+  if (!bench.configure(*frame_case)) return;
+  uint32_t number = 0;
+  if (!bench.read_register(reg::NEXT_FRAME, number)) return;
+  bench.check("frame.number", number == bench.expected_frame_number,
+              "NEXT_FRAME %u after an abandoned frame, %u expected", number, bench.expected_frame_number);
+  next.number = static_cast<uint16_t>(number);
+  bench.expected_frame_number = static_cast<uint16_t>(number + 1);
+  bool queued = false;
+  bench.on_reset_release = [&](int domain) {
+    if (domain != 2 || queued) return;
+    next.camera_index = bench.camera.sent.size();
+    bench.camera.queue_frame(frame_case->mask);
+    queued = true;
+  };
+  soft_reset(bench, 2);
+  bench.run_until([&] { return queued && bench.camera.sent.size() > next.camera_index; }, 200 * US, "frame_start");
+  bench.on_reset_release = nullptr;
+  if (!queued) return;
+  double delay = (bench.camera.sent[next.camera_index].start_time - bench.reset_fall_time[2]) / 1e3;
+  bench.check("reset.first_access", delay <= bench.options.camera_period_ps / 1e3,
+              "FV rose %.1f ns after the clk_cam reset ended", delay);
+  next.started = true;
+  bench.claimed_frames.insert(next.number);
+  std::vector<FrameRun> after = {next};
+  bench.finish_frames(after, frame_limit(after));
+}
+
+void reset_rx_marker(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("host_seeds_384x192_s10");
+  if (!frame_case) return;
+  // the reset write goes on the line among the marker packets
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  runs[0].flags_required = flag::ABANDONED;
+  runs[0].flags_allowed = flag::MARKER;
+  runs[0].marker_late = true;
+  if (!bench.start_frame(runs[0])) return;
+  FrameCase half = *frame_case;
+  half.host_marker.height = 60;
+  half.host_marker.pixels.resize(static_cast<size_t>(60 * half.host_marker.width));
+  FrameRun first_part = runs[0];
+  first_part.frame_case = &half;
+  bench.send_host_marker(first_part);
+  uint16_t reset_sequence =
+      bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::SOFT_RESET, 1u << 3}}));
+  DeviceMessage reply;
+  bench.wait_reply(reset_sequence, reply, 2 * MS);
+  bench.finish_frames(runs, frame_limit(runs) + 20 * MS);
+
+  // next frame, its first marker packet in the first clk_rx cycle after another reset
+  FrameRun next = plain(bench, frame_case);
+  if (!bench.configure(*frame_case)) return;
+  uint32_t number = 0;
+  if (!bench.read_register(reg::NEXT_FRAME, number)) return;
+  next.number = static_cast<uint16_t>(number);
+  bench.expected_frame_number = static_cast<uint16_t>(number + 1);
+  bool sent = false;
+  bench.on_reset_release = [&](int domain) {
+    if (domain != 3 || sent) return;
+    bench.send_host_marker(next);
+    sent = true;
+  };
+  soft_reset(bench, 3);
+  bench.run_until([&] { return sent; }, 100 * US, "reset_release");
+  bench.on_reset_release = nullptr;
+  next.camera_index = bench.camera.sent.size();
+  bench.camera.queue_frame(frame_case->mask);
+  bench.run_until([&] { return bench.camera.sent.size() > next.camera_index; }, 2 * MS, "frame_start");
+  next.started = true;
+  bench.claimed_frames.insert(next.number);
+  std::vector<FrameRun> after = {next};
+  bench.finish_frames(after, frame_limit(after));
+}
+
+void reset_sys_traffic(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case("blobs_384x192_s3");
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  runs[0].no_status = true;
+  if (!bench.start_frame(runs[0])) return;
+  if (!bench.run_until([&] { return !bench.phy.open_frames.empty(); }, frame_limit(runs), "first_result")) return;
+  bench.phy.set_keep_link(true);
+  bench.phy.allow_cut(bench.now, bench.now + 100 * US);
+  soft_reset(bench, 0, false);
+  bench.run_for(1 * MS);
+  bench.finish_frames(runs, 1);
+  bench.phy.open_frames.erase(runs[0].number);
+  bench.claimed_frames.insert(runs[0].number);
+  bench.check("reset.pulse", bench.reset_rises[0] == 2, "clk_sys reset asserted %llu times (boot included)",
+              (unsigned long long)bench.reset_rises[0]);
+  if (!bench.wait_sdram_ready()) return;
+
+  // back from zero, configured again
+  bench.expected_frame_number = 0;
+  check_counters(bench, 0, 0, 0, 0);
+  std::vector<FrameRun> after = {plain(bench, frame_case)};
+  bench.run_frames(after, frame_limit(after));
+  check_counters(bench, 1, 1, 0, 0);
+}
+
+void clock_drift(Bench& bench) {
+  if (!boot_network(bench)) return;
+  std::vector<FrameRun> runs;
+  for (const char* name : {"domes_260x130_s14", "border_objects_384x192_s9", "host_clamp_200x100_s11"}) {
+    FrameCase* frame_case = bench.load_case(name);
+    if (!frame_case) return;
+    runs.push_back(plain(bench, frame_case));
+  }
+  bench.run_frames(runs, frame_limit(runs));
+  double shortest = bench.camera.shortest_period_ps(), longest = bench.camera.longest_period_ps();
+  bench.check("drift.range", shortest < 0.97 * bench.options.camera_period_ps &&
+                                 longest > 1.03 * bench.options.camera_period_ps,
+              "camera period only from %.0f to %.0f ps", shortest, longest);
+}
+
+// flash
+
+void flash_update(Bench& bench) {
+  if (!boot_network(bench)) return;
+  std::vector<uint8_t> page(256);
+  for (size_t i = 0; i < page.size(); i++) page[i] = static_cast<uint8_t>(i * 13 + 5);
+  std::vector<uint8_t> body;
+  put32(body, 0x010000);
+  uint16_t sequence = bench.send_message(message_type::FLASH_ERASE, body);
+  DeviceMessage reply;
+  if (bench.wait_reply(sequence, reply, 5 * MS))
+    bench.check("flash.erase", reply.header.type == 0xB0 && reply.word(0) == 0, "erase answered 0x%02X status %u",
+                reply.header.type, reply.word(0));
+  body.clear();
+  put32(body, 0x010100);
+  body.insert(body.end(), page.begin(), page.end());
+  sequence = bench.send_message(message_type::FLASH_PROGRAM, body);
+  if (bench.wait_reply(sequence, reply, 5 * MS))
+    bench.check("flash.program", reply.header.type == 0xB1 && reply.word(0) == 0, "program answered 0x%02X status %u",
+                reply.header.type, reply.word(0));
+  bool stored = true;
+  for (size_t i = 0; i < page.size(); i++) stored = stored && bench.flash.peek(0x010100 + i) == page[i];
+  bench.check("flash.content", stored, "the flash does not hold the programmed page");
+  uint32_t crc = crc32(page);
+  body.clear();
+  put32(body, 0x010100);
+  put32(body, 256);
+  put32(body, crc);
+  sequence = bench.send_message(message_type::FLASH_CHECK, body);
+  if (bench.wait_reply(sequence, reply, 5 * MS))
+    bench.check("flash.check", reply.header.type == 0xB2 && reply.word(0) == 0 && reply.word(1) == crc,
+                "check answered 0x%02X status %u crc 0x%08X, 0x%08X expected", reply.header.type, reply.word(0),
+                reply.word(1), crc);
+  uint32_t status = 0;
+  if (bench.read_register(reg::FLASH_STATUS, status))
+    bench.check("flash.status", (status & 3) == 2, "FLASH_STATUS 0x%X after a good check", status);
+}
+
+void flash_protect(Bench& bench) {
+  if (!boot_network(bench)) return;
+  for (uint32_t address : {0x800000u, 0xFF0000u}) {
+    std::vector<uint8_t> body;
+    put32(body, address);
+    uint16_t sequence = bench.send_message(message_type::FLASH_ERASE, body);
+    DeviceMessage reply;
+    if (bench.wait_reply(sequence, reply, 5 * MS))
+      bench.check("flash.refused",
+                  (reply.header.type == message_type::ERROR || reply.header.type == 0xB0) && reply.word(0) == 4,
+                  "erase at 0x%06X answered 0x%02X code %u", address, reply.header.type, reply.word(0));
+  }
+  uint32_t status = 0;
+  if (bench.read_register(reg::FLASH_STATUS, status))
+    bench.check("flash.status", (status & 4) != 0, "FLASH_STATUS 0x%X after a refused command", status);
+}
+
+void flash_reboot(Bench& bench) {
+  if (!boot_network(bench)) return;
+  std::vector<uint8_t> body;
+  put32(body, 0x5245424E);
+  uint16_t sequence = bench.send_message(message_type::FLASH_REBOOT, body);
+  DeviceMessage reply;
+  if (bench.wait_reply(sequence, reply))
+    bench.check("flash.wrong_key", reply.header.type == message_type::ERROR && reply.word(0) == 3,
+                "wrong key answered 0x%02X code %u", reply.header.type, reply.word(0));
+  bench.check("flash.no_reboot", bench.program_low_time == 0, "PROGRAM_N driven low after a wrong key");
+  bench.allow_reconfigure = true;
+  body.clear();
+  put32(body, 0x5245424F);
+  sequence = bench.send_message(message_type::FLASH_REBOOT, body);
+  uint64_t asked = bench.now;
+  if (bench.wait_reply(sequence, reply))
+    bench.check("flash.reboot_reply", reply.header.type == 0xB3, "reboot answered 0x%02X", reply.header.type);
+  bench.run_until([&] { return bench.program_low_time != 0; }, 1 * MS, "program_n");
+  bench.check("flash.reboot", bench.program_low_time > asked, "PROGRAM_N not driven low after the reboot command");
+}
+
+// full-size frames
+
+void full_frame(Bench& bench, const std::string& name, double plan_mb) {
+  bench.cases_dir = bench.options.full_dir;
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = bench.load_case(name);
+  if (!frame_case) return;
+  std::vector<FrameRun> runs = {plain(bench, frame_case)};
+  uint64_t read = bench.words_read(), written = bench.words_written(), start = bench.now;
+  auto wall = std::chrono::steady_clock::now();
+  uint64_t cycles = bench.sys_cycles;
+  bench.run_frames(runs, 400 * MS);
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+  auto found = bench.received.find(runs[0].number);
+  if (found == bench.received.end()) return;
+  const ResultFrame& result = found->second;
+  uint64_t last_pixel = bench.last_pixel_time(runs[0]);
+  double latency_ms = (result.last_packet_time - last_pixel) / 1e9;
+  double megabytes = 4.0 * ((bench.words_read() - read) + (bench.words_written() - written)) / 1e6;
+  bench.check("full.latency", latency_ms <= 120.0, "%s: last result packet %.2f ms after the last pixel",
+              name.c_str(), latency_ms);
+  // the plan's table leaves out about 0.2 MB of halo read from result buffers
+  bench.check("full.traffic", megabytes <= plan_mb + 0.25, "%s moved %.2f MB through memory, the plan has %.1f MB",
+              name.c_str(), megabytes, plan_mb);
+  char line[512];
+  std::snprintf(line, sizeof line,
+                "%s: latency_ms=%.3f traffic_mb=%.3f plan_mb=%.1f read_words=%llu written_words=%llu "
+                "revisits=%u passes=%u overflows=%u processing_us=%u status_latency_us=%u simulated_ms=%.3f "
+                "wall_s=%.1f sys_cycles_per_s=%.0f",
+                name.c_str(), latency_ms, megabytes, plan_mb,
+                (unsigned long long)(bench.words_read() - read), (unsigned long long)(bench.words_written() - written),
+                result.status[8], result.status[5], result.status[9], result.status[10], result.status[11],
+                (bench.now - start) / 1e9, seconds, (bench.sys_cycles - cycles) / seconds);
+  bench.note("%s", line);
+  if (!bench.options.report_path.empty()) {
+    std::ofstream report(bench.options.report_path, std::ios::app);
+    report << line << "\n";
+  }
+}
+
+std::vector<Test> catalogue() {
+  std::vector<Test> tests;
+  auto add = [&](const std::string& name, const std::string& suite, const std::vector<std::string>& needs,
+                 std::function<void(Bench&)> body, bool simulated = true) {
+    tests.push_back({name, suite, needs, std::move(body), simulated});
+  };
+
+  add("harness.compare", "ci", {}, harness_compare, false);
+  add("harness.reference", "ci", {}, harness_reference, false);
+  add("harness.manifest", "ci", {}, harness_manifest, false);
+
+  add("boot.clocks", "ci", {"sdram_ctrl"}, boot_clocks);
+  add("boot.reset_n", "ci", {"sdram_ctrl"}, boot_reset_n);
+  add("sdram.power_up", "ci", {"sdram_ctrl"}, sdram_power_up);
+
+  add("net.link", "ci", NETWORK, net_link);
+  add("net.registers", "ci", NETWORK, net_registers);
+  add("net.arp", "ci", NETWORK, net_arp);
+  add("net.errors", "ci", NETWORK, net_errors);
+  add("reset.rx", "ci", NETWORK, reset_rx);
+  add("reset.sys", "ci", NETWORK, reset_sys_network);
+
+  add("frame.modes", "ci", HOST_PATH, frame_modes);
+  add("frame.small", "ci", FRAME_PATH, frame_small);
+  add("frame.cases", "ci", HOST_PATH, frame_cases);
+  add("frame.back_to_back", "ci", FRAME_PATH, frame_back_to_back);
+  add("review.r1", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r1_bright_above_dark_200x100"); });
+  add("review.r2", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r2_no_rise_256x128"); });
+  add("review.r3", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r3_dome_per_tile_512x256"); });
+  add("review.r4", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r4_hooks_256x128"); });
+  add("review.r5", "ci", FRAME_PATH, review_r5);
+  add("review.r6", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r6_border_flat_384x192"); });
+  add("review.r11", "ci", HOST_PATH, review_r11);
+  add("stall.refresh", "ci", FRAME_PATH, stall_refresh);
+  add("stall.link", "ci", FRAME_PATH, stall_link);
+
+  FrameFaults short_frame;
+  short_frame.lines = 60;
+  add("error.short_frame", "ci", FRAME_PATH,
+      [short_frame](Bench& b) { error_frame(b, "noise_200x100_s1", short_frame, flag::SHORT, 0); });
+  FrameFaults long_line;
+  long_line.line_pixels[30] = 150;
+  add("error.line_length", "ci", FRAME_PATH,
+      [long_line](Bench& b) { error_frame(b, "noise_200x100_s1", long_line, flag::LINE_LENGTH, 0); });
+  add("error.geometry", "ci", FRAME_PATH, error_geometry);
+  FrameFaults clock_lost;
+  clock_lost.stop_at_line = 40;
+  clock_lost.stop_ps = 500 * US;
+  clock_lost.abandon_after_stop = true;
+  add("error.clock_lost", "ci", FRAME_PATH, [clock_lost](Bench& b) {
+    error_frame(b, "noise_200x100_s1", clock_lost, flag::CLOCK_LOST, flag::SHORT);
+  });
+  add("error.marker_dropped", "ci", HOST_PATH, [](Bench& b) { error_marker(b, 50, -1); });
+  add("error.marker_repeated", "ci", HOST_PATH, [](Bench& b) { error_marker(b, -1, 20); });
+  add("error.marker_late", "ci", HOST_PATH, error_marker_late);
+
+  add("reset.eng", "ci", HOST_PATH, reset_eng);
+  add("reset.cam", "ci", FRAME_PATH, reset_cam);
+  add("reset.rx_marker", "ci", HOST_PATH, reset_rx_marker);
+  add("reset.sys_traffic", "ci", FRAME_PATH, reset_sys_traffic);
+  add("clock.drift", "ci", HOST_PATH, clock_drift);
+
+  add("flash.update", "ci", FLASH_PATH, flash_update);
+  add("flash.protect", "ci", FLASH_PATH, flash_protect);
+  add("flash.reboot", "ci", FLASH_PATH, flash_reboot);
+
+  add("full.rated", "full", FRAME_PATH, [](Bench& b) { full_frame(b, "full_domes_2048x2048", 20.5); });
+  add("full.host", "full", HOST_PATH, [](Bench& b) { full_frame(b, "full_host_seeds_2048x2048", 29.3); });
+  return tests;
+}
+
+CameraTiming timing_for(const std::string& name, const Options& options) {
+  CameraTiming timing = camera_timing(options);
+  if (name == "review.r5") timing.line_blank = 400;
+  if (name == "reset.cam") timing.frame_blank = 1;
+  if (name == "clock.drift") {
+    timing.drift = 0.04;
+    timing.drift_clocks = 5000;
+  }
+  if (name.rfind("full.", 0) == 0) timing.line_blank = 226;   // 20 us lines, 20 frames a second
+  return timing;
+}
+
+PhyConfig phy_for(const std::string& name, const Options& options) {
+  PhyConfig config = phy_config(options);
+  if (name == "clock.drift") config.rx_period_ps = 7992;
+  return config;
+}
+
+bool parse(int argc, char** argv, Options& options) {
+  for (int i = 1; i < argc; i++) {
+    std::string argument = argv[i];
+    auto value = [&](const char* key) -> const char* {
+      size_t length = std::strlen(key);
+      if (argument.compare(0, length, key) == 0 && argument.size() > length && argument[length] == '=')
+        return argv[i] + length + 1;
+      return nullptr;
+    };
+    if (const char* v = value("--seed")) {
+      options.seed = std::strtoull(v, nullptr, 0);
+    } else if (const char* v = value("--only")) {
+      options.only = v;
+    } else if (const char* v = value("--suite")) {
+      options.suite = v;
+    } else if (const char* v = value("--corrupt")) {
+      std::stringstream list(v);
+      std::string item;
+      while (std::getline(list, item, ',')) options.corrupt.insert(item);
+    } else if (const char* v = value("--cases")) {
+      options.cases_dir = v;
+    } else if (const char* v = value("--full-cases")) {
+      options.full_dir = v;
+    } else if (const char* v = value("--report")) {
+      options.report_path = v;
+    } else if (const char* v = value("--camera-period")) {
+      options.camera_period_ps = std::atof(v);
+    } else if (const char* v = value("--rx-period")) {
+      options.rx_period_ps = std::strtoull(v, nullptr, 0);
+    } else if (const char* v = value("--ref-period")) {
+      options.ref_period_ps = std::strtoull(v, nullptr, 0);
+    } else if (argument == "--verbose") {
+      options.verbose = true;
+    } else if (argument == "--list") {
+      options.list = true;
+    } else if (argument.rfind("+verilator", 0) == 0) {
+    } else {
+      std::fprintf(stderr, "unknown argument %s\n", argv[i]);
+      return false;
+    }
+  }
+  return true;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  if (!parse(argc, argv, options)) {
+    std::printf("0 passed, 1 failed\n");
+    return 2;
+  }
+  if (options.cases_dir.empty()) options.cases_dir = "tests/cases";
+
+  std::vector<Test> tests = catalogue();
+  if (options.list) {
+    for (const Test& test : tests) {
+      std::string missing = units_missing(test.needs);
+      std::printf("%-22s %-5s %s\n", test.name.c_str(), test.suite.c_str(),
+                  missing.empty() ? "runnable" : ("waits for " + missing).c_str());
+    }
+    return 0;
+  }
+
+  std::printf("mr_top bench: suite %s, seed %llu, clk_ref %llu ps, RXC %llu ps, camera %.0f ps%s%s\n",
+              options.suite.c_str(), static_cast<unsigned long long>(options.seed),
+              static_cast<unsigned long long>(options.ref_period_ps),
+              static_cast<unsigned long long>(options.rx_period_ps), options.camera_period_ps,
+              options.only.empty() ? "" : ", only ", options.only.c_str());
+  int passed = 0, failed = 0, selected = 0;
+  auto start = std::chrono::steady_clock::now();
+  for (const Test& test : tests) {
+    if (test.suite != options.suite && options.suite != "all") continue;
+    if (!options.only.empty() && test.name.find(options.only) == std::string::npos) continue;
+    selected++;
+    std::string missing = units_missing(test.needs);
+    if (!missing.empty()) {
+      std::printf("FAIL %s.runnable: not yet runnable, mr_core does not instantiate %s\n", test.name.c_str(),
+                  missing.c_str());
+      failed++;
+      continue;
+    }
+    auto test_start = std::chrono::steady_clock::now();
+    Bench bench(options, test.name, timing_for(test.name, options), phy_for(test.name, options));
+    test.body(bench);
+    bench.finish(passed, failed, test.simulated);
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - test_start).count();
+    if (test.simulated && seconds > 0)
+      std::printf("  %s: %.1f s, %.0f clk_sys cycles/s\n", test.name.c_str(), seconds, bench.sys_cycles / seconds);
+  }
+  if (selected == 0) {
+    std::printf("FAIL bench.selection: no test of suite %s matches '%s'\n", options.suite.c_str(),
+                options.only.c_str());
+    failed++;
+  }
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  std::printf("bench time %.1f s\n", seconds);
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
