@@ -6,7 +6,7 @@ SEED      ?= 1
 RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
 
-.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test \
+.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test faults \
         pins synth pnr pack impl timing model cases-full full release clean
 
 # CI test command
@@ -41,9 +41,17 @@ network-test:
 models-test:
 	$(MAKE) -C tb/models test
 
+fifo-test:
+	$(MAKE) -C tb/fifo test
+
+# planted faults, each in its own copy, must each be caught
+faults:
+	$(PYTHON) tools/faults/faults.py run
+
 # implementation
 pins:
 	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv
+	$(PYTHON) tools/check_clock_plan.py constraints/mr_top.lpf
 
 synth:
 	mkdir -p $(BUILD)/impl
