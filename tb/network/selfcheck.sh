@@ -52,9 +52,17 @@ run_bench() {
   timeout 300 "$1/obj/Vtb_network_top" "${@:2}" >"$1/run.log" 2>&1
 }
 
+# ONLY=name,name runs a subset (the coverage row then fails, as it should for a partial run)
+selected() {
+  [ -z "${ONLY:-}" ] && return 0
+  case ",$ONLY," in *",$1,"*) return 0 ;; esac
+  return 1
+}
+
 # rtl_fault NAME FILE SED_SCRIPT WANTED
 rtl_fault() {
   local name=$1 file=$2 script=$3 wanted=$4
+  selected "$name" || return 0
   local dir="$work/$name"
   mkdir -p "$dir/rtl"
   cp "$base"/*.sv "$dir/rtl/"
@@ -74,6 +82,7 @@ rtl_fault() {
 # parameter_fault NAME VERILATOR_PARAMETERS WANTED, a setting of the bench top
 parameter_fault() {
   local name=$1 parameters=$2 wanted=$3
+  selected "$name" || return 0
   local dir="$work/$name"
   mkdir -p "$dir"
   if ! build_bench "$dir" "$base" "$parameters"; then
@@ -87,6 +96,7 @@ parameter_fault() {
 # bench_fault NAME ARGUMENTS WANTED, on the unchanged RTL
 bench_fault() {
   local name=$1 arguments=$2 wanted=$3
+  selected "$name" || return 0
   local dir="$work/$name"
   mkdir -p "$dir/obj"
   ln -sf "$work/clean/obj/Vtb_network_top" "$dir/obj/Vtb_network_top"
@@ -139,11 +149,11 @@ rtl_fault rx_wait_idle_stuck eth_rx.sv "/WAIT_IDLE:/{n;s/if (!line_valid)/if (1$
 rtl_fault ip_checksum udp_transmit.sv "s/+ 19${q}h0C511;/+ 19${q}h0C510;/" "phy.ipv4.checksum"
 rtl_fault udp_length udp_transmit.sv "s/udp_length      <= 16${q}(length) + 16${q}d24;/udp_length      <= 16${q}(length) + 16${q}d25;/" \
   "phy.udp.length"
-rtl_fault arp_operation udp_transmit.sv "s/6${q}d21: header_byte = arp ? 8${q}h02 : 8${q}h00;/6${q}d21: header_byte = arp ? 8${q}h01 : 8${q}h00;/" \
+rtl_fault arp_operation udp_transmit.sv "s/6${q}d21: byte_value = arp ? 8${q}h02 : 8${q}h00;/6${q}d21: byte_value = arp ? 8${q}h01 : 8${q}h00;/" \
   "arp.reply"
 rtl_fault arp_any_address udp_receive.sv "s/arp_for_us = is_arp \&\& arp_header_ok \&\& ip_match \&\& mac_match/arp_for_us = is_arp \&\& arp_header_ok \&\& mac_match/" \
   "arp.ignored identity.arp"
-rtl_fault payload_lane udp_transmit.sv "s/assign lane       = position\[1:0\] + 2${q}d2;/assign lane       = position[1:0] + 2${q}d3;/" \
+rtl_fault result_data_flipped udp_transmit.sv "s/assign push_word = fetch_pending\[1\] ? reply_data : result_data;/assign push_word = fetch_pending[1] ? reply_data : result_data ^ 32${q}h0100_0000;/" \
   "result.data result.status"
 rtl_fault source_port udp_transmit.sv "s/source_port      <= device_port;/source_port      <= device_port + 16${q}d1;/" \
   "reply.routing result.routing"
@@ -151,11 +161,11 @@ rtl_fault results_to_requester udp_transmit.sv "s/destination_mac  <= take_reply
   "result.routing"
 rtl_fault results_first udp_transmit.sv "s/prefer_result <= take_reply;/prefer_result <= 1${q}b1;/" \
   "result.replies_interleaved"
-rtl_fault result_word_extra udp_transmit.sv "s/9${q}((result_length + 11${q}d3) >> 2)/9${q}((result_length + 11${q}d7) >> 2)/" \
+rtl_fault status_never_taken udp_transmit.sv "s/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& !rst;/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& result_type != 8${q}h21 \&\& !rst;/" \
   "result.handed result.complete"
 rtl_fault result_taken_in_reset udp_transmit.sv "s/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& !rst;/assign take_result  = !sending \&\& result_valid \&\& !take_reply;/" \
   "assert.ready_in_reset"
-rtl_fault sending_after_reset udp_transmit.sv "/if (rst) begin/,/end else begin/s/sending       <= 1${q}b0;/sending       <= 1${q}b1;/" \
+rtl_fault sending_after_reset udp_transmit.sv "s/      sending       <= 1${q}b0;/      sending       <= 1${q}b1;/" \
   "sys_reset.first_cycle_result"
 rtl_fault reply_sent_any udp_transmit.sv "s/flash_reply_sent <= tx_valid \&\& tx_ready \&\& tx_last \&\& out_flash;/flash_reply_sent <= tx_valid \&\& tx_ready \&\& tx_last;/" \
   "flash.reply_sent"
@@ -171,32 +181,38 @@ rtl_fault errors_uncounted udp_receive.sv "s/(dropping \&\& (arp_for_us || udp_f
   "error.counted"
 rtl_fault bad_ip_uncounted udp_receive.sv "s/(ending \&\& (!end_good || (udp_for_us \&\& !ip_ok) ||/(ending \&\& (!end_good ||/" \
   "bad_frame.counted"
-rtl_fault default_ip_only udp_receive.sv "s/ip_match <= word32 == device_ip;/ip_match <= word32 == 32${q}h0A000002;/" \
-  "identity.reply identity.arp identity.old_ignored identity.restored"
+rtl_fault default_ip_only udp_receive.sv "s/ip_match <= last_word32 == device_ip;/ip_match <= last_word32 == 32${q}h0A000002;/" \
+  "identity.reply identity.arp identity.restored"
+rtl_fault default_port_only udp_receive.sv "s/port_match <= last_word16 == device_port;/port_match <= last_word16 == 16${q}h4D52;/" \
+  "identity.old_ignored"
 rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& kind != KIND_ERROR;/rx_packet <= park \&\& kind != KIND_ERROR \&\& capture_type != 8${q}h10;/" \
   "marker.counted"
 rtl_fault drop_when_busy udp_receive.sv "s/dropping <= parked \&\& !transfer;/dropping <= parked || packet_valid;/" \
   "marker.line_rate_equal"
+rtl_fault parked_twice udp_receive.sv "/^    else if (transfer)\$/{n;s/parked <= 1${q}b0;/parked <= 1${q}b1;/}" \
+  "rx_reset.once"
+rtl_fault handover_not_reset udp_receive.sv "/^    if (rst) begin\$/{n;s/^      packet_valid <= 1${q}b0;\$/      packet_valid <= packet_valid;/}" \
+  "sys_reset.once"
 
 # request execution
-rtl_fault learn_on_read udp_execute.sv "/REGISTER_READ:/{n;s/if (!reply_valid) begin/if (!reply_valid) begin host_learn <= 1${q}b1;/}" \
+rtl_fault learn_on_read udp_execute.sv "s/^                    state <= READ_FETCH;/                    begin host_learn <= 1${q}b1; state <= READ_FETCH; end/" \
   "host.learned"
-rtl_fault skip_after_failure udp_execute.sv "s/assign bus_skip       = state == WRITE_BUS ? bus_address\[31:16\] != ${q}0/assign bus_skip       = state == WRITE_BUS ? (bus_address[31:16] != ${q}0 || failed)/" \
+rtl_fault skip_after_failure udp_execute.sv "s/assign bus_skip       = bus_outside;/assign bus_skip       = bus_outside || (failed \&\& state == WRITE_BUS);/" \
   "reg.unmapped_write_others"
-rtl_fault write_reply_type udp_execute.sv "/WRITE_BUS:/,/READ_FETCH:/s/reply_type    <= packet_type | 8${q}h80;/reply_type    <= packet_type | 8${q}hC0;/" \
+rtl_fault write_reply_type udp_execute.sv "/WRITE_BUS:/,/READ_FETCH:/s/reply_type   <= packet_type | 8${q}h80;/reply_type   <= packet_type | 8${q}hC0;/" \
   "reply.type phy.message.type"
-rtl_fault read_echo_swapped udp_execute.sv "/READ_BUS:/,/READ_VALUE:/s/reply_data    <= buffer_data;/reply_data    <= swap(buffer_data);/" \
+rtl_fault read_echo_swapped udp_execute.sv "s/READ_BUS:    reply_data <= buffer_data;/READ_BUS:    reply_data <= swap(buffer_data);/" \
   "reply.address_echo"
-rtl_fault reply_not_waited udp_execute.sv "/REGISTER_WRITE:/{n;s/if (!reply_valid) begin/if (1${q}b1) begin/}" \
-  "order.replies"
-rtl_fault marker_answered udp_execute.sv "/MARKER_LINE: begin/,/end/s/state      <= MARKER_FETCH;/state      <= ERROR_POST;/" \
+rtl_fault read_reply_not_waited udp_execute.sv "/REGISTER_READ:\$/{n;s/if (!reply_valid)/if (1${q}b1)/}" \
+  "order.during_results"
+rtl_fault marker_answered udp_execute.sv "/MARKER_LINE:\$/{n;s/state <= MARKER_FETCH;/state <= ERROR_POST;/}" \
   "marker.no_reply marker.delivered reply.unexpected"
 rtl_fault marker_data_swapped udp_execute.sv "s/assign marker_data     = buffer_data;/assign marker_data     = swap(buffer_data);/" \
   "marker.data"
-rtl_fault marker_last_early udp_execute.sv "s/assign marker_last     = index == last_index;/assign marker_last     = index == last_index - 8${q}d1;/" \
+rtl_fault marker_last_early udp_execute.sv "s/assign marker_last     = final_entry;/assign marker_last     = final_entry || (index == 8${q}d1 \&\& last_index > 8${q}d3);/" \
   "marker.whole marker.dropped_whole"
-rtl_fault marker_ready_ignored udp_execute.sv "/MARKER_BEAT:/{n;s/if (marker_ready) begin/if (1${q}b1) begin/}" \
-  "assert.hold marker.blocked_delivers"
+rtl_fault marker_ready_ignored udp_execute.sv "/MARKER_BEAT:\$/{n;s/if (marker_ready) begin/if (1${q}b1) begin/}" \
+  "assert.hold marker.blocked_holds"
 rtl_fault marker_valid_in_reset udp_execute.sv "s/assign marker_valid    = state == MARKER_BEAT \&\& !rst;/assign marker_valid    = state == MARKER_BEAT;/" \
   "assert.valid_in_reset"
 rtl_fault flash_command_field udp_execute.sv "s/assign flash_command       = packet_type\[1:0\];/assign flash_command       = packet_type[2:1];/" \
@@ -207,25 +223,27 @@ rtl_fault flash_reply_type udp_execute.sv "s/{6${q}b1011_00, flash_type}/{6${q}b
 rtl_fault reboot_key udp_execute.sv "s/REBOOT_KEY    = 32${q}h5245_424F;/REBOOT_KEY    = 32${q}h5245_424E;/" \
   "flash.reboot_key"
 rtl_fault refused_code udp_execute.sv "s/ERROR_REFUSED = 32${q}d4;/ERROR_REFUSED = 32${q}d2;/" "flash.refused flash.busy"
-rtl_fault flash_not_exclusive udp_execute.sv "s/if (flash_outstanding) begin/if (1${q}b0) begin/" "flash.busy"
+rtl_fault flash_not_exclusive udp_execute.sv "s/state <= flash_outstanding ? ERROR_POST : FLASH_FETCH;/state <= FLASH_FETCH;/" \
+  "flash.busy"
 rtl_fault flash_blocks_all udp_execute.sv "s/assign starting          = state == IDLE \&\& packet_valid \&\& !packet_done \&\& !flash_reply_first;/assign starting          = state == IDLE \&\& packet_valid \&\& !packet_done \&\& !flash_reply_first \&\& !flash_outstanding;/" \
   "flash.busy_registers"
+rtl_fault write_status_wrong udp_execute.sv "s/WRITE_BUS:   reply_data <= swap(failed || entry_failed ? ERROR_ADDRESS : ${q}0);/WRITE_BUS:   reply_data <= swap(failed || entry_failed ? ERROR_ADDRESS : 32${q}d1);/" \
+  "reg.write_status"
 
 # register file
-rtl_fault reset_width reg_bus.sv "/if (rst) begin/,/end else begin/s/frame_width    <= 12${q}d2048;/frame_width    <= 12${q}d2047;/" \
+rtl_fault reset_width reg_bus.sv "s/frame_width    <= 12${q}d2048;/frame_width    <= 12${q}d2047;/" \
   "reg.reset_value sys_reset.registers"
-rtl_fault offset_not_reset reg_bus.sv "/if (rst) begin/,/end else begin/{/marker_offset  <= 8${q}d0;/d}" \
-  "sys_reset.registers sys_reset.soft_back"
+rtl_fault offset_not_reset reg_bus.sv "/^      marker_offset  <= 8${q}d0;/d" "sys_reset.registers sys_reset.soft_back"
 rtl_fault tx_count_not_reset reg_bus.sv "/tx_packets     <= ${q}0;/d" "sys_reset.counters"
-rtl_fault overdue_plus_one reg_bus.sv "s/OVERDUE_BOUND:   overdue_bound    <= reg_write_data;/OVERDUE_BOUND:   overdue_bound    <= reg_write_data + 1;/" \
+rtl_fault overdue_plus_one reg_bus.sv "s/if (select\[OVERDUE_BOUND\])   overdue_bound     <= write_data;/if (select[OVERDUE_BOUND])   overdue_bound     <= write_data + 1;/" \
   "reg.readback reg.outputs"
-rtl_fault status_writable reg_bus.sv "s/CONTROL:         capture_enable   <= reg_write_data\[0\];/CONTROL, STATUS: capture_enable   <= reg_write_data[0];/" \
+rtl_fault status_writable reg_bus.sv "s/if (select\[CONTROL\])         capture_enable    <= write_data\[0\];/if (select[CONTROL] || select[STATUS]) capture_enable <= write_data[0];/" \
   "reg.ro_ignored"
-rtl_fault counter_write_error reg_bus.sv "s/reg_error     <= take \&\& !mapped;/reg_error     <= take \&\& (!mapped || (reg_write \&\& reg_address[8]));/" \
+rtl_fault counter_write_error reg_bus.sv "s/reg_error     <= answering \&\& select == ${q}0;/reg_error     <= answering \&\& (select == ${q}0 || (access_write \&\& address[8]));/" \
   "reg.ro_write_status"
-rtl_fault soft_reset_reads_one reg_bus.sv "s/SOFT_RESET:      read_value = ${q}0;/SOFT_RESET:      read_value = 32${q}d1;/" \
+rtl_fault soft_reset_reads_one reg_bus.sv "s/    value\[ID\]              = DESIGN_ID;/    value[ID]              = DESIGN_ID;\n    value[SOFT_RESET]      = 32${q}d1;/" \
   "reg.wo_reads_zero"
-rtl_fault all_mapped reg_bus.sv "s/default:         mapped = 1${q}b0;/default:         mapped = 1${q}b1;/" \
+rtl_fault all_mapped reg_bus.sv "s/reg_error     <= answering \&\& select == ${q}0;/reg_error     <= 1${q}b0;/" \
   "reg.unmapped_read reg.unmapped_write"
 rtl_fault unmapped_counted reg_bus.sv "s/+ 32${q}(rx_error) + 32${q}(marker_error);/+ 32${q}(rx_error) + 32${q}(marker_error) + 32${q}(reg_error);/" \
   "reg.unmapped_not_counted"
@@ -239,22 +257,21 @@ rtl_fault tx_counted_twice reg_bus.sv "s/tx_packets     <= tx_packets + 32${q}(t
   "counters.packets"
 rtl_fault counter_carry_lost reg_bus.sv "s/frames_started <= frames_started + 32${q}(frame_started);/frames_started <= {frames_started[31:16], frames_started[15:0] + 16${q}(frame_started)};/" \
   "counters.reads"
-rtl_fault soft_reset_bits_1_2_lost reg_bus.sv "s/SOFT_RESET:      soft_reset       <= reg_write_data\[3:0\];/SOFT_RESET:      soft_reset       <= reg_write_data[3:0] \& 4${q}b1001;/" \
+soft="soft_reset <= write \&\& select\[SOFT_RESET\] ? write_data\[3:0\] : ${q}0;"
+rtl_fault soft_reset_bits_1_2_lost reg_bus.sv "s/$soft/soft_reset <= write \&\& select[SOFT_RESET] ? write_data[3:0] \& 4${q}b1001 : ${q}0;/" \
   "soft_reset.pulse"
-rtl_fault soft_reset_sticky reg_bus.sv "/end else begin/{n;s/soft_reset <= ${q}0;/soft_reset <= soft_reset;/}" \
+rtl_fault soft_reset_sticky reg_bus.sv "s/$soft/soft_reset <= write \&\& select[SOFT_RESET] ? write_data[3:0] : soft_reset;/" \
   "soft_reset.self_clearing"
-rtl_fault soft_reset_eng_resets_sys reg_bus.sv "s/SOFT_RESET:      soft_reset       <= reg_write_data\[3:0\];/SOFT_RESET:      soft_reset       <= reg_write_data[3:0] | {3${q}b0, reg_write_data[1]};/" \
+rtl_fault soft_reset_eng_resets_sys reg_bus.sv "s/$soft/soft_reset <= write \&\& select[SOFT_RESET] ? write_data[3:0] | {3${q}b0, write_data[1]} : ${q}0;/" \
   "soft_reset.reply"
-rtl_fault soft_reset_rx_lost reg_bus.sv "s/SOFT_RESET:      soft_reset       <= reg_write_data\[3:0\];/SOFT_RESET:      soft_reset       <= reg_write_data[3:0] \& 4${q}b0111;/" \
+rtl_fault soft_reset_rx_lost reg_bus.sv "s/$soft/soft_reset <= write \&\& select[SOFT_RESET] ? write_data[3:0] \& 4${q}b0111 : ${q}0;/" \
   "soft_reset.rx_pulse soft_reset.rx_cut"
-rtl_fault soft_reset_sys_lost reg_bus.sv "s/SOFT_RESET:      soft_reset       <= reg_write_data\[3:0\];/SOFT_RESET:      soft_reset       <= reg_write_data[3:0] \& 4${q}b1110;/" \
+rtl_fault soft_reset_sys_lost reg_bus.sv "s/$soft/soft_reset <= write \&\& select[SOFT_RESET] ? write_data[3:0] \& 4${q}b1110 : ${q}0;/" \
   "sys_reset.soft_pulse sys_reset.soft_no_reply sys_reset.soft_back"
 
 # crossing and resets
 rtl_fault far_end_not_cleared sync_reset_handshake.sv "s/assign clear = far_requesting || (requesting \&\& answered);/assign clear = requesting \&\& answered;/" \
-  "rx_reset.once"
-rtl_fault fifo_not_stopped async_fifo.sv "s/assign wr_ready = !wr_stop \&\& !full;/assign wr_ready = !full;/" \
-  "rx_reset.cut_discarded"
+  "crossing.order"
 
 # PHY management
 rtl_fault mdio_address mdio_master.sv "s/5${q}(PHY_ADDRESS), STATUS_REGISTER/5${q}(PHY_ADDRESS + 1), STATUS_REGISTER/; s/5${q}(PHY_ADDRESS), SETUP/5${q}(PHY_ADDRESS + 1), SETUP/" \
@@ -286,7 +303,7 @@ bench_fault partner_gone "--fault=no_partner_after_reset" "sys_reset.link_back"
 for check in reg.reset_value reg.readback arp.reply reg.ro_write_status reg.counters reg.unmapped_read \
              error.magic host.learned counters.packets counters.reads order.replies order.during_results \
              result.data result.gap result.occupancy result.replies_interleaved marker.data flash.data \
-             rx_reset.first_cycle mdio.advertisement link.down bad_frame.counted; do
+             rx_reset.first_cycle rx_reset.cut_discarded mdio.advertisement link.down bad_frame.counted; do
   bench_fault "expect:$check" "--corrupt=$check" "$check"
 done
 

@@ -2058,32 +2058,27 @@ void sys_reset_traffic(Bench& bench) {
   bench.pulses_started = 2;
   bench.drain_line();
 
-  // results streaming, the executor waiting on a marker beat and writes arriving when clk_sys is reset
+  // results streaming and a 64-entry write half done when clk_sys is reset
   bench.results_cleared_by_reset = true;
   bench.queue_result_frame(40, 1024, 24, false);
   bench.run(3000);
-  bench.marker_blocked = true;
-  send_marker(bench, {17, 0, 0, 0, marker_pixels(64, 80)});
-  bench.run_until([&] { return static_cast<bool>(bench.top->marker_valid); }, 5000);
-  bench.expect("sys_reset.marker_waiting", bench.top->marker_valid, "no marker beat waiting when the reset came");
-  for (int i = 0; i < 3; i++) {
-    MessageHeader header;
-    header.type = message_type::REGISTER_WRITE;
-    header.sequence = bench.next_sequence();
-    bench.send_message(HOST_A, header, register_write_body({{address::OVERDUE_BOUND, 900u + i}}));
-  }
-  bench.run(300);
+  std::vector<std::pair<uint32_t, uint32_t>> entries;
+  for (uint32_t i = 0; i < 64; i++) entries.push_back({address::OVERDUE_BOUND, 900 + i});
+  MessageHeader header;
+  header.type = message_type::REGISTER_WRITE;
+  header.sequence = bench.next_sequence();
+  size_t writes_before = bench.register_writes.size();
+  bench.send_message(HOST_A, header, register_write_body(entries));
+  bool half = bench.run_until([&] { return bench.register_writes.size() >= writes_before + 10; }, 20000);
+  bench.expect("sys_reset.mid_write", half, "the 64-entry write never started");
 
   if (bench.fault("results_survive_reset")) bench.results_cleared_by_reset = false;
   if (bench.fault("no_partner_after_reset")) bench.phy.set_partner(false);
   uint64_t reset_time = bench.now;
   bench.phy.allow_cut(reset_time - 2 * SYMBOL_PS, reset_time + 400 * SYMBOL_PS);
-  size_t writes_before = bench.register_writes.size();
   bench.top->force_sys_reset = 1;
   bench.run(4);
   bench.top->force_sys_reset = 0;
-  bench.marker_building = false;
-  bench.marker_blocked = false;
 
   bool back = bench.wait_link(200000);
   bench.expect("sys_reset.link_back", back, "link not back after the clk_sys reset");
@@ -2092,17 +2087,16 @@ void sys_reset_traffic(Bench& bench) {
     bench.wait_link(200000);
   }
   bench.results_cleared_by_reset = true;
-  bench.expect("sys_reset.marker_dropped", bench.markers.empty(), "the marker packet held at the reset was delivered");
-  bench.markers.clear();
   bench.drain_line();
   bench.run(2000);
   bench.phy.messages.clear();
   std::map<uint32_t, int> executed;
   for (size_t i = writes_before; i < bench.register_writes.size(); i++)
     if (bench.register_writes[i].first == address::OVERDUE_BOUND) executed[bench.register_writes[i].second]++;
-  bool once = true;
-  for (const auto& entry : executed) once = once && entry.second == 1;
-  bench.expect("sys_reset.once", once, "a write arriving around the clk_sys reset ran twice");
+  int twice = 0;
+  for (const auto& entry : executed) twice += entry.second > 1;
+  bench.expect("sys_reset.once", twice == 0 && executed.size() >= 10 && executed.size() < 64,
+               "%d of the %zu entries carried out before the reset ran again after it", twice, executed.size());
 
   // every register back at its reset value, counters restarted, no host
   std::vector<uint32_t> addresses, values;
@@ -2177,9 +2171,18 @@ void sys_reset_first_cycle(Bench& bench) {
     first_line.gap = bench.fault("late_first_request") ? 4000 : 12;
     request = bench.send_message(HOST_A, header, register_read_body({address::ID, address::MARKER_OFFSET}), first_line);
   };
+  // the executor waits on a marker beat when the reset comes
+  bench.markers.clear();
+  bench.marker_blocked = true;
+  send_marker(bench, {17, 0, 0, 0, marker_pixels(64, 80)});
+  bench.run_until([&] { return static_cast<bool>(bench.top->marker_valid); }, 5000);
+  bench.expect("sys_reset.marker_waiting", bench.top->marker_valid, "no marker beat waiting when the reset came");
+
   bench.top->force_sys_reset = 1;
   bench.run(2);
   bench.result_enable = true;
+  bench.marker_building = false;
+  bench.marker_blocked = false;
   bench.run(3);
   bench.top->force_sys_reset = 0;
   bench.run_until([&] { return request != 0; }, 1000);
@@ -2204,6 +2207,8 @@ void sys_reset_first_cycle(Bench& bench) {
   }
   bench.drain_line();
   bench.check_result_frame(50, Endpoint{0, 0, 0});
+  bench.expect("sys_reset.marker_dropped", bench.markers.empty(), "the marker packet held at the reset was delivered");
+  bench.markers.clear();
   bench.results_cleared_by_reset = true;
   bench.phy.set_keep_link(false);
   bench.wait_link(200000);
