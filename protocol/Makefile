@@ -1,0 +1,75 @@
+# Protocol models, checked with rumur
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+HERE := $(ROOT)/protocol
+OUT := $(ROOT)/build/protocol
+CHECK := $(HERE)/check_model.sh $(OUT)
+TILE := $(HERE)/tile_protocol.m
+DRAIN := $(HERE)/drain_pipeline.m
+
+# configurations of the tile model
+COLLIDE := ROWS=3 CONTEXTS=1
+REPEAT := CONTEXTS=1 TOP=2
+
+# configurations of the drain model
+WIDE := WIDTH=4 HEIGHT=1 TOP=3 CODES=65536
+OVERFLOW := WIDTH=2 HEIGHT=2 TOP=3 CODES=65536 DEPTH=1
+
+.PHONY: model clean
+
+# Every configuration must pass and every broken variant must be rejected
+# with its own error. Variants run on one thread so that the first error
+# found does not depend on scheduling.
+model:
+	@mkdir -p $(OUT)
+	@rm -f $(OUT)/summary.txt
+	@rumur --version | tee $(OUT)/version.txt
+	@status=0; \
+	$(CHECK) tile_contexts $(TILE) stuttering 2 pass || status=1; \
+	$(CHECK) tile_collide $(TILE) stuttering 2 pass $(COLLIDE) || status=1; \
+	$(CHECK) tile_repeat $(TILE) stuttering 2 pass $(REPEAT) || status=1; \
+	$(CHECK) tile_broken_1 $(TILE) stuttering 1 \
+	  'invariant "engine work belongs to a live frame and its busy tile" failed' \
+	  $(COLLIDE) PLANTED=1 || status=1; \
+	$(CHECK) tile_broken_2 $(TILE) stuttering 1 \
+	  "frame converged but a tile missed a neighbour's last ring" \
+	  $(COLLIDE) PLANTED=2 || status=1; \
+	$(CHECK) tile_broken_3 $(TILE) stuttering 1 \
+	  "frame converged but a tile missed a neighbour's last ring" \
+	  $(COLLIDE) PLANTED=3 || status=1; \
+	$(CHECK) tile_broken_4 $(TILE) stuttering 1 \
+	  "mask read before the camera line was written" \
+	  $(COLLIDE) PLANTED=4 || status=1; \
+	$(CHECK) tile_broken_5 $(TILE) stuttering 1 \
+	  'invariant "queued requests belong to a live frame and its busy tile" failed' \
+	  PLANTED=5 || status=1; \
+	$(CHECK) tile_broken_6 $(TILE) stuttering 1 \
+	  "frame converged but a tile missed a neighbour's last ring" \
+	  $(COLLIDE) PLANTED=6 || status=1; \
+	$(CHECK) tile_broken_7 $(TILE) stuttering 1 \
+	  "deadlock" \
+	  $(COLLIDE) PLANTED=7 || status=1; \
+	$(CHECK) tile_broken_7_liveness $(TILE) off 1 \
+	  'liveness property "every frame ends" violated' \
+	  $(REPEAT) PLANTED=7 || status=1; \
+	$(CHECK) drain $(DRAIN) off 2 pass || status=1; \
+	$(CHECK) drain_wide $(DRAIN) off 2 pass $(WIDE) || status=1; \
+	$(CHECK) drain_overflow $(DRAIN) off 2 pass $(OVERFLOW) || status=1; \
+	for fault in 1 2 3; do \
+	  $(CHECK) drain_broken_$$fault $(DRAIN) off 1 \
+	    "pop does not see an earlier pop's write" PLANTED=$$fault || status=1; \
+	  $(CHECK) drain_broken_$${fault}_result $(DRAIN) off 1 \
+	    "J decreased" PLANTED=$$fault EACH_POP=0 || status=1; \
+	done; \
+	$(CHECK) drain_broken_4 $(DRAIN) off 1 \
+	  "window word still undefined in D3" PLANTED=4 || status=1; \
+	$(CHECK) drain_broken_5 $(DRAIN) off 1 \
+	  "drain ended away from the fixed point" $(OVERFLOW) PLANTED=5 || status=1; \
+	$(CHECK) drain_broken_6 $(DRAIN) off 1 \
+	  "pop does not see an earlier pop's write" $(WIDE) PLANTED=6 || status=1; \
+	$(CHECK) drain_broken_6_result $(DRAIN) off 1 \
+	  "drain ended away from the fixed point" $(WIDE) PLANTED=6 EACH_POP=0 || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(OUT)
