@@ -335,6 +335,49 @@ still raise a neighbour, whatever state it starts from, so a full queue costs
 time and never correctness. Drops during the anti-raster pass itself count
 (R4).
 
+Cycle counts
+------------
+
+A pass issues one interior pixel a cycle, 8192 in all, and its last write
+lands five cycles after the last issue, so a pass takes 8197 cycles. The last
+push of an anti-raster pass is visible to the first D0 of the drain, and the
+next pass or drain starts in the cycle after. A drain ends in the first cycle
+in which D0 finds every sub-queue empty and no pop is in D1 to D4, so it
+takes its pops, the bubbles before its last pop and five cycles. The engine
+decides the end a cycle ahead from the next state of the queue and the
+pipeline. A drain that starts empty takes one cycle. The reference model
+counts 8197 cycles a pass plus its drains, and the RTL adds a fixed 404
+cycles a visit: one before the first issue and 403 after the last drain,
+398 of them the ring test.
+
+A sub-queue counts as full on its count at the start of a cycle, so a pop
+from that sub-queue in the same cycle does not make room for a push.
+
+Buffers and ports
+-----------------
+
+The engine accepts a job when it has a free tile buffer, so it holds at most
+two jobs, one processing and one loading. Load beats may be offered before
+their job is accepted and are not taken until it is. The load forces the
+raised and spare bits to 0. A buffer is freed by its last store beat, and the
+completion record waits in a queue of two, so a third job may be accepted
+while a finished job waits for done_ready. A store waits while two
+completions are pending. While rst is high every ready and valid output of
+the engine is low.
+
+The store stream carries J and I of two pixels a beat ([7:0] J of the even
+pixel, [15:8] J of the odd pixel, [23:16] and [31:24] their I), so the DMA
+can store I - J in residue mode without reading the mask again.
+
+Each bank is one DP16KD, written on port B and read on port A, without its
+output register. The D2 stage is a fabric register after the choice between
+the two buffers. Forwarding picks the newest matching write set, then the
+older one, then the read word. Because J only rises this equals the larger-J
+merge, and two simulation assertions check it. I(q) is taken from the write
+record of the set written at the sampling edge, since both lanes of that
+colliding read are undefined. In simulation a colliding read returns the
+inverted word, so any use of it shows.
+
 Ring test and completion
 ------------------------
 
@@ -407,6 +450,130 @@ tile in the form that will be sent, J for the reconstruction or I - J for the
 residue, and converts back when it loads the tile again. The initial marker
 is never stored. The DMA makes it in the load path from the mask, or from the
 host marker, for any tile or halo whose tile has not yet been written back.
+
+SDRAM controller
+================
+
+Each channel has its own controller at 125 MHz. The mode register is 0x037:
+full-page bursts, sequential, CAS latency 3. A request of 1 to 64 words in
+one row costs one READ or WRITE command, and the next request's column
+command or a BURST TERMINATE ends it, so the other command slots during a
+burst are free to precharge and activate the banks of the next requests.
+Requests wait in a queue of two and take their column slot strictly in
+request order, while both queued requests have their rows opened in other
+banks. Rows stay open until a row miss or a refresh. Auto precharge is never
+used. Each command is planned one clock before it is issued, and at most one
+PRECHARGE or ACTIVE goes out every second clock, which also keeps ACTIVEs
+tRRD apart.
+
+A refresh is done when the controller is idle 600 clocks after the last one,
+and is forced at 880 clocks: no new column command, the running burst ends,
+then PRECHARGE ALL and REFRESH. The longest interval is 950 clocks (7.6 us)
+against the 975 of tREFI. After its reset the controller waits 25,000 clocks
+(200 us) with CKE high and NOP, then issues PRECHARGE ALL, two REFRESH and
+LOAD MODE. Until LOAD MODE has been issued request_ready is low, and DQM is
+high. Memory content is treated as lost across a clk_sys reset.
+
+There is no write-valid signal. From the acceptance of a write request the
+requester presents its words in order, first-word fall-through, one a clock
+(wr_accept pulses as each is taken). wr_done pulses with the tag in the clock
+the last word is on the pins, and a read requested after it returns the new
+data. Read data has no back-pressure. A READ on the pins in clock n puts its
+first word on sdram_dq_in in clock n + 3, which the input register samples at
+the fourth clk_sys edge after the launching edge. READ_CAPTURE_DELAY adds
+whole clocks if the top level adds a register of its own. A WRITE follows the
+last read word's slot by five clocks, so the FPGA never drives DQ while the
+part still may.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part figure (assumed)
+     - ns
+     - clocks at 8 ns
+   * - tRCD, tRP
+     - 18
+     - 3
+   * - tRAS
+     - 42
+     - 6
+   * - tRC
+     - 60
+     - 8
+   * - tRFC
+     - 66
+     - 9
+   * - tRRD
+     - 12
+     - 2
+   * - tWR, tMRD
+     -
+     - 2
+
+On the project's access patterns one channel moves 98.2 % of its peak (tile
+loads, tile stores, camera line writes, result line reads), 89.4 % with tile
+loads and stores alternating line by line, and 91.9 % on random bursts of 1
+to 64 words (SDRAM controller bench and run record of 2026-12-21). The losses
+are refresh (16 clocks about every 912), a same-bank row change between tiles
+(7 clocks per 1122 words) and the four idle clocks of a read-to-write turn.
+The rates assume 70 %, which leaves a wide margin.
+
+Crossings
+=========
+
+Every crossing between clock domains goes through ``async_fifo`` (gray-coded
+pointers, two-flop synchronizers, distributed RAM, registered output) or a
+two-flop level synchronizer. A reset of either end of a FIFO clears the
+whole FIFO. The end that was reset closes its port at once. The other end
+closes within one cycle of the reset end's clock plus three of its own, and
+words it took in that window are discarded. The end that was not reset
+reopens only after the reset end has left reset. If the far clock has
+stopped, as after a lost camera clock, both ends stay closed until it runs
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Kind
+   * - engine job, per engine
+     - clk_sys
+     - clk_eng
+     - FIFO, 11 bits x 16
+   * - engine load, per engine
+     - clk_sys
+     - clk_eng
+     - FIFO, 36 bits x 32
+   * - engine store, per engine
+     - clk_eng
+     - clk_sys
+     - FIFO, 32 bits x 32
+   * - engine completion, per engine
+     - clk_eng
+     - clk_sys
+     - FIFO, 43 bits x 16
+   * - camera pixels and markers
+     - clk_cam
+     - clk_sys
+     - FIFO
+   * - received packets
+     - clk_rx
+     - clk_sys
+     - FIFO
+   * - camera clock watchdog
+     - clk_cam
+     - clk_sys
+     - level synchronizer
+   * - resets and PLL lock
+     - any
+     - each domain
+     - reset synchronizer, asynchronous assert
+
+Every unit gets its own registered copy of its domain reset placed next to
+it, because one reset net across the die cost 9.4 ns in the first place and
+route. A unit therefore enters and leaves reset one cycle after its domain.
 
 Marker modes
 ============
@@ -538,3 +705,146 @@ case they form one chain, 42 ms after the chain starts. The latency budget
 therefore holds a rated frame to 80 ms of processing after its last pixel,
 whatever the shape of its revisits, and the tile-level mode reports the
 processing time of every case.
+
+Commit and reset rules settled by the protocol models
+=====================================================
+
+The tile protocol and the drain pipeline were model-checked with Murphi
+(``protocol/``, ``make model``, run record of 2026-12-21) before the
+scheduler RTL was written. The drain RTL was written at the same time as its
+model, from the same pipeline table, and was committed before the model
+first passed. The model then found no case that the committed forwarding
+misses. The models settle these rules:
+
+1. A commit needs both the completion record and the write acknowledgement
+   of both channels, in either order. Any other arrival is an error. Because
+   lines alternate between the channels, a camera or host-marker line count
+   is the unbroken run of lines acknowledged on both channels.
+2. The commit steps are: set visited, mark the flagged neighbours dirty,
+   clear busy. A tile counts as busy until busy is cleared, for convergence
+   and for the reset rule. Marking dirty before visited is set lets a
+   neighbour be dispatched in between, take its halo from the marker
+   generator and converge on it.
+3. Where each part of a region comes from (result buffer or marker generator)
+   is decided from visited bits read after dispatch has cleared dirty and set
+   busy, never from bits sampled while choosing the candidate.
+4. A clk_eng reset abandons every frame with a busy tile, including tiles
+   whose job sits in a crossing FIFO or awaits its write acknowledgement.
+   Frames with no busy tile go on. Requests already at an SDRAM controller
+   still run. The DMA drops the read data of lost jobs, which count as
+   retired at the reset.
+5. A context is freed only when nothing of it is left in the engines, the
+   crossing FIFOs, the controller queues, pending acknowledgements or the
+   result formatter's reads.
+6. Completions and acknowledgements of an abandoned context are discarded.
+   For a free context, or one being sent, they are an error. Jobs of an
+   abandoned frame may run to their end.
+7. A new frame's buffers hold old data until written.
+8. Forwarding in the drain matches bank and address. The record of the set
+   written at the sample edge carries I(q) as well as J(q) and replaces the
+   read word. Newer sets merge by the larger J. Every pop sees the writes of
+   every earlier pop, which the reference model's sequential emulation relies
+   on.
+9. A push is dropped if its sub-queue was full at the start of the cycle,
+   even if D0 pops it in that cycle. Drops during the anti-raster pass set the
+   repeat, and each drain restarts the round robin at sub-queue 0.
+
+The models run small configurations because the full size does not finish
+in five minutes. The tile model has at most three tiles in one column (three
+tiles with two live contexts passed 10 million states in five minutes
+without finishing), so diagonal neighbours and the upper-right wavefront
+dependency are not checked. It allows one fault a run, has one SDRAM channel
+and one job per engine beside one finished job in the crossings, and leaves
+out host markers, the clk_sys reset and the dispatch policy (every dispatch
+order is allowed). The drain model leaves out the raised bit, the ring test
+and the scans other than an atomic anti-raster pass, and holds the halo at
+zero. Each broken variant in the run record is a directed test for the RTL.
+
+Reference model
+===============
+
+``refmodel/`` is a C library with a command-line front end, ``mrmodel``. Its
+whole-frame mode runs the hybrid algorithm and plain iteration to a fixed
+point and fails if they differ. Its ``visit`` mode emulates one engine visit
+exactly, with the sub-queues, the drain's five-cycle push visibility, the
+overflow repeat and the ring test, and counts passes, overflows, pops and
+cycles by the rules above. The engine bench compares every stored J and I,
+the flags, passes and overflows with it bit for bit.
+
+Its ``tiles`` mode simulates the hardware's tile processing to count visits
+and revisits and to estimate processing time. A frame is rated when its
+revisits are at most a quarter of its tiles (at most 128 at full size) under
+wavefront dispatch with six engines and two buffers each. The simulation
+assumes:
+
+* line y is usable at (y + 1) line times, 20 us a line by default, so the
+  last pixel arrives at H line times;
+* a load takes 4290 and a store 4096 engine cycles at 75 MHz, each engine
+  has one load port, one core and one store port taking jobs in dispatch
+  order, and a job holds a buffer from dispatch to the end of its store;
+* the ring test costs nothing, and DMA, SDRAM and the scheduler never stall;
+* commit is at the end of the store;
+* first visits come before dirty tiles, each in tile raster order, a dirty
+  tile with no busy neighbour before others, and a job goes to the engine
+  holding the fewest jobs (the lowest number on a tie).
+
+On the full-size frames of ``tests/cases`` (model tests, 2026-12-21) the
+one-dome-per-tile frame revisits 118 of its 128 allowed tiles and converges
+5.4 ms after its last pixel, and the band frame with a host marker revisits
+none (5.3 ms). Without the wavefront rule the dome frame revisits all 512
+tiles and the band frame 946 visits. Wavefront dispatch puts a floor of about
+5.3 ms on the processing time, the sixteen visits of the last tile row one
+after another. A host-seeded flood over the frame revisits 1565 tiles in
+57 ms and is not rated, and the maze revisits 9959 tiles in 899 ms.
+
+Verification plan
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Command
+     - What it shows
+   * - Reference model tests
+     - ``make refmodel-test``
+     - hand-computed frames, hybrid against iteration, tiles against whole
+       frame under every dispatch rule, the review cases, every visit flag
+   * - Engine bench
+     - ``make engine-test``
+     - every visit bit for bit against the model, resets in every phase,
+       stalls, double buffering, R1, R2, R4 and R6 regions
+   * - SDRAM controller bench
+     - ``make sdram-test``
+     - request order, write acknowledgement, refresh, resets, part timing
+       against the project's SDRAM model, efficiency
+   * - Network bench
+     - ``make network-test``
+     - MAC, UDP, ARP, register access, errors, marker delivery, line rate,
+       resets of clk_rx and clk_sys
+   * - Dual-clock FIFO bench
+     - ``make fifo-test``
+     - order, no stale or repeated word, reset release order at six clock
+       ratios
+   * - Memory-side bench
+     - ``make -C tb/memory test``
+     - tile loads and stores with the marker modes, residue conversion,
+       partial tiles and commit after both acknowledgements
+   * - Top-level bench
+     - ``make -C tb/top test``
+     - frames through the whole device against the model, all marker and
+       output modes, errors, resets of each domain, drifting clocks
+   * - Protocol models
+     - ``make model``
+     - tile protocol and drain pipeline, with broken variants rejected
+   * - Planted faults
+     - ``make faults``
+     - every active fault of ``tools/faults/table.tsv`` is caught
+
+Each case of the second review of the plan (S1 to S4 in the design review
+table) has a directed test in the top-level bench plan: S1 a maze frame
+followed by rated frames, each rated frame delivered; S2 the band frame at
+full size with the revisit count of the status packet against the model's
+wavefront count; S3 a clk_sys reset with jobs in the engines, then an exact
+frame in the same context; S4 a slow frame converging just before a rated
+frame, the rated frame's last packet within 120 ms of its last pixel.
