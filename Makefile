@@ -7,7 +7,7 @@ RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv
 PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
 
 .PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test faults \
-        pins synth pnr pack impl timing model cases-full full release clean
+        pins doc-pins synth pnr pack impl timing model cases-full full release clean
 
 # CI test command
 test:
@@ -49,9 +49,15 @@ faults:
 	$(PYTHON) tools/faults/faults.py run
 
 # implementation
+# the pin table of the interface document is generated; it must match the LPF
 pins:
-	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv
+	mkdir -p $(BUILD)/pins
+	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv --rst $(BUILD)/pins/pins.inc
 	$(PYTHON) tools/check_clock_plan.py constraints/mr_top.lpf
+	diff -u doc/pins.inc $(BUILD)/pins/pins.inc || { echo "doc/pins.inc is out of date: make doc-pins"; exit 1; }
+
+doc-pins:
+	$(PYTHON) tools/check_pins.py constraints/mr_top.lpf rtl/mr_top.sv --rst doc/pins.inc
 
 synth:
 	mkdir -p $(BUILD)/impl
