@@ -24,7 +24,7 @@ module mr_core
   output logic        sdram_a_cke,
   output logic [3:0]  sdram_a_dqm,
   output logic [31:0] sdram_a_dq_out,
-  output logic        sdram_a_dq_oe,
+  output logic [31:0] sdram_a_dq_oe_n,
   input  logic [31:0] sdram_a_dq_in,
 
   // SDRAM channel B (clk_sys)
@@ -37,7 +37,7 @@ module mr_core
   output logic        sdram_b_cke,
   output logic [3:0]  sdram_b_dqm,
   output logic [31:0] sdram_b_dq_out,
-  output logic        sdram_b_dq_oe,
+  output logic [31:0] sdram_b_dq_oe_n,
   input  logic [31:0] sdram_b_dq_in,
 
   // RGMII transmit (clk_sys) and receive (clk_rx), both edges of a clock
@@ -171,7 +171,7 @@ module mr_core
     .sdram_cke     (sdram_a_cke),
     .sdram_dqm     (sdram_a_dqm),
     .sdram_dq_out  (sdram_a_dq_out),
-    .sdram_dq_oe   (sdram_a_dq_oe),
+    .sdram_dq_oe_n (sdram_a_dq_oe_n),
     .sdram_dq_in   (sdram_a_dq_in)
   );
 
@@ -200,7 +200,7 @@ module mr_core
     .sdram_cke     (sdram_b_cke),
     .sdram_dqm     (sdram_b_dqm),
     .sdram_dq_out  (sdram_b_dq_out),
-    .sdram_dq_oe   (sdram_b_dq_oe),
+    .sdram_dq_oe_n (sdram_b_dq_oe_n),
     .sdram_dq_in   (sdram_b_dq_in)
   );
 

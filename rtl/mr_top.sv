@@ -149,7 +149,7 @@ module mr_top #(
   // core
   logic [31:0] sdram_a_dq_out, sdram_a_dq_in;
   logic [31:0] sdram_b_dq_out, sdram_b_dq_in;
-  logic        sdram_a_dq_oe, sdram_b_dq_oe;
+  logic [31:0] sdram_a_dq_oe_n, sdram_b_dq_oe_n;
   logic [7:0]  rgmii_tx_data, rgmii_rx_data;
   logic [1:0]  rgmii_tx_ctl_edges, rgmii_rx_ctl_edges;
   logic        mdio_out, mdio_oe, mdio_in;
@@ -179,7 +179,7 @@ module mr_top #(
     .sdram_a_cke    (sdram_a_cke),
     .sdram_a_dqm    (sdram_a_dqm),
     .sdram_a_dq_out (sdram_a_dq_out),
-    .sdram_a_dq_oe  (sdram_a_dq_oe),
+    .sdram_a_dq_oe_n(sdram_a_dq_oe_n),
     .sdram_a_dq_in  (sdram_a_dq_in),
     .sdram_b_a      (sdram_b_a),
     .sdram_b_ba     (sdram_b_ba),
@@ -190,7 +190,7 @@ module mr_top #(
     .sdram_b_cke    (sdram_b_cke),
     .sdram_b_dqm    (sdram_b_dqm),
     .sdram_b_dq_out (sdram_b_dq_out),
-    .sdram_b_dq_oe  (sdram_b_dq_oe),
+    .sdram_b_dq_oe_n(sdram_b_dq_oe_n),
     .sdram_b_dq_in  (sdram_b_dq_in),
     .rgmii_tx_data  (rgmii_tx_data),
     .rgmii_tx_ctl   (rgmii_tx_ctl_edges),
@@ -217,10 +217,10 @@ module mr_top #(
   ODDRX1F sdram_a_clock (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_a_clk));
   ODDRX1F sdram_b_clock (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_b_clk));
 
-  // SDRAM data
+  // SDRAM data; output, tristate and input registers sit in the I/O cells
   for (genvar i = 0; i < 32; i++) begin : sdram_dq
-    BB a_buffer (.I(sdram_a_dq_out[i]), .T(!sdram_a_dq_oe), .O(sdram_a_dq_in[i]), .B(sdram_a_dq[i]));
-    BB b_buffer (.I(sdram_b_dq_out[i]), .T(!sdram_b_dq_oe), .O(sdram_b_dq_in[i]), .B(sdram_b_dq[i]));
+    BB a_buffer (.I(sdram_a_dq_out[i]), .T(sdram_a_dq_oe_n[i]), .O(sdram_a_dq_in[i]), .B(sdram_a_dq[i]));
+    BB b_buffer (.I(sdram_b_dq_out[i]), .T(sdram_b_dq_oe_n[i]), .O(sdram_b_dq_in[i]), .B(sdram_b_dq[i]));
   end
 
   // RGMII transmit, low nibble on the rising edge

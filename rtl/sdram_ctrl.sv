@@ -34,16 +34,18 @@ module sdram_ctrl
   output logic [3:0]     rd_tag,
   output logic           rd_last,
 
-  output logic [12:0]    sdram_a,
-  output logic [1:0]     sdram_ba,
-  output logic           sdram_cs_n,
-  output logic           sdram_ras_n,
-  output logic           sdram_cas_n,
-  output logic           sdram_we_n,
-  output logic           sdram_cke,
-  output logic [3:0]     sdram_dqm,
-  output logic [31:0]    sdram_dq_out,
-  output logic           sdram_dq_oe,
+  // Every pin register carries syn_useioff, so nextpnr packs it into the
+  // I/O cell of its pin or stops with an error.
+  (* syn_useioff *) output logic [12:0] sdram_a,
+  (* syn_useioff *) output logic [1:0]  sdram_ba,
+  (* syn_useioff *) output logic        sdram_cs_n,
+  (* syn_useioff *) output logic        sdram_ras_n,
+  (* syn_useioff *) output logic        sdram_cas_n,
+  (* syn_useioff *) output logic        sdram_we_n,
+  (* syn_useioff *) output logic        sdram_cke,
+  (* syn_useioff *) output logic [3:0]  sdram_dqm,
+  (* syn_useioff *) output logic [31:0] sdram_dq_out,
+  (* syn_useioff *) output logic [31:0] sdram_dq_oe_n = '1,
   input  logic [31:0]    sdram_dq_in
 );
 
@@ -165,7 +167,7 @@ module sdram_ctrl
   logic [3:0]  issue_tag;
 
   // read return
-  logic [31:0] dq_capture;
+  (* syn_useioff *) logic [31:0] dq_capture;
   logic        read_valid [CAPTURE_STAGE+1];
   logic        read_last [CAPTURE_STAGE+1];
   logic [3:0]  read_tag [CAPTURE_STAGE+1];
@@ -627,20 +629,27 @@ module sdram_ctrl
   end
 
   // The output, tristate and input registers of one DQ pin share the clock
-  // enable and reset of their I/O cell, so all three take the same reset
-  // and none has an enable. READ is on the pins in read stage 0 and the part
-  // takes it at the end of that clock, so its first word reaches dq_capture
-  // CAS latency clocks later, plus READ_CAPTURE_DELAY.
+  // enable and reset of their I/O cell, so none of the three has a reset or
+  // an enable. Synthesis folds a reset to 1 into the data input, which would
+  // leave the tristate register with a reset net of its own. READ is on the
+  // pins in read stage 0 and the part takes it at the end of that clock, so
+  // its first word reaches dq_capture CAS latency clocks later, plus
+  // READ_CAPTURE_DELAY.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sdram_dq_out <= '0;
-      sdram_dq_oe  <= 1'b0;
-      dq_capture   <= '0;
-    end else begin
-      sdram_dq_out <= wr_data;
-      sdram_dq_oe  <= issue_write_beat;
-      dq_capture   <= sdram_dq_in;
-    end
+    sdram_dq_out <= wr_data;
+    dq_capture   <= sdram_dq_in;
+  end
+
+  // A tristate register goes into the I/O cell only if it drives the buffer
+  // of its one pin directly, so each pin has its own copy, high while the
+  // pin is released. issue_write_beat is low in reset, so every pin is
+  // released from the second clock of a reset, and the power-up value
+  // releases them before the first clock. keep stops synthesis from merging
+  // the 32 copies.
+  for (genvar pin = 0; pin < 32; pin++) begin : dq_release
+    (* keep *)
+    always_ff @(posedge clk)
+      sdram_dq_oe_n[pin] <= !issue_write_beat;
   end
 
   always_ff @(posedge clk) begin

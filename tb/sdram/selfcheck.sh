@@ -138,7 +138,7 @@ rtl_fault turnaround_short "s/READ_TO_WRITE *= *CAS_LATENCY *+ *2/READ_TO_WRITE 
 rtl_fault activate_open_bank "s/stay_head_activate *= *head_closed *\&\&/stay_head_activate = (head_closed || head_miss) \&\&/" "model.act_open_bank"
 rtl_fault column_closed_bank "s/head_hit *= *entry_valid\[0\] *\&\& *entry_known\[0\] *\&\& *bank_open\[entry\[0\]\.bank\] *\&\&/head_hit = entry_valid[0] \&\& entry_known[0] \&\&/" "model.closed_bank"
 rtl_fault column_wrong_row "s/^\( *\)entry_match\[0\]\[entry\[0\]\.bank\];/\11${q}b1;/" "access_address rd_data"
-rtl_fault write_not_driven "s/sdram_dq_oe *<= *issue_write_beat;/sdram_dq_oe <= 1${q}b0;/" "model.write_undriven"
+rtl_fault write_not_driven "s/sdram_dq_oe_n\[pin\] *<= *!issue_write_beat;/sdram_dq_oe_n[pin] <= 1${q}b1;/" "model.write_undriven"
 rtl_fault dqm_inverted "s/issue_write_beat *? *~wr_enable/issue_write_beat ? wr_enable/" "access_mask"
 
 # request port, read return and acknowledge

@@ -40,6 +40,7 @@ module tb_sdram_top #(
 );
 
   mr_pkg::sdram_request_t request;
+  logic [31:0]            sdram_dq_oe_n;
 
   assign request.write  = request_write;
   assign request.bank   = request_bank;
@@ -74,8 +75,13 @@ module tb_sdram_top #(
     .sdram_cke,
     .sdram_dqm,
     .sdram_dq_out,
-    .sdram_dq_oe,
+    .sdram_dq_oe_n,
     .sdram_dq_in
   );
+
+  // The controller releases each DQ pin with its own register. Any copy
+  // driving counts as driving, so a copy out of step shows as a bus
+  // conflict in the part model.
+  assign sdram_dq_oe = !(&sdram_dq_oe_n);
 
 endmodule
