@@ -593,6 +593,72 @@ Marker modes
 Mode 0 with an offset h gives the h-dome transform as the residue, mode 1
 gives border clearing as the residue, and mode 2 gives seeded flooding.
 
+Camera capture
+==============
+
+The camera port carries two pixels a clock (D[7:0] the even pixel) with
+frame valid and line valid. The camera changes its outputs after the falling
+edge of PCLK, and the top level samples them in the I/O cells on the rising
+edge. On clk_cam the front end checks each line's length against the
+context's width and passes beats and in-band start-of-frame, end-of-line and
+end-of-frame markers through a dual-clock FIFO. A marker carries an overflow
+bit when words were lost before it. On clk_sys a parser packs the beats into
+32-bit words in a 1024-word ring (two EBR), cut into 64-word segments for
+the arbiter's camera client. The ring holds 32.8 us at the camera's peak
+rate, against an assumed worst arbiter wait of 2 us.
+
+A frame starts only on a rising FV, and gets its frame number then, dropped
+frames included. The writer asks the scheduler for a context and mask
+buffer. It clips each line at the frame width and drops lines at or beyond
+the height, setting flag 1. It reports each line once all its bursts are
+acknowledged, in line order, and ends the frame only when every burst is
+acknowledged, so no camera write can land after the scheduler frees the
+buffer. A clk_sys watchdog flags a lost clock when a clk_cam/4 divider has
+not toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
+3.9 MHz counts as lost. After a lost clock or a camera reset the open frame
+is closed with its flag, and the parser discards up to the next start
+marker. A frame with a start but no end is closed by the next start.
+
+Network
+=======
+
+The MAC runs 1000 Mb/s full duplex only. At start-up and after every clk_sys
+reset it holds PHY_RST_N low for 10 ms, waits 50 ms, and writes PHY
+registers 9 = 0x0200, 4 = 0x0001 and 0 = 0x1340 through MDIO (MDC at
+1.95 MHz), so the PHY advertises and negotiates 1000BASE-T full duplex only.
+Both RGMII delays come from the PHY: TXC leaves edge-aligned with the data,
+and RXC arrives delayed.
+
+Received frames are checked for FCS, destination (DEVICE_MAC or broadcast),
+EtherType (IPv4 or ARP, no VLAN tag), IPv4 header (no options, not
+fragmented, good checksum, lengths consistent) and UDP port. The UDP
+checksum is not checked and is sent as 0. In every 32-bit beat of marker,
+flash page and result data the first byte on the wire is in bits 7:0.
+Replies go to the request's source and echo its sequence number, with the
+status in the header's flags field. Replies and result packets alternate
+packet by packet when both wait.
+
+Flash
+=====
+
+The configuration flash is an SPI NOR part of 16 MB with 64 KB sectors and
+256-byte pages, laid out for the device's dual boot: the field image at
+0x000000, the golden image at 0x800000, and the jump command in the last
+sector at 0xFF0000. The golden and jump sectors are written at manufacture
+and write-protected in the part, and the controller also refuses any erase or
+program at or above 0x800000. A field update erases, programs and reads back
+its range against the host's CRC-32 before the host asks for a reboot. An
+update that is cut off, or that fails the device's own bitstream check, makes
+the device boot the golden image by itself (R13).
+
+The controller runs SPI mode 0 at clk_sys / 4 (31.25 MHz), single-bit, with
+0x03 reads. Erase and program work on the whole sector or page, ignoring low
+address bits. Status is polled until the part is idle, with a limit of about
+5.6 s (status 2 in the reply). After any reset the controller waits for the
+part to be idle and sends write-disable before it takes a command. On a
+reboot with the right key it drives PROGRAM_N low 1024 clk_sys cycles after
+the reply has left.
+
 Errors and counts
 =================
 
