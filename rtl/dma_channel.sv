@@ -16,7 +16,8 @@ module dma_channel
   input  logic        clear,
 
   // context table
-  input  logic [11:0] context_width              [CONTEXTS],
+  input  logic [9:0]  context_words              [CONTEXTS],
+  input  logic [3:0]  context_last_lanes         [CONTEXTS],
   input  logic [11:0] context_height             [CONTEXTS],
   input  logic [1:0]  context_marker_mode        [CONTEXTS],
   input  buffer_id_t  context_mask_buffer        [CONTEXTS],
@@ -78,14 +79,18 @@ module dma_channel
   localparam logic [1:0] SOURCE_RESULT = 2'd1;
   localparam logic [1:0] SOURCE_HOST   = 2'd2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     UNIT_IDLE,
     UNIT_SETUP,
+    UNIT_CONTEXT,
+    UNIT_GEOMETRY,
+    UNIT_SPANS,
     UNIT_PLAN,
     UNIT_FETCH,
     UNIT_WRITE_PLAN,
     UNIT_WRITE_WAIT,
-    UNIT_WRITE
+    UNIT_WRITE,
+    UNIT_REST
   } unit_state_t;
 
   // slot bookkeeping
@@ -103,13 +108,21 @@ module dma_channel
   logic [ENGINES-1:0] fetch_begin, write_begin, slot_read_out;
   logic [1:0]         line_filled [ENGINES];
 
+  // The wanted flags are registered. A unit changes its engine's counts
+  // at least a clock before the sequencer is idle again, so a flag is never
+  // stale when it is used.
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      fetch_wanted[engine] <= !(rst || clear) && load_running[engine] && !load_start[engine] &&
+                              fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
+      write_wanted[engine] <= !(rst || clear) && store_full[engine] != store_queued[engine] &&
+                              !store_start[engine] && !burst_full;
+    end
+
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
-      fetch_wanted[engine] = load_running[engine] && !load_start[engine] &&
-                             fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
-      write_wanted[engine] = store_full[engine] != store_queued[engine] && !store_start[engine] && !burst_full;
-      line_ready[engine]   = load_filled[engine] != 2'd0;
-      store_space[engine]  = store_full[engine] != 2'd2;
+      line_ready[engine]  = load_filled[engine] != 2'd0;
+      store_space[engine] = store_full[engine] != 2'd2;
     end
 
   always_ff @(posedge clk) begin
@@ -148,200 +161,216 @@ module dma_channel
   unit_state_t state;
   logic        prefer_write;
   logic [2:0]  fetch_last_engine, write_last_engine;
+  logic        fetch_found, write_found;
+  logic [2:0]  fetch_pick, write_pick;
   logic        choose_write;
   logic [2:0]  chosen_engine;
   logic        chosen;
 
-  function automatic logic [3:0] round_robin(input logic [ENGINES-1:0] wanted, input logic [2:0] last);
-    logic [2:0] candidate;
-    round_robin = '0;
-    for (int step = ENGINES; step >= 1; step--) begin
-      candidate = 3'((int'(last) + step) % ENGINES);
-      if (wanted[candidate])
-        round_robin = {1'b1, candidate};
-    end
-  endfunction
+  dma_round_robin #(.WIDTH(ENGINES)) fetch_arbiter (
+    .request (fetch_wanted),
+    .last    (fetch_last_engine),
+    .found   (fetch_found),
+    .index   (fetch_pick)
+  );
 
-  logic [3:0] fetch_pick, write_pick;
+  dma_round_robin #(.WIDTH(ENGINES)) write_arbiter (
+    .request (write_wanted),
+    .last    (write_last_engine),
+    .found   (write_found),
+    .index   (write_pick)
+  );
 
   always_comb begin
-    fetch_pick   = round_robin(fetch_wanted, fetch_last_engine);
-    write_pick   = round_robin(write_wanted, write_last_engine);
-    choose_write = write_pick[3] && (prefer_write || !fetch_pick[3]);
-    chosen       = state == UNIT_IDLE && !halt && !clear && (fetch_pick[3] || write_pick[3]);
-    chosen_engine = choose_write ? write_pick[2:0] : fetch_pick[2:0];
+    choose_write  = write_found && (prefer_write || !fetch_found);
+    chosen        = state == UNIT_IDLE && !halt && !clear && (fetch_found || write_found);
+    chosen_engine = choose_write ? write_pick : fetch_pick;
   end
 
-  // unit registers
+  // Unit set-up, one step a clock: the engine's fields, its context's
+  // fields and the frame line, the line's place in the frame, then the
+  // request spans and segment sources.
   logic        unit_write;
   logic [2:0]  unit_engine;
+  context_id_t unit_context;
   logic [3:0]  unit_slot;
+  logic [8:0]  unit_slot_base;
   logic [5:0]  unit_line;
   tile_id_t    unit_tile;
   logic [8:0]  unit_from_result;
-  logic [11:0] unit_width, unit_height;
-  logic [10:0] unit_frame_line;
+  logic [9:0]  unit_words;
+  logic [3:0]  unit_last_lanes;
+  logic [11:0] unit_height;
   logic        unit_host_mode;
   buffer_id_t  unit_mask_buffer, unit_result_buffer, unit_host_buffer;
+  logic [12:0] unit_frame_line;
+  logic [9:0]  available;
+  logic [1:0]  row_segment;
+  logic        line_in_frame;
+  logic        first_column;
 
+  // Slot s of engine e starts at (2e + s) * 34 in the load slot RAMs and at
+  // (2e + s) * 32 in the store slot RAM.
+  function automatic logic [8:0] load_slot_base(input logic [3:0] slot);
+    return {slot, 5'd0} + {4'd0, slot, 1'b0};
+  endfunction
+
+  // A fetch covers region row 2n + 1 in channel 0 and 2n in channel 1, that
+  // is frame line 64r + 2n - CHANNEL, and a write tile line 2n + CHANNEL.
   always_ff @(posedge clk) begin
     if (chosen) begin
       unit_write  <= choose_write;
       unit_engine <= chosen_engine;
     end
     if (state == UNIT_SETUP) begin
-      if (unit_write) begin
-        unit_slot          <= {unit_engine, write_slot[unit_engine]};
-        unit_line          <= 6'(write_line[unit_engine]);
-        unit_tile          <= store_tile[unit_engine];
-        unit_width         <= context_width[store_context[unit_engine]];
-        unit_height        <= context_height[store_context[unit_engine]];
-        unit_result_buffer <= context_result_buffer[store_context[unit_engine]];
-      end else begin
-        unit_slot          <= {unit_engine, fetch_slot[unit_engine]};
-        unit_line          <= fetch_line[unit_engine];
-        unit_tile          <= load_tile[unit_engine];
-        unit_from_result   <= load_from_result[unit_engine];
-        unit_width         <= context_width[load_context[unit_engine]];
-        unit_height        <= context_height[load_context[unit_engine]];
-        unit_host_mode     <= context_marker_mode[load_context[unit_engine]] == MARKER_HOST;
-        unit_mask_buffer   <= context_mask_buffer[load_context[unit_engine]];
-        unit_result_buffer <= context_result_buffer[load_context[unit_engine]];
-        unit_host_buffer   <= context_host_marker_buffer[load_context[unit_engine]];
-      end
+      unit_context     <= unit_write ? store_context[unit_engine] : load_context[unit_engine];
+      unit_slot        <= {unit_engine, unit_write ? write_slot[unit_engine] : fetch_slot[unit_engine]};
+      unit_slot_base   <= load_slot_base({unit_engine, fetch_slot[unit_engine]});
+      unit_line        <= unit_write ? 6'(write_line[unit_engine]) : fetch_line[unit_engine];
+      unit_tile        <= unit_write ? store_tile[unit_engine] : load_tile[unit_engine];
+      unit_from_result <= load_from_result[unit_engine];
+    end
+    if (state == UNIT_CONTEXT) begin
+      unit_words         <= context_words[unit_context];
+      unit_last_lanes    <= context_last_lanes[unit_context];
+      unit_height        <= context_height[unit_context];
+      unit_host_mode     <= context_marker_mode[unit_context] == MARKER_HOST;
+      unit_mask_buffer   <= context_mask_buffer[unit_context];
+      unit_result_buffer <= context_result_buffer[unit_context];
+      unit_host_buffer   <= context_host_marker_buffer[unit_context];
+      unit_frame_line    <= unit_write ? {2'b00, unit_tile.row, 6'd0} + 13'({unit_line, 1'b0}) + 13'(CHANNEL)
+                                       : {2'b00, unit_tile.row, 6'd0} + 13'({unit_line, 1'b0}) - 13'(CHANNEL);
+    end
+    if (state == UNIT_GEOMETRY) begin
+      available     <= unit_words - {unit_tile.column, 5'd0};
+      line_in_frame <= !unit_frame_line[12] && unit_frame_line[11:0] < unit_height;
+      first_column  <= unit_tile.column == '0;
+      row_segment   <= unit_write ? 2'd1 :
+                       CHANNEL == 1 && unit_line == '0 ? 2'd0 :
+                       CHANNEL == 0 && unit_line == 6'(LINES - 1) ? 2'd2 : 2'd1;
     end
   end
 
-  // Region line geometry. The region of tile column c starts at frame word
-  // 32c - 1, so region word k is frame word 32c - 1 + k, and "available" is
-  // the count of frame words from 32c on.
-  logic [9:0]  frame_words;
-  logic [9:0]  available;
-  logic [6:0]  region_row;
-  logic [12:0] frame_line;
-  logic        line_in_frame;
-  logic [5:0]  first_word, end_word, middle_end;
-  logic [1:0]  row_segment;
-  logic [1:0]  source [3];
-  logic        segment_in_frame [3];
-  logic [8:0]  column_base;
+  // Region word k is frame word 32c - 1 + k, and "available" counts the
+  // frame words from 32c on.
+  logic [2:0]  segment_in_frame;
+  logic [1:0]  segment_source [3];
 
   always_comb begin
-    frame_words = unit_width[11:2] + 10'(unit_width[1:0] != 2'd0);
-    available   = frame_words - {unit_tile.column, 5'd0};
-    column_base = {unit_tile.column, 5'd0};
-
-    // region row 2n + 1 in channel 0, 2n in channel 1
-    region_row = {unit_line, 1'b0} + 7'(CHANNEL == 0);
-    frame_line = {2'b00, unit_tile.row, 6'd0} + 13'(region_row) - 13'd1;
-    line_in_frame = !frame_line[12] && frame_line[11:0] < unit_height;
-
-    first_word = unit_tile.column == '0 ? 6'd1 : 6'd0;
-    end_word   = available >= 10'd33 ? 6'd34 : 6'(available) + 6'd1;
-    middle_end = available >= 10'd33 ? 6'd33 : end_word;
-
-    row_segment = region_row == 7'd0 ? 2'd0 : region_row == 7'd65 ? 2'd2 : 2'd1;
-    segment_in_frame[0] = unit_tile.column != '0;
-    segment_in_frame[1] = 1'b1;
-    segment_in_frame[2] = available >= 10'd33;
+    segment_in_frame = {available >= 10'd33, 1'b1, !first_column};
     for (int segment = 0; segment < 3; segment++) begin
       if (!segment_in_frame[segment])
-        source[segment] = SOURCE_NONE;
-      else if (unit_from_result[3 * row_segment + 2'(segment)])
-        source[segment] = SOURCE_RESULT;
+        segment_source[segment] = SOURCE_NONE;
+      else if (visited_bit(unit_from_result, row_segment, 2'(segment)))
+        segment_source[segment] = SOURCE_RESULT;
       else if (unit_host_mode)
-        source[segment] = SOURCE_HOST;
+        segment_source[segment] = SOURCE_HOST;
       else
-        source[segment] = SOURCE_NONE;
+        segment_source[segment] = SOURCE_NONE;
     end
   end
 
-  // Request plan of a fetch: the mask span, then up to three runs of
-  // neighbouring segments (left word, middle, right word) that share a source.
-  typedef struct packed {
-    logic       valid;
-    logic       source_area;
-    buffer_id_t buffer;
-    logic [5:0] first;
-    logic [5:0] last;
-  } plan_t;
-
-  plan_t      plan [4];
-  logic [1:0] plan_index;
-  logic [3:0] plan_later;
-
-  function automatic plan_t run(input logic [1:0] run_source, input logic [5:0] first, input logic [5:0] stop,
-                                input buffer_id_t result_buffer, input buffer_id_t host_buffer);
-    run.valid       = run_source != SOURCE_NONE;
-    run.source_area = 1'b1;
-    run.buffer      = run_source == SOURCE_RESULT ? result_buffer : host_buffer;
-    run.first       = first;
-    run.last        = stop - first - 6'd1;
+  function automatic logic visited_bit(input logic [8:0] from_result, input logic [1:0] row, input logic [1:0] column);
+    logic [2:0] row_bits;
+    case (row)
+      2'd0:    row_bits = from_result[2:0];
+      2'd1:    row_bits = from_result[5:3];
+      default: row_bits = from_result[8:6];
+    endcase
+    return row_bits[column];
   endfunction
+
+  logic [10:0] line_register;
+  logic [5:0]  span_last;
+  logic [4:0]  middle_last;
+  logic [3:0]  final_lanes;
+  logic [1:0]  source [3];
+
+  assign line_register = unit_frame_line[10:0];
+
+  always_ff @(posedge clk) begin
+    if (state == UNIT_SPANS) begin
+      middle_last <= available >= 10'd32 ? 5'd31 : 5'(available - 10'd1);
+      final_lanes <= available <= 10'd32 ? unit_last_lanes : 4'hF;
+      source      <= segment_source;
+      if (unit_write)
+        span_last <= available >= 10'd32 ? 6'd31 : 6'(available) - 6'd1;
+      else
+        span_last <= (available >= 10'd33 ? 6'd33 : 6'(available)) - 6'(first_column);
+    end
+  end
+
+  // Fetch plan: the mask span, then up to three runs of neighbouring
+  // segments (left word, middle, right word) that share a source. A run is
+  // kept as its first and last segment.
+  logic [3:0] plan_valid;
+  logic [1:0] run_first [4];
+  logic [1:0] run_final [4];
+  logic       run_host  [4];
+  logic [2:0] plan_index;
+  logic       plan_issued;
+  logic       plan_later;
 
   always_ff @(posedge clk) begin
     if (state == UNIT_PLAN) begin
-      plan[0].valid       <= line_in_frame;
-      plan[0].source_area <= 1'b0;
-      plan[0].buffer      <= unit_mask_buffer;
-      plan[0].first       <= first_word;
-      plan[0].last        <= end_word - first_word - 6'd1;
-
+      plan_valid[0] <= line_in_frame;
       case ({source[0] != source[1], source[1] != source[2]})
         2'b00: begin
-          plan[1] <= run(source[0], 6'd0, end_word, unit_result_buffer, unit_host_buffer);
-          plan[2] <= '0;
-          plan[3] <= '0;
+          run_first[1] <= 2'd0; run_final[1] <= 2'd2;
+          plan_valid[3:1] <= {2'b00, source[0] != SOURCE_NONE};
         end
         2'b01: begin
-          plan[1] <= run(source[0], 6'd0, middle_end, unit_result_buffer, unit_host_buffer);
-          plan[2] <= run(source[2], 6'd33, 6'd34, unit_result_buffer, unit_host_buffer);
-          plan[3] <= '0;
+          run_first[1] <= 2'd0; run_final[1] <= 2'd1;
+          run_first[2] <= 2'd2; run_final[2] <= 2'd2;
+          plan_valid[3:1] <= {1'b0, source[2] != SOURCE_NONE, source[0] != SOURCE_NONE};
         end
         2'b10: begin
-          plan[1] <= run(source[0], 6'd0, 6'd1, unit_result_buffer, unit_host_buffer);
-          plan[2] <= run(source[1], 6'd1, end_word, unit_result_buffer, unit_host_buffer);
-          plan[3] <= '0;
+          run_first[1] <= 2'd0; run_final[1] <= 2'd0;
+          run_first[2] <= 2'd1; run_final[2] <= 2'd2;
+          plan_valid[3:1] <= {1'b0, source[1] != SOURCE_NONE, source[0] != SOURCE_NONE};
         end
         default: begin
-          plan[1] <= run(source[0], 6'd0, 6'd1, unit_result_buffer, unit_host_buffer);
-          plan[2] <= run(source[1], 6'd1, middle_end, unit_result_buffer, unit_host_buffer);
-          plan[3] <= run(source[2], 6'd33, 6'd34, unit_result_buffer, unit_host_buffer);
+          run_first[1] <= 2'd0; run_final[1] <= 2'd0;
+          run_first[2] <= 2'd1; run_final[2] <= 2'd1;
+          run_first[3] <= 2'd2; run_final[3] <= 2'd2;
+          plan_valid[3:1] <= {source[2] != SOURCE_NONE, source[1] != SOURCE_NONE, source[0] != SOURCE_NONE};
         end
       endcase
-
-      // no host-marker or result run exists for a line outside the frame
-      if (!line_in_frame) begin
-        plan[1].valid <= 1'b0;
-        plan[2].valid <= 1'b0;
-        plan[3].valid <= 1'b0;
-      end
-      unit_frame_line <= frame_line[10:0];
+      run_host[1] <= source[0] == SOURCE_HOST;
+      run_host[2] <= source[0] != source[1] ? source[1] == SOURCE_HOST : source[2] == SOURCE_HOST;
+      run_host[3] <= source[2] == SOURCE_HOST;
+      // no result or host-marker run for a line outside the frame
+      if (!line_in_frame)
+        plan_valid[3:1] <= 3'b000;
     end
   end
 
-  always_comb
-    for (int index = 0; index < 4; index++) begin
-      plan_later[index] = 1'b0;
-      for (int later = index + 1; later < 4; later++)
-        plan_later[index] = plan_later[index] || plan[later].valid;
-    end
+  // request of plan entry plan_index
+  logic [1:0] entry_first, entry_final;
+  logic [5:0] entry_word_offset;
+  logic [5:0] entry_last;
+  logic [8:0] column_base;
 
-  // Store line geometry: line 2n + CHANNEL of the tile, words from 32c on,
-  // and the byte lanes of the last word when the width is not a multiple of 4.
-  logic [11:0] store_frame_line;
-  logic        store_in_frame;
-  logic [5:0]  store_last;
-  logic [3:0]  store_final_lanes;
+  assign column_base = {unit_tile.column, 5'd0};
+  assign plan_later  = plan_index < 3'd3 && |(plan_valid >> (plan_index + 3'd1));
 
   always_comb begin
-    store_frame_line = {1'b0, unit_tile.row, 6'd0} + 12'({unit_line[4:0], 1'b0}) + 12'(CHANNEL);
-    store_in_frame   = store_frame_line < unit_height;
-    store_last       = available >= 10'd32 ? 6'd31 : 6'(available) - 6'd1;
-    if (available <= 10'd32 && unit_width[1:0] != 2'd0)
-      store_final_lanes = (4'd1 << unit_width[1:0]) - 4'd1;
-    else
-      store_final_lanes = 4'hF;
+    entry_first = run_first[plan_index[1:0]];
+    entry_final = run_final[plan_index[1:0]];
+    if (plan_index == '0) begin
+      entry_word_offset = 6'(first_column);
+      entry_last        = span_last;
+    end else begin
+      entry_word_offset = entry_first == 2'd0 ? 6'd0 : entry_first == 2'd1 ? 6'd1 : 6'd33;
+      case ({entry_first, entry_final})
+        {2'd0, 2'd0}: entry_last = 6'd0;
+        {2'd0, 2'd1}: entry_last = 6'(middle_last) + 6'd1;
+        {2'd0, 2'd2}: entry_last = 6'd33;
+        {2'd1, 2'd1}: entry_last = 6'(middle_last);
+        {2'd1, 2'd2}: entry_last = 6'd32;
+        default:      entry_last = 6'd0;
+      endcase
+    end
   end
 
   // read returns, in request order
@@ -386,6 +415,9 @@ module dma_channel
   // unit sequencer
   logic write_data_ready;
   logic handshake;
+  logic empty_line;
+  logic request_area, request_line_end;
+  logic [8:0] request_address;
 
   assign handshake = req_valid && req_ready;
 
@@ -396,10 +428,15 @@ module dma_channel
     if (state == UNIT_PLAN)
       fetch_begin[unit_engine] = 1'b1;
     if (state == UNIT_WRITE_PLAN) begin
-      write_begin[unit_engine] = 1'b1;
-      store_skipped[unit_engine] = !store_in_frame;
+      write_begin[unit_engine]   = 1'b1;
+      store_skipped[unit_engine] = !line_in_frame;
     end
   end
+
+  // A line with no request at all lies outside the frame. It is filled once
+  // it is the engine's only line in progress, so lines fill in order.
+  assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued &&
+                      load_used[unit_engine] - load_filled[unit_engine] == 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -422,36 +459,43 @@ module dma_channel
         end
 
         UNIT_SETUP:
+          state <= UNIT_CONTEXT;
+
+        UNIT_CONTEXT:
+          state <= UNIT_GEOMETRY;
+
+        UNIT_GEOMETRY:
+          state <= UNIT_SPANS;
+
+        UNIT_SPANS:
           state <= unit_write ? UNIT_WRITE_PLAN : UNIT_PLAN;
 
         UNIT_PLAN: begin
-          state      <= UNIT_FETCH;
-          plan_index <= '0;
+          state       <= UNIT_FETCH;
+          plan_index  <= '0;
+          plan_issued <= 1'b0;
         end
 
-        // one request of the plan a handshake; a line without any request
-        // is filled at once
+        // one plan entry a handshake, skipping empty entries
         UNIT_FETCH: begin
           if (handshake) begin
-            req_valid <= 1'b0;
-            if (!plan_later[plan_index])
-              state <= UNIT_IDLE;
-            else
-              plan_index <= plan_index + 1'b1;
+            req_valid  <= 1'b0;
+            plan_index <= plan_index + 1'b1;
           end else if (!req_valid) begin
-            if (!plan[plan_index].valid) begin
-              if (!plan_later[plan_index])
+            if (plan_index == 3'd4) begin
+              if (plan_issued || empty_line)
                 state <= UNIT_IDLE;
-              else
-                plan_index <= plan_index + 1'b1;
-            end else if (!return_full) begin
-              req_valid <= 1'b1;
+            end else if (!plan_valid[plan_index[1:0]])
+              plan_index <= plan_index + 1'b1;
+            else if (!return_full) begin
+              req_valid   <= 1'b1;
+              plan_issued <= 1'b1;
             end
           end
         end
 
         UNIT_WRITE_PLAN:
-          state <= store_in_frame ? UNIT_WRITE_WAIT : UNIT_IDLE;
+          state <= line_in_frame ? UNIT_WRITE_WAIT : UNIT_REST;
 
         UNIT_WRITE_WAIT:
           if (write_data_ready && !owner_full) begin
@@ -465,47 +509,46 @@ module dma_channel
             req_valid <= 1'b0;
           end
 
+        // UNIT_REST: one clock for the wanted flags to see the skipped line
         default:
           state <= UNIT_IDLE;
       endcase
     end
   end
 
-  // request fields
-  logic [5:0] fetch_first;
+  // request registers
+  always_ff @(posedge clk) begin
+    if (state == UNIT_WRITE_PLAN) begin
+      req_buffer <= unit_result_buffer;
+      req_word   <= column_base;
+      req_last   <= span_last;
+    end else if (state == UNIT_FETCH && !req_valid) begin
+      req_buffer       <= plan_index == '0 ? unit_mask_buffer :
+                          run_host[plan_index[1:0]] ? unit_host_buffer : unit_result_buffer;
+      req_word         <= column_base + 9'(entry_word_offset) - 9'd1;
+      req_last         <= entry_last;
+      request_address  <= unit_slot_base + 9'(entry_word_offset);
+      request_area     <= plan_index != '0;
+      request_line_end <= !plan_later;
+    end
+  end
 
-  assign fetch_first = plan[plan_index].first;
-  assign req_write   = unit_write;
-  assign req_buffer  = unit_write ? unit_result_buffer : plan[plan_index].buffer;
-  assign req_line    = unit_write ? store_frame_line[10:0] : unit_frame_line;
-  assign req_word    = unit_write ? column_base : column_base + 9'(fetch_first) - 9'd1;
-  assign req_last    = unit_write ? store_last : plan[plan_index].last;
-
-  // Slot base address of slot s of engine e is (2e + s) * 34 in the load
-  // slot RAMs and (2e + s) * 32 in the store slot RAM.
-  function automatic logic [8:0] load_slot_base(input logic [3:0] slot);
-    return {slot, 5'd0} + {4'd0, slot, 1'b0};
-  endfunction
+  assign req_write = unit_write;
+  assign req_line  = line_register;
 
   assign return_push = handshake && !unit_write;
-  assign burst_push  = state == UNIT_WRITE_PLAN && store_in_frame;
+  assign burst_push  = state == UNIT_WRITE_PLAN && line_in_frame;
   assign owner_push  = handshake && unit_write;
 
   always_ff @(posedge clk) begin
     if (return_push)
-      return_queue[return_tail] <= '{address: load_slot_base(unit_slot) + 9'(fetch_first),
-                                     source_area: plan[plan_index].source_area,
-                                     engine: unit_engine,
-                                     line_end: !plan_later[plan_index]};
+      return_queue[return_tail] <= '{address: request_address, source_area: request_area,
+                                     engine: unit_engine, line_end: request_line_end};
     if (burst_push)
-      burst_queue[burst_tail] <= '{slot: unit_slot, last: store_last[4:0], final_lanes: store_final_lanes};
+      burst_queue[burst_tail] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
     if (owner_push)
       owner_queue[owner_tail] <= unit_engine;
   end
-
-  // Lines outside the frame have no request and are filled in the plan step.
-  logic empty_line;
-  assign empty_line = state == UNIT_FETCH && !req_valid && !plan[plan_index].valid && !plan_later[plan_index];
 
   // read returns into the load slots
   logic        word_valid;
@@ -536,8 +579,7 @@ module dma_channel
   end
 
   // The filled count moves a clock after the last word is written, so the
-  // stream never reads a slot word that is still on its way in. A line
-  // outside the frame is filled at once, possibly in the same clock.
+  // stream never reads a slot word that is still on its way in.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       filled_valid <= 1'b0;
@@ -609,10 +651,10 @@ module dma_channel
   );
 
   // The queue reads one word a clock while its skid buffer has room for
-  // every word in flight. A write is requested only with the skid full or
-  // with every queued word in it, so from its first wr_accept on a word is
-  // always waiting: a read lands in the skid two clocks after it is issued,
-  // and the skid holds four.
+  // every word in flight, counting a word being taken as still there. A
+  // write is requested only with the skid full or with every queued word in
+  // it, so from its first wr_accept on a word is always waiting: a read lands
+  // two clocks after it is issued, and the skid never drops below one word.
   burst_t      burst_front;
   logic [4:0]  read_word;
   logic        read_issue;
@@ -625,7 +667,7 @@ module dma_channel
   logic [2:0]  skid_claimed;
 
   assign burst_front  = burst_queue[burst_head];
-  assign skid_claimed = skid_count - 3'(wr_accept) + 3'(read_flight[0]) + 3'(read_flight[1]);
+  assign skid_claimed = skid_count + 3'(read_flight[0]) + 3'(read_flight[1]);
   assign read_issue   = burst_count != '0 && skid_claimed < 3'(SKID_DEPTH);
   assign burst_pop    = read_issue && read_word == burst_front.last;
   assign store_read_address = {burst_front.slot, read_word};
@@ -637,7 +679,7 @@ module dma_channel
     slot_read_out = '0;
     if (burst_pop)
       slot_read_out[burst_front.slot[3:1]] = 1'b1;
-    if (state == UNIT_WRITE_PLAN && !store_in_frame)
+    if (state == UNIT_WRITE_PLAN && !line_in_frame)
       slot_read_out[unit_engine] = 1'b1;
   end
 
@@ -684,13 +726,16 @@ module dma_channel
   assign wr_enable = skid_lanes[skid_head];
 
   // acknowledges
-  assign owner_pop = wr_done;
+  // acknowledges are taken a clock late and passed on registered
+  logic done_seen;
 
-  always_comb begin
-    store_acked = '{default: 1'b0};
-    if (owner_pop)
-      store_acked[owner_queue[owner_head]] = 1'b1;
+  always_ff @(posedge clk) begin
+    done_seen <= wr_done && !(rst || clear);
+    for (int engine = 0; engine < ENGINES; engine++)
+      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(rst || clear);
   end
+
+  assign owner_pop = done_seen;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -707,7 +752,8 @@ module dma_channel
   end
 
   assign idle = state == UNIT_IDLE && return_count == '0 && burst_count == '0 && read_flight == '0 &&
-                skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled;
+                skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
+                !done_seen;
 
   // the store slot RAM never holds the spare bits
   logic unused_bits;

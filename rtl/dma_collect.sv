@@ -34,33 +34,36 @@ module dma_collect
   localparam int BEATS = STORE_BEATS;
 
   logic [12:0] beats        [ENGINES];
+  logic        beats_full   [ENGINES];
+  logic        beats_last   [ENGINES];
+  logic        line_last    [ENGINES];
   logic        collect_slot [ENGINES][2];
   logic [ENGINES-1:0] take, wanted;
-  logic [12:0] after [ENGINES];
+  logic        next_channel [ENGINES];
 
-  // grant for the next clock
+  // Grant for the next clock. The beat granted now may or may not be taken,
+  // so the room for the next beat is judged as if it were: this keeps the
+  // engine's valid out of everything but the request itself.
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
-      take[engine]   = engine_store_ready[engine] && engine_store_valid[engine];
-      after[engine]  = beats[engine] + 13'(take[engine]);
-      wanted[engine] = store_active[engine] && !store_start[engine] && !halt && !clear &&
-                       engine_store_valid[engine] && after[engine] < 13'(BEATS) &&
-                       store_space[after[engine][6]][engine];
+      take[engine]         = engine_store_ready[engine] && engine_store_valid[engine];
+      next_channel[engine] = beats[engine][6] ^ (engine_store_ready[engine] && line_last[engine]);
+      wanted[engine]       = store_active[engine] && !store_start[engine] && !halt && !clear &&
+                             engine_store_valid[engine] && !beats_full[engine] &&
+                             !(beats_last[engine] && engine_store_ready[engine]) &&
+                             store_space[next_channel[engine]][engine];
     end
 
   logic [2:0] last_engine;
   logic       picked;
   logic [2:0] pick;
 
-  always_comb begin
-    picked = 1'b0;
-    pick = '0;
-    for (int offset = ENGINES; offset >= 1; offset--)
-      if (wanted[(int'(last_engine) + offset) % ENGINES]) begin
-        picked = 1'b1;
-        pick = 3'((int'(last_engine) + offset) % ENGINES);
-      end
-  end
+  dma_round_robin #(.WIDTH(ENGINES)) arbiter (
+    .request (wanted),
+    .last    (last_engine),
+    .found   (picked),
+    .index   (pick)
+  );
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -80,10 +83,16 @@ module dma_collect
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (rst || clear || store_start[engine]) begin
         beats[engine]           <= '0;
+        beats_full[engine]      <= 1'b0;
+        beats_last[engine]      <= 1'b0;
+        line_last[engine]       <= 1'b0;
         collect_slot[engine][0] <= 1'b0;
         collect_slot[engine][1] <= 1'b0;
       end else if (take[engine]) begin
-        beats[engine] <= after[engine];
+        beats[engine]      <= beats[engine] + 1'b1;
+        beats_full[engine] <= beats_last[engine];
+        beats_last[engine] <= beats[engine] == 13'(BEATS - 2);
+        line_last[engine]  <= beats[engine][5:0] == 6'd62;
         if (beats[engine][5:0] == 6'd63)
           collect_slot[engine][beats[engine][6]] <= !collect_slot[engine][beats[engine][6]];
       end

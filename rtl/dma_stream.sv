@@ -14,8 +14,10 @@ module dma_stream
   input  logic        clear,
 
   // context table
-  input  logic [11:0] context_width         [CONTEXTS],
+  input  logic [9:0]  context_words         [CONTEXTS],
+  input  logic [3:0]  context_last_lanes    [CONTEXTS],
   input  logic [11:0] context_height        [CONTEXTS],
+  input  logic [11:0] context_last_line     [CONTEXTS],
   input  logic [1:0]  context_marker_mode   [CONTEXTS],
   input  logic [7:0]  context_marker_offset [CONTEXTS],
   input  logic        context_output_mode   [CONTEXTS],
@@ -46,37 +48,63 @@ module dma_stream
   localparam int STEPS       = 66;
   localparam int LAST_ROW    = REGION_HEIGHT - 1;
 
-  // per-engine position
+  // per-engine position, with flags for step 0, step 65 and row 65
   logic       active     [ENGINES];
   logic [6:0] row        [ENGINES];
   logic [6:0] step       [ENGINES];
+  logic       step_zero  [ENGINES];
+  logic       step_end   [ENGINES];
+  logic       row_end    [ENGINES];
   logic       read_slot  [ENGINES][2];
   logic [3:0] credit     [ENGINES];
   logic [ENGINES-1:0] eligible;
 
-  // region row r lives in channel 0 when r is odd, channel 1 when even
+  // The filled-line flags are registered here. A copy one clock late is
+  // safe: a line released in one channel is followed by a line in the other.
+  logic ready_seen [2][ENGINES];
 
-  always_comb
-    for (int engine = 0; engine < ENGINES; engine++)
-      eligible[engine] = active[engine] && !halt && line_ready[!row[engine][0]][engine] &&
-                         (step[engine] == '0 || credit[engine] != '0);
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ready_seen[0][engine] <= line_ready[0][engine];
+      ready_seen[1][engine] <= line_ready[1][engine];
+    end
 
-  // pick
+  // The pick is registered and applied a clock later. An engine whose pick
+  // is being applied may be picked again only if that pick cannot end its
+  // line or spend its last credits. Region row r lives in channel 0 when r
+  // is odd and in channel 1 when even.
   logic [2:0] last_engine;
   logic       picked;
   logic [2:0] pick;
+  logic       apply;
+  logic [2:0] apply_engine;
+  logic [ENGINES-1:0] applying;
 
-  always_comb begin
-    picked = 1'b0;
-    pick = '0;
-    for (int offset = ENGINES; offset >= 1; offset--)
-      if (eligible[(int'(last_engine) + offset) % ENGINES]) begin
-        picked = 1'b1;
-        pick = 3'((int'(last_engine) + offset) % ENGINES);
-      end
-  end
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      applying[engine] = apply && apply_engine == 3'(engine);
+      eligible[engine] = active[engine] && !halt && !clear && ready_seen[!row[engine][0]][engine] &&
+                         (step_zero[engine] || credit[engine] >= 4'd2) &&
+                         (!applying[engine] || (!step_end[engine] && credit[engine] >= 4'd3));
+    end
+
+  dma_round_robin #(.WIDTH(ENGINES)) arbiter (
+    .request (eligible),
+    .last    (last_engine),
+    .found   (picked),
+    .index   (pick)
+  );
 
   logic [ENGINES-1:0] beat_out;
+
+  always_ff @(posedge clk) begin
+    apply        <= picked && !(rst || clear);
+    apply_engine <= pick;
+    if (rst || clear)
+      last_engine <= 3'(ENGINES - 1);
+    else if (picked)
+      last_engine <= pick;
+  end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -85,7 +113,6 @@ module dma_stream
       line_release[1][engine] <= 1'b0;
     end
     if (rst || clear) begin
-      last_engine <= 3'(ENGINES - 1);
       for (int engine = 0; engine < ENGINES; engine++) begin
         active[engine]       <= 1'b0;
         credit[engine]       <= 4'(CREDITS);
@@ -93,22 +120,26 @@ module dma_stream
         read_slot[engine][1] <= 1'b0;
       end
     end else begin
-      if (picked)
-        last_engine <= pick;
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (load_start[engine]) begin
           active[engine]       <= 1'b1;
           row[engine]          <= '0;
           step[engine]         <= '0;
+          step_zero[engine]    <= 1'b1;
+          step_end[engine]     <= 1'b0;
+          row_end[engine]      <= 1'b0;
           read_slot[engine][0] <= 1'b0;
           read_slot[engine][1] <= 1'b0;
-        end else if (picked && pick == 3'(engine)) begin
-          if (step[engine] == 7'(STEPS - 1)) begin
-            step[engine] <= '0;
-            row[engine]  <= row[engine] + 1'b1;
+        end else if (applying[engine]) begin
+          step_zero[engine] <= step_end[engine];
+          step_end[engine]  <= step[engine] == 7'(STEPS - 2);
+          if (step_end[engine]) begin
+            step[engine]    <= '0;
+            row[engine]     <= row[engine] + 1'b1;
+            row_end[engine] <= row[engine] == 7'(LAST_ROW - 1);
             line_release[!row[engine][0]][engine] <= 1'b1;
             read_slot[engine][!row[engine][0]] <= !read_slot[engine][!row[engine][0]];
-            if (row[engine] == 7'(LAST_ROW)) begin
+            if (row_end[engine]) begin
               active[engine]        <= 1'b0;
               load_finished[engine] <= 1'b1;
             end
@@ -116,8 +147,7 @@ module dma_stream
             step[engine] <= step[engine] + 1'b1;
           end
         end
-        credit[engine] <= credit[engine] - 4'(picked && pick == 3'(engine) && step[engine] != '0) +
-                          4'(beat_out[engine]);
+        credit[engine] <= credit[engine] - 4'(applying[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
       end
     end
   end
@@ -130,12 +160,12 @@ module dma_stream
   logic       stage1_slot;
 
   always_ff @(posedge clk) begin
-    stage1_valid <= picked && !(rst || clear);
-    stage1_engine  <= pick;
-    stage1_row     <= row[pick];
-    stage1_step    <= step[pick];
-    stage1_channel <= !row[pick][0];
-    stage1_slot    <= read_slot[pick][!row[pick][0]];
+    stage1_valid   <= apply && !(rst || clear);
+    stage1_engine  <= apply_engine;
+    stage1_row     <= row[apply_engine];
+    stage1_step    <= step[apply_engine];
+    stage1_channel <= !row[apply_engine][0];
+    stage1_slot    <= read_slot[apply_engine][!row[apply_engine][0]];
   end
 
   logic [5:0] stage1_word;
@@ -145,7 +175,7 @@ module dma_stream
   assign stage1_slot_index = {stage1_engine, stage1_slot};
   assign slot_read_address = {stage1_slot_index, 5'd0} + {4'd0, stage1_slot_index, 1'b0} + 9'(stage1_word);
 
-  // stage 2: job fields of the engine
+  // stage 2: job and context fields of the engine
   logic        stage2_valid;
   logic [2:0]  stage2_engine;
   logic [6:0]  stage2_row, stage2_step;
@@ -154,6 +184,9 @@ module dma_stream
   tile_id_t    stage2_tile;
   logic [8:0]  stage2_from_result;
   context_id_t stage2_context;
+  logic [9:0]  stage2_words;
+  logic [3:0]  stage2_last_lanes;
+  logic [11:0] stage2_height, stage2_last_line;
 
   always_ff @(posedge clk) begin
     stage2_valid       <= stage1_valid && !(rst || clear);
@@ -165,65 +198,76 @@ module dma_stream
     stage2_tile        <= load_tile[stage1_engine];
     stage2_from_result <= load_from_result[stage1_engine];
     stage2_context     <= load_context[stage1_engine];
+    stage2_words       <= context_words[load_context[stage1_engine]];
+    stage2_last_lanes  <= context_last_lanes[load_context[stage1_engine]];
+    stage2_height      <= context_height[load_context[stage1_engine]];
+    stage2_last_line   <= context_last_line[load_context[stage1_engine]];
   end
 
-  // Stage 3 flags. Region word k is frame word 32c - 1 + k, "available" is
-  // the count of frame words from 32c on, so the frame's last word is region
-  // word "available" when that is at most 33.
-  logic [11:0] width, height;
-  logic [9:0]  frame_words, available;
-  logic [12:0] frame_line;
-  logic        line_in_frame, word_in_frame;
+  // Stage 3 geometry and stage 4 flags. Region word k is frame word
+  // 32c - 1 + k, "available" is the count of frame words from 32c on, so the
+  // frame's last word is region word "available" when that is at most 33.
   logic [1:0]  row_segment, column_segment;
-  logic [3:0]  lanes_in_frame, border_lanes;
-  logic        last_word, line_border;
-  logic [1:0]  last_lane;
+  logic [2:0]  visited_row;
 
   always_comb begin
-    width  = context_width[stage2_context];
-    height = context_height[stage2_context];
-    frame_words = width[11:2] + 10'(width[1:0] != 2'd0);
-    available   = frame_words - {stage2_tile.column, 5'd0};
-    frame_line  = {2'b00, stage2_tile.row, 6'd0} + 13'(stage2_row) - 13'd1;
-    line_in_frame = !frame_line[12] && frame_line[11:0] < height;
-    line_border   = frame_line[11:0] == '0 || frame_line[11:0] == height - 12'd1;
-
-    word_in_frame = (stage2_word != '0 || stage2_tile.column != '0) && 10'(stage2_word) <= available;
-    last_word     = 10'(stage2_word) == available;
-    last_lane     = width[1:0] - 2'd1;
-    lanes_in_frame = '0;
-    if (line_in_frame && word_in_frame)
-      lanes_in_frame = last_word && width[1:0] != 2'd0 ? (4'd1 << width[1:0]) - 4'd1 : 4'hF;
-
-    border_lanes = '0;
-    if (line_border)
-      border_lanes = 4'hF;
-    if (stage2_word == 6'd1 && stage2_tile.column == '0)
-      border_lanes[0] = 1'b1;
-    if (last_word)
-      border_lanes[last_lane] = 1'b1;
-
     row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
     column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
+    case (row_segment)
+      2'd0:    visited_row = stage2_from_result[2:0];
+      2'd1:    visited_row = stage2_from_result[5:3];
+      default: visited_row = stage2_from_result[8:6];
+    endcase
   end
 
   logic        stage3_valid;
   logic [2:0]  stage3_engine;
   logic [6:0]  stage3_step;
+  logic [5:0]  stage3_word;
   logic        stage3_channel;
-  logic [3:0]  stage3_lanes, stage3_border;
-  logic        stage3_visited;
+  logic [9:0]  stage3_available;
+  logic [12:0] stage3_frame_line;
+  logic [11:0] stage3_height, stage3_last_line;
+  logic        stage3_first_column, stage3_visited;
+  logic [3:0]  stage3_last_lanes;
   context_id_t stage3_context;
 
   always_ff @(posedge clk) begin
-    stage3_valid   <= stage2_valid && !(rst || clear);
-    stage3_engine  <= stage2_engine;
-    stage3_step    <= stage2_step;
-    stage3_channel <= stage2_channel;
-    stage3_lanes   <= lanes_in_frame;
-    stage3_border  <= border_lanes & lanes_in_frame;
-    stage3_visited <= stage2_from_result[3 * row_segment + column_segment];
-    stage3_context <= stage2_context;
+    stage3_valid         <= stage2_valid && !(rst || clear);
+    stage3_engine        <= stage2_engine;
+    stage3_step          <= stage2_step;
+    stage3_word          <= stage2_word;
+    stage3_channel       <= stage2_channel;
+    stage3_available     <= stage2_words - {stage2_tile.column, 5'd0};
+    stage3_frame_line    <= {2'b00, stage2_tile.row, 6'd0} + 13'(stage2_row) - 13'd1;
+    stage3_height        <= stage2_height;
+    stage3_last_line     <= stage2_last_line;
+    stage3_first_column  <= stage2_tile.column == '0;
+    stage3_visited       <= visited_row[column_segment];
+    stage3_last_lanes    <= stage2_last_lanes;
+    stage3_context       <= stage2_context;
+  end
+
+  logic       line_in_frame, line_border, word_in_frame, last_word;
+  logic [3:0] lanes_in_frame, border_lanes;
+
+  always_comb begin
+    line_in_frame = !stage3_frame_line[12] && stage3_frame_line[11:0] < stage3_height;
+    line_border   = stage3_frame_line[11:0] == '0 || stage3_frame_line[11:0] == stage3_last_line;
+    word_in_frame = (stage3_word != '0 || !stage3_first_column) && 10'(stage3_word) <= stage3_available;
+    last_word     = 10'(stage3_word) == stage3_available;
+    lanes_in_frame = '0;
+    if (line_in_frame && word_in_frame)
+      lanes_in_frame = last_word ? stage3_last_lanes : 4'hF;
+
+    // the last lane inside the frame is the frame's right border
+    border_lanes = '0;
+    if (line_border)
+      border_lanes = 4'hF;
+    if (stage3_word == 6'd1 && stage3_first_column)
+      border_lanes[0] = 1'b1;
+    if (last_word)
+      border_lanes = border_lanes | (stage3_last_lanes ^ {1'b0, stage3_last_lanes[3:1]});
   end
 
   // stage 4: slot words of the channel
@@ -248,8 +292,8 @@ module dma_stream
     stage4_valid   <= stage3_valid && !(rst || clear);
     stage4_engine  <= stage3_engine;
     stage4_step    <= stage3_step;
-    stage4_lanes   <= stage3_lanes;
-    stage4_border  <= stage3_border;
+    stage4_lanes   <= lanes_in_frame;
+    stage4_border  <= border_lanes & lanes_in_frame;
     stage4_visited <= stage3_visited;
     stage4_mask    <= slot_bytes(slot_mask[stage3_channel]);
     stage4_source  <= slot_bytes(slot_source[stage3_channel]);
@@ -352,6 +396,6 @@ module dma_stream
         engine_load_data[engine] <= entries[read_pointer];
   end
 
-  assign idle = !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+  assign idle = !apply && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
 
 endmodule

@@ -113,9 +113,31 @@ module frame_dma
   logic        stream_idle, collect_idle;
   logic        stream_load_valid [ENGINES];
 
+  // Geometry of each context, derived once: words a line (the width rounded
+  // up to whole words), the byte lanes of the last word, and the last line.
+  logic [9:0]  context_words      [CONTEXTS];
+  logic [3:0]  context_last_lanes [CONTEXTS];
+  logic [11:0] context_last_line  [CONTEXTS];
+
+  always_ff @(posedge clk)
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      context_words[context_index]      <= context_width[context_index][11:2] +
+                                           10'(context_width[context_index][1:0] != 2'd0);
+      context_last_lanes[context_index] <= context_width[context_index][1:0] == 2'd0 ? 4'hF :
+                                           (4'd1 << context_width[context_index][1:0]) - 4'd1;
+      context_last_line[context_index]  <= context_height[context_index] - 12'd1;
+    end
+
+  logic [ENGINES-1:0] retire;
+  logic        hold_valid;
+  logic [2:0]  hold_engine;
+  context_id_t hold_context;
+  tile_id_t    hold_tile;
+  logic [8:0]  hold_from_result;
+
   // flush after an engine reset
   logic flushing, flushed, clear;
-  logic commit_picking;
+  logic commit_picking, commit_taking;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,7 +150,8 @@ module frame_dma
         flushing <= 1'b1;
         flushed  <= 1'b0;
       end else if (flushing && !flushed) begin
-        if (channel_idle[0] && channel_idle[1] && stream_idle && collect_idle && !commit_picking && !clear) begin
+        if (channel_idle[0] && channel_idle[1] && stream_idle && collect_idle && !commit_picking &&
+            !commit_taking && !clear) begin
           clear   <= 1'b1;
           flushed <= 1'b1;
         end
@@ -139,73 +162,106 @@ module frame_dma
     end
   end
 
-  // job fields seen by the units
-  always_comb
+  // Job fields seen by the units, registered: they hold for a whole load or
+  // store, and the units are placed apart from the job table.
+  always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++) begin
-      load_context[engine]     = entry_context[engine][head[engine] ^ load_index[engine][0]];
-      load_tile[engine]        = entry_tile[engine][head[engine] ^ load_index[engine][0]];
-      load_from_result[engine] = entry_from_result[engine][head[engine] ^ load_index[engine][0]];
-      store_active[engine]     = job_count[engine] != '0 && load_index[engine] != '0;
-      store_context[engine]    = entry_context[engine][head[engine]];
-      store_tile[engine]       = entry_tile[engine][head[engine]];
-      store_residue[engine]    = context_output_mode[store_context[engine]];
-      engine_available[engine] = !flushing && job_count[engine] != 2'd2;
+      load_context[engine]     <= entry_context[engine][head[engine] ^ load_index[engine][0]];
+      load_tile[engine]        <= entry_tile[engine][head[engine] ^ load_index[engine][0]];
+      load_from_result[engine] <= entry_from_result[engine][head[engine] ^ load_index[engine][0]];
+      store_context[engine]    <= entry_context[engine][head[engine]];
+      store_tile[engine]       <= entry_tile[engine][head[engine]];
+      store_residue[engine]    <= context_output_mode[entry_context[engine][head[engine]]];
     end
 
-  // acceptance
-  logic accept;
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      store_active[engine] <= !(rst || clear) && job_count[engine] != '0 && load_index[engine] != '0 &&
+                              !retire[engine];
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      engine_available[engine] = !flushing && 2'(job_count[engine]) + 2'(hold_valid && hold_engine == 3'(engine)) < 2'd2 &&
+                                 job_count[engine] != 2'd2;
+
+  // A job is taken into a holding register and enters its engine's table
+  // a clock later if there is room; a job for an engine number above five
+  // is dropped.
+  logic        hold_move;
   logic [ENGINES-1:0] accepted;
 
+  assign dma_job_ready = !hold_valid && !flushing && !rst;
+
   always_comb begin
-    dma_job_ready = !flushing && dma_job_engine < 3'(ENGINES) && job_count[dma_job_engine] != 2'd2;
-    accept = dma_job_valid && dma_job_ready;
+    hold_move = hold_valid && !flushing && (hold_engine >= 3'(ENGINES) || job_count[hold_engine] != 2'd2);
     accepted = '0;
-    if (accept)
-      accepted[dma_job_engine] = 1'b1;
+    if (hold_move && hold_engine < 3'(ENGINES))
+      accepted[hold_engine] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      hold_valid <= 1'b0;
+    else if (dma_job_valid && dma_job_ready)
+      hold_valid <= 1'b1;
+    else if (hold_move)
+      hold_valid <= 1'b0;
+    if (dma_job_valid && dma_job_ready) begin
+      hold_engine      <= dma_job_engine;
+      hold_context     <= dma_job_context;
+      hold_tile        <= dma_job_tile;
+      hold_from_result <= dma_job_from_result;
+    end
   end
 
   // commit: the oldest job of an engine is committed when every line of its
   // store is acknowledged and its completion record is there
   logic [ENGINES-1:0] commit_wanted;
   logic [2:0] commit_last, commit_pick;
-  logic       commit_found;
+  logic       commit_found, commit_go;
   logic [2:0] commit_engine_q;
-  logic [ENGINES-1:0] retire;
+
+  // The pick is followed by a clock that pops the completion record into a
+  // register, and the job retires in the clock after that if a record was
+  // really there.
+  logic        taken_valid;
+  completion_t taken_record;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++)
       commit_wanted[engine] = store_active[engine] && lines_acked[engine] == 7'(TILE_LINES) &&
                               engine_done_valid[engine] && !store_start[engine];
-    commit_found = 1'b0;
-    commit_pick = '0;
-    for (int offset = ENGINES; offset >= 1; offset--)
-      if (commit_wanted[(int'(commit_last) + offset) % ENGINES]) begin
-        commit_found = 1'b1;
-        commit_pick = 3'((int'(commit_last) + offset) % ENGINES);
-      end
-    if (flushing || commit_picking || dma_commit_valid)
-      commit_found = 1'b0;
+    commit_go = commit_found && !(flushing || commit_picking || commit_taking || dma_commit_valid);
 
     retire = '0;
-    if (commit_picking && engine_done_valid[commit_engine_q])
+    if (commit_taking && taken_valid)
       retire[commit_engine_q] = 1'b1;
   end
+
+  dma_round_robin #(.WIDTH(ENGINES)) commit_arbiter (
+    .request (commit_wanted),
+    .last    (commit_last),
+    .found   (commit_found),
+    .index   (commit_pick)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_picking   <= 1'b0;
+      commit_taking    <= 1'b0;
       commit_last      <= 3'(ENGINES - 1);
       dma_commit_valid <= 1'b0;
       for (int engine = 0; engine < ENGINES; engine++)
         engine_done_ready[engine] <= 1'b0;
     end else begin
-      commit_picking <= commit_found;
-      if (commit_found) begin
+      commit_picking <= commit_go;
+      commit_taking  <= commit_picking;
+      if (commit_go) begin
         commit_last     <= commit_pick;
         commit_engine_q <= commit_pick;
       end
       for (int engine = 0; engine < ENGINES; engine++)
-        engine_done_ready[engine] <= commit_found && commit_pick == 3'(engine);
+        engine_done_ready[engine] <= commit_go && commit_pick == 3'(engine);
       if (|retire)
         dma_commit_valid <= 1'b1;
       else if (dma_commit_ready)
@@ -213,11 +269,14 @@ module frame_dma
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    taken_valid  <= engine_done_valid[commit_engine_q] && !flushing;
+    taken_record <= engine_done[commit_engine_q];
     if (|retire) begin
-      dma_commit        <= engine_done[commit_engine_q];
+      dma_commit        <= taken_record;
       dma_commit_engine <= commit_engine_q;
     end
+  end
 
   // per-engine job state
   always_ff @(posedge clk) begin
@@ -237,9 +296,9 @@ module frame_dma
       end else begin
         if (accepted[engine]) begin
           entry_valid[engine][head[engine] ^ job_count[engine][0]]       <= 1'b1;
-          entry_context[engine][head[engine] ^ job_count[engine][0]]     <= dma_job_context;
-          entry_tile[engine][head[engine] ^ job_count[engine][0]]        <= dma_job_tile;
-          entry_from_result[engine][head[engine] ^ job_count[engine][0]] <= dma_job_from_result;
+          entry_context[engine][head[engine] ^ job_count[engine][0]]     <= hold_context;
+          entry_tile[engine][head[engine] ^ job_count[engine][0]]        <= hold_tile;
+          entry_from_result[engine][head[engine] ^ job_count[engine][0]] <= hold_from_result;
         end
         if (retire[engine])
           entry_valid[engine][head[engine]] <= 1'b0;
@@ -253,7 +312,8 @@ module frame_dma
           load_running[engine] <= 1'b1;
           load_start[engine]   <= 1'b1;
           job_pending[engine]  <= 1'b1;
-          engine_job[engine]   <= '{context_id: load_context[engine], tile: load_tile[engine]};
+          engine_job[engine]   <= '{context_id: entry_context[engine][head[engine] ^ load_index[engine][0]],
+                                    tile: entry_tile[engine][head[engine] ^ load_index[engine][0]]};
         end else if (job_pending[engine] && engine_job_ready[engine] && !flushing) begin
           job_pending[engine] <= 1'b0;
         end
@@ -287,7 +347,7 @@ module frame_dma
       context_transfers[context_index] <= '0;
       if (!rst) begin
         logic [3:0] held;
-        held = '0;
+        held = 4'(hold_valid && hold_context == 2'(context_index));
         for (int engine = 0; engine < ENGINES; engine++)
           for (int entry = 0; entry < 2; entry++)
             held = held + 4'(entry_valid[engine][entry] && entry_context[engine][entry] == 2'(context_index));
@@ -302,7 +362,8 @@ module frame_dma
       .rst                        (rst),
       .halt                       (flushing),
       .clear                      (clear),
-      .context_width              (context_width),
+      .context_words              (context_words),
+      .context_last_lanes         (context_last_lanes),
       .context_height             (context_height),
       .context_marker_mode        (context_marker_mode),
       .context_mask_buffer        (context_mask_buffer),
@@ -352,8 +413,10 @@ module frame_dma
     .rst                   (rst),
     .halt                  (flushing),
     .clear                 (clear),
-    .context_width         (context_width),
+    .context_words         (context_words),
+    .context_last_lanes    (context_last_lanes),
     .context_height        (context_height),
+    .context_last_line     (context_last_line),
     .context_marker_mode   (context_marker_mode),
     .context_marker_offset (context_marker_offset),
     .context_output_mode   (context_output_mode),

@@ -11,7 +11,7 @@ module marker_writer
   input  logic        clk,
   input  logic        rst,
 
-  // MARKER_LINE packets; the header fields hold for every beat of a packet
+  // MARKER_LINE packets; the header fields hold from the first beat shown
   input  logic        marker_valid,
   output logic        marker_ready,
   input  logic [15:0] marker_tag,
@@ -48,13 +48,14 @@ module marker_writer
 
   localparam int QUEUE_WORDS = 512;
   localparam int QUEUE_LIMIT = QUEUE_WORDS - 8;
-  localparam int BURST_DEPTH = 4;
+  localparam int BURST_DEPTH = 8;
   localparam int ACK_DEPTH   = 8;
   localparam int SKID_DEPTH  = 4;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PACKET_IDLE,
     PACKET_LOOKUP,
+    PACKET_FIELDS,
     PACKET_CHECK,
     PACKET_DATA
   } packet_state_t;
@@ -72,7 +73,6 @@ module marker_writer
   logic          packet_match;
   context_id_t   packet_context;
   logic          packet_ok;
-  logic [9:0]    packet_frame_words;
   logic [9:0]    packet_word;
   logic [10:0]   packet_line;
   buffer_id_t    packet_buffer;
@@ -81,48 +81,99 @@ module marker_writer
 
   logic beat;
   logic queue_room;
+  logic burst_room;
+  logic [9:0] write_pointer, read_pointer, closed_pointer;
 
-  assign marker_ready = packet_state == PACKET_DATA && queue_room && !burst_full && !rst;
-  assign beat = marker_valid && marker_ready;
+  // Input skid of two beats, so marker_ready leaves a register. The header
+  // of a packet is copied when its first beat shows and the lookup starts,
+  // while marker_ready is low, and no beat is taken before the packet is
+  // checked.
+  logic [15:0] header_tag, header_line, header_x, header_sequence;
+  logic [32:0] input_entry [2];
+  logic        input_head, input_tail;
+  logic [1:0]  input_count, input_count_next;
+  logic        accepting, accepting_next;
+  logic        input_push, input_valid, input_last;
+  logic [31:0] input_data;
 
-  // lookup and checks of the first beat
+  assign input_push  = marker_valid && marker_ready;
+  assign input_valid = input_count != '0;
+  assign {input_last, input_data} = input_entry[input_head];
+  assign beat = input_valid && packet_state == PACKET_DATA && queue_room && burst_room;
+
+  always_comb begin
+    input_count_next = input_count + 2'(input_push) - 2'(beat);
+    accepting_next   = accepting;
+    if (packet_state == PACKET_CHECK)
+      accepting_next = 1'b1;
+    else if (input_push && marker_last)
+      accepting_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_head   <= 1'b0;
+      input_tail   <= 1'b0;
+      input_count  <= '0;
+      accepting    <= 1'b0;
+      marker_ready <= 1'b0;
+    end else begin
+      if (input_push)
+        input_tail <= !input_tail;
+      if (beat)
+        input_head <= !input_head;
+      input_count  <= input_count_next;
+      accepting    <= accepting_next;
+      marker_ready <= accepting_next && input_count_next != 2'd2;
+    end
+    if (input_push)
+      input_entry[input_tail] <= {marker_last, marker_data};
+    if (packet_state == PACKET_IDLE) begin
+      header_tag      <= marker_tag;
+      header_line     <= marker_line;
+      header_x        <= marker_x;
+      header_sequence <= marker_sequence;
+    end
+  end
+
+  // Lookup and checks of the first beat, a step a clock: the context whose
+  // frame number is the tag, its fields, then the header against them.
   logic        match_found;
   context_id_t match_context;
   logic [9:0]  frame_words;
+  logic [11:0] frame_height;
+  logic [15:0] field_sequence;
+  logic [10:0] field_line;
+  logic [9:0]  field_word;
   logic        header_ok;
 
   always_comb begin
     match_found   = 1'b0;
     match_context = '0;
     for (int index = CONTEXTS - 1; index >= 0; index--)
-      if (context_marker_open[index] && context_frame[index] == marker_tag) begin
+      if (context_marker_open[index] && context_frame[index] == header_tag) begin
         match_found   = 1'b1;
         match_context = 2'(index);
       end
 
-    frame_words = context_width[packet_context][11:2] + 10'(context_width[packet_context][1:0] != 2'd0);
-    header_ok = marker_x[1:0] == 2'd0 && marker_x[15:2] < 14'(frame_words) &&
-                marker_line < 16'(context_height[packet_context]) &&
-                marker_line[10:0] == expected_line[packet_context] &&
-                marker_x[11:2] == expected_word[packet_context] && marker_x[15:12] == '0 &&
-                marker_sequence == expected_sequence[packet_context];
+    header_ok = header_x[1:0] == 2'd0 && header_x[15:2] < 14'(frame_words) &&
+                header_line < 16'(frame_height) && header_line[10:0] == field_line &&
+                header_x[11:2] == field_word && header_x[15:12] == '0 && header_sequence == field_sequence;
   end
 
-  // burst closing
+  // Burst closing. The count of words left in the line and the flags next
+  // to it stand in for compares on the input path; a closed burst is queued
+  // a clock later.
   logic        word_write;
-  logic        word_over;
   logic        burst_close;
   logic        line_complete;
-  logic [9:0]  word_next;
-  logic [6:0]  words_next;
+  logic [9:0]  words_left;
+  logic        line_full, one_left, burst_at_limit;
 
   always_comb begin
-    word_over  = packet_word >= packet_frame_words;
-    word_write = beat && packet_ok && !word_over;
-    word_next  = packet_word + 10'(word_write);
-    words_next = burst_words + 7'(word_write);
-    burst_close   = beat && words_next != '0 && (words_next == 7'd64 || marker_last);
-    line_complete = packet_ok && word_next == packet_frame_words;
+    word_write    = beat && packet_ok && !line_full;
+    burst_close   = beat && (word_write ? burst_at_limit || input_last : input_last && burst_words != '0);
+    line_complete = packet_ok && (word_write ? one_left : line_full);
   end
 
   typedef struct packed {
@@ -136,19 +187,28 @@ module marker_writer
   } burst_t;
 
   burst_t     burst_queue [BURST_DEPTH];
-  logic [1:0] burst_head, burst_tail;
-  logic [2:0] burst_count;
+  logic [2:0] burst_head, burst_tail;
+  logic [3:0] burst_count;
   logic       burst_push, burst_pop;
-  logic       burst_full;
+  burst_t     closed;
+  logic [9:0] closed_end;
 
-  assign burst_full = burst_count == 3'(BURST_DEPTH);
-  assign burst_push = burst_close;
-
+  // The room flag is a clock late and a burst goes in a clock after it
+  // closes, so the flag keeps half of the queue free.
   always_ff @(posedge clk)
+    burst_room <= !rst && burst_count < 4'(BURST_DEPTH / 2);
+
+  always_ff @(posedge clk) begin
+    burst_push <= burst_close && !rst;
+    if (burst_close) begin
+      closed     <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line, word: burst_first,
+                      last: word_write ? burst_words[5:0] : burst_words[5:0] - 6'd1,
+                      context_id: packet_context, line_end: input_last && line_complete};
+      closed_end <= write_pointer + 10'(word_write);
+    end
     if (burst_push)
-      burst_queue[burst_tail] <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line,
-                                   word: burst_first, last: 6'(words_next - 7'd1),
-                                   context_id: packet_context, line_end: marker_last && line_complete};
+      burst_queue[burst_tail] <= closed;
+  end
 
   // packet sequencer
   always_ff @(posedge clk) begin
@@ -157,33 +217,51 @@ module marker_writer
     end else begin
       case (packet_state)
         PACKET_IDLE:
-          if (marker_valid)
+          if (marker_valid && !accepting)
             packet_state <= PACKET_LOOKUP;
         PACKET_LOOKUP: begin
-          packet_state   <= PACKET_CHECK;
+          packet_state   <= PACKET_FIELDS;
           packet_match   <= match_found;
           packet_context <= match_context;
+        end
+        PACKET_FIELDS: begin
+          packet_state   <= PACKET_CHECK;
+          frame_words    <= context_width[packet_context][11:2] + 10'(context_width[packet_context][1:0] != 2'd0);
+          frame_height   <= context_height[packet_context];
+          field_sequence <= expected_sequence[packet_context];
+          field_line     <= expected_line[packet_context];
+          field_word     <= expected_word[packet_context];
+          packet_buffer  <= context_host_marker_buffer[packet_context];
         end
         PACKET_CHECK: begin
           packet_state       <= PACKET_DATA;
           packet_ok          <= packet_match && header_ok;
-          packet_frame_words <= frame_words;
-          packet_word        <= marker_x[11:2];
-          packet_line        <= marker_line[10:0];
-          packet_buffer      <= context_host_marker_buffer[packet_context];
+          words_left         <= frame_words - header_x[11:2];
+          line_full          <= frame_words <= header_x[11:2];
+          one_left           <= frame_words - header_x[11:2] == 10'd1;
+          burst_at_limit     <= 1'b0;
+          packet_word        <= header_x[11:2];
+          packet_line        <= header_line[10:0];
           burst_words        <= '0;
-          burst_first        <= marker_x[10:2];
+          burst_first        <= header_x[10:2];
         end
         default: begin
           if (beat) begin
-            packet_word <= word_next;
-            if (burst_close) begin
-              burst_words <= '0;
-              burst_first <= word_next[8:0];
-            end else begin
-              burst_words <= words_next;
+            if (word_write) begin
+              packet_word <= packet_word + 1'b1;
+              words_left  <= words_left - 1'b1;
+              line_full   <= one_left;
+              one_left    <= words_left == 10'd2;
             end
-            if (marker_last)
+            if (burst_close) begin
+              burst_words    <= '0;
+              burst_at_limit <= 1'b0;
+              burst_first    <= 9'(packet_word + 10'(word_write));
+            end else if (word_write) begin
+              burst_words    <= burst_words + 1'b1;
+              burst_at_limit <= burst_words == 7'd62;
+            end
+            if (input_last)
               packet_state <= PACKET_IDLE;
           end
         end
@@ -199,8 +277,8 @@ module marker_writer
 
   always_comb
     for (int index = 0; index < CONTEXTS; index++) begin
-      packet_end[index] = beat && marker_last && packet_match && packet_context == 2'(index);
-      packet_bad[index] = packet_end[index] && (!packet_ok || word_over);
+      packet_end[index] = beat && input_last && packet_match && packet_context == 2'(index);
+      packet_bad[index] = packet_end[index] && (!packet_ok || (line_full && beat));
     end
 
   always_ff @(posedge clk)
@@ -215,12 +293,12 @@ module marker_writer
         marker_gap[index]        <= 1'b0;
       end else begin
         if (packet_end[index]) begin
-          expected_sequence[index] <= marker_sequence + 1'b1;
+          expected_sequence[index] <= header_sequence + 1'b1;
           if (packet_ok && line_complete) begin
             expected_line[index] <= packet_line + 1'b1;
             expected_word[index] <= '0;
           end else if (packet_ok) begin
-            expected_word[index] <= word_next;
+            expected_word[index] <= packet_word + 10'(word_write);
           end
         end
         if (packet_bad[index])
@@ -242,7 +320,6 @@ module marker_writer
     end
 
   // word queue in block RAM
-  logic [9:0]  write_pointer, read_pointer, closed_pointer;
   logic [35:0] queue_read_data;
   logic        read_issue;
   logic [1:0]  read_flight;
@@ -252,7 +329,7 @@ module marker_writer
   logic        word_taken;
 
   assign word_taken   = wr_accept[0] || wr_accept[1];
-  assign skid_claimed = skid_count - 3'(word_taken) + 3'(read_flight[0]) + 3'(read_flight[1]);
+  assign skid_claimed = skid_count + 3'(read_flight[0]) + 3'(read_flight[1]);
   assign read_issue   = read_pointer != closed_pointer && skid_claimed < 3'(SKID_DEPTH);
 
   always_ff @(posedge clk)
@@ -262,8 +339,8 @@ module marker_writer
     .clk           (clk),
     .write_address (write_pointer[8:0]),
     .write_lanes   ({4{word_write}}),
-    .write_data    ({1'b0, marker_data[31:24], 1'b0, marker_data[23:16],
-                     1'b0, marker_data[15:8], 1'b0, marker_data[7:0]}),
+    .write_data    ({1'b0, input_data[31:24], 1'b0, input_data[23:16],
+                     1'b0, input_data[15:8], 1'b0, input_data[7:0]}),
     .read_address  (read_pointer[8:0]),
     .read_data     (queue_read_data)
   );
@@ -280,8 +357,8 @@ module marker_writer
     end else begin
       if (word_write)
         write_pointer <= write_pointer + 1'b1;
-      if (burst_close)
-        closed_pointer <= write_pointer + 10'(word_write);
+      if (burst_push)
+        closed_pointer <= closed_end;
       if (read_issue)
         read_pointer <= read_pointer + 1'b1;
       read_flight <= {read_flight[0], read_issue};
@@ -309,7 +386,16 @@ module marker_writer
   // still to be taken, and only with the skid full or holding every closed
   // word, which keeps a word waiting at every wr_accept.
   burst_t     burst_front;
+  burst_t     request;
+  logic       request_start;
   logic [9:0] pending_words;
+  logic [9:0] request_words;
+  logic       taken_seen;
+
+  // The words still to be taken are counted from registered copies: the
+  // count is never low, and at worst a clock late to reach zero.
+  always_ff @(posedge clk)
+    taken_seen <= word_taken && !rst;
   logic       pending_channel;
   logic       request_open;
   logic       data_ready;
@@ -317,31 +403,54 @@ module marker_writer
   logic [3:0] ack_count [2];
   logic       ack_full [2];
 
-  assign burst_front = burst_queue[burst_head];
-  assign data_ready  = skid_count == 3'(SKID_DEPTH) ||
-                       (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0);
-  assign handshake   = request_open && req_ready[burst_front.channel];
-  assign burst_pop   = handshake;
+  // The oldest burst is held in a register in front of the queue RAM.
+  logic       front_valid;
+  logic       front_load;
+  logic [3:0] stored_count;
+
+  assign front_load = stored_count != '0 && (!front_valid || request_start);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
+      front_valid <= 1'b0;
+    else if (front_load)
+      front_valid <= 1'b1;
+    else if (request_start)
+      front_valid <= 1'b0;
+    if (front_load)
+      burst_front <= burst_queue[burst_head];
+  end
+  assign data_ready  = skid_count == 3'(SKID_DEPTH) ||
+                       (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0);
+  assign handshake   = request_open && req_ready[request.channel];
+
+  // the request is copied out of the queue when it opens
+
+  assign request_start = !request_open && front_valid && data_ready && !ack_full[burst_front.channel] &&
+                         (pending_words == '0 || pending_channel == burst_front.channel);
+  assign burst_pop = front_load;
+
+  always_ff @(posedge clk) begin
+    if (rst)
       request_open <= 1'b0;
-    end else if (handshake) begin
+    else if (handshake)
       request_open <= 1'b0;
-    end else if (!request_open && burst_count != '0 && data_ready && !ack_full[burst_front.channel] &&
-                 (pending_words == '0 || pending_channel == burst_front.channel)) begin
+    else if (request_start)
       request_open <= 1'b1;
+    if (request_start) begin
+      request       <= burst_front;
+      request_words <= 10'(burst_front.last) + 10'd1;
     end
   end
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
-      req_valid[channel]  = request_open && burst_front.channel == 1'(channel);
+      req_valid[channel]  = request_open && request.channel == 1'(channel);
       req_write[channel]  = 1'b1;
-      req_buffer[channel] = burst_front.buffer;
-      req_line[channel]   = burst_front.line;
-      req_word[channel]   = burst_front.word;
-      req_last[channel]   = burst_front.last;
+      req_buffer[channel] = request.buffer;
+      req_line[channel]   = request.line;
+      req_word[channel]   = request.word;
+      req_last[channel]   = request.last;
     end
 
   always_ff @(posedge clk) begin
@@ -349,48 +458,56 @@ module marker_writer
       burst_head    <= '0;
       burst_tail    <= '0;
       burst_count   <= '0;
+      stored_count  <= '0;
       pending_words <= '0;
     end else begin
       if (burst_push)
         burst_tail <= burst_tail + 1'b1;
       if (burst_pop)
         burst_head <= burst_head + 1'b1;
-      burst_count   <= burst_count + 3'(burst_push) - 3'(burst_pop);
-      pending_words <= pending_words + (handshake ? 10'(burst_front.last) + 10'd1 : 10'd0) - 10'(word_taken);
+      burst_count   <= burst_count + 4'(burst_push) - 4'(request_start);
+      stored_count  <= stored_count + 4'(burst_push) - 4'(front_load);
+      pending_words <= pending_words + (handshake ? request_words : 10'd0) - 10'(taken_seen);
     end
     if (handshake)
-      pending_channel <= burst_front.channel;
+      pending_channel <= request.channel;
   end
 
-  // acknowledges, in request order per channel
+  // acknowledges, in request order per channel, taken a clock late
+  logic done_seen [2];
+
+  always_ff @(posedge clk)
+    for (int channel = 0; channel < 2; channel++)
+      done_seen[channel] <= wr_done[channel] && !rst;
+
   logic        ack_line_queue    [2][ACK_DEPTH];
   context_id_t ack_context_queue [2][ACK_DEPTH];
   logic [2:0]  ack_head [2], ack_tail [2];
 
   always_ff @(posedge clk)
     for (int channel = 0; channel < 2; channel++) begin
-      if (handshake && burst_front.channel == 1'(channel)) begin
-        ack_line_queue[channel][ack_tail[channel]]    <= burst_front.line_end;
-        ack_context_queue[channel][ack_tail[channel]] <= burst_front.context_id;
+      if (handshake && request.channel == 1'(channel)) begin
+        ack_line_queue[channel][ack_tail[channel]]    <= request.line_end;
+        ack_context_queue[channel][ack_tail[channel]] <= request.context_id;
       end
       if (rst) begin
         ack_head[channel]  <= '0;
         ack_tail[channel]  <= '0;
         ack_count[channel] <= '0;
       end else begin
-        if (handshake && burst_front.channel == 1'(channel))
+        if (handshake && request.channel == 1'(channel))
           ack_tail[channel] <= ack_tail[channel] + 1'b1;
-        if (wr_done[channel])
+        if (done_seen[channel])
           ack_head[channel] <= ack_head[channel] + 1'b1;
-        ack_count[channel] <= ack_count[channel] + 4'(handshake && burst_front.channel == 1'(channel)) -
-                              4'(wr_done[channel]);
+        ack_count[channel] <= ack_count[channel] + 4'(handshake && request.channel == 1'(channel)) -
+                              4'(done_seen[channel]);
       end
     end
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
       ack_full[channel]     = ack_count[channel] == 4'(ACK_DEPTH);
-      ack_valid[channel]    = wr_done[channel];
+      ack_valid[channel]    = done_seen[channel];
       ack_line_end[channel] = ack_line_queue[channel][ack_head[channel]];
       ack_context[channel]  = ack_context_queue[channel][ack_head[channel]];
     end
@@ -402,13 +519,13 @@ module marker_writer
       if (rst)
         outstanding[index] <= '0;
       else
-        outstanding[index] <= outstanding[index] + 6'(burst_push && packet_context == 2'(index)) -
+        outstanding[index] <= outstanding[index] + 6'(burst_push && closed.context_id == 2'(index)) -
                               6'(ack_valid[0] && ack_context[0] == 2'(index)) -
                               6'(ack_valid[1] && ack_context[1] == 2'(index));
 
   always_comb
     for (int index = 0; index < CONTEXTS; index++)
-      marker_busy[index] = outstanding[index] != '0 ||
+      marker_busy[index] = outstanding[index] != '0 || (burst_push && closed.context_id == 2'(index)) ||
                            (packet_state != PACKET_IDLE && packet_match && packet_context == 2'(index));
 
 endmodule
