@@ -98,9 +98,10 @@ module tile_scheduler
   localparam int FLAG_OVERDUE  = 6;
   localparam int FLAG_OVERRUN  = 7;
 
-  // Record of a frame in the tile RAM: status words 0 to 10 first, so the
-  // hand-off reads them in order. Slots 0 to 3 belong to the contexts,
-  // slot 4 to the latest dropped frame.
+  // Record of a frame in the tile RAM, in the order of the status words
+  // except the last two: word 10 holds the last pixel time and word 11 the
+  // processing time, which is sent as status word 10. Slots 0 to 3 belong
+  // to the contexts, slot 4 to the latest dropped frame.
   localparam logic [3:0] WORD_FLAGS       = 4'd0;
   localparam logic [3:0] WORD_WIDTH       = 4'd1;
   localparam logic [3:0] WORD_HEIGHT      = 4'd2;
@@ -108,12 +109,10 @@ module tile_scheduler
   localparam logic [3:0] WORD_OUTPUT_MODE = 4'd4;
   localparam logic [3:0] WORD_PASSES      = 4'd5;
   localparam logic [3:0] WORD_TILES       = 4'd6;
-  localparam logic [3:0] WORD_VISITS      = 4'd7;
-  localparam logic [3:0] WORD_REVISITS    = 4'd8;
-  localparam logic [3:0] WORD_OVERFLOWS   = 4'd9;
-  localparam logic [3:0] WORD_PROCESSING  = 4'd10;
-  localparam logic [3:0] WORD_LAST_PIXEL  = 4'd11;
+  localparam logic [3:0] WORD_LAST_PIXEL  = 4'd10;
+  localparam logic [3:0] WORD_PROCESSING  = 4'd11;
   localparam logic [3:0] WORD_FRAME       = 4'd12;
+  localparam logic [3:0] STATUS_LAST      = 4'd10;
   localparam logic [2:0] DROP_SLOT        = 3'd4;
 
   typedef enum logic [2:0] {
@@ -490,10 +489,12 @@ module tile_scheduler
 
   // Block RAMs. The tile RAM holds the rows {busy, visited} at {00, context,
   // row} and the records at {10, slot, word}; the dirty RAM holds the dirty
-  // rows at {00, context, row} and the free list at {1000, index}. Each has
+  // rows at {00, context, row} and the free list at {1000, index}, the ids
+  // in bits 20:16 apart from the dirty bits. Each has
   // a constant row outside every frame: visited, idle and clean.
-  localparam logic [8:0] TILE_OUTSIDE  = 9'h1FF;
-  localparam logic [8:0] DIRTY_OUTSIDE = 9'h1FF;
+  localparam logic [3:0] TILE_OUTSIDE_WORD = 4'd15;
+  localparam logic [8:0] TILE_OUTSIDE      = {2'b10, 3'd7, TILE_OUTSIDE_WORD};
+  localparam logic [8:0] DIRTY_OUTSIDE     = 9'h1FF;
 
   logic        tile_write;
   logic [8:0]  tile_write_address, tile_read_address;
@@ -503,6 +504,7 @@ module tile_scheduler
   logic        dirty_write, sequencer_dirty_write;
   logic [8:0]  dirty_write_address, dirty_read_address, sequencer_dirty_address;
   logic [15:0] dirty_write_data, sequencer_dirty_data;
+  buffer_id_t  dirty_write_id, sequencer_dirty_id, dirty_id;
   logic [35:0] dirty_read_word;
   logic [15:0] dirty_data;
   logic        row_write, field_write;
@@ -520,17 +522,18 @@ module tile_scheduler
     .clk           (clk),
     .write         (dirty_write),
     .write_address (dirty_write_address),
-    .write_data    ({20'd0, dirty_write_data}),
+    .write_data    ({15'd0, dirty_write_id, dirty_write_data}),
     .read_address  (dirty_read_address),
     .read_data     (dirty_read_word)
   );
 
   assign tile_data  = tile_read_word[31:0];
   assign dirty_data = dirty_read_word[15:0];
+  assign dirty_id   = dirty_read_word[20:16];
 
   // the spare bits of both RAMs are written as 0
   logic unused_bits;
-  assign unused_bits = ^{tile_read_word[35:32], dirty_read_word[35:16]};
+  assign unused_bits = ^{tile_read_word[35:32], dirty_read_word[35:21]};
 
   function automatic logic [8:0] row_address(input context_id_t c, input logic [4:0] row);
     return {2'b00, c, row};
@@ -548,7 +551,8 @@ module tile_scheduler
   assign release_push        = release_pending && !sequencer_dirty_write;
   assign dirty_write         = sequencer_dirty_write || release_push;
   assign dirty_write_address = release_push ? free_address(free_tail[4:0]) : sequencer_dirty_address;
-  assign dirty_write_data    = release_push ? 16'(release_id) : sequencer_dirty_data;
+  assign dirty_write_data    = sequencer_dirty_data;
+  assign dirty_write_id      = release_push ? release_id : sequencer_dirty_id;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -603,7 +607,7 @@ module tile_scheduler
   logic [5:0]  work_rows;
   logic [15:0] work_column_mask;
   logic [2:0]  record_slot;
-  logic [3:0]  record_last, field_word;
+  logic [3:0]  record_last;
   logic [8:0]  record_flags;
   logic [9:0]  record_tiles;
   logic        work_changed, check_pending;
@@ -628,12 +632,13 @@ module tile_scheduler
   // (time - tile data) and otherwise the time, for a frame end.
   logic [31:0] value;
   logic [15:0] addend;
-  logic        alu_sum, alu_age;
+  logic        alu_sum, alu_age, alu_hold;
   logic        over_bound, over_timeout;
 
   always_ff @(posedge clk) begin
-    value        <= (alu_sum ? tile_data : time_us) + (alu_sum ? 32'(addend) : alu_age ? ~tile_data : '0) +
-                    32'(alu_age);
+    if (!alu_hold)
+      value <= (alu_sum ? tile_data : time_us) + (alu_sum ? 32'(addend) : alu_age ? ~tile_data : '0) +
+               32'(alu_age);
     over_bound   <= value >= overdue_bound;
     over_timeout <= value >= marker_timeout;
   end
@@ -644,7 +649,7 @@ module tile_scheduler
   logic [31:0] record_field;
 
   always_comb
-    case (field_word)
+    case (step[3:0])
       WORD_FLAGS:       record_field = 32'(record_flags);
       WORD_WIDTH:       record_field = 32'(start_width);
       WORD_HEIGHT:      record_field = 32'(start_height);
@@ -652,7 +657,7 @@ module tile_scheduler
       WORD_OUTPUT_MODE: record_field = 32'(start_output_mode);
       WORD_TILES:       record_field = 32'(record_tiles);
       WORD_FRAME:       record_field = {1'b0, start_marker, start_mask, start_result, start_number};
-      4'd15:            record_field = 32'h0000_FFFF;
+      TILE_OUTSIDE_WORD: record_field = 32'h0000_FFFF;
       default:          record_field = '0;
     endcase
 
@@ -667,21 +672,26 @@ module tile_scheduler
   logic [15:0] column_bit, west_bit, east_bit;
   logic        row_above, row_below;
 
+  // the one-hot follows work_column a clock later, before its first use
+  always_ff @(posedge clk)
+    column_bit <= 16'd1 << work_column;
+
   always_comb begin
-    column_bit = 16'd1 << work_column;
-    west_bit   = column_bit >> 1;
-    east_bit   = (column_bit << 1) & work_column_mask;
-    row_above  = work_row != '0;
-    row_below  = 6'(work_row) + 6'd1 < work_rows;
+    west_bit  = column_bit >> 1;
+    east_bit  = (column_bit << 1) & work_column_mask;
+    row_above = work_row != '0;
+    row_below = 6'(work_row) + 6'd1 < work_rows;
   end
 
-  // visited bits of the row read west of, at and east of the work column, 0 outside the frame
-  logic [2:0]  row_neighbours;
+  // Visited bit of the row read at column work_column - 1 + neighbour_index,
+  // 0 outside the frame. A dispatch takes one bit a clock.
+  logic [1:0]  neighbour_index;
+  logic        row_neighbour;
   logic [17:0] row_padded;
 
   always_comb begin
-    row_padded     = {1'b0, tile_data[15:0] & work_column_mask, 1'b0};
-    row_neighbours = row_padded[{1'b0, work_column} +: 3];
+    row_padded    = {1'b0, tile_data[15:0] & work_column_mask, 1'b0};
+    row_neighbour = row_padded[5'(work_column) + 5'(neighbour_index)];
   end
 
   // Scan window: the rows above, at and below the row under test.
@@ -711,7 +721,7 @@ module tile_scheduler
   endfunction
 
   always_comb begin
-    first_mask = ~here_visited & here_dirty & ~here_busy & {here_visited[14:0], 1'b1} &
+    first_mask = ~here_visited & ~here_busy & {here_visited[14:0], 1'b1} &
                  {above_visited[14:0], 1'b1} & above_visited & {1'b1, above_visited[15:1]};
     if (!(6'(here_row) < gated_rows))
       first_mask = '0;
@@ -837,22 +847,47 @@ module tile_scheduler
 
   // sequencer outputs
 
+  // Both RAMs share one read row and one write row: work_row + offset - 1
+  // and work_row + offset - 3, the offset being the step, or in a dispatch
+  // the row being read. A scan and the clearing at start of frame run with
+  // work_row 0. Record words are addressed by the step, so each task enters
+  // at the step of the word it touches; a commit and a convergence write
+  // three steps after they read.
   logic [3:0] hand_word;
   logic [2:0] mark_flags;
+  logic [1:0] row_index;
+  logic [4:0] read_row, write_row;
+  logic       tile_row_read, dirty_row_read, record_write_late;
+
+  assign read_row  = work_row + (sequencer == DISPATCH ? 5'(row_index) : step[4:0]) - 5'd1;
+  assign write_row = work_row + (sequencer == DISPATCH ? 5'd3 : step[4:0]) - 5'd3;
+
+  always_comb begin
+    tile_row_read     = sequencer == SCAN_ROWS || sequencer == DISPATCH || (sequencer == COMMIT && step < 6'd3);
+    dirty_row_read    = sequencer == SCAN_ROWS || sequencer == DISPATCH || sequencer == COMMIT;
+    record_write_late = sequencer == COMMIT || sequencer == CONVERGE;
+
+    tile_read_address  = tile_row_read ? row_address(work_context, read_row) :
+                         record_address(record_slot, sequencer != HAND_STREAM ? step[3:0] :
+                                                     hand_word == STATUS_LAST ? WORD_PROCESSING : hand_word);
+    dirty_read_address = dirty_row_read ? row_address(work_context, read_row) : free_address(free_head[4:0]);
+    if (sequencer == SCAN_ROWS && scan_outside) begin
+      tile_read_address  = TILE_OUTSIDE;
+      dirty_read_address = DIRTY_OUTSIDE;
+    end
+  end
 
   always_comb begin
     tile_write              = 1'b0;
-    tile_write_address      = '0;
-    tile_read_address       = '0;
+    buffer_give_id          = hand_mask;
     sequencer_dirty_write   = 1'b0;
-    sequencer_dirty_address = free_address(free_tail[4:0]);
-    sequencer_dirty_data    = start_column_mask;
-    dirty_read_address      = free_address(free_head[4:0]);
+    sequencer_dirty_address = row_address(work_context, write_row);
+    sequencer_dirty_id      = hand_mask;
     row_write               = 1'b0;
     field_write             = 1'b0;
-    field_word              = step[3:0];
     alu_sum                 = 1'b0;
     alu_age                 = 1'b0;
+    alu_hold                = 1'b0;
     mark_flags              = '0;
 
     command_table     = 1'b0;
@@ -871,20 +906,17 @@ module tile_scheduler
     command_flags     = '0;
     buffer_take       = 1'b0;
     buffer_give       = 1'b0;
-    buffer_give_id    = hand_mask;
     dma_commit_ready  = 1'b0;
     check_start       = 1'b0;
 
     case (sequencer)
-      // free list and the outside rows
+      // free list, outside rows (record slot 7 at reset)
       INIT: begin
         sequencer_dirty_write   = 1'b1;
         sequencer_dirty_address = step == 6'd32 ? DIRTY_OUTSIDE : free_address(step[4:0]);
-        sequencer_dirty_data    = 16'(step[4:0]);
+        sequencer_dirty_id      = step[4:0];
         field_write             = 1'b1;
-        field_word              = 4'd15;
-        tile_write              = step == 6'd32;
-        tile_write_address      = TILE_OUTSIDE;
+        tile_write              = step == 6'(TILE_OUTSIDE_WORD);
       end
 
       IDLE:
@@ -901,33 +933,25 @@ module tile_scheduler
 
       // value holds the time of the clock before
       END_TIME: begin
-        command_end        = 1'b1;
-        command_context    = end_context;
-        command_abandon    = end_flags != '0;
-        command_flags      = end_flags;
-        tile_write         = 1'b1;
-        tile_write_address = record_address({1'b0, end_context}, WORD_LAST_PIXEL);
+        command_end     = 1'b1;
+        command_context = end_context;
+        command_abandon = end_flags != '0;
+        command_flags   = end_flags;
+        tile_write      = 1'b1;
       end
-
-      // the reservation's record names its host-marker buffer
-      START_CONTEXT:
-        tile_read_address = record_address({1'b0, index_of(reserved_contexts)}, WORD_FRAME);
 
       START_BUFFERS:
         buffer_take = step < 6'(buffers_needed);
 
       START_ROWS: begin
-        row_write               = 1'b1;
-        tile_write              = 1'b1;
-        tile_write_address      = row_address(work_context, step[4:0]);
-        sequencer_dirty_write   = 1'b1;
-        sequencer_dirty_address = row_address(work_context, step[4:0]);
+        row_write             = step >= 6'd3;
+        tile_write            = step >= 6'd3;
+        sequencer_dirty_write = step >= 6'd3;
       end
 
       RECORD: begin
-        field_write        = 1'b1;
-        tile_write         = 1'b1;
-        tile_write_address = record_address(record_slot, step[3:0]);
+        field_write = 1'b1;
+        tile_write  = 1'b1;
       end
 
       ANSWER:
@@ -937,14 +961,12 @@ module tile_scheduler
         end
 
       RESERVE: begin
-        buffer_take = step == 6'd0;
-        if (step == 6'd3) begin
-          command_table      = 1'b1;
-          command_reserve    = 1'b1;
-          field_write        = 1'b1;
-          field_word         = WORD_FRAME;
-          tile_write         = 1'b1;
-          tile_write_address = record_address({1'b0, work_context}, WORD_FRAME);
+        buffer_take = step == 6'd9;
+        if (step == 6'(WORD_FRAME)) begin
+          command_table   = 1'b1;
+          command_reserve = 1'b1;
+          field_write     = 1'b1;
+          tile_write      = 1'b1;
         end
       end
 
@@ -952,126 +974,58 @@ module tile_scheduler
         if (!commit_live) begin
           command_busy_down = 1'b1;
         end else begin
+          // marks west of, at and east of the column in rows r - 1, r, r + 1
           case (step)
-            6'd0: begin
-              tile_read_address  = row_address(work_context, work_row);
-              dirty_read_address = row_address(work_context, work_row - 5'd1);
-            end
-            6'd1: dirty_read_address = row_address(work_context, work_row);
             6'd2: begin
-              dirty_read_address      = row_address(work_context, work_row + 5'd1);
-              row_write               = 1'b1;
-              tile_write              = 1'b1;
-              tile_write_address      = row_address(work_context, work_row);
-              sequencer_dirty_write   = row_above;
-              sequencer_dirty_address = row_address(work_context, work_row - 5'd1);
-              mark_flags              = {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
+              sequencer_dirty_write = row_above;
+              mark_flags            = {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
             end
             6'd3: begin
-              tile_read_address       = record_address({1'b0, work_context}, WORD_PASSES);
-              sequencer_dirty_write   = 1'b1;
-              sequencer_dirty_address = row_address(work_context, work_row);
-              mark_flags              = {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
+              sequencer_dirty_write = 1'b1;
+              row_write             = 1'b1;
+              tile_write            = 1'b1;
+              mark_flags            = {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
             end
             6'd4: begin
-              tile_read_address       = record_address({1'b0, work_context}, WORD_VISITS);
-              sequencer_dirty_write   = row_below;
-              sequencer_dirty_address = row_address(work_context, work_row + 5'd1);
-              mark_flags              = {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
-            end
-            6'd5: tile_read_address = record_address({1'b0, work_context}, WORD_REVISITS);
-            6'd6: begin
-              tile_read_address  = record_address({1'b0, work_context}, WORD_OVERFLOWS);
-              tile_write         = 1'b1;
-              tile_write_address = record_address({1'b0, work_context}, WORD_PASSES);
-            end
-            6'd7: begin
-              tile_write         = 1'b1;
-              tile_write_address = record_address({1'b0, work_context}, WORD_VISITS);
-            end
-            6'd8: begin
-              tile_write         = 1'b1;
-              tile_write_address = record_address({1'b0, work_context}, WORD_REVISITS);
-            end
-            6'd9: begin
-              tile_write         = 1'b1;
-              tile_write_address = record_address({1'b0, work_context}, WORD_OVERFLOWS);
-              command_busy_down  = 1'b1;
+              sequencer_dirty_write = row_below;
+              mark_flags            = {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
             end
             default: ;
           endcase
-          // marks west of, at and east of the column
-          sequencer_dirty_data = dirty_data | (mark_flags[0] ? west_bit : '0) | (mark_flags[1] ? column_bit : '0) |
-                                 (mark_flags[2] ? east_bit : '0);
-          alu_sum = 1'b1;
+          // words 5 to 9 (passes, tiles, visits, revisits, overflows) with
+          // their addends
+          tile_write        = tile_write || step >= 6'(WORD_PASSES) + 6'd3;
+          alu_sum           = 1'b1;
+          command_busy_down = step == 6'd12;
         end
 
-      SCAN_ROWS: begin
-        tile_read_address  = scan_outside ? TILE_OUTSIDE : row_address(work_context, step[4:0] - 5'd1);
-        dirty_read_address = scan_outside ? DIRTY_OUTSIDE : row_address(work_context, step[4:0] - 5'd1);
-      end
-
       DISPATCH:
-        case (step)
-          6'd0: tile_read_address = row_address(work_context, work_row - 5'd1);
-          6'd1: begin
-            tile_read_address  = row_address(work_context, work_row);
-            dirty_read_address = row_address(work_context, work_row);
-          end
-          6'd2: tile_read_address = row_address(work_context, work_row + 5'd1);
-          6'd3: begin
-            row_write               = 1'b1;
-            tile_write              = 1'b1;
-            tile_write_address      = row_address(work_context, work_row);
-            sequencer_dirty_write   = 1'b1;
-            sequencer_dirty_address = row_address(work_context, work_row);
-            sequencer_dirty_data    = dirty_data & ~column_bit;
-            command_busy_up         = 1'b1;
-          end
-          default: ;
-        endcase
+        if (step == 6'd6) begin
+          row_write             = 1'b1;
+          tile_write            = 1'b1;
+          sequencer_dirty_write = 1'b1;
+          command_busy_up       = 1'b1;
+        end
 
-      // age = time - last pixel, in value from step 3, compared from step 4
+      // age = time - last pixel from step 13, held for its write at 14
       CONVERGE: begin
-        alu_age = 1'b1;
-        case (step)
-          6'd0: tile_read_address = record_address({1'b0, work_context}, WORD_LAST_PIXEL);
-          6'd3: begin
-            tile_write         = 1'b1;
-            tile_write_address = record_address({1'b0, work_context}, WORD_PROCESSING);
-          end
-          6'd4: begin
-            command_converge = 1'b1;
-            command_overdue  = over_bound && !overdue[work_context];
-          end
-          default: ;
-        endcase
+        alu_age  = 1'b1;
+        alu_hold = step == 6'd13;
+        if (step == 6'd14) begin
+          tile_write       = 1'b1;
+          command_converge = 1'b1;
+          command_overdue  = over_bound && !overdue[work_context];
+        end
       end
 
       CHECK: begin
         alu_age = 1'b1;
-        if (step == 6'd0)
-          tile_read_address = record_address({1'b0, work_context}, WORD_LAST_PIXEL);
-        if (step == 6'd4) begin
+        if (step == 6'd14) begin
           command_overdue = check_late;
           command_abandon = check_flags != '0;
           command_flags   = check_flags;
         end
       end
-
-      HAND_FIELDS:
-        case (step)
-          6'd0: tile_read_address = record_address(record_slot, WORD_FRAME);
-          6'd1: tile_read_address = record_address(record_slot, WORD_LAST_PIXEL);
-          6'd2: tile_read_address = record_address(record_slot, WORD_WIDTH);
-          6'd3: tile_read_address = record_address(record_slot, WORD_HEIGHT);
-          6'd4: tile_read_address = record_address(record_slot, WORD_OUTPUT_MODE);
-          6'd5: tile_read_address = record_address(record_slot, WORD_FLAGS);
-          default: ;
-        endcase
-
-      HAND_STREAM:
-        tile_read_address = record_address(record_slot, hand_word);
 
       HAND_FREE:
         if (!hand_drop)
@@ -1096,16 +1050,24 @@ module tile_scheduler
     endcase
 
     if (buffer_give) begin
-      sequencer_dirty_write = 1'b1;
-      sequencer_dirty_data  = 16'(buffer_give_id);
+      sequencer_dirty_write   = 1'b1;
+      sequencer_dirty_address = free_address(free_tail[4:0]);
+      sequencer_dirty_id      = buffer_give_id;
     end
+    tile_write_address = row_write ? row_address(work_context, write_row) :
+                         record_address(record_slot, record_write_late ? step[3:0] - 4'd3 : step[3:0]);
   end
 
+  // row data: start of frame, commit, dispatch; dirty data: start of frame (0), commit, dispatch
   always_comb begin
     tile_row_data   = sequencer == COMMIT   ? {tile_data[31:16] & ~column_bit, tile_data[15:0] | column_bit} :
                       sequencer == DISPATCH ? {tile_data[31:16] | column_bit, tile_data[15:0]} :
                                               {16'd0, ~start_column_mask};
     tile_write_data = row_write ? tile_row_data : field_write ? record_field : value;
+    sequencer_dirty_data = sequencer == DISPATCH ? dirty_data & ~column_bit :
+                           sequencer == COMMIT   ? dirty_data | (mark_flags[0] ? west_bit : '0) |
+                                                   (mark_flags[1] ? column_bit : '0) | (mark_flags[2] ? east_bit : '0) :
+                                                   '0;
   end
 
   assign commit_taken = dma_commit_valid && dma_commit_ready;
@@ -1169,6 +1131,7 @@ module tile_scheduler
     if (rst) begin
       sequencer         <= INIT;
       step              <= '0;
+      record_slot       <= 3'd7;
       start_request     <= 1'b0;
       end_pending       <= 1'b0;
       check_pending     <= 1'b0;
@@ -1188,11 +1151,18 @@ module tile_scheduler
         IDLE: begin
           step <= '0;
           case (idle_task)
-            TASK_END:
-              sequencer <= END_TIME;
-            TASK_START:
-              sequencer <= START_CONTEXT;
+            TASK_END: begin
+              record_slot <= {1'b0, end_context};
+              step        <= 6'(WORD_LAST_PIXEL);
+              sequencer   <= END_TIME;
+            end
+            TASK_START: begin
+              record_slot <= {1'b0, index_of(reserved_contexts)};
+              step        <= 6'(WORD_FRAME);
+              sequencer   <= START_CONTEXT;
+            end
             TASK_COMMIT: begin
+              record_slot      <= {1'b0, dma_commit.context_id};
               work_context     <= dma_commit.context_id;
               work_row         <= dma_commit.tile.row;
               work_column      <= dma_commit.tile.column;
@@ -1224,7 +1194,9 @@ module tile_scheduler
             TASK_CANCEL:
               reservation_stale <= 1'b0;
             TASK_RESERVE: begin
+              record_slot  <= {1'b0, index_of(oldest(free_contexts, older))};
               work_context <= index_of(oldest(free_contexts, older));
+              step         <= 6'd9;
               sequencer    <= RESERVE;
             end
             TASK_CHECK: begin
@@ -1232,7 +1204,9 @@ module tile_scheduler
               check_engine  <= engine_pending;
               check_camera  <= camera_pending;
               check_receive <= receive_pending;
+              record_slot   <= '0;
               work_context  <= '0;
+              step          <= 6'(WORD_LAST_PIXEL);
               sequencer     <= CHECK;
             end
             TASK_SCAN: begin
@@ -1253,6 +1227,7 @@ module tile_scheduler
         // Start of frame: context, buffers, tile rows and record, then the
         // answer, so the copy of the registers holds for all of it.
         START_CONTEXT: begin
+          work_row       <= '0;
           start_reserved <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST;
           start_bad      <= start_geometry_bad;
           work_context   <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST ?
@@ -1273,9 +1248,9 @@ module tile_scheduler
           if (step == 6'd1 && start_reserved)
             start_marker <= tile_data[30:26];
           case (step)
-            6'd2:    start_mask   <= dirty_data[4:0];
-            6'd3:    start_result <= dirty_data[4:0];
-            6'd4:    start_marker <= dirty_data[4:0];
+            6'd2:    start_mask   <= dirty_id;
+            6'd3:    start_result <= dirty_id;
+            6'd4:    start_marker <= dirty_id;
             default: ;
           endcase
           if (step == 6'(buffers_needed) + 6'd1) begin
@@ -1286,9 +1261,9 @@ module tile_scheduler
         end
 
         START_ROWS: begin
-          if (6'(step[4:0]) < start_rows)
+          if (step >= 6'd3 && 6'(write_row) < start_rows)
             record_tiles <= record_tiles + 10'(start_columns);
-          if (step == 6'd31) begin
+          if (step == 6'd34) begin
             record_slot    <= {1'b0, work_context};
             record_flags   <= '0;
             record_last    <= WORD_FRAME;
@@ -1337,23 +1312,24 @@ module tile_scheduler
         end
 
         RESERVE: begin
-          if (step == 6'd2)
-            start_marker <= dirty_data[4:0];
-          if (step == 6'd3)
+          if (step == 6'd11)
+            start_marker <= dirty_id;
+          if (step == 6'(WORD_FRAME))
             sequencer <= IDLE;
         end
 
         // commit: visited, dirty marks and busy in the rows, then the sums
         COMMIT: begin
-          if (step == 6'd2)
+          if (step == 6'd3)
             was_visited <= tile_data[{1'b0, work_column}];
           case (step)
-            6'd4:    addend <= 16'(commit_passes);
-            6'd5:    addend <= 16'd1;
-            6'd6:    addend <= 16'(was_visited);
+            6'd6:    addend <= 16'(commit_passes);
+            6'd7:    addend <= '0;
+            6'd8:    addend <= 16'd1;
+            6'd9:    addend <= 16'(was_visited);
             default: addend <= commit_overflows;
           endcase
-          if (!commit_live || step == 6'd9) begin
+          if (!commit_live || step == 6'd12) begin
             work_changed <= 1'b1;
             sequencer    <= IDLE;
           end
@@ -1365,6 +1341,7 @@ module tile_scheduler
           if (scan_pick == '0) begin
             sequencer <= IDLE;
           end else begin
+            record_slot  <= {1'b0, index_of(scan_pick)};
             work_context <= index_of(scan_pick);
             scanned      <= scanned | scan_pick;
             sequencer    <= SCAN_SETUP;
@@ -1377,6 +1354,7 @@ module tile_scheduler
           if (step == 6'd0) begin
             logic [11:0] lines;
             lines            = marker_lines[work_context];
+            work_row         <= '0;
             work_rows        <= tile_rows[work_context];
             work_column_mask <= context_column_mask;
             scan_all_in      <= marker_complete[work_context];
@@ -1397,6 +1375,7 @@ module tile_scheduler
         // visited, none dirty (a dirty tile is a candidate) or busy.
         SCAN_END: begin
           step <= '0;
+          row_index <= '0;
           if (engine_found && found_class != '0) begin
             dma_job_engine <= engine_pick;
             work_row       <= found_row;
@@ -1404,19 +1383,22 @@ module tile_scheduler
             sequencer      <= DISPATCH;
           end else if (found_class == '0 && !unvisited_seen && scan_all_in && state[work_context] == ACTIVE &&
                        !capturing[work_context] && busy_count[work_context] == '0) begin
+            step      <= 6'(WORD_LAST_PIXEL);
             sequencer <= CONVERGE;
           end else begin
             sequencer <= SCAN_PICK;
           end
         end
 
-        // busy set and dirty cleared, halo sources from the visited bits
+        // halo sources from the visited bits, NW first
         DISPATCH: begin
-          // rows r - 1, r and r + 1 arrive in turn, from step 2
+          neighbour_index <= neighbour_index == 2'd2 || step < 6'd2 ? 2'd0 : neighbour_index + 2'd1;
+          if (step == 6'd2 || step == 6'd5)
+            row_index <= row_index + 2'd1;
           if (step >= 6'd2)
-            dma_job_from_result <= {(step == 6'd2 && !row_above) || (step == 6'd4 && !row_below) ? 3'd0 :
-                                    row_neighbours, dma_job_from_result[8:3]};
-          if (step == 6'd4) begin
+            dma_job_from_result <= {row_neighbour && !(step < 6'd5 && !row_above) && !(step >= 6'd8 && !row_below),
+                                    dma_job_from_result[8:1]};
+          if (step == 6'd10) begin
             dma_job_valid   <= 1'b1;
             dma_job_context <= work_context;
             dma_job_tile    <= '{row: work_row, column: work_column};
@@ -1435,14 +1417,15 @@ module tile_scheduler
           end
 
         CONVERGE:
-          if (step == 6'd4) begin
+          if (step == 6'd14) begin
             work_changed <= 1'b1;
             sequencer    <= IDLE;
           end
 
         CHECK:
-          if (step == 6'd4) begin
-            step         <= '0;
+          if (step == 6'd14) begin
+            step         <= 6'(WORD_LAST_PIXEL);
+            record_slot  <= {1'b0, work_context + 2'd1};
             work_context <= work_context + 2'd1;
             if (work_context == 2'(CONTEXTS - 1)) begin
               work_changed <= 1'b1;
@@ -1451,23 +1434,24 @@ module tile_scheduler
           end
 
         // hand-off: held fields, then the status words
+        // words 0 to 12 in order, each seen two clocks after its read
         HAND_FIELDS: begin
           case (step)
-            6'd2: begin
+            6'd2:  report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
+            6'd3:  report_width           <= tile_data[11:0];
+            6'd4:  report_height          <= tile_data[11:0];
+            6'd6:  report_residue         <= tile_data[0];
+            6'd12: report_last_pixel_time <= tile_data;
+            6'd14: begin
               report_number <= tile_data[15:0];
               report_buffer <= tile_data[20:16];
               hand_mask     <= tile_data[25:21];
               hand_marker   <= tile_data[30:26];
             end
-            6'd3: report_last_pixel_time <= tile_data;
-            6'd4: report_width           <= tile_data[11:0];
-            6'd5: report_height          <= tile_data[11:0];
-            6'd6: report_residue         <= tile_data[0];
-            6'd7: report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
             default: ;
           endcase
           hand_word <= '0;
-          if (step == 6'd7) begin
+          if (step == 6'd14) begin
             step      <= '0;
             sequencer <= hand_silent ? HAND_FREE : HAND_STREAM;
           end
@@ -1478,14 +1462,14 @@ module tile_scheduler
           if (step == 6'd2) begin
             report_valid       <= 1'b1;
             report_status_word <= tile_data;
-            report_status_last <= hand_word == WORD_PROCESSING;
+            report_status_last <= hand_word == STATUS_LAST;
           end else if (step == 6'd3) begin
             step <= step;
             if (report_valid && report_ready) begin
               report_valid <= 1'b0;
               step         <= '0;
               hand_word    <= hand_word + 4'd1;
-              if (hand_word == WORD_PROCESSING)
+              if (hand_word == STATUS_LAST)
                 sequencer <= HAND_FREE;
             end
           end
@@ -1524,7 +1508,7 @@ module tile_scheduler
       assert (!(frame_start && start_request)) else $error("frame start before the last one was answered");
       assert (!(line_done && !(capture_active && capture_context == line_done_context)))
         else $error("line of a context that is not being captured");
-      assert (!(sequencer == COMMIT && commit_live && step == 6'd2 && !tile_data[16 + {1'b0, work_column}]))
+      assert (!(sequencer == COMMIT && commit_live && step == 6'd3 && !tile_data[16 + {1'b0, work_column}]))
         else $error("commit of a tile that is not busy");
     end
 `endif
