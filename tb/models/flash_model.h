@@ -24,7 +24,7 @@ struct FlashConfig {
   uint64_t output_delay_ps = 6000;   // SCK falling to data out
 
   bool quad_enabled = true;          // 0x6B allowed
-  std::array<uint8_t, 3> jedec_id = {0x9D, 0x60, 0x18};
+  std::array<uint8_t, 3> jedec_id = {0x00, 0x40, 0x18};   // made up for the model
   size_t max_error_records = 200;
 };
 

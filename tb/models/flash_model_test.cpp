@@ -175,7 +175,7 @@ int main() {
     FlashModel flash(short_times());
     Master spi(flash);
     std::vector<uint8_t> id = spi.transfer({0x9F}, 3);
-    expect(id == std::vector<uint8_t>({0x9D, 0x60, 0x18}), "JEDEC id %02X %02X %02X", id[0], id[1], id[2]);
+    expect(id == std::vector<uint8_t>({0x00, 0x40, 0x18}), "JEDEC id %02X %02X %02X", id[0], id[1], id[2]);
     expect(spi.status() == 0, "status 0x%02X after power-up", spi.status());
     spi.write_enable();
     expect(spi.status() == 0x02, "status 0x%02X after write enable", spi.status());

@@ -605,6 +605,26 @@ void PhyHostModel::finish_frame() {
   while (frames.size() > config.frame_history) frames.pop_front();
 }
 
+LineUse PhyHostModel::line_use(size_t first, size_t end) const {
+  LineUse use;
+  end = std::min(end, frames.size());
+  if (first >= end) return use;
+  use.frames = end - first;
+  for (size_t i = first; i < end; i++) {
+    use.busy_bytes += frames[i].symbols;
+    if (i == first) continue;
+    int64_t gap = frames[i].gap_before;
+    if (use.smallest_gap < 0 || gap < use.smallest_gap) use.smallest_gap = gap;
+    if (gap > use.largest_gap) use.largest_gap = gap;
+  }
+  // a byte takes 8 ns at 1000 Mb/s
+  use.span_bytes = static_cast<double>(frames[end - 1].end_time - frames[first].start_time) / 8000.0 + 1;
+  use.occupancy = static_cast<double>(use.busy_bytes) / use.span_bytes;
+  use.ideal = static_cast<double>(use.busy_bytes) /
+              static_cast<double>(use.busy_bytes + static_cast<uint64_t>(config.minimum_gap) * (use.frames - 1));
+  return use;
+}
+
 void PhyHostModel::decode(DeviceFrame& frame) {
   const std::vector<uint8_t>& bytes = frame.bytes;
   uint16_t type = get16(bytes, 12);

@@ -155,6 +155,16 @@ struct ResultFrame {
   std::vector<std::string> problems;
 };
 
+// Use of the line by a run of device frames
+struct LineUse {
+  size_t frames = 0;
+  uint64_t busy_bytes = 0;          // bytes with TX_EN, preamble and FCS included
+  double span_bytes = 0;            // first byte of the first frame to the last byte of the last
+  int64_t smallest_gap = -1, largest_gap = -1;
+  double occupancy = 0;             // busy_bytes / span_bytes
+  double ideal = 0;                 // busy_bytes / (busy_bytes + least gap x (frames - 1))
+};
+
 struct PhyConfig {
   // receive side: the PHY clock, and RXC delayed against RXD and RX_CTL
   uint64_t rx_period_ps = 8000;
@@ -253,6 +263,7 @@ public:
     int64_t minimum_gap = -1;
   };
   const LineStatistics& statistics() const { return line_stats; }
+  LineUse line_use(size_t first, size_t end) const;   // frames[first, end)
 
   // link and management
   void set_partner(bool present);

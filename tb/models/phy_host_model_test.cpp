@@ -381,6 +381,22 @@ int main() {
     expect(harness.model.statistics().good == 2 && harness.model.statistics().minimum_gap == 12,
            "statistics: %llu good, gap %lld", static_cast<unsigned long long>(harness.model.statistics().good),
            static_cast<long long>(harness.model.statistics().minimum_gap));
+    LineUse use = harness.model.line_use(0, 2);
+    expect(use.frames == 2 && use.busy_bytes == 72 + 78 && use.smallest_gap == 12 &&
+               use.occupancy > use.ideal - 1e-9 && use.occupancy < use.ideal + 1e-9,
+           "line use: %zu frames, %llu bytes, gap %lld, occupancy %.4f, ideal %.4f", use.frames,
+           static_cast<unsigned long long>(use.busy_bytes), static_cast<long long>(use.smallest_gap), use.occupancy,
+           use.ideal);
+    FrameShape spaced;
+    spaced.gap = 30;
+    size_t first = harness.model.frames.size();
+    send_frame(harness, build_arp(DEVICE, HOST.ip, 2, HOST.mac, HOST.mac), spaced);
+    send_frame(harness, build_arp(DEVICE, HOST.ip, 2, HOST.mac, HOST.mac));
+    harness.idle_symbols(4);
+    use = harness.model.line_use(first, first + 2);
+    expect(use.largest_gap == 30 && use.occupancy < use.ideal - 0.05, "spaced frames: gap %lld, occupancy %.4f",
+           static_cast<long long>(use.largest_gap), use.occupancy);
+    harness.model.arp_messages.clear();
   });
 
   run("result frames reassembled by number and sequence", [] {

@@ -1656,29 +1656,19 @@ void result_stream(Bench& bench) {
   for (uint16_t number : {20, 21, 22}) bench.check_result_frame(number, HOST_B);
 
   // line rate: back to back with the least gap, occupancy as the ideal
-  std::vector<const DeviceFrame*> burst;
-  for (size_t i = first; i < bench.phy.frames.size(); i++)
-    if (bench.phy.frames[i].bytes.size() > 1000 || !burst.empty()) burst.push_back(&bench.phy.frames[i]);
-  if (!bench.expect("result.gap", burst.size() == 35, "%zu result and status packets on the line, 35 sent",
-                    burst.size()))
+  size_t start = first;
+  while (start < bench.phy.frames.size() && bench.phy.frames[start].bytes.size() <= 1000) start++;
+  LineUse use = bench.phy.line_use(start, bench.phy.frames.size());
+  if (!bench.expect("result.gap", use.frames == 35, "%zu result and status packets on the line, 35 sent", use.frames))
     return;
   int64_t wanted_gap = bench.corrupt("result.gap") ? 11 : 12;
-  int64_t largest = 0;
-  uint64_t busy = 0;
-  for (size_t i = 0; i < burst.size(); i++) {
-    busy += burst[i]->symbols;
-    if (i) largest = std::max(largest, burst[i]->gap_before);
-  }
-  bench.expect("result.gap", largest == wanted_gap, "largest gap inside the burst %lld bytes, %lld expected",
-               static_cast<long long>(largest), static_cast<long long>(wanted_gap));
-  double span = static_cast<double>(burst.back()->end_time - burst.front()->start_time) / SYMBOL_PS + 1;
-  double occupancy = busy / span;
-  double ideal = static_cast<double>(busy) / static_cast<double>(busy + 12 * (burst.size() - 1));
-  if (bench.corrupt("result.occupancy")) ideal = 1.0;
+  bench.expect("result.gap", use.largest_gap == wanted_gap, "largest gap inside the burst %lld bytes, %lld expected",
+               static_cast<long long>(use.largest_gap), static_cast<long long>(wanted_gap));
+  double occupancy = use.occupancy, ideal = bench.corrupt("result.occupancy") ? 1.0 : use.ideal;
   std::printf("  result burst: %zu packets, %llu bytes with preamble and FCS in %.0f byte times, occupancy %.4f "
               "(ideal %.4f), %.1f Mb/s of pixels\n",
-              burst.size(), static_cast<unsigned long long>(busy), span, occupancy, ideal,
-              (1024.0 * 16 + 2048.0 * 8) * 8 / (span * 8.0) * 1000.0);
+              use.frames, static_cast<unsigned long long>(use.busy_bytes), use.span_bytes, occupancy, use.ideal,
+              (1024.0 * 16 + 2048.0 * 8) * 8 / (use.span_bytes * 8.0) * 1000.0);
   bench.expect("result.occupancy", occupancy >= ideal - 0.0005, "occupancy %.4f, ideal %.4f", occupancy, ideal);
 }
 
