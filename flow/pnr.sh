@@ -13,6 +13,7 @@ status=0
 # its report, so the summary below runs in either case.
 nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
   --json $impl/mr_top.json --lpf constraints/mr_top.lpf \
+  --pre-place flow/floorplan.py \
   --placer static --seed "$seed" \
   --textcfg $impl/mr_top-seed$seed.config \
   --report $impl/report-seed$seed.json \
