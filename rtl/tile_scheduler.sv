@@ -174,14 +174,39 @@ module tile_scheduler
   logic [15:0] start_column_mask;
   logic        start_geometry_bad;
 
-  always_comb begin
-    start_columns = start_width[11:7] + 5'(start_width[6:0] != '0);
-    start_rows    = 6'({1'b0, start_height[11:6]} + 7'(start_height[5:0] != '0));
-    for (int column = 0; column < 16; column++)
-      start_column_mask[column] = 5'(column) < start_columns;
-    start_geometry_bad = start_width[1:0] != '0 || start_width[11:3] == '0 ||
-                         (start_width[11] && start_width[10:0] != '0) || start_height[11:1] == '0 ||
-                         (start_height[11] && start_height[10:0] != '0);
+  function automatic logic [15:0] column_mask(input logic [4:0] columns);
+    logic [15:0] mask;
+    case (columns)
+      5'd0:    mask = 16'h0000;
+      5'd1:    mask = 16'h0001;
+      5'd2:    mask = 16'h0003;
+      5'd3:    mask = 16'h0007;
+      5'd4:    mask = 16'h000F;
+      5'd5:    mask = 16'h001F;
+      5'd6:    mask = 16'h003F;
+      5'd7:    mask = 16'h007F;
+      5'd8:    mask = 16'h00FF;
+      5'd9:    mask = 16'h01FF;
+      5'd10:   mask = 16'h03FF;
+      5'd11:   mask = 16'h07FF;
+      5'd12:   mask = 16'h0FFF;
+      5'd13:   mask = 16'h1FFF;
+      5'd14:   mask = 16'h3FFF;
+      5'd15:   mask = 16'h7FFF;
+      default: mask = 16'hFFFF;
+    endcase
+    return mask;
+  endfunction
+
+  // Derived a clock after the copy, which holds for the whole start of
+  // frame. The mask marks the tile columns inside the frame.
+  always_ff @(posedge clk) begin
+    start_columns <= start_width[11:7] + 5'(start_width[6:0] != '0);
+    start_rows    <= 6'({1'b0, start_height[11:6]} + 7'(start_height[5:0] != '0));
+    start_column_mask <= column_mask(start_width[11:7] + 5'(start_width[6:0] != '0));
+    start_geometry_bad <= start_width[1:0] != '0 || start_width[11:3] == '0 ||
+                          (start_width[11] && start_width[10:0] != '0) || start_height[11:1] == '0 ||
+                          (start_height[11] && start_height[10:0] != '0);
   end
 
   // context registers
@@ -204,12 +229,35 @@ module tile_scheduler
 
   logic [CONTEXTS-1:0] host, settled, capturing, marker_complete, retire_ready, overdue_held;
 
-  // sequencer commands, all for command_context
+  // Commands of the sequencer, all for command_context. They are issued
+  // combinationally and take effect a clock later, from registers.
   logic        command_table, command_reserve, command_allocate, command_cancel, command_converge;
   logic        command_overdue, command_abandon, command_end, command_free;
   logic        command_busy_up, command_busy_down, command_flush_end;
   context_id_t command_context;
   logic [8:0]  command_flags;
+  logic        issue_table, issue_reserve, issue_allocate, issue_cancel, issue_converge;
+  logic        issue_overdue, issue_abandon, issue_end, issue_free;
+  logic        issue_busy_up, issue_busy_down, issue_flush_end;
+  context_id_t issue_context;
+  logic [8:0]  issue_flags;
+
+  always_ff @(posedge clk) begin
+    command_table     <= !rst && issue_table;
+    command_reserve   <= !rst && issue_reserve;
+    command_allocate  <= !rst && issue_allocate;
+    command_cancel    <= !rst && issue_cancel;
+    command_converge  <= !rst && issue_converge;
+    command_overdue   <= !rst && issue_overdue;
+    command_abandon   <= !rst && issue_abandon;
+    command_end       <= !rst && issue_end;
+    command_free      <= !rst && issue_free;
+    command_busy_up   <= !rst && issue_busy_up;
+    command_busy_down <= !rst && issue_busy_down;
+    command_flush_end <= !rst && issue_flush_end;
+    command_context   <= issue_context;
+    command_flags     <= issue_flags;
+  end
   logic        start_reserved;
   buffer_id_t  start_mask, start_result, start_marker;
 
@@ -411,7 +459,9 @@ module tile_scheduler
   logic        buffer_take, buffer_give, release_pending, release_push;
   buffer_id_t  buffer_give_id, release_id;
 
-  assign free_count = free_tail - free_head;
+  // a clock late, which no take or give can overtake
+  always_ff @(posedge clk)
+    free_count <= free_tail - free_head;
 
   // engine jobs held: fewest first, then the lowest engine
 
@@ -437,13 +487,23 @@ module tile_scheduler
       engine_found = 1'b0;
   end
 
+  // the commit handshake counts a clock later, in time for any dispatch
+  logic       commit_was_taken;
+  logic [2:0] commit_engine;
+
+  always_ff @(posedge clk) begin
+    commit_was_taken <= !rst && commit_taken;
+    commit_engine    <= dma_commit_engine;
+  end
+
   always_ff @(posedge clk)
     for (int e = 0; e < ENGINES; e++)
       if (rst || command_flush_end)
         held[e] <= '0;
       else
         held[e] <= held[e] + 2'(job_taken && dma_job_engine == 3'(e)) -
-                   2'(commit_taken && dma_commit_engine == 3'(e));
+                   2'(commit_was_taken && commit_engine == 3'(e));
+
 
   // Domain resets are seen as they rise and handled by the check pass.
   // After an engine reset every job the DMA drops is lost, so the counts
@@ -509,20 +569,38 @@ module tile_scheduler
   logic [15:0] dirty_data;
   logic        row_write, field_write;
 
+  // Both write ports are registered, so a write lands a clock after it is
+  // issued; no task reads a word in the clock after writing it.
+  logic        tile_write_held, dirty_write_held;
+  logic [8:0]  tile_write_address_held, dirty_write_address_held;
+  logic [31:0] tile_write_data_held;
+  logic [15:0] dirty_write_data_held;
+  buffer_id_t  dirty_write_id_held;
+
+  always_ff @(posedge clk) begin
+    tile_write_held          <= !rst && tile_write;
+    tile_write_address_held  <= tile_write_address;
+    tile_write_data_held     <= tile_write_data;
+    dirty_write_held         <= !rst && dirty_write;
+    dirty_write_address_held <= dirty_write_address;
+    dirty_write_data_held    <= dirty_write_data;
+    dirty_write_id_held      <= dirty_write_id;
+  end
+
   scheduler_ram tile_ram (
     .clk           (clk),
-    .write         (tile_write),
-    .write_address (tile_write_address),
-    .write_data    ({4'd0, tile_write_data}),
+    .write         (tile_write_held),
+    .write_address (tile_write_address_held),
+    .write_data    ({4'd0, tile_write_data_held}),
     .read_address  (tile_read_address),
     .read_data     (tile_read_word)
   );
 
   scheduler_ram dirty_ram (
     .clk           (clk),
-    .write         (dirty_write),
-    .write_address (dirty_write_address),
-    .write_data    ({15'd0, dirty_write_id, dirty_write_data}),
+    .write         (dirty_write_held),
+    .write_address (dirty_write_address_held),
+    .write_data    ({15'd0, dirty_write_id_held, dirty_write_data_held}),
     .read_address  (dirty_read_address),
     .read_data     (dirty_read_word)
   );
@@ -547,37 +625,13 @@ module tile_scheduler
     return {4'b1000, index};
   endfunction
 
-  // free list updates, the sequencer first
-  assign release_push        = release_pending && !sequencer_dirty_write;
-  assign dirty_write         = sequencer_dirty_write || release_push;
-  assign dirty_write_address = release_push ? free_address(free_tail[4:0]) : sequencer_dirty_address;
-  assign dirty_write_data    = sequencer_dirty_data;
-  assign dirty_write_id      = release_push ? release_id : sequencer_dirty_id;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      free_head       <= '0;
-      free_tail       <= 6'd32;
-      release_pending <= 1'b0;
-    end else begin
-      if (buffer_take)
-        free_head <= free_head + 6'd1;
-      if (buffer_give || release_push)
-        free_tail <= free_tail + 6'd1;
-      if (buffer_release) begin
-        release_pending <= 1'b1;
-        release_id      <= buffer_release_id;
-      end else if (release_push) begin
-        release_pending <= 1'b0;
-      end
-    end
-
   // sequencer
 
   typedef enum logic [4:0] {
     INIT,
     IDLE,
     END_TIME,
+    CANCEL,
     START_CONTEXT,
     START_BUFFERS,
     START_ROWS,
@@ -605,22 +659,50 @@ module tile_scheduler
   logic [4:0]  work_row;
   logic [3:0]  work_column;
   logic [5:0]  work_rows;
-  logic [15:0] work_column_mask;
   logic [2:0]  record_slot;
   logic [3:0]  record_last;
   logic [8:0]  record_flags;
   logic [9:0]  record_tiles;
+  logic [5:0]  rows_left;
   logic        work_changed, check_pending;
   logic [CONTEXTS-1:0] scanned;
   logic        drop_pending, start_dropping, start_bad, hand_drop, hand_silent;
   logic [1:0]  buffers_needed;
+  logic [2:0]  buffers_last;
+  logic        start_refused;
   logic        end_pending;
   context_id_t end_context;
   logic [8:0]  end_flags;
   logic        reservation_stale;
   buffer_id_t  hand_mask, hand_marker;
+  logic        give_mask, give_marker;
 
-  assign buffers_needed = start_marker_mode == MARKER_HOST && !start_reserved ? 2'd3 : 2'd2;
+  // Free list updates. A release waits for a state that does not write the dirty RAM.
+  assign release_push        = release_pending && sequencer != INIT && sequencer != START_ROWS &&
+                               sequencer != COMMIT && sequencer != DISPATCH && sequencer != HAND_FREE;
+  assign dirty_write         = sequencer_dirty_write || release_push;
+  assign dirty_write_address = release_push ? free_address(free_tail[4:0]) : sequencer_dirty_address;
+  assign dirty_write_data    = sequencer_dirty_data;
+  assign dirty_write_id      = release_push ? release_id : sequencer_dirty_id;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      free_head       <= '0;
+      free_tail       <= 6'd32;
+      release_pending <= 1'b0;
+    end else begin
+      if (buffer_take)
+        free_head <= free_head + 6'd1;
+      if (buffer_give || release_push)
+        free_tail <= free_tail + 6'd1;
+      if (buffer_release) begin
+        release_pending <= 1'b1;
+        release_id      <= buffer_release_id;
+      end else if (release_push) begin
+        release_pending <= 1'b0;
+      end
+    end
+
 
   // commit fields
   logic [7:0]  commit_flags;
@@ -635,10 +717,16 @@ module tile_scheduler
   logic        alu_sum, alu_age, alu_hold;
   logic        over_bound, over_timeout;
 
+  // the modes are set a clock ahead of the data they take
+  logic alu_sum_now, alu_age_now, alu_hold_now;
+
   always_ff @(posedge clk) begin
-    if (!alu_hold)
-      value <= (alu_sum ? tile_data : time_us) + (alu_sum ? 32'(addend) : alu_age ? ~tile_data : '0) +
-               32'(alu_age);
+    alu_sum_now  <= alu_sum;
+    alu_age_now  <= alu_age;
+    alu_hold_now <= alu_hold;
+    if (!alu_hold_now)
+      value <= (alu_sum_now ? tile_data : time_us) + (alu_sum_now ? 32'(addend) : alu_age_now ? ~tile_data : '0) +
+               32'(alu_age_now);
     over_bound   <= value >= overdue_bound;
     over_timeout <= value >= marker_timeout;
   end
@@ -661,45 +749,51 @@ module tile_scheduler
       default:          record_field = '0;
     endcase
 
-  // columns of the context a commit or scan is about to work on
-  logic [15:0] context_column_mask;
-
-  always_comb
-    for (int column = 0; column < 16; column++)
-      context_column_mask[column] = 5'(column) < tile_columns[sequencer == IDLE ? dma_commit.context_id : work_context];
-
   // tile bit masks of the work column
   logic [15:0] column_bit, west_bit, east_bit;
   logic        row_above, row_below;
 
-  // the one-hot follows work_column a clock later, before its first use
-  always_ff @(posedge clk)
-    column_bit <= 16'd1 << work_column;
+  // The one-hot follows work_column a clock later, before its first use.
+  // Only the column east of it can lie outside the frame.
+  logic east_exists;
+
+  always_ff @(posedge clk) begin
+    column_bit  <= 16'd1 << work_column;
+    east_exists <= 5'(work_column) + 5'd1 < tile_columns[work_context];
+    row_above   <= work_row != '0;
+    row_below   <= 6'(work_row) + 6'd1 < work_rows;
+  end
 
   always_comb begin
-    west_bit  = column_bit >> 1;
-    east_bit  = (column_bit << 1) & work_column_mask;
-    row_above = work_row != '0;
-    row_below = 6'(work_row) + 6'd1 < work_rows;
+    west_bit = column_bit >> 1;
+    east_bit = east_exists ? column_bit << 1 : '0;
   end
 
   // Visited bit of the row read at column work_column - 1 + neighbour_index,
   // 0 outside the frame. A dispatch takes one bit a clock.
   logic [1:0]  neighbour_index;
+  logic [4:0]  extract_index;
   logic        row_neighbour;
   logic [17:0] row_padded;
 
+  // the row word is registered first, so a bit of row k is picked at step k + 4
+  logic [15:0] row_visited;
+
+  always_ff @(posedge clk)
+    row_visited <= tile_data[15:0];
+
   always_comb begin
-    row_padded    = {1'b0, tile_data[15:0] & work_column_mask, 1'b0};
-    row_neighbour = row_padded[5'(work_column) + 5'(neighbour_index)];
+    row_padded    = {1'b0, row_visited, 1'b0};
+    row_neighbour = row_padded[extract_index] && (neighbour_index != 2'd2 || east_exists);
   end
 
-  // Scan window: the rows above, at and below the row under test.
-  logic [15:0] above_visited, above_busy;
-  logic [15:0] here_visited, here_busy, here_dirty;
-  logic [15:0] below_visited, below_busy, below_dirty;
+  // Scan window: the rows above, at and below the row under test, each
+  // with its busy bits spread to the neighbouring columns.
+  logic [15:0] above_visited, above_near;
+  logic [15:0] here_visited, here_busy, here_dirty, here_near;
+  logic [15:0] below_visited, below_busy, below_dirty, below_near;
   logic [4:0]  here_row, below_row;
-  logic        below_real, testing;
+  logic        below_real, testing, below_gated, here_gated;
   logic [1:0]  tag_valid, tag_outside;
   logic [1:0][4:0] tag_row;
   logic        issue, arrive, scan_outside;
@@ -707,14 +801,24 @@ module tile_scheduler
   logic        scan_all_in;
 
   // Best candidate so far: 3 first visit (ends the scan), 2 dirty tile with
-  // no busy neighbour, 1 dirty tile next to a busy one.
-  logic [1:0]  found_class, row_class;
-  logic [4:0]  found_row;
-  logic [3:0]  found_column;
-  logic        unvisited_seen;
-  logic [15:0] first_mask, dirty_mask, free_mask, class_mask;
-  logic [3:0]  class_column;
-  logic        last_tested;
+  // no busy neighbour, 1 dirty tile next to a busy one. A tested row's
+  // masks and class are registered, then the lowest column of each mask,
+  // and the best candidate takes the one of its class a clock later again.
+  logic [1:0]  found_class, row_class, tested_class, encoded_class;
+  logic [4:0]  found_row, tested_row, encoded_row;
+  logic [3:0]  found_column, encoded_column, encoded_first, encoded_free, encoded_dirty;
+  logic        unvisited_seen, tested, tested_last, tested_unvisited;
+  logic        encoded, encoded_last, encoded_unvisited;
+  logic [15:0] first_mask, dirty_mask, free_mask, tested_first, tested_free, tested_dirty;
+
+  function automatic logic [3:0] lowest(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int column = 15; column >= 0; column--)
+      if (bits[column])
+        index = 4'(column);
+    return index;
+  endfunction
 
   function automatic logic [15:0] spread(input logic [15:0] bits);
     return bits | {bits[14:0], 1'b0} | {1'b0, bits[15:1]};
@@ -723,34 +827,27 @@ module tile_scheduler
   always_comb begin
     first_mask = ~here_visited & ~here_busy & {here_visited[14:0], 1'b1} &
                  {above_visited[14:0], 1'b1} & above_visited & {1'b1, above_visited[15:1]};
-    if (!(6'(here_row) < gated_rows))
+    if (!here_gated)
       first_mask = '0;
     dirty_mask = here_visited & here_dirty & ~here_busy;
-    free_mask  = dirty_mask & ~spread(above_busy | here_busy | below_busy);
-    if (first_mask != '0) begin
-      row_class  = 2'd3;
-      class_mask = first_mask;
-    end else if (free_mask != '0) begin
-      row_class  = 2'd2;
-      class_mask = free_mask;
-    end else begin
-      row_class  = dirty_mask != '0 ? 2'd1 : 2'd0;
-      class_mask = dirty_mask;
-    end
-    class_column = '0;
-    for (int column = 15; column >= 0; column--)
-      if (class_mask[column])
-        class_column = 4'(column);
-    last_tested = testing && 6'(here_row) + 6'd1 == work_rows;
+    free_mask  = dirty_mask & ~(above_near | here_near | below_near);
+    if (first_mask != '0)
+      row_class = 2'd3;
+    else if (free_mask != '0)
+      row_class = 2'd2;
+    else
+      row_class = dirty_mask != '0 ? 2'd1 : 2'd0;
+    encoded_column = encoded_class == 2'd3 ? encoded_first : encoded_class == 2'd2 ? encoded_free : encoded_dirty;
   end
 
   // Reads go out for the outside row, rows 0 to rows - 1, and the outside row again.
-  assign issue        = sequencer == SCAN_ROWS && step <= work_rows + 6'd1;
-  assign arrive       = sequencer == SCAN_ROWS && tag_valid[1];
-  assign scan_outside = step == '0 || step == work_rows + 6'd1;
+  logic scan_issuing;
+
+  assign issue  = sequencer == SCAN_ROWS && scan_issuing;
+  assign arrive = sequencer == SCAN_ROWS && tag_valid[1];
 
   // picks of the idle sequencer
-  logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, scan_pick, hand_pick, leaving;
+  logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, scan_pick, hand_pick, leaving, leaving_now;
   logic                reserve_wanted, cancel_wanted;
 
   always_comb begin
@@ -761,10 +858,9 @@ module tile_scheduler
     end
     scan_pick = oldest((live_contexts & ~overdue_held) != '0 ? live_contexts & ~overdue_held :
                                                                live_contexts & overdue_held, older);
-    // retire_ready is a clock late, so a context freed last clock is masked
     for (int c = 0; c < CONTEXTS; c++)
-      leaving[c] = retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
-    hand_pick = oldest(leaving & (silent | {CONTEXTS{report_ready}}), older);
+      leaving_now[c] = leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
+    hand_pick = oldest(leaving_now & (silent | {CONTEXTS{report_ready}}), older);
     cancel_wanted  = reserved_contexts != '0 && (start_marker_mode != MARKER_HOST || reservation_stale);
     reserve_wanted = start_marker_mode == MARKER_HOST && reserved_contexts == '0 && free_contexts != '0 &&
                      free_count != '0;
@@ -785,37 +881,90 @@ module tile_scheduler
     TASK_SCAN
   } task_t;
 
-  task_t idle_task;
+  // The wider conditions, the choice and the contexts it names are
+  // registered, and the idle sequencer acts from its fourth clock, so every
+  // choice sees the commands of the task before (they take effect a clock
+  // late).
+  task_t       task_choice, idle_task;
+  logic [1:0]  idle_count;
+  logic        idle_act;
+  context_id_t hand_index, free_index, reserved_index;
+  logic        hand_silent_next;
+  logic [8:0]  hand_flags;
+
+  logic flush_ready, hand_any, cancel_due, reserve_due, check_due;
+
+  // Each condition is registered with the context it names, and the
+  // names are registered again with the choice, so an act uses the names
+  // its choice was made with.
+  context_id_t hand_named, free_named, reserved_named;
+  logic        silent_named;
+  logic [8:0]  flags_named;
+
+  always_ff @(posedge clk) begin
+    flush_ready    <= flushing && !engine_reset && flush_wait == '0 && transfers_zero && !engine_pending;
+    hand_any       <= hand_pick != '0;
+    hand_named     <= index_of(hand_pick);
+    silent_named   <= silent[index_of(hand_pick)];
+    flags_named    <= flags[index_of(hand_pick)];
+    cancel_due     <= cancel_wanted;
+    reserved_named <= index_of(reserved_contexts);
+    reserve_due    <= reserve_wanted;
+    free_named     <= index_of(oldest(free_contexts, older));
+    check_due      <= check_pending || engine_pending || camera_pending || receive_pending;
+  end
 
   always_comb
-    if (flushing && !engine_reset && flush_wait == '0 && transfers_zero && !dma_commit_valid && !engine_pending)
-      idle_task = TASK_FLUSH_END;
+    if (flush_ready && !dma_commit_valid)
+      task_choice = TASK_FLUSH_END;
     else if (end_pending)
-      idle_task = TASK_END;
+      task_choice = TASK_END;
     else if (start_request)
-      idle_task = TASK_START;
+      task_choice = TASK_START;
     else if (dma_commit_valid)
-      idle_task = TASK_COMMIT;
+      task_choice = TASK_COMMIT;
     else if (drop_pending && report_ready)
-      idle_task = TASK_DROP_REPORT;
-    else if (hand_pick != '0)
-      idle_task = TASK_RETIRE;
-    else if (cancel_wanted)
-      idle_task = TASK_CANCEL;
-    else if (reserve_wanted)
-      idle_task = TASK_RESERVE;
-    else if (check_pending || engine_pending || camera_pending || receive_pending)
-      idle_task = TASK_CHECK;
+      task_choice = TASK_DROP_REPORT;
+    else if (hand_any)
+      task_choice = TASK_RETIRE;
+    else if (cancel_due)
+      task_choice = TASK_CANCEL;
+    else if (reserve_due)
+      task_choice = TASK_RESERVE;
+    else if (check_due)
+      task_choice = TASK_CHECK;
     else if (work_changed)
-      idle_task = TASK_SCAN;
+      task_choice = TASK_SCAN;
     else
-      idle_task = TASK_NONE;
+      task_choice = TASK_NONE;
+
+  always_ff @(posedge clk)
+    idle_act <= !rst && sequencer == IDLE && !idle_act && idle_count == 2'd2 && task_choice != TASK_NONE;
+
+  logic [CONTEXTS-1:0] scan_choice;
+
+  // retire_ready and leaving are clocks late, so a context freed since is
+  // masked by its state, here and in the pick
+  always_ff @(posedge clk)
+    for (int c = 0; c < CONTEXTS; c++)
+      leaving[c] <= !rst && retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
+
+  always_ff @(posedge clk) begin
+    scan_choice      <= scan_pick;
+    idle_task        <= task_choice;
+    hand_index       <= hand_named;
+    hand_silent_next <= silent_named;
+    hand_flags       <= flags_named;
+    reserved_index   <= reserved_named;
+    free_index       <= free_named;
+    idle_count       <= rst || sequencer != IDLE || idle_act ? 2'd0 : idle_count == 2'd2 ? 2'd2 : idle_count + 2'd1;
+  end
 
   // Check of one context: age against the bounds (a frame becoming overdue
   // while two others are, is overrun), host-marker gap and time-out, and
   // the domain resets that rose since the last pass.
-  logic [8:0] check_flags;
-  logic       check_late, check_overrun;
+  logic [8:0] check_flags, check_flags_held;
+  logic       check_late, check_overrun, check_late_held;
 
   always_comb begin
     check_flags   = '0;
@@ -847,23 +996,44 @@ module tile_scheduler
 
   // sequencer outputs
 
-  // Both RAMs share one read row and one write row: work_row + offset - 1
-  // and work_row + offset - 3, the offset being the step, or in a dispatch
-  // the row being read. A scan and the clearing at start of frame run with
-  // work_row 0. Record words are addressed by the step, so each task enters
+  // Both RAMs share one read row and one write row. A commit reads rows
+  // r - 1 to r + 1 at steps 1 to 3 and writes them at 3 to 5, a dispatch
+  // reads each for three clocks from step 1 and writes row r at step 7, a
+  // scan reads row k at step k + 1, and the clearing at start of frame
+  // writes row k at step k + 3. Record words are addressed by the step, so
+  // each task enters
   // at the step of the word it touches; a commit and a convergence write
   // three steps after they read.
   logic [3:0] hand_word;
   logic [2:0] mark_flags;
-  logic [1:0] row_index;
+
+  // flags west, at and east for the row written at the next step
+  always_ff @(posedge clk)
+    case (step)
+      6'd2:    mark_flags <= {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
+      6'd3:    mark_flags <= {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
+      default: mark_flags <= {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
+    endcase
   logic [4:0] read_row, write_row;
   logic       tile_row_read, dirty_row_read, record_write_late;
 
-  assign read_row  = work_row + (sequencer == DISPATCH ? 5'(row_index) : step[4:0]) - 5'd1;
-  assign write_row = work_row + (sequencer == DISPATCH ? 5'd3 : step[4:0]) - 5'd3;
+  // Rows as counters: loaded at the step before their first use, then
+  // counting up a row a clock (in a dispatch a row every three clocks).
+  always_ff @(posedge clk) begin
+    if (step == '0)
+      read_row <= sequencer == SCAN_ROWS ? 5'd0 : work_row - 5'd1;
+    else if (sequencer != DISPATCH || step == 6'd3 || step == 6'd6)
+      read_row <= read_row + 5'd1;
+    if (sequencer == DISPATCH)
+      write_row <= work_row;
+    else if (step == 6'd2)
+      write_row <= sequencer == START_ROWS ? 5'd0 : work_row - 5'd1;
+    else
+      write_row <= write_row + 5'd1;
+  end
 
   always_comb begin
-    tile_row_read     = sequencer == SCAN_ROWS || sequencer == DISPATCH || (sequencer == COMMIT && step < 6'd3);
+    tile_row_read     = sequencer == SCAN_ROWS || sequencer == DISPATCH || (sequencer == COMMIT && step < 6'd4);
     dirty_row_read    = sequencer == SCAN_ROWS || sequencer == DISPATCH || sequencer == COMMIT;
     record_write_late = sequencer == COMMIT || sequencer == CONVERGE;
 
@@ -888,22 +1058,21 @@ module tile_scheduler
     alu_sum                 = 1'b0;
     alu_age                 = 1'b0;
     alu_hold                = 1'b0;
-    mark_flags              = '0;
 
-    command_table     = 1'b0;
-    command_reserve   = 1'b0;
-    command_allocate  = 1'b0;
-    command_cancel    = 1'b0;
-    command_converge  = 1'b0;
-    command_overdue   = 1'b0;
-    command_abandon   = 1'b0;
-    command_end       = 1'b0;
-    command_free      = 1'b0;
-    command_busy_up   = 1'b0;
-    command_busy_down = 1'b0;
-    command_flush_end = 1'b0;
-    command_context   = work_context;
-    command_flags     = '0;
+    issue_table     = 1'b0;
+    issue_reserve   = 1'b0;
+    issue_allocate  = 1'b0;
+    issue_cancel    = 1'b0;
+    issue_converge  = 1'b0;
+    issue_overdue   = 1'b0;
+    issue_abandon   = 1'b0;
+    issue_end       = 1'b0;
+    issue_free      = 1'b0;
+    issue_busy_up   = 1'b0;
+    issue_busy_down = 1'b0;
+    issue_flush_end = 1'b0;
+    issue_context   = work_context;
+    issue_flags     = '0;
     buffer_take       = 1'b0;
     buffer_give       = 1'b0;
     dma_commit_ready  = 1'b0;
@@ -919,24 +1088,24 @@ module tile_scheduler
         tile_write              = step == 6'(TILE_OUTSIDE_WORD);
       end
 
+      // a commit may have become valid during the flush since the choice
       IDLE:
-        case (idle_task)
-          TASK_FLUSH_END: command_flush_end = 1'b1;
-          TASK_COMMIT:    dma_commit_ready = 1'b1;
-          TASK_CANCEL: begin
-            command_cancel  = 1'b1;
-            command_context = index_of(reserved_contexts);
-          end
-          TASK_CHECK: check_start = 1'b1;
-          default: ;
-        endcase
+        if (idle_act)
+          case (idle_task)
+            TASK_FLUSH_END: issue_flush_end = !dma_commit_valid;
+            TASK_COMMIT:    dma_commit_ready = 1'b1;
+            TASK_CHECK: check_start = 1'b1;
+            default: ;
+          endcase
+
+      CANCEL:
+        issue_cancel = 1'b1;
 
       // value holds the time of the clock before
       END_TIME: begin
-        command_end     = 1'b1;
-        command_context = end_context;
-        command_abandon = end_flags != '0;
-        command_flags   = end_flags;
+        issue_end     = 1'b1;
+        issue_abandon = end_flags != '0;
+        issue_flags   = end_flags;
         tile_write      = 1'b1;
       end
 
@@ -955,16 +1124,16 @@ module tile_scheduler
       end
 
       ANSWER:
-        if (!start_dropping) begin
-          command_table    = 1'b1;
-          command_allocate = 1'b1;
+        if (!start_dropping && step == '0) begin
+          issue_table    = 1'b1;
+          issue_allocate = 1'b1;
         end
 
       RESERVE: begin
         buffer_take = step == 6'd9;
         if (step == 6'(WORD_FRAME)) begin
-          command_table   = 1'b1;
-          command_reserve = 1'b1;
+          issue_table   = 1'b1;
+          issue_reserve = 1'b1;
           field_write     = 1'b1;
           tile_write      = 1'b1;
         end
@@ -972,58 +1141,52 @@ module tile_scheduler
 
       COMMIT:
         if (!commit_live) begin
-          command_busy_down = 1'b1;
+          issue_busy_down = 1'b1;
         end else begin
           // marks west of, at and east of the column in rows r - 1, r, r + 1
           case (step)
-            6'd2: begin
-              sequencer_dirty_write = row_above;
-              mark_flags            = {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
-            end
-            6'd3: begin
+            6'd3: sequencer_dirty_write = row_above;
+            6'd4: begin
               sequencer_dirty_write = 1'b1;
               row_write             = 1'b1;
               tile_write            = 1'b1;
-              mark_flags            = {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
             end
-            6'd4: begin
-              sequencer_dirty_write = row_below;
-              mark_flags            = {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
-            end
+            6'd5: sequencer_dirty_write = row_below;
             default: ;
           endcase
           // words 5 to 9 (passes, tiles, visits, revisits, overflows) with
           // their addends
           tile_write        = tile_write || step >= 6'(WORD_PASSES) + 6'd3;
           alu_sum           = 1'b1;
-          command_busy_down = step == 6'd12;
+          issue_busy_down = step == 6'd12;
         end
 
       DISPATCH:
-        if (step == 6'd6) begin
+        if (step == 6'd7) begin
           row_write             = 1'b1;
           tile_write            = 1'b1;
           sequencer_dirty_write = 1'b1;
-          command_busy_up       = 1'b1;
+          issue_busy_up       = 1'b1;
         end
 
       // age = time - last pixel from step 13, held for its write at 14
       CONVERGE: begin
         alu_age  = 1'b1;
-        alu_hold = step == 6'd13;
+        alu_hold = step == 6'd12;
         if (step == 6'd14) begin
           tile_write       = 1'b1;
-          command_converge = 1'b1;
-          command_overdue  = over_bound && !overdue[work_context];
+          issue_converge = 1'b1;
+          issue_overdue  = over_bound && !overdue[work_context];
         end
       end
 
+      // the decision of step 14 is applied at 15
       CHECK: begin
         alu_age = 1'b1;
-        if (step == 6'd14) begin
-          command_overdue = check_late;
-          command_abandon = check_flags != '0;
-          command_flags   = check_flags;
+        if (step == 6'd15) begin
+          issue_overdue = check_late_held;
+          issue_abandon = check_flags_held != '0;
+          issue_flags   = check_flags_held;
         end
       end
 
@@ -1031,18 +1194,18 @@ module tile_scheduler
         if (!hand_drop)
           case (step)
             6'd0: begin
-              buffer_give    = started[work_context];
+              buffer_give    = give_mask;
               buffer_give_id = hand_mask;
             end
             6'd1: begin
-              buffer_give    = started[work_context] && report_status_only;
+              buffer_give    = give_mask && report_status_only;
               buffer_give_id = report_buffer;
             end
             6'd2: begin
-              buffer_give    = host[work_context];
+              buffer_give    = give_marker;
               buffer_give_id = hand_marker;
             end
-            6'd3: command_free = 1'b1;
+            6'd3: issue_free = 1'b1;
             default: ;
           endcase
 
@@ -1082,29 +1245,58 @@ module tile_scheduler
 
     if (arrive) begin
       above_visited <= here_visited;
-      above_busy    <= here_busy;
+      above_near    <= here_near;
       here_visited  <= below_visited;
       here_busy     <= below_busy;
       here_dirty    <= below_dirty;
+      here_near     <= below_near;
       here_row      <= below_row;
+      here_gated    <= below_gated;
+      below_gated   <= 6'(tag_row[1]) < gated_rows;
       below_row     <= tag_row[1];
       below_real    <= !tag_outside[1];
       below_visited <= tile_data[15:0];
       below_busy    <= tile_data[31:16];
       below_dirty   <= dirty_data;
+      below_near    <= spread(tile_data[31:16]);
     end
+
+    tested           <= sequencer == SCAN_ROWS && testing;
+    tested_last      <= 6'(here_row) + 6'd1 == work_rows;
+    tested_row       <= here_row;
+    tested_class     <= row_class;
+    tested_first     <= first_mask;
+    tested_free      <= free_mask;
+    tested_dirty     <= dirty_mask;
+    tested_unvisited <= ~here_visited != '0;
+
+    encoded           <= sequencer == SCAN_ROWS && tested;
+    encoded_last      <= tested_last;
+    encoded_row       <= tested_row;
+    encoded_class     <= tested_class;
+    encoded_first     <= lowest(tested_first);
+    encoded_free      <= lowest(tested_free);
+    encoded_dirty     <= lowest(tested_dirty);
+    encoded_unvisited <= tested_unvisited;
+
+    // the outside row is read at step 0 and at step rows + 1, the last read
+    scan_outside <= sequencer == SCAN_SETUP || step == work_rows;
+    if (sequencer == SCAN_SETUP)
+      scan_issuing <= 1'b1;
+    else if (scan_outside && step != '0)
+      scan_issuing <= 1'b0;
 
     if (sequencer == SCAN_SETUP) begin
       below_real     <= 1'b0;
       found_class    <= '0;
       unvisited_seen <= 1'b0;
-    end else if (sequencer == SCAN_ROWS && testing) begin
-      if (row_class > found_class) begin
-        found_class  <= row_class;
-        found_row    <= here_row;
-        found_column <= class_column;
+    end else if (sequencer == SCAN_ROWS && encoded) begin
+      if (encoded_class > found_class) begin
+        found_class  <= encoded_class;
+        found_row    <= encoded_row;
+        found_column <= encoded_column;
       end
-      if (~here_visited != '0)
+      if (encoded_unvisited)
         unvisited_seen <= 1'b1;
     end
   end
@@ -1150,14 +1342,16 @@ module tile_scheduler
 
         IDLE: begin
           step <= '0;
+          if (idle_act)
           case (idle_task)
             TASK_END: begin
-              record_slot <= {1'b0, end_context};
-              step        <= 6'(WORD_LAST_PIXEL);
-              sequencer   <= END_TIME;
+              work_context <= end_context;
+              record_slot  <= {1'b0, end_context};
+              step         <= 6'(WORD_LAST_PIXEL);
+              sequencer    <= END_TIME;
             end
             TASK_START: begin
-              record_slot <= {1'b0, index_of(reserved_contexts)};
+              record_slot <= {1'b0, reserved_index};
               step        <= 6'(WORD_FRAME);
               sequencer   <= START_CONTEXT;
             end
@@ -1171,31 +1365,34 @@ module tile_scheduler
               commit_overflows <= dma_commit.overflows;
               commit_live      <= state[dma_commit.context_id] == ACTIVE;
               work_rows        <= tile_rows[dma_commit.context_id];
-              work_column_mask <= context_column_mask;
               sequencer        <= COMMIT;
             end
             TASK_DROP_REPORT: begin
               hand_drop   <= 1'b1;
               hand_silent <= 1'b0;
               record_slot <= DROP_SLOT;
+              step        <= 6'd1;
               sequencer   <= HAND_FIELDS;
             end
             // a cancelled reservation leaves without a report
             TASK_RETIRE: begin
               hand_drop     <= 1'b0;
-              hand_silent   <= silent[index_of(hand_pick)];
-              work_context  <= index_of(hand_pick);
-              record_slot   <= {1'b0, index_of(hand_pick)};
-              record_flags  <= flags[index_of(hand_pick)];
+              hand_silent   <= hand_silent_next;
+              work_context  <= hand_index;
+              record_slot   <= {1'b0, hand_index};
+              record_flags  <= hand_flags;
               record_last   <= WORD_FLAGS;
               record_return <= HAND_FIELDS;
-              sequencer     <= silent[index_of(hand_pick)] ? HAND_FIELDS : RECORD;
+              step          <= 6'(hand_silent_next);
+              sequencer     <= hand_silent_next ? HAND_FIELDS : RECORD;
             end
-            TASK_CANCEL:
-              reservation_stale <= 1'b0;
+            TASK_CANCEL: begin
+              work_context <= reserved_index;
+              sequencer    <= CANCEL;
+            end
             TASK_RESERVE: begin
-              record_slot  <= {1'b0, index_of(oldest(free_contexts, older))};
-              work_context <= index_of(oldest(free_contexts, older));
+              record_slot  <= {1'b0, free_index};
+              work_context <= free_index;
               step         <= 6'd9;
               sequencer    <= RESERVE;
             end
@@ -1224,28 +1421,37 @@ module tile_scheduler
           sequencer <= IDLE;
         end
 
+        CANCEL: begin
+          reservation_stale <= 1'b0;
+          sequencer         <= IDLE;
+        end
+
         // Start of frame: context, buffers, tile rows and record, then the
         // answer, so the copy of the registers holds for all of it.
-        START_CONTEXT: begin
-          work_row       <= '0;
-          start_reserved <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST;
-          start_bad      <= start_geometry_bad;
-          work_context   <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST ?
-                            index_of(reserved_contexts) : index_of(oldest(free_contexts, older));
-          step           <= '0;
-          if (reserved_contexts != '0 && start_marker_mode != MARKER_HOST)
-            reservation_stale <= 1'b1;
-          if (start_geometry_bad ||
-              (free_contexts == '0 && !(reserved_contexts != '0 && start_marker_mode == MARKER_HOST)) ||
-              free_count < (start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 6'd3 : 6'd2))
-            sequencer <= DROP;
-          else
-            sequencer <= START_BUFFERS;
-        end
+        // decided at step 12, taken at 13
+        START_CONTEXT:
+          if (step == 6'(WORD_FRAME)) begin
+            start_reserved <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST;
+            buffers_needed <= start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 2'd3 : 2'd2;
+            buffers_last   <= start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 3'd4 : 3'd3;
+            start_bad      <= start_geometry_bad;
+            // the flags of a dropped frame; a started frame's flags word is
+            // written again at its hand-off
+            record_flags   <= start_geometry_bad ? 9'(1 << FLAG_GEOMETRY) : 9'(1 << FLAG_DROPPED);
+            start_refused  <= start_geometry_bad ||
+                              (free_contexts == '0 && !(reserved_contexts != '0 && start_marker_mode == MARKER_HOST)) ||
+                              free_count < (start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 6'd3 : 6'd2);
+            work_context   <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST ? reserved_index : free_index;
+            if (reserved_contexts != '0 && start_marker_mode != MARKER_HOST)
+              reservation_stale <= 1'b1;
+          end else begin
+            step      <= '0;
+            sequencer <= start_refused ? DROP : START_BUFFERS;
+          end
 
         // buffer ids arrive two clocks after their reads
         START_BUFFERS: begin
-          if (step == 6'd1 && start_reserved)
+          if (step == 6'd0 && start_reserved)
             start_marker <= tile_data[30:26];
           case (step)
             6'd2:    start_mask   <= dirty_id;
@@ -1253,19 +1459,22 @@ module tile_scheduler
             6'd4:    start_marker <= dirty_id;
             default: ;
           endcase
-          if (step == 6'(buffers_needed) + 6'd1) begin
+          if (step == 6'(buffers_last)) begin
             record_tiles <= '0;
+            rows_left    <= start_rows;
             step         <= '0;
             sequencer    <= START_ROWS;
           end
         end
 
         START_ROWS: begin
-          if (step >= 6'd3 && 6'(write_row) < start_rows)
-            record_tiles <= record_tiles + 10'(start_columns);
+          if (step[5:2] != '0 || step[1:0] == 2'd3) begin
+            if (rows_left != '0)
+              record_tiles <= record_tiles + 10'(start_columns);
+            rows_left <= rows_left - 6'(rows_left != '0);
+          end
           if (step == 6'd34) begin
             record_slot    <= {1'b0, work_context};
-            record_flags   <= '0;
             record_last    <= WORD_FRAME;
             record_return  <= ANSWER;
             start_dropping <= 1'b0;
@@ -1286,7 +1495,6 @@ module tile_scheduler
           end else begin
             drop_pending  <= 1'b1;
             record_slot   <= DROP_SLOT;
-            record_flags  <= start_bad ? 9'(1 << FLAG_GEOMETRY) : 9'(1 << FLAG_DROPPED);
             record_tiles  <= '0;
             record_last   <= WORD_FRAME;
             record_return <= ANSWER;
@@ -1296,20 +1504,24 @@ module tile_scheduler
 
         RECORD:
           if (step == 6'(record_last)) begin
-            step      <= '0;
+            step      <= 6'(record_return == HAND_FIELDS);
             sequencer <= record_return;
           end
 
-        ANSWER: begin
-          start_request  <= 1'b0;
-          frame_accept   <= !start_dropping;
-          frame_drop     <= start_dropping;
-          frame_dropped  <= start_dropping && !start_bad;
-          accept_context <= work_context;
-          accept_buffer  <= start_mask;
-          work_changed   <= 1'b1;
-          sequencer      <= IDLE;
-        end
+        // The copy of the registers is released a clock after the answer,
+        // when the context table takes it.
+        ANSWER:
+          if (step == '0) begin
+            frame_accept   <= !start_dropping;
+            frame_drop     <= start_dropping;
+            frame_dropped  <= start_dropping && !start_bad;
+            accept_context <= work_context;
+            accept_buffer  <= start_mask;
+          end else begin
+            start_request <= 1'b0;
+            work_changed  <= 1'b1;
+            sequencer     <= IDLE;
+          end
 
         RESERVE: begin
           if (step == 6'd11)
@@ -1320,7 +1532,7 @@ module tile_scheduler
 
         // commit: visited, dirty marks and busy in the rows, then the sums
         COMMIT: begin
-          if (step == 6'd3)
+          if (step == 6'd4)
             was_visited <= tile_data[{1'b0, work_column}];
           case (step)
             6'd6:    addend <= 16'(commit_passes);
@@ -1336,17 +1548,19 @@ module tile_scheduler
         end
 
         // dispatch round: one context at a time, timely frames first
-        SCAN_PICK: begin
-          step <= '0;
-          if (scan_pick == '0) begin
-            sequencer <= IDLE;
-          end else begin
-            record_slot  <= {1'b0, index_of(scan_pick)};
-            work_context <= index_of(scan_pick);
-            scanned      <= scanned | scan_pick;
-            sequencer    <= SCAN_SETUP;
+        // the pick is registered, so it is taken at the second clock
+        SCAN_PICK:
+          if (step != '0) begin
+            step <= '0;
+            if (scan_choice == '0) begin
+              sequencer <= IDLE;
+            end else begin
+              record_slot  <= {1'b0, index_of(scan_choice)};
+              work_context <= index_of(scan_choice);
+              scanned      <= scanned | scan_choice;
+              sequencer    <= SCAN_SETUP;
+            end
           end
-        end
 
         // Tile rows whose lines are in: all once captured, else the mask
         // lines, and in host-marker mode no more than the marker lines.
@@ -1354,9 +1568,7 @@ module tile_scheduler
           if (step == 6'd0) begin
             logic [11:0] lines;
             lines            = marker_lines[work_context];
-            work_row         <= '0;
             work_rows        <= tile_rows[work_context];
-            work_column_mask <= context_column_mask;
             scan_all_in      <= marker_complete[work_context];
             mask_rows        <= !capturing[work_context] || capture_complete ? 6'd63 : capture_rows;
             marker_rows      <= marker_complete[work_context] ? 6'd63 : !settled[work_context] || lines == '0 ? 6'd0 :
@@ -1368,14 +1580,13 @@ module tile_scheduler
           end
 
         SCAN_ROWS:
-          if (testing && (last_tested || row_class == 2'd3))
+          if (encoded && (encoded_last || encoded_class == 2'd3))
             sequencer <= SCAN_END;
 
         // A frame with nothing left to do has converged: every tile
         // visited, none dirty (a dirty tile is a candidate) or busy.
         SCAN_END: begin
           step <= '0;
-          row_index <= '0;
           if (engine_found && found_class != '0) begin
             dma_job_engine <= engine_pick;
             work_row       <= found_row;
@@ -1392,13 +1603,13 @@ module tile_scheduler
 
         // halo sources from the visited bits, NW first
         DISPATCH: begin
-          neighbour_index <= neighbour_index == 2'd2 || step < 6'd2 ? 2'd0 : neighbour_index + 2'd1;
-          if (step == 6'd2 || step == 6'd5)
-            row_index <= row_index + 2'd1;
-          if (step >= 6'd2)
-            dma_job_from_result <= {row_neighbour && !(step < 6'd5 && !row_above) && !(step >= 6'd8 && !row_below),
+          // rows r - 1, r and r + 1 picked in turn, from step 4
+          neighbour_index <= neighbour_index == 2'd2 || step < 6'd4 ? 2'd0 : neighbour_index + 2'd1;
+          extract_index   <= neighbour_index == 2'd2 || step < 6'd4 ? 5'(work_column) : extract_index + 5'd1;
+          if (step >= 6'd4)
+            dma_job_from_result <= {row_neighbour && !(step < 6'd7 && !row_above) && !(step >= 6'd10 && !row_below),
                                     dma_job_from_result[8:1]};
-          if (step == 6'd10) begin
+          if (step == 6'd12) begin
             dma_job_valid   <= 1'b1;
             dma_job_context <= work_context;
             dma_job_tile    <= '{row: work_row, column: work_column};
@@ -1422,8 +1633,10 @@ module tile_scheduler
             sequencer    <= IDLE;
           end
 
-        CHECK:
-          if (step == 6'd14) begin
+        CHECK: begin
+          check_flags_held <= check_flags;
+          check_late_held  <= check_late;
+          if (step == 6'd15) begin
             step         <= 6'(WORD_LAST_PIXEL);
             record_slot  <= {1'b0, work_context + 2'd1};
             work_context <= work_context + 2'd1;
@@ -1432,12 +1645,14 @@ module tile_scheduler
               sequencer    <= IDLE;
             end
           end
+        end
 
         // hand-off: held fields, then the status words
-        // words 0 to 12 in order, each seen two clocks after its read
+        // Words 1 to 12, then word 0 at step 16, each seen two clocks after
+        // its read. The flags word may have been written just before.
         HAND_FIELDS: begin
           case (step)
-            6'd2:  report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
+            6'd18: report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
             6'd3:  report_width           <= tile_data[11:0];
             6'd4:  report_height          <= tile_data[11:0];
             6'd6:  report_residue         <= tile_data[0];
@@ -1450,8 +1665,10 @@ module tile_scheduler
             end
             default: ;
           endcase
-          hand_word <= '0;
-          if (step == 6'd14) begin
+          hand_word   <= '0;
+          give_mask   <= started[work_context];
+          give_marker <= host[work_context];
+          if (step == 6'd18) begin
             step      <= '0;
             sequencer <= hand_silent ? HAND_FREE : HAND_STREAM;
           end
@@ -1508,7 +1725,7 @@ module tile_scheduler
       assert (!(frame_start && start_request)) else $error("frame start before the last one was answered");
       assert (!(line_done && !(capture_active && capture_context == line_done_context)))
         else $error("line of a context that is not being captured");
-      assert (!(sequencer == COMMIT && commit_live && step == 6'd3 && !tile_data[16 + {1'b0, work_column}]))
+      assert (!(sequencer == COMMIT && commit_live && step == 6'd4 && !tile_data[16 + {1'b0, work_column}]))
         else $error("commit of a tile that is not busy");
     end
 `endif
