@@ -258,6 +258,7 @@ module tile_scheduler
     command_context   <= issue_context;
     command_flags     <= issue_flags;
   end
+
   logic        start_reserved;
   buffer_id_t  start_mask, start_result, start_marker;
 
@@ -504,7 +505,6 @@ module tile_scheduler
         held[e] <= held[e] + 2'(job_taken && dma_job_engine == 3'(e)) -
                    2'(commit_was_taken && commit_engine == 3'(e));
 
-
   // Domain resets are seen as they rise and handled by the check pass.
   // After an engine reset every job the DMA drops is lost, so the counts
   // are cleared once its transfers are gone.
@@ -550,8 +550,8 @@ module tile_scheduler
   // Block RAMs. The tile RAM holds the rows {busy, visited} at {00, context,
   // row} and the records at {10, slot, word}; the dirty RAM holds the dirty
   // rows at {00, context, row} and the free list at {1000, index}, the ids
-  // in bits 20:16 apart from the dirty bits. Each has
-  // a constant row outside every frame: visited, idle and clean.
+  // in bits 20:16 apart from the dirty bits. Each has a constant row
+  // outside every frame: visited, idle and clean.
   localparam logic [3:0] TILE_OUTSIDE_WORD = 4'd15;
   localparam logic [8:0] TILE_OUTSIDE      = {2'b10, 3'd7, TILE_OUTSIDE_WORD};
   localparam logic [8:0] DIRTY_OUTSIDE     = 9'h1FF;
@@ -677,7 +677,7 @@ module tile_scheduler
   buffer_id_t  hand_mask, hand_marker;
   logic        give_mask, give_marker;
 
-  // Free list updates. A release waits for a state that does not write the dirty RAM.
+  // A release waits for a state that does not write the dirty RAM.
   assign release_push        = release_pending && sequencer != INIT && sequencer != START_ROWS &&
                                sequencer != COMMIT && sequencer != DISPATCH && sequencer != HAND_FREE;
   assign dirty_write         = sequencer_dirty_write || release_push;
@@ -702,7 +702,6 @@ module tile_scheduler
         release_pending <= 1'b0;
       end
     end
-
 
   // commit fields
   logic [7:0]  commit_flags;
@@ -1001,9 +1000,8 @@ module tile_scheduler
   // reads each for three clocks from step 1 and writes row r at step 7, a
   // scan reads row k at step k + 1, and the clearing at start of frame
   // writes row k at step k + 3. Record words are addressed by the step, so
-  // each task enters
-  // at the step of the word it touches; a commit and a convergence write
-  // three steps after they read.
+  // each task enters at the step of the word it touches. A commit and a
+  // convergence write three steps after they read.
   logic [3:0] hand_word;
   logic [2:0] mark_flags;
 
@@ -1014,6 +1012,7 @@ module tile_scheduler
       6'd3:    mark_flags <= {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
       default: mark_flags <= {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
     endcase
+
   logic [4:0] read_row, write_row;
   logic       tile_row_read, dirty_row_read, record_write_late;
 
@@ -1073,10 +1072,11 @@ module tile_scheduler
     issue_flush_end = 1'b0;
     issue_context   = work_context;
     issue_flags     = '0;
-    buffer_take       = 1'b0;
-    buffer_give       = 1'b0;
-    dma_commit_ready  = 1'b0;
-    check_start       = 1'b0;
+
+    buffer_take      = 1'b0;
+    buffer_give      = 1'b0;
+    dma_commit_ready = 1'b0;
+    check_start      = 1'b0;
 
     case (sequencer)
       // free list, outside rows (record slot 7 at reset)
@@ -1094,7 +1094,7 @@ module tile_scheduler
           case (idle_task)
             TASK_FLUSH_END: issue_flush_end = !dma_commit_valid;
             TASK_COMMIT:    dma_commit_ready = 1'b1;
-            TASK_CHECK: check_start = 1'b1;
+            TASK_CHECK:     check_start = 1'b1;
             default: ;
           endcase
 
@@ -1106,7 +1106,7 @@ module tile_scheduler
         issue_end     = 1'b1;
         issue_abandon = end_flags != '0;
         issue_flags   = end_flags;
-        tile_write      = 1'b1;
+        tile_write    = 1'b1;
       end
 
       START_BUFFERS:
@@ -1134,8 +1134,8 @@ module tile_scheduler
         if (step == 6'(WORD_FRAME)) begin
           issue_table   = 1'b1;
           issue_reserve = 1'b1;
-          field_write     = 1'b1;
-          tile_write      = 1'b1;
+          field_write   = 1'b1;
+          tile_write    = 1'b1;
         end
       end
 
@@ -1156,8 +1156,8 @@ module tile_scheduler
           endcase
           // words 5 to 9 (passes, tiles, visits, revisits, overflows) with
           // their addends
-          tile_write        = tile_write || step >= 6'(WORD_PASSES) + 6'd3;
-          alu_sum           = 1'b1;
+          tile_write      = tile_write || step >= 6'(WORD_PASSES) + 6'd3;
+          alu_sum         = 1'b1;
           issue_busy_down = step == 6'd12;
         end
 
@@ -1166,7 +1166,7 @@ module tile_scheduler
           row_write             = 1'b1;
           tile_write            = 1'b1;
           sequencer_dirty_write = 1'b1;
-          issue_busy_up       = 1'b1;
+          issue_busy_up         = 1'b1;
         end
 
       // age = time - last pixel from step 13, held for its write at 14
@@ -1174,7 +1174,7 @@ module tile_scheduler
         alu_age  = 1'b1;
         alu_hold = step == 6'd12;
         if (step == 6'd14) begin
-          tile_write       = 1'b1;
+          tile_write     = 1'b1;
           issue_converge = 1'b1;
           issue_overdue  = over_bound && !overdue[work_context];
         end
@@ -1343,76 +1343,76 @@ module tile_scheduler
         IDLE: begin
           step <= '0;
           if (idle_act)
-          case (idle_task)
-            TASK_END: begin
-              work_context <= end_context;
-              record_slot  <= {1'b0, end_context};
-              step         <= 6'(WORD_LAST_PIXEL);
-              sequencer    <= END_TIME;
-            end
-            TASK_START: begin
-              record_slot <= {1'b0, reserved_index};
-              step        <= 6'(WORD_FRAME);
-              sequencer   <= START_CONTEXT;
-            end
-            TASK_COMMIT: begin
-              record_slot      <= {1'b0, dma_commit.context_id};
-              work_context     <= dma_commit.context_id;
-              work_row         <= dma_commit.tile.row;
-              work_column      <= dma_commit.tile.column;
-              commit_flags     <= dma_commit.flags;
-              commit_passes    <= dma_commit.passes;
-              commit_overflows <= dma_commit.overflows;
-              commit_live      <= state[dma_commit.context_id] == ACTIVE;
-              work_rows        <= tile_rows[dma_commit.context_id];
-              sequencer        <= COMMIT;
-            end
-            TASK_DROP_REPORT: begin
-              hand_drop   <= 1'b1;
-              hand_silent <= 1'b0;
-              record_slot <= DROP_SLOT;
-              step        <= 6'd1;
-              sequencer   <= HAND_FIELDS;
-            end
-            // a cancelled reservation leaves without a report
-            TASK_RETIRE: begin
-              hand_drop     <= 1'b0;
-              hand_silent   <= hand_silent_next;
-              work_context  <= hand_index;
-              record_slot   <= {1'b0, hand_index};
-              record_flags  <= hand_flags;
-              record_last   <= WORD_FLAGS;
-              record_return <= HAND_FIELDS;
-              step          <= 6'(hand_silent_next);
-              sequencer     <= hand_silent_next ? HAND_FIELDS : RECORD;
-            end
-            TASK_CANCEL: begin
-              work_context <= reserved_index;
-              sequencer    <= CANCEL;
-            end
-            TASK_RESERVE: begin
-              record_slot  <= {1'b0, free_index};
-              work_context <= free_index;
-              step         <= 6'd9;
-              sequencer    <= RESERVE;
-            end
-            TASK_CHECK: begin
-              check_pending <= 1'b0;
-              check_engine  <= engine_pending;
-              check_camera  <= camera_pending;
-              check_receive <= receive_pending;
-              record_slot   <= '0;
-              work_context  <= '0;
-              step          <= 6'(WORD_LAST_PIXEL);
-              sequencer     <= CHECK;
-            end
-            TASK_SCAN: begin
-              work_changed <= 1'b0;
-              scanned      <= '0;
-              sequencer    <= SCAN_PICK;
-            end
-            default: ;
-          endcase
+            case (idle_task)
+              TASK_END: begin
+                work_context <= end_context;
+                record_slot  <= {1'b0, end_context};
+                step         <= 6'(WORD_LAST_PIXEL);
+                sequencer    <= END_TIME;
+              end
+              TASK_START: begin
+                record_slot <= {1'b0, reserved_index};
+                step        <= 6'(WORD_FRAME);
+                sequencer   <= START_CONTEXT;
+              end
+              TASK_COMMIT: begin
+                record_slot      <= {1'b0, dma_commit.context_id};
+                work_context     <= dma_commit.context_id;
+                work_row         <= dma_commit.tile.row;
+                work_column      <= dma_commit.tile.column;
+                commit_flags     <= dma_commit.flags;
+                commit_passes    <= dma_commit.passes;
+                commit_overflows <= dma_commit.overflows;
+                commit_live      <= state[dma_commit.context_id] == ACTIVE;
+                work_rows        <= tile_rows[dma_commit.context_id];
+                sequencer        <= COMMIT;
+              end
+              TASK_DROP_REPORT: begin
+                hand_drop   <= 1'b1;
+                hand_silent <= 1'b0;
+                record_slot <= DROP_SLOT;
+                step        <= 6'd1;
+                sequencer   <= HAND_FIELDS;
+              end
+              // a cancelled reservation leaves without a report
+              TASK_RETIRE: begin
+                hand_drop     <= 1'b0;
+                hand_silent   <= hand_silent_next;
+                work_context  <= hand_index;
+                record_slot   <= {1'b0, hand_index};
+                record_flags  <= hand_flags;
+                record_last   <= WORD_FLAGS;
+                record_return <= HAND_FIELDS;
+                step          <= 6'(hand_silent_next);
+                sequencer     <= hand_silent_next ? HAND_FIELDS : RECORD;
+              end
+              TASK_CANCEL: begin
+                work_context <= reserved_index;
+                sequencer    <= CANCEL;
+              end
+              TASK_RESERVE: begin
+                record_slot  <= {1'b0, free_index};
+                work_context <= free_index;
+                step         <= 6'd9;
+                sequencer    <= RESERVE;
+              end
+              TASK_CHECK: begin
+                check_pending <= 1'b0;
+                check_engine  <= engine_pending;
+                check_camera  <= camera_pending;
+                check_receive <= receive_pending;
+                record_slot   <= '0;
+                work_context  <= '0;
+                step          <= 6'(WORD_LAST_PIXEL);
+                sequencer     <= CHECK;
+              end
+              TASK_SCAN: begin
+                work_changed <= 1'b0;
+                scanned      <= '0;
+                sequencer    <= SCAN_PICK;
+              end
+              default: ;
+            endcase
         end
 
         END_TIME: begin
@@ -1427,8 +1427,8 @@ module tile_scheduler
         end
 
         // Start of frame: context, buffers, tile rows and record, then the
-        // answer, so the copy of the registers holds for all of it.
-        // decided at step 12, taken at 13
+        // answer, so the copy of the registers holds for all of it. The
+        // context is chosen at step 12 and taken at 13.
         START_CONTEXT:
           if (step == 6'(WORD_FRAME)) begin
             start_reserved <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST;
@@ -1547,8 +1547,8 @@ module tile_scheduler
           end
         end
 
-        // dispatch round: one context at a time, timely frames first
-        // the pick is registered, so it is taken at the second clock
+        // Dispatch round, one context at a time, timely frames first. The
+        // pick is registered, so it is taken at the second clock.
         SCAN_PICK:
           if (step != '0) begin
             step <= '0;
@@ -1647,9 +1647,9 @@ module tile_scheduler
           end
         end
 
-        // hand-off: held fields, then the status words
-        // Words 1 to 12, then word 0 at step 16, each seen two clocks after
-        // its read. The flags word may have been written just before.
+        // Hand-off fields: words 1 to 12, then word 0 at step 16, each seen
+        // two clocks after its read. Word 0 comes last because the flags may
+        // have been written just before.
         HAND_FIELDS: begin
           case (step)
             6'd18: report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
