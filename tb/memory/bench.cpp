@@ -564,18 +564,12 @@ void Bench::on_write_done(int channel) {
   if (options.corrupt.count("arbiter.order")) tag ^= 1;
   if (tag != request.tag)
     checks.fail("arbiter.order", format("channel %d: wr_done tag %d, oldest write has tag %d", channel, tag, request.tag));
-  if (request.accessed <= request.last && access_queue[channel].size() &&
-      &access_queue[channel].front() != nullptr) {
-    // the controller acknowledges when the last word is on the pins, so
-    // every word of the burst has been performed by now
-    bool pending = false;
-    for (const ControllerRequest& waiting : access_queue[channel])
-      if (waiting.write && waiting.bank == request.bank && waiting.row == request.row &&
-          waiting.column == request.column)
-        pending = true;
-    if (pending)
+  // The controller acknowledges when the last word is on the pins, so the
+  // burst must have left the access queue.
+  for (const ControllerRequest& waiting : access_queue[channel])
+    if (waiting.write && waiting.bank == request.bank && waiting.row == request.row &&
+        waiting.column == request.column && waiting.tag == request.tag)
       checks.fail("arbiter.order", format("channel %d: wr_done before the last word of its burst", channel));
-  }
   if (request.tag != CLIENT_DMA) return;
   int buffer = request.row >> 8;
   int line = ((request.row & 255) << 3) | (request.bank << 1) | channel;
@@ -589,11 +583,13 @@ void Bench::on_write_done(int channel) {
     for (Job* job : engine_jobs[engine])
       if (matches(job)) {
         job->lines_acked[channel]++;
+        job->last_ack = sys_cycle;
         return;
       }
   for (Job* job : cancelled_jobs)
     if (!job->retired && matches(job)) {
       job->lines_acked[channel]++;
+      job->last_ack = sys_cycle;
       return;
     }
 }
@@ -783,7 +779,6 @@ void Bench::sample_sys() {
   bool commit_valid = top->dma_commit_valid;
   uint64_t payload = top->dma_commit;
   int commit_engine = top->dma_commit_engine;
-  if (options.corrupt.count("commit.once")) commit_engine = (commit_engine + 1) % ENGINES;
   if (commit_was_stalled) {
     bool held = commit_valid && payload == commit_last_payload && commit_engine == commit_last_engine;
     if (options.corrupt.count("commit.hold")) held = !held;
@@ -817,7 +812,12 @@ void Bench::sample_sys() {
             candidate->commit_presented)
           job = candidate;
     }
-    if (job) commit(*job, payload, commit_engine);
+    if (job && options.corrupt.count("commit.once") && !commit_ignored) {
+      commit_ignored = true;    // the bench waits for a second commit of this job
+      job->commit_presented = false;
+    } else if (job) {
+      commit(*job, payload, commit_engine);
+    }
   }
   commit_was_stalled = commit_valid && !commit_ready_now;
   if (commit_was_stalled) commit_stalls++;
@@ -1135,6 +1135,9 @@ void Bench::on_commit_presented(Job& job) {
     checks.fail("commit.order", format("job %d tile (%d, %d): commit with %d + %d lines acknowledged of %d + %d",
                                        job.id, job.row, job.column, job.lines_acked[0], job.lines_acked[1],
                                        job.lines_expected[0], job.lines_expected[1]));
+  else if (job.last_ack == sys_cycle)
+    checks.fail("commit.order", format("job %d tile (%d, %d): commit in the cycle of the last acknowledge", job.id,
+                                       job.row, job.column));
   else checks.pass("commit.order");
 
   int bad = 0;
@@ -1214,7 +1217,7 @@ void Bench::check_counts() {
         if (job->context == id && !job->commit_presented) live++;
     for (Job* job : cancelled_jobs)
       if (job->context == id && !job->committed && !job->retired) maybe++;
-    if (options.corrupt.count("transfers.count") && live == 0 && maybe == 0 && sys_cycle % 1000 == 0) live = 1;
+    if (options.corrupt.count("transfers.count")) live = 0;
     if (live != live_last[id]) {
       live_last[id] = live;
       live_changed[id] = sys_cycle;

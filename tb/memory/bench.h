@@ -135,6 +135,7 @@ struct Job {
   // write-back
   int lines_expected[2] = {0, 0};
   int lines_acked[2] = {0, 0};
+  uint64_t last_ack = 0;          // clk_sys cycle of the latest controller acknowledge
   std::set<uint64_t> words_written;
 
   // timing in clk_sys cycles
@@ -303,6 +304,7 @@ private:
 
   // commit port
   bool commit_was_stalled = false;
+  bool commit_ignored = false;
   uint64_t commit_last_payload = 0;
   int commit_last_engine = 0;
   bool commit_ready_now = true;

@@ -557,9 +557,13 @@ int main(int argc, char** argv) {
   Bench bench(options);
   std::printf("memory bench, seed %llu%s%s\n", static_cast<unsigned long long>(options.seed),
               options.only.empty() ? "" : ", only ", options.only.c_str());
-  bench.power_up();
-
   int passed = 0, failed = 0;
+  bench.power_up();
+  bool powered = bench.checks.failures() == 0;
+  std::printf("%s power_up (%llu clk_sys cycles)\n", powered ? "PASS" : "FAIL",
+              static_cast<unsigned long long>(bench.sys_cycle));
+  (powered ? passed : failed)++;
+
   bool ran_any = false;
   for (const Test& test : TESTS) {
     if (!options.only.empty() && std::string(test.name).find(options.only) == std::string::npos) continue;
