@@ -81,6 +81,7 @@ module dma_channel
 
   typedef enum logic [3:0] {
     UNIT_IDLE,
+    UNIT_CHOOSE,
     UNIT_SETUP,
     UNIT_CONTEXT,
     UNIT_GEOMETRY,
@@ -88,6 +89,7 @@ module dma_channel
     UNIT_PLAN,
     UNIT_FETCH,
     UNIT_WRITE_PLAN,
+    UNIT_WRITE_SETTLE,
     UNIT_WRITE_WAIT,
     UNIT_WRITE,
     UNIT_REST
@@ -160,31 +162,51 @@ module dma_channel
   // unit choice, round robin per kind, kinds alternating
   unit_state_t state;
   logic        prefer_write;
-  logic [2:0]  fetch_last_engine, write_last_engine;
   logic        fetch_found, write_found;
   logic [2:0]  fetch_pick, write_pick;
   logic        choose_write;
   logic [2:0]  chosen_engine;
   logic        chosen;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES)) fetch_arbiter (
+    .clk     (clk),
+    .rst     (rst || clear),
     .request (fetch_wanted),
-    .last    (fetch_last_engine),
+    .advance (state == UNIT_IDLE && !(write_found && (prefer_write || !fetch_found))),
     .found   (fetch_found),
+    .grant   (),
     .index   (fetch_pick)
   );
 
   dma_round_robin #(.WIDTH(ENGINES)) write_arbiter (
+    .clk     (clk),
+    .rst     (rst || clear),
     .request (write_wanted),
-    .last    (write_last_engine),
+    .advance (state == UNIT_IDLE && write_found && (prefer_write || !fetch_found)),
     .found   (write_found),
+    .grant   (),
     .index   (write_pick)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The picks are registered in the idle clock and the unit is chosen in
+  // the next one, if its engine still wants it.
+  logic       fetch_found_q, write_found_q;
+  logic [2:0] fetch_pick_q, write_pick_q;
+
+  always_ff @(posedge clk) begin
+    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear && !(rst);
+    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear && !(rst);
+    fetch_pick_q  <= fetch_pick;
+    write_pick_q  <= write_pick;
+  end
 
   always_comb begin
-    choose_write  = write_found && (prefer_write || !fetch_found);
-    chosen        = state == UNIT_IDLE && !halt && !clear && (fetch_found || write_found);
-    chosen_engine = choose_write ? write_pick : fetch_pick;
+    choose_write  = write_found_q && (prefer_write || !fetch_found_q);
+    chosen_engine = choose_write ? write_pick_q : fetch_pick_q;
+    chosen        = state == UNIT_CHOOSE && (choose_write ? write_wanted[write_pick_q] : fetch_wanted[fetch_pick_q]) &&
+                    (fetch_found_q || write_found_q) && !clear;
   end
 
   // Unit set-up, one step a clock: the engine's fields, its context's
@@ -387,7 +409,8 @@ module dma_channel
   logic       return_push, return_pop;
   logic       return_full;
 
-  assign return_full = return_count == 3'(RETURN_DEPTH);
+  // the queues are entered a clock after the handshake, so one place is spare
+  assign return_full = return_count >= 3'(RETURN_DEPTH - 1);
 
   // write bursts whose words are still to be read from the store slots
   typedef struct packed {
@@ -410,13 +433,14 @@ module dma_channel
   logic       owner_push, owner_pop;
   logic       owner_full;
 
-  assign owner_full = owner_count == 4'(OWNER_DEPTH);
+  assign owner_full = owner_count >= 4'(OWNER_DEPTH - 1);
 
   // unit sequencer
   logic write_data_ready;
   logic handshake;
   logic empty_line;
   logic request_area, request_line_end;
+  logic [2:0] push_engine;
   logic [8:0] request_address;
 
   assign handshake = req_valid && req_ready;
@@ -435,27 +459,30 @@ module dma_channel
 
   // A line with no request at all lies outside the frame. It is filled once
   // it is the engine's only line in progress, so lines fill in order.
-  assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued &&
-                      load_used[unit_engine] - load_filled[unit_engine] == 2'd1;
+  logic unit_alone;
+
+  // Registered, so a clock late: the unit's own line was counted four
+  // clocks before plan_index reaches 4.
+  always_ff @(posedge clk)
+    unit_alone <= load_used[unit_engine] - load_filled[unit_engine] == 2'd1;
+
+  assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued && unit_alone;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       state             <= UNIT_IDLE;
       prefer_write      <= 1'b0;
-      fetch_last_engine <= 3'(ENGINES - 1);
-      write_last_engine <= 3'(ENGINES - 1);
       req_valid         <= 1'b0;
     end else begin
       case (state)
-        UNIT_IDLE: begin
-          if (chosen) begin
-            state        <= UNIT_SETUP;
+        UNIT_IDLE:
+          if ((fetch_found || write_found) && !halt)
+            state <= UNIT_CHOOSE;
+
+        UNIT_CHOOSE: begin
+          state <= chosen ? UNIT_SETUP : UNIT_IDLE;
+          if (chosen)
             prefer_write <= !choose_write;
-            if (choose_write)
-              write_last_engine <= chosen_engine;
-            else
-              fetch_last_engine <= chosen_engine;
-          end
         end
 
         UNIT_SETUP:
@@ -495,7 +522,11 @@ module dma_channel
         end
 
         UNIT_WRITE_PLAN:
-          state <= line_in_frame ? UNIT_WRITE_WAIT : UNIT_REST;
+          state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_REST;
+
+        // one clock for the registered data-ready flag to see the new burst
+        UNIT_WRITE_SETTLE:
+          state <= UNIT_WRITE_WAIT;
 
         UNIT_WRITE_WAIT:
           if (write_data_ready && !owner_full) begin
@@ -536,18 +567,22 @@ module dma_channel
   assign req_write = unit_write;
   assign req_line  = line_register;
 
-  assign return_push = handshake && !unit_write;
+  always_ff @(posedge clk) begin
+    return_push <= handshake && !unit_write && !(rst || clear);
+    owner_push  <= handshake && unit_write && !(rst || clear);
+    push_engine <= unit_engine;
+  end
+
   assign burst_push  = state == UNIT_WRITE_PLAN && line_in_frame;
-  assign owner_push  = handshake && unit_write;
 
   always_ff @(posedge clk) begin
     if (return_push)
       return_queue[return_tail] <= '{address: request_address, source_area: request_area,
-                                     engine: unit_engine, line_end: request_line_end};
+                                     engine: push_engine, line_end: request_line_end};
     if (burst_push)
       burst_queue[burst_tail] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
     if (owner_push)
-      owner_queue[owner_tail] <= unit_engine;
+      owner_queue[owner_tail] <= push_engine;
   end
 
   // read returns into the load slots
@@ -672,16 +707,18 @@ module dma_channel
   assign burst_pop    = read_issue && read_word == burst_front.last;
   assign store_read_address = {burst_front.slot, read_word};
 
-  assign write_data_ready = skid_count == 3'(SKID_DEPTH) ||
-                            (burst_count == '0 && read_flight == '0 && skid_count != '0);
+  // Registered: a burst's words stay ready once they are, because the
+  // queue keeps reading while earlier bursts are taken.
+  always_ff @(posedge clk)
+    write_data_ready <= !(rst || clear) && (skid_count == 3'(SKID_DEPTH) ||
+                                            (burst_count == '0 && read_flight == '0 && skid_count != '0));
 
-  always_comb begin
-    slot_read_out = '0;
-    if (burst_pop)
-      slot_read_out[burst_front.slot[3:1]] = 1'b1;
-    if (state == UNIT_WRITE_PLAN && !line_in_frame)
-      slot_read_out[unit_engine] = 1'b1;
-  end
+  // a slot read out is counted a clock later, which only delays its reuse
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      slot_read_out[engine] <= !(rst || clear) &&
+                               ((burst_pop && burst_front.slot[3:1] == 3'(engine)) ||
+                                (state == UNIT_WRITE_PLAN && !line_in_frame && unit_engine == 3'(engine)));
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -751,7 +788,7 @@ module dma_channel
     end
   end
 
-  assign idle = state == UNIT_IDLE && return_count == '0 && burst_count == '0 && read_flight == '0 &&
+  assign idle = state == UNIT_IDLE && !return_push && !owner_push && return_count == '0 && burst_count == '0 && read_flight == '0 &&
                 skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
                 !done_seen;
 

@@ -44,38 +44,41 @@ module dma_collect
   // Grant for the next clock. The beat granted now may or may not be taken,
   // so the room for the next beat is judged as if it were: this keeps the
   // engine's valid out of everything but the request itself.
+  // The job-level part of the condition is registered. A clock late it is
+  // still safe: a store restarts only after all beats of the old one, when
+  // the full flag already holds the grant back.
+  logic job_open [ENGINES];
+
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      job_open[engine] <= store_active[engine] && !store_start[engine] && !halt && !clear && !rst;
+
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
       take[engine]         = engine_store_ready[engine] && engine_store_valid[engine];
       next_channel[engine] = beats[engine][6] ^ (engine_store_ready[engine] && line_last[engine]);
-      wanted[engine]       = store_active[engine] && !store_start[engine] && !halt && !clear &&
-                             engine_store_valid[engine] && !beats_full[engine] &&
-                             !(beats_last[engine] && engine_store_ready[engine]) &&
+      wanted[engine]       = job_open[engine] && engine_store_valid[engine] &&
+                             !beats_full[engine] && !(beats_last[engine] && engine_store_ready[engine]) &&
                              store_space[next_channel[engine]][engine];
     end
 
-  logic [2:0] last_engine;
-  logic       picked;
-  logic [2:0] pick;
+  logic [ENGINES-1:0] pick_grant;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
+    .clk     (clk),
+    .rst     (rst || clear),
     .request (wanted),
-    .last    (last_engine),
-    .found   (picked),
-    .index   (pick)
+    .advance (1'b1),
+    .found   (),
+    .grant   (pick_grant),
+    .index   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      last_engine <= 3'(ENGINES - 1);
-      for (int engine = 0; engine < ENGINES; engine++)
-        engine_store_ready[engine] <= 1'b0;
-    end else begin
-      if (picked)
-        last_engine <= pick;
-      for (int engine = 0; engine < ENGINES; engine++)
-        engine_store_ready[engine] <= picked && pick == 3'(engine);
-    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      engine_store_ready[engine] <= pick_grant[engine] && !(rst || clear);
   end
 
   // beat positions
@@ -98,15 +101,25 @@ module dma_collect
       end
     end
 
-  // stage 1: the taken beat
-  logic [2:0] granted_engine;
+  // Stage 1: the taken beat. The grant is one-hot and registered, so the
+  // beat and its place are ORs of the granted engine's fields.
+  logic [2:0]  granted_engine;
+  logic [31:0] granted_data;
+  logic [6:0]  granted_beat;
+  logic        granted_slot;
 
-  // the grant is one-hot and registered, so it selects the data
   always_comb begin
     granted_engine = '0;
+    granted_data   = '0;
+    granted_beat   = '0;
+    granted_slot   = 1'b0;
     for (int engine = 0; engine < ENGINES; engine++)
-      if (engine_store_ready[engine])
-        granted_engine = 3'(engine);
+      if (engine_store_ready[engine]) begin
+        granted_engine = granted_engine | 3'(engine);
+        granted_data   = granted_data | engine_store_data[engine];
+        granted_beat   = granted_beat | beats[engine][6:0];
+        granted_slot   = granted_slot | collect_slot[engine][beats[engine][6]];
+      end
   end
 
   logic        stage1_valid;
@@ -118,9 +131,9 @@ module dma_collect
   always_ff @(posedge clk) begin
     stage1_valid  <= |take && !(rst || clear);
     stage1_engine <= granted_engine;
-    stage1_data   <= engine_store_data[granted_engine];
-    stage1_beat   <= beats[granted_engine][6:0];
-    stage1_slot   <= collect_slot[granted_engine][beats[granted_engine][6]];
+    stage1_data   <= granted_data;
+    stage1_beat   <= granted_beat;
+    stage1_slot   <= granted_slot;
   end
 
   // stage 2: stored form, placed in its half of the slot word

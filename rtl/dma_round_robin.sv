@@ -1,29 +1,53 @@
-// Round-robin pick: the lowest requester above the last one picked, else the lowest of all
+// Round-robin pick, one-hot: the first requester after the last one taken, in circular order
 module dma_round_robin #(
   parameter int WIDTH = 6,
   localparam int INDEX_BITS = $clog2(WIDTH)
 ) (
+  input  logic                  clk,
+  input  logic                  rst,
   input  logic [WIDTH-1:0]      request,
-  input  logic [INDEX_BITS-1:0] last,
+  input  logic                  advance,
   output logic                  found,
+  output logic [WIDTH-1:0]      grant,
   output logic [INDEX_BITS-1:0] index
 );
 
-  logic [WIDTH-1:0] above;
+  // Bit j of ahead[i] says that requester j comes before requester i in the
+  // current order, so a grant is two levels of logic from the requests. The
+  // order is rebuilt a clock after a pick is taken, from a copy of its
+  // grant, so a requester can win twice in a row before the others move up.
+  logic [WIDTH-1:0] ahead [WIDTH];
+  logic [WIDTH-1:0] taken;
+
+  always_ff @(posedge clk)
+    taken <= rst || !(advance && found) ? '0 : grant;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
-      above[bit_index] = request[bit_index] && INDEX_BITS'(bit_index) > last;
-
     found = |request;
     index = '0;
-    for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--)
-      if (request[bit_index])
-        index = INDEX_BITS'(bit_index);
-    if (|above)
-      for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--)
-        if (above[bit_index])
-          index = INDEX_BITS'(bit_index);
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      grant[bit_index] = request[bit_index] && (request & ahead[bit_index]) == '0;
+      if (grant[bit_index])
+        index = index | INDEX_BITS'(bit_index);
+    end
   end
+
+  // after a grant to g the order starts at g + 1
+  function automatic logic comes_before(input int first, input int second, input int granted);
+    return (first - granted - 1 + 2 * WIDTH) % WIDTH < (second - granted - 1 + 2 * WIDTH) % WIDTH;
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+      for (int other = 0; other < WIDTH; other++)
+        if (rst)
+          ahead[bit_index][other] <= other < bit_index;
+        else if (taken != '0) begin
+          logic next;
+          next = 1'b0;
+          for (int granted = 0; granted < WIDTH; granted++)
+            next = next || (taken[granted] && comes_before(other, bit_index, granted));
+          ahead[bit_index][other] <= next;
+        end
 
 endmodule

@@ -69,42 +69,36 @@ module dma_stream
       ready_seen[1][engine] <= line_ready[1][engine];
     end
 
-  // The pick is registered and applied a clock later. An engine whose pick
-  // is being applied may be picked again only if that pick cannot end its
-  // line or spend its last credits. Region row r lives in channel 0 when r
-  // is odd and in channel 1 when even.
-  logic [2:0] last_engine;
-  logic       picked;
-  logic [2:0] pick;
-  logic       apply;
-  logic [2:0] apply_engine;
-  logic [ENGINES-1:0] applying;
+  // Eligibility is registered. It is judged from the state before this
+  // clock's pick, so an engine picked now stays eligible only if the pick
+  // cannot end its line or spend its last credits; returned credits and new
+  // lines are seen a clock late. Region row r lives in channel 0 when r is
+  // odd and in channel 1 when even.
+  logic [ENGINES-1:0] eligible_next;
+  logic               picked;
+  logic [2:0]         pick;
+  logic [ENGINES-1:0] pick_grant;
 
   always_comb
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      applying[engine] = apply && apply_engine == 3'(engine);
-      eligible[engine] = active[engine] && !halt && !clear && ready_seen[!row[engine][0]][engine] &&
-                         (step_zero[engine] || credit[engine] >= 4'd2) &&
-                         (!applying[engine] || (!step_end[engine] && credit[engine] >= 4'd3));
-    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      eligible_next[engine] = active[engine] && !load_start[engine] && !halt && ready_seen[!row[engine][0]][engine] &&
+                              (step_zero[engine] || credit[engine] >= 4'd2) &&
+                              (!pick_grant[engine] || (!step_end[engine] && credit[engine] >= 4'd3));
+
+  always_ff @(posedge clk)
+    eligible <= (rst || clear) ? '0 : eligible_next;
 
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
+    .clk     (clk),
+    .rst     (rst || clear),
     .request (eligible),
-    .last    (last_engine),
+    .advance (1'b1),
     .found   (picked),
+    .grant   (pick_grant),
     .index   (pick)
   );
 
   logic [ENGINES-1:0] beat_out;
-
-  always_ff @(posedge clk) begin
-    apply        <= picked && !(rst || clear);
-    apply_engine <= pick;
-    if (rst || clear)
-      last_engine <= 3'(ENGINES - 1);
-    else if (picked)
-      last_engine <= pick;
-  end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -130,7 +124,7 @@ module dma_stream
           row_end[engine]      <= 1'b0;
           read_slot[engine][0] <= 1'b0;
           read_slot[engine][1] <= 1'b0;
-        end else if (applying[engine]) begin
+        end else if (pick_grant[engine]) begin
           step_zero[engine] <= step_end[engine];
           step_end[engine]  <= step[engine] == 7'(STEPS - 2);
           if (step_end[engine]) begin
@@ -147,7 +141,7 @@ module dma_stream
             step[engine] <= step[engine] + 1'b1;
           end
         end
-        credit[engine] <= credit[engine] - 4'(applying[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
+        credit[engine] <= credit[engine] - 4'(pick_grant[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
       end
     end
   end
@@ -159,13 +153,48 @@ module dma_stream
   logic       stage1_channel;
   logic       stage1_slot;
 
+  // Each engine keeps the position of its latest pick, and a clock later
+  // the registered one-hot grant selects it with an OR.
+  logic [6:0]         issued_row  [ENGINES];
+  logic [6:0]         issued_step [ENGINES];
+  logic               issued_slot [ENGINES];
+  logic [ENGINES-1:0] pick_held;
+  logic               pick_valid;
+  logic [2:0]         pick_engine;
+  logic [6:0]         picked_row, picked_step;
+  logic               picked_slot;
+
   always_ff @(posedge clk) begin
-    stage1_valid   <= apply && !(rst || clear);
-    stage1_engine  <= apply_engine;
-    stage1_row     <= row[apply_engine];
-    stage1_step    <= step[apply_engine];
-    stage1_channel <= !row[apply_engine][0];
-    stage1_slot    <= read_slot[apply_engine][!row[apply_engine][0]];
+    pick_valid  <= picked && !(rst || clear);
+    pick_engine <= pick;
+    pick_held   <= pick_grant;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (pick_grant[engine]) begin
+        issued_row[engine]  <= row[engine];
+        issued_step[engine] <= step[engine];
+        issued_slot[engine] <= read_slot[engine][!row[engine][0]];
+      end
+  end
+
+  always_comb begin
+    picked_row  = '0;
+    picked_step = '0;
+    picked_slot = 1'b0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (pick_held[engine]) begin
+        picked_row  = picked_row | issued_row[engine];
+        picked_step = picked_step | issued_step[engine];
+        picked_slot = picked_slot | issued_slot[engine];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_valid   <= pick_valid && !(rst || clear);
+    stage1_engine  <= pick_engine;
+    stage1_row     <= picked_row;
+    stage1_step    <= picked_step;
+    stage1_channel <= !picked_row[0];
+    stage1_slot    <= picked_slot;
   end
 
   logic [5:0] stage1_word;
@@ -317,7 +346,7 @@ module dma_stream
 
   logic            stage5_valid;
   logic [2:0]      stage5_engine;
-  logic [6:0]      stage5_step;
+  logic            stage5_odd;
   logic [3:0]      stage5_lanes;
   logic            stage5_visited;
   logic [3:0][7:0] stage5_mask, stage5_result;
@@ -325,7 +354,7 @@ module dma_stream
   always_ff @(posedge clk) begin
     stage5_valid   <= stage4_valid && !(rst || clear);
     stage5_engine  <= stage4_engine;
-    stage5_step    <= stage4_step;
+    stage5_odd     <= stage4_step[0];
     stage5_lanes   <= stage4_lanes;
     stage5_visited <= stage4_visited;
     stage5_mask    <= stage4_mask;
@@ -345,19 +374,19 @@ module dma_stream
       if (stage5_lanes[lane])
         tile_word[lane] = {1'b0, stage5_mask[lane], 1'b0, stage5_visited ? stage5_result[lane] : marker[lane]};
     end
-    beat = stage5_step[0] ? {tile_word[0], leftover[stage5_engine]} : {tile_word[2], tile_word[1]};
+    beat = stage5_odd ? {tile_word[0], leftover[stage5_engine]} : {tile_word[2], tile_word[1]};
   end
 
   always_ff @(posedge clk)
-    if (stage5_valid && !stage5_step[0])
+    if (stage5_valid && !stage5_odd)
       leftover[stage5_engine] <= tile_word[3];
 
   // output queues, one per engine, and the load port registers
   logic beat_write [ENGINES];
 
-  always_comb
+  always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      beat_write[engine] = stage5_valid && stage5_engine == 3'(engine) && stage5_step != '0;
+      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !(rst || clear);
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : queues
     logic [35:0] entries [CREDITS];
@@ -396,6 +425,6 @@ module dma_stream
         engine_load_data[engine] <= entries[read_pointer];
   end
 
-  assign idle = !apply && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+  assign idle = !pick_valid && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
 
 endmodule

@@ -87,6 +87,7 @@ module frame_dma
   logic        store_start  [ENGINES];
   logic        job_pending  [ENGINES];
   logic [6:0]  lines_acked  [ENGINES];
+  logic        lines_done   [ENGINES];
 
   // unit connections
   logic        load_finished [ENGINES];
@@ -192,12 +193,17 @@ module frame_dma
 
   assign dma_job_ready = !hold_valid && !flushing && !rst;
 
+  // room flags per engine, registered with the held job's engine decoded
+  logic [ENGINES-1:0] room, hold_target;
+
   always_comb begin
-    hold_move = hold_valid && !flushing && (hold_engine >= 3'(ENGINES) || job_count[hold_engine] != 2'd2);
-    accepted = '0;
-    if (hold_move && hold_engine < 3'(ENGINES))
-      accepted[hold_engine] = 1'b1;
+    hold_move = hold_valid && !flushing && (hold_target == '0 || |(hold_target & room));
+    accepted  = hold_valid && !flushing ? hold_target & room : '0;
   end
+
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      room[engine] <= 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) != 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst || clear)
@@ -207,6 +213,8 @@ module frame_dma
     else if (hold_move)
       hold_valid <= 1'b0;
     if (dma_job_valid && dma_job_ready) begin
+      for (int engine = 0; engine < ENGINES; engine++)
+        hold_target[engine] <= dma_job_engine == 3'(engine);
       hold_engine      <= dma_job_engine;
       hold_context     <= dma_job_context;
       hold_tile        <= dma_job_tile;
@@ -217,7 +225,7 @@ module frame_dma
   // commit: the oldest job of an engine is committed when every line of its
   // store is acknowledged and its completion record is there
   logic [ENGINES-1:0] commit_wanted;
-  logic [2:0] commit_last, commit_pick;
+  logic [2:0] commit_pick;
   logic       commit_found, commit_go;
   logic [2:0] commit_engine_q;
 
@@ -229,8 +237,8 @@ module frame_dma
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++)
-      commit_wanted[engine] = store_active[engine] && lines_acked[engine] == 7'(TILE_LINES) &&
-                              engine_done_valid[engine] && !store_start[engine];
+      commit_wanted[engine] = store_active[engine] && lines_done[engine] && engine_done_valid[engine] &&
+                              !store_start[engine];
     commit_go = commit_found && !(flushing || commit_picking || commit_taking || dma_commit_valid);
 
     retire = '0;
@@ -238,28 +246,30 @@ module frame_dma
       retire[commit_engine_q] = 1'b1;
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES)) commit_arbiter (
+    .clk     (clk),
+    .rst     (rst),
     .request (commit_wanted),
-    .last    (commit_last),
+    .advance (commit_go),
     .found   (commit_found),
+    .grant   (),
     .index   (commit_pick)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_picking   <= 1'b0;
       commit_taking    <= 1'b0;
-      commit_last      <= 3'(ENGINES - 1);
       dma_commit_valid <= 1'b0;
       for (int engine = 0; engine < ENGINES; engine++)
         engine_done_ready[engine] <= 1'b0;
     end else begin
       commit_picking <= commit_go;
       commit_taking  <= commit_picking;
-      if (commit_go) begin
-        commit_last     <= commit_pick;
+      if (commit_go)
         commit_engine_q <= commit_pick;
-      end
       for (int engine = 0; engine < ENGINES; engine++)
         engine_done_ready[engine] <= commit_go && commit_pick == 3'(engine);
       if (|retire)
@@ -291,6 +301,7 @@ module frame_dma
         load_running[engine]     <= 1'b0;
         job_pending[engine]      <= 1'b0;
         lines_acked[engine]      <= '0;
+        lines_done[engine]       <= 1'b0;
         entry_valid[engine][0]   <= 1'b0;
         entry_valid[engine][1]   <= 1'b0;
       end else begin
@@ -321,7 +332,9 @@ module frame_dma
           load_running[engine] <= 1'b0;
         load_index[engine] <= load_index[engine] + 2'(load_finished[engine]) - 2'(retire[engine]);
 
-        // acknowledged lines of the oldest job
+        // Acknowledged lines of the oldest job. The all-done flag follows the
+        // count a clock late, and is cleared with it at retirement.
+        lines_done[engine] <= !retire[engine] && lines_acked[engine] == 7'(TILE_LINES);
         if (retire[engine]) begin
           lines_acked[engine] <= '0;
           store_start[engine] <= 1'b1;

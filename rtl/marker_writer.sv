@@ -89,6 +89,9 @@ module marker_writer
   // while marker_ready is low, and no beat is taken before the packet is
   // checked.
   logic [15:0] header_tag, header_line, header_x, header_sequence;
+  logic        processing;
+  logic        word_beat, word_last;
+  logic [31:0] word_data;
   logic [32:0] input_entry [2];
   logic        input_head, input_tail;
   logic [1:0]  input_count, input_count_next;
@@ -99,7 +102,7 @@ module marker_writer
   assign input_push  = marker_valid && marker_ready;
   assign input_valid = input_count != '0;
   assign {input_last, input_data} = input_entry[input_head];
-  assign beat = input_valid && packet_state == PACKET_DATA && queue_room && burst_room;
+  assign beat = input_valid && processing;
 
   always_comb begin
     input_count_next = input_count + 2'(input_push) - 2'(beat);
@@ -171,8 +174,8 @@ module marker_writer
   logic        line_full, one_left, burst_at_limit;
 
   always_comb begin
-    word_write    = beat && packet_ok && !line_full;
-    burst_close   = beat && (word_write ? burst_at_limit || input_last : input_last && burst_words != '0);
+    word_write    = word_beat && packet_ok && !line_full;
+    burst_close   = word_beat && (word_write ? burst_at_limit || word_last : word_last && burst_words != '0);
     line_complete = packet_ok && (word_write ? one_left : line_full);
   end
 
@@ -203,12 +206,19 @@ module marker_writer
     if (burst_close) begin
       closed     <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line, word: burst_first,
                       last: word_write ? burst_words[5:0] : burst_words[5:0] - 6'd1,
-                      context_id: packet_context, line_end: input_last && line_complete};
+                      context_id: packet_context, line_end: word_last && line_complete};
       closed_end <= write_pointer + 10'(word_write);
     end
     if (burst_push)
       burst_queue[burst_tail] <= closed;
   end
+
+  // Beats are taken while the packet is in its data phase and both queues
+  // have room; the flag is registered from the room flags, which keep a
+  // margin for it.
+  always_ff @(posedge clk)
+    processing <= !rst && queue_room && burst_room &&
+                  (packet_state == PACKET_CHECK || (packet_state == PACKET_DATA && !(beat && input_last)));
 
   // packet sequencer
   always_ff @(posedge clk) begin
@@ -245,28 +255,36 @@ module marker_writer
           burst_words        <= '0;
           burst_first        <= header_x[10:2];
         end
-        default: begin
-          if (beat) begin
-            if (word_write) begin
-              packet_word <= packet_word + 1'b1;
-              words_left  <= words_left - 1'b1;
-              line_full   <= one_left;
-              one_left    <= words_left == 10'd2;
-            end
-            if (burst_close) begin
-              burst_words    <= '0;
-              burst_at_limit <= 1'b0;
-              burst_first    <= 9'(packet_word + 10'(word_write));
-            end else if (word_write) begin
-              burst_words    <= burst_words + 1'b1;
-              burst_at_limit <= burst_words == 7'd62;
-            end
-            if (input_last)
-              packet_state <= PACKET_IDLE;
-          end
-        end
+        default:
+          if (beat && input_last)
+            packet_state <= PACKET_IDLE;
       endcase
+
+      // Beats are handled a clock after they leave the skid, so the last
+      // one of a packet can be handled in the idle clock after it.
+      if (word_beat) begin
+        if (word_write) begin
+          packet_word <= packet_word + 1'b1;
+          words_left  <= words_left - 1'b1;
+          line_full   <= one_left;
+          one_left    <= words_left == 10'd2;
+        end
+        if (burst_close) begin
+          burst_words    <= '0;
+          burst_at_limit <= 1'b0;
+          burst_first    <= 9'(packet_word + 10'(word_write));
+        end else if (word_write) begin
+          burst_words    <= burst_words + 1'b1;
+          burst_at_limit <= burst_words == 7'd62;
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_beat <= beat && !rst;
+    word_last <= input_last;
+    word_data <= input_data;
   end
 
   // per-context state
@@ -277,8 +295,8 @@ module marker_writer
 
   always_comb
     for (int index = 0; index < CONTEXTS; index++) begin
-      packet_end[index] = beat && input_last && packet_match && packet_context == 2'(index);
-      packet_bad[index] = packet_end[index] && (!packet_ok || (line_full && beat));
+      packet_end[index] = word_beat && word_last && packet_match && packet_context == 2'(index);
+      packet_bad[index] = packet_end[index] && (!packet_ok || line_full);
     end
 
   always_ff @(posedge clk)
@@ -339,8 +357,8 @@ module marker_writer
     .clk           (clk),
     .write_address (write_pointer[8:0]),
     .write_lanes   ({4{word_write}}),
-    .write_data    ({1'b0, input_data[31:24], 1'b0, input_data[23:16],
-                     1'b0, input_data[15:8], 1'b0, input_data[7:0]}),
+    .write_data    ({1'b0, word_data[31:24], 1'b0, word_data[23:16],
+                     1'b0, word_data[15:8], 1'b0, word_data[7:0]}),
     .read_address  (read_pointer[8:0]),
     .read_data     (queue_read_data)
   );
@@ -420,8 +438,11 @@ module marker_writer
     if (front_load)
       burst_front <= burst_queue[burst_head];
   end
-  assign data_ready  = skid_count == 3'(SKID_DEPTH) ||
-                       (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0);
+  // Registered: a burst's words stay ready once they are, because the
+  // queue keeps reading while earlier bursts are taken.
+  always_ff @(posedge clk)
+    data_ready <= !rst && (skid_count == 3'(SKID_DEPTH) ||
+                           (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0));
   assign handshake   = request_open && req_ready[request.channel];
 
   // the request is copied out of the queue when it opens
@@ -467,7 +488,8 @@ module marker_writer
         burst_head <= burst_head + 1'b1;
       burst_count   <= burst_count + 4'(burst_push) - 4'(request_start);
       stored_count  <= stored_count + 4'(burst_push) - 4'(front_load);
-      pending_words <= pending_words + (handshake ? request_words : 10'd0) - 10'(taken_seen);
+      pending_words <= handshake ? pending_words + request_words - 10'(taken_seen)
+                                 : pending_words - 10'(taken_seen);
     end
     if (handshake)
       pending_channel <= request.channel;
@@ -484,9 +506,23 @@ module marker_writer
   context_id_t ack_context_queue [2][ACK_DEPTH];
   logic [2:0]  ack_head [2], ack_tail [2];
 
+  // an acknowledge is counted a clock after it pops its entry
   always_ff @(posedge clk)
     for (int channel = 0; channel < 2; channel++) begin
-      if (handshake && request.channel == 1'(channel)) begin
+      ack_valid[channel]    <= done_seen[channel] && !rst;
+      ack_line_end[channel] <= ack_line_queue[channel][ack_head[channel]];
+      ack_context[channel]  <= ack_context_queue[channel][ack_head[channel]];
+    end
+
+  // a granted request is entered a clock later, long before its acknowledge
+  logic granted;
+
+  always_ff @(posedge clk)
+    granted <= handshake && !rst;
+
+  always_ff @(posedge clk)
+    for (int channel = 0; channel < 2; channel++) begin
+      if (granted && request.channel == 1'(channel)) begin
         ack_line_queue[channel][ack_tail[channel]]    <= request.line_end;
         ack_context_queue[channel][ack_tail[channel]] <= request.context_id;
       end
@@ -495,21 +531,18 @@ module marker_writer
         ack_tail[channel]  <= '0;
         ack_count[channel] <= '0;
       end else begin
-        if (handshake && request.channel == 1'(channel))
+        if (granted && request.channel == 1'(channel))
           ack_tail[channel] <= ack_tail[channel] + 1'b1;
         if (done_seen[channel])
           ack_head[channel] <= ack_head[channel] + 1'b1;
-        ack_count[channel] <= ack_count[channel] + 4'(handshake && request.channel == 1'(channel)) -
+        ack_count[channel] <= ack_count[channel] + 4'(granted && request.channel == 1'(channel)) -
                               4'(done_seen[channel]);
       end
     end
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
-      ack_full[channel]     = ack_count[channel] == 4'(ACK_DEPTH);
-      ack_valid[channel]    = done_seen[channel];
-      ack_line_end[channel] = ack_line_queue[channel][ack_head[channel]];
-      ack_context[channel]  = ack_context_queue[channel][ack_head[channel]];
+      ack_full[channel]     = ack_count[channel] >= 4'(ACK_DEPTH - 1);
     end
 
   // work in hand per context: closed bursts not yet acknowledged, and the
@@ -526,6 +559,7 @@ module marker_writer
   always_comb
     for (int index = 0; index < CONTEXTS; index++)
       marker_busy[index] = outstanding[index] != '0 || (burst_push && closed.context_id == 2'(index)) ||
+                           (word_beat && packet_context == 2'(index)) ||
                            (packet_state != PACKET_IDLE && packet_match && packet_context == 2'(index));
 
 endmodule

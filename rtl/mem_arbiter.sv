@@ -126,7 +126,7 @@ module mem_arbiter
     logic                   push_write, pop_write;
     logic [CLIENT_BITS-1:0] owner;
 
-    assign write_queue_full = write_count == 3'(WRITE_QUEUE_DEPTH);
+
     assign push_write = take && granted && req_write[grant_client][channel];
     assign owner      = write_owner[write_head];
     assign pop_write  = controller_wr_accept[channel] && words_taken == write_length[write_head];
@@ -143,6 +143,7 @@ module mem_arbiter
         write_head  <= '0;
         write_tail  <= '0;
         write_count <= '0;
+        write_queue_full <= 1'b0;
         words_taken <= '0;
       end else begin
         if (push_write)
@@ -150,6 +151,7 @@ module mem_arbiter
         if (pop_write)
           write_head <= write_head + 1'b1;
         write_count <= write_count + 3'(push_write) - 3'(pop_write);
+        write_queue_full <= write_count + 3'(push_write) - 3'(pop_write) == 3'(WRITE_QUEUE_DEPTH);
         if (pop_write)
           words_taken <= '0;
         else if (controller_wr_accept[channel])
