@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work="$root/build/tb_models/selfcheck"
+work="${SELFCHECK_DIR:-$root/build/tb_models/selfcheck}"
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work="$root/build/tb_network/selfcheck"
+work="${SELFCHECK_DIR:-$root/build/tb_network/selfcheck}"
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -59,9 +59,9 @@ selected() {
   return 1
 }
 
-# rtl_fault NAME FILE SED_SCRIPT WANTED
+# rtl_fault NAME FILE SED_SCRIPT WANTED [BENCH_ARGUMENTS]
 rtl_fault() {
-  local name=$1 file=$2 script=$3 wanted=$4
+  local name=$1 file=$2 script=$3 wanted=$4 arguments=${5:-}
   selected "$name" || return 0
   local dir="$work/$name"
   mkdir -p "$dir/rtl"
@@ -71,11 +71,16 @@ rtl_fault() {
     record "$name" MISSED "$wanted" "fault could not be planted, the line changed"
     return
   fi
+  if [ -n "${DRY:-}" ]; then
+    record "$name" caught "$wanted" "planted (dry run, not built)"
+    return
+  fi
   if ! build_bench "$dir" "$dir/rtl"; then
     record "$name" MISSED "$wanted" "faulty copy did not build"
     return
   fi
-  run_bench "$dir"
+  # shellcheck disable=SC2086
+  run_bench "$dir" $arguments
   judge "$name" $? "$dir/run.log" "$wanted"
 }
 
@@ -109,12 +114,20 @@ for file in $files; do
   [ -f "$root/rtl/$file" ] || { echo "missing rtl/$file, the self-check cannot run"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# Every fault is planted in one snapshot of the RTL, taken now
+# Every fault is planted in one snapshot of the RTL: the working tree, or RTL_COMMIT if given
 base="$work/base"
 mkdir -p "$base"
-for file in $files; do cp "$root/rtl/$file" "$base/"; done
-state=$(cd "$root" && git log -1 --format=%h -- rtl/udp_core.sv 2>/dev/null)
-(cd "$root" && git ls-files --error-unmatch rtl/udp_core.sv >/dev/null 2>&1) || state="working tree, not committed"
+if [ -n "${RTL_COMMIT:-}" ]; then
+  for file in $files; do
+    (cd "$root" && git show "$RTL_COMMIT:rtl/$file") >"$base/$file" 2>/dev/null ||
+      { echo "rtl/$file not in $RTL_COMMIT"; echo "0 passed, 1 failed"; exit 1; }
+  done
+  state="commit $(cd "$root" && git rev-parse --short "$RTL_COMMIT")"
+else
+  for file in $files; do cp "$root/rtl/$file" "$base/"; done
+  state="working tree over commit $(cd "$root" && git log -1 --format=%h)"
+  (cd "$root" && git diff --quiet HEAD -- rtl/ 2>/dev/null) || state="$state, with local changes"
+fi
 echo "RTL snapshot: $state, $(date -u +%Y-%m-%d)" | tee -a "$table"
 
 mkdir -p "$work/clean"
@@ -149,7 +162,7 @@ rtl_fault rx_wait_idle_stuck eth_rx.sv "/WAIT_IDLE:/{n;s/if (!line_valid)/if (1$
 rtl_fault ip_checksum udp_transmit.sv "s/+ 19${q}h0C511;/+ 19${q}h0C510;/" "phy.ipv4.checksum"
 rtl_fault udp_length udp_transmit.sv "s/udp_length      <= 16${q}(length) + 16${q}d24;/udp_length      <= 16${q}(length) + 16${q}d25;/" \
   "phy.udp.length"
-rtl_fault arp_operation udp_transmit.sv "s/6${q}d21: byte_value = arp ? 8${q}h02 : 8${q}h00;/6${q}d21: byte_value = arp ? 8${q}h01 : 8${q}h00;/" \
+rtl_fault arp_operation udp_transmit.sv "s/6${q}d21: byte_value = arp_frame ? 8${q}h02 : 8${q}h00;/6${q}d21: byte_value = arp_frame ? 8${q}h01 : 8${q}h00;/" \
   "arp.reply"
 rtl_fault arp_any_address udp_receive.sv "s/arp_for_us = is_arp \&\& arp_header_ok \&\& ip_match \&\& mac_match/arp_for_us = is_arp \&\& arp_header_ok \&\& mac_match/" \
   "arp.ignored identity.arp"
@@ -177,20 +190,23 @@ rtl_fault write_limit udp_receive.sv "s/request_length <= 16${q}d512;/request_le
   "error.length error.not_executed"
 rtl_fault write_limit_low udp_receive.sv "s/request_length <= 16${q}d512;/request_length <= 16${q}d504;/" \
   "reg.max_entries"
-rtl_fault errors_uncounted udp_receive.sv "s/(dropping \&\& (arp_for_us || udp_for_us)) || (park \&\& kind == KIND_ERROR)/(dropping \&\& (arp_for_us || udp_for_us))/" \
+rtl_fault errors_uncounted udp_receive.sv "s/(park \&\& judged_kind == KIND_ERROR)/1${q}b0/" \
   "error.counted"
-rtl_fault bad_ip_uncounted udp_receive.sv "s/(ending \&\& (!end_good || (udp_for_us \&\& !ip_ok) ||/(ending \&\& (!end_good ||/" \
+rtl_fault bad_ip_uncounted udp_receive.sv "s/(!judged_good || (judged_udp \&\& !judged_ip) ||/(!judged_good ||/" \
   "bad_frame.counted"
-rtl_fault default_ip_only udp_receive.sv "s/ip_match <= last_word32 == device_ip;/ip_match <= last_word32 == 32${q}h0A000002;/" \
+rtl_fault default_ip_only udp_receive.sv "s/ip_high <= last_word16 == device_ip\[31:16\];/ip_high <= last_word16 == 16${q}h0A00;/; s/ip_low <= last_word16 == device_ip\[15:0\];/ip_low <= last_word16 == 16${q}h0002;/" \
   "identity.reply identity.arp identity.restored"
 rtl_fault default_port_only udp_receive.sv "s/port_match <= last_word16 == device_port;/port_match <= last_word16 == 16${q}h4D52;/" \
   "identity.old_ignored"
-rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& kind != KIND_ERROR;/rx_packet <= park \&\& kind != KIND_ERROR \&\& capture_type != 8${q}h10;/" \
+rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& judged_kind != KIND_ERROR;/rx_packet <= park \&\& judged_kind != KIND_ERROR \&\& capture_type != 8${q}h10;/" \
   "marker.counted"
 rtl_fault drop_when_busy udp_receive.sv "s/dropping <= parked \&\& !transfer;/dropping <= parked || packet_valid;/" \
   "marker.line_rate_equal"
-rtl_fault parked_twice udp_receive.sv "/^    else if (transfer)\$/{n;s/parked <= 1${q}b0;/parked <= 1${q}b1;/}" \
-  "rx_reset.once"
+rtl_fault command_twice udp_execute.sv "s/assign flash_command_valid = state == FLASH_COMMAND \&\& !rst;/assign flash_command_valid = (state == FLASH_COMMAND || state == FLASH_DATA_FETCH) \&\& !rst;/" \
+  "rx_reset.once flash.command"
+# the earlier clk_sys reset tests leave this fault's executor stuck, so the row runs the first-cycle tests alone
+rtl_fault handover_at_first_cycle udp_receive.sv "/^    if (rst) begin\$/{n;s/^      packet_valid <= 1${q}b0;\$/      packet_valid <= packet_valid;/}" \
+  "sys_reset.marker_dropped" "--only=cycle"
 rtl_fault handover_not_reset udp_receive.sv "/^    if (rst) begin\$/{n;s/^      packet_valid <= 1${q}b0;\$/      packet_valid <= packet_valid;/}" \
   "sys_reset.once"
 
@@ -199,13 +215,13 @@ rtl_fault learn_on_read udp_execute.sv "s/^                    state <= READ_FET
   "host.learned"
 rtl_fault skip_after_failure udp_execute.sv "s/assign bus_skip       = bus_outside;/assign bus_skip       = bus_outside || (failed \&\& state == WRITE_BUS);/" \
   "reg.unmapped_write_others"
-rtl_fault write_reply_type udp_execute.sv "/WRITE_BUS:/,/READ_FETCH:/s/reply_type   <= packet_type | 8${q}h80;/reply_type   <= packet_type | 8${q}hC0;/" \
+rtl_fault write_reply_type udp_execute.sv "/WRITE_POST: begin/,/end/s/reply_type   <= packet_type | 8${q}h80;/reply_type   <= packet_type | 8${q}hC0;/" \
   "reply.type phy.message.type"
 rtl_fault read_echo_swapped udp_execute.sv "s/READ_BUS:    reply_data <= buffer_data;/READ_BUS:    reply_data <= swap(buffer_data);/" \
   "reply.address_echo"
 rtl_fault read_reply_not_waited udp_execute.sv "/REGISTER_READ:\$/{n;s/if (!reply_valid)/if (1${q}b1)/}" \
   "order.during_results"
-rtl_fault marker_answered udp_execute.sv "/MARKER_LINE:\$/{n;s/state <= MARKER_FETCH;/state <= ERROR_POST;/}" \
+rtl_fault marker_unknown udp_receive.sv "s/MARKER_LINE    = 8${q}h10;/MARKER_LINE    = 8${q}h11;/" \
   "marker.no_reply marker.delivered reply.unexpected"
 rtl_fault marker_data_swapped udp_execute.sv "s/assign marker_data     = buffer_data;/assign marker_data     = swap(buffer_data);/" \
   "marker.data"
@@ -223,11 +239,11 @@ rtl_fault flash_reply_type udp_execute.sv "s/{6${q}b1011_00, flash_type}/{6${q}b
 rtl_fault reboot_key udp_execute.sv "s/REBOOT_KEY    = 32${q}h5245_424F;/REBOOT_KEY    = 32${q}h5245_424E;/" \
   "flash.reboot_key"
 rtl_fault refused_code udp_execute.sv "s/ERROR_REFUSED = 32${q}d4;/ERROR_REFUSED = 32${q}d2;/" "flash.refused flash.busy"
-rtl_fault flash_not_exclusive udp_execute.sv "s/state <= flash_outstanding ? ERROR_POST : FLASH_FETCH;/state <= FLASH_FETCH;/" \
+rtl_fault flash_not_exclusive udp_execute.sv "s/state   <= flash_outstanding ? ERROR_POST : FLASH_FETCH;/state   <= FLASH_FETCH;/" \
   "flash.busy"
 rtl_fault flash_blocks_all udp_execute.sv "s/assign starting          = state == IDLE \&\& packet_valid \&\& !packet_done \&\& !flash_reply_first;/assign starting          = state == IDLE \&\& packet_valid \&\& !packet_done \&\& !flash_reply_first \&\& !flash_outstanding;/" \
   "flash.busy_registers"
-rtl_fault write_status_wrong udp_execute.sv "s/WRITE_BUS:   reply_data <= swap(failed || entry_failed ? ERROR_ADDRESS : ${q}0);/WRITE_BUS:   reply_data <= swap(failed || entry_failed ? ERROR_ADDRESS : 32${q}d1);/" \
+rtl_fault write_status_wrong udp_execute.sv "s/WRITE_POST:  reply_data <= swap(failed ? ERROR_ADDRESS : ${q}0);/WRITE_POST:  reply_data <= swap(failed ? ERROR_ADDRESS : 32${q}d1);/" \
   "reg.write_status"
 
 # register file
@@ -239,11 +255,11 @@ rtl_fault overdue_plus_one reg_bus.sv "s/if (select\[OVERDUE_BOUND\])   overdue_
   "reg.readback reg.outputs"
 rtl_fault status_writable reg_bus.sv "s/if (select\[CONTROL\])         capture_enable    <= write_data\[0\];/if (select[CONTROL] || select[STATUS]) capture_enable <= write_data[0];/" \
   "reg.ro_ignored"
-rtl_fault counter_write_error reg_bus.sv "s/reg_error     <= answering \&\& select == ${q}0;/reg_error     <= answering \&\& (select == ${q}0 || (access_write \&\& address[8]));/" \
+rtl_fault counter_write_error reg_bus.sv "s/reg_error     <= merging \&\& select == ${q}0;/reg_error     <= merging \&\& (select == ${q}0 || (access_write \&\& address[8]));/" \
   "reg.ro_write_status"
 rtl_fault soft_reset_reads_one reg_bus.sv "s/    value\[ID\]              = DESIGN_ID;/    value[ID]              = DESIGN_ID;\n    value[SOFT_RESET]      = 32${q}d1;/" \
   "reg.wo_reads_zero"
-rtl_fault all_mapped reg_bus.sv "s/reg_error     <= answering \&\& select == ${q}0;/reg_error     <= 1${q}b0;/" \
+rtl_fault all_mapped reg_bus.sv "s/reg_error     <= merging \&\& select == ${q}0;/reg_error     <= 1${q}b0;/" \
   "reg.unmapped_read reg.unmapped_write"
 rtl_fault unmapped_counted reg_bus.sv "s/+ 32${q}(rx_error) + 32${q}(marker_error);/+ 32${q}(rx_error) + 32${q}(marker_error) + 32${q}(reg_error);/" \
   "reg.unmapped_not_counted"
@@ -280,7 +296,7 @@ rtl_fault mdio_half_duplex mdio_master.sv "s/{5${q}d9, 16${q}h0200}/{5${q}d9, 16
 rtl_fault mdio_hundred mdio_master.sv "s/{5${q}d9, 16${q}h0200}/{5${q}d9, 16${q}h0000}/; s/{5${q}d4, 16${q}h0001}/{5${q}d4, 16${q}h0101}/" \
   "mdio.resolved mdio.advertisement phy.phy.mode"
 rtl_fault mdio_no_restart mdio_master.sv "s/{5${q}d0, 16${q}h1340}/{5${q}d0, 16${q}h1140}/" "mdio.restart"
-rtl_fault phy_never_reset mdio_master.sv "/if (rst) begin/,/end else/s/phy_rst_n  <= 1${q}b0;/phy_rst_n  <= 1${q}b1;/" \
+rtl_fault phy_never_reset mdio_master.sv "/if (rst) begin/,/end else/s/phy_rst_n <= 1${q}b0;/phy_rst_n <= 1${q}b1;/" \
   "mdio.reset_pulse"
 rtl_fault status_register mdio_master.sv "s/STATUS_REGISTER = 5${q}d1;/STATUS_REGISTER = 5${q}d2;/" "mdio.status_polled link.down"
 rtl_fault link_bit mdio_master.sv "s/LINK_BIT        = 2;/LINK_BIT        = 4;/" "link.up sys_reset.link_back"

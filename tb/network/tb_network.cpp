@@ -1903,7 +1903,7 @@ void rx_reset_sweep(Bench& bench) {
     } else {
       bench.expect("rx_reset.reply", !replied, "offset %d: reply without a command", offset);
     }
-    size_t threshold = bench.corrupt("rx_reset.cut_discarded") ? 0 : length - 4;
+    size_t threshold = bench.corrupt("rx_reset.cut_discarded") ? SIZE_MAX : length - 4;
     bench.expect("rx_reset.cut_discarded", static_cast<size_t>(offset) >= threshold || commands == 0,
                  "offset %d of %zu: a packet cut on the line was executed", offset, length);
     uint32_t id_value = bench.read_one(address::ID);
