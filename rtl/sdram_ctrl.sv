@@ -6,8 +6,9 @@
 // and take their column slot strictly in order, while the free command slots
 // of a running burst precharge and activate the rows of both queued requests
 // in other banks. Each command is planned a clock before it is issued and
-// reaches the pins a clock after, so wr_data goes straight into the DQ
-// output register on the clock after wr_accept.
+// reaches the pins two clocks after, through a staging register and the pin
+// register in the I/O cell. wr_data is taken into the staging register at
+// wr_accept.
 module sdram_ctrl
   import mr_pkg::*;
 #(
@@ -155,7 +156,7 @@ module sdram_ctrl
   logic       refresh_early;
   logic       refresh_late;
 
-  // issue stage, one clock ahead of the pins
+  // issue stage, two clocks ahead of the pins
   logic [3:0]  issue_command;
   logic [12:0] issue_address;
   logic [1:0]  issue_bank;
@@ -165,6 +166,22 @@ module sdram_ctrl
   logic        issue_read_beat;
   logic        issue_last;
   logic [3:0]  issue_tag;
+
+  // Staging registers between the issue stage and the pin registers. The pin
+  // registers sit in the I/O cells at the die edge, and the write word comes
+  // through the arbiter's choice of owner, so a flop in front of the long
+  // wires to the edge keeps that choice and the wires in separate clocks.
+  logic [3:0]  staged_command;
+  logic [12:0] staged_address;
+  logic [1:0]  staged_bank;
+  logic        staged_cke;
+  logic        staged_mask;
+  logic        staged_write_beat;
+  logic        staged_read_beat;
+  logic        staged_last;
+  logic [3:0]  staged_tag;
+  logic [31:0] staged_data;
+  logic [3:0]  staged_enable;
 
   // read return
   (* syn_useioff *) logic [31:0] dq_capture;
@@ -607,6 +624,32 @@ module sdram_ctrl
 
   assign wr_accept = issue_write_beat && !rst;
 
+  // staging stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_command    <= COMMAND_INHIBIT;
+      staged_cke        <= 1'b0;
+      staged_mask       <= 1'b1;
+      staged_write_beat <= 1'b0;
+      staged_read_beat  <= 1'b0;
+    end else begin
+      staged_command    <= issue_command;
+      staged_cke        <= issue_cke;
+      staged_mask       <= issue_mask;
+      staged_write_beat <= issue_write_beat;
+      staged_read_beat  <= issue_read_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_address <= issue_address;
+    staged_bank    <= issue_bank;
+    staged_last    <= issue_last;
+    staged_tag     <= issue_tag;
+    staged_data    <= wr_data;
+    staged_enable  <= wr_enable;
+  end
+
   // pin registers, meant for the I/O cells
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -615,17 +658,17 @@ module sdram_ctrl
       sdram_dqm <= 4'hF;
       wr_done   <= 1'b0;
     end else begin
-      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= issue_command;
-      sdram_cke <= issue_cke;
-      sdram_dqm <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
-      wr_done   <= issue_write_beat && issue_last;
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= staged_command;
+      sdram_cke <= staged_cke;
+      sdram_dqm <= staged_mask ? 4'hF : staged_write_beat ? ~staged_enable : 4'h0;
+      wr_done   <= staged_write_beat && staged_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    sdram_a     <= issue_address;
-    sdram_ba    <= issue_bank;
-    wr_done_tag <= issue_tag;
+    sdram_a     <= staged_address;
+    sdram_ba    <= staged_bank;
+    wr_done_tag <= staged_tag;
   end
 
   // The output, tristate and input registers of one DQ pin share the clock
@@ -636,20 +679,20 @@ module sdram_ctrl
   // its first word reaches dq_capture CAS latency clocks later, plus
   // READ_CAPTURE_DELAY.
   always_ff @(posedge clk) begin
-    sdram_dq_out <= wr_data;
+    sdram_dq_out <= staged_data;
     dq_capture   <= sdram_dq_in;
   end
 
   // A tristate register goes into the I/O cell only if it drives the buffer
   // of its one pin directly, so each pin has its own copy, high while the
-  // pin is released. issue_write_beat is low in reset, so every pin is
-  // released from the second clock of a reset, and the power-up value
+  // pin is released. staged_write_beat is low in reset, so every pin is
+  // released from the third clock of a reset, and the power-up value
   // releases them before the first clock. keep stops synthesis from merging
   // the 32 copies.
   for (genvar pin = 0; pin < 32; pin++) begin : dq_release
     (* keep *)
     always_ff @(posedge clk)
-      sdram_dq_oe_n[pin] <= !issue_write_beat;
+      sdram_dq_oe_n[pin] <= !staged_write_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -657,15 +700,15 @@ module sdram_ctrl
       for (int s = 0; s <= CAPTURE_STAGE; s++)
         read_valid[s] <= 1'b0;
     end else begin
-      read_valid[0] <= issue_read_beat;
+      read_valid[0] <= staged_read_beat;
       for (int s = 1; s <= CAPTURE_STAGE; s++)
         read_valid[s] <= read_valid[s-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_last[0] <= issue_last;
-    read_tag[0]  <= issue_tag;
+    read_last[0] <= staged_last;
+    read_tag[0]  <= staged_tag;
     for (int s = 1; s <= CAPTURE_STAGE; s++) begin
       read_last[s] <= read_last[s-1];
       read_tag[s]  <= read_tag[s-1];

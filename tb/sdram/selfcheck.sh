@@ -138,21 +138,21 @@ rtl_fault turnaround_short "s/READ_TO_WRITE *= *CAS_LATENCY *+ *2/READ_TO_WRITE 
 rtl_fault activate_open_bank "s/stay_head_activate *= *head_closed *\&\&/stay_head_activate = (head_closed || head_miss) \&\&/" "model.act_open_bank"
 rtl_fault column_closed_bank "s/head_hit *= *entry_valid\[0\] *\&\& *entry_known\[0\] *\&\& *bank_open\[entry\[0\]\.bank\] *\&\&/head_hit = entry_valid[0] \&\& entry_known[0] \&\&/" "model.closed_bank"
 rtl_fault column_wrong_row "s/^\( *\)entry_match\[0\]\[entry\[0\]\.bank\];/\11${q}b1;/" "access_address rd_data"
-rtl_fault write_not_driven "s/sdram_dq_oe_n\[pin\] *<= *!issue_write_beat;/sdram_dq_oe_n[pin] <= 1${q}b1;/" "model.write_undriven"
-rtl_fault dqm_inverted "s/issue_write_beat *? *~wr_enable/issue_write_beat ? wr_enable/" "access_mask"
+rtl_fault write_not_driven "s/sdram_dq_oe_n\[pin\] *<= *!staged_write_beat;/sdram_dq_oe_n[pin] <= 1${q}b1;/" "model.write_undriven"
+rtl_fault dqm_inverted "s/staged_write_beat *? *~staged_enable/staged_write_beat ? staged_enable/" "access_mask"
 
 # request port, read return and acknowledge
-rtl_fault ack_early "s/wr_done *<= *issue_write_beat *\&\& *issue_last;/wr_done <= beat \&\& beat_write \&\& beat_last;/" "wr_done_early"
-rtl_fault ack_missing "s/wr_done *<= *issue_write_beat *\&\& *issue_last;/wr_done <= 1${q}b0;/" "timeout drain_timeout"
+rtl_fault ack_early "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= beat \&\& beat_write \&\& beat_last;/" "wr_done_early"
+rtl_fault ack_missing "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= 1${q}b0;/" "timeout drain_timeout"
 rtl_fault tag_stage "s/assign rd_tag *= *read_tag\[CAPTURE_STAGE\];/assign rd_tag = read_tag[CAPTURE_STAGE-1];/" "rd_tag"
 rtl_fault last_stage "s/assign rd_last *= *read_last\[CAPTURE_STAGE\];/assign rd_last = read_last[CAPTURE_STAGE-1];/" "rd_last"
-rtl_fault ack_every_word "s/wr_done *<= *issue_write_beat *\&\& *issue_last;/wr_done <= issue_write_beat;/" "wr_done_unexpected"
+rtl_fault ack_every_word "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= staged_write_beat;/" "wr_done_unexpected"
 rtl_fault accept_on_reads "s/assign wr_accept *= *issue_write_beat *\&\& *!rst;/assign wr_accept = (issue_write_beat || issue_read_beat) \&\& !rst;/" "wr_accept_extra"
 rtl_fault accept_before_request "s/assign wr_accept *= *issue_write_beat *\&\& *!rst;/assign wr_accept = (issue_write_beat || request_valid) \&\& !rst;/" "wr_accept_early"
 rtl_fault writes_refused "s/assign request_ready *= *initialized *\&\& *!entry_valid\[1\] *\&\& *!rst;/assign request_ready = initialized \&\& !entry_valid[1] \&\& !rst \&\& !request.write;/" "request_stalled"
 rtl_fault read_beat_doubled "s/assign rd_valid *= *read_valid\[CAPTURE_STAGE\];/assign rd_valid = read_valid[CAPTURE_STAGE] || read_valid[CAPTURE_STAGE-1];/" "rd_unexpected"
 rtl_fault burst_not_terminated "s/issue_terminate *= *end_clock *\&\& *!column_ready;/issue_terminate = 1${q}b0;/" "access_unexpected"
-rtl_fault write_data_flipped "s/sdram_dq_out *<= *wr_data;/sdram_dq_out <= wr_data ^ 32${q}h1;/" "access_data rd_data"
+rtl_fault write_data_flipped "s/sdram_dq_out *<= *staged_data;/sdram_dq_out <= staged_data ^ 32${q}h1;/" "access_data rd_data"
 rtl_fault capture_early "s/assign rd_data *= *dq_capture;/assign rd_data = sdram_dq_in;/" "rd_data"
 
 # resets
