@@ -55,6 +55,8 @@ PLANT
     code=$?
     if [ $code -ne 0 ] && grep -q "^FAIL $check:" "$log"; then status=caught; else status=missed; fi
   fi
+  # keep the logs, not the 300 MB build of each copy
+  if [ "$kind" = rtl ]; then rm -rf "$WORK/$id/obj" "$WORK/$id/rtl"; fi
   if [ "$status" = caught ]; then caught=$((caught + 1)); else missed=$((missed + 1)); fi
   printf '%-4s %-6s %-22s %-24s %s\n' "$id" "$kind" "$check" "$test" "$status" | tee -a "$summary"
 done < "$BENCH/faults.tsv"
