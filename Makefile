@@ -6,7 +6,7 @@ SEED      ?= 1
 RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
 
-.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test faults \
+.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test memory-test top-test faults \
         pins doc-pins synth pnr pack impl timing model cases-full full release clean
 
 # CI test command
@@ -43,6 +43,16 @@ models-test:
 
 fifo-test:
 	$(MAKE) -C tb/fifo test
+
+memory-test:
+	$(MAKE) -C tb/memory test
+
+top-test: refmodel
+	$(MAKE) -C tb/top test
+
+# full-size frames through the whole top level, outside CI
+full:
+	$(MAKE) -C tb/top full
 
 # planted faults, each in its own copy, must each be caught
 faults:
