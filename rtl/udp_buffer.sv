@@ -1,5 +1,7 @@
 // Packet word buffer in one block RAM: one write port, one read port with
 // two clocks of latency. The word read stays on read_data until the next read.
+// Raising hold with read low stops the read pipeline, so the word on
+// read_data and the one behind it both stay.
 module udp_buffer #(
   parameter int ADDRESS_BITS = 9
 ) (
@@ -10,6 +12,7 @@ module udp_buffer #(
   input  logic [31:0]             write_data,
 
   input  logic                    read,
+  input  logic                    hold,
   input  logic [ADDRESS_BITS-1:0] read_address,
   output logic [31:0]             read_data
 );
@@ -110,7 +113,7 @@ module udp_buffer #(
     .ADR12(read_pins[12]),
     .ADR13(read_pins[13]),
     .CER  (read),
-    .OCER (1'b1),
+    .OCER (!hold),
     .CLKR (clk),
     .CSR0 (1'b0),
     .CSR1 (1'b0),
@@ -164,7 +167,8 @@ module udp_buffer #(
   always_ff @(posedge clk) begin
     if (read)
       array_word <= memory[read_address];
-    read_data <= array_word;
+    if (!hold)
+      read_data <= array_word;
   end
 `endif
 

@@ -1,9 +1,10 @@
 // UDP and ARP endpoint of the accelerator on clk_sys.
 // Received frames cross from clk_rx in a dual-clock FIFO, are parsed into a
-// two-half receive buffer, and are carried out one at a time by the
-// executor, which drives the register bus, the marker port and the flash
-// ports. Replies are built in a two-half reply buffer, and the transmitter
-// interleaves them packet by packet with the result stream.
+// ring in the receive buffer with a queue of waiting packets, and are
+// carried out one at a time by the executor, which drives the register bus,
+// the marker port and the flash ports. Replies are built in a two-half
+// reply buffer, and the transmitter interleaves them packet by packet with
+// the result stream.
 module udp_core (
   input  logic        clk,
   input  logic        rst,
@@ -132,7 +133,7 @@ module udp_core (
   logic [7:0]  packet_type;
   logic [15:0] packet_frame, packet_sequence, packet_line, packet_x;
   logic [10:0] packet_length;
-  logic        packet_half;
+  logic [8:0]  packet_base;
   logic [47:0] packet_mac;
   logic [31:0] packet_ip;
   logic [15:0] packet_port;
@@ -161,7 +162,7 @@ module udp_core (
     .packet_line     (packet_line),
     .packet_x        (packet_x),
     .packet_length   (packet_length),
-    .packet_half     (packet_half),
+    .packet_base     (packet_base),
     .packet_mac      (packet_mac),
     .packet_ip       (packet_ip),
     .packet_port     (packet_port),
@@ -169,8 +170,8 @@ module udp_core (
     .rx_error        (rx_error)
   );
 
-  // receive buffer, two halves of 256 words
-  logic        buffer_read;
+  // receive buffer, a ring of 512 words
+  logic        buffer_read, buffer_hold;
   logic [8:0]  buffer_read_address;
   logic [31:0] buffer_read_data;
 
@@ -180,6 +181,7 @@ module udp_core (
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data),
     .read          (buffer_read),
+    .hold          (buffer_hold),
     .read_address  (buffer_read_address),
     .read_data     (buffer_read_data)
   );
@@ -208,11 +210,12 @@ module udp_core (
     .packet_line         (packet_line),
     .packet_x            (packet_x),
     .packet_length       (packet_length),
-    .packet_half         (packet_half),
+    .packet_base         (packet_base),
     .packet_mac          (packet_mac),
     .packet_ip           (packet_ip),
     .packet_port         (packet_port),
     .buffer_read         (buffer_read),
+    .buffer_hold         (buffer_hold),
     .buffer_address      (buffer_read_address),
     .buffer_data         (buffer_read_data),
     .reply_write         (reply_write),
@@ -278,6 +281,7 @@ module udp_core (
     .write_address (reply_write_address),
     .write_data    (reply_write_data),
     .read          (reply_read),
+    .hold          (1'b0),
     .read_address  (reply_read_address),
     .read_data     (reply_read_data)
   );

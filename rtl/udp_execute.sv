@@ -1,7 +1,9 @@
 // Request executor of udp_core on clk_sys.
 // It takes one packet at a time from the parser and carries it out: register
 // writes and reads over the register bus, marker lines to the marker port
-// and flash commands to the flash controller. A reply's payload is built in
+// and flash commands to the flash controller. Marker words stream from the
+// receive buffer a beat a clock, and a beat the port does not take stalls
+// the buffer's read pipeline. A reply's payload is built in
 // one half of the reply buffer and its header is posted to the transmitter,
 // and a new reply is started only once the previous one has been taken, so
 // the half being built is never the half being sent. A flash reply arrives
@@ -21,13 +23,14 @@ module udp_execute (
   input  logic [15:0] packet_line,
   input  logic [15:0] packet_x,
   input  logic [10:0] packet_length,
-  input  logic        packet_half,
+  input  logic [8:0]  packet_base,
   input  logic [47:0] packet_mac,
   input  logic [31:0] packet_ip,
   input  logic [15:0] packet_port,
 
   // receive buffer
   output logic        buffer_read,
+  output logic        buffer_hold,
   output logic [8:0]  buffer_address,
   input  logic [31:0] buffer_data,
 
@@ -128,7 +131,8 @@ module udp_execute (
   } state_t;
 
   state_t      state;
-  logic [7:0]  word, index, last_index;
+  logic [8:0]  word;
+  logic [7:0]  index, last_index, last_less_one, last_less_two;
   logic        failed;
   logic [2:0]  error_code;
   logic [31:0] buffer_value, bus_value;
@@ -145,17 +149,34 @@ module udp_execute (
   logic [15:0] flash_sequence;
 
   logic flash_reply_first, starting, bus_skip, entry_done, entry_failed;
-  logic final_entry, final_page_word, advance, key_good, posting;
+  logic final_entry, before_final, final_page_word, advance, key_good, posting;
+  logic stream_read, command_fetch;
 
   assign flash_reply_first = flash_reply_valid && !reply_valid;
   assign starting          = state == IDLE && packet_valid && !packet_done && !flash_reply_first;
   assign buffer_value      = swap(buffer_data);
 
+  // Marker words are read two ahead of the beat on the port. Each beat
+  // taken reads the next word and moves the buffer's output register, and
+  // a beat left waiting holds both.
+  always_comb begin
+    stream_read = 1'b0;
+    case (state)
+      MARKER_FETCH, MARKER_WAIT:
+        stream_read = 1'b1;
+      MARKER_BEAT:
+        if (marker_ready) begin
+          stream_read = 1'b1;
+        end
+      default: ;
+    endcase
+  end
+
   // receive buffer reads, the word is on buffer_data two clocks later
   assign buffer_read = state == WRITE_FETCH_ADDRESS || state == WRITE_FETCH_DATA || state == READ_FETCH ||
-                       state == MARKER_FETCH || state == FLASH_DATA_FETCH ||
-                       (state == FLASH_FETCH && index < 8'd3);
-  assign buffer_address = {packet_half, word};
+                       stream_read || state == FLASH_DATA_FETCH || (state == FLASH_FETCH && command_fetch);
+  assign buffer_hold    = state == MARKER_BEAT && !stream_read;
+  assign buffer_address = word;
 
   // handshakes
   assign reg_write      = state == WRITE_BUS;
@@ -186,18 +207,19 @@ module udp_execute (
   assign host_learn_ip   = packet_ip;
   assign host_learn_port = packet_port;
 
-  // Buffer word and entry index. Every test of the index comes at least two
-  // clocks after it changed, so the tests are registered a clock ahead.
+  // Buffer word and entry index. The index tests are registered a clock
+  // ahead. Marker beats can advance the index every clock, so the test for
+  // the entry after the current one is kept as well and taken on a beat.
   assign advance = (state == WRITE_BUS && entry_done) || state == READ_VALUE || state == FLASH_FETCH ||
-                   (state == MARKER_BEAT && marker_ready) || (state == FLASH_DATA && flash_data_ready);
+                   (state == MARKER_BEAT && stream_read) || (state == FLASH_DATA && flash_data_ready);
 
   always_ff @(posedge clk) begin
     if (state == IDLE)
-      word <= '0;
+      word <= packet_base;
     else if (state == FLASH_COMMAND)
-      word <= 8'd1;
+      word <= packet_base + 9'd1;
     else if (buffer_read)
-      word <= word + 8'd1;
+      word <= word + 9'd1;
 
     if (state == IDLE)
       index <= '0;
@@ -205,8 +227,21 @@ module udp_execute (
       index <= 8'd1;
     else if (advance)
       index <= index + 8'd1;
-    final_entry     <= index == last_index;
+
+    last_less_one <= last_index - 8'd1;
+    last_less_two <= last_index - 8'd2;
+    if (advance) begin
+      final_entry  <= before_final;
+      before_final <= index == last_less_two;
+    end else begin
+      final_entry  <= index == last_index;
+      before_final <= index == last_less_one;
+    end
     final_page_word <= index == 8'd64;
+
+    // FLASH_FETCH reads words 0 to 2. Its index steps every clock, so the
+    // test is made on the index a clock earlier.
+    command_fetch <= state == IDLE || index[7:1] == '0;
   end
 
   // Reply buffer writes: the word and its place follow from the state alone,
@@ -397,12 +432,9 @@ module udp_execute (
           state <= MARKER_BEAT;
 
         MARKER_BEAT:
-          if (marker_ready) begin
-            if (marker_last) begin
-              packet_done <= 1'b1;
-              state       <= IDLE;
-            end else
-              state <= MARKER_FETCH;
+          if (marker_ready && marker_last) begin
+            packet_done <= 1'b1;
+            state       <= IDLE;
           end
 
         // flash command words 0 to 2, then the command, then the page

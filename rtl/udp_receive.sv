@@ -1,12 +1,13 @@
 // Receive parser of udp_core on clk_sys.
 // Frames come from the MAC a byte a clock with their FCS verdict on the last
-// byte. We keep the last eight bytes in a shift register, capture each
-// header field as its last byte goes by and check it a byte or two later,
-// and write the payload behind our 16-byte header into the free half of the
-// receive buffer. A good ARP request for DEVICE_IP or UDP packet to
-// DEVICE_PORT is parked at its end and handed to the executor once that is
-// free. While a packet is parked the next frame is dropped, since its fields
-// would overwrite the parked ones.
+// byte. We keep the last eight bytes in a shift register, check each header
+// field a byte or two after it goes by, write the payload behind our 16-byte
+// header into a 512-word ring in the receive buffer, and write the header
+// words the executor needs into a slot of a packet queue in a second block
+// RAM. A good ARP request for DEVICE_IP or UDP packet to DEVICE_PORT is
+// parked at its end, queued, and loaded into the executor's fields in
+// arrival order. A frame is dropped when its payload finds the ring full,
+// or when a packet is still parked because the queue is full.
 module udp_receive (
   input  logic        clk,
   input  logic        rst,
@@ -35,7 +36,7 @@ module udp_receive (
   output logic [15:0] packet_line,
   output logic [15:0] packet_x,
   output logic [10:0] packet_length,
-  output logic        packet_half,
+  output logic [8:0]  packet_base,
   output logic [47:0] packet_mac,
   output logic [31:0] packet_ip,
   output logic [15:0] packet_port,
@@ -66,11 +67,9 @@ module udp_receive (
   logic [7:0]  history [8];
   logic        frame_byte;
   logic [15:0] word16;
-  logic [31:0] word32;
 
   assign frame_byte = in_valid && receiving && !in_first;
   assign word16     = {history[0], in_data};
-  assign word32     = {history[2], history[1], history[0], in_data};
 
   // The header offset of the next byte is also kept one-hot, and "armed"
   // is a copy of receiving and in_header a clock late, which is exact from
@@ -115,8 +114,10 @@ module udp_receive (
     end
 
   // A frame is dropped when a packet is still parked after its fifth byte.
-  // Captures start at byte 11, so a packet handed on by then frees them.
-  assign transfer = parked && !packet_valid;
+  // Its header words start at byte 9, so a packet queued by then frees them.
+  logic queue_full;
+
+  assign transfer = parked && !queue_full;
 
   always_ff @(posedge clk)
     if (rst)
@@ -247,39 +248,33 @@ module udp_receive (
     end
   end
 
-  // fields for the executor, held while a packet is parked
-  logic [47:0] capture_mac;
-  logic [31:0] capture_ip;
-  logic [15:0] capture_port, capture_frame, capture_sequence, capture_line, capture_x;
-  logic [7:0]  capture_type;
-  logic [10:0] capture_length;
-
-  always_ff @(posedge clk) begin
-    if (capture_at(11))
-      capture_mac <= {history[4], history[3], history[2], history[1], history[0], in_data};
-    // source IP at 26 for IPv4, sender IP at 28 for ARP
-    if ((capture_at(29) && is_ipv4) || (capture_at(31) && is_arp))
-      capture_ip <= word32;
-    if (capture_at(35))
-      capture_port <= word16;
-    if (capture_at(45))
-      capture_type <= in_data;
-    if (capture_at(47))
-      capture_frame <= word16;
-    if (capture_at(49))
-      capture_sequence <= word16;
-    if (capture_at(51))
-      capture_line <= word16;
-    if (capture_at(53))
-      capture_x <= word16;
-    if (capture_at(55))
-      capture_length <= word16[10:0];
-  end
-
-  // payload words, first byte in bits 7:0
+  // Payload words, first byte in bits 7:0. The frame writes from
+  // frame_base on, into the words the executor has freed. A word that does
+  // not fit marks the frame overflowed, and it is dropped at its end. The
+  // room test is registered twice, which is safe because words come at
+  // most every fourth clock and the room only grows while a frame writes.
+  // Marker packets back to back at line rate need at most 307 words: a
+  // 256-word packet is held about 285 clocks after its last byte, and the
+  // next frame writes at most 51 words in that time.
   logic       in_payload;
   logic [8:0] word_index;
-  logic       fill_half;
+  logic [9:0] frame_base, free_base, room;
+  logic       fits, overflowed, payload_word;
+
+  assign payload_word = frame_byte && in_payload && position[1:0] == 2'b01 && !word_index[8];
+
+  always_ff @(posedge clk) begin
+    room <= free_base + 10'd512 - frame_base;
+    fits <= 10'(word_index) < room;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      overflowed <= 1'b0;
+    else if (in_valid && in_first)
+      overflowed <= 1'b0;
+    else if (payload_word && !fits)
+      overflowed <= 1'b1;
 
   always_ff @(posedge clk)
     if (rst)
@@ -290,19 +285,19 @@ module udp_receive (
       in_payload <= 1'b1;
 
   always_ff @(posedge clk)
-    if (at(57))
+    if ((in_valid && in_first) || at(57))
       word_index <= '0;
-    else if (frame_byte && in_payload && position[1:0] == 2'b01 && !word_index[8])
+    else if (payload_word)
       word_index <= word_index + 9'd1;
 
   always_ff @(posedge clk)
     if (rst)
       buffer_write <= 1'b0;
     else
-      buffer_write <= frame_byte && in_payload && position[1:0] == 2'b01 && !word_index[8] && !dropping;
+      buffer_write <= payload_word && fits && !dropping;
 
   always_ff @(posedge clk) begin
-    buffer_address <= {fill_half, word_index[7:0]};
+    buffer_address <= frame_base[8:0] + word_index;
     buffer_data    <= {in_data, history[0], history[1], history[2]};
   end
 
@@ -353,6 +348,7 @@ module udp_receive (
   logic       judged, judged_good, judged_dropping, judged_arp, judged_udp, judged_ip;
   logic [1:0] judged_kind;
   logic [2:0] judged_error;
+  logic [8:0] judged_span;
 
   always_ff @(posedge clk)
     if (rst)
@@ -363,7 +359,8 @@ module udp_receive (
   always_ff @(posedge clk)
     if (ending) begin
       judged_good     <= end_good;
-      judged_dropping <= dropping;
+      judged_dropping <= dropping || overflowed;
+      judged_span     <= word_index;
       judged_arp      <= arp_for_us;
       judged_udp      <= udp_for_us;
       judged_ip       <= ip_ok;
@@ -391,6 +388,7 @@ module udp_receive (
 
   logic [1:0] parked_kind;
   logic [2:0] parked_error;
+  logic [8:0] parked_span;
 
   always_ff @(posedge clk)
     if (rst)
@@ -404,33 +402,150 @@ module udp_receive (
     if (park) begin
       parked_kind  <= judged_kind;
       parked_error <= judged_error;
+      parked_span  <= judged_span;
     end
+
+  // Packet queue, 32 slots of 16 words. A frame writes its header words
+  // into the tail slot as they pass, four bytes a word with the first byte
+  // in bits 7:0, and the word at the slot's start is written when the
+  // packet is queued: {kind, error, ring base, ring span}. The queue holds
+  // 31 packets at most, so the tail slot is always free for the frame
+  // being received. Back-to-back markers leave at most three waiting.
+  //   word 1  bytes 6..9    source MAC, high part
+  //   word 2  bytes 8..11   source MAC, low part in the upper half
+  //   word 3  bytes 26..29  source IP (bytes 28..31 for ARP)
+  //   word 4  bytes 32..35  source port in the upper half
+  //   word 5  bytes 42..45  message type in the top byte
+  //   word 6  bytes 46..49  frame, sequence
+  //   word 7  bytes 50..53  line, x
+  //   word 8  bytes 52..55  length in the upper half
+  logic [4:0]  queue_head, queue_tail;
+  logic [4:0]  queue_count;
+  logic        slot_write, slot_read, handing, queue_write;
+  logic [8:0]  slot_write_address, slot_read_address;
+  logic [31:0] slot_write_data, slot_read_data;
+  logic [3:0]  header_word;
+  logic        header_write;
+
+  // Transfers come at most once a frame, so the full flag may be a clock
+  // late.
+  always_ff @(posedge clk)
+    queue_full <= &queue_count;
+
+  always_comb begin
+    header_write = capture_at(9) || capture_at(11) || (capture_at(29) && is_ipv4) || (capture_at(31) && is_arp) ||
+                   capture_at(35) || capture_at(45) || capture_at(49) || capture_at(53) || capture_at(55);
+    header_word  = {slot[55], slot[35] | slot[45] | slot[49] | slot[53],
+                    slot[11] | slot[29] | slot[31] | slot[49] | slot[53],
+                    slot[9] | slot[29] | slot[31] | slot[45] | slot[53]};
+  end
+
+  always_ff @(posedge clk) begin
+    queue_write        <= !rst && transfer;
+    slot_write         <= !rst && (queue_write || header_write);
+    slot_write_address <= {queue_tail, queue_write ? 4'd0 : header_word};
+    slot_write_data    <= queue_write ? 32'({parked_kind, parked_error, frame_base[8:0], parked_span})
+                                      : {in_data, history[0], history[1], history[2]};
+  end
+
+  udp_buffer #(.ADDRESS_BITS(9)) packet_slots (
+    .clk           (clk),
+    .write         (slot_write),
+    .write_address (slot_write_address),
+    .write_data    (slot_write_data),
+    .read          (slot_read),
+    .hold          (1'b0),
+    .read_address  (slot_read_address),
+    .read_data     (slot_read_data)
+  );
+
+  // ring pointers, frame_base moves on as a packet is queued and free_base
+  // as the executor finishes one
+  logic [8:0] packet_span;
+  logic       loaded;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      frame_base  <= '0;
+      free_base   <= '0;
+    end else begin
+      if (queue_write) begin
+        queue_tail <= queue_tail + 5'd1;
+        frame_base <= frame_base + 10'(parked_span);
+      end
+      if (loaded)
+        queue_head <= queue_head + 5'd1;
+      queue_count <= queue_count + 5'(queue_write) - 5'(loaded);
+      if (packet_done)
+        free_base <= free_base + 10'(packet_span);
+    end
+
+  // The head slot is read a word a clock while the executor has no packet,
+  // and each word lands in its fields two clocks later. The slot is freed
+  // once its last word has landed.
+  logic       loading, arriving;
+  logic [3:0] load_word, flight_word, arrive_word;
+  logic       in_flight;
+
+  assign handing           = !packet_valid && !loading && queue_count != '0;
+  assign slot_read_address = {queue_head, load_word};
+  assign loaded            = arriving && arrive_word == 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading   <= 1'b0;
+      slot_read <= 1'b0;
+      in_flight <= 1'b0;
+      arriving  <= 1'b0;
+    end else begin
+      if (handing)
+        loading <= 1'b1;
+      else if (loaded)
+        loading <= 1'b0;
+      if (handing)
+        slot_read <= 1'b1;
+      else if (load_word == 4'd8)
+        slot_read <= 1'b0;
+      in_flight <= slot_read;
+      arriving  <= in_flight;
+    end
+    if (handing)
+      load_word <= '0;
+    else if (slot_read)
+      load_word <= load_word + 4'd1;
+    flight_word <= load_word;
+    arrive_word <= flight_word;
+  end
 
   // hand-over to the executor
   always_ff @(posedge clk)
     if (rst) begin
       packet_valid <= 1'b0;
-      fill_half    <= 1'b0;
-    end else if (transfer) begin
+    end else if (loaded) begin
       packet_valid <= 1'b1;
-      fill_half    <= !fill_half;
     end else if (packet_done)
       packet_valid <= 1'b0;
 
+  // fields from the slot words, bytes as in the frame
+  logic [7:0] byte0, byte1, byte2, byte3;
+
+  assign {byte3, byte2, byte1, byte0} = slot_read_data;
+
   always_ff @(posedge clk)
-    if (transfer) begin
-      packet_kind     <= parked_kind;
-      packet_error    <= parked_error;
-      packet_type     <= capture_type;
-      packet_frame    <= capture_frame;
-      packet_sequence <= capture_sequence;
-      packet_line     <= capture_line;
-      packet_x        <= capture_x;
-      packet_length   <= capture_length;
-      packet_half     <= fill_half;
-      packet_mac      <= capture_mac;
-      packet_ip       <= capture_ip;
-      packet_port     <= capture_port;
-    end
+    if (arriving)
+      case (arrive_word)
+        4'd0: {packet_kind, packet_error, packet_base, packet_span} <= slot_read_data[22:0];
+        4'd1: packet_mac[47:16] <= {byte0, byte1, byte2, byte3};
+        4'd2: packet_mac[15:0] <= {byte2, byte3};
+        4'd3: packet_ip <= {byte0, byte1, byte2, byte3};
+        4'd4: packet_port <= {byte2, byte3};
+        4'd5: packet_type <= byte3;
+        4'd6: {packet_frame, packet_sequence} <= {byte0, byte1, byte2, byte3};
+        4'd7: {packet_line, packet_x} <= {byte0, byte1, byte2, byte3};
+        default: packet_length <= {byte2[2:0], byte3};
+      endcase
 
 endmodule
