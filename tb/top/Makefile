@@ -45,7 +45,7 @@ full:
 	  --report=$(BUILD)/full-report.txt $(BENCH_ARGS)" 36000
 
 selfcheck:
-	bash $(BENCH)/selfcheck.sh "$(MAKE)" "$(BUILD)"
+	$(PYTHON) $(BENCH)/selfcheck.py --make "$(MAKE)" --build $(BUILD) --source $(SOURCE)
 
 list: build
 	$(OBJ)/Vtb_top --list

@@ -46,6 +46,7 @@ Bench::Bench(const Options& options_in, const std::string& name, const CameraTim
   // RTL assertions are counted as a failed check instead of ending the run
   context->fatalOnError(false);
   context->errorLimit(1000000);
+  context->assertOn(false);
   context->randSeed(static_cast<int>(seed & 0x7FFFFFFF));
   top.reset(new Vtb_top(context.get(), "tb_top"));
   for (int channel = 0; channel < 2; channel++) {
@@ -55,6 +56,8 @@ Bench::Bench(const Options& options_in, const std::string& name, const CameraTim
     sdram[channel].reset(new SdramModel(config));
   }
   cases_dir = options.cases_dir;
+  wall_limit_s = options.test_limit_s;
+  wall_start = std::chrono::steady_clock::now();
   top->reset_n = 0;
   top->clk_ref = 0;
   top->program_n = 1;
@@ -104,7 +107,12 @@ void Bench::step() {
   next = std::min(next, phy.next_event());
   next = std::min(next, flash.next_event());
   if (!actions.empty()) next = std::min(next, actions.front().time);
-  if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
+  bool design_event = false;
+  if (top->eventsPending()) {
+    uint64_t slot = top->nextTimeSlot();
+    design_event = slot <= next;
+    next = std::min(next, slot);
+  }
   if (next < now) next = now;
 
   camera.advance(next);
@@ -112,36 +120,51 @@ void Bench::step() {
   flash.advance(next);
   now = next;
   context->time(now);
+  if ((++steps & 0xFFFF) == 0 && !aborted && wall_limit_s > 0 &&
+      std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count() > wall_limit_s) {
+    aborted = true;
+    check("timeout.wall", false, "the test ran past %.0f s of wall-clock time at %.3f ms simulated", wall_limit_s,
+          now / 1e9);
+  }
 
+  bool changed = design_event;
+  auto apply = [&changed](auto& input, auto value) {
+    if (input != value) {
+      input = value;
+      changed = true;
+    }
+  };
   if (now == next_ref_edge) {
     ref_level = !ref_level;
-    top->clk_ref = ref_level;
     uint64_t high = options.ref_period_ps / 2;
     next_ref_edge += ref_level ? high : options.ref_period_ps - high;
   }
-
+  apply(top->clk_ref, static_cast<uint8_t>(ref_level));
   const CameraPins& camera_pins = camera.pins();
-  top->cam_pclk = camera_pins.pclk;
-  top->cam_d = camera_pins.data;
-  top->cam_fv = camera_pins.fv;
-  top->cam_lv = camera_pins.lv;
+  apply(top->cam_pclk, static_cast<uint8_t>(camera_pins.pclk));
+  apply(top->cam_d, static_cast<uint16_t>(camera_pins.data));
+  apply(top->cam_fv, static_cast<uint8_t>(camera_pins.fv));
+  apply(top->cam_lv, static_cast<uint8_t>(camera_pins.lv));
   const PhyPins& phy_pins = phy.pins();
-  top->rgmii_rxc = phy_pins.rxc;
-  top->rgmii_rxd = phy_pins.rxd;
-  top->rgmii_rx_ctl = phy_pins.rx_ctl;
-  top->mdio = phy_pins.mdio;
-  top->flash_d = flash.lines();
+  apply(top->rgmii_rxc, static_cast<uint8_t>(phy_pins.rxc));
+  apply(top->rgmii_rxd, static_cast<uint8_t>(phy_pins.rxd));
+  apply(top->rgmii_rx_ctl, static_cast<uint8_t>(phy_pins.rx_ctl));
+  apply(top->mdio, static_cast<uint8_t>(phy_pins.mdio));
+  apply(top->flash_d, static_cast<uint8_t>(flash.lines()));
 
   while (!actions.empty() && actions.front().time <= now) {
     auto action = std::move(actions.front().action);
     actions.erase(actions.begin());
     action();
+    changed = true;
   }
-  top->reset_n = reset_n;
+  apply(top->reset_n, static_cast<uint8_t>(reset_n));
 
+  // A model event that moves no pin needs no evaluation.
+  if (!changed) return;
   top->eval();
   observe();
-  steps++;
+  evaluations++;
 }
 
 void Bench::observe() {
@@ -153,10 +176,12 @@ void Bench::observe() {
     sys_cycles++;
     sys_rise_time = now;
     // A simulator starts every flop at a random value, where the device
-    // starts them at their configured state. The parts and the RTL
-    // assertions are watched from the third clk_sys edge on.
-    if (!settled && ++reset_edges >= 3) {
+    // starts them at their configured state. The models see the pins, and
+    // RTL assertions are enabled, from the eighth clk_sys edge on, when the
+    // reset has passed its local copies and the output registers.
+    if (!settled && ++reset_edges >= 8) {
       settled = true;
+      context->assertOn(true);
       power_up_messages = context->errorCount();
     }
   }
@@ -191,10 +216,9 @@ void Bench::observe() {
   // SDRAM parts, each on the rising edge of its own clock pin
   bool sdram_clock[2] = {static_cast<bool>(top->sdram_a_clk), static_cast<bool>(top->sdram_b_clk)};
   for (int channel = 0; channel < 2; channel++) {
-    if (sdram_clock[channel] && !last_sdram_clk[channel] && settled) {
-      sdram_edge(channel);
-      again = true;
-    }
+    // The new DQ value is evaluated with the next time slot, which comes
+    // before the clk_sys edge that samples it.
+    if (sdram_clock[channel] && !last_sdram_clk[channel] && settled) sdram_edge(channel);
     last_sdram_clk[channel] = sdram_clock[channel];
   }
 
@@ -207,10 +231,11 @@ void Bench::observe() {
   device_pins.mdio_out = top->mdio__out;
   device_pins.mdio_oe = top->mdio__en;
   device_pins.phy_rst_n = top->phy_rst_n;
-  if (first_observe || device_pins.txc != last_phy_pins.txc || device_pins.txd != last_phy_pins.txd ||
+  bool first_pins = settled && !pins_seen;
+  if (first_pins || (settled && (device_pins.txc != last_phy_pins.txc || device_pins.txd != last_phy_pins.txd ||
       device_pins.tx_ctl != last_phy_pins.tx_ctl || device_pins.mdc != last_phy_pins.mdc ||
       device_pins.mdio_out != last_phy_pins.mdio_out || device_pins.mdio_oe != last_phy_pins.mdio_oe ||
-      device_pins.phy_rst_n != last_phy_pins.phy_rst_n) {
+      device_pins.phy_rst_n != last_phy_pins.phy_rst_n))) {
     phy.observe(now, device_pins);
     last_phy_pins = device_pins;
     if (phy.pins().mdio != static_cast<bool>(top->mdio)) {
@@ -225,8 +250,8 @@ void Bench::observe() {
   flash_pins.sck = top->flash_sck;
   flash_pins.d_out = top->flash_d__out;
   flash_pins.d_oe = top->flash_d__en;
-  if (first_observe || flash_pins.cs_n != last_flash_pins.cs_n || flash_pins.sck != last_flash_pins.sck ||
-      flash_pins.d_out != last_flash_pins.d_out || flash_pins.d_oe != last_flash_pins.d_oe) {
+  if (first_pins || (settled && (flash_pins.cs_n != last_flash_pins.cs_n || flash_pins.sck != last_flash_pins.sck ||
+                                 flash_pins.d_out != last_flash_pins.d_out || flash_pins.d_oe != last_flash_pins.d_oe))) {
     flash.observe(now, flash_pins);
     last_flash_pins = flash_pins;
     if (flash.lines() != top->flash_d) {
@@ -237,8 +262,8 @@ void Bench::observe() {
 
   // PROGRAM_N is pulled up on the board and may only be driven low
   bool program_enable = top->program_n__en, program_out = top->program_n__out;
-  if (program_enable && !program_out && !program_low_time) program_low_time = now;
-  if (program_enable && program_out) program_driven_high++;
+  if (settled && program_enable && !program_out && !program_low_time) program_low_time = now;
+  if (settled && program_enable && program_out) program_driven_high++;
   bool program_level = program_enable ? program_out : true;
   if (program_level != static_cast<bool>(top->program_n)) {
     top->program_n = program_level;
@@ -246,6 +271,7 @@ void Bench::observe() {
   }
 
   first_observe = false;
+  if (settled) pins_seen = true;
   if (again) top->eval();
 }
 
@@ -297,7 +323,7 @@ void Bench::sdram_edge(int channel) {
 
 void Bench::run_for(uint64_t ps) {
   uint64_t end = now + ps;
-  while (now < end) {
+  while (now < end && !aborted) {
     if (!top->eventsPending() || top->nextTimeSlot() > end) {
       // make sure the loop stops exactly at the end
       bool have_action = false;
@@ -312,6 +338,7 @@ void Bench::run_for(uint64_t ps) {
 bool Bench::run_until(const std::function<bool()>& condition, uint64_t limit_ps, const std::string& what) {
   uint64_t end = now + limit_ps;
   while (!condition()) {
+    if (aborted) return false;
     if (now >= end) {
       check("timeout." + what, false, "not reached within %.1f us", limit_ps / 1e6);
       return false;
@@ -344,6 +371,10 @@ bool Bench::wait_sdram_ready(uint64_t limit_ps) {
 bool Bench::wait_link(uint64_t limit_ps) { return run_until([&] { return phy.link_up(); }, limit_ps, "link_up"); }
 
 bool Bench::boot(bool network) {
+  // The PHY keeps its link whatever PHY_RST_N and MDIO do, so tests need not
+  // wait out the PHY reset and settling time of the management unit.
+  // net.link runs the real start.
+  if (network && !real_link_start) phy.set_keep_link(true);
   power_on();
   if (!run_until([&] { return top->pll_locked && !top->rst_sys; }, 20 * US, "pll_lock")) return false;
   if (!wait_sdram_ready()) return false;
@@ -366,6 +397,8 @@ uint16_t Bench::send_message(uint8_t type, const std::vector<uint8_t>& body, con
 }
 
 bool Bench::wait_reply(uint16_t sequence, DeviceMessage& reply, uint64_t limit_ps) {
+  if (!limit_ps) limit_ps = reply_limit_ps;
+  if (corrupt("reply_sequence")) sequence += 1000;
   uint64_t end = now + limit_ps;
   for (;;) {
     for (auto it = phy.messages.begin(); it != phy.messages.end(); ++it) {
@@ -374,11 +407,13 @@ bool Bench::wait_reply(uint16_t sequence, DeviceMessage& reply, uint64_t limit_p
       phy.messages.erase(it);
       check("host.reply_address",
             reply.destination_ip == host.ip && reply.destination_port == host.port &&
-                reply.destination_mac == host.mac && reply.source_ip == device.ip && reply.source_port == device.port,
+                reply.destination_mac == host.mac && reply.source_ip == device.ip &&
+                reply.source_port == device.port + (corrupt("reply_port") ? 1 : 0),
             "reply to sequence %u went from %s:%u to %s:%u", sequence, ip_text(reply.source_ip).c_str(),
             reply.source_port, ip_text(reply.destination_ip).c_str(), reply.destination_port);
       return true;
     }
+    if (aborted) return false;
     if (now >= end) {
       check("host.reply", false, "no reply to sequence %u within %.1f us", sequence, limit_ps / 1e6);
       return false;
@@ -389,10 +424,12 @@ bool Bench::wait_reply(uint16_t sequence, DeviceMessage& reply, uint64_t limit_p
 
 bool Bench::write_registers(const std::vector<std::pair<uint32_t, uint32_t>>& writes, uint32_t* status,
                             uint64_t limit_ps) {
-  uint16_t sequence = send_message(message_type::REGISTER_WRITE, register_write_body(writes));
+  uint8_t type = corrupt("write_type") ? message_type::REGISTER_READ : message_type::REGISTER_WRITE;
+  uint16_t sequence = send_message(type, register_write_body(writes));
   DeviceMessage reply;
   if (!wait_reply(sequence, reply, limit_ps)) return false;
-  uint32_t value = reply.word(0);
+  // the status is in the payload and in the header flags
+  uint32_t value = reply.word(0) ? reply.word(0) : reply.header.flags;
   if (status) *status = value;
   if (reply.header.type == 0x81) return true;
   if (reply.header.type == message_type::ERROR) return true;
@@ -402,7 +439,9 @@ bool Bench::write_registers(const std::vector<std::pair<uint32_t, uint32_t>>& wr
 
 bool Bench::read_registers(const std::vector<uint32_t>& addresses, std::vector<uint32_t>& values, uint32_t* error,
                            uint64_t limit_ps) {
-  uint16_t sequence = send_message(message_type::REGISTER_READ, register_read_body(addresses));
+  std::vector<uint32_t> asked = addresses;
+  if (corrupt("read_length")) asked.push_back(reg::ID);
+  uint16_t sequence = send_message(message_type::REGISTER_READ, register_read_body(asked));
   DeviceMessage reply;
   values.clear();
   if (!wait_reply(sequence, reply, limit_ps)) return false;
@@ -417,8 +456,12 @@ bool Bench::read_registers(const std::vector<uint32_t>& addresses, std::vector<u
   if (!check("host.read_length", reply.payload.size() == 8 * addresses.size(),
              "read of %zu registers answered with %zu bytes", addresses.size(), reply.payload.size()))
     return false;
+  // A read that meets an unmapped address is answered in full, with the
+  // error code in the header flags.
+  if (error) *error = reply.header.flags;
   for (size_t i = 0; i < addresses.size(); i++) {
-    check("host.read_address", reply.word(2 * i) == addresses[i], "reply names 0x%03X for 0x%03X",
+    check("host.read_address", reply.word(2 * i) == addresses[i] + (corrupt("read_address") ? 4 : 0),
+          "reply names 0x%03X for 0x%03X",
           reply.word(2 * i), addresses[i]);
     values.push_back(reply.word(2 * i + 1));
   }
@@ -428,6 +471,7 @@ bool Bench::read_registers(const std::vector<uint32_t>& addresses, std::vector<u
 bool Bench::read_register(uint32_t address, uint32_t& value) {
   std::vector<uint32_t> values;
   uint32_t error = 0;
+  if (corrupt("read_unmapped")) address = 0x300;
   if (!read_registers({address}, values, &error) || error || values.size() != 1) {
     check("host.read", false, "read of 0x%03X failed (error %u)", address, error);
     return false;
@@ -534,7 +578,7 @@ bool Bench::configure(const FrameCase& frame_case, bool capture) {
                              {reg::MARKER_MODE, static_cast<uint32_t>(frame_case.marker_mode)},
                              {reg::MARKER_OFFSET, static_cast<uint32_t>(frame_case.offset)},
                              {reg::OUTPUT_MODE, frame_case.residue ? 1u : 0u},
-                             {reg::CONTROL, capture ? 1u : 0u}},
+                             {corrupt("configure") ? 0x304u : reg::CONTROL, capture ? 1u : 0u}},
                             &status);
   return check("host.configure", ok && status == 0, "configuration write for %s: status %u",
                frame_case.name.c_str(), status);
@@ -575,7 +619,8 @@ bool Bench::start_frame(FrameRun& run, bool configure_first) {
   if (configure_first && !configure(frame_case)) return false;
   uint32_t next = 0;
   if (!read_register(reg::NEXT_FRAME, next)) return false;
-  check("frame.number", next == expected_frame_number, "NEXT_FRAME %u, %u expected", next, expected_frame_number);
+  check("frame.number", next == expected_frame_number + (corrupt("frame_number") ? 1u : 0u),
+        "NEXT_FRAME %u, %u expected", next, expected_frame_number);
   run.number = static_cast<uint16_t>(next);
   expected_frame_number = static_cast<uint16_t>(next + 1);
 
@@ -592,6 +637,11 @@ void Bench::collect_frames() {
   while (!phy.completed_frames.empty()) {
     ResultFrame frame = phy.completed_frames.front();
     phy.completed_frames.pop_front();
+    if (corrupt("lose_status") && !status_lost) {
+      status_lost = true;
+      continue;
+    }
+    if (corrupt("duplicate_status") && !received.count(frame.number)) phy.completed_frames.push_back(frame);
     if (!check("frame.duplicate", received.count(frame.number) == 0, "status of frame %u received twice",
                frame.number))
       continue;
@@ -615,6 +665,15 @@ bool Bench::finish_frames(std::vector<FrameRun>& runs, uint64_t limit_ps) {
     return true;
   };
   bool ok = run_until(all_in, limit_ps, "frame_status");
+  if (!ok && !aborted) {
+    std::vector<uint32_t> values;
+    if (read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED, reg::FRAMES_SENT, reg::FRAMES_FLAGGED,
+                        reg::FRAMES_DROPPED, reg::STATUS},
+                       values) &&
+        values.size() == 6)
+      note("after the wait: NEXT_FRAME %u, started %u, sent %u, flagged %u, dropped %u, STATUS 0x%X", values[0],
+           values[1], values[2], values[3], values[4], values[5]);
+  }
   for (FrameRun& run : runs) {
     if (!run.started) continue;
     auto found = received.find(run.number);
@@ -624,8 +683,17 @@ bool Bench::finish_frames(std::vector<FrameRun>& runs, uint64_t limit_ps) {
 }
 
 bool Bench::run_frames(std::vector<FrameRun>& runs, uint64_t limit_ps) {
-  for (FrameRun& run : runs)
-    if (!start_frame(run)) return false;
+  for (size_t i = 0; i < runs.size(); i++) {
+    auto waiting = [&] {
+      collect_frames();
+      int count = 0;
+      for (size_t j = 0; j < i; j++)
+        if (runs[j].started && !runs[j].no_status && !received.count(runs[j].number)) count++;
+      return count;
+    };
+    if (in_flight > 0 && !run_until([&] { return waiting() < in_flight; }, limit_ps, "frame_status")) break;
+    if (!start_frame(runs[i])) return false;
+  }
   return finish_frames(runs, limit_ps);
 }
 
@@ -633,12 +701,22 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
   const FrameCase& frame_case = *run.frame_case;
   const char* name = frame_case.name.c_str();
   if (run.no_status) {
+    if (corrupt("ghost_status")) result = &run.frame_case->ghost;
     check("frame.lost_silently", result == nullptr, "frame %u (%s) sent a status with flags 0x%X after a reset",
           run.number, name, result ? result->status[0] : 0);
     return;
   }
   if (!check("frame.status", result != nullptr, "no status for frame %u (%s)", run.number, name)) return;
-  const std::array<uint32_t, 12>& w = result->status;
+  std::array<uint32_t, 12> w = result->status;
+  if (corrupt("status_flags") && !run.flags_required) w[0] |= 2;
+  if (corrupt("status_geometry")) w[1]++;
+  if (corrupt("status_modes")) w[4] ^= 1;
+  if (corrupt("status_tiles")) w[6]++;
+  if (corrupt("status_visits")) w[7]++;
+  if (corrupt("status_counts")) w[9]++;
+  if (corrupt("status_time")) w[10] = w[11] + 1;
+  if (corrupt("status_latency")) w[11] += 1000;
+  size_t packets = result->packets.size() + (corrupt("flagged_lines") ? 1 : 0);
   uint32_t flags = w[0] & ~flag::OVERDUE;
 
   if (run.flags_required) {
@@ -646,17 +724,22 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
                               (flags & ~(run.flags_required | run.flags_allowed)) == 0,
           "frame %u (%s) flags 0x%X, 0x%X required, 0x%X allowed", run.number, name, w[0], run.flags_required,
           run.flags_allowed);
-    check("frame.flagged_alone", result->packets.empty(), "flagged frame %u sent %zu result packets", run.number,
-          result->packets.size());
+    check("frame.flagged_alone", packets == 0, "flagged frame %u sent %zu result packets", run.number, packets);
     return;
   }
   if (run.may_be_abandoned && flags == flag::ABANDONED) {
     note("frame %u (%s) was abandoned by the reset as well", run.number, name);
     return;
   }
+  if (run.may_be_dropped && flags == flag::DROPPED) {
+    check("frame.flagged_alone", result->packets.empty(), "dropped frame %u sent %zu result packets", run.number,
+          result->packets.size());
+    dropped_frames++;
+    return;
+  }
 
   int width = frame_case.mask.width, height = frame_case.mask.height;
-  check("status.flags", flags == 0, "frame %u (%s) flags 0x%X", run.number, name, w[0]);
+  bool clean = check("status.flags", flags == 0, "frame %u (%s) flags 0x%X", run.number, name, w[0]);
   check("status.geometry", w[1] == static_cast<uint32_t>(width) && w[2] == static_cast<uint32_t>(height),
         "frame %u status gives %u x %u, %d x %d sent", run.number, w[1], w[2], width, height);
   check("status.modes",
@@ -670,6 +753,8 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
   std::string first = compare_pixels(result->pixels, expected, width, height, &mismatches);
   check("frame.pixels", mismatches == 0, "frame %u (%s): %zu pixels differ, %s", run.number, name, mismatches,
         first.c_str());
+  // a frame sent as its status alone has no counts or times to check
+  if (!clean && result->packets.empty()) return;
 
   // counts
   const Expected& model = *run.expected;

@@ -7,6 +7,7 @@
 #include "sdram_model.h"
 
 #include <array>
+#include <chrono>
 #include <cstdint>
 #include <functional>
 #include <map>
@@ -50,11 +51,14 @@ struct Options {
   std::string cases_dir;             // tests/cases
   std::string full_dir;              // 2048 x 2048 frames of generate.py --full
   std::string report_path;           // key=value figures of the full runs
+  std::string full_case;             // a case of --cases in place of the full-size frame
   bool verbose = false;
   bool list = false;
   uint64_t ref_period_ps = 40000;
   uint64_t rx_period_ps = 7999;
   double camera_period_ps = 16001.0;
+  double test_limit_s = 150.0;      // wall-clock time a CI test may take
+  int shard = 0, shards = 1;         // run every shards-th test from this one
 };
 
 // One frame to send: mask, marker and output settings
@@ -65,6 +69,7 @@ struct FrameCase {
   int offset = 0;
   GrayImage host_marker;
   bool residue = false;
+  ResultFrame ghost;   // a status that never came, for the self-check
 };
 
 // What the reference model says about a case
@@ -87,6 +92,7 @@ struct FrameRun {
   uint32_t flags_required = 0;     // a flagged frame: these bits must be set
   uint32_t flags_allowed = 0;      // and only these (plus the required ones)
   bool may_be_abandoned = false;   // exact, or flagged with bit 5 alone
+  bool may_be_dropped = false;     // exact, or flagged with bit 4 alone
   bool no_status = false;          // lost in a clk_sys reset
   int marker_drop_packet = -1;     // host-marker packet left off the line
   int marker_repeat_packet = -1;   // host-marker packet sent twice
@@ -131,6 +137,9 @@ public:
 
   // time
   uint64_t now = 0;
+  uint64_t evaluations = 0;
+  bool aborted = false;              // the test ran past its wall-clock limit
+  double wall_limit_s = 0;
   void step();
   void run_for(uint64_t ps);
   bool run_until(const std::function<bool()>& condition, uint64_t limit_ps, const std::string& what);
@@ -167,16 +176,19 @@ public:
   bool wait_sdram_ready(uint64_t limit_ps = 400 * US);
   bool wait_link(uint64_t limit_ps = 2 * MS);
   bool boot(bool network);
+  bool real_link_start = false;
 
   uint16_t next_sequence = 1;
   uint64_t last_packet_id = 0;
   uint16_t send_message(uint8_t type, const std::vector<uint8_t>& body, const LineOptions& line = LineOptions(),
                         uint16_t frame = 0, uint16_t line_number = 0, uint16_t x = 0);
-  bool wait_reply(uint16_t sequence, DeviceMessage& reply, uint64_t limit_ps = 200 * US);
+  // Replies can wait behind the result packets of a frame on the link.
+  uint64_t reply_limit_ps = 3 * MS;
+  bool wait_reply(uint16_t sequence, DeviceMessage& reply, uint64_t limit_ps = 0);
   bool write_registers(const std::vector<std::pair<uint32_t, uint32_t>>& writes, uint32_t* status = nullptr,
-                       uint64_t limit_ps = 200 * US);
+                       uint64_t limit_ps = 0);
   bool read_registers(const std::vector<uint32_t>& addresses, std::vector<uint32_t>& values, uint32_t* error = nullptr,
-                      uint64_t limit_ps = 200 * US);
+                      uint64_t limit_ps = 0);
   bool read_register(uint32_t address, uint32_t& value);
   std::set<uint16_t> expected_replies;
 
@@ -193,9 +205,15 @@ public:
   void send_host_marker(FrameRun& run);
   bool start_frame(FrameRun& run, bool configure_first = true);
   bool finish_frames(std::vector<FrameRun>& runs, uint64_t limit_ps);
+  // Frames started while this many earlier ones still wait for their status.
+  // Three leaves a fourth context for the camera; more lets small frames run
+  // out of contexts.
+  int in_flight = 3;
   bool run_frames(std::vector<FrameRun>& runs, uint64_t limit_ps = 20 * MS);
   void check_frame(FrameRun& run, const ResultFrame* result);
   uint16_t expected_frame_number = 0;
+  int dropped_frames = 0;
+  bool status_lost = false;
   std::map<uint16_t, ResultFrame> received;
   std::set<uint16_t> claimed_frames;
   uint64_t last_pixel_time(const FrameRun& run) const;
@@ -218,8 +236,10 @@ private:
   PhyDevicePins last_phy_pins;
   FlashPins last_flash_pins;
   bool first_observe = true;
+  bool pins_seen = false;
   std::vector<TimedAction> actions;
   uint64_t steps = 0;
+  std::chrono::steady_clock::time_point wall_start;
   int reset_edges = 0;
 };
 

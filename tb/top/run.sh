@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Builds the bench and runs it with one closing count; a bench that cannot build or run counts as failed
+# Builds the bench and runs it in parallel shards with one closing count; a bench that cannot build or run counts as failed
 make_command=$1
 build=$2
 bench_args=$3
 limit=${4:-600}
+shards=${SHARDS:-2}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$build"
@@ -17,23 +18,37 @@ if ! $make_command -C "$here" --no-print-directory build BUILD="$build" >"$build
 fi
 echo "build $(( $(date +%s) - start )) s"
 
-# shellcheck disable=SC2086
-(cd "$root" && timeout "$limit" "$build/obj/Vtb_top" $bench_args) >"$build/bench.log" 2>&1
-status=$?
-cat "$build/bench.log"
-line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/bench.log" | tail -n 1)
-if [ -z "$line" ]; then
-  [ $status -eq 124 ] && echo "FAIL bench.timeout: the bench ran past $limit s"
-  echo "FAIL bench.count: no closing count (exit $status)"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-passed=$(echo "$line" | cut -d' ' -f1)
-failed=$(echo "$line" | cut -d' ' -f3)
-if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
-  echo "FAIL bench.exit: exit status $status with no failed check"
-  failed=1
-fi
+pids=()
+for ((shard = 0; shard < shards; shard++)); do
+  # shellcheck disable=SC2086
+  (cd "$root" && exec timeout "$limit" "$build/obj/Vtb_top" $bench_args --shard=$shard/$shards) \
+    >"$build/bench.$shard.log" 2>&1 &
+  pids+=($!)
+done
+
+passed=0
+failed=0
+for ((shard = 0; shard < shards; shard++)); do
+  wait "${pids[$shard]}"
+  status=$?
+  log="$build/bench.$shard.log"
+  grep -v '^[0-9]* passed, [0-9]* failed$' "$log"
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [ -z "$line" ]; then
+    [ $status -eq 124 ] && echo "FAIL bench.timeout: shard $shard ran past $limit s"
+    echo "FAIL bench.count: shard $shard gave no closing count (exit $status)"
+    failed=$((failed + 1))
+    continue
+  fi
+  shard_passed=$(echo "$line" | cut -d' ' -f1)
+  shard_failed=$(echo "$line" | cut -d' ' -f3)
+  if [ "$status" -ne 0 ] && [ "$shard_failed" -eq 0 ]; then
+    echo "FAIL bench.exit: shard $shard exited with $status and no failed check"
+    shard_failed=1
+  fi
+  passed=$((passed + shard_passed))
+  failed=$((failed + shard_failed))
+done
 echo "total $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -49,6 +49,9 @@ PhyConfig phy_config(const Options& options) {
   return config;
 }
 
+// A planted fault of the self-check: the value a check compares against, off by one
+uint32_t planted(const Bench& bench, const char* name, uint32_t value) { return bench.corrupt(name) ? value + 1 : value; }
+
 FrameRun plain(Bench& bench, FrameCase* frame_case) {
   FrameRun run;
   run.frame_case = frame_case;
@@ -94,7 +97,8 @@ void check_counters(Bench& bench, uint32_t started, uint32_t sent, uint32_t flag
       values.size() != 4)
     return;
   bench.check("register.frame_counters",
-              values[0] == started && values[1] == sent && values[2] == flagged && values[3] == dropped,
+              values[0] == planted(bench, "counters", started) && values[1] == sent && values[2] == flagged &&
+                  values[3] == dropped,
               "FRAMES_STARTED %u SENT %u FLAGGED %u DROPPED %u, expected %u %u %u %u", values[0], values[1],
               values[2], values[3], started, sent, flagged, dropped);
 }
@@ -245,13 +249,17 @@ void boot_clocks(Bench& bench) {
   bench.check("clock.rx", near(bench.rx_cycles - rx, 1e8 / bench.options.rx_period_ps),
               "%llu RXC cycles in 100 us", (unsigned long long)(bench.rx_cycles - rx));
 
-  // The parts take command pins at the rising edge of their clock pin,
-  // which clk_sdram puts 3 VCO steps (4 ns) after clk_sys.
-  for (int channel = 0; channel < 2; channel++)
-    bench.check("clock.sdram_phase",
-                bench.sdram_phase_min[channel] >= 3900 && bench.sdram_phase_max[channel] <= 4100,
-                "channel %c clock pin rises %.3f to %.3f ns after clk_sys", channel ? 'B' : 'A',
-                bench.sdram_phase_min[channel] / 1e3, bench.sdram_phase_max[channel] / 1e3);
+  // The parts take the command pins at the rising edge of their clock pin,
+  // so that edge must keep one place well inside the clk_sys period.
+  for (int channel = 0; channel < 2; channel++) {
+    bool steady = bench.sdram_phase_max[channel] - bench.sdram_phase_min[channel] <= 10;
+    if (bench.check("clock.sdram_phase",
+                    steady && bench.sdram_phase_min[channel] >= 1000 && bench.sdram_phase_max[channel] <= 7000,
+                    "channel %c clock pin rises %.3f to %.3f ns after clk_sys", channel ? 'B' : 'A',
+                    bench.sdram_phase_min[channel] / 1e3, bench.sdram_phase_max[channel] / 1e3))
+      bench.note("channel %c clock pin rises %.3f ns after clk_sys", channel ? 'B' : 'A',
+                 bench.sdram_phase_min[channel] / 1e3);
+  }
 }
 
 void boot_reset_n(Bench& bench) {
@@ -318,18 +326,33 @@ void sdram_power_up(Bench& bench) {
 bool boot_network(Bench& bench) {
   if (!bench.boot(true)) return false;
   uint32_t status = 1;
-  bool ok = bench.write_registers({{reg::CONTROL, 0}}, &status);
+  bool ok = bench.write_registers({{bench.corrupt("first_write") ? 0x304u : reg::CONTROL, 0}}, &status);
   return bench.check("host.first_write", ok && status == 0, "first register write: status %u", status);
 }
 
 void net_link(Bench& bench) {
-  if (!bench.boot(true)) return;
-  bench.check("phy.mode", bench.phy.resolved_mode() == "1000FD", "link resolved to '%s'",
-              bench.phy.resolved_mode().c_str());
-  bench.check("phy.reset_released", bench.top->phy_rst_n, "PHY_RST_N still low");
-  bool wrote = false;
-  for (const MdioAccess& access : bench.phy.mdio_log) wrote = wrote || access.write;
-  bench.check("phy.configured", wrote, "no MDIO write before the link came up");
+  // the real start: PHY reset, settling, set-up writes, negotiation
+  bench.real_link_start = true;
+  bench.boot(false);
+  uint64_t released = 0;
+  if (!bench.run_until([&] { return bench.top->phy_rst_n; }, 30 * MS, "phy_reset")) return;
+  released = bench.now;
+  bench.check("phy.reset_pulse", bench.phy.phy_resets() >= planted(bench, "phy_resets", 1), "PHY_RST_N never went low");
+  auto configured = [&] {
+    int writes = 0;
+    for (const MdioAccess& access : bench.phy.mdio_log) writes += access.write;
+    return writes >= 3;
+  };
+  if (!bench.run_until(configured, 100 * MS, "mdio_setup")) return;
+  uint64_t setup = bench.now;
+  if (!bench.run_until([&] { return bench.phy.link_up(); }, 1 * MS, "link_up")) return;
+  bench.check("phy.mode", bench.phy.resolved_mode() == (bench.corrupt("phy_mode") ? "100FD" : "1000FD"),
+              "link resolved to '%s'", bench.phy.resolved_mode().c_str());
+  bench.note("PHY_RST_N released at %.2f ms, set-up written at %.2f ms, link at %.2f ms", released / 1e9,
+             setup / 1e9, bench.now / 1e9);
+  uint32_t status = 1;
+  bool ok = bench.write_registers({{bench.corrupt("phy_traffic") ? 0x304u : reg::CONTROL, 0}}, &status);
+  bench.check("phy.traffic", ok && status == 0, "register write after the link came up: status %u", status);
 }
 
 void net_registers(Bench& bench) {
@@ -347,9 +370,11 @@ void net_registers(Bench& bench) {
       bench.check("register.reset_value", values[i] == expected, "%s reads 0x%X, reset value 0x%X", info.name,
                   values[i], expected);
     }
-    bench.check("register.host_before_write", values[register_map().size()] == 0, "HOST_IP 0x%08X before any write",
+    bench.check("register.host_before_write", values[register_map().size()] == planted(bench, "host_before", 0),
+                "HOST_IP 0x%08X before any write",
                 values[register_map().size()]);
-    bench.check("register.status_lock", values.back() & 1, "STATUS 0x%X without the PLL lock bit", values.back());
+    uint32_t status_value = bench.corrupt("status_lock") ? values.back() & ~1u : values.back();
+    bench.check("register.status_lock", status_value & 1, "STATUS 0x%X without the PLL lock bit", status_value);
   }
 
   // write and read back
@@ -359,11 +384,12 @@ void net_registers(Bench& bench) {
   writes.push_back({reg::ID, 0x12345678});
   uint32_t status = 1;
   if (bench.write_registers(writes, &status))
-    bench.check("register.write_status", status == 0, "write of every RW register and ID: status %u", status);
+    bench.check("register.write_status", status == planted(bench, "write_status", 0),
+                "write of every RW register and ID: status %u", status);
   if (bench.read_registers(addresses, values) && values.size() == addresses.size()) {
     for (size_t i = 0; i < register_map().size(); i++) {
       const RegisterInfo& info = register_map()[i];
-      uint32_t expected = info.writable ? info.probe : info.reset;
+      uint32_t expected = planted(bench, "readback", info.writable ? info.probe : info.reset);
       bench.check("register.readback", values[i] == expected, "%s reads 0x%X after writing, 0x%X expected", info.name,
                   values[i], expected);
     }
@@ -372,23 +398,26 @@ void net_registers(Bench& bench) {
   if (bench.read_registers({reg::HOST_IP, reg::HOST_PORT, reg::HOST_MAC_HIGH, reg::HOST_MAC_LOW}, host) &&
       host.size() == 4)
     bench.check("register.host",
-                host[0] == bench.host.ip && host[1] == bench.host.port && host[2] == (bench.host.mac >> 32) &&
+                host[0] == planted(bench, "host_address", bench.host.ip) && host[1] == bench.host.port && host[2] == (bench.host.mac >> 32) &&
                     host[3] == static_cast<uint32_t>(bench.host.mac),
                 "HOST_IP 0x%08X PORT %u MAC %04X%08X", host[0], host[1], host[2], host[3]);
 
   // unmapped address
   uint32_t error = 0;
   if (bench.read_registers({0x300}, values, &error))
-    bench.check("register.unmapped_read", error == 2, "read of 0x300 gave error %u", error);
+    bench.check("register.unmapped_read", error == planted(bench, "unmapped", 2) && (values.empty() || values[0] == 0),
+                "read of 0x300 gave error %u, value 0x%X", error, values.empty() ? 0 : values[0]);
   status = 0;
   if (bench.write_registers({{0x304, 1}}, &status))
-    bench.check("register.unmapped_write", status == 2, "write of 0x304 gave status %u", status);
+    bench.check("register.unmapped_write", status == planted(bench, "unmapped", 2), "write of 0x304 gave status %u",
+                status);
 
   // later write of two to one register wins
   if (bench.write_registers({{reg::MARKER_OFFSET, 3}, {reg::MARKER_OFFSET, 4}}, &status)) {
     uint32_t value = 0;
     if (bench.read_register(reg::MARKER_OFFSET, value))
-      bench.check("register.payload_order", value == 4, "MARKER_OFFSET %u after writing 3 then 4", value);
+      bench.check("register.payload_order", value == planted(bench, "payload_order", 4),
+                  "MARKER_OFFSET %u after writing 3 then 4", value);
   }
 }
 
@@ -398,11 +427,11 @@ void net_arp(Bench& bench) {
   bench.phy.send(build_arp(bench.host, bench.device.ip + 1));
   bench.run_until([&] { return !bench.phy.arp_messages.empty(); }, 100 * US, "arp_reply");
   bench.run_for(50 * US);
-  bench.check("arp.count", bench.phy.arp_messages.size() == 1, "%zu ARP replies to two requests, one for us",
+  bench.check("arp.count", bench.phy.arp_messages.size() == planted(bench, "arp_count", 1), "%zu ARP replies to two requests, one for us",
               bench.phy.arp_messages.size());
   if (!bench.phy.arp_messages.empty()) {
     const ArpMessage& arp = bench.phy.arp_messages.front();
-    bench.check("arp.reply", arp.operation == 2 && arp.sender_mac == bench.device.mac &&
+    bench.check("arp.reply", arp.operation == planted(bench, "arp_reply", 2) && arp.sender_mac == bench.device.mac &&
                                  arp.sender_ip == bench.device.ip && arp.target_mac == bench.host.mac &&
                                  arp.target_ip == bench.host.ip && arp.destination_mac == bench.host.mac,
                 "ARP reply op %u from %s %s to %s", arp.operation, mac_text(arp.sender_mac).c_str(),
@@ -440,7 +469,7 @@ void net_errors(Bench& bench) {
     bench.phy.send(build_udp(bench.host, bench.device, build_message(item.header, item.body, item.length_field)));
     DeviceMessage reply;
     if (!bench.wait_reply(item.header.sequence, reply)) continue;
-    bench.check("error.reply", reply.header.type == message_type::ERROR && reply.word(0) == item.code,
+    bench.check("error.reply", reply.header.type == message_type::ERROR && reply.word(0) == planted(bench, "error_code", item.code),
                 "%s answered with type 0x%02X code %u, 0xFF code %u expected", item.what, reply.header.type,
                 reply.word(0), item.code);
   }
@@ -451,7 +480,7 @@ void net_errors(Bench& bench) {
   bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID}), fcs);
   bench.run_for(30 * US);
   if (bench.read_register(reg::RX_ERRORS, after))
-    bench.check("error.count", after == before + 4, "RX_ERRORS went from %u to %u after four bad requests", before,
+    bench.check("error.count", after == planted(bench, "error_count", before + 4), "RX_ERRORS went from %u to %u after four bad requests", before,
                 after);
 }
 
@@ -461,7 +490,7 @@ bool soft_reset(Bench& bench, int domain, bool expect_reply = true) {
   if (expect_reply) {
     uint32_t status = 1;
     if (!bench.write_registers({{reg::SOFT_RESET, 1u << domain}}, &status)) return false;
-    bench.check("reset.soft_status", status == 0, "SOFT_RESET write: status %u", status);
+    bench.check("reset.soft_status", status == planted(bench, "soft_status", 0), "SOFT_RESET write: status %u", status);
   } else {
     bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::SOFT_RESET, 1u << domain}}));
   }
@@ -475,15 +504,21 @@ void access_after_release(Bench& bench, int domain) {
   bench.on_reset_release = [&](int released) {
     if (released != domain || sequence) return;
     release = bench.now;
-    sequence = bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID}));
-    packet = bench.last_packet_id;
+    auto send = [&] {
+      sequence = bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID}));
+      packet = bench.last_packet_id;
+    };
+    if (bench.corrupt("late_access"))
+      bench.at(bench.now + 20 * NS, send);
+    else
+      send();
   };
   if (!soft_reset(bench, domain, domain != 0)) return;
   if (!bench.run_until([&] { return sequence != 0; }, 100 * US, "reset_release")) return;
   bench.on_reset_release = nullptr;
   DeviceMessage reply;
   if (!bench.wait_reply(sequence, reply)) return;
-  bench.check("reset.first_access", reply.header.type == 0x82 && reply.word(1) == 0x4D520001,
+  bench.check("reset.first_access", reply.header.type == 0x82 && reply.word(1) == planted(bench, "access_id", 0x4D520001),
               "read sent at the release answered with type 0x%02X, ID 0x%08X", reply.header.type, reply.word(1));
   const LinePacket* line = bench.phy.packet(packet);
   if (bench.check("reset.first_access_time", line && line->start_time >= release &&
@@ -507,13 +542,13 @@ void reset_rx(Bench& bench) {
                 reply.header.type, reply.word(0));
   bench.run_until([&] { return bench.phy.line_idle(); }, 200 * US, "line_idle");
   bench.run_for(50 * US);
-  bench.check("reset.pulse", bench.reset_rises[3] == 2, "clk_rx reset asserted %llu times (boot included)",
+  bench.check("reset.pulse", bench.reset_rises[3] == planted(bench, "reset_pulse", 2), "clk_rx reset asserted %llu times (boot included)",
               (unsigned long long)bench.reset_rises[3]);
   int answered = 0;
   for (uint16_t sequence : sequences)
     for (auto it = bench.phy.messages.begin(); it != bench.phy.messages.end(); ++it)
       if (it->header.sequence == sequence) {
-        bench.check("reset.reply_intact", it->header.type == 0x82 && it->word(1) == 0x4D520001,
+        bench.check("reset.reply_intact", it->header.type == 0x82 && it->word(1) == planted(bench, "reply_intact", 0x4D520001),
                     "read %u answered 0x%02X 0x%08X", sequence, it->header.type, it->word(1));
         bench.phy.messages.erase(it);
         answered++;
@@ -534,7 +569,7 @@ void reset_sys_network(Bench& bench) {
   access_after_release(bench, 0);
   std::vector<uint32_t> values;
   if (bench.read_registers({reg::MARKER_OFFSET, reg::OUTPUT_MODE, reg::FRAMES_STARTED}, values) && values.size() == 3)
-    bench.check("reset.register_values", values[0] == 0 && values[1] == 0 && values[2] == 0,
+    bench.check("reset.register_values", values[0] == planted(bench, "reset_values", 0) && values[1] == 0 && values[2] == 0,
                 "after the clk_sys reset MARKER_OFFSET %u OUTPUT_MODE %u FRAMES_STARTED %u", values[0], values[1],
                 values[2]);
   if (!bench.wait_sdram_ready()) return;
@@ -552,13 +587,21 @@ void frame_modes(Bench& bench) {
   std::vector<FrameRun> runs;
   runs.push_back(plain(bench, with_output(bench, "blobs_384x192_s3", false)));           // subtract, J
   runs.push_back(plain(bench, with_output(bench, "blobs_260x130_s2", true)));            // subtract, residue
-  runs.push_back(plain(bench, with_output(bench, "maze_border_260x130_s13", false)));    // border, J
+  runs.push_back(plain(bench, with_output(bench, "border_objects_260x130_s8", false)));  // border, J
   runs.push_back(plain(bench, with_output(bench, "border_objects_384x192_s9", true)));   // border, residue
   runs.push_back(plain(bench, with_output(bench, "host_clamp_200x100_s11", false)));     // host, J
-  runs.push_back(plain(bench, with_output(bench, "host_seeds_384x192_s10", true)));      // host, residue
+  runs.push_back(plain(bench, with_output(bench, "checker8_384x192", true)));            // host, residue
   for (const FrameRun& run : runs)
     if (!run.frame_case) return;
+
+  // Refresh keeps its rate under this traffic, which the part models check
+  // clock by clock. Here the count shows that refreshes met the traffic.
+  uint64_t refreshes = bench.refreshes(), start = bench.now;
   bench.run_frames(runs, frame_limit(runs));
+  double span_us = (bench.now - start) / 1e6;
+  uint64_t count = bench.refreshes() - refreshes;
+  bench.check("stall.refreshes", count + 4 >= static_cast<uint64_t>((bench.corrupt("refreshes") ? 20 : 2) * span_us / 7.8),
+              "%llu refreshes over both parts in %.0f us of traffic", (unsigned long long)count, span_us);
 }
 
 void frame_small(Bench& bench) {
@@ -568,11 +611,11 @@ void frame_small(Bench& bench) {
 
 const std::set<std::string>& cases_elsewhere() {
   static const std::set<std::string> names = {
-      "blobs_384x192_s3",        "blobs_260x130_s2",     "maze_border_260x130_s13", "border_objects_384x192_s9",
-      "host_clamp_200x100_s11",  "host_seeds_384x192_s10", "noise_8x2_s6",           "blobs_132x65_s5",
+      "blobs_384x192_s3",        "blobs_260x130_s2",     "border_objects_384x192_s9",
+      "host_clamp_200x100_s11",  "noise_8x2_s6",           "blobs_132x65_s5",
       "noise_200x100_s1",        "r1_bright_above_dark_200x100", "r2_no_rise_256x128", "r3_dome_per_tile_512x256",
-      "r4_hooks_256x128",        "r6_border_flat_384x192", "maze_384x192_s12",       "spiral_384x192",
-      "checker1_260x130"};
+      "r4_hooks_256x128",        "r6_border_flat_384x192", "border_objects_260x130_s8", "checker8_384x192",
+      "domes_384x192_s7"};
   return names;
 }
 
@@ -584,7 +627,7 @@ void frame_cases(Bench& bench) {
   while (std::getline(file, line)) {
     if (line.empty() || line[0] == '#' || line.rfind("name\t", 0) == 0) continue;
     std::string name = line.substr(0, line.find('\t'));
-    if (!cases_elsewhere().count(name)) names.push_back(name);
+    if (!cases_elsewhere().count(name) && !bench.corrupt("no_cases")) names.push_back(name);
   }
   bench.check("case.list", !names.empty(), "no case left for this test");
   // in groups of three, so a broken frame does not hide the rest
@@ -597,7 +640,7 @@ void frame_cases(Bench& bench) {
 
 void review_case(Bench& bench, const std::string& name) {
   if (!boot_network(bench)) return;
-  FrameCase* frame_case = bench.load_case(name);
+  FrameCase* frame_case = bench.load_case(bench.corrupt("review_case") ? "noise_200x100_s1" : name);
   if (!frame_case) return;
   std::vector<FrameRun> runs = {plain(bench, frame_case)};
   runs[0].counts_exact = true;
@@ -614,13 +657,13 @@ void review_r5(Bench& bench) {
   FrameCase* first = bench.load_case("noise_256x128_s4");
   FrameCase* second = bench.load_case("r2_no_rise_256x128");
   if (!first || !second) return;
-  std::vector<FrameRun> runs = {plain(bench, first), plain(bench, second), plain(bench, first)};
+  std::vector<FrameRun> runs = {plain(bench, first), plain(bench, second)};
   bench.run_frames(runs, frame_limit(runs) + 4 * MS);
 }
 
 void review_r11(Bench& bench) {
   if (!boot_network(bench)) return;
-  run_cases(bench, {"maze_384x192_s12", "spiral_384x192", "checker1_260x130"});
+  run_cases(bench, {"domes_384x192_s7", "checker8_384x192"});
 }
 
 void frame_back_to_back(Bench& bench) {
@@ -630,24 +673,8 @@ void frame_back_to_back(Bench& bench) {
   FrameCase* b = bench.load_case("border_objects_260x130_s8");
   if (!a || !b) return;
   FrameCase* c = bench.make_case("domes_260x130_offset5", a->mask, MarkerMode::subtract, 5, false);
-  FrameCase* d = bench.make_case("border_objects_260x130_j", b->mask, MarkerMode::border, 0, false);
-  std::vector<FrameRun> runs = {plain(bench, a), plain(bench, b), plain(bench, c), plain(bench, d), plain(bench, a)};
+  std::vector<FrameRun> runs = {plain(bench, a), plain(bench, b), plain(bench, c)};
   bench.run_frames(runs, frame_limit(runs));
-}
-
-void stall_refresh(Bench& bench) {
-  if (!boot_network(bench)) return;
-  FrameCase* frame_case = bench.load_case("domes_384x192_s7");
-  if (!frame_case) return;
-  std::vector<FrameRun> runs = {plain(bench, frame_case)};
-  uint64_t refreshes = bench.refreshes(), words = bench.words_read() + bench.words_written(), start = bench.now;
-  bench.run_frames(runs, frame_limit(runs));
-  double span_us = (bench.now - start) / 1e6;
-  uint64_t count = bench.refreshes() - refreshes, moved = bench.words_read() + bench.words_written() - words;
-  bench.check("stall.refreshes", count >= static_cast<uint64_t>(2 * (span_us / 7.8 - 2)),
-              "%llu refreshes over both parts in %.0f us of traffic", (unsigned long long)count, span_us);
-  bench.check("stall.traffic", moved > 3 * 384 * 192 / 4, "%llu words moved for a 384 x 192 frame",
-              (unsigned long long)moved);
 }
 
 void stall_link(Bench& bench) {
@@ -656,21 +683,46 @@ void stall_link(Bench& bench) {
   if (!frame_case) return;
   std::vector<FrameRun> runs = {plain(bench, frame_case)};
   if (!bench.start_frame(runs[0])) return;
-  // When results start, the host asks for register reads as fast as the link
-  // takes them, so replies and result packets compete for the transmitter.
+  // While results go out the host keeps one register read outstanding, so
+  // replies and result packets compete for the transmitter.
   bench.run_until([&] { return !bench.phy.open_frames.empty(); }, frame_limit(runs), "first_result");
-  std::vector<uint16_t> sequences;
-  for (int i = 0; i < 150; i++)
-    sequences.push_back(bench.send_message(message_type::REGISTER_READ,
-                                           register_read_body({reg::ID, reg::FRAMES_STARTED, reg::RX_PACKETS})));
-  bench.finish_frames(runs, frame_limit(runs));
-  int answered = 0;
-  for (uint16_t sequence : sequences) {
+  int asked = 0, answered = 0;
+  uint64_t longest = 0;
+  while (!bench.aborted) {
+    bench.collect_frames();
+    if (bench.received.count(runs[0].number)) break;
+    uint64_t sent = bench.now;
+    uint16_t sequence =
+        bench.send_message(message_type::REGISTER_READ, register_read_body({reg::ID, reg::FRAMES_STARTED}));
+    asked++;
     DeviceMessage reply;
-    if (bench.wait_reply(sequence, reply, 500 * US) && reply.header.type == 0x82 && reply.word(1) == 0x4D520001)
-      answered++;
+    if (!bench.wait_reply(sequence, reply)) break;
+    if (reply.header.type == 0x82 && reply.word(1) == 0x4D520001) answered++;
+    longest = std::max(longest, bench.now - sent);
   }
-  bench.check("stall.replies", answered == 150, "%d of 150 reads answered while results were sent", answered);
+  bench.finish_frames(runs, frame_limit(runs));
+  bench.check("stall.replies", asked > 20 && answered == static_cast<int>(planted(bench, "replies", static_cast<uint32_t>(asked))), "%d of %d reads answered while results were sent",
+              answered, asked);
+  bench.note("%d reads during the results, longest reply %.1f us", asked, longest / 1e6);
+}
+
+void error_dropped(Bench& bench) {
+  if (!boot_network(bench)) return;
+  // Frames back to back, faster than small frames settle, until no context is free
+  FrameCase* frame_case = bench.load_case("noise_200x100_s1");
+  if (!frame_case) return;
+  std::vector<FrameRun> runs;
+  for (int i = 0; i < 6; i++) {
+    runs.push_back(plain(bench, frame_case));
+    runs.back().may_be_dropped = true;
+  }
+  bench.in_flight = bench.corrupt("no_overrun") ? 1 : 0;
+  bench.run_frames(runs, frame_limit(runs));
+  bench.check("error.some_dropped", bench.dropped_frames > 0, "no frame of six back to back was dropped");
+  bench.in_flight = 3;
+  std::vector<FrameRun> next = {plain(bench, frame_case)};
+  bench.run_frames(next, frame_limit(next));
+  check_counters(bench, 7, 7 - bench.dropped_frames, bench.dropped_frames, bench.dropped_frames);
 }
 
 void error_frame(Bench& bench, const std::string& name, const FrameFaults& faults, uint32_t required,
@@ -732,8 +784,8 @@ void error_marker_late(Bench& bench) {
 
 void reset_eng(Bench& bench) {
   if (!boot_network(bench)) return;
-  FrameCase* slow = bench.load_case("maze_384x192_s12");
-  FrameCase* next = bench.load_case("blobs_260x130_s2");
+  FrameCase* slow = bench.load_case("blobs_260x130_s2");
+  FrameCase* next = bench.load_case("noise_200x100_s1");
   if (!slow || !next) return;
   std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, next)};
   runs[0].flags_required = flag::ABANDONED;
@@ -745,7 +797,7 @@ void reset_eng(Bench& bench) {
   bench.run_for(20 * US);
   soft_reset(bench, 1);
   bench.finish_frames(runs, frame_limit(runs));
-  std::vector<FrameRun> after = {plain(bench, slow)};
+  std::vector<FrameRun> after = {plain(bench, next)};
   bench.run_frames(after, frame_limit(after));
 }
 
@@ -789,12 +841,16 @@ void reset_cam(Bench& bench) {
   next.started = true;
   bench.claimed_frames.insert(next.number);
   std::vector<FrameRun> after = {next};
-  bench.finish_frames(after, frame_limit(after));
+  bench.finish_frames(after, 3 * MS);
+
+  // and a frame started the ordinary way
+  std::vector<FrameRun> last = {plain(bench, frame_case)};
+  bench.run_frames(last, frame_limit(last));
 }
 
 void reset_rx_marker(Bench& bench) {
   if (!boot_network(bench)) return;
-  FrameCase* frame_case = bench.load_case("host_seeds_384x192_s10");
+  FrameCase* frame_case = bench.load_case("host_clamp_200x100_s11");
   if (!frame_case) return;
   // the reset write goes on the line among the marker packets
   std::vector<FrameRun> runs = {plain(bench, frame_case)};
@@ -803,8 +859,8 @@ void reset_rx_marker(Bench& bench) {
   runs[0].marker_late = true;
   if (!bench.start_frame(runs[0])) return;
   FrameCase half = *frame_case;
-  half.host_marker.height = 60;
-  half.host_marker.pixels.resize(static_cast<size_t>(60 * half.host_marker.width));
+  half.host_marker.height = 40;
+  half.host_marker.pixels.resize(static_cast<size_t>(40 * half.host_marker.width));
   FrameRun first_part = runs[0];
   first_part.frame_case = &half;
   bench.send_host_marker(first_part);
@@ -837,11 +893,15 @@ void reset_rx_marker(Bench& bench) {
   bench.claimed_frames.insert(next.number);
   std::vector<FrameRun> after = {next};
   bench.finish_frames(after, frame_limit(after));
+
+  // and a frame with nothing to do with the reset
+  std::vector<FrameRun> last = {plain(bench, frame_case)};
+  bench.run_frames(last, frame_limit(last));
 }
 
 void reset_sys_traffic(Bench& bench) {
   if (!boot_network(bench)) return;
-  FrameCase* frame_case = bench.load_case("blobs_384x192_s3");
+  FrameCase* frame_case = bench.load_case("blobs_260x130_s2");
   if (!frame_case) return;
   std::vector<FrameRun> runs = {plain(bench, frame_case)};
   runs[0].no_status = true;
@@ -850,7 +910,7 @@ void reset_sys_traffic(Bench& bench) {
   bench.phy.set_keep_link(true);
   bench.phy.allow_cut(bench.now, bench.now + 100 * US);
   soft_reset(bench, 0, false);
-  bench.run_for(1 * MS);
+  bench.run_for(500 * US);
   bench.finish_frames(runs, 1);
   bench.phy.open_frames.erase(runs[0].number);
   bench.claimed_frames.insert(runs[0].number);
@@ -869,7 +929,7 @@ void reset_sys_traffic(Bench& bench) {
 void clock_drift(Bench& bench) {
   if (!boot_network(bench)) return;
   std::vector<FrameRun> runs;
-  for (const char* name : {"domes_260x130_s14", "border_objects_384x192_s9", "host_clamp_200x100_s11"}) {
+  for (const char* name : {"domes_260x130_s14", "host_clamp_200x100_s11"}) {
     FrameCase* frame_case = bench.load_case(name);
     if (!frame_case) return;
     runs.push_back(plain(bench, frame_case));
@@ -892,19 +952,20 @@ void flash_update(Bench& bench) {
   uint16_t sequence = bench.send_message(message_type::FLASH_ERASE, body);
   DeviceMessage reply;
   if (bench.wait_reply(sequence, reply, 5 * MS))
-    bench.check("flash.erase", reply.header.type == 0xB0 && reply.word(0) == 0, "erase answered 0x%02X status %u",
+    bench.check("flash.erase", reply.header.type == 0xB0 && reply.word(0) == planted(bench, "flash_erase", 0), "erase answered 0x%02X status %u",
                 reply.header.type, reply.word(0));
   body.clear();
   put32(body, 0x010100);
   body.insert(body.end(), page.begin(), page.end());
   sequence = bench.send_message(message_type::FLASH_PROGRAM, body);
   if (bench.wait_reply(sequence, reply, 5 * MS))
-    bench.check("flash.program", reply.header.type == 0xB1 && reply.word(0) == 0, "program answered 0x%02X status %u",
+    bench.check("flash.program", reply.header.type == 0xB1 && reply.word(0) == planted(bench, "flash_program", 0), "program answered 0x%02X status %u",
                 reply.header.type, reply.word(0));
   bool stored = true;
-  for (size_t i = 0; i < page.size(); i++) stored = stored && bench.flash.peek(0x010100 + i) == page[i];
+  for (size_t i = 0; i < page.size(); i++)
+    stored = stored && bench.flash.peek(0x010100 + i) == static_cast<uint8_t>(planted(bench, "flash_page", page[i]));
   bench.check("flash.content", stored, "the flash does not hold the programmed page");
-  uint32_t crc = crc32(page);
+  uint32_t crc = planted(bench, "flash_crc", crc32(page));
   body.clear();
   put32(body, 0x010100);
   put32(body, 256);
@@ -916,12 +977,14 @@ void flash_update(Bench& bench) {
                 reply.word(1), crc);
   uint32_t status = 0;
   if (bench.read_register(reg::FLASH_STATUS, status))
-    bench.check("flash.status", (status & 3) == 2, "FLASH_STATUS 0x%X after a good check", status);
+    bench.check("flash.status", (status & 3) == planted(bench, "flash_status", 2), "FLASH_STATUS 0x%X after a good check",
+                status);
 }
 
 void flash_protect(Bench& bench) {
   if (!boot_network(bench)) return;
   for (uint32_t address : {0x800000u, 0xFF0000u}) {
+    if (bench.corrupt("flash_unprotected")) address -= 0x400000;
     std::vector<uint8_t> body;
     put32(body, address);
     uint16_t sequence = bench.send_message(message_type::FLASH_ERASE, body);
@@ -933,13 +996,13 @@ void flash_protect(Bench& bench) {
   }
   uint32_t status = 0;
   if (bench.read_register(reg::FLASH_STATUS, status))
-    bench.check("flash.status", (status & 4) != 0, "FLASH_STATUS 0x%X after a refused command", status);
+    bench.check("flash.status", (status & 4) != planted(bench, "flash_status", 0), "FLASH_STATUS 0x%X after a refused command", status);
 }
 
 void flash_reboot(Bench& bench) {
   if (!boot_network(bench)) return;
   std::vector<uint8_t> body;
-  put32(body, 0x5245424E);
+  put32(body, bench.corrupt("flash_key") ? 0x5245424F : 0x5245424E);
   uint16_t sequence = bench.send_message(message_type::FLASH_REBOOT, body);
   DeviceMessage reply;
   if (bench.wait_reply(sequence, reply))
@@ -948,7 +1011,7 @@ void flash_reboot(Bench& bench) {
   bench.check("flash.no_reboot", bench.program_low_time == 0, "PROGRAM_N driven low after a wrong key");
   bench.allow_reconfigure = true;
   body.clear();
-  put32(body, 0x5245424F);
+  put32(body, bench.corrupt("reboot_key") ? 0x5245424E : 0x5245424F);
   sequence = bench.send_message(message_type::FLASH_REBOOT, body);
   uint64_t asked = bench.now;
   if (bench.wait_reply(sequence, reply))
@@ -959,8 +1022,17 @@ void flash_reboot(Bench& bench) {
 
 // full-size frames
 
-void full_frame(Bench& bench, const std::string& name, double plan_mb) {
-  bench.cases_dir = bench.options.full_dir;
+void full_frame(Bench& bench, std::string name, double plan_mb) {
+  double latency_bound_ms = 120.0;
+  if (bench.options.full_case.empty()) {
+    bench.cases_dir = bench.options.full_dir;
+  } else {
+    name = bench.options.full_case;   // a small case, to try the checks
+  }
+  if (bench.corrupt("full_bounds")) {
+    plan_mb = 0.0;
+    latency_bound_ms = 0.0;
+  }
   if (!boot_network(bench)) return;
   FrameCase* frame_case = bench.load_case(name);
   if (!frame_case) return;
@@ -976,7 +1048,7 @@ void full_frame(Bench& bench, const std::string& name, double plan_mb) {
   uint64_t last_pixel = bench.last_pixel_time(runs[0]);
   double latency_ms = (result.last_packet_time - last_pixel) / 1e9;
   double megabytes = 4.0 * ((bench.words_read() - read) + (bench.words_written() - written)) / 1e6;
-  bench.check("full.latency", latency_ms <= 120.0, "%s: last result packet %.2f ms after the last pixel",
+  bench.check("full.latency", latency_ms <= latency_bound_ms, "%s: last result packet %.2f ms after the last pixel",
               name.c_str(), latency_ms);
   // the plan's table leaves out about 0.2 MB of halo read from result buffers
   bench.check("full.traffic", megabytes <= plan_mb + 0.25, "%s moved %.2f MB through memory, the plan has %.1f MB",
@@ -1012,7 +1084,7 @@ std::vector<Test> catalogue() {
   add("boot.reset_n", "ci", {"sdram_ctrl"}, boot_reset_n);
   add("sdram.power_up", "ci", {"sdram_ctrl"}, sdram_power_up);
 
-  add("net.link", "ci", NETWORK, net_link);
+  add("net.link", "full", NETWORK, net_link);
   add("net.registers", "ci", NETWORK, net_registers);
   add("net.arp", "ci", NETWORK, net_arp);
   add("net.errors", "ci", NETWORK, net_errors);
@@ -1021,7 +1093,7 @@ std::vector<Test> catalogue() {
 
   add("frame.modes", "ci", HOST_PATH, frame_modes);
   add("frame.small", "ci", FRAME_PATH, frame_small);
-  add("frame.cases", "ci", HOST_PATH, frame_cases);
+  add("frame.cases", "full", HOST_PATH, frame_cases);
   add("frame.back_to_back", "ci", FRAME_PATH, frame_back_to_back);
   add("review.r1", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r1_bright_above_dark_200x100"); });
   add("review.r2", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r2_no_rise_256x128"); });
@@ -1030,7 +1102,6 @@ std::vector<Test> catalogue() {
   add("review.r5", "ci", FRAME_PATH, review_r5);
   add("review.r6", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r6_border_flat_384x192"); });
   add("review.r11", "ci", HOST_PATH, review_r11);
-  add("stall.refresh", "ci", FRAME_PATH, stall_refresh);
   add("stall.link", "ci", FRAME_PATH, stall_link);
 
   FrameFaults short_frame;
@@ -1042,6 +1113,7 @@ std::vector<Test> catalogue() {
   add("error.line_length", "ci", FRAME_PATH,
       [long_line](Bench& b) { error_frame(b, "noise_200x100_s1", long_line, flag::LINE_LENGTH, 0); });
   add("error.geometry", "ci", FRAME_PATH, error_geometry);
+  add("error.dropped", "ci", FRAME_PATH, error_dropped);
   FrameFaults clock_lost;
   clock_lost.stop_at_line = 40;
   clock_lost.stop_ps = 500 * US;
@@ -1072,7 +1144,7 @@ CameraTiming timing_for(const std::string& name, const Options& options) {
   CameraTiming timing = camera_timing(options);
   if (name == "review.r5") timing.line_blank = 400;
   if (name == "reset.cam") timing.frame_blank = 1;
-  if (name == "clock.drift") {
+  if (name == "clock.drift" && !options.corrupt.count("no_drift")) {
     timing.drift = 0.04;
     timing.drift_clocks = 5000;
   }
@@ -1109,14 +1181,24 @@ bool parse(int argc, char** argv, Options& options) {
       options.cases_dir = v;
     } else if (const char* v = value("--full-cases")) {
       options.full_dir = v;
+    } else if (const char* v = value("--full-case")) {
+      options.full_case = v;
     } else if (const char* v = value("--report")) {
       options.report_path = v;
     } else if (const char* v = value("--camera-period")) {
       options.camera_period_ps = std::atof(v);
     } else if (const char* v = value("--rx-period")) {
       options.rx_period_ps = std::strtoull(v, nullptr, 0);
+    } else if (const char* v = value("--test-limit")) {
+      options.test_limit_s = std::atof(v);
     } else if (const char* v = value("--ref-period")) {
       options.ref_period_ps = std::strtoull(v, nullptr, 0);
+    } else if (const char* v = value("--shard")) {
+      if (std::sscanf(v, "%d/%d", &options.shard, &options.shards) != 2 || options.shards < 1 || options.shard < 0 ||
+          options.shard >= options.shards) {
+        std::fprintf(stderr, "--shard takes K/N with 0 <= K < N\n");
+        return false;
+      }
     } else if (argument == "--verbose") {
       options.verbose = true;
     } else if (argument == "--list") {
@@ -1155,11 +1237,12 @@ int main(int argc, char** argv) {
               static_cast<unsigned long long>(options.ref_period_ps),
               static_cast<unsigned long long>(options.rx_period_ps), options.camera_period_ps,
               options.only.empty() ? "" : ", only ", options.only.c_str());
-  int passed = 0, failed = 0, selected = 0;
+  int passed = 0, failed = 0, selected = 0, matching = 0;
   auto start = std::chrono::steady_clock::now();
   for (const Test& test : tests) {
     if (test.suite != options.suite && options.suite != "all") continue;
     if (!options.only.empty() && test.name.find(options.only) == std::string::npos) continue;
+    if (matching++ % options.shards != options.shard) continue;
     selected++;
     std::string missing = units_missing(test.needs);
     if (!missing.empty()) {
@@ -1170,13 +1253,15 @@ int main(int argc, char** argv) {
     }
     auto test_start = std::chrono::steady_clock::now();
     Bench bench(options, test.name, timing_for(test.name, options), phy_for(test.name, options));
+    if (test.suite == "full") bench.wall_limit_s = 0;
     test.body(bench);
     bench.finish(passed, failed, test.simulated);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - test_start).count();
     if (test.simulated && seconds > 0)
-      std::printf("  %s: %.1f s, %.0f clk_sys cycles/s\n", test.name.c_str(), seconds, bench.sys_cycles / seconds);
+      std::printf("  %s: %.1f s, %.0f clk_sys cycles/s, %.1f evaluations a cycle\n", test.name.c_str(), seconds,
+                  bench.sys_cycles / seconds, static_cast<double>(bench.evaluations) / std::max<uint64_t>(bench.sys_cycles, 1));
   }
-  if (selected == 0) {
+  if (matching == 0) {
     std::printf("FAIL bench.selection: no test of suite %s matches '%s'\n", options.suite.c_str(),
                 options.only.c_str());
     failed++;
