@@ -412,12 +412,15 @@ module udp_execute (
           state       <= READ_BUS;
         end
 
-        READ_BUS:
+        // The value follows the bus while the access waits, so what stays
+        // is the value of the clock that ends it.
+        READ_BUS: begin
+          bus_value <= bus_skip ? '0 : reg_read_data;
           if (entry_done) begin
-            failed    <= failed || entry_failed;
-            bus_value <= bus_skip ? '0 : reg_read_data;
-            state     <= READ_VALUE;
+            failed <= failed || entry_failed;
+            state  <= READ_VALUE;
           end
+        end
 
         READ_VALUE: begin
           state   <= final_entry ? READ_POST : READ_FETCH;

@@ -209,6 +209,7 @@ module udp_receive (
   // our header
   logic        magic_ok, length_match, type_known, length_ok;
   logic        size_write, size_read, size_marker, size_4, size_12, size_260;
+  logic        type_write, type_read, type_marker, type_4, type_12, type_260;
   logic [7:0]  request_type;
   logic [15:0] request_length;
 
@@ -216,6 +217,15 @@ module udp_receive (
     if (at(46)) begin
       magic_ok     <= {history[3], history[2], history[1]} == 24'h4D52_01;
       request_type <= history[0];
+    end
+    // the type decoded well ahead of the length rules
+    if (at(47)) begin
+      type_write  <= request_type == REGISTER_WRITE;
+      type_read   <= request_type == REGISTER_READ;
+      type_marker <= request_type == MARKER_LINE;
+      type_4      <= request_type == FLASH_ERASE || request_type == FLASH_REBOOT;
+      type_12     <= request_type == FLASH_CHECK;
+      type_260    <= request_type == FLASH_PROGRAM;
     end
     if (at(56)) begin
       request_length <= last_word16;
@@ -231,20 +241,9 @@ module udp_receive (
       size_260    <= request_length == 16'd260;
     end
     if (at(58)) begin
-      type_known <= 1'b1;
-      case (request_type)
-        REGISTER_WRITE: length_ok <= size_write;
-        REGISTER_READ:  length_ok <= size_read;
-        MARKER_LINE:    length_ok <= size_marker;
-        FLASH_ERASE,
-        FLASH_REBOOT:   length_ok <= size_4;
-        FLASH_PROGRAM:  length_ok <= size_260;
-        FLASH_CHECK:    length_ok <= size_12;
-        default: begin
-          type_known <= 1'b0;
-          length_ok  <= 1'b0;
-        end
-      endcase
+      type_known <= type_write || type_read || type_marker || type_4 || type_12 || type_260;
+      length_ok  <= (type_write && size_write) || (type_read && size_read) || (type_marker && size_marker) ||
+                    (type_4 && size_4) || (type_12 && size_12) || (type_260 && size_260);
     end
   end
 
