@@ -92,6 +92,7 @@ module dma_channel
     UNIT_WRITE_SETTLE,
     UNIT_WRITE_WAIT,
     UNIT_WRITE,
+    UNIT_SKIP,
     UNIT_REST
   } unit_state_t;
 
@@ -169,7 +170,7 @@ module dma_channel
   logic        chosen;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  dma_round_robin #(.WIDTH(ENGINES)) fetch_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) fetch_arbiter (
     .clk     (clk),
     .rst     (rst || clear),
     .request (fetch_wanted),
@@ -179,7 +180,7 @@ module dma_channel
     .index   (fetch_pick)
   );
 
-  dma_round_robin #(.WIDTH(ENGINES)) write_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) write_arbiter (
     .clk     (clk),
     .rst     (rst || clear),
     .request (write_wanted),
@@ -420,7 +421,6 @@ module dma_channel
   } burst_t;
 
   burst_t     burst_queue [BURST_DEPTH];
-  logic [1:0] burst_head, burst_tail;
   logic [2:0] burst_count;
   logic       burst_push, burst_pop;
 
@@ -440,10 +440,12 @@ module dma_channel
   logic handshake;
   logic empty_line;
   logic request_area, request_line_end;
+  logic skip_release;
   logic [2:0] push_engine;
   logic [8:0] request_address;
 
   assign handshake = req_valid && req_ready;
+  assign skip_release = state == UNIT_SKIP && burst_count == '0;
 
   always_comb begin
     fetch_begin   = '0;
@@ -451,10 +453,12 @@ module dma_channel
     store_skipped = '{default: 1'b0};
     if (state == UNIT_PLAN)
       fetch_begin[unit_engine] = 1'b1;
-    if (state == UNIT_WRITE_PLAN) begin
-      write_begin[unit_engine]   = 1'b1;
-      store_skipped[unit_engine] = !line_in_frame;
-    end
+    if (state == UNIT_WRITE_PLAN)
+      write_begin[unit_engine] = 1'b1;
+    // a skipped line counts as done only once its slot is free, so the job
+    // cannot retire while its slot count is still to fall
+    if (skip_release)
+      store_skipped[unit_engine] = 1'b1;
   end
 
   // A line with no request at all lies outside the frame. It is filled once
@@ -522,7 +526,13 @@ module dma_channel
         end
 
         UNIT_WRITE_PLAN:
-          state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_REST;
+          state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
+
+        // A line outside the frame frees its slot only after every queued
+        // burst has been read, so slots are freed in the order they filled.
+        UNIT_SKIP:
+          if (skip_release)
+            state <= UNIT_REST;
 
         // one clock for the registered data-ready flag to see the new burst
         UNIT_WRITE_SETTLE:
@@ -579,8 +589,6 @@ module dma_channel
     if (return_push)
       return_queue[return_tail] <= '{address: request_address, source_area: request_area,
                                      engine: push_engine, line_end: request_line_end};
-    if (burst_push)
-      burst_queue[burst_tail] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
     if (owner_push)
       owner_queue[owner_tail] <= push_engine;
   end
@@ -701,7 +709,16 @@ module dma_channel
   logic [2:0]  skid_count;
   logic [2:0]  skid_claimed;
 
-  assign burst_front  = burst_queue[burst_head];
+  // The burst queue shifts towards entry 0, so the front is a register.
+  assign burst_front  = burst_queue[0];
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+      if (burst_push && 3'(entry) == burst_count - 3'(burst_pop))
+        burst_queue[entry] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
+      else if (burst_pop && entry < BURST_DEPTH - 1)
+        burst_queue[entry] <= burst_queue[entry + 1];
+    end
   assign skid_claimed = skid_count + 3'(read_flight[0]) + 3'(read_flight[1]);
   assign read_issue   = burst_count != '0 && skid_claimed < 3'(SKID_DEPTH);
   assign burst_pop    = read_issue && read_word == burst_front.last;
@@ -718,12 +735,10 @@ module dma_channel
     for (int engine = 0; engine < ENGINES; engine++)
       slot_read_out[engine] <= !(rst || clear) &&
                                ((burst_pop && burst_front.slot[3:1] == 3'(engine)) ||
-                                (state == UNIT_WRITE_PLAN && !line_in_frame && unit_engine == 3'(engine)));
+                                (skip_release && unit_engine == 3'(engine)));
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      burst_head  <= '0;
-      burst_tail  <= '0;
       burst_count <= '0;
       read_word   <= '0;
       read_flight <= '0;
@@ -731,10 +746,6 @@ module dma_channel
       skid_tail   <= '0;
       skid_count  <= '0;
     end else begin
-      if (burst_push)
-        burst_tail <= burst_tail + 1'b1;
-      if (burst_pop)
-        burst_head <= burst_head + 1'b1;
       burst_count <= burst_count + 3'(burst_push) - 3'(burst_pop);
       if (burst_pop)
         read_word <= '0;

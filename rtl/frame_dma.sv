@@ -247,7 +247,7 @@ module frame_dma
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  dma_round_robin #(.WIDTH(ENGINES)) commit_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) commit_arbiter (
     .clk     (clk),
     .rst     (rst),
     .request (commit_wanted),
@@ -354,18 +354,27 @@ module frame_dma
       engine_load_valid[engine] = stream_load_valid[engine] && !flushing;
     end
 
-  // jobs held per context; no SDRAM transfer outlives its job's entry
+  // Jobs held per context, counted in two registered steps: per engine,
+  // then over the engines. No SDRAM transfer outlives its job's entry.
+  logic [1:0] engine_held [CONTEXTS][ENGINES];
+  logic       hold_held   [CONTEXTS];
+
   always_ff @(posedge clk)
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      context_transfers[context_index] <= '0;
-      if (!rst) begin
-        logic [3:0] held;
-        held = 4'(hold_valid && hold_context == 2'(context_index));
-        for (int engine = 0; engine < ENGINES; engine++)
-          for (int entry = 0; entry < 2; entry++)
-            held = held + 4'(entry_valid[engine][entry] && entry_context[engine][entry] == 2'(context_index));
-        context_transfers[context_index] <= held;
-      end
+      hold_held[context_index] <= hold_valid && hold_context == 2'(context_index);
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_held[context_index][engine] <=
+          2'(entry_valid[engine][0] && entry_context[engine][0] == 2'(context_index)) +
+          2'(entry_valid[engine][1] && entry_context[engine][1] == 2'(context_index));
+    end
+
+  always_ff @(posedge clk)
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      logic [3:0] held;
+      held = 4'(hold_held[context_index]);
+      for (int engine = 0; engine < ENGINES; engine++)
+        held = held + 4'(engine_held[context_index][engine]);
+      context_transfers[context_index] <= rst ? '0 : held;
     end
 
   // channels

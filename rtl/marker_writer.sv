@@ -329,13 +329,22 @@ module marker_writer
 
   // Lines 0 to n - 1 are complete when both channels have acknowledged
   // their share of them, in order: channel 0 holds the even lines.
-  always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++) begin
-      logic [11:0] even_cover, odd_cover;
-      even_cover = {acked_lines[0][index], 1'b0};
-      odd_cover  = {acked_lines[1][index], 1'b1};
-      marker_lines[index] <= even_cover < odd_cover ? even_cover : odd_cover;
-    end
+  // One context a clock, in turn.
+  context_id_t report_index;
+  logic [11:0] even_cover, odd_cover;
+
+  always_comb begin
+    even_cover = {acked_lines[0][report_index], 1'b0};
+    odd_cover  = {acked_lines[1][report_index], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    report_index <= rst ? '0 : report_index + 1'b1;
+    marker_lines[report_index] <= even_cover < odd_cover ? even_cover : odd_cover;
+    for (int index = 0; index < CONTEXTS; index++)
+      if (rst || (context_marker_open[index] && !open_seen[index]))
+        marker_lines[index] <= '0;
+  end
 
   // word queue in block RAM
   logic [35:0] queue_read_data;

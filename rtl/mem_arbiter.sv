@@ -15,7 +15,9 @@ module mem_arbiter
   import mr_pkg::*;
 #(
   parameter int CLIENTS  = 4,
-  parameter int CHANNELS = 2
+  parameter int CHANNELS = 2,
+  // clients that write; the others' write ports are not looked at
+  parameter logic [CLIENTS-1:0] WRITERS = 4'b1011
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -159,9 +161,16 @@ module mem_arbiter
       end
     end
 
-    // write words
-    assign controller_wr_data[channel]   = wr_data[owner][channel];
-    assign controller_wr_enable[channel] = wr_enable[owner][channel];
+    // write words, from the writing clients only
+    always_comb begin
+      controller_wr_data[channel]   = '0;
+      controller_wr_enable[channel] = '0;
+      for (int client = 0; client < CLIENTS; client++)
+        if (WRITERS[client] && owner == CLIENT_BITS'(client)) begin
+          controller_wr_data[channel]   = controller_wr_data[channel] | wr_data[client][channel];
+          controller_wr_enable[channel] = controller_wr_enable[channel] | wr_enable[client][channel];
+        end
+    end
 
     always_comb
       for (int client = 0; client < CLIENTS; client++)
@@ -198,12 +207,15 @@ module mem_arbiter
       end
 
     // Line y lives in channel y mod 2, so bit 0 of the line only says which
-    // port the client used.
-    logic unused_line_bits;
+    // port the client used, and a client that never writes has no words.
+    logic unused_bits;
     always_comb begin
-      unused_line_bits = 1'b0;
-      for (int client = 0; client < CLIENTS; client++)
-        unused_line_bits = unused_line_bits ^ req_line[client][channel][0];
+      unused_bits = 1'b0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        unused_bits = unused_bits ^ req_line[client][channel][0];
+        if (!WRITERS[client])
+          unused_bits = unused_bits ^ (^wr_data[client][channel]) ^ (^wr_enable[client][channel]);
+      end
     end
   end
 
