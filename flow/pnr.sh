@@ -1,7 +1,8 @@
 #!/bin/sh
 # Place and route mr_top on the LFE5U-85F-7 CABGA554 with one seed
 # usage: flow/pnr.sh [seed], after synthesis (flow/synth.tcl)
-# exit status 2 when nextpnr fails, 1 when only the timing report fails
+# exit status 2 when nextpnr fails or a pin register is not in its I/O cell,
+# 1 when only the timing report fails
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -23,5 +24,7 @@ nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
 python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
   --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || [ $status -ne 0 ] || status=1
 cat $impl/timing-seed$seed.txt
+
+python3 tools/check_iologic.py $impl/mr_top-routed-seed$seed.json || status=2
 
 exit $status
