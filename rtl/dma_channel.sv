@@ -450,15 +450,11 @@ module dma_channel
   always_comb begin
     fetch_begin   = '0;
     write_begin   = '0;
-    store_skipped = '{default: 1'b0};
     if (state == UNIT_PLAN)
       fetch_begin[unit_engine] = 1'b1;
     if (state == UNIT_WRITE_PLAN)
       write_begin[unit_engine] = 1'b1;
-    // a skipped line counts as done only once its slot is free, so the job
-    // cannot retire while its slot count is still to fall
-    if (skip_release)
-      store_skipped[unit_engine] = 1'b1;
+
   end
 
   // A line with no request at all lies outside the frame. It is filled once
@@ -774,6 +770,12 @@ module dma_channel
   assign wr_enable = skid_lanes[skid_head];
 
   // acknowledges
+  // A skipped line counts as done only once its slot is free, so the job
+  // cannot retire while its slot count is still to fall.
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(rst || clear);
+
   // acknowledges are taken a clock late and passed on registered
   logic done_seen;
 

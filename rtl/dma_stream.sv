@@ -69,21 +69,28 @@ module dma_stream
       ready_seen[1][engine] <= line_ready[1][engine];
     end
 
-  // Eligibility is registered. It is judged from the state before this
-  // clock's pick, so an engine picked now stays eligible only if the pick
-  // cannot end its line or spend its last credits; returned credits and new
-  // lines are seen a clock late. Region row r lives in channel 0 when r is
-  // odd and in channel 1 when even.
+  // A pick is registered and applied to its engine's position a clock
+  // later. Eligibility is registered too and judged from positions that do
+  // not yet hold up to two picks, the one being applied and the one made
+  // now, so an engine with picks pending stays eligible only if they cannot
+  // end its line or spend its last credits. Returned credits and new lines
+  // are seen a clock late. Region row r lives in channel 0 when r is odd
+  // and in channel 1 when even.
   logic [ENGINES-1:0] eligible_next;
   logic               picked;
   logic [2:0]         pick;
-  logic [ENGINES-1:0] pick_grant;
+  logic [ENGINES-1:0] pick_grant, pick_held;
+  logic               step_near_end [ENGINES];
 
   always_comb
-    for (int engine = 0; engine < ENGINES; engine++)
-      eligible_next[engine] = active[engine] && !load_start[engine] && !halt && ready_seen[!row[engine][0]][engine] &&
-                              (step_zero[engine] || credit[engine] >= 4'd2) &&
-                              (!pick_grant[engine] || (!step_end[engine] && credit[engine] >= 4'd3));
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      eligible_next[engine] = active[engine] && !load_start[engine] && !halt && ready_seen[!row[engine][0]][engine];
+      case ({pick_held[engine], pick_grant[engine]})
+        2'b00:   eligible_next[engine] &= step_zero[engine] || credit[engine] >= 4'd2;
+        2'b11:   eligible_next[engine] &= !step_end[engine] && !step_near_end[engine] && credit[engine] >= 4'd4;
+        default: eligible_next[engine] &= !step_end[engine] && credit[engine] >= 4'd3;
+      endcase
+    end
 
   always_ff @(posedge clk)
     eligible <= (rst || clear) ? '0 : eligible_next;
@@ -99,6 +106,9 @@ module dma_stream
   );
 
   logic [ENGINES-1:0] beat_out;
+
+  always_ff @(posedge clk)
+    pick_held <= (rst || clear) ? '0 : pick_grant;
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -121,12 +131,14 @@ module dma_stream
           step[engine]         <= '0;
           step_zero[engine]    <= 1'b1;
           step_end[engine]     <= 1'b0;
+          step_near_end[engine] <= 1'b0;
           row_end[engine]      <= 1'b0;
           read_slot[engine][0] <= 1'b0;
           read_slot[engine][1] <= 1'b0;
-        end else if (pick_grant[engine]) begin
-          step_zero[engine] <= step_end[engine];
-          step_end[engine]  <= step[engine] == 7'(STEPS - 2);
+        end else if (pick_held[engine]) begin
+          step_zero[engine]     <= step_end[engine];
+          step_end[engine]      <= step[engine] == 7'(STEPS - 2);
+          step_near_end[engine] <= step[engine] == 7'(STEPS - 3);
           if (step_end[engine]) begin
             step[engine]    <= '0;
             row[engine]     <= row[engine] + 1'b1;
@@ -141,7 +153,7 @@ module dma_stream
             step[engine] <= step[engine] + 1'b1;
           end
         end
-        credit[engine] <= credit[engine] - 4'(pick_grant[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
+        credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
       end
     end
   end
@@ -153,27 +165,15 @@ module dma_stream
   logic       stage1_channel;
   logic       stage1_slot;
 
-  // Each engine keeps the position of its latest pick, and a clock later
-  // the registered one-hot grant selects it with an OR.
-  logic [6:0]         issued_row  [ENGINES];
-  logic [6:0]         issued_step [ENGINES];
-  logic               issued_slot [ENGINES];
-  logic [ENGINES-1:0] pick_held;
-  logic               pick_valid;
-  logic [2:0]         pick_engine;
-  logic [6:0]         picked_row, picked_step;
-  logic               picked_slot;
+  // The position of the pick being applied, an OR over the one-hot pick.
+  logic       pick_valid;
+  logic [2:0] pick_engine;
+  logic [6:0] picked_row, picked_step;
+  logic       picked_slot;
 
   always_ff @(posedge clk) begin
     pick_valid  <= picked && !(rst || clear);
     pick_engine <= pick;
-    pick_held   <= pick_grant;
-    for (int engine = 0; engine < ENGINES; engine++)
-      if (pick_grant[engine]) begin
-        issued_row[engine]  <= row[engine];
-        issued_step[engine] <= step[engine];
-        issued_slot[engine] <= read_slot[engine][!row[engine][0]];
-      end
   end
 
   always_comb begin
@@ -182,9 +182,9 @@ module dma_stream
     picked_slot = 1'b0;
     for (int engine = 0; engine < ENGINES; engine++)
       if (pick_held[engine]) begin
-        picked_row  = picked_row | issued_row[engine];
-        picked_step = picked_step | issued_step[engine];
-        picked_slot = picked_slot | issued_slot[engine];
+        picked_row  = picked_row | row[engine];
+        picked_step = picked_step | step[engine];
+        picked_slot = picked_slot | read_slot[engine][!row[engine][0]];
       end
   end
 

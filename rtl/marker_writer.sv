@@ -55,6 +55,7 @@ module marker_writer
   typedef enum logic [2:0] {
     PACKET_IDLE,
     PACKET_LOOKUP,
+    PACKET_SELECT,
     PACKET_FIELDS,
     PACKET_CHECK,
     PACKET_DATA
@@ -150,11 +151,13 @@ module marker_writer
   logic [9:0]  field_word;
   logic        header_ok;
 
+  logic [CONTEXTS-1:0] match_bits;
+
   always_comb begin
     match_found   = 1'b0;
     match_context = '0;
     for (int index = CONTEXTS - 1; index >= 0; index--)
-      if (context_marker_open[index] && context_frame[index] == header_tag) begin
+      if (match_bits[index]) begin
         match_found   = 1'b1;
         match_context = 2'(index);
       end
@@ -230,6 +233,11 @@ module marker_writer
           if (marker_valid && !accepting)
             packet_state <= PACKET_LOOKUP;
         PACKET_LOOKUP: begin
+          packet_state <= PACKET_SELECT;
+          for (int index = 0; index < CONTEXTS; index++)
+            match_bits[index] <= context_marker_open[index] && context_frame[index] == header_tag;
+        end
+        PACKET_SELECT: begin
           packet_state   <= PACKET_FIELDS;
           packet_match   <= match_found;
           packet_context <= match_context;
@@ -329,18 +337,16 @@ module marker_writer
 
   // Lines 0 to n - 1 are complete when both channels have acknowledged
   // their share of them, in order: channel 0 holds the even lines.
-  // One context a clock, in turn.
-  context_id_t report_index;
+  // One context a clock, in turn, in two register steps.
+  context_id_t report_index, report_target;
   logic [11:0] even_cover, odd_cover;
 
-  always_comb begin
-    even_cover = {acked_lines[0][report_index], 1'b0};
-    odd_cover  = {acked_lines[1][report_index], 1'b1};
-  end
-
   always_ff @(posedge clk) begin
-    report_index <= rst ? '0 : report_index + 1'b1;
-    marker_lines[report_index] <= even_cover < odd_cover ? even_cover : odd_cover;
+    report_index  <= rst ? '0 : report_index + 1'b1;
+    report_target <= report_index;
+    even_cover    <= {acked_lines[0][report_index], 1'b0};
+    odd_cover     <= {acked_lines[1][report_index], 1'b1};
+    marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
     for (int index = 0; index < CONTEXTS; index++)
       if (rst || (context_marker_open[index] && !open_seen[index]))
         marker_lines[index] <= '0;

@@ -1,8 +1,9 @@
 // Memory arbiter: one fixed-priority arbiter in front of each sdram_ctrl.
-// Each channel grants one burst at a time into a holding register, lowest
-// client number first (0 camera, 1 host marker, 2 result, 3 tile DMA), maps
-// the image-buffer address to bank, row and column, and passes the request on
-// in grant order. The client number travels in the tag, so read data and
+// Each client's request is taken into a register of its own, mapped from
+// image buffer, line and word to bank, row and column, and each channel then
+// grants one burst at a time into a holding register, lowest client number
+// first (0 camera, 1 host marker, 2 result, 3 tile DMA), and passes it on in
+// grant order. The client number travels in the tag, so read data and
 // write acknowledges are routed back by tag, and a small queue of granted
 // writes tells whose words the controller takes next.
 //
@@ -65,12 +66,20 @@ module mem_arbiter
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
 
-    // grant
+    // One request register per client. A client's req_ready is just that
+    // register being empty, so no client waits on another in its clock.
+    logic                   slot_valid [CLIENTS];
+    sdram_request_t         slot       [CLIENTS];
+
+    always_comb
+      for (int client = 0; client < CLIENTS; client++)
+        req_ready[client][channel] = !slot_valid[client] && !rst;
+
+    // grant, lowest client number first
     logic                   hold_valid;
     sdram_request_t         hold;
     logic                   take;
     logic                   write_queue_full;
-    logic [CLIENTS-1:0]     asking;
     logic [CLIENTS-1:0]     grant;
     logic [CLIENT_BITS-1:0] grant_client;
     logic                   granted;
@@ -78,42 +87,46 @@ module mem_arbiter
     assign take = !hold_valid || controller_request_ready[channel];
 
     always_comb begin
-      for (int client = 0; client < CLIENTS; client++)
-        asking[client] = req_valid[client][channel];
-
       grant = '0;
       grant_client = '0;
       for (int client = CLIENTS - 1; client >= 0; client--)
-        if (asking[client]) begin
+        if (slot_valid[client]) begin
           grant = '0;
           grant[client] = 1'b1;
           grant_client = CLIENT_BITS'(client);
         end
-      if (!take || write_queue_full || rst)
+      if (!take || write_queue_full)
         grant = '0;
       granted = |grant;
-
-      for (int client = 0; client < CLIENTS; client++)
-        req_ready[client][channel] = grant[client];
     end
 
-    // holding register and address mapping
+    // address mapping into the request registers
+    always_ff @(posedge clk)
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (rst)
+          slot_valid[client] <= 1'b0;
+        else if (req_valid[client][channel] && req_ready[client][channel])
+          slot_valid[client] <= 1'b1;
+        else if (grant[client])
+          slot_valid[client] <= 1'b0;
+        if (req_valid[client][channel] && req_ready[client][channel]) begin
+          slot[client].write  <= req_write[client][channel];
+          slot[client].bank   <= req_line[client][channel][2:1];
+          slot[client].row    <= {req_buffer[client][channel], req_line[client][channel][10:3]};
+          slot[client].column <= req_word[client][channel];
+          slot[client].last   <= req_last[client][channel];
+          slot[client].tag    <= 4'(client);
+        end
+      end
+
+    // holding register in front of the controller
     always_ff @(posedge clk) begin
       if (rst)
         hold_valid <= 1'b0;
       else if (take)
         hold_valid <= granted;
-    end
-
-    always_ff @(posedge clk) begin
-      if (take && granted) begin
-        hold.write  <= req_write[grant_client][channel];
-        hold.bank   <= req_line[grant_client][channel][2:1];
-        hold.row    <= {req_buffer[grant_client][channel], req_line[grant_client][channel][10:3]};
-        hold.column <= req_word[grant_client][channel];
-        hold.last   <= req_last[grant_client][channel];
-        hold.tag    <= 4'(grant_client);
-      end
+      if (take && granted)
+        hold <= slot[grant_client];
     end
 
     assign controller_request_valid[channel] = hold_valid;
@@ -129,14 +142,14 @@ module mem_arbiter
     logic [CLIENT_BITS-1:0] owner;
 
 
-    assign push_write = take && granted && req_write[grant_client][channel];
+    assign push_write = take && granted && slot[grant_client].write;
     assign owner      = write_owner[write_head];
     assign pop_write  = controller_wr_accept[channel] && words_taken == write_length[write_head];
 
     always_ff @(posedge clk) begin
       if (push_write) begin
         write_owner[write_tail]  <= grant_client;
-        write_length[write_tail] <= req_last[grant_client][channel];
+        write_length[write_tail] <= slot[grant_client].last;
       end
     end
 
