@@ -271,7 +271,6 @@ public:
     }
     std::printf("%s %s: %d checks, %d failed, %llu clocks\n", test_failed ? "FAIL" : "PASS", test_name.c_str(),
                 test_passed + test_failed, test_failed, static_cast<unsigned long long>(cycle - test_start_cycle));
-    for (const auto& entry : tallies) seen_checks.insert(entry.first);
     passed += test_passed;
     failed += test_failed;
   }
@@ -436,7 +435,7 @@ public:
     }
     if (top->flash_data_valid && top->flash_data_ready && !reset) {
       if (flash_commands.empty() || flash_commands.back().command != 1 || flash_commands.back().last_seen) {
-        stray_flash_beats++;
+        flash_stray_beats++;
       } else {
         FlashCommand& command = flash_commands.back();
         command.data.push_back(top->flash_data);
@@ -450,7 +449,6 @@ public:
     }
     if (top->flash_reply_valid && top->flash_reply_ready && !reset) {
       flash_reply_pending = false;
-      flash_replies_taken++;
     }
     if (top->flash_reply_sent) flash_reply_sent_pulses++;
 
@@ -459,7 +457,6 @@ public:
       result_taken_cycles.push_back(cycle);
       result_active = true;
       result_word = 0;
-      result_offering = false;
     }
     if (top->result_data_valid && top->result_data_ready && !reset && result_active) {
       result_word++;
@@ -483,7 +480,6 @@ public:
 
     if (reset && !sys_reset_seen) sys_reset_pulses++;
     sys_release_edge = !reset && sys_reset_seen;
-    if (sys_release_edge) sys_release_cycle = cycle;
     sys_reset_seen = reset;
   }
 
@@ -510,7 +506,6 @@ public:
     if (reset && results_cleared_by_reset) {
       result_queue.clear();
       result_active = false;
-      result_offering = false;
     } else if (reset) {
       // a source that keeps its packets offers the interrupted one again from its header
       result_active = false;
@@ -526,7 +521,6 @@ public:
       top->result_x = packet.x;
       top->result_length = packet.length;
       top->result_flags = packet.flags;
-      result_offering = true;
     } else {
       top->result_valid = 0;
     }
@@ -819,7 +813,6 @@ public:
   std::string test_name;
   std::map<std::string, Tally> tallies;
   std::map<std::string, uint64_t> phy_errors_before;
-  std::set<std::string> seen_checks;
   int passed = 0, failed = 0;
   uint64_t test_start_cycle = 0;
   uint64_t violations_ready = 0, violations_valid = 0, violations_hold = 0, violations_crossing = 0;
@@ -845,9 +838,8 @@ public:
   bool flash_reply_pending = false;
   uint64_t flash_reply_cycle = 0;
   FlashDecision flash_reply;
-  uint64_t flash_replies_taken = 0;
   uint64_t flash_reply_sent_pulses = 0;
-  uint64_t stray_flash_beats = 0;
+  uint64_t flash_stray_beats = 0;
   bool flash_cleared_by_reset = true;
 
   // result source
@@ -855,7 +847,6 @@ public:
   std::map<uint16_t, ExpectedFrame> expected_frames;
   bool result_enable = true;
   bool result_active = false;
-  bool result_offering = false;
   size_t result_word = 0;
   uint64_t results_handed = 0;
   std::vector<uint64_t> result_taken_cycles;
@@ -875,7 +866,6 @@ public:
   int pulses_started = 0, pulses_sent = 0, pulses_flagged = 0, pulses_dropped = 0, pulses_marker_error = 0;
   bool sys_reset_seen = true, rx_reset_seen = true;
   bool sys_release_edge = false;
-  uint64_t sys_release_cycle = 0;
   uint64_t sys_reset_pulses = 0, rx_reset_pulses = 0;
   uint64_t rx_release_time = 0;
   std::function<void()> on_rx_release, on_sys_release;
@@ -1752,11 +1742,18 @@ void flash_routing(Bench& bench) {
   };
   DeviceMessage reply;
 
-  // erase
-  if (bench.transact(HOST_A, message_type::FLASH_ERASE, flash_body({0x010000}), reply, "flash erase")) {
-    bench.expect("flash.reply", reply.header.type == 0xB0 && reply.payload.size() == 4 && reply.word(0) == 0,
-                 "erase answered type 0x%02X status %u", reply.header.type, reply.word(0));
-  }
+  // erase, with the controller not ready for 500 clocks
+  MessageHeader header;
+  header.type = message_type::FLASH_ERASE;
+  header.sequence = bench.next_sequence();
+  bench.flash_command_ready = false;
+  bench.send_message(HOST_A, header, flash_body({0x010000}));
+  bench.run(500);
+  bench.expect("flash.command", bench.flash_commands.empty(), "command taken while the controller was not ready");
+  bench.flash_command_ready = true;
+  bool got = bench.await_message(HOST_A, header.sequence, reply, 20000);
+  bench.expect("flash.reply", got && reply.header.type == 0xB0 && reply.payload.size() == 4 && reply.word(0) == 0,
+               "erase answered type 0x%02X status %u", got ? reply.header.type : 0, got ? reply.word(0) : 0);
   bench.expect("flash.command", bench.flash_commands.size() == 1 && bench.flash_commands[0].command == 0 &&
                                     bench.flash_commands[0].address == 0x010000,
                "erase reached the controller as command %d at 0x%X",
@@ -1768,7 +1765,10 @@ void flash_routing(Bench& bench) {
   for (size_t i = 0; i < 256; i++) page[i] = static_cast<uint8_t>(i * 3 + 1);
   std::vector<uint8_t> body = flash_body({0x010100});
   body.insert(body.end(), page.begin(), page.end());
-  if (bench.transact(HOST_B, message_type::FLASH_PROGRAM, body, reply, "flash program")) {
+  bench.flash_data_percent = 40;
+  bool programmed = bench.transact(HOST_B, message_type::FLASH_PROGRAM, body, reply, "flash program");
+  bench.flash_data_percent = 100;
+  if (programmed) {
     bench.expect("flash.reply", reply.header.type == 0xB1 && reply.word(0) == 0, "program answered type 0x%02X",
                  reply.header.type);
   }
@@ -1781,7 +1781,9 @@ void flash_routing(Bench& bench) {
       uint8_t expected = page[i] ^ (bench.corrupt("flash.data") && i == 100 ? 1 : 0);
       same = (command.data[i / 4] >> (8 * (i % 4)) & 0xFF) == expected;
     }
-    bench.expect("flash.data", same && !command.last_misplaced, "page data differ or flash_data_last misplaced");
+    bench.expect("flash.data", same && !command.last_misplaced && bench.flash_stray_beats == 0,
+                 "page data differ, flash_data_last misplaced or %llu page words without a program",
+                 static_cast<unsigned long long>(bench.flash_stray_beats));
   }
 
   // check, with the controller's verdict and CRC in the reply
