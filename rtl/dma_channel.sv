@@ -368,11 +368,15 @@ module dma_channel
     end
   end
 
-  // request of plan entry plan_index
+  // Request of plan entry plan_index, worked out a clock ahead into the
+  // entry registers; "entry_index" says which entry they hold.
   logic [1:0] entry_first, entry_final;
-  logic [5:0] entry_word_offset;
-  logic [5:0] entry_last;
+  logic [5:0] word_offset;
+  logic [5:0] word_last;
   logic [8:0] column_base;
+  logic [2:0] entry_index;
+  logic [5:0] entry_word_offset, entry_last;
+  logic       entry_later, entry_host;
 
   assign column_base = {unit_tile.column, 5'd0};
   assign plan_later  = plan_index < 3'd3 && |(plan_valid >> (plan_index + 3'd1));
@@ -381,19 +385,27 @@ module dma_channel
     entry_first = run_first[plan_index[1:0]];
     entry_final = run_final[plan_index[1:0]];
     if (plan_index == '0) begin
-      entry_word_offset = 6'(first_column);
-      entry_last        = span_last;
+      word_offset = 6'(first_column);
+      word_last   = span_last;
     end else begin
-      entry_word_offset = entry_first == 2'd0 ? 6'd0 : entry_first == 2'd1 ? 6'd1 : 6'd33;
+      word_offset = entry_first == 2'd0 ? 6'd0 : entry_first == 2'd1 ? 6'd1 : 6'd33;
       case ({entry_first, entry_final})
-        {2'd0, 2'd0}: entry_last = 6'd0;
-        {2'd0, 2'd1}: entry_last = 6'(middle_last) + 6'd1;
-        {2'd0, 2'd2}: entry_last = 6'd33;
-        {2'd1, 2'd1}: entry_last = 6'(middle_last);
-        {2'd1, 2'd2}: entry_last = 6'd32;
-        default:      entry_last = 6'd0;
+        {2'd0, 2'd0}: word_last = 6'd0;
+        {2'd0, 2'd1}: word_last = 6'(middle_last) + 6'd1;
+        {2'd0, 2'd2}: word_last = 6'd33;
+        {2'd1, 2'd1}: word_last = 6'(middle_last);
+        {2'd1, 2'd2}: word_last = 6'd32;
+        default:      word_last = 6'd0;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_index       <= plan_index;
+    entry_word_offset <= word_offset;
+    entry_last        <= word_last;
+    entry_later       <= plan_later;
+    entry_host        <= run_host[plan_index[1:0]];
   end
 
   // read returns, in request order
@@ -514,7 +526,7 @@ module dma_channel
                 state <= UNIT_IDLE;
             end else if (!plan_valid[plan_index[1:0]])
               plan_index <= plan_index + 1'b1;
-            else if (!return_full) begin
+            else if (!return_full && entry_index == plan_index) begin
               req_valid   <= 1'b1;
               plan_issued <= 1'b1;
             end
@@ -560,13 +572,12 @@ module dma_channel
       req_word   <= column_base;
       req_last   <= span_last;
     end else if (state == UNIT_FETCH && !req_valid) begin
-      req_buffer       <= plan_index == '0 ? unit_mask_buffer :
-                          run_host[plan_index[1:0]] ? unit_host_buffer : unit_result_buffer;
+      req_buffer       <= entry_index == '0 ? unit_mask_buffer : entry_host ? unit_host_buffer : unit_result_buffer;
       req_word         <= column_base + 9'(entry_word_offset) - 9'd1;
       req_last         <= entry_last;
       request_address  <= unit_slot_base + 9'(entry_word_offset);
-      request_area     <= plan_index != '0;
-      request_line_end <= !plan_later;
+      request_area     <= entry_index != '0;
+      request_line_end <= !entry_later;
     end
   end
 

@@ -17,7 +17,6 @@ module dma_stream
   input  logic [9:0]  context_words         [CONTEXTS],
   input  logic [3:0]  context_last_lanes    [CONTEXTS],
   input  logic [11:0] context_height        [CONTEXTS],
-  input  logic [11:0] context_last_line     [CONTEXTS],
   input  logic [1:0]  context_marker_mode   [CONTEXTS],
   input  logic [7:0]  context_marker_offset [CONTEXTS],
   input  logic        context_output_mode   [CONTEXTS],
@@ -215,7 +214,7 @@ module dma_stream
   context_id_t stage2_context;
   logic [9:0]  stage2_words;
   logic [3:0]  stage2_last_lanes;
-  logic [11:0] stage2_height, stage2_last_line;
+  logic [11:0] stage2_height;
 
   always_ff @(posedge clk) begin
     stage2_valid       <= stage1_valid && !(rst || clear);
@@ -230,7 +229,6 @@ module dma_stream
     stage2_words       <= context_words[load_context[stage1_engine]];
     stage2_last_lanes  <= context_last_lanes[load_context[stage1_engine]];
     stage2_height      <= context_height[load_context[stage1_engine]];
-    stage2_last_line   <= context_last_line[load_context[stage1_engine]];
   end
 
   // Stage 3 geometry and stage 4 flags. Region word k is frame word
@@ -238,8 +236,14 @@ module dma_stream
   // frame's last word is region word "available" when that is at most 33.
   logic [1:0]  row_segment, column_segment;
   logic [2:0]  visited_row;
+  logic [11:0] rows_left;
+  logic [7:0]  rows_in_frame;
 
+  // Frame line y = 64r + row - 1 is inside when row <= H - 64r, and it is
+  // the last line when row equals that; the count is capped at 255.
   always_comb begin
+    rows_left     = stage2_height - {1'b0, stage2_tile.row, 6'd0};
+    rows_in_frame = rows_left > 12'd255 ? 8'd255 : rows_left[7:0];
     row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
     column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
     case (row_segment)
@@ -251,12 +255,12 @@ module dma_stream
 
   logic        stage3_valid;
   logic [2:0]  stage3_engine;
-  logic [6:0]  stage3_step;
+  logic [6:0]  stage3_step, stage3_row;
   logic [5:0]  stage3_word;
   logic        stage3_channel;
   logic [9:0]  stage3_available;
-  logic [12:0] stage3_frame_line;
-  logic [11:0] stage3_height, stage3_last_line;
+  logic [7:0]  stage3_rows;
+  logic        stage3_first_row;
   logic        stage3_first_column, stage3_visited;
   logic [3:0]  stage3_last_lanes;
   context_id_t stage3_context;
@@ -265,12 +269,12 @@ module dma_stream
     stage3_valid         <= stage2_valid && !(rst || clear);
     stage3_engine        <= stage2_engine;
     stage3_step          <= stage2_step;
+    stage3_row           <= stage2_row;
     stage3_word          <= stage2_word;
     stage3_channel       <= stage2_channel;
     stage3_available     <= stage2_words - {stage2_tile.column, 5'd0};
-    stage3_frame_line    <= {2'b00, stage2_tile.row, 6'd0} + 13'(stage2_row) - 13'd1;
-    stage3_height        <= stage2_height;
-    stage3_last_line     <= stage2_last_line;
+    stage3_rows          <= rows_in_frame;
+    stage3_first_row     <= stage2_tile.row == '0;
     stage3_first_column  <= stage2_tile.column == '0;
     stage3_visited       <= visited_row[column_segment];
     stage3_last_lanes    <= stage2_last_lanes;
@@ -281,8 +285,8 @@ module dma_stream
   logic [3:0] lanes_in_frame, border_lanes;
 
   always_comb begin
-    line_in_frame = !stage3_frame_line[12] && stage3_frame_line[11:0] < stage3_height;
-    line_border   = stage3_frame_line[11:0] == '0 || stage3_frame_line[11:0] == stage3_last_line;
+    line_in_frame = !(stage3_first_row && stage3_row == '0) && 8'(stage3_row) <= stage3_rows;
+    line_border   = (stage3_first_row && stage3_row == 7'd1) || 8'(stage3_row) == stage3_rows;
     word_in_frame = (stage3_word != '0 || !stage3_first_column) && 10'(stage3_word) <= stage3_available;
     last_word     = 10'(stage3_word) == stage3_available;
     lanes_in_frame = '0;

@@ -115,10 +115,9 @@ module frame_dma
   logic        stream_load_valid [ENGINES];
 
   // Geometry of each context, derived once: words a line (the width rounded
-  // up to whole words), the byte lanes of the last word, and the last line.
+  // up to whole words) and the byte lanes of the last word.
   logic [9:0]  context_words      [CONTEXTS];
   logic [3:0]  context_last_lanes [CONTEXTS];
-  logic [11:0] context_last_line  [CONTEXTS];
 
   always_ff @(posedge clk)
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
@@ -126,7 +125,6 @@ module frame_dma
                                            10'(context_width[context_index][1:0] != 2'd0);
       context_last_lanes[context_index] <= context_width[context_index][1:0] == 2'd0 ? 4'hF :
                                            (4'd1 << context_width[context_index][1:0]) - 4'd1;
-      context_last_line[context_index]  <= context_height[context_index] - 12'd1;
     end
 
   logic [ENGINES-1:0] retire;
@@ -438,7 +436,6 @@ module frame_dma
     .context_words         (context_words),
     .context_last_lanes    (context_last_lanes),
     .context_height        (context_height),
-    .context_last_line     (context_last_line),
     .context_marker_mode   (context_marker_mode),
     .context_marker_offset (context_marker_offset),
     .context_output_mode   (context_output_mode),
