@@ -175,13 +175,13 @@ module sdram_ctrl
   logic [12:0] staged_address;
   logic [1:0]  staged_bank;
   logic        staged_cke;
-  logic        staged_mask;
+  logic [3:0]  staged_dqm;
   logic        staged_write_beat;
+  logic [3:0]  staged_release = '1;
   logic        staged_read_beat;
   logic        staged_last;
   logic [3:0]  staged_tag;
   logic [31:0] staged_data;
-  logic [3:0]  staged_enable;
 
   // read return
   (* syn_useioff *) logic [31:0] dq_capture;
@@ -629,13 +629,13 @@ module sdram_ctrl
     if (rst) begin
       staged_command    <= COMMAND_INHIBIT;
       staged_cke        <= 1'b0;
-      staged_mask       <= 1'b1;
+      staged_dqm        <= 4'hF;
       staged_write_beat <= 1'b0;
       staged_read_beat  <= 1'b0;
     end else begin
       staged_command    <= issue_command;
       staged_cke        <= issue_cke;
-      staged_mask       <= issue_mask;
+      staged_dqm        <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
       staged_write_beat <= issue_write_beat;
       staged_read_beat  <= issue_read_beat;
     end
@@ -647,7 +647,6 @@ module sdram_ctrl
     staged_last    <= issue_last;
     staged_tag     <= issue_tag;
     staged_data    <= wr_data;
-    staged_enable  <= wr_enable;
   end
 
   // pin registers, meant for the I/O cells
@@ -660,7 +659,7 @@ module sdram_ctrl
     end else begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= staged_command;
       sdram_cke <= staged_cke;
-      sdram_dqm <= staged_mask ? 4'hF : staged_write_beat ? ~staged_enable : 4'h0;
+      sdram_dqm <= staged_dqm;
       wr_done   <= staged_write_beat && staged_last;
     end
   end
@@ -685,14 +684,22 @@ module sdram_ctrl
 
   // A tristate register goes into the I/O cell only if it drives the buffer
   // of its one pin directly, so each pin has its own copy, high while the
-  // pin is released. staged_write_beat is low in reset, so every pin is
-  // released from the third clock of a reset, and the power-up value
-  // releases them before the first clock. keep stops synthesis from merging
-  // the 32 copies.
+  // pin is released. Each byte lane takes its copies from its own staging
+  // register, because the 32 pins of a channel span about 50 rows of the
+  // die edge. Those registers are high from the second clock of a reset, so
+  // every pin is released from the third, and the power-up values release
+  // them before the first clock. keep stops synthesis from merging the
+  // copies.
+  for (genvar lane = 0; lane < 4; lane++) begin : dq_lane
+    (* keep *)
+    always_ff @(posedge clk)
+      staged_release[lane] <= !issue_write_beat;
+  end
+
   for (genvar pin = 0; pin < 32; pin++) begin : dq_release
     (* keep *)
     always_ff @(posedge clk)
-      sdram_dq_oe_n[pin] <= !staged_write_beat;
+      sdram_dq_oe_n[pin] <= staged_release[pin / 8];
   end
 
   always_ff @(posedge clk) begin

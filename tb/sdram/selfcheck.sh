@@ -138,8 +138,8 @@ rtl_fault turnaround_short "s/READ_TO_WRITE *= *CAS_LATENCY *+ *2/READ_TO_WRITE 
 rtl_fault activate_open_bank "s/stay_head_activate *= *head_closed *\&\&/stay_head_activate = (head_closed || head_miss) \&\&/" "model.act_open_bank"
 rtl_fault column_closed_bank "s/head_hit *= *entry_valid\[0\] *\&\& *entry_known\[0\] *\&\& *bank_open\[entry\[0\]\.bank\] *\&\&/head_hit = entry_valid[0] \&\& entry_known[0] \&\&/" "model.closed_bank"
 rtl_fault column_wrong_row "s/^\( *\)entry_match\[0\]\[entry\[0\]\.bank\];/\11${q}b1;/" "access_address rd_data"
-rtl_fault write_not_driven "s/sdram_dq_oe_n\[pin\] *<= *!staged_write_beat;/sdram_dq_oe_n[pin] <= 1${q}b1;/" "model.write_undriven"
-rtl_fault dqm_inverted "s/staged_write_beat *? *~staged_enable/staged_write_beat ? staged_enable/" "access_mask"
+rtl_fault write_not_driven "s/staged_release\[lane\] *<= *!issue_write_beat;/staged_release[lane] <= 1${q}b1;/" "model.write_undriven"
+rtl_fault dqm_inverted "s/issue_write_beat *? *~wr_enable/issue_write_beat ? wr_enable/" "access_mask"
 
 # request port, read return and acknowledge
 rtl_fault ack_early "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= beat \&\& beat_write \&\& beat_last;/" "wr_done_early"
