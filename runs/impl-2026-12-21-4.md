@@ -25,4 +25,6 @@ on 15 cores) while these runs were timed.
 
 ![placement](impl-2026-12-21-4-placement.png)
 
-The regions held as in run 3.
+The placement is run 3's, cell for cell: the seed and the netlist are the
+same, the static placer gave the same result on one thread, and only the
+routing differs.
