@@ -714,7 +714,7 @@ module dma_channel
   logic [3:0]  skid_lanes [SKID_DEPTH];
   logic [1:0]  skid_head, skid_tail;
   logic [2:0]  skid_count;
-  logic [2:0]  skid_claimed;
+  logic [2:0]  skid_free;
 
   // The burst queue shifts towards entry 0, so the front is a register.
   assign burst_front  = burst_queue[0];
@@ -726,9 +726,28 @@ module dma_channel
       else if (burst_pop && entry < BURST_DEPTH - 1)
         burst_queue[entry] <= burst_queue[entry + 1];
     end
-  assign skid_claimed = skid_count + 3'(read_flight[0]) + 3'(read_flight[1]);
-  assign read_issue   = burst_count != '0 && skid_claimed < 3'(SKID_DEPTH);
-  assign burst_pop    = read_issue && read_word == burst_front.last;
+  // Free skid places, counting reads in flight, and whether the next read
+  // is the last word of the front burst, are kept in registers.
+  logic       read_at_last;
+  logic [4:0] entering_last;
+
+  assign read_issue    = burst_count != '0 && skid_free != '0;
+  assign burst_pop     = read_issue && read_at_last;
+  assign entering_last = burst_count - 3'(burst_pop) == '0 ? span_last[4:0] : burst_queue[1].last;
+
+  always_ff @(posedge clk)
+    if (rst || clear) begin
+      skid_free <= 3'(SKID_DEPTH);
+      read_at_last <= 1'b0;
+    end else begin
+      skid_free <= skid_free - 3'(read_issue) + 3'(wr_accept);
+      if (burst_pop)
+        read_at_last <= (burst_count != 3'd1 || burst_push) && entering_last == '0;
+      else if (read_issue)
+        read_at_last <= read_word + 1'b1 == burst_front.last;
+      else if (burst_count == '0 && burst_push)
+        read_at_last <= span_last[4:0] == '0;
+    end
   assign store_read_address = {burst_front.slot, read_word};
 
   // Registered: a burst's words stay ready once they are, because the

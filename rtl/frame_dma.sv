@@ -233,10 +233,14 @@ module frame_dma
   logic        taken_valid;
   completion_t taken_record;
 
-  always_comb begin
+  // The wanted flags are registered. A flag a clock late is harmless: a
+  // pick holds the next one back until its record has left the register.
+  always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      commit_wanted[engine] = store_active[engine] && lines_done[engine] && engine_done_valid[engine] &&
-                              !store_start[engine];
+      commit_wanted[engine] <= !rst && store_active[engine] && lines_done[engine] && engine_done_valid[engine] &&
+                               !store_start[engine] && !retire[engine];
+
+  always_comb begin
     commit_go = commit_found && !(flushing || commit_picking || commit_taking || dma_commit_valid);
 
     retire = '0;

@@ -57,8 +57,9 @@ module mem_arbiter
   localparam int CLIENT_BITS = $clog2(CLIENTS);
 
   // Writes granted whose words are not all taken: the holding register, the
-  // two queue entries of the controller and its running burst.
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  // two queue entries of the controller and its running burst, with room to
+  // spare because a grant enters the queue a clock late.
+  localparam int WRITE_QUEUE_DEPTH = 8;
 
   if (CLIENTS > 16) begin : g_client_check
     $error("the client number must fit the 4-bit tag");
@@ -135,21 +136,39 @@ module mem_arbiter
     // owners of the write words, in grant order
     logic [CLIENT_BITS-1:0] write_owner [WRITE_QUEUE_DEPTH];
     logic [5:0]             write_length [WRITE_QUEUE_DEPTH];
-    logic [1:0]             write_head, write_tail;
-    logic [2:0]             write_count;
+    logic [2:0]             write_head, write_tail;
+    logic [3:0]             write_count;
     logic [5:0]             words_taken;
     logic                   push_write, pop_write;
     logic [CLIENT_BITS-1:0] owner;
 
+    // A write enters the queue from the holding register a clock after its
+    // grant, long before the controller can take its first word.
+    always_ff @(posedge clk)
+      push_write <= !rst && take && granted && slot[grant_client].write;
 
-    assign push_write = take && granted && slot[grant_client].write;
-    assign owner      = write_owner[write_head];
-    assign pop_write  = controller_wr_accept[channel] && words_taken == write_length[write_head];
+    // whether the next word taken is the last of the oldest write, kept in
+    // a register so that the pop is one gate from wr_accept
+    logic taking_last;
+
+    assign owner     = write_owner[write_head];
+    assign pop_write = controller_wr_accept[channel] && taking_last;
+
+    always_ff @(posedge clk)
+      if (rst)
+        taking_last <= 1'b0;
+      else if (pop_write)
+        taking_last <= write_count == 4'd1 ? push_write && hold.last == '0
+                                           : write_length[write_head + 1'b1] == '0;
+      else if (controller_wr_accept[channel])
+        taking_last <= words_taken + 1'b1 == write_length[write_head];
+      else if (write_count == '0 && push_write)
+        taking_last <= hold.last == '0;
 
     always_ff @(posedge clk) begin
       if (push_write) begin
-        write_owner[write_tail]  <= grant_client;
-        write_length[write_tail] <= slot[grant_client].last;
+        write_owner[write_tail]  <= CLIENT_BITS'(hold.tag);
+        write_length[write_tail] <= hold.last;
       end
     end
 
@@ -165,8 +184,8 @@ module mem_arbiter
           write_tail <= write_tail + 1'b1;
         if (pop_write)
           write_head <= write_head + 1'b1;
-        write_count <= write_count + 3'(push_write) - 3'(pop_write);
-        write_queue_full <= write_count + 3'(push_write) - 3'(pop_write) == 3'(WRITE_QUEUE_DEPTH);
+        write_count <= write_count + 4'(push_write) - 4'(pop_write);
+        write_queue_full <= write_count + 4'(push_write) - 4'(pop_write) >= 4'(WRITE_QUEUE_DEPTH - 2);
         if (pop_write)
           words_taken <= '0;
         else if (controller_wr_accept[channel])
