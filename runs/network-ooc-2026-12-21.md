@@ -96,3 +96,123 @@ address in ADR13 to ADR5, write address in ADW8 to ADW0) was checked only
 against our own model of it, because the simulation library has no model of
 PDPW16KD. The functional results behind these runs come from a smoke bench
 outside the repository. The network testbench is separate work.
+
+## Marker packets at line rate
+
+The network bench failed marker.line_rate on 85900de. Of a 1024-, a 4- and
+a 1024-pixel marker packet sent back to back, the third was dropped and
+counted in RX_ERRORS. The receive side held one packet in the executor and
+one parked in the parser, and dropped every frame whose fifth byte came
+while a packet was parked. The executor sent marker words at one beat every
+three clocks (fetch, wait, beat), so a 1024-pixel packet took it about 770
+clocks. The 4-pixel packet behind it, 86 clocks on the wire, was still
+parked when the next one began.
+
+We fixed both halves. The payload now goes into a ring of 512 words in the
+receive buffer, and waiting packets sit in a queue of 31 slots in a second
+block RAM. A frame writes the header words the executor needs into its slot
+as they pass, and a status word with the packet's place in the ring is added
+when the packet is queued, so no capture registers or distributed RAM are
+needed. A frame is dropped only when its payload finds the ring full or the
+queue is full. The executor streams marker words at one beat a clock. A beat
+the port does not take holds the buffer's read enable and its output
+register enable (OCER), so the word on the port and the one behind it stay.
+This is commit 5af5c43. It missed 167 MHz on seed 2 (163.6 MHz, on the
+existing length rules of the parser), and 8733816 decodes the message type
+a byte earlier and takes the register read value every clock of the access.
+
+### Sizes
+
+Times are clocks of 8 ns, one byte on the wire each. A marker packet of N
+words (4N pixels) takes 8 + 14 + 20 + 8 + 16 + 4N + 4 + 12 = 82 + 4N clocks
+with preamble, FCS and gap. Its first beat reaches the port 21 clocks after
+its last byte leaves the receive crossing (12 of them load its slot), then
+come the port's lookup (4 clocks in marker_writer) and N beats. Between
+waiting packets the executor needs 17 clocks plus the lookup from one last
+beat to the next first beat, so a packet costs it N + 21 clocks, which is
+less than 82 + 4N for every N. Any mix is therefore carried out as fast as
+it arrives, and only the packets behind a long one wait. The 21 and 17
+clocks were measured in the scratch bench below.
+
+- Ring: a 256-word packet is held until about 285 clocks after its last
+  byte. The next frame's first payload word is written 85 clocks after that
+  byte (4 FCS, 12 gap, 8 preamble and 61 bytes into the frame) and one word
+  follows every 4 clocks, so it has written at most (285 - 85) / 4 + 1 = 51
+  words. The peak is 256 + 51 = 307 of 512 words.
+- Queue: 4-pixel packets arrive every 86 clocks, so at most three are
+  complete while the 256-word packet ahead of them is carried out. The queue
+  holds 31.
+- A timing model that searched sequences of packet lengths gave the same
+  307 words and three waiting packets. At the old three clocks a beat it
+  gives 435 words and nine waiting, which the new buffering would also hold.
+
+A scratch variant of the bench (not committed) sent 30 rounds of 30 marker
+packets back to back (1024 and 4 pixels alternating, 1020 and 192, 1024
+then ten of 4, only 4, random lengths), into a port that is always ready
+and into one that waits 4 or 20 clocks before each packet. In each of two
+runs (RXC at 7999 and 8001 ps) all 900 packets arrived whole and in order
+with RX_ERRORS unchanged, at most 303 ring words in use and 3 packets
+queued.
+
+On 8733816 `make -C tb/network test` passes 832 of 832, and seeds 3 to 6
+with RXC at 7990 to 8010 ps pass as well. The bench's self-check (script of
+a9f7fe6) catches 109 of its 110 rows, and every check fails in some row.
+The miss is markers_uncounted, whose planted line names capture_type, a
+register this change removed. The same fault written with request_type
+fails marker.counted. The top-level bench on a git archive of 8733816
+(`make -C tb/top test SOURCE=...`) gave 1055 passed and 7 failed, in the
+three tests its README lists as failing on ff2185f. One of them is
+frame.modes, whose sixth frame is still flagged 0x08 (host marker
+incomplete), so that miss has another cause than the drop fixed here.
+
+### Out of context, 167 MHz
+
+Same flow and wrapper as above, synth_ecp5 -nowidelut, two seeds side by
+side. 85900de was run again with today's tools and gave the figures of the
+first table.
+
+| version | seed 1 | seed 2 | LUT cells | FF | EBR |
+|---|---|---|---|---|---|
+| 85900de | 178.7 MHz | 180.6 MHz | 3237 | 3002 | 2 |
+| queue of 16 packets in distributed RAM (not committed) | 174.4 MHz | 175.1 MHz | 3748 | 3099 | 2 |
+| queue in a second block RAM, first version (not committed) | 183.3 MHz | 168.4 MHz | 3483 | 2981 | 3 |
+| 5af5c43 | 183.2 MHz | 163.6 MHz | 3485 | 2984 | 3 |
+| 8733816 | 181.0 MHz | 186.4 MHz | 3494 | 2990 | 3 |
+
+The queue in distributed RAM took 51 DPR16X4 cells (306 LUTs) and put the
+group at 3,854 LUT cells with eth_rx, over its budget of 3,800, so the
+queue moved into a block RAM. On 8733816 seeds 3 and 4 gave 177.5 and
+170.5 MHz, and clk_rx 178.6 to 195.7 MHz on the four seeds. The group now
+uses 3,600 LUT cells with eth_rx and 3 of its 8 EBR. Yosys gives udp_core
+1655 LUT4, 258 CCU2C, 2080 FF and 3 EBR, against 1544, 211, 2092 and 2.
+
+```
+8733816 seed 1: core.transmit.read_slot -> queue_word DPRAM -> load_entry -> out_entry[0]
+                5.53 ns total, 1.29 ns logic, 4.23 ns routing
+8733816 seed 2: core.transmit.position -> carry chain -> final_byte
+                5.36 ns total, 2.12 ns logic, 3.24 ns routing
+8733816 seed 4: transmit.length (eth_tx) -> length LSR
+                5.86 ns total, 1.86 ns logic, 4.01 ns routing
+```
+
+The worst paths of 8733816 are in the transmitters, which did not change.
+Seed 4 has 2 % to spare.
+
+### Marker port rate
+
+rtl/marker_writer.sv as read on 2026-12-21 takes a beat every clock within a
+packet while its word queue holds fewer than 504 words and fewer than four
+bursts wait for the arbiter. Its ready is low for 4 clocks of context lookup
+before the first beat of each packet and for the clock after the last, so a
+packet of N beats occupies its input for N + 5 clocks: it falls 5 clocks a
+packet short of a steady beat a clock. That is 6 clocks for a 4-pixel packet
+against 86 on the wire, and 261 for a 1024-pixel packet against 1106.
+
+### Not checked here
+
+The hold of the PDPW16KD output register through OCER was checked only
+against our own model of the primitive (the network bench built with
+SYNTHESIS defined passes 832 of 832). Whether marker_writer's memory side
+drains a quarter of a word a clock at line rate was not checked, and register
+requests mixed into a marker burst at line rate were not tested. A request
+waits for the reply before it can be taken, so such a mix can fill the queue.
