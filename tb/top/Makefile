@@ -41,7 +41,7 @@ test:
 full:
 	@test -f $(FULL_CASES)/cases.tsv || $(PYTHON) $(SOURCE)/tests/cases/generate.py --full $(FULL_CASES)
 	rm -f $(BUILD)/full-report.txt
-	bash $(BENCH)/run.sh "$(MAKE)" "$(BUILD)" "--suite=full --seed=$(SEED) --full-cases=$(FULL_CASES) \
+	bash $(BENCH)/run.sh "$(MAKE)" "$(BUILD)" "--suite=full --seed=$(SEED) --cases=$(CASES) --full-cases=$(FULL_CASES) \
 	  --report=$(BUILD)/full-report.txt $(BENCH_ARGS)" 36000
 
 selfcheck:

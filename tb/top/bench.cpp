@@ -779,8 +779,9 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
           "frame %u (%s): revisits %u passes %u overflows %u, tile-level mode %lu %lu %lu", run.number, name,
           revisited, passes, overflows, model.counts[0][0], model.counts[0][1], model.counts[0][2]);
   } else if (model.rated) {
-    check("status.rated", revisited * 4 <= tiles, "frame %u (%s): %u revisits of %u tiles, the model rates it",
-          run.number, name, revisited, tiles);
+    uint32_t counted = corrupt("status_rated") ? tiles : revisited;
+    check("status.rated", counted * 4 <= tiles, "frame %u (%s): %u revisits of %u tiles, the model rates it",
+          run.number, name, counted, tiles);
   }
 
   // times
