@@ -849,6 +849,14 @@ module tile_scheduler
   logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, scan_pick, hand_pick, leaving, leaving_now;
   logic                reserve_wanted, cancel_wanted;
 
+  // The formatter forms report_ready from its read returns, so the picks
+  // take it a clock late, like every other condition they act on. The beats
+  // of a hand-off still wait for report_ready itself.
+  logic report_ready_held;
+
+  always_ff @(posedge clk)
+    report_ready_held <= report_ready;
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       free_contexts[c]     = state[c] == FREE;
@@ -859,7 +867,7 @@ module tile_scheduler
                                                                live_contexts & overdue_held, older);
     for (int c = 0; c < CONTEXTS; c++)
       leaving_now[c] = leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
-    hand_pick = oldest(leaving_now & (silent | {CONTEXTS{report_ready}}), older);
+    hand_pick = oldest(leaving_now & (silent | {CONTEXTS{report_ready_held}}), older);
     cancel_wanted  = reserved_contexts != '0 && (start_marker_mode != MARKER_HOST || reservation_stale);
     reserve_wanted = start_marker_mode == MARKER_HOST && reserved_contexts == '0 && free_contexts != '0 &&
                      free_count != '0;
@@ -922,7 +930,7 @@ module tile_scheduler
       task_choice = TASK_START;
     else if (dma_commit_valid)
       task_choice = TASK_COMMIT;
-    else if (drop_pending && report_ready)
+    else if (drop_pending && report_ready_held)
       task_choice = TASK_DROP_REPORT;
     else if (hand_any)
       task_choice = TASK_RETIRE;
