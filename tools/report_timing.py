@@ -8,7 +8,7 @@ import sys
 # Site counts of one primitive in LUT4 places, as nextpnr counts them
 LUT_SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 FF_TYPES = {"TRELLIS_FF"}
-EBR_TYPES = {"DP16KD"}
+EBR_TYPES = {"DP16KD", "PDPW16KD"}
 
 # Resources printed from the utilisation section, in this order
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "DCCA", "EHXPLLL"]

@@ -53,11 +53,11 @@ routing   3.43  12.37 (15,19) -> (36,55) engines[2].slot.engine.process_end
 | SDRAM controllers (2) | 896 | 860 | 0 | 3,000 | 8 |
 | memory arbiter, frame DMA, host-marker writer | 6,919 | 3,642 | 7 | 5,100 | 8 |
 | camera capture | 601 | 362 | 2 | 700 | 4 |
-| MAC, UDP, register file, MDIO | 3,145 | 3,107 | 0 | 3,800 | 8 |
+| MAC, UDP, register file, MDIO | 3,145 | 3,107 | 2 | 3,800 | 8 |
 | result formatter | 706 | 515 | 1 | 900 | 2 |
 | flash controller | 530 | 329 | 1 | 700 | 1 |
 | reset copies, synchronizers, LEDs | 10 | 57 | 0 | | |
-| design | 57,601 | 33,259 | 121 | 45,700 | 141 |
+| design | 57,601 | 33,259 | 123 | 45,700 | 141 |
 
 LUT4 counts two per carry cell and six per distributed RAM cell, from the
 Yosys statistics. The plan's marker generator sits in the DMA, so the

@@ -43,11 +43,11 @@ pin register.
 | SDRAM controllers (2) | 896 | 860 | 0 | 3,000 | 8 |
 | memory arbiter, frame DMA, host-marker writer | 6,925 | 3,821 | 7 | 5,100 | 8 |
 | camera capture | 601 | 362 | 2 | 700 | 4 |
-| MAC, UDP, register file, MDIO | 3,342 | 3,091 | 0 | 3,800 | 8 |
+| MAC, UDP, register file, MDIO | 3,342 | 3,091 | 3 | 3,800 | 8 |
 | result formatter | 707 | 515 | 1 | 900 | 2 |
 | flash controller | 528 | 329 | 1 | 700 | 1 |
 | reset copies, synchronizers, LEDs | 10 | 57 | 0 | | |
-| design | 57,632 | 33,695 | 121 | 45,700 | 141 |
+| design | 57,632 | 33,695 | 124 | 45,700 | 141 |
 
 ## Placement
 

@@ -66,11 +66,11 @@ flip-flops per stream and still leave the use inside the unit.
 | SDRAM controllers (2) | 880 | 988 | 0 | 3,000 | 8 |
 | memory arbiter, frame DMA, host-marker writer | 7,019 | 3,800 | 7 | 5,100 | 8 |
 | camera capture | 601 | 362 | 2 | 700 | 4 |
-| MAC, UDP, register file, MDIO | 3,147 | 3,109 | 0 | 3,800 | 8 |
+| MAC, UDP, register file, MDIO | 3,147 | 3,109 | 2 | 3,800 | 8 |
 | result formatter | 705 | 515 | 1 | 900 | 2 |
 | flash controller | 528 | 329 | 1 | 700 | 1 |
 | reset copies, synchronizers, LEDs | 10 | 57 | 0 | | |
-| design | 57,462 | 33,911 | 121 | 45,700 | 141 |
+| design | 57,462 | 33,911 | 123 | 45,700 | 141 |
 
 The engines are 42 % over the plan's 30,000 and the design 26 % over its
 45,700. The device holds it: 62,455 of 83,640 LUT places (74.7 %),
