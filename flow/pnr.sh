@@ -21,6 +21,14 @@ nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
   --write $impl/mr_top-routed-seed$seed.json \
   --log $impl/pnr-seed$seed.log || status=2
 
+# A run whose only errors are missed clock targets has still routed and
+# written its configuration; the timing report below fails it on its own.
+if [ $status -eq 2 ] && [ -s $impl/mr_top-seed$seed.config ] &&
+   grep -q "Program finished normally" $impl/pnr-seed$seed.log &&
+   ! grep "^ERROR" $impl/pnr-seed$seed.log | grep -qv "Max frequency for clock"; then
+  status=1
+fi
+
 python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
   --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || [ $status -ne 0 ] || status=1
 cat $impl/timing-seed$seed.txt

@@ -34,7 +34,7 @@ AFTER = {"timing": "impl"}
 # still run, their failure is printed, and they are counted apart; one that
 # passes is reported so that the list is corrected.
 KNOWN_MISSES = {
-    "timing": "camera and receive clocks have no logic behind them until their units are wired in",
+    "timing": "clk_sys misses 125 MHz in the whole design (81 to 92 MHz on seeds 1 to 3); see the README's known issues",
 }
 
 
