@@ -198,7 +198,7 @@ rtl_fault default_ip_only udp_receive.sv "s/ip_high <= last_word16 == device_ip\
   "identity.reply identity.arp identity.restored"
 rtl_fault default_port_only udp_receive.sv "s/port_match <= last_word16 == device_port;/port_match <= last_word16 == 16${q}h4D52;/" \
   "identity.old_ignored"
-rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& judged_kind != KIND_ERROR;/rx_packet <= park \&\& judged_kind != KIND_ERROR \&\& capture_type != 8${q}h10;/" \
+rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& judged_kind != KIND_ERROR;/rx_packet <= park \&\& judged_kind != KIND_ERROR \&\& request_type != 8${q}h10;/" \
   "marker.counted"
 rtl_fault drop_when_busy udp_receive.sv "s/dropping <= parked \&\& !transfer;/dropping <= parked || packet_valid;/" \
   "marker.line_rate_equal"
