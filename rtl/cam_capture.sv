@@ -90,18 +90,20 @@ module cam_capture
   assign cam_word     = marker_write ? {1'b1, 12'd0, overflow_pending, frame_fall, line_close, frame_rise}
                                      : {1'b0, data_late};
 
-  // FV is taken as high when reset ends, so a frame already running is
-  // never seen to start and the clk_sys side skips it whole.
+  // FV is followed through reset, so a frame already running is never
+  // seen to start and one rising at the first edge after the release is.
+  // A start the FIFO refuses, as it does for a few clocks after a reset,
+  // is offered again, because the start marker is the only sign of it.
   always_ff @(posedge clk_cam)
     if (rst_cam) begin
-      frame_late       <= 1'b1;
-      frame_later      <= 1'b1;
+      frame_late       <= cam_fv;
+      frame_later      <= cam_fv;
       line_late        <= 1'b0;
       beat_later       <= 1'b0;
       overflow_pending <= 1'b0;
       divider          <= '0;
     end else begin
-      frame_late  <= cam_fv;
+      frame_late  <= cam_fv && !(frame_rise && !cam_ready);
       frame_later <= frame_late;
       line_late   <= cam_lv;
       beat_later  <= beat;
