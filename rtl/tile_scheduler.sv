@@ -228,6 +228,7 @@ module tile_scheduler
   logic [11:0] capture_lines, capture_height;
 
   logic [CONTEXTS-1:0] host, settled, capturing, marker_complete, retire_ready, overdue_held;
+  logic [CONTEXTS-1:0] marker_seen, receive_cut, check_cut;
 
   // Commands of the sequencer, all for command_context. They are issued
   // combinationally and take effect a clock later, from registers.
@@ -512,6 +513,20 @@ module tile_scheduler
   logic engine_pending, camera_pending, receive_pending;
   logic check_engine, check_camera, check_receive;
   logic check_start;
+
+  // A receive reset cuts only markers that had begun to arrive. The
+  // contexts are taken as the reset rises, because by the check pass a
+  // marker sent after the release may have begun, and a reservation that
+  // had nothing yet must keep the marker it is about to get.
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CONTEXTS; c++) begin
+      marker_seen[c] <= !rst && context_marker_open[c] && (marker_seen[c] || marker_busy[c]);
+      if (rst || check_start || ((command_reserve || command_free) && command_context == 2'(c)))
+        receive_cut[c] <= 1'b0;
+      if (!rst && receive_reset && !receive_reset_seen && (marker_seen[c] || marker_busy[c]))
+        receive_cut[c] <= 1'b1;
+    end
 
   always_ff @(posedge clk) begin
     engine_reset_seen  <= engine_reset;
@@ -990,7 +1005,7 @@ module tile_scheduler
       if (state[work_context] == ACTIVE && host[work_context] && !capturing[work_context] &&
           !marker_complete[work_context] && over_timeout)
         check_flags[FLAG_MARKER] = 1'b1;
-      if (check_receive && host[work_context] && !marker_complete[work_context])
+      if (check_receive && check_cut[work_context] && host[work_context] && !marker_complete[work_context])
         check_flags[FLAG_RESET] = 1'b1;
     end
     if (state[work_context] == ACTIVE) begin
@@ -1409,6 +1424,7 @@ module tile_scheduler
                 check_engine  <= engine_pending;
                 check_camera  <= camera_pending;
                 check_receive <= receive_pending;
+                check_cut     <= receive_cut;
                 record_slot   <= '0;
                 work_context  <= '0;
                 step          <= 6'(WORD_LAST_PIXEL);
