@@ -69,6 +69,14 @@ module dma_channel
   input  logic        wr_done
 );
 
+
+  // The flush clear is taken through a register of its own here, to keep
+  // its fan-out off the paths of the other units.
+  logic clear_seen;
+
+  always_ff @(posedge clk)
+    clear_seen <= clear;
+
   localparam int LINES       = 33;
   localparam int RETURN_DEPTH = 4;
   localparam int BURST_DEPTH  = 4;
@@ -85,6 +93,7 @@ module dma_channel
     UNIT_SETUP,
     UNIT_CONTEXT,
     UNIT_GEOMETRY,
+    UNIT_LIMITS,
     UNIT_SPANS,
     UNIT_PLAN,
     UNIT_FETCH,
@@ -116,9 +125,9 @@ module dma_channel
   // stale when it is used.
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++) begin
-      fetch_wanted[engine] <= !(rst || clear) && load_running[engine] && !load_start[engine] &&
+      fetch_wanted[engine] <= !(rst || clear_seen) && load_running[engine] && !load_start[engine] &&
                               fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
-      write_wanted[engine] <= !(rst || clear) && store_full[engine] != store_queued[engine] &&
+      write_wanted[engine] <= !(rst || clear_seen) && store_full[engine] != store_queued[engine] &&
                               !store_start[engine] && !burst_full;
     end
 
@@ -130,7 +139,7 @@ module dma_channel
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (rst || clear || load_start[engine]) begin
+      if (rst || clear_seen || load_start[engine]) begin
         fetch_line[engine]  <= '0;
         load_used[engine]   <= '0;
         load_filled[engine] <= '0;
@@ -144,7 +153,7 @@ module dma_channel
         load_filled[engine] <= load_filled[engine] + line_filled[engine] - 2'(line_release[engine]);
       end
 
-      if (rst || clear || store_start[engine]) begin
+      if (rst || clear_seen || store_start[engine]) begin
         write_line[engine]   <= '0;
         store_full[engine]   <= '0;
         store_queued[engine] <= '0;
@@ -172,7 +181,7 @@ module dma_channel
   /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) fetch_arbiter (
     .clk     (clk),
-    .rst     (rst || clear),
+    .rst     (rst || clear_seen),
     .request (fetch_wanted),
     .advance (state == UNIT_IDLE && !(write_found && (prefer_write || !fetch_found))),
     .found   (fetch_found),
@@ -182,7 +191,7 @@ module dma_channel
 
   dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) write_arbiter (
     .clk     (clk),
-    .rst     (rst || clear),
+    .rst     (rst || clear_seen),
     .request (write_wanted),
     .advance (state == UNIT_IDLE && write_found && (prefer_write || !fetch_found)),
     .found   (write_found),
@@ -197,8 +206,8 @@ module dma_channel
   logic [2:0] fetch_pick_q, write_pick_q;
 
   always_ff @(posedge clk) begin
-    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear && !(rst);
-    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear && !(rst);
+    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
+    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
     fetch_pick_q  <= fetch_pick;
     write_pick_q  <= write_pick;
   end
@@ -207,7 +216,7 @@ module dma_channel
     choose_write  = write_found_q && (prefer_write || !fetch_found_q);
     chosen_engine = choose_write ? write_pick_q : fetch_pick_q;
     chosen        = state == UNIT_CHOOSE && (choose_write ? write_wanted[write_pick_q] : fetch_wanted[fetch_pick_q]) &&
-                    (fetch_found_q || write_found_q) && !clear;
+                    (fetch_found_q || write_found_q) && !clear_seen;
   end
 
   // Unit set-up, one step a clock: the engine's fields, its context's
@@ -228,6 +237,7 @@ module dma_channel
   buffer_id_t  unit_mask_buffer, unit_result_buffer, unit_host_buffer;
   logic [12:0] unit_frame_line;
   logic [9:0]  available;
+  logic        available_ge32, available_ge33;
   logic [1:0]  row_segment;
   logic        line_in_frame;
   logic        first_column;
@@ -264,8 +274,11 @@ module dma_channel
       unit_frame_line    <= unit_write ? {2'b00, unit_tile.row, 6'd0} + 13'({unit_line, 1'b0}) + 13'(CHANNEL)
                                        : {2'b00, unit_tile.row, 6'd0} + 13'({unit_line, 1'b0}) - 13'(CHANNEL);
     end
-    if (state == UNIT_GEOMETRY) begin
-      available     <= unit_words - {unit_tile.column, 5'd0};
+    if (state == UNIT_GEOMETRY)
+      available <= unit_words - {unit_tile.column, 5'd0};
+    if (state == UNIT_LIMITS) begin
+      available_ge32 <= available >= 10'd32;
+      available_ge33 <= available >= 10'd33;
       line_in_frame <= !unit_frame_line[12] && unit_frame_line[11:0] < unit_height;
       first_column  <= unit_tile.column == '0;
       row_segment   <= unit_write ? 2'd1 :
@@ -280,7 +293,7 @@ module dma_channel
   logic [1:0]  segment_source [3];
 
   always_comb begin
-    segment_in_frame = {available >= 10'd33, 1'b1, !first_column};
+    segment_in_frame = {available_ge33, 1'b1, !first_column};
     for (int segment = 0; segment < 3; segment++) begin
       if (!segment_in_frame[segment])
         segment_source[segment] = SOURCE_NONE;
@@ -313,13 +326,13 @@ module dma_channel
 
   always_ff @(posedge clk) begin
     if (state == UNIT_SPANS) begin
-      middle_last <= available >= 10'd32 ? 5'd31 : 5'(available - 10'd1);
-      final_lanes <= available <= 10'd32 ? unit_last_lanes : 4'hF;
+      middle_last <= available_ge32 ? 5'd31 : 5'(available) - 5'd1;
+      final_lanes <= !available_ge33 ? unit_last_lanes : 4'hF;
       source      <= segment_source;
       if (unit_write)
-        span_last <= available >= 10'd32 ? 6'd31 : 6'(available) - 6'd1;
+        span_last <= available_ge32 ? 6'd31 : 6'(available) - 6'd1;
       else
-        span_last <= (available >= 10'd33 ? 6'd33 : 6'(available)) - 6'(first_column);
+        span_last <= (available_ge33 ? 6'd33 : 6'(available)) - 6'(first_column);
     end
   end
 
@@ -481,7 +494,7 @@ module dma_channel
   assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued && unit_alone;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       state             <= UNIT_IDLE;
       prefer_write      <= 1'b0;
       req_valid         <= 1'b0;
@@ -504,6 +517,9 @@ module dma_channel
           state <= UNIT_GEOMETRY;
 
         UNIT_GEOMETRY:
+          state <= UNIT_LIMITS;
+
+        UNIT_LIMITS:
           state <= UNIT_SPANS;
 
         UNIT_SPANS:
@@ -585,8 +601,8 @@ module dma_channel
   assign req_line  = line_register;
 
   always_ff @(posedge clk) begin
-    return_push <= handshake && !unit_write && !(rst || clear);
-    owner_push  <= handshake && unit_write && !(rst || clear);
+    return_push <= handshake && !unit_write && !(rst || clear_seen);
+    owner_push  <= handshake && unit_write && !(rst || clear_seen);
     push_engine <= unit_engine;
   end
 
@@ -622,7 +638,7 @@ module dma_channel
       word_area    <= return_front.source_area;
       next_address <= (burst_started ? next_address : return_front.address) + 9'd1;
     end
-    if (rst || clear)
+    if (rst || clear_seen)
       burst_started <= 1'b0;
     else if (rd_valid)
       burst_started <= !rd_last;
@@ -631,7 +647,7 @@ module dma_channel
   // The filled count moves a clock after the last word is written, so the
   // stream never reads a slot word that is still on its way in.
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       filled_valid <= 1'b0;
       filled_now   <= 1'b0;
       empty_filled <= 1'b0;
@@ -651,7 +667,7 @@ module dma_channel
                             2'(empty_filled && empty_engine == 3'(engine));
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       return_head  <= '0;
       return_tail  <= '0;
       return_count <= '0;
@@ -731,16 +747,22 @@ module dma_channel
   logic       read_at_last;
   logic [4:0] entering_last;
 
-  assign read_issue    = burst_count != '0 && skid_free != '0;
+  logic queue_ready, skid_room;
+
+  assign read_issue    = queue_ready && skid_room;
   assign burst_pop     = read_issue && read_at_last;
   assign entering_last = burst_count - 3'(burst_pop) == '0 ? span_last[4:0] : burst_queue[1].last;
 
   always_ff @(posedge clk)
-    if (rst || clear) begin
-      skid_free <= 3'(SKID_DEPTH);
+    if (rst || clear_seen) begin
+      skid_free    <= 3'(SKID_DEPTH);
+      skid_room    <= 1'b1;
+      queue_ready  <= 1'b0;
       read_at_last <= 1'b0;
     end else begin
-      skid_free <= skid_free - 3'(read_issue) + 3'(wr_accept);
+      skid_free   <= skid_free - 3'(read_issue) + 3'(wr_accept);
+      skid_room   <= skid_free - 3'(read_issue) + 3'(wr_accept) != '0;
+      queue_ready <= burst_count + 3'(burst_push) - 3'(burst_pop) != '0;
       if (burst_pop)
         read_at_last <= (burst_count != 3'd1 || burst_push) && entering_last == '0;
       else if (read_issue)
@@ -753,18 +775,18 @@ module dma_channel
   // Registered: a burst's words stay ready once they are, because the
   // queue keeps reading while earlier bursts are taken.
   always_ff @(posedge clk)
-    write_data_ready <= !(rst || clear) && (skid_count == 3'(SKID_DEPTH) ||
+    write_data_ready <= !(rst || clear_seen) && (skid_count == 3'(SKID_DEPTH) ||
                                             (burst_count == '0 && read_flight == '0 && skid_count != '0));
 
   // a slot read out is counted a clock later, which only delays its reuse
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      slot_read_out[engine] <= !(rst || clear) &&
+      slot_read_out[engine] <= !(rst || clear_seen) &&
                                ((burst_pop && burst_front.slot[3:1] == 3'(engine)) ||
                                 (skip_release && unit_engine == 3'(engine)));
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       burst_count <= '0;
       read_word   <= '0;
       read_flight <= '0;
@@ -804,21 +826,21 @@ module dma_channel
   // cannot retire while its slot count is still to fall.
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(rst || clear);
+      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(rst || clear_seen);
 
   // acknowledges are taken a clock late and passed on registered
   logic done_seen;
 
   always_ff @(posedge clk) begin
-    done_seen <= wr_done && !(rst || clear);
+    done_seen <= wr_done && !(rst || clear_seen);
     for (int engine = 0; engine < ENGINES; engine++)
-      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(rst || clear);
+      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(rst || clear_seen);
   end
 
   assign owner_pop = done_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       owner_head  <= '0;
       owner_tail  <= '0;
       owner_count <= '0;
@@ -831,7 +853,9 @@ module dma_channel
     end
   end
 
-  assign idle = state == UNIT_IDLE && !return_push && !owner_push && return_count == '0 && burst_count == '0 && read_flight == '0 &&
+  // registered: once idle while halted, a unit stays idle
+  always_ff @(posedge clk)
+    idle <= state == UNIT_IDLE && !return_push && !owner_push && return_count == '0 && burst_count == '0 && read_flight == '0 &&
                 skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
                 !done_seen;
 

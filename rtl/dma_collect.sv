@@ -31,6 +31,14 @@ module dma_collect
   output logic        idle
 );
 
+
+  // The flush clear is taken through a register of its own here, to keep
+  // its fan-out off the paths of the other units.
+  logic clear_seen;
+
+  always_ff @(posedge clk)
+    clear_seen <= clear;
+
   localparam int BEATS = STORE_BEATS;
 
   logic [12:0] beats        [ENGINES];
@@ -51,7 +59,7 @@ module dma_collect
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      job_open[engine] <= store_active[engine] && !store_start[engine] && !halt && !clear && !rst;
+      job_open[engine] <= store_active[engine] && !store_start[engine] && !halt && !clear_seen && !rst;
 
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -67,7 +75,7 @@ module dma_collect
   /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
     .clk     (clk),
-    .rst     (rst || clear),
+    .rst     (rst || clear_seen),
     .request (wanted),
     .advance (1'b1),
     .found   (),
@@ -78,13 +86,13 @@ module dma_collect
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++)
-      engine_store_ready[engine] <= pick_grant[engine] && !(rst || clear);
+      engine_store_ready[engine] <= pick_grant[engine] && !(rst || clear_seen);
   end
 
   // beat positions
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (rst || clear || store_start[engine]) begin
+      if (rst || clear_seen || store_start[engine]) begin
         beats[engine]           <= '0;
         beats_full[engine]      <= 1'b0;
         beats_last[engine]      <= 1'b0;
@@ -129,7 +137,7 @@ module dma_collect
   logic        stage1_slot;
 
   always_ff @(posedge clk) begin
-    stage1_valid  <= |take && !(rst || clear);
+    stage1_valid  <= |take && !(rst || clear_seen);
     stage1_engine <= granted_engine;
     stage1_data   <= granted_data;
     stage1_beat   <= granted_beat;
@@ -146,7 +154,7 @@ module dma_collect
   logic [15:0] stage2_pixels;
 
   always_ff @(posedge clk) begin
-    stage2_valid    <= stage1_valid && !(rst || clear);
+    stage2_valid    <= stage1_valid && !(rst || clear_seen);
     stage2_engine   <= stage1_engine;
     stage2_channel  <= stage1_beat[6];
     stage2_line_end <= stage1_beat[5:0] == 6'd63;
@@ -169,6 +177,8 @@ module dma_collect
                                            stage2_channel == 1'(channel) && stage2_engine == 3'(engine);
     end
 
-  assign idle = !stage1_valid && !stage2_valid;
+  // registered: once idle while halted, a unit stays idle
+  always_ff @(posedge clk)
+    idle <= !stage1_valid && !stage2_valid;
 
 endmodule

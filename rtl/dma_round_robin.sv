@@ -22,7 +22,7 @@ module dma_round_robin #(
     logic [WIDTH-1:0] taken;
 
     always_ff @(posedge clk)
-      taken <= rst || !(advance && found) ? '0 : grant;
+      taken <= rst || !advance ? '0 : grant;
 
     always_comb begin
       found = |request;
@@ -79,11 +79,18 @@ module dma_round_robin #(
           end
     end
 
-    always_ff @(posedge clk)
+    // the index taken moves into "last" a clock later, from a register
+    logic                  taken_valid;
+    logic [INDEX_BITS-1:0] taken_index;
+
+    always_ff @(posedge clk) begin
+      taken_valid <= !rst && advance && found;
+      taken_index <= index;
       if (rst)
         last <= INDEX_BITS'(WIDTH - 1);
-      else if (advance && found)
-        last <= index;
+      else if (taken_valid)
+        last <= taken_index;
+    end
   end
 
 endmodule

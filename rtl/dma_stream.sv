@@ -43,11 +43,27 @@ module dma_stream
   output logic        idle
 );
 
+
+  // The flush clear is taken through a register of its own here, to keep
+  // its fan-out off the paths of the other units.
+  logic clear_seen;
+
+  always_ff @(posedge clk)
+    clear_seen <= clear;
+
   localparam int CREDITS     = 8;
   localparam int STEPS       = 66;
   localparam int LAST_ROW    = REGION_HEIGHT - 1;
 
-  // per-engine position, with flags for step 0, step 65 and row 65
+  // Slot s of engine e starts at (2e + s) * 34 in the slot RAMs of a channel.
+  function automatic logic [8:0] slot_base(input int engine, input logic slot);
+    return slot ? 9'((2 * engine + 1) * 34) : 9'(2 * engine * 34);
+  endfunction
+
+  // Per-engine position, with flags for step 0, step 65 and row 65, and the
+  // slot address of the word the next step reads: step s reads slot word
+  // (s + 1) / 2.
+  logic [8:0] read_address [ENGINES];
   logic       active     [ENGINES];
   logic [6:0] row        [ENGINES];
   logic [6:0] step       [ENGINES];
@@ -81,22 +97,27 @@ module dma_stream
   logic [ENGINES-1:0] pick_grant, pick_held;
   logic               step_near_end [ENGINES];
 
+  // the terms for no, one and two picks pending are formed from registers
+  // alone, so only the final choice waits for this clock's grant
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
-      eligible_next[engine] = active[engine] && !load_start[engine] && !halt && ready_seen[!row[engine][0]][engine];
-      case ({pick_held[engine], pick_grant[engine]})
-        2'b00:   eligible_next[engine] &= step_zero[engine] || credit[engine] >= 4'd2;
-        2'b11:   eligible_next[engine] &= !step_end[engine] && !step_near_end[engine] && credit[engine] >= 4'd4;
-        default: eligible_next[engine] &= !step_end[engine] && credit[engine] >= 4'd3;
-      endcase
+      logic open, none_pending, one_pending, two_pending;
+      open         = active[engine] && !load_start[engine] && !halt && ready_seen[!row[engine][0]][engine];
+      none_pending = open && (step_zero[engine] || credit[engine] >= 4'd2);
+      one_pending  = open && !step_end[engine] && credit[engine] >= 4'd3;
+      two_pending  = open && !step_end[engine] && !step_near_end[engine] && credit[engine] >= 4'd4;
+      if (pick_grant[engine])
+        eligible_next[engine] = pick_held[engine] ? two_pending : one_pending;
+      else
+        eligible_next[engine] = pick_held[engine] ? one_pending : none_pending;
     end
 
   always_ff @(posedge clk)
-    eligible <= (rst || clear) ? '0 : eligible_next;
+    eligible <= (rst || clear_seen) ? '0 : eligible_next;
 
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
     .clk     (clk),
-    .rst     (rst || clear),
+    .rst     (rst || clear_seen),
     .request (eligible),
     .advance (1'b1),
     .found   (picked),
@@ -107,7 +128,7 @@ module dma_stream
   logic [ENGINES-1:0] beat_out;
 
   always_ff @(posedge clk)
-    pick_held <= (rst || clear) ? '0 : pick_grant;
+    pick_held <= (rst || clear_seen) ? '0 : pick_grant;
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -115,7 +136,7 @@ module dma_stream
       line_release[0][engine] <= 1'b0;
       line_release[1][engine] <= 1'b0;
     end
-    if (rst || clear) begin
+    if (rst || clear_seen) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         active[engine]       <= 1'b0;
         credit[engine]       <= 4'(CREDITS);
@@ -134,6 +155,7 @@ module dma_stream
           row_end[engine]      <= 1'b0;
           read_slot[engine][0] <= 1'b0;
           read_slot[engine][1] <= 1'b0;
+          read_address[engine] <= slot_base(engine, 1'b0);
         end else if (pick_held[engine]) begin
           step_zero[engine]     <= step_end[engine];
           step_end[engine]      <= step[engine] == 7'(STEPS - 2);
@@ -144,12 +166,15 @@ module dma_stream
             row_end[engine] <= row[engine] == 7'(LAST_ROW - 1);
             line_release[!row[engine][0]][engine] <= 1'b1;
             read_slot[engine][!row[engine][0]] <= !read_slot[engine][!row[engine][0]];
+            read_address[engine] <= slot_base(engine, read_slot[engine][row[engine][0]]);
             if (row_end[engine]) begin
               active[engine]        <= 1'b0;
               load_finished[engine] <= 1'b1;
             end
           end else begin
             step[engine] <= step[engine] + 1'b1;
+            if (!step[engine][0])
+              read_address[engine] <= read_address[engine] + 1'b1;
           end
         end
         credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
@@ -162,46 +187,44 @@ module dma_stream
   logic [2:0] stage1_engine;
   logic [6:0] stage1_row, stage1_step;
   logic       stage1_channel;
-  logic       stage1_slot;
+  logic [8:0] stage1_address;
 
   // The position of the pick being applied, an OR over the one-hot pick.
   logic       pick_valid;
   logic [2:0] pick_engine;
   logic [6:0] picked_row, picked_step;
-  logic       picked_slot;
+  logic [8:0] picked_address;
 
   always_ff @(posedge clk) begin
-    pick_valid  <= picked && !(rst || clear);
+    pick_valid  <= picked && !(rst || clear_seen);
     pick_engine <= pick;
   end
 
   always_comb begin
-    picked_row  = '0;
-    picked_step = '0;
-    picked_slot = 1'b0;
+    picked_row     = '0;
+    picked_step    = '0;
+    picked_address = '0;
     for (int engine = 0; engine < ENGINES; engine++)
       if (pick_held[engine]) begin
-        picked_row  = picked_row | row[engine];
-        picked_step = picked_step | step[engine];
-        picked_slot = picked_slot | read_slot[engine][!row[engine][0]];
+        picked_row     = picked_row | row[engine];
+        picked_step    = picked_step | step[engine];
+        picked_address = picked_address | read_address[engine];
       end
   end
 
   always_ff @(posedge clk) begin
-    stage1_valid   <= pick_valid && !(rst || clear);
+    stage1_valid   <= pick_valid && !(rst || clear_seen);
     stage1_engine  <= pick_engine;
     stage1_row     <= picked_row;
     stage1_step    <= picked_step;
     stage1_channel <= !picked_row[0];
-    stage1_slot    <= picked_slot;
+    stage1_address <= picked_address;
   end
 
   logic [5:0] stage1_word;
-  logic [3:0] stage1_slot_index;
 
   assign stage1_word       = 6'((stage1_step + 7'd1) >> 1);
-  assign stage1_slot_index = {stage1_engine, stage1_slot};
-  assign slot_read_address = {stage1_slot_index, 5'd0} + {4'd0, stage1_slot_index, 1'b0} + 9'(stage1_word);
+  assign slot_read_address = stage1_address;
 
   // stage 2: job and context fields of the engine
   logic        stage2_valid;
@@ -217,7 +240,7 @@ module dma_stream
   logic [11:0] stage2_height;
 
   always_ff @(posedge clk) begin
-    stage2_valid       <= stage1_valid && !(rst || clear);
+    stage2_valid       <= stage1_valid && !(rst || clear_seen);
     stage2_engine      <= stage1_engine;
     stage2_row         <= stage1_row;
     stage2_step        <= stage1_step;
@@ -266,7 +289,7 @@ module dma_stream
   context_id_t stage3_context;
 
   always_ff @(posedge clk) begin
-    stage3_valid         <= stage2_valid && !(rst || clear);
+    stage3_valid         <= stage2_valid && !(rst || clear_seen);
     stage3_engine        <= stage2_engine;
     stage3_step          <= stage2_step;
     stage3_row           <= stage2_row;
@@ -322,7 +345,7 @@ module dma_stream
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    stage4_valid   <= stage3_valid && !(rst || clear);
+    stage4_valid   <= stage3_valid && !(rst || clear_seen);
     stage4_engine  <= stage3_engine;
     stage4_step    <= stage3_step;
     stage4_lanes   <= lanes_in_frame;
@@ -356,7 +379,7 @@ module dma_stream
   logic [3:0][7:0] stage5_mask, stage5_result;
 
   always_ff @(posedge clk) begin
-    stage5_valid   <= stage4_valid && !(rst || clear);
+    stage5_valid   <= stage4_valid && !(rst || clear_seen);
     stage5_engine  <= stage4_engine;
     stage5_odd     <= stage4_step[0];
     stage5_lanes   <= stage4_lanes;
@@ -390,7 +413,7 @@ module dma_stream
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !(rst || clear);
+      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !(rst || clear_seen);
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : queues
     logic [35:0] entries [CREDITS];
@@ -406,7 +429,7 @@ module dma_stream
     assign beat_out[engine] = engine_load_valid[engine] && engine_load_ready[engine];
 
     always_ff @(posedge clk) begin
-      if (rst || clear) begin
+      if (rst || clear_seen) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         count         <= '0;
@@ -429,6 +452,8 @@ module dma_stream
         engine_load_data[engine] <= entries[read_pointer];
   end
 
-  assign idle = !pick_valid && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+  // registered: once idle while halted, a unit stays idle
+  always_ff @(posedge clk)
+    idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
 
 endmodule

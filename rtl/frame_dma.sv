@@ -138,19 +138,27 @@ module frame_dma
   logic flushing, flushed, clear;
   logic commit_picking, commit_taking;
 
+  // The units' idle flags are registered and their halt takes a clock, so
+  // they are looked at only from the fourth clock of a flush on.
+  logic [1:0] flush_age;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flushing <= 1'b0;
-      flushed  <= 1'b0;
-      clear    <= 1'b0;
+      flushing  <= 1'b0;
+      flushed   <= 1'b0;
+      clear     <= 1'b0;
+      flush_age <= '0;
     end else begin
       clear <= 1'b0;
+      if (flushing && flush_age != 2'd3)
+        flush_age <= flush_age + 1'b1;
       if (engine_reset && !flushing) begin
-        flushing <= 1'b1;
-        flushed  <= 1'b0;
+        flushing  <= 1'b1;
+        flushed   <= 1'b0;
+        flush_age <= '0;
       end else if (flushing && !flushed) begin
-        if (channel_idle[0] && channel_idle[1] && stream_idle && collect_idle && !commit_picking &&
-            !commit_taking && !clear) begin
+        if (flush_age == 2'd3 && channel_idle[0] && channel_idle[1] && stream_idle && collect_idle &&
+            !commit_picking && !commit_taking && !clear) begin
           clear   <= 1'b1;
           flushed <= 1'b1;
         end
@@ -230,7 +238,6 @@ module frame_dma
   // The pick is followed by a clock that pops the completion record into a
   // register, and the job retires in the clock after that if a record was
   // really there.
-  logic        taken_valid;
   completion_t taken_record;
 
   // The wanted flags are registered. A flag a clock late is harmless: a
@@ -243,13 +250,10 @@ module frame_dma
   always_comb begin
     commit_go = commit_found && !(flushing || commit_picking || commit_taking || dma_commit_valid);
 
-    retire = '0;
-    if (commit_taking && taken_valid)
-      retire[commit_engine_q] = 1'b1;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) commit_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES)) commit_arbiter (
     .clk     (clk),
     .rst     (rst),
     .request (commit_wanted),
@@ -281,8 +285,13 @@ module frame_dma
     end
   end
 
+  // the retiring engine, one-hot and registered like the record itself
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      retire[engine] <= !rst && commit_picking && commit_engine_q == 3'(engine) &&
+                        engine_done_valid[engine] && !flushing;
+
   always_ff @(posedge clk) begin
-    taken_valid  <= engine_done_valid[commit_engine_q] && !flushing;
     taken_record <= engine_done[commit_engine_q];
     if (|retire) begin
       dma_commit        <= taken_record;

@@ -58,6 +58,7 @@ module marker_writer
     PACKET_SELECT,
     PACKET_FIELDS,
     PACKET_CHECK,
+    PACKET_VERDICT,
     PACKET_DATA
   } packet_state_t;
 
@@ -108,7 +109,7 @@ module marker_writer
   always_comb begin
     input_count_next = input_count + 2'(input_push) - 2'(beat);
     accepting_next   = accepting;
-    if (packet_state == PACKET_CHECK)
+    if (packet_state == PACKET_VERDICT)
       accepting_next = 1'b1;
     else if (input_push && marker_last)
       accepting_next = 1'b0;
@@ -150,6 +151,9 @@ module marker_writer
   logic [10:0] field_line;
   logic [9:0]  field_word;
   logic        header_ok;
+  logic [5:0]  header_checks;
+  logic [10:0] words_ahead;
+  logic [15:0] next_sequence;
 
   logic [CONTEXTS-1:0] match_bits;
 
@@ -162,9 +166,7 @@ module marker_writer
         match_context = 2'(index);
       end
 
-    header_ok = header_x[1:0] == 2'd0 && header_x[15:2] < 14'(frame_words) &&
-                header_line < 16'(frame_height) && header_line[10:0] == field_line &&
-                header_x[11:2] == field_word && header_x[15:12] == '0 && header_sequence == field_sequence;
+    header_ok = &header_checks;
   end
 
   // Burst closing. The count of words left in the line and the flags next
@@ -221,7 +223,7 @@ module marker_writer
   // margin for it.
   always_ff @(posedge clk)
     processing <= !rst && queue_room && burst_room &&
-                  (packet_state == PACKET_CHECK || (packet_state == PACKET_DATA && !(beat && input_last)));
+                  (packet_state == PACKET_VERDICT || (packet_state == PACKET_DATA && !(beat && input_last)));
 
   // packet sequencer
   always_ff @(posedge clk) begin
@@ -252,11 +254,22 @@ module marker_writer
           packet_buffer  <= context_host_marker_buffer[packet_context];
         end
         PACKET_CHECK: begin
+          packet_state     <= PACKET_VERDICT;
+          header_checks[0] <= header_x[1:0] == 2'd0 && header_x[15:12] == '0;
+          header_checks[1] <= header_x[15:2] < 14'(frame_words);
+          header_checks[2] <= header_line < 16'(frame_height);
+          header_checks[3] <= header_line[10:0] == field_line;
+          header_checks[4] <= header_x[11:2] == field_word;
+          header_checks[5] <= header_sequence == field_sequence;
+          words_ahead      <= {1'b0, frame_words} - {1'b0, header_x[11:2]};
+          next_sequence    <= header_sequence + 1'b1;
+        end
+        PACKET_VERDICT: begin
           packet_state       <= PACKET_DATA;
           packet_ok          <= packet_match && header_ok;
-          words_left         <= frame_words - header_x[11:2];
-          line_full          <= frame_words <= header_x[11:2];
-          one_left           <= frame_words - header_x[11:2] == 10'd1;
+          words_left         <= words_ahead[9:0];
+          line_full          <= words_ahead[10] || words_ahead == '0;
+          one_left           <= words_ahead == 11'd1;
           burst_at_limit     <= 1'b0;
           packet_word        <= header_x[11:2];
           packet_line        <= header_line[10:0];
@@ -319,7 +332,7 @@ module marker_writer
         marker_gap[index]        <= 1'b0;
       end else begin
         if (packet_end[index]) begin
-          expected_sequence[index] <= header_sequence + 1'b1;
+          expected_sequence[index] <= next_sequence;
           if (packet_ok && line_complete) begin
             expected_line[index] <= packet_line + 1'b1;
             expected_word[index] <= '0;

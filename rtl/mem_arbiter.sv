@@ -136,6 +136,7 @@ module mem_arbiter
     // owners of the write words, in grant order
     logic [CLIENT_BITS-1:0] write_owner [WRITE_QUEUE_DEPTH];
     logic [5:0]             write_length [WRITE_QUEUE_DEPTH];
+    logic                   write_single [WRITE_QUEUE_DEPTH];
     logic [2:0]             write_head, write_tail;
     logic [3:0]             write_count;
     logic [5:0]             words_taken;
@@ -151,7 +152,13 @@ module mem_arbiter
     // a register so that the pop is one gate from wr_accept
     logic taking_last;
 
-    assign owner     = write_owner[write_head];
+    // the owner of the oldest write, in a register like the flag above
+    always_ff @(posedge clk)
+      if (pop_write)
+        owner <= write_count == 4'd1 ? CLIENT_BITS'(hold.tag) : write_owner[write_head + 1'b1];
+      else if (write_count == '0 && push_write)
+        owner <= CLIENT_BITS'(hold.tag);
+
     assign pop_write = controller_wr_accept[channel] && taking_last;
 
     always_ff @(posedge clk)
@@ -159,7 +166,7 @@ module mem_arbiter
         taking_last <= 1'b0;
       else if (pop_write)
         taking_last <= write_count == 4'd1 ? push_write && hold.last == '0
-                                           : write_length[write_head + 1'b1] == '0;
+                                           : write_single[write_head + 1'b1];
       else if (controller_wr_accept[channel])
         taking_last <= words_taken + 1'b1 == write_length[write_head];
       else if (write_count == '0 && push_write)
@@ -169,6 +176,7 @@ module mem_arbiter
       if (push_write) begin
         write_owner[write_tail]  <= CLIENT_BITS'(hold.tag);
         write_length[write_tail] <= hold.last;
+        write_single[write_tail] <= hold.last == '0;
       end
     end
 
