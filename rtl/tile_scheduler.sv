@@ -300,6 +300,14 @@ module tile_scheduler
       context_state_t next;
       next = state[c];
 
+      // A reservation follows the frame registers until its first marker
+      // packet, so the packets are checked against the geometry the host
+      // set for that frame, not the one of the frame it was made behind.
+      if (state[c] == RESERVED && !marker_seen[c] && !marker_busy[c] && !start_request) begin
+        context_width[c]  <= start_width;
+        context_height[c] <= start_height;
+      end
+
       if (rst) begin
         next                   = FREE;
         flags[c]               <= '0;
