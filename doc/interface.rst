@@ -140,6 +140,31 @@ counted in RX_ERRORS.
        low and the FPGA reconfigures from flash. A wrong key is answered with
        error 3.
 
+Requests are checked in this order, and the first failure decides the
+error: a UDP payload shorter than the header (3), bad magic or version (1),
+an unknown type, including the device's own types and reply types (2), and
+a length field other than the UDP length less 24 or a payload length the
+type does not allow (3). The allowed payload lengths are 8 to 512 in steps
+of 8 for REGISTER_WRITE, 4 to 256 in steps of 4 for REGISTER_READ, 4 to
+1024 in steps of 4 for MARKER_LINE, 4 for FLASH_ERASE and FLASH_REBOOT, 260
+for FLASH_PROGRAM and 12 for FLASH_CHECK. A malformed MARKER_LINE is
+answered with 0xFF too.
+
+A reply goes to the request's source MAC, IP address and port. Its header
+echoes the sequence number, carries 0 in frame, line and x, and carries the
+reply's status in its flags field (0, an error code, or 2 when any address
+of a register request is unmapped), so a REGISTER_READ reply also shows its
+status. A REGISTER_WRITE with mapped and unmapped addresses carries out the
+mapped ones and answers status 2. Such a request is not counted in
+RX_ERRORS. IPv4 packets from the device have identification 0, DF set and
+TTL 64, and a UDP checksum of 0. The UDP checksum of received packets is not
+checked.
+
+The device takes back-to-back packets at line rate. It holds up to 31
+received packets and 512 words of payload waiting, and drops a frame (and
+counts it in RX_ERRORS) only when that space is full. Marker packets of any
+length mix at line rate are all taken.
+
 A line of W pixels goes in one packet when W is at most 1024, and in two
 otherwise (x = 0 and x = 1024), so a frame of H lines gives H or 2H result
 packets. Host-marker lines use the same split.

@@ -739,6 +739,15 @@ link at 20 frames per second. The requirements give 671 Mb/s, which is the
 pixel payload alone (4,194,304 x 8 x 20). With framing the link carries
 725 Mb/s, still inside 1000.
 
+Pins
+----
+
+The requirements count about 165 of the 259 I/O as used, and the plan's pin
+table 159. The pin plan has 159 (SDRAM 57 each, RGMII and management 15,
+camera 19 with its clock, flash 5, reference clock, reset, PROGRAM_N and
+three LEDs 6). The external figure, the package's 259, is kept, and the
+count is inside it either way.
+
 Engine time
 -----------
 
