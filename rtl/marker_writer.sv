@@ -354,12 +354,18 @@ module marker_writer
   context_id_t report_index, report_target;
   logic [11:0] even_cover, odd_cover;
 
+  // A count read in the clock its context is opened again is stale and is
+  // not written.
+  logic report_valid;
+
   always_ff @(posedge clk) begin
     report_index  <= rst ? '0 : report_index + 1'b1;
     report_target <= report_index;
+    report_valid  <= !(context_marker_open[report_index] && !open_seen[report_index]);
     even_cover    <= {acked_lines[0][report_index], 1'b0};
     odd_cover     <= {acked_lines[1][report_index], 1'b1};
-    marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
+    if (report_valid)
+      marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
     for (int index = 0; index < CONTEXTS; index++)
       if (rst || (context_marker_open[index] && !open_seen[index]))
         marker_lines[index] <= '0;
