@@ -518,6 +518,29 @@ are refresh (16 clocks about every 912), a same-bank row change between tiles
 (7 clocks per 1122 words) and the four idle clocks of a read-to-write turn.
 The rates assume 70 %, which leaves a wide margin.
 
+Memory arbiter and frame DMA
+============================
+
+Each channel has its own arbiter. Every client (camera writes, host-marker
+writes, result reads, tile DMA, in that priority) has one port per channel,
+because a line lives in one channel. The arbiter first takes each client's
+request into a register of its own, so req_ready only says that register is
+empty. A request is eligible from the cycle after its handshake, several
+clients can be taken in one cycle, and the controller sees requests in grant
+order, the registered request of the lowest-numbered client first, one burst
+at a time.
+
+The tile DMA builds each region from the mask, the result buffer of visited
+tiles (converted back from I - J in residue mode) and the marker generator,
+with 0/0 outside the frame, and streams it to the engine two words a beat.
+It writes the engine's stored interior back, converted to I - J in residue
+mode, with byte enables at partial edges, and passes the completion to the
+scheduler at least one cycle after the last write is acknowledged on both
+channels. In the memory-side bench six tile loads side by side take 4,397
+clk_sys cycles a tile, close to the DMA's limit of one region step a cycle,
+so the 640 visits of a rated frame at 20 frames per second keep the loads
+busy for about 45 % of clk_sys.
+
 Crossings
 =========
 
