@@ -229,6 +229,7 @@ module tile_scheduler
 
   logic [CONTEXTS-1:0] host, settled, capturing, marker_complete, retire_ready, overdue_held;
   logic [CONTEXTS-1:0] marker_seen, receive_cut, check_cut;
+  logic [CONTEXTS-1:0][1:0] busy_run;
 
   // Commands of the sequencer, all for command_context. They are issued
   // combinationally and take effect a clock later, from registers.
@@ -525,14 +526,18 @@ module tile_scheduler
   // A receive reset cuts only markers that had begun to arrive. The
   // contexts are taken as the reset rises, because by the check pass a
   // marker sent after the release may have begun, and a reservation that
-  // had nothing yet must keep the marker it is about to get.
-
+  // had nothing yet must keep the marker it is about to get. The writer's
+  // busy flag still names the context of the last packet (or a power-up
+  // value) for the two lookup clocks of the next one, so a context counts
+  // as receiving only once it has been busy for three clocks in a row.
   always_ff @(posedge clk)
     for (int c = 0; c < CONTEXTS; c++) begin
-      marker_seen[c] <= !rst && context_marker_open[c] && (marker_seen[c] || marker_busy[c]);
+      busy_run[c]    <= rst ? 2'b00 : {busy_run[c][0], marker_busy[c]};
+      marker_seen[c] <= !rst && context_marker_open[c] &&
+                        (marker_seen[c] || (marker_busy[c] && busy_run[c] == 2'b11));
       if (rst || check_start || ((command_reserve || command_free) && command_context == 2'(c)))
         receive_cut[c] <= 1'b0;
-      if (!rst && receive_reset && !receive_reset_seen && (marker_seen[c] || marker_busy[c]))
+      if (!rst && receive_reset && !receive_reset_seen && marker_seen[c])
         receive_cut[c] <= 1'b1;
     end
 
