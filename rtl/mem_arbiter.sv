@@ -1,8 +1,9 @@
 // Memory arbiter: one fixed-priority arbiter in front of each sdram_ctrl.
-// Each channel grants one burst at a time, lowest client number first
-// (0 camera, 1 host marker, 2 result, 3 tile DMA), maps its image buffer,
-// line and word to bank, row and column, and queues it in front of the
-// controller in grant order. The client number travels in the tag, so read data and
+// Each client's request is taken into a register of its own, mapped from
+// image buffer, line and word to bank, row and column, and each channel then
+// grants one burst at a time into a holding register, lowest client number
+// first (0 camera, 1 host marker, 2 result, 3 tile DMA), and passes it on in
+// grant order. The client number travels in the tag, so read data and
 // write acknowledges are routed back by tag, and a small queue of granted
 // writes tells whose words the controller takes next.
 //
@@ -66,61 +67,71 @@ module mem_arbiter
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
 
-    // Grant, lowest client number first, into a two-entry queue in front of
-    // the controller. The queue's room is a register, so a grant waits on
-    // the other clients' requests but never on the controller.
-    sdram_request_t         hold [2];
-    logic [1:0]             hold_count;
-    logic                   hold_room;
-    logic                   hold_pop;
+    // One request register per client. A client's req_ready is just that
+    // register being empty, so no client waits on another in its clock.
+    logic                   slot_valid [CLIENTS];
+    sdram_request_t         slot       [CLIENTS];
+
+    always_comb
+      for (int client = 0; client < CLIENTS; client++)
+        req_ready[client][channel] = !slot_valid[client] && !rst;
+
+    // grant, lowest client number first
+    logic                   hold_valid;
+    sdram_request_t         hold;
+    logic                   take;
     logic                   write_queue_full;
     logic [CLIENTS-1:0]     grant;
     logic [CLIENT_BITS-1:0] grant_client;
     logic                   granted;
-    sdram_request_t         mapped;
+
+    assign take = !hold_valid || controller_request_ready[channel];
 
     always_comb begin
       grant = '0;
       grant_client = '0;
       for (int client = CLIENTS - 1; client >= 0; client--)
-        if (req_valid[client][channel]) begin
+        if (slot_valid[client]) begin
           grant = '0;
           grant[client] = 1'b1;
           grant_client = CLIENT_BITS'(client);
         end
-      if (!hold_room || write_queue_full || rst)
+      if (!take || write_queue_full)
         grant = '0;
       granted = |grant;
-
-      for (int client = 0; client < CLIENTS; client++)
-        req_ready[client][channel] = grant[client];
-
-      mapped.write  = req_write[grant_client][channel];
-      mapped.bank   = req_line[grant_client][channel][2:1];
-      mapped.row    = {req_buffer[grant_client][channel], req_line[grant_client][channel][10:3]};
-      mapped.column = req_word[grant_client][channel];
-      mapped.last   = req_last[grant_client][channel];
-      mapped.tag    = 4'(grant_client);
     end
 
-    assign hold_pop = hold_count != '0 && controller_request_ready[channel];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        hold_count <= '0;
-        hold_room  <= 1'b1;
-      end else begin
-        hold_count <= hold_count + 2'(granted) - 2'(hold_pop);
-        hold_room  <= hold_count + 2'(granted) - 2'(hold_pop) != 2'd2;
+    // address mapping into the request registers
+    always_ff @(posedge clk)
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (rst)
+          slot_valid[client] <= 1'b0;
+        else if (req_valid[client][channel] && req_ready[client][channel])
+          slot_valid[client] <= 1'b1;
+        else if (grant[client])
+          slot_valid[client] <= 1'b0;
+        if (req_valid[client][channel] && req_ready[client][channel]) begin
+          slot[client].write  <= req_write[client][channel];
+          slot[client].bank   <= req_line[client][channel][2:1];
+          slot[client].row    <= {req_buffer[client][channel], req_line[client][channel][10:3]};
+          slot[client].column <= req_word[client][channel];
+          slot[client].last   <= req_last[client][channel];
+          slot[client].tag    <= 4'(client);
+        end
       end
-      if (hold_pop)
-        hold[0] <= hold[1];
-      if (granted)
-        hold[hold_count == 2'd2 || (hold_count == 2'd1 && !hold_pop)] <= mapped;
+
+    // holding register in front of the controller
+    always_ff @(posedge clk) begin
+      if (rst)
+        hold_valid <= 1'b0;
+      else if (take)
+        hold_valid <= granted;
+      if (take && granted)
+        hold <= slot[grant_client];
     end
 
-    assign controller_request_valid[channel] = hold_count != '0;
-    assign controller_request[channel]       = hold[0];
+    assign controller_request_valid[channel] = hold_valid;
+    assign controller_request[channel]       = hold;
 
     // owners of the write words, in grant order
     logic [CLIENT_BITS-1:0] write_owner [WRITE_QUEUE_DEPTH];
@@ -132,16 +143,10 @@ module mem_arbiter
     logic                   push_write, pop_write;
     logic [CLIENT_BITS-1:0] owner;
 
-    // A write enters the owner queue a clock after its grant, long before
-    // the controller can take its first word.
-    logic [CLIENT_BITS-1:0] pushed_client;
-    logic [5:0]             pushed_last;
-
-    always_ff @(posedge clk) begin
-      push_write    <= !rst && granted && mapped.write;
-      pushed_client <= grant_client;
-      pushed_last   <= mapped.last;
-    end
+    // A write enters the queue from the holding register a clock after its
+    // grant, long before the controller can take its first word.
+    always_ff @(posedge clk)
+      push_write <= !rst && take && granted && slot[grant_client].write;
 
     // whether the next word taken is the last of the oldest write, kept in
     // a register so that the pop is one gate from wr_accept
@@ -150,9 +155,9 @@ module mem_arbiter
     // the owner of the oldest write, in a register like the flag above
     always_ff @(posedge clk)
       if (pop_write)
-        owner <= write_count == 4'd1 ? pushed_client : write_owner[write_head + 1'b1];
+        owner <= write_count == 4'd1 ? CLIENT_BITS'(hold.tag) : write_owner[write_head + 1'b1];
       else if (write_count == '0 && push_write)
-        owner <= pushed_client;
+        owner <= CLIENT_BITS'(hold.tag);
 
     assign pop_write = controller_wr_accept[channel] && taking_last;
 
@@ -160,18 +165,18 @@ module mem_arbiter
       if (rst)
         taking_last <= 1'b0;
       else if (pop_write)
-        taking_last <= write_count == 4'd1 ? push_write && pushed_last == '0
+        taking_last <= write_count == 4'd1 ? push_write && hold.last == '0
                                            : write_single[write_head + 1'b1];
       else if (controller_wr_accept[channel])
         taking_last <= words_taken + 1'b1 == write_length[write_head];
       else if (write_count == '0 && push_write)
-        taking_last <= pushed_last == '0;
+        taking_last <= hold.last == '0;
 
     always_ff @(posedge clk) begin
       if (push_write) begin
-        write_owner[write_tail]  <= pushed_client;
-        write_length[write_tail] <= pushed_last;
-        write_single[write_tail] <= pushed_last == '0;
+        write_owner[write_tail]  <= CLIENT_BITS'(hold.tag);
+        write_length[write_tail] <= hold.last;
+        write_single[write_tail] <= hold.last == '0;
       end
     end
 
