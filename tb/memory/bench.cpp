@@ -594,12 +594,88 @@ void Bench::on_write_done(int channel) {
     }
 }
 
+// A request that enters the holding register was granted in the cycle
+// before, among the requests registered by then, so the lowest client number
+// among those must win. Its fields must be that client's oldest request,
+// mapped as the image buffer layout says.
+
+void Bench::on_grant(int channel, uint64_t bits) {
+  int tag = static_cast<int>(field(bits, 0, 4));
+  int last = static_cast<int>(field(bits, 4, 6));
+  int column = static_cast<int>(field(bits, 10, 9));
+  int row = static_cast<int>(field(bits, 19, 13));
+  int bank = static_cast<int>(field(bits, 32, 2));
+  bool write = field(bits, 34, 1);
+
+  struct Expected {
+    bool write;
+    int buffer, line, word, last, bank, row;
+  };
+  auto expected = [&](int client) {
+    uint64_t fields = taken_requests[channel][client].front().fields;
+    Expected request;
+    request.write = field(fields, 0, 1);
+    request.buffer = static_cast<int>(field(fields, 1, 5));
+    request.line = static_cast<int>(field(fields, 6, 11));
+    request.word = static_cast<int>(field(fields, 17, 9));
+    request.last = static_cast<int>(field(fields, 26, 6));
+    request.bank = (request.line >> 1) & 3;
+    request.row = request.buffer * 256 + (request.line >> 3);
+    if (options.corrupt.count("arbiter.mapping") && client == CLIENT_DMA) request.bank ^= 1;
+    return request;
+  };
+  auto matches = [&](int client) {
+    Expected request = expected(client);
+    return tag == client && write == request.write && bank == request.bank && row == request.row &&
+           column == request.word && last == request.last;
+  };
+
+  int eligible = 0, waiting = 0, granted = -1;
+  for (int client = 0; client < 4; client++) {
+    if (taken_requests[channel][client].empty()) continue;
+    waiting |= 1 << client;
+    if (taken_requests[channel][client].front().taken + 2 <= sys_cycle) eligible |= 1 << client;
+    if (granted < 0 && matches(client)) granted = client;
+  }
+  if (!waiting) {
+    checks.fail("arbiter.order", format("channel %d: controller request with no client request", channel));
+    return;
+  }
+  if (granted < 0) {
+    int client = tag < 4 && (waiting >> tag & 1) ? tag : __builtin_ctz(static_cast<unsigned>(eligible ? eligible : waiting));
+    Expected request = expected(client);
+    checks.fail("arbiter.mapping",
+                format("channel %d: client %d %s buffer %d line %d word %d last %d went out as tag %d bank %d "
+                       "row %d column %d last %d", channel, client, request.write ? "write" : "read", request.buffer,
+                       request.line, request.word, request.last, tag, bank, row, column, last));
+    granted = client;
+  } else {
+    checks.pass("arbiter.mapping");
+  }
+
+  int contest = eligible | 1 << granted;
+  int first = eligible ? __builtin_ctz(static_cast<unsigned>(eligible)) : granted;
+  if (options.corrupt.count("arbiter.priority") && __builtin_popcount(static_cast<unsigned>(contest)) > 1)
+    first = 31 - __builtin_clz(static_cast<unsigned>(contest));
+  if (first < granted || (options.corrupt.count("arbiter.priority") && first != granted))
+    checks.fail("arbiter.priority", format("channel %d: clients registered %x, granted %d", channel, eligible, granted));
+  else if (__builtin_popcount(static_cast<unsigned>(contest)) > 1) {
+    checks.pass("arbiter.priority");
+    priority_contests++;
+  }
+  taken_requests[channel][granted].pop_front();
+}
+
 // sampling before each rising edge
 
 void Bench::sample_sys() {
   // controller side: acknowledges, then requests in the holding register
   for (int channel = 0; channel < 2; channel++) {
     if (field(top->controller_wr_done, channel, 1)) on_write_done(channel);
+    if (field(top->controller_request_valid, channel, 1) && holding_free[channel])
+      on_grant(channel, field(top->controller_request, 35 * channel, 35));
+    holding_free[channel] = !field(top->controller_request_valid, channel, 1) ||
+                            field(top->controller_request_ready, channel, 1);
     if (field(top->controller_request_valid, channel, 1) && field(top->controller_request_ready, channel, 1)) {
       ControllerRequest request;
       uint64_t bits = field(top->controller_request, 35 * channel, 35);
@@ -609,68 +685,30 @@ void Bench::sample_sys() {
       request.row = static_cast<int>(field(bits, 19, 13));
       request.bank = static_cast<int>(field(bits, 32, 2));
       request.write = field(bits, 34, 1);
-      if (grant_queue[channel].empty()) {
-        checks.fail("arbiter.order", format("channel %d: controller request with no grant", channel));
-      } else {
-        auto [client, fields] = grant_queue[channel].front();
-        grant_queue[channel].pop_front();
-        bool write = field(fields, 0, 1);
-        int buffer = static_cast<int>(field(fields, 1, 5));
-        int line = static_cast<int>(field(fields, 6, 11));
-        int word = static_cast<int>(field(fields, 17, 9));
-        int last = static_cast<int>(field(fields, 26, 6));
-        int bank = (line >> 1) & 3, row = buffer * 256 + (line >> 3);
-        if (options.corrupt.count("arbiter.mapping") && client == CLIENT_DMA) bank ^= 1;
-        if (request.tag != client || request.write != write || request.bank != bank || request.row != row ||
-            request.column != word || request.last != last)
-          checks.fail("arbiter.mapping",
-                      format("channel %d: client %d %s buffer %d line %d word %d last %d went out as tag %d bank %d "
-                             "row %d column %d last %d", channel, client, write ? "write" : "read", buffer, line,
-                             word, last, request.tag, request.bank, request.row, request.column, request.last));
-        else checks.pass("arbiter.mapping");
-      }
       access_queue[channel].push_back(request);
       if (request.write) done_queue[channel].push_back(request);
     }
     if (!access_queue[channel].empty() || field(top->controller_request_valid, channel, 1)) busy_cycles[channel]++;
   }
 
-  // grants, fixed priority per channel
-  for (int channel = 0; channel < 2; channel++) {
-    int asking = 0, granted = -1, grants = 0;
+  // client requests taken into the arbiter
+  for (int channel = 0; channel < 2; channel++)
     for (int client = 0; client < 4; client++) {
       int port = 2 * client + channel;
-      if (field(top->client_req_valid, port, 1)) asking |= 1 << client;
-      if (field(top->client_req_valid, port, 1) && field(top->client_req_ready, port, 1)) {
-        grants++;
-        if (granted < 0) granted = client;
-      }
+      if (!field(top->client_req_valid, port, 1) || !field(top->client_req_ready, port, 1)) continue;
+      uint64_t fields = 0;
+      set_field(fields, 0, 1, field(top->client_req_write, port, 1));
+      set_field(fields, 1, 5, field(top->client_req_buffer, 5 * port, 5));
+      uint64_t line = field(top->client_req_line, 11 * port, 11);
+      set_field(fields, 6, 11, line);
+      set_field(fields, 17, 9, field(top->client_req_word, 9 * port, 9));
+      set_field(fields, 26, 6, field(top->client_req_last, 6 * port, 6));
+      taken_requests[channel][client].push_back({fields, sys_cycle});
+      if (static_cast<int>(line & 1) != (options.corrupt.count("dma.channel") ? 1 - channel : channel))
+        checks.fail(client == CLIENT_DMA ? "dma.channel" : "arbiter.routing",
+                    format("client %d asked for line %llu on channel %d", client,
+                           static_cast<unsigned long long>(line), channel));
     }
-    if (grants == 0) continue;
-    int first = __builtin_ctz(static_cast<unsigned>(asking));
-    if (options.corrupt.count("arbiter.priority") && __builtin_popcount(static_cast<unsigned>(asking)) > 1)
-      first = 31 - __builtin_clz(static_cast<unsigned>(asking));
-    if (grants > 1 || granted != first)
-      checks.fail("arbiter.priority", format("channel %d: clients asking %x, granted %d (%d grants)", channel, asking,
-                                             granted, grants));
-    else if (__builtin_popcount(static_cast<unsigned>(asking)) > 1) {
-      checks.pass("arbiter.priority");
-      priority_contests++;
-    }
-    int port = 2 * granted + channel;
-    uint64_t fields = 0;
-    set_field(fields, 0, 1, field(top->client_req_write, port, 1));
-    set_field(fields, 1, 5, field(top->client_req_buffer, 5 * port, 5));
-    uint64_t line = field(top->client_req_line, 11 * port, 11);
-    set_field(fields, 6, 11, line);
-    set_field(fields, 17, 9, field(top->client_req_word, 9 * port, 9));
-    set_field(fields, 26, 6, field(top->client_req_last, 6 * port, 6));
-    grant_queue[channel].push_back({granted, fields});
-    if (static_cast<int>(line & 1) != (options.corrupt.count("dma.channel") ? 1 - channel : channel))
-      checks.fail(granted == CLIENT_DMA ? "dma.channel" : "arbiter.routing",
-                  format("client %d asked for line %llu on channel %d", granted, static_cast<unsigned long long>(line),
-                         channel));
-  }
 
   // bench clients
   for (int port = 0; port < 4; port++) {

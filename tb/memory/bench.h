@@ -270,6 +270,7 @@ private:
   void on_write_access(int channel, const SdramAccess& access, int tag);
   void on_read_access(int channel, const SdramAccess& access, int tag);
   void on_write_done(int channel);
+  void on_grant(int channel, uint64_t bits);
   void on_commit_presented(Job& job);
   void commit(Job& job, uint64_t record, int engine);
   void finish_load(Job& job);
@@ -299,7 +300,15 @@ private:
   };
   std::deque<ControllerRequest> access_queue[2];
   std::deque<ControllerRequest> done_queue[2];
-  std::deque<std::pair<int, uint64_t>> grant_queue[2];   // client and request fields in grant order
+  // Client requests the arbiter has taken and not yet granted, with the
+  // cycle of their handshake. A request is eligible from the cycle after it,
+  // when it sits in the client's request register.
+  struct ClientGrant {
+    uint64_t fields;
+    uint64_t taken;
+  };
+  std::deque<ClientGrant> taken_requests[2][4];
+  bool holding_free[2] = {true, true};
   std::deque<std::pair<int, std::vector<uint32_t>>> read_expect[4];
 
   // commit port
