@@ -523,10 +523,12 @@ Memory arbiter and frame DMA
 
 Each channel has its own arbiter. Every client (camera writes, host-marker
 writes, result reads, tile DMA, in that priority) has one port per channel,
-because a line lives in one channel. A request is granted at its handshake,
-to the lowest-numbered client asking, one burst at a time, into a two-entry
-queue in front of the controller whose room is a register. The controller
-sees requests in grant order.
+because a line lives in one channel. The arbiter first takes each client's
+request into a register of its own, so req_ready only says that register is
+empty and leaves a register. A request is eligible from the cycle after its
+handshake, several clients can be taken in one cycle, and the controller
+sees requests in grant order, the registered request of the lowest-numbered
+client first, one burst at a time.
 
 The tile DMA builds each region from the mask, the result buffer of visited
 tiles (converted back from I - J in residue mode) and the marker generator,
