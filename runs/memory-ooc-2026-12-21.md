@@ -3,7 +3,7 @@
 The memory group (`mem_arbiter`, `frame_dma` with `dma_channel`, `dma_stream`,
 `dma_collect`, `dma_round_robin`, `dma_ram` and `marker_gen`, and
 `marker_writer`) was synthesized as one design and placed out of context at
-167 MHz on two seeds side by side. The figures below are from commit 2a02de3.
+167 MHz on two seeds side by side. The figures below are from commit e332b46.
 
 The top is a wrapper kept outside the repository. It instantiates the three
 units, connects `marker_writer` to client 1 and `frame_dma` to client 3 of
@@ -27,35 +27,40 @@ nextpnr-ecp5 --out-of-context --85k --speed 7 --package CABGA554 --freq 167 \
 
 | seed | LUT4 | CCU2C | DPR16X4 | FF | EBR | TRELLIS_COMB | Fmax |
 |---|---|---|---|---|---|---|---|
-| 1 | 5,425 | 553 | 124 | 4,364 | 7 | 7,797 | 161.5 MHz |
-| 2 | 5,425 | 553 | 124 | 4,364 | 7 | 7,797 | 165.1 MHz |
+| 1 | 5,373 | 553 | 124 | 4,532 | 7 | 7,745 | 158.7 MHz |
+| 2 | 5,373 | 553 | 124 | 4,532 | 7 | 7,745 | 156.0 MHz |
 
-Neither seed reaches 167 MHz. Both pass clk_sys (125 MHz) with about 1.8 ns
+Neither seed reaches 167 MHz. Both pass clk_sys (125 MHz) with about 1.6 ns
 of slack. The worst paths are four or five LUTs long and lose most of their
 time in routing:
 
 ```
-seed 1: write_wanted -> write_arbiter.index -> unit_alone (channel 1 choice)  1.50 ns logic, 4.69 ns routing
-seed 2: unit_engine -> skid_room -> unit_tile (channel 0 set-up)              1.50 ns logic, 4.56 ns routing
+seed 1: clear_seen -> step_end -> read_address (stream pick applied)  1.50 ns logic, 4.80 ns routing
+seed 2: load_index -> job_pending -> load_running (job table)         1.86 ns logic, 4.55 ns routing
 ```
+
+The same RTL with the other arbiter form of 2a02de3 (below) gave 161.5 and
+165.1 MHz, and 9cea6b9, which differs from e332b46 only in a marker_writer
+fix, gave 161.5 and 160.1 MHz: between runs the worst path moves and its
+figure varies by about 5 MHz with placement.
 
 Counted as LUT4 plus two per CCU2C, with the hierarchy kept (`-noflatten`,
 so the sum is 2 % above the flat run):
 
 | unit | LUTs | FF | EBR |
 |---|---|---|---|
-| `mem_arbiter` | 549 | 288 | 0 |
-| `frame_dma` job table, commit and flush | 880 | 896 | 0 |
-| `dma_channel` (two) | 1,033 + 1,067 | 547 + 552 | 3 + 3 |
-| `dma_stream` without `marker_gen` | 1,104 | 860 | 0 |
-| `dma_collect` | 426 | 196 | 0 |
-| `dma_round_robin` (seven) | 293 | 135 | 0 |
-| arbiter and DMA | 5,352 | | 6 |
-| `marker_writer` | 1,150 | 880 | 1 |
+| `mem_arbiter` | 512 | 458 | 0 |
+| `frame_dma` job table, commit and flush | 882 | 896 | 0 |
+| `dma_channel` (two) | 1,026 + 1,068 | 547 + 552 | 3 + 3 |
+| `dma_stream` without `marker_gen` | 1,097 | 860 | 0 |
+| `dma_collect` | 427 | 196 | 0 |
+| `dma_round_robin` (seven) | 293 | 132 | 0 |
+| arbiter and DMA | 5,305 | | 6 |
+| `marker_writer` | 1,158 | 880 | 1 |
 | `marker_gen` | 170 | 32 | 0 |
 
-The arbiter and DMA come to 5,352 LUTs against a budget of about 5,100, 5 %
-over, and 6 EBR. With `marker_writer` the group needs 6,502 LUTs and 7 EBR.
+The arbiter and DMA come to 5,305 LUTs against a budget of about 5,100, 4 %
+over, and 6 EBR. With `marker_writer` the group needs 6,463 LUTs and 7 EBR.
 `marker_gen` takes 170 of the 900 it shares with `result_fmt`. The 124
 DPR16X4 (per-engine output queues, return, owner and burst queues) occupy
 LUT sites that nextpnr counts in TRELLIS_COMB.
@@ -77,16 +82,18 @@ four or five LUTs. The steps that mattered:
 | request fields a clock ahead, frame-line tests without the line sum | d6c5580 | 149.5 MHz | 149.4 MHz |
 | write queue and last-word flags in registers, commit requests registered | 7b7e315 | 156.4 MHz | 153.0 MHz |
 | read addresses per engine, registered idle and retire, per-unit clear | 9cea6b9 | 161.5 MHz | 160.1 MHz |
-| arbiter grants in handshake order again, two-entry queue with registered room | 2a02de3 | 161.5 MHz | 165.1 MHz |
+| arbiter grants in handshake order, two-entry queue with registered room | 2a02de3 | 161.5 MHz | 165.1 MHz |
+| per-client request registers again, marker_writer count fix | e332b46 | 158.7 MHz | 156.0 MHz |
 
 Commit 1b42a15 gave every client a request register of its own, so that
-req_ready was a register. It also let a lower client's request be taken
-before a higher one that came later and go to the controller after it, which
-the memory bench (`make -C tb/memory test`) reported as priority, mapping and
-order faults (8 of 11 tests passed). Commit 2a02de3 grants in handshake
-order again and takes the controller out of the grant instead, through a
-two-entry queue whose room is a register; the memory bench then passed 11 of
-11, after a stale line count in `marker_writer` that it also found was fixed.
+req_ready only says that register is empty and grants are made among the
+registered requests a clock later. The memory bench (`make -C tb/memory
+test`) judged grants at the handshake then and failed 3 of 11; 2a02de3 went
+back to grants at the handshake. Meanwhile the specification and the bench
+(488bf49) took up the request registers, and against that bench 2a02de3
+failed one coverage check, so e332b46 has them again. The memory bench
+passes 11 of 11 on e332b46. It also found a stale line count in
+`marker_writer` just after a context is opened again, fixed in 2a02de3.
 
 One intermediate version computed the slot base as a product and got a
 multiplier again (132 MHz); a choice between two constants replaced it.
@@ -102,7 +109,7 @@ buffers, checks every result pixel in SDRAM at each commit and at the end,
 checks that nothing is written outside the frame, and applies an engine
 reset in the middle of the traffic. At 9cea6b9, 30 seeds of 80 jobs each
 (seeds 300 to 329) passed with the f226cfb controller, and seeds 400 to 403
-of 60 jobs with the 771edd8 controller. At 2a02de3, seeds 500 to 529 of 80 jobs passed.
+of 60 jobs with the 771edd8 controller. At 2a02de3, seeds 500 to 529 of 80 jobs passed, and at e332b46 seeds 600 to 629 of 80 jobs passed.
 
 The bench found three faults that earlier versions had: a line below the
 frame was filled before an earlier line of the same engine, a store slot of a
