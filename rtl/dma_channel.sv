@@ -498,6 +498,8 @@ module dma_channel
       state             <= UNIT_IDLE;
       prefer_write      <= 1'b0;
       req_valid         <= 1'b0;
+      // past the last plan entry, so no fetch can match one before it is planned
+      plan_index        <= 3'd4;
     end else begin
       case (state)
         UNIT_IDLE:
