@@ -76,10 +76,10 @@ Figures below come from the runs named with them; every run record is in
 |---|---|---|
 | clk_sys misses 125 MHz in the whole design | best 92.8 MHz (84.8 to 92.8 MHz on seeds 1 to 3). Every remaining limiter is a ready or valid formed in one unit and used by the next unit's logic in the same clock, plus 2 to 4 ns of route across the die: the arbiter's wr_accept into the camera ring read, sdram_ctrl's request_ready through its reset, the engine FIFO valids into the DMA's picks, and the DMA's job ready into the scheduler. The scheduler alone reaches 137 MHz and the memory group 157 to 162 MHz out of context against 167 MHz. The timing step of CI is a listed miss until this is met. | `runs/impl-2026-12-21-8.md`, `runs/scheduler-ooc-2026-12-21.md` |
 | Logic above the plan's estimate | 57,776 LUT4 (62,785 LUT sites, 75 %) against about 45,700 (run 7). The six engines with their crossing FIFOs take 42,588 against 30,000: the queue's distributed RAM, the forwarding and the four FIFOs per slot (about 515 LUT4 each) were not in the estimate. The scheduler (1,984 against 1,500) and the memory group (7,129 against 5,100) are also over. | `runs/impl-2026-12-21-7.md` |
-| Top-level bench failures | see the CI record below: a non-host frame flagged as host-marker incomplete after a host-marker frame, no status for the R2 frame within 7.7 ms, frame numbering and status after a clk_cam reset, and a frame abandoned after a clk_rx reset | `make -C tb/top test` |
-| Memory-side bench failures after the arbiter's registered requests (1b42a15) | priority and address-mapping checks fail in 3 of 11 tests | `make -C tb/memory test` |
 | Place and route time | `make impl` takes 22 to 27 minutes on one core on a loaded machine, over the 20 minutes CI aims at | `runs/impl-2026-12-21-7.md`, CI record |
 | Release items not done | four-seed sign-off, 90 % line coverage, gate-level smoke test, four-state Icarus run of the whole design, RGMII timing budget | not run |
 | SDRAM and camera pin timing | budgets written with assumed FPGA figures; nextpnr reports no pad timing, so the clk_sdram phase (2.67 ns) is not confirmed against routed delays | specification, SDRAM and camera sections |
 | Protocol model sizes | the tile model checks at most three tiles in a column; diagonal neighbours and the upper-right wavefront dependency are not model-checked | `runs/model-2026-12-21.md` |
-| Unit-level benches missing | the tile scheduler, camera capture, flash controller and result formatter are tested only inside the top-level bench | none |
+| Unit-level benches missing | the tile scheduler, camera capture, flash controller and result formatter are tested only inside the top-level bench; the tile protocol model's counterexamples are directed tests there only through the top-level cases | none |
+| Second review cases S1 and S4 | built (four contexts with overdue and overrun handling; per-packet result arbitration), but their directed top-level tests (a maze frame followed by rated frames; a slow frame converging just before a rated one) are not written | none |
+| Stray marker packets not counted | no unit reports a marker packet whose tag matches no frame, so RX_ERRORS does not count it as the interface specification says | review of mr_core |
