@@ -58,9 +58,9 @@ Figures below come from the runs named with them; every run record is in
 
 | target | figure | run |
 |---|---|---|
-| Bit-exact reconstruction, whole device, full size | a 2048 x 2048 rated frame (one dome per tile) and a 2048 x 2048 host-marker frame through `mr_top` in Verilator, every pixel equal to the reference model | `make full`, commit 579b515 |
-| Rated frame within 120 ms of its last pixel | last result packet 42.3 ms after the last pixel (123 revisits of 512 tiles, 6.0 ms of processing) | `make full`, commit 579b515 |
-| Memory traffic of a rated frame | 20.55 MB against the plan's 20.5 MB | `make full`, commit 579b515 |
+| Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, commit 3a48a56, `runs/full-2026-12-21.md` |
+| Rated frame within 120 ms of its last pixel | last result packet 42.0 ms (dome frame, 125 revisits) and 41.7 ms (host-marker band frame) after the last pixel | `make full`, commit 3a48a56 |
+| Memory traffic of a rated frame | 20.60 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, commit 3a48a56 |
 | clk_eng 75 MHz in the whole design, hold met | 83.0 to 88.0 MHz on seeds 1 to 3, no hold violation reported | `runs/impl-2026-12-21-8.md`, commit a178f76 |
 | Clock crossings bounded in the routed delays | 1.0 to 2.8 ns against bounds of 8 ns | `runs/impl-2026-12-21-7.md`, `runs/impl-2026-12-21-8.md` |
 | Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC | `make pins`, `tools/check_iologic.py` in runs 7 and 8 |
