@@ -51,8 +51,10 @@ Other targets, outside CI:
 
 ## Status
 
-Figures below come from the runs named with them; every run record is in
-`runs/`. The README was last brought up to date at commit HEAD_COMMIT.
+Figures below come from the runs named with them, the newest at commit
+3a48a56; every run record is in `runs/`. CI at commit 3a48a56 (`.ci/run` on
+a clean clone with an empty HOME) passed every step but the timing step,
+which is a listed miss: 6,277 checks passed, none failed, in 26 minutes.
 
 ### Met
 
@@ -74,7 +76,7 @@ Figures below come from the runs named with them; every run record is in
 
 | issue | best figure and cause | run |
 |---|---|---|
-| clk_sys misses 125 MHz in the whole design | best 92.8 MHz (84.8 to 92.8 MHz on seeds 1 to 3). Every remaining limiter is a ready or valid formed in one unit and used by the next unit's logic in the same clock, plus 2 to 4 ns of route across the die: the arbiter's wr_accept into the camera ring read, sdram_ctrl's request_ready through its reset, the engine FIFO valids into the DMA's picks, and the DMA's job ready into the scheduler. The scheduler alone reaches 137 MHz and the memory group 157 to 162 MHz out of context against 167 MHz. The timing step of CI is a listed miss until this is met. | `runs/impl-2026-12-21-8.md`, `runs/scheduler-ooc-2026-12-21.md` |
+| clk_sys misses 125 MHz in the whole design | best 92.8 MHz (84.8 to 92.8 MHz on seeds 1 to 3 of a178f76; 92.5 MHz in the CI run of 3a48a56, seed 1, where clk_eng reached 86.8 MHz). Every remaining limiter is a ready or valid formed in one unit and used by the next unit's logic in the same clock, plus 2 to 4 ns of route across the die: the arbiter's wr_accept into the camera ring read, sdram_ctrl's request_ready through its reset, the engine FIFO valids into the DMA's picks, and the DMA's job ready into the scheduler. The scheduler alone reaches 137 MHz and the memory group 157 to 162 MHz out of context against 167 MHz. The timing step of CI is a listed miss until this is met. | `runs/impl-2026-12-21-8.md`, `runs/scheduler-ooc-2026-12-21.md` |
 | Logic above the plan's estimate | 57,776 LUT4 (62,785 LUT sites, 75 %) against about 45,700 (run 7). The six engines with their crossing FIFOs take 42,588 against 30,000: the queue's distributed RAM, the forwarding and the four FIFOs per slot (about 515 LUT4 each) were not in the estimate. The scheduler (1,984 against 1,500) and the memory group (7,129 against 5,100) are also over. | `runs/impl-2026-12-21-7.md` |
 | Place and route time | `make impl` takes 22 to 27 minutes on one core on a loaded machine, over the 20 minutes CI aims at | `runs/impl-2026-12-21-7.md`, CI record |
 | Release items not done | four-seed sign-off, 90 % line coverage, gate-level smoke test, four-state Icarus run of the whole design, RGMII timing budget | not run |
