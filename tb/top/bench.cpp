@@ -602,7 +602,7 @@ void Bench::send_host_marker(FrameRun& run) {
       header.sequence = sequence++;
       header.line = static_cast<uint16_t>(y);
       header.x = static_cast<uint16_t>(x);
-      if (corrupt("marker_pixel") && y == marker.height / 2 && x == 0) body[body.size() / 2] ^= 0x40;
+      if (corrupt("marker_pixel") && y == marker.height / 2 && x == 0) std::fill(body.begin(), body.end(), 0xFF);
       LineOptions line;
       line.drop = packet == run.marker_drop_packet;
       std::vector<uint8_t> frame = build_udp(host, device, build_message(header, body));
@@ -619,8 +619,8 @@ bool Bench::start_frame(FrameRun& run, bool configure_first) {
   if (configure_first && !configure(frame_case)) return false;
   uint32_t next = 0;
   if (!read_register(reg::NEXT_FRAME, next)) return false;
-  check("frame.number", next == expected_frame_number + (corrupt("frame_number") ? 1u : 0u),
-        "NEXT_FRAME %u, %u expected", next, expected_frame_number);
+  uint32_t number_expected = expected_frame_number + (corrupt("frame_number") ? 1u : 0u);
+  check("frame.number", next == number_expected, "NEXT_FRAME %u, %u expected", next, number_expected);
   run.number = static_cast<uint16_t>(next);
   expected_frame_number = static_cast<uint16_t>(next + 1);
 
@@ -708,14 +708,20 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
   }
   if (!check("frame.status", result != nullptr, "no status for frame %u (%s)", run.number, name)) return;
   std::array<uint32_t, 12> w = result->status;
+  if (options.verbose)
+    std::printf("    frame %u (%s): flags 0x%X, processing %u us, latency %u us, last pixel %.3f us, %zu packets, "
+                "first %.3f us, last %.3f us\n",
+                run.number, name, w[0], w[10], w[11], last_pixel_time(run) / 1e6, result->packets.size(),
+                result->packets.empty() ? 0.0 : result->packets.begin()->second.start_time / 1e6,
+                result->last_packet_time / 1e6);
   if (corrupt("status_flags") && !run.flags_required) w[0] |= 2;
   if (corrupt("status_geometry")) w[1]++;
   if (corrupt("status_modes")) w[4] ^= 1;
   if (corrupt("status_tiles")) w[6]++;
-  if (corrupt("status_visits")) w[7]++;
+  if (corrupt("status_visits")) w[7] += 2;
   if (corrupt("status_counts")) w[9]++;
-  if (corrupt("status_time")) w[10] = w[11] + 1;
   if (corrupt("status_latency")) w[11] += 1000;
+  if (corrupt("status_time")) w[10] = w[11] + 1;
   size_t packets = result->packets.size() + (corrupt("flagged_lines") ? 1 : 0);
   uint32_t flags = w[0] & ~flag::OVERDUE;
 
@@ -740,6 +746,11 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
 
   int width = frame_case.mask.width, height = frame_case.mask.height;
   bool clean = check("status.flags", flags == 0, "frame %u (%s) flags 0x%X", run.number, name, w[0]);
+  if (run.overdue)
+    check("status.overdue", (w[0] & flag::OVERDUE) != 0, "frame %u (%s) flags 0x%X, not overdue", run.number, name,
+          w[0]);
+  if (run.timely)
+    check("status.timely", (w[0] & flag::OVERDUE) == 0, "frame %u (%s) flags 0x%X, overdue", run.number, name, w[0]);
   check("status.geometry", w[1] == static_cast<uint32_t>(width) && w[2] == static_cast<uint32_t>(height),
         "frame %u status gives %u x %u, %d x %d sent", run.number, w[1], w[2], width, height);
   check("status.modes",

@@ -98,6 +98,8 @@ struct FrameRun {
   int marker_repeat_packet = -1;   // host-marker packet sent twice
   bool marker_late = false;        // host marker held back past MARKER_TIMEOUT
   bool counts_exact = false;       // status counts must equal the tile-level mode
+  bool overdue = false;            // must carry flag bit 6
+  bool timely = false;             // must not carry flag bit 6
   uint16_t number = 0;
   size_t camera_index = 0;
   bool started = false;

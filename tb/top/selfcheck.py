@@ -93,6 +93,25 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # Each check a row names must pass in the unchanged bench, or the row
+    # shows nothing. The unchanged runs are made once per test selection.
+    baselines = {}
+
+    def baseline(tests, extra):
+        key = (tests, tuple(extra))
+        if key not in baselines:
+            log = os.path.join(work, "baseline-%d.log" % len(baselines))
+            command = [os.path.join(arguments.build, "obj", "Vtb_top"), "--suite=all", "--only=" + tests,
+                       "--cases=" + os.path.join(arguments.source, "tests", "cases"),
+                       "--full-cases=" + os.path.join(arguments.build, "cases-full")] + list(key[1])
+            with open(log, "w") as handle:
+                try:
+                    subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+                except subprocess.TimeoutExpired:
+                    pass
+            baselines[key] = open(log, errors="replace").read()
+        return baselines[key]
+
     caught = missed = 0
     for row in read_rows(os.path.join(HERE, "faults.tsv")):
         if only and row["id"] not in only:
@@ -101,7 +120,7 @@ def main():
         problem = row.get("problem")
         binary = os.path.join(arguments.build, "obj", "Vtb_top")
         cases = os.path.join(arguments.source, "tests", "cases")
-        extra = []
+        extra, bad = [], []
         if not problem and row["kind"] == "source":
             tree = os.path.join(work, "tree-" + row["id"])
             copy_tree(arguments.source, tree)
@@ -121,17 +140,29 @@ def main():
             shutil.copytree(os.path.join(arguments.source, "tests", "cases"), cases)
             problem = plant(os.path.join(cases, row["target"]), row)
         elif not problem and row["kind"] == "option":
-            if row["target"] != "-":
-                extra.append("--corrupt=" + row["target"])
+            # locate holds set-up arguments, text further bad inputs
             if row["locate"] != "-":
                 extra += row["locate"].split()
+            bad = [] if row["text"] == "-" else row["text"].split()
+            if row["target"] != "-":
+                bad.append("--corrupt=" + row["target"])
         elif not problem:
             problem = "unknown kind " + row["kind"]
 
+        if row["kind"] != "option":
+            bad = []
+        if not problem:
+            unchanged = baseline(row["tests"], extra)
+            failing = [check for check in row["checks"].split(",")
+                       if re.search(r"^FAIL \S+?\." + re.escape(check) + r": ", unchanged, re.M)]
+            if not re.search(r"^\d+ passed, \d+ failed$", unchanged, re.M):
+                problem = "the run without the fault gave no closing count"
+            elif failing:
+                problem = "%s fails without the fault" % ", ".join(failing)
         if not problem:
             log = os.path.join(work, row["id"] + ".log")
             command = [binary, "--suite=all", "--only=" + row["tests"], "--cases=" + cases,
-                       "--full-cases=" + os.path.join(arguments.build, "cases-full")] + extra
+                       "--full-cases=" + os.path.join(arguments.build, "cases-full")] + extra + bad
             with open(log, "w") as handle:
                 try:
                     status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,

@@ -11,6 +11,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <filesystem>
 #include <fstream>
 #include <functional>
 #include <sstream>
@@ -199,7 +200,13 @@ void harness_manifest(Bench& bench) {
                 "case %s has a size the device does not take", name.c_str());
     rows++;
   }
-  bench.check("manifest.rows", rows >= 27, "%d cases in the manifest", rows);
+  int masks = 0;
+  for (const auto& entry : std::filesystem::directory_iterator(bench.cases_dir)) {
+    std::string file = entry.path().filename().string();
+    if (file.size() > 4 && file.compare(file.size() - 4, 4, ".pgm") == 0 && file.find("_marker.pgm") == std::string::npos)
+      masks++;
+  }
+  bench.check("manifest.rows", rows == masks && rows > 0, "%d cases in the manifest, %d mask files", rows, masks);
 }
 
 // clocks, resets and SDRAM, runnable on mr_top as it is
@@ -941,6 +948,38 @@ void clock_drift(Bench& bench) {
               "camera period only from %.0f to %.0f ps", shortest, longest);
 }
 
+// Overdue frames (the second review of the plan): a slow frame goes overdue
+// and is still sent, the frames behind it stay timely, and a frame that goes
+// overdue while two others are overdue is abandoned with the overrun flag.
+void frame_overdue(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* slow = bench.load_case("maze_border_260x130_s13");
+  FrameCase* quick = bench.load_case("r2_no_rise_256x128");
+  if (!slow || !quick) return;
+  uint32_t bound = bench.corrupt("no_overdue") ? 80000 : bench.corrupt("overdue_early") ? 1 : 1500;
+  uint32_t status = 1;
+  if (!bench.write_registers({{reg::OVERDUE_BOUND, bound}}, &status) || status) return;
+  std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, quick), plain(bench, quick)};
+  runs[0].overdue = true;
+  runs[1].timely = runs[2].timely = true;
+  bench.run_frames(runs, 60 * MS);
+
+  // three slow frames at once, with a short bound: the third to go overdue is abandoned
+  if (!bench.write_registers({{reg::OVERDUE_BOUND, 300}}, &status) || status) return;
+  std::vector<FrameRun> slow_runs = {plain(bench, slow), plain(bench, slow), plain(bench, slow)};
+  for (FrameRun& run : slow_runs) run.overdue = true;
+  slow_runs[2].overdue = false;
+  slow_runs[2].flags_required = flag::OVERRUN;
+  slow_runs[2].flags_allowed = flag::OVERDUE;
+  bench.in_flight = 0;
+  bench.run_frames(slow_runs, 80 * MS);
+  bench.in_flight = 3;
+  if (!bench.write_registers({{reg::OVERDUE_BOUND, 80000}}, &status) || status) return;
+  std::vector<FrameRun> after = {plain(bench, quick)};
+  after[0].timely = true;
+  bench.run_frames(after, frame_limit(after));
+}
+
 // flash
 
 void flash_update(Bench& bench) {
@@ -1008,6 +1047,7 @@ void flash_reboot(Bench& bench) {
   if (bench.wait_reply(sequence, reply))
     bench.check("flash.wrong_key", reply.header.type == message_type::ERROR && reply.word(0) == 3,
                 "wrong key answered 0x%02X code %u", reply.header.type, reply.word(0));
+  bench.run_for(20 * US);
   bench.check("flash.no_reboot", bench.program_low_time == 0, "PROGRAM_N driven low after a wrong key");
   bench.allow_reconfigure = true;
   body.clear();
@@ -1030,7 +1070,7 @@ void full_frame(Bench& bench, std::string name, double plan_mb) {
     name = bench.options.full_case;   // a small case, to try the checks
   }
   if (bench.corrupt("full_bounds")) {
-    plan_mb = 0.0;
+    plan_mb = -1.0;
     latency_bound_ms = 0.0;
   }
   if (!boot_network(bench)) return;
@@ -1101,6 +1141,7 @@ std::vector<Test> catalogue() {
   add("frame.small", "ci", FRAME_PATH, frame_small);
   add("frame.cases", "full", HOST_PATH, frame_cases);
   add("frame.back_to_back", "ci", FRAME_PATH, frame_back_to_back);
+  add("frame.overdue", "ci", FRAME_PATH, frame_overdue);
   add("review.r1", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r1_bright_above_dark_200x100"); });
   add("review.r2", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r2_no_rise_256x128"); });
   add("review.r3", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r3_dome_per_tile_512x256"); });

@@ -34,8 +34,9 @@ the outputs:
 - Each SDRAM part takes one clock at each rising edge of its clock pin
   (`sdram_a_clk`, `sdram_b_clk`, from clk_sdram through ODDRX1F). It reads
   the command and DQ pins there and drives what it returns on DQ until the
-  next edge. The controller samples that at the following clk_sys edge, and
-  the value is evaluated with the clk_sys falling edge in between.
+  next edge. The controller samples that at the following clk_sys edge,
+  and the new value is applied at the next evaluation, which comes before
+  that edge.
 - The top-level inouts come out of Verilator (`--pins-inout-enables`) as an
   input, an output and an enable. The bench resolves each one: DQ takes the
   FPGA's value on enabled lanes and the part's elsewhere, MDIO and the flash
@@ -111,6 +112,7 @@ and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 | net.registers, net.arp, net.errors | reset values, write and read back, HOST_* from the writer, unmapped address, payload order; ARP; bad magic, type and length, bad FCS and RX_ERRORS |
 | reset.rx, reset.sys | a domain reset with reads on the line behind it, then a read in the first RXC cycle after a release; after a clk_sys reset no reply, registers at reset values, parts initialised again |
 | frame.modes | all three marker modes in both output modes at 200 x 100, 260 x 130 (partial 3 x 3 tiles) and 384 x 192, refresh under the traffic |
+| frame.overdue | a maze frame past a bound of 1.5 ms goes out exact with the overdue flag, two quick frames behind it stay timely; three maze frames with a bound of 300 us, the third to go overdue abandoned with the overrun flag |
 | frame.small, frame.back_to_back | 8 x 2, 132 x 65 and 200 x 100; three frames with settings changed while the frame before is captured (R8) |
 | review.r1, r2, r3, r4, r6 | the review cases, with revisits, passes and overflows equal to the tile-level mode |
 | review.r5 | slow lines (400 blank clocks), a frame after a frame of other content in the same geometry |
@@ -130,56 +132,46 @@ and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 
 ## Results
 
-Run with `make -C tb/top test SOURCE=<git archive of ff2185f>` (every unit
-wired): 1051 checks passed, 11 failed, in 385 s including a 97 s build, with
-the two shards taking 221 s and 288 s. Three tests fail, each on one frame.
+### CI suite
 
-| Test | Failing frame | What the device did |
-|---|---|---|
-| reset.cam | the frame whose FV rises on the first PCLK edge after a clk_cam reset | It was never started: NEXT_FRAME stayed 1, FRAMES_STARTED 1, and no status packet came, so the host is not told. `cam_capture` holds its FV history at 1 through reset (so that a running frame is not seen to start), and the unit leaves reset a clock after the domain, so a rise within those clocks is lost. The frame after it is exact. |
-| reset.rx_marker | the first frame whose host marker starts in the first RXC cycle after a clk_rx reset | Flagged 0x20 (abandoned) although none of its marker was on the line at the reset. The scheduler handles the reset in a later task, by which time the new marker has reserved a context, and abandons that reservation. The frame after it is exact. |
-| frame.modes | the sixth frame (checker8, host marker, residue), started while three earlier frames still waited for their status | Flagged 0x08 (host marker incomplete). Its marker lines went on the line just before its start of frame, which the interface allows. With two earlier frames waiting (an earlier run) the same frame was exact. |
+Run with `make -C tb/top test SOURCE=<git archive of ec5f4db>` (the RTL of
+3a48a56): 1098 checks passed, none failed. Every test passes. The two
+shards took 188 s and 165 s on a bench built beforehand.
 
-The other 34 tests pass: every frame in all three marker modes and both
-output modes, partial edge tiles and 3 x 3 tiles, the review cases R1 to R6
-and R11 with their counts where they must match, the link stall, every
-error frame with the next frame exact, the clk_eng and clk_sys resets in
-mid-traffic, the drifting camera clock and the flash commands. The figures
-of each test (simulated time, clk_sys cycles, wall time) are in
-`build/tb_top/bench.0.log` and `bench.1.log` of that run.
+### Full suite
 
-Before every unit was wired, on 07519d7 with only the engine slots and the
-SDRAM controllers in `mr_core`, the three boot tests and the three harness
-tests passed (69 checks) and every other test failed as not runnable.
+`runs/full-2026-12-21.md` records `make full` on an export of 3a48a56. All
+three 2048 x 2048 frames are bit-exact. The rated dome frame and the rated
+host-marker band frame left their last result packet 42.0 ms and 41.7 ms
+after their last pixel, and moved 20.60 MB and 25.93 MB through memory
+against the plan's 20.5 MB and 29.3 MB. The host-seed frame is not rated
+and took 96.1 ms. `net.link` and `frame.cases` were not part of that record.
 
 ### Speed
 
-With the whole design, one process simulates 28,000 to 45,000 clk_sys
-cycles a second on this machine (ff2185f, 15 cores shared with other work),
-with 7.4 evaluations a clk_sys cycle. Most of the time is spent in the
+With the whole design, one process simulates 25,000 to 45,000 clk_sys
+cycles a second on this machine (15 cores shared with other work), at 7.4
+to 8.1 evaluations a clk_sys cycle. Most of the time is spent in the
 design's own evaluation, the engine slots included. A second Verilator
 thread made it slower, so the build uses none, and CI runs the tests in two
-processes instead. A 2048 x 2048 frame takes about 41 ms of capture at
-20 us lines plus processing and 36 ms of sending, 12 to 20 million clk_sys
-cycles, so a full-size run is projected at 5 to 12 minutes of wall-clock
-time per frame.
+processes instead. A rated 2048 x 2048 frame is about 83 ms of simulated
+time, 10.4 million clk_sys cycles, which took 5.5 to 7 minutes.
 
 ## Self-check
 
 `make selfcheck` plants each fault of `faults.tsv`: a line edited in a copy
 of the tree (RTL, primitives, models, reference model or the bench itself),
 an edited copy of `tests/cases`, or bad inputs given to the unchanged bench
-through `--corrupt`. Every check named in a row must fail. A row whose line
-is no longer found counts as missed.
+through `--corrupt`. Every check named in a row must pass in the unchanged
+bench and fail with the fault. A row whose line is no longer found, or
+whose run without the fault gives no closing count, counts as missed.
 
 The run of the present table is recorded below when it completes.
 
 ## Open points
 
-- The three failures above are in the design and are left in as listed
-  misses.
 - `status.rated` only runs on a frame that the tile-level mode rates but
-  revisits, which no CI case is, so it has not been seen to fail.
+  revisits, which no CI case is. It runs in `full.rated`.
 - The R6 fault of the review (queue test taking halo pixels) changes only
   the number of drain pops and the time, neither of which the status packet
   carries, so at this level R6 is covered by exactness and counts only.
