@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
 # Out-of-context place and route of one reconstruction engine, seeds side by side.
-# Usage: flow/ooc_engine.sh [seed ...]   (FREQ overrides the 100 MHz target)
+# Usage: flow/ooc_engine.sh [seed ...]   (FREQ overrides the 100 MHz target, OUT the output folder)
 set -u
 cd "$(dirname "$0")/.."
-out=build/engine/ooc
+out=${OUT:-build/engine/ooc}
 seeds=${*:-1 2 3}
 freq=${FREQ:-100}
 mkdir -p "$out"
 
-yosys -q -l "$out/synth.log" -s flow/ooc_engine.ys || exit 1
+yosys -q -l "$out/synth.log" -p "script flow/ooc_engine.ys;
+  tee -q -o $out/synth_stat.txt stat;
+  tee -q -o $out/synth_check.txt check -assert;
+  write_json $out/recon_engine.json" || exit 1
 
 for seed in $seeds; do
   rm -f "$out/pnr_$seed.log" "$out/report_$seed.json"

@@ -6,8 +6,3 @@ hierarchy -check -top recon_engine
 
 # mapping
 synth_ecp5 -nowidelut -top recon_engine
-
-# reports and netlist
-tee -q -o build/engine/ooc/synth_stat.txt stat
-tee -q -o build/engine/ooc/synth_check.txt check -assert
-write_json build/engine/ooc/recon_engine.json

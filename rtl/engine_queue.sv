@@ -18,8 +18,25 @@ module engine_queue (
 
   logic [7:0][4:0]  head, tail;
   logic [7:0][5:0]  count;
-  logic [7:0]       occupied, pop, accept;
+  logic [7:0]       occupied, several, pop, accept;
   logic [7:0][13:0] head_entry;
+
+  // Head and tail step through a 32-state shift sequence (a 5-bit maximal
+  // LFSR with the all-zero state spliced in), which needs no adder. Only the
+  // order of the storage addresses changes.
+  function automatic logic [4:0] pointer_step(input logic [4:0] pointer);
+    pointer_step = {pointer[3:0], pointer[4] ^ pointer[2] ^ (pointer[3:0] == 4'd0)};
+  endfunction
+
+  // count up or down by one in plain logic; a carry chain costs more here
+  function automatic logic [5:0] count_step(input logic [5:0] value, input logic down);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      count_step[bit_index] = value[bit_index] ^ carry;
+      carry = carry & (value[bit_index] ^ down);
+    end
+  endfunction
 
   // storage
   for (genvar sub = 0; sub < 8; sub++) begin : subqueues
@@ -59,11 +76,16 @@ module engine_queue (
 
   assign empty = occupied == 8'd0;
 
+  // more than one entry
+  always_comb
+    for (int sub = 0; sub < 8; sub++)
+      several[sub] = count[sub][5:1] != 5'd0;
+
   // empty in the next cycle with nothing popped in this one
   always_comb begin
     empty_next = pop == 8'd0;
     for (int sub = 0; sub < 8; sub++)
-      if (accept[sub] || count[sub] > 6'd1 || (count[sub] == 6'd1 && !pop[sub]))
+      if (accept[sub] || several[sub] || (count[sub] == 6'd1 && !pop[sub]))
         empty_next = 1'b0;
   end
   assign pop = pop_enable ? chosen : 8'd0;
@@ -86,11 +108,12 @@ module engine_queue (
     end else begin
       for (int sub = 0; sub < 8; sub++) begin
         if (pop[sub])
-          head[sub] <= head[sub] + 5'd1;
+          head[sub] <= pointer_step(head[sub]);
         if (accept[sub])
-          tail[sub] <= tail[sub] + 5'd1;
-        count[sub] <= count[sub] + 6'(accept[sub]) - 6'(pop[sub]);
-        occupied[sub] <= accept[sub] || count[sub] > 6'd1 || (count[sub] == 6'd1 && !pop[sub]);
+          tail[sub] <= pointer_step(tail[sub]);
+        if (accept[sub] != pop[sub])
+          count[sub] <= count_step(count[sub], pop[sub]);
+        occupied[sub] <= accept[sub] || several[sub] || (count[sub] == 6'd1 && !pop[sub]);
       end
       // after popping s the search starts at s + 1
       if (restart || pop[7])
