@@ -586,12 +586,14 @@ bool Bench::configure(const FrameCase& frame_case, bool capture) {
 
 // Marker lines go out as fast as the link takes them, one packet per line
 // up to 1024 pixels and two above, sequence numbers from 0 for the tag.
-void Bench::send_host_marker(FrameRun& run) {
+void Bench::send_host_marker(FrameRun& run, int first_line, int end_line) {
   const FrameCase& frame_case = *run.frame_case;
   const GrayImage& marker = frame_case.host_marker;
-  uint16_t sequence = 0;
-  int packet = 0;
-  for (int y = 0; y < marker.height; y++) {
+  if (end_line < 0 || end_line > marker.height) end_line = marker.height;
+  int per_line = (marker.width + 1023) / 1024;
+  uint16_t sequence = static_cast<uint16_t>(first_line * per_line);
+  int packet = first_line * per_line;
+  for (int y = first_line; y < end_line; y++) {
     for (int x = 0; x < marker.width; x += 1024) {
       int length = std::min(1024, marker.width - x);
       std::vector<uint8_t> body(marker.pixels.begin() + y * marker.width + x,
@@ -614,6 +616,14 @@ void Bench::send_host_marker(FrameRun& run) {
 }
 
 bool Bench::start_frame(FrameRun& run, bool configure_first) {
+  if (!queue_frame(run, configure_first)) return false;
+  if (!run_until([&] { return camera.sent.size() > run.camera_index; }, 2 * MS, "frame_start")) return false;
+  run.started = true;
+  claimed_frames.insert(run.number);
+  return true;
+}
+
+bool Bench::queue_frame(FrameRun& run, bool configure_first) {
   FrameCase& frame_case = *run.frame_case;
   if (!run.expected) run.expected = expect_of(&frame_case);
   if (configure_first && !configure(frame_case)) return false;
@@ -625,11 +635,9 @@ bool Bench::start_frame(FrameRun& run, bool configure_first) {
   expected_frame_number = static_cast<uint16_t>(next + 1);
 
   if (frame_case.marker_mode == MarkerMode::host && !run.marker_late) send_host_marker(run);
+  // the camera holds no other frame that has not started
   run.camera_index = camera.sent.size();
   camera.queue_frame(frame_case.mask, run.faults);
-  if (!run_until([&] { return camera.sent.size() > run.camera_index; }, 2 * MS, "frame_start")) return false;
-  run.started = true;
-  claimed_frames.insert(run.number);
   return true;
 }
 
@@ -655,6 +663,17 @@ uint64_t Bench::last_pixel_time(const FrameRun& run) const {
   if (!sent.end_time) return 0;
   uint64_t back = static_cast<uint64_t>((CameraTiming().frame_back + 1) * options.camera_period_ps);
   return sent.end_time > back ? sent.end_time - back : sent.end_time;
+}
+
+int Bench::context_of(uint16_t frame) const {
+  for (int c = 0; c < 4; c++)
+    if (((top->context_busy >> c) & 1) && static_cast<uint16_t>(top->context_frames >> (16 * c)) == frame) return c;
+  return -1;
+}
+
+int Bench::jobs_of(uint16_t frame) const {
+  int c = context_of(frame);
+  return c < 0 ? -1 : static_cast<int>((top->context_jobs >> (4 * c)) & 15);
 }
 
 bool Bench::finish_frames(std::vector<FrameRun>& runs, uint64_t limit_ps) {
@@ -806,6 +825,12 @@ void Bench::check_frame(FrameRun& run, const ResultFrame* result) {
     check("status.latency", w[11] <= measured_us + 2 && w[11] + 50 >= measured_us,
           "frame %u: status latency %u us, host saw the last packet %.1f us after the last pixel", run.number, w[11],
           measured_us);
+    if (run.latency_limit_ps) {
+      uint64_t limit = corrupt("latency_limit") ? run.latency_limit_ps / 4 : run.latency_limit_ps;
+      check("frame.latency", result->last_packet_time - last_pixel <= limit,
+            "frame %u (%s): last result packet %.1f us after the last pixel, limit %.1f us", run.number, name,
+            measured_us, limit / 1e6);
+    }
   }
 }
 

@@ -100,6 +100,7 @@ struct FrameRun {
   bool counts_exact = false;       // status counts must equal the tile-level mode
   bool overdue = false;            // must carry flag bit 6
   bool timely = false;             // must not carry flag bit 6
+  uint64_t latency_limit_ps = 0;   // last pixel to last result packet at the host
   uint16_t number = 0;
   size_t camera_index = 0;
   bool started = false;
@@ -204,8 +205,9 @@ public:
   std::map<std::string, std::shared_ptr<Expected>> expected_cache;
 
   bool configure(const FrameCase& frame_case, bool capture = true);
-  void send_host_marker(FrameRun& run);
+  void send_host_marker(FrameRun& run, int first_line = 0, int end_line = -1);
   bool start_frame(FrameRun& run, bool configure_first = true);
+  bool queue_frame(FrameRun& run, bool configure_first = true);   // start_frame without waiting for FV
   bool finish_frames(std::vector<FrameRun>& runs, uint64_t limit_ps);
   // Frames started while this many earlier ones still wait for their status.
   // Three leaves a fourth context for the camera; more lets small frames run
@@ -219,6 +221,9 @@ public:
   std::map<uint16_t, ResultFrame> received;
   std::set<uint16_t> claimed_frames;
   uint64_t last_pixel_time(const FrameRun& run) const;
+  // the scheduler context holding a frame, and its jobs not yet retired (-1 for none)
+  int context_of(uint16_t frame) const;
+  int jobs_of(uint16_t frame) const;
   void collect_frames();
 
   // bookkeeping at the end of a test

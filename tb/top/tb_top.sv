@@ -55,7 +55,10 @@ module tb_top (
   output logic        rst_eng,
   output logic        rst_cam,
   output logic        rst_rx,
-  output logic [3:0]  soft_reset
+  output logic [3:0]  soft_reset,
+  output logic [3:0]  context_busy,
+  output logic [15:0] context_jobs,
+  output logic [63:0] context_frames
 );
 
   mr_top dut (
@@ -111,5 +114,12 @@ module tb_top (
   assign rst_cam    = dut.rst_cam;
   assign rst_rx     = dut.rst_rx;
   assign soft_reset = dut.soft_reset;
+
+  // scheduler contexts: held, jobs issued and not retired, frame number
+  assign context_busy = dut.core.context_busy;
+  assign context_jobs = dut.core.scheduler.busy_count;
+  for (genvar c = 0; c < 4; c++) begin : frame_tap
+    assign context_frames[16*c +: 16] = dut.core.context_frame[c];
+  end
 
 endmodule

@@ -948,36 +948,499 @@ void clock_drift(Bench& bench) {
               "camera period only from %.0f to %.0f ps", shortest, longest);
 }
 
-// Overdue frames (the second review of the plan): a slow frame goes overdue
-// and is still sent, the frames behind it stay timely, and a frame that goes
-// overdue while two others are overdue is abandoned with the overrun flag.
-void frame_overdue(Bench& bench) {
-  if (!boot_network(bench)) return;
-  FrameCase* slow = bench.load_case("maze_border_260x130_s13");
-  FrameCase* quick = bench.load_case("r2_no_rise_256x128");
-  if (!slow || !quick) return;
-  uint32_t bound = bench.corrupt("no_overdue") ? 80000 : bench.corrupt("overdue_early") ? 1 : 1500;
-  uint32_t status = 1;
-  if (!bench.write_registers({{reg::OVERDUE_BOUND, bound}}, &status) || status) return;
-  std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, quick), plain(bench, quick)};
-  runs[0].overdue = true;
-  runs[1].timely = runs[2].timely = true;
-  bench.run_frames(runs, 60 * MS);
+// Cases of the second review of the plan (S1, S3, S4), scaled down. The
+// camera sends a small frame in about 300 us, the rated frames here settle
+// in 1.2 to 1.8 ms and the maze frame in about 9 ms. OVERDUE_BOUND is scaled
+// to 2.5 ms, so a rated frame takes half to three quarters of it (42 of
+// 80 ms at full size), and the frame period keeps its ratio of 50 to 80 ms.
 
-  // three slow frames at once, with a short bound: the third to go overdue is abandoned
-  if (!bench.write_registers({{reg::OVERDUE_BOUND, 300}}, &status) || status) return;
-  std::vector<FrameRun> slow_runs = {plain(bench, slow), plain(bench, slow), plain(bench, slow)};
-  for (FrameRun& run : slow_runs) run.overdue = true;
-  slow_runs[2].overdue = false;
-  slow_runs[2].flags_required = flag::OVERRUN;
-  slow_runs[2].flags_allowed = flag::OVERDUE;
-  bench.in_flight = 0;
-  bench.run_frames(slow_runs, 80 * MS);
-  bench.in_flight = 3;
-  if (!bench.write_registers({{reg::OVERDUE_BOUND, 80000}}, &status) || status) return;
-  std::vector<FrameRun> after = {plain(bench, quick)};
-  after[0].timely = true;
-  bench.run_frames(after, frame_limit(after));
+constexpr uint32_t SLOW_BOUND_US = 2500;
+constexpr uint64_t FRAME_PERIOD = SLOW_BOUND_US * US * 50 / 80;
+
+// Wire time of a result packet at 1000 Mb/s: preamble 8, Ethernet 14, IPv4
+// 20, UDP 8, our header 16, the pixels, FCS 4 and gap 12, 8 ns a byte.
+uint64_t packet_ps(int pixels) { return static_cast<uint64_t>(82 + pixels) * 8 * NS; }
+
+uint64_t send_ps(const FrameCase& frame_case) {
+  const GrayImage& mask = frame_case.mask;
+  uint64_t total = packet_ps(48);
+  for (int x = 0; x < mask.width; x += 1024)
+    total += static_cast<uint64_t>(mask.height) * packet_ps(std::min(1024, mask.width - x));
+  return total;
+}
+
+// The 120 ms limit scaled: the bound, the frame's own sending, and the
+// 3.8 ms left for its status and a packet of another frame, in proportion
+// to the bound.
+uint64_t latency_limit(uint32_t bound_us, const FrameCase& frame_case) {
+  return bound_us * US + send_ps(frame_case) + bound_us * US * 38 / 800;
+}
+
+// Packets of another frame that can go out after a frame is handed to the
+// result formatter and before its own first packet: those already read into
+// the formatter's ring of 480 words, one on the wire and a part-read one,
+// and 10 us for the hand-off and the first read.
+uint64_t readahead_ps(const FrameCase& other) {
+  int pixels = std::min(1024, other.mask.width);
+  int words = (pixels + 3) / 4;
+  return static_cast<uint64_t>(480 / words + 2) * packet_ps(pixels) + 10 * US;
+}
+
+// A case cut from or padded out of a manifest case, at its top left corner with zeros elsewhere
+FrameCase* resized(Bench& bench, const std::string& name, int width, int height) {
+  FrameCase* base = bench.load_case(name);
+  if (!base) return nullptr;
+  auto cut = [&](const GrayImage& image) {
+    GrayImage out;
+    out.width = width;
+    out.height = height;
+    out.pixels.assign(static_cast<size_t>(width) * static_cast<size_t>(height), 0);
+    for (int y = 0; y < std::min(height, image.height); y++)
+      for (int x = 0; x < std::min(width, image.width); x++)
+        out.pixels[static_cast<size_t>(y) * width + x] = image.at(x, y);
+    return out;
+  };
+  GrayImage marker = cut(base->host_marker);
+  std::string sized = name + "_at_" + std::to_string(width) + "x" + std::to_string(height);
+  return bench.make_case(sized, cut(base->mask), base->marker_mode, base->offset, base->residue,
+                         base->marker_mode == MarkerMode::host ? &marker : nullptr);
+}
+
+bool set_bound(Bench& bench, uint32_t bound_us) {
+  uint32_t status = 1;
+  return bench.check("host.configure", bench.write_registers({{reg::OVERDUE_BOUND, bound_us}}, &status) && status == 0,
+                     "OVERDUE_BOUND write: status %u", status);
+}
+
+// STATUS bits 7:4 and 11:8: contexts held and contexts overdue
+bool read_contexts(Bench& bench, int& busy, int& overdue) {
+  uint32_t status = 0;
+  if (!bench.read_register(reg::STATUS, status)) return false;
+  busy = __builtin_popcount((status >> 4) & 15);
+  overdue = __builtin_popcount((status >> 8) & 15);
+  return true;
+}
+
+// Starts frame k of runs at start + k x period, as a camera at a fixed rate,
+// and calls after(k) once it has started
+void start_paced(Bench& bench, std::vector<FrameRun>& runs, size_t first, size_t end, uint64_t period,
+                 const std::function<void(size_t)>& after = nullptr) {
+  uint64_t start = bench.now;
+  for (size_t k = first; k < end && !bench.aborted; k++) {
+    uint64_t at = start + (k - first) * period;
+    if (bench.now < at) bench.run_for(at - bench.now);
+    if (!bench.start_frame(runs[k])) return;
+    bench.note("frame %u (%s) started at %.1f us", runs[k].number, runs[k].frame_case->name.c_str(),
+               bench.camera.sent[runs[k].camera_index].start_time / 1e6);
+    if (after) after(k);
+  }
+}
+
+// a slow frame took at least three bounds from its last pixel to convergence
+void check_slow(Bench& bench, const FrameRun& run, uint32_t bound_us) {
+  auto found = bench.received.find(run.number);
+  if (found == bench.received.end()) return;
+  bench.check("slow.processing", found->second.status[10] >= 3 * bound_us,
+              "frame %u (%s) converged %u us after its last pixel, a bound of %u us", run.number,
+              run.frame_case->name.c_str(), found->second.status[10], bound_us);
+}
+
+FrameRun quick(Bench& bench, FrameCase* frame_case, uint32_t bound_us) {
+  FrameRun run = plain(bench, frame_case);
+  run.timely = true;
+  if (frame_case) run.latency_limit_ps = latency_limit(bound_us, *frame_case);
+  return run;
+}
+
+uint32_t s1_bound(Bench& bench) {
+  return bench.corrupt("no_overdue") ? 80000 : bench.corrupt("overdue_early") ? 1 : SLOW_BOUND_US;
+}
+
+// S1: a maze frame far past the bound, then three rated frames at the frame
+// period. With two contexts the third frame found none and was dropped.
+void review_s1_maze(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_border_260x130_s13");
+  FrameCase* first = bench.load_case("host_clamp_200x100_s11");
+  FrameCase* second = bench.load_case("r2_no_rise_256x128");
+  FrameCase* third = bench.load_case("flat_200x100");
+  if (!maze || !first || !second || !third) return;
+  uint32_t bound = s1_bound(bench);
+  if (!set_bound(bench, bound)) return;
+  std::vector<FrameRun> runs = {plain(bench, maze), quick(bench, first, bound), quick(bench, second, bound),
+                                quick(bench, third, bound)};
+  runs[0].overdue = true;
+  start_paced(bench, runs, 0, runs.size(), FRAME_PERIOD, [&](size_t k) {
+    int busy = 0, overdue = 0;
+    if (k == 2 && read_contexts(bench, busy, overdue))
+      bench.check("contexts.busy", busy >= 3, "%d contexts held once the third frame started", busy);
+  });
+  bench.finish_frames(runs, 30 * MS);
+  check_slow(bench, runs[0], bound);
+}
+
+// S1: three maze frames overlapping. The third to go overdue is abandoned
+// with the overrun flag, and rated frames after it find timely contexts.
+void review_s1_overrun(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_border_260x130_s13");
+  FrameCase* first = bench.load_case("r2_no_rise_256x128");
+  FrameCase* second = bench.load_case("flat_200x100");
+  if (!maze || !first || !second) return;
+  uint32_t bound = SLOW_BOUND_US;
+  if (!set_bound(bench, bound)) return;
+  std::vector<FrameRun> runs = {plain(bench, maze), plain(bench, maze), plain(bench, maze),
+                                quick(bench, first, bound), quick(bench, second, bound)};
+  runs[0].overdue = runs[1].overdue = true;
+  runs[2].flags_required = flag::OVERRUN;
+  runs[2].flags_allowed = flag::OVERDUE;
+  start_paced(bench, runs, 0, 3, FRAME_PERIOD);
+  if (!bench.run_until([&] { bench.collect_frames(); return bench.received.count(runs[2].number) != 0; }, 10 * MS,
+                       "overrun"))
+    return;
+  int busy = 0, overdue = 0;
+  if (read_contexts(bench, busy, overdue))
+    bench.check("contexts.overdue", overdue == 2, "%d contexts overdue once the third maze frame was abandoned",
+                overdue);
+  start_paced(bench, runs, 3, runs.size(), FRAME_PERIOD);
+  bench.finish_frames(runs, 30 * MS);
+  check_slow(bench, runs[0], bound);
+  check_slow(bench, runs[1], bound);
+}
+
+// S1: two maze frames in a row, then rated frames at the frame period
+void review_s1_two_mazes(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_border_260x130_s13");
+  FrameCase* first = bench.load_case("r2_no_rise_256x128");
+  FrameCase* second = bench.load_case("flat_200x100");
+  FrameCase* third = bench.load_case("host_clamp_200x100_s11");
+  if (!maze || !first || !second || !third) return;
+  uint32_t bound = SLOW_BOUND_US;
+  if (!set_bound(bench, bound)) return;
+  std::vector<FrameRun> runs = {plain(bench, maze), plain(bench, maze), quick(bench, first, bound),
+                                quick(bench, second, bound), quick(bench, third, bound)};
+  runs[0].overdue = runs[1].overdue = true;
+  start_paced(bench, runs, 0, runs.size(), FRAME_PERIOD, [&](size_t k) {
+    int busy = 0, overdue = 0;
+    if (k == 3 && read_contexts(bench, busy, overdue))
+      bench.check("contexts.busy", busy == 4, "%d contexts held once the second rated frame started", busy);
+  });
+  bench.finish_frames(runs, 30 * MS);
+  check_slow(bench, runs[0], bound);
+  check_slow(bench, runs[1], bound);
+}
+
+// Three host-marker frames whose marker never comes hold three contexts
+// until MARKER_TIMEOUT, so the frame behind a reset finds no other context.
+std::vector<FrameRun> hold_contexts(Bench& bench, uint32_t timeout_us) {
+  std::vector<FrameRun> holders;
+  FrameCase* frame_case = bench.load_case("host_clamp_200x100_s11");
+  uint32_t status = 1;
+  if (!frame_case || !bench.write_registers({{reg::MARKER_TIMEOUT, timeout_us}}, &status) || status) return holders;
+  if (bench.corrupt("no_holders")) return holders;
+  for (int i = 0; i < 3; i++) {
+    holders.push_back(plain(bench, frame_case));
+    holders.back().marker_late = true;
+    holders.back().flags_required = flag::MARKER;
+  }
+  for (FrameRun& run : holders)
+    if (!bench.start_frame(run)) break;
+  return holders;
+}
+
+// After the reset: the frame queued behind it is exact or dropped, and once
+// the abandoned frame's context is free, a frame started at once takes it
+// and is exact.
+void after_reset(Bench& bench, std::vector<FrameRun>& runs, FrameRun& next, int context, FrameCase* frame_case) {
+  if (!bench.check("reset.same_context", context >= 0, "the abandoned frame held no context at the reset")) return;
+  if (!bench.run_until([&] { return bench.camera.sent.size() > next.camera_index; }, 1 * MS, "frame_start")) return;
+  next.started = true;
+  bench.claimed_frames.insert(next.number);
+  bench.run_for(20 * US);
+  int next_context = bench.context_of(next.number);
+  bench.note("frame %u behind the reset %s", next.number,
+             next_context < 0 ? "found no context" : ("took context " + std::to_string(next_context)).c_str());
+
+  FrameRun reuse = plain(bench, frame_case);
+  if (next_context != context) {
+    if (!bench.run_until([&] { return !((bench.top->context_busy >> context) & 1); }, 3 * MS, "context_free")) return;
+    if (!bench.start_frame(reuse)) return;
+    bench.run_for(20 * US);
+    next_context = bench.context_of(reuse.number);
+  }
+  bench.check("reset.same_context", next_context == context,
+              "the next frame in a context took context %d, the abandoned frame had %d", next_context, context);
+  runs.push_back(next);
+  if (reuse.started) runs.push_back(reuse);
+  bench.finish_frames(runs, 12 * MS);
+}
+
+// S3: a clk_cam reset while the engines work on tiles of the frame being
+// captured (a maze frame past its first tile row), then frames that need
+// that context at once
+void review_s3_cam(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_border_260x130_s13");
+  FrameCase* next_case = bench.load_case("noise_200x100_s1");
+  if (!maze || !next_case) return;
+  std::vector<FrameRun> runs = hold_contexts(bench, 4000);
+  FrameRun abandoned = plain(bench, maze);
+  abandoned.flags_required = flag::ABANDONED;
+  abandoned.flags_allowed = flag::SHORT | flag::LINE_LENGTH;
+  if (!bench.start_frame(abandoned)) return;
+
+  // the next frame's FV rises as soon as the camera has sent the rest of this one
+  FrameRun next = plain(bench, next_case);
+  next.may_be_dropped = true;
+  if (!bench.queue_frame(next)) return;
+
+  // line 110 of 130: tile row 0 is in the engines, the rest is not captured
+  double line_ps = (maze->mask.width / 2 + 16) * bench.options.camera_period_ps;
+  uint64_t fv = bench.camera.sent[abandoned.camera_index].start_time;
+  uint64_t at = fv + static_cast<uint64_t>((bench.corrupt("reset_early") ? 8 : 110) * line_ps);
+  if (bench.now < at) bench.run_for(at - bench.now);
+  if (!soft_reset(bench, 2)) return;
+  int context = bench.context_of(abandoned.number);
+  int jobs = bench.jobs_of(abandoned.number);
+  bench.check("reset.jobs", jobs > 0 && bench.camera.sent[abandoned.camera_index].end_time == 0,
+              "clk_cam reset with %d jobs of frame %u in flight", jobs, abandoned.number);
+  bench.note("clk_cam reset with %d jobs of frame %u (context %d) in flight", jobs, abandoned.number, context);
+  runs.push_back(abandoned);
+  after_reset(bench, runs, next, context, next_case);
+}
+
+// S3: a clk_rx reset while the engines work on the first tile row of a
+// host-marker maze frame whose marker is still arriving
+void review_s3_rx(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_384x192_s12");
+  FrameCase* next_case = bench.load_case("noise_200x100_s1");
+  if (!maze || !next_case) return;
+  std::vector<FrameRun> runs = hold_contexts(bench, 4000);
+  FrameRun abandoned = plain(bench, maze);
+  abandoned.flags_required = flag::ABANDONED;
+  abandoned.flags_allowed = flag::MARKER;
+  abandoned.marker_late = true;
+  if (!bench.start_frame(abandoned)) return;
+  bench.send_host_marker(abandoned, 0, 100);
+  if (!bench.run_until([&] { return bench.last_pixel_time(abandoned) != 0; }, 2 * MS, "frame_end")) return;
+  if (!bench.corrupt("reset_early") &&
+      !bench.run_until([&] { return bench.jobs_of(abandoned.number) > 0; }, 2 * MS, "reset_jobs"))
+    return;
+
+  // the next frame starts in the first PCLK cycles after the release
+  FrameRun next = plain(bench, next_case);
+  next.may_be_dropped = true;
+  if (!bench.configure(*next_case)) return;
+  uint32_t number = 0;
+  if (!bench.read_register(reg::NEXT_FRAME, number)) return;
+  next.number = static_cast<uint16_t>(number);
+  next.expected = bench.expect_of(next_case);
+  bench.expected_frame_number = static_cast<uint16_t>(number + 1);
+  bench.on_reset_release = [&](int domain) {
+    if (domain != 3 || next.camera_index) return;
+    next.camera_index = bench.camera.sent.size();
+    bench.camera.queue_frame(next_case->mask);
+  };
+  if (!soft_reset(bench, 3)) return;
+  int context = bench.context_of(abandoned.number);
+  int jobs = bench.jobs_of(abandoned.number);
+  bench.check("reset.jobs", jobs > 0, "clk_rx reset with %d jobs of frame %u in flight", jobs, abandoned.number);
+  bench.note("clk_rx reset with %d jobs of frame %u (context %d) in flight", jobs, abandoned.number, context);
+  if (!bench.run_until([&] { return next.camera_index != 0; }, 100 * US, "reset_release")) return;
+  bench.on_reset_release = nullptr;
+  runs.push_back(abandoned);
+  after_reset(bench, runs, next, context, next_case);
+}
+
+// S3: a clk_sys reset while the engines work on a maze frame, which resets
+// clk_eng with it, then a frame at once, in the same context
+void review_s3_sys(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* maze = bench.load_case("maze_border_260x130_s13");
+  FrameCase* next_case = bench.load_case("noise_200x100_s1");
+  if (!maze || !next_case) return;
+  std::vector<FrameRun> runs = {plain(bench, maze)};
+  runs[0].no_status = true;
+  if (!bench.start_frame(runs[0])) return;
+  if (!bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 2 * MS, "frame_end")) return;
+  bench.run_for(bench.corrupt("reset_early") ? 2 * MS : 200 * US);
+  int context = bench.context_of(runs[0].number);
+  int jobs = bench.jobs_of(runs[0].number);
+  uint64_t engine_resets = bench.reset_rises[1];
+  bench.phy.set_keep_link(true);
+  bench.phy.allow_cut(bench.now, bench.now + 100 * US);
+  if (!soft_reset(bench, 0, false)) return;
+  bench.check("reset.jobs", jobs > 0, "clk_sys reset with %d jobs of frame %u in flight", jobs, runs[0].number);
+  bench.note("clk_sys reset with %d jobs of frame %u (context %d) in flight", jobs, runs[0].number, context);
+  bench.run_for(2 * US);
+  bench.check("reset.eng_with_sys", bench.reset_rises[1] > engine_resets, "clk_eng not reset with clk_sys");
+  bench.run_for(50 * US);
+  bench.finish_frames(runs, 1);
+  bench.phy.open_frames.erase(runs[0].number);
+  if (!bench.wait_sdram_ready()) return;
+
+  // back from zero, and a frame at once
+  bench.expected_frame_number = 0;
+  check_counters(bench, 0, 0, 0, 0);
+  std::vector<FrameRun> after = {plain(bench, next_case)};
+  if (!bench.start_frame(after[0])) return;
+  bench.run_for(20 * US);
+  int next_context = bench.context_of(after[0].number);
+  bench.check("reset.same_context", next_context == context,
+              "the frame after the reset took context %d, the maze frame had %d", next_context, context);
+  bench.finish_frames(after, frame_limit(after));
+  check_counters(bench, 1, 1, 0, 0);
+}
+
+// Result packets of the named frames in the order they went on the wire
+struct WirePacket {
+  uint64_t time;
+  uint16_t frame;
+};
+
+std::vector<WirePacket> wire_packets(Bench& bench, const std::vector<uint16_t>& frames) {
+  std::vector<WirePacket> packets;
+  for (uint16_t number : frames) {
+    auto found = bench.received.find(number);
+    if (found == bench.received.end()) continue;
+    for (const auto& entry : found->second.packets) packets.push_back({entry.second.start_time, number});
+  }
+  std::sort(packets.begin(), packets.end(), [](const WirePacket& a, const WirePacket& b) { return a.time < b.time; });
+  return packets;
+}
+
+std::string wire_runs(const std::vector<WirePacket>& packets) {
+  std::string text;
+  for (size_t i = 0; i < packets.size();) {
+    size_t j = i;
+    while (j < packets.size() && packets[j].frame == packets[i].frame) j++;
+    text += (text.empty() ? "" : ", ") + std::to_string(j - i) + " of frame " + std::to_string(packets[i].frame);
+    i = j;
+  }
+  return text;
+}
+
+// A frame handed to the result formatter while others are sending goes
+// ahead of them. ready names the frame that must go first, others the
+// frames it may only follow by the formatter's read-ahead.
+void check_ahead(Bench& bench, const FrameRun& ready, const std::vector<const FrameRun*>& others) {
+  auto found = bench.received.find(ready.number);
+  if (found == bench.received.end() || found->second.packets.empty()) return;
+  const ResultFrame& result = found->second;
+  uint64_t converged = bench.last_pixel_time(ready) + result.status[10] * US;
+  uint64_t first = UINT64_MAX, last = 0;
+  for (const auto& entry : result.packets) {
+    first = std::min(first, entry.second.start_time);
+    last = std::max(last, entry.second.start_time);
+  }
+  std::vector<uint16_t> numbers = {ready.number};
+  uint64_t allowance = 0;
+  for (const FrameRun* other : others) {
+    numbers.push_back(other->number);
+    allowance = std::max(allowance, readahead_ps(*other->frame_case));
+  }
+  std::vector<WirePacket> packets = wire_packets(bench, numbers);
+  int after = 0, between = 0;
+  for (const WirePacket& packet : packets) {
+    if (packet.frame == ready.number) continue;
+    if (packet.time > converged + allowance) after++;
+    if (packet.time > first && packet.time < last) between++;
+  }
+  bench.note("on the wire: %s; frame %u converged at %.1f us, first packet %.1f us, last %.1f us",
+             wire_runs(packets).c_str(), ready.number, converged / 1e6, first / 1e6, last / 1e6);
+  bench.check("result.overlap", after > 0, "frame %u converged at %.1f us, when no other frame had packets left",
+              ready.number, converged / 1e6);
+  bench.check("result.order", between == 0, "%d packets of other frames went out among those of frame %u", between,
+              ready.number);
+  bench.check("result.first_packet", first <= converged + allowance,
+              "frame %u sent its first packet %.1f us after converging, %.1f us allowed", ready.number,
+              (static_cast<double>(first) - converged) / 1e6, allowance / 1e6);
+  uint64_t limit = send_ps(*ready.frame_case) + allowance;
+  bench.check("result.latency", last <= converged + limit,
+              "frame %u sent its last packet %.1f us after converging, %.1f us allowed", ready.number,
+              (static_cast<double>(last) - converged) / 1e6, limit / 1e6);
+}
+
+// S4: a slow frame, overdue by then, has begun to send when a rated frame
+// converges. The rated frame's packets go ahead of the rest.
+void review_s4_slow(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* slow = resized(bench, "maze_border_260x130_s13", 1024, 130);
+  FrameCase* rated = resized(bench, "noise_200x100_s1", 128, 64);
+  if (!slow || !rated || !set_bound(bench, SLOW_BOUND_US)) return;
+  std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, rated)};
+  runs[0].overdue = true;
+  runs[1].timely = true;
+  if (!bench.start_frame(runs[0])) return;
+  if (!bench.run_until([&] { return bench.phy.open_frames.count(runs[0].number) != 0; }, 30 * MS, "first_result"))
+    return;
+  if (bench.corrupt("late_rated"))
+    bench.run_until([&] { bench.collect_frames(); return bench.received.count(runs[0].number) != 0; }, 5 * MS,
+                    "frame_status");
+  if (!bench.start_frame(runs[1])) return;
+  bench.finish_frames(runs, 10 * MS);
+  check_slow(bench, runs[0], SLOW_BOUND_US);
+  check_ahead(bench, runs[1], {&runs[0]});
+}
+
+// S4: two timely frames in the formatter together. The newer one has begun
+// to send when the older one, with the earlier deadline, converges.
+void review_s4_deadline(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* older = resized(bench, "host_clamp_200x100_s11", 128, 100);
+  FrameCase* newer = resized(bench, "r2_no_rise_256x128", 1024, 128);
+  if (!older || !newer || !set_bound(bench, 10000)) return;
+  std::vector<FrameRun> runs = {plain(bench, older), plain(bench, newer)};
+  runs[0].timely = runs[1].timely = true;
+  // The older frame's second tile row waits for the rest of its marker.
+  runs[0].marker_late = true;
+  if (!bench.start_frame(runs[0])) return;
+  bench.send_host_marker(runs[0], 0, 65);
+  if (!bench.start_frame(runs[1])) return;
+  if (!bench.run_until([&] { return bench.phy.open_frames.count(runs[1].number) != 0; }, 10 * MS, "first_result"))
+    return;
+  bench.send_host_marker(runs[0], 65);
+  bench.finish_frames(runs, 10 * MS);
+  check_ahead(bench, runs[0], {&runs[1]});
+}
+
+// S4: two overdue frames in the formatter when a rated frame converges
+void review_s4_two_slow(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* slow = resized(bench, "host_clamp_200x100_s11", 1024, 128);
+  FrameCase* rated = resized(bench, "noise_200x100_s1", 128, 64);
+  if (!slow || !rated || !set_bound(bench, SLOW_BOUND_US)) return;
+  std::vector<FrameRun> runs = {plain(bench, slow), plain(bench, slow), plain(bench, rated)};
+  runs[0].overdue = runs[1].overdue = true;
+  runs[0].marker_late = runs[1].marker_late = true;
+  runs[2].timely = true;
+  if (!bench.start_frame(runs[0]) || !bench.start_frame(runs[1])) return;
+  if (!bench.run_until([&] { return bench.last_pixel_time(runs[1]) != 0; }, 3 * MS, "frame_end")) return;
+  bench.run_for((SLOW_BOUND_US + 100) * US);
+
+  if (bench.corrupt("early_rated") && !bench.start_frame(runs[2])) return;
+
+  // Both markers line by line, so the two frames converge together.
+  for (int line = 0; line < slow->mask.height; line++) {
+    bench.send_host_marker(runs[0], line, line + 1);
+    bench.send_host_marker(runs[1], line, line + 1);
+  }
+  if (!bench.run_until([&] { return bench.phy.open_frames.count(runs[0].number) != 0; }, 10 * MS, "first_result"))
+    return;
+  if (!runs[2].started && !bench.start_frame(runs[2])) return;
+  bench.finish_frames(runs, 10 * MS);
+  auto status = [&](const FrameRun& run) {
+    auto found = bench.received.find(run.number);
+    return found == bench.received.end() ? 0u : found->second.status[10];
+  };
+  uint64_t second_ready = bench.last_pixel_time(runs[1]) + status(runs[1]) * US;
+  uint64_t rated_ready = bench.last_pixel_time(runs[2]) + status(runs[2]) * US;
+  bench.check("result.both_ready", second_ready < rated_ready,
+              "the second overdue frame converged at %.1f us, the rated frame at %.1f us", second_ready / 1e6,
+              rated_ready / 1e6);
+  check_ahead(bench, runs[2], {&runs[0], &runs[1]});
 }
 
 // flash
@@ -1141,7 +1604,6 @@ std::vector<Test> catalogue() {
   add("frame.small", "ci", FRAME_PATH, frame_small);
   add("frame.cases", "full", HOST_PATH, frame_cases);
   add("frame.back_to_back", "ci", FRAME_PATH, frame_back_to_back);
-  add("frame.overdue", "ci", FRAME_PATH, frame_overdue);
   add("review.r1", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r1_bright_above_dark_200x100"); });
   add("review.r2", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r2_no_rise_256x128"); });
   add("review.r3", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r3_dome_per_tile_512x256"); });
@@ -1150,6 +1612,15 @@ std::vector<Test> catalogue() {
   add("review.r6", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r6_border_flat_384x192"); });
   add("review.r11", "ci", HOST_PATH, review_r11);
   add("stall.link", "ci", FRAME_PATH, stall_link);
+  add("review.s1_maze", "ci", HOST_PATH, review_s1_maze);
+  add("review.s1_overrun", "ci", FRAME_PATH, review_s1_overrun);
+  add("review.s1_two_mazes", "ci", FRAME_PATH, review_s1_two_mazes);
+  add("review.s3_cam", "ci", HOST_PATH, review_s3_cam);
+  add("review.s3_rx", "ci", HOST_PATH, review_s3_rx);
+  add("review.s3_sys", "ci", FRAME_PATH, review_s3_sys);
+  add("review.s4_slow", "ci", FRAME_PATH, review_s4_slow);
+  add("review.s4_deadline", "ci", HOST_PATH, review_s4_deadline);
+  add("review.s4_two_slow", "ci", HOST_PATH, review_s4_two_slow);
 
   FrameFaults short_frame;
   short_frame.lines = 60;
