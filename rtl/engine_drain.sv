@@ -3,9 +3,10 @@
 // forwards the write sets of the three previous pops into the window, then
 // raises every interior neighbour q with J(q) < J(p) and J(q) < I(q) to
 // min(J(p), I(q)). D4 writes the raised neighbours and pushes each one into the
-// sub-queue of its direction. We work in bank order throughout: bank
-// (x mod 3, y mod 3) holds exactly one window pixel, so a write set and a
-// window meet only in the same bank, at the same word address.
+// sub-queue of its direction. The passes and the ring test send their pixels
+// through D1 to D3 as well and take the window from here. We work in bank order
+// throughout: bank (x mod 3, y mod 3) holds exactly one window pixel, so a write
+// set and a window meet only in the same bank, at the same word address.
 module engine_drain (
   input  logic             clk,
   input  logic             rst,
@@ -13,6 +14,11 @@ module engine_drain (
   input  logic [13:0]      pop_location,
   output logic [8:0][9:0]  read_address,
   input  logic [8:0][17:0] read_data,
+  output logic [8:0]       center,
+  output logic [7:0]       center_j,
+  output logic             center_raised,
+  output logic [8:0]       below,
+  output logic [7:0]       direction_reach,
   output logic [8:0][9:0]  write_address,
   output logic [8:0][8:0]  write_low,
   output logic [8:0]       write_enable,
@@ -27,11 +33,6 @@ module engine_drain (
   // a row phase wrap.
   function automatic logic [1:0] phase_add(input logic [1:0] phase, input int delta);
     phase_add = 2'((int'(phase) + delta + 3) % 3);
-  endfunction
-
-  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
-    for (int bank = 0; bank < 9; bank++)
-      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
   endfunction
 
   function automatic logic [9:0] word_offset(input logic [1:0] row_phase, input logic [1:0] column_phase,
@@ -99,7 +100,7 @@ module engine_drain (
   logic [9:0]  d2_p_address;
   logic [1:0]  d2_row_phase, d2_column_phase;
   logic        first_column, last_column, first_row, last_row;
-  logic [8:0]  center, testable;
+  logic [8:0]  d2_center, testable;
 
   assign {d2_p_address, d2_row_phase, d2_column_phase} = d2_location;
   assign first_column = d2_column_phase == 2'd1 && row_start(d2_p_address);
@@ -117,8 +118,8 @@ module engine_drain (
       left = x == phase_add(d2_column_phase, -1);
       down = y == phase_add(d2_row_phase, 1);
       up = y == phase_add(d2_row_phase, -1);
-      center[bank] = !left && !right && !up && !down;
-      testable[bank] = !center[bank] && !(left && first_column) && !(right && last_column) &&
+      d2_center[bank] = !left && !right && !up && !down;
+      testable[bank] = !d2_center[bank] && !(left && first_column) && !(right && last_column) &&
                        !(up && first_row) && !(down && last_row);
     end
 
@@ -126,8 +127,9 @@ module engine_drain (
   logic             d2_valid, d3_valid, d4_valid;
   logic [13:0]      d3_location;
   logic [8:0][9:0]  d2_address, d3_address, d4_address, w1_address;
-  logic [8:0]       d3_center, d3_testable;
-  logic [8:0]       d4_raise, w1_raise;
+  logic [8:0]       d3_testable;
+  logic [8:0]       d4_raise, d4_reach, w1_raise;
+  logic [1:0]       d4_row_phase, d4_column_phase;
   logic [8:0][7:0]  d4_j, d4_i, w1_j, w1_i;
 
   // D2: match the window against the two older write sets (the one in D4 now and
@@ -150,13 +152,14 @@ module engine_drain (
     end
   end
 
-  // D3: forward, then test
+  // D3: forward, then test. Outside a drain nothing is in flight, so the window
+  // is the read data, and reach keeps the test for the halo as well.
   logic [8:0][7:0] word_j, word_i, new_j;
-  logic [8:0]      raise;
-  logic [7:0]      center_j;
+  logic [8:0]      raise, reach;
 
   always_comb begin
     center_j = '0;
+    center_raised = 1'b0;
     for (int bank = 0; bank < 9; bank++) begin
       if (match_newest[bank] && d4_raise[bank])
         word_j[bank] = d4_j[bank];
@@ -165,24 +168,40 @@ module engine_drain (
       else
         word_j[bank] = read_data[bank][7:0];
       word_i[bank] = sampled_write[bank] ? early_i[bank] : read_data[bank][16:9];
-      center_j = center_j | (d3_center[bank] ? word_j[bank] : 8'd0);
+      center_j = center_j | (center[bank] ? word_j[bank] : 8'd0);
+      center_raised = center_raised | (center[bank] && read_data[bank][8]);
+      below[bank] = word_j[bank] < word_i[bank];
     end
     for (int bank = 0; bank < 9; bank++) begin
       raise[bank] = d3_valid && d3_testable[bank] && word_j[bank] < center_j && word_j[bank] < word_i[bank];
+      reach[bank] = raise[bank] || (!d3_valid && word_j[bank] < center_j && below[bank]);
       new_j[bank] = center_j < word_i[bank] ? center_j : word_i[bank];
     end
   end
 
   // D4 push targets, in direction order
   logic [7:0][13:0] d4_neighbour;
-  logic [7:0][8:0]  d4_direction_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    for (int direction = 0; direction < 8; direction++)
+      d4_neighbour[direction] <= neighbour(d3_location, direction);
+
+  // The bank in direction d is a column pick by x mod 3, then a row pick by
+  // y mod 3; the column picks are shared by the three rows.
+  function automatic logic pick3(input logic [2:0] value, input logic [1:0] phase);
+    pick3 = phase == 2'd0 ? value[0] : phase == 2'd1 ? value[1] : value[2];
+  endfunction
+
+  always_comb begin
+    logic [2:0][2:0] column_pick;   // [dx + 1][row]
+    for (int dx = -1; dx <= 1; dx++)
+      for (int row = 0; row < 3; row++)
+        column_pick[dx + 1][row] = pick3(d4_reach[3 * row +: 3], phase_add(d4_column_phase, dx));
     for (int direction = 0; direction < 8; direction++) begin
-      logic [13:0] q;
-      q = neighbour(d3_location, direction);
-      d4_neighbour[direction] <= q;
-      d4_direction_bank[direction] <= bank_bit(q[3:2], q[1:0]);
+      int dx, dy;
+      dx = (direction >= 1 && direction <= 3) ? 1 : (direction >= 5) ? -1 : 0;
+      dy = (direction == 0 || direction == 1 || direction == 7) ? -1 : (direction >= 3 && direction <= 5) ? 1 : 0;
+      direction_reach[direction] = pick3(column_pick[dx + 1], phase_add(d4_row_phase, dy));
     end
   end
 
@@ -191,8 +210,9 @@ module engine_drain (
     d2_location <= pop_location;
     d3_address <= d2_address;
     d3_location <= d2_location;
-    d3_center <= center;
+    center <= d2_center;
     d3_testable <= testable;
+    {d4_row_phase, d4_column_phase} <= d3_location[3:0];
     d4_address <= d3_address;
     d4_j <= new_j;
     d4_i <= word_i;
@@ -204,12 +224,14 @@ module engine_drain (
       d3_valid <= 1'b0;
       d4_valid <= 1'b0;
       d4_raise <= '0;
+      d4_reach <= '0;
       w1_raise <= '0;
     end else begin
       d2_valid <= pop_valid;
       d3_valid <= d2_valid;
       d4_valid <= d3_valid;
       d4_raise <= raise;
+      d4_reach <= reach;
       w1_raise <= d4_raise;
     end
   end
@@ -220,8 +242,7 @@ module engine_drain (
     write_enable = d4_raise;
     for (int bank = 0; bank < 9; bank++)
       write_low[bank] = {1'b1, d4_j[bank]};
-    for (int direction = 0; direction < 8; direction++)
-      push_valid[direction] = (d4_direction_bank[direction] & d4_raise) != 9'd0;
+    push_valid = d4_valid ? direction_reach : 8'd0;
     push_location = d4_neighbour;
   end
 

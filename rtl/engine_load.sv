@@ -11,10 +11,7 @@ module engine_load (
   output logic                 write_buffer,
   output logic [8:0][9:0]      write_address,
   output logic [8:0][17:0]     write_data,
-  output logic [8:0]           write_enable,
-  output logic [1:0][7:0][7:0] entry_j,
-  output logic [1:0][1:0][7:0] entry_max,
-  output logic [1:0][1:0][7:0] entry_pair
+  output logic [8:0]           write_enable
 );
 
   function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
@@ -92,42 +89,5 @@ module engine_load (
     if (rst)
       write_enable <= '0;
   end
-
-  // Halo J that starts the first row of each pass, caught on the way in:
-  // raster (0,0) (1,0) (2,0) and left halo (0,1), anti-raster (129,65)
-  // (128,65) (127,65) and right halo (129,64).
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      if (row == 7'd0 && pair == 7'd0) begin
-        entry_j[buffer][0] <= load_data[7:0];
-        entry_j[buffer][1] <= load_data[25:18];
-      end
-      if (row == 7'd0 && pair == 7'd1)
-        entry_j[buffer][2] <= load_data[7:0];
-      if (row == 7'd1 && pair == 7'd0)
-        entry_j[buffer][3] <= load_data[7:0];
-      if (row == 7'd65 && pair == 7'd64) begin
-        entry_j[buffer][4] <= load_data[25:18];
-        entry_j[buffer][5] <= load_data[7:0];
-      end
-      if (row == 7'd65 && pair == 7'd63)
-        entry_j[buffer][6] <= load_data[25:18];
-      if (row == 7'd64 && pair == 7'd64)
-        entry_j[buffer][7] <= load_data[25:18];
-    end
-  end
-
-  // their maxima, settled long before the buffer is processed
-  function automatic logic [7:0] max8(input logic [7:0] a, input logic [7:0] b);
-    max8 = a > b ? a : b;
-  endfunction
-
-  always_ff @(posedge clk)
-    for (int buffer_index = 0; buffer_index < 2; buffer_index++)
-      for (int pass = 0; pass < 2; pass++) begin
-        entry_pair[buffer_index][pass] <= max8(entry_j[buffer_index][4 * pass + 1], entry_j[buffer_index][4 * pass + 2]);
-        entry_max[buffer_index][pass] <= max8(entry_j[buffer_index][4 * pass],
-                                              max8(entry_j[buffer_index][4 * pass + 1], entry_j[buffer_index][4 * pass + 2]));
-      end
 
 endmodule

@@ -1,12 +1,15 @@
 // Pixel queue of eight 32-entry sub-queues in distributed RAM. D0 pops one
 // entry a cycle, round robin over the non-empty sub-queues, into the D1
-// register. Every sub-queue takes one push a cycle, and a push into a
-// sub-queue that is full at the start of the cycle is dropped.
+// register, which also takes the pixels of the passes and the ring test.
+// Every sub-queue takes one push a cycle, and a push into a sub-queue that is
+// full at the start of the cycle is dropped.
 module engine_queue (
   input  logic            clk,
   input  logic            rst,
   input  logic            restart,
   input  logic            pop_enable,
+  input  logic            sweep_valid,
+  input  logic [13:0]     sweep_location,
   output logic            popped_valid,
   output logic [13:0]     popped_location,
   output logic            empty,
@@ -123,7 +126,7 @@ module engine_queue (
           later[sub] <= (pop & ((8'd1 << sub) - 8'd1)) != 8'd0;
       popped_valid <= pop != 8'd0;
     end
-    popped_location <= chosen_entry;
+    popped_location <= sweep_valid ? sweep_location : chosen_entry;
   end
 
 endmodule

@@ -45,15 +45,14 @@ module recon_engine
   logic [8:0][9:0]      load_write_address;
   logic [8:0][17:0]     load_write_data;
   logic [8:0]           load_write_enable;
-  logic [1:0][7:0][7:0] entry_j;
-  logic [1:0][1:0][7:0] entry_max, entry_pair;
 
   logic                 store_start, store_busy, store_finished;
   logic [8:0][9:0]      store_read_address;
 
-  logic                 scan_start, scan_mirror, scan_last_write;
-  logic [8:0][9:0]      scan_read_address, scan_write_address;
-  logic [8:0][8:0]      scan_write_low;
+  logic                 scan_start, scan_mirror, scan_last_write, scan_sweep_valid;
+  logic [13:0]          scan_sweep_location;
+  logic [9:0]           scan_write_address;
+  logic [8:0]           scan_write_low;
   logic [8:0]           scan_write_enable;
   logic                 scan_push;
   logic [2:0]           scan_subqueue;
@@ -65,15 +64,18 @@ module recon_engine
   logic [7:0][13:0]     queue_push_location;
 
   logic [8:0][9:0]      drain_read_address, drain_write_address;
+  logic [8:0]           window_center, window_below;
+  logic [7:0]           window_center_j, window_reach;
+  logic                 window_center_raised;
   logic [8:0][8:0]      drain_write_low;
   logic [8:0]           drain_write_enable;
   logic [7:0]           drain_push;
   logic [7:0][13:0]     drain_push_location;
   logic                 drain_busy, drain_clear_next, drain_end, queue_empty_next;
 
-  logic                 ring_start, ring_finished;
+  logic                 ring_start, ring_finished, ring_sweep_valid;
   logic [7:0]           ring_flags;
-  logic [8:0][9:0]      ring_read_address;
+  logic [13:0]          ring_sweep_location;
 
   logic [8:0][9:0]      process_write_address;
   logic [8:0][8:0]      process_write_low;
@@ -89,14 +91,10 @@ module recon_engine
     logic [8:0][17:0] write_data;
     logic [8:0][1:0]  write_lanes;
 
-    // The drain's window addresses come from an adder in D1, so they are
-    // selected last; every other source is a register.
+    // every read of the processing unit is a window from the drain's D1 adder
     always_comb
       for (int bank = 0; bank < 9; bank++) begin
-        logic [9:0] other_address;
-        other_address = processing[buffer] ? scan_read_address[bank] | ring_read_address[bank]
-                                           : store_read_address[bank];
-        read_address[bank] = draining && processing[buffer] ? drain_read_address[bank] : other_address;
+        read_address[bank] = processing[buffer] ? drain_read_address[bank] : store_read_address[bank];
         // only the load writes the I lane
         write_data[bank][17:9] = load_write_data[bank][17:9];
         if (processing[buffer]) begin
@@ -135,8 +133,8 @@ module recon_engine
       process_write_low = drain_write_low;
       process_write_enable = drain_write_enable;
     end else begin
-      process_write_address = scan_write_address;
-      process_write_low = scan_write_low;
+      process_write_address = {9{scan_write_address}};
+      process_write_low = {9{scan_write_low}};
       process_write_enable = scan_write_enable;
     end
   end
@@ -305,10 +303,7 @@ module recon_engine
     .write_buffer  (load_write_buffer),
     .write_address (load_write_address),
     .write_data    (load_write_data),
-    .write_enable  (load_write_enable),
-    .entry_j       (entry_j),
-    .entry_max     (entry_max),
-    .entry_pair    (entry_pair)
+    .write_enable  (load_write_enable)
   );
 
   engine_store store_unit (
@@ -325,22 +320,24 @@ module recon_engine
   );
 
   engine_scan scan_unit (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (scan_start),
-    .mirror        (scan_mirror),
-    .entry_j       (entry_j[process_pointer]),
-    .entry_max     (entry_max[process_pointer]),
-    .entry_pair    (entry_pair[process_pointer]),
-    .last_write    (scan_last_write),
-    .read_address  (scan_read_address),
-    .read_data     (process_read_data),
-    .write_address (scan_write_address),
-    .write_low     (scan_write_low),
-    .write_enable  (scan_write_enable),
-    .push_valid    (scan_push),
-    .push_subqueue (scan_subqueue),
-    .push_location (scan_push_location)
+    .clk            (clk),
+    .rst            (rst),
+    .start          (scan_start),
+    .mirror         (scan_mirror),
+    .last_write     (scan_last_write),
+    .sweep_valid    (scan_sweep_valid),
+    .sweep_location (scan_sweep_location),
+    .read_data      (process_read_data),
+    .center         (window_center),
+    .center_j       (window_center_j),
+    .center_raised  (window_center_raised),
+    .below          (window_below),
+    .write_address  (scan_write_address),
+    .write_low      (scan_write_low),
+    .write_enable   (scan_write_enable),
+    .push_valid     (scan_push),
+    .push_subqueue  (scan_subqueue),
+    .push_location  (scan_push_location)
   );
 
   always_comb begin
@@ -355,6 +352,8 @@ module recon_engine
     .rst             (rst),
     .restart         (queue_restart),
     .pop_enable      (queue_pop_enable),
+    .sweep_valid     (scan_sweep_valid || ring_sweep_valid),
+    .sweep_location  (scan_sweep_valid ? scan_sweep_location : ring_sweep_location),
     .popped_valid    (queue_popped),
     .popped_location (queue_location),
     .empty           (queue_empty),
@@ -365,29 +364,36 @@ module recon_engine
   );
 
   engine_drain drain_unit (
-    .clk           (clk),
-    .rst           (rst),
-    .pop_valid     (queue_popped),
-    .pop_location  (queue_location),
-    .read_address  (drain_read_address),
-    .read_data     (process_read_data),
-    .write_address (drain_write_address),
-    .write_low     (drain_write_low),
-    .write_enable  (drain_write_enable),
-    .push_valid    (drain_push),
-    .push_location (drain_push_location),
-    .busy          (drain_busy),
-    .clear_next    (drain_clear_next)
+    .clk             (clk),
+    .rst             (rst),
+    .pop_valid       (queue_popped),
+    .pop_location    (queue_location),
+    .read_address    (drain_read_address),
+    .read_data       (process_read_data),
+    .center          (window_center),
+    .center_j        (window_center_j),
+    .center_raised   (window_center_raised),
+    .below           (window_below),
+    .direction_reach (window_reach),
+    .write_address   (drain_write_address),
+    .write_low       (drain_write_low),
+    .write_enable    (drain_write_enable),
+    .push_valid      (drain_push),
+    .push_location   (drain_push_location),
+    .busy            (drain_busy),
+    .clear_next      (drain_clear_next)
   );
 
   engine_ring ring_unit (
-    .clk          (clk),
-    .rst          (rst),
-    .start        (ring_start),
-    .finished     (ring_finished),
-    .flags        (ring_flags),
-    .read_address (ring_read_address),
-    .read_data    (process_read_data)
+    .clk             (clk),
+    .rst             (rst),
+    .start           (ring_start),
+    .finished        (ring_finished),
+    .flags           (ring_flags),
+    .sweep_valid     (ring_sweep_valid),
+    .sweep_location  (ring_sweep_location),
+    .center_raised   (window_center_raised),
+    .direction_reach (window_reach)
   );
 
 `ifndef SYNTHESIS
