@@ -10,8 +10,10 @@
 module engine_drain (
   input  logic             clk,
   input  logic             rst,
+  input  logic             draining,
   input  logic             pop_valid,
   input  logic [13:0]      pop_location,
+  input  logic [13:0]      pass_location,
   output logic [8:0][9:0]  read_address,
   input  logic [8:0][17:0] read_data,
   output logic [8:0]       center,
@@ -32,7 +34,12 @@ module engine_drain (
   // changes the word address by 1 across a column phase wrap and by 44 across
   // a row phase wrap.
   function automatic logic [1:0] phase_add(input logic [1:0] phase, input int delta);
-    phase_add = 2'((int'(phase) + delta + 3) % 3);
+    if (delta > 0)
+      phase_add = phase == 2'd2 ? 2'd0 : phase + 2'd1;
+    else if (delta < 0)
+      phase_add = phase == 2'd0 ? 2'd2 : phase - 2'd1;
+    else
+      phase_add = phase;
   endfunction
 
   function automatic logic [9:0] word_offset(input logic [1:0] row_phase, input logic [1:0] column_phase,
@@ -50,16 +57,27 @@ module engine_drain (
     word_offset = 10'(offset);
   endfunction
 
-  // neighbour of p in direction 0 N, 1 NE, 2 E, 3 SE, 4 S, 5 SW, 6 W, 7 NW
-  function automatic logic [13:0] neighbour(input logic [13:0] location, input int direction);
+  // neighbour of p in direction 0 N, 1 NE, 2 E, 3 SE, 4 S, 5 SW, 6 W, 7 NW, or p
+  // itself when it does not move; phase 1 never carries into the word address
+  function automatic logic [13:0] neighbour(input logic [13:0] location, input int direction,
+                                            input logic move);
     logic [9:0] address;
     logic [1:0] row_phase, column_phase;
     int dx, dy;
     {address, row_phase, column_phase} = location;
     dx = (direction >= 1 && direction <= 3) ? 1 : (direction >= 5) ? -1 : 0;
     dy = (direction == 0 || direction == 1 || direction == 7) ? -1 : (direction >= 3 && direction <= 5) ? 1 : 0;
-    neighbour = {address + word_offset(row_phase, column_phase, dx, dy),
-                 phase_add(row_phase, dy), phase_add(column_phase, dx)};
+    neighbour = {address + word_offset(move ? row_phase : 2'd1, move ? column_phase : 2'd1, dx, dy),
+                 move ? phase_add(row_phase, dy) : row_phase,
+                 move ? phase_add(column_phase, dx) : column_phase};
+  endfunction
+
+  // address below a constant, in plain logic; a carry chain costs more here
+  function automatic logic below_word(input logic [9:0] address, input logic [9:0] limit);
+    below_word = 1'b0;
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      if (address[bit_index] != limit[bit_index])
+        below_word = limit[bit_index];
   endfunction
 
   // word addresses x / 3 = 0 and x / 3 = 42 in a row of 44
@@ -105,8 +123,8 @@ module engine_drain (
   assign {d2_p_address, d2_row_phase, d2_column_phase} = d2_location;
   assign first_column = d2_column_phase == 2'd1 && row_start(d2_p_address);
   assign last_column = d2_column_phase == 2'd2 && row_end(d2_p_address);
-  assign first_row = d2_row_phase == 2'd1 && d2_p_address < 10'd44;
-  assign last_row = d2_row_phase == 2'd1 && d2_p_address >= 10'd924;
+  assign first_row = d2_row_phase == 2'd1 && below_word(d2_p_address, 10'd44);
+  assign last_row = d2_row_phase == 2'd1 && !below_word(d2_p_address, 10'd924);
 
   always_comb
     for (int bank = 0; bank < 9; bank++) begin
@@ -179,12 +197,14 @@ module engine_drain (
     end
   end
 
-  // D4 push targets, in direction order
+  // D4 push targets, in direction order. Outside a drain the pass's pixel goes
+  // through unmoved, so the pass pushes from the same registers; its S4 is our
+  // D3.
   logic [7:0][13:0] d4_neighbour;
 
   always_ff @(posedge clk)
     for (int direction = 0; direction < 8; direction++)
-      d4_neighbour[direction] <= neighbour(d3_location, direction);
+      d4_neighbour[direction] <= neighbour(draining ? d3_location : pass_location, direction, draining);
 
   // The bank in direction d is a column pick by x mod 3, then a row pick by
   // y mod 3; the column picks are shared by the three rows.

@@ -14,11 +14,6 @@ module engine_load (
   output logic [8:0]           write_enable
 );
 
-  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
-    for (int bank = 0; bank < 9; bank++)
-      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
-  endfunction
-
   logic       beat;
   logic [6:0] pair, row;
   logic [1:0] column_phase, row_phase;
@@ -62,16 +57,16 @@ module engine_load (
   logic unused_load_bits;
   assign unused_load_bits = ^{load_data[35], load_data[26], load_data[17], load_data[8]};
 
-  // bank writes, one cycle after the beat
-  logic [1:0]  odd_phase;
-  logic [8:0]  even_bank, odd_bank;
-  logic [9:0]  even_address, odd_address;
-  logic [17:0] even_word, odd_word;
+  // Bank writes, one cycle after the beat. The banks of one column take the same
+  // word and address, and the write enable picks the row.
+  logic [1:0]      odd_phase;
+  logic [9:0]      even_address, odd_address;
+  logic [17:0]     even_word, odd_word;
+  logic [2:0][9:0]  column_address;
+  logic [2:0][17:0] column_word;
 
   always_comb begin
     odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
-    even_bank = bank_bit(row_phase, column_phase);
-    odd_bank = bank_bit(row_phase, odd_phase);
     even_address = row_base + 10'(column_block);
     odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
     // raised and spare always start at 0, whatever the load words carry
@@ -80,14 +75,22 @@ module engine_load (
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 9; bank++) begin
-      write_enable[bank] <= beat && (even_bank[bank] || odd_bank[bank]);
-      write_address[bank] <= odd_bank[bank] ? odd_address : even_address;
-      write_data[bank] <= odd_bank[bank] ? odd_word : even_word;
+    for (int column = 0; column < 3; column++) begin
+      column_address[column] <= odd_phase == 2'(column) ? odd_address : even_address;
+      column_word[column] <= odd_phase == 2'(column) ? odd_word : even_word;
     end
+    for (int bank = 0; bank < 9; bank++)
+      write_enable[bank] <= beat && row_phase == 2'(bank / 3) &&
+                            (column_phase == 2'(bank % 3) || odd_phase == 2'(bank % 3));
     write_buffer <= buffer;
     if (rst)
       write_enable <= '0;
   end
+
+  always_comb
+    for (int bank = 0; bank < 9; bank++) begin
+      write_address[bank] = column_address[bank % 3];
+      write_data[bank] = column_word[bank % 3];
+    end
 
 endmodule

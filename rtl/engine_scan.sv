@@ -24,7 +24,7 @@ module engine_scan (
   output logic [8:0]       write_enable,
   output logic             push_valid,
   output logic [2:0]       push_subqueue,
-  output logic [13:0]      push_location
+  output logic [13:0]      pass_location
 );
 
   // a location is {bank word address, y mod 3, x mod 3}
@@ -255,7 +255,7 @@ module engine_scan (
   end
 
   logic        s5_valid, s5_last, s5_push, s5_raised;
-  location_t   s5_location;
+  logic [9:0]  s5_address;
   logic [8:0]  s5_bank;
   logic [2:0]  s5_subqueue;
 
@@ -268,19 +268,20 @@ module engine_scan (
     s5_last <= s4_valid && s4_last;
     s5_push <= s4_valid && push_now;
     s5_raised <= new_raised;
-    s5_location <= s4_location;
+    s5_address <= s4_location.address;
     s5_bank <= s4_bank;
     s5_subqueue <= s4_subqueue;
   end
 
-  // S5: write p, push p
+  // S5: write p, push p; the drain's push registers hold p
+  assign pass_location = s4_location;
+
   always_comb begin
-    write_address = s5_location.address;
+    write_address = s5_address;
     write_low = {s5_raised, result};
     write_enable = s5_valid ? s5_bank : 9'd0;
     push_valid = s5_valid && s5_push;
     push_subqueue = s5_subqueue;
-    push_location = s5_location;
     last_write = s5_valid && s5_last;
   end
 

@@ -56,12 +56,11 @@ module recon_engine
   logic [8:0]           scan_write_enable;
   logic                 scan_push;
   logic [2:0]           scan_subqueue;
-  logic [13:0]          scan_push_location;
+  logic [13:0]          scan_pass_location;
 
   logic                 queue_restart, queue_pop_enable, queue_popped, queue_empty;
   logic [13:0]          queue_location;
   logic [7:0]           queue_push, queue_dropped;
-  logic [7:0][13:0]     queue_push_location;
 
   logic [8:0][9:0]      drain_read_address, drain_write_address;
   logic [8:0]           window_center, window_below;
@@ -80,50 +79,44 @@ module recon_engine
   logic [8:0][9:0]      process_write_address;
   logic [8:0][8:0]      process_write_low;
   logic [8:0]           process_write_enable;
-  logic [1:0][8:0][17:0] buffer_read_data;
+  logic [1:0][8:0][17:0] window_data, store_words;
   logic [8:0][17:0]     process_read_data;
   logic [8:0][15:0]     store_read_data;
 
-  // tile buffers; the processing unit owns both ports of its buffer, load and
-  // store share the other one
+  // Tile buffers. Port A carries the windows of the processing unit and the
+  // load's writes, port B the processing unit's writes and the store's reads,
+  // so every address has two sources and no write data is shared.
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
-    logic [8:0][9:0]  read_address, write_address;
-    logic [8:0][17:0] write_data;
-    logic [8:0][1:0]  write_lanes;
+    logic [8:0][9:0] a_address, b_address;
+    logic [8:0]      a_write, b_write;
 
-    // every read of the processing unit is a window from the drain's D1 adder
     always_comb
       for (int bank = 0; bank < 9; bank++) begin
-        read_address[bank] = processing[buffer] ? drain_read_address[bank] : store_read_address[bank];
-        // only the load writes the I lane
-        write_data[bank][17:9] = load_write_data[bank][17:9];
-        if (processing[buffer]) begin
-          write_address[bank] = process_write_address[bank];
-          write_data[bank][8:0] = process_write_low[bank];
-          write_lanes[bank] = {1'b0, process_write_enable[bank]};
-        end else begin
-          write_address[bank] = load_write_address[bank];
-          write_data[bank][8:0] = load_write_data[bank][8:0];
-          write_lanes[bank] = {2{load_write_enable[bank] && load_write_buffer == 1'(buffer)}};
-        end
+        a_address[bank] = processing[buffer] ? drain_read_address[bank] : load_write_address[bank];
+        b_address[bank] = processing[buffer] ? process_write_address[bank] : store_read_address[bank];
+        a_write[bank] = load_write_enable[bank] && load_write_buffer == 1'(buffer);
+        b_write[bank] = process_write_enable[bank] && processing[buffer];
       end
 
     tile_buffer banks (
-      .clk           (clk),
-      .read_address  (read_address),
-      .read_data     (buffer_read_data[buffer]),
-      .write_address (write_address),
-      .write_data    (write_data),
-      .write_lanes   (write_lanes)
+      .clk          (clk),
+      .a_address    (a_address),
+      .a_write_data (load_write_data),
+      .a_write      (a_write),
+      .a_read_data  (window_data[buffer]),
+      .b_address    (b_address),
+      .b_write_low  (process_write_low),
+      .b_write      (b_write),
+      .b_read_data  (store_words[buffer])
     );
   end
 
   // the EBR output register, after the choice of buffer
   always_ff @(posedge clk) begin
-    process_read_data <= buffer_read_data[process_pointer];
+    process_read_data <= window_data[process_pointer];
     for (int bank = 0; bank < 9; bank++)
-      store_read_data[bank] <= {buffer_read_data[store_pointer][bank][16:9],
-                                buffer_read_data[store_pointer][bank][7:0]};
+      store_read_data[bank] <= {store_words[store_pointer][bank][16:9],
+                                store_words[store_pointer][bank][7:0]};
   end
 
   // processing unit port sharing by phase
@@ -337,15 +330,12 @@ module recon_engine
     .write_enable   (scan_write_enable),
     .push_valid     (scan_push),
     .push_subqueue  (scan_subqueue),
-    .push_location  (scan_push_location)
+    .pass_location  (scan_pass_location)
   );
 
-  always_comb begin
-    for (int sub = 0; sub < 8; sub++) begin
+  always_comb
+    for (int sub = 0; sub < 8; sub++)
       queue_push[sub] = drain_push[sub] || (scan_push && scan_subqueue == 3'(sub));
-      queue_push_location[sub] = phase == PHASE_DRAIN ? drain_push_location[sub] : scan_push_location;
-    end
-  end
 
   engine_queue queue_unit (
     .clk             (clk),
@@ -359,15 +349,17 @@ module recon_engine
     .empty           (queue_empty),
     .empty_next      (queue_empty_next),
     .push_valid      (queue_push),
-    .push_location   (queue_push_location),
+    .push_location   (drain_push_location),
     .push_dropped    (queue_dropped)
   );
 
   engine_drain drain_unit (
     .clk             (clk),
     .rst             (rst),
+    .draining        (draining),
     .pop_valid       (queue_popped),
     .pop_location    (queue_location),
+    .pass_location   (scan_pass_location),
     .read_address    (drain_read_address),
     .read_data       (process_read_data),
     .center          (window_center),
