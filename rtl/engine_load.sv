@@ -17,8 +17,7 @@ module engine_load (
   logic       beat;
   logic [6:0] pair, row;
   logic [1:0] column_phase, row_phase;
-  logic [5:0] column_block;
-  logic [9:0] row_base;
+  logic [9:0] row_base, even_address, next_address;
   logic       row_end, last;
 
   assign load_ready = active && !rst;
@@ -27,29 +26,34 @@ module engine_load (
   assign last = row_end && row == 7'd65;
   assign finished = beat && last;
 
-  // region position of the even word
+  // Region position of the even word. Two pixels a beat move x on by two, so the
+  // even word address moves on by one unless x mod 3 was 0, and the odd word is
+  // the next word when x mod 3 is 2.
+  assign next_address = even_address + 10'd1;
+
   always_ff @(posedge clk) begin
     if (rst || finished) begin
       pair <= '0;
       row <= '0;
       column_phase <= '0;
-      column_block <= '0;
       row_phase <= '0;
       row_base <= '0;
+      even_address <= '0;
     end else if (beat) begin
       if (row_end) begin
+        logic [9:0] next_row;
+        next_row = row_base + (row_phase == 2'd2 ? 10'd44 : 10'd0);
         pair <= '0;
         column_phase <= '0;
-        column_block <= '0;
         row <= row + 7'd1;
         row_phase <= row_phase == 2'd2 ? 2'd0 : row_phase + 2'd1;
-        if (row_phase == 2'd2)
-          row_base <= row_base + 10'd44;
+        row_base <= next_row;
+        even_address <= next_row;
       end else begin
         pair <= pair + 7'd1;
         column_phase <= column_phase == 2'd0 ? 2'd2 : column_phase - 2'd1;
         if (column_phase != 2'd0)
-          column_block <= column_block + 6'd1;
+          even_address <= next_address;
       end
     end
   end
@@ -59,16 +63,15 @@ module engine_load (
 
   // Bank writes, one cycle after the beat. The banks of one column take the same
   // word and address, and the write enable picks the row.
-  logic [1:0]      odd_phase;
-  logic [9:0]      even_address, odd_address;
-  logic [17:0]     even_word, odd_word;
+  logic [1:0]       odd_phase;
+  logic [9:0]       odd_address;
+  logic [17:0]      even_word, odd_word;
   logic [2:0][9:0]  column_address;
   logic [2:0][17:0] column_word;
 
   always_comb begin
     odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
-    even_address = row_base + 10'(column_block);
-    odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
+    odd_address = column_phase == 2'd2 ? next_address : even_address;
     // raised and spare always start at 0, whatever the load words carry
     even_word = {1'b0, load_data[16:9], 1'b0, load_data[7:0]};
     odd_word = {1'b0, load_data[34:27], 1'b0, load_data[25:18]};

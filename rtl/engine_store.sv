@@ -1,36 +1,35 @@
 // Store of the tile interior J and I, two pixels a beat, from the banks of one buffer
 module engine_store (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             start,
-  output logic             busy,
-  output logic             finished,
-  output logic [8:0][9:0]  read_address,
-  input  logic [8:0][15:0] read_data,
-  output logic             store_valid,
-  input  logic             store_ready,
-  output logic [31:0]      store_data
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  start,
+  input  logic                  buffer,
+  output logic                  busy,
+  output logic                  finished,
+  output logic [8:0][9:0]       read_address,
+  input  logic [1:0][8:0][17:0] read_data,
+  output logic                  store_valid,
+  input  logic                  store_ready,
+  output logic [31:0]           store_data
 );
 
   localparam int DEPTH = 8;
-
-  function automatic logic [8:0] bank_bit(input logic [1:0] row_phase, input logic [1:0] column_phase);
-    for (int bank = 0; bank < 9; bank++)
-      bank_bit[bank] = row_phase == 2'(bank / 3) && column_phase == 2'(bank % 3);
-  endfunction
 
   // read issue, region (2 * pair + 1, row + 1) and its right neighbour
   logic       issuing;
   logic [5:0] pair, row;
   logic [1:0] column_phase, row_phase;
-  logic [5:0] column_block;
-  logic [9:0] row_base;
+  logic [9:0] row_base, even_address, next_address;
   logic [3:0] fill, credits;
   logic [2:0] flight;
   logic       issue;
 
   // credits count the FIFO entries neither filled nor claimed by a read in flight
   assign issue = issuing && credits != 4'd0;
+
+  // Two pixels a beat move x on by two, so the even word address moves on by
+  // one unless x mod 3 was 0, and the odd word is the next word when x mod 3 is 2.
+  assign next_address = even_address + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -40,61 +39,67 @@ module engine_store (
       pair <= '0;
       row <= '0;
       column_phase <= 2'd1;
-      column_block <= '0;
       row_phase <= 2'd1;
       row_base <= '0;
+      even_address <= '0;
     end else if (issue) begin
       if (pair == 6'd63) begin
+        logic [9:0] next_row;
+        next_row = row_base + (row_phase == 2'd2 ? 10'd44 : 10'd0);
         pair <= '0;
         column_phase <= 2'd1;
-        column_block <= '0;
         row <= row + 6'd1;
         row_phase <= row_phase == 2'd2 ? 2'd0 : row_phase + 2'd1;
-        if (row_phase == 2'd2)
-          row_base <= row_base + 10'd44;
+        row_base <= next_row;
+        even_address <= next_row;
         if (row == 6'd63)
           issuing <= 1'b0;
       end else begin
         pair <= pair + 6'd1;
         column_phase <= column_phase == 2'd0 ? 2'd2 : column_phase - 2'd1;
         if (column_phase != 2'd0)
-          column_block <= column_block + 6'd1;
+          even_address <= next_address;
       end
     end
   end
 
-  logic [1:0] odd_phase;
-  logic [8:0] even_bank, odd_bank;
-  logic [9:0] even_address, odd_address;
+  // Addresses are registered, then the EBR input and output registers follow.
+  // The banks of one column share an address, and the row is picked on the way
+  // out.
+  logic [1:0]      odd_phase;
+  logic [9:0]      odd_address;
+  logic [2:0][1:0] even_phases, odd_phases;
+  logic [1:0][2:0] row_select;
+  logic [1:0]      buffer_select;
 
   always_comb begin
     odd_phase = column_phase == 2'd2 ? 2'd0 : column_phase + 2'd1;
-    even_bank = bank_bit(row_phase, column_phase);
-    odd_bank = bank_bit(row_phase, odd_phase);
-    even_address = row_base + 10'(column_block);
-    odd_address = row_base + 10'(column_block) + (column_phase == 2'd2 ? 10'd1 : 10'd0);
+    odd_address = column_phase == 2'd2 ? next_address : even_address;
   end
-
-  // addresses are registered, then the EBR input and output registers follow
-  logic [2:0][8:0] even_select, odd_select;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 9; bank++)
-      read_address[bank] <= odd_bank[bank] ? odd_address : even_address;
+      read_address[bank] <= odd_phase == 2'(bank % 3) ? odd_address : even_address;
     flight <= {flight[1:0], issue};
-    even_select <= {even_select[1:0], even_bank};
-    odd_select <= {odd_select[1:0], odd_bank};
+    even_phases <= {even_phases[1:0], column_phase};
+    odd_phases <= {odd_phases[1:0], odd_phase};
+    row_select <= {row_select[0], 3'b001 << row_phase};
+    buffer_select <= {buffer_select[0], buffer};
     if (rst)
       flight <= '0;
   end
 
-  // {I, J} of the selected bank
-  function automatic logic [15:0] pick(input logic [8:0] select);
-    pick = '0;
-    for (int bank = 0; bank < 9; bank++)
-      if (select[bank])
-        pick = pick | read_data[bank];
-  endfunction
+  // {I, J} of each column in the row read, then of the two pixels
+  logic [2:0][15:0] column_word;
+
+  always_ff @(posedge clk)
+    for (int column = 0; column < 3; column++) begin
+      column_word[column] <= '0;
+      for (int row_phase_index = 0; row_phase_index < 3; row_phase_index++)
+        if (row_select[1][row_phase_index])
+          column_word[column] <= {read_data[buffer_select[1]][3 * row_phase_index + column][16:9],
+                                  read_data[buffer_select[1]][3 * row_phase_index + column][7:0]};
+    end
 
   // output FIFO
   logic [31:0] fifo [DEPTH];
@@ -110,8 +115,8 @@ module engine_store (
   assign finished = leave && beats == 13'd4095;
   assign busy = issuing || flight != 3'd0 || fill != 4'd0;
 
-  assign even_word = pick(even_select[2]);
-  assign odd_word = pick(odd_select[2]);
+  assign even_word = column_word[even_phases[2]];
+  assign odd_word = column_word[odd_phases[2]];
 
   always_ff @(posedge clk) begin
     if (arrive)

@@ -81,7 +81,6 @@ module recon_engine
   logic [8:0]           process_write_enable;
   logic [1:0][8:0][17:0] window_data, store_words;
   logic [8:0][17:0]     process_read_data;
-  logic [8:0][15:0]     store_read_data;
 
   // Tile buffers. Port A carries the windows of the processing unit and the
   // load's writes, port B the processing unit's writes and the store's reads,
@@ -112,12 +111,8 @@ module recon_engine
   end
 
   // the EBR output register, after the choice of buffer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     process_read_data <= window_data[process_pointer];
-    for (int bank = 0; bank < 9; bank++)
-      store_read_data[bank] <= {store_words[store_pointer][bank][16:9],
-                                store_words[store_pointer][bank][7:0]};
-  end
 
   // processing unit port sharing by phase
   always_comb begin
@@ -207,7 +202,7 @@ module recon_engine
   assign draining = phase == PHASE_DRAIN;
 
   always_ff @(posedge clk) begin
-    logic [15:0] total;
+    logic [16:0] total;
 
     if (rst) begin
       phase <= PHASE_IDLE;
@@ -245,11 +240,11 @@ module recon_engine
 
     // overflow count, one cycle behind the drops
     drop_count <= 4'($countones(queue_dropped));
-    total = overflows + 16'(drop_count);
+    total = 17'(overflows) + 17'(drop_count);
     if (process_begin)
       overflows <= '0;
     else
-      overflows <= total < overflows ? 16'hFFFF : total;
+      overflows <= total[16] ? 16'hFFFF : total[15:0];
 
     if (process_end) begin
       buffer_flags[process_pointer] <= ring_flags;
@@ -303,10 +298,11 @@ module recon_engine
     .clk          (clk),
     .rst          (rst),
     .start        (store_start),
+    .buffer       (store_pointer),
     .busy         (store_busy),
     .finished     (store_finished),
     .read_address (store_read_address),
-    .read_data    (store_read_data),
+    .read_data    (store_words),
     .store_valid  (store_valid),
     .store_ready  (store_ready),
     .store_data   (store_data)

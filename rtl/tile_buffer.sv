@@ -31,13 +31,14 @@ module tile_buffer (
     assign a_read_data[bank] = word_a;
     assign b_read_data[bank] = word_b;
 
-    // The two write ports are in separate processes, so that Yosys adds no
-    // priority logic between them; they never write one buffer together.
-    always_ff @(posedge clk)
+    // The two write ports are separate processes, so that Yosys adds no
+    // priority logic between them (they never write one buffer together). They
+    // are plain always blocks because always_ff allows one writer only.
+    always @(posedge clk)
       if (a_write[bank])
         memory[address_a] <= a_write_data[bank];
 
-    always_ff @(posedge clk)
+    always @(posedge clk)
       if (b_write[bank])
         memory[address_b][8:0] <= b_write_low[bank];
 
