@@ -253,26 +253,25 @@ module recon_engine
     end
   end
 
-  // completion records, two deep so that a finished job frees its buffer at
-  // its last store beat
+  // Completion records, two deep so that a finished job frees its buffer at its
+  // last store beat. Stores and completions keep job order, so entry b always
+  // holds the record of buffer b and is written from it without a choice.
   completion_t [1:0] completion;
-  logic              completion_read, completion_write;
+  logic              completion_read;
 
   assign done_valid = completions != 2'd0 && !rst;
   assign done = completion[completion_read];
 
   always_ff @(posedge clk) begin
-    if (store_finished)
-      completion[completion_write] <= {buffer_job[store_pointer], buffer_flags[store_pointer],
-                                       buffer_passes[store_pointer], buffer_overflows[store_pointer]};
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (store_finished && store_pointer == 1'(buffer))
+        completion[buffer] <= {buffer_job[buffer], buffer_flags[buffer],
+                               buffer_passes[buffer], buffer_overflows[buffer]};
     if (rst) begin
       completions <= '0;
       completion_read <= 1'b0;
-      completion_write <= 1'b0;
     end else begin
       completions <= completions + 2'(store_finished) - 2'(done_valid && done_ready);
-      if (store_finished)
-        completion_write <= !completion_write;
       if (done_valid && done_ready)
         completion_read <= !completion_read;
     end
