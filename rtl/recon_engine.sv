@@ -1,9 +1,10 @@
 // Reconstruction engine. Two tile buffers take turns: one is loaded and later
 // stored while the other is processed by a raster pass, an anti-raster pass with
 // the queue test and a drain, the anti-raster pass and drain again for as long as
-// a push was dropped since the anti-raster pass began, and the ring test. Jobs,
-// loads, processing, stores and completions all run in job order, so each stage
-// follows its own buffer pointer.
+// a push was dropped since the anti-raster pass began, and the ring test. The
+// passes, the drain and the ring test all read 3 x 3 windows through the
+// drain's window stages. Jobs, loads, processing, stores and completions all run
+// in job order, so each stage follows its own buffer pointer.
 module recon_engine
   import mr_pkg::*;
 (
@@ -84,7 +85,7 @@ module recon_engine
 
   // Tile buffers. Port A carries the windows of the processing unit and the
   // load's writes, port B the processing unit's writes and the store's reads,
-  // so every address has two sources and no write data is shared.
+  // so each address has two sources and each write port one writer.
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     logic [8:0][9:0] a_address, b_address;
     logic [8:0]      a_write, b_write;
