@@ -1,0 +1,1113 @@
+// Unit testbench of cam_capture: camera pins on clk_cam, scheduler and arbiter camera ports on clk_sys
+#include "Vcam_capture.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <chrono>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+namespace {
+
+constexpr uint64_t SYS_HALF_PS = 4000;
+constexpr int CONTEXTS = 4;
+
+// frame_end_flags bits, as the status flags
+constexpr unsigned FLAG_SHORT = 1u << 0;
+constexpr unsigned FLAG_LENGTH = 1u << 1;
+constexpr unsigned FLAG_LOST = 1u << 2;
+constexpr unsigned FLAG_RESET = 1u << 5;
+constexpr unsigned FLAG_OVERFLOW = 1u << 8;
+
+std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* pattern, ...) {
+  char buffer[512];
+  va_list arguments;
+  va_start(arguments, pattern);
+  std::vsnprintf(buffer, sizeof buffer, pattern, arguments);
+  va_end(arguments);
+  return buffer;
+}
+
+class Random {
+public:
+  explicit Random(uint64_t seed) : state(seed * 0x9E3779B97F4A7C15ull + 0x51ED27) {}
+  uint64_t next() {
+    state += 0x9E3779B97F4A7C15ull;
+    uint64_t z = state;
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    return z ^ (z >> 31);
+  }
+  int below(int limit) { return static_cast<int>(next() % static_cast<uint64_t>(limit)); }
+  bool chance(int percent) { return below(100) < percent; }
+
+private:
+  uint64_t state;
+};
+
+struct Options {
+  uint64_t seed = 1;
+  std::string only;
+  std::set<std::string> corrupt;
+  bool list = false;
+  bool verbose = false;
+};
+
+class CheckBook {
+public:
+  void pass(const std::string& check) { counts[check].passed++; }
+  void fail(const std::string& check, const std::string& message) {
+    Counts& entry = counts[check];
+    entry.failed++;
+    total_failures++;
+    if (entry.failed <= 5)
+      std::printf("FAIL %s: %s [clk_sys %llu]\n", check.c_str(), message.c_str(),
+                  static_cast<unsigned long long>(clock ? *clock : 0));
+    if (entry.failed == 6) std::printf("FAIL %s: further failures of this check not shown\n", check.c_str());
+  }
+  void expect(const std::string& check, bool good, const std::string& message) {
+    if (good) pass(check);
+    else fail(check, message);
+  }
+  uint64_t failures() const { return total_failures; }
+  void report() const {
+    std::printf("\n%-20s %10s %8s\n", "check", "passed", "failed");
+    for (const auto& [name, entry] : counts)
+      std::printf("%-20s %10llu %8llu\n", name.c_str(), static_cast<unsigned long long>(entry.passed),
+                  static_cast<unsigned long long>(entry.failed));
+  }
+  const uint64_t* clock = nullptr;
+
+private:
+  struct Counts {
+    uint64_t passed = 0, failed = 0;
+  };
+  std::map<std::string, Counts> counts;
+  uint64_t total_failures = 0;
+};
+
+uint8_t pixel(uint32_t salt, int x, int y) {
+  uint32_t value = salt ^ (static_cast<uint32_t>(x) * 0x9E3779B1u) ^ (static_cast<uint32_t>(y) * 0x85EBCA77u);
+  value ^= value >> 15;
+  value *= 0x2C1B3C6Du;
+  value ^= value >> 12;
+  return static_cast<uint8_t>(value);
+}
+
+// One frame as the camera sends it: beats per line and blanking in clk_cam cycles
+struct Shot {
+  int id = 0;
+  uint32_t salt = 0;
+  std::vector<int> beats;        // beats of each line sent
+  int front = 6, gap = 12, back = 6, idle = 24;
+
+  // what the frame must give
+  int width = 0, height = 0;     // context geometry
+  bool start_expected = true;    // capture enabled at FV rise
+  bool drop = false;             // the scheduler answers frame_drop
+  unsigned required = 0;         // flags that must be set
+  unsigned allowed = 0;          // flags that may be set besides them
+  bool exact = true;             // every pixel must land
+
+  // outcome
+  int frame = -1;                // index of the frame record, once started
+  uint64_t rise_cycle = 0;       // clk_cam cycle of the FV rise
+  bool sent = false;             // FV has fallen
+};
+
+// The camera pins, one clk_cam cycle at a time
+class Camera {
+public:
+  std::deque<Shot*> queue;
+  Shot* current = nullptr;
+  bool fv = false, lv = false;
+  uint16_t data = 0;
+  int line = 0, beat = 0;
+  uint64_t cycles = 0;
+  std::function<void(Shot&)> on_rise;
+
+  enum Phase { IDLE, FRONT, LINE, GAP, BACK } phase = IDLE;
+  int left = 0;
+
+  bool busy() const { return current != nullptr || !queue.empty(); }
+
+  // outputs for the next rising edge
+  void step() {
+    cycles++;
+    if (!current) {
+      fv = lv = false;
+      if (queue.empty()) return;
+      current = queue.front();
+      queue.pop_front();
+      phase = IDLE;
+      line = 0;
+      beat = 0;
+      left = current->idle;
+    }
+    Shot& shot = *current;
+    switch (phase) {
+      case IDLE:
+        fv = lv = false;
+        if (--left <= 0) {
+          phase = FRONT;
+          left = shot.front;
+          fv = true;
+          shot.rise_cycle = cycles;
+          if (on_rise) on_rise(shot);
+        }
+        break;
+      case FRONT:
+        fv = true;
+        lv = false;
+        if (--left <= 0) {
+          if (shot.beats.empty()) {
+            phase = BACK;
+            left = shot.back;
+          } else {
+            start_line();
+          }
+        }
+        break;
+      case LINE: {
+        fv = lv = true;
+        int x = 2 * beat;
+        data = static_cast<uint16_t>(pixel(shot.salt, x, line) | (pixel(shot.salt, x + 1, line) << 8));
+        if (++beat >= shot.beats[static_cast<size_t>(line)]) {
+          phase = GAP;
+          left = shot.gap;
+        }
+        break;
+      }
+      case GAP:
+        fv = true;
+        lv = false;
+        if (--left <= 0) {
+          if (++line < static_cast<int>(shot.beats.size())) start_line();
+          else {
+            phase = BACK;
+            left = shot.back;
+          }
+        }
+        break;
+      case BACK:
+        fv = true;
+        lv = false;
+        if (--left <= 0) {
+          fv = false;
+          shot.sent = true;
+          current = nullptr;
+        }
+        break;
+    }
+    if (!lv) data = static_cast<uint16_t>(cycles * 0x9E37);
+  }
+
+private:
+  void start_line() {
+    phase = LINE;
+    beat = 0;
+    if (current->beats[static_cast<size_t>(line)] == 0) {
+      phase = GAP;
+      left = current->gap;
+    }
+  }
+};
+
+// A frame as the scheduler sees it
+struct FrameRecord {
+  int shot = -1;
+  uint16_t number = 0;
+  uint64_t start_cycle = 0;
+  bool answered = false, accepted = false, dropped = false;
+  int context = 0, buffer = 0;
+  int width = 0, height = 0;
+  int lines_done = 0;
+  bool ended = false;
+  unsigned flags = 0;
+  bool lost = false;             // cut by a clk_sys reset
+  std::map<std::pair<int, int>, uint32_t> words;   // (line, word) -> value written
+  std::vector<int> line_bursts_open;               // bursts not yet acknowledged, per line
+  uint64_t writes = 0;
+};
+
+struct Burst {
+  int frame = -1;
+  int buffer = 0, line = 0, word = 0, last = 0;
+  int taken = 0;
+  uint64_t accept_after = 0;     // first clock a word may be taken
+  bool done = false;
+};
+
+class Bench {
+public:
+  explicit Bench(const Options& bench_options) : options(bench_options), random(bench_options.seed), top(new Vcam_capture) {
+    checks.clock = &sys_cycle;
+    top->clk = 0;
+    top->clk_cam = 0;
+    top->rst = 1;
+    top->rst_cam = 1;
+    top->capture_enable = 1;
+    top->frame_accept = 0;
+    top->frame_drop = 0;
+    for (int channel = 0; channel < 2; channel++) {
+      top->req_ready[channel] = 0;
+      top->wr_accept[channel] = 0;
+      top->wr_done[channel] = 0;
+    }
+    for (int context = 0; context < CONTEXTS; context++) {
+      top->context_width[context] = 8;
+      top->context_height[context] = 2;
+    }
+    top->eval();
+    camera.on_rise = [this](Shot& shot) {
+      if (!capture_enabled) shot.start_expected = false;
+      if (options.verbose)
+        std::printf("  shot %d: FV rises at clk_sys %llu%s\n", shot.id, static_cast<unsigned long long>(sys_cycle),
+                    shot.start_expected ? "" : ", capture disabled");
+    };
+  }
+
+  Options options;
+  CheckBook checks;
+  Random random;
+  std::unique_ptr<Vcam_capture> top;
+  Camera camera;
+  std::deque<Shot> shots;        // stable addresses
+  std::vector<FrameRecord> frames;
+
+  // time
+  uint64_t now = 0;
+  uint64_t sys_next = SYS_HALF_PS, cam_next = 0;
+  bool sys_level = false, cam_level = false;
+  uint64_t cam_half_ps = 8000;   // 62.5 MHz
+  int cam_drift_ppm = 0;
+  uint64_t cam_stop_until = 0;
+  uint64_t sys_cycle = 0, cam_cycle = 0;
+
+  // clk_sys side drivers
+  bool rst = true, rst_cam = true;
+  int sys_reset_age = 0;
+  bool capture_enabled = true;
+  int answer_low = 2, answer_high = 120;
+  std::deque<int> starts_waiting;       // frames waiting for an answer
+  uint64_t answer_at = 0;
+  int request_ready_percent = 60;
+  int accept_percent = 80;
+  int done_delay_high = 16;
+  uint64_t request_stall_until = 0;
+  std::deque<Burst> bursts[2];
+  struct Acknowledge {
+    uint64_t due = 0;
+    int frame = -1, line = 0;
+  };
+  std::deque<Acknowledge> done_due[2];
+  uint16_t next_number = 0;
+  bool number_known = false;
+  int context_owner[CONTEXTS] = {-1, -1, -1, -1};
+
+  // watchdog
+  uint64_t stop_started_ps = 0, stop_ended_ps = 0;
+  uint64_t sys_reset_end = 0;
+  uint64_t release_cam_cycle = 0;   // camera's cycle count at the latest reset release
+  int last_reset_cycles = 0;
+  bool clock_was_stopped = false;
+
+  bool corrupt(const char* name) const { return options.corrupt.count(name) != 0; }
+
+  void step();
+  void run_sys(uint64_t cycles) {
+    uint64_t end = sys_cycle + cycles;
+    while (sys_cycle < end) step();
+  }
+  bool run_until(const std::function<bool()>& done, uint64_t limit, const std::string& what) {
+    uint64_t end = sys_cycle + limit;
+    while (sys_cycle < end) {
+      if (done()) return true;
+      step();
+    }
+    if (done()) return true;
+    checks.fail("bench.progress", "waited " + std::to_string(limit) + " clk_sys cycles for " + what);
+    return false;
+  }
+
+  Shot& shoot(int width, int height, int beats_per_line = -1, int lines = -1);
+  void wait_camera(uint64_t limit = 3000000) {
+    run_until([&] { return !camera.busy(); }, limit, "the camera to send its frames");
+  }
+  void settle(uint64_t limit = 3000000);
+  void reset_sys(int cycles);
+  void reset_cam(int cycles);
+  void stop_clock(uint64_t ps) {
+    cam_stop_until = now + ps;
+  }
+  void end_of_test();
+  void expect_start(Shot& shot, const char* after);
+
+private:
+  void sys_rise();
+  void sys_fall();
+  void cam_fall();
+  void on_start(uint16_t number);
+  void on_line_done(int context);
+  void on_frame_end(int context, unsigned flags);
+  void judge_frame(FrameRecord& frame);
+  int frame_in_context(int context) const {
+    for (size_t k = frames.size(); k-- > 0;)
+      if (frames[k].accepted && !frames[k].ended && !frames[k].lost && frames[k].context == context)
+        return static_cast<int>(k);
+    return -1;
+  }
+
+  // handshakes sampled before the clk_sys edge
+  struct Sample {
+    bool start = false, line_done = false, frame_end = false;
+    uint16_t number = 0;
+    int line_context = 0, end_context = 0;
+    unsigned flags = 0;
+    bool requested[2] = {false, false};
+    Burst request[2];
+    bool write_enable_full[2] = {true, true};
+    bool accepted_word[2] = {false, false};
+    uint32_t word[2] = {0, 0};
+    bool done[2] = {false, false};
+    uint16_t next_frame = 0;
+    bool clock_lost = false;
+  } sample;
+};
+
+Shot& Bench::shoot(int width, int height, int beats_per_line, int lines) {
+  shots.emplace_back();
+  Shot& shot = shots.back();
+  shot.id = static_cast<int>(shots.size()) - 1;
+  shot.salt = static_cast<uint32_t>(random.next());
+  shot.width = width;
+  shot.height = height;
+  int sent_lines = lines < 0 ? height : lines;
+  shot.beats.assign(static_cast<size_t>(sent_lines), beats_per_line < 0 ? width / 2 : beats_per_line);
+  shot.gap = 6 + random.below(30);
+  shot.idle = 16 + random.below(40);
+  camera.queue.push_back(&shot);
+  return shot;
+}
+
+// time steps: the earliest of the next clk_sys and clk_cam edges
+void Bench::step() {
+  bool cam_running = now >= cam_stop_until;
+  uint64_t cam_time = cam_running ? cam_next : std::max(cam_next, cam_stop_until);
+  if (!cam_running && cam_next < cam_stop_until) {
+    // the camera clock holds its level while stopped
+    cam_next = cam_stop_until;
+    cam_time = cam_next;
+  }
+  now = std::min(sys_next, cam_time);
+  bool sys_edge = now == sys_next;
+  bool cam_edge = now == cam_next;
+  bool stopped_now = now < cam_stop_until;
+  if (stopped_now && !clock_was_stopped) stop_started_ps = now;
+  if (!stopped_now && clock_was_stopped) stop_ended_ps = now;
+  clock_was_stopped = stopped_now;
+
+  if (sys_edge && !sys_level) {
+    top->eval();
+    sys_rise();
+  }
+  if (sys_edge) sys_level = !sys_level;
+  if (cam_edge) cam_level = !cam_level;
+  top->clk = sys_level;
+  top->clk_cam = cam_level;
+  top->eval();
+
+  if (sys_edge && sys_level) {
+    sys_cycle++;
+    if (rst) sys_reset_age++;
+    else sys_reset_age = 0;
+    // after the edge: act on what was sampled
+    if (!(rst && sys_reset_age <= 1)) {
+      if (sample.start) on_start(sample.number);
+      if (sample.line_done) on_line_done(sample.line_context);
+      if (sample.frame_end) on_frame_end(sample.end_context, sample.flags);
+    }
+    for (int channel = 0; channel < 2; channel++) {
+      if (sample.requested[channel]) {
+        Burst burst = sample.request[channel];
+        burst.accept_after = sys_cycle + 1 + static_cast<uint64_t>(random.below(6));
+        int frame_index = -1;
+        for (size_t k = frames.size(); k-- > 0;)
+          if (frames[k].accepted && !frames[k].lost && !frames[k].ended && frames[k].buffer == burst.buffer) {
+            frame_index = static_cast<int>(k);
+            break;
+          }
+        burst.frame = frame_index;
+        bool good = frame_index >= 0 && sample.write_enable_full[channel];
+        std::string problem = frame_index < 0 ? "to a buffer of no open frame" : "";
+        if (frame_index >= 0) {
+          FrameRecord& frame = frames[static_cast<size_t>(frame_index)];
+          int words = frame.width / 4;
+          if (burst.line >= frame.height || burst.line % 2 != channel || burst.word + burst.last >= words ||
+              burst.word + burst.last >= 512) {
+            good = false;
+            problem = format("line %d words %d to %d of a %d x %d frame on channel %d", burst.line, burst.word,
+                             burst.word + burst.last, frame.width, frame.height, channel);
+          }
+          if (static_cast<int>(frame.line_bursts_open.size()) <= burst.line)
+            frame.line_bursts_open.resize(static_cast<size_t>(burst.line) + 1, 0);
+          frame.line_bursts_open[static_cast<size_t>(burst.line)]++;
+        }
+        if (corrupt("memory.write") && burst.line == 1) good = false;
+        checks.expect("memory.write", good, "write request " + problem);
+        bursts[channel].push_back(burst);
+      }
+      if (sample.accepted_word[channel]) {
+        Burst& burst = bursts[channel].front();
+        int word = burst.word + burst.taken;
+        if (burst.frame >= 0) {
+          FrameRecord& frame = frames[static_cast<size_t>(burst.frame)];
+          frame.words[{burst.line, word}] = sample.word[channel];
+          frame.writes++;
+        }
+        // the line's bursts are counted open until the acknowledge, which comes in order
+        if (burst.taken++ == burst.last) {
+          uint64_t due = sys_cycle + 1 + static_cast<uint64_t>(random.below(done_delay_high));
+          if (!done_due[channel].empty()) due = std::max(due, done_due[channel].back().due + 1);
+          done_due[channel].push_back({due, burst.frame, burst.line});
+          bursts[channel].pop_front();
+        }
+      }
+      if (sample.done[channel] && !done_due[channel].empty()) {
+        Acknowledge acknowledge = done_due[channel].front();
+        done_due[channel].pop_front();
+        if (acknowledge.frame >= 0)
+          frames[static_cast<size_t>(acknowledge.frame)].line_bursts_open[static_cast<size_t>(acknowledge.line)]--;
+      }
+    }
+
+    // the watchdog: lost after 1.024 us without the clk_cam divider, so
+    // judged 1.5 us into a stop or into running again
+    if (!rst && sys_cycle - sys_reset_end > 200) {
+      bool stopped = now < cam_stop_until;
+      bool stopped_long = stopped && now - stop_started_ps > 1500000;
+      bool running_long = !stopped && now - stop_ended_ps > 1500000 && cam_half_ps <= 100000 && !rst_cam;
+      bool lost = sample.clock_lost != corrupt("clock.lost");
+      if (stopped_long) checks.expect("clock.lost", lost, format("clock_lost low with the camera clock stopped for %.2f us (now %llu, stop %llu to %llu)", (now - stop_started_ps) / 1e6, (unsigned long long)now, (unsigned long long)stop_started_ps, (unsigned long long)cam_stop_until));
+      else if (running_long)
+        checks.expect("clock.lost", !lost, format("clock_lost high with the camera clock running at %.1f MHz",
+                                                  1e6 / (2.0 * static_cast<double>(cam_half_ps))));
+    }
+  }
+  if (sys_edge && !sys_level) sys_fall();
+  if (cam_edge && !cam_level) cam_fall();
+  if (cam_edge && cam_level) cam_cycle++;
+
+  // next edges
+  if (sys_edge) sys_next = now + SYS_HALF_PS;
+  if (cam_edge) {
+    uint64_t half = cam_half_ps;
+    if (cam_drift_ppm) half = half + half * static_cast<uint64_t>(random.below(2 * cam_drift_ppm + 1)) / 1000000 -
+                                  half * static_cast<uint64_t>(cam_drift_ppm) / 1000000;
+    cam_next = now + half;
+  }
+}
+
+void Bench::sys_rise() {
+  // outputs and handshakes of this edge
+  sample = Sample();
+  sample.start = top->frame_start;
+  sample.number = top->frame_number;
+  sample.line_done = top->line_done;
+  sample.line_context = top->line_done_context;
+  sample.frame_end = top->frame_end;
+  sample.end_context = top->frame_end_context;
+  sample.flags = top->frame_end_flags;
+  sample.next_frame = top->next_frame;
+  sample.clock_lost = top->clock_lost;
+  for (int channel = 0; channel < 2; channel++) {
+    sample.requested[channel] = top->req_valid[channel] && top->req_ready[channel];
+    if (sample.requested[channel]) {
+      sample.request[channel].buffer = top->req_buffer[channel];
+      sample.request[channel].line = top->req_line[channel];
+      sample.request[channel].word = top->req_word[channel];
+      sample.request[channel].last = top->req_last[channel];
+      sample.write_enable_full[channel] = top->req_write[channel] && top->wr_enable[channel] == 0xF;
+    }
+    sample.accepted_word[channel] = top->wr_accept[channel];
+    sample.word[channel] = top->wr_data[channel];
+    sample.done[channel] = top->wr_done[channel];
+  }
+  if (rst && sys_reset_age > 0) {
+    bool quiet = !top->req_valid[0] && !top->req_valid[1] && !top->frame_start && !top->line_done && !top->frame_end;
+    checks.expect("reset.ready", quiet != corrupt("reset.ready"), "a valid or pulse output is high during a clk_sys reset");
+  }
+}
+
+// inputs for the next clk_sys edge
+void Bench::sys_fall() {
+  top->rst = rst;
+  top->rst_cam = rst_cam;
+  top->capture_enable = capture_enabled;
+
+  // scheduler: answer each start after a while
+  top->frame_accept = 0;
+  top->frame_drop = 0;
+  if (!starts_waiting.empty() && sys_cycle >= answer_at && !rst) {
+    FrameRecord& frame = frames[static_cast<size_t>(starts_waiting.front())];
+    Shot* shot = frame.shot >= 0 ? &shots[static_cast<size_t>(frame.shot)] : nullptr;
+    if (shot && shot->drop) {
+      top->frame_drop = 1;
+      frame.dropped = true;
+    } else {
+      // a context no open frame holds
+      int context = random.below(CONTEXTS);
+      for (int tries = 0; tries < 8 && frame_in_context(context) >= 0; tries++) context = random.below(CONTEXTS);
+      frame.accepted = true;
+      frame.context = context;
+      frame.buffer = random.below(32);
+      frame.width = shot ? shot->width : 8;
+      frame.height = shot ? shot->height : 2;
+      top->frame_accept = 1;
+      top->accept_context = context;
+      top->accept_buffer = frame.buffer;
+      top->context_width[context] = frame.width;
+      top->context_height[context] = frame.height;
+      context_owner[context] = starts_waiting.front();
+    }
+    frame.answered = true;
+    starts_waiting.pop_front();
+    answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(answer_high - answer_low + 1));
+  } else {
+    top->accept_context = random.below(CONTEXTS);
+    top->accept_buffer = random.below(32);
+  }
+  // the other contexts' entries change under the running frame
+  for (int context = 0; context < CONTEXTS; context++)
+    if (frame_in_context(context) < 0 && !(top->frame_accept && top->accept_context == context) && random.chance(2)) {
+      top->context_width[context] = 4 * (2 + random.below(511));
+      top->context_height[context] = 2 + random.below(2047);
+    }
+
+  // arbiter: requests taken at random, words taken in order with gaps, acknowledges in order
+  bool stalled = sys_cycle < request_stall_until;
+  for (int channel = 0; channel < 2; channel++) {
+    top->req_ready[channel] = !rst && !stalled && bursts[channel].size() < 2 && random.chance(request_ready_percent);
+    bool take = !bursts[channel].empty() && bursts[channel].front().accept_after <= sys_cycle && !rst && !stalled &&
+                random.chance(accept_percent);
+    top->wr_accept[channel] = take;
+    top->wr_done[channel] = !done_due[channel].empty() && done_due[channel].front().due <= sys_cycle && !rst;
+  }
+}
+
+void Bench::cam_fall() {
+  top->rst_cam = rst_cam;
+  camera.step();
+  top->cam_fv = camera.fv;
+  top->cam_lv = camera.lv;
+  top->cam_data = camera.data;
+}
+
+void Bench::on_start(uint16_t number) {
+  // the oldest shot whose FV rose with capture enabled and has no frame yet
+  int shot_index = -1;
+  for (size_t k = 0; k < shots.size(); k++)
+    if (shots[k].frame < 0 && shots[k].start_expected && shots[k].rise_cycle != 0) {
+      shot_index = static_cast<int>(k);
+      break;
+    }
+  FrameRecord frame;
+  frame.shot = shot_index;
+  frame.number = number;
+  frame.start_cycle = sys_cycle;
+  frames.push_back(frame);
+  int index = static_cast<int>(frames.size()) - 1;
+  if (shot_index < 0) checks.fail("frame.start", format("frame_start %u with no frame valid rise", number));
+  else shots[static_cast<size_t>(shot_index)].frame = index;
+  bool numbered = !number_known || number == next_number;
+  if (corrupt("frame.start") && number == 2) numbered = false;
+  checks.expect("frame.start", numbered, format("frame number %u, expected %u", number, next_number));
+  number_known = true;
+  next_number = static_cast<uint16_t>(number + 1);
+  if (answer_at < sys_cycle) answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(answer_high - answer_low + 1));
+  starts_waiting.push_back(index);
+  if (options.verbose) std::printf("  frame %u starts for shot %d\n", number, shot_index);
+}
+
+void Bench::on_line_done(int context) {
+  int index = frame_in_context(context);
+  if (index < 0) {
+    checks.fail("line.done", format("line_done for context %d, which has no open frame", context));
+    return;
+  }
+  FrameRecord& frame = frames[static_cast<size_t>(index)];
+  int line = frame.lines_done++;
+  // every burst of this line and the ones before it acknowledged
+  bool acknowledged = true;
+  for (int earlier = 0; earlier <= line && earlier < static_cast<int>(frame.line_bursts_open.size()); earlier++)
+    if (frame.line_bursts_open[static_cast<size_t>(earlier)] != 0) acknowledged = false;
+  bool written = frame.words.count({line, 0}) != 0;
+  bool good = acknowledged && written && line < frame.height;
+  if (corrupt("line.done") && line == 1) good = false;
+  checks.expect("line.done", good,
+                format("frame %u line %d reported %s", frame.number, line,
+                       line >= frame.height ? "beyond the height"
+                       : !written           ? "before any of it was written"
+                                            : "before all its bursts were acknowledged"));
+}
+
+void Bench::on_frame_end(int context, unsigned flags) {
+  int index = frame_in_context(context);
+  if (index < 0) {
+    checks.fail("frame.end", format("frame_end for context %d, which has no open frame", context));
+    return;
+  }
+  FrameRecord& frame = frames[static_cast<size_t>(index)];
+  frame.ended = true;
+  frame.flags = flags;
+  int open_bursts = 0;
+  for (int count : frame.line_bursts_open) open_bursts += count;
+  for (int channel = 0; channel < 2; channel++)
+    for (const Burst& burst : bursts[channel])
+      if (burst.frame == index) open_bursts++;
+  checks.expect("frame.end", open_bursts == 0 && !corrupt("frame.end"),
+                format("frame %u ended with %d bursts not acknowledged", frame.number, open_bursts));
+  judge_frame(frame);
+}
+
+void Bench::judge_frame(FrameRecord& frame) {
+  if (frame.shot < 0) return;
+  const Shot& shot = shots[static_cast<size_t>(frame.shot)];
+  unsigned required = shot.required;
+  unsigned allowed = shot.required | shot.allowed;
+  bool good = (frame.flags & required) == required && (frame.flags & ~allowed) == 0;
+  if (corrupt("frame.flags") && shot.required == 0) good = false;
+  checks.expect("frame.flags", good,
+                format("frame %u (shot %d) flags 0x%03x, required 0x%03x, allowed 0x%03x", frame.number, shot.id,
+                       frame.flags, required, allowed));
+  if (options.verbose)
+    std::printf("  frame %u ends, flags 0x%03x, %d lines reported\n", frame.number, frame.flags, frame.lines_done);
+  if (!shot.exact) return;
+  int differences = 0, missing = 0;
+  std::string first;
+  for (int y = 0; y < frame.height; y++)
+    for (int word = 0; word < frame.width / 4; word++) {
+      uint32_t want = 0;
+      for (int lane = 0; lane < 4; lane++) want |= uint32_t(pixel(shot.salt, 4 * word + lane, y)) << (8 * lane);
+      if (corrupt("frame.exact") && y == 1 && word == 0) want ^= 1;
+      auto it = frame.words.find({y, word});
+      if (it == frame.words.end()) missing++;
+      else if (it->second != want) {
+        if (!differences) first = format("line %d word %d is %08x, expected %08x", y, word, it->second, want);
+        differences++;
+      }
+    }
+  checks.expect("frame.exact", differences == 0 && missing == 0,
+                format("frame %u: %d words differ (%s), %d never written", frame.number, differences, first.c_str(),
+                       missing));
+  checks.expect("line.done", frame.lines_done == frame.height,
+                format("frame %u: %d lines reported of %d", frame.number, frame.lines_done, frame.height));
+}
+
+void Bench::settle(uint64_t limit) {
+  wait_camera(limit);
+  run_until([&] {
+    for (const Shot& shot : shots) {
+      if (!shot.start_expected || shot.rise_cycle == 0) continue;
+      if (shot.frame < 0) return false;
+      const FrameRecord& frame = frames[static_cast<size_t>(shot.frame)];
+      if (frame.lost) continue;
+      if (!frame.answered) return false;
+      if (frame.accepted && !frame.ended) return false;
+    }
+    return true;
+  }, limit, "every frame to end");
+  run_sys(400);
+}
+
+void Bench::reset_sys(int cycles) {
+  rst = true;
+  for (FrameRecord& frame : frames)
+    if (!frame.ended) frame.lost = true;
+  for (Shot& shot : shots)
+    if (shot.frame < 0 && shot.rise_cycle != 0) shot.start_expected = false;
+  starts_waiting.clear();
+  for (int channel = 0; channel < 2; channel++) {
+    bursts[channel].clear();
+    done_due[channel].clear();
+  }
+  number_known = true;
+  next_number = 0;
+  run_sys(static_cast<uint64_t>(cycles));
+  rst = false;
+  last_reset_cycles = cycles;
+  sys_reset_end = sys_cycle;
+  release_cam_cycle = camera.cycles;
+}
+
+void Bench::reset_cam(int cycles) {
+  rst_cam = true;
+  uint64_t end = cam_cycle + static_cast<uint64_t>(cycles);
+  run_until([&] { return cam_cycle >= end; }, 100000, "the camera reset");
+  rst_cam = false;
+  last_reset_cycles = cycles;
+  release_cam_cycle = camera.cycles;
+}
+
+void Bench::end_of_test() {
+  settle();
+  for (const Shot& shot : shots) {
+    if (shot.rise_cycle == 0) continue;
+    if (shot.start_expected && shot.frame < 0)
+      checks.fail("frame.start", format("shot %d rose with capture enabled and never started", shot.id));
+    if (!shot.start_expected && shot.frame >= 0)
+      checks.fail("frame.start", format("shot %d started with capture disabled", shot.id));
+    if (shot.frame < 0) continue;
+    const FrameRecord& frame = frames[static_cast<size_t>(shot.frame)];
+    if (frame.lost) continue;
+    if (frame.dropped)
+      checks.expect("frame.end", !frame.ended && frame.writes == 0 && frame.lines_done == 0,
+                    format("dropped frame %u wrote %llu words, reported %d lines%s", frame.number,
+                           static_cast<unsigned long long>(frame.writes), frame.lines_done, frame.ended ? " and ended" : ""));
+    else
+      checks.expect("frame.end", frame.ended, format("frame %u never ended", frame.number));
+  }
+  checks.expect("frame.start", sample.next_frame == next_number || !number_known,
+                format("next_frame %u after frame %u", sample.next_frame, static_cast<uint16_t>(next_number - 1)));
+  // finished shots leave the books
+  for (Shot& shot : shots) shot.rise_cycle = 0;
+  for (FrameRecord& frame : frames) frame.lost = true;
+}
+
+// A frame rising just after a reset must start; if it does not, it is
+// taken off the books so that the frames after it pair up again.
+void Bench::expect_start(Shot& shot, const char* after) {
+  run_until([&] { return shot.frame >= 0 || shot.sent; }, 400000, "the frame after the reset");
+  uint64_t end = sys_cycle + 4000;
+  run_until([&] { return shot.frame >= 0 || sys_cycle >= end; }, 5000, "its start");
+  bool started = shot.frame >= 0 && !corrupt("reset.first_frame");
+  checks.expect("reset.first_frame", started,
+                format("shot %d, whose FV rose %llu clk_cam cycles after %s of %d clocks, never started", shot.id,
+                       static_cast<unsigned long long>(shot.rise_cycle - release_cam_cycle), after, last_reset_cycles));
+  if (shot.frame < 0) shot.start_expected = false;
+}
+
+// tests
+
+void power_up(Bench& bench) {
+  bench.rst = bench.rst_cam = true;
+  bench.run_sys(20);
+  bench.rst_cam = false;
+  bench.run_sys(4);
+  bench.rst = false;
+  bench.run_sys(200);
+}
+
+void good_frames(Bench& bench) {
+  struct Size {
+    int width, height;
+  };
+  for (const Size& size : {Size{8, 2}, Size{200, 5}, Size{512, 9}, Size{1028, 3}, Size{2048, 2}, Size{64, 40}})
+    bench.shoot(size.width, size.height);
+  bench.settle();
+  // back to back with short blanking, and a camera drifting 2 % either way
+  bench.cam_drift_ppm = 20000;
+  for (int k = 0; k < 4; k++) {
+    Shot& shot = bench.shoot(4 * (2 + bench.random.below(160)), 2 + bench.random.below(12));
+    shot.gap = 2;
+    shot.idle = 2;
+  }
+  bench.settle();
+  bench.cam_drift_ppm = 0;
+  bench.end_of_test();
+}
+
+// Every flag the capture gives, each followed by a good frame
+void frame_errors(Bench& bench) {
+  Shot& short_frame = bench.shoot(200, 10, -1, 6);
+  short_frame.required = FLAG_SHORT;
+  short_frame.exact = false;
+  bench.shoot(200, 10);
+
+  Shot& long_lines = bench.shoot(200, 6, 104);
+  long_lines.required = FLAG_LENGTH;
+  long_lines.exact = false;
+  bench.shoot(200, 6);
+
+  Shot& short_line = bench.shoot(200, 6);
+  short_line.beats[3] = 60;
+  short_line.required = FLAG_LENGTH;
+  short_line.exact = false;
+  bench.shoot(200, 6);
+
+  Shot& odd_line = bench.shoot(200, 6);
+  odd_line.beats[2] = 99;
+  odd_line.required = FLAG_LENGTH;
+  odd_line.exact = false;
+  bench.shoot(256, 4);
+
+  Shot& extra_lines = bench.shoot(128, 5, -1, 9);
+  extra_lines.required = FLAG_LENGTH;
+  extra_lines.exact = false;
+  bench.shoot(128, 5);
+
+  // a frame with no lines at all
+  Shot& empty = bench.shoot(64, 4, -1, 0);
+  empty.required = FLAG_SHORT;
+  empty.exact = false;
+  bench.shoot(64, 4);
+  bench.settle();
+
+  // the scheduler drops a frame, and capture is switched off for one
+  Shot& dropped = bench.shoot(300, 8);
+  dropped.drop = true;
+  bench.shoot(300, 8);
+  bench.settle();
+  bench.capture_enabled = false;
+  bench.shoot(100, 4);
+  bench.settle();
+  bench.capture_enabled = true;
+  bench.shoot(100, 4);
+  bench.settle();
+
+  // the arbiter stalls until the ring overflows
+  Shot& overflow = bench.shoot(2048, 24);
+  overflow.required = FLAG_OVERFLOW;
+  overflow.allowed = FLAG_LENGTH | FLAG_SHORT;
+  overflow.exact = false;
+  bench.run_until([&] { return bench.camera.line >= 2 && bench.camera.current == &overflow; }, 200000, "line 2");
+  bench.request_stall_until = bench.sys_cycle + 12000;
+  bench.shoot(2048, 4);
+  bench.settle();
+  bench.end_of_test();
+}
+
+void lost_clock(Bench& bench) {
+  // stopped for 3 us in mid-line, then the rest of the frame comes
+  Shot& lost = bench.shoot(400, 12);
+  lost.required = FLAG_LOST;
+  lost.allowed = FLAG_SHORT | FLAG_LENGTH;
+  lost.exact = false;
+  bench.shoot(400, 12);
+  bench.run_until([&] { return bench.camera.current == &lost && bench.camera.line == 5 && bench.camera.beat == 50; },
+                  200000, "line 5 of the frame");
+  bench.stop_clock(3000000);
+  bench.settle();
+
+  // stopped in the blanking between lines, and a pause too short to count
+  Shot& gap = bench.shoot(256, 8);
+  gap.required = FLAG_LOST;
+  gap.allowed = FLAG_SHORT | FLAG_LENGTH;
+  gap.exact = false;
+  bench.shoot(256, 8);
+  bench.run_until([&] { return bench.camera.current == &gap && bench.camera.line == 3 && bench.camera.phase == Camera::GAP; },
+                  200000, "the gap after line 3");
+  bench.stop_clock(5000000);
+  bench.settle();
+  Shot& paused = bench.shoot(256, 8);
+  bench.run_until([&] { return bench.camera.current == &paused && bench.camera.line == 2; }, 200000, "line 2");
+  bench.stop_clock(500000);
+  bench.settle();
+
+  // a slow camera, 5 MHz, is not lost
+  bench.cam_half_ps = 100000;
+  bench.shoot(64, 4);
+  bench.settle(4000000);
+  bench.cam_half_ps = 8000;
+  bench.shoot(64, 4);
+  bench.settle();
+  bench.end_of_test();
+}
+
+void camera_reset(Bench& bench) {
+  for (int round = 0; round < 3; round++) {
+    Shot& cut = bench.shoot(320, 10);
+    cut.required = FLAG_RESET;
+    cut.allowed = FLAG_SHORT | FLAG_LENGTH;
+    cut.exact = false;
+    int line = 1 + bench.random.below(8);
+    bench.run_until([&] { return bench.camera.current == &cut && bench.camera.line == line; }, 200000, "the reset line");
+    bench.run_sys(static_cast<uint64_t>(bench.random.below(200)));
+    // the camera's own frame goes on after the reset; the capture drops it
+    bench.reset_cam(3 + bench.random.below(6));
+    bench.wait_camera();
+    // the next frame rises in the first clk_cam cycles after a release
+    bench.reset_cam(4);
+    Shot& first = bench.shoot(320, 6);
+    first.idle = 1 + round;
+    bench.expect_start(first, "a clk_cam reset");
+    bench.settle();
+    bench.shoot(320, 6);
+    bench.settle();
+  }
+  bench.end_of_test();
+}
+
+void sys_reset(Bench& bench) {
+  for (int round = 0; round < 3; round++) {
+    Shot& cut = bench.shoot(480, 12);
+    cut.exact = false;
+    int line = 2 + bench.random.below(8);
+    bench.run_until([&] { return bench.camera.current == &cut && bench.camera.line == line; }, 200000, "the reset line");
+    bench.reset_sys(3 + bench.random.below(8));
+    bench.wait_camera();
+    // the next frame a little later; sys_reset_start has the first clocks
+    bench.reset_sys(3 + round);
+    Shot& next = bench.shoot(480, 6);
+    next.idle = 8 + 8 * round;
+    bench.expect_start(next, "a clk_sys reset");
+    bench.settle();
+    bench.shoot(480, 6);
+    bench.settle();
+  }
+  bench.end_of_test();
+}
+
+// A frame whose FV rises in the first clk_cam cycles after a clk_sys reset,
+// at four phases of the two clocks and three reset lengths.
+void sys_reset_start(Bench& bench) {
+  bench.shoot(64, 2);
+  bench.settle();
+  int lost = 0, cases = 0;
+  for (int idle = 1; idle <= 3; idle++)
+    for (int phase = 0; phase < 4; phase++) {
+      bench.run_sys(static_cast<uint64_t>(phase));
+      bench.reset_sys(3 + (phase + idle) % 3);
+      Shot& first = bench.shoot(64, 2);
+      first.idle = idle;
+      bench.expect_start(first, "a clk_sys reset");
+      lost += first.frame < 0;
+      cases++;
+      bench.settle();
+    }
+  bench.end_of_test();
+  std::printf("  %d of %d frames rising after a clk_sys reset never started\n", lost, cases);
+}
+
+void random_frames(Bench& bench) {
+  for (int k = 0; k < 24; k++) {
+    bench.request_ready_percent = 10 + bench.random.below(90);
+    bench.accept_percent = 20 + bench.random.below(81);
+    bench.done_delay_high = 2 + bench.random.below(60);
+    bench.answer_high = 2 + bench.random.below(400);
+    int width = 4 * (2 + bench.random.below(200));
+    int height = 2 + bench.random.below(20);
+    Shot& shot = bench.shoot(width, height);
+    shot.gap = 1 + bench.random.below(20);
+    shot.idle = 1 + bench.random.below(20);
+    int choice = bench.random.below(10);
+    if (choice == 0) {
+      shot.beats[static_cast<size_t>(bench.random.below(height))] += 1 + bench.random.below(8);
+      shot.required = FLAG_LENGTH;
+      shot.exact = false;
+    } else if (choice == 1 && height > 2) {
+      shot.beats.resize(static_cast<size_t>(bench.random.below(height)));
+      shot.required = FLAG_SHORT;
+      shot.exact = false;
+    } else if (choice == 2) {
+      shot.drop = true;
+    }
+  }
+  bench.settle(8000000);
+  bench.request_ready_percent = 60;
+  bench.accept_percent = 80;
+  bench.done_delay_high = 16;
+  bench.answer_high = 120;
+  bench.end_of_test();
+}
+
+struct Test {
+  const char* name;
+  void (*run)(Bench&);
+};
+
+const Test TESTS[] = {
+    {"good_frames", good_frames},
+    {"frame_errors", frame_errors},
+    {"lost_clock", lost_clock},
+    {"camera_reset", camera_reset},
+    {"sys_reset", sys_reset},
+    {"sys_reset_start", sys_reset_start},
+    {"random_frames", random_frames},
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  for (int k = 1; k < argc; k++) {
+    std::string argument = argv[k];
+    auto value = [&](const char* key) -> const char* {
+      size_t length = std::strlen(key);
+      return argument.compare(0, length, key) == 0 ? argument.c_str() + length : nullptr;
+    };
+    if (const char* text = value("--seed=")) options.seed = std::strtoull(text, nullptr, 0);
+    else if (const char* text = value("--only=")) options.only = text;
+    else if (const char* text = value("--corrupt=")) {
+      std::string list = text;
+      size_t start = 0;
+      while (start <= list.size()) {
+        size_t end = list.find(',', start);
+        if (end == std::string::npos) end = list.size();
+        if (end > start) options.corrupt.insert(list.substr(start, end - start));
+        start = end + 1;
+      }
+    } else if (argument == "--verbose") options.verbose = true;
+    else if (argument == "--list") options.list = true;
+    else if (argument.compare(0, 1, "+") == 0) continue;
+    else {
+      std::fprintf(stderr, "unknown argument %s\n", argument.c_str());
+      return 2;
+    }
+  }
+  if (options.list) {
+    for (const Test& test : TESTS) std::printf("%s\n", test.name);
+    return 0;
+  }
+
+  Verilated::randReset(2);
+  Verilated::randSeed(static_cast<int>(options.seed));
+
+  auto clock_start = std::chrono::steady_clock::now();
+  Bench bench(options);
+  std::printf("camera bench, seed %llu%s%s\n", static_cast<unsigned long long>(options.seed),
+              options.only.empty() ? "" : ", only ", options.only.c_str());
+  int passed = 0, failed = 0;
+  power_up(bench);
+  bool powered = bench.checks.failures() == 0;
+  std::printf("%s power_up (%llu clk_sys cycles)\n", powered ? "PASS" : "FAIL",
+              static_cast<unsigned long long>(bench.sys_cycle));
+  (powered ? passed : failed)++;
+
+  bool ran_any = false;
+  for (const Test& test : TESTS) {
+    if (!options.only.empty() && std::string(test.name).find(options.only) == std::string::npos) continue;
+    ran_any = true;
+    uint64_t failures = bench.checks.failures();
+    uint64_t start = bench.sys_cycle;
+    auto wall = std::chrono::steady_clock::now();
+    test.run(bench);
+    bool ok = bench.checks.failures() == failures;
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+    std::printf("%s %s (%llu clk_sys cycles, %.1f s)\n", ok ? "PASS" : "FAIL", test.name,
+                static_cast<unsigned long long>(bench.sys_cycle - start), seconds);
+    std::fflush(stdout);
+    (ok ? passed : failed)++;
+  }
+  if (!ran_any) {
+    std::printf("FAIL no test matches --only=%s\n", options.only.c_str());
+    failed++;
+  }
+
+  bench.checks.report();
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - clock_start).count();
+  std::printf("\n%llu clk_sys cycles, %zu frames started, %.1f s\n", static_cast<unsigned long long>(bench.sys_cycle),
+              bench.frames.size(), seconds);
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
