@@ -798,11 +798,18 @@ void reset_eng(Bench& bench) {
   runs[0].flags_required = flag::ABANDONED;
   runs[1].may_be_abandoned = true;
   for (FrameRun& run : runs)
-    if (!bench.start_frame(run)) return;
+    if (!bench.start_frame(run) || bench.corrupt("reset_early")) break;
   // the last tile row of the first frame is processed after its last pixel
-  bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 4 * MS, "frame_end");
-  bench.run_for(20 * US);
+  if (!bench.corrupt("reset_early")) {
+    bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 4 * MS, "frame_end");
+    bench.run_for(20 * US);
+  }
+  // The scheduler clears the counts as it handles a clk_eng reset, so they are read as the reset is asked for.
+  int jobs = bench.jobs_of(runs[0].number);
   soft_reset(bench, 1);
+  bench.check("reset.jobs", jobs > 0, "clk_eng reset asked for with %d jobs of frame %u in flight", jobs,
+              runs[0].number);
+  bench.note("clk_eng reset asked for with %d jobs of frame %u in flight", jobs, runs[0].number);
   bench.finish_frames(runs, frame_limit(runs));
   std::vector<FrameRun> after = {plain(bench, next)};
   bench.run_frames(after, frame_limit(after));
@@ -1095,9 +1102,10 @@ void review_s1_overrun(Bench& bench) {
   runs[2].flags_required = flag::OVERRUN;
   runs[2].flags_allowed = flag::OVERDUE;
   start_paced(bench, runs, 0, 3, FRAME_PERIOD);
-  if (!bench.run_until([&] { bench.collect_frames(); return bench.received.count(runs[2].number) != 0; }, 10 * MS,
-                       "overrun"))
-    return;
+  if (!bench.run_until([&] { return bench.last_pixel_time(runs[2]) != 0; }, 2 * MS, "frame_end")) return;
+  uint64_t overdue_time = bench.last_pixel_time(runs[2]) + (bound + 200) * US;
+  bench.run_until([&] { bench.collect_frames(); return bench.received.count(runs[2].number) || bench.now >= overdue_time; },
+                  3 * MS, "overrun");
   int busy = 0, overdue = 0;
   if (read_contexts(bench, busy, overdue))
     bench.check("contexts.overdue", overdue == 2, "%d contexts overdue once the third maze frame was abandoned",
@@ -1223,10 +1231,10 @@ void review_s3_rx(Bench& bench) {
   abandoned.flags_allowed = flag::MARKER;
   abandoned.marker_late = true;
   if (!bench.start_frame(abandoned)) return;
-  bench.send_host_marker(abandoned, 0, 100);
-  if (!bench.run_until([&] { return bench.last_pixel_time(abandoned) != 0; }, 2 * MS, "frame_end")) return;
-  if (!bench.corrupt("reset_early") &&
-      !bench.run_until([&] { return bench.jobs_of(abandoned.number) > 0; }, 2 * MS, "reset_jobs"))
+  bool early = bench.corrupt("reset_early");
+  if (!early) bench.send_host_marker(abandoned, 0, 100);
+  if (!early && (!bench.run_until([&] { return bench.last_pixel_time(abandoned) != 0; }, 2 * MS, "frame_end") ||
+                 !bench.run_until([&] { return bench.jobs_of(abandoned.number) > 0; }, 2 * MS, "reset_jobs")))
     return;
 
   // the next frame starts in the first PCLK cycles after the release
@@ -1264,8 +1272,10 @@ void review_s3_sys(Bench& bench) {
   std::vector<FrameRun> runs = {plain(bench, maze)};
   runs[0].no_status = true;
   if (!bench.start_frame(runs[0])) return;
-  if (!bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 2 * MS, "frame_end")) return;
-  bench.run_for(bench.corrupt("reset_early") ? 2 * MS : 200 * US);
+  if (!bench.corrupt("reset_early")) {
+    if (!bench.run_until([&] { return bench.last_pixel_time(runs[0]) != 0; }, 2 * MS, "frame_end")) return;
+    bench.run_for(200 * US);
+  }
   int context = bench.context_of(runs[0].number);
   int jobs = bench.jobs_of(runs[0].number);
   uint64_t engine_resets = bench.reset_rises[1];
