@@ -151,6 +151,12 @@ crossing within its bound, `check_iologic: OK`.
   (build lines aside), including the cycle of every reset the bench places
   by the engine's progress over 3.06 million cycles, so the ports keep their
   cycles.
+- Top-level bench, `make -C tb/top test` (CI suite) on the export of 49665e3
+  and on the same export with the engine files of ec5f4db: 1411 passed and 2
+  failed in both, and all 49 result lines are equal, simulated time and
+  clk_sys cycles included. The two failures are review.s4_two_slow
+  (first_packet 593.0 us against 36.5 us, latency 698.9 us against 145.1 us),
+  the same without this work.
 - Self-check, 9904b2b and 49665e3: 43 caught, 0 missed, every mutant of
   `tb/engine/mutants.txt` among them. Their lines were kept: the ring test
   still has its sweep flag table and its raised-pixel condition, and B keeps
