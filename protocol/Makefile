@@ -10,6 +10,8 @@ DRAIN := $(HERE)/drain_pipeline.m
 # configurations of the tile model
 COLLIDE := ROWS=3 CONTEXTS=1
 REPEAT := CONTEXTS=1 TOP=2
+GRID := ROWS=2 COLS=2 SIDES=3 CONTEXTS=1 RAISES=2
+GRID_WIDE := ROWS=2 COLS=3 SIDES=5 CONTEXTS=1 RAISES=1
 
 # configurations of the drain model
 WIDE := WIDTH=4 HEIGHT=1 TOP=3 CODES=65536
@@ -19,7 +21,9 @@ OVERFLOW := WIDTH=2 HEIGHT=2 TOP=3 CODES=65536 DEPTH=1
 
 # Every configuration must pass and every broken variant must be rejected
 # with its own error. Variants run on one thread so that the first error
-# found does not depend on scheduling.
+# found does not depend on scheduling. The _result runs of variants 8 and 9
+# leave out the wavefront check and must pass, because a first visit ahead
+# of the wavefront costs revisits but never a wrong result.
 model:
 	@mkdir -p $(OUT)
 	@rm -f $(OUT)/summary.txt
@@ -28,6 +32,8 @@ model:
 	$(CHECK) tile_contexts $(TILE) stuttering 2 pass || status=1; \
 	$(CHECK) tile_collide $(TILE) stuttering 2 pass $(COLLIDE) || status=1; \
 	$(CHECK) tile_repeat $(TILE) stuttering 2 pass $(REPEAT) || status=1; \
+	$(CHECK) tile_grid $(TILE) stuttering 2 pass $(GRID) || status=1; \
+	$(CHECK) tile_grid_wide $(TILE) stuttering 2 pass $(GRID_WIDE) PROGRESS=0 || status=1; \
 	$(CHECK) tile_broken_1 $(TILE) stuttering 1 \
 	  'invariant "engine work belongs to a live frame and its busy tile" failed' \
 	  $(COLLIDE) PLANTED=1 || status=1; \
@@ -52,6 +58,19 @@ model:
 	$(CHECK) tile_broken_7_liveness $(TILE) off 1 \
 	  'liveness property "every frame ends" violated' \
 	  $(REPEAT) PLANTED=7 || status=1; \
+	$(CHECK) tile_broken_8 $(TILE) stuttering 1 \
+	  "first visit ran ahead of the wavefront and is repeated" \
+	  $(GRID) PLANTED=8 || status=1; \
+	$(CHECK) tile_broken_8_result $(TILE) stuttering 2 pass \
+	  $(GRID) PLANTED=8 WAVEFRONT=0 PROGRESS=0 || status=1; \
+	$(CHECK) tile_broken_9 $(TILE) stuttering 1 \
+	  "first visit ran ahead of the wavefront and is repeated" \
+	  $(GRID) PLANTED=9 || status=1; \
+	$(CHECK) tile_broken_9_result $(TILE) stuttering 2 pass \
+	  $(COLLIDE) PLANTED=9 WAVEFRONT=0 PROGRESS=0 || status=1; \
+	$(CHECK) tile_wavefront_at_marks $(TILE) stuttering 1 \
+	  "first visit ran ahead of the wavefront and is repeated" \
+	  $(GRID) WAVEFRONT=2 || status=1; \
 	$(CHECK) drain $(DRAIN) off 2 pass || status=1; \
 	$(CHECK) drain_wide $(DRAIN) off 2 pass $(WIDE) || status=1; \
 	$(CHECK) drain_overflow $(DRAIN) off 2 pass $(OVERFLOW) || status=1; \

@@ -5,11 +5,15 @@
 -- only be dirtied by a commit of the other and their visits never overlap.
 -- Three tile rows in one column are the smallest frame where they do: the
 -- middle tile is dirtied by the bottom one while the top one is still being
--- revisited, and the top one then commits into a busy tile. Three tiles
--- with two live contexts run far past five minutes, so the Makefile checks
--- three configurations of this file: two contexts of two tile rows (the
--- defaults below), one context of three tile rows, and one context of two
--- tile rows whose sides can rise twice.
+-- revisited, and the top one then commits into a busy tile. A 2 x 2 frame
+-- is the smallest with diagonal neighbours and an upper-right wavefront
+-- dependency, and in a 2 x 3 frame one tile waits for all four tiles of the
+-- wavefront. Three tiles with two live contexts, and the 2 x 2 frame with
+-- every side free to rise, run far past five minutes. The Makefile
+-- therefore checks two contexts of two tile rows (the defaults below), one
+-- context of three tile rows, one context of two tile rows whose sides can
+-- rise twice, and one context of 2 x 2 and of 2 x 3 tiles whose frames may
+-- raise two sides and one side (RAISES).
 --
 -- Pixel data is abstracted as ring versions. rings[d] of a tile counts the
 -- raises of its ring on side d that could lift the neighbour on that side as
@@ -25,9 +29,12 @@ const
   ENGINES: 2;
   CONTEXTS: 2;
   TOP: 1;
+
+  -- raises a frame may make in all, 0 for no limit beyond TOP a side
+  RAISES: 0;
+
   FAULTS: 1;
   DEPTH: 10;
-  STEPS: 9;
 
   -- planted fault of a broken variant, 0 in the real model
   --   1 commit at the completion record, write acknowledgements ignored
@@ -37,7 +44,18 @@ const
   --   5 abandoned context freed at once
   --   6 busy cleared before the flagged neighbours are marked dirty
   --   7 engine reset abandons only frames with a job inside an engine
+  --   8 wavefront without the upper-right tile
+  --   9 first visits wait for the line count only, no wavefront
   PLANTED: 0;
+
+  -- what the wavefront guarantees is checked when a first commit sets
+  -- visited (1) or when it marks the flagged neighbours (2). 0 leaves the
+  -- check out, so that a variant without the wavefront shows what happens to
+  -- the data.
+  WAVEFRONT: 1;
+
+  -- 0 leaves out the liveness property
+  PROGRESS: 1;
 
 type
   tile_t: 0 .. TILES - 1;
@@ -67,6 +85,7 @@ type
     visited: boolean;
     dirty: boolean;
     phase: phase_t;
+    first: boolean;
     flags: flags_t;
     loaded: rings_t;
     rings: rings_t;
@@ -78,6 +97,7 @@ type
     state: ctx_state_t;
     sent: 0 .. ROWS;
     lines: 0 .. ROWS;
+    raises: 0 .. RAISES;
     tile: array [tile_t] of tile_state_t;
   end;
 
@@ -90,7 +110,7 @@ type
     loading: boolean;
     job: job_t;
     issued: boolean;
-    outstanding: 0 .. STEPS;
+    waiting: boolean;
     own: rings_t;
     halo: rings_t;
   end;
@@ -109,7 +129,7 @@ type
     rings: rings_t;
   end;
 
-  kind_t: enum { CAMERA_WRITE, REGION_READ, HALO_READ, TILE_WRITE, RESULT_READ };
+  kind_t: enum { CAMERA_WRITE, LOAD_READ, TILE_WRITE, RESULT_READ };
 
   request_t: record
     kind: kind_t;
@@ -117,8 +137,8 @@ type
     chunk: chunk_t;
     engine: engine_t;
     tile: tile_t;
-    dir: dir_t;
     from_sdram: boolean;
+    halos: flags_t;
     rings: rings_t;
     cancelled: boolean;
   end;
@@ -199,23 +219,16 @@ begin
   return ((value >> k) & 1) = 1;
 end;
 
--- Reads of a load follow the region raster: upper halo row, left halo, the
--- tile itself with the mask of the whole region (step 4), right halo, lower
--- halo row.
-function step_dir(s: 0 .. STEPS - 1): dir_t;
+function bits(value: 0 .. 255): side_t;
+var k: side_t;
 begin
-  switch s
-    case 0: return 7;
-    case 1: return 0;
-    case 2: return 1;
-    case 3: return 6;
-    case 5: return 2;
-    case 6: return 5;
-    case 7: return 4;
-    case 8: return 3;
-  else
-    return 0;
+  k := 0;
+  for i: 0 .. 7 do
+    if bit(value, i) then
+      k := k + 1;
+    end;
   end;
+  return k;
 end;
 
 -- chunk k holds the mask lines of tile row k, so the last halo line of row
@@ -271,7 +284,7 @@ begin
   engine[e].loading := false;
   undefine engine[e].job;
   undefine engine[e].issued;
-  undefine engine[e].outstanding;
+  undefine engine[e].waiting;
   undefine engine[e].own;
   undefine engine[e].halo;
 end;
@@ -300,6 +313,7 @@ begin
   frame[c].state := state;
   undefine frame[c].sent;
   undefine frame[c].lines;
+  undefine frame[c].raises;
   undefine frame[c].tile;
   undefine mask[c];
   if state != SENDING then
@@ -324,6 +338,7 @@ begin
       if i < request_count then
         if requests[i].ctx = c then
           undefine requests[i].from_sdram;
+          undefine requests[i].halos;
           undefine requests[i].rings;
         end;
       end;
@@ -374,7 +389,7 @@ begin
     return false;
   end;
   for d: dir_t do
-    if d = 6 | d = 7 | d = 0 | d = 1 then
+    if PLANTED != 9 & (d = 6 | d = 7 | d = 0 | (d = 1 & PLANTED != 8)) then
       n := neighbour(t, d);
       if n != -1 then
         if !frame[c].tile[n].visited then
@@ -397,6 +412,26 @@ begin
     if has(t, d) then
       if frame[c].tile[t].flags[d] then
         frame[c].tile[neighbour(t, d)].dirty := true;
+      end;
+    end;
+  end;
+end;
+
+-- The wavefront lets a tile's first visit start only after the first
+-- visits ahead of it have committed, so a raise of one of those never finds
+-- it dispatched. Directions 2 to 5 point at the tiles for which t is left,
+-- upper-left, up or upper-right.
+procedure check_wavefront(c: ctx_t; t: tile_t; first: boolean);
+var u: tile_or_none_t;
+begin
+  if first then
+    for d: dir_t do
+      if d >= 2 & d <= 5 & has(t, d) then
+        u := neighbour(t, d);
+        if frame[c].tile[t].flags[d]
+           & (frame[c].tile[u].visited | frame[c].tile[u].phase != IDLE) then
+          error "first visit ran ahead of the wavefront and is repeated";
+        end;
       end;
     end;
   end;
@@ -439,11 +474,15 @@ ruleset c: ctx_t do
     frame[c].state := ACTIVE;
     frame[c].sent := 0;
     frame[c].lines := 0;
+    if RAISES > 0 then
+      frame[c].raises := 0;
+    end;
     for t: tile_t do
       alias s: frame[c].tile[t] do
         s.visited := false;
         s.dirty := true;
         s.phase := IDLE;
+        undefine s.first;
         undefine s.flags;
         undefine s.loaded;
         undefine s.rings;
@@ -516,7 +555,7 @@ begin
   end;
   for i: 0 .. DEPTH - 1 do
     if i < request_count then
-      if requests[i].kind = REGION_READ | requests[i].kind = HALO_READ then
+      if requests[i].kind = LOAD_READ then
         requests[i].cancelled := true;
       end;
     end;
@@ -541,9 +580,71 @@ ruleset c: ctx_t; t: tile_t; e: engine_t do
     engine[e].job.ctx := c;
     engine[e].job.tile := t;
     engine[e].issued := false;
-    engine[e].outstanding := 0;
+    engine[e].waiting := false;
     undefine engine[e].own;
     undefine engine[e].halo;
+  end;
+end;
+
+-- A load's data goes to its engine only, and nothing but earlier requests
+-- changes what it reads, so a load runs as soon as it reaches the head of
+-- the queue.
+procedure run_load(r: request_t);
+var c: ctx_t;
+    t: tile_t;
+    n: tile_t;
+    e: engine_t;
+    low, high: -1 .. ROWS;
+begin
+  c := r.ctx;
+  e := r.engine;
+  t := r.tile;
+  if r.cancelled then
+    -- data of a reset engine, dropped by the DMA
+  elsif !engine[e].loading | engine[e].job.ctx != c
+        | engine[e].job.tile != t | !engine[e].waiting then
+    error "read data for a job the engine does not hold";
+  elsif frame[c].state = ABANDONED then
+    engine[e].waiting := false;
+  else
+    low := t / COLS - 1;
+    high := t / COLS + 1;
+    for k: chunk_t do
+      if k >= low & k <= high & !mask[c][k] then
+        error "mask read before the camera line was written";
+      end;
+    end;
+    for d: dir_t do
+      if has(t, d) then
+        if r.from_sdram then
+          if !result[c][t].valid then
+            error "own data read from a buffer never written";
+          end;
+          engine[e].own[d] := result[c][t].rings[d];
+        else
+          engine[e].own[d] := 0;
+        end;
+        if engine[e].own[d] != frame[c].tile[t].committed[d] then
+          error "load missed the tile's own last write-back";
+        end;
+      end;
+    end;
+    for d: dir_t do
+      if has(t, d) then
+        if r.halos[d] then
+          n := neighbour(t, d);
+          if !result[c][n].valid then
+            error "halo read from a neighbour never written";
+          end;
+          if result[c][n].rings[opposite(d)]
+             < frame[c].tile[n].committed[opposite(d)] then
+            error "halo read overtook a committed write-back";
+          end;
+          engine[e].halo[d] := result[c][n].rings[opposite(d)];
+        end;
+      end;
+    end;
+    engine[e].waiting := false;
   end;
 end;
 
@@ -551,42 +652,30 @@ end;
 
 ruleset e: engine_t do
   -- The DMA decides every halo source when it takes the job, after
-  -- dispatch has set busy, and queues the reads of the whole load.
+  -- dispatch has set busy. The reads of the load go to the controller as
+  -- one request, so no write falls between them.
   rule "load issues its reads"
     engine[e].loading & !engine[e].issued
   ==>
   var r: request_t;
       c: ctx_t;
       t: tile_t;
-      d: dir_t;
   begin
     alias en: engine[e] do
       c := en.job.ctx;
       t := en.job.tile;
-      for s: 0 .. STEPS - 1 do
-        undefine r;
-        r.ctx := c;
-        r.engine := e;
-        r.tile := t;
-        r.cancelled := false;
-        if s = 4 then
-          r.kind := REGION_READ;
-          if frame[c].state = ACTIVE then
-            r.from_sdram := frame[c].tile[t].visited;
-          end;
-          push_request(r);
-          en.outstanding := en.outstanding + 1;
-        else
-          d := step_dir(s);
-          if has(t, d) & frame[c].state = ABANDONED then
-            -- no data for an abandoned frame
-          elsif has(t, d) then
-            if frame[c].tile[neighbour(t, d)].visited then
-              r.kind := HALO_READ;
-              r.dir := d;
-              push_request(r);
-              en.outstanding := en.outstanding + 1;
-            else
+      undefine r;
+      r.kind := LOAD_READ;
+      r.ctx := c;
+      r.engine := e;
+      r.tile := t;
+      r.cancelled := false;
+      if frame[c].state = ACTIVE then
+        r.from_sdram := frame[c].tile[t].visited;
+        for d: dir_t do
+          if has(t, d) then
+            r.halos[d] := frame[c].tile[neighbour(t, d)].visited;
+            if !r.halos[d] then
               -- marker generator, from the mask lines the region read brings
               en.halo[d] := 0;
             end;
@@ -594,16 +683,24 @@ ruleset e: engine_t do
         end;
       end;
       en.issued := true;
+      en.waiting := true;
+      push_request(r);
+      if request_count = 1 then
+        pop_request();
+        run_load(r);
+      end;
     end;
   end;
 
   -- raise lists the sides, in direction order, on which the ring rule flags
   ruleset raise: 0 .. (1 << SIDES) - 1 do
     rule "visit ends"
-      engine[e].loading & engine[e].issued & engine[e].outstanding = 0
+      engine[e].loading & engine[e].issued & !engine[e].waiting
       & !store[e].full & !done[e].full
       & raise < (1 << sides(engine[e].job.tile))
       & (frame[engine[e].job.ctx].state = ABANDONED -> raise = 0)
+      & ((RAISES > 0 & frame[engine[e].job.ctx].state = ACTIVE) ->
+         frame[engine[e].job.ctx].raises + bits(raise) <= RAISES)
       & (frame[engine[e].job.ctx].state = ACTIVE ->
          forall d: dir_t do
            (has(engine[e].job.tile, d)
@@ -625,6 +722,9 @@ ruleset e: engine_t do
         undefine done[e].halo;
         undefine done[e].rings;
         if frame[en.job.ctx].state = ACTIVE then
+          if RAISES > 0 then
+            frame[en.job.ctx].raises := frame[en.job.ctx].raises + bits(raise);
+          end;
           done[e].halo := en.halo;
           for d: dir_t do
             if has(t, d) then
@@ -695,10 +795,6 @@ rule "controller runs a request"
 var r: request_t;
     a: ack_t;
     c: ctx_t;
-    t: tile_t;
-    n: tile_t;
-    e: engine_t;
-    low, high: -1 .. ROWS;
 begin
   r := requests[0];
   pop_request();
@@ -744,52 +840,15 @@ begin
     end;
     leave_frame(c, FREE);
 
-  case REGION_READ, HALO_READ:
-    e := r.engine;
-    t := r.tile;
-    if r.cancelled then
-      -- data of a reset engine, dropped by the DMA
-    elsif !engine[e].loading | engine[e].job.ctx != c
-          | engine[e].job.tile != t | engine[e].outstanding = 0 then
-      error "read data for a job the engine does not hold";
-    elsif frame[c].state = ABANDONED then
-      engine[e].outstanding := engine[e].outstanding - 1;
-    elsif r.kind = REGION_READ then
-      low := t / COLS - 1;
-      high := t / COLS + 1;
-      for k: chunk_t do
-        if k >= low & k <= high & !mask[c][k] then
-          error "mask read before the camera line was written";
-        end;
-      end;
-      for d: dir_t do
-        if has(t, d) then
-          if r.from_sdram then
-            if !result[c][t].valid then
-              error "own data read from a buffer never written";
-            end;
-            engine[e].own[d] := result[c][t].rings[d];
-          else
-            engine[e].own[d] := 0;
-          end;
-          if engine[e].own[d] != frame[c].tile[t].committed[d] then
-            error "load missed the tile's own last write-back";
-          end;
-        end;
-      end;
-      engine[e].outstanding := engine[e].outstanding - 1;
-    else
-      n := neighbour(t, r.dir);
-      if !result[c][n].valid then
-        error "halo read from a neighbour never written";
-      end;
-      if result[c][n].rings[opposite(r.dir)]
-         < frame[c].tile[n].committed[opposite(r.dir)] then
-        error "halo read overtook a committed write-back";
-      end;
-      engine[e].halo[r.dir] := result[c][n].rings[opposite(r.dir)];
-      engine[e].outstanding := engine[e].outstanding - 1;
-    end;
+  case LOAD_READ:
+    run_load(r);
+  end;
+
+  -- reads that reach the head run at once
+  while request_count > 0 & requests[0].kind = LOAD_READ do
+    r := requests[0];
+    pop_request();
+    run_load(r);
   end;
 end;
 
@@ -836,6 +895,11 @@ ruleset c: ctx_t; t: tile_t do
   ==>
   begin
     alias s: frame[c].tile[t] do
+      if WAVEFRONT = 1 then
+        check_wavefront(c, t, !s.visited);
+      elsif WAVEFRONT = 2 then
+        s.first := !s.visited;
+      end;
       s.visited := true;
       for d: dir_t do
         if has(t, d) then
@@ -852,6 +916,10 @@ ruleset c: ctx_t; t: tile_t do
     & PLANTED != 2 & PLANTED != 6
   ==>
   begin
+    if WAVEFRONT = 2 then
+      check_wavefront(c, t, frame[c].tile[t].first);
+      undefine frame[c].tile[t].first;
+    end;
     mark_flagged(c, t);
     frame[c].tile[t].phase := DIRTY_MARKED;
   end;
@@ -876,6 +944,9 @@ ruleset c: ctx_t; t: tile_t do
     PLANTED = 2 & frame[c].state = ACTIVE & frame[c].tile[t].phase = COMMIT
   ==>
   begin
+    if WAVEFRONT = 2 then
+      check_wavefront(c, t, !frame[c].tile[t].visited);
+    end;
     mark_flagged(c, t);
     frame[c].tile[t].phase := VISITED_SET;
   end;
@@ -886,6 +957,9 @@ ruleset c: ctx_t; t: tile_t do
   ==>
   begin
     alias s: frame[c].tile[t] do
+      if WAVEFRONT = 1 then
+        check_wavefront(c, t, !s.visited);
+      end;
       s.visited := true;
       for d: dir_t do
         if has(t, d) then
@@ -1008,5 +1082,5 @@ invariant "one engine per tile"
 -- deadlock
 
 ruleset c: ctx_t do
-  liveness "every frame ends" frame[c].state = FREE
+  liveness "every frame ends" PROGRESS = 0 | frame[c].state = FREE
 end;
