@@ -38,7 +38,9 @@ $(SYNTH)/build/impl/mr_top.v: $(wildcard $(SOURCE)/rtl/*.sv) $(SOURCE)/flow/synt
 gate-build:
 	@command -v yosys-config >/dev/null && test -f $(ECP5_CELLS)/cells_sim.v && test -f $(YOSYS_CELLS) || \
 	  { echo "FAIL gate.cells: the Yosys cell models are missing"; exit 1; }
-	@test -f $(NETLIST) || $(MAKE) -f $(HERE)/Makefile --no-print-directory gate-netlist SOURCE=$(SOURCE) BUILD=$(BUILD)
+	@if [ "$(NETLIST)" = "$(SYNTH)/build/impl/mr_top.v" ]; then \
+	  $(MAKE) -f $(HERE)/Makefile --no-print-directory gate-netlist SOURCE=$(SOURCE) BUILD=$(BUILD); \
+	else test -f $(NETLIST) || { echo "FAIL gate.netlist: no netlist at $(NETLIST)"; exit 1; }; fi
 	$(PYTHON) $(HERE)/prepare.py $(NETLIST) $(BUILD)/mr_top_sim.v --models $(PRIMITIVE_FILES) \
 	  --library $(ECP5_CELLS)/cells_bb.v > $(BUILD)/prepare.log || { cat $(BUILD)/prepare.log; exit 1; }
 	$(MAKE) -f $(HERE)/Makefile --no-print-directory build SOURCE=$(SOURCE) BUILD=$(BUILD) NETLIST=$(NETLIST) \

@@ -67,7 +67,7 @@ of the self-check). Each test is a separate bench process with
 `build/gate/`: the netlist under `synth/build/impl`, `verilator.log`, and
 `smoke.<test>.log`.
 
-The bench compiles from 90 MB of generated C++, which takes 13 to 16 minutes
+The bench compiles from 90 MB of generated C++, which takes 15 to 18 minutes
 on two cores, and simulates about 1,950 clk_sys cycles a second, a
 twenty-third of the RTL's speed.
 
@@ -75,5 +75,7 @@ twenty-third of the RTL's speed.
 
 `gate-selfcheck` inverts the INIT of the first LUT4 of
 `sdram_ctrl$mr_top.core.sdram_a_controller` in a copy of the netlist
-(`plant_lut.py`) and runs the smoke test on it. Its result at commit ec5f4db
-is in `runs/release-checks-2026-12-21.md`.
+(`plant_lut.py`) and runs the smoke test on it. At commit ec5f4db it failed
+as it must: boot.clocks passed, and net.registers and frame.small each failed
+with `timeout.sdram_init: not reached within 400.0 us`. The full record is in
+`runs/release-checks-2026-12-21.md`.
