@@ -3,7 +3,7 @@
 Three release items were built as make targets outside CI and run on commit
 ec5f4db, exported with `git archive` into each check's build folder. Tools:
 Verilator 5.046, Yosys 0.69 (read_slang built in), Icarus Verilog 13.0. The
-machine was shared, with a load average of 11 to 19 during the runs.
+machine carried other work, with a load average of 11 to 19 during the runs.
 
 | Check | Target | Result at ec5f4db | Wall time |
 |---|---|---|---|
