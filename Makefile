@@ -6,8 +6,9 @@ SEED      ?= 1
 RTL_FILES  = rtl/mr_pkg.sv $(filter-out rtl/mr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PRIMITIVES = $(sort $(wildcard tb/primitives/*.v))
 
-.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test memory-test top-test faults \
-        pins doc-pins synth pnr pack impl timing model cases-full full release clean
+.PHONY: test tools-check lint refmodel refmodel-test engine-test sdram-test network-test models-test fifo-test memory-test flash-test result-test \
+        camera-test scheduler-test top-test faults \
+        pins doc-pins synth pnr pack impl timing model cases-full full coverage gate xcheck clean
 
 # CI test command
 test:
@@ -47,12 +48,34 @@ fifo-test:
 memory-test:
 	$(MAKE) -C tb/memory test
 
+flash-test:
+	$(MAKE) -C tb/flash test
+
+result-test:
+	$(MAKE) -C tb/result test
+
+camera-test:
+	$(MAKE) -C tb/camera test
+
+scheduler-test:
+	$(MAKE) -C tb/scheduler test
+
 top-test: refmodel
 	$(MAKE) -C tb/top test
 
 # full-size frames through the whole top level, outside CI
 full:
 	$(MAKE) -C tb/top full
+
+# release checks, outside CI; COMMIT=<rev> tests an export of that commit
+coverage:
+	$(MAKE) -f tb/coverage/Makefile $(if $(COMMIT),COMMIT=$(COMMIT))
+
+gate:
+	$(MAKE) -f tb/gate/Makefile $(if $(COMMIT),COMMIT=$(COMMIT))
+
+xcheck:
+	$(MAKE) -f tb/xcheck/Makefile $(if $(COMMIT),COMMIT=$(COMMIT))
 
 # planted faults, each in its own copy, must each be caught
 faults:

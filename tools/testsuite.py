@@ -14,8 +14,8 @@ CLOSING = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?
 # step whose output ends in a closing count adds that count; any other step
 # counts as one test, passed only on exit status 0. Steps in BACKGROUND run
 # beside the others, because place and route alone takes most of the run.
-STEPS = ["tools", "lint", "refmodel", "engine", "sdram", "network", "models", "fifo", "memory", "top",
-         "pins", "faults", "impl", "timing"]
+STEPS = ["tools", "lint", "refmodel", "engine", "sdram", "network", "models", "fifo", "memory", "flash", "result",
+         "camera", "scheduler", "top", "pins", "faults", "impl", "timing"]
 TARGETS = {
     "tools": "tools-check",
     "refmodel": "refmodel-test",
@@ -25,6 +25,10 @@ TARGETS = {
     "models": "models-test",
     "fifo": "fifo-test",
     "memory": "memory-test",
+    "flash": "flash-test",
+    "result": "result-test",
+    "camera": "camera-test",
+    "scheduler": "scheduler-test",
     "top": "top-test",
 }
 BACKGROUND = {"impl"}
