@@ -1622,15 +1622,16 @@ std::vector<Test> catalogue() {
   add("review.r6", "ci", FRAME_PATH, [](Bench& b) { review_case(b, "r6_border_flat_384x192"); });
   add("review.r11", "ci", HOST_PATH, review_r11);
   add("stall.link", "ci", FRAME_PATH, stall_link);
+  // in an order that shares the long ones between the two CI shards
   add("review.s1_maze", "ci", HOST_PATH, review_s1_maze);
   add("review.s1_overrun", "ci", FRAME_PATH, review_s1_overrun);
   add("review.s1_two_mazes", "ci", FRAME_PATH, review_s1_two_mazes);
-  add("review.s3_cam", "ci", HOST_PATH, review_s3_cam);
   add("review.s3_rx", "ci", HOST_PATH, review_s3_rx);
-  add("review.s3_sys", "ci", FRAME_PATH, review_s3_sys);
-  add("review.s4_slow", "ci", FRAME_PATH, review_s4_slow);
-  add("review.s4_deadline", "ci", HOST_PATH, review_s4_deadline);
+  add("review.s3_cam", "ci", HOST_PATH, review_s3_cam);
   add("review.s4_two_slow", "ci", HOST_PATH, review_s4_two_slow);
+  add("review.s3_sys", "ci", FRAME_PATH, review_s3_sys);
+  add("review.s4_deadline", "ci", HOST_PATH, review_s4_deadline);
+  add("review.s4_slow", "ci", FRAME_PATH, review_s4_slow);
 
   FrameFaults short_frame;
   short_frame.lines = 60;
