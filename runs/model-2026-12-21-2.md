@@ -66,3 +66,12 @@ Diagonal neighbours are therefore checked with one context only, and two raises 
 The rest of the first record still stands: one fault a run, one SDRAM channel, one job per engine beside one finished job in the crossings, no host markers, no clk_sys reset, and every dispatch order allowed, so the preference for a dirty tile away from busy ones is neither needed nor checked. A tile write never falls between the reads of one load, as before.
 
 The wavefront check was seen to fail on variants 8 and 9 and when placed at the marks.
+
+## For the specification
+
+The section on the rules settled by the protocol models should name both run records of 2026-12-21 and gain two rules:
+
+10. The wavefront saves revisits and is not needed for the result. A first visit may take the halo of any unvisited neighbour from the marker generator, including a tile ahead of it, because that neighbour's commit flags it whenever the neighbour's ring can still lift it. What the wavefront guarantees is that no raise of a first visit ahead of a tile finds that tile dispatched.
+11. The wavefront takes visited as the sign of a committed first visit, so a commit must be atomic to dispatch, as the sequencer makes it. A first visit dispatched between a commit's visited write and its dirty marks is visited again for a raise whose data its load already reads.
+
+Its paragraph on what the tile model leaves out should read: The tile model checks diagonal neighbours and the whole wavefront with one context, on 2 x 2 tiles with at most two raises a frame and on 2 x 3 tiles with one. Every side is free to rise once only in a column of three tile rows, and twice in a column of two. Two live contexts are checked on a column of two tile rows, since with 2 x 2 tiles they pass 6.8 million states in five minutes without finishing. The 2 x 3 run finds frames that cannot end by deadlock detection instead of the liveness property. The model allows one fault a run, has one SDRAM channel and one job per engine beside one finished job in the crossings, sends the reads of one load to the controller as one request, and leaves out host markers, the clk_sys reset and the dispatch policy (every dispatch order is allowed).
