@@ -85,12 +85,12 @@ type
     visited: boolean;
     dirty: boolean;
     phase: phase_t;
-    first: boolean;
     flags: flags_t;
     loaded: rings_t;
     rings: rings_t;
     seen: rings_t;
     committed: rings_t;
+    first: boolean;
   end;
 
   frame_t: record
