@@ -276,11 +276,25 @@ J(q) < I(q) (R6).
 
 Every write that raises J also sets the raised bit of that pixel.
 
+Both passes and the ring test read their 3 x 3 windows through the drain's
+D1 to D3 stages, so the engine has one window path. The D1 register takes
+the pixel of a pass or of the ring test instead of a pop when one is offered,
+and the three never overlap. The lead row of a window is picked by y mod 3.
+The halo pixel before a row's first pixel is always in bank column 0,
+because halo columns 0 and 129 are multiples of 3, so the load captures no
+halo values. The anti-raster queue test compares each lower J(q) with the
+new J(p) after the loop and takes J(q) < I(q) from the drain's per-bank
+compare.
+
 Queue and drain
 ---------------
 
 The queue holds region pixel indices in eight sub-queues of 32 entries each
-(256 in all), in distributed RAM with one write port each. The anti-raster
+(256 in all), in distributed RAM with one write port each. It cannot move to
+a block RAM, because one pop can push eight entries in a cycle. Head and tail
+step through a 32-state shift sequence instead of counting, so no sub-queue
+needs a carry chain, and entries are stored in that sequence's order, which
+is not visible outside the queue. The anti-raster
 pass pushes p into sub-queue rx mod 8. A drain pop pushes each raised
 neighbour q into the sub-queue of its direction from p (0 N, 1 NE, 2 E, 3 SE,
 4 S, 5 SW, 6 W, 7 NW), so one pop can push up to eight pixels in one cycle.
@@ -369,9 +383,12 @@ The store stream carries J and I of two pixels a beat ([7:0] J of the even
 pixel, [15:8] J of the odd pixel, [23:16] and [31:24] their I), so the DMA
 can store I - J in residue mode without reading the mask again.
 
-Each bank is one DP16KD, written on port B and read on port A, without its
-output register. The D2 stage is a fabric register after the choice between
-the two buffers. Forwarding picks the newest matching write set, then the
+Each bank is one DP16KD without its output register. Port A reads the
+windows of the processing buffer and takes the load's writes, one word for
+each bank column. Port B takes the J-lane writes of the passes and the drain
+and the store's reads, and the store registers, per bank column, the word of
+its row from port B of both buffers. The D2 stage is a fabric register after
+the choice between the two buffers. Forwarding picks the newest matching write set, then the
 older one, then the read word. Because J only rises this equals the larger-J
 merge, and two simulation assertions check it. I(q) is taken from the write
 record of the set written at the sampling edge, since both lanes of that
@@ -387,6 +404,10 @@ visit and an adjacent halo pixel q of that neighbour has J(q) < J(p) and
 J(q) < I(q) (R2, R3). The loaded q can only be lower than the neighbour's
 current value, so the test is exact when the neighbour committed before our
 load and safe otherwise. Corner ring pixels can flag the diagonal tiles.
+The test runs as four sweeps through the window stages, rows 1 and 64 for
+rx = 0 to 129 and columns 1 and 128 for ry = 0 to 65, 392 slots in all. The
+end slots of each sweep are halo pixels and never rise. For each ring pixel
+the D3 test is taken in the three directions toward the sweep's halo line.
 
 The engine then stores the interior J, two pixels a cycle, and presents the
 completion record: context, tile, the eight flags, passes (raster and
@@ -808,7 +829,7 @@ Commit and reset rules settled by the protocol models
 =====================================================
 
 The tile protocol and the drain pipeline were model-checked with Murphi
-(``protocol/``, ``make model``, run record of 2026-12-21) before the
+(``protocol/``, ``make model``, run records of 2026-12-21) before the
 scheduler RTL was written. The drain RTL was written at the same time as its
 model, from the same pipeline table, and was committed before the model
 first passed. The model then found no case that the committed forwarding
@@ -846,17 +867,32 @@ misses. The models settle these rules:
 9. A push is dropped if its sub-queue was full at the start of the cycle,
    even if D0 pops it in that cycle. Drops during the anti-raster pass set the
    repeat, and each drain restarts the round robin at sub-queue 0.
+10. The wavefront of first visits saves revisits and is not needed for the
+    result. A first visit may take the halo of an unvisited neighbour from the
+    marker generator, even a tile ahead of it, because that neighbour's commit
+    flags it whenever the neighbour's ring can still lift it. What the
+    wavefront guarantees is that no raise of a first visit ahead of a tile
+    finds that tile already dispatched.
+11. The wavefront reads visited as the sign of a committed first visit, so a
+    commit must be atomic to dispatch, as the sequencer makes it. A first
+    visit dispatched between a commit's visited write and its dirty marks is
+    visited again for a raise whose data its load has already read.
 
 The models run small configurations because the full size does not finish
-in five minutes. The tile model has at most three tiles in one column (three
-tiles with two live contexts passed 10 million states in five minutes
-without finishing), so diagonal neighbours and the upper-right wavefront
-dependency are not checked. It allows one fault a run, has one SDRAM channel
-and one job per engine beside one finished job in the crossings, and leaves
-out host markers, the clk_sys reset and the dispatch policy (every dispatch
-order is allowed). The drain model leaves out the raised bit, the ring test
-and the scans other than an atomic anti-raster pass, and holds the halo at
-zero. Each broken variant in the run record is a directed test for the RTL.
+in five minutes. The tile model checks diagonal neighbours and the whole
+wavefront with one context, on 2 x 2 tiles with at most two ring raises a
+frame and on 2 x 3 tiles with one. Every side is free to rise once in a
+column of three tile rows, and twice in a column of two. Two live contexts
+are checked on a column of two tile rows only, because with 2 x 2 tiles they
+pass 6.8 million states in five minutes without finishing. The 2 x 3 run
+finds frames that cannot end by deadlock detection instead of the liveness
+property. The model allows one fault a run, has one SDRAM channel and one job
+per engine beside one finished job in the crossings, sends the reads of one
+load to the controller as one request, and leaves out host markers, the
+clk_sys reset and the dispatch policy (every dispatch order is allowed). The
+drain model leaves out the raised bit, the ring test and the scans other
+than an atomic anti-raster pass, and holds the halo at zero. Each broken
+variant in the run records is a directed test for the RTL.
 
 Reference model
 ===============
