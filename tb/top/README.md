@@ -13,7 +13,7 @@ linked as `libmrmodel.a`) bit for bit.
 
 | File | Content |
 |---|---|
-| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets and SOFT_RESET |
+| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets, SOFT_RESET, and from the scheduler each context's busy bit, frame number and count of jobs issued and not yet retired |
 | `bench.h`, `bench.cpp` | time loop, pin hookup of every model, SDRAM word counts, host requests, frame runs and status checks, end-of-test checks |
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
@@ -81,7 +81,10 @@ contains it), `--suite=ci|full|all`, `--shard=K/N`, `--seed=N`, `--verbose`,
 `--test-limit=S`, `--camera-period=PS`, `--rx-period=PS`, `--ref-period=PS`
 and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 `SOURCE=DIR` builds against an exported tree (`git archive`), `SHARDS=N`,
-`THREADS=N` passes `--threads` to Verilator, `X_INITIAL=unique|0`.
+`THREADS=N` passes `--threads` to Verilator, `X_INITIAL=unique|0`. With
+`--verbose` the bench prints every failing case, and for each frame its
+flags, processing time, latency and the times of its first and last result
+packet.
 
 ## Rules the bench applies
 
@@ -100,6 +103,10 @@ and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 | Flagged frames | The required flag bits are set, no bit outside the allowed ones (bit 6 is ignored) and no result packet |
 | Access after a reset | clk_rx and clk_sys: a register read whose first preamble symbol is on RXD within one RXC period of the reset's release. clk_cam: FV rises on the first PCLK edge after the release. The engines have no pin of their own, so for clk_eng the bench shows that the frame behind the reset and the next one are exact. |
 | SDRAM traffic | words moved at the part pins (read and write beats of both parts) from the camera start of a frame to its status |
+| Scaled latency | The S1 and S4 tests set OVERDUE_BOUND to 2.5 ms and start frames every 1.5625 ms, the ratio of 80 ms to 50 ms. A rated frame here settles in 1.2 to 1.8 ms alone, half to three quarters of the bound, as 42 ms is of 80 ms. A rated frame must be timely (no bit 6), and its last result packet must leave within the bound, its own sending and 3.8/80 of the bound after its last pixel, which is the 120 ms limit scaled. A slow frame must take at least three bounds. |
+| Sending | A result packet takes 82 bytes of framing, preamble and gap plus its pixels, at 8 ns a byte. A frame sends its packets and a status packet of 130 bytes. |
+| Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 480 words, plus two, and 10 us). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
+| Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
 ## Tests
 
@@ -112,16 +119,23 @@ and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 | net.registers, net.arp, net.errors | reset values, write and read back, HOST_* from the writer, unmapped address, payload order; ARP; bad magic, type and length, bad FCS and RX_ERRORS |
 | reset.rx, reset.sys | a domain reset with reads on the line behind it, then a read in the first RXC cycle after a release; after a clk_sys reset no reply, registers at reset values, parts initialised again |
 | frame.modes | all three marker modes in both output modes at 200 x 100, 260 x 130 (partial 3 x 3 tiles) and 384 x 192, refresh under the traffic |
-| frame.overdue | a maze frame past a bound of 1.5 ms goes out exact with the overdue flag, two quick frames behind it stay timely; three maze frames with a bound of 300 us, the third to go overdue abandoned with the overrun flag |
 | frame.small, frame.back_to_back | 8 x 2, 132 x 65 and 200 x 100; three frames with settings changed while the frame before is captured (R8) |
 | review.r1, r2, r3, r4, r6 | the review cases, with revisits, passes and overflows equal to the tile-level mode |
 | review.r5 | slow lines (400 blank clocks), a frame after a frame of other content in the same geometry |
 | review.r11 | drain-heavy frames (3004 and 877 queue overflows in the model) |
+| review.s1_maze | S1: a maze frame (about 9 ms) and three rated frames behind it at the frame period. The maze frame is exact with the overdue flag, the rated frames are exact, timely and inside the latency limit, and STATUS shows three contexts held once the third frame has started, where two contexts dropped it. |
+| review.s1_overrun | three maze frames at the frame period: the third to go overdue is abandoned with the overrun flag while STATUS shows two contexts overdue, and two rated frames after it are exact, timely and inside the limit |
+| review.s1_two_mazes | two maze frames in a row, then three rated frames, all four contexts held once the second rated frame has started |
+| review.s3_cam, review.s3_rx | S3: a clk_cam reset at line 110 of 130 of a maze frame whose first tile row is in the engines, or a clk_rx reset while a host-marker maze frame has 100 of 192 marker lines and a job in the engines. Three host-marker frames whose marker never comes hold the other contexts. The frame is flagged 5, the frame behind the reset is exact or dropped, and the first frame in the abandoned context, started as soon as that context is free, is exact. |
+| review.s3_sys | a clk_sys reset with a job of a maze frame in the engines: clk_eng is reset with it, no status comes, counters restart from zero, and the next frame takes the same context and is exact |
+| review.s4_slow | S4: the maze frame padded to 1024 x 130, overdue, has sent half its packets when a one-tile rated frame (128 x 64) converges. The rated frame's packets go out together within the result order rule. |
+| review.s4_deadline | two timely frames: a 1024 x 128 frame has begun to send when an older 128 x 100 frame, whose second tile row waited for the rest of its host marker, converges. The older one, with the earlier deadline, goes ahead within the result order rule. |
+| review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
 | error.short_frame, line_length, geometry, clock_lost | the frame is flagged (bits 0, 1, 1, 2), the next frame is exact without a reset, counters |
 | error.dropped | six frames back to back, dropped ones flagged with bit 4 alone, the rest and the next frame exact, counters |
 | error.marker_dropped, marker_repeated, marker_late | bit 3, next frame exact |
-| reset.eng | clk_eng reset after the last pixel: flag 5, the frame behind it exact or flag 5, the next exact |
+| reset.eng | clk_eng reset after the last pixel with a job of the frame in the engines: flag 5, the frame behind it exact or flag 5, the next exact |
 | reset.cam | clk_cam reset mid-capture: flag 5, the rest of the frame ignored; then a frame starting on the first PCLK edge after a release, and one more |
 | reset.rx_marker | clk_rx reset among the marker packets: flag 5; the next frame's marker starting in the first RXC cycle after a release; one more |
 | reset.sys_traffic | clk_sys reset while results go out: no status, counters from zero, next frame exact |
@@ -135,8 +149,52 @@ and `--corrupt=NAME,...` (bad inputs of the self-check). Make variables:
 ### CI suite
 
 Run with `make -C tb/top test SOURCE=<git archive of ec5f4db>` (the RTL of
-3a48a56): 1098 checks passed, none failed. Every test passes. The two
-shards took 188 s and 165 s on a bench built beforehand.
+3a48a56) and the bench of 07447ac: 1412 checks passed, 2 failed. Every test
+passes but review.s4_two_slow, which is a listed miss (below). The two shards
+took 238 s and 256 s on a bench built beforehand. The nine tests of the
+second review take 202 s of the two shards together and made the longer
+shard 68 s longer than with the bench of 9b3f724 (188 s), whose
+frame.overdue they replace.
+
+### Second review cases
+
+Figures from `Vtb_top --only=review.s --verbose` on the same build. Times
+are from the last pixel, with OVERDUE_BOUND at 2.5 ms in the S1 and S4
+tests.
+
+| Test | Result | Figures |
+|---|---|---|
+| review.s1_maze | pass | Maze frame converged after 9141 us with bit 6. The three rated frames converged after 1840, 1221 and 1282 us and left their last packet after 2064, 1567 and 1507 us, against limits of 2845, 2966 and 2845 us. |
+| review.s1_overrun | pass | The third maze frame was flagged 0x80 at 2831 us while the first two were overdue. Those went out exact after 9584 and 9979 us. The rated frames behind them: 1356 and 1361 us to convergence, last packets at 1701 and 1586 us. |
+| review.s1_two_mazes | pass | Mazes 9778 and 9433 us. Rated frames 1277, 1432 and 2258 us to convergence, last packets at 1622, 1658 and 2483 us against 2966, 2845 and 2845 us. |
+| review.s3_cam | pass | One job of the maze frame in flight at the reset. The maze frame was flagged 0x21, the frame behind the reset was dropped (no context was free), and the next frame took the maze frame's context and was exact. |
+| review.s3_rx | pass | One job in flight. Maze frame flagged 0x20, the frame behind dropped, the next one in the same context exact. |
+| review.s3_sys | pass | One job in flight. clk_eng was reset with clk_sys, no status came, and the next frame took the same context (3) and was exact. |
+| review.s4_slow | pass | On the wire: 65 packets of the maze frame, the 64 of the rated frame, then the other 65. The rated frame converged at 10877.6 us, sent its first packet 17.8 us later and its last 123.7 us later (36.5 and 145.1 us allowed). |
+| review.s4_deadline | pass | 87 packets of the newer frame, the 100 of the older one, then the newer frame's other 41. The older frame sent its first packet 20.4 us after converging. |
+| review.s4_two_slow | fail | On the wire: all 128 packets of the first overdue frame, 2 of the second, the rated frame's 64, then the second frame's other 126. |
+
+The failing frame of review.s4_two_slow is the rated 128 x 64 frame (frame
+2). The two overdue 1024 x 128 frames converged at 10349.5 us and 10408.9 us
+and took both slots of the result formatter. The rated frame converged at
+10913.3 us and waited in its context for a slot, so the first overdue frame
+sent its remaining 65 packets first. Its first packet left 593.0 us after
+its convergence (36.5 us allowed) and its last 698.9 us after (145.1 us
+allowed). At full size this wait is up to the 36.2 ms of a whole frame. With
+a bound of 1 ms, an earlier form of the test saw the rated frame pass the
+bound while it waited, get flag 6 and go out after the second overdue frame
+as well. Reproduce with `build/tb_top/obj/Vtb_top --only=review.s4_two_slow
+--verbose` after `make -C tb/top build SOURCE=<git archive of ec5f4db>`.
+
+S1 is handled by the design: in all three tests no rated frame was dropped
+or overdue, and the overrun rule held. S2 is shown by the full-size band
+frame (`full.host`, 0 revisits at 3a48a56). For S3, reset.cam,
+reset.rx_marker and reset.sys_traffic reset with no job of the frame in the
+engines (reset.cam at line 40 of 100 before its first tile row can start,
+reset.rx_marker before the marker lets a tile start, reset.sys_traffic after
+convergence), and only reset.eng did. The three review.s3 tests land with a
+job in flight and pass. S4 holds for one slow frame and for two timely
+frames, and fails with two overdue frames in the formatter.
 
 ### Full suite
 
@@ -166,10 +224,63 @@ through `--corrupt`. Every check named in a row must pass in the unchanged
 bench and fail with the fault. A row whose line is no longer found, or
 whose run without the fault gives no closing count, counts as missed.
 
-The run of the present table is recorded below when it completes.
+With the bench of 9b3f724 on the RTL of ec5f4db, all 84 rows of that table
+were caught. The rows added since for the second review cases were each run
+alone on the same RTL, and each was caught:
+
+| Row | Fault or bad input | Failed check, first case |
+|---|---|---|
+| s1_two_contexts | scheduler takes only contexts 0 and 1 | status.flags: the second rated frame flagged 0x10 (dropped); contexts.busy |
+| s1_overdue_unmarked | scheduler never marks a frame overdue | status.overdue: the maze frame flagged 0x0 |
+| s1_no_overrun | no overrun rule | status.flags: the third maze frame flagged 0x40, 0x80 required; contexts.overdue: 3 |
+| s3_retire_with_jobs | an abandoned context retires with jobs in flight | rtl.assertions: commit of a tile that is not busy, busy count below zero |
+| s3_eng_without_sys | clk_eng not reset with clk_sys | reset.eng_with_sys |
+| s4_whole_frames, s4_whole_frames_timely | formatter sends frames whole in the order it took them | result.first_packet: 594.0 us (review.s4_slow) and 384.2 us (review.s4_deadline) after convergence, 36.5 us allowed; result.latency |
+| s4_overdue_ignored | formatter ignores the overdue flag | result.first_packet, result.latency |
+| s4_newest_first | formatter takes the newer of two timely frames | result.first_packet, result.latency |
+| s4_alternate | formatter alternates between its slots | result.order: 63 packets of the maze frame among the rated frame's |
+| no_overdue, overdue_early, latency_limit | bound of 80 ms, bound of 1 us, a quarter of the latency limit | status.overdue and slow.processing; status.timely; frame.latency |
+| reset_early_cam, _rx, _sys, _eng | the reset before any job of the frame has started | reset.jobs |
+| no_holders | no frames holding the other contexts | reset.same_context |
+| late_rated, early_rated | the rated frame after the slow frame's status; before the overdue frames converge | result.overlap; result.both_ready |
+
+Four of them missed in their first form and were changed. review.s1_overrun
+stopped at a time-out when the third maze frame was not abandoned, so it now
+goes on and checks every frame. With s3_retire_with_jobs the frame that took
+the abandoned frame's context at once came out exact, and only the
+scheduler's own assertions failed, so the row names rtl.assertions. The
+early clk_rx and clk_sys resets still found a job in flight, because the
+reset write queued behind the marker packets and the clk_sys reset came
+200 us after the last pixel, so both now come before any tile can start.
+
+Two rows stay in `faults.tsv` as comments with their reason: the R2 fault
+(a ring flag on any write) and the R6 fault (the queue test taking halo
+pixels). Neither was caught by the self-check before this table, and they
+were not run again.
 
 ## Open points
 
+- review.s4_two_slow fails in the design (above): the result formatter has
+  two frame slots, and a rated frame that converges while both hold
+  overdue frames waits for one of them to finish.
+- A frame that takes over a context whose jobs have not retired came out
+  exact in review.s3_cam, so the bench sees that fault only through the
+  scheduler's assertions.
+- A rated frame holds its context from its start of frame to its hand-off,
+  41 ms of capture and up to the 80 ms budget of processing. With two
+  overdue frames holding two contexts, the camera then needs each rated
+  frame to free its context within two frame periods, which at full size
+  is about 59 ms of processing. The scaled tests stay inside that, and a
+  rated frame between 59 and 80 ms behind two overdue frames is not tested.
+- In review.s1_two_mazes the last rated frame converged after 2258 us of
+  its 2500 us bound (1820 us alone), so a slower scheduler or memory path
+  would show there first.
+- The second review tests read the scheduler's context busy bits, frame
+  numbers and job counts (`busy_count`, `context_frame`) through taps, so
+  a rename there stops the bench from building.
+- Their padded and cut frames (the maze frame at 1024 x 130, 128 x 64 and
+  128 x 100 corners, frames at 1024 x 128) are made by the bench from the
+  manifest cases.
 - `status.rated` only runs on a frame that the tile-level mode rates but
   revisits, which no CI case is. It runs in `full.rated`.
 - The R6 fault of the review (queue test taking halo pixels) changes only
