@@ -3,7 +3,9 @@
 // others: a start of frame clears the context's tile rows, a commit sets visited, marks the flagged neighbours
 // dirty and clears busy, and a dispatch round scans the tile rows of each live frame (timely frames oldest first,
 // then overdue ones) for the first visit the wavefront allows, else a dirty tile away from busy ones. Domain
-// resets, host-marker errors and ages are looked at by a check pass over the contexts.
+// resets, host-marker errors and ages are looked at by a check pass over the contexts. For clk_sys timing every
+// input is registered or met by one gate, the sequencer state and step are one-hot, picks over the contexts
+// are made from registered candidates, and a RAM write is formed a clock after it is issued.
 module tile_scheduler
   import mr_pkg::*;
 (
@@ -123,13 +125,68 @@ module tile_scheduler
     ABANDONED
   } context_state_t;
 
+  // The reset is taken into a register of its own first, so the logic
+  // behind every port enters and leaves reset a clock after rst.
+  logic reset;
+
+  always_ff @(posedge clk)
+    reset <= rst;
+
+  // inputs from other units
+
+  // Every input from another unit is taken into a register before any
+  // decision looks at it, so the scheduler sees the other units a clock
+  // late and uniformly so. The handshakes are the exceptions, below.
+  logic [CONTEXTS-1:0][11:0] host_lines;
+  logic [CONTEXTS-1:0]       host_gap, host_busy, transfers_idle;
+  logic [ENGINES-1:0]        engines_open;
+  logic                      engine_reset_in, camera_reset_in, receive_reset_in;
+  logic [31:0]               bound_us, timeout_us;
+  logic                      frame_start_in, line_done_in, frame_end_in, buffer_release_in;
+  logic [15:0]               frame_number_in, next_frame_in;
+  context_id_t               line_done_context_in, frame_end_context_in;
+  logic [8:0]                frame_end_flags_in;
+  buffer_id_t                buffer_release_id_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_start_in    <= 1'b0;
+      line_done_in      <= 1'b0;
+      frame_end_in      <= 1'b0;
+      buffer_release_in <= 1'b0;
+    end else begin
+      frame_start_in    <= frame_start;
+      line_done_in      <= line_done;
+      frame_end_in      <= frame_end;
+      buffer_release_in <= buffer_release;
+    end
+    frame_number_in      <= frame_number;
+    next_frame_in        <= next_frame;
+    line_done_context_in <= line_done_context;
+    frame_end_context_in <= frame_end_context;
+    frame_end_flags_in   <= frame_end_flags;
+    buffer_release_id_in <= buffer_release_id;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      host_lines[c]     <= marker_lines[c];
+      host_gap[c]       <= marker_gap[c];
+      host_busy[c]      <= marker_busy[c];
+      transfers_idle[c] <= context_transfers[c] == '0;
+    end
+    engines_open     <= engine_available;
+    engine_reset_in  <= engine_reset;
+    camera_reset_in  <= camera_reset;
+    receive_reset_in <= receive_reset;
+    bound_us         <= overdue_bound;
+    timeout_us       <= marker_timeout;
+  end
+
   // microsecond time, and a tick every 8 us for the check pass
 
   logic [6:0] prescale;
   logic       tick;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       prescale <= '0;
       time_us  <= '0;
       tick     <= 1'b0;
@@ -156,10 +213,10 @@ module tile_scheduler
   logic        start_output_mode;
 
   always_ff @(posedge clk) begin
-    if (frame_start)
-      start_number <= frame_number;
+    if (frame_start_in)
+      start_number <= frame_number_in;
     else if (!start_request)
-      start_number <= next_frame;
+      start_number <= next_frame_in;
     if (!start_request) begin
       start_width       <= frame_width;
       start_height      <= frame_height;
@@ -176,34 +233,18 @@ module tile_scheduler
 
   function automatic logic [15:0] column_mask(input logic [4:0] columns);
     logic [15:0] mask;
-    case (columns)
-      5'd0:    mask = 16'h0000;
-      5'd1:    mask = 16'h0001;
-      5'd2:    mask = 16'h0003;
-      5'd3:    mask = 16'h0007;
-      5'd4:    mask = 16'h000F;
-      5'd5:    mask = 16'h001F;
-      5'd6:    mask = 16'h003F;
-      5'd7:    mask = 16'h007F;
-      5'd8:    mask = 16'h00FF;
-      5'd9:    mask = 16'h01FF;
-      5'd10:   mask = 16'h03FF;
-      5'd11:   mask = 16'h07FF;
-      5'd12:   mask = 16'h0FFF;
-      5'd13:   mask = 16'h1FFF;
-      5'd14:   mask = 16'h3FFF;
-      5'd15:   mask = 16'h7FFF;
-      default: mask = 16'hFFFF;
-    endcase
+    for (int column = 0; column < 16; column++)
+      mask[column] = 5'(column) < columns;
     return mask;
   endfunction
 
-  // Derived a clock after the copy, which holds for the whole start of
-  // frame. The mask marks the tile columns inside the frame.
+  // Derived a clock after the copy, the mask a clock after the count; the
+  // copy holds for the whole start of frame. The mask marks the tile
+  // columns inside the frame.
   always_ff @(posedge clk) begin
-    start_columns <= start_width[11:7] + 5'(start_width[6:0] != '0);
-    start_rows    <= 6'({1'b0, start_height[11:6]} + 7'(start_height[5:0] != '0));
-    start_column_mask <= column_mask(start_width[11:7] + 5'(start_width[6:0] != '0));
+    start_columns      <= start_width[11:7] + 5'(start_width[6:0] != '0);
+    start_rows         <= 6'({1'b0, start_height[11:6]} + 7'(start_height[5:0] != '0));
+    start_column_mask  <= column_mask(start_columns);
     start_geometry_bad <= start_width[1:0] != '0 || start_width[11:3] == '0 ||
                           (start_width[11] && start_width[10:0] != '0) || start_height[11:1] == '0 ||
                           (start_height[11] && start_height[10:0] != '0);
@@ -215,28 +256,31 @@ module tile_scheduler
   // small memories with a write port for every context.
   context_state_t [CONTEXTS-1:0]      state;
   logic [CONTEXTS-1:0][8:0]           flags;
-  logic [CONTEXTS-1:0]                overdue, silent, started;
+  logic [CONTEXTS-1:0]                overdue, silent, started, flagged;
   logic [CONTEXTS-1:0][3:0]           busy_count;
   logic [CONTEXTS-1:0][5:0]           tile_rows;
   logic [CONTEXTS-1:0][4:0]           tile_columns;
   logic [CONTEXTS-1:0][CONTEXTS-1:0]  older;
   logic [CONTEXTS-1:0][1:0]           open_age;
+  logic [CONTEXTS-1:0][2:0]           closed_age;
 
   // the one frame being captured
   logic        capture_active;
   context_id_t capture_context;
   logic [11:0] capture_lines, capture_height;
 
-  logic [CONTEXTS-1:0] host, settled, capturing, marker_complete, retire_ready, overdue_held;
+  logic [CONTEXTS-1:0] host, settled, capturing, marker_complete, lines_match, retire_ready, overdue_held;
   logic [CONTEXTS-1:0] marker_seen, receive_cut, check_cut;
   logic [CONTEXTS-1:0][1:0] busy_run;
 
-  // Commands of the sequencer, all for command_context. They are issued
-  // combinationally and take effect a clock later, from registers.
+  // Commands of the sequencer, all for the work context. They are issued
+  // combinationally and take effect a clock later, from registers, with the
+  // context decoded into command_target.
   logic        command_table, command_reserve, command_allocate, command_cancel, command_converge;
   logic        command_overdue, command_abandon, command_end, command_free;
   logic        command_busy_up, command_busy_down, command_flush_end;
   context_id_t command_context;
+  logic [CONTEXTS-1:0] command_target;
   logic [8:0]  command_flags;
   logic        issue_table, issue_reserve, issue_allocate, issue_cancel, issue_converge;
   logic        issue_overdue, issue_abandon, issue_end, issue_free;
@@ -245,56 +289,84 @@ module tile_scheduler
   logic [8:0]  issue_flags;
 
   always_ff @(posedge clk) begin
-    command_table     <= !rst && issue_table;
-    command_reserve   <= !rst && issue_reserve;
-    command_allocate  <= !rst && issue_allocate;
-    command_cancel    <= !rst && issue_cancel;
-    command_converge  <= !rst && issue_converge;
-    command_overdue   <= !rst && issue_overdue;
-    command_abandon   <= !rst && issue_abandon;
-    command_end       <= !rst && issue_end;
-    command_free      <= !rst && issue_free;
-    command_busy_up   <= !rst && issue_busy_up;
-    command_busy_down <= !rst && issue_busy_down;
-    command_flush_end <= !rst && issue_flush_end;
+    if (reset) begin
+      command_table     <= 1'b0;
+      command_reserve   <= 1'b0;
+      command_allocate  <= 1'b0;
+      command_cancel    <= 1'b0;
+      command_converge  <= 1'b0;
+      command_overdue   <= 1'b0;
+      command_abandon   <= 1'b0;
+      command_end       <= 1'b0;
+      command_free      <= 1'b0;
+      command_busy_up   <= 1'b0;
+      command_busy_down <= 1'b0;
+      command_flush_end <= 1'b0;
+    end else begin
+      command_table     <= issue_table;
+      command_reserve   <= issue_reserve;
+      command_allocate  <= issue_allocate;
+      command_cancel    <= issue_cancel;
+      command_converge  <= issue_converge;
+      command_overdue   <= issue_overdue;
+      command_abandon   <= issue_abandon;
+      command_end       <= issue_end;
+      command_free      <= issue_free;
+      command_busy_up   <= issue_busy_up;
+      command_busy_down <= issue_busy_down;
+      command_flush_end <= issue_flush_end;
+    end
     command_context   <= issue_context;
     command_flags     <= issue_flags;
+    for (int c = 0; c < CONTEXTS; c++)
+      command_target[c] <= issue_context == 2'(c);
   end
 
   logic        start_reserved;
   buffer_id_t  start_mask, start_result, start_marker;
 
-  logic [3:0]  busy_next;
   logic        flushing;
   logic [2:0]  flush_wait;
   logic        transfers_zero;
-
-  assign busy_next = busy_count[command_context] + (command_busy_up ? 4'd1 : 4'hF);
 
   always_comb
     for (int c = 0; c < CONTEXTS; c++) begin
       host[c]         = context_marker_mode[c] == MARKER_HOST;
       settled[c]      = context_marker_open[c] && open_age[c] == 2'b11;
       capturing[c]    = capture_active && capture_context == 2'(c);
-      overdue_held[c] = overdue[c] && (state[c] == ACTIVE || state[c] == CONVERGED);
     end
 
   // A context leaves once nothing can still write into its buffers: no job
   // or transfer, no camera line, no host-marker burst. The host-marker
-  // writer needs a clock after open falls to show a packet it matched.
+  // writer shows a packet it matched up to two clocks after open falls, so
+  // its busy flag counts only once open has been low for four clocks.
   always_ff @(posedge clk) begin
-    transfers_zero <= 1'b1;
+    transfers_zero <= &transfers_idle;
     for (int c = 0; c < CONTEXTS; c++) begin
       open_age[c]        <= context_marker_open[c] ? {open_age[c][0], 1'b1} : 2'b00;
-      marker_complete[c] <= !host[c] || (settled[c] && marker_lines[c] == context_height[c]);
-      if (context_transfers[c] != '0)
-        transfers_zero <= 1'b0;
-      retire_ready[c] <= !rst && !context_marker_open[c] && !marker_busy[c] &&
-                         (state[c] == CONVERGED ||
-                          (state[c] == ABANDONED && busy_count[c] == '0 && context_transfers[c] == '0 &&
-                           !capturing[c]));
+      closed_age[c]      <= {closed_age[c][1:0], context_marker_open[c]};
+      lines_match[c]     <= host_lines[c] == context_height[c];
+      marker_complete[c] <= !host[c] || (settled[c] && lines_match[c]);
+      flagged[c]         <= flags[c] != '0;
+      retire_ready[c]    <= !context_marker_open[c] && closed_age[c] == '0 && !host_busy[c] &&
+                            (state[c] == CONVERGED ||
+                             (state[c] == ABANDONED && busy_count[c] == '0 && transfers_idle[c] && !capturing[c]));
     end
   end
+
+  // The status bits, and the overdue frames that still count, follow the
+  // contexts a clock late.
+  always_ff @(posedge clk)
+    for (int c = 0; c < CONTEXTS; c++) begin
+      overdue_held[c] <= overdue[c] && (state[c] == ACTIVE || state[c] == CONVERGED);
+      if (reset) begin
+        context_busy[c]    <= 1'b0;
+        context_overdue[c] <= 1'b0;
+      end else begin
+        context_busy[c]    <= state[c] != FREE;
+        context_overdue[c] <= overdue[c] && state[c] != FREE;
+      end
+    end
 
   always_ff @(posedge clk)
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -304,12 +376,26 @@ module tile_scheduler
       // A reservation follows the frame registers until its first marker
       // packet, so the packets are checked against the geometry the host
       // set for that frame, not the one of the frame it was made behind.
-      if (state[c] == RESERVED && !marker_seen[c] && !marker_busy[c] && !start_request) begin
+      if (state[c] == RESERVED && !marker_seen[c] && !host_busy[c] && !start_request) begin
         context_width[c]  <= start_width;
         context_height[c] <= start_height;
       end
 
-      if (rst) begin
+      // the table copy, which no reset clears
+      if (command_target[c] && command_table) begin
+        context_frame[c]              <= start_number;
+        context_width[c]              <= start_width;
+        context_height[c]             <= start_height;
+        context_marker_offset[c]      <= start_offset;
+        context_output_mode[c]        <= start_output_mode;
+        context_mask_buffer[c]        <= start_mask;
+        context_result_buffer[c]      <= start_result;
+        context_host_marker_buffer[c] <= start_marker;
+        tile_rows[c]                  <= start_rows;
+        tile_columns[c]               <= start_columns;
+      end
+
+      if (reset) begin
         next                   = FREE;
         flags[c]               <= '0;
         overdue[c]             <= 1'b0;
@@ -318,21 +404,11 @@ module tile_scheduler
         busy_count[c]          <= '0;
         context_marker_mode[c] <= MARKER_SUBTRACT;
         context_marker_open[c] <= 1'b0;
-      end else if (command_context == 2'(c)) begin
+      end else if (command_target[c]) begin
         if (command_table) begin
-          context_frame[c]              <= start_number;
-          context_width[c]              <= start_width;
-          context_height[c]             <= start_height;
-          context_marker_mode[c]        <= start_marker_mode;
-          context_marker_offset[c]      <= start_offset;
-          context_output_mode[c]        <= start_output_mode;
-          context_mask_buffer[c]        <= start_mask;
-          context_result_buffer[c]      <= start_result;
-          context_host_marker_buffer[c] <= start_marker;
-          tile_rows[c]                  <= start_rows;
-          tile_columns[c]               <= start_columns;
-          overdue[c]                    <= 1'b0;
-          busy_count[c]                 <= '0;
+          context_marker_mode[c] <= start_marker_mode;
+          overdue[c]             <= 1'b0;
+          busy_count[c]          <= '0;
         end
         if (command_reserve) begin
           next                   = RESERVED;
@@ -343,9 +419,9 @@ module tile_scheduler
         end
         // a reservation flagged before its frame started is abandoned at once
         if (command_allocate) begin
-          next                   = start_reserved && flags[c] != '0 ? ABANDONED : ACTIVE;
+          next                   = start_reserved && flagged[c] ? ABANDONED : ACTIVE;
           started[c]             <= 1'b1;
-          context_marker_open[c] <= start_marker_mode == MARKER_HOST && !(start_reserved && flags[c] != '0);
+          context_marker_open[c] <= start_marker_mode == MARKER_HOST && !(start_reserved && flagged[c]);
           if (!start_reserved) begin
             flags[c]  <= '0;
             silent[c] <= 1'b0;
@@ -377,9 +453,9 @@ module tile_scheduler
           overdue[c]             <= 1'b0;
         end
         if (command_busy_up || command_busy_down)
-          busy_count[c] <= busy_next;
+          busy_count[c] <= busy_count[c] + (command_busy_up ? 4'd1 : 4'hF);
       end
-      if (!rst && command_flush_end)
+      if (command_flush_end)
         busy_count[c] <= '0;
 
       state[c] <= next;
@@ -391,7 +467,7 @@ module tile_scheduler
   logic       capture_complete;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       capture_active <= 1'b0;
     end else begin
       if (command_allocate) begin
@@ -407,7 +483,7 @@ module tile_scheduler
     if (command_allocate) begin
       capture_lines <= '0;
       capture_rows  <= '0;
-    end else if (line_done) begin
+    end else if (line_done_in) begin
       capture_lines <= capture_lines + 12'd1;
       if (capture_lines[5:0] == '0)
         capture_rows <= capture_lines[11:6];
@@ -417,7 +493,7 @@ module tile_scheduler
 
   // allocation order, for oldest-first picks
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       older <= '0;
     end else if (command_reserve || (command_allocate && !start_reserved)) begin
       for (int c = 0; c < CONTEXTS; c++)
@@ -439,11 +515,12 @@ module tile_scheduler
     return pick;
   endfunction
 
-  function automatic context_id_t index_of(input logic [CONTEXTS-1:0] one_hot);
+  // the highest of the set bits, as a pick may hold contexts never ordered
+  function automatic context_id_t index_of(input logic [CONTEXTS-1:0] picks);
     context_id_t index;
     index = '0;
     for (int c = 0; c < CONTEXTS; c++)
-      if (one_hot[c])
+      if (picks[c])
         index = 2'(c);
     return index;
   endfunction
@@ -457,63 +534,89 @@ module tile_scheduler
     return count >= 2'd2;
   endfunction
 
-  always_comb
-    for (int c = 0; c < CONTEXTS; c++) begin
-      context_busy[c]    = state[c] != FREE;
-      context_overdue[c] = overdue[c] && state[c] != FREE;
-    end
-
   // Image buffer free list: a ring of buffer ids in the dirty RAM, filled
   // with every id after reset. A release of the result formatter waits in
   // a register for a clock in which the sequencer does not write that RAM.
   logic [5:0]  free_head, free_tail, free_count;
+  logic        free_any, free_two, free_three;
   logic        buffer_take, buffer_give, release_pending, release_push;
   buffer_id_t  buffer_give_id, release_id;
 
-  // a clock late, which no take or give can overtake
-  always_ff @(posedge clk)
+  // The count is a clock late and its thresholds two, which no take or
+  // give can overtake.
+  always_ff @(posedge clk) begin
     free_count <= free_tail - free_head;
+    free_any   <= free_count != '0;
+    free_two   <= free_count >= 6'd2;
+    free_three <= free_count >= 6'd3;
+  end
 
   // engine jobs held: fewest first, then the lowest engine
 
   logic [ENGINES-1:0][1:0] held;
+  logic [ENGINES-1:0]      engine_idle, engine_half;
   logic       engine_found;
   logic [2:0] engine_pick;
-  logic       job_taken, commit_taken;
+  logic       job_taken, job_was_taken;
 
-  always_comb begin
-    engine_found = 1'b0;
-    engine_pick  = '0;
+  function automatic logic [2:0] lowest_engine(input logic [ENGINES-1:0] engines);
+    logic [2:0] index;
+    index = '0;
     for (int e = ENGINES - 1; e >= 0; e--)
-      if (engine_available[e] && held[e] == 2'd1) begin
-        engine_found = 1'b1;
-        engine_pick  = 3'(e);
-      end
-    for (int e = ENGINES - 1; e >= 0; e--)
-      if (engine_available[e] && held[e] == 2'd0) begin
-        engine_found = 1'b1;
-        engine_pick  = 3'(e);
-      end
-    if (flushing)
-      engine_found = 1'b0;
-  end
+      if (engines[e])
+        index = 3'(e);
+    return index;
+  endfunction
 
-  // the commit handshake counts a clock later, in time for any dispatch
-  logic       commit_was_taken;
-  logic [2:0] commit_engine;
+  // The pick is made every clock from the registered availability. A job
+  // counts a clock after its handshake and a completion when its commit is
+  // applied, both long before the next dispatch.
+  always_comb
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_idle[e] = engines_open[e] && held[e] == 2'd0;
+      engine_half[e] = engines_open[e] && held[e] == 2'd1;
+    end
 
   always_ff @(posedge clk) begin
-    commit_was_taken <= !rst && commit_taken;
-    commit_engine    <= dma_commit_engine;
+    engine_found <= !flushing && (engine_idle != '0 || engine_half != '0);
+    engine_pick  <= engine_idle != '0 ? lowest_engine(engine_idle) : lowest_engine(engine_half);
   end
+
+  // Commits are taken into a holding register whenever it is empty, and
+  // dma_commit_ready is a register that says so.
+  logic        commit_taken, commit_held, commit_used, commit_offered;
+  completion_t commit_record;
+  logic [2:0]  commit_engine;
+
+  assign commit_taken = dma_commit_valid && dma_commit_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_held      <= 1'b0;
+      dma_commit_ready <= 1'b0;
+    end else begin
+      commit_held      <= commit_taken || (commit_held && !commit_used);
+      dma_commit_ready <= !commit_taken && !(commit_held && !commit_used);
+    end
+    if (dma_commit_ready) begin
+      commit_record <= dma_commit;
+      commit_engine <= dma_commit_engine;
+    end
+    commit_offered <= dma_commit_valid;
+  end
+
+  assign job_taken = dma_job_valid && dma_job_ready;
+
+  always_ff @(posedge clk)
+    job_was_taken <= job_taken;
 
   always_ff @(posedge clk)
     for (int e = 0; e < ENGINES; e++)
-      if (rst || command_flush_end)
+      if (reset || command_flush_end)
         held[e] <= '0;
       else
-        held[e] <= held[e] + 2'(job_taken && dma_job_engine == 3'(e)) -
-                   2'(commit_was_taken && commit_engine == 3'(e));
+        held[e] <= held[e] + 2'(job_was_taken && dma_job_engine == 3'(e)) -
+                   2'(commit_used && commit_engine == 3'(e));
 
   // Domain resets are seen as they rise and handled by the check pass.
   // After an engine reset every job the DMA drops is lost, so the counts
@@ -532,27 +635,30 @@ module tile_scheduler
   // as receiving only once it has been busy for three clocks in a row.
   always_ff @(posedge clk)
     for (int c = 0; c < CONTEXTS; c++) begin
-      busy_run[c]    <= rst ? 2'b00 : {busy_run[c][0], marker_busy[c]};
-      marker_seen[c] <= !rst && context_marker_open[c] &&
-                        (marker_seen[c] || (marker_busy[c] && busy_run[c] == 2'b11));
-      if (rst || check_start || ((command_reserve || command_free) && command_context == 2'(c)))
+      busy_run[c]    <= {busy_run[c][0], host_busy[c]};
+      marker_seen[c] <= context_marker_open[c] && (marker_seen[c] || (host_busy[c] && busy_run[c] == 2'b11));
+      if (reset) begin
         receive_cut[c] <= 1'b0;
-      if (!rst && receive_reset && !receive_reset_seen && marker_seen[c])
-        receive_cut[c] <= 1'b1;
+      end else begin
+        if (check_start || ((command_reserve || command_free) && command_target[c]))
+          receive_cut[c] <= 1'b0;
+        if (receive_reset_in && !receive_reset_seen && marker_seen[c])
+          receive_cut[c] <= 1'b1;
+      end
     end
 
   always_ff @(posedge clk) begin
-    engine_reset_seen  <= engine_reset;
-    camera_reset_seen  <= camera_reset;
-    receive_reset_seen <= receive_reset;
-    if (rst) begin
+    engine_reset_seen  <= engine_reset_in;
+    camera_reset_seen  <= camera_reset_in;
+    receive_reset_seen <= receive_reset_in;
+    if (reset) begin
       flushing        <= 1'b0;
       flush_wait      <= '0;
       engine_pending  <= 1'b0;
       camera_pending  <= 1'b0;
       receive_pending <= 1'b0;
     end else begin
-      if (engine_reset) begin
+      if (engine_reset_in) begin
         flushing   <= 1'b1;
         flush_wait <= 3'd4;
       end else begin
@@ -566,11 +672,11 @@ module tile_scheduler
         camera_pending  <= 1'b0;
         receive_pending <= 1'b0;
       end
-      if (engine_reset && !engine_reset_seen)
+      if (engine_reset_in && !engine_reset_seen)
         engine_pending <= 1'b1;
-      if (camera_reset && !camera_reset_seen)
+      if (camera_reset_in && !camera_reset_seen)
         camera_pending <= 1'b1;
-      if (receive_reset && !receive_reset_seen)
+      if (receive_reset_in && !receive_reset_seen)
         receive_pending <= 1'b1;
     end
   end
@@ -586,49 +692,45 @@ module tile_scheduler
 
   logic        tile_write;
   logic [8:0]  tile_write_address, tile_read_address;
-  logic [31:0] tile_write_data, tile_row_data;
   logic [35:0] tile_read_word;
-  logic [31:0] tile_data;
+  logic [31:0] tile_data, tile_data_held;
   logic        dirty_write, sequencer_dirty_write;
   logic [8:0]  dirty_write_address, dirty_read_address, sequencer_dirty_address;
-  logic [15:0] dirty_write_data, sequencer_dirty_data;
   buffer_id_t  dirty_write_id, sequencer_dirty_id, dirty_id;
   logic [35:0] dirty_read_word;
-  logic [15:0] dirty_data;
+  logic [15:0] dirty_data, dirty_data_held;
   logic        row_write, field_write;
 
-  // Both write ports are registered, so a write lands a clock after it is
-  // issued; no task reads a word in the clock after writing it.
-  logic        tile_write_held, dirty_write_held;
-  logic [8:0]  tile_write_address_held, dirty_write_address_held;
-  logic [31:0] tile_write_data_held;
-  logic [15:0] dirty_write_data_held;
-  buffer_id_t  dirty_write_id_held;
+  // A write is issued into registers, its row data is formed a clock later
+  // from the RAM words read before it, and the result drives the RAM port
+  // from registers again, so a write lands two clocks after it is issued.
+  // No task reads a word in the two clocks after writing it.
+  logic        tile_write_issued, dirty_write_issued, row_write_issued, field_write_issued;
+  logic [8:0]  tile_address_issued, dirty_address_issued;
+  logic [31:0] field_issued, value_issued;
+  buffer_id_t  dirty_id_issued;
+  logic        commit_issued, dispatch_issued;
 
-  always_ff @(posedge clk) begin
-    tile_write_held          <= !rst && tile_write;
-    tile_write_address_held  <= tile_write_address;
-    tile_write_data_held     <= tile_write_data;
-    dirty_write_held         <= !rst && dirty_write;
-    dirty_write_address_held <= dirty_write_address;
-    dirty_write_data_held    <= dirty_write_data;
-    dirty_write_id_held      <= dirty_write_id;
-  end
+  logic        tile_write_port, dirty_write_port;
+  logic [8:0]  tile_address_port, dirty_address_port;
+  logic [31:0] tile_data_port;
+  logic [15:0] dirty_data_port;
+  buffer_id_t  dirty_id_port;
 
   scheduler_ram tile_ram (
     .clk           (clk),
-    .write         (tile_write_held),
-    .write_address (tile_write_address_held),
-    .write_data    ({4'd0, tile_write_data_held}),
+    .write         (tile_write_port),
+    .write_address (tile_address_port),
+    .write_data    ({4'd0, tile_data_port}),
     .read_address  (tile_read_address),
     .read_data     (tile_read_word)
   );
 
   scheduler_ram dirty_ram (
     .clk           (clk),
-    .write         (dirty_write_held),
-    .write_address (dirty_write_address_held),
-    .write_data    ({15'd0, dirty_write_id_held, dirty_write_data_held}),
+    .write         (dirty_write_port),
+    .write_address (dirty_address_port),
+    .write_data    ({15'd0, dirty_id_port, dirty_data_port}),
     .read_address  (dirty_read_address),
     .read_data     (dirty_read_word)
   );
@@ -636,6 +738,12 @@ module tile_scheduler
   assign tile_data  = tile_read_word[31:0];
   assign dirty_data = dirty_read_word[15:0];
   assign dirty_id   = dirty_read_word[20:16];
+
+  // the RAM words a clock after they arrive
+  always_ff @(posedge clk) begin
+    tile_data_held  <= tile_data;
+    dirty_data_held <= dirty_data;
+  end
 
   // the spare bits of both RAMs are written as 0
   logic unused_bits;
@@ -655,6 +763,9 @@ module tile_scheduler
 
   // sequencer
 
+  // The sequencer state and its step are each kept one-hot, in at and
+  // step_at, so that a task's action at a step is a single gate. The step
+  // is also kept as a number, which every assignment sets alongside.
   typedef enum logic [4:0] {
     INIT,
     IDLE,
@@ -681,22 +792,34 @@ module tile_scheduler
     HAND_FREE
   } sequencer_t;
 
-  sequencer_t  sequencer, record_return;
-  logic [5:0]  step;
+  localparam int STATES = 23;
+  localparam int STEPS  = 35;
+
+  function automatic logic [STATES-1:0] state_bit(input sequencer_t target);
+    return STATES'(1) << target;
+  endfunction
+
+  function automatic logic [STEPS-1:0] step_bit(input int number);
+    return STEPS'(1) << number;
+  endfunction
+
+  logic [STATES-1:0] at;
+  logic [5:0]        step;
+  logic [STEPS-1:0]  step_at;
   context_id_t work_context;
   logic [4:0]  work_row;
   logic [3:0]  work_column;
   logic [5:0]  work_rows;
   logic [2:0]  record_slot;
   logic [3:0]  record_last;
+  logic        record_to_hand;
   logic [8:0]  record_flags;
   logic [9:0]  record_tiles;
   logic [5:0]  rows_left;
   logic        work_changed, check_pending;
   logic [CONTEXTS-1:0] scanned;
   logic        drop_pending, start_dropping, start_bad, hand_drop, hand_silent;
-  logic [1:0]  buffers_needed;
-  logic [2:0]  buffers_last;
+  logic        three_buffers;
   logic        start_refused;
   logic        end_pending;
   context_id_t end_context;
@@ -706,15 +829,14 @@ module tile_scheduler
   logic        give_mask, give_marker;
 
   // A release waits for a state that does not write the dirty RAM.
-  assign release_push        = release_pending && sequencer != INIT && sequencer != START_ROWS &&
-                               sequencer != COMMIT && sequencer != DISPATCH && sequencer != HAND_FREE;
+  assign release_push        = release_pending &&
+                               !(at[INIT] || at[START_ROWS] || at[COMMIT] || at[DISPATCH] || at[HAND_FREE]);
   assign dirty_write         = sequencer_dirty_write || release_push;
   assign dirty_write_address = release_push ? free_address(free_tail[4:0]) : sequencer_dirty_address;
-  assign dirty_write_data    = sequencer_dirty_data;
   assign dirty_write_id      = release_push ? release_id : sequencer_dirty_id;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       free_head       <= '0;
       free_tail       <= 6'd32;
       release_pending <= 1'b0;
@@ -723,9 +845,9 @@ module tile_scheduler
         free_head <= free_head + 6'd1;
       if (buffer_give || release_push)
         free_tail <= free_tail + 6'd1;
-      if (buffer_release) begin
+      if (buffer_release_in) begin
         release_pending <= 1'b1;
-        release_id      <= buffer_release_id;
+        release_id      <= buffer_release_id_in;
       end else if (release_push) begin
         release_pending <= 1'b0;
       end
@@ -738,7 +860,9 @@ module tile_scheduler
   logic        commit_live, was_visited;
 
   // One adder makes value: the sums of a commit (tile data + addend), ages
-  // (time - tile data) and otherwise the time, for a frame end.
+  // (time - tile data) and otherwise the time, for a frame end. It takes
+  // the RAM word a clock after its arrival, so a word read at step k gives
+  // its value at step k + 4.
   logic [31:0] value;
   logic [15:0] addend;
   logic        alu_sum, alu_age, alu_hold;
@@ -752,10 +876,10 @@ module tile_scheduler
     alu_age_now  <= alu_age;
     alu_hold_now <= alu_hold;
     if (!alu_hold_now)
-      value <= (alu_sum_now ? tile_data : time_us) + (alu_sum_now ? 32'(addend) : alu_age_now ? ~tile_data : '0) +
-               32'(alu_age_now);
-    over_bound   <= value >= overdue_bound;
-    over_timeout <= value >= marker_timeout;
+      value <= (alu_sum_now ? tile_data_held : time_us) +
+               (alu_sum_now ? 32'(addend) : alu_age_now ? ~tile_data_held : '0) + 32'(alu_age_now);
+    over_bound   <= value >= bound_us;
+    over_timeout <= value >= timeout_us;
   end
 
   // Record fields, written directly. Word 12 carries the frame number and
@@ -776,6 +900,33 @@ module tile_scheduler
       default:          record_field = '0;
     endcase
 
+  // values of the work context, a clock after it is set
+  context_state_t work_state;
+  logic        work_overdue, work_capturing, work_busy_zero, work_complete, work_settled, work_gap;
+  logic        work_host, work_cut, work_two_overdue;
+  logic [11:0] work_lines;
+  logic [5:0]  work_tile_rows;
+  logic [4:0]  work_columns;
+  logic [CONTEXTS-1:0] two_overdue;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++)
+      two_overdue[c] <= two_others(overdue_held, 2'(c));
+    work_state       <= state[work_context];
+    work_overdue     <= overdue[work_context];
+    work_capturing   <= capturing[work_context];
+    work_busy_zero   <= busy_count[work_context] == '0;
+    work_complete    <= marker_complete[work_context];
+    work_settled     <= settled[work_context];
+    work_gap         <= host_gap[work_context];
+    work_host        <= host[work_context];
+    work_cut         <= check_cut[work_context];
+    work_two_overdue <= two_overdue[work_context];
+    work_lines       <= host_lines[work_context];
+    work_tile_rows   <= tile_rows[work_context];
+    work_columns     <= tile_columns[work_context];
+  end
+
   // tile bit masks of the work column
   logic [15:0] column_bit, west_bit, east_bit;
   logic        row_above, row_below;
@@ -786,7 +937,7 @@ module tile_scheduler
 
   always_ff @(posedge clk) begin
     column_bit  <= 16'd1 << work_column;
-    east_exists <= 5'(work_column) + 5'd1 < tile_columns[work_context];
+    east_exists <= 5'(work_column) + 5'd1 < work_columns;
     row_above   <= work_row != '0;
     row_below   <= 6'(work_row) + 6'd1 < work_rows;
   end
@@ -796,29 +947,23 @@ module tile_scheduler
     east_bit = east_exists ? column_bit << 1 : '0;
   end
 
-  // Visited bit of the row read at column work_column - 1 + neighbour_index,
-  // 0 outside the frame. A dispatch takes one bit a clock.
-  logic [1:0]  neighbour_index;
-  logic [4:0]  extract_index;
+  // Visited bit of the row held a clock after its arrival, at the column
+  // west of, at or east of the work column, one a clock from step 4 (a bit
+  // of row k at step k + 4). The mask is 0 outside the frame.
+  logic [15:0] neighbour_mask;
   logic        row_neighbour;
-  logic [17:0] row_padded;
-
-  // the row word is registered first, so a bit of row k is picked at step k + 4
-  logic [15:0] row_visited;
 
   always_ff @(posedge clk)
-    row_visited <= tile_data[15:0];
+    neighbour_mask <= step_at[3] || step_at[6] || step_at[9]  ? west_bit :
+                      step_at[4] || step_at[7] || step_at[10] ? column_bit : east_bit;
 
-  always_comb begin
-    row_padded    = {1'b0, row_visited, 1'b0};
-    row_neighbour = row_padded[extract_index] && (neighbour_index != 2'd2 || east_exists);
-  end
+  assign row_neighbour = (tile_data_held[15:0] & neighbour_mask) != '0;
 
   // Scan window: the rows above, at and below the row under test, each
   // with its busy bits spread to the neighbouring columns.
   logic [15:0] above_visited, above_near;
   logic [15:0] here_visited, here_busy, here_dirty, here_near;
-  logic [15:0] below_visited, below_busy, below_dirty, below_near;
+  logic [15:0] below_visited, below_busy, below_dirty;
   logic [4:0]  here_row, below_row;
   logic        below_real, testing, below_gated, here_gated;
   logic [1:0]  tag_valid, tag_outside;
@@ -829,22 +974,37 @@ module tile_scheduler
 
   // Best candidate so far: 3 first visit (ends the scan), 2 dirty tile with
   // no busy neighbour, 1 dirty tile next to a busy one. A tested row's
-  // masks and class are registered, then the lowest column of each mask,
-  // and the best candidate takes the one of its class a clock later again.
-  logic [1:0]  found_class, row_class, tested_class, encoded_class;
+  // masks are registered as nibbles, whether each holds a bit and the
+  // lowest one it holds, then its class and the lowest column of each
+  // mask, and the best candidate takes the one of its class a clock later
+  // again.
+  typedef struct packed {
+    logic [3:0]      any;
+    logic [3:0][1:0] place;
+  } nibbles_t;
+
+  logic [1:0]  found_class, encoded_class;
   logic [4:0]  found_row, tested_row, encoded_row;
   logic [3:0]  found_column, encoded_column, encoded_first, encoded_free, encoded_dirty;
   logic        unvisited_seen, tested, tested_last, tested_unvisited;
   logic        encoded, encoded_last, encoded_unvisited;
-  logic [15:0] first_mask, dirty_mask, free_mask, tested_first, tested_free, tested_dirty;
+  logic [15:0] first_mask, dirty_mask, free_mask;
+  nibbles_t    tested_first, tested_free, tested_dirty;
 
-  function automatic logic [3:0] lowest(input logic [15:0] bits);
-    logic [3:0] index;
-    index = '0;
-    for (int column = 15; column >= 0; column--)
-      if (bits[column])
-        index = 4'(column);
-    return index;
+  function automatic nibbles_t nibbles(input logic [15:0] bits);
+    nibbles_t result;
+    for (int n = 0; n < 4; n++) begin
+      result.any[n]   = bits[4 * n +: 4] != '0;
+      result.place[n] = bits[4 * n] ? 2'd0 : bits[4 * n + 1] ? 2'd1 : bits[4 * n + 2] ? 2'd2 : 2'd3;
+    end
+    return result;
+  endfunction
+
+  // lowest set bit of the 16, from its nibbles
+  function automatic logic [3:0] lowest(input nibbles_t bits);
+    logic [1:0] nibble;
+    nibble = bits.any[0] ? 2'd0 : bits.any[1] ? 2'd1 : bits.any[2] ? 2'd2 : 2'd3;
+    return {nibble, bits.place[nibble]};
   endfunction
 
   function automatic logic [15:0] spread(input logic [15:0] bits);
@@ -857,29 +1017,25 @@ module tile_scheduler
     if (!here_gated)
       first_mask = '0;
     dirty_mask = here_visited & here_dirty & ~here_busy;
-    free_mask  = dirty_mask & ~(above_near | here_near | below_near);
-    if (first_mask != '0)
-      row_class = 2'd3;
-    else if (free_mask != '0)
-      row_class = 2'd2;
-    else
-      row_class = dirty_mask != '0 ? 2'd1 : 2'd0;
+    free_mask  = dirty_mask & ~(above_near | here_near | spread(below_busy));
     encoded_column = encoded_class == 2'd3 ? encoded_first : encoded_class == 2'd2 ? encoded_free : encoded_dirty;
   end
 
   // Reads go out for the outside row, rows 0 to rows - 1, and the outside row again.
   logic scan_issuing;
 
-  assign issue  = sequencer == SCAN_ROWS && scan_issuing;
-  assign arrive = sequencer == SCAN_ROWS && tag_valid[1];
+  assign issue  = at[SCAN_ROWS] && scan_issuing;
+  assign arrive = at[SCAN_ROWS] && tag_valid[1];
 
   // picks of the idle sequencer
-  logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, scan_pick, hand_pick, leaving, leaving_now;
-  logic                reserve_wanted, cancel_wanted;
+  logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, live_timely, leaving;
+  logic [CONTEXTS-1:0] scan_candidates, scan_choice, hand_candidates, hand_pick;
+  context_id_t         scan_index, start_index;
+  logic                reserve_wanted, cancel_wanted, free_context_any, reserved_any;
 
-  // The formatter forms report_ready from its read returns, so the picks
-  // take it a clock late, like every other condition they act on. The beats
-  // of a hand-off still wait for report_ready itself.
+  // The formatter's ready is taken a clock late into the picks, like every
+  // other condition they act on. The beats of a hand-off wait for the
+  // handshake itself.
   logic report_ready_held;
 
   always_ff @(posedge clk)
@@ -891,19 +1047,32 @@ module tile_scheduler
       reserved_contexts[c] = state[c] == RESERVED;
       live_contexts[c]     = state[c] == ACTIVE && !scanned[c];
     end
-    scan_pick = oldest((live_contexts & ~overdue_held) != '0 ? live_contexts & ~overdue_held :
-                                                               live_contexts & overdue_held, older);
-    for (int c = 0; c < CONTEXTS; c++)
-      leaving_now[c] = leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
-    hand_pick = oldest(leaving_now & (silent | {CONTEXTS{report_ready_held}}), older);
+    live_timely    = live_contexts & ~overdue_held;
     cancel_wanted  = reserved_contexts != '0 && (start_marker_mode != MARKER_HOST || reservation_stale);
     reserve_wanted = start_marker_mode == MARKER_HOST && reserved_contexts == '0 && free_contexts != '0 &&
-                     free_count != '0;
+                     free_any;
   end
 
-  // task of the idle sequencer, in priority order
+  // Candidates are registered a clock before the oldest-first picks, and
+  // the picks are registered again. retire_ready and leaving are clocks
+  // late, so a context freed since is masked by its state.
+  always_ff @(posedge clk) begin
+    scan_candidates <= live_timely != '0 ? live_timely : live_contexts & overdue_held;
+    scan_choice     <= oldest(scan_candidates, older);
+    scan_index      <= index_of(oldest(scan_candidates, older));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      leaving[c]         <= retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
+      hand_candidates[c] <= leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED) &&
+                            (silent[c] || report_ready_held);
+    end
+    free_context_any <= free_contexts != '0;
+    reserved_any     <= reserved_contexts != '0;
+  end
+
+  assign hand_pick = oldest(hand_candidates, older);
+
+  // task of the idle sequencer, one bit each, in priority order
   typedef enum logic [3:0] {
-    TASK_NONE,
     TASK_FLUSH_END,
     TASK_END,
     TASK_START,
@@ -916,18 +1085,20 @@ module tile_scheduler
     TASK_SCAN
   } task_t;
 
+  localparam int TASKS = 10;
+
   // The wider conditions, the choice and the contexts it names are
-  // registered, and the idle sequencer acts from its fourth clock, so every
+  // registered, and the idle sequencer acts from its fifth clock, so every
   // choice sees the commands of the task before (they take effect a clock
-  // late).
-  task_t       task_choice, idle_task;
+  // late) through the two registers of the picks.
+  logic [TASKS-1:0] task_wanted, task_choice, idle_task;
   logic [1:0]  idle_count;
   logic        idle_act;
-  context_id_t hand_index, free_index, reserved_index;
+  context_id_t free_index, reserved_index;
   logic        hand_silent_next;
   logic [8:0]  hand_flags;
 
-  logic flush_ready, hand_any, cancel_due, reserve_due, check_due;
+  logic flush_ready, drop_due, hand_any, cancel_due, reserve_due, check_due;
 
   // Each condition is registered with the context it names, and the
   // names are registered again with the choice, so an act uses the names
@@ -937,11 +1108,14 @@ module tile_scheduler
   logic [8:0]  flags_named;
 
   always_ff @(posedge clk) begin
-    flush_ready    <= flushing && !engine_reset && flush_wait == '0 && transfers_zero && !engine_pending;
+    flush_ready    <= flushing && !engine_reset_in && flush_wait == '0 && transfers_zero && !engine_pending &&
+                      !commit_offered && !commit_held;
+    drop_due       <= drop_pending && report_ready_held;
     hand_any       <= hand_pick != '0;
     hand_named     <= index_of(hand_pick);
-    silent_named   <= silent[index_of(hand_pick)];
-    flags_named    <= flags[index_of(hand_pick)];
+    silent_named   <= (hand_pick & silent) != '0;
+    flags_named    <= (hand_pick[0] ? flags[0] : '0) | (hand_pick[1] ? flags[1] : '0) |
+                      (hand_pick[2] ? flags[2] : '0) | (hand_pick[3] ? flags[3] : '0);
     cancel_due     <= cancel_wanted;
     reserved_named <= index_of(reserved_contexts);
     reserve_due    <= reserve_wanted;
@@ -949,50 +1123,75 @@ module tile_scheduler
     check_due      <= check_pending || engine_pending || camera_pending || receive_pending;
   end
 
+  // A commit offered or held keeps the flush from ending, at the choice and
+  // again at the act. The DMA offers none in a flush once its retiring job
+  // has left, so the registered offer is enough.
+  always_comb begin
+    task_wanted                   = '0;
+    task_wanted[TASK_FLUSH_END]   = flush_ready;
+    task_wanted[TASK_END]         = end_pending;
+    task_wanted[TASK_START]       = start_request;
+    task_wanted[TASK_COMMIT]      = commit_held;
+    task_wanted[TASK_DROP_REPORT] = drop_due;
+    task_wanted[TASK_RETIRE]      = hand_any;
+    task_wanted[TASK_CANCEL]      = cancel_due;
+    task_wanted[TASK_RESERVE]     = reserve_due;
+    task_wanted[TASK_CHECK]       = check_due;
+    task_wanted[TASK_SCAN]        = work_changed;
+    for (int k = 0; k < TASKS; k++) begin
+      task_choice[k] = task_wanted[k];
+      for (int earlier = 0; earlier < k; earlier++)
+        if (task_wanted[earlier])
+          task_choice[k] = 1'b0;
+    end
+  end
+
+  // commit_used is idle_act with the commit task, kept in a register of its own
+  always_ff @(posedge clk)
+    if (reset) begin
+      idle_act    <= 1'b0;
+      commit_used <= 1'b0;
+    end else begin
+      idle_act    <= at[IDLE] && !idle_act && idle_count == 2'd3 && task_wanted != '0;
+      commit_used <= at[IDLE] && !idle_act && idle_count == 2'd3 && task_choice[TASK_COMMIT];
+    end
+
+  // The work context and record slot of the act are chosen with the task.
+  // A frame end names its context from the frame_end pulse, which cannot
+  // come again within a clock.
+  context_id_t act_context, act_context_choice;
+  logic [2:0]  act_slot;
+  logic        act_live;
+  logic [5:0]  act_rows;
+
   always_comb
-    if (flush_ready && !dma_commit_valid)
-      task_choice = TASK_FLUSH_END;
-    else if (end_pending)
-      task_choice = TASK_END;
-    else if (start_request)
-      task_choice = TASK_START;
-    else if (dma_commit_valid)
-      task_choice = TASK_COMMIT;
-    else if (drop_pending && report_ready_held)
-      task_choice = TASK_DROP_REPORT;
-    else if (hand_any)
-      task_choice = TASK_RETIRE;
-    else if (cancel_due)
-      task_choice = TASK_CANCEL;
-    else if (reserve_due)
-      task_choice = TASK_RESERVE;
-    else if (check_due)
-      task_choice = TASK_CHECK;
-    else if (work_changed)
-      task_choice = TASK_SCAN;
-    else
-      task_choice = TASK_NONE;
-
-  always_ff @(posedge clk)
-    idle_act <= !rst && sequencer == IDLE && !idle_act && idle_count == 2'd2 && task_choice != TASK_NONE;
-
-  logic [CONTEXTS-1:0] scan_choice;
-
-  // retire_ready and leaving are clocks late, so a context freed since is
-  // masked by its state, here and in the pick
-  always_ff @(posedge clk)
-    for (int c = 0; c < CONTEXTS; c++)
-      leaving[c] <= !rst && retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
+    unique case (1'b1)
+      task_choice[TASK_END]:     act_context_choice = end_context;
+      task_choice[TASK_COMMIT]:  act_context_choice = commit_record.context_id;
+      task_choice[TASK_RETIRE]:  act_context_choice = hand_named;
+      task_choice[TASK_CANCEL]:  act_context_choice = reserved_named;
+      task_choice[TASK_RESERVE]: act_context_choice = free_named;
+      default:                   act_context_choice = '0;
+    endcase
 
   always_ff @(posedge clk) begin
-    scan_choice      <= scan_pick;
     idle_task        <= task_choice;
-    hand_index       <= hand_named;
     hand_silent_next <= silent_named;
     hand_flags       <= flags_named;
     reserved_index   <= reserved_named;
     free_index       <= free_named;
-    idle_count       <= rst || sequencer != IDLE || idle_act ? 2'd0 : idle_count == 2'd2 ? 2'd2 : idle_count + 2'd1;
+    start_index      <= reserved_any && start_marker_mode == MARKER_HOST ? reserved_index : free_index;
+    idle_count       <= reset || !at[IDLE] || idle_act ? 2'd0 : idle_count == 2'd3 ? 2'd3 : idle_count + 2'd1;
+
+    act_context      <= act_context_choice;
+    act_live         <= state[commit_record.context_id] == ACTIVE;
+    act_rows         <= tile_rows[commit_record.context_id];
+    unique case (1'b1)
+      task_choice[TASK_START]:       act_slot <= {1'b0, reserved_named};
+      task_choice[TASK_DROP_REPORT]: act_slot <= DROP_SLOT;
+      task_choice[TASK_CHECK]:       act_slot <= '0;
+      default:                       act_slot <= {1'b0, act_context_choice};
+    endcase
   end
 
   // Check of one context: age against the bounds (a frame becoming overdue
@@ -1005,26 +1204,24 @@ module tile_scheduler
     check_flags   = '0;
     check_late    = 1'b0;
     check_overrun = 1'b0;
-    if ((state[work_context] == ACTIVE || state[work_context] == CONVERGED) && !capturing[work_context] &&
-        over_bound && !overdue[work_context]) begin
-      check_overrun = state[work_context] == ACTIVE && two_others(overdue_held, work_context);
+    if ((work_state == ACTIVE || work_state == CONVERGED) && !work_capturing && over_bound && !work_overdue) begin
+      check_overrun = work_state == ACTIVE && work_two_overdue;
       check_late    = !check_overrun;
     end
     if (check_overrun)
       check_flags[FLAG_OVERRUN] = 1'b1;
-    if (state[work_context] == ACTIVE || state[work_context] == RESERVED) begin
-      if (host[work_context] && settled[work_context] && marker_gap[work_context])
+    if (work_state == ACTIVE || work_state == RESERVED) begin
+      if (work_host && work_settled && work_gap)
         check_flags[FLAG_MARKER] = 1'b1;
-      if (state[work_context] == ACTIVE && host[work_context] && !capturing[work_context] &&
-          !marker_complete[work_context] && over_timeout)
+      if (work_state == ACTIVE && work_host && !work_capturing && !work_complete && over_timeout)
         check_flags[FLAG_MARKER] = 1'b1;
-      if (check_receive && check_cut[work_context] && host[work_context] && !marker_complete[work_context])
+      if (check_receive && work_cut && work_host && !work_complete)
         check_flags[FLAG_RESET] = 1'b1;
     end
-    if (state[work_context] == ACTIVE) begin
-      if (check_engine && busy_count[work_context] != '0)
+    if (work_state == ACTIVE) begin
+      if (check_engine && !work_busy_zero)
         check_flags[FLAG_RESET] = 1'b1;
-      if (check_camera && capturing[work_context])
+      if (check_camera && work_capturing)
         check_flags[FLAG_RESET] = 1'b1;
     end
   end
@@ -1037,17 +1234,18 @@ module tile_scheduler
   // scan reads row k at step k + 1, and the clearing at start of frame
   // writes row k at step k + 3. Record words are addressed by the step, so
   // each task enters at the step of the word it touches. A commit and a
-  // convergence write three steps after they read.
-  logic [3:0] hand_word;
+  // convergence write a value four steps after they read its word.
+  logic [3:0] hand_word, hand_read_word;
   logic [2:0] mark_flags;
 
-  // flags west, at and east for the row written at the next step
+  // flags west, at and east for the row whose write is formed at this step
   always_ff @(posedge clk)
-    case (step)
-      6'd2:    mark_flags <= {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
-      6'd3:    mark_flags <= {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
-      default: mark_flags <= {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
-    endcase
+    if (step_at[3])
+      mark_flags <= {commit_flags[FLAG_NE], commit_flags[FLAG_N], commit_flags[FLAG_NW]};
+    else if (step_at[4])
+      mark_flags <= {commit_flags[FLAG_E], 1'b0, commit_flags[FLAG_W]};
+    else
+      mark_flags <= {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
 
   logic [4:0] read_row, write_row;
   logic       tile_row_read, dirty_row_read, record_write_late;
@@ -1056,27 +1254,29 @@ module tile_scheduler
   // counting up a row a clock (in a dispatch a row every three clocks).
   always_ff @(posedge clk) begin
     if (step == '0)
-      read_row <= sequencer == SCAN_ROWS ? 5'd0 : work_row - 5'd1;
-    else if (sequencer != DISPATCH || step == 6'd3 || step == 6'd6)
+      read_row <= at[SCAN_ROWS] ? 5'd0 : work_row - 5'd1;
+    else if (!at[DISPATCH] || step_at[3] || step_at[6])
       read_row <= read_row + 5'd1;
-    if (sequencer == DISPATCH)
+    if (at[DISPATCH])
       write_row <= work_row;
-    else if (step == 6'd2)
-      write_row <= sequencer == START_ROWS ? 5'd0 : work_row - 5'd1;
+    else if (step_at[2])
+      write_row <= at[START_ROWS] ? 5'd0 : work_row - 5'd1;
     else
       write_row <= write_row + 5'd1;
   end
 
+  // the last status word sent is the processing time
+  assign hand_read_word = hand_word == STATUS_LAST ? WORD_PROCESSING : hand_word;
+
   always_comb begin
-    tile_row_read     = sequencer == SCAN_ROWS || sequencer == DISPATCH || (sequencer == COMMIT && step < 6'd4);
-    dirty_row_read    = sequencer == SCAN_ROWS || sequencer == DISPATCH || sequencer == COMMIT;
-    record_write_late = sequencer == COMMIT || sequencer == CONVERGE;
+    tile_row_read     = at[SCAN_ROWS] || at[DISPATCH] || (at[COMMIT] && step_at[3:0] != '0);
+    dirty_row_read    = at[SCAN_ROWS] || at[DISPATCH] || at[COMMIT];
+    record_write_late = at[COMMIT] || at[CONVERGE];
 
     tile_read_address  = tile_row_read ? row_address(work_context, read_row) :
-                         record_address(record_slot, sequencer != HAND_STREAM ? step[3:0] :
-                                                     hand_word == STATUS_LAST ? WORD_PROCESSING : hand_word);
+                         record_address(record_slot, at[HAND_STREAM] ? hand_read_word : step[3:0]);
     dirty_read_address = dirty_row_read ? row_address(work_context, read_row) : free_address(free_head[4:0]);
-    if (sequencer == SCAN_ROWS && scan_outside) begin
+    if (at[SCAN_ROWS] && scan_outside) begin
       tile_read_address  = TILE_OUTSIDE;
       dirty_read_address = DIRTY_OUTSIDE;
     end
@@ -1109,141 +1309,123 @@ module tile_scheduler
     issue_context   = work_context;
     issue_flags     = '0;
 
-    buffer_take      = 1'b0;
-    buffer_give      = 1'b0;
-    dma_commit_ready = 1'b0;
-    check_start      = 1'b0;
+    buffer_take = 1'b0;
+    buffer_give = 1'b0;
+    check_start = 1'b0;
 
-    case (sequencer)
+    unique case (1'b1)
       // free list, outside rows (record slot 7 at reset)
-      INIT: begin
+      at[INIT]: begin
         sequencer_dirty_write   = 1'b1;
-        sequencer_dirty_address = step == 6'd32 ? DIRTY_OUTSIDE : free_address(step[4:0]);
+        sequencer_dirty_address = step_at[32] ? DIRTY_OUTSIDE : free_address(step[4:0]);
         sequencer_dirty_id      = step[4:0];
         field_write             = 1'b1;
-        tile_write              = step == 6'(TILE_OUTSIDE_WORD);
+        tile_write              = step_at[int'(TILE_OUTSIDE_WORD)];
       end
 
-      // a commit may have become valid during the flush since the choice
-      IDLE:
-        if (idle_act)
-          case (idle_task)
-            TASK_FLUSH_END: issue_flush_end = !dma_commit_valid;
-            TASK_COMMIT:    dma_commit_ready = 1'b1;
-            TASK_CHECK:     check_start = 1'b1;
-            default: ;
-          endcase
+      at[IDLE]:
+        if (idle_act) begin
+          issue_flush_end = idle_task[TASK_FLUSH_END] && !commit_offered && !commit_held;
+          check_start     = idle_task[TASK_CHECK];
+        end
 
-      CANCEL:
+      at[CANCEL]:
         issue_cancel = 1'b1;
 
       // value holds the time of the clock before
-      END_TIME: begin
+      at[END_TIME]: begin
         issue_end     = 1'b1;
         issue_abandon = end_flags != '0;
         issue_flags   = end_flags;
         tile_write    = 1'b1;
       end
 
-      START_BUFFERS:
-        buffer_take = step < 6'(buffers_needed);
+      at[START_BUFFERS]:
+        buffer_take = step_at[0] || step_at[1] || (step_at[2] && three_buffers);
 
-      START_ROWS: begin
-        row_write             = step >= 6'd3;
-        tile_write            = step >= 6'd3;
-        sequencer_dirty_write = step >= 6'd3;
+      at[START_ROWS]: begin
+        row_write             = step_at[2:0] == '0;
+        tile_write            = step_at[2:0] == '0;
+        sequencer_dirty_write = step_at[2:0] == '0;
       end
 
-      RECORD: begin
+      at[RECORD]: begin
         field_write = 1'b1;
         tile_write  = 1'b1;
       end
 
-      ANSWER:
-        if (!start_dropping && step == '0) begin
-          issue_table    = 1'b1;
-          issue_allocate = 1'b1;
-        end
-
-      RESERVE: begin
-        buffer_take = step == 6'd9;
-        if (step == 6'(WORD_FRAME)) begin
-          issue_table   = 1'b1;
-          issue_reserve = 1'b1;
-          field_write   = 1'b1;
-          tile_write    = 1'b1;
-        end
+      at[ANSWER]: begin
+        issue_table    = !start_dropping && step_at[0];
+        issue_allocate = !start_dropping && step_at[0];
       end
 
-      COMMIT:
+      at[RESERVE]: begin
+        buffer_take   = step_at[9];
+        issue_table   = step_at[12];
+        issue_reserve = step_at[12];
+        field_write   = step_at[12];
+        tile_write    = step_at[12];
+      end
+
+      at[COMMIT]:
         if (!commit_live) begin
           issue_busy_down = 1'b1;
         end else begin
           // marks west of, at and east of the column in rows r - 1, r, r + 1
-          case (step)
-            6'd3: sequencer_dirty_write = row_above;
-            6'd4: begin
-              sequencer_dirty_write = 1'b1;
-              row_write             = 1'b1;
-              tile_write            = 1'b1;
-            end
-            6'd5: sequencer_dirty_write = row_below;
-            default: ;
-          endcase
+          sequencer_dirty_write = (step_at[3] && row_above) || step_at[4] || (step_at[5] && row_below);
+          row_write             = step_at[4];
           // words 5 to 9 (passes, tiles, visits, revisits, overflows) with
           // their addends
-          tile_write      = tile_write || step >= 6'(WORD_PASSES) + 6'd3;
-          alu_sum         = 1'b1;
-          issue_busy_down = step == 6'd12;
+          tile_write            = step_at[4] || step_at[13:WORD_PASSES + 4] != '0;
+          alu_sum               = 1'b1;
+          issue_busy_down       = step_at[13];
         end
 
-      DISPATCH:
-        if (step == 6'd7) begin
-          row_write             = 1'b1;
-          tile_write            = 1'b1;
-          sequencer_dirty_write = 1'b1;
-          issue_busy_up         = 1'b1;
-        end
-
-      // age = time - last pixel from step 13, held for its write at 14
-      CONVERGE: begin
-        alu_age  = 1'b1;
-        alu_hold = step == 6'd12;
-        if (step == 6'd14) begin
-          tile_write     = 1'b1;
-          issue_converge = 1'b1;
-          issue_overdue  = over_bound && !overdue[work_context];
-        end
+      at[DISPATCH]: begin
+        row_write             = step_at[7];
+        tile_write            = step_at[7];
+        sequencer_dirty_write = step_at[7];
+        issue_busy_up         = step_at[7];
       end
 
-      // the decision of step 14 is applied at 15
-      CHECK: begin
+      // age = time - last pixel at step 14, held for its write at 15
+      at[CONVERGE]: begin
+        alu_age        = 1'b1;
+        alu_hold       = step_at[13];
+        tile_write     = step_at[15];
+        issue_converge = step_at[15];
+        issue_overdue  = step_at[15] && over_bound && !work_overdue;
+      end
+
+      // the decision of step 15 is applied at 16
+      at[CHECK]: begin
         alu_age = 1'b1;
-        if (step == 6'd15) begin
+        if (step_at[16]) begin
           issue_overdue = check_late_held;
           issue_abandon = check_flags_held != '0;
           issue_flags   = check_flags_held;
         end
       end
 
-      HAND_FREE:
-        if (!hand_drop)
-          case (step)
-            6'd0: begin
+      at[HAND_FREE]:
+        if (!hand_drop) begin
+          unique case (1'b1)
+            step_at[0]: begin
               buffer_give    = give_mask;
               buffer_give_id = hand_mask;
             end
-            6'd1: begin
+            step_at[1]: begin
               buffer_give    = give_mask && report_status_only;
               buffer_give_id = report_buffer;
             end
-            6'd2: begin
+            step_at[2]: begin
               buffer_give    = give_marker;
               buffer_give_id = hand_marker;
             end
-            6'd3: issue_free = 1'b1;
             default: ;
           endcase
+          issue_free = step_at[3];
+        end
 
       default: ;
     endcase
@@ -1254,23 +1436,59 @@ module tile_scheduler
       sequencer_dirty_id      = buffer_give_id;
     end
     tile_write_address = row_write ? row_address(work_context, write_row) :
-                         record_address(record_slot, record_write_late ? step[3:0] - 4'd3 : step[3:0]);
+                         record_address(record_slot, record_write_late ? step[3:0] - 4'd4 : step[3:0]);
   end
 
-  // row data: start of frame, commit, dispatch; dirty data: start of frame (0), commit, dispatch
+  // write requests, registered as issued
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_write_issued  <= 1'b0;
+      dirty_write_issued <= 1'b0;
+    end else begin
+      tile_write_issued  <= tile_write;
+      dirty_write_issued <= dirty_write;
+    end
+    tile_address_issued  <= tile_write_address;
+    row_write_issued     <= row_write;
+    field_write_issued   <= field_write;
+    field_issued         <= record_field;
+    value_issued         <= value;
+    dirty_address_issued <= dirty_write_address;
+    dirty_id_issued      <= dirty_write_id;
+    commit_issued        <= at[COMMIT];
+    dispatch_issued      <= at[DISPATCH];
+  end
+
+  // Row data of start of frame, commit and dispatch, from the rows read
+  // before, and the dirty rows: 0 at start of frame, marks at a commit,
+  // the dispatched bit cleared at a dispatch.
+  logic [31:0] tile_row_data;
+  logic [15:0] dirty_row_data;
+
   always_comb begin
-    tile_row_data   = sequencer == COMMIT   ? {tile_data[31:16] & ~column_bit, tile_data[15:0] | column_bit} :
-                      sequencer == DISPATCH ? {tile_data[31:16] | column_bit, tile_data[15:0]} :
-                                              {16'd0, ~start_column_mask};
-    tile_write_data = row_write ? tile_row_data : field_write ? record_field : value;
-    sequencer_dirty_data = sequencer == DISPATCH ? dirty_data & ~column_bit :
-                           sequencer == COMMIT   ? dirty_data | (mark_flags[0] ? west_bit : '0) |
-                                                   (mark_flags[1] ? column_bit : '0) | (mark_flags[2] ? east_bit : '0) :
-                                                   '0;
+    tile_row_data  = commit_issued   ? {tile_data_held[31:16] & ~column_bit, tile_data_held[15:0] | column_bit} :
+                     dispatch_issued ? {tile_data_held[31:16] | column_bit, tile_data_held[15:0]} :
+                                       {16'd0, ~start_column_mask};
+    dirty_row_data = dispatch_issued ? dirty_data_held & ~column_bit :
+                     commit_issued   ? dirty_data_held | (mark_flags[0] ? west_bit : '0) |
+                                       (mark_flags[1] ? column_bit : '0) | (mark_flags[2] ? east_bit : '0) :
+                                       '0;
   end
 
-  assign commit_taken = dma_commit_valid && dma_commit_ready;
-  assign job_taken    = dma_job_valid && dma_job_ready;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_write_port  <= 1'b0;
+      dirty_write_port <= 1'b0;
+    end else begin
+      tile_write_port  <= tile_write_issued;
+      dirty_write_port <= dirty_write_issued;
+    end
+    tile_address_port  <= tile_address_issued;
+    tile_data_port     <= row_write_issued ? tile_row_data : field_write_issued ? field_issued : value_issued;
+    dirty_address_port <= dirty_address_issued;
+    dirty_data_port    <= dirty_row_data;
+    dirty_id_port      <= dirty_id_issued;
+  end
 
   // scan window and findings
   always_ff @(posedge clk) begin
@@ -1285,7 +1503,7 @@ module tile_scheduler
       here_visited  <= below_visited;
       here_busy     <= below_busy;
       here_dirty    <= below_dirty;
-      here_near     <= below_near;
+      here_near     <= spread(below_busy);
       here_row      <= below_row;
       here_gated    <= below_gated;
       below_gated   <= 6'(tag_row[1]) < gated_rows;
@@ -1294,39 +1512,38 @@ module tile_scheduler
       below_visited <= tile_data[15:0];
       below_busy    <= tile_data[31:16];
       below_dirty   <= dirty_data;
-      below_near    <= spread(tile_data[31:16]);
     end
 
-    tested           <= sequencer == SCAN_ROWS && testing;
+    tested           <= at[SCAN_ROWS] && testing;
     tested_last      <= 6'(here_row) + 6'd1 == work_rows;
     tested_row       <= here_row;
-    tested_class     <= row_class;
-    tested_first     <= first_mask;
-    tested_free      <= free_mask;
-    tested_dirty     <= dirty_mask;
+    tested_first     <= nibbles(first_mask);
+    tested_free      <= nibbles(free_mask);
+    tested_dirty     <= nibbles(dirty_mask);
     tested_unvisited <= ~here_visited != '0;
 
-    encoded           <= sequencer == SCAN_ROWS && tested;
+    encoded           <= at[SCAN_ROWS] && tested;
     encoded_last      <= tested_last;
     encoded_row       <= tested_row;
-    encoded_class     <= tested_class;
+    encoded_class     <= tested_first.any != '0 ? 2'd3 : tested_free.any != '0 ? 2'd2 :
+                         tested_dirty.any != '0 ? 2'd1 : 2'd0;
     encoded_first     <= lowest(tested_first);
     encoded_free      <= lowest(tested_free);
     encoded_dirty     <= lowest(tested_dirty);
     encoded_unvisited <= tested_unvisited;
 
     // the outside row is read at step 0 and at step rows + 1, the last read
-    scan_outside <= sequencer == SCAN_SETUP || step == work_rows;
-    if (sequencer == SCAN_SETUP)
+    scan_outside <= at[SCAN_SETUP] || step == work_rows;
+    if (at[SCAN_SETUP])
       scan_issuing <= 1'b1;
     else if (scan_outside && step != '0)
       scan_issuing <= 1'b0;
 
-    if (sequencer == SCAN_SETUP) begin
+    if (at[SCAN_SETUP]) begin
       below_real     <= 1'b0;
       found_class    <= '0;
       unvisited_seen <= 1'b0;
-    end else if (sequencer == SCAN_ROWS && encoded) begin
+    end else if (at[SCAN_ROWS] && encoded) begin
       if (encoded_class > found_class) begin
         found_class  <= encoded_class;
         found_row    <= encoded_row;
@@ -1337,28 +1554,111 @@ module tile_scheduler
     end
   end
 
+  // Next sequencer state, written out as the exit of the present state
+  // and the entries into each, so that every bit is a short sum of terms.
+  logic [STATES-1:0] at_next, leave, enter;
+  logic              record_done, scan_found, scan_dispatch, scan_converge, stream_done;
+  logic              act_end, act_start, act_commit, act_hand, act_record, act_cancel, act_reserve, act_check, act_scan;
+
+  always_comb begin
+    record_done   = step[3:0] == record_last;
+    scan_found    = encoded && (encoded_last || encoded_class == 2'd3);
+    scan_dispatch = engine_found && found_class != '0;
+    scan_converge = found_class == '0 && !unvisited_seen && scan_all_in && work_state == ACTIVE && !work_capturing &&
+                    work_busy_zero;
+    stream_done   = step_at[3] && !report_valid && hand_word == STATUS_LAST;
+
+    act_end     = idle_act && idle_task[TASK_END];
+    act_start   = idle_act && idle_task[TASK_START];
+    act_commit  = idle_act && idle_task[TASK_COMMIT];
+    act_hand    = idle_act && (idle_task[TASK_DROP_REPORT] || (idle_task[TASK_RETIRE] && hand_silent_next));
+    act_record  = idle_act && idle_task[TASK_RETIRE] && !hand_silent_next;
+    act_cancel  = idle_act && idle_task[TASK_CANCEL];
+    act_reserve = idle_act && idle_task[TASK_RESERVE];
+    act_check   = idle_act && idle_task[TASK_CHECK];
+    act_scan    = idle_act && idle_task[TASK_SCAN];
+
+    leave                = '0;
+    leave[INIT]          = step_at[32];
+    leave[IDLE]          = act_end || act_start || act_commit || act_hand || act_record || act_cancel ||
+                           act_reserve || act_check || act_scan;
+    leave[END_TIME]      = 1'b1;
+    leave[CANCEL]        = 1'b1;
+    leave[START_CONTEXT] = !step_at[int'(WORD_FRAME)];
+    leave[START_BUFFERS] = three_buffers ? step_at[4] : step_at[3];
+    leave[START_ROWS]    = step_at[34];
+    leave[DROP]          = 1'b1;
+    leave[RECORD]        = record_done;
+    leave[ANSWER]        = !step_at[0];
+    leave[RESERVE]       = step_at[int'(WORD_FRAME)];
+    leave[COMMIT]        = !commit_live || step_at[13];
+    leave[SCAN_PICK]     = step_at[2];
+    leave[SCAN_SETUP]    = step_at[2];
+    leave[SCAN_ROWS]     = scan_found;
+    leave[SCAN_END]      = 1'b1;
+    leave[DISPATCH]      = step_at[12];
+    leave[OFFER]         = !dma_job_valid;
+    leave[CONVERGE]      = step_at[15];
+    leave[CHECK]         = step_at[16] && work_context == 2'(CONTEXTS - 1);
+    leave[HAND_FIELDS]   = step_at[19];
+    leave[HAND_STREAM]   = stream_done;
+    leave[HAND_FREE]     = hand_drop || step_at[3];
+    leave                = leave & at;
+
+    enter                = '0;
+    enter[IDLE]          = leave[INIT] || leave[END_TIME] || leave[CANCEL] || leave[ANSWER] || leave[RESERVE] ||
+                           leave[COMMIT] || (leave[SCAN_PICK] && scan_choice == '0) || leave[OFFER] ||
+                           leave[CONVERGE] || leave[CHECK] || leave[HAND_FREE];
+    enter[END_TIME]      = act_end;
+    enter[CANCEL]        = act_cancel;
+    enter[START_CONTEXT] = act_start;
+    enter[START_BUFFERS] = leave[START_CONTEXT] && !start_refused;
+    enter[START_ROWS]    = leave[START_BUFFERS];
+    enter[DROP]          = leave[START_CONTEXT] && start_refused;
+    enter[RECORD]        = act_record || leave[START_ROWS] || (leave[DROP] && !drop_pending);
+    enter[ANSWER]        = (leave[DROP] && drop_pending) || (leave[RECORD] && !record_to_hand);
+    enter[RESERVE]       = act_reserve;
+    enter[COMMIT]        = act_commit;
+    enter[SCAN_PICK]     = act_scan || (leave[SCAN_END] && !scan_dispatch && !scan_converge);
+    enter[SCAN_SETUP]    = leave[SCAN_PICK] && scan_choice != '0;
+    enter[SCAN_ROWS]     = leave[SCAN_SETUP];
+    enter[SCAN_END]      = leave[SCAN_ROWS];
+    enter[DISPATCH]      = leave[SCAN_END] && scan_dispatch;
+    enter[OFFER]         = leave[DISPATCH];
+    enter[CONVERGE]      = leave[SCAN_END] && !scan_dispatch && scan_converge;
+    enter[CHECK]         = act_check;
+    enter[HAND_FIELDS]   = act_hand || (leave[RECORD] && record_to_hand);
+    enter[HAND_STREAM]   = leave[HAND_FIELDS] && !hand_silent;
+    enter[HAND_FREE]     = (leave[HAND_FIELDS] && hand_silent) || leave[HAND_STREAM];
+
+    at_next = (at & ~leave) | enter;
+  end
+
   // sequencer steps
   always_ff @(posedge clk) begin
     frame_accept  <= 1'b0;
     frame_drop    <= 1'b0;
-    frame_started <= frame_start && !rst;
+    frame_started <= frame_start_in;
     frame_dropped <= 1'b0;
+    dma_job_valid <= dma_job_valid && !dma_job_ready && !flushing;
+    report_valid  <= report_valid && !report_ready;
 
-    if (frame_start)
+    if (frame_start_in)
       start_request <= 1'b1;
-    if (frame_end) begin
+    if (frame_end_in) begin
       end_pending <= 1'b1;
-      end_context <= frame_end_context;
-      end_flags   <= frame_end_flags;
+      end_context <= frame_end_context_in;
+      end_flags   <= frame_end_flags_in;
     end
     if (tick)
       check_pending <= 1'b1;
-    if (tick || line_done || command_flush_end)
+    if (tick || line_done_in || command_flush_end)
       work_changed <= 1'b1;
 
-    if (rst) begin
-      sequencer         <= INIT;
+    if (reset) begin
+      at                <= state_bit(INIT);
       step              <= '0;
+      step_at           <= step_bit(0);
       record_slot       <= 3'd7;
       start_request     <= 1'b0;
       end_pending       <= 1'b0;
@@ -1369,186 +1669,165 @@ module tile_scheduler
       dma_job_valid     <= 1'b0;
       report_valid      <= 1'b0;
     end else begin
-      step <= step + 6'd1;
+      at      <= at_next;
+      step    <= step + 6'd1;
+      step_at <= step_at << 1;
 
-      case (sequencer)
-        INIT:
-          if (step == 6'd32)
-            sequencer <= IDLE;
-
-        IDLE: begin
-          step <= '0;
+      unique case (1'b1)
+        at[IDLE]: begin
+          step    <= '0;
+          step_at <= step_bit(0);
+          if (idle_act) begin
+            work_context <= act_context;
+            record_slot  <= act_slot;
+          end
           if (idle_act)
-            case (idle_task)
-              TASK_END: begin
-                work_context <= end_context;
-                record_slot  <= {1'b0, end_context};
+            unique case (1'b1)
+              idle_task[TASK_END]: begin
                 step         <= 6'(WORD_LAST_PIXEL);
-                sequencer    <= END_TIME;
+                step_at      <= step_bit(int'(WORD_LAST_PIXEL));
               end
-              TASK_START: begin
-                record_slot <= {1'b0, reserved_index};
+              idle_task[TASK_START]: begin
                 step        <= 6'(WORD_FRAME);
-                sequencer   <= START_CONTEXT;
+                step_at     <= step_bit(int'(WORD_FRAME));
               end
-              TASK_COMMIT: begin
-                record_slot      <= {1'b0, dma_commit.context_id};
-                work_context     <= dma_commit.context_id;
-                work_row         <= dma_commit.tile.row;
-                work_column      <= dma_commit.tile.column;
-                commit_flags     <= dma_commit.flags;
-                commit_passes    <= dma_commit.passes;
-                commit_overflows <= dma_commit.overflows;
-                commit_live      <= state[dma_commit.context_id] == ACTIVE;
-                work_rows        <= tile_rows[dma_commit.context_id];
-                sequencer        <= COMMIT;
+              idle_task[TASK_COMMIT]: begin
+                work_row         <= commit_record.tile.row;
+                work_column      <= commit_record.tile.column;
+                commit_flags     <= commit_record.flags;
+                commit_passes    <= commit_record.passes;
+                commit_overflows <= commit_record.overflows;
+                commit_live      <= act_live;
+                work_rows        <= act_rows;
               end
-              TASK_DROP_REPORT: begin
+              idle_task[TASK_DROP_REPORT]: begin
                 hand_drop   <= 1'b1;
                 hand_silent <= 1'b0;
-                record_slot <= DROP_SLOT;
                 step        <= 6'd1;
-                sequencer   <= HAND_FIELDS;
+                step_at     <= step_bit(1);
               end
               // a cancelled reservation leaves without a report
-              TASK_RETIRE: begin
-                hand_drop     <= 1'b0;
-                hand_silent   <= hand_silent_next;
-                work_context  <= hand_index;
-                record_slot   <= {1'b0, hand_index};
-                record_flags  <= hand_flags;
-                record_last   <= WORD_FLAGS;
-                record_return <= HAND_FIELDS;
-                step          <= 6'(hand_silent_next);
-                sequencer     <= hand_silent_next ? HAND_FIELDS : RECORD;
+              idle_task[TASK_RETIRE]: begin
+                hand_drop      <= 1'b0;
+                hand_silent    <= hand_silent_next;
+                record_flags   <= hand_flags;
+                record_last    <= WORD_FLAGS;
+                record_to_hand <= 1'b1;
+                step           <= 6'(hand_silent_next);
+                step_at        <= step_bit(hand_silent_next ? 1 : 0);
               end
-              TASK_CANCEL: begin
-                work_context <= reserved_index;
-                sequencer    <= CANCEL;
-              end
-              TASK_RESERVE: begin
-                record_slot  <= {1'b0, free_index};
-                work_context <= free_index;
+              idle_task[TASK_RESERVE]: begin
                 step         <= 6'd9;
-                sequencer    <= RESERVE;
+                step_at      <= step_bit(9);
               end
-              TASK_CHECK: begin
+              idle_task[TASK_CHECK]: begin
                 check_pending <= 1'b0;
                 check_engine  <= engine_pending;
                 check_camera  <= camera_pending;
                 check_receive <= receive_pending;
                 check_cut     <= receive_cut;
-                record_slot   <= '0;
-                work_context  <= '0;
                 step          <= 6'(WORD_LAST_PIXEL);
-                sequencer     <= CHECK;
+                step_at       <= step_bit(int'(WORD_LAST_PIXEL));
               end
-              TASK_SCAN: begin
+              idle_task[TASK_SCAN]: begin
                 work_changed <= 1'b0;
                 scanned      <= '0;
-                sequencer    <= SCAN_PICK;
               end
               default: ;
             endcase
         end
 
-        END_TIME: begin
-          if (!frame_end)
+        at[END_TIME]: begin
+          if (!frame_end_in)
             end_pending <= 1'b0;
-          sequencer <= IDLE;
         end
 
-        CANCEL: begin
+        at[CANCEL]: begin
           reservation_stale <= 1'b0;
-          sequencer         <= IDLE;
         end
 
         // Start of frame: context, buffers, tile rows and record, then the
         // answer, so the copy of the registers holds for all of it. The
         // context is chosen at step 12 and taken at 13.
-        START_CONTEXT:
-          if (step == 6'(WORD_FRAME)) begin
-            start_reserved <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST;
-            buffers_needed <= start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 2'd3 : 2'd2;
-            buffers_last   <= start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 3'd4 : 3'd3;
+        at[START_CONTEXT]:
+          if (step_at[int'(WORD_FRAME)]) begin
+            start_reserved <= reserved_any && start_marker_mode == MARKER_HOST;
+            three_buffers  <= start_marker_mode == MARKER_HOST && !reserved_any;
             start_bad      <= start_geometry_bad;
             // the flags of a dropped frame; a started frame's flags word is
             // written again at its hand-off
             record_flags   <= start_geometry_bad ? 9'(1 << FLAG_GEOMETRY) : 9'(1 << FLAG_DROPPED);
             start_refused  <= start_geometry_bad ||
-                              (free_contexts == '0 && !(reserved_contexts != '0 && start_marker_mode == MARKER_HOST)) ||
-                              free_count < (start_marker_mode == MARKER_HOST && reserved_contexts == '0 ? 6'd3 : 6'd2);
-            work_context   <= reserved_contexts != '0 && start_marker_mode == MARKER_HOST ? reserved_index : free_index;
-            if (reserved_contexts != '0 && start_marker_mode != MARKER_HOST)
+                              (!free_context_any && !(reserved_any && start_marker_mode == MARKER_HOST)) ||
+                              !(start_marker_mode == MARKER_HOST && !reserved_any ? free_three : free_two);
+            work_context   <= start_index;
+            if (reserved_any && start_marker_mode != MARKER_HOST)
               reservation_stale <= 1'b1;
           end else begin
-            step      <= '0;
-            sequencer <= start_refused ? DROP : START_BUFFERS;
+            step    <= '0;
+            step_at <= step_bit(0);
           end
 
         // buffer ids arrive two clocks after their reads
-        START_BUFFERS: begin
-          if (step == 6'd0 && start_reserved)
+        at[START_BUFFERS]: begin
+          if (step_at[0] && start_reserved)
             start_marker <= tile_data[30:26];
-          case (step)
-            6'd2:    start_mask   <= dirty_id;
-            6'd3:    start_result <= dirty_id;
-            6'd4:    start_marker <= dirty_id;
-            default: ;
-          endcase
-          if (step == 6'(buffers_last)) begin
-            record_tiles <= '0;
-            rows_left    <= start_rows;
+          if (step_at[2])
+            start_mask <= dirty_id;
+          if (step_at[3])
+            start_result <= dirty_id;
+          if (step_at[4])
+            start_marker <= dirty_id;
+          record_tiles <= '0;
+          rows_left    <= start_rows;
+          if (leave[START_BUFFERS]) begin
             step         <= '0;
-            sequencer    <= START_ROWS;
+            step_at      <= step_bit(0);
           end
         end
 
-        START_ROWS: begin
-          if (step[5:2] != '0 || step[1:0] == 2'd3) begin
-            if (rows_left != '0)
-              record_tiles <= record_tiles + 10'(start_columns);
-            rows_left <= rows_left - 6'(rows_left != '0);
+        at[START_ROWS]: begin
+          if (rows_left != '0) begin
+            record_tiles <= record_tiles + 10'(start_columns);
+            rows_left    <= rows_left - 6'd1;
           end
-          if (step == 6'd34) begin
+          if (step_at[34]) begin
             record_slot    <= {1'b0, work_context};
             record_last    <= WORD_FRAME;
-            record_return  <= ANSWER;
+            record_to_hand <= 1'b0;
             start_dropping <= 1'b0;
             step           <= '0;
-            sequencer      <= RECORD;
+            step_at        <= step_bit(0);
           end
         end
 
         // A frame without a context, buffers or a valid geometry. A
         // reservation it does not take is stale.
-        DROP: begin
+        at[DROP]: begin
           start_dropping <= 1'b1;
+          record_tiles   <= '0;
           step           <= '0;
-          if (reserved_contexts != '0)
+          step_at        <= step_bit(0);
+          if (reserved_any)
             reservation_stale <= 1'b1;
-          if (drop_pending) begin
-            sequencer <= ANSWER;
-          end else begin
-            drop_pending  <= 1'b1;
-            record_slot   <= DROP_SLOT;
-            record_tiles  <= '0;
-            record_last   <= WORD_FRAME;
-            record_return <= ANSWER;
-            sequencer     <= RECORD;
+          if (!drop_pending) begin
+            drop_pending   <= 1'b1;
+            record_slot    <= DROP_SLOT;
+            record_last    <= WORD_FRAME;
+            record_to_hand <= 1'b0;
           end
         end
 
-        RECORD:
-          if (step == 6'(record_last)) begin
-            step      <= 6'(record_return == HAND_FIELDS);
-            sequencer <= record_return;
+        at[RECORD]:
+          if (record_done) begin
+            step    <= 6'(record_to_hand);
+            step_at <= step_bit(record_to_hand ? 1 : 0);
           end
 
         // The copy of the registers is released a clock after the answer,
         // when the context table takes it.
-        ANSWER:
-          if (step == '0) begin
+        at[ANSWER]:
+          if (step_at[0]) begin
             frame_accept   <= !start_dropping;
             frame_drop     <= start_dropping;
             frame_dropped  <= start_dropping && !start_bad;
@@ -1557,188 +1836,171 @@ module tile_scheduler
           end else begin
             start_request <= 1'b0;
             work_changed  <= 1'b1;
-            sequencer     <= IDLE;
           end
 
-        RESERVE: begin
-          if (step == 6'd11)
+        at[RESERVE]:
+          if (step_at[11])
             start_marker <= dirty_id;
-          if (step == 6'(WORD_FRAME))
-            sequencer <= IDLE;
-        end
 
         // commit: visited, dirty marks and busy in the rows, then the sums
-        COMMIT: begin
-          if (step == 6'd4)
-            was_visited <= tile_data[{1'b0, work_column}];
-          case (step)
-            6'd6:    addend <= 16'(commit_passes);
-            6'd7:    addend <= '0;
-            6'd8:    addend <= 16'd1;
-            6'd9:    addend <= 16'(was_visited);
-            default: addend <= commit_overflows;
+        at[COMMIT]: begin
+          if (step_at[5])
+            was_visited <= (tile_data_held[15:0] & column_bit) != '0;
+          unique case (1'b1)
+            step_at[7]:  addend <= 16'(commit_passes);
+            step_at[8]:  addend <= '0;
+            step_at[9]:  addend <= 16'd1;
+            step_at[10]: addend <= 16'(was_visited);
+            default:     addend <= commit_overflows;
           endcase
-          if (!commit_live || step == 6'd12) begin
+          if (!commit_live || step_at[13]) begin
             work_changed <= 1'b1;
-            sequencer    <= IDLE;
           end
         end
 
         // Dispatch round, one context at a time, timely frames first. The
-        // pick is registered, so it is taken at the second clock.
-        SCAN_PICK:
-          if (step != '0) begin
-            step <= '0;
-            if (scan_choice == '0) begin
-              sequencer <= IDLE;
-            end else begin
-              record_slot  <= {1'b0, index_of(scan_choice)};
-              work_context <= index_of(scan_choice);
+        // candidates and the pick are registered, so the pick is taken at
+        // the third clock.
+        at[SCAN_PICK]:
+          if (step_at[2]) begin
+            step    <= '0;
+            step_at <= step_bit(0);
+            if (scan_choice != '0) begin
+              record_slot  <= {1'b0, scan_index};
+              work_context <= scan_index;
               scanned      <= scanned | scan_choice;
-              sequencer    <= SCAN_SETUP;
             end
           end
 
         // Tile rows whose lines are in: all once captured, else the mask
-        // lines, and in host-marker mode no more than the marker lines.
-        SCAN_SETUP:
-          if (step == 6'd0) begin
-            logic [11:0] lines;
-            lines            = marker_lines[work_context];
-            work_rows        <= tile_rows[work_context];
-            scan_all_in      <= marker_complete[work_context];
-            mask_rows        <= !capturing[work_context] || capture_complete ? 6'd63 : capture_rows;
-            marker_rows      <= marker_complete[work_context] ? 6'd63 : !settled[work_context] || lines == '0 ? 6'd0 :
-                                lines[11:6] - 6'(lines[5:0] == '0);
-          end else begin
+        // lines, and in host-marker mode no more than the marker lines. The
+        // work context's values are there from step 1.
+        at[SCAN_SETUP]: begin
+          if (step_at[1]) begin
+            work_rows   <= work_tile_rows;
+            scan_all_in <= work_complete;
+            mask_rows   <= !work_capturing || capture_complete ? 6'd63 : capture_rows;
+            marker_rows <= work_complete ? 6'd63 : !work_settled || work_lines == '0 ? 6'd0 :
+                           work_lines[11:6] - 6'(work_lines[5:0] == '0);
+          end
+          if (step_at[2]) begin
             gated_rows <= mask_rows < marker_rows ? mask_rows : marker_rows;
             step       <= '0;
-            sequencer  <= SCAN_ROWS;
+            step_at    <= step_bit(0);
           end
-
-        SCAN_ROWS:
-          if (encoded && (encoded_last || encoded_class == 2'd3))
-            sequencer <= SCAN_END;
+        end
 
         // A frame with nothing left to do has converged: every tile
         // visited, none dirty (a dirty tile is a candidate) or busy.
-        SCAN_END: begin
-          step <= '0;
-          if (engine_found && found_class != '0) begin
+        at[SCAN_END]: begin
+          step    <= '0;
+          step_at <= step_bit(0);
+          if (scan_dispatch) begin
             dma_job_engine <= engine_pick;
             work_row       <= found_row;
             work_column    <= found_column;
-            sequencer      <= DISPATCH;
-          end else if (found_class == '0 && !unvisited_seen && scan_all_in && state[work_context] == ACTIVE &&
-                       !capturing[work_context] && busy_count[work_context] == '0) begin
-            step      <= 6'(WORD_LAST_PIXEL);
-            sequencer <= CONVERGE;
-          end else begin
-            sequencer <= SCAN_PICK;
+          end else if (scan_converge) begin
+            step    <= 6'(WORD_LAST_PIXEL);
+            step_at <= step_bit(int'(WORD_LAST_PIXEL));
           end
         end
 
         // halo sources from the visited bits, NW first
-        DISPATCH: begin
-          // rows r - 1, r and r + 1 picked in turn, from step 4
-          neighbour_index <= neighbour_index == 2'd2 || step < 6'd4 ? 2'd0 : neighbour_index + 2'd1;
-          extract_index   <= neighbour_index == 2'd2 || step < 6'd4 ? 5'(work_column) : extract_index + 5'd1;
-          if (step >= 6'd4)
-            dma_job_from_result <= {row_neighbour && !(step < 6'd7 && !row_above) && !(step >= 6'd10 && !row_below),
-                                    dma_job_from_result[8:1]};
-          if (step == 6'd12) begin
-            dma_job_valid   <= 1'b1;
+        at[DISPATCH]: begin
+          // rows r - 1, r and r + 1 in turn, from step 4
+          if (step_at[12:4] != '0)
+            dma_job_from_result <= {row_neighbour && !(step_at[6:4] != '0 && !row_above) &&
+                                    !(step_at[12:10] != '0 && !row_below), dma_job_from_result[8:1]};
+          if (step_at[12]) begin
+            dma_job_valid   <= !flushing;
             dma_job_context <= work_context;
             dma_job_tile    <= '{row: work_row, column: work_column};
-            sequencer       <= OFFER;
           end
         end
 
-        // A job still offered when the engines are reset is withdrawn. Its
-        // frame has a busy tile, so the check pass abandons it, and the
-        // flush clears its count.
-        OFFER:
-          if (job_taken || flushing) begin
-            dma_job_valid <= 1'b0;
-            work_changed  <= 1'b1;
-            sequencer     <= IDLE;
-          end
-
-        CONVERGE:
-          if (step == 6'd14) begin
+        // A job is not offered, or is withdrawn, while the engines are
+        // flushed. Its frame has a busy tile, so the check pass abandons it,
+        // and the flush clears its count.
+        at[OFFER]: begin
+          step    <= 6'd13;
+          step_at <= step_bit(13);
+          if (!dma_job_valid) begin
             work_changed <= 1'b1;
-            sequencer    <= IDLE;
+          end
+        end
+
+        at[CONVERGE]:
+          if (step_at[15]) begin
+            work_changed <= 1'b1;
           end
 
-        CHECK: begin
+        at[CHECK]: begin
           check_flags_held <= check_flags;
           check_late_held  <= check_late;
-          if (step == 6'd15) begin
+          if (step_at[16]) begin
             step         <= 6'(WORD_LAST_PIXEL);
+            step_at      <= step_bit(int'(WORD_LAST_PIXEL));
             record_slot  <= {1'b0, work_context + 2'd1};
             work_context <= work_context + 2'd1;
             if (work_context == 2'(CONTEXTS - 1)) begin
               work_changed <= 1'b1;
-              sequencer    <= IDLE;
             end
           end
         end
 
         // Hand-off fields: words 1 to 12, then word 0 at step 16, each seen
-        // two clocks after its read. Word 0 comes last because the flags may
-        // have been written just before.
-        HAND_FIELDS: begin
-          case (step)
-            6'd18: report_status_only     <= (tile_data[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
-            6'd3:  report_width           <= tile_data[11:0];
-            6'd4:  report_height          <= tile_data[11:0];
-            6'd6:  report_residue         <= tile_data[0];
-            6'd12: report_last_pixel_time <= tile_data;
-            6'd14: begin
-              report_number <= tile_data[15:0];
-              report_buffer <= tile_data[20:16];
-              hand_mask     <= tile_data[25:21];
-              hand_marker   <= tile_data[30:26];
-            end
-            default: ;
-          endcase
+        // two clocks after its read (word 0 three). Word 0 comes last
+        // because the flags may have been written just before.
+        at[HAND_FIELDS]: begin
+          if (step_at[19])
+            report_status_only <= (tile_data_held[8:0] & ~9'(1 << FLAG_OVERDUE)) != '0;
+          if (step_at[3])
+            report_width <= tile_data[11:0];
+          if (step_at[4])
+            report_height <= tile_data[11:0];
+          if (step_at[6])
+            report_residue <= tile_data[0];
+          if (step_at[12])
+            report_last_pixel_time <= tile_data;
+          if (step_at[14]) begin
+            report_number <= tile_data[15:0];
+            report_buffer <= tile_data[20:16];
+            hand_mask     <= tile_data[25:21];
+            hand_marker   <= tile_data[30:26];
+          end
           hand_word   <= '0;
           give_mask   <= started[work_context];
           give_marker <= host[work_context];
-          if (step == 6'd18) begin
-            step      <= '0;
-            sequencer <= hand_silent ? HAND_FREE : HAND_STREAM;
+          if (step_at[19]) begin
+            step    <= '0;
+            step_at <= step_bit(0);
           end
         end
 
         // a word read, then offered until taken
-        HAND_STREAM:
-          if (step == 6'd2) begin
+        at[HAND_STREAM]:
+          if (step_at[2]) begin
             report_valid       <= 1'b1;
             report_status_word <= tile_data;
             report_status_last <= hand_word == STATUS_LAST;
-          end else if (step == 6'd3) begin
-            step <= step;
-            if (report_valid && report_ready) begin
-              report_valid <= 1'b0;
-              step         <= '0;
-              hand_word    <= hand_word + 4'd1;
-              if (hand_word == STATUS_LAST)
-                sequencer <= HAND_FREE;
+          end else if (step_at[3]) begin
+            step    <= 6'd3;
+            step_at <= step_bit(3);
+            if (!report_valid) begin
+              step      <= '0;
+              step_at   <= step_bit(0);
+              hand_word <= hand_word + 4'd1;
             end
           end
 
-        HAND_FREE:
+        at[HAND_FREE]:
           if (hand_drop) begin
             drop_pending <= 1'b0;
-            sequencer    <= IDLE;
-          end else if (step == 6'd3) begin
+          end else if (step_at[3]) begin
             work_changed <= 1'b1;
-            sequencer    <= IDLE;
           end
 
-        default:
-          sequencer <= IDLE;
+        default: ;
       endcase
     end
   end
@@ -1746,23 +2008,26 @@ module tile_scheduler
 `ifndef SYNTHESIS
   // simulation checks
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (!rst && !reset) begin
+      assert ($onehot(at)) else $error("sequencer state not one-hot");
+      assert (step > 6'(STEPS - 1) || step_at == step_bit(int'(step)))
+        else $error("one-hot step %0d differs from step %0d", step_at, step);
       for (int c = 0; c < CONTEXTS; c++)
         assert (!(command_busy_down && command_context == 2'(c) && busy_count[c] == '0))
           else $error("busy count of context %0d below zero", c);
       for (int e = 0; e < ENGINES; e++)
-        assert (!(commit_taken && dma_commit_engine == 3'(e) && held[e] == '0))
+        assert (!(commit_used && commit_engine == 3'(e) && held[e] == '0))
           else $error("commit from engine %0d, which holds no job", e);
       assert (!(dma_job_valid && held[dma_job_engine] == 2'd2))
         else $error("job offered to an engine that holds two");
       assert (!(buffer_take && free_count == '0)) else $error("buffer taken from an empty free list");
       assert (!((buffer_give || release_push) && free_count == 6'd32)) else $error("free list overfull");
-      assert (!(buffer_release && release_pending && !release_push))
+      assert (!(buffer_release_in && release_pending && !release_push))
         else $error("buffer release lost behind another");
-      assert (!(frame_start && start_request)) else $error("frame start before the last one was answered");
-      assert (!(line_done && !(capture_active && capture_context == line_done_context)))
+      assert (!(frame_start_in && start_request)) else $error("frame start before the last one was answered");
+      assert (!(line_done_in && !(capture_active && capture_context == line_done_context_in)))
         else $error("line of a context that is not being captured");
-      assert (!(sequencer == COMMIT && commit_live && step == 6'd4 && !tile_data[16 + {1'b0, work_column}]))
+      assert (!(at[COMMIT] && commit_live && step_at[4] && !tile_data[16 + {1'b0, work_column}]))
         else $error("commit of a tile that is not busy");
     end
 `endif
