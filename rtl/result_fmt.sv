@@ -5,7 +5,9 @@
 // through the arbiter's result ports, so packets are read well ahead of the
 // link. A sender hands each queued packet to udp_core once all its words are
 // in the ring, and the FRAME_STATUS packet follows a frame's last result
-// packet, or goes alone for a flagged frame.
+// packet, or goes alone for a flagged frame. Every port is driven by a
+// register and every input reaches one within two gates, so requests, read
+// words, beats and payload words are each taken a clock after they arrive.
 module result_fmt
   import mr_pkg::*;
 (
@@ -81,6 +83,27 @@ module result_fmt
     return {word[7:0], word[15:8], word[23:16], word[31:24]};
   endfunction
 
+  // The reset is taken into a register of its own first, so the logic
+  // behind every port enters and leaves reset a clock after rst.
+  logic reset;
+
+  always_ff @(posedge clk)
+    reset <= rst;
+
+  // Time, bound and read returns are registered before any logic uses
+  // them. Only one channel returns words at a time.
+  logic [31:0] time_held, bound_held;
+  logic        land_valid, land_last;
+  logic [31:0] land_data;
+
+  always_ff @(posedge clk) begin
+    time_held  <= time_us;
+    bound_held <= overdue_bound;
+    land_valid <= !reset && (rd_valid[0] || rd_valid[1]);
+    land_last  <= (rd_valid[0] && rd_last[0]) || (rd_valid[1] && rd_last[1]);
+    land_data  <= rd_valid[1] ? rd_data[1] : rd_data[0];
+  end
+
   // frame slots, kept in flip-flops
   (* ram_style = "logic" *) logic [15:0] slot_number     [2];
   (* ram_style = "logic" *) logic [31:0] slot_last_pixel [2];
@@ -118,56 +141,78 @@ module result_fmt
   logic [2:0] outstanding_bursts;
   logic       outstanding_channel;
   logic [8:0] land_address;
-  logic       landing;
-  logic [31:0] land_data;
   logic       sender_ring_read;
 
   // sender handshakes
   logic       sending_slot, sending_status;
   logic       slot_done;
 
-  // frame intake, into the free slot chosen while no frame is loading
-  logic       loading, loading_slot;
-  logic [3:0] beat_index;
-  logic       beat, opening;
+  // Frame intake, into the free slot chosen while no frame is loading. A
+  // beat's status word waits in a register for a clock without a landing
+  // read word, and frame_ready is low in the clock after a beat and while
+  // the word waits, so a beat is taken at most every other clock.
+  logic        loading, loading_slot;
+  logic [3:0]  beat_index;
+  logic        beat, opening, room_for_frame;
+  logic        beat_waiting, beat_slot, opened, opened_slot, finished;
+  logic [3:0]  beat_position;
+  logic [31:0] beat_word;
+  (* keep *) logic frame_blocked;
 
-  assign frame_ready = !rst && !landing && (loading || !slot_valid[loading_slot]);
-  assign beat        = frame_valid && frame_ready;
-  assign opening     = beat && !loading;
+  assign beat           = frame_valid && frame_ready;
+  assign opening        = beat && !loading;
+  assign room_for_frame = loading || !slot_valid[loading_slot];
+  assign frame_blocked  = !room_for_frame || (beat_waiting && land_valid);
 
-  always_ff @(posedge clk)
-    if (rst) begin
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      beat_word     <= swap(frame_status_word);
+      beat_slot     <= loading_slot;
+      beat_position <= beat_index;
+    end
+    opened      <= opening;
+    opened_slot <= loading_slot;
+    finished    <= beat && frame_status_last;
+    if (reset) begin
+      frame_ready  <= 1'b0;
+      beat_waiting <= 1'b0;
       loading      <= 1'b0;
       loading_slot <= 1'b0;
       beat_index   <= '0;
       slot_valid   <= '{default: 1'b0};
       slot_ready   <= '{default: 1'b0};
     end else begin
+      frame_ready  <= !beat && !frame_blocked;
+      beat_waiting <= beat || (beat_waiting && land_valid);
       if (!loading && !beat)
         loading_slot <= slot_valid[0];
       if (beat) begin
         beat_index <= frame_status_last ? '0 : beat_index + 4'd1;
         loading    <= !frame_status_last;
-        if (!loading)
-          slot_valid[loading_slot] <= 1'b1;
-        if (frame_status_last)
-          slot_ready[loading_slot] <= 1'b1;
       end
+      // a clock after the beat, while loading says enough
+      if (opened)
+        slot_valid[opened_slot] <= 1'b1;
+      if (finished)
+        slot_ready[beat_slot] <= 1'b1;
       if (slot_done) begin
         slot_valid[sending_slot] <= 1'b0;
         slot_ready[sending_slot] <= 1'b0;
       end
     end
+  end
 
+  // The frame fields hold for all eleven beats, so a slot takes them a
+  // clock after its first.
   always_ff @(posedge clk)
-    if (opening) begin
-      slot_number[loading_slot]      <= frame_number;
-      slot_buffer[loading_slot]      <= frame_buffer;
-      slot_words[loading_slot]       <= frame_width[11] ? 10'd512 : 10'(frame_width[10:2]);
-      slot_height[loading_slot]      <= frame_height;
-      slot_residue[loading_slot]     <= frame_residue;
-      slot_status_only[loading_slot] <= frame_status_only;
-      slot_last_pixel[loading_slot]  <= frame_last_pixel_time;
+    if (opened) begin
+      slot_number[opened_slot]      <= frame_number;
+      slot_buffer[opened_slot]      <= frame_buffer;
+      slot_words[opened_slot]       <= frame_width[11] ? 10'd512 : 10'(frame_width[10:2]);
+      slot_height[opened_slot]      <= frame_height;
+      slot_residue[opened_slot]     <= frame_residue;
+      slot_status_only[opened_slot] <= frame_status_only;
+      slot_last_pixel[opened_slot]  <= frame_last_pixel_time;
     end
 
   // Age of each slot's frame, one slot a clock: overdue once the age
@@ -180,12 +225,12 @@ module result_fmt
   always_ff @(posedge clk) begin
     age_slot      <= !age_slot;
     age_slot_late <= age_slot;
-    age           <= time_us - slot_last_pixel[age_slot];
-    if (rst) begin
+    age           <= time_held - slot_last_pixel[age_slot];
+    if (reset) begin
       age_slot     <= 1'b0;
       slot_overdue <= '{default: 1'b0};
     end else if (slot_ready[age_slot_late])
-      slot_overdue[age_slot_late] <= age >= overdue_bound;
+      slot_overdue[age_slot_late] <= age >= bound_held;
     else
       slot_overdue[age_slot_late] <= 1'b0;
   end
@@ -212,7 +257,7 @@ module result_fmt
   logic [2:0]    issue_blocks;
   logic [5:0]    issue_tail;
   logic          issue_last;
-  logic          room, can_issue, granted, issue_done;
+  logic          room, launch, granted, issue_done;
   logic [11:0]   line_next;
 
   // the chosen slot's fields, taken into registers before the packet is planned
@@ -245,11 +290,13 @@ module result_fmt
       choose = candidate[1];
   end
 
-  // Two bursts of room, so the room seen a clock late is still enough.
+  // A request is raised from registers and held until its handshake. The
+  // grant is counted a clock later, and the next request waits for that,
+  // so a burst is requested at most every third clock. Two bursts of room
+  // are asked for, so the room seen a clock late is still enough.
   assign room       = free_words[8:7] != '0;
-  assign can_issue  = reader_state == ISSUE && room &&
+  assign launch     = reader_state == ISSUE && !req_valid[0] && !req_valid[1] && !granted && room &&
                       (outstanding_bursts == '0 || outstanding_channel == issue_line[0]);
-  assign granted    = can_issue && req_ready[issue_line[0]];
   assign issue_done = issue_blocks == '0 || (issue_blocks == 3'd1 && issue_tail == '0);
   assign line_next  = 12'(work_line) + 12'd1;
 
@@ -271,7 +318,7 @@ module result_fmt
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       reader_state    <= PICK;
       slot_queued     <= '{default: 1'b0};
       slot_line       <= '{default: '0};
@@ -341,18 +388,41 @@ module result_fmt
           reader_state <= PICK;
       endcase
 
-      if (opening)
-        slot_queued[loading_slot] <= 1'b0;
+      if (opened)
+        slot_queued[opened_slot] <= 1'b0;
     end
+
+  // Request registers, one valid per channel and the fields shared. The
+  // result client only reads, and widths are whole words.
+  buffer_id_t  request_buffer;
+  logic [10:0] request_line;
+  logic [8:0]  request_word;
+  logic [5:0]  request_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_valid <= '{default: 1'b0};
+      granted   <= 1'b0;
+    end else begin
+      for (int port = 0; port < 2; port++)
+        req_valid[port] <= (req_valid[port] && !req_ready[port]) || (launch && issue_line[0] == 1'(port));
+      granted <= (req_valid[0] && req_ready[0]) || (req_valid[1] && req_ready[1]);
+    end
+    if (launch) begin
+      request_buffer <= slot_buffer[reader_slot];
+      request_line   <= issue_line;
+      request_word   <= {issue_half, issue_block, 6'd0};
+      request_last   <= issue_blocks != '0 ? 6'd63 : issue_tail - 6'd1;
+    end
+  end
 
   always_comb
     for (int port = 0; port < 2; port++) begin
-      req_valid[port]  = can_issue && issue_line[0] == 1'(port) && !rst;
       req_write[port]  = 1'b0;
-      req_buffer[port] = slot_buffer[reader_slot];
-      req_line[port]   = issue_line;
-      req_word[port]   = {issue_half, issue_block, 6'd0};
-      req_last[port]   = issue_blocks != '0 ? 6'd63 : issue_tail - 6'd1;
+      req_buffer[port] = request_buffer;
+      req_line[port]   = request_line;
+      req_word[port]   = request_word;
+      req_last[port]   = request_last;
       wr_data[port]    = '0;
       wr_enable[port]  = '0;
     end
@@ -360,17 +430,12 @@ module result_fmt
   // Read words of one channel come back in request order, and a request
   // on the other channel waits until they have landed, so the ring fills
   // strictly in the order the packets were queued.
-  assign landing   = rd_valid[0] || rd_valid[1];
-  assign land_data = outstanding_channel ? rd_data[1] : rd_data[0];
-
   logic [6:0] burst;
-  logic       burst_landed;
 
-  assign burst        = issue_blocks != '0 ? 7'd64 : 7'(issue_tail);
-  assign burst_landed = landing && (outstanding_channel ? rd_last[1] : rd_last[0]);
+  assign burst = issue_blocks != '0 ? 7'd64 : 7'(issue_tail);
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       free_words          <= 9'(RING_WORDS);
       landed_words        <= '0;
       outstanding_bursts  <= '0;
@@ -378,11 +443,11 @@ module result_fmt
       land_address        <= '0;
     end else begin
       free_words         <= free_words - (granted ? 9'(burst) : '0) + 9'(sender_ring_read);
-      landed_words       <= landed_words + 9'(landing) - 9'(sender_ring_read);
-      outstanding_bursts <= outstanding_bursts + 3'(granted) - 3'(burst_landed);
+      landed_words       <= landed_words + 9'(land_valid) - 9'(sender_ring_read);
+      outstanding_bursts <= outstanding_bursts + 3'(granted) - 3'(land_valid && land_last);
       if (granted)
-        outstanding_channel <= issue_line[0];
-      if (landing)
+        outstanding_channel <= request_line[0];
+      if (land_valid)
         land_address <= land_address == 9'(RING_WORDS - 1) ? '0 : land_address + 9'd1;
     end
 
@@ -391,9 +456,10 @@ module result_fmt
   logic [8:0]  ram_write_address, ram_read_address;
   logic [31:0] ram_write_data, ram_read_data;
 
-  assign ram_write         = landing || beat;
-  assign ram_write_address = landing ? land_address : {4'b1111, loading_slot, beat_index};
-  assign ram_write_data    = landing ? land_data : swap(frame_status_word);
+  assign ram_write         = land_valid || beat_waiting;
+  assign ram_write_address = land_valid ? land_address : {4'b1111, beat_slot, beat_position};
+  assign ram_write_data    = land_valid ? land_data : beat_word;
+
 
 `ifdef SYNTHESIS
   logic [35:0] ram_write_word, ram_read_word;
@@ -470,41 +536,64 @@ module result_fmt
 
   sender_state_t sender_state;
   packet_t       head;
-  logic [8:0]    ring_read_address;
+  logic [8:0]    ring_read_address, ring_next;
   logic [8:0]    words_left;
-  logic [3:0]    status_index;
-  logic [1:0]    settle;
-  logic          data_take;
+  logic [1:0]    settling;
+  logic          fetch, payload, data_taken, last_word;
 
   // The head packet is taken from the queue into a register, and it is
-  // presented once every word of it has landed.
+  // presented once every word of it has landed, or for a status packet
+  // once the last status word is written.
   logic head_complete;
 
   assign queue_pop = sender_state == WAIT && queue_filled;
+  assign ring_next = ring_read_address == 9'(RING_WORDS - 1) ? '0 : ring_read_address + 9'd1;
 
   always_ff @(posedge clk)
-    head_complete <= sender_state == CHECK && (head.status || landed_words >= head.words);
-  assign data_take = result_data_valid && result_data_ready;
+    head_complete <= sender_state == CHECK && (head.status ? !beat_waiting : landed_words >= head.words);
 
-  assign result_data_valid = sender_state == PAYLOAD && settle == '0 && !rst;
-  assign result_data       = sending_status && status_index == 4'd11 ? swap(latency) : ram_read_data;
-  assign ram_read_address  = sending_status ? {4'b1111, sending_slot, status_index} : ring_read_address;
-  assign sender_ring_read  = data_take && !sending_status;
-  assign slot_done         = data_take && sending_status && words_left == 9'd1;
+  // Payload words are fetched into the result_data register once the RAM
+  // output has settled on them, two clocks after the read address moved,
+  // and each is offered until taken. The next is fetched only once the
+  // take is counted, so the packet's count says whether one is left. The
+  // status word at index 11 is the latency. A word leaves the ring a clock
+  // after it is fetched.
+  assign fetch            = payload && !result_data_valid && !data_taken && settling[1];
+  assign slot_done        = data_taken && sending_status && last_word;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       sender_state      <= WAIT;
       result_valid      <= 1'b0;
+      result_data_valid <= 1'b0;
+      data_taken        <= 1'b0;
+      sender_ring_read  <= 1'b0;
+      payload           <= 1'b0;
       ring_read_address <= '0;
       latency_wanted    <= 1'b0;
       buffer_release    <= 1'b0;
       frame_sent        <= 1'b0;
       frame_flagged     <= 1'b0;
     end else begin
-      buffer_release <= 1'b0;
-      frame_sent     <= 1'b0;
-      frame_flagged  <= 1'b0;
+      buffer_release    <= 1'b0;
+      frame_sent        <= 1'b0;
+      frame_flagged     <= 1'b0;
+      result_valid      <= result_valid && !result_ready;
+      result_data_valid <= (result_data_valid && !result_data_ready) || fetch;
+      data_taken        <= result_data_valid && result_data_ready;
+      sender_ring_read  <= fetch && !sending_status;
+      settling          <= {settling[0], 1'b1};
+
+      if (fetch) begin
+        result_data <= sending_status && ram_read_address[3:0] == 4'd11 ? swap(latency) : ram_read_data;
+        settling    <= '0;
+        if (sending_status) begin
+          ram_read_address[3:0] <= ram_read_address[3:0] + 4'd1;
+        end else begin
+          ram_read_address  <= ring_next;
+          ring_read_address <= ring_next;
+        end
+      end
 
       case (sender_state)
         WAIT:
@@ -526,16 +615,19 @@ module result_fmt
             sending_slot    <= head.slot;
             sending_status  <= head.status;
             words_left      <= head.words;
-            status_index    <= '0;
+            last_word       <= head.words == 9'd1;
             sender_state    <= HEADER;
+
+            // the first word is read while the header waits
+            ram_read_address <= head.status ? {4'b1111, head.slot, 4'd0} : ring_read_address;
+            settling         <= '0;
           end
 
         // the latency is taken as the frame's last packet is handed over
         HEADER:
-          if (result_ready) begin
-            result_valid <= 1'b0;
-            settle       <= 2'd2;
+          if (!result_valid) begin
             sender_state <= PAYLOAD;
+            payload      <= 1'b1;
             if (result_flags[1] || (sending_status && slot_status_only[sending_slot])) begin
               latency_wanted <= 1'b1;
               latency_slot   <= sending_slot;
@@ -543,17 +635,12 @@ module result_fmt
           end
 
         PAYLOAD:
-          if (settle != '0)
-            settle <= settle - 2'd1;
-          else if (data_take) begin
+          if (data_taken) begin
             words_left <= words_left - 9'd1;
-            settle     <= 2'd2;
-            if (sending_status)
-              status_index <= status_index + 4'd1;
-            else
-              ring_read_address <= ring_read_address == 9'(RING_WORDS - 1) ? '0 : ring_read_address + 9'd1;
-            if (words_left == 9'd1) begin
+            last_word  <= words_left == 9'd2;
+            if (last_word) begin
               sender_state <= WAIT;
+              payload      <= 1'b0;
               if (slot_done) begin
                 buffer_release    <= !slot_status_only[sending_slot];
                 buffer_release_id <= slot_buffer[sending_slot];
@@ -579,7 +666,7 @@ module result_fmt
       queue[queue_tail] <= plan;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
