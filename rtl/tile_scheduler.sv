@@ -331,7 +331,6 @@ module tile_scheduler
 
   always_comb
     for (int c = 0; c < CONTEXTS; c++) begin
-      host[c]         = context_marker_mode[c] == MARKER_HOST;
       settled[c]      = context_marker_open[c] && open_age[c] == 2'b11;
       capturing[c]    = capture_active && capture_context == 2'(c);
     end
@@ -354,10 +353,11 @@ module tile_scheduler
     end
   end
 
-  // The status bits, and the overdue frames that still count, follow the
-  // contexts a clock late.
+  // The status bits, the host-marker mode and the overdue frames that still
+  // count follow the contexts a clock late.
   always_ff @(posedge clk)
     for (int c = 0; c < CONTEXTS; c++) begin
+      host[c]         <= context_marker_mode[c] == MARKER_HOST;
       overdue_held[c] <= overdue[c] && (state[c] == ACTIVE || state[c] == CONVERGED);
       if (reset) begin
         context_busy[c]    <= 1'b0;
@@ -948,16 +948,17 @@ module tile_scheduler
   end
 
   // Visited bit of the row held a clock after its arrival, at the column
-  // west of, at or east of the work column, one a clock from step 4 (a bit
-  // of row k at step k + 4). The mask is 0 outside the frame.
+  // west of, at or east of the work column, one a clock, taken into a
+  // register at step 5 on (a bit of row k at step k + 5). The mask is 0
+  // outside the frame.
   logic [15:0] neighbour_mask;
   logic        row_neighbour;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     neighbour_mask <= step_at[3] || step_at[6] || step_at[9]  ? west_bit :
                       step_at[4] || step_at[7] || step_at[10] ? column_bit : east_bit;
-
-  assign row_neighbour = (tile_data_held[15:0] & neighbour_mask) != '0;
+    row_neighbour  <= (tile_data_held[15:0] & neighbour_mask) != '0;
+  end
 
   // Scan window: the rows above, at and below the row under test, each
   // with its busy bits spread to the neighbouring columns.
@@ -1248,7 +1249,11 @@ module tile_scheduler
       mark_flags <= {commit_flags[FLAG_SE], commit_flags[FLAG_S], commit_flags[FLAG_SW]};
 
   logic [4:0] read_row, write_row;
-  logic       tile_row_read, dirty_row_read, record_write_late;
+  logic       tile_row_read, dirty_row_read, record_write_late, commit_rows;
+
+  // a commit reads its rows at steps 0 to 3
+  always_ff @(posedge clk)
+    commit_rows <= commit_used || (at[COMMIT] && step_at[2:0] != '0);
 
   // Rows as counters: loaded at the step before their first use, then
   // counting up a row a clock (in a dispatch a row every three clocks).
@@ -1269,14 +1274,14 @@ module tile_scheduler
   assign hand_read_word = hand_word == STATUS_LAST ? WORD_PROCESSING : hand_word;
 
   always_comb begin
-    tile_row_read     = at[SCAN_ROWS] || at[DISPATCH] || (at[COMMIT] && step_at[3:0] != '0);
+    tile_row_read     = at[SCAN_ROWS] || at[DISPATCH] || commit_rows;
     dirty_row_read    = at[SCAN_ROWS] || at[DISPATCH] || at[COMMIT];
     record_write_late = at[COMMIT] || at[CONVERGE];
 
     tile_read_address  = tile_row_read ? row_address(work_context, read_row) :
                          record_address(record_slot, at[HAND_STREAM] ? hand_read_word : step[3:0]);
     dirty_read_address = dirty_row_read ? row_address(work_context, read_row) : free_address(free_head[4:0]);
-    if (at[SCAN_ROWS] && scan_outside) begin
+    if (scan_outside) begin
       tile_read_address  = TILE_OUTSIDE;
       dirty_read_address = DIRTY_OUTSIDE;
     end
@@ -1533,7 +1538,7 @@ module tile_scheduler
     encoded_unvisited <= tested_unvisited;
 
     // the outside row is read at step 0 and at step rows + 1, the last read
-    scan_outside <= at[SCAN_SETUP] || step == work_rows;
+    scan_outside <= at[SCAN_SETUP] || (at[SCAN_ROWS] && step == work_rows);
     if (at[SCAN_SETUP])
       scan_issuing <= 1'b1;
     else if (scan_outside && step != '0)
@@ -1596,7 +1601,7 @@ module tile_scheduler
     leave[SCAN_SETUP]    = step_at[2];
     leave[SCAN_ROWS]     = scan_found;
     leave[SCAN_END]      = 1'b1;
-    leave[DISPATCH]      = step_at[12];
+    leave[DISPATCH]      = step_at[13];
     leave[OFFER]         = !dma_job_valid;
     leave[CONVERGE]      = step_at[15];
     leave[CHECK]         = step_at[16] && work_context == 2'(CONTEXTS - 1);
@@ -1632,6 +1637,23 @@ module tile_scheduler
     enter[HAND_FREE]     = (leave[HAND_FIELDS] && hand_silent) || leave[HAND_STREAM];
 
     at_next = (at & ~leave) | enter;
+  end
+
+  // Tiles of a frame for its record, a row a clock while the rows are
+  // cleared, and 0 for a dropped frame. The sum starts from 0 through the
+  // adder rather than a clear of the register, which keeps the clear out of
+  // the register's reset input.
+  logic rows_counting;
+
+  assign rows_counting = at[START_ROWS] && rows_left != '0;
+
+  always_ff @(posedge clk) begin
+    if (at[START_BUFFERS])
+      rows_left <= start_rows;
+    else if (rows_counting)
+      rows_left <= rows_left - 6'd1;
+    if (at[START_BUFFERS] || at[DROP] || rows_counting)
+      record_tiles <= (at[START_ROWS] ? record_tiles : '0) + (rows_counting ? 10'(start_columns) : '0);
   end
 
   // sequencer steps
@@ -1778,19 +1800,13 @@ module tile_scheduler
             start_result <= dirty_id;
           if (step_at[4])
             start_marker <= dirty_id;
-          record_tiles <= '0;
-          rows_left    <= start_rows;
           if (leave[START_BUFFERS]) begin
             step         <= '0;
             step_at      <= step_bit(0);
           end
         end
 
-        at[START_ROWS]: begin
-          if (rows_left != '0) begin
-            record_tiles <= record_tiles + 10'(start_columns);
-            rows_left    <= rows_left - 6'd1;
-          end
+        at[START_ROWS]:
           if (step_at[34]) begin
             record_slot    <= {1'b0, work_context};
             record_last    <= WORD_FRAME;
@@ -1799,13 +1815,11 @@ module tile_scheduler
             step           <= '0;
             step_at        <= step_bit(0);
           end
-        end
 
         // A frame without a context, buffers or a valid geometry. A
         // reservation it does not take is stale.
         at[DROP]: begin
           start_dropping <= 1'b1;
-          record_tiles   <= '0;
           step           <= '0;
           step_at        <= step_bit(0);
           if (reserved_any)
@@ -1907,11 +1921,11 @@ module tile_scheduler
 
         // halo sources from the visited bits, NW first
         at[DISPATCH]: begin
-          // rows r - 1, r and r + 1 in turn, from step 4
-          if (step_at[12:4] != '0)
-            dma_job_from_result <= {row_neighbour && !(step_at[6:4] != '0 && !row_above) &&
-                                    !(step_at[12:10] != '0 && !row_below), dma_job_from_result[8:1]};
-          if (step_at[12]) begin
+          // rows r - 1, r and r + 1 in turn, from step 5
+          if (step_at[13:5] != '0)
+            dma_job_from_result <= {row_neighbour && !(step_at[7:5] != '0 && !row_above) &&
+                                    !(step_at[13:11] != '0 && !row_below), dma_job_from_result[8:1]};
+          if (step_at[13]) begin
             dma_job_valid   <= !flushing;
             dma_job_context <= work_context;
             dma_job_tile    <= '{row: work_row, column: work_column};
@@ -1922,8 +1936,8 @@ module tile_scheduler
         // flushed. Its frame has a busy tile, so the check pass abandons it,
         // and the flush clears its count.
         at[OFFER]: begin
-          step    <= 6'd13;
-          step_at <= step_bit(13);
+          step    <= 6'd14;
+          step_at <= step_bit(14);
           if (!dma_job_valid) begin
             work_changed <= 1'b1;
           end
