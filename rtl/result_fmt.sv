@@ -84,7 +84,9 @@ module result_fmt
   endfunction
 
   // The reset is taken into a register of its own first, so the logic
-  // behind every port enters and leaves reset a clock after rst.
+  // behind every port leaves reset a clock after rst. The registers that
+  // drive the ports take rst as well, so they are low from the clock after
+  // rst rises to the clock after the logic leaves reset.
   logic reset;
 
   always_ff @(posedge clk)
@@ -173,7 +175,7 @@ module result_fmt
     opened      <= opening;
     opened_slot <= loading_slot;
     finished    <= beat && frame_status_last;
-    if (reset) begin
+    if (rst || reset) begin
       frame_ready  <= 1'b0;
       beat_waiting <= 1'b0;
       loading      <= 1'b0;
@@ -400,7 +402,7 @@ module result_fmt
   logic [5:0]  request_last;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (rst || reset) begin
       req_valid <= '{default: 1'b0};
       granted   <= 1'b0;
     end else begin
@@ -562,7 +564,7 @@ module result_fmt
   assign slot_done        = data_taken && sending_status && last_word;
 
   always_ff @(posedge clk)
-    if (reset) begin
+    if (rst || reset) begin
       sender_state      <= WAIT;
       result_valid      <= 1'b0;
       result_data_valid <= 1'b0;

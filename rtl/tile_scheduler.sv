@@ -126,7 +126,10 @@ module tile_scheduler
   } context_state_t;
 
   // The reset is taken into a register of its own first, so the logic
-  // behind every port enters and leaves reset a clock after rst.
+  // behind every port enters and leaves reset a clock after rst. The
+  // registers that drive valid, ready and pulse ports take rst as well, so
+  // they are low from the clock after rst rises to the clock after the
+  // logic leaves reset.
   logic reset;
 
   always_ff @(posedge clk)
@@ -359,7 +362,7 @@ module tile_scheduler
     for (int c = 0; c < CONTEXTS; c++) begin
       host[c]         <= context_marker_mode[c] == MARKER_HOST;
       overdue_held[c] <= overdue[c] && (state[c] == ACTIVE || state[c] == CONVERGED);
-      if (reset) begin
+      if (rst || reset) begin
         context_busy[c]    <= 1'b0;
         context_overdue[c] <= 1'b0;
       end else begin
@@ -591,7 +594,7 @@ module tile_scheduler
   assign commit_taken = dma_commit_valid && dma_commit_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (rst || reset) begin
       commit_held      <= 1'b0;
       dma_commit_ready <= 1'b0;
     end else begin
@@ -2016,6 +2019,15 @@ module tile_scheduler
 
         default: ;
       endcase
+    end
+
+    if (rst) begin
+      frame_accept  <= 1'b0;
+      frame_drop    <= 1'b0;
+      frame_started <= 1'b0;
+      frame_dropped <= 1'b0;
+      dma_job_valid <= 1'b0;
+      report_valid  <= 1'b0;
     end
   end
 
