@@ -175,7 +175,7 @@ module result_fmt
     opened      <= opening;
     opened_slot <= loading_slot;
     finished    <= beat && frame_status_last;
-    if (rst || reset) begin
+    if (reset) begin
       frame_ready  <= 1'b0;
       beat_waiting <= 1'b0;
       loading      <= 1'b0;
@@ -202,6 +202,8 @@ module result_fmt
         slot_ready[sending_slot] <= 1'b0;
       end
     end
+    if (rst)
+      frame_ready <= 1'b0;
   end
 
   // The frame fields hold for all eleven beats, so a slot takes them a
@@ -402,7 +404,7 @@ module result_fmt
   logic [5:0]  request_last;
 
   always_ff @(posedge clk) begin
-    if (rst || reset) begin
+    if (reset) begin
       req_valid <= '{default: 1'b0};
       granted   <= 1'b0;
     end else begin
@@ -416,6 +418,8 @@ module result_fmt
       request_word   <= {issue_half, issue_block, 6'd0};
       request_last   <= issue_blocks != '0 ? 6'd63 : issue_tail - 6'd1;
     end
+    if (rst)
+      req_valid <= '{default: 1'b0};
   end
 
   always_comb
@@ -563,8 +567,8 @@ module result_fmt
   assign fetch            = payload && !result_data_valid && !data_taken && settling[1];
   assign slot_done        = data_taken && sending_status && last_word;
 
-  always_ff @(posedge clk)
-    if (rst || reset) begin
+  always_ff @(posedge clk) begin
+    if (reset) begin
       sender_state      <= WAIT;
       result_valid      <= 1'b0;
       result_data_valid <= 1'b0;
@@ -661,6 +665,15 @@ module result_fmt
         latency_wanted <= 1'b0;
       end
     end
+
+    if (rst) begin
+      result_valid      <= 1'b0;
+      result_data_valid <= 1'b0;
+      buffer_release    <= 1'b0;
+      frame_sent        <= 1'b0;
+      frame_flagged     <= 1'b0;
+    end
+  end
 
   // packet queue
   always_ff @(posedge clk)
