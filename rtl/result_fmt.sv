@@ -159,6 +159,10 @@ module result_fmt
   logic        beat_waiting, beat_slot, opened, opened_slot, finished;
   logic [3:0]  beat_position;
   logic [31:0] beat_word;
+
+  // Kept as a net of its own, so that synthesis cannot fold the slot logic
+  // in behind frame_valid, which then meets two gates on its way to
+  // frame_ready.
   (* keep *) logic frame_blocked;
 
   assign beat           = frame_valid && frame_ready;
