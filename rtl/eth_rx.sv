@@ -57,10 +57,18 @@ module eth_rx (
   assign frame_byte  = state == FRAME && line_valid;
   assign frame_end   = state == FRAME && !line_valid;
 
+  // The output registers reset on rst itself, and the frame state from
+  // this copy a clock later, so that the reset passes no logic on its way
+  // in.
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
+
   // A reset can fall inside a frame, so we wait for the line to go idle
   // before looking for the next SFD and never start on a frame's middle.
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_local)
       state <= WAIT_IDLE;
     else
       case (state)
@@ -101,14 +109,6 @@ module eth_rx (
   end
 
   // output, the byte five behind the line
-  logic out_valid, lost;
-
-  always_ff @(posedge clk)
-    if (rst)
-      out_valid <= 1'b0;
-    else
-      out_valid <= (frame_byte && received >= 7'd5) || (frame_end && received >= 7'd5);
-
   always_ff @(posedge clk) begin
     rx_data  <= delay[4];
     rx_first <= received == 7'd5;
@@ -118,13 +118,23 @@ module eth_rx (
 
   // The line cannot wait, so a word the FIFO refuses is lost together with
   // the rest of its frame. The reader discards the frame when the next one
-  // starts without this one having ended.
-  always_ff @(posedge clk)
-    if (rst || frame_start)
-      lost <= 1'b0;
-    else if (rx_valid && !rx_ready)
-      lost <= 1'b1;
+  // starts without this one having ended. rx_valid is formed from the next
+  // state of lost, so that it leaves a register, and the terms without
+  // rx_ready are kept apart, so that it enters only the last gate.
+  logic lost;
+  (* keep *) logic lost_stays, refusal_counts, valid_unless_refused;
 
-  assign rx_valid = out_valid && !lost;
+  assign lost_stays           = !frame_start && lost;
+  assign refusal_counts       = !frame_start && rx_valid;
+  assign valid_unless_refused = (frame_byte || frame_end) && received >= 7'd5 && !lost_stays;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      lost     <= 1'b0;
+      rx_valid <= 1'b0;
+    end else begin
+      lost     <= lost_stays || (refusal_counts && !rx_ready);
+      rx_valid <= valid_unless_refused && !(refusal_counts && !rx_ready);
+    end
 
 endmodule

@@ -4,6 +4,8 @@
 // gap. Once the first byte is taken the stream must deliver one byte a
 // clock up to its last. A clock without a byte is sent as a transmit error
 // (TX_ER), so the receiver drops the frame rather than take a wrong one.
+// The stream is taken into a register a clock before it goes on the line,
+// and tx_ready is a register raised in the last clock of the preamble.
 module eth_tx (
   input  logic       clk,
   input  logic       rst,
@@ -35,20 +37,44 @@ module eth_tx (
   logic [3:0]  count;
   logic [5:0]  length;
   logic [31:0] crc;
-  logic        take;
+  logic        waiting;
 
-  assign tx_ready = state == DATA && !rst;
-  assign take     = tx_valid && tx_ready;
+  // tx_ready clears on rst itself, so that it is low in every part of a
+  // reset. Everything else resets from this copy a clock later, so that
+  // the reset passes no logic on its way in.
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
+
+  // stream register, one byte ahead of the line
+  logic       take, take_last;
+  logic [7:0] take_data;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tx_ready <= 1'b0;
+    else
+      tx_ready <= (state == PREAMBLE && count == 4'(PREAMBLE_BYTES - 2)) || (tx_ready && !(tx_valid && tx_last));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge clk) begin
+    take      <= tx_valid && tx_ready;
+    take_last <= tx_valid && tx_last;
+    take_data <= tx_data;
+    waiting   <= tx_valid;
+  end
 
   // frame sequence
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       state <= IDLE;
       count <= '0;
     end else
       case (state)
         IDLE:
-          if (tx_valid) begin
+          if (waiting) begin
             state <= PREAMBLE;
             count <= '0;
           end
@@ -59,7 +85,7 @@ module eth_tx (
           end else
             count <= count + 4'd1;
         DATA:
-          if (take && tx_last)
+          if (take && take_last)
             state <= length >= 6'(MINIMUM_DATA - 1) ? FCS : PAD;
         PAD:
           if (length == 6'(MINIMUM_DATA - 1))
@@ -72,7 +98,7 @@ module eth_tx (
             count <= count + 4'd1;
         GAP:
           if (count == 4'(GAP_BYTES - 1)) begin
-            state <= tx_valid ? PREAMBLE : IDLE;
+            state <= waiting ? PREAMBLE : IDLE;
             count <= '0;
           end else
             count <= count + 4'd1;
@@ -89,7 +115,7 @@ module eth_tx (
       end
       DATA:
         if (take) begin
-          crc    <= crc_byte(crc, tx_data);
+          crc    <= crc_byte(crc, take_data);
           length <= length == 6'(MINIMUM_DATA) ? length : length + 6'd1;
         end
       PAD: begin
@@ -115,9 +141,9 @@ module eth_tx (
         line_enable = 1'b1;
       end
       DATA: begin
-        line_data   = tx_data;
+        line_data   = take_data;
         line_enable = 1'b1;
-        line_error  = !tx_valid;
+        line_error  = !take;
       end
       PAD:
         line_enable = 1'b1;
@@ -130,7 +156,7 @@ module eth_tx (
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       rgmii_tx_data <= '0;
       rgmii_tx_ctl  <= '0;
     end else begin

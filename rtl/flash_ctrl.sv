@@ -5,7 +5,9 @@
 // a check reads the range back through a bit-serial CRC-32, and a reboot
 // drives PROGRAM_N low once its reply has left the transmitter. After every
 // reset we wait for the flash to finish any operation a reset has cut and
-// clear its write enable latch before taking commands.
+// clear its write enable latch before taking commands. A command and each
+// page word are taken into registers at the port, and a command is checked
+// there over three clocks before the controller acts on it.
 module flash_ctrl #(
   // clk_sys clocks per SPI clock, even and at least 4 (31.25 MHz at 4)
   parameter int CLOCK_DIVIDE = 4,
@@ -116,6 +118,19 @@ module flash_ctrl #(
   logic                  poll_expired;
   logic [DELAY_BITS-1:0] delay_count;
 
+  // command at the port
+  logic        command_held, command_take, command_use, command_refuse, command_checked;
+  logic [1:0]  held_command;
+  logic        reply_taken;
+
+  // The port registers clear on rst itself, and everything else resets
+  // from this copy a clock later, so that the reset passes no logic on its
+  // way in.
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
+
   // SPI transaction requested by the state
   logic        spi_start, spi_done;
   logic [7:0]  spi_opcode;
@@ -159,7 +174,7 @@ module flash_ctrl #(
   // Every state that talks to the flash raises spi_request as it is entered.
   logic spi_request;
 
-  assign spi_start = spi_request && spi_state == SPI_IDLE && !rst;
+  assign spi_start = spi_request && spi_state == SPI_IDLE;
 
   // SPI engine
 
@@ -178,21 +193,25 @@ module flash_ctrl #(
   logic [24:0]           payload_left;
   logic                  payload_now, page_now;
   logic                  received, transaction, clock_recent;
-  logic [4:0]            wait_count;
+  logic [5:0]            wait_count;
+  logic                  waited;
   logic [7:0]            page_pointer;
   logic [15:0]           page_half;
   logic [7:0]            page_byte, next_byte;
   logic                  more_bytes, bit_end, byte_end;
 
+  // The wait counter runs down to -1, so its sign bit ends a wait.
+  assign waited    = wait_count[5];
   assign page_byte = page_pointer[0] ? page_half[15:8] : page_half[7:0];
-  assign next_byte = address_left != '0 ? address_shift[23:16] : page_now ? page_byte : 8'h00;
 
   // Byte decisions come once in 8 x CLOCK_DIVIDE clocks, so what they need
-  // is registered a clock ahead.
+  // is registered a clock ahead. The next byte follows the page pointer
+  // through the page buffer's two clocks and settles well before its turn.
   always_ff @(posedge clk) begin
     more_bytes <= address_left != '0 || payload_left != '0;
     bit_end    <= spi_state == SPI_SHIFT && phase == PHASE_BITS'(LAST_PHASE - 1);
     byte_end   <= spi_state == SPI_SHIFT && phase == PHASE_BITS'(LAST_PHASE - 1) && bit_index == 3'd7;
+    next_byte  <= address_left != '0 ? address_shift[23:16] : page_now ? page_byte : 8'h00;
   end
 
   // A reset brings the clock down first and raises chip select two clocks
@@ -201,9 +220,9 @@ module flash_ctrl #(
     clock_recent <= flash_clk;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       spi_state   <= SPI_GAP;
-      wait_count  <= 5'(GAP_CYCLES - 1);
+      wait_count  <= 6'(GAP_CYCLES - 2);
       flash_clk   <= 1'b0;
       if (!flash_clk && !clock_recent)
         flash_cs_n <= 1'b1;
@@ -243,7 +262,7 @@ module flash_ctrl #(
             if (byte_end) begin
               received <= payload_now;
               if (!more_bytes) begin
-                wait_count <= 5'(CLOCK_DIVIDE / 2 - 1);
+                wait_count <= 6'(CLOCK_DIVIDE / 2 - 2);
                 spi_state  <= SPI_TAIL;
               end else begin
                 shift_out <= next_byte;
@@ -263,21 +282,21 @@ module flash_ctrl #(
 
         // chip select stays low for half a bit after the last clock
         SPI_TAIL:
-          if (wait_count == '0) begin
+          if (waited) begin
             flash_cs_n <= 1'b1;
-            wait_count <= 5'(GAP_CYCLES - 1);
+            wait_count <= 6'(GAP_CYCLES - 2);
             spi_state  <= SPI_GAP;
           end else
-            wait_count <= wait_count - 5'd1;
+            wait_count <= wait_count - 6'd1;
 
         SPI_GAP: begin
           flash_cs_n <= 1'b1;
-          if (wait_count == '0) begin
+          if (waited) begin
             spi_done    <= transaction;
             transaction <= 1'b0;
             spi_state   <= SPI_IDLE;
           end else
-            wait_count <= wait_count - 5'd1;
+            wait_count <= wait_count - 6'd1;
         end
 
         default:
@@ -287,7 +306,7 @@ module flash_ctrl #(
 
   // D0 carries commands, D2 (WP_N) and D3 (HOLD_N) are held high
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_local)
       flash_d_out <= 4'b1100;
     else if (spi_state == SPI_SHIFT && phase == PHASE_BITS'(DRIVE_PHASE))
       flash_d_out[0] <= shift_out[7];
@@ -301,20 +320,28 @@ module flash_ctrl #(
   // page buffer
 
   // The page is kept as 128 half words in one EBR, read through its output
-  // register. A beat is written in two clocks, and a byte is picked from
-  // the half word addressed by the byte about to be sent, which settles
-  // long before the next byte starts.
-  logic       page_half_select;
-  logic [5:0] page_beat;
-  logic       page_write, page_take, page_discard, page_done;
-  logic [6:0] page_write_address;
+  // register. A beat waits in a register at the port and is written in two
+  // clocks, and a byte is picked from the half word addressed by the byte
+  // about to be sent, which settles long before the next byte starts.
+  logic        page_half_select;
+  logic [5:0]  page_beat;
+  logic        page_write, page_take, page_discard, page_done;
+  logic [6:0]  page_write_address;
   logic [15:0] page_write_data;
+  logic        beat_held, beat_last, beat_use;
+  logic [31:0] beat_data;
 
-  assign page_write         = state == PAGE && page_valid && !operation_refused;
-  assign page_write_address = {page_beat, page_half_select};
-  assign page_write_data    = page_half_select ? page_data[31:16] : page_data[15:0];
   assign page_take          = page_valid && page_ready;
-  assign page_ready         = !rst && (page_discard || (state == PAGE && (page_half_select || operation_refused)));
+  assign page_write         = state == PAGE && beat_held && !operation_refused;
+  assign page_write_address = {page_beat, page_half_select};
+  assign page_write_data    = page_half_select ? beat_data[31:16] : beat_data[15:0];
+  assign beat_use           = beat_held && (page_discard || (state == PAGE && (page_half_select || operation_refused)));
+
+  always_ff @(posedge clk)
+    if (page_take) begin
+      beat_data <= page_data;
+      beat_last <= page_last;
+    end
 
 `ifdef SYNTHESIS
   logic [17:0] page_read_data;
@@ -373,20 +400,20 @@ module flash_ctrl #(
 `endif
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       page_half_select <= 1'b0;
       page_beat        <= '0;
       page_discard     <= 1'b0;
       page_done        <= 1'b0;
     end else begin
-      page_done <= state == PAGE && page_take && page_last;
-      if (state == PAGE && page_valid && !operation_refused)
+      page_done <= state == PAGE && beat_use && beat_last;
+      if (page_write)
         page_half_select <= !page_half_select;
-      if (page_take)
-        page_beat <= page_last ? '0 : page_beat + 6'd1;
-      if (page_discard && page_take && page_last)
+      if (beat_use)
+        page_beat <= beat_last ? '0 : page_beat + 6'd1;
+      if (page_discard && beat_use && beat_last)
         page_discard <= 1'b0;
-      if (command_valid && command_ready && state != IDLE && command == COMMAND_PROGRAM)
+      if (command_refuse && held_command == COMMAND_PROGRAM)
         page_discard <= 1'b1;
     end
 
@@ -400,7 +427,7 @@ module flash_ctrl #(
   logic [3:0]  crc_bits;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_local)
       crc_bits <= '0;
     else if (received && state == READ) begin
       crc_byte <= shift_in;
@@ -414,31 +441,57 @@ module flash_ctrl #(
 
   // commands
 
-  logic command_take, command_refused, range_past_end;
+  // A command waits in these registers until the controller uses it. Its
+  // checks settle over three clocks behind the registers, and checking
+  // follows the take by the same three clocks.
+  logic [31:0] held_address, held_length, held_crc;
+  logic [2:0]  checking;
+
+  assign command_take = command_valid && command_ready;
+
+  always_ff @(posedge clk)
+    if (command_take) begin
+      held_command <= command;
+      held_address <= command_address;
+      held_length  <= command_length;
+      held_crc     <= command_crc;
+    end
+
   logic [25:0] range_end;
+  logic        high_clear, protected_range, key_match, length_zero, range_past_end, held_refused;
 
-  assign range_end      = 26'(command_address[23:0]) + 26'(command_length[24:0]);
-  assign range_past_end = command_address[31:24] != '0 || command_length[31:25] != '0 ||
-                          range_end > 26'h100_0000;
-
-  always_comb begin
-    command_refused = 1'b0;
-    case (command)
-      COMMAND_ERASE, COMMAND_PROGRAM: command_refused = command_address[31:23] != '0;
-      COMMAND_CHECK:                  command_refused = range_past_end;
-      default:                        command_refused = command_address != REBOOT_KEY;
+  always_ff @(posedge clk) begin
+    range_end       <= 26'(held_address[23:0]) + 26'(held_length[24:0]);
+    high_clear      <= held_address[31:24] == '0 && held_length[31:25] == '0;
+    protected_range <= held_address[31:23] != '0;
+    key_match       <= held_address == REBOOT_KEY;
+    length_zero     <= held_length == '0;
+    range_past_end  <= !high_clear || range_end > 26'h100_0000;
+    case (held_command)
+      COMMAND_ERASE, COMMAND_PROGRAM: held_refused <= protected_range;
+      COMMAND_CHECK:                  held_refused <= range_past_end;
+      default:                        held_refused <= !key_match;
     endcase
   end
+
+  always_ff @(posedge clk)
+    if (rst_local) begin
+      checking        <= '0;
+      command_checked <= 1'b0;
+    end else begin
+      checking        <= {checking[1:0], command_take};
+      command_checked <= (command_checked && !command_use) || checking[2];
+    end
 
   // A command that arrives while another runs is answered with a refusal
   // of its own, in the reply slot the running command is not using.
   logic refuse_pending;
 
-  assign command_ready = !rst && !refuse_pending && !page_discard;
-  assign command_take  = command_valid && command_ready;
+  assign command_use    = command_checked && !refuse_pending && !page_discard;
+  assign command_refuse = command_use && state != IDLE;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       state             <= INIT_POLL;
       spi_request       <= 1'b1;
       poll_count        <= '0;
@@ -462,27 +515,27 @@ module flash_ctrl #(
             state <= IDLE;
 
         IDLE:
-          if (command_take) begin
-            operation         <= command;
-            operation_length  <= command_length[24:0];
-            operation_crc     <= command_crc;
-            operation_refused <= command_refused;
+          if (command_use) begin
+            operation         <= held_command;
+            operation_length  <= held_length[24:0];
+            operation_crc     <= held_crc;
+            operation_refused <= held_refused;
             result            <= STATUS_DONE;
             poll_count        <= '0;
-            case (command)
-              COMMAND_ERASE:   operation_address <= {command_address[23:16], 16'h0000};
-              COMMAND_PROGRAM: operation_address <= {command_address[23:8], 8'h00};
-              default:         operation_address <= command_address[23:0];
+            case (held_command)
+              COMMAND_ERASE:   operation_address <= {held_address[23:16], 16'h0000};
+              COMMAND_PROGRAM: operation_address <= {held_address[23:8], 8'h00};
+              default:         operation_address <= held_address[23:0];
             endcase
-            if (command == COMMAND_PROGRAM)
+            if (held_command == COMMAND_PROGRAM)
               state <= PAGE;
-            else if (command_refused || command == COMMAND_REBOOT)
+            else if (held_refused || held_command == COMMAND_REBOOT)
               state <= REPLY;
-            else if (command == COMMAND_CHECK && command_length == '0)
+            else if (held_command == COMMAND_CHECK && length_zero)
               state <= CRC_WAIT;
             else begin
               spi_request <= 1'b1;
-              state       <= command == COMMAND_CHECK ? READ : ENABLE;
+              state       <= held_command == COMMAND_CHECK ? READ : ENABLE;
             end
           end
 
@@ -532,8 +585,9 @@ module flash_ctrl #(
           if (!reply_valid)
             state <= REPLY_WAIT;
 
+        // the reply taken at the port reaches here a clock later
         REPLY_WAIT:
-          if (reply_valid && reply_ready)
+          if (reply_taken)
             state <= operation == COMMAND_REBOOT && !operation_refused ? REBOOT_WAIT : IDLE;
 
         default: ;
@@ -565,19 +619,18 @@ module flash_ctrl #(
     end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      reply_valid    <= 1'b0;
+    if (rst_local) begin
+      reply_taken    <= 1'b0;
       refuse_pending <= 1'b0;
-      status[2:1]    <= '0;
+      status         <= '0;
     end else begin
-      if (reply_valid && reply_ready)
-        reply_valid <= 1'b0;
-      if (command_take && state != IDLE)
+      reply_taken <= reply_valid && reply_ready;
+      status[0]   <= state != IDLE || command_held;
+      if (command_refuse)
         refuse_pending <= 1'b1;
 
       if (reply_load) begin
-        reply_valid <= 1'b1;
-        status[2]   <= !reply_main || operation_refused;
+        status[2] <= !reply_main || operation_refused;
         if (!reply_main)
           refuse_pending <= 1'b0;
         else if (operation == COMMAND_CHECK && !operation_refused)
@@ -585,11 +638,40 @@ module flash_ctrl #(
       end
     end
 
-  assign status[0] = state != IDLE;
+  // Port handshakes. A ready is the room of the register behind it, and
+  // reply_valid falls on its own ready. These registers clear
+  // asynchronously, so that no port offers or accepts a transfer in any
+  // part of a reset.
+  // port_open rises in the first clock after a reset, so that a ready held
+  // low by the reset does not read as a command or a page word held. The
+  // terms without the port's handshake are kept apart, so that the
+  // handshake enters only the last gate in front of each register.
+  logic port_open;
+  (* keep *) logic command_stays, beat_stays;
+
+  assign command_held  = port_open && !command_ready;
+  assign beat_held     = port_open && !page_ready;
+  assign command_stays = command_held && !command_use;
+  assign beat_stays    = beat_held && !beat_use;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      port_open     <= 1'b0;
+      command_ready <= 1'b0;
+      page_ready    <= 1'b0;
+      reply_valid   <= 1'b0;
+    end else begin
+      port_open     <= 1'b1;
+      command_ready <= !(command_stays || command_take);
+      page_ready    <= !(beat_stays || page_take);
+      reply_valid   <= reply_load || (reply_valid && !reply_ready);
+    end
+  /* verilator lint_on SYNCASYNCNET */
 
   // reboot
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       reconfigure <= 1'b0;
       delay_count <= '0;
     end else if (state == REBOOT_WAIT) begin

@@ -41,6 +41,12 @@ module mdio_master #(
 
   state_t state;
 
+  // a copy of the reset, so that it passes no logic on its way in
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
+
   // Counters run down to -1, so their sign bits end them without a compare.
   logic [WAIT_BITS-1:0]  wait_count;
   logic [PHASE_BITS-1:0] phase;
@@ -50,7 +56,7 @@ module mdio_master #(
   assign tick   = phase[PHASE_BITS-1];
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_local)
       wait_count <= WAIT_BITS'(RESET_CYCLES - 2);
     else if (state == RESET && waited)
       wait_count <= WAIT_BITS'(SETTLE_CYCLES - 2);
@@ -61,7 +67,7 @@ module mdio_master #(
 
   // one tick each half of an MDC period
   always_ff @(posedge clk)
-    if (rst || tick)
+    if (rst_local || tick)
       phase <= PHASE_BITS'(HALF_PERIOD - 2);
     else
       phase <= phase - 1'b1;
@@ -79,7 +85,7 @@ module mdio_master #(
   sync_level mdio_sync (.clk(clk), .clear(1'b0), .d(mdio_in), .q(mdio_sampled));
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_local) begin
       state     <= RESET;
       step      <= '0;
       reading   <= 1'b0;

@@ -78,7 +78,7 @@ module reg_bus (
   };
 
   // An access is taken, decoded to a one-hot select, carried out, then
-  // answered with the four quarters of the read value merged.
+  // answered with the eight parts of the read value merged.
   logic                 take, decoding, answering, merging, access_write;
   logic [15:0]          address;
   logic [31:0]          write_data;
@@ -180,8 +180,8 @@ module reg_bus (
 
   // read, SOFT_RESET reads as 0
   logic [31:0] value [REGISTERS];
-  logic [31:0] read_part [4];
-  logic [31:0] part [4];
+  logic [31:0] read_part [8];
+  logic [31:0] part [8];
 
   always_comb begin
     value                  = '{default: '0};
@@ -215,7 +215,7 @@ module reg_bus (
 
     read_part = '{default: '0};
     for (int i = 0; i < REGISTERS; i++)
-      read_part[i % 4] |= select[i] ? value[i] : '0;
+      read_part[i % 8] |= select[i] ? value[i] : '0;
   end
 
   always_ff @(posedge clk)
@@ -229,7 +229,7 @@ module reg_bus (
     end else begin
       reg_ready     <= merging;
       reg_error     <= merging && select == '0;
-      reg_read_data <= part[0] | part[1] | part[2] | part[3];
+      reg_read_data <= part[0] | part[1] | part[2] | part[3] | part[4] | part[5] | part[6] | part[7];
     end
 
 endmodule

@@ -95,18 +95,82 @@ module udp_core (
   input  logic [31:0] result_data
 );
 
+  // The identity is copied next to the parser and the transmitter. A
+  // register write reaches them a clock later, long before any frame.
+  logic [47:0] local_mac;
+  logic [31:0] local_ip;
+  logic [15:0] local_port;
+
+  always_ff @(posedge clk) begin
+    local_mac  <= device_mac;
+    local_ip   <= device_ip;
+    local_port <= device_port;
+  end
+
+  // The port registers of the executor and the transmitter clear on rst
+  // itself, and everything else resets from this copy a clock later, so
+  // that the reset passes no logic on its way in.
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
+
+  // On clk_rx the MAC's bytes wait in a two-entry stage in front of the
+  // crossing, so that rx_ready is a register. The stage and the crossing's
+  // write end reset from a copy of rst_rx. The terms without the port's
+  // handshake are kept apart, so that it enters only the last gate in front
+  // of each register.
+  logic        rst_rx_local;
+  logic [10:0] rx_entry [2];
+  logic [1:0]  rx_count;
+  logic        rx_write_slot, rx_read_slot, rx_present, rx_take, rx_push, fifo_ready;
+  (* keep *) logic rx_stays_full, rx_fills_on_take, rx_empties;
+  (* keep *) logic [1:0] rx_count_take, rx_count_stay;
+
+  always_ff @(posedge clk_rx)
+    rst_rx_local <= rst_rx;
+
+  assign rx_take          = rx_valid && rx_ready;
+  assign rx_push          = rx_present && fifo_ready;
+  assign rx_count_take    = rx_count + 2'd1 - 2'(rx_push);
+  assign rx_count_stay    = rx_count - 2'(rx_push);
+  assign rx_stays_full    = rx_count[1] && !rx_push;
+  assign rx_fills_on_take = rx_count == 2'd1 && !rx_push;
+  assign rx_empties       = rx_count == 2'd0 || (rx_count == 2'd1 && rx_push);
+
+  always_ff @(posedge clk_rx)
+    if (rx_take)
+      rx_entry[rx_write_slot] <= {rx_first, rx_last, rx_good, rx_data};
+
+  always_ff @(posedge clk_rx)
+    if (rst_rx_local) begin
+      rx_count      <= '0;
+      rx_present    <= 1'b0;
+      rx_ready      <= 1'b0;
+      rx_write_slot <= 1'b0;
+      rx_read_slot  <= 1'b0;
+    end else begin
+      rx_count   <= rx_take ? rx_count_take : rx_count_stay;
+      rx_present <= rx_take || !rx_empties;
+      rx_ready   <= !(rx_stays_full || (rx_fills_on_take && rx_take));
+      if (rx_take)
+        rx_write_slot <= !rx_write_slot;
+      if (rx_push)
+        rx_read_slot <= !rx_read_slot;
+    end
+
   // clk_rx to clk_sys, {first, last, good, byte}
   logic        fifo_valid;
   logic [10:0] fifo_word;
 
   async_fifo #(.WIDTH(11), .DEPTH(16)) receive_fifo (
     .wr_clk   (clk_rx),
-    .wr_rst   (rst_rx),
-    .wr_valid (rx_valid),
-    .wr_ready (rx_ready),
-    .wr_data  ({rx_first, rx_last, rx_good, rx_data}),
+    .wr_rst   (rst_rx_local),
+    .wr_valid (rx_present),
+    .wr_ready (fifo_ready),
+    .wr_data  (rx_entry[rx_read_slot]),
     .rd_clk   (clk),
-    .rd_rst   (rst),
+    .rd_rst   (rst_local),
     .rd_valid (fifo_valid),
     .rd_ready (1'b1),
     .rd_data  (fifo_word)
@@ -119,7 +183,7 @@ module udp_core (
   logic       in_first, in_last, in_good;
 
   always_ff @(posedge clk) begin
-    in_valid                              <= fifo_valid && !rst;
+    in_valid                              <= fifo_valid && !rst_local;
     {in_first, in_last, in_good, in_data} <= fifo_word;
   end
 
@@ -140,15 +204,15 @@ module udp_core (
 
   udp_receive receive (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_local),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_first        (in_first),
     .in_last         (in_last),
     .in_good         (in_good),
-    .device_mac      (device_mac),
-    .device_ip       (device_ip),
-    .device_port     (device_port),
+    .device_mac      (local_mac),
+    .device_ip       (local_ip),
+    .device_port     (local_port),
     .buffer_write    (buffer_write),
     .buffer_address  (buffer_write_address),
     .buffer_data     (buffer_write_data),
@@ -199,7 +263,8 @@ module udp_core (
 
   udp_execute execute (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_local),
+    .port_rst            (rst),
     .packet_valid        (packet_valid),
     .packet_done         (packet_done),
     .packet_kind         (packet_kind),
@@ -289,10 +354,11 @@ module udp_core (
   // transmitter
   udp_transmit transmit (
     .clk               (clk),
-    .rst               (rst),
-    .device_mac        (device_mac),
-    .device_ip         (device_ip),
-    .device_port       (device_port),
+    .rst               (rst_local),
+    .port_rst          (rst),
+    .device_mac        (local_mac),
+    .device_ip         (local_ip),
+    .device_port       (local_port),
     .host_mac          (host_mac),
     .host_ip           (host_ip),
     .host_port         (host_port),

@@ -2,15 +2,19 @@
 // It takes one packet at a time from the parser and carries it out: register
 // writes and reads over the register bus, marker lines to the marker port
 // and flash commands to the flash controller. Marker words stream from the
-// receive buffer a beat a clock, and a beat the port does not take stalls
-// the buffer's read pipeline. A reply's payload is built in
-// one half of the reply buffer and its header is posted to the transmitter,
-// and a new reply is started only once the previous one has been taken, so
-// the half being built is never the half being sent. A flash reply arrives
-// later from the flash controller and goes back to the requester kept here.
+// receive buffer a beat a clock into a two-entry stage in front of the port,
+// and a beat the stage cannot take stalls the buffer's read pipeline. A
+// reply's payload is built in one half of the reply buffer and its header
+// is posted to the transmitter, and a new reply is started only once the
+// previous one has been taken, so the half being built is never the half
+// being sent. A flash reply arrives later from the flash controller, is
+// held here, and goes back to the requester kept here. Every valid and
+// ready at the ports is a register, and each handshake seen at a port is
+// registered before the state machine acts on it.
 module udp_execute (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   // packet from the parser
   input  logic        packet_valid,
@@ -123,11 +127,11 @@ module udp_execute (
   typedef enum logic [4:0] {
     IDLE,
     ARP_POST, ERROR_POST,
-    WRITE_FETCH_ADDRESS, WRITE_FETCH_DATA, WRITE_CAPTURE, WRITE_BUS, WRITE_POST,
-    READ_FETCH, READ_WAIT, READ_CAPTURE, READ_BUS, READ_VALUE, READ_POST,
-    MARKER_FETCH, MARKER_WAIT, MARKER_BEAT,
-    FLASH_FETCH, FLASH_COMMAND, FLASH_DATA_FETCH, FLASH_DATA_WAIT, FLASH_DATA,
-    FLASH_REPLY, FLASH_REPLY_POST
+    WRITE_FETCH_ADDRESS, WRITE_FETCH_DATA, WRITE_CAPTURE, WRITE_ISSUE, WRITE_BUS, WRITE_POST,
+    READ_FETCH, READ_WAIT, READ_CAPTURE, READ_ISSUE, READ_BUS, READ_VALUE, READ_POST,
+    MARKER_FETCH, MARKER_WAIT, MARKER_BEAT, MARKER_DRAIN,
+    FLASH_FETCH, FLASH_ISSUE, FLASH_COMMAND, FLASH_DATA_FETCH, FLASH_DATA_WAIT, FLASH_DATA_LOAD,
+    FLASH_DATA, FLASH_REPLY, FLASH_REPLY_POST
   } state_t;
 
   state_t      state;
@@ -135,7 +139,7 @@ module udp_execute (
   logic [7:0]  index, last_index, last_less_one, last_less_two;
   logic        failed;
   logic [2:0]  error_code;
-  logic [31:0] buffer_value, bus_value;
+  logic [31:0] buffer_value, bus_value, echo_word;
   logic [15:0] bus_address;
   logic        bus_outside;
   logic        build_half;
@@ -148,24 +152,48 @@ module udp_execute (
   logic [15:0] flash_port;
   logic [15:0] flash_sequence;
 
-  logic flash_reply_first, starting, bus_skip, entry_done, entry_failed;
-  logic final_entry, before_final, final_page_word, advance, key_good, posting;
-  logic stream_read, command_fetch;
+  logic       flash_reply_first, starting, bus_skip, issuing;
+  logic       final_entry, before_final, final_page_word, advance, posting;
+  logic       stream_read, command_fetch;
+  logic [3:0] key_match;
 
-  assign flash_reply_first = flash_reply_valid && !reply_valid;
+  // port handshakes, registered
+  logic bus_done, bus_error, command_taken, data_taken;
+
+  // flash reply, held until it is posted
+  logic        port_open, flash_reply_held, flash_reply_take, held_refused;
+  logic [31:0] held_status, held_crc;
+
+  // marker stage
+  logic        marker_room;
+  logic [1:0]  stage_count;
+
+  assign flash_reply_first = flash_reply_held && !reply_valid;
   assign starting          = state == IDLE && packet_valid && !packet_done && !flash_reply_first;
   assign buffer_value      = swap(buffer_data);
 
-  // Marker words are read two ahead of the beat on the port. Each beat
-  // taken reads the next word and moves the buffer's output register, and
-  // a beat left waiting holds both.
+  // The address test on a buffer word is kept apart, because it already
+  // sits behind the block RAM. The reboot key is compared in bytes from
+  // the flash address register a clock after it is loaded.
+  (* keep *) logic upper_set;
+  logic [3:0] key_byte;
+
+  assign upper_set = buffer_value[31:16] != '0;
+
+  for (genvar i = 0; i < 4; i++) begin : key_bytes
+    assign key_byte[i] = flash_address[8 * i +: 8] == REBOOT_KEY[8 * i +: 8];
+  end
+
+  // Marker words are read two ahead of the beat pushed into the stage. Each
+  // beat pushed reads the next word and moves the buffer's output register,
+  // and a beat the stage has no room for holds both.
   always_comb begin
     stream_read = 1'b0;
     case (state)
       MARKER_FETCH, MARKER_WAIT:
         stream_read = 1'b1;
       MARKER_BEAT:
-        if (marker_ready) begin
+        if (marker_room) begin
           stream_read = 1'b1;
         end
       default: ;
@@ -178,30 +206,128 @@ module udp_execute (
   assign buffer_hold    = state == MARKER_BEAT && !stream_read;
   assign buffer_address = word;
 
-  // handshakes
-  assign reg_write      = state == WRITE_BUS;
-  assign reg_address    = bus_address;
-  assign reg_write_data = buffer_value;
-  assign bus_skip       = bus_outside;
-  assign reg_valid      = (state == WRITE_BUS || state == READ_BUS) && !bus_skip && !rst;
-  assign entry_done     = bus_skip || reg_ready;
-  assign entry_failed   = bus_skip || reg_error;
+  // Register bus. An access is issued from the clock after its address is
+  // captured, reg_valid falls on reg_ready itself, and the end of the
+  // access reaches the state machine a clock later. An address outside
+  // the map is skipped without an access.
+  assign reg_address = bus_address;
+  assign bus_skip    = bus_outside;
+  assign issuing     = state == WRITE_ISSUE || state == READ_ISSUE;
 
-  assign marker_valid    = state == MARKER_BEAT && !rst;
+  always_ff @(posedge clk) begin
+    if (issuing)
+      reg_write <= state == WRITE_ISSUE;
+    if (state == WRITE_ISSUE)
+      reg_write_data <= buffer_value;
+    if (reg_valid && reg_ready)
+      bus_value <= reg_read_data;
+    else if (issuing)
+      bus_value <= '0;
+  end
+
+  // Marker stage of two entries. The port side is the head entry, and
+  // marker_room says the stage will not be full after this clock, so a beat
+  // is pushed only on it. Packet fields come straight from the parser,
+  // because a packet ends only once its last beat has left the stage.
+  logic        stage_push, stage_pop, stage_last;
+  logic [31:0] stage_data;
+
+  assign stage_push = state == MARKER_BEAT && marker_room;
+  assign stage_pop  = marker_valid && marker_ready;
+
+  // The terms without a port's handshake are kept apart, so that the
+  // handshake enters only the last gate in front of each register.
+  (* keep *) logic head_from_tail, head_now, head_on_pop, stage_stays_empty, stage_empties_on_pop;
+  (* keep *) logic stage_full_unless_pop, issue_now, reply_stays;
+  (* keep *) logic [1:0] stage_count_pop, stage_count_stay;
+
+  assign stage_count_pop       = stage_count + 2'(stage_push) - 2'd1;
+  assign stage_count_stay      = stage_count + 2'(stage_push);
+
+  assign head_from_tail        = stage_count[1];
+  assign head_now              = stage_push && stage_count == 2'd0;
+  assign head_on_pop           = stage_push && stage_count == 2'd1;
+  assign stage_stays_empty     = stage_count == 2'd0 && !stage_push;
+  assign stage_empties_on_pop  = stage_count == 2'd1 && !stage_push;
+  assign stage_full_unless_pop = stage_count[1] || head_on_pop;
+
+  always_ff @(posedge clk) begin
+    if (head_now || ((head_from_tail || head_on_pop) && stage_pop))
+      {marker_last, marker_data} <= head_from_tail ? {stage_last, stage_data} : {final_entry, buffer_data};
+    if (head_on_pop && !stage_pop)
+      {stage_last, stage_data} <= {final_entry, buffer_data};
+  end
+
   assign marker_tag      = packet_frame;
   assign marker_line     = packet_line;
   assign marker_x        = packet_x;
   assign marker_sequence = packet_sequence;
   assign marker_length   = packet_length;
-  assign marker_data     = buffer_data;
-  assign marker_last     = final_entry;
 
-  assign flash_command_valid = state == FLASH_COMMAND && !rst;
-  assign flash_command       = packet_type[1:0];
-  assign flash_data_valid    = state == FLASH_DATA && !rst;
-  assign flash_data          = buffer_data;
-  assign flash_data_last     = final_page_word;
-  assign flash_reply_ready   = state == FLASH_REPLY_POST && !rst;
+  // flash command and page words
+  assign flash_command = packet_type[1:0];
+
+  always_ff @(posedge clk)
+    if (state == FLASH_DATA_LOAD) begin
+      flash_data      <= buffer_data;
+      flash_data_last <= final_page_word;
+    end
+
+  // The flash reply is taken into a register as soon as it is offered, and
+  // the register is free again once the reply has been posted.
+  assign flash_reply_take = flash_reply_valid && flash_reply_ready;
+  assign flash_reply_held = port_open && !flash_reply_ready;
+  assign reply_stays      = flash_reply_held && state != FLASH_REPLY_POST;
+  assign issue_now        = issuing && !bus_skip;
+
+  always_ff @(posedge clk)
+    if (flash_reply_take) begin
+      held_refused <= flash_reply_refused;
+      held_status  <= flash_reply_status;
+      held_crc     <= flash_reply_crc;
+    end
+
+  // Port handshakes. A valid falls on its own ready, and a ready is the
+  // room of the register behind it. These registers clear asynchronously,
+  // so that no port offers or accepts a transfer in any part of a reset.
+  // port_open rises in the first clock after a reset, so that
+  // flash_reply_ready held low by the reset does not read as a reply held.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge port_rst)
+    if (port_rst) begin
+      port_open           <= 1'b0;
+      reg_valid           <= 1'b0;
+      stage_count         <= '0;
+      marker_valid        <= 1'b0;
+      marker_room         <= 1'b0;
+      flash_command_valid <= 1'b0;
+      flash_data_valid    <= 1'b0;
+      flash_reply_ready   <= 1'b0;
+    end else begin
+      port_open           <= 1'b1;
+      reg_valid           <= issue_now || (reg_valid && !reg_ready);
+      stage_count         <= stage_pop ? stage_count_pop : stage_count_stay;
+      marker_valid        <= !(stage_stays_empty || (stage_empties_on_pop && stage_pop));
+      marker_room         <= !(stage_full_unless_pop && !stage_pop);
+      flash_command_valid <= state == FLASH_ISSUE || (flash_command_valid && !flash_command_ready);
+      flash_data_valid    <= state == FLASH_DATA_LOAD || (flash_data_valid && !flash_data_ready);
+      flash_reply_ready   <= !(reply_stays || flash_reply_take);
+    end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // what each handshake ended with, for the state machine
+  always_ff @(posedge clk)
+    if (rst) begin
+      bus_done      <= 1'b0;
+      bus_error     <= 1'b0;
+      command_taken <= 1'b0;
+      data_taken    <= 1'b0;
+    end else begin
+      bus_done      <= (reg_valid && reg_ready) || (issuing && bus_skip);
+      bus_error     <= (reg_valid && reg_error) || (issuing && bus_skip);
+      command_taken <= flash_command_valid && flash_command_ready;
+      data_taken    <= flash_data_valid && flash_data_ready;
+    end
 
   assign host_learn_mac  = packet_mac;
   assign host_learn_ip   = packet_ip;
@@ -210,8 +336,8 @@ module udp_execute (
   // Buffer word and entry index. The index tests are registered a clock
   // ahead. Marker beats can advance the index every clock, so the test for
   // the entry after the current one is kept as well and taken on a beat.
-  assign advance = (state == WRITE_BUS && entry_done) || state == READ_VALUE || state == FLASH_FETCH ||
-                   (state == MARKER_BEAT && stream_read) || (state == FLASH_DATA && flash_data_ready);
+  assign advance = (state == WRITE_BUS && bus_done) || state == READ_VALUE || state == FLASH_FETCH ||
+                   (state == MARKER_BEAT && stream_read) || (state == FLASH_DATA && data_taken);
 
   always_ff @(posedge clk) begin
     if (state == IDLE)
@@ -254,12 +380,12 @@ module udp_execute (
       default:     reply_address <= {build_half, 7'd0};
     endcase
     case (state)
-      IDLE:        reply_data <= swap(flash_reply_refused ? ERROR_REFUSED : flash_reply_status);
+      IDLE:        reply_data <= swap(held_refused ? ERROR_REFUSED : held_status);
       ERROR_POST:  reply_data <= swap(32'(error_code));
       WRITE_POST:  reply_data <= swap(failed ? ERROR_ADDRESS : '0);
-      READ_BUS:    reply_data <= buffer_data;
+      READ_BUS:    reply_data <= echo_word;
       READ_VALUE:  reply_data <= swap(bus_value);
-      default:     reply_data <= swap(flash_reply_crc);
+      default:     reply_data <= swap(held_crc);
     endcase
   end
 
@@ -268,7 +394,7 @@ module udp_execute (
       reply_write <= 1'b0;
     else
       reply_write <= (state == IDLE && flash_reply_first) || state == ERROR_POST || state == WRITE_POST ||
-                     (state == READ_BUS && entry_done) || state == READ_VALUE || state == FLASH_REPLY;
+                     (state == READ_BUS && bus_done) || state == READ_VALUE || state == FLASH_REPLY;
 
   // Reply header, loaded in the posting states only. They are entered only
   // while no reply is pending, so the fields stay still until taken.
@@ -300,9 +426,9 @@ module udp_execute (
           reply_length <= {packet_length[8:0], 1'b0};
         end
         FLASH_REPLY_POST: begin
-          reply_type   <= flash_reply_refused ? ERROR_REPLY : {6'b1011_00, flash_type};
-          reply_flags  <= flash_reply_refused ? 16'(ERROR_REFUSED) : '0;
-          reply_length <= !flash_reply_refused && flash_type == FLASH_CHECK ? 10'd8 : 10'd4;
+          reply_type   <= held_refused ? ERROR_REPLY : {6'b1011_00, flash_type};
+          reply_flags  <= held_refused ? 16'(ERROR_REFUSED) : '0;
+          reply_length <= !held_refused && flash_type == FLASH_CHECK ? 10'd8 : 10'd4;
         end
         default:
           reply_length <= '0;
@@ -388,13 +514,16 @@ module udp_execute (
 
         WRITE_CAPTURE: begin
           bus_address <= buffer_value[15:0];
-          bus_outside <= buffer_value[31:16] != '0;
-          state       <= WRITE_BUS;
+          bus_outside <= upper_set;
+          state       <= WRITE_ISSUE;
         end
 
+        WRITE_ISSUE:
+          state <= WRITE_BUS;
+
         WRITE_BUS:
-          if (entry_done) begin
-            failed  <= failed || entry_failed;
+          if (bus_done) begin
+            failed  <= failed || bus_error;
             state   <= final_entry ? WRITE_POST : WRITE_FETCH_ADDRESS;
             posting <= final_entry;
           end
@@ -408,19 +537,19 @@ module udp_execute (
 
         READ_CAPTURE: begin
           bus_address <= buffer_value[15:0];
-          bus_outside <= buffer_value[31:16] != '0;
-          state       <= READ_BUS;
+          bus_outside <= upper_set;
+          echo_word   <= buffer_data;
+          state       <= READ_ISSUE;
         end
 
-        // The value follows the bus while the access waits, so what stays
-        // is the value of the clock that ends it.
-        READ_BUS: begin
-          bus_value <= bus_skip ? '0 : reg_read_data;
-          if (entry_done) begin
-            failed <= failed || entry_failed;
+        READ_ISSUE:
+          state <= READ_BUS;
+
+        READ_BUS:
+          if (bus_done) begin
+            failed <= failed || bus_error;
             state  <= READ_VALUE;
           end
-        end
 
         READ_VALUE: begin
           state   <= final_entry ? READ_POST : READ_FETCH;
@@ -435,7 +564,11 @@ module udp_execute (
           state <= MARKER_BEAT;
 
         MARKER_BEAT:
-          if (marker_ready && marker_last) begin
+          if (marker_room && final_entry)
+            state <= MARKER_DRAIN;
+
+        MARKER_DRAIN:
+          if (stage_count == '0) begin
             packet_done <= 1'b1;
             state       <= IDLE;
           end
@@ -447,20 +580,23 @@ module udp_execute (
             8'd3:    flash_length  <= buffer_value;
             default: flash_crc     <= buffer_value;
           endcase
-          if (index == 8'd2)
-            key_good <= buffer_value == REBOOT_KEY;
+          if (index == 8'd3)
+            key_match <= key_byte;
           if (index == 8'd4) begin
-            if (packet_type[1:0] == FLASH_REBOOT && !key_good) begin
+            if (packet_type[1:0] == FLASH_REBOOT && key_match != '1) begin
               error_code <= 3'(ERROR_LENGTH);
               state      <= ERROR_POST;
               posting    <= 1'b1;
             end else
-              state <= FLASH_COMMAND;
+              state <= FLASH_ISSUE;
           end
         end
 
+        FLASH_ISSUE:
+          state <= FLASH_COMMAND;
+
         FLASH_COMMAND:
-          if (flash_command_ready) begin
+          if (command_taken) begin
             flash_outstanding <= 1'b1;
             flash_type        <= packet_type[1:0];
             flash_mac         <= packet_mac;
@@ -479,10 +615,13 @@ module udp_execute (
           state <= FLASH_DATA_WAIT;
 
         FLASH_DATA_WAIT:
+          state <= FLASH_DATA_LOAD;
+
+        FLASH_DATA_LOAD:
           state <= FLASH_DATA;
 
         FLASH_DATA:
-          if (flash_data_ready) begin
+          if (data_taken) begin
             if (flash_data_last) begin
               packet_done <= 1'b1;
               state       <= IDLE;

@@ -4,10 +4,13 @@
 // together with the device identity of that moment, the IPv4 header checksum
 // is formed in a short pipeline while the first header bytes go out, and the
 // frame is produced a byte a clock from the header fields and a four-word
-// payload queue filled from the reply buffer or the result stream.
+// payload queue filled from the reply buffer or the result stream. The
+// result header and result words are taken into registers of their own at
+// the port, so every ready and valid at the ports leaves a register.
 module udp_transmit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   // identity
   input  logic [47:0] device_mac,
@@ -62,14 +65,37 @@ module udp_transmit (
   localparam int IP_HEADER_END  = 57;
   localparam int ARP_HEADER_END = 41;
 
+  // Result header, held until the arbiter takes it. result_ready says the
+  // holding register is empty, so a header is taken up to a packet ahead.
+  // port_open rises in the first clock after a reset, so that a ready held
+  // low by the reset does not read as a header held.
+  logic        port_open, result_held, result_take;
+  logic [7:0]  held_type;
+  logic [15:0] held_frame, held_sequence, held_line, held_x, held_flags;
+  logic [10:0] held_length;
+
+  assign result_take = result_valid && result_ready;
+  assign result_held = port_open && !result_ready;
+
+  always_ff @(posedge clk)
+    if (result_take) begin
+      held_type     <= result_type;
+      held_frame    <= result_frame;
+      held_sequence <= result_sequence;
+      held_line     <= result_line;
+      held_x        <= result_x;
+      held_length   <= result_length;
+      held_flags    <= result_flags;
+    end
+
   // arbiter
   logic sending, prefer_result;
   logic take_reply, take_result;
 
-  assign take_reply   = !sending && reply_valid && (!result_valid || !prefer_result) && !rst;
-  assign take_result  = !sending && result_valid && !take_reply && !rst;
+  assign take_reply   = !sending && reply_valid && (!result_held || !prefer_result);
+  assign take_result  = !sending && result_held && !take_reply;
   assign reply_taken  = take_reply;
-  assign result_ready = take_result;
+
 
   // packet fields
   logic        arp, from_result, flash, half;
@@ -92,13 +118,13 @@ module udp_transmit (
       source_mac       <= device_mac;
       source_ip        <= device_ip;
       source_port      <= device_port;
-      packet_type      <= take_reply ? reply_type : result_type;
-      frame            <= take_reply ? '0 : result_frame;
-      sequence_number  <= take_reply ? reply_sequence : result_sequence;
-      line             <= take_reply ? '0 : result_line;
-      x                <= take_reply ? '0 : result_x;
-      flags            <= take_reply ? reply_flags : result_flags;
-      length           <= take_reply ? 11'(reply_length) : result_length;
+      packet_type      <= take_reply ? reply_type : held_type;
+      frame            <= take_reply ? '0 : held_frame;
+      sequence_number  <= take_reply ? reply_sequence : held_sequence;
+      line             <= take_reply ? '0 : held_line;
+      x                <= take_reply ? '0 : held_x;
+      flags            <= take_reply ? reply_flags : held_flags;
+      length           <= take_reply ? 11'(reply_length) : held_length;
     end
 
   // formed from the latched fields, long before the first load needs them
@@ -227,6 +253,31 @@ module udp_transmit (
       end
   end
 
+  // Result words, two entries at the port. result_data_ready says the pair
+  // will not be full after this clock, so a word taken behind a registered
+  // ready always has a place.
+  logic [31:0] data_entry [2];
+  logic [1:0]  data_count;
+  logic        data_write_slot, data_read_slot, data_present;
+  logic        data_take, data_use;
+
+  assign data_take = result_data_valid && result_data_ready;
+
+  always_ff @(posedge clk)
+    if (data_take)
+      data_entry[data_write_slot] <= result_data;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      data_write_slot <= 1'b0;
+      data_read_slot  <= 1'b0;
+    end else begin
+      if (data_take)
+        data_write_slot <= !data_write_slot;
+      if (data_use)
+        data_read_slot <= !data_read_slot;
+    end
+
   // Payload queue, four words in a ring. Room is judged from the count a
   // clock late, which can be one word short, hence the spare slots.
   logic [31:0] queue_word [4];
@@ -245,13 +296,13 @@ module udp_transmit (
   logic [1:0]  lane;
 
   // fetch_more is set only while a packet is being sent
-  assign reply_read        = !from_result && fetch_more && room && !fetch_pending[0];
-  assign reply_address     = {half, fetch_address};
-  assign result_data_ready = from_result && fetch_more && room && !rst;
+  assign reply_read    = !from_result && fetch_more && room && !fetch_pending[0];
+  assign reply_address = {half, fetch_address};
+  assign data_use      = from_result && fetch_more && room && data_present;
 
   // a reply buffer word arrives two clocks after its read
-  assign push      = fetch_pending[1] || (result_data_valid && result_data_ready);
-  assign push_word = fetch_pending[1] ? reply_data : result_data;
+  assign push      = fetch_pending[1] || data_use;
+  assign push_word = fetch_pending[1] ? reply_data : data_entry[data_read_slot];
   assign head      = queue_word[read_slot];
 
   // payload byte k is position 58 + k, so its lane is position + 2
@@ -289,7 +340,7 @@ module udp_transmit (
     else if (prime[0]) begin
       fetch_remaining <= words;
       fetch_more      <= !arp && length != '0;
-    end else if (reply_read || (result_data_valid && result_data_ready)) begin
+    end else if (reply_read || data_use) begin
       fetch_remaining <= fetch_remaining - 9'd1;
       fetch_more      <= fetch_remaining != 9'd1;
     end
@@ -361,24 +412,60 @@ module udp_transmit (
   assign load_entry = {flash, final_byte, in_payload ? head[8 * lane +: 8] : group_current[7:0]};
   assign out_pop    = tx_valid && tx_ready;
 
-  always_ff @(posedge clk)
-    if (rst)
-      out_count <= '0;
-    else
-      out_count <= out_count + 2'(load) - 2'(out_pop);
+  // The terms without a port's handshake are kept apart, so that the
+  // handshake enters only the last gate in front of each register.
+  (* keep *) logic result_stays, data_stays_full, data_fills_on_take, data_empties;
+  (* keep *) logic out_stays_empty, out_empties_on_pop, front_now, front_on_pop, out_front;
+  (* keep *) logic [1:0] data_count_take, data_count_stay, out_count_pop, out_count_stay;
+
+  assign result_stays       = result_held && !take_result;
+  assign data_count_take    = data_count + 2'd1 - 2'(data_use);
+  assign data_count_stay    = data_count - 2'(data_use);
+  assign data_stays_full    = data_count[1] && !data_use;
+  assign data_fills_on_take = data_count == 2'd1 && !data_use;
+  assign data_empties       = data_count == 2'd0 || (data_count == 2'd1 && data_use);
+  assign out_count_pop      = out_count + 2'(load) - 2'd1;
+  assign out_count_stay     = out_count + 2'(load);
+  assign out_stays_empty    = out_count == 2'd0 && !load;
+  assign out_empties_on_pop = out_count == 2'd1 && !load;
+  assign front_now          = load && out_count == 2'd0;
+  assign front_on_pop       = load && out_count == 2'd1;
+  assign out_front          = front_now || (front_on_pop && out_pop);
+
+  // Port handshakes. A ready is the room of the register behind it, and
+  // tx_valid the count of the output buffer. These registers clear
+  // asynchronously, so that no port offers or accepts a transfer in any
+  // part of a reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge port_rst)
+    if (port_rst) begin
+      port_open         <= 1'b0;
+      result_ready      <= 1'b0;
+      data_count        <= '0;
+      data_present      <= 1'b0;
+      result_data_ready <= 1'b0;
+      out_count         <= '0;
+      tx_valid          <= 1'b0;
+    end else begin
+      port_open         <= 1'b1;
+      result_ready      <= !(result_stays || result_take);
+      data_count        <= data_take ? data_count_take : data_count_stay;
+      data_present      <= data_take || !data_empties;
+      result_data_ready <= !(data_stays_full || (data_fills_on_take && data_take));
+      out_count         <= out_pop ? out_count_pop : out_count_stay;
+      tx_valid          <= !(out_stays_empty || (out_empties_on_pop && out_pop));
+    end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk) begin
-    if (out_pop)
+    if (out_front)
+      out_entry[0] <= load_entry;
+    else if (out_pop)
       out_entry[0] <= out_entry[1];
-    if (load) begin
-      if (out_count == 2'd0 || (out_count == 2'd1 && out_pop))
-        out_entry[0] <= load_entry;
-      else
-        out_entry[1] <= load_entry;
-    end
+    if (load && !out_front)
+      out_entry[1] <= load_entry;
   end
 
-  assign tx_valid                      = out_count != '0;
   assign {out_flash, tx_last, tx_data} = out_entry[0];
 
   always_ff @(posedge clk)
