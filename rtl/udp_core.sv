@@ -121,6 +121,7 @@ module udp_core (
   // handshake are kept apart, so that it enters only the last gate in front
   // of each register.
   logic        rst_rx_local;
+  (* ram_style = "logic" *)
   logic [10:0] rx_entry [2];
   logic [1:0]  rx_count;
   logic        rx_write_slot, rx_read_slot, rx_present, rx_take, rx_push, fifo_ready;

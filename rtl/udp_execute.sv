@@ -152,10 +152,9 @@ module udp_execute (
   logic [15:0] flash_port;
   logic [15:0] flash_sequence;
 
-  logic       flash_reply_first, starting, bus_skip, issuing;
+  logic       flash_reply_first, starting, bus_skip, issuing, key_wrong;
   logic       final_entry, before_final, final_page_word, advance, posting;
   logic       stream_read, command_fetch;
-  logic [3:0] key_match;
 
   // port handshakes, registered
   logic bus_done, bus_error, command_taken, data_taken;
@@ -172,13 +171,19 @@ module udp_execute (
   assign starting          = state == IDLE && packet_valid && !packet_done && !flash_reply_first;
   assign buffer_value      = swap(buffer_data);
 
-  // The address test on a buffer word is kept apart, because it already
-  // sits behind the block RAM. The reboot key is compared in bytes from
-  // the flash address register a clock after it is loaded.
-  (* keep *) logic upper_set;
+  // The address test on a buffer word is built as two fixed levels of
+  // gates, because it already sits behind the block RAM and synthesis
+  // takes the RAM output as early. The reboot key is compared in bytes from
+  // the flash address register, a clock before the verdict is needed.
+  (* keep *) logic [3:0] upper_part_set;
+  logic       upper_set;
   logic [3:0] key_byte;
 
-  assign upper_set = buffer_value[31:16] != '0;
+  for (genvar i = 0; i < 4; i++) begin : upper_parts
+    assign upper_part_set[i] = buffer_value[16 + 4 * i +: 4] != '0;
+  end
+
+  assign upper_set = upper_part_set != '0;
 
   for (genvar i = 0; i < 4; i++) begin : key_bytes
     assign key_byte[i] = flash_address[8 * i +: 8] == REBOOT_KEY[8 * i +: 8];
@@ -581,9 +586,9 @@ module udp_execute (
             default: flash_crc     <= buffer_value;
           endcase
           if (index == 8'd3)
-            key_match <= key_byte;
+            key_wrong <= packet_type[1:0] == FLASH_REBOOT && key_byte != '1;
           if (index == 8'd4) begin
-            if (packet_type[1:0] == FLASH_REBOOT && key_match != '1) begin
+            if (key_wrong) begin
               error_code <= 3'(ERROR_LENGTH);
               state      <= ERROR_POST;
               posting    <= 1'b1;

@@ -125,26 +125,26 @@ module udp_receive (
     else if (in_valid && (in_first || (receiving && in_header && slot[4:0] != '0)))
       dropping <= parked && !transfer;
 
-  // Ethernet, the destination compared in halves
+  // Ethernet, the destination compared in halves, a byte at a time
   logic        mac_match, is_arp, is_ipv4;
-  logic        high_device, high_broadcast, low_device, low_broadcast;
-  logic [23:0] last_half_mac;
+  logic [2:0]  high_device, high_broadcast, low_device, low_broadcast;
   logic [15:0] last_word16;
 
-  assign last_half_mac = {history[3], history[2], history[1]};
-  assign last_word16   = {history[1], history[0]};
+  assign last_word16 = {history[1], history[0]};
 
   always_ff @(posedge clk) begin
     if (at(4)) begin
-      high_device    <= last_half_mac == device_mac[47:24];
-      high_broadcast <= last_half_mac == '1;
+      high_device    <= {history[3] == device_mac[47:40], history[2] == device_mac[39:32],
+                         history[1] == device_mac[31:24]};
+      high_broadcast <= {&history[3], &history[2], &history[1]};
     end
     if (at(7)) begin
-      low_device    <= last_half_mac == device_mac[23:0];
-      low_broadcast <= last_half_mac == '1;
+      low_device    <= {history[3] == device_mac[23:16], history[2] == device_mac[15:8],
+                        history[1] == device_mac[7:0]};
+      low_broadcast <= {&history[3], &history[2], &history[1]};
     end
     if (at(8))
-      mac_match <= (high_device && low_device) || (high_broadcast && low_broadcast);
+      mac_match <= (&high_device && &low_device) || (&high_broadcast && &low_broadcast);
     if (at(14)) begin
       is_arp  <= last_word16 == 16'h0806;
       is_ipv4 <= last_word16 == 16'h0800;

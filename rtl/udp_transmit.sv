@@ -256,6 +256,7 @@ module udp_transmit (
   // Result words, two entries at the port. result_data_ready says the pair
   // will not be full after this clock, so a word taken behind a registered
   // ready always has a place.
+  (* ram_style = "logic" *)
   logic [31:0] data_entry [2];
   logic [1:0]  data_count;
   logic        data_write_slot, data_read_slot, data_present;
