@@ -270,7 +270,7 @@ module udp_execute (
   assign marker_length   = packet_length;
 
   // flash command and page words
-  assign flash_command = packet_type[1:0];
+  assign flash_command       = packet_type[1:0];
 
   always_ff @(posedge clk)
     if (state == FLASH_DATA_LOAD) begin
