@@ -96,7 +96,6 @@ module udp_transmit (
   assign take_result  = !sending && result_held && !take_reply;
   assign reply_taken  = take_reply;
 
-
   // packet fields
   logic        arp, from_result, flash, half;
   logic [47:0] destination_mac, source_mac;
