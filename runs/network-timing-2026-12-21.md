@@ -3,8 +3,11 @@
 The network units (`udp_core`, `eth_mac`, `reg_bus`, `mdio_master`) and the
 flash controller were changed so that every valid and ready at their ports
 leaves a register and every port input meets at most two LUTs before one.
-The figures below are from branch timing-network, commits 235b1b0 to
-b892962 (rebased on main at 53f95cb), against f5447fd.
+The figures below are from branch timing-network, commits 5c73f8a to
+1989a62, against f5447fd. The branch was rebased from f5447fd onto 53f95cb
+and then onto 6f99f6e, which changed no file of these units, and each
+figure was taken on the commit of that time with the same RTL of these
+units (named below by its current hash).
 
 ## Cause
 
@@ -69,7 +72,7 @@ inputs meet two LUTs.
 check_levels on the whole design (`yosys -c flow/synth.tcl`, then
 `tools/check_levels.py build/impl/mr_top.json`):
 
-| | f5447fd | b892962 |
+| | f5447fd | 1989a62 |
 |---|---|---|
 | inside udp_core, clk_sys | 6.0 | 5.0 |
 | inside flash_ctrl, clk_sys | 7.0 | 5.0 |
@@ -104,15 +107,15 @@ nextpnr-ecp5 --out-of-context --85k --speed 7 --package CABGA554 --pre-pack cloc
              --placer static --seed {1,2,3}
 ```
 
-| | f5447fd seed 1 | seed 2 | seed 3 | b892962 seed 1 | seed 2 | seed 3 |
+| | f5447fd seed 1 | seed 2 | seed 3 | 1989a62 seed 1 | seed 2 | seed 3 |
 |---|---|---|---|---|---|---|
 | clk_sys | 128.5 MHz | 120.0 MHz | 128.5 MHz | 182.0 MHz | 173.4 MHz | 175.1 MHz |
 | clk_rx | 212.6 MHz | 203.7 MHz | 220.4 MHz | 197.2 MHz | 235.9 MHz | 225.9 MHz |
 
 ```
-b892962 seed 1: udp.receive.position -> position increment carry chain, 5.50 ns, 13 cells, 2.09 ns logic
-b892962 seed 2: udp.receive_buffer read flag -> udp.transmit.line (field capture enable), 5.77 ns, 3 LUTs, 1.08 ns logic
-b892962 seed 3: flash.spi_state -> flash.page_pointer enable, 5.71 ns, 4 LUTs, 1.29 ns logic
+1989a62 seed 1: udp.receive.position -> position increment carry chain, 5.50 ns, 13 cells, 2.09 ns logic
+1989a62 seed 2: udp.receive_buffer read flag -> udp.transmit.line (field capture enable), 5.77 ns, 3 LUTs, 1.08 ns logic
+1989a62 seed 3: flash.spi_state -> flash.page_pointer enable, 5.71 ns, 4 LUTs, 1.29 ns logic
 ```
 
 The worst paths are now inside the units and mostly route. Two runs on
@@ -125,7 +128,7 @@ reboot key test, which is now registered a clock ahead.
 Resources, from the statistics of `flow/synth.tcl` (LUT sites count a
 CCU2C as two and a DPR16X4 as six):
 
-| unit | LUT sites f5447fd | b892962 | FF f5447fd | b892962 | EBR | plan |
+| unit | LUT sites f5447fd | 1989a62 | FF f5447fd | 1989a62 | EBR | plan |
 |---|---|---|---|---|---|---|
 | udp_core | 2,231 | 2,379 | 2,080 | 2,634 | 3 | |
 | reg_bus | 690 | 688 | 762 | 890 | 0 | |
@@ -136,9 +139,10 @@ CCU2C as two and a DPR16X4 as six):
 
 The flops are the holding registers and stages at the ports (about 700).
 
-Whole design, seed 1 of b892962 with the floorplan (`yosys -c
-flow/synth.tcl && flow/pnr.sh 1`, placement 279 s, routing 215 s). The
-branch is rebased on main at 53f95cb, whose engines and other units
+Whole design, seed 1 with the floorplan (`yosys -c flow/synth.tcl &&
+flow/pnr.sh 1`, placement 279 s, routing 215 s), run with the branch on
+53f95cb. Main changed no RTL, constraint or flow file from 53f95cb to
+6f99f6e, so this is the design of 1989a62. Its engines and other units
 differ from the last recorded whole-design run, so its figures are not
 compared with that run.
 
@@ -175,10 +179,19 @@ ODDRX1F) and 1.63 ns (IDDRX1F to eth_rx), inside clk_sys and rgmii_rxc.
 
 | bench | command | commit | result |
 |---|---|---|---|
-| network | `make -C tb/network test` | b892962 | 832 passed, 0 failed |
-| flash | `make -C tb/flash test`, and seeds 2 and 3 | b892962 | 8 passed, 0 failed each |
-| top level, CI suite | `make -C tb/top test` | 1d8bc8c (RTL as b892962 but for one line's spacing) | 1411 passed, 2 failed |
-| top level, CI suite | `make -C tb/top test` | the first two commits before the rebase, on f5447fd | 1061 passed, 0 failed each |
+| network | `make -C tb/network test` | c4195da | 832 passed, 0 failed |
+| flash | `make -C tb/flash test`, and seeds 2 and 3 | 1989a62, and seed 1 again on c4195da | 8 passed, 0 failed each |
+| top level, CI suite | `make -C tb/top test` | f33f683 (RTL as 1989a62 but for one line's spacing) | 1411 passed, 2 failed |
+| top level, CI suite | `make -C tb/top test` | 5c73f8a on f5447fd, and again on the way to f33f683 | 1061 passed, 0 failed each time |
+| four-state run | `make -f tb/xcheck/Makefile COMMIT=HEAD` | adc6213 | 2 passed, 0 failed (29 control outputs known from the end of reset, ID read back) |
+| gate-level smoke test | `make -f tb/gate/Makefile` on an export of adc6213 | adc6213 | 3 passed, 0 failed (boot.clocks, net.registers, frame.small) |
+
+The gate-level bench of main does not build, because `tb/top/tb_top.sv`
+taps `dut.core.context_busy`, `dut.core.scheduler.busy_count` and
+`dut.core.context_frame`, which the synthesized netlist does not keep. For
+the run above those three taps were tied to zero in the export, which the
+three smoke tests do not read. No block RAM of these units reported a read
+meeting a write of the other port.
 
 The two failures are both checks of `review.s4_two_slow` (frame 2 sent its
 first packet 593 us and its last 699 us after converging, against 36.5 and
