@@ -179,12 +179,12 @@ ODDRX1F) and 1.63 ns (IDDRX1F to eth_rx), inside clk_sys and rgmii_rxc.
 
 | bench | command | commit | result |
 |---|---|---|---|
-| network | `make -C tb/network test` | c4195da | 832 passed, 0 failed |
-| flash | `make -C tb/flash test`, and seeds 2 and 3 | 1989a62, and seed 1 again on c4195da | 8 passed, 0 failed each |
+| network | `make -C tb/network test` | 5128396 | 832 passed, 0 failed |
+| flash | `make -C tb/flash test`, and seeds 2 and 3 | 1989a62, and seed 1 again on 5128396 | 8 passed, 0 failed each |
 | top level, CI suite | `make -C tb/top test` | f33f683 (RTL as 1989a62 but for one line's spacing) | 1411 passed, 2 failed |
 | top level, CI suite | `make -C tb/top test` | 5c73f8a on f5447fd, and again on the way to f33f683 | 1061 passed, 0 failed each time |
-| four-state run | `make -f tb/xcheck/Makefile COMMIT=HEAD` | adc6213 | 2 passed, 0 failed (29 control outputs known from the end of reset, ID read back) |
-| gate-level smoke test | `make -f tb/gate/Makefile` on an export of adc6213 | adc6213 | 3 passed, 0 failed (boot.clocks, net.registers, frame.small) |
+| four-state run | `make -f tb/xcheck/Makefile COMMIT=HEAD` | 9a79661 | 2 passed, 0 failed (29 control outputs known from the end of reset, ID read back) |
+| gate-level smoke test | `make -f tb/gate/Makefile` on an export of 9a79661 | 9a79661 | 3 passed, 0 failed (boot.clocks, net.registers, frame.small) |
 
 The gate-level bench of main does not build, because `tb/top/tb_top.sv`
 taps `dut.core.context_busy`, `dut.core.scheduler.busy_count` and
