@@ -682,6 +682,77 @@ Replies go to the request's source and echo its sequence number, with the
 status in the header's flags field. Replies and result packets alternate
 packet by packet when both wait.
 
+RGMII timing
+------------
+
+RGMII runs at 125 MHz with a nibble on each clock edge, so a nibble lasts
+4 ns on the wire. Both clock delays are added inside the PHY. On transmit,
+TXD, TX_CTL and TXC leave ODDRX1F registers in the I/O cells of bank 1, all
+clocked by clk_sys, and TXC carries the pattern 1, 0, so it leaves
+edge-aligned with its data and the PHY delays it before sampling. On
+receive, the PHY delays RXC to the middle of each nibble. RXC enters on A12
+(PCLKT0_0) and reaches the IDDRX1F registers in the I/O cells of RXD and
+RX_CTL through the primary clock network, and both of its edges sample.
+
+nextpnr times the paths between the fabric and these I/O registers as part
+of clk_sys and rgmii_rxc. It gives nothing between the I/O registers and
+the pads, because it takes each pad wire as 0.05 ns (in) or 0.10 ns (out)
+and every global clock route as 0 ns (a place and route of the RGMII pins
+alone, network timing run record of 2026-12-21). Every figure below other than the
+clock period is therefore assumed.
+
+.. list-table:: Transmit, at the PHY pins
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Nibble time, 8 ns / 2
+     - 4.00 ns
+   * - Shortening of a clk_sys half period by duty cycle and jitter (assumed)
+     - 0.15 ns
+   * - Skew of TXD and TX_CTL against TXC at the FPGA pins (assumed)
+     - ±0.25 ns
+   * - Board skew of TXD and TX_CTL against TXC (assumed)
+     - ±0.10 ns
+   * - PHY clock delay on transmit (assumed)
+     - 1.5 to 2.5 ns
+   * - PHY setup and hold to its delayed clock (assumed)
+     - 1.0 ns and 0.8 ns
+   * - Setup margin, 1.5 - 0.25 - 0.10 - 1.0
+     - 0.15 ns
+   * - Hold margin, 4.00 - 0.15 - 0.25 - 0.10 - 2.5 - 0.8
+     - 0.20 ns
+
+.. list-table:: Receive, at the IDDRX1F registers
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - PHY output with its receive delay, data valid before and after each
+       RXC edge at its pins (assumed)
+     - 1.2 ns and 1.2 ns
+   * - Board skew of RXD and RX_CTL against RXC (assumed)
+     - ±0.10 ns
+   * - IDDRX1F setup and hold (assumed)
+     - 0.2 ns and 0.2 ns
+   * - Clock path from the RXC pad less data path from the RXD pad, D
+     - not given by nextpnr
+   * - Setup margin, 1.2 - 0.10 - 0.2 + D
+     - 0.9 ns + D
+   * - Hold margin, 1.2 - 0.10 - 0.2 - D
+     - 0.9 ns - D
+
+Transmit closes with 0.15 ns to spare on these figures, and it does not
+depend on the clock network, because TXC and its data share one clock path
+to their I/O cells. Receive closes only while D stays within 0.9 ns either
+way. The data inputs have no delay element, so D is the insertion delay of
+the primary clock network from A12 to the I/O cells of bank 0, which we
+take to be more than 0.9 ns (assumed). The IDDRX1F hold then fails, and
+either each RXD and RX_CTL input needs a DELAYG matched to the clock path,
+or the PHY's receive delay must be turned off so that the clock path itself
+places the sampling edge. The device's figure for D decides between the two
+before a release.
+
 Flash
 =====
 
