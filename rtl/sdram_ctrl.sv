@@ -242,8 +242,17 @@ module sdram_ctrl
   logic prepare_from_next_next;
   logic [1:0] prepare_bank_next;
 
+  // The idle test sees a request a clock late, so that request_valid reaches
+  // no further than the queue. An early refresh can therefore start in the
+  // clock a request first shows, and that request waits for it as it would
+  // behind a forced refresh.
+  logic request_seen;
+
+  always_ff @(posedge clk)
+    request_seen <= request_valid && !rst;
+
   always_comb begin
-    idle            = !entry_valid[0] && !burst_open && !request_valid;
+    idle            = !entry_valid[0] && !burst_open && !request_seen;
     running_next    = state == RUN && !(refresh_late || (refresh_early && idle));
     burst_continues = burst_open && !burst_final;
 
@@ -508,54 +517,57 @@ module sdram_ctrl
         match_now[e][b] = bank_row[b] == entry[e].row;
   end
 
-  // rst is synchronous, so both handshakes are gated by it to keep the
-  // ports from taking anything in the clock that applies the reset
-  assign request_ready = initialized && !entry_valid[1] && !rst;
+  // request_ready is a register holding what the queue's next state allows
+  // (a free entry 1), so it leaves a flop and the arbiter sees it early. It
+  // falls in the clock after rst rises, as the rest of the controller does.
+  logic [1:0] entry_valid_next;
+
+  always_comb begin
+    if (pop)
+      entry_valid_next = {entry_valid[1] && push, entry_valid[1] || push};
+    else
+      entry_valid_next = {entry_valid[1] || (entry_valid[0] && push), entry_valid[0] || push};
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      request_ready <= 1'b0;
+    else
+      request_ready <= (initialized || issue_mode) &&
+                       (pop || (request_ready ? !(entry_valid[0] && request_valid) : !entry_valid[1]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_known <= '0;
     end else begin
+      entry_valid <= entry_valid_next;
       if (pop) begin
-        entry_valid[0] <= entry_valid[1] || push;
         entry_known[0] <= entry_valid[1];
-        entry_valid[1] <= entry_valid[1] && push;
         entry_known[1] <= 1'b0;
       end else begin
         entry_known[0] <= entry_valid[0] && !(activate_bank[entry[0].bank] ||
                                               precharge_bank[entry[0].bank]);
         entry_known[1] <= entry_valid[1] && !(activate_bank[entry[1].bank] ||
                                               precharge_bank[entry[1].bank]);
-        if (push) begin
-          if (entry_valid[0]) begin
-            entry_valid[1] <= 1'b1;
-            entry_known[1] <= 1'b0;
-          end else begin
-            entry_valid[0] <= 1'b1;
-            entry_known[0] <= 1'b0;
-          end
-        end
       end
     end
   end
 
+  // An empty entry follows the request port, so that loading it needs no
+  // handshake term; it counts only once entry_valid says so.
   always_ff @(posedge clk) begin
     if (pop) begin
       entry[0]       <= entry_valid[1] ? entry[1] : request;
       entry_match[0] <= match_now[1];
-      entry[1]       <= request;
-      entry_match[1] <= match_now[1];
     end else begin
+      if (!entry_valid[0])
+        entry[0] <= request;
       entry_match[0] <= match_now[0];
-      entry_match[1] <= match_now[1];
-      if (push) begin
-        if (entry_valid[0])
-          entry[1] <= request;
-        else
-          entry[0] <= request;
-      end
     end
+    if (pop || !entry_valid[1])
+      entry[1] <= request;
+    entry_match[1] <= match_now[1];
   end
 
   // burst in progress
@@ -622,7 +634,7 @@ module sdram_ctrl
     issue_tag     <= beat_tag;
   end
 
-  assign wr_accept = issue_write_beat && !rst;
+  assign wr_accept = issue_write_beat;
 
   // staging stage
   always_ff @(posedge clk) begin
