@@ -4,14 +4,16 @@
 // grants one burst at a time into a holding register, lowest client number
 // first (0 camera, 1 host marker, 2 result, 3 tile DMA), and passes it on in
 // grant order. The client number travels in the tag, so read data and
-// write acknowledges are routed back by tag, and a small queue of granted
-// writes tells whose words the controller takes next.
+// write acknowledges are routed back by tag. The words of granted writes are
+// pulled from their clients in grant order into a queue whose head register
+// feeds the controller.
 //
 // sdram_ctrl has no write valid: once a write is granted, its client must
 // present the next word of that burst at every wr_accept, starting with the
 // first, from the clock it raises req_valid on. A client therefore raises a
 // write request only when every word of the burst is buffered, and presents
-// its words first-word fall-through.
+// its words first-word fall-through from a register. Every port of the
+// arbiter leaves a register.
 module mem_arbiter
   import mr_pkg::*;
 #(
@@ -56,10 +58,17 @@ module mem_arbiter
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
 
-  // Writes granted whose words are not all taken: the holding register, the
-  // two queue entries of the controller and its running burst, with room to
-  // spare because a grant enters the queue a clock late.
-  localparam int WRITE_QUEUE_DEPTH = 8;
+  // Granted writes whose pull has not started. The holding register, the
+  // controller's two queue entries and its running burst bound them to
+  // three, since the pull is always working on the oldest of those four.
+  localparam int PULL_DEPTH = 4;
+
+  // Words pulled and not yet taken by the controller, the head register
+  // included. A word is ready two clocks after its pull and the controller
+  // takes one a clock, so eight keep at least five ready while pulls wait
+  // for room.
+  localparam int WORDS = 8;
+  localparam int WORD_BITS = $clog2(WORDS + 1);
 
   if (CLIENTS > 16) begin : g_client_check
     $error("the client number must fit the 4-bit tag");
@@ -67,49 +76,100 @@ module mem_arbiter
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
 
-    // One request register per client. A client's req_ready is just that
-    // register being empty, so no client waits on another in its clock.
+    // One request register per client. req_ready says that register will
+    // be empty, so no client waits on another in its clock.
     logic                   slot_valid [CLIENTS];
     sdram_request_t         slot       [CLIENTS];
 
-    always_comb
-      for (int client = 0; client < CLIENTS; client++)
-        req_ready[client][channel] = !slot_valid[client] && !rst;
-
-    // grant, lowest client number first
+    // Grant, lowest client number first. The choice is made from registers
+    // alone, and the controller's ready only says whether it is taken.
     logic                   hold_valid;
     sdram_request_t         hold;
+    logic                   hold_new;
     logic                   take;
-    logic                   write_queue_full;
-    logic [CLIENTS-1:0]     grant;
+    logic [CLIENTS-1:0]     first;
+    logic                   chosen;
     logic [CLIENT_BITS-1:0] grant_client;
-    logic                   granted;
-
-    assign take = !hold_valid || controller_request_ready[channel];
 
     always_comb begin
-      grant = '0;
+      first = '0;
       grant_client = '0;
       for (int client = CLIENTS - 1; client >= 0; client--)
         if (slot_valid[client]) begin
-          grant = '0;
-          grant[client] = 1'b1;
+          first = '0;
+          first[client] = 1'b1;
           grant_client = CLIENT_BITS'(client);
         end
-      if (!take || write_queue_full)
-        grant = '0;
-      granted = |grant;
+      chosen = |first;
     end
 
-    // address mapping into the request registers
+    assign take = !hold_valid || controller_request_ready[channel];
+
+    // A request register and its ready depend on the client's req_valid
+    // and on the controller's ready. Each next value is prepared for all
+    // four cases and chosen in two steps of their own, first by req_valid,
+    // then by ready. keep_hierarchy stops synthesis from folding those
+    // steps into the logic ahead of them, which would put either signal
+    // behind several LUTs.
+    typedef struct packed {
+      logic [CLIENTS-1:0] slot_valid;
+      logic [CLIENTS-1:0] ready;
+      logic               hold_valid;
+      logic               granted;
+    } take_t;
+
+    take_t taken, held, take_next;
+
+    for (genvar client = 0; client < CLIENTS; client++) begin : g_request
+      logic [3:0] asking, quiet, request_next;
+
+      // {slot if taken, slot if held, ready if taken, ready if held}
+      assign asking = {slot_valid[client] ? !first[client] : req_ready[client][channel],
+                       slot_valid[client] || req_ready[client][channel],
+                       slot_valid[client] ? first[client] : !req_ready[client][channel],
+                       !slot_valid[client] && !req_ready[client][channel]};
+      assign quiet  = {slot_valid[client] && !first[client],
+                       slot_valid[client],
+                       !slot_valid[client] || first[client],
+                       !slot_valid[client]};
+
+      (* keep_hierarchy *)
+      late_select #(.WIDTH(4)) request_select (
+        .select    (req_valid[client][channel]),
+        .chosen    (asking),
+        .otherwise (quiet),
+        .result    (request_next)
+      );
+
+      assign taken.slot_valid[client] = request_next[3];
+      assign held.slot_valid[client]  = request_next[2];
+      assign taken.ready[client]      = request_next[1];
+      assign held.ready[client]       = request_next[0];
+    end
+
+    assign taken.hold_valid = chosen;
+    assign held.hold_valid  = hold_valid;
+    assign taken.granted    = chosen;
+    assign held.granted     = 1'b0;
+
+    (* keep_hierarchy *)
+    late_select #(.WIDTH($bits(take_t))) take_select (
+      .select    (take),
+      .chosen    (taken),
+      .otherwise (held),
+      .result    (take_next)
+    );
+
+    // request registers, with the address mapping
     always_ff @(posedge clk)
       for (int client = 0; client < CLIENTS; client++) begin
-        if (rst)
-          slot_valid[client] <= 1'b0;
-        else if (req_valid[client][channel] && req_ready[client][channel])
-          slot_valid[client] <= 1'b1;
-        else if (grant[client])
-          slot_valid[client] <= 1'b0;
+        if (rst) begin
+          slot_valid[client]         <= 1'b0;
+          req_ready[client][channel] <= 1'b0;
+        end else begin
+          slot_valid[client]         <= take_next.slot_valid[client];
+          req_ready[client][channel] <= take_next.ready[client];
+        end
         if (req_valid[client][channel] && req_ready[client][channel]) begin
           slot[client].write  <= req_write[client][channel];
           slot[client].bank   <= req_line[client][channel][2:1];
@@ -122,128 +182,215 @@ module mem_arbiter
 
     // holding register in front of the controller
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         hold_valid <= 1'b0;
-      else if (take)
-        hold_valid <= granted;
-      if (take && granted)
+        hold_new   <= 1'b0;
+      end else begin
+        hold_valid <= take_next.hold_valid;
+        hold_new   <= take_next.granted;
+      end
+      if (take_next.granted)
         hold <= slot[grant_client];
     end
 
     assign controller_request_valid[channel] = hold_valid;
     assign controller_request[channel]       = hold;
 
-    // owners of the write words, in grant order
-    logic [CLIENT_BITS-1:0] write_owner [WRITE_QUEUE_DEPTH];
-    logic [5:0]             write_length [WRITE_QUEUE_DEPTH];
-    logic                   write_single [WRITE_QUEUE_DEPTH];
-    logic [2:0]             write_head, write_tail;
-    logic [3:0]             write_count;
-    logic [5:0]             words_taken;
-    logic                   push_write, pop_write;
-    logic [CLIENT_BITS-1:0] owner;
+    // Pull of the words, one a clock from the client that owns the burst.
+    // wr_accept is the pull itself, so a word is taken from its client in
+    // the clock wr_accept is high. A write starts its pull in the clock
+    // after its grant, from the holding register, or joins a queue behind
+    // the bursts still to pull. Its first word is then in the head register
+    // three clocks after the grant. The controller takes the first word at
+    // the earliest four clocks after it sees the request (a clock to
+    // enter its queue, one to compare the row, the column command, the
+    // issue stage), which is five after the grant, so the head is a clock
+    // ahead.
+    typedef struct packed {
+      logic [CLIENT_BITS-1:0] owner;
+      logic [5:0]             last;
+    } pull_t;
 
-    // A write enters the queue from the holding register a clock after its
-    // grant, long before the controller can take its first word.
-    always_ff @(posedge clk)
-      push_write <= !rst && take && granted && slot[grant_client].write;
+    pull_t                         pull_queue [PULL_DEPTH];
+    logic [$clog2(PULL_DEPTH)-1:0] pull_head, pull_tail;
+    logic                          pull_waiting;
 
-    // whether the next word taken is the last of the oldest write, kept in
-    // a register so that the pop is one gate from wr_accept
-    logic taking_last;
+    // pull_left counts the words of the open burst still to pull, this
+    // clock's pull included
+    logic [CLIENTS-1:0]     pulling;
+    logic                   pull_now;
+    logic                   pull_open;
+    logic [CLIENT_BITS-1:0] pull_owner;
+    logic [6:0]             pull_left;
+    logic                   left_one;
+    logic                   pull_more, pull_room, incoming;
+    logic [CLIENT_BITS-1:0] next_owner;
+    logic [5:0]             next_last;
+    logic [WORD_BITS-1:0]   claimed;
 
-    // the owner of the oldest write, in a register like the flag above
-    always_ff @(posedge clk)
-      if (pop_write)
-        owner <= write_count == 4'd1 ? CLIENT_BITS'(hold.tag) : write_owner[write_head + 1'b1];
-      else if (write_count == '0 && push_write)
-        owner <= CLIENT_BITS'(hold.tag);
-
-    assign pop_write = controller_wr_accept[channel] && taking_last;
-
-    always_ff @(posedge clk)
-      if (rst)
-        taking_last <= 1'b0;
-      else if (pop_write)
-        taking_last <= write_count == 4'd1 ? push_write && hold.last == '0
-                                           : write_single[write_head + 1'b1];
-      else if (controller_wr_accept[channel])
-        taking_last <= words_taken + 1'b1 == write_length[write_head];
-      else if (write_count == '0 && push_write)
-        taking_last <= hold.last == '0;
-
-    always_ff @(posedge clk) begin
-      if (push_write) begin
-        write_owner[write_tail]  <= CLIENT_BITS'(hold.tag);
-        write_length[write_tail] <= hold.last;
-        write_single[write_tail] <= hold.last == '0;
-      end
-    end
+    assign pull_more    = pull_open && !(pull_now && left_one);
+    assign pull_waiting = pull_head != pull_tail;
+    assign pull_room    = claimed <= WORD_BITS'(WORDS - 2);
+    assign incoming     = hold_new && hold.write;
+    assign next_owner   = pull_waiting ? pull_queue[pull_head].owner : CLIENT_BITS'(hold.tag);
+    assign next_last    = pull_waiting ? pull_queue[pull_head].last : hold.last;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_head  <= '0;
-        write_tail  <= '0;
-        write_count <= '0;
-        write_queue_full <= 1'b0;
-        words_taken <= '0;
+        pull_open <= 1'b0;
+        pulling   <= '0;
+        pull_now  <= 1'b0;
+        pull_head <= '0;
+        pull_tail <= '0;
       end else begin
-        if (push_write)
-          write_tail <= write_tail + 1'b1;
-        if (pop_write)
-          write_head <= write_head + 1'b1;
-        write_count <= write_count + 4'(push_write) - 4'(pop_write);
-        write_queue_full <= write_count + 4'(push_write) - 4'(pop_write) >= 4'(WRITE_QUEUE_DEPTH - 2);
-        if (pop_write)
-          words_taken <= '0;
-        else if (controller_wr_accept[channel])
-          words_taken <= words_taken + 1'b1;
+        pull_open <= pull_more || pull_waiting || incoming;
+        pull_now  <= pull_room && (pull_more || pull_waiting || incoming);
+        for (int client = 0; client < CLIENTS; client++)
+          pulling[client] <= WRITERS[client] && pull_room &&
+                             (pull_more ? pull_owner == CLIENT_BITS'(client) :
+                              (pull_waiting || incoming) && next_owner == CLIENT_BITS'(client));
+        if (incoming && (pull_more || pull_waiting))
+          pull_tail <= pull_tail + 1'b1;
+        if (!pull_more && pull_waiting)
+          pull_head <= pull_head + 1'b1;
       end
+      if (pull_more) begin
+        pull_left <= pull_left - 7'(pull_now);
+        left_one  <= pull_now ? pull_left == 7'd2 : left_one;
+      end else begin
+        pull_owner <= next_owner;
+        pull_left  <= 7'(next_last) + 7'd1;
+        left_one   <= next_last == '0;
+      end
+      if (incoming && (pull_more || pull_waiting))
+        pull_queue[pull_tail] <= '{owner: CLIENT_BITS'(hold.tag), last: hold.last};
     end
 
-    // write words, from the writing clients only
+    for (genvar client = 0; client < CLIENTS; client++) begin : g_accept
+      assign wr_accept[client][channel] = pulling[client];
+    end
+
+    // The pulled word is taken into a register first, so the clients'
+    // words reach only the choice between them.
+    logic        pulled_valid;
+    logic [35:0] pulled;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        pulled_valid <= 1'b0;
+      else
+        pulled_valid <= pull_now;
+      pulled <= '0;
+      for (int client = 0; client < CLIENTS; client++)
+        if (WRITERS[client] && pulling[client])
+          pulled <= {wr_enable[client][channel], wr_data[client][channel]};
+    end
+
+    // Word queue towards the controller. The head is a register that the
+    // controller's wr_accept replaces with the next word, from the queue or
+    // straight from the pulled register. What wr_accept decides is
+    // prepared both ways, as for the grant above.
+    (* ram_style = "distributed" *)
+    logic [35:0]          words [WORDS];
+    logic [2:0]           word_head, word_tail;
+    logic [WORD_BITS-1:0] stored;
+    logic                 head_valid;
+    logic [35:0]          head;
+    logic                 from_store;
+    logic [35:0]          head_next;
+
+    assign from_store = stored != '0;
+    assign head_next  = from_store ? words[word_head] : pulled;
+
+    typedef struct packed {
+      logic [35:0]          head;
+      logic                 head_valid;
+      logic [2:0]           word_head;
+      logic                 push;
+      logic [WORD_BITS-1:0] stored;
+      logic [WORD_BITS-1:0] claimed;
+    } accept_t;
+
+    accept_t accepted, waiting, accept_next;
+
     always_comb begin
-      controller_wr_data[channel]   = '0;
-      controller_wr_enable[channel] = '0;
-      for (int client = 0; client < CLIENTS; client++)
-        if (WRITERS[client] && owner == CLIENT_BITS'(client)) begin
-          controller_wr_data[channel]   = controller_wr_data[channel] | wr_data[client][channel];
-          controller_wr_enable[channel] = controller_wr_enable[channel] | wr_enable[client][channel];
-        end
+      accepted.head       = head_next;
+      waiting.head        = head_valid ? head : head_next;
+      accepted.head_valid = from_store || pulled_valid;
+      waiting.head_valid  = head_valid || pulled_valid;
+      accepted.word_head  = word_head + 3'(from_store);
+      waiting.word_head   = word_head + 3'(from_store && !head_valid);
+      accepted.push       = pulled_valid && from_store;
+      waiting.push        = pulled_valid && (head_valid || from_store);
+      accepted.stored     = stored + WORD_BITS'(pulled_valid && from_store) - WORD_BITS'(from_store);
+      waiting.stored      = stored + WORD_BITS'(pulled_valid && (head_valid || from_store)) -
+                            WORD_BITS'(from_store && !head_valid);
+      accepted.claimed    = claimed + WORD_BITS'(pull_now) - 1'b1;
+      waiting.claimed     = claimed + WORD_BITS'(pull_now);
     end
 
-    always_comb
-      for (int client = 0; client < CLIENTS; client++)
-        wr_accept[client][channel] = controller_wr_accept[channel] && owner == CLIENT_BITS'(client);
+    (* keep_hierarchy *)
+    late_select #(.WIDTH($bits(accept_t))) accept_select (
+      .select    (controller_wr_accept[channel]),
+      .chosen    (accepted),
+      .otherwise (waiting),
+      .result    (accept_next)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_valid <= 1'b0;
+        word_head  <= '0;
+        word_tail  <= '0;
+        stored     <= '0;
+        claimed    <= '0;
+      end else begin
+        head_valid <= accept_next.head_valid;
+        word_head  <= accept_next.word_head;
+        stored     <= accept_next.stored;
+        claimed    <= accept_next.claimed;
+        if (accept_next.push)
+          word_tail <= word_tail + 1'b1;
+      end
+      head <= accept_next.head;
+      if (accept_next.push)
+        words[word_tail] <= pulled;
+    end
+
+    assign controller_wr_enable[channel] = head[35:32];
+    assign controller_wr_data[channel]   = head[31:0];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) begin
+        assert (!controller_wr_accept[channel] || head_valid)
+          else $error("channel %0d: controller took a write word before it was pulled", channel);
+        assert (!(incoming && (pull_more || pull_waiting) && pull_tail + 1'b1 == pull_head))
+          else $error("channel %0d: pull queue overrun", channel);
+      end
+`endif
 
     // read data and write acknowledges, registered once and routed by tag
-    logic        read_valid, read_last, write_done;
     logic [31:0] read_data;
-    logic [3:0]  read_tag, write_done_tag;
+    logic        read_last;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        read_valid <= 1'b0;
-        write_done <= 1'b0;
-      end else begin
-        read_valid <= controller_rd_valid[channel];
-        write_done <= controller_wr_done[channel];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      read_data      <= controller_rd_data[channel];
-      read_last      <= controller_rd_last[channel];
-      read_tag       <= controller_rd_tag[channel];
-      write_done_tag <= controller_wr_done_tag[channel];
+      for (int client = 0; client < CLIENTS; client++)
+        if (rst) begin
+          rd_valid[client][channel] <= 1'b0;
+          wr_done[client][channel]  <= 1'b0;
+        end else begin
+          rd_valid[client][channel] <= controller_rd_valid[channel] && controller_rd_tag[channel] == 4'(client);
+          wr_done[client][channel]  <= controller_wr_done[channel] && controller_wr_done_tag[channel] == 4'(client);
+        end
+      read_data <= controller_rd_data[channel];
+      read_last <= controller_rd_last[channel];
     end
 
     always_comb
       for (int client = 0; client < CLIENTS; client++) begin
-        rd_valid[client][channel] = read_valid && read_tag == 4'(client);
-        rd_data[client][channel]  = read_data;
-        rd_last[client][channel]  = read_last;
-        wr_done[client][channel]  = write_done && write_done_tag == 4'(client);
+        rd_data[client][channel] = read_data;
+        rd_last[client][channel] = read_last;
       end
 
     // Line y lives in channel y mod 2, so bit 0 of the line only says which
