@@ -6,7 +6,10 @@
 // (see sync_reset_handshake).
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  // wr_ready, or rd_valid, from a register of its own
+  parameter bit REGISTERED_WRITE = 1'b0,
+  parameter bit REGISTERED_READ  = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -76,9 +79,41 @@ module async_fifo #(
     .q     (rd_gray_seen)
   );
 
-  assign full     = wr_gray == {~rd_gray_seen[ADDRESS_BITS -: 2], rd_gray_seen[ADDRESS_BITS-2:0]};
-  assign wr_ready = !wr_stop && !full;
-  assign write    = wr_valid && wr_ready;
+  assign full = wr_gray == {~rd_gray_seen[ADDRESS_BITS -: 2], rd_gray_seen[ADDRESS_BITS-2:0]};
+
+  if (REGISTERED_WRITE) begin : g_write_register
+    // The register sees a stop and a freed place a clock late. A word
+    // offered in the clock a stop begins is dropped, as the words taken
+    // while the far end's reset crosses are.
+    logic open, full_after, ready_next;
+    logic [1:0] next;
+
+    assign open       = wr_ready && !wr_stop;
+    assign full_after = to_gray(wr_binary + 1'b1) ==
+                        {~rd_gray_seen[ADDRESS_BITS -: 2], rd_gray_seen[ADDRESS_BITS-2:0]};
+
+    // {ready if a word is offered, ready if not}; keep_hierarchy keeps
+    // wr_valid at the last step
+    (* keep_hierarchy *)
+    late_select #(.WIDTH(2)) offer_select (
+      .select    (wr_valid),
+      .chosen    ({!wr_stop && (wr_ready ? !full_after : !full), open}),
+      .otherwise ({!wr_stop && !full, 1'b0}),
+      .result    (next)
+    );
+
+    assign ready_next = next[1];
+    assign write      = next[0];
+
+    always_ff @(posedge wr_clk)
+      if (wr_rst)
+        wr_ready <= 1'b0;
+      else
+        wr_ready <= ready_next;
+  end else begin : g_write_direct
+    assign wr_ready = !wr_stop && !full;
+    assign write    = wr_valid && wr_ready;
+  end
 
   always_ff @(posedge wr_clk)
     if (write)
@@ -106,7 +141,37 @@ module async_fifo #(
   );
 
   assign stored = rd_gray != wr_gray_seen;
-  assign take   = !rd_stop && stored && (!holding || rd_ready);
+
+  // the held word after this clock, and whether a word is taken from the RAM
+  logic holding_next;
+
+  if (REGISTERED_READ) begin : g_read_register
+    // rd_valid is the held flag of the next clock, so it sees a stop a
+    // clock late. A word taken in the clock a stop begins is the one a
+    // clear drops. keep_hierarchy keeps rd_ready at the last step.
+    logic [1:0] next;
+
+    (* keep_hierarchy *)
+    late_select #(.WIDTH(2)) drain_select (
+      .select    (rd_ready),
+      .chosen    ({stored, !rd_stop && stored}),
+      .otherwise ({holding || stored, !rd_stop && !holding && stored}),
+      .result    (next)
+    );
+
+    assign holding_next = next[1];
+    assign take         = next[0];
+
+    always_ff @(posedge rd_clk)
+      if (rd_rst)
+        rd_valid <= 1'b0;
+      else
+        rd_valid <= !rd_stop && holding_next;
+  end else begin : g_read_direct
+    assign take         = !rd_stop && stored && (!holding || rd_ready);
+    assign holding_next = take || (holding && !rd_ready);
+    assign rd_valid     = holding && !rd_stop;
+  end
 
   always_ff @(posedge rd_clk)
     if (rd_clear) begin
@@ -118,10 +183,7 @@ module async_fifo #(
         rd_binary <= rd_binary + 1'b1;
         rd_gray   <= to_gray(rd_binary + 1'b1);
       end
-      if (take)
-        holding <= 1'b1;
-      else if (rd_ready)
-        holding <= 1'b0;
+      holding <= holding_next;
     end
 
   // The word is read from the RAM only after its pointer has crossed, so
@@ -130,7 +192,5 @@ module async_fifo #(
   always_ff @(posedge rd_clk)
     if (take)
       rd_data <= memory[rd_binary[ADDRESS_BITS-1:0]];
-
-  assign rd_valid = holding && !rd_stop;
 
 endmodule

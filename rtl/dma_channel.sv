@@ -70,18 +70,18 @@ module dma_channel
 );
 
 
-  // The flush clear is taken through a register of its own here, to keep
-  // its fan-out off the paths of the other units.
+  // The flush clear and the reset are taken through a register of their
+  // own here, to keep their fan-out off the paths of the other units, so
+  // the channel enters and leaves reset a clock after the rest of the DMA.
   logic clear_seen;
 
   always_ff @(posedge clk)
-    clear_seen <= clear;
+    clear_seen <= clear || rst;
 
   localparam int LINES       = 33;
   localparam int RETURN_DEPTH = 4;
   localparam int BURST_DEPTH  = 4;
   localparam int OWNER_DEPTH  = 8;
-  localparam int SKID_DEPTH   = 4;
 
   localparam logic [1:0] SOURCE_NONE   = 2'd0;
   localparam logic [1:0] SOURCE_RESULT = 2'd1;
@@ -122,13 +122,26 @@ module dma_channel
 
   // The wanted flags are registered. A unit changes its engine's counts
   // at least a clock before the sequencer is idle again, so a flag is never
-  // stale when it is used.
-  always_ff @(posedge clk)
+  // stale when it is used. Whether any engine wants work is registered too.
+  logic [ENGINES-1:0] fetch_wanted_next, write_wanted_next;
+  logic               any_wanted;
+
+  always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
-      fetch_wanted[engine] <= !(rst || clear_seen) && load_running[engine] && !load_start[engine] &&
-                              fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
-      write_wanted[engine] <= !(rst || clear_seen) && store_full[engine] != store_queued[engine] &&
-                              !store_start[engine] && !burst_full;
+      fetch_wanted_next[engine] = load_running[engine] && !load_start[engine] &&
+                                  fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
+      write_wanted_next[engine] = store_full[engine] != store_queued[engine] && !store_start[engine] && !burst_full;
+    end
+
+  always_ff @(posedge clk)
+    if (clear_seen) begin
+      fetch_wanted <= '0;
+      write_wanted <= '0;
+      any_wanted   <= 1'b0;
+    end else begin
+      fetch_wanted <= fetch_wanted_next;
+      write_wanted <= write_wanted_next;
+      any_wanted   <= fetch_wanted_next != '0 || write_wanted_next != '0;
     end
 
   always_comb
@@ -139,7 +152,7 @@ module dma_channel
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (rst || clear_seen || load_start[engine]) begin
+      if (clear_seen || load_start[engine]) begin
         fetch_line[engine]  <= '0;
         load_used[engine]   <= '0;
         load_filled[engine] <= '0;
@@ -153,7 +166,7 @@ module dma_channel
         load_filled[engine] <= load_filled[engine] + line_filled[engine] - 2'(line_release[engine]);
       end
 
-      if (rst || clear_seen || store_start[engine]) begin
+      if (clear_seen || store_start[engine]) begin
         write_line[engine]   <= '0;
         store_full[engine]   <= '0;
         store_queued[engine] <= '0;
@@ -177,45 +190,47 @@ module dma_channel
   logic        choose_write;
   logic [2:0]  chosen_engine;
   logic        chosen;
+  logic [ENGINES-1:0] fetch_grant, write_grant;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) fetch_arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (fetch_wanted),
     .advance (state == UNIT_IDLE && !(write_found && (prefer_write || !fetch_found))),
     .found   (fetch_found),
-    .grant   (),
+    .grant   (fetch_grant),
     .index   (fetch_pick)
   );
 
   dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) write_arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (write_wanted),
     .advance (state == UNIT_IDLE && write_found && (prefer_write || !fetch_found)),
     .found   (write_found),
-    .grant   (),
+    .grant   (write_grant),
     .index   (write_pick)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  // The picks are registered in the idle clock and the unit is chosen in
-  // the next one, if its engine still wants it.
-  logic       fetch_found_q, write_found_q;
-  logic [2:0] fetch_pick_q, write_pick_q;
+  // The picks are registered in the idle clock, one-hot and as numbers, and
+  // the unit is chosen in the next one, if its engine still wants it.
+  logic               fetch_found_q, write_found_q;
+  logic [2:0]         fetch_pick_q, write_pick_q;
+  logic [ENGINES-1:0] fetch_grant_q, write_grant_q;
 
   always_ff @(posedge clk) begin
-    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
-    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
+    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear_seen;
+    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear_seen;
     fetch_pick_q  <= fetch_pick;
     write_pick_q  <= write_pick;
+    fetch_grant_q <= fetch_grant;
+    write_grant_q <= write_grant;
   end
 
   always_comb begin
     choose_write  = write_found_q && (prefer_write || !fetch_found_q);
     chosen_engine = choose_write ? write_pick_q : fetch_pick_q;
-    chosen        = state == UNIT_CHOOSE && (choose_write ? write_wanted[write_pick_q] : fetch_wanted[fetch_pick_q]) &&
+    chosen        = state == UNIT_CHOOSE && (choose_write ? |(write_wanted & write_grant_q) : |(fetch_wanted & fetch_grant_q)) &&
                     (fetch_found_q || write_found_q) && !clear_seen;
   end
 
@@ -432,10 +447,13 @@ module dma_channel
   return_t    return_queue [RETURN_DEPTH];
   logic [1:0] return_head, return_tail;
   logic [2:0] return_count;
+  logic       return_done;
   logic       return_push, return_pop;
   logic       return_full;
 
-  // the queues are entered a clock after the handshake, so one place is spare
+  // The queues are entered a clock after the handshake, and a return
+  // leaves the count a clock after it leaves the queue, so one place is
+  // spare.
   assign return_full = return_count >= 3'(RETURN_DEPTH - 1);
 
   // write bursts whose words are still to be read from the store slots
@@ -458,18 +476,15 @@ module dma_channel
   logic       owner_push, owner_pop;
   logic       owner_full;
 
-  assign owner_full = owner_count >= 4'(OWNER_DEPTH - 1);
 
   // unit sequencer
   logic write_data_ready;
-  logic handshake;
   logic empty_line;
   logic request_area, request_line_end;
   logic skip_release;
   logic [2:0] push_engine;
   logic [8:0] request_address;
 
-  assign handshake = req_valid && req_ready;
   assign skip_release = state == UNIT_SKIP && burst_count == '0;
 
   always_comb begin
@@ -493,94 +508,140 @@ module dma_channel
 
   assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued && unit_alone;
 
+  // The sequencer's next state is worked out for req_ready high and low,
+  // and req_ready chooses in one step of its own (keep_hierarchy stops
+  // synthesis from folding it into the logic ahead), so the arbiter's
+  // ready meets a single LUT here.
+  typedef struct packed {
+    unit_state_t state;
+    logic        prefer_write;
+    logic        req_valid;
+    logic [2:0]  plan_index;
+    logic        plan_issued;
+    logic        return_push;
+    logic        owner_push;
+  } sequencer_t;
+
+  function automatic sequencer_t step(input logic ready);
+    sequencer_t next;
+    next = '{state: state, prefer_write: prefer_write, req_valid: req_valid, plan_index: plan_index,
+             plan_issued: plan_issued, return_push: req_valid && ready && !unit_write,
+             owner_push: req_valid && ready && unit_write};
+    case (state)
+      UNIT_IDLE:
+        if (any_wanted && !halt)
+          next.state = UNIT_CHOOSE;
+
+      UNIT_CHOOSE: begin
+        next.state = chosen ? UNIT_SETUP : UNIT_IDLE;
+        if (chosen)
+          next.prefer_write = !choose_write;
+      end
+
+      UNIT_SETUP:
+        next.state = UNIT_CONTEXT;
+
+      UNIT_CONTEXT:
+        next.state = UNIT_GEOMETRY;
+
+      UNIT_GEOMETRY:
+        next.state = UNIT_LIMITS;
+
+      UNIT_LIMITS:
+        next.state = UNIT_SPANS;
+
+      UNIT_SPANS:
+        next.state = unit_write ? UNIT_WRITE_PLAN : UNIT_PLAN;
+
+      UNIT_PLAN: begin
+        next.state       = UNIT_FETCH;
+        next.plan_index  = '0;
+        next.plan_issued = 1'b0;
+      end
+
+      // one plan entry a handshake, skipping empty entries
+      UNIT_FETCH: begin
+        if (req_valid && ready) begin
+          next.req_valid  = 1'b0;
+          next.plan_index = plan_index + 1'b1;
+        end else if (!req_valid) begin
+          if (plan_index == 3'd4) begin
+            if (plan_issued || empty_line)
+              next.state = UNIT_IDLE;
+          end else if (!plan_valid[plan_index[1:0]])
+            next.plan_index = plan_index + 1'b1;
+          else if (!return_full && entry_index == plan_index) begin
+            next.req_valid   = 1'b1;
+            next.plan_issued = 1'b1;
+          end
+        end
+      end
+
+      UNIT_WRITE_PLAN:
+        next.state = line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
+
+      // A line outside the frame frees its slot only after every queued
+      // burst has been read, so slots are freed in the order they filled.
+      UNIT_SKIP:
+        if (skip_release)
+          next.state = UNIT_REST;
+
+      // one clock for the registered data-ready flag to see the new burst
+      UNIT_WRITE_SETTLE:
+        next.state = UNIT_WRITE_WAIT;
+
+      UNIT_WRITE_WAIT:
+        if (write_data_ready && !owner_full) begin
+          next.state     = UNIT_WRITE;
+          next.req_valid = 1'b1;
+        end
+
+      UNIT_WRITE:
+        if (req_valid && ready) begin
+          next.state     = UNIT_IDLE;
+          next.req_valid = 1'b0;
+        end
+
+      // UNIT_REST: one clock for the wanted flags to see the skipped line
+      default:
+        next.state = UNIT_IDLE;
+    endcase
+    return next;
+  endfunction
+
+  sequencer_t asked, unasked, sequencer_next;
+
+  always_comb begin
+    asked   = step(1'b1);
+    unasked = step(1'b0);
+  end
+
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(sequencer_t))) ready_select (
+    .select    (req_ready),
+    .chosen    (asked),
+    .otherwise (unasked),
+    .result    (sequencer_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
-      state             <= UNIT_IDLE;
-      prefer_write      <= 1'b0;
-      req_valid         <= 1'b0;
+    if (clear_seen) begin
+      state        <= UNIT_IDLE;
+      prefer_write <= 1'b0;
+      req_valid    <= 1'b0;
       // past the last plan entry, so no fetch can match one before it is planned
-      plan_index        <= 3'd4;
+      plan_index   <= 3'd4;
+      return_push  <= 1'b0;
+      owner_push   <= 1'b0;
     end else begin
-      case (state)
-        UNIT_IDLE:
-          if ((fetch_found || write_found) && !halt)
-            state <= UNIT_CHOOSE;
-
-        UNIT_CHOOSE: begin
-          state <= chosen ? UNIT_SETUP : UNIT_IDLE;
-          if (chosen)
-            prefer_write <= !choose_write;
-        end
-
-        UNIT_SETUP:
-          state <= UNIT_CONTEXT;
-
-        UNIT_CONTEXT:
-          state <= UNIT_GEOMETRY;
-
-        UNIT_GEOMETRY:
-          state <= UNIT_LIMITS;
-
-        UNIT_LIMITS:
-          state <= UNIT_SPANS;
-
-        UNIT_SPANS:
-          state <= unit_write ? UNIT_WRITE_PLAN : UNIT_PLAN;
-
-        UNIT_PLAN: begin
-          state       <= UNIT_FETCH;
-          plan_index  <= '0;
-          plan_issued <= 1'b0;
-        end
-
-        // one plan entry a handshake, skipping empty entries
-        UNIT_FETCH: begin
-          if (handshake) begin
-            req_valid  <= 1'b0;
-            plan_index <= plan_index + 1'b1;
-          end else if (!req_valid) begin
-            if (plan_index == 3'd4) begin
-              if (plan_issued || empty_line)
-                state <= UNIT_IDLE;
-            end else if (!plan_valid[plan_index[1:0]])
-              plan_index <= plan_index + 1'b1;
-            else if (!return_full && entry_index == plan_index) begin
-              req_valid   <= 1'b1;
-              plan_issued <= 1'b1;
-            end
-          end
-        end
-
-        UNIT_WRITE_PLAN:
-          state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
-
-        // A line outside the frame frees its slot only after every queued
-        // burst has been read, so slots are freed in the order they filled.
-        UNIT_SKIP:
-          if (skip_release)
-            state <= UNIT_REST;
-
-        // one clock for the registered data-ready flag to see the new burst
-        UNIT_WRITE_SETTLE:
-          state <= UNIT_WRITE_WAIT;
-
-        UNIT_WRITE_WAIT:
-          if (write_data_ready && !owner_full) begin
-            state     <= UNIT_WRITE;
-            req_valid <= 1'b1;
-          end
-
-        UNIT_WRITE:
-          if (handshake) begin
-            state     <= UNIT_IDLE;
-            req_valid <= 1'b0;
-          end
-
-        // UNIT_REST: one clock for the wanted flags to see the skipped line
-        default:
-          state <= UNIT_IDLE;
-      endcase
+      state        <= sequencer_next.state;
+      prefer_write <= sequencer_next.prefer_write;
+      req_valid    <= sequencer_next.req_valid;
+      plan_index   <= sequencer_next.plan_index;
+      return_push  <= sequencer_next.return_push;
+      owner_push   <= sequencer_next.owner_push;
     end
+    plan_issued <= sequencer_next.plan_issued;
   end
 
   // request registers
@@ -602,11 +663,8 @@ module dma_channel
   assign req_write = unit_write;
   assign req_line  = line_register;
 
-  always_ff @(posedge clk) begin
-    return_push <= handshake && !unit_write && !(rst || clear_seen);
-    owner_push  <= handshake && unit_write && !(rst || clear_seen);
+  always_ff @(posedge clk)
     push_engine <= unit_engine;
-  end
 
   assign burst_push  = state == UNIT_WRITE_PLAN && line_in_frame;
 
@@ -633,14 +691,14 @@ module dma_channel
   assign return_pop   = rd_valid && rd_last;
 
   always_ff @(posedge clk) begin
-    word_valid <= rd_valid && !rst;
+    word_valid <= rd_valid && !clear_seen;
     word_data  <= rd_data;
     if (rd_valid) begin
       word_address <= burst_started ? next_address : return_front.address;
       word_area    <= return_front.source_area;
       next_address <= (burst_started ? next_address : return_front.address) + 9'd1;
     end
-    if (rst || clear_seen)
+    if (clear_seen)
       burst_started <= 1'b0;
     else if (rd_valid)
       burst_started <= !rd_last;
@@ -649,7 +707,7 @@ module dma_channel
   // The filled count moves a clock after the last word is written, so the
   // stream never reads a slot word that is still on its way in.
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       filled_valid <= 1'b0;
       filled_now   <= 1'b0;
       empty_filled <= 1'b0;
@@ -669,16 +727,18 @@ module dma_channel
                             2'(empty_filled && empty_engine == 3'(engine));
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       return_head  <= '0;
       return_tail  <= '0;
       return_count <= '0;
+      return_done  <= 1'b0;
     end else begin
       if (return_push)
         return_tail <= return_tail + 1'b1;
       if (return_pop)
         return_head <= return_head + 1'b1;
-      return_count <= return_count + 3'(return_push) - 3'(return_pop);
+      return_done  <= return_pop;
+      return_count <= return_count + 3'(return_push) - 3'(return_done);
     end
   end
 
@@ -718,21 +778,21 @@ module dma_channel
     .read_data     (store_read_data)
   );
 
-  // The queue reads one word a clock while its skid buffer has room for
-  // every word in flight, counting a word being taken as still there. A
-  // write is requested only with the skid full or with every queued word in
-  // it, so from its first wr_accept on a word is always waiting: a read lands
-  // two clocks after it is issued, and the skid never drops below one word.
+  // The queue reads one word a clock while the word queue has room for
+  // every word in flight. A write is requested only with the word queue
+  // full or with every queued word in it. A read lands in the word queue
+  // three clocks after its place is freed, and the five places cover that,
+  // so from the first wr_accept on a word is always waiting.
+  localparam int WORDS = 5;
+
   burst_t      burst_front;
   logic [4:0]  read_word;
   logic        read_issue;
   logic [1:0]  read_flight;
   logic [3:0]  flight_lanes [2];
-  logic [35:0] skid [SKID_DEPTH];
-  logic [3:0]  skid_lanes [SKID_DEPTH];
-  logic [1:0]  skid_head, skid_tail;
-  logic [2:0]  skid_count;
-  logic [2:0]  skid_free;
+  logic        word_room, write_head_valid;
+  logic [35:0] write_head;
+  logic [2:0]  word_count;
 
   // The burst queue shifts towards entry 0, so the front is a register.
   assign burst_front  = burst_queue[0];
@@ -744,26 +804,22 @@ module dma_channel
       else if (burst_pop && entry < BURST_DEPTH - 1)
         burst_queue[entry] <= burst_queue[entry + 1];
     end
-  // Free skid places, counting reads in flight, and whether the next read
-  // is the last word of the front burst, are kept in registers.
+
+  // whether the next read is the last word of the front burst, in a register
   logic       read_at_last;
   logic [4:0] entering_last;
 
-  logic queue_ready, skid_room;
+  logic queue_ready;
 
-  assign read_issue    = queue_ready && skid_room;
+  assign read_issue    = queue_ready && word_room;
   assign burst_pop     = read_issue && read_at_last;
   assign entering_last = burst_count - 3'(burst_pop) == '0 ? span_last[4:0] : burst_queue[1].last;
 
   always_ff @(posedge clk)
-    if (rst || clear_seen) begin
-      skid_free    <= 3'(SKID_DEPTH);
-      skid_room    <= 1'b1;
+    if (clear_seen) begin
       queue_ready  <= 1'b0;
       read_at_last <= 1'b0;
     end else begin
-      skid_free   <= skid_free - 3'(read_issue) + 3'(wr_accept);
-      skid_room   <= skid_free - 3'(read_issue) + 3'(wr_accept) != '0;
       queue_ready <= burst_count + 3'(burst_push) - 3'(burst_pop) != '0;
       if (burst_pop)
         read_at_last <= (burst_count != 3'd1 || burst_push) && entering_last == '0;
@@ -777,24 +833,21 @@ module dma_channel
   // Registered: a burst's words stay ready once they are, because the
   // queue keeps reading while earlier bursts are taken.
   always_ff @(posedge clk)
-    write_data_ready <= !(rst || clear_seen) && (skid_count == 3'(SKID_DEPTH) ||
-                                            (burst_count == '0 && read_flight == '0 && skid_count != '0));
+    write_data_ready <= !(clear_seen) && (word_count == 3'(WORDS) ||
+                                            (burst_count == '0 && read_flight == '0 && word_count != '0));
 
   // a slot read out is counted a clock later, which only delays its reuse
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      slot_read_out[engine] <= !(rst || clear_seen) &&
+      slot_read_out[engine] <= !(clear_seen) &&
                                ((burst_pop && burst_front.slot[3:1] == 3'(engine)) ||
                                 (skip_release && unit_engine == 3'(engine)));
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       burst_count <= '0;
       read_word   <= '0;
       read_flight <= '0;
-      skid_head   <= '0;
-      skid_tail   <= '0;
-      skid_count  <= '0;
     end else begin
       burst_count <= burst_count + 3'(burst_push) - 3'(burst_pop);
       if (burst_pop)
@@ -802,67 +855,74 @@ module dma_channel
       else if (read_issue)
         read_word <= read_word + 1'b1;
       read_flight <= {read_flight[0], read_issue};
-
-      if (read_flight[1])
-        skid_tail <= skid_tail + 1'b1;
-      if (wr_accept)
-        skid_head <= skid_head + 1'b1;
-      skid_count <= skid_count + 3'(read_flight[1]) - 3'(wr_accept);
     end
   end
 
   always_ff @(posedge clk) begin
     flight_lanes[0] <= burst_pop ? burst_front.final_lanes : 4'hF;
     flight_lanes[1] <= flight_lanes[0];
-    if (read_flight[1]) begin
-      skid[skid_tail]       <= store_read_data;
-      skid_lanes[skid_tail] <= flight_lanes[1];
-    end
   end
 
-  assign wr_data   = {skid[skid_head][34:27], skid[skid_head][25:18], skid[skid_head][16:9], skid[skid_head][7:0]};
-  assign wr_enable = skid_lanes[skid_head];
+  word_queue #(.WIDTH(36), .DEPTH(WORDS)) write_words (
+    .clk        (clk),
+    .rst        (clear_seen),
+    .reserve    (read_issue),
+    .push       (read_flight[1]),
+    .push_data  ({flight_lanes[1], store_read_data[34:27], store_read_data[25:18],
+                  store_read_data[16:9], store_read_data[7:0]}),
+    .room       (word_room),
+    .pop        (wr_accept),
+    .head_valid (write_head_valid),
+    .head       (write_head),
+    .count      (word_count)
+  );
+
+  assign wr_data   = write_head[31:0];
+  assign wr_enable = write_head[35:32];
 
   // acknowledges
   // A skipped line counts as done only once its slot is free, so the job
   // cannot retire while its slot count is still to fall.
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(rst || clear_seen);
+      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(clear_seen);
 
   // acknowledges are taken a clock late and passed on registered
   logic done_seen;
 
   always_ff @(posedge clk) begin
-    done_seen <= wr_done && !(rst || clear_seen);
+    done_seen <= wr_done && !(clear_seen);
     for (int engine = 0; engine < ENGINES; engine++)
-      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(rst || clear_seen);
+      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(clear_seen);
   end
 
   assign owner_pop = done_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       owner_head  <= '0;
       owner_tail  <= '0;
       owner_count <= '0;
+      owner_full  <= 1'b0;
     end else begin
       if (owner_push)
         owner_tail <= owner_tail + 1'b1;
       if (owner_pop)
         owner_head <= owner_head + 1'b1;
       owner_count <= owner_count + 4'(owner_push) - 4'(owner_pop);
+      owner_full  <= owner_count + 4'(owner_push) - 4'(owner_pop) >= 4'(OWNER_DEPTH - 1);
     end
   end
 
   // registered: once idle while halted, a unit stays idle
   always_ff @(posedge clk)
     idle <= state == UNIT_IDLE && !return_push && !owner_push && return_count == '0 && burst_count == '0 && read_flight == '0 &&
-                skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
+                word_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
                 !done_seen;
 
   // the store slot RAM never holds the spare bits
   logic unused_bits;
-  assign unused_bits = ^{skid[skid_head][35], skid[skid_head][26], skid[skid_head][17], skid[skid_head][8]};
+  assign unused_bits = ^{store_read_data[35], store_read_data[26], store_read_data[17], store_read_data[8],
+                         write_head_valid};
 
 endmodule

@@ -3,6 +3,7 @@
 // completions cross back, each through its own async_fifo placed next to
 // the engine. The FIFOs take the reset of both domains, so a reset of
 // either one empties all four and closes every port until both are out.
+// Every clk_sys port leaves a register of its FIFO.
 module engine_slot
   import mr_pkg::*;
 #(
@@ -34,8 +35,9 @@ module engine_slot
 );
 
   // Local copies of both resets keep the wide reset nets off the ready
-  // paths. The whole slot, engine included, takes the copies, so no port
-  // is open while the logic behind it is in reset.
+  // paths. The whole slot, engine included, takes the copies, so a port
+  // closes in the clock after its copy rises, when the logic behind it is
+  // in reset.
   logic slot_rst_sys, slot_rst_eng;
 
   always_ff @(posedge clk_sys)
@@ -54,7 +56,7 @@ module engine_slot
   logic        engine_done_valid, engine_done_ready;
 
   // clk_sys to clk_eng
-  async_fifo #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH)) job_fifo (
+  async_fifo #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH), .REGISTERED_WRITE(1'b1)) job_fifo (
     .wr_clk   (clk_sys),
     .wr_rst   (slot_rst_sys),
     .wr_valid (job_valid),
@@ -67,7 +69,7 @@ module engine_slot
     .rd_data  (engine_job)
   );
 
-  async_fifo #(.WIDTH(36), .DEPTH(LOAD_DEPTH)) load_fifo (
+  async_fifo #(.WIDTH(36), .DEPTH(LOAD_DEPTH), .REGISTERED_WRITE(1'b1)) load_fifo (
     .wr_clk   (clk_sys),
     .wr_rst   (slot_rst_sys),
     .wr_valid (load_valid),
@@ -99,7 +101,7 @@ module engine_slot
   );
 
   // clk_eng to clk_sys
-  async_fifo #(.WIDTH(32), .DEPTH(STORE_DEPTH)) store_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH(STORE_DEPTH), .REGISTERED_READ(1'b1)) store_fifo (
     .wr_clk   (clk_eng),
     .wr_rst   (slot_rst_eng),
     .wr_valid (engine_store_valid),
@@ -112,7 +114,7 @@ module engine_slot
     .rd_data  (store_data)
   );
 
-  async_fifo #(.WIDTH($bits(completion_t)), .DEPTH(DONE_DEPTH)) done_fifo (
+  async_fifo #(.WIDTH($bits(completion_t)), .DEPTH(DONE_DEPTH), .REGISTERED_READ(1'b1)) done_fifo (
     .wr_clk   (clk_eng),
     .wr_rst   (slot_rst_eng),
     .wr_valid (engine_done_valid),
