@@ -44,12 +44,13 @@ module dma_stream
 );
 
 
-  // The flush clear is taken through a register of its own here, to keep
-  // its fan-out off the paths of the other units.
+  // The flush clear and the reset are taken through a register of their
+  // own here, to keep their fan-out off the paths of the other units, so
+  // the stream enters and leaves reset a clock after the rest of the DMA.
   logic clear_seen;
 
   always_ff @(posedge clk)
-    clear_seen <= clear;
+    clear_seen <= clear || rst;
 
   localparam int CREDITS     = 8;
   localparam int STEPS       = 66;
@@ -88,8 +89,9 @@ module dma_stream
   // later. Eligibility is registered too and judged from positions that do
   // not yet hold up to two picks, the one being applied and the one made
   // now, so an engine with picks pending stays eligible only if they cannot
-  // end its line or spend its last credits. Returned credits and new lines
-  // are seen a clock late. Region row r lives in channel 0 when r is odd
+  // end its line or spend its last credits. New lines are seen a clock
+  // late and returned credits two, since a beat taken by the engine is
+  // counted from a register. Region row r lives in channel 0 when r is odd
   // and in channel 1 when even.
   logic [ENGINES-1:0] eligible_next;
   logic               picked;
@@ -113,11 +115,11 @@ module dma_stream
     end
 
   always_ff @(posedge clk)
-    eligible <= (rst || clear_seen) ? '0 : eligible_next;
+    eligible <= clear_seen ? '0 : eligible_next;
 
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (eligible),
     .advance (1'b1),
     .found   (picked),
@@ -125,10 +127,13 @@ module dma_stream
     .index   (pick)
   );
 
-  logic [ENGINES-1:0] beat_out;
+  logic [ENGINES-1:0] beat_out, beat_returned;
 
   always_ff @(posedge clk)
-    pick_held <= (rst || clear_seen) ? '0 : pick_grant;
+    beat_returned <= clear_seen ? '0 : beat_out;
+
+  always_ff @(posedge clk)
+    pick_held <= clear_seen ? '0 : pick_grant;
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -136,7 +141,7 @@ module dma_stream
       line_release[0][engine] <= 1'b0;
       line_release[1][engine] <= 1'b0;
     end
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         active[engine]       <= 1'b0;
         credit[engine]       <= 4'(CREDITS);
@@ -177,7 +182,7 @@ module dma_stream
               read_address[engine] <= read_address[engine] + 1'b1;
           end
         end
-        credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
+        credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_returned[engine]);
       end
     end
   end
@@ -196,7 +201,7 @@ module dma_stream
   logic [8:0] picked_address;
 
   always_ff @(posedge clk) begin
-    pick_valid  <= picked && !(rst || clear_seen);
+    pick_valid  <= picked && !clear_seen;
     pick_engine <= pick;
   end
 
@@ -213,7 +218,7 @@ module dma_stream
   end
 
   always_ff @(posedge clk) begin
-    stage1_valid   <= pick_valid && !(rst || clear_seen);
+    stage1_valid   <= pick_valid && !clear_seen;
     stage1_engine  <= pick_engine;
     stage1_row     <= picked_row;
     stage1_step    <= picked_step;
@@ -226,6 +231,20 @@ module dma_stream
   assign stage1_word       = 6'((stage1_step + 7'd1) >> 1);
   assign slot_read_address = stage1_address;
 
+  // Per engine, the frame lines and words from its tile on, derived from
+  // the job fields, which hold for the whole load. A tile lies inside its
+  // frame, so neither count is below one.
+  logic [11:0] lines_left      [ENGINES];
+  logic [9:0]  words_left      [ENGINES];
+  logic [3:0]  engine_last_lanes [ENGINES];
+
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      lines_left[engine]        <= context_height[load_context[engine]] - {load_tile[engine].row, 6'd0};
+      words_left[engine]        <= context_words[load_context[engine]] - {load_tile[engine].column, 5'd0};
+      engine_last_lanes[engine] <= context_last_lanes[load_context[engine]];
+    end
+
   // stage 2: job and context fields of the engine
   logic        stage2_valid;
   logic [2:0]  stage2_engine;
@@ -235,12 +254,12 @@ module dma_stream
   tile_id_t    stage2_tile;
   logic [8:0]  stage2_from_result;
   context_id_t stage2_context;
-  logic [9:0]  stage2_words;
+  logic [9:0]  stage2_words_left;
   logic [3:0]  stage2_last_lanes;
-  logic [11:0] stage2_height;
+  logic [11:0] stage2_lines_left;
 
   always_ff @(posedge clk) begin
-    stage2_valid       <= stage1_valid && !(rst || clear_seen);
+    stage2_valid       <= stage1_valid && !clear_seen;
     stage2_engine      <= stage1_engine;
     stage2_row         <= stage1_row;
     stage2_step        <= stage1_step;
@@ -249,24 +268,21 @@ module dma_stream
     stage2_tile        <= load_tile[stage1_engine];
     stage2_from_result <= load_from_result[stage1_engine];
     stage2_context     <= load_context[stage1_engine];
-    stage2_words       <= context_words[load_context[stage1_engine]];
-    stage2_last_lanes  <= context_last_lanes[load_context[stage1_engine]];
-    stage2_height      <= context_height[load_context[stage1_engine]];
+    stage2_words_left  <= words_left[stage1_engine];
+    stage2_last_lanes  <= engine_last_lanes[stage1_engine];
+    stage2_lines_left  <= lines_left[stage1_engine];
   end
 
   // Stage 3 geometry and stage 4 flags. Region word k is frame word
-  // 32c - 1 + k, "available" is the count of frame words from 32c on, so the
-  // frame's last word is region word "available" when that is at most 33.
+  // 32c - 1 + k, so it is inside the frame when k is at most the words from
+  // 32c on, and it is the frame's last word when equal. Region row r of
+  // tile row t is frame line 64t + r - 1, inside when r is at most the
+  // lines from 64t on, and the last line when equal. The compares are made
+  // before stage 3, so stage 4 only combines flags.
   logic [1:0]  row_segment, column_segment;
   logic [2:0]  visited_row;
-  logic [11:0] rows_left;
-  logic [7:0]  rows_in_frame;
 
-  // Frame line y = 64r + row - 1 is inside when row <= H - 64r, and it is
-  // the last line when row equals that; the count is capped at 255.
   always_comb begin
-    rows_left     = stage2_height - {1'b0, stage2_tile.row, 6'd0};
-    rows_in_frame = rows_left > 12'd255 ? 8'd255 : rows_left[7:0];
     row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
     column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
     case (row_segment)
@@ -278,51 +294,45 @@ module dma_stream
 
   logic        stage3_valid;
   logic [2:0]  stage3_engine;
-  logic [6:0]  stage3_step, stage3_row;
+  logic [6:0]  stage3_step;
   logic [5:0]  stage3_word;
   logic        stage3_channel;
-  logic [9:0]  stage3_available;
-  logic [7:0]  stage3_rows;
-  logic        stage3_first_row;
-  logic        stage3_first_column, stage3_visited;
+  logic        stage3_line_inside, stage3_line_last, stage3_word_inside, stage3_word_last;
+  logic        stage3_top, stage3_first_column, stage3_visited;
   logic [3:0]  stage3_last_lanes;
   context_id_t stage3_context;
 
   always_ff @(posedge clk) begin
-    stage3_valid         <= stage2_valid && !(rst || clear_seen);
-    stage3_engine        <= stage2_engine;
-    stage3_step          <= stage2_step;
-    stage3_row           <= stage2_row;
-    stage3_word          <= stage2_word;
-    stage3_channel       <= stage2_channel;
-    stage3_available     <= stage2_words - {stage2_tile.column, 5'd0};
-    stage3_rows          <= rows_in_frame;
-    stage3_first_row     <= stage2_tile.row == '0;
-    stage3_first_column  <= stage2_tile.column == '0;
-    stage3_visited       <= visited_row[column_segment];
-    stage3_last_lanes    <= stage2_last_lanes;
-    stage3_context       <= stage2_context;
+    stage3_valid        <= stage2_valid && !clear_seen;
+    stage3_engine       <= stage2_engine;
+    stage3_step         <= stage2_step;
+    stage3_word         <= stage2_word;
+    stage3_channel      <= stage2_channel;
+    stage3_line_inside  <= !(stage2_tile.row == '0 && stage2_row == '0) && 12'(stage2_row) <= stage2_lines_left;
+    stage3_line_last    <= 12'(stage2_row) == stage2_lines_left;
+    stage3_top          <= stage2_tile.row == '0 && stage2_row == 7'd1;
+    stage3_word_inside  <= (stage2_word != '0 || stage2_tile.column != '0) && 10'(stage2_word) <= stage2_words_left;
+    stage3_word_last    <= 10'(stage2_word) == stage2_words_left;
+    stage3_first_column <= stage2_tile.column == '0;
+    stage3_visited      <= visited_row[column_segment];
+    stage3_last_lanes   <= stage2_last_lanes;
+    stage3_context      <= stage2_context;
   end
 
-  logic       line_in_frame, line_border, word_in_frame, last_word;
   logic [3:0] lanes_in_frame, border_lanes;
 
   always_comb begin
-    line_in_frame = !(stage3_first_row && stage3_row == '0) && 8'(stage3_row) <= stage3_rows;
-    line_border   = (stage3_first_row && stage3_row == 7'd1) || 8'(stage3_row) == stage3_rows;
-    word_in_frame = (stage3_word != '0 || !stage3_first_column) && 10'(stage3_word) <= stage3_available;
-    last_word     = 10'(stage3_word) == stage3_available;
     lanes_in_frame = '0;
-    if (line_in_frame && word_in_frame)
-      lanes_in_frame = last_word ? stage3_last_lanes : 4'hF;
+    if (stage3_line_inside && stage3_word_inside)
+      lanes_in_frame = stage3_word_last ? stage3_last_lanes : 4'hF;
 
     // the last lane inside the frame is the frame's right border
     border_lanes = '0;
-    if (line_border)
+    if (stage3_top || stage3_line_last)
       border_lanes = 4'hF;
     if (stage3_word == 6'd1 && stage3_first_column)
       border_lanes[0] = 1'b1;
-    if (last_word)
+    if (stage3_word_last)
       border_lanes = border_lanes | (stage3_last_lanes ^ {1'b0, stage3_last_lanes[3:1]});
   end
 
@@ -345,7 +355,7 @@ module dma_stream
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    stage4_valid   <= stage3_valid && !(rst || clear_seen);
+    stage4_valid   <= stage3_valid && !clear_seen;
     stage4_engine  <= stage3_engine;
     stage4_step    <= stage3_step;
     stage4_lanes   <= lanes_in_frame;
@@ -379,7 +389,7 @@ module dma_stream
   logic [3:0][7:0] stage5_mask, stage5_result;
 
   always_ff @(posedge clk) begin
-    stage5_valid   <= stage4_valid && !(rst || clear_seen);
+    stage5_valid   <= stage4_valid && !clear_seen;
     stage5_engine  <= stage4_engine;
     stage5_odd     <= stage4_step[0];
     stage5_lanes   <= stage4_lanes;
@@ -408,42 +418,81 @@ module dma_stream
     if (stage5_valid && !stage5_odd)
       leftover[stage5_engine] <= tile_word[3];
 
-  // output queues, one per engine, and the load port registers
+  // output queues, one per engine
   logic beat_write [ENGINES];
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !(rst || clear_seen);
+      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !clear_seen;
 
+  // The load port is a register: valid, with the word taken from the queue
+  // when the port is free or taken. The engine's ready is applied through
+  // late_select, so it meets one LUT here. A halt closes the port from the
+  // next clock, and the word it held is dropped with the rest of the flush.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : queues
     logic [35:0] entries [CREDITS];
     logic [2:0]  write_pointer, read_pointer;
     logic [3:0]  count;
-    logic        move;
+    logic        stored;
+    typedef struct packed {
+      logic       move;
+      logic       valid;
+      logic       beat_out;
+      logic [3:0] count;
+    } port_t;
+
+    port_t taken, waited, next;
+    logic  move;
+
+    logic        filled;
+    logic [3:0]  count_kept, count_moved;
+
+    assign stored      = filled && !halt;
+    assign count_kept  = count + 4'(beat_write[engine]);
+    assign count_moved = count + 4'(beat_write[engine]) - 4'd1;
+
+    // the engine's ready high and low
+    always_comb begin
+      taken.move      = stored;
+      taken.valid     = stored;
+      taken.beat_out  = engine_load_valid[engine];
+      taken.count     = stored ? count_moved : count_kept;
+      waited.move     = stored && !engine_load_valid[engine];
+      waited.valid    = !halt && (engine_load_valid[engine] || filled);
+      waited.beat_out = 1'b0;
+      waited.count    = stored && !engine_load_valid[engine] ? count_moved : count_kept;
+    end
+
+    (* keep_hierarchy *)
+    late_select #(.WIDTH($bits(port_t))) ready_select (
+      .select    (engine_load_ready[engine]),
+      .chosen    (taken),
+      .otherwise (waited),
+      .result    (next)
+    );
+
+    assign move             = next.move;
+    assign beat_out[engine] = next.beat_out;
 
     always_ff @(posedge clk)
       if (beat_write[engine])
         entries[write_pointer] <= beat;
 
-    assign move = count != '0 && (!engine_load_valid[engine] || engine_load_ready[engine]);
-    assign beat_out[engine] = engine_load_valid[engine] && engine_load_ready[engine];
-
     always_ff @(posedge clk) begin
-      if (rst || clear_seen) begin
+      if (clear_seen) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         count         <= '0;
+        filled        <= 1'b0;
         engine_load_valid[engine] <= 1'b0;
       end else begin
         if (beat_write[engine])
           write_pointer <= write_pointer + 1'b1;
         if (move)
           read_pointer <= read_pointer + 1'b1;
-        count <= count + 4'(beat_write[engine]) - 4'(move);
-        if (move)
-          engine_load_valid[engine] <= 1'b1;
-        else if (engine_load_ready[engine])
-          engine_load_valid[engine] <= 1'b0;
+        count  <= next.count;
+        filled <= next.count != '0;
+        engine_load_valid[engine] <= next.valid;
       end
     end
 
