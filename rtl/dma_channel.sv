@@ -506,7 +506,17 @@ module dma_channel
   always_ff @(posedge clk)
     unit_alone <= load_used[unit_engine] - load_filled[unit_engine] == 2'd1;
 
-  assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued && unit_alone;
+  // The plan entry that plan_index points to is looked at from registers,
+  // taken in the clock after plan_index last moved, the clock in which the
+  // entry registers hold that entry too.
+  logic plan_moved, plan_at_end, plan_entry_valid;
+
+  always_ff @(posedge clk) begin
+    plan_at_end      <= plan_index == 3'd4;
+    plan_entry_valid <= plan_valid[plan_index[1:0]];
+  end
+
+  assign empty_line = state == UNIT_FETCH && !req_valid && !plan_moved && plan_at_end && !plan_issued && unit_alone;
 
   // The sequencer's next state is worked out for req_ready high and low,
   // and req_ready chooses in one step of its own (keep_hierarchy stops
@@ -517,6 +527,7 @@ module dma_channel
     logic        prefer_write;
     logic        req_valid;
     logic [2:0]  plan_index;
+    logic        plan_moved;
     logic        plan_issued;
     logic        return_push;
     logic        owner_push;
@@ -525,7 +536,7 @@ module dma_channel
   function automatic sequencer_t step(input logic ready);
     sequencer_t next;
     next = '{state: state, prefer_write: prefer_write, req_valid: req_valid, plan_index: plan_index,
-             plan_issued: plan_issued, return_push: req_valid && ready && !unit_write,
+             plan_moved: 1'b0, plan_issued: plan_issued, return_push: req_valid && ready && !unit_write,
              owner_push: req_valid && ready && unit_write};
     case (state)
       UNIT_IDLE:
@@ -556,6 +567,7 @@ module dma_channel
       UNIT_PLAN: begin
         next.state       = UNIT_FETCH;
         next.plan_index  = '0;
+        next.plan_moved  = 1'b1;
         next.plan_issued = 1'b0;
       end
 
@@ -564,13 +576,16 @@ module dma_channel
         if (req_valid && ready) begin
           next.req_valid  = 1'b0;
           next.plan_index = plan_index + 1'b1;
-        end else if (!req_valid) begin
-          if (plan_index == 3'd4) begin
+          next.plan_moved = 1'b1;
+        end else if (!req_valid && !plan_moved) begin
+          if (plan_at_end) begin
             if (plan_issued || empty_line)
               next.state = UNIT_IDLE;
-          end else if (!plan_valid[plan_index[1:0]])
+          end else if (!plan_entry_valid) begin
             next.plan_index = plan_index + 1'b1;
-          else if (!return_full && entry_index == plan_index) begin
+            next.plan_moved = 1'b1;
+          end
+          else if (!return_full) begin
             next.req_valid   = 1'b1;
             next.plan_issued = 1'b1;
           end
@@ -631,6 +646,7 @@ module dma_channel
       req_valid    <= 1'b0;
       // past the last plan entry, so no fetch can match one before it is planned
       plan_index   <= 3'd4;
+      plan_moved   <= 1'b0;
       return_push  <= 1'b0;
       owner_push   <= 1'b0;
     end else begin
@@ -638,6 +654,7 @@ module dma_channel
       prefer_write <= sequencer_next.prefer_write;
       req_valid    <= sequencer_next.req_valid;
       plan_index   <= sequencer_next.plan_index;
+      plan_moved   <= sequencer_next.plan_moved;
       return_push  <= sequencer_next.return_push;
       owner_push   <= sequencer_next.owner_push;
     end

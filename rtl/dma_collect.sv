@@ -32,12 +32,13 @@ module dma_collect
 );
 
 
-  // The flush clear is taken through a register of its own here, to keep
-  // its fan-out off the paths of the other units.
+  // The flush clear and the reset are taken through a register of their
+  // own here, to keep their fan-out off the paths of the other units, so
+  // the collector enters and leaves reset a clock after the rest of the DMA.
   logic clear_seen;
 
   always_ff @(posedge clk)
-    clear_seen <= clear;
+    clear_seen <= clear || rst;
 
   localparam int BEATS = STORE_BEATS;
 
@@ -59,13 +60,22 @@ module dma_collect
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      job_open[engine] <= store_active[engine] && !store_start[engine] && !halt && !clear_seen && !rst;
+      job_open[engine] <= store_active[engine] && !store_start[engine] && !halt && !clear_seen;
+
+  // The engines' valid flags are looked at a clock late here, so that they
+  // reach no more than the take. A flag that has just fallen makes a grant
+  // that takes nothing.
+  logic [ENGINES-1:0] valid_seen;
+
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      valid_seen[engine] <= engine_store_valid[engine] && !clear_seen;
 
   always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
       take[engine]         = engine_store_ready[engine] && engine_store_valid[engine];
       next_channel[engine] = beats[engine][6] ^ (engine_store_ready[engine] && line_last[engine]);
-      wanted[engine]       = job_open[engine] && engine_store_valid[engine] &&
+      wanted[engine]       = job_open[engine] && valid_seen[engine] &&
                              !beats_full[engine] && !(beats_last[engine] && engine_store_ready[engine]) &&
                              store_space[next_channel[engine]][engine];
     end
@@ -75,7 +85,7 @@ module dma_collect
   /* verilator lint_off PINCONNECTEMPTY */
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (wanted),
     .advance (1'b1),
     .found   (),
@@ -86,13 +96,13 @@ module dma_collect
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++)
-      engine_store_ready[engine] <= pick_grant[engine] && !(rst || clear_seen);
+      engine_store_ready[engine] <= pick_grant[engine] && !clear_seen;
   end
 
   // beat positions
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (rst || clear_seen || store_start[engine]) begin
+      if (clear_seen || store_start[engine]) begin
         beats[engine]           <= '0;
         beats_full[engine]      <= 1'b0;
         beats_last[engine]      <= 1'b0;
@@ -104,7 +114,7 @@ module dma_collect
         beats_full[engine] <= beats_last[engine];
         beats_last[engine] <= beats[engine] == 13'(BEATS - 2);
         line_last[engine]  <= beats[engine][5:0] == 6'd62;
-        if (beats[engine][5:0] == 6'd63)
+        if (line_last[engine])
           collect_slot[engine][beats[engine][6]] <= !collect_slot[engine][beats[engine][6]];
       end
     end
@@ -130,6 +140,8 @@ module dma_collect
       end
   end
 
+  // the taken beat is kept per engine, so each engine's valid meets one LUT
+  logic [ENGINES-1:0] stage1_take;
   logic        stage1_valid;
   logic [2:0]  stage1_engine;
   logic [31:0] stage1_data;
@@ -137,12 +149,14 @@ module dma_collect
   logic        stage1_slot;
 
   always_ff @(posedge clk) begin
-    stage1_valid  <= |take && !(rst || clear_seen);
+    stage1_take   <= clear_seen ? '0 : take;
     stage1_engine <= granted_engine;
     stage1_data   <= granted_data;
     stage1_beat   <= granted_beat;
     stage1_slot   <= granted_slot;
   end
+
+  assign stage1_valid = |stage1_take;
 
   // stage 2: stored form, placed in its half of the slot word
   logic        stage2_valid;
@@ -154,7 +168,7 @@ module dma_collect
   logic [15:0] stage2_pixels;
 
   always_ff @(posedge clk) begin
-    stage2_valid    <= stage1_valid && !(rst || clear_seen);
+    stage2_valid    <= stage1_valid && !clear_seen;
     stage2_engine   <= stage1_engine;
     stage2_channel  <= stage1_beat[6];
     stage2_line_end <= stage1_beat[5:0] == 6'd63;

@@ -114,6 +114,29 @@ module frame_dma
   logic        stream_idle, collect_idle;
   logic        stream_load_valid [ENGINES];
 
+  // The context table is copied into registers here, so the scheduler's
+  // table meets no logic on its way in. The copy is a clock behind, and a
+  // context is set up long before its first job.
+  logic [11:0] table_width              [CONTEXTS];
+  logic [11:0] table_height             [CONTEXTS];
+  logic [1:0]  table_marker_mode        [CONTEXTS];
+  logic [7:0]  table_marker_offset      [CONTEXTS];
+  logic        table_output_mode        [CONTEXTS];
+  buffer_id_t  table_mask_buffer        [CONTEXTS];
+  buffer_id_t  table_result_buffer      [CONTEXTS];
+  buffer_id_t  table_host_marker_buffer [CONTEXTS];
+
+  always_ff @(posedge clk) begin
+    table_width              <= context_width;
+    table_height             <= context_height;
+    table_marker_mode        <= context_marker_mode;
+    table_marker_offset      <= context_marker_offset;
+    table_output_mode        <= context_output_mode;
+    table_mask_buffer        <= context_mask_buffer;
+    table_result_buffer      <= context_result_buffer;
+    table_host_marker_buffer <= context_host_marker_buffer;
+  end
+
   // Geometry of each context, derived once: words a line (the width rounded
   // up to whole words) and the byte lanes of the last word.
   logic [9:0]  context_words      [CONTEXTS];
@@ -121,10 +144,10 @@ module frame_dma
 
   always_ff @(posedge clk)
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      context_words[context_index]      <= context_width[context_index][11:2] +
-                                           10'(context_width[context_index][1:0] != 2'd0);
-      context_last_lanes[context_index] <= context_width[context_index][1:0] == 2'd0 ? 4'hF :
-                                           (4'd1 << context_width[context_index][1:0]) - 4'd1;
+      context_words[context_index]      <= table_width[context_index][11:2] +
+                                           10'(table_width[context_index][1:0] != 2'd0);
+      context_last_lanes[context_index] <= table_width[context_index][1:0] == 2'd0 ? 4'hF :
+                                           (4'd1 << table_width[context_index][1:0]) - 4'd1;
     end
 
   logic [ENGINES-1:0] retire;
@@ -178,7 +201,7 @@ module frame_dma
       load_from_result[engine] <= entry_from_result[engine][head[engine] ^ load_index[engine][0]];
       store_context[engine]    <= entry_context[engine][head[engine]];
       store_tile[engine]       <= entry_tile[engine][head[engine]];
-      store_residue[engine]    <= context_output_mode[entry_context[engine][head[engine]]];
+      store_residue[engine]    <= table_output_mode[entry_context[engine][head[engine]]];
     end
 
   always_ff @(posedge clk)
@@ -186,46 +209,103 @@ module frame_dma
       store_active[engine] <= !(rst || clear) && job_count[engine] != '0 && load_index[engine] != '0 &&
                               !retire[engine];
 
-  always_comb
-    for (int engine = 0; engine < ENGINES; engine++)
-      engine_available[engine] = !flushing && 2'(job_count[engine]) + 2'(hold_valid && hold_engine == 3'(engine)) < 2'd2 &&
-                                 job_count[engine] != 2'd2;
-
   // A job is taken into a holding register and enters its engine's table
-  // a clock later if there is room; a job for an engine number above five
-  // is dropped.
-  logic        hold_move;
+  // from the second clock on, when there is room; a job for an engine number
+  // above five is dropped. Whether the held job fits is a register, which
+  // has nothing to say in the clock after the handshake.
+  logic        hold_move, hold_fits, hold_none;
   logic [ENGINES-1:0] accepted;
 
-  assign dma_job_ready = !hold_valid && !flushing && !rst;
+  // room flags per engine, and the held job's engine decoded
+  logic [ENGINES-1:0] room, room_next, hold_target;
 
-  // room flags per engine, registered with the held job's engine decoded
-  logic [ENGINES-1:0] room, hold_target;
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      hold_target[engine] = hold_engine == 3'(engine);
 
   always_comb begin
-    hold_move = hold_valid && !flushing && (hold_target == '0 || |(hold_target & room));
-    accepted  = hold_valid && !flushing ? hold_target & room : '0;
+    hold_move = hold_valid && !flushing && hold_fits;
+    accepted  = hold_move ? hold_target : '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      room_next[engine] = 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) != 2'd2;
   end
 
-  always_ff @(posedge clk)
-    for (int engine = 0; engine < ENGINES; engine++)
-      room[engine] <= 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) != 2'd2;
-
   always_ff @(posedge clk) begin
-    if (rst || clear)
-      hold_valid <= 1'b0;
-    else if (dma_job_valid && dma_job_ready)
-      hold_valid <= 1'b1;
-    else if (hold_move)
-      hold_valid <= 1'b0;
+    room      <= room_next;
+    hold_fits <= !(dma_job_valid && dma_job_ready) && (hold_none || |(hold_target & room_next));
+  end
+
+  // dma_job_ready and engine_available are registers holding what the next
+  // state of the holding register, the job counts and the flush allows.
+  // What dma_job_valid and dma_job_engine decide is prepared for both cases
+  // and chosen through late_select, and engine_reset is applied after it, so
+  // each of them meets two LUTs at most.
+  logic               open_next;
+  logic [ENGINES-1:0] count_empty, count_single;
+  logic               hold_stays;
+
+  always_comb begin
+    // no flush in the next clock, engine_reset aside
+    open_next  = !flushing || flushed;
+    hold_stays = !clear && hold_valid && !hold_move;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      count_empty[engine]  = 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) == 2'd0;
+      count_single[engine] = 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) == 2'd1;
+    end
+  end
+
+  logic [1:0] offer_next;
+
+  // {empty holding register, hold valid}, with a job offered and without
+  (* keep_hierarchy *)
+  late_select #(.WIDTH(2)) job_select (
+    .select    (dma_job_valid),
+    .chosen    ({open_next && !(!clear && (dma_job_ready || hold_stays)), !clear && (dma_job_ready || hold_stays)}),
+    .otherwise ({open_next && !hold_stays, hold_stays}),
+    .result    (offer_next)
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      dma_job_ready <= 1'b0;
+      hold_valid    <= 1'b0;
+    end else begin
+      dma_job_ready <= offer_next[1] && !engine_reset;
+      hold_valid    <= offer_next[0];
+    end
+
+  always_ff @(posedge clk)
     if (dma_job_valid && dma_job_ready) begin
-      for (int engine = 0; engine < ENGINES; engine++)
-        hold_target[engine] <= dma_job_engine == 3'(engine);
+      hold_none        <= dma_job_engine > 3'(ENGINES - 1);
       hold_engine      <= dma_job_engine;
       hold_context     <= dma_job_context;
       hold_tile        <= dma_job_tile;
       hold_from_result <= dma_job_from_result;
     end
+
+  // An engine is available with no job, or with one and the holding
+  // register not bound for it. It falls a clock after dma_job_ready when an
+  // engine reset starts, when no job can be offered anyway.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_available
+    logic offered, held_here, available_next;
+
+    assign offered   = dma_job_valid && dma_job_engine == 3'(engine);
+    assign held_here = hold_stays && hold_target[engine];
+
+    (* keep_hierarchy *)
+    late_select offer_select (
+      .select    (offered),
+      .chosen    (open_next &&
+                  (dma_job_ready ? count_empty[engine] : count_empty[engine] || (count_single[engine] && !held_here))),
+      .otherwise (open_next && (count_empty[engine] || (count_single[engine] && !held_here))),
+      .result    (available_next)
+    );
+
+    always_ff @(posedge clk)
+      if (rst)
+        engine_available[engine] <= 1'b0;
+      else
+        engine_available[engine] <= available_next;
   end
 
   // commit: the oldest job of an engine is committed when every line of its
@@ -244,8 +324,11 @@ module frame_dma
   // pick holds the next one back until its record has left the register.
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      commit_wanted[engine] <= !rst && store_active[engine] && lines_done[engine] && engine_done_valid[engine] &&
-                               !store_start[engine] && !retire[engine];
+      if (rst)
+        commit_wanted[engine] <= 1'b0;
+      else
+        commit_wanted[engine] <= store_active[engine] && lines_done[engine] && engine_done_valid[engine] &&
+                                 !store_start[engine] && !retire[engine];
 
   always_comb begin
     commit_go = commit_found && !(flushing || commit_picking || commit_taking || dma_commit_valid);
@@ -288,11 +371,23 @@ module frame_dma
   // the retiring engine, one-hot and registered like the record itself
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      retire[engine] <= !rst && commit_picking && commit_engine_q == 3'(engine) &&
-                        engine_done_valid[engine] && !flushing;
+      if (rst)
+        retire[engine] <= 1'b0;
+      else
+        retire[engine] <= commit_picking && commit_engine_q == 3'(engine) && engine_done_valid[engine] && !flushing;
+
+  // the record popped, chosen by the one-hot ready of the pop
+  completion_t popped_record;
+
+  always_comb begin
+    popped_record = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (engine_done_ready[engine])
+        popped_record = popped_record | engine_done[engine];
+  end
 
   always_ff @(posedge clk) begin
-    taken_record <= engine_done[commit_engine_q];
+    taken_record <= popped_record;
     if (|retire) begin
       dma_commit        <= taken_record;
       dma_commit_engine <= commit_engine_q;
@@ -300,6 +395,19 @@ module frame_dma
   end
 
   // per-engine job state
+  typedef struct packed {
+    logic pending;
+    logic valid;
+  } job_port_t;
+
+  logic [ENGINES-1:0] job_start;
+  job_port_t          job_next [ENGINES];
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      job_start[engine] = !load_running[engine] && !flushing && !job_pending[engine] && !load_start[engine] &&
+                          load_index[engine] != job_count[engine];
+
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       load_start[engine]  <= 1'b0;
@@ -329,16 +437,13 @@ module frame_dma
           head[engine] <= !head[engine];
 
         // load of the oldest job not loaded yet
-        if (!load_running[engine] && !flushing && !job_pending[engine] && !load_start[engine] &&
-            load_index[engine] != job_count[engine]) begin
+        if (job_start[engine]) begin
           load_running[engine] <= 1'b1;
           load_start[engine]   <= 1'b1;
-          job_pending[engine]  <= 1'b1;
           engine_job[engine]   <= '{context_id: entry_context[engine][head[engine] ^ load_index[engine][0]],
                                     tile: entry_tile[engine][head[engine] ^ load_index[engine][0]]};
-        end else if (job_pending[engine] && engine_job_ready[engine] && !flushing) begin
-          job_pending[engine] <= 1'b0;
         end
+        job_pending[engine] <= job_next[engine].pending;
         if (load_finished[engine])
           load_running[engine] <= 1'b0;
         load_index[engine] <= load_index[engine] + 2'(load_finished[engine]) - 2'(retire[engine]);
@@ -359,11 +464,32 @@ module frame_dma
 
   // Engine ports are closed while flushing, so a load beat or job left in a
   // register never reaches an engine FIFO that has just come out of reset.
-  always_comb
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      engine_job_valid[engine]  = job_pending[engine] && !flushing;
-      engine_load_valid[engine] = stream_load_valid[engine] && !flushing;
-    end
+  // The job port is a register holding the pending job of the next clock
+  // outside a flush, with the engine's ready applied through late_select.
+  // The load port closes inside the stream.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_job_port
+    logic allowed;
+
+    assign allowed = open_next && !clear;
+
+    (* keep_hierarchy *)
+    late_select #(.WIDTH($bits(job_port_t))) ready_select (
+      .select    (engine_job_ready[engine]),
+      .chosen    (job_port_t'{pending: job_start[engine] || (job_pending[engine] && !engine_job_valid[engine]),
+                              valid: allowed && (job_start[engine] || (job_pending[engine] && !engine_job_valid[engine]))}),
+      .otherwise (job_port_t'{pending: job_start[engine] || job_pending[engine],
+                              valid: allowed && (job_start[engine] || job_pending[engine])}),
+      .result    (job_next[engine])
+    );
+
+    always_ff @(posedge clk)
+      if (rst)
+        engine_job_valid[engine] <= 1'b0;
+      else
+        engine_job_valid[engine] <= job_next[engine].valid && !engine_reset;
+  end
+
+  assign engine_load_valid = stream_load_valid;
 
   // Jobs held per context, counted in two registered steps: per engine,
   // then over the engines. No SDRAM transfer outlives its job's entry.
@@ -385,7 +511,10 @@ module frame_dma
       held = 4'(hold_held[context_index]);
       for (int engine = 0; engine < ENGINES; engine++)
         held = held + 4'(engine_held[context_index][engine]);
-      context_transfers[context_index] <= rst ? '0 : held;
+      if (rst)
+        context_transfers[context_index] <= '0;
+      else
+        context_transfers[context_index] <= held;
     end
 
   // channels
@@ -397,11 +526,11 @@ module frame_dma
       .clear                      (clear),
       .context_words              (context_words),
       .context_last_lanes         (context_last_lanes),
-      .context_height             (context_height),
-      .context_marker_mode        (context_marker_mode),
-      .context_mask_buffer        (context_mask_buffer),
-      .context_result_buffer      (context_result_buffer),
-      .context_host_marker_buffer (context_host_marker_buffer),
+      .context_height             (table_height),
+      .context_marker_mode        (table_marker_mode),
+      .context_mask_buffer        (table_mask_buffer),
+      .context_result_buffer      (table_result_buffer),
+      .context_host_marker_buffer (table_host_marker_buffer),
       .load_start                 (load_start),
       .load_running               (load_running),
       .load_context               (load_context),
@@ -448,10 +577,10 @@ module frame_dma
     .clear                 (clear),
     .context_words         (context_words),
     .context_last_lanes    (context_last_lanes),
-    .context_height        (context_height),
-    .context_marker_mode   (context_marker_mode),
-    .context_marker_offset (context_marker_offset),
-    .context_output_mode   (context_output_mode),
+    .context_height        (table_height),
+    .context_marker_mode   (table_marker_mode),
+    .context_marker_offset (table_marker_offset),
+    .context_output_mode   (table_output_mode),
     .load_start            (load_start),
     .load_context          (load_context),
     .load_tile             (load_tile),
