@@ -50,13 +50,14 @@ module marker_writer
   localparam int QUEUE_LIMIT = QUEUE_WORDS - 8;
   localparam int BURST_DEPTH = 8;
   localparam int ACK_DEPTH   = 8;
-  localparam int SKID_DEPTH  = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PACKET_IDLE,
     PACKET_LOOKUP,
+    PACKET_MATCH,
     PACKET_SELECT,
     PACKET_FIELDS,
+    PACKET_WORDS,
     PACKET_CHECK,
     PACKET_VERDICT,
     PACKET_DATA
@@ -68,7 +69,6 @@ module marker_writer
   logic [9:0]  expected_word     [CONTEXTS];
   logic [10:0] acked_lines       [2][CONTEXTS];
   logic [5:0]  outstanding       [CONTEXTS];
-  logic        open_seen         [CONTEXTS];
 
   // packet
   packet_state_t packet_state;
@@ -96,8 +96,8 @@ module marker_writer
   logic [31:0] word_data;
   logic [32:0] input_entry [2];
   logic        input_head, input_tail;
-  logic [1:0]  input_count, input_count_next;
-  logic        accepting, accepting_next;
+  logic [1:0]  input_count;
+  logic        accepting;
   logic        input_push, input_valid, input_last;
   logic [31:0] input_data;
 
@@ -106,14 +106,46 @@ module marker_writer
   assign {input_last, input_data} = input_entry[input_head];
   assign beat = input_valid && processing;
 
+  // The skid's next state is prepared with a beat offered and without, and
+  // marker_valid chooses through late_select, so it meets one LUT here.
+  typedef struct packed {
+    logic [1:0] count;
+    logic       accepting;
+    logic       ready;
+  } input_next_t;
+
+  input_next_t offered_last, offered_more, offered, quiet, input_next;
+
+  function automatic input_next_t input_step(input logic push, input logic last);
+    input_next_t next;
+    next.count     = input_count + 2'(push) - 2'(beat);
+    next.accepting = packet_state == PACKET_VERDICT ? 1'b1 : accepting && !(push && last);
+    next.ready     = next.accepting && next.count != 2'd2;
+    return next;
+  endfunction
+
   always_comb begin
-    input_count_next = input_count + 2'(input_push) - 2'(beat);
-    accepting_next   = accepting;
-    if (packet_state == PACKET_VERDICT)
-      accepting_next = 1'b1;
-    else if (input_push && marker_last)
-      accepting_next = 1'b0;
+    offered_last = input_step(marker_ready, 1'b1);
+    offered_more = input_step(marker_ready, 1'b0);
+    quiet        = input_step(1'b0, 1'b0);
   end
+
+  // marker_last first, then marker_valid
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(input_next_t))) last_select (
+    .select    (marker_last),
+    .chosen    (offered_last),
+    .otherwise (offered_more),
+    .result    (offered)
+  );
+
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(input_next_t))) offer_select (
+    .select    (marker_valid),
+    .chosen    (offered),
+    .otherwise (quiet),
+    .result    (input_next)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,9 +159,9 @@ module marker_writer
         input_tail <= !input_tail;
       if (beat)
         input_head <= !input_head;
-      input_count  <= input_count_next;
-      accepting    <= accepting_next;
-      marker_ready <= accepting_next && input_count_next != 2'd2;
+      input_count  <= input_next.count;
+      accepting    <= input_next.accepting;
+      marker_ready <= input_next.ready;
     end
     if (input_push)
       input_entry[input_tail] <= {marker_last, marker_data};
@@ -142,9 +174,14 @@ module marker_writer
   end
 
   // Lookup and checks of the first beat, a step a clock: the context whose
-  // frame number is the tag, its fields, then the header against them.
+  // frame number is the tag, its fields, then the header against them. The
+  // context table is sampled into registers in the lookup and fields steps
+  // and worked on in the steps after, so it meets no logic on its way in.
   logic        match_found;
   context_id_t match_context;
+  logic        lookup_open  [CONTEXTS];
+  logic [15:0] lookup_frame [CONTEXTS];
+  logic [11:0] frame_width;
   logic [9:0]  frame_words;
   logic [11:0] frame_height;
   logic [15:0] field_sequence;
@@ -231,13 +268,21 @@ module marker_writer
       packet_state <= PACKET_IDLE;
     end else begin
       case (packet_state)
-        PACKET_IDLE:
+        PACKET_IDLE: begin
+          // no stale context shows busy while the next packet is looked up
+          packet_match <= 1'b0;
           if (marker_valid && !accepting)
             packet_state <= PACKET_LOOKUP;
+        end
         PACKET_LOOKUP: begin
+          packet_state <= PACKET_MATCH;
+          lookup_open  <= context_marker_open;
+          lookup_frame <= context_frame;
+        end
+        PACKET_MATCH: begin
           packet_state <= PACKET_SELECT;
           for (int index = 0; index < CONTEXTS; index++)
-            match_bits[index] <= context_marker_open[index] && context_frame[index] == header_tag;
+            match_bits[index] <= lookup_open[index] && lookup_frame[index] == header_tag;
         end
         PACKET_SELECT: begin
           packet_state   <= PACKET_FIELDS;
@@ -245,13 +290,17 @@ module marker_writer
           packet_context <= match_context;
         end
         PACKET_FIELDS: begin
-          packet_state   <= PACKET_CHECK;
-          frame_words    <= context_width[packet_context][11:2] + 10'(context_width[packet_context][1:0] != 2'd0);
+          packet_state   <= PACKET_WORDS;
+          frame_width    <= context_width[packet_context];
           frame_height   <= context_height[packet_context];
           field_sequence <= expected_sequence[packet_context];
           field_line     <= expected_line[packet_context];
           field_word     <= expected_word[packet_context];
           packet_buffer  <= context_host_marker_buffer[packet_context];
+        end
+        PACKET_WORDS: begin
+          packet_state <= PACKET_CHECK;
+          frame_words  <= frame_width[11:2] + 10'(frame_width[1:0] != 2'd0);
         end
         PACKET_CHECK: begin
           packet_state     <= PACKET_VERDICT;
@@ -320,10 +369,20 @@ module marker_writer
       packet_bad[index] = packet_end[index] && (!packet_ok || line_full);
     end
 
+  // A context starts afresh on the edge of its open flag, taken from a
+  // register, so the writer follows the flag a clock late. Its line count
+  // and gap flag are clear from the second clock after the flag rises.
+  logic [CONTEXTS-1:0] open_copy, opened;
+
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++) begin
-      open_seen[index] <= !rst && context_marker_open[index];
-      if (rst || (context_marker_open[index] && !open_seen[index])) begin
+      open_copy[index] <= !rst && context_marker_open[index];
+      opened[index]    <= !rst && context_marker_open[index] && !open_copy[index];
+    end
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (rst || opened[index]) begin
         expected_sequence[index] <= '0;
         expected_line[index]     <= '0;
         expected_word[index]     <= '0;
@@ -361,13 +420,13 @@ module marker_writer
   always_ff @(posedge clk) begin
     report_index  <= rst ? '0 : report_index + 1'b1;
     report_target <= report_index;
-    report_valid  <= !(context_marker_open[report_index] && !open_seen[report_index]);
+    report_valid  <= !opened[report_index];
     even_cover    <= {acked_lines[0][report_index], 1'b0};
     odd_cover     <= {acked_lines[1][report_index], 1'b1};
     if (report_valid)
       marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
     for (int index = 0; index < CONTEXTS; index++)
-      if (rst || (context_marker_open[index] && !open_seen[index]))
+      if (rst || opened[index])
         marker_lines[index] <= '0;
   end
 
@@ -375,14 +434,24 @@ module marker_writer
   logic [35:0] queue_read_data;
   logic        read_issue;
   logic [1:0]  read_flight;
-  logic [35:0] skid [SKID_DEPTH];
-  logic [1:0]  skid_head, skid_tail;
-  logic [2:0]  skid_count, skid_claimed;
-  logic        word_taken;
+  logic        word_taken, word_room, head_valid;
+  logic [31:0] head_word;
+  logic [2:0]  word_count;
 
-  assign word_taken   = wr_accept[0] || wr_accept[1];
-  assign skid_claimed = skid_count + 3'(read_flight[0]) + 3'(read_flight[1]);
-  assign read_issue   = read_pointer != closed_pointer && skid_claimed < 3'(SKID_DEPTH);
+  // Whether closed words wait to be read is a register, worked out from the
+  // pointers of the next clock.
+  logic unread;
+
+  assign word_taken = wr_accept[0] || wr_accept[1];
+  assign read_issue = unread && word_room;
+
+  logic [9:0] closed_next, read_next;
+
+  assign closed_next = burst_push ? closed_end : closed_pointer;
+  assign read_next   = read_pointer + 1'b1;
+
+  always_ff @(posedge clk)
+    unread <= !rst && (read_issue ? read_next != closed_next : read_pointer != closed_next);
 
   always_ff @(posedge clk)
     queue_room <= !rst && 10'(write_pointer - read_pointer) < 10'(QUEUE_LIMIT);
@@ -403,9 +472,6 @@ module marker_writer
       read_pointer   <= '0;
       closed_pointer <= '0;
       read_flight    <= '0;
-      skid_head      <= '0;
-      skid_tail      <= '0;
-      skid_count     <= '0;
     end else begin
       if (word_write)
         write_pointer <= write_pointer + 1'b1;
@@ -414,29 +480,37 @@ module marker_writer
       if (read_issue)
         read_pointer <= read_pointer + 1'b1;
       read_flight <= {read_flight[0], read_issue};
-      if (read_flight[1])
-        skid_tail <= skid_tail + 1'b1;
-      if (word_taken)
-        skid_head <= skid_head + 1'b1;
-      skid_count <= skid_count + 3'(read_flight[1]) - 3'(word_taken);
     end
   end
 
-  always_ff @(posedge clk)
-    if (read_flight[1])
-      skid[skid_tail] <= queue_read_data;
+  // The words to write wait in a queue whose head is a register. A read
+  // lands there three clocks after its place is freed, and five places
+  // cover that, so a word waits at every wr_accept of a burst.
+  localparam int WORDS = 5;
+
+  word_queue #(.WIDTH(32), .DEPTH(WORDS)) write_words (
+    .clk        (clk),
+    .rst        (rst),
+    .reserve    (read_issue),
+    .push       (read_flight[1]),
+    .push_data  ({queue_read_data[34:27], queue_read_data[25:18], queue_read_data[16:9], queue_read_data[7:0]}),
+    .room       (word_room),
+    .pop        (word_taken),
+    .head_valid (head_valid),
+    .head       (head_word),
+    .count      (word_count)
+  );
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
-      wr_data[channel]   = {skid[skid_head][34:27], skid[skid_head][25:18], skid[skid_head][16:9],
-                            skid[skid_head][7:0]};
+      wr_data[channel]   = head_word;
       wr_enable[channel] = 4'hF;
     end
 
   // Requests go in burst order. The queue has one read port, so a burst is
   // requested on one channel only while no word of the other channel is
-  // still to be taken, and only with the skid full or holding every closed
-  // word, which keeps a word waiting at every wr_accept.
+  // still to be taken, and only with the word queue full or holding every
+  // closed word, which keeps a word waiting at every wr_accept.
   burst_t     burst_front;
   burst_t     request;
   logic       request_start;
@@ -475,23 +549,56 @@ module marker_writer
   // Registered: a burst's words stay ready once they are, because the
   // queue keeps reading while earlier bursts are taken.
   always_ff @(posedge clk)
-    data_ready <= !rst && (skid_count == 3'(SKID_DEPTH) ||
-                           (read_pointer == closed_pointer && read_flight == '0 && skid_count != '0));
-  assign handshake   = request_open && req_ready[request.channel];
+    data_ready <= !rst && (word_count == 3'(WORDS) ||
+                           (!unread && read_flight == '0 && word_count != '0));
+
+  // The request port leaves registers, one valid a channel. What the
+  // arbiter's ready decides is prepared for a handshake and for none and
+  // chosen through late_select.
+  assign request_open = req_valid[0] || req_valid[1];
+  assign handshake    = (req_valid[0] && req_ready[0]) || (req_valid[1] && req_ready[1]);
+
+  typedef struct packed {
+    logic [1:0] valid;
+    logic [9:0] pending;
+    logic       pending_zero;
+  } request_next_t;
+
+  request_next_t sent, unsent, request_next;
+  logic          pending_zero;
+
+  always_comb begin
+    sent.valid          = '0;
+    sent.pending        = pending_words + request_words - 10'(taken_seen);
+    sent.pending_zero   = sent.pending == '0;
+    unsent.valid        = {req_valid[1] || (request_start && burst_front.channel),
+                           req_valid[0] || (request_start && !burst_front.channel)};
+    unsent.pending      = pending_words - 10'(taken_seen);
+    unsent.pending_zero = unsent.pending == '0;
+  end
+
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(request_next_t))) handshake_select (
+    .select    (handshake),
+    .chosen    (sent),
+    .otherwise (unsent),
+    .result    (request_next)
+  );
 
   // the request is copied out of the queue when it opens
 
   assign request_start = !request_open && front_valid && data_ready && !ack_full[burst_front.channel] &&
-                         (pending_words == '0 || pending_channel == burst_front.channel);
+                         (pending_zero || pending_channel == burst_front.channel);
   assign burst_pop = front_load;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      request_open <= 1'b0;
-    else if (handshake)
-      request_open <= 1'b0;
-    else if (request_start)
-      request_open <= 1'b1;
+    if (rst) begin
+      req_valid[0] <= 1'b0;
+      req_valid[1] <= 1'b0;
+    end else begin
+      req_valid[0] <= request_next.valid[0];
+      req_valid[1] <= request_next.valid[1];
+    end
     if (request_start) begin
       request       <= burst_front;
       request_words <= 10'(burst_front.last) + 10'd1;
@@ -500,7 +607,6 @@ module marker_writer
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
-      req_valid[channel]  = request_open && request.channel == 1'(channel);
       req_write[channel]  = 1'b1;
       req_buffer[channel] = request.buffer;
       req_line[channel]   = request.line;
@@ -515,6 +621,7 @@ module marker_writer
       burst_count   <= '0;
       stored_count  <= '0;
       pending_words <= '0;
+      pending_zero  <= 1'b1;
     end else begin
       if (burst_push)
         burst_tail <= burst_tail + 1'b1;
@@ -522,8 +629,8 @@ module marker_writer
         burst_head <= burst_head + 1'b1;
       burst_count   <= burst_count + 4'(burst_push) - 4'(request_start);
       stored_count  <= stored_count + 4'(burst_push) - 4'(front_load);
-      pending_words <= handshake ? pending_words + request_words - 10'(taken_seen)
-                                 : pending_words - 10'(taken_seen);
+      pending_words <= request_next.pending;
+      pending_zero  <= request_next.pending_zero;
     end
     if (handshake)
       pending_channel <= request.channel;
@@ -564,6 +671,7 @@ module marker_writer
         ack_head[channel]  <= '0;
         ack_tail[channel]  <= '0;
         ack_count[channel] <= '0;
+        ack_full[channel]  <= 1'b0;
       end else begin
         if (granted && request.channel == 1'(channel))
           ack_tail[channel] <= ack_tail[channel] + 1'b1;
@@ -571,29 +679,56 @@ module marker_writer
           ack_head[channel] <= ack_head[channel] + 1'b1;
         ack_count[channel] <= ack_count[channel] + 4'(granted && request.channel == 1'(channel)) -
                               4'(done_seen[channel]);
+        ack_full[channel]  <= ack_count[channel] + 4'(granted && request.channel == 1'(channel)) -
+                              4'(done_seen[channel]) >= 4'(ACK_DEPTH - 1);
       end
     end
 
-  always_comb
-    for (int channel = 0; channel < 2; channel++) begin
-      ack_full[channel]     = ack_count[channel] >= 4'(ACK_DEPTH - 1);
-    end
+  // Work in hand per context: closed bursts not yet acknowledged, and the
+  // packet being received. marker_busy is a register holding what these
+  // say in the next clock, so it shows the same as a flag formed from them
+  // would. Whether the count of closed bursts is 0, 1 or 2 is kept in
+  // registers beside it, so the next count's zero test is short.
+  logic        out_zero [CONTEXTS];
+  logic        out_one  [CONTEXTS];
+  logic        out_two  [CONTEXTS];
+  logic        packet_next [CONTEXTS];
 
-  // work in hand per context: closed bursts not yet acknowledged, and the
-  // packet being received
+  always_comb
+    for (int index = 0; index < CONTEXTS; index++)
+      case (packet_state)
+        PACKET_IDLE:   packet_next[index] = 1'b0;
+        PACKET_SELECT: packet_next[index] = match_found && match_context == 2'(index);
+        PACKET_DATA:   packet_next[index] = packet_match && packet_context == 2'(index) && !(beat && input_last);
+        default:       packet_next[index] = packet_match && packet_context == 2'(index);
+      endcase
+
   always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++)
-      if (rst)
+    for (int index = 0; index < CONTEXTS; index++) begin
+      logic       push, first_ack, second_ack;
+      logic [5:0] next;
+      push       = burst_push && closed.context_id == 2'(index);
+      first_ack  = ack_valid[0] && ack_context[0] == 2'(index);
+      second_ack = ack_valid[1] && ack_context[1] == 2'(index);
+      next       = outstanding[index] + 6'(push) - 6'(first_ack) - 6'(second_ack);
+      if (rst) begin
         outstanding[index] <= '0;
-      else
-        outstanding[index] <= outstanding[index] + 6'(burst_push && closed.context_id == 2'(index)) -
-                              6'(ack_valid[0] && ack_context[0] == 2'(index)) -
-                              6'(ack_valid[1] && ack_context[1] == 2'(index));
-
-  always_comb
-    for (int index = 0; index < CONTEXTS; index++)
-      marker_busy[index] = outstanding[index] != '0 || (burst_push && closed.context_id == 2'(index)) ||
-                           (word_beat && packet_context == 2'(index)) ||
-                           (packet_state != PACKET_IDLE && packet_match && packet_context == 2'(index));
+        out_zero[index]    <= 1'b1;
+        out_one[index]     <= 1'b0;
+        out_two[index]     <= 1'b0;
+        marker_busy[index] <= 1'b0;
+      end else begin
+        outstanding[index] <= next;
+        out_zero[index]    <= next == 6'd0;
+        out_one[index]     <= next == 6'd1;
+        out_two[index]     <= next == 6'd2;
+        marker_busy[index] <= !((out_zero[index] && !push && !first_ack && !second_ack) ||
+                                (out_one[index] && 2'(first_ack) + 2'(second_ack) == 2'(push) + 2'd1) ||
+                                (out_two[index] && first_ack && second_ack && !push)) ||
+                              (burst_close && packet_context == 2'(index)) ||
+                              (beat && (packet_state == PACKET_SELECT ? match_context : packet_context) == 2'(index)) ||
+                              packet_next[index];
+      end
+    end
 
 endmodule

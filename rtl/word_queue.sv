@@ -51,7 +51,7 @@ module word_queue #(
   typedef struct packed {
     logic [WIDTH-1:0]      head;
     logic                  head_valid;
-    logic                  take;
+    logic [STORE_BITS-1:0] store_head;
     logic                  keep;
     logic [COUNT_BITS-1:0] stored;
     logic [COUNT_BITS-1:0] claimed;
@@ -68,8 +68,8 @@ module word_queue #(
     kept.head         = head_valid ? head : push_data;
     popped.head_valid = from_store || push;
     kept.head_valid   = head_valid || push;
-    popped.take       = from_store;
-    kept.take         = 1'b0;
+    popped.store_head = from_store ? advance(store_head) : store_head;
+    kept.store_head   = store_head;
     popped.keep       = push && from_store;
     kept.keep         = push && head_valid;
     popped.stored     = stored + COUNT_BITS'(push && from_store) - COUNT_BITS'(from_store);
@@ -103,8 +103,7 @@ module word_queue #(
       stored     <= next.stored;
       claimed    <= next.claimed;
       room       <= next.room;
-      if (next.take)
-        store_head <= advance(store_head);
+      store_head <= next.store_head;
       if (next.keep)
         store_tail <= advance(store_tail);
     end
