@@ -119,6 +119,14 @@ module cam_capture
 
   // crossing into clk_sys
 
+  // The clk_sys side takes its reset through a register of its own, so the
+  // reset net meets no logic on its way in; this side enters and leaves
+  // reset a clock after rst.
+  logic sys_rst;
+
+  always_ff @(posedge clk)
+    sys_rst <= rst;
+
   logic        fifo_valid, fifo_ready;
   logic [16:0] fifo_word;
 
@@ -129,7 +137,7 @@ module cam_capture
     .wr_ready (cam_ready),
     .wr_data  (cam_word),
     .rd_clk   (clk),
-    .rd_rst   (rst),
+    .rd_rst   (sys_rst),
     .rd_valid (fifo_valid),
     .rd_ready (fifo_ready),
     .rd_data  (fifo_word)
@@ -142,13 +150,13 @@ module cam_capture
 
   sync_level #(.WIDTH(2)) camera_sync (
     .clk   (clk),
-    .clear (rst),
+    .clear (sys_rst),
     .d     ({divider[2], rst_cam}),
     .q     ({toggle_seen, camera_reset_seen})
   );
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       toggle_previous <= 1'b0;
       watchdog        <= '0;
       clock_lost      <= 1'b0;
@@ -197,21 +205,21 @@ module cam_capture
   logic [15:0] pending;
   logic        pending_valid;
   logic [5:0]  burst_words;
-  logic        abort_lost, abort_reset;
+  logic        abort_lost, abort_reset, aborting;
   logic        room, inject, take, marker;
 
   // A frame cut by a lost clock or a camera reset is closed by a segment of
   // our own, held until there is room for it. Words taken meanwhile are
   // dropped.
-  assign inject     = (abort_lost || abort_reset) && room;
-  assign fifo_ready = !rst && room && !abort_lost && !abort_reset;
+  assign inject     = aborting && room;
+  assign fifo_ready = !sys_rst && room && !aborting;
   assign take       = word_valid && !inject;
   assign marker     = word[16];
 
   always_ff @(posedge clk) begin
     word_valid <= fifo_valid && fifo_ready;
     word       <= fifo_word;
-    if (rst)
+    if (sys_rst)
       word_valid <= 1'b0;
   end
 
@@ -247,22 +255,27 @@ module cam_capture
     end
   end
 
+  // either abort flag, in a register of its own
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       abort_lost  <= 1'b0;
       abort_reset <= 1'b0;
+      aborting    <= 1'b0;
     end else if (inject) begin
       abort_lost  <= 1'b0;
       abort_reset <= 1'b0;
+      aborting    <= 1'b0;
     end else if (in_frame) begin
       if (clock_lost)
         abort_lost <= 1'b1;
       if (camera_reset_seen)
         abort_reset <= 1'b1;
+      if (clock_lost || camera_reset_seen)
+        aborting <= 1'b1;
     end
 
   always_ff @(posedge clk)
-    if (rst || inject) begin
+    if (sys_rst || inject) begin
       in_frame      <= 1'b0;
       pending_valid <= 1'b0;
       burst_words   <= '0;
@@ -285,51 +298,72 @@ module cam_capture
     if (take && !marker && !pending_valid)
       pending <= word[15:0];
 
-  // Room is decided two clocks ahead of the write it allows, so it keeps
+  // The ring write and the segment push go out from registers, a clock
+  // after the parser decides them.
+  logic                 write_pending;
+  logic [31:0]          write_word;
+  logic                 push_pending;
+  segment_t             push_segment;
+
+  always_ff @(posedge clk) begin
+    if (sys_rst) begin
+      write_pending <= 1'b0;
+      push_pending  <= 1'b0;
+    end else begin
+      write_pending <= ring_write;
+      push_pending  <= segment_push;
+    end
+    write_word   <= {word[15:0], pending};
+    push_segment <= segment_in;
+  end
+
+  // Room is decided three clocks ahead of the write it allows, so it keeps
   // places to spare for the writes and pushes already on their way.
   always_ff @(posedge clk)
-    room <= ring_used < (RING_BITS + 1)'(RING_WORDS - 4) && segment_count < 5'(SEGMENT_DEPTH - 3);
+    room <= ring_used < (RING_BITS + 1)'(RING_WORDS - 5) && segment_count < 5'(SEGMENT_DEPTH - 4);
 
   // segment queue
   always_ff @(posedge clk)
-    if (segment_push)
-      segment_queue[segment_tail] <= segment_in;
+    if (push_pending)
+      segment_queue[segment_tail] <= push_segment;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       segment_head  <= '0;
       segment_tail  <= '0;
       segment_count <= '0;
     end else begin
-      if (segment_push)
+      if (push_pending)
         segment_tail <= segment_tail + 1'b1;
       if (segment_pop)
         segment_head <= segment_head + 1'b1;
-      segment_count <= segment_count + 5'(segment_push) - 5'(segment_pop);
+      segment_count <= segment_count + 5'(push_pending) - 5'(segment_pop);
     end
 
   // ring
 
   // The ring is read through both stages of the EBR read port, the array
-  // (clock enable CE) and the output register (OCE), so the head word is
-  // the output register and follows wr_accept every clock without a path
-  // from the array into the fabric.
+  // and the output register, one word a clock while the word queue has
+  // room for it. A word lands in the queue two clocks after its read.
+  // Whether written words wait to be read is a register, worked out from
+  // the addresses of the next clock.
   logic [RING_BITS-1:0] ring_read_address;
+  logic [31:0]          ring_word;
+  logic                 unread, fetch, word_room, head_valid, pop_seen;
+  logic                 stream_pop, discard_pop;
+  logic [1:0]           fetch_flight;
   logic [31:0]          head_word;
-  logic                 array_valid, head_valid;
-  logic                 ring_available, advance, fetch;
+  logic [2:0]           word_count;
 
-  assign ring_available = ring_write_address != ring_read_address;
-  assign advance        = !head_valid || ring_pop;
-  assign fetch          = ring_available && (!array_valid || advance);
+  assign fetch = unread && word_room;
 
 `ifdef SYNTHESIS
   for (genvar half = 0; half < 2; half++) begin : g_ring
     logic [15:0] write_half;
     logic [17:0] read_half;
 
-    assign write_half = half == 0 ? pending : word[15:0];
-    assign head_word[16*half +: 16] = read_half[15:0];
+    assign write_half = write_word[16*half +: 16];
+    assign ring_word[16*half +: 16] = read_half[15:0];
 
     // 1024 x 18, port A writes, port B reads through its output register
     DP16KD #(
@@ -340,7 +374,7 @@ module cam_capture
       .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
       .GSR("DISABLED")
     ) ram (
-      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(ring_write), .RSTA(1'b0),
+      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write_pending), .RSTA(1'b0),
       .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
       .ADA13(ring_write_address[9]), .ADA12(ring_write_address[8]), .ADA11(ring_write_address[7]),
       .ADA10(ring_write_address[6]), .ADA9(ring_write_address[5]), .ADA8(ring_write_address[4]),
@@ -353,7 +387,7 @@ module cam_capture
       .DIA1(write_half[1]), .DIA0(write_half[0]),
       .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
       .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
-      .CLKB(clk), .CEB(fetch), .OCEB(advance), .WEB(1'b0), .RSTB(1'b0),
+      .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
       .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
       .ADB13(ring_read_address[9]), .ADB12(ring_read_address[8]), .ADB11(ring_read_address[7]),
       .ADB10(ring_read_address[6]), .ADB9(ring_read_address[5]), .ADB8(ring_read_address[4]),
@@ -374,34 +408,54 @@ module cam_capture
   logic [31:0] array_word;
 
   always_ff @(posedge clk)
-    if (ring_write)
-      ring[ring_write_address] <= {word[15:0], pending};
+    if (write_pending)
+      ring[ring_write_address] <= write_word;
 
   always_ff @(posedge clk) begin
-    if (fetch)
-      array_word <= ring[ring_read_address];
-    if (advance)
-      head_word <= array_word;
+    array_word <= ring[ring_read_address];
+    ring_word  <= array_word;
   end
 `endif
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       ring_write_address <= '0;
       ring_read_address  <= '0;
-      array_valid        <= 1'b0;
-      head_valid         <= 1'b0;
+      unread             <= 1'b0;
+      fetch_flight       <= '0;
+      pop_seen           <= 1'b0;
       ring_used          <= '0;
     end else begin
-      if (ring_write)
+      if (write_pending)
         ring_write_address <= ring_write_address + 1'b1;
       if (fetch)
         ring_read_address <= ring_read_address + 1'b1;
-      array_valid <= fetch || (array_valid && !advance);
-      if (advance)
-        head_valid <= array_valid;
-      ring_used <= ring_used + (RING_BITS + 1)'(ring_write) - (RING_BITS + 1)'(ring_pop);
+      unread <= (write_pending ? ring_write_address + 1'b1 : ring_write_address) !=
+                (fetch ? ring_read_address + 1'b1 : ring_read_address);
+      fetch_flight <= {fetch_flight[0], fetch};
+      pop_seen     <= ring_pop;
+      ring_used    <= ring_used + (RING_BITS + 1)'(write_pending) - (RING_BITS + 1)'(pop_seen);
     end
+
+  // The words of the ring wait in a queue whose head is a register. A read
+  // lands there three clocks after its place is freed, and five places
+  // cover that, so a word waits at every wr_accept of a burst.
+  localparam int WORDS = 5;
+
+  (* keep_hierarchy *)
+  word_queue #(.WIDTH(32), .DEPTH(WORDS)) ring_words (
+    .clk        (clk),
+    .rst        (sys_rst),
+    .reserve    (fetch),
+    .push       (fetch_flight[1]),
+    .push_data  (ring_word),
+    .room       (word_room),
+    .pop        (stream_pop),
+    .drop       (discard_pop),
+    .head_valid (head_valid),
+    .head       (head_word),
+    .count      (word_count)
+  );
 
   // writer
 
@@ -415,7 +469,9 @@ module cam_capture
     CLOSE,
     OPEN,
     ANSWER,
-    SETTLE
+    SETTLE,
+    SETTLE_MORE,
+    SETTLE_LAST
   } writer_state_t;
 
   typedef enum logic [1:0] {
@@ -450,34 +506,79 @@ module cam_capture
   logic       line_fits;
   logic [3:0] line_blocks;
   logic [5:0] line_rest;
-  logic       stream_pop, discard_pop, lines_clear;
+  logic       lines_clear;
+  logic       burst_done, burst_to_line;
+  logic       done_seen [2];
 
   // Segments start on 64-word blocks of the line, so the line position is
   // kept in blocks. A line of line_words words is line_blocks whole blocks
-  // and line_rest words.
+  // and line_rest words. The block flags are registers; the block and the
+  // geometry change at least two clocks before a segment is routed. The
+  // routing of a segment is worked out as it leaves the queue.
+  segment_t   next_segment;
+  logic       route_request, route_line;
+
   assign line_blocks  = line_words[9:6];
   assign line_rest    = line_words[5:0];
-  assign block_inside = 5'(line_blocks) > block;
-  assign block_last   = 5'(line_blocks) == block && line_rest != '0;
-  assign length_good  = segment.words[6] ? 5'(line_blocks) == block + 5'd1 && line_rest == '0
-                                         : 5'(line_blocks) == block && line_rest == segment.words[5:0];
+  assign next_segment = segment_queue[segment_head];
 
-  assign stream_pop  = state == STREAM && wr_accept[channel];
+  logic this_block, next_block, rest_zero;
+
+  always_ff @(posedge clk) begin
+    block_inside <= 5'(line_blocks) > block;
+    block_last   <= 5'(line_blocks) == block && line_rest != '0;
+    this_block   <= 5'(line_blocks) == block;
+    next_block   <= 5'(line_blocks) == block + 5'd1;
+    rest_zero    <= line_rest == '0;
+    if (segment_pop) begin
+      length_good   <= next_segment.words[6] ? next_block && rest_zero
+                                             : this_block && line_rest == next_segment.words[5:0];
+      route_line    <= next_segment.words == '0;
+      route_request <= next_segment.words != '0 && line_inside && (block_inside || block_last);
+    end
+  end
+
+  // A word of a burst is taken at wr_accept from the request on, so the
+  // state can move to STREAM a clock after the handshake; the arbiter's
+  // first wr_accept comes three clocks after it at the earliest.
+  logic streaming;
+
+  assign stream_pop  = streaming && wr_accept[channel];
   assign discard_pop = state == DISCARD && head_valid;
   assign ring_pop    = stream_pop || discard_pop;
   assign segment_pop = state == NEXT && segment_count != '0;
   assign lines_clear = !waiting[0] && !waiting[1] && outstanding[0] == '0 && outstanding[1] == '0;
 
-  // Geometry is read from the context table while the frame runs, so the
-  // table entry must hold from the clock after frame_accept on.
+  // The scheduler's answer and the capture enable are taken into registers
+  // first, so the writer answers a clock later than they change.
+  logic        capture_seen, accept_seen, drop_seen;
+  context_id_t accept_context_seen;
+  buffer_id_t  accept_buffer_seen;
+
   always_ff @(posedge clk) begin
-    line_words  <= context_width[frame_context][11] ? 10'd512 : 10'(context_width[frame_context][10:2]);
-    frame_lines <= context_height[frame_context][11] ? 12'd2048 : context_height[frame_context];
-    line_inside <= mode == FRAME_WRITE && line < frame_lines;
+    capture_seen        <= capture_enable;
+    accept_seen         <= frame_accept && !sys_rst;
+    drop_seen           <= frame_drop && !sys_rst;
+    accept_context_seen <= accept_context;
+    accept_buffer_seen  <= accept_buffer;
+  end
+
+  // Geometry is read from the context table while the frame runs, so the
+  // table entry must hold from the second clock after frame_accept on. The
+  // entry is taken into registers before it is worked on, and the settle
+  // states give the registers after it time to follow.
+  logic [11:0] frame_width, frame_height;
+
+  always_ff @(posedge clk) begin
+    frame_width  <= context_width[frame_context];
+    frame_height <= context_height[frame_context];
+    line_words   <= frame_width[11] ? 10'd512 : 10'(frame_width[10:2]);
+    frame_lines  <= frame_height[11] ? 12'd2048 : frame_height;
+    line_inside  <= mode == FRAME_WRITE && line < frame_lines;
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       state           <= NEXT;
       mode            <= FRAME_NONE;
       frame_start     <= 1'b0;
@@ -502,36 +603,27 @@ module cam_capture
         ROUTE: begin
           channel      <= line[0];
           line_fits    <= length_good && !segment.half && line < frame_lines;
-          write_count  <= '0;
-          segment_left <= segment.words - 7'd1;
           write_last   <= block_last && (segment.words[6] || line_rest < segment.words[5:0]) ?
                           line_rest - 6'd1 : 6'(segment.words - 7'd1);
-          if (segment.words == '0)
+          if (route_line)
             state <= LINE;
-          else if (line_inside && (block_inside || block_last))
+          else if (route_request)
             state <= REQUEST;
           else
             state <= DISCARD;
         end
 
         REQUEST:
-          if (req_valid[channel] && req_ready[channel])
+          if (granted[0] || granted[1])
             state <= STREAM;
 
         STREAM:
-          if (stream_pop) begin
-            write_count  <= write_count + 6'd1;
-            segment_left <= segment_left - 7'd1;
-            if (write_count == write_last)
-              state <= segment_left == '0 ? LINE : DISCARD;
-          end
+          if (burst_done)
+            state <= burst_to_line ? LINE : DISCARD;
 
         DISCARD:
-          if (discard_pop) begin
-            segment_left <= segment_left - 7'd1;
-            if (segment_left == '0)
-              state <= LINE;
-          end
+          if (discard_pop && segment_left == '0)
+            state <= LINE;
 
         // line checks and the wait for its acknowledges
         LINE:
@@ -572,7 +664,7 @@ module cam_capture
         OPEN:
           if (!segment.start)
             state <= NEXT;
-          else if (capture_enable) begin
+          else if (capture_seen) begin
             frame_start  <= 1'b1;
             frame_number <= next_frame;
             next_frame   <= next_frame + 16'd1;
@@ -584,17 +676,23 @@ module cam_capture
 
         // geometry and line_inside settle before the first segment
         ANSWER:
-          if (frame_accept) begin
+          if (accept_seen) begin
             mode          <= FRAME_WRITE;
-            frame_context <= accept_context;
-            frame_buffer  <= accept_buffer;
+            frame_context <= accept_context_seen;
+            frame_buffer  <= accept_buffer_seen;
             state         <= SETTLE;
-          end else if (frame_drop) begin
+          end else if (drop_seen) begin
             mode  <= FRAME_SKIP;
             state <= NEXT;
           end
 
         SETTLE:
+          state <= SETTLE_MORE;
+
+        SETTLE_MORE:
+          state <= SETTLE_LAST;
+
+        SETTLE_LAST:
           state <= NEXT;
 
         default:
@@ -615,7 +713,6 @@ module cam_capture
   // requests
   always_comb
     for (int port = 0; port < 2; port++) begin
-      req_valid[port]  = state == REQUEST && channel == 1'(port) && head_valid && !rst;
       req_write[port]  = 1'b1;
       req_buffer[port] = frame_buffer;
       req_line[port]   = line[10:0];
@@ -623,15 +720,86 @@ module cam_capture
       req_last[port]   = write_last;
       wr_data[port]    = head_word;
       wr_enable[port]  = 4'hF;
-      granted[port]    = req_valid[port] && req_ready[port];
-      outstanding_next[port] = outstanding[port] + 3'(granted[port]) - 3'(wr_done[port]);
+      outstanding_next[port] = outstanding[port] + 3'(granted[port]) - 3'(done_seen[port]);
     end
+
+  // A request goes out once the word queue is full or holds the whole
+  // burst, so a word waits at every wr_accept. Its valid falls at the
+  // handshake, and the handshake and acknowledges are counted a clock late.
+  logic data_ready, request_raise;
+
+  // The words are judged a clock late, and only from the second clock in
+  // REQUEST, when write_last is the burst's; no word leaves the queue then.
+  always_ff @(posedge clk)
+    data_ready <= state == REQUEST && (word_count == 3'(WORDS) || 6'(word_count) > write_last);
+
+  assign request_raise = state == REQUEST && !req_valid[0] && !req_valid[1] && !granted[0] && !granted[1] &&
+                         data_ready;
+
+  always_ff @(posedge clk)
+    for (int port = 0; port < 2; port++)
+      if (sys_rst) begin
+        req_valid[port] <= 1'b0;
+        granted[port]   <= 1'b0;
+        done_seen[port] <= 1'b0;
+      end else begin
+        req_valid[port] <= req_valid[port] ? !req_ready[port] : request_raise && channel == 1'(port);
+        granted[port]   <= req_valid[port] && req_ready[port];
+        done_seen[port] <= wr_done[port];
+      end
+
+  // The burst counters move with wr_accept, prepared both ways and chosen
+  // through late_select, so wr_accept meets two LUTs.
+  typedef struct packed {
+    logic [5:0] count;
+    logic [6:0] left;
+    logic       done;
+    logic       to_line;
+    logic       streaming;
+  } burst_next_t;
+
+  burst_next_t accepted, unaccepted, burst_next;
+
+  always_comb begin
+    unaccepted.count     = state == ROUTE ? '0 : write_count;
+    unaccepted.left      = state == ROUTE ? segment.words - 7'd1 :
+                           discard_pop ? segment_left - 7'd1 : segment_left;
+    unaccepted.done      = 1'b0;
+    unaccepted.to_line   = burst_to_line;
+    unaccepted.streaming = state == ROUTE ? route_request : streaming;
+    accepted.count       = write_count + 6'd1;
+    accepted.left        = segment_left - 7'd1;
+    accepted.done        = write_count == write_last;
+    accepted.to_line     = segment_left == '0;
+    accepted.streaming   = write_count != write_last;
+  end
+
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(burst_next_t))) accept_select (
+    .select    (stream_pop),
+    .chosen    (accepted),
+    .otherwise (unaccepted),
+    .result    (burst_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sys_rst) begin
+      streaming  <= 1'b0;
+      burst_done <= 1'b0;
+    end else begin
+      streaming  <= burst_next.streaming;
+      burst_done <= burst_next.done;
+    end
+    write_count   <= burst_next.count;
+    segment_left  <= burst_next.left;
+    burst_to_line <= burst_next.to_line;
+  end
 
   // A line counts once every burst granted up to its end is acknowledged.
   // Lines are reported in order, so the scheduler's count never covers a
   // line of one channel that is still waiting behind the other channel.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (sys_rst) begin
       outstanding    <= '{default: '0};
       remaining      <= '{default: '0};
       waiting        <= '{default: 1'b0};
@@ -641,7 +809,7 @@ module cam_capture
       line_done <= 1'b0;
       for (int port = 0; port < 2; port++) begin
         outstanding[port] <= outstanding_next[port];
-        if (wr_done[port] && remaining[port] != '0)
+        if (done_seen[port] && remaining[port] != '0)
           remaining[port] <= remaining[port] - 3'd1;
       end
 
@@ -656,7 +824,7 @@ module cam_capture
         line_done               <= 1'b1;
       end
 
-      if (state == ANSWER && frame_accept)
+      if (state == ANSWER && accept_seen)
         report_channel <= 1'b0;
     end
 

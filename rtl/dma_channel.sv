@@ -880,6 +880,7 @@ module dma_channel
     flight_lanes[1] <= flight_lanes[0];
   end
 
+  (* keep_hierarchy *)
   word_queue #(.WIDTH(36), .DEPTH(WORDS)) write_words (
     .clk        (clk),
     .rst        (clear_seen),
@@ -889,6 +890,7 @@ module dma_channel
                   store_read_data[16:9], store_read_data[7:0]}),
     .room       (word_room),
     .pop        (wr_accept),
+    .drop       (1'b0),
     .head_valid (write_head_valid),
     .head       (write_head),
     .count      (word_count)

@@ -488,6 +488,7 @@ module marker_writer
   // cover that, so a word waits at every wr_accept of a burst.
   localparam int WORDS = 5;
 
+  (* keep_hierarchy *)
   word_queue #(.WIDTH(32), .DEPTH(WORDS)) write_words (
     .clk        (clk),
     .rst        (rst),
@@ -496,6 +497,7 @@ module marker_writer
     .push_data  ({queue_read_data[34:27], queue_read_data[25:18], queue_read_data[16:9], queue_read_data[7:0]}),
     .room       (word_room),
     .pop        (word_taken),
+    .drop       (1'b0),
     .head_valid (head_valid),
     .head       (head_word),
     .count      (word_count)

@@ -19,6 +19,8 @@ module word_queue #(
   output logic             room,
 
   input  logic             pop,
+  // a pop decided from registers, never in the clock of a pop
+  input  logic             drop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
 
@@ -58,7 +60,7 @@ module word_queue #(
     logic                  room;
   } next_t;
 
-  next_t popped, kept, next;
+  next_t popped, kept, waited, next;
 
   // A pop takes the head and refills it from the store, or straight from
   // the word arriving; without one an empty head is refilled the same way.
@@ -78,6 +80,11 @@ module word_queue #(
     kept.claimed      = claimed + COUNT_BITS'(reserve);
     popped.room       = claimed + COUNT_BITS'(reserve) <= COUNT_BITS'(DEPTH);
     kept.room         = claimed + COUNT_BITS'(reserve) < COUNT_BITS'(DEPTH);
+
+    // Without a pop, a drop acts as one. The head's choice is written so
+    // that the arriving word meets one LUT either way.
+    waited      = drop ? popped : kept;
+    waited.head = (drop ? from_store : head_valid) ? (drop ? store[store_head] : head) : push_data;
   end
 
   // keep_hierarchy stops synthesis from folding the choice into the logic
@@ -86,7 +93,7 @@ module word_queue #(
   late_select #(.WIDTH($bits(next_t))) pop_select (
     .select    (pop),
     .chosen    (popped),
-    .otherwise (kept),
+    .otherwise (waited),
     .result    (next)
   );
 
@@ -115,8 +122,10 @@ module word_queue #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
-      assert (!pop || head_valid)
+      assert (!(pop || drop) || head_valid)
         else $error("word_queue: pop of an empty head");
+      assert (!(pop && drop))
+        else $error("word_queue: pop and drop together");
       assert (!reserve || room)
         else $error("word_queue: reserve without room");
     end
