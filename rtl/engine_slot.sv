@@ -55,7 +55,9 @@ module engine_slot
   completion_t engine_done;
   logic        engine_done_valid, engine_done_ready;
 
-  // clk_sys to clk_eng
+  // clk_sys to clk_eng. Each FIFO keeps its own hierarchy, so synthesis
+  // maps its clk_sys end apart from the engine's deeper logic.
+  (* keep_hierarchy *)
   async_fifo #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH), .REGISTERED_WRITE(1'b1)) job_fifo (
     .wr_clk   (clk_sys),
     .wr_rst   (slot_rst_sys),
@@ -69,6 +71,7 @@ module engine_slot
     .rd_data  (engine_job)
   );
 
+  (* keep_hierarchy *)
   async_fifo #(.WIDTH(36), .DEPTH(LOAD_DEPTH), .REGISTERED_WRITE(1'b1)) load_fifo (
     .wr_clk   (clk_sys),
     .wr_rst   (slot_rst_sys),
@@ -101,6 +104,7 @@ module engine_slot
   );
 
   // clk_eng to clk_sys
+  (* keep_hierarchy *)
   async_fifo #(.WIDTH(32), .DEPTH(STORE_DEPTH), .REGISTERED_READ(1'b1)) store_fifo (
     .wr_clk   (clk_eng),
     .wr_rst   (slot_rst_eng),
@@ -114,6 +118,7 @@ module engine_slot
     .rd_data  (store_data)
   );
 
+  (* keep_hierarchy *)
   async_fifo #(.WIDTH($bits(completion_t)), .DEPTH(DONE_DEPTH), .REGISTERED_READ(1'b1)) done_fifo (
     .wr_clk   (clk_eng),
     .wr_rst   (slot_rst_eng),

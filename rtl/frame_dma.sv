@@ -206,8 +206,11 @@ module frame_dma
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      store_active[engine] <= !(rst || clear) && job_count[engine] != '0 && load_index[engine] != '0 &&
-                              !retire[engine];
+      if (rst)
+        store_active[engine] <= 1'b0;
+      else
+        store_active[engine] <= !clear && job_count[engine] != '0 && load_index[engine] != '0 &&
+                                !retire[engine];
 
   // A job is taken into a holding register and enters its engine's table
   // from the second clock on, when there is room; a job for an engine number
@@ -413,7 +416,18 @@ module frame_dma
       load_start[engine]  <= 1'b0;
       store_start[engine] <= 1'b0;
 
-      if (rst || clear) begin
+      // the reset alone goes to the reset pins, the flush clear into the logic
+      if (rst) begin
+        head[engine]             <= 1'b0;
+        job_count[engine]        <= '0;
+        load_index[engine]       <= '0;
+        load_running[engine]     <= 1'b0;
+        job_pending[engine]      <= 1'b0;
+        lines_acked[engine]      <= '0;
+        lines_done[engine]       <= 1'b0;
+        entry_valid[engine][0]   <= 1'b0;
+        entry_valid[engine][1]   <= 1'b0;
+      end else if (clear) begin
         head[engine]             <= 1'b0;
         job_count[engine]        <= '0;
         load_index[engine]       <= '0;

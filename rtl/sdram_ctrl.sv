@@ -520,21 +520,43 @@ module sdram_ctrl
   // request_ready is a register holding what the queue's next state allows
   // (a free entry 1), so it leaves a flop and the arbiter sees it early. It
   // falls in the clock after rst rises, as the rest of the controller does.
-  logic [1:0] entry_valid_next;
+  // The queue's next state is prepared with a request pushed and without,
+  // and request_valid chooses through late_select, so it meets one LUT.
+  typedef struct packed {
+    logic [1:0] valid;
+    logic       ready;
+  } queue_next_t;
+
+  queue_next_t pushed, unpushed, queue_next;
+  logic [1:0]  entry_valid_next;
 
   always_comb begin
-    if (pop)
-      entry_valid_next = {entry_valid[1] && push, entry_valid[1] || push};
-    else
-      entry_valid_next = {entry_valid[1] || (entry_valid[0] && push), entry_valid[0] || push};
+    if (pop) begin
+      pushed.valid   = {entry_valid[1] && request_ready, entry_valid[1] || request_ready};
+      unpushed.valid = {1'b0, entry_valid[1]};
+    end else begin
+      pushed.valid   = {entry_valid[1] || (entry_valid[0] && request_ready), entry_valid[0] || request_ready};
+      unpushed.valid = entry_valid;
+    end
+    pushed.ready   = (initialized || issue_mode) && (pop || (request_ready ? !entry_valid[0] : !entry_valid[1]));
+    unpushed.ready = (initialized || issue_mode) && (pop || (request_ready || !entry_valid[1]));
   end
+
+  (* keep_hierarchy *)
+  late_select #(.WIDTH($bits(queue_next_t))) push_select (
+    .select    (request_valid),
+    .chosen    (pushed),
+    .otherwise (unpushed),
+    .result    (queue_next)
+  );
+
+  assign entry_valid_next = queue_next.valid;
 
   always_ff @(posedge clk)
     if (rst)
       request_ready <= 1'b0;
     else
-      request_ready <= (initialized || issue_mode) &&
-                       (pop || (request_ready ? !(entry_valid[0] && request_valid) : !entry_valid[1]));
+      request_ready <= queue_next.ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
