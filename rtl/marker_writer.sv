@@ -116,11 +116,18 @@ module marker_writer
 
   input_next_t offered_last, offered_more, offered, quiet, input_next;
 
+  // the verdict step follows the check step, so it is known a clock ahead
+  logic in_verdict;
+
+  always_ff @(posedge clk)
+    in_verdict <= !rst && packet_state == PACKET_CHECK;
+
   function automatic input_next_t input_step(input logic push, input logic last);
     input_next_t next;
     next.count     = input_count + 2'(push) - 2'(beat);
-    next.accepting = packet_state == PACKET_VERDICT ? 1'b1 : accepting && !(push && last);
-    next.ready     = next.accepting && next.count != 2'd2;
+    next.accepting = in_verdict ? 1'b1 : accepting && !(push && last);
+    next.ready     = next.accepting &&
+                     !((input_count == 2'd2 && !beat) || (input_count == 2'd1 && push && !beat));
     return next;
   endfunction
 
@@ -360,6 +367,7 @@ module marker_writer
   // per-context state
   logic [CONTEXTS-1:0] packet_end, packet_bad;
   logic                ack_valid [2];
+  logic                ack_hit   [2][CONTEXTS];
   logic                ack_line_end [2];
   context_id_t         ack_context [2];
 
@@ -655,6 +663,9 @@ module marker_writer
       ack_valid[channel]    <= done_seen[channel] && !rst;
       ack_line_end[channel] <= ack_line_queue[channel][ack_head[channel]];
       ack_context[channel]  <= ack_context_queue[channel][ack_head[channel]];
+      for (int index = 0; index < CONTEXTS; index++)
+        ack_hit[channel][index] <= done_seen[channel] && !rst &&
+                                   ack_context_queue[channel][ack_head[channel]] == 2'(index);
     end
 
   // a granted request is entered a clock later, long before its acknowledge
@@ -705,13 +716,21 @@ module marker_writer
         default:       packet_next[index] = packet_match && packet_context == 2'(index);
       endcase
 
+  // The burst pushed and the acknowledges are decoded per context into
+  // registers of their own, a clock ahead, so the counts start from flops.
+  logic push_hit [CONTEXTS];
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < CONTEXTS; index++)
+      push_hit[index] <= burst_close && !rst && packet_context == 2'(index);
+
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++) begin
       logic       push, first_ack, second_ack;
       logic [5:0] next;
-      push       = burst_push && closed.context_id == 2'(index);
-      first_ack  = ack_valid[0] && ack_context[0] == 2'(index);
-      second_ack = ack_valid[1] && ack_context[1] == 2'(index);
+      push       = push_hit[index];
+      first_ack  = ack_hit[0][index];
+      second_ack = ack_hit[1][index];
       next       = outstanding[index] + 6'(push) - 6'(first_ack) - 6'(second_ack);
       if (rst) begin
         outstanding[index] <= '0;
