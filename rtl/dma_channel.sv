@@ -811,16 +811,28 @@ module dma_channel
   logic [35:0] write_head;
   logic [2:0]  word_count;
 
-  // The burst queue shifts towards entry 0, so the front is a register.
+  // The burst queue shifts towards entry 0, so the front is a register. The
+  // burst count is kept one-hot beside it, so the place of a new burst is
+  // one LUT from the push and the pop.
+  logic [BURST_DEPTH:0] count_at;
+
   assign burst_front  = burst_queue[0];
 
   always_ff @(posedge clk)
     for (int entry = 0; entry < BURST_DEPTH; entry++) begin
-      if (burst_push && 3'(entry) == burst_count - 3'(burst_pop))
+      if (burst_push && (burst_pop ? count_at[entry + 1] : count_at[entry]))
         burst_queue[entry] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
       else if (burst_pop && entry < BURST_DEPTH - 1)
         burst_queue[entry] <= burst_queue[entry + 1];
     end
+
+  always_ff @(posedge clk)
+    if (clear_seen)
+      count_at <= (BURST_DEPTH + 1)'(1);
+    else if (burst_push && !burst_pop)
+      count_at <= count_at << 1;
+    else if (burst_pop && !burst_push)
+      count_at <= count_at >> 1;
 
   // whether the next read is the last word of the front burst, in a register
   logic       read_at_last;

@@ -247,13 +247,18 @@ module frame_dma
   logic [ENGINES-1:0] count_empty, count_single;
   logic               hold_stays;
 
+  // A retirement never meets an empty count, so the next count is empty
+  // only without an acceptance, from a count of 0, or of 1 with a
+  // retirement.
   always_comb begin
     // no flush in the next clock, engine_reset aside
     open_next  = !flushing || flushed;
     hold_stays = !clear && hold_valid && !hold_move;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      count_empty[engine]  = 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) == 2'd0;
-      count_single[engine] = 2'(job_count[engine]) + 2'(accepted[engine]) - 2'(retire[engine]) == 2'd1;
+      count_empty[engine]  = !accepted[engine] && (job_count[engine] == 2'd0 ||
+                                                   (job_count[engine] == 2'd1 && retire[engine]));
+      count_single[engine] = accepted[engine] ? job_count[engine] == 2'(retire[engine])
+                                              : job_count[engine] == 2'd1 + 2'(retire[engine]);
     end
   end
 
@@ -411,23 +416,20 @@ module frame_dma
       job_start[engine] = !load_running[engine] && !flushing && !job_pending[engine] && !load_start[engine] &&
                           load_index[engine] != job_count[engine];
 
+  // The job table takes the reset through a register of its own, so the
+  // reset net meets no logic on its way in; the table leaves reset a clock
+  // after the ports, before any job can reach it.
+  logic table_rst;
+
+  always_ff @(posedge clk)
+    table_rst <= rst;
+
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       load_start[engine]  <= 1'b0;
       store_start[engine] <= 1'b0;
 
-      // the reset alone goes to the reset pins, the flush clear into the logic
-      if (rst) begin
-        head[engine]             <= 1'b0;
-        job_count[engine]        <= '0;
-        load_index[engine]       <= '0;
-        load_running[engine]     <= 1'b0;
-        job_pending[engine]      <= 1'b0;
-        lines_acked[engine]      <= '0;
-        lines_done[engine]       <= 1'b0;
-        entry_valid[engine][0]   <= 1'b0;
-        entry_valid[engine][1]   <= 1'b0;
-      end else if (clear) begin
+      if (table_rst || clear) begin
         head[engine]             <= 1'b0;
         job_count[engine]        <= '0;
         load_index[engine]       <= '0;

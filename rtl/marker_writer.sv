@@ -524,12 +524,14 @@ module marker_writer
   burst_t     burst_front;
   burst_t     request;
   logic       request_start;
-  logic [9:0] pending_words;
+  logic [9:0] requested_words, taken_words;
   logic [9:0] request_words;
   logic       taken_seen;
 
-  // The words still to be taken are counted from registered copies: the
-  // count is never low, and at worst a clock late to reach zero.
+  // The words still to be taken are the words requested less the words
+  // taken, both counted from registers: the difference is never low, and
+  // at worst a clock late to reach zero. No word is pending from a
+  // handshake on, so the zero flag needs only the handshake of its clock.
   always_ff @(posedge clk)
     taken_seen <= word_taken && !rst;
   logic       pending_channel;
@@ -570,21 +572,22 @@ module marker_writer
 
   typedef struct packed {
     logic [1:0] valid;
-    logic [9:0] pending;
+    logic [9:0] requested;
     logic       pending_zero;
   } request_next_t;
 
   request_next_t sent, unsent, request_next;
-  logic          pending_zero;
+  logic          pending_zero, taken_up;
 
   always_comb begin
-    sent.valid          = '0;
-    sent.pending        = pending_words + request_words - 10'(taken_seen);
-    sent.pending_zero   = sent.pending == '0;
-    unsent.valid        = {req_valid[1] || (request_start && burst_front.channel),
-                           req_valid[0] || (request_start && !burst_front.channel)};
-    unsent.pending      = pending_words - 10'(taken_seen);
-    unsent.pending_zero = unsent.pending == '0;
+    sent.valid       = '0;
+    sent.requested   = requested_words + request_words;
+    unsent.valid     = {req_valid[1] || (request_start && burst_front.channel),
+                        req_valid[0] || (request_start && !burst_front.channel)};
+    unsent.requested = requested_words;
+    taken_up         = requested_words == taken_words + 10'(taken_seen);
+    sent.pending_zero   = 1'b0;
+    unsent.pending_zero = taken_up;
   end
 
   (* keep_hierarchy *)
@@ -630,8 +633,9 @@ module marker_writer
       burst_tail    <= '0;
       burst_count   <= '0;
       stored_count  <= '0;
-      pending_words <= '0;
-      pending_zero  <= 1'b1;
+      requested_words <= '0;
+      taken_words     <= '0;
+      pending_zero    <= 1'b1;
     end else begin
       if (burst_push)
         burst_tail <= burst_tail + 1'b1;
@@ -639,8 +643,9 @@ module marker_writer
         burst_head <= burst_head + 1'b1;
       burst_count   <= burst_count + 4'(burst_push) - 4'(request_start);
       stored_count  <= stored_count + 4'(burst_push) - 4'(front_load);
-      pending_words <= request_next.pending;
-      pending_zero  <= request_next.pending_zero;
+      requested_words <= request_next.requested;
+      taken_words     <= taken_words + 10'(taken_seen);
+      pending_zero    <= request_next.pending_zero;
     end
     if (handshake)
       pending_channel <= request.channel;
