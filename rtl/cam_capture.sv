@@ -345,11 +345,12 @@ module cam_capture
   // The ring is read through both stages of the EBR read port, the array
   // and the output register, one word a clock while the word queue has
   // room for it. A word lands in the queue two clocks after its read.
-  // Whether written words wait to be read is a register, worked out from
-  // the addresses of the next clock.
+  // The words written and not yet read are counted, with flags for none
+  // and one beside the count, so whether words wait is a register.
   logic [RING_BITS-1:0] ring_read_address;
   logic [31:0]          ring_word;
-  logic                 unread, fetch, word_room, head_valid, pop_seen;
+  logic                 unread, unread_one, fetch, word_room, head_valid, pop_seen;
+  logic [RING_BITS:0]   unread_count;
   logic                 stream_pop, discard_pop;
   logic [1:0]           fetch_flight;
   logic [31:0]          head_word;
@@ -422,6 +423,8 @@ module cam_capture
       ring_write_address <= '0;
       ring_read_address  <= '0;
       unread             <= 1'b0;
+      unread_one         <= 1'b0;
+      unread_count       <= '0;
       fetch_flight       <= '0;
       pop_seen           <= 1'b0;
       ring_used          <= '0;
@@ -430,8 +433,10 @@ module cam_capture
         ring_write_address <= ring_write_address + 1'b1;
       if (fetch)
         ring_read_address <= ring_read_address + 1'b1;
-      unread <= (write_pending ? ring_write_address + 1'b1 : ring_write_address) !=
-                (fetch ? ring_read_address + 1'b1 : ring_read_address);
+      unread_count <= unread_count + (RING_BITS + 1)'(write_pending) - (RING_BITS + 1)'(fetch);
+      unread_one   <= write_pending == fetch ? unread_count == (RING_BITS + 1)'(1) :
+                      write_pending ? !unread : unread_count == (RING_BITS + 1)'(2);
+      unread       <= write_pending || (unread && !(fetch && unread_one));
       fetch_flight <= {fetch_flight[0], fetch};
       pop_seen     <= ring_pop;
       ring_used    <= ring_used + (RING_BITS + 1)'(write_pending) - (RING_BITS + 1)'(pop_seen);
@@ -507,7 +512,7 @@ module cam_capture
   logic [3:0] line_blocks;
   logic [5:0] line_rest;
   logic       lines_clear;
-  logic       burst_done, burst_to_line;
+  logic       burst_done, burst_to_line, at_last;
   logic       done_seen [2];
 
   // Segments start on 64-word blocks of the line, so the line position is
@@ -749,13 +754,16 @@ module cam_capture
       end
 
   // The burst counters move with wr_accept, prepared both ways and chosen
-  // through late_select, so wr_accept meets two LUTs.
+  // through late_select, so wr_accept meets two LUTs. Whether the next word
+  // is the burst's last is a register, set in REQUEST and moved with each
+  // word; no word is taken before the clock after REQUEST.
   typedef struct packed {
     logic [5:0] count;
     logic [6:0] left;
     logic       done;
     logic       to_line;
     logic       streaming;
+    logic       at_last;
   } burst_next_t;
 
   burst_next_t accepted, unaccepted, burst_next;
@@ -766,12 +774,14 @@ module cam_capture
                            discard_pop ? segment_left - 7'd1 : segment_left;
     unaccepted.done      = 1'b0;
     unaccepted.to_line   = burst_to_line;
+    unaccepted.at_last   = state == REQUEST ? write_last == '0 : at_last;
     unaccepted.streaming = state == ROUTE ? route_request : streaming;
     accepted.count       = write_count + 6'd1;
     accepted.left        = segment_left - 7'd1;
-    accepted.done        = write_count == write_last;
+    accepted.done        = at_last;
     accepted.to_line     = segment_left == '0;
-    accepted.streaming   = write_count != write_last;
+    accepted.streaming   = !at_last;
+    accepted.at_last     = write_count + 6'd1 == write_last;
   end
 
   (* keep_hierarchy *)
@@ -793,6 +803,7 @@ module cam_capture
     write_count   <= burst_next.count;
     segment_left  <= burst_next.left;
     burst_to_line <= burst_next.to_line;
+    at_last       <= burst_next.at_last;
   end
 
   // A line counts once every burst granted up to its end is acknowledged.

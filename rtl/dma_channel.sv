@@ -265,18 +265,46 @@ module dma_channel
 
   // A fetch covers region row 2n + 1 in channel 0 and 2n in channel 1, that
   // is frame line 64r + 2n - CHANNEL, and a write tile line 2n + CHANNEL.
+  // The engine's fields are picked by a one-hot copy of the choice, an OR
+  // of the chosen engine's fields.
+  logic [ENGINES-1:0] unit_selected;
+  context_id_t        selected_context;
+  logic               selected_slot, selected_fetch_slot;
+  logic [5:0]         selected_line;
+  tile_id_t           selected_tile;
+  logic [8:0]         selected_from_result;
+
+  always_comb begin
+    selected_context     = '0;
+    selected_slot        = 1'b0;
+    selected_fetch_slot  = 1'b0;
+    selected_line        = '0;
+    selected_tile        = '0;
+    selected_from_result = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (unit_selected[engine]) begin
+        selected_context     = selected_context | (unit_write ? store_context[engine] : load_context[engine]);
+        selected_slot        = selected_slot | (unit_write ? write_slot[engine] : fetch_slot[engine]);
+        selected_fetch_slot  = selected_fetch_slot | fetch_slot[engine];
+        selected_line        = selected_line | (unit_write ? 6'(write_line[engine]) : fetch_line[engine]);
+        selected_tile        = selected_tile | (unit_write ? store_tile[engine] : load_tile[engine]);
+        selected_from_result = selected_from_result | load_from_result[engine];
+      end
+  end
+
   always_ff @(posedge clk) begin
     if (chosen) begin
-      unit_write  <= choose_write;
-      unit_engine <= chosen_engine;
+      unit_write    <= choose_write;
+      unit_engine   <= chosen_engine;
+      unit_selected <= choose_write ? write_grant_q : fetch_grant_q;
     end
     if (state == UNIT_SETUP) begin
-      unit_context     <= unit_write ? store_context[unit_engine] : load_context[unit_engine];
-      unit_slot        <= {unit_engine, unit_write ? write_slot[unit_engine] : fetch_slot[unit_engine]};
-      unit_slot_base   <= load_slot_base({unit_engine, fetch_slot[unit_engine]});
-      unit_line        <= unit_write ? 6'(write_line[unit_engine]) : fetch_line[unit_engine];
-      unit_tile        <= unit_write ? store_tile[unit_engine] : load_tile[unit_engine];
-      unit_from_result <= load_from_result[unit_engine];
+      unit_context     <= selected_context;
+      unit_slot        <= {unit_engine, selected_slot};
+      unit_slot_base   <= load_slot_base({unit_engine, selected_fetch_slot});
+      unit_line        <= selected_line;
+      unit_tile        <= selected_tile;
+      unit_from_result <= selected_from_result;
     end
     if (state == UNIT_CONTEXT) begin
       unit_words         <= context_words[unit_context];

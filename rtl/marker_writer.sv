@@ -51,6 +51,14 @@ module marker_writer
   localparam int BURST_DEPTH = 8;
   localparam int ACK_DEPTH   = 8;
 
+  // The writer takes its reset through a register of its own, so the reset
+  // net meets no logic on its way in; the writer enters and leaves reset a
+  // clock after rst, its ports included.
+  logic writer_rst;
+
+  always_ff @(posedge clk)
+    writer_rst <= rst;
+
   typedef enum logic [3:0] {
     PACKET_IDLE,
     PACKET_LOOKUP,
@@ -120,7 +128,7 @@ module marker_writer
   logic in_verdict;
 
   always_ff @(posedge clk)
-    in_verdict <= !rst && packet_state == PACKET_CHECK;
+    in_verdict <= !writer_rst && packet_state == PACKET_CHECK;
 
   function automatic input_next_t input_step(input logic push, input logic last);
     input_next_t next;
@@ -155,7 +163,7 @@ module marker_writer
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (writer_rst) begin
       input_head   <= 1'b0;
       input_tail   <= 1'b0;
       input_count  <= '0;
@@ -248,10 +256,10 @@ module marker_writer
   // The room flag is a clock late and a burst goes in a clock after it
   // closes, so the flag keeps half of the queue free.
   always_ff @(posedge clk)
-    burst_room <= !rst && burst_count < 4'(BURST_DEPTH / 2);
+    burst_room <= !writer_rst && burst_count < 4'(BURST_DEPTH / 2);
 
   always_ff @(posedge clk) begin
-    burst_push <= burst_close && !rst;
+    burst_push <= burst_close && !writer_rst;
     if (burst_close) begin
       closed     <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line, word: burst_first,
                       last: word_write ? burst_words[5:0] : burst_words[5:0] - 6'd1,
@@ -266,12 +274,12 @@ module marker_writer
   // have room; the flag is registered from the room flags, which keep a
   // margin for it.
   always_ff @(posedge clk)
-    processing <= !rst && queue_room && burst_room &&
+    processing <= !writer_rst && queue_room && burst_room &&
                   (packet_state == PACKET_VERDICT || (packet_state == PACKET_DATA && !(beat && input_last)));
 
   // packet sequencer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (writer_rst) begin
       packet_state <= PACKET_IDLE;
     end else begin
       case (packet_state)
@@ -359,7 +367,7 @@ module marker_writer
   end
 
   always_ff @(posedge clk) begin
-    word_beat <= beat && !rst;
+    word_beat <= beat && !writer_rst;
     word_last <= input_last;
     word_data <= input_data;
   end
@@ -384,13 +392,13 @@ module marker_writer
 
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++) begin
-      open_copy[index] <= !rst && context_marker_open[index];
-      opened[index]    <= !rst && context_marker_open[index] && !open_copy[index];
+      open_copy[index] <= !writer_rst && context_marker_open[index];
+      opened[index]    <= !writer_rst && context_marker_open[index] && !open_copy[index];
     end
 
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++) begin
-      if (rst || opened[index]) begin
+      if (writer_rst || opened[index]) begin
         expected_sequence[index] <= '0;
         expected_line[index]     <= '0;
         expected_word[index]     <= '0;
@@ -426,7 +434,7 @@ module marker_writer
   logic report_valid;
 
   always_ff @(posedge clk) begin
-    report_index  <= rst ? '0 : report_index + 1'b1;
+    report_index  <= writer_rst ? '0 : report_index + 1'b1;
     report_target <= report_index;
     report_valid  <= !opened[report_index];
     even_cover    <= {acked_lines[0][report_index], 1'b0};
@@ -434,7 +442,7 @@ module marker_writer
     if (report_valid)
       marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
     for (int index = 0; index < CONTEXTS; index++)
-      if (rst || opened[index])
+      if (writer_rst || opened[index])
         marker_lines[index] <= '0;
   end
 
@@ -459,10 +467,10 @@ module marker_writer
   assign read_next   = read_pointer + 1'b1;
 
   always_ff @(posedge clk)
-    unread <= !rst && (read_issue ? read_next != closed_next : read_pointer != closed_next);
+    unread <= !writer_rst && (read_issue ? read_next != closed_next : read_pointer != closed_next);
 
   always_ff @(posedge clk)
-    queue_room <= !rst && 10'(write_pointer - read_pointer) < 10'(QUEUE_LIMIT);
+    queue_room <= !writer_rst && 10'(write_pointer - read_pointer) < 10'(QUEUE_LIMIT);
 
   dma_ram queue (
     .clk           (clk),
@@ -475,7 +483,7 @@ module marker_writer
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (writer_rst) begin
       write_pointer  <= '0;
       read_pointer   <= '0;
       closed_pointer <= '0;
@@ -499,7 +507,7 @@ module marker_writer
   (* keep_hierarchy *)
   word_queue #(.WIDTH(32), .DEPTH(WORDS)) write_words (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (writer_rst),
     .reserve    (read_issue),
     .push       (read_flight[1]),
     .push_data  ({queue_read_data[34:27], queue_read_data[25:18], queue_read_data[16:9], queue_read_data[7:0]}),
@@ -533,7 +541,7 @@ module marker_writer
   // at worst a clock late to reach zero. No word is pending from a
   // handshake on, so the zero flag needs only the handshake of its clock.
   always_ff @(posedge clk)
-    taken_seen <= word_taken && !rst;
+    taken_seen <= word_taken && !writer_rst;
   logic       pending_channel;
   logic       request_open;
   logic       data_ready;
@@ -549,7 +557,7 @@ module marker_writer
   assign front_load = stored_count != '0 && (!front_valid || request_start);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (writer_rst)
       front_valid <= 1'b0;
     else if (front_load)
       front_valid <= 1'b1;
@@ -561,7 +569,7 @@ module marker_writer
   // Registered: a burst's words stay ready once they are, because the
   // queue keeps reading while earlier bursts are taken.
   always_ff @(posedge clk)
-    data_ready <= !rst && (word_count == 3'(WORDS) ||
+    data_ready <= !writer_rst && (word_count == 3'(WORDS) ||
                            (!unread && read_flight == '0 && word_count != '0));
 
   // The request port leaves registers, one valid a channel. What the
@@ -605,7 +613,7 @@ module marker_writer
   assign burst_pop = front_load;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (writer_rst) begin
       req_valid[0] <= 1'b0;
       req_valid[1] <= 1'b0;
     end else begin
@@ -628,7 +636,7 @@ module marker_writer
     end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (writer_rst) begin
       burst_head    <= '0;
       burst_tail    <= '0;
       burst_count   <= '0;
@@ -656,7 +664,7 @@ module marker_writer
 
   always_ff @(posedge clk)
     for (int channel = 0; channel < 2; channel++)
-      done_seen[channel] <= wr_done[channel] && !rst;
+      done_seen[channel] <= wr_done[channel] && !writer_rst;
 
   logic        ack_line_queue    [2][ACK_DEPTH];
   context_id_t ack_context_queue [2][ACK_DEPTH];
@@ -665,11 +673,11 @@ module marker_writer
   // an acknowledge is counted a clock after it pops its entry
   always_ff @(posedge clk)
     for (int channel = 0; channel < 2; channel++) begin
-      ack_valid[channel]    <= done_seen[channel] && !rst;
+      ack_valid[channel]    <= done_seen[channel] && !writer_rst;
       ack_line_end[channel] <= ack_line_queue[channel][ack_head[channel]];
       ack_context[channel]  <= ack_context_queue[channel][ack_head[channel]];
       for (int index = 0; index < CONTEXTS; index++)
-        ack_hit[channel][index] <= done_seen[channel] && !rst &&
+        ack_hit[channel][index] <= done_seen[channel] && !writer_rst &&
                                    ack_context_queue[channel][ack_head[channel]] == 2'(index);
     end
 
@@ -677,7 +685,7 @@ module marker_writer
   logic granted;
 
   always_ff @(posedge clk)
-    granted <= handshake && !rst;
+    granted <= handshake && !writer_rst;
 
   always_ff @(posedge clk)
     for (int channel = 0; channel < 2; channel++) begin
@@ -685,7 +693,7 @@ module marker_writer
         ack_line_queue[channel][ack_tail[channel]]    <= request.line_end;
         ack_context_queue[channel][ack_tail[channel]] <= request.context_id;
       end
-      if (rst) begin
+      if (writer_rst) begin
         ack_head[channel]  <= '0;
         ack_tail[channel]  <= '0;
         ack_count[channel] <= '0;
@@ -727,7 +735,7 @@ module marker_writer
 
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++)
-      push_hit[index] <= burst_close && !rst && packet_context == 2'(index);
+      push_hit[index] <= burst_close && !writer_rst && packet_context == 2'(index);
 
   always_ff @(posedge clk)
     for (int index = 0; index < CONTEXTS; index++) begin
@@ -737,7 +745,7 @@ module marker_writer
       first_ack  = ack_hit[0][index];
       second_ack = ack_hit[1][index];
       next       = outstanding[index] + 6'(push) - 6'(first_ack) - 6'(second_ack);
-      if (rst) begin
+      if (writer_rst) begin
         outstanding[index] <= '0;
         out_zero[index]    <= 1'b1;
         out_one[index]     <= 1'b0;
