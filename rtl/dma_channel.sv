@@ -90,6 +90,7 @@ module dma_channel
   typedef enum logic [3:0] {
     UNIT_IDLE,
     UNIT_CHOOSE,
+    UNIT_CONFIRM,
     UNIT_SETUP,
     UNIT_CONTEXT,
     UNIT_GEOMETRY,
@@ -292,7 +293,10 @@ module dma_channel
       end
   end
 
+  logic chosen_seen;
+
   always_ff @(posedge clk) begin
+    chosen_seen <= chosen;
     if (chosen) begin
       unit_write    <= choose_write;
       unit_engine   <= chosen_engine;
@@ -571,10 +575,14 @@ module dma_channel
         if (any_wanted && !halt)
           next.state = UNIT_CHOOSE;
 
-      UNIT_CHOOSE: begin
-        next.state = chosen ? UNIT_SETUP : UNIT_IDLE;
-        if (chosen)
-          next.prefer_write = !choose_write;
+      UNIT_CHOOSE:
+        next.state = UNIT_CONFIRM;
+
+      // the choice made in the clock before, from registers
+      UNIT_CONFIRM: begin
+        next.state = chosen_seen ? UNIT_SETUP : UNIT_IDLE;
+        if (chosen_seen)
+          next.prefer_write = !unit_write;
       end
 
       UNIT_SETUP:

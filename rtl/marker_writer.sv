@@ -532,7 +532,7 @@ module marker_writer
   burst_t     burst_front;
   burst_t     request;
   logic       request_start;
-  logic [9:0] requested_words, taken_words;
+  logic [9:0] requested_words, taken_words, taken_after;
   logic [9:0] request_words;
   logic       taken_seen;
 
@@ -593,7 +593,7 @@ module marker_writer
     unsent.valid     = {req_valid[1] || (request_start && burst_front.channel),
                         req_valid[0] || (request_start && !burst_front.channel)};
     unsent.requested = requested_words;
-    taken_up         = requested_words == taken_words + 10'(taken_seen);
+    taken_up         = taken_seen ? requested_words == taken_after : requested_words == taken_words;
     sent.pending_zero   = 1'b0;
     unsent.pending_zero = taken_up;
   end
@@ -643,6 +643,7 @@ module marker_writer
       stored_count  <= '0;
       requested_words <= '0;
       taken_words     <= '0;
+      taken_after     <= 10'd1;
       pending_zero    <= 1'b1;
     end else begin
       if (burst_push)
@@ -653,6 +654,7 @@ module marker_writer
       stored_count  <= stored_count + 4'(burst_push) - 4'(front_load);
       requested_words <= request_next.requested;
       taken_words     <= taken_words + 10'(taken_seen);
+      taken_after     <= taken_after + 10'(taken_seen);
       pending_zero    <= request_next.pending_zero;
     end
     if (handshake)
