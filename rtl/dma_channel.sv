@@ -550,130 +550,12 @@ module dma_channel
 
   assign empty_line = state == UNIT_FETCH && !req_valid && !plan_moved && plan_at_end && !plan_issued && unit_alone;
 
-  // The sequencer's next state is worked out for req_ready high and low,
-  // and req_ready chooses in one step of its own (keep_hierarchy stops
-  // synthesis from folding it into the logic ahead), so the arbiter's
-  // ready meets a single LUT here.
-  typedef struct packed {
-    unit_state_t state;
-    logic        prefer_write;
-    logic        req_valid;
-    logic [2:0]  plan_index;
-    logic        plan_moved;
-    logic        plan_issued;
-    logic        return_push;
-    logic        owner_push;
-  } sequencer_t;
+  // The handshake is seen by the sequencer a clock late, from the push
+  // registers, so the arbiter's req_ready reaches only the request valid
+  // and those registers, one LUT each.
+  logic sent, raise;
 
-  function automatic sequencer_t step(input logic ready);
-    sequencer_t next;
-    next = '{state: state, prefer_write: prefer_write, req_valid: req_valid, plan_index: plan_index,
-             plan_moved: 1'b0, plan_issued: plan_issued, return_push: req_valid && ready && !unit_write,
-             owner_push: req_valid && ready && unit_write};
-    case (state)
-      UNIT_IDLE:
-        if (any_wanted && !halt)
-          next.state = UNIT_CHOOSE;
-
-      UNIT_CHOOSE:
-        next.state = UNIT_CONFIRM;
-
-      // the choice made in the clock before, from registers
-      UNIT_CONFIRM: begin
-        next.state = chosen_seen ? UNIT_SETUP : UNIT_IDLE;
-        if (chosen_seen)
-          next.prefer_write = !unit_write;
-      end
-
-      UNIT_SETUP:
-        next.state = UNIT_CONTEXT;
-
-      UNIT_CONTEXT:
-        next.state = UNIT_GEOMETRY;
-
-      UNIT_GEOMETRY:
-        next.state = UNIT_LIMITS;
-
-      UNIT_LIMITS:
-        next.state = UNIT_SPANS;
-
-      UNIT_SPANS:
-        next.state = unit_write ? UNIT_WRITE_PLAN : UNIT_PLAN;
-
-      UNIT_PLAN: begin
-        next.state       = UNIT_FETCH;
-        next.plan_index  = '0;
-        next.plan_moved  = 1'b1;
-        next.plan_issued = 1'b0;
-      end
-
-      // one plan entry a handshake, skipping empty entries
-      UNIT_FETCH: begin
-        if (req_valid && ready) begin
-          next.req_valid  = 1'b0;
-          next.plan_index = plan_index + 1'b1;
-          next.plan_moved = 1'b1;
-        end else if (!req_valid && !plan_moved) begin
-          if (plan_at_end) begin
-            if (plan_issued || empty_line)
-              next.state = UNIT_IDLE;
-          end else if (!plan_entry_valid) begin
-            next.plan_index = plan_index + 1'b1;
-            next.plan_moved = 1'b1;
-          end
-          else if (!return_full) begin
-            next.req_valid   = 1'b1;
-            next.plan_issued = 1'b1;
-          end
-        end
-      end
-
-      UNIT_WRITE_PLAN:
-        next.state = line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
-
-      // A line outside the frame frees its slot only after every queued
-      // burst has been read, so slots are freed in the order they filled.
-      UNIT_SKIP:
-        if (skip_release)
-          next.state = UNIT_REST;
-
-      // one clock for the registered data-ready flag to see the new burst
-      UNIT_WRITE_SETTLE:
-        next.state = UNIT_WRITE_WAIT;
-
-      UNIT_WRITE_WAIT:
-        if (write_data_ready && !owner_full) begin
-          next.state     = UNIT_WRITE;
-          next.req_valid = 1'b1;
-        end
-
-      UNIT_WRITE:
-        if (req_valid && ready) begin
-          next.state     = UNIT_IDLE;
-          next.req_valid = 1'b0;
-        end
-
-      // UNIT_REST: one clock for the wanted flags to see the skipped line
-      default:
-        next.state = UNIT_IDLE;
-    endcase
-    return next;
-  endfunction
-
-  sequencer_t asked, unasked, sequencer_next;
-
-  always_comb begin
-    asked   = step(1'b1);
-    unasked = step(1'b0);
-  end
-
-  (* keep_hierarchy *)
-  late_select #(.WIDTH($bits(sequencer_t))) ready_select (
-    .select    (req_ready),
-    .chosen    (asked),
-    .otherwise (unasked),
-    .result    (sequencer_next)
-  );
+  assign sent = return_push || owner_push;
 
   always_ff @(posedge clk) begin
     if (clear_seen) begin
@@ -686,16 +568,96 @@ module dma_channel
       return_push  <= 1'b0;
       owner_push   <= 1'b0;
     end else begin
-      state        <= sequencer_next.state;
-      prefer_write <= sequencer_next.prefer_write;
-      req_valid    <= sequencer_next.req_valid;
-      plan_index   <= sequencer_next.plan_index;
-      plan_moved   <= sequencer_next.plan_moved;
-      return_push  <= sequencer_next.return_push;
-      owner_push   <= sequencer_next.owner_push;
+      req_valid   <= req_valid ? !req_ready : raise;
+      return_push <= req_valid && req_ready && !unit_write;
+      owner_push  <= req_valid && req_ready && unit_write;
+      plan_moved  <= 1'b0;
+
+      case (state)
+        UNIT_IDLE:
+          if (any_wanted && !halt)
+            state <= UNIT_CHOOSE;
+
+        UNIT_CHOOSE:
+          state <= UNIT_CONFIRM;
+
+        // the choice made in the clock before, from registers
+        UNIT_CONFIRM: begin
+          state <= chosen_seen ? UNIT_SETUP : UNIT_IDLE;
+          if (chosen_seen)
+            prefer_write <= !unit_write;
+        end
+
+        UNIT_SETUP:
+          state <= UNIT_CONTEXT;
+
+        UNIT_CONTEXT:
+          state <= UNIT_GEOMETRY;
+
+        UNIT_GEOMETRY:
+          state <= UNIT_LIMITS;
+
+        UNIT_LIMITS:
+          state <= UNIT_SPANS;
+
+        UNIT_SPANS:
+          state <= unit_write ? UNIT_WRITE_PLAN : UNIT_PLAN;
+
+        UNIT_PLAN: begin
+          state       <= UNIT_FETCH;
+          plan_index  <= '0;
+          plan_moved  <= 1'b1;
+          plan_issued <= 1'b0;
+        end
+
+        // one plan entry a handshake, skipping empty entries
+        UNIT_FETCH:
+          if (sent) begin
+            plan_index <= plan_index + 1'b1;
+            plan_moved <= 1'b1;
+          end else if (!req_valid && !plan_moved) begin
+            if (plan_at_end) begin
+              if (plan_issued || empty_line)
+                state <= UNIT_IDLE;
+            end else if (!plan_entry_valid) begin
+              plan_index <= plan_index + 1'b1;
+              plan_moved <= 1'b1;
+            end else if (!return_full)
+              plan_issued <= 1'b1;
+          end
+
+        UNIT_WRITE_PLAN:
+          state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
+
+        // A line outside the frame frees its slot only after every queued
+        // burst has been read, so slots are freed in the order they filled.
+        UNIT_SKIP:
+          if (skip_release)
+            state <= UNIT_REST;
+
+        // one clock for the registered data-ready flag to see the new burst
+        UNIT_WRITE_SETTLE:
+          state <= UNIT_WRITE_WAIT;
+
+        UNIT_WRITE_WAIT:
+          if (write_data_ready && !owner_full)
+            state <= UNIT_WRITE;
+
+        UNIT_WRITE:
+          if (sent)
+            state <= UNIT_IDLE;
+
+        // UNIT_REST: one clock for the wanted flags to see the skipped line
+        default:
+          state <= UNIT_IDLE;
+      endcase
     end
-    plan_issued <= sequencer_next.plan_issued;
   end
+
+  // a request is raised from registers, in the clock its entry is ready
+  assign raise = (state == UNIT_FETCH && !sent && !req_valid && !plan_moved && !plan_at_end && plan_entry_valid &&
+                  !return_full) ||
+                 (state == UNIT_WRITE_WAIT && write_data_ready && !owner_full);
 
   // request registers
   always_ff @(posedge clk) begin

@@ -300,12 +300,17 @@ module frame_dma
     assign offered   = dma_job_valid && dma_job_engine == 3'(engine);
     assign held_here = hold_stays && hold_target[engine];
 
+    // With dma_job_ready high there is no flush and the holding register
+    // is empty, so the choices are written with that in mind.
+    logic room_kept;
+
+    assign room_kept = count_empty[engine] || (count_single[engine] && !held_here);
+
     (* keep_hierarchy *)
     late_select offer_select (
       .select    (offered),
-      .chosen    (open_next &&
-                  (dma_job_ready ? count_empty[engine] : count_empty[engine] || (count_single[engine] && !held_here))),
-      .otherwise (open_next && (count_empty[engine] || (count_single[engine] && !held_here))),
+      .chosen    ((dma_job_ready && count_empty[engine]) || (!dma_job_ready && open_next && room_kept)),
+      .otherwise (open_next && room_kept),
       .result    (available_next)
     );
 
@@ -402,20 +407,6 @@ module frame_dma
     end
   end
 
-  // per-engine job state
-  typedef struct packed {
-    logic pending;
-    logic valid;
-  } job_port_t;
-
-  logic [ENGINES-1:0] job_start;
-  job_port_t          job_next [ENGINES];
-
-  always_comb
-    for (int engine = 0; engine < ENGINES; engine++)
-      job_start[engine] = !load_running[engine] && !flushing && !job_pending[engine] && !load_start[engine] &&
-                          load_index[engine] != job_count[engine];
-
   // The job table takes the reset through a register of its own, so the
   // reset net meets no logic on its way in; the table leaves reset a clock
   // after the ports, before any job can reach it.
@@ -423,6 +414,24 @@ module frame_dma
 
   always_ff @(posedge clk)
     table_rst <= rst;
+
+  // per-engine job state
+  typedef struct packed {
+    logic pending;
+    logic valid;
+  } job_port_t;
+
+  // The start of a load is decided a clock ahead into a register, and
+  // applied if no flush has begun meanwhile.
+  logic [ENGINES-1:0] job_start, start_due;
+  job_port_t          job_next [ENGINES];
+
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      start_due[engine] <= !table_rst && !clear && !load_running[engine] && !flushing && !job_pending[engine] &&
+                           !load_start[engine] && !job_start[engine] && load_index[engine] != job_count[engine];
+
+  assign job_start = start_due & {ENGINES{!flushing}};
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
