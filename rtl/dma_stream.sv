@@ -231,20 +231,6 @@ module dma_stream
   assign stage1_word       = 6'((stage1_step + 7'd1) >> 1);
   assign slot_read_address = stage1_address;
 
-  // Per engine, the frame lines and words from its tile on, derived from
-  // the job fields, which hold for the whole load. A tile lies inside its
-  // frame, so neither count is below one.
-  logic [11:0] lines_left      [ENGINES];
-  logic [9:0]  words_left      [ENGINES];
-  logic [3:0]  engine_last_lanes [ENGINES];
-
-  always_ff @(posedge clk)
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      lines_left[engine]        <= context_height[load_context[engine]] - {load_tile[engine].row, 6'd0};
-      words_left[engine]        <= context_words[load_context[engine]] - {load_tile[engine].column, 5'd0};
-      engine_last_lanes[engine] <= context_last_lanes[load_context[engine]];
-    end
-
   // stage 2: job and context fields of the engine
   logic        stage2_valid;
   logic [2:0]  stage2_engine;
@@ -254,9 +240,9 @@ module dma_stream
   tile_id_t    stage2_tile;
   logic [8:0]  stage2_from_result;
   context_id_t stage2_context;
-  logic [9:0]  stage2_words_left;
+  logic [9:0]  stage2_words;
   logic [3:0]  stage2_last_lanes;
-  logic [11:0] stage2_lines_left;
+  logic [11:0] stage2_height;
 
   always_ff @(posedge clk) begin
     stage2_valid       <= stage1_valid && !clear_seen;
@@ -268,10 +254,46 @@ module dma_stream
     stage2_tile        <= load_tile[stage1_engine];
     stage2_from_result <= load_from_result[stage1_engine];
     stage2_context     <= load_context[stage1_engine];
-    stage2_words_left  <= words_left[stage1_engine];
-    stage2_last_lanes  <= engine_last_lanes[stage1_engine];
-    stage2_lines_left  <= lines_left[stage1_engine];
+    stage2_words       <= context_words[load_context[stage1_engine]];
+    stage2_last_lanes  <= context_last_lanes[load_context[stage1_engine]];
+    stage2_height      <= context_height[load_context[stage1_engine]];
   end
+
+  // Stage 2b: the frame lines and words from the tile on. A tile lies
+  // inside its frame, so neither count is below one.
+  logic        stage2b_valid;
+  logic [2:0]  stage2b_engine;
+  logic [6:0]  stage2b_row, stage2b_step;
+  logic [5:0]  stage2b_word;
+  logic        stage2b_channel;
+  tile_id_t    stage2b_tile;
+  logic [8:0]  stage2b_from_result;
+  context_id_t stage2b_context;
+  logic [9:0]  stage2b_words_left;
+  logic [3:0]  stage2b_last_lanes;
+  logic [11:0] stage2b_lines_left;
+
+  always_ff @(posedge clk) begin
+    stage2b_valid       <= stage2_valid && !clear_seen;
+    stage2b_engine      <= stage2_engine;
+    stage2b_row         <= stage2_row;
+    stage2b_step        <= stage2_step;
+    stage2b_word        <= stage2_word;
+    stage2b_channel     <= stage2_channel;
+    stage2b_tile        <= stage2_tile;
+    stage2b_from_result <= stage2_from_result;
+    stage2b_context     <= stage2_context;
+    stage2b_words_left  <= stage2_words - {stage2_tile.column, 5'd0};
+    stage2b_last_lanes  <= stage2_last_lanes;
+    stage2b_lines_left  <= stage2_height - {stage2_tile.row, 6'd0};
+  end
+
+  // the slot RAMs never hold the spare bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] slot_bytes(input logic [35:0] word);
+    return {word[34:27], word[25:18], word[16:9], word[7:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage 3 geometry and stage 4 flags. Region word k is frame word
   // 32c - 1 + k, so it is inside the frame when k is at most the words from
@@ -283,12 +305,12 @@ module dma_stream
   logic [2:0]  visited_row;
 
   always_comb begin
-    row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
-    column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
+    row_segment    = stage2b_row == 7'd0 ? 2'd0 : stage2b_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
+    column_segment = stage2b_word == 6'd0 ? 2'd0 : stage2b_word == 6'd33 ? 2'd2 : 2'd1;
     case (row_segment)
-      2'd0:    visited_row = stage2_from_result[2:0];
-      2'd1:    visited_row = stage2_from_result[5:3];
-      default: visited_row = stage2_from_result[8:6];
+      2'd0:    visited_row = stage2b_from_result[2:0];
+      2'd1:    visited_row = stage2b_from_result[5:3];
+      default: visited_row = stage2b_from_result[8:6];
     endcase
   end
 
@@ -296,27 +318,30 @@ module dma_stream
   logic [2:0]  stage3_engine;
   logic [6:0]  stage3_step;
   logic [5:0]  stage3_word;
-  logic        stage3_channel;
   logic        stage3_line_inside, stage3_line_last, stage3_word_inside, stage3_word_last;
   logic        stage3_top, stage3_first_column, stage3_visited;
   logic [3:0]  stage3_last_lanes;
   context_id_t stage3_context;
+  logic [31:0] stage3_mask, stage3_source;
 
   always_ff @(posedge clk) begin
-    stage3_valid        <= stage2_valid && !clear_seen;
-    stage3_engine       <= stage2_engine;
-    stage3_step         <= stage2_step;
-    stage3_word         <= stage2_word;
-    stage3_channel      <= stage2_channel;
-    stage3_line_inside  <= !(stage2_tile.row == '0 && stage2_row == '0) && 12'(stage2_row) <= stage2_lines_left;
-    stage3_line_last    <= 12'(stage2_row) == stage2_lines_left;
-    stage3_top          <= stage2_tile.row == '0 && stage2_row == 7'd1;
-    stage3_word_inside  <= (stage2_word != '0 || stage2_tile.column != '0) && 10'(stage2_word) <= stage2_words_left;
-    stage3_word_last    <= 10'(stage2_word) == stage2_words_left;
-    stage3_first_column <= stage2_tile.column == '0;
+    stage3_valid        <= stage2b_valid && !clear_seen;
+    stage3_engine       <= stage2b_engine;
+    stage3_step         <= stage2b_step;
+    stage3_word         <= stage2b_word;
+    stage3_line_inside  <= !(stage2b_tile.row == '0 && stage2b_row == '0) &&
+                           !(stage2b_lines_left[11:7] == '0 && stage2b_lines_left[6:0] < stage2b_row);
+    stage3_line_last    <= stage2b_lines_left[11:7] == '0 && stage2b_lines_left[6:0] == stage2b_row;
+    stage3_top          <= stage2b_tile.row == '0 && stage2b_row == 7'd1;
+    stage3_word_inside  <= (stage2b_word != '0 || stage2b_tile.column != '0) &&
+                           !(stage2b_words_left[9:6] == '0 && stage2b_words_left[5:0] < stage2b_word);
+    stage3_word_last    <= stage2b_words_left[9:6] == '0 && stage2b_words_left[5:0] == stage2b_word;
+    stage3_first_column <= stage2b_tile.column == '0;
     stage3_visited      <= visited_row[column_segment];
-    stage3_last_lanes   <= stage2_last_lanes;
-    stage3_context      <= stage2_context;
+    stage3_last_lanes   <= stage2b_last_lanes;
+    stage3_context      <= stage2b_context;
+    stage3_mask         <= slot_bytes(slot_mask[stage2b_channel]);
+    stage3_source       <= slot_bytes(slot_source[stage2b_channel]);
   end
 
   logic [3:0] lanes_in_frame, border_lanes;
@@ -347,13 +372,6 @@ module dma_stream
   logic [7:0]  stage4_offset;
   logic        stage4_residue;
 
-  // the slot RAMs never hold the spare bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] slot_bytes(input logic [35:0] word);
-    return {word[34:27], word[25:18], word[16:9], word[7:0]};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   always_ff @(posedge clk) begin
     stage4_valid   <= stage3_valid && !clear_seen;
     stage4_engine  <= stage3_engine;
@@ -361,8 +379,8 @@ module dma_stream
     stage4_lanes   <= lanes_in_frame;
     stage4_border  <= border_lanes & lanes_in_frame;
     stage4_visited <= stage3_visited;
-    stage4_mask    <= slot_bytes(slot_mask[stage3_channel]);
-    stage4_source  <= slot_bytes(slot_source[stage3_channel]);
+    stage4_mask    <= stage3_mask;
+    stage4_source  <= stage3_source;
     stage4_mode    <= context_marker_mode[stage3_context];
     stage4_offset  <= context_marker_offset[stage3_context];
     stage4_residue <= context_output_mode[stage3_context];
@@ -503,6 +521,7 @@ module dma_stream
 
   // registered: once idle while halted, a unit stays idle
   always_ff @(posedge clk)
-    idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+    idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage2b_valid && !stage3_valid && !stage4_valid &&
+            !stage5_valid;
 
 endmodule

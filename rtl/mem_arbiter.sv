@@ -303,7 +303,6 @@ module mem_arbiter
     assign head_next  = from_store ? words[word_head] : pulled;
 
     typedef struct packed {
-      logic [35:0]          head;
       logic                 head_valid;
       logic [2:0]           word_head;
       logic                 push;
@@ -314,8 +313,6 @@ module mem_arbiter
     accept_t accepted, waiting, accept_next;
 
     always_comb begin
-      accepted.head       = head_next;
-      waiting.head        = head_valid ? head : head_next;
       accepted.head_valid = from_store || pulled_valid;
       waiting.head_valid  = head_valid || pulled_valid;
       accepted.word_head  = word_head + 3'(from_store);
@@ -352,7 +349,9 @@ module mem_arbiter
         if (accept_next.push)
           word_tail <= word_tail + 1'b1;
       end
-      head <= accept_next.head;
+      // the head loads through its clock enable, one LUT from wr_accept
+      if (controller_wr_accept[channel] || !head_valid)
+        head <= head_next;
       if (accept_next.push)
         words[word_tail] <= pulled;
     end

@@ -51,7 +51,6 @@ module word_queue #(
   endfunction
 
   typedef struct packed {
-    logic [WIDTH-1:0]      head;
     logic                  head_valid;
     logic [STORE_BITS-1:0] store_head;
     logic                  keep;
@@ -64,10 +63,9 @@ module word_queue #(
 
   // A pop takes the head and refills it from the store, or straight from
   // the word arriving; without one an empty head is refilled the same way.
-  // The store only holds words behind a valid head.
+  // The store only holds words behind a valid head. The head register
+  // itself loads through its clock enable, one LUT from the pop.
   always_comb begin
-    popped.head       = head_next;
-    kept.head         = head_valid ? head : push_data;
     popped.head_valid = from_store || push;
     kept.head_valid   = head_valid || push;
     popped.store_head = from_store ? advance(store_head) : store_head;
@@ -81,10 +79,8 @@ module word_queue #(
     popped.room       = claimed + COUNT_BITS'(reserve) <= COUNT_BITS'(DEPTH);
     kept.room         = claimed + COUNT_BITS'(reserve) < COUNT_BITS'(DEPTH);
 
-    // Without a pop, a drop acts as one. The head's choice is written so
-    // that the arriving word meets one LUT either way.
-    waited      = drop ? popped : kept;
-    waited.head = (drop ? from_store : head_valid) ? (drop ? store[store_head] : head) : push_data;
+    // without a pop, a drop acts as one
+    waited = drop ? popped : kept;
   end
 
   // keep_hierarchy stops synthesis from folding the choice into the logic
@@ -114,7 +110,8 @@ module word_queue #(
       if (next.keep)
         store_tail <= advance(store_tail);
     end
-    head <= next.head;
+    if (pop || drop || !head_valid)
+      head <= head_next;
     if (next.keep)
       store[store_tail] <= push_data;
   end
