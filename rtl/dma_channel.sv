@@ -193,7 +193,7 @@ module dma_channel
   logic        chosen;
   logic [ENGINES-1:0] fetch_grant, write_grant;
 
-  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) fetch_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES)) fetch_arbiter (
     .clk     (clk),
     .rst     (clear_seen),
     .request (fetch_wanted),
@@ -203,7 +203,7 @@ module dma_channel
     .index   (fetch_pick)
   );
 
-  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) write_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES)) write_arbiter (
     .clk     (clk),
     .rst     (clear_seen),
     .request (write_wanted),

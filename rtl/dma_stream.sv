@@ -457,6 +457,7 @@ module dma_stream
       logic       valid;
       logic       beat_out;
       logic [3:0] count;
+      logic       filled;
     } port_t;
 
     port_t taken, waited, next;
@@ -475,10 +476,12 @@ module dma_stream
       taken.valid     = stored;
       taken.beat_out  = engine_load_valid[engine];
       taken.count     = stored ? count_moved : count_kept;
+      taken.filled    = stored ? count_moved != '0 : count_kept != '0;
       waited.move     = stored && !engine_load_valid[engine];
       waited.valid    = !halt && (engine_load_valid[engine] || filled);
       waited.beat_out = 1'b0;
       waited.count    = stored && !engine_load_valid[engine] ? count_moved : count_kept;
+      waited.filled   = stored && !engine_load_valid[engine] ? count_moved != '0 : count_kept != '0;
     end
 
     (* keep_hierarchy *)
@@ -509,7 +512,7 @@ module dma_stream
         if (move)
           read_pointer <= read_pointer + 1'b1;
         count  <= next.count;
-        filled <= next.count != '0;
+        filled <= next.filled;
         engine_load_valid[engine] <= next.valid;
       end
     end
