@@ -87,6 +87,7 @@ module marker_writer
   logic [10:0]   packet_line;
   buffer_id_t    packet_buffer;
   logic [6:0]    burst_words;
+  logic          burst_empty;
   logic [8:0]    burst_first;
 
   logic beat;
@@ -232,7 +233,7 @@ module marker_writer
 
   always_comb begin
     word_write    = word_beat && packet_ok && !line_full;
-    burst_close   = word_beat && (word_write ? burst_at_limit || word_last : word_last && burst_words != '0);
+    burst_close   = word_beat && (word_write ? burst_at_limit || word_last : word_last && !burst_empty);
     line_complete = packet_ok && (word_write ? one_left : line_full);
   end
 
@@ -338,6 +339,7 @@ module marker_writer
           packet_word        <= header_x[11:2];
           packet_line        <= header_line[10:0];
           burst_words        <= '0;
+          burst_empty        <= 1'b1;
           burst_first        <= header_x[10:2];
         end
         default:
@@ -356,10 +358,12 @@ module marker_writer
         end
         if (burst_close) begin
           burst_words    <= '0;
+          burst_empty    <= 1'b1;
           burst_at_limit <= 1'b0;
           burst_first    <= 9'(packet_word + 10'(word_write));
         end else if (word_write) begin
           burst_words    <= burst_words + 1'b1;
+          burst_empty    <= 1'b0;
           burst_at_limit <= burst_words == 7'd62;
         end
       end
@@ -385,6 +389,25 @@ module marker_writer
       packet_bad[index] = packet_end[index] && (!packet_ok || line_full);
     end
 
+  // The end of a packet reaches its context's progress a clock later, from
+  // registers; the next packet's checks read that progress four clocks
+  // after its first beat at the earliest.
+  logic [CONTEXTS-1:0] ended, ended_bad;
+  logic                ended_line, ended_ok;
+  logic [10:0]         ended_next_line;
+  logic [9:0]          ended_next_word;
+  logic [15:0]         ended_sequence;
+
+  always_ff @(posedge clk) begin
+    ended           <= writer_rst ? '0 : packet_end;
+    ended_bad       <= writer_rst ? '0 : packet_bad;
+    ended_line      <= packet_ok && line_complete;
+    ended_ok        <= packet_ok;
+    ended_next_line <= packet_line + 1'b1;
+    ended_next_word <= packet_word + 10'(word_write);
+    ended_sequence  <= next_sequence;
+  end
+
   // A context starts afresh on the edge of its open flag, taken from a
   // register, so the writer follows the flag a clock late. Its line count
   // and gap flag are clear from the second clock after the flag rises.
@@ -406,16 +429,16 @@ module marker_writer
         acked_lines[1][index]    <= '0;
         marker_gap[index]        <= 1'b0;
       end else begin
-        if (packet_end[index]) begin
-          expected_sequence[index] <= next_sequence;
-          if (packet_ok && line_complete) begin
-            expected_line[index] <= packet_line + 1'b1;
+        if (ended[index]) begin
+          expected_sequence[index] <= ended_sequence;
+          if (ended_line) begin
+            expected_line[index] <= ended_next_line;
             expected_word[index] <= '0;
-          end else if (packet_ok) begin
-            expected_word[index] <= packet_word + 10'(word_write);
+          end else if (ended_ok) begin
+            expected_word[index] <= ended_next_word;
           end
         end
-        if (packet_bad[index])
+        if (ended_bad[index])
           marker_gap[index] <= 1'b1;
         for (int channel = 0; channel < 2; channel++)
           if (ack_valid[channel] && ack_line_end[channel] && ack_context[channel] == 2'(index))
