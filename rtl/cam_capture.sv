@@ -520,12 +520,12 @@ module cam_capture
   // and line_rest words. The block flags are registers; the block and the
   // geometry change at least two clocks before a segment is routed. The
   // routing of a segment is worked out as it leaves the queue.
-  segment_t   next_segment;
+  logic [6:0] next_words;
   logic       route_request, route_line;
 
   assign line_blocks  = line_words[9:6];
   assign line_rest    = line_words[5:0];
-  assign next_segment = segment_queue[segment_head];
+  assign next_words   = segment_queue[segment_head].words;
 
   logic this_block, next_block, rest_zero;
 
@@ -536,10 +536,10 @@ module cam_capture
     next_block   <= 5'(line_blocks) == block + 5'd1;
     rest_zero    <= line_rest == '0;
     if (segment_pop) begin
-      length_good   <= next_segment.words[6] ? next_block && rest_zero
-                                             : this_block && line_rest == next_segment.words[5:0];
-      route_line    <= next_segment.words == '0;
-      route_request <= next_segment.words != '0 && line_inside && (block_inside || block_last);
+      length_good   <= next_words[6] ? next_block && rest_zero
+                                             : this_block && line_rest == next_words[5:0];
+      route_line    <= next_words == '0;
+      route_request <= next_words != '0 && line_inside && (block_inside || block_last);
     end
   end
 
@@ -572,10 +572,11 @@ module cam_capture
   // table entry must hold from the second clock after frame_accept on. The
   // entry is taken into registers before it is worked on, and the settle
   // states give the registers after it time to follow.
-  logic [11:0] frame_width, frame_height;
+  logic [11:2] frame_width;
+  logic [11:0] frame_height;
 
   always_ff @(posedge clk) begin
-    frame_width  <= context_width[frame_context];
+    frame_width  <= context_width[frame_context][11:2];
     frame_height <= context_height[frame_context];
     line_words   <= frame_width[11] ? 10'd512 : 10'(frame_width[10:2]);
     frame_lines  <= frame_height[11] ? 12'd2048 : frame_height;

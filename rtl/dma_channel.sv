@@ -949,7 +949,8 @@ module dma_channel
                 word_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
                 !done_seen;
 
-  // the store slot RAM never holds the spare bits
+  // The store slot RAM never holds the spare bits, and a write goes out only
+  // with its words in the queue, so the head's valid flag is not looked at.
   logic unused_bits;
   assign unused_bits = ^{store_read_data[35], store_read_data[26], store_read_data[17], store_read_data[8],
                          write_head_valid};

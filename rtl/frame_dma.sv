@@ -219,8 +219,8 @@ module frame_dma
   logic        hold_move, hold_fits, hold_none;
   logic [ENGINES-1:0] accepted;
 
-  // room flags per engine, and the held job's engine decoded
-  logic [ENGINES-1:0] room, room_next, hold_target;
+  // room per engine in the next clock, and the held job's engine decoded
+  logic [ENGINES-1:0] room_next, hold_target;
 
   always_comb
     for (int engine = 0; engine < ENGINES; engine++)
@@ -234,7 +234,6 @@ module frame_dma
   end
 
   always_ff @(posedge clk) begin
-    room      <= room_next;
     hold_fits <= !(dma_job_valid && dma_job_ready) && (hold_none || |(hold_target & room_next));
   end
 

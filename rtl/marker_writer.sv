@@ -548,6 +548,12 @@ module marker_writer
       wr_enable[channel] = 4'hF;
     end
 
+  // The queue RAM never holds the spare bits, and a request goes out only
+  // with its words in the queue, so the head's valid flag is not looked at.
+  logic unused_bits;
+  assign unused_bits = ^{queue_read_data[35], queue_read_data[26], queue_read_data[17], queue_read_data[8],
+                         head_valid};
+
   // Requests go in burst order. The queue has one read port, so a burst is
   // requested on one channel only while no word of the other channel is
   // still to be taken, and only with the word queue full or holding every

@@ -506,12 +506,11 @@ module sdram_ctrl
   // Queue. entry_match is the row compare of the previous clock, so an entry
   // whose bank was activated or precharged in the previous clock is not
   // known for one clock. tRCD and tRP hide that clock.
-  logic pop, push;
+  logic pop;
   logic [3:0] match_now [2];
 
   always_comb begin
     pop  = issue_column;
-    push = request_valid && request_ready;
     for (int e = 0; e < 2; e++)
       for (int b = 0; b < 4; b++)
         match_now[e][b] = bank_row[b] == entry[e].row;
