@@ -70,18 +70,18 @@ module dma_channel
 );
 
 
-  // The flush clear is taken through a register of its own here, to keep
-  // its fan-out off the paths of the other units.
+  // The flush clear and the reset are taken through a register of their
+  // own here, to keep their fan-out off the paths of the other units, so
+  // the channel enters and leaves reset a clock after the rest of the DMA.
   logic clear_seen;
 
   always_ff @(posedge clk)
-    clear_seen <= clear;
+    clear_seen <= clear || rst;
 
   localparam int LINES       = 33;
   localparam int RETURN_DEPTH = 4;
   localparam int BURST_DEPTH  = 4;
   localparam int OWNER_DEPTH  = 8;
-  localparam int SKID_DEPTH   = 4;
 
   localparam logic [1:0] SOURCE_NONE   = 2'd0;
   localparam logic [1:0] SOURCE_RESULT = 2'd1;
@@ -90,6 +90,7 @@ module dma_channel
   typedef enum logic [3:0] {
     UNIT_IDLE,
     UNIT_CHOOSE,
+    UNIT_CONFIRM,
     UNIT_SETUP,
     UNIT_CONTEXT,
     UNIT_GEOMETRY,
@@ -122,13 +123,26 @@ module dma_channel
 
   // The wanted flags are registered. A unit changes its engine's counts
   // at least a clock before the sequencer is idle again, so a flag is never
-  // stale when it is used.
-  always_ff @(posedge clk)
+  // stale when it is used. Whether any engine wants work is registered too.
+  logic [ENGINES-1:0] fetch_wanted_next, write_wanted_next;
+  logic               any_wanted;
+
+  always_comb
     for (int engine = 0; engine < ENGINES; engine++) begin
-      fetch_wanted[engine] <= !(rst || clear_seen) && load_running[engine] && !load_start[engine] &&
-                              fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
-      write_wanted[engine] <= !(rst || clear_seen) && store_full[engine] != store_queued[engine] &&
-                              !store_start[engine] && !burst_full;
+      fetch_wanted_next[engine] = load_running[engine] && !load_start[engine] &&
+                                  fetch_line[engine] != 6'(LINES) && load_used[engine] != 2'd2;
+      write_wanted_next[engine] = store_full[engine] != store_queued[engine] && !store_start[engine] && !burst_full;
+    end
+
+  always_ff @(posedge clk)
+    if (clear_seen) begin
+      fetch_wanted <= '0;
+      write_wanted <= '0;
+      any_wanted   <= 1'b0;
+    end else begin
+      fetch_wanted <= fetch_wanted_next;
+      write_wanted <= write_wanted_next;
+      any_wanted   <= fetch_wanted_next != '0 || write_wanted_next != '0;
     end
 
   always_comb
@@ -139,7 +153,7 @@ module dma_channel
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (rst || clear_seen || load_start[engine]) begin
+      if (clear_seen || load_start[engine]) begin
         fetch_line[engine]  <= '0;
         load_used[engine]   <= '0;
         load_filled[engine] <= '0;
@@ -153,7 +167,7 @@ module dma_channel
         load_filled[engine] <= load_filled[engine] + line_filled[engine] - 2'(line_release[engine]);
       end
 
-      if (rst || clear_seen || store_start[engine]) begin
+      if (clear_seen || store_start[engine]) begin
         write_line[engine]   <= '0;
         store_full[engine]   <= '0;
         store_queued[engine] <= '0;
@@ -177,45 +191,47 @@ module dma_channel
   logic        choose_write;
   logic [2:0]  chosen_engine;
   logic        chosen;
+  logic [ENGINES-1:0] fetch_grant, write_grant;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) fetch_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES)) fetch_arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (fetch_wanted),
     .advance (state == UNIT_IDLE && !(write_found && (prefer_write || !fetch_found))),
     .found   (fetch_found),
-    .grant   (),
+    .grant   (fetch_grant),
     .index   (fetch_pick)
   );
 
-  dma_round_robin #(.WIDTH(ENGINES), .FAST(1'b0)) write_arbiter (
+  dma_round_robin #(.WIDTH(ENGINES)) write_arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (write_wanted),
     .advance (state == UNIT_IDLE && write_found && (prefer_write || !fetch_found)),
     .found   (write_found),
-    .grant   (),
+    .grant   (write_grant),
     .index   (write_pick)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  // The picks are registered in the idle clock and the unit is chosen in
-  // the next one, if its engine still wants it.
-  logic       fetch_found_q, write_found_q;
-  logic [2:0] fetch_pick_q, write_pick_q;
+  // The picks are registered in the idle clock, one-hot and as numbers, and
+  // the unit is chosen in the next one, if its engine still wants it.
+  logic               fetch_found_q, write_found_q;
+  logic [2:0]         fetch_pick_q, write_pick_q;
+  logic [ENGINES-1:0] fetch_grant_q, write_grant_q;
 
   always_ff @(posedge clk) begin
-    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
-    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear_seen && !(rst);
+    fetch_found_q <= fetch_found && state == UNIT_IDLE && !halt && !clear_seen;
+    write_found_q <= write_found && state == UNIT_IDLE && !halt && !clear_seen;
     fetch_pick_q  <= fetch_pick;
     write_pick_q  <= write_pick;
+    fetch_grant_q <= fetch_grant;
+    write_grant_q <= write_grant;
   end
 
   always_comb begin
     choose_write  = write_found_q && (prefer_write || !fetch_found_q);
     chosen_engine = choose_write ? write_pick_q : fetch_pick_q;
-    chosen        = state == UNIT_CHOOSE && (choose_write ? write_wanted[write_pick_q] : fetch_wanted[fetch_pick_q]) &&
+    chosen        = state == UNIT_CHOOSE && (choose_write ? |(write_wanted & write_grant_q) : |(fetch_wanted & fetch_grant_q)) &&
                     (fetch_found_q || write_found_q) && !clear_seen;
   end
 
@@ -250,18 +266,49 @@ module dma_channel
 
   // A fetch covers region row 2n + 1 in channel 0 and 2n in channel 1, that
   // is frame line 64r + 2n - CHANNEL, and a write tile line 2n + CHANNEL.
+  // The engine's fields are picked by a one-hot copy of the choice, an OR
+  // of the chosen engine's fields.
+  logic [ENGINES-1:0] unit_selected;
+  context_id_t        selected_context;
+  logic               selected_slot, selected_fetch_slot;
+  logic [5:0]         selected_line;
+  tile_id_t           selected_tile;
+  logic [8:0]         selected_from_result;
+
+  always_comb begin
+    selected_context     = '0;
+    selected_slot        = 1'b0;
+    selected_fetch_slot  = 1'b0;
+    selected_line        = '0;
+    selected_tile        = '0;
+    selected_from_result = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (unit_selected[engine]) begin
+        selected_context     = selected_context | (unit_write ? store_context[engine] : load_context[engine]);
+        selected_slot        = selected_slot | (unit_write ? write_slot[engine] : fetch_slot[engine]);
+        selected_fetch_slot  = selected_fetch_slot | fetch_slot[engine];
+        selected_line        = selected_line | (unit_write ? 6'(write_line[engine]) : fetch_line[engine]);
+        selected_tile        = selected_tile | (unit_write ? store_tile[engine] : load_tile[engine]);
+        selected_from_result = selected_from_result | load_from_result[engine];
+      end
+  end
+
+  logic chosen_seen;
+
   always_ff @(posedge clk) begin
+    chosen_seen <= chosen;
     if (chosen) begin
-      unit_write  <= choose_write;
-      unit_engine <= chosen_engine;
+      unit_write    <= choose_write;
+      unit_engine   <= chosen_engine;
+      unit_selected <= choose_write ? write_grant_q : fetch_grant_q;
     end
     if (state == UNIT_SETUP) begin
-      unit_context     <= unit_write ? store_context[unit_engine] : load_context[unit_engine];
-      unit_slot        <= {unit_engine, unit_write ? write_slot[unit_engine] : fetch_slot[unit_engine]};
-      unit_slot_base   <= load_slot_base({unit_engine, fetch_slot[unit_engine]});
-      unit_line        <= unit_write ? 6'(write_line[unit_engine]) : fetch_line[unit_engine];
-      unit_tile        <= unit_write ? store_tile[unit_engine] : load_tile[unit_engine];
-      unit_from_result <= load_from_result[unit_engine];
+      unit_context     <= selected_context;
+      unit_slot        <= {unit_engine, selected_slot};
+      unit_slot_base   <= load_slot_base({unit_engine, selected_fetch_slot});
+      unit_line        <= selected_line;
+      unit_tile        <= selected_tile;
+      unit_from_result <= selected_from_result;
     end
     if (state == UNIT_CONTEXT) begin
       unit_words         <= context_words[unit_context];
@@ -432,10 +479,13 @@ module dma_channel
   return_t    return_queue [RETURN_DEPTH];
   logic [1:0] return_head, return_tail;
   logic [2:0] return_count;
+  logic       return_done;
   logic       return_push, return_pop;
   logic       return_full;
 
-  // the queues are entered a clock after the handshake, so one place is spare
+  // The queues are entered a clock after the handshake, and a return
+  // leaves the count a clock after it leaves the queue, so one place is
+  // spare.
   assign return_full = return_count >= 3'(RETURN_DEPTH - 1);
 
   // write bursts whose words are still to be read from the store slots
@@ -458,18 +508,15 @@ module dma_channel
   logic       owner_push, owner_pop;
   logic       owner_full;
 
-  assign owner_full = owner_count >= 4'(OWNER_DEPTH - 1);
 
   // unit sequencer
   logic write_data_ready;
-  logic handshake;
   logic empty_line;
   logic request_area, request_line_end;
   logic skip_release;
   logic [2:0] push_engine;
   logic [8:0] request_address;
 
-  assign handshake = req_valid && req_ready;
   assign skip_release = state == UNIT_SKIP && burst_count == '0;
 
   always_comb begin
@@ -491,25 +538,54 @@ module dma_channel
   always_ff @(posedge clk)
     unit_alone <= load_used[unit_engine] - load_filled[unit_engine] == 2'd1;
 
-  assign empty_line = state == UNIT_FETCH && !req_valid && plan_index == 3'd4 && !plan_issued && unit_alone;
+  // The plan entry that plan_index points to is looked at from registers,
+  // taken in the clock after plan_index last moved, the clock in which the
+  // entry registers hold that entry too.
+  logic plan_moved, plan_at_end, plan_entry_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
-      state             <= UNIT_IDLE;
-      prefer_write      <= 1'b0;
-      req_valid         <= 1'b0;
+    plan_at_end      <= plan_index == 3'd4;
+    plan_entry_valid <= plan_valid[plan_index[1:0]];
+  end
+
+  assign empty_line = state == UNIT_FETCH && !req_valid && !plan_moved && plan_at_end && !plan_issued && unit_alone;
+
+  // The handshake is seen by the sequencer a clock late, from the push
+  // registers, so the arbiter's req_ready reaches only the request valid
+  // and those registers, one LUT each.
+  logic sent, raise;
+
+  assign sent = return_push || owner_push;
+
+  always_ff @(posedge clk) begin
+    if (clear_seen) begin
+      state        <= UNIT_IDLE;
+      prefer_write <= 1'b0;
+      req_valid    <= 1'b0;
       // past the last plan entry, so no fetch can match one before it is planned
-      plan_index        <= 3'd4;
+      plan_index   <= 3'd4;
+      plan_moved   <= 1'b0;
+      return_push  <= 1'b0;
+      owner_push   <= 1'b0;
     end else begin
+      req_valid   <= req_valid ? !req_ready : raise;
+      return_push <= req_valid && req_ready && !unit_write;
+      owner_push  <= req_valid && req_ready && unit_write;
+      plan_moved  <= 1'b0;
+
       case (state)
         UNIT_IDLE:
-          if ((fetch_found || write_found) && !halt)
+          if (any_wanted && !halt)
             state <= UNIT_CHOOSE;
 
-        UNIT_CHOOSE: begin
-          state <= chosen ? UNIT_SETUP : UNIT_IDLE;
-          if (chosen)
-            prefer_write <= !choose_write;
+        UNIT_CHOOSE:
+          state <= UNIT_CONFIRM;
+
+        // the choice made in the clock before, from registers
+        UNIT_CONFIRM: begin
+          state <= chosen_seen ? UNIT_SETUP : UNIT_IDLE;
+          if (chosen_seen)
+            prefer_write <= !unit_write;
         end
 
         UNIT_SETUP:
@@ -530,26 +606,25 @@ module dma_channel
         UNIT_PLAN: begin
           state       <= UNIT_FETCH;
           plan_index  <= '0;
+          plan_moved  <= 1'b1;
           plan_issued <= 1'b0;
         end
 
         // one plan entry a handshake, skipping empty entries
-        UNIT_FETCH: begin
-          if (handshake) begin
-            req_valid  <= 1'b0;
+        UNIT_FETCH:
+          if (sent) begin
             plan_index <= plan_index + 1'b1;
-          end else if (!req_valid) begin
-            if (plan_index == 3'd4) begin
+            plan_moved <= 1'b1;
+          end else if (!req_valid && !plan_moved) begin
+            if (plan_at_end) begin
               if (plan_issued || empty_line)
                 state <= UNIT_IDLE;
-            end else if (!plan_valid[plan_index[1:0]])
+            end else if (!plan_entry_valid) begin
               plan_index <= plan_index + 1'b1;
-            else if (!return_full && entry_index == plan_index) begin
-              req_valid   <= 1'b1;
+              plan_moved <= 1'b1;
+            end else if (!return_full)
               plan_issued <= 1'b1;
-            end
           end
-        end
 
         UNIT_WRITE_PLAN:
           state <= line_in_frame ? UNIT_WRITE_SETTLE : UNIT_SKIP;
@@ -565,16 +640,12 @@ module dma_channel
           state <= UNIT_WRITE_WAIT;
 
         UNIT_WRITE_WAIT:
-          if (write_data_ready && !owner_full) begin
-            state     <= UNIT_WRITE;
-            req_valid <= 1'b1;
-          end
+          if (write_data_ready && !owner_full)
+            state <= UNIT_WRITE;
 
         UNIT_WRITE:
-          if (handshake) begin
-            state     <= UNIT_IDLE;
-            req_valid <= 1'b0;
-          end
+          if (sent)
+            state <= UNIT_IDLE;
 
         // UNIT_REST: one clock for the wanted flags to see the skipped line
         default:
@@ -582,6 +653,11 @@ module dma_channel
       endcase
     end
   end
+
+  // a request is raised from registers, in the clock its entry is ready
+  assign raise = (state == UNIT_FETCH && !sent && !req_valid && !plan_moved && !plan_at_end && plan_entry_valid &&
+                  !return_full) ||
+                 (state == UNIT_WRITE_WAIT && write_data_ready && !owner_full);
 
   // request registers
   always_ff @(posedge clk) begin
@@ -602,11 +678,8 @@ module dma_channel
   assign req_write = unit_write;
   assign req_line  = line_register;
 
-  always_ff @(posedge clk) begin
-    return_push <= handshake && !unit_write && !(rst || clear_seen);
-    owner_push  <= handshake && unit_write && !(rst || clear_seen);
+  always_ff @(posedge clk)
     push_engine <= unit_engine;
-  end
 
   assign burst_push  = state == UNIT_WRITE_PLAN && line_in_frame;
 
@@ -633,14 +706,14 @@ module dma_channel
   assign return_pop   = rd_valid && rd_last;
 
   always_ff @(posedge clk) begin
-    word_valid <= rd_valid && !rst;
+    word_valid <= rd_valid && !clear_seen;
     word_data  <= rd_data;
     if (rd_valid) begin
       word_address <= burst_started ? next_address : return_front.address;
       word_area    <= return_front.source_area;
       next_address <= (burst_started ? next_address : return_front.address) + 9'd1;
     end
-    if (rst || clear_seen)
+    if (clear_seen)
       burst_started <= 1'b0;
     else if (rd_valid)
       burst_started <= !rd_last;
@@ -649,7 +722,7 @@ module dma_channel
   // The filled count moves a clock after the last word is written, so the
   // stream never reads a slot word that is still on its way in.
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       filled_valid <= 1'b0;
       filled_now   <= 1'b0;
       empty_filled <= 1'b0;
@@ -669,16 +742,18 @@ module dma_channel
                             2'(empty_filled && empty_engine == 3'(engine));
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       return_head  <= '0;
       return_tail  <= '0;
       return_count <= '0;
+      return_done  <= 1'b0;
     end else begin
       if (return_push)
         return_tail <= return_tail + 1'b1;
       if (return_pop)
         return_head <= return_head + 1'b1;
-      return_count <= return_count + 3'(return_push) - 3'(return_pop);
+      return_done  <= return_pop;
+      return_count <= return_count + 3'(return_push) - 3'(return_done);
     end
   end
 
@@ -718,52 +793,60 @@ module dma_channel
     .read_data     (store_read_data)
   );
 
-  // The queue reads one word a clock while its skid buffer has room for
-  // every word in flight, counting a word being taken as still there. A
-  // write is requested only with the skid full or with every queued word in
-  // it, so from its first wr_accept on a word is always waiting: a read lands
-  // two clocks after it is issued, and the skid never drops below one word.
+  // The queue reads one word a clock while the word queue has room for
+  // every word in flight. A write is requested only with the word queue
+  // full or with every queued word in it. A read lands in the word queue
+  // three clocks after its place is freed, and the five places cover that,
+  // so from the first wr_accept on a word is always waiting.
+  localparam int WORDS = 5;
+
   burst_t      burst_front;
   logic [4:0]  read_word;
   logic        read_issue;
   logic [1:0]  read_flight;
   logic [3:0]  flight_lanes [2];
-  logic [35:0] skid [SKID_DEPTH];
-  logic [3:0]  skid_lanes [SKID_DEPTH];
-  logic [1:0]  skid_head, skid_tail;
-  logic [2:0]  skid_count;
-  logic [2:0]  skid_free;
+  logic        word_room, write_head_valid;
+  logic [35:0] write_head;
+  logic [2:0]  word_count;
 
-  // The burst queue shifts towards entry 0, so the front is a register.
+  // The burst queue shifts towards entry 0, so the front is a register. The
+  // burst count is kept one-hot beside it, so the place of a new burst is
+  // one LUT from the push and the pop.
+  logic [BURST_DEPTH:0] count_at;
+
   assign burst_front  = burst_queue[0];
 
   always_ff @(posedge clk)
     for (int entry = 0; entry < BURST_DEPTH; entry++) begin
-      if (burst_push && 3'(entry) == burst_count - 3'(burst_pop))
+      if (burst_push && (burst_pop ? count_at[entry + 1] : count_at[entry]))
         burst_queue[entry] <= '{slot: unit_slot, last: span_last[4:0], final_lanes: final_lanes};
       else if (burst_pop && entry < BURST_DEPTH - 1)
         burst_queue[entry] <= burst_queue[entry + 1];
     end
-  // Free skid places, counting reads in flight, and whether the next read
-  // is the last word of the front burst, are kept in registers.
+
+  always_ff @(posedge clk)
+    if (clear_seen)
+      count_at <= (BURST_DEPTH + 1)'(1);
+    else if (burst_push && !burst_pop)
+      count_at <= count_at << 1;
+    else if (burst_pop && !burst_push)
+      count_at <= count_at >> 1;
+
+  // whether the next read is the last word of the front burst, in a register
   logic       read_at_last;
   logic [4:0] entering_last;
 
-  logic queue_ready, skid_room;
+  logic queue_ready;
 
-  assign read_issue    = queue_ready && skid_room;
+  assign read_issue    = queue_ready && word_room;
   assign burst_pop     = read_issue && read_at_last;
   assign entering_last = burst_count - 3'(burst_pop) == '0 ? span_last[4:0] : burst_queue[1].last;
 
   always_ff @(posedge clk)
-    if (rst || clear_seen) begin
-      skid_free    <= 3'(SKID_DEPTH);
-      skid_room    <= 1'b1;
+    if (clear_seen) begin
       queue_ready  <= 1'b0;
       read_at_last <= 1'b0;
     end else begin
-      skid_free   <= skid_free - 3'(read_issue) + 3'(wr_accept);
-      skid_room   <= skid_free - 3'(read_issue) + 3'(wr_accept) != '0;
       queue_ready <= burst_count + 3'(burst_push) - 3'(burst_pop) != '0;
       if (burst_pop)
         read_at_last <= (burst_count != 3'd1 || burst_push) && entering_last == '0;
@@ -777,24 +860,21 @@ module dma_channel
   // Registered: a burst's words stay ready once they are, because the
   // queue keeps reading while earlier bursts are taken.
   always_ff @(posedge clk)
-    write_data_ready <= !(rst || clear_seen) && (skid_count == 3'(SKID_DEPTH) ||
-                                            (burst_count == '0 && read_flight == '0 && skid_count != '0));
+    write_data_ready <= !(clear_seen) && (word_count == 3'(WORDS) ||
+                                            (burst_count == '0 && read_flight == '0 && word_count != '0));
 
   // a slot read out is counted a clock later, which only delays its reuse
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      slot_read_out[engine] <= !(rst || clear_seen) &&
+      slot_read_out[engine] <= !(clear_seen) &&
                                ((burst_pop && burst_front.slot[3:1] == 3'(engine)) ||
                                 (skip_release && unit_engine == 3'(engine)));
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       burst_count <= '0;
       read_word   <= '0;
       read_flight <= '0;
-      skid_head   <= '0;
-      skid_tail   <= '0;
-      skid_count  <= '0;
     end else begin
       burst_count <= burst_count + 3'(burst_push) - 3'(burst_pop);
       if (burst_pop)
@@ -802,67 +882,77 @@ module dma_channel
       else if (read_issue)
         read_word <= read_word + 1'b1;
       read_flight <= {read_flight[0], read_issue};
-
-      if (read_flight[1])
-        skid_tail <= skid_tail + 1'b1;
-      if (wr_accept)
-        skid_head <= skid_head + 1'b1;
-      skid_count <= skid_count + 3'(read_flight[1]) - 3'(wr_accept);
     end
   end
 
   always_ff @(posedge clk) begin
     flight_lanes[0] <= burst_pop ? burst_front.final_lanes : 4'hF;
     flight_lanes[1] <= flight_lanes[0];
-    if (read_flight[1]) begin
-      skid[skid_tail]       <= store_read_data;
-      skid_lanes[skid_tail] <= flight_lanes[1];
-    end
   end
 
-  assign wr_data   = {skid[skid_head][34:27], skid[skid_head][25:18], skid[skid_head][16:9], skid[skid_head][7:0]};
-  assign wr_enable = skid_lanes[skid_head];
+  (* keep_hierarchy *)
+  word_queue #(.WIDTH(36), .DEPTH(WORDS)) write_words (
+    .clk        (clk),
+    .rst        (clear_seen),
+    .reserve    (read_issue),
+    .push       (read_flight[1]),
+    .push_data  ({flight_lanes[1], store_read_data[34:27], store_read_data[25:18],
+                  store_read_data[16:9], store_read_data[7:0]}),
+    .room       (word_room),
+    .pop        (wr_accept),
+    .drop       (1'b0),
+    .head_valid (write_head_valid),
+    .head       (write_head),
+    .count      (word_count)
+  );
+
+  assign wr_data   = write_head[31:0];
+  assign wr_enable = write_head[35:32];
 
   // acknowledges
   // A skipped line counts as done only once its slot is free, so the job
   // cannot retire while its slot count is still to fall.
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(rst || clear_seen);
+      store_skipped[engine] <= skip_release && unit_engine == 3'(engine) && !(clear_seen);
 
   // acknowledges are taken a clock late and passed on registered
   logic done_seen;
 
   always_ff @(posedge clk) begin
-    done_seen <= wr_done && !(rst || clear_seen);
+    done_seen <= wr_done && !(clear_seen);
     for (int engine = 0; engine < ENGINES; engine++)
-      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(rst || clear_seen);
+      store_acked[engine] <= done_seen && owner_queue[owner_head] == 3'(engine) && !(clear_seen);
   end
 
   assign owner_pop = done_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       owner_head  <= '0;
       owner_tail  <= '0;
       owner_count <= '0;
+      owner_full  <= 1'b0;
     end else begin
       if (owner_push)
         owner_tail <= owner_tail + 1'b1;
       if (owner_pop)
         owner_head <= owner_head + 1'b1;
       owner_count <= owner_count + 4'(owner_push) - 4'(owner_pop);
+      owner_full  <= owner_count + 4'(owner_push) - 4'(owner_pop) >= 4'(OWNER_DEPTH - 1);
     end
   end
 
   // registered: once idle while halted, a unit stays idle
   always_ff @(posedge clk)
     idle <= state == UNIT_IDLE && !return_push && !owner_push && return_count == '0 && burst_count == '0 && read_flight == '0 &&
-                skid_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
+                word_count == '0 && owner_count == '0 && !filled_valid && !filled_now && !empty_filled &&
                 !done_seen;
 
-  // the store slot RAM never holds the spare bits
+  // The store slot RAM never holds the spare bits, and a write goes out only
+  // with its words in the queue, so the head's valid flag is not looked at.
   logic unused_bits;
-  assign unused_bits = ^{skid[skid_head][35], skid[skid_head][26], skid[skid_head][17], skid[skid_head][8]};
+  assign unused_bits = ^{store_read_data[35], store_read_data[26], store_read_data[17], store_read_data[8],
+                         write_head_valid};
 
 endmodule

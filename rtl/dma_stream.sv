@@ -44,12 +44,13 @@ module dma_stream
 );
 
 
-  // The flush clear is taken through a register of its own here, to keep
-  // its fan-out off the paths of the other units.
+  // The flush clear and the reset are taken through a register of their
+  // own here, to keep their fan-out off the paths of the other units, so
+  // the stream enters and leaves reset a clock after the rest of the DMA.
   logic clear_seen;
 
   always_ff @(posedge clk)
-    clear_seen <= clear;
+    clear_seen <= clear || rst;
 
   localparam int CREDITS     = 8;
   localparam int STEPS       = 66;
@@ -88,8 +89,9 @@ module dma_stream
   // later. Eligibility is registered too and judged from positions that do
   // not yet hold up to two picks, the one being applied and the one made
   // now, so an engine with picks pending stays eligible only if they cannot
-  // end its line or spend its last credits. Returned credits and new lines
-  // are seen a clock late. Region row r lives in channel 0 when r is odd
+  // end its line or spend its last credits. New lines are seen a clock
+  // late and returned credits two, since a beat taken by the engine is
+  // counted from a register. Region row r lives in channel 0 when r is odd
   // and in channel 1 when even.
   logic [ENGINES-1:0] eligible_next;
   logic               picked;
@@ -113,11 +115,11 @@ module dma_stream
     end
 
   always_ff @(posedge clk)
-    eligible <= (rst || clear_seen) ? '0 : eligible_next;
+    eligible <= clear_seen ? '0 : eligible_next;
 
   dma_round_robin #(.WIDTH(ENGINES)) arbiter (
     .clk     (clk),
-    .rst     (rst || clear_seen),
+    .rst     (clear_seen),
     .request (eligible),
     .advance (1'b1),
     .found   (picked),
@@ -125,10 +127,13 @@ module dma_stream
     .index   (pick)
   );
 
-  logic [ENGINES-1:0] beat_out;
+  logic [ENGINES-1:0] beat_out, beat_returned;
 
   always_ff @(posedge clk)
-    pick_held <= (rst || clear_seen) ? '0 : pick_grant;
+    beat_returned <= clear_seen ? '0 : beat_out;
+
+  always_ff @(posedge clk)
+    pick_held <= clear_seen ? '0 : pick_grant;
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -136,7 +141,7 @@ module dma_stream
       line_release[0][engine] <= 1'b0;
       line_release[1][engine] <= 1'b0;
     end
-    if (rst || clear_seen) begin
+    if (clear_seen) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         active[engine]       <= 1'b0;
         credit[engine]       <= 4'(CREDITS);
@@ -177,7 +182,7 @@ module dma_stream
               read_address[engine] <= read_address[engine] + 1'b1;
           end
         end
-        credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_out[engine]);
+        credit[engine] <= credit[engine] - 4'(pick_held[engine] && !step_zero[engine]) + 4'(beat_returned[engine]);
       end
     end
   end
@@ -196,7 +201,7 @@ module dma_stream
   logic [8:0] picked_address;
 
   always_ff @(posedge clk) begin
-    pick_valid  <= picked && !(rst || clear_seen);
+    pick_valid  <= picked && !clear_seen;
     pick_engine <= pick;
   end
 
@@ -213,7 +218,7 @@ module dma_stream
   end
 
   always_ff @(posedge clk) begin
-    stage1_valid   <= pick_valid && !(rst || clear_seen);
+    stage1_valid   <= pick_valid && !clear_seen;
     stage1_engine  <= pick_engine;
     stage1_row     <= picked_row;
     stage1_step    <= picked_step;
@@ -240,7 +245,7 @@ module dma_stream
   logic [11:0] stage2_height;
 
   always_ff @(posedge clk) begin
-    stage2_valid       <= stage1_valid && !(rst || clear_seen);
+    stage2_valid       <= stage1_valid && !clear_seen;
     stage2_engine      <= stage1_engine;
     stage2_row         <= stage1_row;
     stage2_step        <= stage1_step;
@@ -254,75 +259,105 @@ module dma_stream
     stage2_height      <= context_height[load_context[stage1_engine]];
   end
 
+  // Stage 2b: the frame lines and words from the tile on. A tile lies
+  // inside its frame, so neither count is below one.
+  logic        stage2b_valid;
+  logic [2:0]  stage2b_engine;
+  logic [6:0]  stage2b_row, stage2b_step;
+  logic [5:0]  stage2b_word;
+  logic        stage2b_channel;
+  tile_id_t    stage2b_tile;
+  logic [8:0]  stage2b_from_result;
+  context_id_t stage2b_context;
+  logic [9:0]  stage2b_words_left;
+  logic [3:0]  stage2b_last_lanes;
+  logic [11:0] stage2b_lines_left;
+
+  always_ff @(posedge clk) begin
+    stage2b_valid       <= stage2_valid && !clear_seen;
+    stage2b_engine      <= stage2_engine;
+    stage2b_row         <= stage2_row;
+    stage2b_step        <= stage2_step;
+    stage2b_word        <= stage2_word;
+    stage2b_channel     <= stage2_channel;
+    stage2b_tile        <= stage2_tile;
+    stage2b_from_result <= stage2_from_result;
+    stage2b_context     <= stage2_context;
+    stage2b_words_left  <= stage2_words - {stage2_tile.column, 5'd0};
+    stage2b_last_lanes  <= stage2_last_lanes;
+    stage2b_lines_left  <= stage2_height - {stage2_tile.row, 6'd0};
+  end
+
+  // the slot RAMs never hold the spare bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] slot_bytes(input logic [35:0] word);
+    return {word[34:27], word[25:18], word[16:9], word[7:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Stage 3 geometry and stage 4 flags. Region word k is frame word
-  // 32c - 1 + k, "available" is the count of frame words from 32c on, so the
-  // frame's last word is region word "available" when that is at most 33.
+  // 32c - 1 + k, so it is inside the frame when k is at most the words from
+  // 32c on, and it is the frame's last word when equal. Region row r of
+  // tile row t is frame line 64t + r - 1, inside when r is at most the
+  // lines from 64t on, and the last line when equal. The compares are made
+  // before stage 3, so stage 4 only combines flags.
   logic [1:0]  row_segment, column_segment;
   logic [2:0]  visited_row;
-  logic [11:0] rows_left;
-  logic [7:0]  rows_in_frame;
 
-  // Frame line y = 64r + row - 1 is inside when row <= H - 64r, and it is
-  // the last line when row equals that; the count is capped at 255.
   always_comb begin
-    rows_left     = stage2_height - {1'b0, stage2_tile.row, 6'd0};
-    rows_in_frame = rows_left > 12'd255 ? 8'd255 : rows_left[7:0];
-    row_segment    = stage2_row == 7'd0 ? 2'd0 : stage2_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
-    column_segment = stage2_word == 6'd0 ? 2'd0 : stage2_word == 6'd33 ? 2'd2 : 2'd1;
+    row_segment    = stage2b_row == 7'd0 ? 2'd0 : stage2b_row == 7'(LAST_ROW) ? 2'd2 : 2'd1;
+    column_segment = stage2b_word == 6'd0 ? 2'd0 : stage2b_word == 6'd33 ? 2'd2 : 2'd1;
     case (row_segment)
-      2'd0:    visited_row = stage2_from_result[2:0];
-      2'd1:    visited_row = stage2_from_result[5:3];
-      default: visited_row = stage2_from_result[8:6];
+      2'd0:    visited_row = stage2b_from_result[2:0];
+      2'd1:    visited_row = stage2b_from_result[5:3];
+      default: visited_row = stage2b_from_result[8:6];
     endcase
   end
 
   logic        stage3_valid;
   logic [2:0]  stage3_engine;
-  logic [6:0]  stage3_step, stage3_row;
+  logic [6:0]  stage3_step;
   logic [5:0]  stage3_word;
-  logic        stage3_channel;
-  logic [9:0]  stage3_available;
-  logic [7:0]  stage3_rows;
-  logic        stage3_first_row;
-  logic        stage3_first_column, stage3_visited;
+  logic        stage3_line_inside, stage3_line_last, stage3_word_inside, stage3_word_last;
+  logic        stage3_top, stage3_first_column, stage3_visited;
   logic [3:0]  stage3_last_lanes;
   context_id_t stage3_context;
+  logic [31:0] stage3_mask, stage3_source;
 
   always_ff @(posedge clk) begin
-    stage3_valid         <= stage2_valid && !(rst || clear_seen);
-    stage3_engine        <= stage2_engine;
-    stage3_step          <= stage2_step;
-    stage3_row           <= stage2_row;
-    stage3_word          <= stage2_word;
-    stage3_channel       <= stage2_channel;
-    stage3_available     <= stage2_words - {stage2_tile.column, 5'd0};
-    stage3_rows          <= rows_in_frame;
-    stage3_first_row     <= stage2_tile.row == '0;
-    stage3_first_column  <= stage2_tile.column == '0;
-    stage3_visited       <= visited_row[column_segment];
-    stage3_last_lanes    <= stage2_last_lanes;
-    stage3_context       <= stage2_context;
+    stage3_valid        <= stage2b_valid && !clear_seen;
+    stage3_engine       <= stage2b_engine;
+    stage3_step         <= stage2b_step;
+    stage3_word         <= stage2b_word;
+    stage3_line_inside  <= !(stage2b_tile.row == '0 && stage2b_row == '0) &&
+                           !(stage2b_lines_left[11:7] == '0 && stage2b_lines_left[6:0] < stage2b_row);
+    stage3_line_last    <= stage2b_lines_left[11:7] == '0 && stage2b_lines_left[6:0] == stage2b_row;
+    stage3_top          <= stage2b_tile.row == '0 && stage2b_row == 7'd1;
+    stage3_word_inside  <= (stage2b_word != '0 || stage2b_tile.column != '0) &&
+                           !(stage2b_words_left[9:6] == '0 && stage2b_words_left[5:0] < stage2b_word);
+    stage3_word_last    <= stage2b_words_left[9:6] == '0 && stage2b_words_left[5:0] == stage2b_word;
+    stage3_first_column <= stage2b_tile.column == '0;
+    stage3_visited      <= visited_row[column_segment];
+    stage3_last_lanes   <= stage2b_last_lanes;
+    stage3_context      <= stage2b_context;
+    stage3_mask         <= slot_bytes(slot_mask[stage2b_channel]);
+    stage3_source       <= slot_bytes(slot_source[stage2b_channel]);
   end
 
-  logic       line_in_frame, line_border, word_in_frame, last_word;
   logic [3:0] lanes_in_frame, border_lanes;
 
   always_comb begin
-    line_in_frame = !(stage3_first_row && stage3_row == '0) && 8'(stage3_row) <= stage3_rows;
-    line_border   = (stage3_first_row && stage3_row == 7'd1) || 8'(stage3_row) == stage3_rows;
-    word_in_frame = (stage3_word != '0 || !stage3_first_column) && 10'(stage3_word) <= stage3_available;
-    last_word     = 10'(stage3_word) == stage3_available;
     lanes_in_frame = '0;
-    if (line_in_frame && word_in_frame)
-      lanes_in_frame = last_word ? stage3_last_lanes : 4'hF;
+    if (stage3_line_inside && stage3_word_inside)
+      lanes_in_frame = stage3_word_last ? stage3_last_lanes : 4'hF;
 
     // the last lane inside the frame is the frame's right border
     border_lanes = '0;
-    if (line_border)
+    if (stage3_top || stage3_line_last)
       border_lanes = 4'hF;
     if (stage3_word == 6'd1 && stage3_first_column)
       border_lanes[0] = 1'b1;
-    if (last_word)
+    if (stage3_word_last)
       border_lanes = border_lanes | (stage3_last_lanes ^ {1'b0, stage3_last_lanes[3:1]});
   end
 
@@ -337,22 +372,15 @@ module dma_stream
   logic [7:0]  stage4_offset;
   logic        stage4_residue;
 
-  // the slot RAMs never hold the spare bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] slot_bytes(input logic [35:0] word);
-    return {word[34:27], word[25:18], word[16:9], word[7:0]};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   always_ff @(posedge clk) begin
-    stage4_valid   <= stage3_valid && !(rst || clear_seen);
+    stage4_valid   <= stage3_valid && !clear_seen;
     stage4_engine  <= stage3_engine;
     stage4_step    <= stage3_step;
     stage4_lanes   <= lanes_in_frame;
     stage4_border  <= border_lanes & lanes_in_frame;
     stage4_visited <= stage3_visited;
-    stage4_mask    <= slot_bytes(slot_mask[stage3_channel]);
-    stage4_source  <= slot_bytes(slot_source[stage3_channel]);
+    stage4_mask    <= stage3_mask;
+    stage4_source  <= stage3_source;
     stage4_mode    <= context_marker_mode[stage3_context];
     stage4_offset  <= context_marker_offset[stage3_context];
     stage4_residue <= context_output_mode[stage3_context];
@@ -379,7 +407,7 @@ module dma_stream
   logic [3:0][7:0] stage5_mask, stage5_result;
 
   always_ff @(posedge clk) begin
-    stage5_valid   <= stage4_valid && !(rst || clear_seen);
+    stage5_valid   <= stage4_valid && !clear_seen;
     stage5_engine  <= stage4_engine;
     stage5_odd     <= stage4_step[0];
     stage5_lanes   <= stage4_lanes;
@@ -408,42 +436,84 @@ module dma_stream
     if (stage5_valid && !stage5_odd)
       leftover[stage5_engine] <= tile_word[3];
 
-  // output queues, one per engine, and the load port registers
+  // output queues, one per engine
   logic beat_write [ENGINES];
 
   always_ff @(posedge clk)
     for (int engine = 0; engine < ENGINES; engine++)
-      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !(rst || clear_seen);
+      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !clear_seen;
 
+  // The load port is a register: valid, with the word taken from the queue
+  // when the port is free or taken. The engine's ready is applied through
+  // late_select, so it meets one LUT here. A halt closes the port from the
+  // next clock, and the word it held is dropped with the rest of the flush.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : queues
     logic [35:0] entries [CREDITS];
     logic [2:0]  write_pointer, read_pointer;
     logic [3:0]  count;
-    logic        move;
+    logic        stored;
+    typedef struct packed {
+      logic       move;
+      logic       valid;
+      logic       beat_out;
+      logic [3:0] count;
+      logic       filled;
+    } port_t;
+
+    port_t taken, waited, next;
+    logic  move;
+
+    logic        filled;
+    logic [3:0]  count_kept, count_moved;
+
+    assign stored      = filled && !halt;
+    assign count_kept  = count + 4'(beat_write[engine]);
+    assign count_moved = count + 4'(beat_write[engine]) - 4'd1;
+
+    // the engine's ready high and low
+    always_comb begin
+      taken.move      = stored;
+      taken.valid     = stored;
+      taken.beat_out  = engine_load_valid[engine];
+      taken.count     = stored ? count_moved : count_kept;
+      taken.filled    = stored ? count_moved != '0 : count_kept != '0;
+      waited.move     = stored && !engine_load_valid[engine];
+      waited.valid    = !halt && (engine_load_valid[engine] || filled);
+      waited.beat_out = 1'b0;
+      waited.count    = stored && !engine_load_valid[engine] ? count_moved : count_kept;
+      waited.filled   = stored && !engine_load_valid[engine] ? count_moved != '0 : count_kept != '0;
+    end
+
+    (* keep_hierarchy *)
+    late_select #(.WIDTH($bits(port_t))) ready_select (
+      .select    (engine_load_ready[engine]),
+      .chosen    (taken),
+      .otherwise (waited),
+      .result    (next)
+    );
+
+    assign move             = next.move;
+    assign beat_out[engine] = next.beat_out;
 
     always_ff @(posedge clk)
       if (beat_write[engine])
         entries[write_pointer] <= beat;
 
-    assign move = count != '0 && (!engine_load_valid[engine] || engine_load_ready[engine]);
-    assign beat_out[engine] = engine_load_valid[engine] && engine_load_ready[engine];
-
     always_ff @(posedge clk) begin
-      if (rst || clear_seen) begin
+      if (clear_seen) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         count         <= '0;
+        filled        <= 1'b0;
         engine_load_valid[engine] <= 1'b0;
       end else begin
         if (beat_write[engine])
           write_pointer <= write_pointer + 1'b1;
         if (move)
           read_pointer <= read_pointer + 1'b1;
-        count <= count + 4'(beat_write[engine]) - 4'(move);
-        if (move)
-          engine_load_valid[engine] <= 1'b1;
-        else if (engine_load_ready[engine])
-          engine_load_valid[engine] <= 1'b0;
+        count  <= next.count;
+        filled <= next.filled;
+        engine_load_valid[engine] <= next.valid;
       end
     end
 
@@ -454,6 +524,7 @@ module dma_stream
 
   // registered: once idle while halted, a unit stays idle
   always_ff @(posedge clk)
-    idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage3_valid && !stage4_valid && !stage5_valid;
+    idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage2b_valid && !stage3_valid && !stage4_valid &&
+            !stage5_valid;
 
 endmodule
