@@ -269,6 +269,11 @@ def main():
         print("FAIL levels: no module %s in %s" % (arguments.top, arguments.netlist))
         return 1
     top = library[arguments.top]
+    units = [cell for cell in top.body["cells"].values() if cell["type"] in library]
+    if not units:
+        print("FAIL levels: %s holds no unit kept as its own hierarchy, so no boundary can be measured"
+              % arguments.top)
+        return 1
 
     # clock nets named by the top-level net that carries them
     names = {}
@@ -280,6 +285,8 @@ def main():
     def clock_name(key):
         if key and key[0] == "net":
             return names.get(key[1], str(key[1]))
+        if key and key[0] == "port":
+            return key[1]
         return str(key)
 
     # inside each unit, per clock
