@@ -619,6 +619,21 @@ Every unit gets its own registered copy of its domain reset placed next to
 it, because one reset net across the die cost 9.4 ns in the first place and
 route. A unit therefore enters and leaves reset one cycle after its domain.
 
+Unit boundaries
+---------------
+
+The six engine regions fill the left and right of the device, so a signal
+between two clk_sys units can spend 3 to 5 ns on one route. Every output
+port of a clk_sys unit that goes to another unit therefore leaves a register
+with no logic after it, every input port meets at most two LUT levels before
+a register, and a unit's own paths stay within about five levels. Valid and
+ready keep their meaning (a transfer happens in a clock where both are
+high). A registered ready is backed by a two-entry buffer or an almost-full
+test, and a pull port such as the arbiter's wr_accept is served from a word
+already in a register. ``tools/check_levels.py`` counts the levels on the
+synthesized netlist and ``make timing`` fails on a path between units of
+more than three.
+
 Marker modes
 ============
 
