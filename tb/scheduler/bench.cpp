@@ -139,21 +139,34 @@ void Bench::tick() {
     checks.expect("reset.ready", quiet != corrupt("reset.ready"), "a valid, ready or answer output is high during reset");
   }
   if (sample.job_valid && job_valid_since == 0) job_valid_since = cycle;
+  judge_commit();
 
   top->clk = 1;
   top->eval();
   cycle++;
   reset_age = rst ? reset_age + 1 : 0;
+  // Flops start at random values here and at their configured state in the
+  // device, so RTL assertions are checked from the eighth edge of the first
+  // reset on, once it has passed the local reset copies.
+  if (!assertions_on && cycle >= 8) {
+    assertions_on = true;
+    Verilated::assertOn(true);
+  }
   if (Verilated::gotFinish()) stop_on_assertion();
   if (rst) {
     job_valid_since = 0;
+    commit_waiting = false;
     return;
   }
 
   if (sample.accept || sample.drop) on_accept();
   if (sample.job) on_job();
   if (sample.job || !top->dma_job_valid) job_valid_since = 0;
-  if (sample.commit) on_commit();
+  if (sample.commit) {
+    commit_waiting = true;
+    commit_wait = 0;
+    on_commit();
+  }
   if (sample.report) on_report_beat();
   judge_time();
 }
@@ -831,6 +844,28 @@ void Bench::on_report_beat() {
   if (options.verbose)
     std::printf("  frame %u reported, flags 0x%03x, %u visits, %u passes\n", frame.number, flags, frame.words[7],
                 frame.words[5]);
+}
+
+// A taken commit leaves the scheduler's holding register within COMMIT_BOUND
+// clocks, as dma_commit_ready shows before the edge. Clocks in which the
+// scheduler offers a job or a hand-off beat that is not taken do not count.
+void Bench::judge_commit() {
+  if (!commit_waiting || rst) return;
+  if (top->dma_commit_ready) {
+    longest_commit_wait = std::max(longest_commit_wait, commit_wait);
+    commit_waiting = false;
+    checks.expect("commit.applied", (commit_wait <= COMMIT_BOUND) != corrupt("commit.applied"),
+                  format("a commit waited %llu clocks in the scheduler's holding register",
+                         static_cast<unsigned long long>(commit_wait)));
+    return;
+  }
+  bool other_unit = (top->dma_job_valid && !top->dma_job_ready) || (top->report_valid && !top->report_ready);
+  if (!other_unit) commit_wait++;
+  if (commit_wait > COMMIT_BOUND) {
+    commit_waiting = false;
+    checks.fail("commit.applied", format("a commit still waits in the scheduler's holding register after %llu clocks",
+                                         static_cast<unsigned long long>(commit_wait)));
+  }
 }
 
 // time-driven checks: reports that do not come, overdue frames

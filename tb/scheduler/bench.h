@@ -31,6 +31,14 @@ constexpr unsigned FLAG_OVERFLOW = 1u << 8;
 // clocks after the bench sees it, and plans a dispatch some clocks before
 // the job is taken. Rules that depend on that order allow this many clocks.
 constexpr uint64_t WINDOW = 1000;
+// The specification gives no time from the commit handshake to the commit's
+// effect on the tile bits. The scheduler holds a taken commit in a register
+// until its sequencer applies it, so the bench requires that register to be
+// empty again (dma_commit_ready) within this many clocks of the handshake,
+// not counting clocks in which a job or a hand-off beat waits for its ready,
+// because the sequencer waits with it. WINDOW and PATIENCE, which cover the
+// rest of the lag, are larger.
+constexpr uint64_t COMMIT_BOUND = 250;
 // A dispatch policy is judged only against a candidate that has waited
 // this long. In clean runs such a candidate waited at most a few tens of
 // clocks while another tile was dispatched.
@@ -223,6 +231,7 @@ public:
   uint64_t dispatches = 0, revisits = 0, overruns = 0, policy_judged = 0;
   // longest wait of a candidate the policy puts first, when another tile was dispatched
   uint64_t longest_order_wait = 0, longest_calm_wait = 0, longest_priority_wait = 0;
+  uint64_t longest_commit_wait = 0;
 
   bool corrupt(const char* name) const { return options.corrupt.count(name) != 0; }
 
@@ -262,6 +271,9 @@ private:
   } sample;
 
   uint64_t job_valid_since = 0;
+  bool assertions_on = false;
+  bool commit_waiting = false;       // a taken commit is in the holding register
+  uint64_t commit_wait = 0;          // its clocks there, less those spent on another unit's ready
 
   void drive();
   void stop_on_assertion();
@@ -274,6 +286,7 @@ private:
   void on_report_beat();
   void on_release(int frame);
   void judge_time();
+  void judge_commit();
   void judge_overdue();
   void refresh(Frame& frame);
   bool gate_open(const Frame& frame, int row) const;
