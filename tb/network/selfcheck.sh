@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Plants one fault at a time in copies of the network RTL, in the bench's stimulus or in its expectations,
-# and requires the named checks to fail. Every check of a clean run must fail in at least one row.
+# and requires the named checks to fail there and to pass in the clean run. Every check of a clean run must
+# fail in at least one row.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -26,8 +27,19 @@ record() {
 
 # The run must fail and every wanted check must be reported as failed
 judge() {
-  local name=$1 status=$2 log=$3 wanted=$4 check missing=""
+  local name=$1 status=$2 log=$3 wanted=$4 check present missing=""
   grep -E '^FAIL [a-z_.0-9]+:' "$log" | sed -E 's/^FAIL ([^:]+):.*/\1/' | sort -u >>"$seen"
+  # every wanted check must pass in the clean run; the model's phy.<kind> checks show only as failures there,
+  # so phy.clean stands for them
+  for check in $wanted; do
+    case "$check" in phy.*) present=phy.clean ;; *) present=$check ;; esac
+    grep -qxF -- "$present" "$work/checks.txt" || missing="$missing $check"
+    grep -qxF -- "$check" "$work/baseline_failures.txt" && missing="$missing $check"
+  done
+  if [ -n "$missing" ]; then
+    record "$name" MISSED "$wanted" "not passing in the clean run:$missing"
+    return
+  fi
   if [ "$status" -eq 0 ]; then
     record "$name" MISSED "$wanted" "run passed"
     return
@@ -166,7 +178,7 @@ rtl_fault arp_operation udp_transmit.sv "s/6${q}d21: byte_value = arp_frame ? 8$
   "arp.reply"
 rtl_fault arp_any_address udp_receive.sv "s/arp_for_us = is_arp \&\& arp_header_ok \&\& ip_match \&\& mac_match/arp_for_us = is_arp \&\& arp_header_ok \&\& mac_match/" \
   "arp.ignored identity.arp"
-rtl_fault result_data_flipped udp_transmit.sv "s/assign push_word = fetch_pending\[1\] ? reply_data : result_data;/assign push_word = fetch_pending[1] ? reply_data : result_data ^ 32${q}h0100_0000;/" \
+rtl_fault result_data_flipped udp_transmit.sv "s/assign push_word = fetch_pending\[1\] ? reply_data : data_entry\[data_read_slot\];/assign push_word = fetch_pending[1] ? reply_data : data_entry[data_read_slot] ^ 32${q}h0100_0000;/" \
   "result.data result.status"
 rtl_fault source_port udp_transmit.sv "s/source_port      <= device_port;/source_port      <= device_port + 16${q}d1;/" \
   "reply.routing result.routing"
@@ -174,12 +186,14 @@ rtl_fault results_to_requester udp_transmit.sv "s/destination_mac  <= take_reply
   "result.routing"
 rtl_fault results_first udp_transmit.sv "s/prefer_result <= take_reply;/prefer_result <= 1${q}b1;/" \
   "result.replies_interleaved"
-rtl_fault status_never_taken udp_transmit.sv "s/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& !rst;/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& result_type != 8${q}h21 \&\& !rst;/" \
+rtl_fault status_never_taken udp_transmit.sv "s/assign take_result  = !sending \&\& result_held \&\& !take_reply;/assign take_result  = !sending \&\& result_held \&\& !take_reply \&\& held_type != 8${q}h21;/" \
   "result.handed result.complete"
-rtl_fault result_taken_in_reset udp_transmit.sv "s/assign take_result  = !sending \&\& result_valid \&\& !take_reply \&\& !rst;/assign take_result  = !sending \&\& result_valid \&\& !take_reply;/" \
+rtl_fault result_taken_in_reset udp_transmit.sv "s/^      result_ready      <= 1${q}b0;/      result_ready      <= 1${q}b1;/" \
   "assert.ready_in_reset"
+# A header is taken into the transmitter's holding register whatever sending says, so this fault shows as the
+# frame behind the reset never completing rather than at the result port.
 rtl_fault sending_after_reset udp_transmit.sv "s/      sending       <= 1${q}b0;/      sending       <= 1${q}b1;/" \
-  "sys_reset.first_cycle_result"
+  "result.complete sys_reset.first_cycle_request"
 rtl_fault reply_sent_any udp_transmit.sv "s/flash_reply_sent <= tx_valid \&\& tx_ready \&\& tx_last \&\& out_flash;/flash_reply_sent <= tx_valid \&\& tx_ready \&\& tx_last;/" \
   "flash.reply_sent"
 
@@ -202,7 +216,7 @@ rtl_fault markers_uncounted udp_receive.sv "s/rx_packet <= park \&\& judged_kind
   "marker.counted"
 rtl_fault drop_when_busy udp_receive.sv "s/dropping <= parked \&\& !transfer;/dropping <= parked || packet_valid;/" \
   "marker.line_rate_equal"
-rtl_fault command_twice udp_execute.sv "s/assign flash_command_valid = state == FLASH_COMMAND \&\& !rst;/assign flash_command_valid = (state == FLASH_COMMAND || state == FLASH_DATA_FETCH) \&\& !rst;/" \
+rtl_fault command_twice udp_execute.sv "s/flash_command_valid <= state == FLASH_ISSUE ||/flash_command_valid <= state == FLASH_ISSUE || state == FLASH_DATA_FETCH ||/" \
   "rx_reset.once flash.command"
 # the earlier clk_sys reset tests leave this fault's executor stuck, so the row runs the first-cycle tests alone
 rtl_fault handover_at_first_cycle udp_receive.sv "/^    if (rst) begin\$/{n;s/^      packet_valid <= 1${q}b0;\$/      packet_valid <= packet_valid;/}" \
@@ -213,27 +227,27 @@ rtl_fault handover_not_reset udp_receive.sv "/^    if (rst) begin\$/{n;s/^      
 # request execution
 rtl_fault learn_on_read udp_execute.sv "s/^                    state <= READ_FETCH;/                    begin host_learn <= 1${q}b1; state <= READ_FETCH; end/" \
   "host.learned"
-rtl_fault skip_after_failure udp_execute.sv "s/assign bus_skip       = bus_outside;/assign bus_skip       = bus_outside || (failed \&\& state == WRITE_BUS);/" \
+rtl_fault skip_after_failure udp_execute.sv "s/assign bus_skip    = bus_outside;/assign bus_skip    = bus_outside || (failed \&\& state == WRITE_ISSUE);/" \
   "reg.unmapped_write_others"
 rtl_fault write_reply_type udp_execute.sv "/WRITE_POST: begin/,/end/s/reply_type   <= packet_type | 8${q}h80;/reply_type   <= packet_type | 8${q}hC0;/" \
   "reply.type phy.message.type"
-rtl_fault read_echo_swapped udp_execute.sv "s/READ_BUS:    reply_data <= buffer_data;/READ_BUS:    reply_data <= swap(buffer_data);/" \
+rtl_fault read_echo_swapped udp_execute.sv "s/READ_BUS:    reply_data <= echo_word;/READ_BUS:    reply_data <= swap(echo_word);/" \
   "reply.address_echo"
 rtl_fault read_reply_not_waited udp_execute.sv "/REGISTER_READ:\$/{n;s/if (!reply_valid)/if (1${q}b1)/}" \
   "order.during_results"
 rtl_fault marker_unknown udp_receive.sv "s/MARKER_LINE    = 8${q}h10;/MARKER_LINE    = 8${q}h11;/" \
   "marker.no_reply marker.delivered reply.unexpected"
-rtl_fault marker_data_swapped udp_execute.sv "s/assign marker_data     = buffer_data;/assign marker_data     = swap(buffer_data);/" \
+rtl_fault marker_data_swapped udp_execute.sv "s/{final_entry, buffer_data}/{final_entry, swap(buffer_data)}/g" \
   "marker.data"
-rtl_fault marker_last_early udp_execute.sv "s/assign marker_last     = final_entry;/assign marker_last     = final_entry || (index == 8${q}d1 \&\& last_index > 8${q}d3);/" \
+rtl_fault marker_last_early udp_execute.sv "s/{final_entry, buffer_data}/{final_entry || (index == 8${q}d1 \&\& last_index > 8${q}d3), buffer_data}/g" \
   "marker.whole marker.dropped_whole"
-rtl_fault marker_ready_ignored udp_execute.sv "/MARKER_BEAT:\$/{n;s/if (marker_ready) begin/if (1${q}b1) begin/}" \
+rtl_fault marker_ready_ignored udp_execute.sv "s/assign stage_pop  = marker_valid \&\& marker_ready;/assign stage_pop  = marker_valid;/" \
   "assert.hold marker.blocked_holds"
-rtl_fault marker_valid_in_reset udp_execute.sv "s/assign marker_valid    = state == MARKER_BEAT \&\& !rst;/assign marker_valid    = state == MARKER_BEAT;/" \
+rtl_fault marker_valid_in_reset udp_execute.sv "s/^      marker_valid        <= 1${q}b0;/      marker_valid        <= 1${q}b1;/" \
   "assert.valid_in_reset"
 rtl_fault flash_command_field udp_execute.sv "s/assign flash_command       = packet_type\[1:0\];/assign flash_command       = packet_type[2:1];/" \
   "flash.command"
-rtl_fault flash_data_swapped udp_execute.sv "s/assign flash_data          = buffer_data;/assign flash_data          = swap(buffer_data);/" \
+rtl_fault flash_data_swapped udp_execute.sv "s/      flash_data      <= buffer_data;/      flash_data      <= swap(buffer_data);/" \
   "flash.data rx_reset.whole"
 rtl_fault flash_reply_type udp_execute.sv "s/{6${q}b1011_00, flash_type}/{6${q}b1010_00, flash_type}/" "flash.reply"
 rtl_fault reboot_key udp_execute.sv "s/REBOOT_KEY    = 32${q}h5245_424F;/REBOOT_KEY    = 32${q}h5245_424E;/" \
@@ -296,7 +310,7 @@ rtl_fault mdio_half_duplex mdio_master.sv "s/{5${q}d9, 16${q}h0200}/{5${q}d9, 16
 rtl_fault mdio_hundred mdio_master.sv "s/{5${q}d9, 16${q}h0200}/{5${q}d9, 16${q}h0000}/; s/{5${q}d4, 16${q}h0001}/{5${q}d4, 16${q}h0101}/" \
   "mdio.resolved mdio.advertisement phy.phy.mode"
 rtl_fault mdio_no_restart mdio_master.sv "s/{5${q}d0, 16${q}h1340}/{5${q}d0, 16${q}h1140}/" "mdio.restart"
-rtl_fault phy_never_reset mdio_master.sv "/if (rst) begin/,/end else/s/phy_rst_n <= 1${q}b0;/phy_rst_n <= 1${q}b1;/" \
+rtl_fault phy_never_reset mdio_master.sv "/if (rst_local) begin/,/end else/s/phy_rst_n <= 1${q}b0;/phy_rst_n <= 1${q}b1;/" \
   "mdio.reset_pulse"
 rtl_fault status_register mdio_master.sv "s/STATUS_REGISTER = 5${q}d1;/STATUS_REGISTER = 5${q}d2;/" "mdio.status_polled link.down"
 rtl_fault link_bit mdio_master.sv "s/LINK_BIT        = 2;/LINK_BIT        = 4;/" "link.up sys_reset.link_back"
@@ -319,7 +333,8 @@ bench_fault partner_gone "--fault=no_partner_after_reset" "sys_reset.link_back"
 for check in reg.reset_value reg.readback arp.reply reg.ro_write_status reg.counters reg.unmapped_read \
              error.magic host.learned counters.packets counters.reads order.replies order.during_results \
              result.data result.gap result.occupancy result.replies_interleaved marker.data flash.data \
-             rx_reset.first_cycle rx_reset.cut_discarded mdio.advertisement link.down bad_frame.counted; do
+             rx_reset.first_cycle rx_reset.cut_discarded mdio.advertisement link.down bad_frame.counted \
+             sys_reset.first_cycle_result; do
   bench_fault "expect:$check" "--corrupt=$check" "$check"
 done
 

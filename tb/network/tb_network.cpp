@@ -2179,7 +2179,8 @@ void sys_reset_first_cycle(Bench& bench) {
   bench.top->force_sys_reset = 0;
   bench.run_until([&] { return request != 0; }, 1000);
   bool taken = bench.run_until([&] { return bench.result_taken_cycles.size() > taken_before; }, 1000);
-  if (bench.expect("sys_reset.first_cycle_result", taken, "result offered through the reset never taken")) {
+  if (bench.expect("sys_reset.first_cycle_result", taken != bench.corrupt("sys_reset.first_cycle_result"),
+                   "result offered through the reset never taken") && taken) {
     uint64_t wait = bench.result_taken_cycles[taken_before] - release_cycle;
     std::printf("  result offered through a clk_sys reset taken %llu clocks after the release\n",
                 static_cast<unsigned long long>(wait));
