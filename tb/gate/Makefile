@@ -42,7 +42,8 @@ gate-build:
 	  $(MAKE) -f $(HERE)/Makefile --no-print-directory gate-netlist SOURCE=$(SOURCE) BUILD=$(BUILD); \
 	else test -f $(NETLIST) || { echo "FAIL gate.netlist: no netlist at $(NETLIST)"; exit 1; }; fi
 	$(PYTHON) $(HERE)/prepare.py $(NETLIST) $(BUILD)/mr_top_sim.v --models $(PRIMITIVE_FILES) \
-	  --library $(ECP5_CELLS)/cells_bb.v > $(BUILD)/prepare.log || { cat $(BUILD)/prepare.log; exit 1; }
+	  --library $(ECP5_CELLS)/cells_bb.v --taps $(SOURCE)/tb/top/tb_top.sv > $(BUILD)/prepare.log || \
+	  { cat $(BUILD)/prepare.log; exit 1; }
 	$(MAKE) -f $(HERE)/Makefile --no-print-directory build SOURCE=$(SOURCE) BUILD=$(BUILD) NETLIST=$(NETLIST) \
 	  > $(BUILD)/build.log 2>&1 || { tail -n 30 $(BUILD)/build.log; echo "FAIL gate.build: the netlist bench did not build"; exit 1; }
 	@if grep -q "V e r i l a t i o n" $(BUILD)/build.log; then cp $(BUILD)/build.log $(BUILD)/verilator.log; fi
@@ -79,6 +80,8 @@ include $(SOURCE)/tb/top/Makefile
 # The PLL instance carries every parameter of the library's black box, and
 # those our EHXPLLL model does not know are dropped by prepare.py when they
 # hold the library default.
-RTL_FILES = $(HERE)/DP16KD.v $(HERE)/PDPW16KD.v $(HERE)/TRELLIS_IO.v $(ECP5_CELLS)/cells_sim.v $(YOSYS_CELLS) $(BUILD)/mr_top_sim.v
+RTL_FILES = $(HERE)/DP16KD.v $(HERE)/PDPW16KD.v $(HERE)/TRELLIS_IO.v $(ECP5_CELLS)/cells_sim.v $(YOSYS_CELLS) \
+	$(BUILD)/mr_top_sim.v $(HERE)/core_taps.v
 VERILATOR_FLAGS += +incdir+$(ECP5_CELLS) +define+NO_INCLUDES
-$(OBJ)/Vtb_top: $(HERE)/DP16KD.v $(HERE)/PDPW16KD.v $(HERE)/TRELLIS_IO.v $(BUILD)/mr_top_sim.v $(HERE)/Makefile
+$(OBJ)/Vtb_top: $(HERE)/DP16KD.v $(HERE)/PDPW16KD.v $(HERE)/TRELLIS_IO.v $(BUILD)/mr_top_sim.v $(HERE)/core_taps.v \
+	$(HERE)/Makefile
