@@ -2,8 +2,9 @@
 // One sequencer does every task that touches the two block RAMs, one at a time, so each task is atomic to the
 // others: a start of frame clears the context's tile rows, a commit sets visited, marks the flagged neighbours
 // dirty and clears busy, and a dispatch round scans the tile rows of each live frame (timely frames oldest first,
-// then overdue ones) for the first visit the wavefront allows, else a dirty tile away from busy ones. Domain
-// resets, host-marker errors and ages are looked at by a check pass over the contexts. For clk_sys timing every
+// then overdue ones) for the first visit the wavefront allows, else a dirty tile away from busy ones. Finished
+// frames go to the result formatter timely ones first, and it is given one overdue frame with results at a time.
+// Domain resets, host-marker errors and ages are looked at by a check pass over the contexts. For clk_sys timing every
 // input is registered or met by one gate, the sequencer state and step are one-hot, picks over the contexts
 // are made from registered candidates, and a RAM write is formed a clock after it is issued.
 module tile_scheduler
@@ -103,7 +104,9 @@ module tile_scheduler
   // Record of a frame in the tile RAM, in the order of the status words
   // except the last two: word 10 holds the last pixel time and word 11 the
   // processing time, which is sent as status word 10. Slots 0 to 3 belong
-  // to the contexts, slot 4 to the latest dropped frame.
+  // to the contexts, slots 4 to 7 hold the reports of dropped frames in
+  // turn (slot 7 keeps the outside row in word 15, which a record never
+  // reaches).
   localparam logic [3:0] WORD_FLAGS       = 4'd0;
   localparam logic [3:0] WORD_WIDTH       = 4'd1;
   localparam logic [3:0] WORD_HEIGHT      = 4'd2;
@@ -115,7 +118,7 @@ module tile_scheduler
   localparam logic [3:0] WORD_PROCESSING  = 4'd11;
   localparam logic [3:0] WORD_FRAME       = 4'd12;
   localparam logic [3:0] STATUS_LAST      = 4'd10;
-  localparam logic [2:0] DROP_SLOT        = 3'd4;
+  localparam int         DROP_REPORTS     = 4;
 
   typedef enum logic [2:0] {
     FREE,
@@ -151,14 +154,15 @@ module tile_scheduler
   logic [8:0]                frame_end_flags_in;
   buffer_id_t                buffer_release_id_in;
 
+  // A start of frame is taken from the first clock after rst falls, while
+  // the logic is still in reset for a clock, and waits in start_request.
   always_ff @(posedge clk) begin
+    frame_start_in <= !rst && frame_start;
     if (reset) begin
-      frame_start_in    <= 1'b0;
       line_done_in      <= 1'b0;
       frame_end_in      <= 1'b0;
       buffer_release_in <= 1'b0;
     end else begin
-      frame_start_in    <= frame_start;
       line_done_in      <= line_done;
       frame_end_in      <= frame_end;
       buffer_release_in <= buffer_release;
@@ -821,7 +825,9 @@ module tile_scheduler
   logic [5:0]  rows_left;
   logic        work_changed, check_pending;
   logic [CONTEXTS-1:0] scanned;
-  logic        drop_pending, start_dropping, start_bad, hand_drop, hand_silent;
+  logic        start_dropping, start_bad, hand_drop, hand_silent, hand_late;
+  logic [2:0]  drop_count;
+  logic [1:0]  drop_head, drop_tail;
   logic        three_buffers;
   logic        start_refused;
   logic        end_pending;
@@ -1045,6 +1051,27 @@ module tile_scheduler
   always_ff @(posedge clk)
     report_ready_held <= report_ready;
 
+  // Overdue frames with results go to the formatter one at a time, and
+  // only while no timely frame waits for it, so the formatter always keeps
+  // slots for timely frames. The one handed off is known by its result
+  // buffer until the formatter releases that buffer.
+  logic [CONTEXTS-1:0] late_context;
+  logic                timely_waiting, late_held, late_handed;
+  buffer_id_t          late_buffer;
+
+  assign late_handed = at[HAND_FIELDS] && step_at[14] && hand_late;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      late_held <= 1'b0;
+    else if (late_handed)
+      late_held <= 1'b1;
+    else if (buffer_release_in && buffer_release_id_in == late_buffer)
+      late_held <= 1'b0;
+    if (late_handed)
+      late_buffer <= tile_data[20:16];
+  end
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       free_contexts[c]     = state[c] == FREE;
@@ -1066,9 +1093,11 @@ module tile_scheduler
     scan_index      <= index_of(oldest(scan_candidates, older));
     for (int c = 0; c < CONTEXTS; c++) begin
       leaving[c]         <= retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
+      late_context[c]    <= state[c] == CONVERGED && overdue[c];
       hand_candidates[c] <= leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED) &&
-                            (silent[c] || report_ready_held);
+                            (silent[c] || report_ready_held) && !(late_context[c] && (late_held || timely_waiting));
     end
+    timely_waiting <= (leaving & ~late_context) != '0;
     free_context_any <= free_contexts != '0;
     reserved_any     <= reserved_contexts != '0;
   end
@@ -1099,25 +1128,27 @@ module tile_scheduler
   logic [1:0]  idle_count;
   logic        idle_act;
   context_id_t free_index, reserved_index;
-  logic        hand_silent_next;
+  logic        hand_silent_next, hand_late_next;
   logic [8:0]  hand_flags;
 
-  logic flush_ready, drop_due, hand_any, cancel_due, reserve_due, check_due;
+  logic flush_ready, start_due, drop_due, hand_any, cancel_due, reserve_due, check_due;
 
   // Each condition is registered with the context it names, and the
   // names are registered again with the choice, so an act uses the names
   // its choice was made with.
   context_id_t hand_named, free_named, reserved_named;
-  logic        silent_named;
+  logic        silent_named, late_named;
   logic [8:0]  flags_named;
 
   always_ff @(posedge clk) begin
     flush_ready    <= flushing && !engine_reset_in && flush_wait == '0 && transfers_zero && !engine_pending &&
                       !commit_offered && !commit_held;
-    drop_due       <= drop_pending && report_ready_held;
+    start_due      <= start_request && drop_count != 3'(DROP_REPORTS);
+    drop_due       <= drop_count != '0 && report_ready_held;
     hand_any       <= hand_pick != '0;
     hand_named     <= index_of(hand_pick);
     silent_named   <= (hand_pick & silent) != '0;
+    late_named     <= (hand_pick & late_context) != '0;
     flags_named    <= (hand_pick[0] ? flags[0] : '0) | (hand_pick[1] ? flags[1] : '0) |
                       (hand_pick[2] ? flags[2] : '0) | (hand_pick[3] ? flags[3] : '0);
     cancel_due     <= cancel_wanted;
@@ -1134,7 +1165,7 @@ module tile_scheduler
     task_wanted                   = '0;
     task_wanted[TASK_FLUSH_END]   = flush_ready;
     task_wanted[TASK_END]         = end_pending;
-    task_wanted[TASK_START]       = start_request;
+    task_wanted[TASK_START]       = start_due;
     task_wanted[TASK_COMMIT]      = commit_held;
     task_wanted[TASK_DROP_REPORT] = drop_due;
     task_wanted[TASK_RETIRE]      = hand_any;
@@ -1181,6 +1212,7 @@ module tile_scheduler
   always_ff @(posedge clk) begin
     idle_task        <= task_choice;
     hand_silent_next <= silent_named;
+    hand_late_next   <= late_named;
     hand_flags       <= flags_named;
     reserved_index   <= reserved_named;
     free_index       <= free_named;
@@ -1192,7 +1224,7 @@ module tile_scheduler
     act_rows         <= tile_rows[commit_record.context_id];
     unique case (1'b1)
       task_choice[TASK_START]:       act_slot <= {1'b0, reserved_named};
-      task_choice[TASK_DROP_REPORT]: act_slot <= DROP_SLOT;
+      task_choice[TASK_DROP_REPORT]: act_slot <= {1'b1, drop_head};
       task_choice[TASK_CHECK]:       act_slot <= '0;
       default:                       act_slot <= {1'b0, act_context_choice};
     endcase
@@ -1623,8 +1655,8 @@ module tile_scheduler
     enter[START_BUFFERS] = leave[START_CONTEXT] && !start_refused;
     enter[START_ROWS]    = leave[START_BUFFERS];
     enter[DROP]          = leave[START_CONTEXT] && start_refused;
-    enter[RECORD]        = act_record || leave[START_ROWS] || (leave[DROP] && !drop_pending);
-    enter[ANSWER]        = (leave[DROP] && drop_pending) || (leave[RECORD] && !record_to_hand);
+    enter[RECORD]        = act_record || leave[START_ROWS] || leave[DROP];
+    enter[ANSWER]        = leave[RECORD] && !record_to_hand;
     enter[RESERVE]       = act_reserve;
     enter[COMMIT]        = act_commit;
     enter[SCAN_PICK]     = act_scan || (leave[SCAN_END] && !scan_dispatch && !scan_converge);
@@ -1689,7 +1721,9 @@ module tile_scheduler
       end_pending       <= 1'b0;
       check_pending     <= 1'b0;
       work_changed      <= 1'b0;
-      drop_pending      <= 1'b0;
+      drop_count        <= '0;
+      drop_head         <= '0;
+      drop_tail         <= '0;
       reservation_stale <= 1'b0;
       dma_job_valid     <= 1'b0;
       report_valid      <= 1'b0;
@@ -1728,6 +1762,7 @@ module tile_scheduler
               idle_task[TASK_DROP_REPORT]: begin
                 hand_drop   <= 1'b1;
                 hand_silent <= 1'b0;
+                hand_late   <= 1'b0;
                 step        <= 6'd1;
                 step_at     <= step_bit(1);
               end
@@ -1735,6 +1770,7 @@ module tile_scheduler
               idle_task[TASK_RETIRE]: begin
                 hand_drop      <= 1'b0;
                 hand_silent    <= hand_silent_next;
+                hand_late      <= hand_late_next;
                 record_flags   <= hand_flags;
                 record_last    <= WORD_FLAGS;
                 record_to_hand <= 1'b1;
@@ -1819,7 +1855,8 @@ module tile_scheduler
             step_at        <= step_bit(0);
           end
 
-        // A frame without a context, buffers or a valid geometry. A
+        // A frame without a context, buffers or a valid geometry. Its
+        // report takes the next drop slot, which the start waited for. A
         // reservation it does not take is stale.
         at[DROP]: begin
           start_dropping <= 1'b1;
@@ -1827,12 +1864,11 @@ module tile_scheduler
           step_at        <= step_bit(0);
           if (reserved_any)
             reservation_stale <= 1'b1;
-          if (!drop_pending) begin
-            drop_pending   <= 1'b1;
-            record_slot    <= DROP_SLOT;
-            record_last    <= WORD_FRAME;
-            record_to_hand <= 1'b0;
-          end
+          record_slot    <= {1'b1, drop_tail};
+          record_last    <= WORD_FRAME;
+          record_to_hand <= 1'b0;
+          drop_tail      <= drop_tail + 2'd1;
+          drop_count     <= drop_count + 3'd1;
         end
 
         at[RECORD]:
@@ -2012,7 +2048,8 @@ module tile_scheduler
 
         at[HAND_FREE]:
           if (hand_drop) begin
-            drop_pending <= 1'b0;
+            drop_head  <= drop_head + 2'd1;
+            drop_count <= drop_count - 3'd1;
           end else if (step_at[3]) begin
             work_changed <= 1'b1;
           end
@@ -2032,6 +2069,10 @@ module tile_scheduler
   end
 
 `ifndef SYNTHESIS
+  // The unique cases on the sequencer state are checked from the first
+  // clock, before the reset has reached it, so simulation starts it one-hot.
+  initial at = state_bit(INIT);
+
   // simulation checks
   always_ff @(posedge clk)
     if (!rst && !reset) begin
@@ -2047,6 +2088,8 @@ module tile_scheduler
       assert (!(dma_job_valid && held[dma_job_engine] == 2'd2))
         else $error("job offered to an engine that holds two");
       assert (!(buffer_take && free_count == '0)) else $error("buffer taken from an empty free list");
+      assert (!(at[DROP] && drop_count == 3'(DROP_REPORTS))) else $error("drop report with every drop slot taken");
+      assert (!(late_handed && late_held)) else $error("second overdue frame handed to the formatter");
       assert (!((buffer_give || release_push) && free_count == 6'd32)) else $error("free list overfull");
       assert (!(buffer_release_in && release_pending && !release_push))
         else $error("buffer release lost behind another");
