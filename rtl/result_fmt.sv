@@ -1,13 +1,14 @@
 // Result formatter: converged frames from the scheduler to RESULT_LINE and FRAME_STATUS packets.
-// Two frame slots hold what the packets need. A reader picks the frame of
-// each next packet (timely before overdue, then the older frame), queues the
-// packet and reads its words from the result buffer into a block RAM ring
-// through the arbiter's result ports, so packets are read well ahead of the
-// link. A sender hands each queued packet to udp_core once all its words are
-// in the ring, and the FRAME_STATUS packet follows a frame's last result
-// packet, or goes alone for a flagged frame. Every port is driven by a
-// register and every input reaches one within two gates, so requests, read
-// words, beats and payload words are each taken a clock after they arrive.
+// Three frame slots hold what the packets need. A reader picks the frame of
+// each next packet (a flagged frame's status first, then timely before
+// overdue, then the older frame), queues the packet and reads its words from
+// the result buffer into a block RAM ring through the arbiter's result
+// ports, so packets are read well ahead of the link. A sender hands each
+// queued packet to udp_core once all its words are in the ring, and the
+// FRAME_STATUS packet follows a frame's last result packet, or goes alone
+// for a flagged frame. Every port is driven by a register and every input
+// reaches one within two gates, so requests, read words, beats and payload
+// words are each taken a clock after they arrive.
 module result_fmt
   import mr_pkg::*;
 (
@@ -69,11 +70,18 @@ module result_fmt
   output logic [31:0] result_data
 );
 
-  // The ring takes words 0 to 479 of the EBR, almost two packets of 1024
-  // pixels, and each slot keeps its status words in 16 of words 480 to 511.
-  localparam int RING_WORDS   = 480;
+  // The ring takes words 0 to 447 of the EBR, 1.75 packets of 1024 pixels,
+  // and each slot keeps its status words in 16 of words 448 to 495.
+  localparam int SLOTS        = 3;
+  localparam int RING_WORDS   = 448;
   localparam int PACKET_DEPTH = 16;
   localparam int STATUS_WORDS = 12;
+
+  typedef logic [1:0] slot_t;
+
+  function automatic logic [8:0] status_address(input slot_t slot, input logic [3:0] word);
+    return {3'b111, slot, word};
+  endfunction
 
   localparam logic [7:0] RESULT_LINE  = 8'h20;
   localparam logic [7:0] FRAME_STATUS = 8'h21;
@@ -106,26 +114,29 @@ module result_fmt
     land_data  <= rd_valid[1] ? rd_data[1] : rd_data[0];
   end
 
-  // frame slots, kept in flip-flops
-  (* ram_style = "logic" *) logic [15:0] slot_number     [2];
-  (* ram_style = "logic" *) logic [31:0] slot_last_pixel [2];
-  (* ram_style = "logic" *) buffer_id_t  slot_buffer     [2];
-  (* ram_style = "logic" *) logic [9:0]  slot_words      [2];
-  (* ram_style = "logic" *) logic [11:0] slot_height     [2];
-  logic [10:0] slot_line       [2];
-  logic        slot_valid       [2];
-  logic        slot_ready       [2];
-  logic        slot_residue     [2];
-  logic        slot_status_only [2];
-  logic        slot_half        [2];
-  logic        slot_reads_done  [2];
-  logic        slot_queued      [2];
-  logic        slot_overdue     [2];
+  // Frame slots, kept in flip-flops. slot_late says the frame was already
+  // overdue when the scheduler handed it over (flag 6 in its first beat).
+  (* ram_style = "logic" *) logic [15:0] slot_number     [SLOTS];
+  (* ram_style = "logic" *) logic [31:0] slot_last_pixel [SLOTS];
+  (* ram_style = "logic" *) buffer_id_t  slot_buffer     [SLOTS];
+  (* ram_style = "logic" *) logic [9:0]  slot_words      [SLOTS];
+  (* ram_style = "logic" *) logic [11:0] slot_height     [SLOTS];
+  logic [10:0] slot_line       [SLOTS];
+  logic        slot_valid       [SLOTS];
+  logic        slot_ready       [SLOTS];
+  logic        slot_residue     [SLOTS];
+  logic        slot_status_only [SLOTS];
+  logic        slot_split       [SLOTS];
+  logic        slot_late        [SLOTS];
+  logic        slot_half        [SLOTS];
+  logic        slot_reads_done  [SLOTS];
+  logic        slot_queued      [SLOTS];
+  logic        slot_overdue     [SLOTS];
 
   // packet queue, in the order the reader issued the packets
   typedef struct packed {
     logic        status;
-    logic        slot;
+    slot_t       slot;
     logic        last;
     logic [10:0] line;
     logic        half;
@@ -146,17 +157,19 @@ module result_fmt
   logic       sender_ring_read;
 
   // sender handshakes
-  logic       sending_slot, sending_status;
+  slot_t      sending_slot;
+  logic       sending_status;
   logic       slot_done;
 
   // Frame intake, into the free slot chosen while no frame is loading. A
   // beat's status word waits in a register for a clock without a landing
   // read word, and frame_ready is low in the clock after a beat and while
   // the word waits, so a beat is taken at most every other clock.
-  logic        loading, loading_slot;
+  logic        loading;
+  slot_t       loading_slot, free_slot, beat_slot, opened_slot;
   logic [3:0]  beat_index;
-  logic        beat, opening, room_for_frame;
-  logic        beat_waiting, beat_slot, opened, opened_slot, finished;
+  logic        beat, opening, room_for_frame, first_late;
+  logic        beat_waiting, opened, finished;
   logic [3:0]  beat_position;
   logic [31:0] beat_word;
 
@@ -167,6 +180,7 @@ module result_fmt
 
   assign beat           = frame_valid && frame_ready;
   assign opening        = beat && !loading;
+  assign free_slot      = !slot_valid[0] ? 2'd0 : !slot_valid[1] ? 2'd1 : 2'd2;
   assign room_for_frame = loading || !slot_valid[loading_slot];
   assign frame_blocked  = !room_for_frame || (beat_waiting && land_valid);
 
@@ -176,6 +190,8 @@ module result_fmt
       beat_slot     <= loading_slot;
       beat_position <= beat_index;
     end
+    if (opening)
+      first_late <= frame_status_word[6];
     opened      <= opening;
     opened_slot <= loading_slot;
     finished    <= beat && frame_status_last;
@@ -183,7 +199,7 @@ module result_fmt
       frame_ready  <= 1'b0;
       beat_waiting <= 1'b0;
       loading      <= 1'b0;
-      loading_slot <= 1'b0;
+      loading_slot <= 2'd0;
       beat_index   <= '0;
       slot_valid   <= '{default: 1'b0};
       slot_ready   <= '{default: 1'b0};
@@ -191,7 +207,7 @@ module result_fmt
       frame_ready  <= !beat && !frame_blocked;
       beat_waiting <= beat || (beat_waiting && land_valid);
       if (!loading && !beat)
-        loading_slot <= slot_valid[0];
+        loading_slot <= free_slot;
       if (beat) begin
         beat_index <= frame_status_last ? '0 : beat_index + 4'd1;
         loading    <= !frame_status_last;
@@ -211,8 +227,9 @@ module result_fmt
   end
 
   // The frame fields hold for all eleven beats, so a slot takes them a
-  // clock after its first.
-  always_ff @(posedge clk)
+  // clock after its first. A line of more than 256 words goes out in two
+  // packets, and slot_split, a clock after the words, says so.
+  always_ff @(posedge clk) begin
     if (opened) begin
       slot_number[opened_slot]      <= frame_number;
       slot_buffer[opened_slot]      <= frame_buffer;
@@ -221,21 +238,25 @@ module result_fmt
       slot_residue[opened_slot]     <= frame_residue;
       slot_status_only[opened_slot] <= frame_status_only;
       slot_last_pixel[opened_slot]  <= frame_last_pixel_time;
+      slot_late[opened_slot]        <= first_late;
     end
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_split[slot] <= slot_words[slot] > 10'd256;
+  end
 
   // Age of each slot's frame, one slot a clock: overdue once the age
   // reaches the bound, and the latency taken when the frame asks for it.
-  logic        age_slot, age_slot_late;
+  slot_t       age_slot, age_slot_late, latency_slot;
   logic [31:0] age;
-  logic        latency_wanted, latency_slot;
+  logic        latency_wanted;
   logic [31:0] latency;
 
   always_ff @(posedge clk) begin
-    age_slot      <= !age_slot;
+    age_slot      <= age_slot == 2'(SLOTS - 1) ? 2'd0 : age_slot + 2'd1;
     age_slot_late <= age_slot;
     age           <= time_held - slot_last_pixel[age_slot];
     if (reset) begin
-      age_slot     <= 1'b0;
+      age_slot     <= 2'd0;
       slot_overdue <= '{default: 1'b0};
     end else if (slot_ready[age_slot_late])
       slot_overdue[age_slot_late] <= age >= bound_held;
@@ -255,10 +276,11 @@ module result_fmt
   // A packet is read as 64-word bursts and a shorter tail, from its first
   // word at x = 0 or 1024, so no burst crosses the end of the line.
   reader_state_t reader_state;
-  logic          reader_slot;
+  slot_t         reader_slot;
   packet_t       plan;
-  logic          candidate [2];
-  logic          choose, older_first;
+  logic          candidate [SLOTS];
+  logic [SLOTS-1:0] pick;
+  slot_t         choose;
   logic [10:0]   issue_line;
   logic          issue_half;
   logic [1:0]    issue_block;
@@ -275,27 +297,42 @@ module result_fmt
   logic [11:0]   work_height;
   logic          line_split;
 
-  // A line of more than 256 words goes out in two packets, the first of
-  // 256, so the second has line_words - 256 words, at most 256.
+  // The first packet of a split line has 256 words, so the second has
+  // line_words - 256 words, at most 256.
   assign line_split = line_words > 10'd256;
 
-  // Frame numbers only change at intake, so the order of the two frames is
-  // kept in a register, and so are the queue levels the two sides look at.
+  // Order of the slots for the next packet, registered every clock: a
+  // status-only frame first, because its one packet frees a slot at once,
+  // then timely frames, then frames that became overdue in the formatter,
+  // then frames that came overdue, and in each class the older frame.
+  // Frame numbers only change at intake, and the queue levels the two
+  // sides look at are registered as well.
+  logic [SLOTS-1:0][SLOTS-1:0] ahead;
+  logic [1:0] rank [SLOTS];
   logic queue_room, queue_filled;
 
+  always_comb
+    for (int i = 0; i < SLOTS; i++)
+      rank[i] = slot_status_only[i] ? 2'd0 : !slot_overdue[i] ? 2'd1 : slot_late[i] ? 2'd3 : 2'd2;
+
   always_ff @(posedge clk) begin
-    older_first  <= 16'(slot_number[0] - slot_number[1]) >= 16'h8000;
+    for (int i = 0; i < SLOTS; i++)
+      for (int j = 0; j < SLOTS; j++)
+        ahead[i][j] <= rank[i] < rank[j] || (rank[i] == rank[j] && 16'(slot_number[i] - slot_number[j]) >= 16'h8000);
     queue_room   <= queue_count < 5'(PACKET_DEPTH - 2);
     queue_filled <= queue_count != '0;
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      candidate[s] = slot_ready[s] && !slot_queued[s];
-    if (candidate[0] && candidate[1])
-      choose = slot_overdue[0] != slot_overdue[1] ? slot_overdue[0] : !older_first;
-    else
-      choose = candidate[1];
+    for (int i = 0; i < SLOTS; i++)
+      candidate[i] = slot_ready[i] && !slot_queued[i];
+    for (int i = 0; i < SLOTS; i++) begin
+      pick[i] = candidate[i];
+      for (int j = 0; j < SLOTS; j++)
+        if (j != i && candidate[j] && !ahead[i][j])
+          pick[i] = 1'b0;
+    end
+    choose = pick[0] ? 2'd0 : pick[1] ? 2'd1 : 2'd2;
   end
 
   // A request is raised from registers and held until its handshake. The
@@ -336,7 +373,7 @@ module result_fmt
       case (reader_state)
         // room for a result packet and the status packet behind it
         PICK:
-          if ((candidate[0] || candidate[1]) && queue_room) begin
+          if (pick != '0 && queue_room) begin
             reader_slot  <= choose;
             reader_state <= LOAD;
           end
@@ -467,7 +504,7 @@ module result_fmt
   logic [31:0] ram_write_data, ram_read_data;
 
   assign ram_write         = land_valid || beat_waiting;
-  assign ram_write_address = land_valid ? land_address : {4'b1111, beat_slot, beat_position};
+  assign ram_write_address = land_valid ? land_address : status_address(beat_slot, beat_position);
   assign ram_write_data    = land_valid ? land_data : beat_word;
 
 
@@ -617,7 +654,7 @@ module result_fmt
             result_valid    <= 1'b1;
             result_type     <= head.status ? FRAME_STATUS : RESULT_LINE;
             result_frame    <= slot_number[head.slot];
-            result_sequence <= 16'(slot_words[head.slot] > 10'd256 ? {head.line, head.half} : {1'b0, head.line});
+            result_sequence <= 16'(slot_split[head.slot] ? {head.line, head.half} : {1'b0, head.line});
             result_line     <= head.status ? '0 : 16'(head.line);
             result_x        <= {5'd0, head.half, 10'd0};
             result_length   <= {head.words, 2'b00};
@@ -629,7 +666,7 @@ module result_fmt
             sender_state    <= HEADER;
 
             // the first word is read while the header waits
-            ram_read_address <= head.status ? {4'b1111, head.slot, 4'd0} : ring_read_address;
+            ram_read_address <= head.status ? status_address(head.slot, 4'd0) : ring_read_address;
             settling         <= '0;
           end
 
