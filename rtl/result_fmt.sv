@@ -307,6 +307,7 @@ module result_fmt
   // then frames that came overdue, and in each class the older frame.
   // Frame numbers only change at intake, and the queue levels the two
   // sides look at are registered as well.
+  // ahead[i][j] is kept for i < j only, and the other order is its inverse.
   logic [SLOTS-1:0][SLOTS-1:0] ahead;
   logic [1:0] rank [SLOTS];
   logic queue_room, queue_filled;
@@ -317,7 +318,7 @@ module result_fmt
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++)
-      for (int j = 0; j < SLOTS; j++)
+      for (int j = i + 1; j < SLOTS; j++)
         ahead[i][j] <= rank[i] < rank[j] || (rank[i] == rank[j] && 16'(slot_number[i] - slot_number[j]) >= 16'h8000);
     queue_room   <= queue_count < 5'(PACKET_DEPTH - 2);
     queue_filled <= queue_count != '0;
@@ -329,7 +330,7 @@ module result_fmt
     for (int i = 0; i < SLOTS; i++) begin
       pick[i] = candidate[i];
       for (int j = 0; j < SLOTS; j++)
-        if (j != i && candidate[j] && !ahead[i][j])
+        if (j != i && candidate[j] && !(i < j ? ahead[i][j] : !ahead[j][i]))
           pick[i] = 1'b0;
     end
     choose = pick[0] ? 2'd0 : pick[1] ? 2'd1 : 2'd2;
