@@ -1054,7 +1054,9 @@ module tile_scheduler
   // Overdue frames with results go to the formatter one at a time, and
   // only while no timely frame waits for it, so the formatter always keeps
   // slots for timely frames. The one handed off is known by its result
-  // buffer until the formatter releases that buffer.
+  // buffer until the formatter releases that buffer. Whether a context is
+  // late is taken from its state directly, like the rest of the pick, so
+  // the pick and the names registered with it agree.
   logic [CONTEXTS-1:0] late_context;
   logic                timely_waiting, late_held, late_handed;
   buffer_id_t          late_buffer;
@@ -1093,7 +1095,6 @@ module tile_scheduler
     scan_index      <= index_of(oldest(scan_candidates, older));
     for (int c = 0; c < CONTEXTS; c++) begin
       leaving[c]         <= retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
-      late_context[c]    <= state[c] == CONVERGED && overdue[c];
       hand_candidates[c] <= leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED) &&
                             (silent[c] || report_ready_held) && !(late_context[c] && (late_held || timely_waiting));
     end
@@ -1101,6 +1102,10 @@ module tile_scheduler
     free_context_any <= free_contexts != '0;
     reserved_any     <= reserved_contexts != '0;
   end
+
+  always_comb
+    for (int c = 0; c < CONTEXTS; c++)
+      late_context[c] = state[c] == CONVERGED && overdue[c];
 
   assign hand_pick = oldest(hand_candidates, older);
 
