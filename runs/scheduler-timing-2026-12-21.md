@@ -198,3 +198,133 @@ frame of 32 tile rows and no writer that shows a packet after open falls.
 The full-size runs (`make -C tb/top full`), the fault table of
 `tools/faults`, more than one seed of the whole design, and any hardware.
 The new scheduler bench of main's working tree was not run.
+
+## Formatter slots and drop reports
+
+Three faults were fixed after the timing work, on main at df4b022 (which
+holds the timing work of every clk_sys unit). Each fix keeps every port
+driven by a register and every input within two LUTs of one.
+
+`review.s4_two_slow` failed because the formatter had two frame slots and
+took frames in the order they converged. Two frames handed over overdue
+filled both, and the rated frame behind them waited in the scheduler
+until the first had sent its last packet (first packet 593 us after
+converging, 36.5 us allowed). The formatter now has three slots, and the
+scheduler hands finished frames over timely ones first, oldest first, and
+gives the formatter at most one overdue frame with results at a time. It
+knows that frame by its result buffer until the formatter releases the
+buffer. Two slots are therefore always left for timely and flagged frames.
+We chose three slots with this limit over two slots with one kept free,
+because with two an overdue frame and a newer timely frame that is
+already sending fill the formatter, and an older timely frame converging
+then (the case of `review.s4_deadline`) waits for the whole newer frame.
+With three, a timely frame that finds no slot is always the newest, which
+the packet order would send last anyway, as long as OVERDUE_BOUND is less
+than two frame periods plus the shortest processing time (100 ms at 20
+frames per second). The ring shrank to 448 words to make room for the
+third slot's status words.
+
+Inside the formatter the next packet is now chosen in four classes: a
+flagged frame's status packet, then timely frames, then frames that passed
+the bound while in the formatter, then the frame that was overdue when it
+was handed over, the older frame first in each. A status packet goes first
+because it frees its slot at once, where behind an older overdue frame it
+would hold a slot for that frame's whole sending. The third class keeps a
+frame that was timely at hand-off, and passes the bound while it is sent,
+ahead of the overdue frame, so it still leaves within 120 ms.
+
+`drop_reports` of the scheduler bench failed because the scheduler kept
+one record for a dropped frame. A frame dropped while that record waited
+for the formatter was answered with frame_drop and never reported. The
+records now take slots 4 to 7 of the record area in turn, with a count
+and head and tail pointers. While four reports wait, the next start of
+frame waits for its answer until the formatter takes one.
+
+The scheduler bench did not get past power-up on df4b022. The unique
+cases on the one-hot sequencer state are checked from the first clock,
+before the reset reaches the state register, and the bench starts every
+flop at a random value. Simulation now starts the state one-hot. With that
+in a scratch copy, `sys_reset` hung as well: a start of frame in the first
+clock after rst fell was lost, because its input register was cleared by
+the scheduler's own reset, which falls a clock later. That register now
+takes rst itself.
+
+`review.s1_two_mazes` fails on df4b022 and after these fixes with seeds 1
+to 3 alike, and the design is right. The check wants four contexts held
+when the second rated frame (frame 3) starts, which needs the first rated
+frame (frame 2) still unfinished then. Frame 2 frees its context when it
+converges and is handed to the formatter:
+
+```
+df4b022  frame 2 last pixel 3629.2 us, processing 1225 us, converged 4854.2 us; frame 3 started 4899.2 us -> 3 contexts
+d45e0cc  frame 2 last pixel 3629.2 us, processing 1285 us, converged 4914.2 us; frame 3 started 4896.9 us -> 4 contexts
+```
+
+The check therefore measures how fast frame 2 is processed (the memory
+timing work made it 60 us faster), with 17 us to spare on d45e0cc. Busy
+contexts of 3 with frame 2 already converged, or of 4, both show that frame
+3 found a context while two maze frames held two.
+
+| unit | commit | LUT4 | CCU2C | DPR16X4 | FF | EBR | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| tile_scheduler | bcea9b0 | 1754 | 156 | 0 | 2006 | 2 | 184.84 MHz | 177.53 MHz | 180.60 MHz |
+| tile_scheduler | 4ed2313 | 1785 | 156 | 0 | 2023 | 2 | 178.22 MHz | 177.71 MHz | 177.34 MHz |
+| result_fmt | bcea9b0 | 515 | 81 | 6 | 726 | 1 | 191.50 MHz | 195.69 MHz | 193.46 MHz |
+| result_fmt | 4ed2313 | 702 | 97 | 7 | 868 | 1 | 177.30 MHz | 178.73 MHz | 175.96 MHz |
+
+The rows of 4ed2313 come from the out-of-context commands above on the
+files of that commit (run before a rebase onto 061c546, which changed no
+RTL); the rows of bcea9b0 are those of the table above
+(df4b022 differs from it only in a comment of result_fmt.sv). The third
+slot costs the formatter 187 LUT4, 16 CCU2C and 142 FF, in the three-way
+choices of a slot's fields and age and in the slot order (not measured
+part by part). The worst scheduler paths are the sequencer step into the
+record field, a context state into its flags and the next sequencer
+state, each 5 LUTs with 4.1 ns of routing. The formatter's are the
+split-line test into a slot's line count (5 LUTs, 4.1 ns of routing) and
+the planning of a packet's words (a carry chain, 3.6 ns of routing).
+`tools/check_levels.py` on 4ed2313 gives 5.0 levels inside each unit, no
+logic after the register at any output port, at most 2.0 levels from an
+input port to a register (`dma_job_ready`, `dma_commit_valid`,
+`frame_valid`), and no path between units over 3.
+
+| check | commit | result |
+|---|---|---|
+| `review.s4_two_slow` alone | d45e0cc | fails: first packet 593.0 us after converging, 36.5 us allowed |
+| `review.s1_two_mazes` alone, seeds 1 to 3 | df4b022 | fails `contexts.busy` (3 contexts) on each seed |
+| top-level CI suite | 4ed2313 | 1413 passed, 1 failed (`review.s1_two_mazes.contexts.busy`, above), shards of 332 s and 348 s |
+| `review.s4_two_slow` | 4ed2313 | pass: frame 2 converged at 10921.8 us, first packet 10945.5 us, last 11051.4 us |
+| scheduler bench (`make -C tb/scheduler test`) | df4b022 | fails at power-up (`rtl.assertion`, a unique case) |
+| scheduler bench | 4ed2313 | 11 of 11 on seeds 1 to 3, `drop_reports` 3 of 3 dropped frames reported |
+| result bench (`make -C tb/result test`) | 4ed2313 | 7 of 7 on seeds 3, 4, 6 and 9 to 12; 6 of 7 on seeds 1, 2, 5, 7 and 8 (below) |
+| lint (`make lint`) | 4ed2313 | clean |
+| whole design, `yosys -c flow/synth.tcl && flow/pnr.sh 1` | 4ed2313 | every clock met; clk_sys 132.52 MHz, clk_eng 101.85 MHz, worst clk_sys path in the DMA stream (7.55 ns, 4.30 ns of one route) |
+
+On seeds 1, 2, 5, 7 and 8 of the result bench, `link_stall` fails one
+`buffer.release` check (`buffer 12 of frame 3259 released with reads
+outstanding`). That frame is 2052 pixels wide: the test draws widths as
+8 + 4 x (0 to 511), past the FRAME_WIDTH limit of 2048, and the formatter
+reads 512 words a line where the bench waits for 513. The formatter of
+df4b022 fails in the same way when a scratch copy of the bench forces that
+width; its own run of seed 1 never drew one.
+
+The new behaviour was checked against planted faults in scratch copies:
+
+| planted fault | run | result |
+|---|---|---|
+| no limit of one overdue frame in the formatter | `review.s4_two_slow` | caught only by the new assertion (`rtl.assertions`), because three slots take the two overdue frames and the rated one |
+| start of frame not waiting with the drop slots full (two slots assumed) | scheduler bench `drop_reports` | caught by the new assertion |
+| drop slot pointer that never moves | scheduler bench `drop_reports` | `report.frame` |
+| overdue ignored in the slot order (row s4_overdue_ignored at its new line) | `review.s4_slow` | `result.first_packet`, `result.latency` |
+| newest frame first (s4_newest_first, and result bench r01) | `review.s4_deadline`, result bench `arbitration` | `result.first_packet`, `result.latency`; `arbitration.deadline` |
+| frame numbers compared without the wrap (result bench r03) | result bench `arbitration` | `arbitration.deadline` |
+| slots taken in turn (s4_alternate) | `review.s4_slow` | `result.order`, `result.latency` |
+
+The self-check rows s4_overdue_ignored, s4_newest_first and s4_alternate
+of `tb/top/faults.tsv`, r01 and r03 of `tb/result/faults.tsv`, and s23 of
+`tb/scheduler/faults.tsv` name lines of these units that the fixes
+rewrote. No test of the benches sends a flagged frame beside an overdue
+one, or lets a frame pass the bound inside the formatter beside one handed
+over overdue, so the first and third of the four packet classes are not
+shown by a failing run. The full-size runs, seeds 2 and 3 of the whole design
+and the fault table of `tools/faults` were not run on these commits.
