@@ -323,7 +323,10 @@ The new behaviour was checked against planted faults in scratch copies:
 The self-check rows s4_overdue_ignored, s4_newest_first and s4_alternate
 of `tb/top/faults.tsv`, r01 and r03 of `tb/result/faults.tsv`, and s23 of
 `tb/scheduler/faults.tsv` name lines of these units that the fixes
-rewrote. No test of the benches sends a flagged frame beside an overdue
+rewrote. The scheduler bench as committed in 705eeea passes 11 of 11 on
+seeds 1 to 3 with these units, and its self-check catches 43 of 44 rows,
+s23 being stale; planted at its new line (`drop_due <= drop_count != '0 &&
+report_ready_held;` with the term held at 0) it is caught. No test of the benches sends a flagged frame beside an overdue
 one, or lets a frame pass the bound inside the formatter beside one handed
 over overdue, so the first and third of the four packet classes are not
 shown by a failing run. The full-size runs, seeds 2 and 3 of the whole design
