@@ -429,9 +429,9 @@ Where requests meet
      - The reply is sent. Frames in progress in that domain are flagged with
        bit 5.
    * - Result packets of two frames ready together
-     - Interleaved packet by packet, the timely frame with the earlier
-       deadline first and overdue frames last. The host sorts by frame number
-       and sequence number.
+     - Interleaved packet by packet: a flagged frame's status packet first,
+       then timely frames with the earlier deadline first, and overdue frames
+       last. The host sorts by frame number and sequence number.
    * - A flash command while another is running
      - Refused with error 4. FLASH_STATUS bit 0 tells when the controller is
        free.

@@ -463,8 +463,8 @@ column x / 4 and byte lane x mod 4 (lane 0 in bits 7:0). Every access pattern
 splits evenly between the channels, and consecutive lines of one channel fall
 in different banks, so activates hide behind the previous burst. There are 32
 image buffers, and mask, result and host-marker buffers are allocated from
-one free list. Four contexts need at most twelve, and a result buffer being
-sent adds one per frame in the result formatter.
+one free list. Four contexts need at most twelve, and the result buffers of
+the three frames the formatter can hold add three, 15 in all.
 
 Because the output mode belongs to the context, the DMA stores each visited
 tile in the form that will be sent, J for the reconstruction or I - J for the
@@ -902,6 +902,29 @@ Results are arbitrated per packet, so a rated frame is never queued behind a
 whole slow frame. A slow frame that converges just before a rated one would
 otherwise hold the link for 36.2 ms and push the rated frame's last packet
 past 120 ms.
+
+The result formatter holds three frames. The scheduler hands finished
+frames over timely ones first, oldest first, and lets at most one frame that
+was already overdue at hand-off, with results to send, into the formatter at
+a time, so two slots are always left for timely and flagged frames. With two
+slots, an overdue frame and a newer timely frame already sending would leave
+an older timely frame converging then to wait for the whole newer frame.
+Each packet is picked from four classes in this order, the older frame
+first within a class:
+
+1. the status packet of a flagged frame (it has no result packets, and would
+   otherwise hold a slot behind a slow frame);
+2. timely frames;
+3. frames that passed OVERDUE_BOUND while in the formatter, so a frame that
+   was timely at hand-off still meets its limit;
+4. the frame that was overdue at hand-off (flag 6 on its first packet).
+
+A timely frame then never waits for an overdue frame or one with a later
+deadline, as long as OVERDUE_BOUND is less than two frame periods plus the
+shortest processing time (100 ms at 20 frames per second). Up to four
+reports of dropped frames wait in the scheduler, each with its frame number
+and register copies, and go to the formatter in drop order ahead of finished
+frames. With four waiting, the next start of frame waits for its answer.
 
 Revisits that form a chain cannot be shared between engines. A revisit takes
 4290 cycles to load, 16,384 to scan and 4096 to store, 330 us at 75 MHz
