@@ -845,7 +845,7 @@ void link_stall(Bench& bench) {
   bench.slow_percent = 20;
   bench.request_ready_percent = 30;
   for (int k = 0; k < 3; k++) {
-    bench.hand(8 + 4 * bench.random.below(512), 2 + bench.random.below(8), bench.random.chance(50), false, 5);
+    bench.hand(8 + 4 * bench.random.below(511), 2 + bench.random.below(8), bench.random.chance(50), false, 5);
     bench.stall_until = bench.cycle + static_cast<uint64_t>(bench.random.below(5000));
   }
   bench.wait_frames(4000000);
