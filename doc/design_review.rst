@@ -90,7 +90,7 @@ not exist yet.
      - high
      - Frame contexts with priority for timely frames (extended by S1 and
        S4).
-     - Not tested yet: the slow-frame cases of S1 and S4, which would show it, are not written.
+     - Top-level bench review.s1_maze, review.s1_overrun, review.s1_two_mazes, review.s4_slow, review.s4_deadline and review.s4_two_slow; scheduler bench context tests; result bench arbitration tests.
    * - R11
      - With one clk_eng port per bank, a pop could issue only every second
        cycle and the hazard check could never fire.
@@ -118,7 +118,7 @@ not exist yet.
      - Four contexts. At most two hold overdue frames, and a third overdue
        frame is abandoned with the overrun flag. Buffers come from a free
        list.
-     - Built in the scheduler (four contexts, overdue and overrun rules). The directed top-level test is not written.
+     - Top-level bench review.s1_maze (a maze frame, then three rated frames at the frame period, none dropped, each inside its scaled limit), review.s1_overrun (a third overdue frame abandoned with the overrun flag) and review.s1_two_mazes; scheduler bench context tests.
    * - S2
      - Parallel first visits of a tile row revisited 15 of 16 tiles of a
        frame with one seeded band per tile row, 38.5 MB a frame against the
@@ -135,12 +135,13 @@ not exist yet.
      - A clk_sys reset also resets clk_eng. After any other domain reset a
        context stays reserved until every job and transfer for it has
        retired.
-     - Tile protocol model variant 7; top-level bench reset.sys_traffic and reset.eng.
+     - Tile protocol model variant 7; top-level bench review.s3_cam, review.s3_rx and review.s3_sys, each with a job of the frame in the engines at the reset and the next frame in the same context exact, and reset.eng.
    * - S4
      - A slow frame converging just before a rated one took the link for
        36.2 ms, and a rated frame with a serial revisit chain sent its last
        packet at about 122 ms.
      - high
-     - Results arbitrated per packet, timely frames first. The serial
-       revisit chain is in the latency budget.
-     - Built in the result formatter. The directed top-level test is not written.
+     - Results arbitrated per packet, timely frames first, in a formatter
+       of three frames that takes at most one frame overdue at hand-off. The
+       serial revisit chain is in the latency budget.
+     - Top-level bench review.s4_slow, review.s4_deadline and review.s4_two_slow. review.s4_two_slow failed on the first form (two overdue frames filled both formatter slots, so the rated frame's first packet left 593 us after it converged against 36.5 us allowed); the formatter now holds three frames with at most one overdue at hand-off, and its first packet leaves 23.7 us after. Result bench arbitration tests.
