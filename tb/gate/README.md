@@ -9,9 +9,21 @@ The netlist comes from the flow's own script. `synth.tcl` sources
 `flow/synth.tcl` of the tree under test in `build/gate/synth/`, where `rtl`
 links to that tree and `build/impl` is this folder's, and then writes the
 same design as Verilog (`write_verilog -noattr`). The units kept whole by the
-flow stay modules of their own, and `tb/top/tb_top.sv` is used unchanged,
-since the nets it taps (clk_sys, the domain resets, the USRMCLK input) keep
-their names in the netlist.
+flow stay modules of their own, and `tb/top/tb_top.sv` is used unchanged.
+The nets it taps at the top (clk_sys, the domain resets, the USRMCLK input)
+keep their names in the netlist. Its taps under `dut.core` do not, because
+mr_core is flattened into mr_top: `context_busy` and `context_frame` become
+the nets `\core.context_busy` and `\core.context_frame` of mr_top, and the
+scheduler's `busy_count` a net of the kept module `\core.scheduler`.
+`prepare.py --taps` reads which taps tb_top.sv uses and adds to mr_top an
+instance `core` of `gate_core_taps` (`core_taps.v`), fed by those nets, with
+a `scheduler` instance inside it, so the hierarchical names resolve as in
+the RTL. Yosys flattens the unpacked `context_frame` with element 0 in the
+highest 16 bits, which `core_taps.v` undoes. prepare.py fails with
+`FAIL gate.netlist` on a tap under `dut.core` that `core_taps.v` does not
+rebuild and on a tap whose net the netlist lacks or has at another width;
+both were seen on bad inputs (a tb_top.sv tapping `dut.core.dma.busy`, and
+a netlist with `\core.context_busy` renamed).
 
 The bench's Makefile is included with the RTL file list replaced by these
 sources, read at run time and never copied into the project:
@@ -70,6 +82,18 @@ of the self-check). Each test is a separate bench process with
 The bench compiles from 90 MB of generated C++, which takes 15 to 18 minutes
 on two cores, and simulates about 1,950 clk_sys cycles a second, a
 twenty-third of the RTL's speed.
+
+## Results
+
+`make gate COMMIT=bd3c7ea JOBS=2 SMOKE_JOBS=2`, 22 December 2026, on a
+shared machine: 3 passed, 0 failed, in 18 min 13 s, of which the Verilator
+build took 14 min and the smoke tests 161 s side by side. boot.clocks (22
+checks, 12,751 clk_sys cycles), net.registers (25 checks, 28,034 cycles)
+and frame.small (34 checks, 355,592 cycles, 1,676 reads that met a write of
+the other port, in 82 block RAMs) passed, at 2,194 to 2,292 clk_sys cycles
+a second. At that commit the taps under `dut.core` were rebuilt as above;
+before it, the bench did not build, because the netlist has no `core`
+instance. The gate-selfcheck target was not run again at bd3c7ea.
 
 ## Self-check
 
