@@ -156,6 +156,56 @@ second review take 202 s of the two shards together and made the longer
 shard 68 s longer than with the bench of 9b3f724 (188 s), whose
 frame.overdue they replace.
 
+| Test | Result | Simulated | Wall |
+|---|---|---|---|
+| harness.compare | pass | - | - |
+| harness.reference | pass | - | - |
+| harness.manifest | pass | - | - |
+| boot.clocks | pass | 0.103 ms | 0.3 s |
+| boot.reset_n | pass | 0.803 ms | 1.8 s |
+| sdram.power_up | pass | 1.202 ms | 3.2 s |
+| net.registers | pass | 0.224 ms | 0.5 s |
+| net.arp | pass | 0.254 ms | 0.6 s |
+| net.errors | pass | 0.241 ms | 0.7 s |
+| reset.rx | pass | 0.265 ms | 0.7 s |
+| reset.sys | pass | 0.457 ms | 1.1 s |
+| frame.modes | pass | 11.277 ms | 30.9 s |
+| frame.small | pass | 2.834 ms | 7.2 s |
+| frame.back_to_back | pass | 5.001 ms | 13.0 s |
+| review.r1 | pass | 1.905 ms | 4.8 s |
+| review.r2 | pass | 2.056 ms | 5.1 s |
+| review.r3 | pass | 5.225 ms | 13.7 s |
+| review.r4 | pass | 3.403 ms | 8.4 s |
+| review.r5 | pass | 3.893 ms | 9.6 s |
+| review.r6 | pass | 3.553 ms | 9.1 s |
+| review.r11 | pass | 5.608 ms | 14.0 s |
+| stall.link | pass | 5.739 ms | 15.1 s |
+| review.s1_maze | pass | 10.013 ms | 24.0 s |
+| review.s1_overrun | pass | 12.414 ms | 34.0 s |
+| review.s1_two_mazes | pass | 11.868 ms | 30.4 s |
+| review.s3_rx | pass | 4.772 ms | 12.4 s |
+| review.s3_cam | pass | 4.772 ms | 11.4 s |
+| review.s4_two_slow | fail, 2 of 42 checks | 12.731 ms | 33.8 s |
+| review.s3_sys | pass | 3.456 ms | 8.2 s |
+| review.s4_deadline | pass | 5.704 ms | 16.6 s |
+| review.s4_slow | pass | 11.580 ms | 30.9 s |
+| error.short_frame | pass | 2.858 ms | 8.2 s |
+| error.line_length | pass | 2.932 ms | 7.9 s |
+| error.geometry | pass | 2.934 ms | 8.0 s |
+| error.dropped | pass | 6.111 ms | 16.7 s |
+| error.clock_lost | pass | 3.321 ms | 8.9 s |
+| error.marker_dropped | pass | 2.667 ms | 7.7 s |
+| error.marker_repeated | pass | 2.672 ms | 7.3 s |
+| error.marker_late | pass | 3.158 ms | 7.8 s |
+| reset.eng | pass | 5.588 ms | 15.8 s |
+| reset.cam | pass | 5.473 ms | 14.0 s |
+| reset.rx_marker | pass | 4.866 ms | 13.2 s |
+| reset.sys_traffic | pass | 9.302 ms | 24.6 s |
+| clock.drift | pass | 4.027 ms | 10.7 s |
+| flash.update | pass | 0.354 ms | 0.8 s |
+| flash.protect | pass | 0.209 ms | 0.5 s |
+| flash.reboot | pass | 0.235 ms | 0.6 s |
+
 ### Second review cases
 
 Figures from `Vtb_top --only=review.s --verbose` on the same build. Times
@@ -224,9 +274,9 @@ through `--corrupt`. Every check named in a row must pass in the unchanged
 bench and fail with the fault. A row whose line is no longer found, or
 whose run without the fault gives no closing count, counts as missed.
 
-With the bench of 9b3f724 on the RTL of ec5f4db, all 84 rows of that table
-were caught. The rows added since for the second review cases were each run
-alone on the same RTL, and each was caught:
+`make -C tb/top selfcheck SOURCE=<git archive of ec5f4db>` with the bench
+of 07447ac caught all 102 rows, in 2 h 8 min on one core (`JOBS=1`). The
+rows for the second review cases:
 
 | Row | Fault or bad input | Failed check, first case |
 |---|---|---|
