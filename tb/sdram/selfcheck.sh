@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Plants one fault at a time in copies of the controller, the part model or the
-# bench inputs, and requires the named check to report it.
+# bench inputs, and requires the named check to report it and to pass without the fault.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -19,9 +19,19 @@ record() {
   if [ "$outcome" = caught ]; then caught=$((caught + 1)); else missed=$((missed + 1)); fi
 }
 
-# The run must fail and every wanted pattern must be in its log.
+# The run must fail and every wanted pattern must be in its log, and none may be among the failures of the
+# same run without the fault (CLEAN_LOG).
 judge() {
-  local name=$1 status=$2 log=$3 wanted=$4 pattern missing=""
+  local name=$1 status=$2 log=$3 wanted=$4 clean=${5:-} pattern missing=""
+  if [ -n "$clean" ]; then
+    for pattern in $wanted; do
+      grep -E '^ *ERROR |^FAIL |^errors by kind' "$clean" | grep -q -- "$pattern" && missing="$missing $pattern"
+    done
+    if [ -n "$missing" ]; then
+      record "$name" MISSED "$wanted" "fails without the fault:$missing"
+      return
+    fi
+  fi
   if [ "$status" -eq 0 ]; then
     record "$name" MISSED "$wanted" "run passed"
     return
@@ -42,12 +52,22 @@ build_bench() {
     RTL_FILES="$2/mr_pkg.sv $2/sdram_ctrl.sv" MODELS="$3" >"$1/build.log" 2>&1
 }
 
+# clean_log ARGS: the log of the unchanged controller run with ARGS, run once for each set of arguments
+clean_log() {
+  local key log
+  key=$(printf '%s' "$1" | md5sum | cut -c1-12)
+  log="$work/clean/run-$key.log"
+  # shellcheck disable=SC2086
+  [ -f "$log" ] || timeout 600 "$work/clean/obj/Vtb_sdram_top" $1 >"$log" 2>&1
+  echo "$log"
+}
+
 # rtl_fault NAME SED_SCRIPT WANTED [BENCH_ARGS]
 rtl_fault() {
   local name=$1 script=$2 wanted=$3 args=${4:-}
   local dir="$work/$name"
   mkdir -p "$dir/rtl"
-  cp "$base/mr_pkg.sv" "$dir/rtl/"
+  cp "$base"/*.sv "$dir/rtl/"
   sed -e "$script" "$base/sdram_ctrl.sv" >"$dir/rtl/sdram_ctrl.sv"
   if cmp -s "$base/sdram_ctrl.sv" "$dir/rtl/sdram_ctrl.sv"; then
     record "$name" MISSED "$wanted" "fault could not be planted, the line changed"
@@ -59,7 +79,7 @@ rtl_fault() {
   fi
   # shellcheck disable=SC2086
   timeout 600 "$dir/obj/Vtb_sdram_top" --requests=2000 $args >"$dir/run.log" 2>&1
-  judge "$name" $? "$dir/run.log" "$wanted"
+  judge "$name" $? "$dir/run.log" "$wanted" "$(clean_log "--requests=2000 $args")"
 }
 
 # bench_fault NAME BENCH_ARGS WANTED, on the unchanged controller
@@ -69,7 +89,7 @@ bench_fault() {
   mkdir -p "$dir"
   # shellcheck disable=SC2086
   timeout 600 "$work/clean/obj/Vtb_sdram_top" $args >"$dir/run.log" 2>&1
-  judge "$name" $? "$dir/run.log" "$wanted"
+  judge "$name" $? "$dir/run.log" "$wanted" "$(clean_log "")"
 }
 
 # model_fault NAME SED_SCRIPT WANTED_MODEL_TEST WANTED_BENCH
@@ -89,25 +109,28 @@ model_fault() {
     return
   fi
   "$dir/model_test" >"$dir/model_test.log" 2>&1
-  judge "$name/tests" $? "$dir/model_test.log" "$wanted_test"
+  judge "$name/tests" $? "$dir/model_test.log" "$wanted_test" "$work/clean/model_test.log"
   if [ -n "$wanted_bench" ]; then
     if ! build_bench "$dir" "$base" "$dir/models"; then
       record "$name/bench" MISSED "$wanted_bench" "bench with the faulty model did not build"
       return
     fi
     "$dir/obj/Vtb_sdram_top" >"$dir/run.log" 2>&1
-    judge "$name/bench" $? "$dir/run.log" "$wanted_bench"
+    judge "$name/bench" $? "$dir/run.log" "$wanted_bench" "$(clean_log "")"
   fi
 }
 
-for file in "$root/rtl/sdram_ctrl.sv" "$root/rtl/mr_pkg.sv"; do
+# the controller and the modules it instantiates
+sources="mr_pkg.sv sdram_ctrl.sv late_select.sv"
+for file in $sources; do
+  file="$root/rtl/$file"
   [ -f "$file" ] || { echo "missing $file, the self-check cannot run"; echo "0 passed, 1 failed"; exit 1; }
 done
 
 # Every fault is planted in one snapshot of the controller, taken now.
 base="$work/base"
 mkdir -p "$base"
-cp "$root/rtl/mr_pkg.sv" "$root/rtl/sdram_ctrl.sv" "$base/"
+for file in $sources; do cp "$root/rtl/$file" "$base/"; done
 state=$(cd "$root" && git log -1 --format=%h -- rtl/sdram_ctrl.sv 2>/dev/null)
 (cd "$root" && git diff --quiet -- rtl/sdram_ctrl.sv 2>/dev/null) || state="$state with local changes"
 echo "controller snapshot: rtl/sdram_ctrl.sv at $state" | tee -a "$table"
@@ -116,6 +139,10 @@ mkdir -p "$work/clean"
 if ! build_bench "$work/clean" "$base" "$root/tb/models"; then
   echo "the bench does not build"; echo "0 passed, 1 failed"; exit 1
 fi
+
+make -C "$here" --no-print-directory model-test BUILD="$work/clean" >"$work/clean/model_build.log" 2>&1 &&
+  "$work/clean/model_test" >"$work/clean/model_test.log" 2>&1 ||
+  { echo "the model tests do not pass without a fault"; echo "0 passed, 1 failed"; exit 1; }
 
 echo "fault                  outcome wanted                                   detail" | tee -a "$table"
 
@@ -147,17 +174,17 @@ rtl_fault ack_missing "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_d
 rtl_fault tag_stage "s/assign rd_tag *= *read_tag\[CAPTURE_STAGE\];/assign rd_tag = read_tag[CAPTURE_STAGE-1];/" "rd_tag"
 rtl_fault last_stage "s/assign rd_last *= *read_last\[CAPTURE_STAGE\];/assign rd_last = read_last[CAPTURE_STAGE-1];/" "rd_last"
 rtl_fault ack_every_word "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= staged_write_beat;/" "wr_done_unexpected"
-rtl_fault accept_on_reads "s/assign wr_accept *= *issue_write_beat *\&\& *!rst;/assign wr_accept = (issue_write_beat || issue_read_beat) \&\& !rst;/" "wr_accept_extra"
-rtl_fault accept_before_request "s/assign wr_accept *= *issue_write_beat *\&\& *!rst;/assign wr_accept = (issue_write_beat || request_valid) \&\& !rst;/" "wr_accept_early"
-rtl_fault writes_refused "s/assign request_ready *= *initialized *\&\& *!entry_valid\[1\] *\&\& *!rst;/assign request_ready = initialized \&\& !entry_valid[1] \&\& !rst \&\& !request.write;/" "request_stalled"
+rtl_fault accept_on_reads "s/assign wr_accept *= *issue_write_beat;/assign wr_accept = issue_write_beat || issue_read_beat;/" "wr_accept_extra"
+rtl_fault accept_before_request "s/assign wr_accept *= *issue_write_beat;/assign wr_accept = issue_write_beat || request_valid;/" "wr_accept_early"
+rtl_fault writes_refused "s/request_ready *<= *queue_next\.ready;/request_ready <= queue_next.ready \&\& !request.write;/" "request_stalled"
 rtl_fault read_beat_doubled "s/assign rd_valid *= *read_valid\[CAPTURE_STAGE\];/assign rd_valid = read_valid[CAPTURE_STAGE] || read_valid[CAPTURE_STAGE-1];/" "rd_unexpected"
 rtl_fault burst_not_terminated "s/issue_terminate *= *end_clock *\&\& *!column_ready;/issue_terminate = 1${q}b0;/" "access_unexpected"
 rtl_fault write_data_flipped "s/sdram_dq_out *<= *staged_data;/sdram_dq_out <= staged_data ^ 32${q}h1;/" "access_data rd_data"
 rtl_fault capture_early "s/assign rd_data *= *dq_capture;/assign rd_data = sdram_dq_in;/" "rd_data"
 
 # resets
-rtl_fault ready_in_reset "s/assign request_ready *= *initialized *\&\& *!entry_valid\[1\] *\&\& *!rst;/assign request_ready = initialized \&\& !entry_valid[1];/" "accepted_in_reset"
-rtl_fault accept_in_reset "s/assign wr_accept *= *issue_write_beat *\&\& *!rst;/assign wr_accept = issue_write_beat;/" "wr_accept_in_reset"
+rtl_fault ready_in_reset "s/request_ready *<= *1${q}b0;/request_ready <= queue_next.ready;/" "accepted_in_reset"
+rtl_fault accept_in_reset "s/issue_write_beat *<= *1${q}b0;/issue_write_beat <= beat \&\& beat_write;/" "wr_accept_in_reset"
 rtl_fault skip_reinit "s/state *<= *POWER_UP;/state <= initialized ? RUN : POWER_UP;/; s/initialized *<= *1${q}b0;/initialized <= initialized;/" "model.power_up"
 rtl_fault ack_in_reset "/if (rst) begin/,/end else begin/s/wr_done *<= *1${q}b0;/wr_done <= 1${q}b1;/" "wr_done_in_reset"
 rtl_fault read_valid_kept "s/read_valid\[s\] *<= *1${q}b0;/read_valid[s] <= read_valid[s];/" "rd_valid_in_reset"
@@ -190,7 +217,8 @@ dir="$work/model_expect_none"
 mkdir -p "$dir"
 make -C "$here" --no-print-directory model-test BUILD="$work/clean" >"$dir/build.log" 2>&1
 "$work/clean/model_test" --expect-none >"$dir/model_test.log" 2>&1
-judge model_expect_none $? "$dir/model_test.log" "FAIL.model:.tRCD FAIL.model:.FPGA.drives.DQ.during"
+judge model_expect_none $? "$dir/model_test.log" "FAIL.model:.tRCD FAIL.model:.FPGA.drives.DQ.during" \
+  "$work/clean/model_test.log"
 
 echo "$caught caught, $missed missed (table in $table)"
 echo "$caught passed, $missed failed"

@@ -98,7 +98,12 @@ FAIL sdram: reset during initialisation (52869 clocks, 1 errors)
 19 passed, 3 failed
 ```
 
-Commit 7850c3d gated both with `rst`, and the three tests have passed since.
+Commit 7850c3d gated both with `rst`, and the three tests passed until the
+clk_sys timing work made both registers again, following the rule of a
+registered ready. At commit 7b57440 (controller as of 5e15e24) `make -C
+tb/sdram test` gives 79 passed, 6 failed: the same three reset tests at
+both capture delays, one accepted_in_reset or wr_accept_in_reset each, in
+the clock in which rst rises.
 
 ## Self-check
 
@@ -108,6 +113,35 @@ fault whose line is no longer found counts as missed. It also feeds bad
 inputs to the unchanged controller (board delay, scoreboard corruption, a
 stricter part, an unreachable efficiency target, a run too short for the
 coverage goals) and plants faults in a copy of the model.
+
+A row counts only if every pattern it names is absent from the failures
+of the same run without the fault (the controller snapshot with the row's
+arguments, the default run for bench and model rows, the model tests for
+model rows). The snapshot holds the controller and the modules it
+instantiates (mr_pkg.sv, late_select.sv).
+
+Run on 2026-12-22 against 5e15e24 (commit 7b57440), 6 minutes: 53 faults,
+51 caught, 2 missed. The registered ports of the clk_sys timing work
+(9dabd6f and ec32c2d) rewrote the lines of five rows, which no longer
+planted, and each now plants the same fault in the new form of its line;
+no row was deleted:
+
+| row | line before | line now |
+|---|---|---|
+| accept_on_reads, accept_before_request | wr_accept as issue_write_beat && !rst, widened | wr_accept as issue_write_beat, widened the same way |
+| writes_refused | request_ready low for a write, as a net | request_ready, now a register, loaded low while a write is offered |
+| ready_in_reset | request_ready without !rst | request_ready loaded from the queue's next state in its rst branch |
+| accept_in_reset | wr_accept without !rst | issue_write_beat, which now drives wr_accept alone, loaded from the beat in its rst branch |
+
+The two missed rows are ready_in_reset and accept_in_reset: their checks,
+accepted_in_reset and wr_accept_in_reset, already fail without the fault,
+because request_ready and wr_accept now come from registers that rst clears
+a clock late, so either can be high in the clock that applies the reset
+(the failures of `make test` below). With those two checks applied from the
+second clock of a reset, as rd_valid_in_reset and wr_done_in_reset are, a
+copy of the bench passes 23 of 23 without a fault and fails each of the two
+rows with its own check (accepted_in_reset 1, wr_accept_in_reset 1, seed 1,
+2,000 requests).
 
 Run on 2026-12-21 against f226cfb: 53 faults, 53 caught.
 
