@@ -185,7 +185,7 @@ module sdram_ctrl
 
   // read return
   (* syn_useioff *) logic [31:0] dq_capture;
-  logic        read_valid [CAPTURE_STAGE+1];
+  logic        read_valid [CAPTURE_STAGE];
   logic        read_last [CAPTURE_STAGE+1];
   logic [3:0]  read_tag [CAPTURE_STAGE+1];
 
@@ -517,8 +517,7 @@ module sdram_ctrl
   end
 
   // request_ready is a register holding what the queue's next state allows
-  // (a free entry 1), so it leaves a flop and the arbiter sees it early. It
-  // falls in the clock after rst rises, as the rest of the controller does.
+  // (a free entry 1), so it leaves a flop and the arbiter sees it early.
   // The queue's next state is prepared with a request pushed and without,
   // and request_valid chooses through late_select, so it meets one LUT.
   typedef struct packed {
@@ -550,12 +549,6 @@ module sdram_ctrl
   );
 
   assign entry_valid_next = queue_next.valid;
-
-  always_ff @(posedge clk)
-    if (rst)
-      request_ready <= 1'b0;
-    else
-      request_ready <= queue_next.ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -637,13 +630,11 @@ module sdram_ctrl
       issue_command    <= COMMAND_INHIBIT;
       issue_cke        <= 1'b0;
       issue_mask       <= 1'b1;
-      issue_write_beat <= 1'b0;
       issue_read_beat  <= 1'b0;
     end else begin
       issue_command    <= command;
       issue_cke        <= 1'b1;
       issue_mask       <= !initialized;
-      issue_write_beat <= beat && beat_write;
       issue_read_beat  <= beat && !beat_write;
     end
   end
@@ -656,6 +647,24 @@ module sdram_ctrl
   end
 
   assign wr_accept = issue_write_beat;
+
+  // Port handshakes and pulses. These registers clear asynchronously, so
+  // that no port accepts or offers a transfer in any clock of a reset,
+  // while the logic behind them resets synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request_ready    <= 1'b0;
+      issue_write_beat <= 1'b0;
+      wr_done          <= 1'b0;
+      rd_valid         <= 1'b0;
+    end else begin
+      request_ready    <= queue_next.ready;
+      issue_write_beat <= beat && beat_write;
+      wr_done          <= staged_write_beat && staged_last;
+      rd_valid         <= read_valid[CAPTURE_STAGE-1];
+    end
+  /* verilator lint_on SYNCASYNCNET */
 
   // staging stage
   always_ff @(posedge clk) begin
@@ -688,12 +697,10 @@ module sdram_ctrl
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_INHIBIT;
       sdram_cke <= 1'b0;
       sdram_dqm <= 4'hF;
-      wr_done   <= 1'b0;
     end else begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= staged_command;
       sdram_cke <= staged_cke;
       sdram_dqm <= staged_dqm;
-      wr_done   <= staged_write_beat && staged_last;
     end
   end
 
@@ -737,11 +744,11 @@ module sdram_ctrl
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s <= CAPTURE_STAGE; s++)
+      for (int s = 0; s < CAPTURE_STAGE; s++)
         read_valid[s] <= 1'b0;
     end else begin
       read_valid[0] <= staged_read_beat;
-      for (int s = 1; s <= CAPTURE_STAGE; s++)
+      for (int s = 1; s < CAPTURE_STAGE; s++)
         read_valid[s] <= read_valid[s-1];
     end
   end
@@ -755,7 +762,6 @@ module sdram_ctrl
     end
   end
 
-  assign rd_valid = read_valid[CAPTURE_STAGE];
   assign rd_data  = dq_capture;
   assign rd_last  = read_last[CAPTURE_STAGE];
   assign rd_tag   = read_tag[CAPTURE_STAGE];
