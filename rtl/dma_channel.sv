@@ -557,18 +557,26 @@ module dma_channel
 
   assign sent = return_push || owner_push;
 
+  // The request valid clears asynchronously on rst, so that it is low in
+  // every clock of a reset, and synchronously on the channel's own copy.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      req_valid <= 1'b0;
+    else
+      req_valid <= !clear_seen && (req_valid ? !req_ready : raise);
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk) begin
     if (clear_seen) begin
       state        <= UNIT_IDLE;
       prefer_write <= 1'b0;
-      req_valid    <= 1'b0;
       // past the last plan entry, so no fetch can match one before it is planned
       plan_index   <= 3'd4;
       plan_moved   <= 1'b0;
       return_push  <= 1'b0;
       owner_push   <= 1'b0;
     end else begin
-      req_valid   <= req_valid ? !req_ready : raise;
       return_push <= req_valid && req_ready && !unit_write;
       owner_push  <= req_valid && req_ready && unit_write;
       plan_moved  <= 1'b0;

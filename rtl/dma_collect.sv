@@ -94,10 +94,18 @@ module dma_collect
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++)
-      engine_store_ready[engine] <= pick_grant[engine] && !clear_seen;
-  end
+  // The port readies clear asynchronously on rst, so that they are low in
+  // every clock of a reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_store_ready[engine] <= 1'b0;
+    end else begin
+      for (int engine = 0; engine < ENGINES; engine++)
+        engine_store_ready[engine] <= pick_grant[engine] && !clear_seen;
+    end
+  /* verilator lint_on SYNCASYNCNET */
 
   // beat positions
   always_ff @(posedge clk)

@@ -473,12 +473,12 @@ module dma_stream
     // the engine's ready high and low
     always_comb begin
       taken.move      = stored;
-      taken.valid     = stored;
+      taken.valid     = stored && !clear_seen;
       taken.beat_out  = engine_load_valid[engine];
       taken.count     = stored ? count_moved : count_kept;
       taken.filled    = stored ? count_moved != '0 : count_kept != '0;
       waited.move     = stored && !engine_load_valid[engine];
-      waited.valid    = !halt && (engine_load_valid[engine] || filled);
+      waited.valid    = !halt && !clear_seen && (engine_load_valid[engine] || filled);
       waited.beat_out = 1'b0;
       waited.count    = stored && !engine_load_valid[engine] ? count_moved : count_kept;
       waited.filled   = stored && !engine_load_valid[engine] ? count_moved != '0 : count_kept != '0;
@@ -505,7 +505,6 @@ module dma_stream
         read_pointer  <= '0;
         count         <= '0;
         filled        <= 1'b0;
-        engine_load_valid[engine] <= 1'b0;
       end else begin
         if (beat_write[engine])
           write_pointer <= write_pointer + 1'b1;
@@ -513,9 +512,19 @@ module dma_stream
           read_pointer <= read_pointer + 1'b1;
         count  <= next.count;
         filled <= next.filled;
-        engine_load_valid[engine] <= next.valid;
       end
     end
+
+    // The port valid clears asynchronously on rst, so that it is low in
+    // every clock of a reset, and through its next value on the stream's
+    // own copy.
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        engine_load_valid[engine] <= 1'b0;
+      else
+        engine_load_valid[engine] <= next.valid;
+    /* verilator lint_on SYNCASYNCNET */
 
     always_ff @(posedge clk)
       if (move)

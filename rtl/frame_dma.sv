@@ -273,13 +273,21 @@ module frame_dma
   );
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= offer_next[0];
+
+  // Port handshakes. These registers clear asynchronously, so that no port
+  // offers or accepts a transfer in any clock of a reset, while the logic
+  // behind them resets synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       dma_job_ready <= 1'b0;
-      hold_valid    <= 1'b0;
-    end else begin
+    else
       dma_job_ready <= offer_next[1] && !engine_reset;
-      hold_valid    <= offer_next[0];
-    end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk)
     if (dma_job_valid && dma_job_ready) begin
@@ -313,11 +321,13 @@ module frame_dma
       .result    (available_next)
     );
 
-    always_ff @(posedge clk)
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk or posedge rst)
       if (rst)
         engine_available[engine] <= 1'b0;
       else
         engine_available[engine] <= available_next;
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   // commit: the oldest job of an engine is committed when every line of its
@@ -361,16 +371,23 @@ module frame_dma
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_picking   <= 1'b0;
-      commit_taking    <= 1'b0;
+      commit_picking <= 1'b0;
+      commit_taking  <= 1'b0;
+    end else begin
+      commit_picking <= commit_go;
+      commit_taking  <= commit_picking;
+    end
+    if (commit_go)
+      commit_engine_q <= commit_pick;
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       dma_commit_valid <= 1'b0;
       for (int engine = 0; engine < ENGINES; engine++)
         engine_done_ready[engine] <= 1'b0;
     end else begin
-      commit_picking <= commit_go;
-      commit_taking  <= commit_picking;
-      if (commit_go)
-        commit_engine_q <= commit_pick;
       for (int engine = 0; engine < ENGINES; engine++)
         engine_done_ready[engine] <= commit_go && commit_pick == 3'(engine);
       if (|retire)
@@ -378,7 +395,7 @@ module frame_dma
       else if (dma_commit_ready)
         dma_commit_valid <= 1'b0;
     end
-  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // the retiring engine, one-hot and registered like the record itself
   always_ff @(posedge clk)
@@ -506,11 +523,13 @@ module frame_dma
       .result    (job_next[engine])
     );
 
-    always_ff @(posedge clk)
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk or posedge rst)
       if (rst)
         engine_job_valid[engine] <= 1'b0;
       else
         engine_job_valid[engine] <= job_next[engine].valid && !engine_reset;
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   assign engine_load_valid = stream_load_valid;

@@ -163,13 +163,10 @@ module mem_arbiter
     // request registers, with the address mapping
     always_ff @(posedge clk)
       for (int client = 0; client < CLIENTS; client++) begin
-        if (rst) begin
-          slot_valid[client]         <= 1'b0;
-          req_ready[client][channel] <= 1'b0;
-        end else begin
-          slot_valid[client]         <= take_next.slot_valid[client];
-          req_ready[client][channel] <= take_next.ready[client];
-        end
+        if (rst)
+          slot_valid[client] <= 1'b0;
+        else
+          slot_valid[client] <= take_next.slot_valid[client];
         if (req_valid[client][channel] && req_ready[client][channel]) begin
           slot[client].write  <= req_write[client][channel];
           slot[client].bank   <= req_line[client][channel][2:1];
@@ -182,13 +179,10 @@ module mem_arbiter
 
     // holding register in front of the controller
     always_ff @(posedge clk) begin
-      if (rst) begin
-        hold_valid <= 1'b0;
-        hold_new   <= 1'b0;
-      end else begin
-        hold_valid <= take_next.hold_valid;
-        hold_new   <= take_next.granted;
-      end
+      if (rst)
+        hold_new <= 1'b0;
+      else
+        hold_new <= take_next.granted;
       if (take_next.granted)
         hold <= slot[grant_client];
     end
@@ -238,17 +232,12 @@ module mem_arbiter
     always_ff @(posedge clk) begin
       if (rst) begin
         pull_open <= 1'b0;
-        pulling   <= '0;
         pull_now  <= 1'b0;
         pull_head <= '0;
         pull_tail <= '0;
       end else begin
         pull_open <= pull_more || pull_waiting || incoming;
         pull_now  <= pull_room && (pull_more || pull_waiting || incoming);
-        for (int client = 0; client < CLIENTS; client++)
-          pulling[client] <= WRITERS[client] && pull_room &&
-                             (pull_more ? pull_owner == CLIENT_BITS'(client) :
-                              (pull_waiting || incoming) && next_owner == CLIENT_BITS'(client));
         if (incoming && (pull_more || pull_waiting))
           pull_tail <= pull_tail + 1'b1;
         if (!pull_more && pull_waiting)
@@ -374,17 +363,35 @@ module mem_arbiter
     logic        read_last;
 
     always_ff @(posedge clk) begin
-      for (int client = 0; client < CLIENTS; client++)
-        if (rst) begin
-          rd_valid[client][channel] <= 1'b0;
-          wr_done[client][channel]  <= 1'b0;
-        end else begin
-          rd_valid[client][channel] <= controller_rd_valid[channel] && controller_rd_tag[channel] == 4'(client);
-          wr_done[client][channel]  <= controller_wr_done[channel] && controller_wr_done_tag[channel] == 4'(client);
-        end
       read_data <= controller_rd_data[channel];
       read_last <= controller_rd_last[channel];
     end
+
+    // Port handshakes and pulses. These registers clear asynchronously, so
+    // that no port offers or accepts a transfer in any clock of a reset,
+    // while the logic behind them resets synchronously.
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        hold_valid <= 1'b0;
+        pulling    <= '0;
+        for (int client = 0; client < CLIENTS; client++) begin
+          req_ready[client][channel] <= 1'b0;
+          rd_valid[client][channel]  <= 1'b0;
+          wr_done[client][channel]   <= 1'b0;
+        end
+      end else begin
+        hold_valid <= take_next.hold_valid;
+        for (int client = 0; client < CLIENTS; client++) begin
+          req_ready[client][channel] <= take_next.ready[client];
+          pulling[client]            <= WRITERS[client] && pull_room &&
+                                        (pull_more ? pull_owner == CLIENT_BITS'(client) :
+                                         (pull_waiting || incoming) && next_owner == CLIENT_BITS'(client));
+          rd_valid[client][channel]  <= controller_rd_valid[channel] && controller_rd_tag[channel] == 4'(client);
+          wr_done[client][channel]   <= controller_wr_done[channel] && controller_wr_done_tag[channel] == 4'(client);
+        end
+      end
+    /* verilator lint_on SYNCASYNCNET */
 
     always_comb
       for (int client = 0; client < CLIENTS; client++) begin
