@@ -9,7 +9,9 @@ module async_fifo #(
   parameter int DEPTH = 16,
   // wr_ready, or rd_valid, from a register of its own
   parameter bit REGISTERED_WRITE = 1'b0,
-  parameter bit REGISTERED_READ  = 1'b0
+  parameter bit REGISTERED_READ  = 1'b0,
+  // the write end closes as the read end's reset rises
+  parameter bit EARLY_WRITE_STOP = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -72,6 +74,29 @@ module async_fifo #(
   logic full;
   logic write;
 
+  // Without EARLY_WRITE_STOP the write end closes only when the read end's
+  // request has crossed, and the words it takes meanwhile are cleared with
+  // the rest. With it, a flag set asynchronously by rd_rst closes the port
+  // at once and holds it until the joint reset has reached this end, so no
+  // word is taken that the clear would drop. The flag leaves its set while
+  // wr_clear is high or its next value equals it, so its release needs no
+  // timing.
+  logic far_reset, write_stop;
+
+  if (EARLY_WRITE_STOP) begin : g_early_stop
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge wr_clk or posedge rd_rst)
+      if (rd_rst)
+        far_reset <= 1'b1;
+      else if (wr_clear)
+        far_reset <= 1'b0;
+    /* verilator lint_on SYNCASYNCNET */
+  end else begin : g_late_stop
+    assign far_reset = 1'b0;
+  end
+
+  assign write_stop = wr_stop || far_reset;
+
   sync_level #(.WIDTH(ADDRESS_BITS + 1)) rd_pointer_sync (
     .clk   (wr_clk),
     .clear (wr_stop),
@@ -88,7 +113,7 @@ module async_fifo #(
     logic open, full_after, ready_next;
     logic [1:0] next;
 
-    assign open       = wr_ready && !wr_stop;
+    assign open       = wr_ready && !write_stop;
     assign full_after = to_gray(wr_binary + 1'b1) ==
                         {~rd_gray_seen[ADDRESS_BITS -: 2], rd_gray_seen[ADDRESS_BITS-2:0]};
 
@@ -97,21 +122,25 @@ module async_fifo #(
     (* keep_hierarchy *)
     late_select #(.WIDTH(2)) offer_select (
       .select    (wr_valid),
-      .chosen    ({!wr_stop && (wr_ready ? !full_after : !full), open}),
-      .otherwise ({!wr_stop && !full, 1'b0}),
+      .chosen    ({!write_stop && (wr_ready ? !full_after : !full), open}),
+      .otherwise ({!write_stop && !full, 1'b0}),
       .result    (next)
     );
 
     assign ready_next = next[1];
     assign write      = next[0];
 
-    always_ff @(posedge wr_clk)
+    // The port register clears asynchronously, so that it is low in every
+    // clock of a reset.
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge wr_clk or posedge wr_rst)
       if (wr_rst)
         wr_ready <= 1'b0;
       else
         wr_ready <= ready_next;
+    /* verilator lint_on SYNCASYNCNET */
   end else begin : g_write_direct
-    assign wr_ready = !wr_stop && !full;
+    assign wr_ready = !write_stop && !full;
     assign write    = wr_valid && wr_ready;
   end
 
@@ -162,11 +191,13 @@ module async_fifo #(
     assign holding_next = next[1];
     assign take         = next[0];
 
-    always_ff @(posedge rd_clk)
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge rd_clk or posedge rd_rst)
       if (rd_rst)
         rd_valid <= 1'b0;
       else
         rd_valid <= !rd_stop && holding_next;
+    /* verilator lint_on SYNCASYNCNET */
   end else begin : g_read_direct
     assign take         = !rd_stop && stored && (!holding || rd_ready);
     assign holding_next = take || (holding && !rd_ready);

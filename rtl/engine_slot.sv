@@ -35,9 +35,9 @@ module engine_slot
 );
 
   // Local copies of both resets keep the wide reset nets off the ready
-  // paths. The whole slot, engine included, takes the copies, so a port
-  // closes in the clock after its copy rises, when the logic behind it is
-  // in reset.
+  // paths. The whole slot, engine included, takes the copies, and a clk_sys
+  // port register clears asynchronously on its copy, so it is low in every
+  // clock the copy is high.
   logic slot_rst_sys, slot_rst_eng;
 
   always_ff @(posedge clk_sys)
