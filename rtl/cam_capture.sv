@@ -58,7 +58,9 @@ module cam_capture
   // Two EBRs of 1024 x 18 hold 32.8 us of camera data at the peak rate.
   localparam int RING_WORDS    = 1024;
   localparam int RING_BITS     = 10;
-  localparam int SEGMENT_DEPTH = 16;
+  // Segments of two full 2048-pixel lines, nine a line, fit the queue
+  // beside its margin, so the ring and not the queue limits the backlog.
+  localparam int SEGMENT_DEPTH = 32;
   localparam int WATCHDOG_BITS = $clog2(WATCHDOG_CYCLES);
 
   // marker bits, with bit 16 set
@@ -92,8 +94,9 @@ module cam_capture
 
   // FV is followed through reset, so a frame already running is never
   // seen to start and one rising at the first edge after the release is.
-  // A start the FIFO refuses, as it does for a few clocks after a reset,
-  // is offered again, because the start marker is the only sign of it.
+  // A start the FIFO refuses, as it does for a few clocks after a reset of
+  // either side, is offered again, because the start marker is the only
+  // sign of it.
   always_ff @(posedge clk_cam)
     if (rst_cam) begin
       frame_late       <= cam_fv;
@@ -130,7 +133,10 @@ module cam_capture
   logic        fifo_valid, fifo_ready;
   logic [16:0] fifo_word;
 
-  async_fifo #(.WIDTH(17), .DEPTH(16)) crossing (
+  // The write end closes as soon as this side's reset rises, so a start
+  // marker taken later than that is never dropped by the clear that
+  // follows; it is refused and offered again until the FIFO reopens.
+  async_fifo #(.WIDTH(17), .DEPTH(16), .EARLY_WRITE_STOP(1'b1)) crossing (
     .wr_clk   (clk_cam),
     .wr_rst   (rst_cam),
     .wr_valid (cam_valid),
@@ -189,8 +195,8 @@ module cam_capture
   } segment_t;
 
   segment_t   segment_queue [SEGMENT_DEPTH];
-  logic [3:0] segment_head, segment_tail;
-  logic [4:0] segment_count;
+  logic [4:0] segment_head, segment_tail;
+  logic [5:0] segment_count;
   logic       segment_push, segment_pop;
   segment_t   segment_in;
 
@@ -320,7 +326,7 @@ module cam_capture
   // Room is decided three clocks ahead of the write it allows, so it keeps
   // places to spare for the writes and pushes already on their way.
   always_ff @(posedge clk)
-    room <= ring_used < (RING_BITS + 1)'(RING_WORDS - 5) && segment_count < 5'(SEGMENT_DEPTH - 4);
+    room <= ring_used < (RING_BITS + 1)'(RING_WORDS - 5) && segment_count < 6'(SEGMENT_DEPTH - 4);
 
   // segment queue
   always_ff @(posedge clk)
@@ -337,7 +343,7 @@ module cam_capture
         segment_tail <= segment_tail + 1'b1;
       if (segment_pop)
         segment_head <= segment_head + 1'b1;
-      segment_count <= segment_count + 5'(push_pending) - 5'(segment_pop);
+      segment_count <= segment_count + 6'(push_pending) - 6'(segment_pop);
     end
 
   // ring
@@ -587,17 +593,12 @@ module cam_capture
     if (sys_rst) begin
       state           <= NEXT;
       mode            <= FRAME_NONE;
-      frame_start     <= 1'b0;
-      frame_end       <= 1'b0;
       next_frame      <= '0;
       frame_number    <= '0;
       frame_context   <= '0;
       frame_end_flags <= '0;
       channel         <= 1'b0;
     end else begin
-      frame_start <= 1'b0;
-      frame_end   <= 1'b0;
-
       case (state)
         NEXT:
           if (segment_pop) begin
@@ -659,7 +660,6 @@ module cam_capture
             mode  <= FRAME_NONE;
             state <= OPEN;
           end else if (lines_clear) begin
-            frame_end       <= 1'b1;
             frame_end_flags <= {overflow_seen || segment.overflow, 2'b00, reset_seen || segment.reset, 2'b00,
                                 lost_seen || segment.lost, length_error, line < frame_lines};
             mode            <= FRAME_NONE;
@@ -671,7 +671,6 @@ module cam_capture
           if (!segment.start)
             state <= NEXT;
           else if (capture_seen) begin
-            frame_start  <= 1'b1;
             frame_number <= next_frame;
             next_frame   <= next_frame + 16'd1;
             state        <= ANSWER;
@@ -745,11 +744,9 @@ module cam_capture
   always_ff @(posedge clk)
     for (int port = 0; port < 2; port++)
       if (sys_rst) begin
-        req_valid[port] <= 1'b0;
         granted[port]   <= 1'b0;
         done_seen[port] <= 1'b0;
       end else begin
-        req_valid[port] <= req_valid[port] ? !req_ready[port] : request_raise && channel == 1'(port);
         granted[port]   <= req_valid[port] && req_ready[port];
         done_seen[port] <= wr_done[port];
       end
@@ -807,6 +804,10 @@ module cam_capture
     at_last       <= burst_next.at_last;
   end
 
+  logic line_report;
+
+  assign line_report = waiting[report_channel] && remaining[report_channel] == '0;
+
   // A line counts once every burst granted up to its end is acknowledged.
   // Lines are reported in order, so the scheduler's count never covers a
   // line of one channel that is still waiting behind the other channel.
@@ -816,9 +817,7 @@ module cam_capture
       remaining      <= '{default: '0};
       waiting        <= '{default: 1'b0};
       report_channel <= 1'b0;
-      line_done      <= 1'b0;
     end else begin
-      line_done <= 1'b0;
       for (int port = 0; port < 2; port++) begin
         outstanding[port] <= outstanding_next[port];
         if (done_seen[port] && remaining[port] != '0)
@@ -830,10 +829,9 @@ module cam_capture
         remaining[line[0]] <= outstanding_next[line[0]];
       end
 
-      if (waiting[report_channel] && remaining[report_channel] == '0) begin
+      if (line_report) begin
         waiting[report_channel] <= 1'b0;
         report_channel          <= !report_channel;
-        line_done               <= 1'b1;
       end
 
       if (state == ANSWER && accept_seen)
@@ -842,5 +840,24 @@ module cam_capture
 
   assign line_done_context = frame_context;
   assign frame_end_context = frame_context;
+
+  // Port valids and pulses. They clear asynchronously on rst, so that they
+  // are low in every clock rst is high, and through their next value while
+  // this side's own copy of the reset is high.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      req_valid   <= '{default: 1'b0};
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+      line_done   <= 1'b0;
+    end else begin
+      for (int port = 0; port < 2; port++)
+        req_valid[port] <= !sys_rst && (req_valid[port] ? !req_ready[port] : request_raise && channel == 1'(port));
+      frame_start <= !sys_rst && state == OPEN && segment.start && capture_seen;
+      frame_end   <= !sys_rst && state == CLOSE && segment.frame_end && mode == FRAME_WRITE && lines_clear;
+      line_done   <= !sys_rst && line_report;
+    end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
