@@ -32,6 +32,9 @@ module marker_writer
   output logic        marker_gap   [CONTEXTS],
   output logic        marker_busy  [CONTEXTS],
 
+  // a packet whose tag matches no open context, one pulse a packet
+  output logic        marker_error,
+
   // memory arbiter, client 1, one port per channel
   output logic        req_valid  [2],
   input  logic        req_ready  [2],
@@ -53,7 +56,8 @@ module marker_writer
 
   // The writer takes its reset through a register of its own, so the reset
   // net meets no logic on its way in; the writer enters and leaves reset a
-  // clock after rst, its ports included.
+  // clock after rst. The port handshakes and the error pulse clear on rst
+  // itself as well, so that they are low in every clock rst is high.
   logic writer_rst;
 
   always_ff @(posedge clk)
@@ -135,7 +139,7 @@ module marker_writer
     input_next_t next;
     next.count     = input_count + 2'(push) - 2'(beat);
     next.accepting = in_verdict ? 1'b1 : accepting && !(push && last);
-    next.ready     = next.accepting &&
+    next.ready     = next.accepting && !writer_rst &&
                      !((input_count == 2'd2 && !beat) || (input_count == 2'd1 && push && !beat));
     return next;
   endfunction
@@ -163,13 +167,20 @@ module marker_writer
     .result    (input_next)
   );
 
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      marker_ready <= 1'b0;
+    else
+      marker_ready <= input_next.ready;
+  /* verilator lint_on SYNCASYNCNET */
+
   always_ff @(posedge clk) begin
     if (writer_rst) begin
       input_head   <= 1'b0;
       input_tail   <= 1'b0;
       input_count  <= '0;
       accepting    <= 1'b0;
-      marker_ready <= 1'b0;
     end else begin
       if (input_push)
         input_tail <= !input_tail;
@@ -177,7 +188,6 @@ module marker_writer
         input_head <= !input_head;
       input_count  <= input_next.count;
       accepting    <= input_next.accepting;
-      marker_ready <= input_next.ready;
     end
     if (input_push)
       input_entry[input_tail] <= {marker_last, marker_data};
@@ -388,6 +398,16 @@ module marker_writer
       packet_end[index] = word_beat && word_last && packet_match && packet_context == 2'(index);
       packet_bad[index] = packet_end[index] && (!packet_ok || line_full);
     end
+
+  // A packet whose tag matched no open context is discarded whole and
+  // reported at its last beat.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      marker_error <= 1'b0;
+    else
+      marker_error <= word_beat && word_last && !packet_match;
+  /* verilator lint_on SYNCASYNCNET */
 
   // The end of a packet reaches its context's progress a clock later, from
   // registers; the next packet's checks read that progress four clocks
@@ -619,8 +639,8 @@ module marker_writer
   always_comb begin
     sent.valid       = '0;
     sent.requested   = requested_words + request_words;
-    unsent.valid     = {req_valid[1] || (request_start && burst_front.channel),
-                        req_valid[0] || (request_start && !burst_front.channel)};
+    unsent.valid     = {!writer_rst && (req_valid[1] || (request_start && burst_front.channel)),
+                        !writer_rst && (req_valid[0] || (request_start && !burst_front.channel))};
     unsent.requested = requested_words;
     taken_up         = taken_seen ? requested_words == taken_after : requested_words == taken_words;
     sent.pending_zero   = 1'b0;
@@ -641,14 +661,18 @@ module marker_writer
                          (pending_zero || pending_channel == burst_front.channel);
   assign burst_pop = front_load;
 
-  always_ff @(posedge clk) begin
-    if (writer_rst) begin
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       req_valid[0] <= 1'b0;
       req_valid[1] <= 1'b0;
     end else begin
       req_valid[0] <= request_next.valid[0];
       req_valid[1] <= request_next.valid[1];
     end
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge clk) begin
     if (request_start) begin
       request       <= burst_front;
       request_words <= 10'(burst_front.last) + 10'd1;

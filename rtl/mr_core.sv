@@ -133,7 +133,7 @@ module mr_core
   logic [31:0] reg_write_data, reg_read_data;
   logic [3:0]  context_busy, context_overdue;
   logic        frame_started, frame_dropped, frame_sent, frame_flagged;
-  logic        rx_packet, rx_error, tx_packet;
+  logic        rx_packet, rx_error, marker_error, tx_packet;
   logic [15:0] next_frame;
   logic [2:0]  flash_status;
 
@@ -178,8 +178,7 @@ module mr_core
     .frame_dropped   (frame_dropped),
     .rx_packet       (rx_packet),
     .rx_error        (rx_error),
-    // No unit reports a discarded marker packet yet; see marker_writer.
-    .marker_error    (1'b0),
+    .marker_error    (marker_error),
     .tx_packet       (tx_packet)
   );
 
@@ -392,6 +391,7 @@ module mr_core
     .marker_lines               (marker_lines),
     .marker_gap                 (marker_gap),
     .marker_busy                (marker_busy),
+    .marker_error               (marker_error),
     .req_valid                  (client_req_valid[CLIENT_MARKER]),
     .req_ready                  (client_req_ready[CLIENT_MARKER]),
     .req_write                  (client_req_write[CLIENT_MARKER]),
