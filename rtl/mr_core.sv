@@ -85,7 +85,7 @@ module mr_core
   // Local reset copies, one flop per unit and domain. Placement puts each
   // next to its unit, so only these few flops load the wide domain nets.
   // keep stops synthesis from merging the copies back into one.
-  logic scheduler_rst, dma_rst, arbiter_rst, sdram_a_rst, sdram_b_rst;
+  logic scheduler_rst, dma_rst, arbiter_rst;
   logic camera_rst, camera_front_rst, marker_rst, result_rst;
   logic udp_rst, udp_receive_rst, mac_transmit_rst, mac_receive_rst;
   logic registers_rst, mdio_rst, flash_rst;
@@ -93,8 +93,6 @@ module mr_core
   (* keep *) always_ff @(posedge clk_sys) scheduler_rst    <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) dma_rst          <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) arbiter_rst      <= rst_sys;
-  (* keep *) always_ff @(posedge clk_sys) sdram_a_rst      <= rst_sys;
-  (* keep *) always_ff @(posedge clk_sys) sdram_b_rst      <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) camera_rst       <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) marker_rst       <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) result_rst       <= rst_sys;
@@ -598,10 +596,12 @@ module mr_core
     .controller_rd_last       (sdram_rd_last)
   );
 
+  // Each controller copies the domain reset itself, so that the reset can
+  // clear its staged command before the command reaches the pins.
   (* keep_hierarchy *)
   sdram_ctrl sdram_a_controller (
     .clk           (clk_sys),
-    .rst           (sdram_a_rst),
+    .rst           (rst_sys),
     .request_valid (sdram_request_valid[0]),
     .request_ready (sdram_request_ready[0]),
     .request       (sdram_request[0]),
@@ -630,7 +630,7 @@ module mr_core
   (* keep_hierarchy *)
   sdram_ctrl sdram_b_controller (
     .clk           (clk_sys),
-    .rst           (sdram_b_rst),
+    .rst           (rst_sys),
     .request_valid (sdram_request_valid[1]),
     .request_ready (sdram_request_ready[1]),
     .request       (sdram_request[1]),

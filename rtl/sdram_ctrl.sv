@@ -8,7 +8,9 @@
 // in other banks. Each command is planned a clock before it is issued and
 // reaches the pins two clocks after, through a staging register and the pin
 // register in the I/O cell. wr_data is taken into the staging register at
-// wr_accept.
+// wr_accept. rst is the domain reset itself, and the controller makes its
+// own copy for its logic, so that a reset can clear the staging register
+// before the command in it reaches the pins.
 module sdram_ctrl
   import mr_pkg::*;
 #(
@@ -99,6 +101,17 @@ module sdram_ctrl
   if (READ_CAPTURE_DELAY < 0 || READ_TO_WRITE > 8) begin : g_capture_check
     $error("READ_CAPTURE_DELAY must be 0 to 3");
   end
+
+  // The logic resets from this copy, a clock after rst, so the domain
+  // reset net meets no logic. The port registers and the staged command
+  // clear asynchronously on rst itself: no port takes or offers a transfer
+  // in any clock of the reset, and the pins show INHIBIT from the first
+  // edge after rst rises. Only a command already in the pin registers when
+  // rst rises can still reach the part.
+  logic rst_local;
+
+  always_ff @(posedge clk)
+    rst_local <= rst;
 
   typedef enum logic [2:0] {
     POWER_UP,
@@ -249,7 +262,7 @@ module sdram_ctrl
   logic request_seen;
 
   always_ff @(posedge clk)
-    request_seen <= request_valid && !rst;
+    request_seen <= request_valid && !rst_local;
 
   always_comb begin
     idle            = !entry_valid[0] && !burst_open && !request_seen;
@@ -287,7 +300,7 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       column_ready  <= 1'b0;
       prepare_valid <= 1'b0;
     end else begin
@@ -368,7 +381,7 @@ module sdram_ctrl
 
   // sequencer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       state          <= POWER_UP;
       initialized    <= 1'b0;
       second_refresh <= 1'b0;
@@ -412,7 +425,7 @@ module sdram_ctrl
 
   // refresh interval, counted from the latest REFRESH
   always_ff @(posedge clk) begin
-    if (rst || issue_refresh) begin
+    if (rst_local || issue_refresh) begin
       refresh_timer <= '0;
       refresh_early <= 1'b0;
       refresh_late  <= 1'b0;
@@ -461,7 +474,7 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       bank_open      <= '0;
       activate_ok    <= '1;
       precharge_ok   <= '1;
@@ -518,6 +531,9 @@ module sdram_ctrl
 
   // request_ready is a register holding what the queue's next state allows
   // (a free entry 1), so it leaves a flop and the arbiter sees it early.
+  // The queue opens with queue_open, which follows initialized a clock
+  // late and is low while rst or its copy is high, so request_ready rises
+  // two clocks after initialized.
   // The queue's next state is prepared with a request pushed and without,
   // and request_valid chooses through late_select, so it meets one LUT.
   typedef struct packed {
@@ -527,6 +543,7 @@ module sdram_ctrl
 
   queue_next_t pushed, unpushed, queue_next;
   logic [1:0]  entry_valid_next;
+  logic        queue_open;
 
   always_comb begin
     if (pop) begin
@@ -536,8 +553,8 @@ module sdram_ctrl
       pushed.valid   = {entry_valid[1] || (entry_valid[0] && request_ready), entry_valid[0] || request_ready};
       unpushed.valid = entry_valid;
     end
-    pushed.ready   = (initialized || issue_mode) && (pop || (request_ready ? !entry_valid[0] : !entry_valid[1]));
-    unpushed.ready = (initialized || issue_mode) && (pop || (request_ready || !entry_valid[1]));
+    pushed.ready   = queue_open && (pop || (request_ready ? !entry_valid[0] : !entry_valid[1]));
+    unpushed.ready = queue_open && (pop || (request_ready || !entry_valid[1]));
   end
 
   (* keep_hierarchy *)
@@ -551,7 +568,7 @@ module sdram_ctrl
   assign entry_valid_next = queue_next.valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       entry_valid <= '0;
       entry_known <= '0;
     end else begin
@@ -586,7 +603,7 @@ module sdram_ctrl
 
   // burst in progress
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       burst_open      <= 1'b0;
       burst_final     <= 1'b0;
       turnaround_wait <= '0;
@@ -626,7 +643,7 @@ module sdram_ctrl
 
   // issue stage
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       issue_command    <= COMMAND_INHIBIT;
       issue_cke        <= 1'b0;
       issue_mask       <= 1'b1;
@@ -648,36 +665,38 @@ module sdram_ctrl
 
   assign wr_accept = issue_write_beat;
 
-  // Port handshakes and pulses. These registers clear asynchronously, so
-  // that no port accepts or offers a transfer in any clock of a reset,
-  // while the logic behind them resets synchronously.
+  // Port handshakes and pulses, and the staged command, CKE and DQM. They
+  // clear asynchronously on rst, and the ports stay closed while the copy
+  // is high, so that they open only with the logic behind them.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      queue_open       <= 1'b0;
       request_ready    <= 1'b0;
       issue_write_beat <= 1'b0;
       wr_done          <= 1'b0;
       rd_valid         <= 1'b0;
+      staged_command   <= COMMAND_INHIBIT;
+      staged_cke       <= 1'b0;
+      staged_dqm       <= 4'hF;
     end else begin
+      queue_open       <= !rst_local && initialized;
       request_ready    <= queue_next.ready;
-      issue_write_beat <= beat && beat_write;
-      wr_done          <= staged_write_beat && staged_last;
-      rd_valid         <= read_valid[CAPTURE_STAGE-1];
+      issue_write_beat <= !rst_local && beat && beat_write;
+      wr_done          <= !rst_local && staged_write_beat && staged_last;
+      rd_valid         <= !rst_local && read_valid[CAPTURE_STAGE-1];
+      staged_command   <= issue_command;
+      staged_cke       <= issue_cke;
+      staged_dqm       <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
     end
   /* verilator lint_on SYNCASYNCNET */
 
   // staging stage
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_command    <= COMMAND_INHIBIT;
-      staged_cke        <= 1'b0;
-      staged_dqm        <= 4'hF;
+    if (rst_local) begin
       staged_write_beat <= 1'b0;
       staged_read_beat  <= 1'b0;
     end else begin
-      staged_command    <= issue_command;
-      staged_cke        <= issue_cke;
-      staged_dqm        <= issue_mask ? 4'hF : issue_write_beat ? ~wr_enable : 4'h0;
       staged_write_beat <= issue_write_beat;
       staged_read_beat  <= issue_read_beat;
     end
@@ -693,7 +712,7 @@ module sdram_ctrl
 
   // pin registers, meant for the I/O cells
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_INHIBIT;
       sdram_cke <= 1'b0;
       sdram_dqm <= 4'hF;
@@ -726,10 +745,10 @@ module sdram_ctrl
   // of its one pin directly, so each pin has its own copy, high while the
   // pin is released. Each byte lane takes its copies from its own staging
   // register, because the 32 pins of a channel span about 50 rows of the
-  // die edge. Those registers are high from the second clock of a reset, so
-  // every pin is released from the third, and the power-up values release
-  // them before the first clock. keep stops synthesis from merging the
-  // copies.
+  // die edge. Those registers are high from the first edge after rst rises,
+  // so every pin is released from the second, and the power-up values
+  // release them before the first clock. keep stops synthesis from merging
+  // the copies.
   for (genvar lane = 0; lane < 4; lane++) begin : dq_lane
     (* keep *)
     always_ff @(posedge clk)
@@ -743,7 +762,7 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       for (int s = 0; s < CAPTURE_STAGE; s++)
         read_valid[s] <= 1'b0;
     end else begin
