@@ -85,7 +85,7 @@ module mr_core
   // Local reset copies, one flop per unit and domain. Placement puts each
   // next to its unit, so only these few flops load the wide domain nets.
   // keep stops synthesis from merging the copies back into one.
-  logic scheduler_rst, dma_rst, arbiter_rst, sdram_a_rst, sdram_b_rst;
+  logic scheduler_rst, dma_rst, arbiter_rst;
   logic camera_rst, camera_front_rst, marker_rst, result_rst;
   logic udp_rst, udp_receive_rst, mac_transmit_rst, mac_receive_rst;
   logic registers_rst, mdio_rst, flash_rst;
@@ -93,8 +93,6 @@ module mr_core
   (* keep *) always_ff @(posedge clk_sys) scheduler_rst    <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) dma_rst          <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) arbiter_rst      <= rst_sys;
-  (* keep *) always_ff @(posedge clk_sys) sdram_a_rst      <= rst_sys;
-  (* keep *) always_ff @(posedge clk_sys) sdram_b_rst      <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) camera_rst       <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) marker_rst       <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) result_rst       <= rst_sys;
@@ -133,7 +131,7 @@ module mr_core
   logic [31:0] reg_write_data, reg_read_data;
   logic [3:0]  context_busy, context_overdue;
   logic        frame_started, frame_dropped, frame_sent, frame_flagged;
-  logic        rx_packet, rx_error, tx_packet;
+  logic        rx_packet, rx_error, marker_error, tx_packet;
   logic [15:0] next_frame;
   logic [2:0]  flash_status;
 
@@ -178,8 +176,7 @@ module mr_core
     .frame_dropped   (frame_dropped),
     .rx_packet       (rx_packet),
     .rx_error        (rx_error),
-    // No unit reports a discarded marker packet yet; see marker_writer.
-    .marker_error    (1'b0),
+    .marker_error    (marker_error),
     .tx_packet       (tx_packet)
   );
 
@@ -392,6 +389,7 @@ module mr_core
     .marker_lines               (marker_lines),
     .marker_gap                 (marker_gap),
     .marker_busy                (marker_busy),
+    .marker_error               (marker_error),
     .req_valid                  (client_req_valid[CLIENT_MARKER]),
     .req_ready                  (client_req_ready[CLIENT_MARKER]),
     .req_write                  (client_req_write[CLIENT_MARKER]),
@@ -598,10 +596,12 @@ module mr_core
     .controller_rd_last       (sdram_rd_last)
   );
 
+  // Each controller copies the domain reset itself, so that the reset can
+  // clear its staged command before the command reaches the pins.
   (* keep_hierarchy *)
   sdram_ctrl sdram_a_controller (
     .clk           (clk_sys),
-    .rst           (sdram_a_rst),
+    .rst           (rst_sys),
     .request_valid (sdram_request_valid[0]),
     .request_ready (sdram_request_ready[0]),
     .request       (sdram_request[0]),
@@ -630,7 +630,7 @@ module mr_core
   (* keep_hierarchy *)
   sdram_ctrl sdram_b_controller (
     .clk           (clk_sys),
-    .rst           (sdram_b_rst),
+    .rst           (rst_sys),
     .request_valid (sdram_request_valid[1]),
     .request_ready (sdram_request_ready[1]),
     .request       (sdram_request[1]),
