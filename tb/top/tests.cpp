@@ -1129,10 +1129,12 @@ void review_s1_two_mazes(Bench& bench) {
   std::vector<FrameRun> runs = {plain(bench, maze), plain(bench, maze), quick(bench, first, bound),
                                 quick(bench, second, bound), quick(bench, third, bound)};
   runs[0].overdue = runs[1].overdue = true;
+  // The last rated frame starts while both maze frames hold their contexts overdue.
   start_paced(bench, runs, 0, runs.size(), FRAME_PERIOD, [&](size_t k) {
     int busy = 0, overdue = 0;
-    if (k == 3 && read_contexts(bench, busy, overdue))
-      bench.check("contexts.busy", busy == 4, "%d contexts held once the second rated frame started", busy);
+    if (k == runs.size() - 1 && read_contexts(bench, busy, overdue))
+      bench.check("contexts.overdue", overdue == 2 && busy >= 3,
+                  "%d contexts held and %d overdue once the last rated frame started", busy, overdue);
   });
   bench.finish_frames(runs, 30 * MS);
   check_slow(bench, runs[0], bound);
