@@ -985,12 +985,13 @@ uint64_t latency_limit(uint32_t bound_us, const FrameCase& frame_case) {
 
 // Packets of another frame that can go out after a frame is handed to the
 // result formatter and before its own first packet: those already read into
-// the formatter's ring of 480 words, one on the wire and a part-read one,
-// and 10 us for the hand-off and the first read.
+// the formatter's ring of 448 words (480 before 3ca3f60, which gives the
+// same count for the 256-word packets used here), one on the wire and a
+// part-read one, and 10 us for the hand-off and the first read.
 uint64_t readahead_ps(const FrameCase& other) {
   int pixels = std::min(1024, other.mask.width);
   int words = (pixels + 3) / 4;
-  return static_cast<uint64_t>(480 / words + 2) * packet_ps(pixels) + 10 * US;
+  return static_cast<uint64_t>(448 / words + 2) * packet_ps(pixels) + 10 * US;
 }
 
 // A case cut from or padded out of a manifest case, at its top left corner with zeros elsewhere

@@ -105,7 +105,7 @@ packet.
 | SDRAM traffic | words moved at the part pins (read and write beats of both parts) from the camera start of a frame to its status |
 | Scaled latency | The S1 and S4 tests set OVERDUE_BOUND to 2.5 ms and start frames every 1.5625 ms, the ratio of 80 ms to 50 ms. A rated frame here settles in 1.2 to 1.8 ms alone, half to three quarters of the bound, as 42 ms is of 80 ms. A rated frame must be timely (no bit 6), and its last result packet must leave within the bound, its own sending and 3.8/80 of the bound after its last pixel, which is the 120 ms limit scaled. A slow frame must take at least three bounds. |
 | Sending | A result packet takes 82 bytes of framing, preamble and gap plus its pixels, at 8 ns a byte. A frame sends its packets and a status packet of 130 bytes. |
-| Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 480 words, plus two, and 10 us). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
+| Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 448 words, plus two, and 10 us; the ring had 480 words before 3ca3f60, which gives the same count for the 1024-pixel packets of these tests). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
 | Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
 ## Tests
@@ -148,67 +148,74 @@ packet.
 
 ### CI suite
 
-Run with `make -C tb/top test SOURCE=<git archive of ec5f4db>` (the RTL of
-3a48a56) and the bench of 07447ac: 1412 checks passed, 2 failed. Every test
-passes but review.s4_two_slow, which is a listed miss (below). The two shards
-took 238 s and 256 s on a bench built beforehand. The nine tests of the
-second review take 202 s of the two shards together and made the longer
-shard 68 s longer than with the bench of 9b3f724 (188 s), whose
-frame.overdue they replace.
+Run with `make -C tb/top test SOURCE=<git archive of 5a5816d>` (the RTL of
+4ed2313) and the bench of 65c0a36: 1414 checks passed, none failed. Every
+test passes. The two shards took 337 s and 343 s on a bench built
+beforehand, with a load average of about 16 on the machine, and the nine
+tests of the second review took 271 s of that together.
+
+On the RTL of ec5f4db (that of 3a48a56), with the bench of 07447ac, the
+suite gave 1412 passed and 2 failed, the two being review.s4_two_slow
+(below). Its shards took 238 s and 256 s, 68 s more on the longer one than
+with the bench of 9b3f724 (188 s), whose frame.overdue the new tests
+replace, so the second review adds about a minute to the CI step. The bench
+of 65c0a36 differs from 07447ac only in the premise check of
+review.s1_two_mazes, which passes on both.
 
 | Test | Result | Simulated | Wall |
 |---|---|---|---|
 | harness.compare | pass | - | - |
 | harness.reference | pass | - | - |
 | harness.manifest | pass | - | - |
-| boot.clocks | pass | 0.103 ms | 0.3 s |
-| boot.reset_n | pass | 0.803 ms | 1.8 s |
-| sdram.power_up | pass | 1.202 ms | 3.2 s |
-| net.registers | pass | 0.224 ms | 0.5 s |
-| net.arp | pass | 0.254 ms | 0.6 s |
-| net.errors | pass | 0.241 ms | 0.7 s |
-| reset.rx | pass | 0.265 ms | 0.7 s |
-| reset.sys | pass | 0.457 ms | 1.1 s |
-| frame.modes | pass | 11.277 ms | 30.9 s |
-| frame.small | pass | 2.834 ms | 7.2 s |
-| frame.back_to_back | pass | 5.001 ms | 13.0 s |
-| review.r1 | pass | 1.905 ms | 4.8 s |
-| review.r2 | pass | 2.056 ms | 5.1 s |
-| review.r3 | pass | 5.225 ms | 13.7 s |
-| review.r4 | pass | 3.403 ms | 8.4 s |
-| review.r5 | pass | 3.893 ms | 9.6 s |
-| review.r6 | pass | 3.553 ms | 9.1 s |
-| review.r11 | pass | 5.608 ms | 14.0 s |
-| stall.link | pass | 5.739 ms | 15.1 s |
-| review.s1_maze | pass | 10.013 ms | 24.0 s |
-| review.s1_overrun | pass | 12.414 ms | 34.0 s |
-| review.s1_two_mazes | pass | 11.868 ms | 30.4 s |
-| review.s3_rx | pass | 4.772 ms | 12.4 s |
-| review.s3_cam | pass | 4.772 ms | 11.4 s |
-| review.s4_two_slow | fail, 2 of 42 checks | 12.731 ms | 33.8 s |
-| review.s3_sys | pass | 3.456 ms | 8.2 s |
-| review.s4_deadline | pass | 5.704 ms | 16.6 s |
-| review.s4_slow | pass | 11.580 ms | 30.9 s |
-| error.short_frame | pass | 2.858 ms | 8.2 s |
-| error.line_length | pass | 2.932 ms | 7.9 s |
-| error.geometry | pass | 2.934 ms | 8.0 s |
-| error.dropped | pass | 6.111 ms | 16.7 s |
-| error.clock_lost | pass | 3.321 ms | 8.9 s |
-| error.marker_dropped | pass | 2.667 ms | 7.7 s |
-| error.marker_repeated | pass | 2.672 ms | 7.3 s |
-| error.marker_late | pass | 3.158 ms | 7.8 s |
-| reset.eng | pass | 5.588 ms | 15.8 s |
-| reset.cam | pass | 5.473 ms | 14.0 s |
-| reset.rx_marker | pass | 4.866 ms | 13.2 s |
-| reset.sys_traffic | pass | 9.302 ms | 24.6 s |
-| clock.drift | pass | 4.027 ms | 10.7 s |
-| flash.update | pass | 0.354 ms | 0.8 s |
-| flash.protect | pass | 0.209 ms | 0.5 s |
-| flash.reboot | pass | 0.235 ms | 0.6 s |
+| boot.clocks | pass | 0.103 ms | 0.4 s |
+| boot.reset_n | pass | 0.803 ms | 3.1 s |
+| sdram.power_up | pass | 1.202 ms | 4.2 s |
+| net.registers | pass | 0.225 ms | 0.8 s |
+| net.arp | pass | 0.254 ms | 0.9 s |
+| net.errors | pass | 0.242 ms | 1.0 s |
+| reset.rx | pass | 0.265 ms | 1.2 s |
+| reset.sys | pass | 0.457 ms | 1.8 s |
+| frame.modes | pass | 11.322 ms | 45.8 s |
+| frame.small | pass | 2.845 ms | 11.8 s |
+| frame.back_to_back | pass | 5.007 ms | 18.5 s |
+| review.r1 | pass | 1.916 ms | 6.0 s |
+| review.r2 | pass | 2.067 ms | 7.2 s |
+| review.r3 | pass | 5.237 ms | 18.7 s |
+| review.r4 | pass | 3.414 ms | 12.3 s |
+| review.r5 | pass | 3.901 ms | 13.4 s |
+| review.r6 | pass | 3.566 ms | 13.0 s |
+| review.r11 | pass | 5.614 ms | 19.1 s |
+| stall.link | pass | 5.766 ms | 18.6 s |
+| review.s1_maze | pass | 10.053 ms | 34.4 s |
+| review.s1_overrun | pass | 12.357 ms | 40.8 s |
+| review.s1_two_mazes | pass | 11.846 ms | 39.8 s |
+| review.s3_rx | pass | 4.772 ms | 17.8 s |
+| review.s3_cam | pass | 4.772 ms | 15.2 s |
+| review.s4_two_slow | pass | 12.740 ms | 46.5 s |
+| review.s3_sys | pass | 3.467 ms | 11.5 s |
+| review.s4_deadline | pass | 5.718 ms | 19.7 s |
+| review.s4_slow | pass | 11.625 ms | 45.4 s |
+| error.short_frame | pass | 2.869 ms | 9.8 s |
+| error.line_length | pass | 2.943 ms | 10.6 s |
+| error.geometry | pass | 2.945 ms | 11.2 s |
+| error.dropped | pass | 6.135 ms | 25.0 s |
+| error.clock_lost | pass | 3.332 ms | 11.6 s |
+| error.marker_dropped | pass | 2.676 ms | 9.7 s |
+| error.marker_repeated | pass | 2.681 ms | 8.7 s |
+| error.marker_late | pass | 3.166 ms | 12.1 s |
+| reset.eng | pass | 5.610 ms | 19.2 s |
+| reset.cam | pass | 5.496 ms | 21.0 s |
+| reset.rx_marker | pass | 4.884 ms | 17.6 s |
+| reset.sys_traffic | pass | 9.353 ms | 34.0 s |
+| clock.drift | pass | 4.032 ms | 16.4 s |
+| flash.update | pass | 0.355 ms | 1.1 s |
+| flash.protect | pass | 0.209 ms | 1.0 s |
+| flash.reboot | pass | 0.235 ms | 0.7 s |
 
 ### Second review cases
 
-Figures from `Vtb_top --only=review.s --verbose` on the same build. Times
+Figures from `Vtb_top --only=review.s --verbose` with the bench of 07447ac
+on the RTL of ec5f4db, the commit these tests were written against. Times
 are from the last pixel, with OVERDUE_BOUND at 2.5 ms in the S1 and S4
 tests.
 
@@ -216,7 +223,7 @@ tests.
 |---|---|---|
 | review.s1_maze | pass | Maze frame converged after 9141 us with bit 6. The three rated frames converged after 1840, 1221 and 1282 us and left their last packet after 2064, 1567 and 1507 us, against limits of 2845, 2966 and 2845 us. |
 | review.s1_overrun | pass | The third maze frame was flagged 0x80 at 2831 us while the first two were overdue. Those went out exact after 9584 and 9979 us. The rated frames behind them: 1356 and 1361 us to convergence, last packets at 1701 and 1586 us. |
-| review.s1_two_mazes | pass | Mazes 9778 and 9433 us. Rated frames 1277, 1432 and 2258 us to convergence, last packets at 1622, 1658 and 2483 us against 2966, 2845 and 2845 us. |
+| review.s1_two_mazes | pass | Mazes 9778 and 9433 us. Rated frames 1277, 1432 and 2258 us to convergence, last packets at 1622, 1658 and 2483 us against 2966, 2845 and 2845 us. Two contexts overdue and three held when the last one started. |
 | review.s3_cam | pass | One job of the maze frame in flight at the reset. The maze frame was flagged 0x21, the frame behind the reset was dropped (no context was free), and the next frame took the maze frame's context and was exact. |
 | review.s3_rx | pass | One job in flight. Maze frame flagged 0x20, the frame behind dropped, the next one in the same context exact. |
 | review.s3_sys | pass | One job in flight. clk_eng was reset with clk_sys, no status came, and the next frame took the same context (3) and was exact. |
@@ -224,8 +231,8 @@ tests.
 | review.s4_deadline | pass | 87 packets of the newer frame, the 100 of the older one, then the newer frame's other 41. The older frame sent its first packet 20.4 us after converging. |
 | review.s4_two_slow | fail | On the wire: all 128 packets of the first overdue frame, 2 of the second, the rated frame's 64, then the second frame's other 126. |
 
-The failing frame of review.s4_two_slow is the rated 128 x 64 frame (frame
-2). The two overdue 1024 x 128 frames converged at 10349.5 us and 10408.9 us
+On ec5f4db the failing frame of review.s4_two_slow is the rated 128 x 64
+frame (frame 2). The two overdue 1024 x 128 frames converged at 10349.5 us and 10408.9 us
 and took both slots of the result formatter. The rated frame converged at
 10913.3 us and waited in its context for a slot, so the first overdue frame
 sent its remaining 65 packets first. Its first packet left 593.0 us after
@@ -236,6 +243,15 @@ bound while it waited, get flag 6 and go out after the second overdue frame
 as well. Reproduce with `build/tb_top/obj/Vtb_top --only=review.s4_two_slow
 --verbose` after `make -C tb/top build SOURCE=<git archive of ec5f4db>`.
 
+Since then 3ca3f60 gave the formatter three frame slots, and de2b708 made
+the scheduler hand finished frames over timely first and only one overdue
+frame with results at a time. On the RTL of 4ed2313
+review.s4_two_slow passes: 66 packets of the first overdue frame, the rated
+frame's 64, the other 62, then the second overdue frame's 128. The rated
+frame sent its first packet 23.7 us after converging and its last 129.6 us
+after. review.s4_slow (14.9 us and 120.7 us) and review.s4_deadline (20.5 us to
+the first packet) pass there as before.
+
 S1 is handled by the design: in all three tests no rated frame was dropped
 or overdue, and the overrun rule held. S2 is shown by the full-size band
 frame (`full.host`, 0 revisits at 3a48a56). For S3, reset.cam,
@@ -243,8 +259,9 @@ reset.rx_marker and reset.sys_traffic reset with no job of the frame in the
 engines (reset.cam at line 40 of 100 before its first tile row can start,
 reset.rx_marker before the marker lets a tile start, reset.sys_traffic after
 convergence), and only reset.eng did. The three review.s3 tests land with a
-job in flight and pass. S4 holds for one slow frame and for two timely
-frames, and fails with two overdue frames in the formatter.
+job in flight and pass. S4 held on ec5f4db for one slow frame and for two
+timely frames and failed with two overdue frames in the formatter, and it
+holds in all three on 4ed2313.
 
 ### Full suite
 
@@ -310,9 +327,9 @@ were not run again.
 
 ## Open points
 
-- review.s4_two_slow fails in the design (above): the result formatter has
-  two frame slots, and a rated frame that converges while both hold
-  overdue frames waits for one of them to finish.
+- review.s4_two_slow has three overdue or rated frames in the formatter at
+  once. A third overdue frame waiting behind two (allowed while one of the
+  two has converged) with a rated frame is not tested.
 - A frame that takes over a context whose jobs have not retired came out
   exact in review.s3_cam, so the bench sees that fault only through the
   scheduler's assertions.
