@@ -436,12 +436,31 @@ module dma_stream
     if (stage5_valid && !stage5_odd)
       leftover[stage5_engine] <= tile_word[3];
 
-  // output queues, one per engine
-  logic beat_write [ENGINES];
+  // stage 7: the beat is registered before it goes to the queues, which sit
+  // next to their engines' FIFOs, so the route across the die starts at a
+  // register. Queue room was taken at the pick, so the write a clock later
+  // cannot overflow.
+  logic        beat_due [ENGINES];
+  logic        beat_write [ENGINES];
+  logic [35:0] beat_word;
 
-  always_ff @(posedge clk)
-    for (int engine = 0; engine < ENGINES; engine++)
-      beat_write[engine] <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !clear_seen;
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      beat_due[engine]   <= stage4_valid && stage4_engine == 3'(engine) && stage4_step != '0 && !clear_seen;
+      beat_write[engine] <= beat_due[engine] && !clear_seen;
+    end
+    beat_word <= beat;
+  end
+
+  logic [ENGINES-1:0] beat_due_any, beat_write_any;
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      beat_due_any[engine]   = beat_due[engine];
+      beat_write_any[engine] = beat_write[engine];
+    end
+
+  // output queues, one per engine
 
   // The load port is a register: valid, with the word taken from the queue
   // when the port is free or taken. The engine's ready is applied through
@@ -497,7 +516,7 @@ module dma_stream
 
     always_ff @(posedge clk)
       if (beat_write[engine])
-        entries[write_pointer] <= beat;
+        entries[write_pointer] <= beat_word;
 
     always_ff @(posedge clk) begin
       if (clear_seen) begin
@@ -534,6 +553,6 @@ module dma_stream
   // registered: once idle while halted, a unit stays idle
   always_ff @(posedge clk)
     idle <= !pick_valid && !stage1_valid && !stage2_valid && !stage2b_valid && !stage3_valid && !stage4_valid &&
-            !stage5_valid;
+            !stage5_valid && !(|beat_due_any) && !(|beat_write_any);
 
 endmodule
