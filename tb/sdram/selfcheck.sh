@@ -169,15 +169,15 @@ rtl_fault write_not_driven "s/staged_release\[lane\] *<= *!issue_write_beat;/sta
 rtl_fault dqm_inverted "s/issue_write_beat *? *~wr_enable/issue_write_beat ? wr_enable/" "access_mask"
 
 # request port, read return and acknowledge
-rtl_fault ack_early "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= beat \&\& beat_write \&\& beat_last;/" "wr_done_early"
-rtl_fault ack_missing "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= 1${q}b0;/" "timeout drain_timeout"
+rtl_fault ack_early "s/wr_done *<= *!rst_local *\&\& *staged_write_beat *\&\& *staged_last;/wr_done <= !rst_local \&\& beat \&\& beat_write \&\& beat_last;/" "wr_done_early"
+rtl_fault ack_missing "s/wr_done *<= *!rst_local *\&\& *staged_write_beat *\&\& *staged_last;/wr_done <= 1${q}b0;/" "timeout drain_timeout"
 rtl_fault tag_stage "s/assign rd_tag *= *read_tag\[CAPTURE_STAGE\];/assign rd_tag = read_tag[CAPTURE_STAGE-1];/" "rd_tag"
 rtl_fault last_stage "s/assign rd_last *= *read_last\[CAPTURE_STAGE\];/assign rd_last = read_last[CAPTURE_STAGE-1];/" "rd_last"
-rtl_fault ack_every_word "s/wr_done *<= *staged_write_beat *\&\& *staged_last;/wr_done <= staged_write_beat;/" "wr_done_unexpected"
+rtl_fault ack_every_word "s/wr_done *<= *!rst_local *\&\& *staged_write_beat *\&\& *staged_last;/wr_done <= !rst_local \&\& staged_write_beat;/" "wr_done_unexpected"
 rtl_fault accept_on_reads "s/assign wr_accept *= *issue_write_beat;/assign wr_accept = issue_write_beat || issue_read_beat;/" "wr_accept_extra"
 rtl_fault accept_before_request "s/assign wr_accept *= *issue_write_beat;/assign wr_accept = issue_write_beat || request_valid;/" "wr_accept_early"
 rtl_fault writes_refused "s/request_ready *<= *queue_next\.ready;/request_ready <= queue_next.ready \&\& !request.write;/" "request_stalled"
-rtl_fault read_beat_doubled "s/assign rd_valid *= *read_valid\[CAPTURE_STAGE\];/assign rd_valid = read_valid[CAPTURE_STAGE] || read_valid[CAPTURE_STAGE-1];/" "rd_unexpected"
+rtl_fault read_beat_doubled "s/rd_valid *<= *!rst_local *\&\& *read_valid\[CAPTURE_STAGE-1\];/rd_valid <= !rst_local \&\& (read_valid[CAPTURE_STAGE-1] || read_valid[CAPTURE_STAGE-2]);/" "rd_unexpected"
 rtl_fault burst_not_terminated "s/issue_terminate *= *end_clock *\&\& *!column_ready;/issue_terminate = 1${q}b0;/" "access_unexpected"
 rtl_fault write_data_flipped "s/sdram_dq_out *<= *staged_data;/sdram_dq_out <= staged_data ^ 32${q}h1;/" "access_data rd_data"
 rtl_fault capture_early "s/assign rd_data *= *dq_capture;/assign rd_data = sdram_dq_in;/" "rd_data"
@@ -187,7 +187,9 @@ rtl_fault ready_in_reset "s/request_ready *<= *1${q}b0;/request_ready <= queue_n
 rtl_fault accept_in_reset "s/issue_write_beat *<= *1${q}b0;/issue_write_beat <= beat \&\& beat_write;/" "wr_accept_in_reset"
 rtl_fault skip_reinit "s/state *<= *POWER_UP;/state <= initialized ? RUN : POWER_UP;/; s/initialized *<= *1${q}b0;/initialized <= initialized;/" "model.power_up"
 rtl_fault ack_in_reset "/if (rst) begin/,/end else begin/s/wr_done *<= *1${q}b0;/wr_done <= 1${q}b1;/" "wr_done_in_reset"
-rtl_fault read_valid_kept "s/read_valid\[s\] *<= *1${q}b0;/read_valid[s] <= read_valid[s];/" "rd_valid_in_reset"
+# rd_valid now leaves a register that the reset clears, so read beats kept through a reset show after it
+rtl_fault read_valid_kept "s/read_valid\[s\] *<= *1${q}b0;/read_valid[s] <= read_valid[s];/" "rd_unexpected"
+rtl_fault read_valid_in_reset "/if (rst) begin/,/end else begin/s/rd_valid *<= *1${q}b0;/rd_valid <= 1${q}b1;/" "rd_valid_in_reset"
 
 # bench inputs on the unchanged controller
 bench_fault read_delay_board "--read-delay=1" "rd_data"

@@ -101,9 +101,11 @@ FAIL sdram: reset during initialisation (52869 clocks, 1 errors)
 Commit 7850c3d gated both with `rst`, and the three tests passed until the
 clk_sys timing work made both registers again, following the rule of a
 registered ready. At commit 7b57440 (controller as of 5e15e24) `make -C
-tb/sdram test` gives 79 passed, 6 failed: the same three reset tests at
+tb/sdram test` gave 79 passed, 6 failed: the same three reset tests at
 both capture delays, one accepted_in_reset or wr_accept_in_reset each, in
-the clock in which rst rises.
+the clock in which rst rises. a665c95 and 571f63a clear the port registers
+asynchronously on rst, and at commit ebbada7 (controller as of 571f63a)
+`make -C tb/sdram test` gives 85 passed, 0 failed.
 
 ## Self-check
 
@@ -120,11 +122,11 @@ arguments, the default run for bench and model rows, the model tests for
 model rows). The snapshot holds the controller and the modules it
 instantiates (mr_pkg.sv, late_select.sv).
 
-Run on 2026-12-22 against 5e15e24 (commit 7b57440), 6 minutes: 53 faults,
-51 caught, 2 missed. The registered ports of the clk_sys timing work
-(9dabd6f and ec32c2d) rewrote the lines of five rows, which no longer
-planted, and each now plants the same fault in the new form of its line;
-no row was deleted:
+Run on 2026-12-22 against 571f63a (commit ebbada7), 6.5 minutes: 54
+faults, 54 caught. The registered ports of the clk_sys timing work
+(9dabd6f and ec32c2d) and their asynchronous clear (a665c95, 571f63a)
+rewrote the lines of nine rows, and each now plants the same fault in the
+new form of its line; no row was deleted:
 
 | row | line before | line now |
 |---|---|---|
@@ -132,16 +134,19 @@ no row was deleted:
 | writes_refused | request_ready low for a write, as a net | request_ready, now a register, loaded low while a write is offered |
 | ready_in_reset | request_ready without !rst | request_ready loaded from the queue's next state in its rst branch |
 | accept_in_reset | wr_accept without !rst | issue_write_beat, which now drives wr_accept alone, loaded from the beat in its rst branch |
+| ack_early, ack_missing, ack_every_word | wr_done from the staged beat | the same, now with !rst_local in front |
+| read_beat_doubled | rd_valid as a net of read_valid[CAPTURE_STAGE], doubled | rd_valid as a register of read_valid[CAPTURE_STAGE-1], doubled the same way |
 
-The two missed rows are ready_in_reset and accept_in_reset: their checks,
-accepted_in_reset and wr_accept_in_reset, already fail without the fault,
-because request_ready and wr_accept now come from registers that rst clears
-a clock late, so either can be high in the clock that applies the reset
-(the failures of `make test` below). With those two checks applied from the
-second clock of a reset, as rd_valid_in_reset and wr_done_in_reset are, a
-copy of the bench passes 23 of 23 without a fault and fails each of the two
-rows with its own check (accepted_in_reset 1, wr_accept_in_reset 1, seed 1,
-2,000 requests).
+read_valid_kept (the read pipeline not cleared by the reset) now names
+rd_unexpected: rd_valid leaves a register that the reset clears, so the
+kept beats come out after the reset as read beats with no read
+outstanding, not during it. read_valid_in_reset is new, rd_valid set in
+the rst branch, so that rd_valid_in_reset still has a row.
+
+The run against 5e15e24 (commit 7b57440) gave 51 caught and 2 missed:
+ready_in_reset and accept_in_reset, whose checks accepted_in_reset and
+wr_accept_in_reset already failed without the fault in the clock in which
+rst rose. That was the RTL fault fixed by a665c95.
 
 Run on 2026-12-21 against f226cfb: 53 faults, 53 caught.
 
