@@ -37,9 +37,7 @@ AFTER = {"timing": "impl"}
 # Steps that fail for a reason listed in the README's known issues. They
 # still run, their failure is printed, and they are counted apart; one that
 # passes is reported so that the list is corrected.
-KNOWN_MISSES = {
-    "timing": "clk_sys misses 125 MHz in the whole design (81 to 92 MHz on seeds 1 to 3); see the README's known issues",
-}
+KNOWN_MISSES = {}
 
 
 def command_of(name):
