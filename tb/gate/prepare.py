@@ -88,7 +88,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True, help="the project's primitive models")
     parser.add_argument("--library", required=True, help="cells_bb.v of the Yosys ECP5 library")
-    parser.add_argument("--taps", required=True, help="tb_top.sv of the bench, for its taps under dut.core")
+    parser.add_argument("--taps", help="tb_top.sv of the bench, for its taps under dut.core (the four-state run has none)")
     arguments = parser.parse_args()
 
     models = {}
@@ -125,7 +125,8 @@ def main():
 
     text = INSTANCE.sub(rewrite, text)
     notes = []
-    text = add_taps(text, arguments.taps, problems, notes)
+    if arguments.taps:
+        text = add_taps(text, arguments.taps, problems, notes)
     for line in dropped:
         print("dropped " + line)
     for line in notes:
