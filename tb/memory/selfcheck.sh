@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Planted faults of the memory bench: every row of faults.tsv must make its check fail
+# Planted faults of the memory bench: every row of faults.tsv must make its check fail, and that check must pass
+# on the same run without the fault. A row on test "all" runs the whole list.
 set -u
 BENCH=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$BENCH/../.." && pwd)
@@ -7,6 +8,8 @@ RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 WORK=${WORK:-$ROOT/build/tb_memory/selfcheck}
 ONLY=${ONLY:-}
 mkdir -p "$WORK"
+# clean runs are made afresh for the RTL under test
+rm -f "$WORK"/clean-*.log
 
 make -C "$BENCH" build RTL_DIR="$RTL_DIR" OBJ="$WORK/base" > "$WORK/build.log" 2>&1 ||
   { echo "the bench does not build, see $WORK/build.log"; exit 1; }
@@ -23,16 +26,24 @@ while IFS=$'\t' read -r id kind check test file original replacement; do
   log=$WORK/$id.log
   binary=$BASE
   arguments="--only=$test"
+  [ "$test" = all ] && arguments=""
+  case "$check" in coverage.*) [ "$kind" = bench ] && arguments="$arguments --judge-coverage" ;; esac
   status=run
 
-  if [ "$kind" = rtl ]; then
+  # the check must hold on this run before the fault is planted
+  clean=$WORK/clean-$test$(case "$arguments" in *--judge-coverage*) echo -coverage ;; esac).log
+  # shellcheck disable=SC2086
+  [ -f "$clean" ] || timeout 900 "$BASE" $arguments > "$clean" 2>&1
+  if grep -q "^FAIL $check:" "$clean"; then status=unclean; fi
+
+  if [ "$status" = run ] && [ "$kind" = rtl ]; then
     copy=$WORK/$id
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r "$RTL_DIR" "$copy/rtl"
     if ! python3 - "$copy/rtl/$file" "$original" "$replacement" <<'PLANT'
 import sys
-path, original, replacement = sys.argv[1:4]
+path, original, replacement = (argument.replace("\\n", "\n") for argument in sys.argv[1:4])
 text = open(path).read()
 if text.count(original) != 1:
     sys.exit(1)
@@ -45,9 +56,8 @@ PLANT
     else
       binary=$copy/obj/Vtb_memory_top
     fi
-  else
+  elif [ "$status" = run ]; then
     arguments="$arguments --corrupt=$check"
-    case "$check" in coverage.*) arguments="$arguments --judge-coverage" ;; esac
   fi
 
   if [ "$status" = run ]; then
