@@ -15,7 +15,8 @@ keep their names in the netlist. Its taps under `dut.core` do not, because
 mr_core is flattened into mr_top: `context_busy` and `context_frame` become
 the nets `\core.context_busy` and `\core.context_frame` of mr_top, and the
 scheduler's `busy_count` a net of the kept module `\core.scheduler`.
-`prepare.py --taps` reads which taps tb_top.sv uses and adds to mr_top an
+`prepare.py --taps` (left out by the four-state run, whose bench has no
+such taps) reads which taps tb_top.sv uses and adds to mr_top an
 instance `core` of `gate_core_taps` (`core_taps.v`), fed by those nets, with
 a `scheduler` instance inside it, so the hierarchical names resolve as in
 the RTL. Yosys flattens the unpacked `context_frame` with element 0 in the
@@ -94,6 +95,8 @@ the other port, in 82 block RAMs) passed, at 2,194 to 2,292 clk_sys cycles
 a second. At that commit the taps under `dut.core` were rebuilt as above;
 before it, the bench did not build, because the netlist has no `core`
 instance. The gate-selfcheck target was not run again at bd3c7ea.
+`make gate COMMIT=e293494` passed 3 of 3 as well (17 min build, 184 s for
+frame.small, release checks run record of 2026-12-22).
 
 ## Self-check
 
