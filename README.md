@@ -27,9 +27,11 @@ Other targets, outside CI:
 
 | target | what it does |
 |---|---|
+| `make full` | the 2048 x 2048 frames through the top-level bench, with their latency and traffic |
 | `make model` | Murphi models of the tile protocol and the drain pipeline (Debian's rumur) |
 | `make cases-full` | writes the 2048 x 2048 test frames into `build/cases-full` |
 | `make pnr SEED=N` | whole-design place and route with one seed, and its timing report |
+| `make coverage`, `make gate`, `make xcheck` | line coverage of the RTL under the CI suite, the smoke test on the synthesized netlist, and the four-state Icarus run; `COMMIT=<rev>` runs them on an export of that commit |
 | `make faults` | the planted faults alone |
 | `make -C tb/<bench> selfcheck` | each bench against its own planted faults |
 
@@ -52,36 +54,44 @@ Other targets, outside CI:
 ## Status
 
 Figures below come from the runs named with them, the newest at commit
-3a48a56; every run record is in `runs/`. CI at commit 3a48a56 (`.ci/run` on
-a clean clone with an empty HOME) passed every step but the timing step,
-which is a listed miss: 6,277 checks passed, none failed, in 26 minutes.
+e293494; every run record is in `runs/`. CI at commit 658c6ce (`.ci/run` on
+a clean clone with an empty HOME) passed every step, the timing step
+included: 6,665 checks passed, none failed, in 16 min 22 s. The commits
+after it change documents, run records and bench self-check tables only.
 
 ### Met
 
 | target | figure | run |
 |---|---|---|
-| Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, commit 3a48a56, `runs/full-2026-12-21.md` |
-| Rated frame within 120 ms of its last pixel | last result packet 42.0 ms (dome frame, 125 revisits) and 41.7 ms (host-marker band frame) after the last pixel | `make full`, commit 3a48a56 |
-| Memory traffic of a rated frame | 20.60 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, commit 3a48a56 |
-| clk_eng 75 MHz in the whole design, hold met | 83.0 to 88.0 MHz on seeds 1 to 3, no hold violation reported | `runs/impl-2026-12-21-8.md`, commit a178f76 |
-| Clock crossings bounded in the routed delays | 1.0 to 2.8 ns against bounds of 8 ns | `runs/impl-2026-12-21-7.md`, `runs/impl-2026-12-21-8.md` |
-| Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC | `make pins`, `tools/check_iologic.py` in runs 7 and 8 |
-| Engine alone at 100 MHz | 105.4 to 110.9 MHz, 4,739 LUT4 and 18 EBR | `runs/engine-ooc-2026-12-21.md` |
-| SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 89.4 % alternating loads and stores | SDRAM controller bench, `runs/sdram-ooc-2026-12-21.md` |
-| Results at line rate | back-to-back result packets 1106 bytes apart, occupancy 0.9886 | network bench, commit 8733816 |
-| Protocol models | tile protocol and drain pipeline pass, every broken variant rejected, 10 min 8 s | `make model`, `runs/model-2026-12-21.md` |
-| Planted faults in CI | four active faults caught (one in the constraints), two shown equivalent and listed | `make faults` |
+| Every clock met in the whole design | clk_sys 128.95, 135.46, 140.06 and 138.87 MHz against 125 on seeds 1 to 4 (seed 1 committed); clk_eng 102.5 to 104.7 MHz against 75; rgmii_rxc 196 to 220 MHz; cam_pclk 159 to 181 MHz; no hold violation | `runs/impl-2026-12-22.md`, commit e293494 |
+| Logic within the plan's 45,700 LUTs | 44,796 LUT4 as the plan counts them (47,813 LUT sites placed, 57.2 %), 30,582 FF, 124 block RAMs against the plan's 141 | `runs/impl-2026-12-22.md` |
+| Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, `runs/full-2026-12-22.md` |
+| Rated frame within 120 ms of its last pixel | last result packet 42.8 ms (dome frame, 122 revisits) and 41.8 ms (host-marker band frame) after the last pixel | `make full`, `runs/full-2026-12-22.md` |
+| Memory traffic of a rated frame | 20.53 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, `runs/full-2026-12-22.md` |
+| Clock crossings bounded in the routed delays | 1.1 to 2.4 ns against bounds of 8 ns on all four seeds | `runs/impl-2026-12-22.md` |
+| Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC on every seed | `make pins`, `tools/check_iologic.py` |
+| Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit e293494 |
+| Top-level bench, CI suite | 1414 checks passed, none failed, with the second review's S1, S3 and S4 cases | `make -C tb/top test`, commit e293494 |
+| Unit benches | engine 3646, SDRAM 85, network 832, models 31, FIFO 6, memory 11, flash 8, result formatter 7, camera 8, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit e293494 |
+| Line coverage of the RTL by the CI suite, 90 % | 98.47 % of 5,700 lines | `make coverage`, `runs/release-checks-2026-12-22.md`, commit e293494 |
+| Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-22.md`, commit e293494 |
+| No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-22.md`, the RTL of e293494 |
+| CI within 20 minutes | 16 min 22 s, place and route 16 min of it in the background | `.ci/run`, commit 658c6ce |
+| Engine alone at 100 MHz | 106.5 to 111.4 MHz, 4,321 LUT sites, 18 EBR | `runs/engine-lut-2026-12-21.md` |
+| SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 88.9 % alternating loads and stores | SDRAM bench, CI at commit 658c6ce |
+| Results at line rate | a burst of 35 result packets at link occupancy 0.9886, the ideal for its packet size, 916.1 Mb/s of pixels | network bench, CI at commit 658c6ce |
+| Protocol models | tile protocol (with diagonal neighbours and the wavefront on 2 x 2 and 2 x 3 tiles) and drain pipeline pass, every broken variant rejected, 11 min 57 s | `make model`, `runs/model-2026-12-21-2.md` |
+| RGMII transmit timing | 0.15 ns of setup and 0.20 ns of hold margin on assumed PHY, board and pad figures | specification, RGMII timing |
 
 ### Known issues
 
 | issue | best figure and cause | run |
 |---|---|---|
-| clk_sys misses 125 MHz in the whole design | best 92.8 MHz (84.8 to 92.8 MHz on seeds 1 to 3 of a178f76; 92.5 MHz in the CI run of 3a48a56, seed 1, where clk_eng reached 86.8 MHz). Every remaining limiter is a ready or valid formed in one unit and used by the next unit's logic in the same clock, plus 2 to 4 ns of route across the die: the arbiter's wr_accept into the camera ring read, sdram_ctrl's request_ready through its reset, the engine FIFO valids into the DMA's picks, and the DMA's job ready into the scheduler. The scheduler alone reaches 137 MHz and the memory group 157 to 162 MHz out of context against 167 MHz. The timing step of CI is a listed miss until this is met. | `runs/impl-2026-12-21-8.md`, `runs/scheduler-ooc-2026-12-21.md` |
-| Logic above the plan's estimate | 57,776 LUT4 (62,785 LUT sites, 75 %) against about 45,700 (run 7). The six engines with their crossing FIFOs take 42,588 against 30,000: the queue's distributed RAM, the forwarding and the four FIFOs per slot (about 515 LUT4 each) were not in the estimate. The scheduler (1,984 against 1,500) and the memory group (7,129 against 5,100) are also over. | `runs/impl-2026-12-21-7.md` |
-| Place and route time | `make impl` takes 22 to 27 minutes on one core on a loaded machine, over the 20 minutes CI aims at | `runs/impl-2026-12-21-7.md`, CI record |
-| Release items not done | four-seed sign-off, 90 % line coverage, gate-level smoke test, four-state Icarus run of the whole design, RGMII timing budget | not run |
+| Units over their share of the plan | The design is under 45,700 LUTs, but the tile scheduler (2,105 LUT4 against 1,500), the memory arbiter, DMA and host-marker writer (8,194 against 5,100), the camera capture (849 against 700) and the result formatter (941 against 900 with the marker generator) are over their lines of the plan's table, mostly in the registers and buffers of the registered boundaries and the formatter's third frame slot. The engines (4,628 LUT4 a slot against 5,000) make up for them. | `runs/impl-2026-12-22.md` |
+| RGMII receive capture | The receive budget closes only while the clock insertion delay from the RXC pin to the I/O registers, less the data path, stays within 0.9 ns. nextpnr reports 0 ns for every global clock route, so the figure is unknown, and we take it to be larger (assumed). A DELAYG on each RXD and RX_CTL input or the PHY's receive delay turned off would fix it; the device's figure decides which. | specification, RGMII timing |
 | SDRAM and camera pin timing | budgets written with assumed FPGA figures; nextpnr reports no pad timing, so the clk_sdram phase (2.67 ns) is not confirmed against routed delays | specification, SDRAM and camera sections |
-| Protocol model sizes | the tile model checks at most three tiles in a column; diagonal neighbours and the upper-right wavefront dependency are not model-checked | `runs/model-2026-12-21.md` |
-| Unit-level benches missing | the tile scheduler, camera capture, flash controller and result formatter are tested only inside the top-level bench; the tile protocol model's counterexamples are directed tests there only through the top-level cases | none |
-| Second review cases S1 and S4 | built (four contexts with overdue and overrun handling; per-packet result arbitration), but their directed top-level tests (a maze frame followed by rated frames; a slow frame converging just before a rated one) are not written | none |
-| Stray marker packets not counted | no unit reports a marker packet whose tag matches no frame, so RX_ERRORS does not count it as the interface specification says | review of mr_core |
+| 36-bit block RAM halves | every 36-bit block RAM is a DP16KD wired as Yosys wires its own 36-bit memories (bits 17:0 on DIA and DOA); nextpnr packs a PDPW16KD the other way round, so one of the two is wrong on the device and no simulation tells which | `runs/release-checks-2026-12-21.md`, `runs/memory-resets-2026-12-22.md` |
+| Protocol model sizes | two live contexts are checked only on a column of two tiles; diagonal neighbours and the wavefront on 2 x 2 and 2 x 3 tiles with one context and at most two ring raises; `make model` takes 11 min 57 s | `runs/model-2026-12-21-2.md` |
+| Result order classes not shown failing | of the formatter's four packet classes, a flagged frame's status packet beside an overdue frame and a frame that passes OVERDUE_BOUND inside the formatter are reached by no test | `runs/scheduler-timing-2026-12-21.md` |
+| Full drop queue | with four dropped-frame reports waiting, the next start of frame waits for its answer and the camera's 1024-word ring could overflow; no test reaches this | `runs/scheduler-timing-2026-12-21.md` |
+| Early write stop of the camera crossing | the flag that closes the crossing's write end is set asynchronously from the other clock; a start offered in the same instant may be taken and dropped, which simulation cannot show | `runs/memory-resets-2026-12-22.md` |
