@@ -615,9 +615,17 @@ again.
      - each domain
      - reset synchronizer, asynchronous assert
 
-Every unit gets its own registered copy of its domain reset placed next to
-it, because one reset net across the die cost 9.4 ns in the first place and
-route. A unit therefore enters and leaves reset one cycle after its domain.
+Every unit gets its own registered copy of its domain reset (rst) placed
+next to it, because one reset net across the die cost 9.4 ns in the first
+place and route. The registers that drive a unit's valid, ready, accept and
+pulse ports clear asynchronously on rst, so they are low in every clock in
+which rst is high, and their next value keeps them low until the logic
+behind them has left reset. That logic resets synchronously on rst, or on a
+second copy a clock later where its paths need it (the network units, the
+flash controller, the scheduler, the result formatter and the memory
+group). The SDRAM controllers take the domain reset itself, so that their
+staged command, CKE and DQM clear at once and the pins show INHIBIT from the
+first clock edge the reset is high.
 
 Unit boundaries
 ---------------
