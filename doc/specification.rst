@@ -492,7 +492,8 @@ and is forced at 880 clocks: no new column command, the running burst ends,
 then PRECHARGE ALL and REFRESH. The longest interval is 950 clocks (7.6 us)
 against the 975 of tREFI. After its reset the controller waits 25,000 clocks
 (200 us) with CKE high and NOP, then issues PRECHARGE ALL, two REFRESH and
-LOAD MODE. Until LOAD MODE has been issued request_ready is low, and DQM is
+LOAD MODE. request_ready stays low until two clocks after initialisation
+ends, three after the clock that issues LOAD MODE, and DQM is
 high. Memory content is treated as lost across a clk_sys reset.
 
 There is no write-valid signal. From the acceptance of a write request the
@@ -642,6 +643,13 @@ already in a register. ``tools/check_levels.py`` counts the levels on the
 synthesized netlist and ``make timing`` fails on a path between units of
 more than three.
 
+Every 36-bit block RAM is a DP16KD in 36-bit mode, written through port A
+with bits 17:0 on DIA and read through port B with bits 17:0 on DOA and
+35:18 on DOB, as Yosys wires its own 36-bit memories. Where an output
+register is used, OCEA and OCEB take the same enable. PDPW16KD is not used,
+because nextpnr packs its read halves the other way round, and only a device
+can tell which order is right.
+
 Marker modes
 ============
 
@@ -672,7 +680,18 @@ end-of-frame markers through a dual-clock FIFO. A marker carries an overflow
 bit when words were lost before it. On clk_sys a parser packs the beats into
 32-bit words in a 1024-word ring (two EBR), cut into 64-word segments for
 the arbiter's camera client. The ring holds 32.8 us at the camera's peak
-rate, against an assumed worst arbiter wait of 2 us.
+rate, against an assumed worst arbiter wait of 2 us. The queue of segments
+has 32 places, two full 2048-pixel lines, so the ring and not the queue
+limits the backlog.
+
+The camera's dual-clock FIFO closes its write end as soon as the clk_sys
+side's reset rises, through a flag set asynchronously by that reset and
+cleared by the joint reset handshake, so it never takes a word that the
+reset's clear drops. A start-of-frame marker offered during the reset is
+refused and offered again, so a frame whose FV rises after the reset began
+is still started. A start offered in the very instant the flag is set can
+still be lost, which simulation cannot show. The other crossings keep the
+handshake alone.
 
 A frame starts only on a rising FV, and gets its frame number then, dropped
 frames included. The writer asks the scheduler for a context and mask
