@@ -10,6 +10,9 @@ ONLY=${ONLY:-}
 BINARY=Vcam_capture
 mkdir -p "$WORK"
 
+# clean runs are made afresh for the RTL under test
+rm -f "$WORK"/clean-*.log
+
 make -C "$BENCH" build RTL_DIR="$RTL_DIR" OBJ="$WORK/base" > "$WORK/build.log" 2>&1 ||
   { echo "the bench does not build, see $WORK/build.log"; exit 1; }
 BASE=$WORK/base/$BINARY
