@@ -54,10 +54,11 @@ Other targets, outside CI:
 ## Status
 
 Figures below come from the runs named with them, the newest at commit
-e293494; every run record is in `runs/`. CI at commit 658c6ce (`.ci/run` on
+e293494; every run record is in `runs/`. CI at commit 058de98 (`.ci/run` on
 a clean clone with an empty HOME) passed every step, the timing step
-included: 6,665 checks passed, none failed, in 16 min 22 s. The commits
-after it change documents, run records and bench self-check tables only.
+included: 6,665 checks passed, none failed, in 13 min 2 s (16 min 22 s at
+658c6ce on a busier machine). The commits after it change documents, run
+records and bench self-check scripts only.
 
 ### Met
 
@@ -76,7 +77,7 @@ after it change documents, run records and bench self-check tables only.
 | Line coverage of the RTL by the CI suite, 90 % | 98.47 % of 5,700 lines | `make coverage`, `runs/release-checks-2026-12-22.md`, commit e293494 |
 | Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-22.md`, commit e293494 |
 | No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-22.md`, the RTL of e293494 |
-| CI within 20 minutes | 16 min 22 s, place and route 16 min of it in the background | `.ci/run`, commit 658c6ce |
+| CI within 20 minutes | 13 min 2 s, place and route 13 min of it in the background | `.ci/run`, commit 058de98 |
 | Engine alone at 100 MHz | 106.5 to 111.4 MHz, 4,321 LUT sites, 18 EBR | `runs/engine-lut-2026-12-21.md` |
 | SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 88.9 % alternating loads and stores | SDRAM bench, CI at commit 658c6ce |
 | Results at line rate | a burst of 35 result packets at link occupancy 0.9886, the ideal for its packet size, 916.1 Mb/s of pixels | network bench, CI at commit 658c6ce |
@@ -95,3 +96,5 @@ after it change documents, run records and bench self-check tables only.
 | Result order classes not shown failing | of the formatter's four packet classes, a flagged frame's status packet beside an overdue frame and a frame that passes OVERDUE_BOUND inside the formatter are reached by no test | `runs/scheduler-timing-2026-12-21.md` |
 | Full drop queue | with four dropped-frame reports waiting, the next start of frame waits for its answer and the camera's 1024-word ring could overflow; no test reaches this | `runs/scheduler-timing-2026-12-21.md` |
 | Early write stop of the camera crossing | the flag that closes the crossing's write end is set asynchronously from the other clock; a start offered in the same instant may be taken and dropped, which simulation cannot show | `runs/memory-resets-2026-12-22.md` |
+| Overrun order inside one check pass | When two frames become overdue within one pass of the scheduler's checks while two others are overdue, it abandons them in context order, so the older frame can get the overrun flag instead of the one that went overdue last. The specification does not settle the order. Seen only in the scheduler bench (`Vtile_scheduler --only=random_frames --seed=16`, not a CI seed), and at 6f0005a too. | `tb/scheduler/README` |
+| Repeated bench boilerplate | the four new unit benches (flash, result formatter, camera, scheduler) repeat their option parsing and self-check scripts after tb/memory | none |
