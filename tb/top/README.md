@@ -148,19 +148,21 @@ packet.
 
 ### CI suite
 
-Run with `make -C tb/top test SOURCE=<git archive of 5a5816d>` (the RTL of
-4ed2313) and the bench of 65c0a36: 1414 checks passed, none failed. Every
-test passes. The two shards took 337 s and 343 s on a bench built
-beforehand, with a load average of about 16 on the machine, and the nine
-tests of the second review took 271 s of that together.
+Run with `make -C tb/top test SOURCE=<git archive of ebbada7>` (the RTL of
+785fc75) and the bench of ebbada7: 1414 checks passed, none failed. Every
+test passes. The build took 66 s, the two shards 349 s and 342 s with a
+load average of about 15 on the machine, and the nine tests of the second
+review 283 s of the shards together. On the RTL of 4ed2313 the result was
+the same (bench of 65c0a36, shards 337 s and 343 s).
 
 On the RTL of ec5f4db (that of 3a48a56), with the bench of 07447ac, the
 suite gave 1412 passed and 2 failed, the two being review.s4_two_slow
-(below). Its shards took 238 s and 256 s, 68 s more on the longer one than
-with the bench of 9b3f724 (188 s), whose frame.overdue the new tests
-replace, so the second review adds about a minute to the CI step. The bench
-of 65c0a36 differs from 07447ac only in the premise check of
-review.s1_two_mazes, which passes on both.
+(below). Its shards took 238 s and 256 s at a lighter load, 68 s more on
+the longer one than with the bench of 9b3f724 (188 s), whose frame.overdue
+the new tests replace, so the second review adds about a minute to the CI
+step. The benches since 07447ac differ from it in the premise check of
+review.s1_two_mazes, which passes on all three RTL versions, and in the
+formatter's read-ahead, which gives the same allowance here.
 
 | Test | Result | Simulated | Wall |
 |---|---|---|---|
@@ -168,49 +170,49 @@ review.s1_two_mazes, which passes on both.
 | harness.reference | pass | - | - |
 | harness.manifest | pass | - | - |
 | boot.clocks | pass | 0.103 ms | 0.4 s |
-| boot.reset_n | pass | 0.803 ms | 3.1 s |
-| sdram.power_up | pass | 1.202 ms | 4.2 s |
-| net.registers | pass | 0.225 ms | 0.8 s |
-| net.arp | pass | 0.254 ms | 0.9 s |
-| net.errors | pass | 0.242 ms | 1.0 s |
-| reset.rx | pass | 0.265 ms | 1.2 s |
-| reset.sys | pass | 0.457 ms | 1.8 s |
-| frame.modes | pass | 11.322 ms | 45.8 s |
-| frame.small | pass | 2.845 ms | 11.8 s |
-| frame.back_to_back | pass | 5.007 ms | 18.5 s |
-| review.r1 | pass | 1.916 ms | 6.0 s |
-| review.r2 | pass | 2.067 ms | 7.2 s |
-| review.r3 | pass | 5.237 ms | 18.7 s |
+| boot.reset_n | pass | 0.803 ms | 2.8 s |
+| sdram.power_up | pass | 1.202 ms | 5.1 s |
+| net.registers | pass | 0.225 ms | 0.9 s |
+| net.arp | pass | 0.254 ms | 1.3 s |
+| net.errors | pass | 0.242 ms | 1.1 s |
+| reset.rx | pass | 0.265 ms | 1.1 s |
+| reset.sys | pass | 0.457 ms | 1.6 s |
+| frame.modes | pass | 11.322 ms | 40.1 s |
+| frame.small | pass | 2.845 ms | 10.9 s |
+| frame.back_to_back | pass | 5.007 ms | 17.1 s |
+| review.r1 | pass | 1.916 ms | 7.3 s |
+| review.r2 | pass | 2.067 ms | 6.6 s |
+| review.r3 | pass | 5.237 ms | 21.2 s |
 | review.r4 | pass | 3.414 ms | 12.3 s |
-| review.r5 | pass | 3.901 ms | 13.4 s |
-| review.r6 | pass | 3.566 ms | 13.0 s |
-| review.r11 | pass | 5.614 ms | 19.1 s |
-| stall.link | pass | 5.766 ms | 18.6 s |
-| review.s1_maze | pass | 10.053 ms | 34.4 s |
-| review.s1_overrun | pass | 12.357 ms | 40.8 s |
-| review.s1_two_mazes | pass | 11.846 ms | 39.8 s |
-| review.s3_rx | pass | 4.772 ms | 17.8 s |
-| review.s3_cam | pass | 4.772 ms | 15.2 s |
-| review.s4_two_slow | pass | 12.740 ms | 46.5 s |
-| review.s3_sys | pass | 3.467 ms | 11.5 s |
-| review.s4_deadline | pass | 5.718 ms | 19.7 s |
-| review.s4_slow | pass | 11.625 ms | 45.4 s |
+| review.r5 | pass | 3.901 ms | 14.9 s |
+| review.r6 | pass | 3.566 ms | 13.4 s |
+| review.r11 | pass | 5.614 ms | 21.5 s |
+| stall.link | pass | 5.766 ms | 21.4 s |
+| review.s1_maze | pass | 10.053 ms | 36.7 s |
+| review.s1_overrun | pass | 12.357 ms | 46.4 s |
+| review.s1_two_mazes | pass | 11.846 ms | 46.1 s |
+| review.s3_rx | pass | 4.772 ms | 18.1 s |
+| review.s3_cam | pass | 4.772 ms | 17.9 s |
+| review.s4_two_slow | pass | 12.740 ms | 43.7 s |
+| review.s3_sys | pass | 3.467 ms | 11.7 s |
+| review.s4_deadline | pass | 5.718 ms | 19.4 s |
+| review.s4_slow | pass | 11.625 ms | 42.5 s |
 | error.short_frame | pass | 2.869 ms | 9.8 s |
-| error.line_length | pass | 2.943 ms | 10.6 s |
-| error.geometry | pass | 2.945 ms | 11.2 s |
-| error.dropped | pass | 6.135 ms | 25.0 s |
-| error.clock_lost | pass | 3.332 ms | 11.6 s |
-| error.marker_dropped | pass | 2.676 ms | 9.7 s |
-| error.marker_repeated | pass | 2.681 ms | 8.7 s |
-| error.marker_late | pass | 3.166 ms | 12.1 s |
-| reset.eng | pass | 5.610 ms | 19.2 s |
-| reset.cam | pass | 5.496 ms | 21.0 s |
-| reset.rx_marker | pass | 4.884 ms | 17.6 s |
-| reset.sys_traffic | pass | 9.353 ms | 34.0 s |
-| clock.drift | pass | 4.032 ms | 16.4 s |
-| flash.update | pass | 0.355 ms | 1.1 s |
-| flash.protect | pass | 0.209 ms | 1.0 s |
-| flash.reboot | pass | 0.235 ms | 0.7 s |
+| error.line_length | pass | 2.943 ms | 9.7 s |
+| error.geometry | pass | 2.945 ms | 9.9 s |
+| error.dropped | pass | 6.135 ms | 20.3 s |
+| error.clock_lost | pass | 3.332 ms | 11.4 s |
+| error.marker_dropped | pass | 2.676 ms | 9.4 s |
+| error.marker_repeated | pass | 2.681 ms | 9.1 s |
+| error.marker_late | pass | 3.166 ms | 10.3 s |
+| reset.eng | pass | 5.610 ms | 19.9 s |
+| reset.cam | pass | 5.496 ms | 19.9 s |
+| reset.rx_marker | pass | 4.884 ms | 19.5 s |
+| reset.sys_traffic | pass | 9.353 ms | 39.7 s |
+| clock.drift | pass | 4.032 ms | 14.7 s |
+| flash.update | pass | 0.355 ms | 1.2 s |
+| flash.protect | pass | 0.209 ms | 0.6 s |
+| flash.reboot | pass | 0.235 ms | 0.8 s |
 
 ### Second review cases
 
@@ -291,18 +293,21 @@ through `--corrupt`. Every check named in a row must pass in the unchanged
 bench and fail with the fault. A row whose line is no longer found, or
 whose run without the fault gives no closing count, counts as missed.
 
-`make -C tb/top selfcheck SOURCE=<git archive of ec5f4db>` with the bench
-of 07447ac caught all 102 rows, in 2 h 8 min on one core (`JOBS=1`). The
-rows for the second review cases:
+`make -C tb/top selfcheck SOURCE=<git archive of ebbada7>` (the RTL of
+785fc75, bench of ebbada7) caught all 103 rows in 2 h 1 min. With the bench
+of 07447ac on the RTL of ec5f4db, before the scheduler and formatter rows
+were moved to the lines of 4ed2313, it caught all 102 rows of that table in
+2 h 8 min. The rows for the second review cases, with the figures of the
+run on 785fc75:
 
 | Row | Fault or bad input | Failed check, first case |
 |---|---|---|
-| s1_two_contexts | scheduler takes only contexts 0 and 1 | status.flags: the second rated frame flagged 0x10 (dropped); contexts.busy |
+| s1_two_contexts, s1_two_contexts_mazes | scheduler takes only contexts 0 and 1 | status.flags: the second rated frame of review.s1_maze and the first of review.s1_two_mazes flagged 0x10 (dropped); contexts.busy, contexts.overdue |
 | s1_overdue_unmarked | scheduler never marks a frame overdue | status.overdue: the maze frame flagged 0x0 |
 | s1_no_overrun | no overrun rule | status.flags: the third maze frame flagged 0x40, 0x80 required; contexts.overdue: 3 |
 | s3_retire_with_jobs | an abandoned context retires with jobs in flight | rtl.assertions: commit of a tile that is not busy, busy count below zero |
 | s3_eng_without_sys | clk_eng not reset with clk_sys | reset.eng_with_sys |
-| s4_whole_frames, s4_whole_frames_timely | formatter sends frames whole in the order it took them | result.first_packet: 594.0 us (review.s4_slow) and 384.2 us (review.s4_deadline) after convergence, 36.5 us allowed; result.latency |
+| s4_whole_frames, s4_whole_frames_timely | formatter sends frames whole in the order it took them | result.first_packet: 591.0 us (review.s4_slow) and 375.4 us (review.s4_deadline) after convergence, 36.5 us allowed; result.latency |
 | s4_overdue_ignored | formatter ignores the overdue flag | result.first_packet, result.latency |
 | s4_newest_first | formatter takes the newer of two timely frames | result.first_packet, result.latency |
 | s4_alternate | formatter alternates between its slots | result.order: 63 packets of the maze frame among the rated frame's |
