@@ -484,8 +484,9 @@ Requests wait in a queue of two and take their column slot strictly in
 request order, while both queued requests have their rows opened in other
 banks. Rows stay open until a row miss or a refresh. Auto precharge is never
 used. Each command is planned one clock before it is issued, and at most one
-PRECHARGE or ACTIVE goes out every second clock, which also keeps ACTIVEs
-tRRD apart.
+bank PRECHARGE or ACTIVE goes out every second clock, which also keeps ACTIVEs
+tRRD apart. The PRECHARGE ALL of a refresh can follow a bank PRECHARGE in the
+next clock.
 
 A refresh is done when the controller is idle 600 clocks after the last one,
 and is forced at 880 clocks: no new column command, the running burst ends,
