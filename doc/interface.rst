@@ -37,7 +37,8 @@ UDP packets
 
 Packets are Ethernet II frames carrying IPv4 (no options, never fragmented)
 and UDP. Requests go to DEVICE_PORT at DEVICE_IP. Every UDP payload starts
-with a 16-byte header, with every field big-endian.
+with a 16-byte header, with every field big-endian. Every u32 field of a
+payload is big-endian too.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,8 @@ with a 16-byte header, with every field big-endian.
 A reply has the request's type with bit 7 set and echoes its sequence
 number. A request that is malformed, of unknown type or of the wrong length
 is answered with type 0xFF and an error code (u32) as its payload, and
-counted in RX_ERRORS.
+counted in RX_ERRORS. A refused flash command is answered with type 0xFF and
+error 4, and counts in RX_PACKETS, not RX_ERRORS.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ counted in RX_ERRORS.
      - {start u32, length u32, crc32 u32}. The device reads the range back and
        replies 0xB2 with {status u32, computed crc32 u32}. Status 0 means the
        CRC-32 (IEEE 802.3 polynomial, reflected, initial and final value
-       0xFFFFFFFF) matched.
+       0xFFFFFFFF) matched. A range past 0xFFFFFF is refused with error 4.
    * - 0x33 FLASH_REBOOT
      - host to device
      - {key u32 = 0x5245424F}. Reply 0xB3, then the device drives PROGRAM_N
@@ -240,8 +242,44 @@ RX_ERRORS.
 Results and status go to the MAC, IP address and UDP port that sent the
 latest accepted REGISTER_WRITE (HOST_MAC, HOST_IP, HOST_PORT).
 
-ARP requests for DEVICE_IP are answered. Other traffic is ignored, and is
-counted in RX_ERRORS only when it is addressed to DEVICE_PORT.
+ARP requests for DEVICE_IP are answered, and other traffic is ignored.
+Received frames reach the counters as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received frame
+     - RX_PACKETS
+     - RX_ERRORS
+   * - A well-formed request to DEVICE_PORT, a refused flash command and a
+       FLASH_REBOOT with a wrong key included
+     - counted
+     -
+   * - An ARP request for DEVICE_IP
+     - counted
+     -
+   * - A malformed request (answered with type 0xFF)
+     -
+     - counted
+   * - A stray marker packet
+     - counted
+     - counted
+   * - A frame with a bad FCS, a receive error or fewer than 64 bytes,
+       whatever its addresses
+     -
+     - counted
+   * - A UDP packet to DEVICE_IP and DEVICE_PORT with a bad IPv4 header or
+       UDP length
+     -
+     - counted
+   * - A request or ARP request dropped for want of receive space, or a
+       frame cut by a clk_rx reset
+     -
+     - counted
+   * - A VLAN-tagged frame, another EtherType, MAC or IP address, another UDP
+       port, an ARP reply
+     -
+     -
 
 Registers
 =========
@@ -384,12 +422,12 @@ the same error. Writes to read-only registers are ignored without error.
      - RX_PACKETS
      - RO
      - 0
-     - packets accepted
+     - well-formed requests and ARP requests received
    * - 0x114
      - RX_ERRORS
      - RO
      - 0
-     - bad FCS, bad format, unknown type, stray marker packets
+     - bad frames, malformed requests, stray marker packets
    * - 0x118
      - TX_PACKETS
      - RO

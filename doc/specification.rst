@@ -815,7 +815,7 @@ address bits. Status is polled until the part is idle, with a limit of about
 5.6 s (status 2 in the reply). After any reset the controller waits for the
 part to be idle and sends write-disable before it takes a command. On a
 reboot with the right key it drives PROGRAM_N low 1024 clk_sys cycles after
-the reply has left.
+the reply leaves the transmitter, 1017 after its last nibble on TXD.
 
 Errors and counts
 =================
