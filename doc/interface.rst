@@ -218,7 +218,8 @@ Frame status payload, every field a u32:
    * - 5
      - abandoned by a domain reset
    * - 6
-     - overdue, informational (the frame is still sent)
+     - overdue before hand-off to the formatter, informational (the frame is
+       still sent)
    * - 7
      - overrun, abandoned as a third overdue frame
    * - 8
@@ -284,7 +285,8 @@ Received frames reach the counters as follows.
 Registers
 =========
 
-Registers are 32 bits wide at byte addresses. Reads of an unmapped address
+Registers are 32 bits wide at byte addresses. A RW register keeps the bits
+its row gives, and its other bits read 0. Reads of an unmapped address
 return 0 with error code 2 in the reply, and writes to it are ignored with
 the same error. Writes to read-only registers are ignored without error.
 
@@ -305,7 +307,8 @@ the same error. Writes to read-only registers are ignored without error.
      - STATUS
      - RO
      -
-     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy, bits
+     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy (a
+       context set aside for the next frame's host marker is busy), bits
        11:8 context overdue
    * - 0x008
      - SOFT_RESET
@@ -316,32 +319,34 @@ the same error. Writes to read-only registers are ignored without error.
      - CONTROL
      - RW
      - 0
-     - bit 0 capture enable
+     - bit 0 capture enable. When it is cleared, a frame already in capture
+       completes.
    * - 0x010
      - FRAME_WIDTH
      - RW
      - 2048
-     - pixels
+     - pixels, bits 11:0 (4160 reads back and acts as 64)
    * - 0x014
      - FRAME_HEIGHT
      - RW
      - 2048
-     - lines
+     - lines, bits 11:0
    * - 0x018
      - MARKER_MODE
      - RW
      - 0
-     - 0 mask minus offset, 1 border, 2 host marker
+     - bits 1:0, 0 mask minus offset, 1 border, 2 host marker, 3 a zero
+       marker
    * - 0x01C
      - MARKER_OFFSET
      - RW
      - 0
-     - subtracted value, 8 bits
+     - subtracted value, bits 7:0
    * - 0x020
      - OUTPUT_MODE
      - RW
      - 0
-     - 0 reconstruction, 1 residue
+     - bit 0, 0 reconstruction, 1 residue
    * - 0x024
      - NEXT_FRAME
      - RO
@@ -352,17 +357,18 @@ the same error. Writes to read-only registers are ignored without error.
      - RW
      - 20000
      - microseconds after the last pixel by which a host marker must be
-       complete
+       complete, bits 31:0
    * - 0x02C
      - OVERDUE_BOUND
      - RW
      - 80000
-     - microseconds after the last pixel at which a frame becomes overdue
+     - microseconds after the last pixel at which a frame becomes overdue,
+       bits 31:0
    * - 0x040
      - DEVICE_MAC_HIGH
      - RW
      - 0x0200
-     - upper 16 bits of the device MAC address
+     - bits 15:0, the upper 16 bits of the device MAC address
    * - 0x044
      - DEVICE_MAC_LOW
      - RW
@@ -372,12 +378,12 @@ the same error. Writes to read-only registers are ignored without error.
      - DEVICE_IP
      - RW
      - 0x0A000002
-     - device IPv4 address
+     - device IPv4 address, bits 31:0
    * - 0x04C
      - DEVICE_PORT
      - RW
      - 0x4D52
-     - device UDP port
+     - device UDP port, bits 15:0
    * - 0x050
      - HOST_IP
      - RO
@@ -437,7 +443,10 @@ the same error. Writes to read-only registers are ignored without error.
      - FLASH_STATUS
      - RO
      - 0
-     - bit 0 busy, bit 1 last check passed, bit 2 last command refused
+     - bit 0 busy, bit 1 last check passed, bit 2 the latest command the
+       flash controller took was refused (error 4). A command that arrives
+       before the previous command's reply has been sent is refused without
+       reaching the controller and leaves bit 2 as it was.
 
 Counters are 32 bits and wrap. They restart from zero only at a clk_sys
 reset.

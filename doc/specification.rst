@@ -182,7 +182,12 @@ Frame contexts
 
 At the camera's start of frame the registers that shape a frame are copied
 into a new frame context: width, height, marker mode, marker offset and
-output mode. Later register writes never change a frame in progress (R8).
+output mode. Later writes to these registers never change a frame in
+progress (R8). MARKER_TIMEOUT and OVERDUE_BOUND are not copied, and a frame
+is judged by their values at the time. Both are kept within 10 us, because
+the scheduler compares ages in whole microseconds in a check pass every 8 us
+(the scheduler bench requires flag 6 on every frame that settles more than
+10 us after its bound).
 The context identifier (2 bits) travels with every job descriptor, DMA
 request and completion record, and a completion of an abandoned context is
 discarded (R7).
