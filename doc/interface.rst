@@ -238,7 +238,12 @@ rise by one from 0. A repeated or missing sequence number, or a marker not
 complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
 bit 3. Marker packets whose tag is neither the frame being captured, a frame
 still waiting for its marker, nor the next frame are discarded and counted in
-RX_ERRORS.
+RX_ERRORS. Packets taken ahead for a frame that starts in another marker mode,
+or that is dropped, are discarded and not counted.
+
+The packet that breaks a sequence is not counted in RX_ERRORS. Once its frame
+is flagged, its later packets are stray, and one that arrives while the frame
+is being flagged may count either way.
 
 Results and status go to the MAC, IP address and UDP port that sent the
 latest accepted REGISTER_WRITE (HOST_MAC, HOST_IP, HOST_PORT).
