@@ -173,9 +173,44 @@ What a reset of one domain alone does:
        captured go on.
    * - clk_rx
      - Resets MAC receive and the receive FIFO.
-     - A frame whose host marker is still arriving is abandoned with flag 5.
+     - A frame that has taken part of its host marker, started or not, is
+       abandoned with flag 5, and one that has taken none goes on.
        A packet cut by the reset is discarded whole, so a flash command is
        never executed from a partial or repeated packet.
+
+A SOFT_RESET bit asserts its domain reset for one clk_sys cycle. For a
+REGISTER_WRITE of that one entry, the cycle starts 33 to 34 clk_sys cycles
+(265 to 272 ns) after the request's end on RXD (RX_CTL falling), and the
+domain leaves reset at the third rising edge of its own clock after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Out of reset, after the request's end on RXD
+     - Ports take transfers again
+   * - 0, clk_sys
+     - 37 to 38 clk_sys cycles (297 to 304 ns)
+     - The clk_sys units two cycles later, and the engines three clk_eng
+       edges later. The SDRAM controllers take requests after their 200 us
+       start-up, and the network answers once the PHY link is up again, at
+       least 60 ms later.
+   * - 1, clk_eng
+     - 300 to 320 ns
+     - The engines a clk_eng cycle later. The clk_sys ends of their FIFOs
+       reopen after the reset handshake, by 390 ns.
+   * - 2, clk_cam
+     - 305 to 330 ns at 62.5 MHz
+     - The front end a PCLK cycle later, and a frame whose FV rises after
+       that is started.
+   * - 3, clk_rx
+     - 289 to 304 ns
+     - A packet whose preamble starts in the next RXC cycle is taken.
+
+The pulse and the clk_sys and clk_rx releases were measured in the network
+bench at 8230745 (296 to 298 ns for clk_rx at RXC periods of 7.99 to
+8.01 ns). The other figures follow from the synchronizers and the reset
+handshake of ``async_fifo``.
 
 Frame contexts
 ==============
