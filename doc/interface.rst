@@ -30,7 +30,8 @@ Frame geometry
 
 FRAME_WIDTH is a multiple of 4 from 8 to 2048, and FRAME_HEIGHT is from 2 to
 2048. Both are taken at each start of frame. A frame whose geometry registers
-hold a value out of range is flagged with bit 1 and not processed.
+hold a value out of range is flagged with bit 1 and not processed. Its status
+packet is sent at once, while the camera still sends the frame.
 
 UDP packets
 ===========

@@ -725,6 +725,37 @@ rate, against an assumed worst arbiter wait of 2 us. The queue of segments
 has 32 places, two full 2048-pixel lines, so the ring and not the queue
 limits the backlog.
 
+FV may be low for one PCLK cycle between frames, and LV may rise and fall
+with FV. A line goes to SDRAM in bursts of up to 64 words (256 pixels), and
+the writer handles one burst at a time. With the memory otherwise idle, a
+line of up to 256 pixels costs it 14 clk_sys cycles, or 7 PCLK cycles. While
+every other client is busy, the camera's burst can wait for the four bursts
+ahead of it, and a line of up to 256 pixels then takes up to the total
+below (derived from the RTL of 8230745, not simulated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - clk_sys cycles
+   * - The burst on the pins, the two in the controller's queue and the one in
+       the arbiter's holding register, 64 words each
+     - 256
+   * - Two read-to-write turns
+     - 8
+   * - Four same-bank row changes
+     - 28
+   * - One refresh
+     - 16
+   * - The camera's two words and the writer's own steps
+     - 14
+   * - Total
+     - 322 (2.58 us, 161 PCLK cycles at 62.5 MHz)
+
+For lines of up to 256 pixels, LV must therefore rise at least 2.58 us after
+its previous rise. Lines that come closer may overflow the capture FIFO
+(flag 8).
+
 The camera's dual-clock FIFO closes its write end as soon as the clk_sys
 side's reset rises, through a flag set asynchronously by that reset and
 cleared by the joint reset handshake, so it never takes a word that the
