@@ -782,8 +782,9 @@ Network
 
 The MAC runs 1000 Mb/s full duplex only. At start-up and after every clk_sys
 reset it holds PHY_RST_N low for 10 ms, waits 50 ms, and writes PHY
-registers 9 = 0x0200, 4 = 0x0001 and 0 = 0x1340 through MDIO (MDC at
-1.95 MHz), so the PHY advertises and negotiates 1000BASE-T full duplex only.
+registers 9 = 0x0200, 4 = 0x0001 and 0 = 0x1340 through MDIO at MDIO
+address 0 (MDC at 1.95 MHz), so the PHY advertises and negotiates 1000BASE-T
+full duplex only.
 Both RGMII delays come from the PHY: TXC leaves edge-aligned with the data,
 and RXC arrives delayed.
 
