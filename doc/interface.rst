@@ -30,14 +30,16 @@ Frame geometry
 
 FRAME_WIDTH is a multiple of 4 from 8 to 2048, and FRAME_HEIGHT is from 2 to
 2048. Both are taken at each start of frame. A frame whose geometry registers
-hold a value out of range is flagged with bit 1 and not processed.
+hold a value out of range is flagged with bit 1 and not processed. Its status
+packet is sent at once, while the camera still sends the frame.
 
 UDP packets
 ===========
 
 Packets are Ethernet II frames carrying IPv4 (no options, never fragmented)
 and UDP. Requests go to DEVICE_PORT at DEVICE_IP. Every UDP payload starts
-with a 16-byte header, with every field big-endian.
+with a 16-byte header, with every field big-endian. Every u32 field of a
+payload is big-endian too.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +78,8 @@ with a 16-byte header, with every field big-endian.
 A reply has the request's type with bit 7 set and echoes its sequence
 number. A request that is malformed, of unknown type or of the wrong length
 is answered with type 0xFF and an error code (u32) as its payload, and
-counted in RX_ERRORS.
+counted in RX_ERRORS. A refused flash command is answered with type 0xFF and
+error 4, and counts in RX_PACKETS, not RX_ERRORS.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,7 @@ counted in RX_ERRORS.
      - {start u32, length u32, crc32 u32}. The device reads the range back and
        replies 0xB2 with {status u32, computed crc32 u32}. Status 0 means the
        CRC-32 (IEEE 802.3 polynomial, reflected, initial and final value
-       0xFFFFFFFF) matched.
+       0xFFFFFFFF) matched. A range past 0xFFFFFF is refused with error 4.
    * - 0x33 FLASH_REBOOT
      - host to device
      - {key u32 = 0x5245424F}. Reply 0xB3, then the device drives PROGRAM_N
@@ -216,7 +219,8 @@ Frame status payload, every field a u32:
    * - 5
      - abandoned by a domain reset
    * - 6
-     - overdue, informational (the frame is still sent)
+     - overdue before hand-off to the formatter, informational (the frame is
+       still sent)
    * - 7
      - overrun, abandoned as a third overdue frame
    * - 8
@@ -235,18 +239,60 @@ rise by one from 0. A repeated or missing sequence number, or a marker not
 complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
 bit 3. Marker packets whose tag is neither the frame being captured, a frame
 still waiting for its marker, nor the next frame are discarded and counted in
-RX_ERRORS.
+RX_ERRORS. Packets taken ahead for a frame that starts in another marker mode,
+or that is dropped, are discarded and not counted.
+
+The packet that breaks a sequence is not counted in RX_ERRORS. Once its frame
+is flagged, its later packets are stray, and one that arrives while the frame
+is being flagged may count either way.
 
 Results and status go to the MAC, IP address and UDP port that sent the
 latest accepted REGISTER_WRITE (HOST_MAC, HOST_IP, HOST_PORT).
 
-ARP requests for DEVICE_IP are answered. Other traffic is ignored, and is
-counted in RX_ERRORS only when it is addressed to DEVICE_PORT.
+ARP requests for DEVICE_IP are answered, and other traffic is ignored.
+Received frames reach the counters as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received frame
+     - RX_PACKETS
+     - RX_ERRORS
+   * - A well-formed request to DEVICE_PORT, a refused flash command and a
+       FLASH_REBOOT with a wrong key included
+     - counted
+     -
+   * - An ARP request for DEVICE_IP
+     - counted
+     -
+   * - A malformed request (answered with type 0xFF)
+     -
+     - counted
+   * - A stray marker packet
+     - counted
+     - counted
+   * - A frame with a bad FCS, a receive error or fewer than 64 bytes,
+       whatever its addresses
+     -
+     - counted
+   * - A UDP packet to DEVICE_IP and DEVICE_PORT with a bad IPv4 header or
+       UDP length
+     -
+     - counted
+   * - A request or ARP request dropped for want of receive space, or a
+       frame cut by a clk_rx reset
+     -
+     - counted
+   * - A VLAN-tagged frame, another EtherType, MAC or IP address, another UDP
+       port, an ARP reply
+     -
+     -
 
 Registers
 =========
 
-Registers are 32 bits wide at byte addresses. Reads of an unmapped address
+Registers are 32 bits wide at byte addresses. A RW register keeps the bits
+its row gives, and its other bits read 0. Reads of an unmapped address
 return 0 with error code 2 in the reply, and writes to it are ignored with
 the same error. Writes to read-only registers are ignored without error.
 
@@ -267,7 +313,8 @@ the same error. Writes to read-only registers are ignored without error.
      - STATUS
      - RO
      -
-     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy, bits
+     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy (a
+       context set aside for the next frame's host marker is busy), bits
        11:8 context overdue
    * - 0x008
      - SOFT_RESET
@@ -278,32 +325,34 @@ the same error. Writes to read-only registers are ignored without error.
      - CONTROL
      - RW
      - 0
-     - bit 0 capture enable
+     - bit 0 capture enable. When it is cleared, a frame already in capture
+       completes.
    * - 0x010
      - FRAME_WIDTH
      - RW
      - 2048
-     - pixels
+     - pixels, bits 11:0 (4160 reads back and acts as 64)
    * - 0x014
      - FRAME_HEIGHT
      - RW
      - 2048
-     - lines
+     - lines, bits 11:0
    * - 0x018
      - MARKER_MODE
      - RW
      - 0
-     - 0 mask minus offset, 1 border, 2 host marker
+     - bits 1:0, 0 mask minus offset, 1 border, 2 host marker, 3 a zero
+       marker
    * - 0x01C
      - MARKER_OFFSET
      - RW
      - 0
-     - subtracted value, 8 bits
+     - subtracted value, bits 7:0
    * - 0x020
      - OUTPUT_MODE
      - RW
      - 0
-     - 0 reconstruction, 1 residue
+     - bit 0, 0 reconstruction, 1 residue
    * - 0x024
      - NEXT_FRAME
      - RO
@@ -314,17 +363,18 @@ the same error. Writes to read-only registers are ignored without error.
      - RW
      - 20000
      - microseconds after the last pixel by which a host marker must be
-       complete
+       complete, bits 31:0
    * - 0x02C
      - OVERDUE_BOUND
      - RW
      - 80000
-     - microseconds after the last pixel at which a frame becomes overdue
+     - microseconds after the last pixel at which a frame becomes overdue,
+       bits 31:0
    * - 0x040
      - DEVICE_MAC_HIGH
      - RW
      - 0x0200
-     - upper 16 bits of the device MAC address
+     - bits 15:0, the upper 16 bits of the device MAC address
    * - 0x044
      - DEVICE_MAC_LOW
      - RW
@@ -334,12 +384,12 @@ the same error. Writes to read-only registers are ignored without error.
      - DEVICE_IP
      - RW
      - 0x0A000002
-     - device IPv4 address
+     - device IPv4 address, bits 31:0
    * - 0x04C
      - DEVICE_PORT
      - RW
      - 0x4D52
-     - device UDP port
+     - device UDP port, bits 15:0
    * - 0x050
      - HOST_IP
      - RO
@@ -384,12 +434,12 @@ the same error. Writes to read-only registers are ignored without error.
      - RX_PACKETS
      - RO
      - 0
-     - packets accepted
+     - well-formed requests and ARP requests received
    * - 0x114
      - RX_ERRORS
      - RO
      - 0
-     - bad FCS, bad format, unknown type, stray marker packets
+     - bad frames, malformed requests, stray marker packets
    * - 0x118
      - TX_PACKETS
      - RO
@@ -399,7 +449,10 @@ the same error. Writes to read-only registers are ignored without error.
      - FLASH_STATUS
      - RO
      - 0
-     - bit 0 busy, bit 1 last check passed, bit 2 last command refused
+     - bit 0 busy, bit 1 last check passed, bit 2 the latest command the
+       flash controller took was refused (error 4). A command that arrives
+       before the previous command's reply has been sent is refused without
+       reaching the controller and leaves bit 2 as it was.
 
 Counters are 32 bits and wrap. They restart from zero only at a clk_sys
 reset.

@@ -173,16 +173,56 @@ What a reset of one domain alone does:
        captured go on.
    * - clk_rx
      - Resets MAC receive and the receive FIFO.
-     - A frame whose host marker is still arriving is abandoned with flag 5.
+     - A frame that has taken part of its host marker, started or not, is
+       abandoned with flag 5, and one that has taken none goes on.
        A packet cut by the reset is discarded whole, so a flash command is
        never executed from a partial or repeated packet.
+
+A SOFT_RESET bit asserts its domain reset for one clk_sys cycle. For a
+REGISTER_WRITE of that one entry, the cycle starts 33 to 34 clk_sys cycles
+(265 to 272 ns) after the request's end on RXD (RX_CTL falling), and the
+domain leaves reset at the third rising edge of its own clock after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Out of reset, after the request's end on RXD
+     - Ports take transfers again
+   * - 0, clk_sys
+     - 37 to 38 clk_sys cycles (297 to 304 ns)
+     - The clk_sys units two cycles later, and the engines three clk_eng
+       edges later. The SDRAM controllers take requests after their 200 us
+       start-up, and the network answers once the PHY link is up again, at
+       least 60 ms later.
+   * - 1, clk_eng
+     - 300 to 320 ns
+     - The engines a clk_eng cycle later. The clk_sys ends of their FIFOs
+       reopen after the reset handshake, by 390 ns.
+   * - 2, clk_cam
+     - 305 to 330 ns at 62.5 MHz
+     - The front end a PCLK cycle later, and a frame whose FV rises after
+       that is started.
+   * - 3, clk_rx
+     - 289 to 304 ns
+     - A packet whose preamble starts in the next RXC cycle is taken.
+
+The pulse and the clk_sys and clk_rx releases were measured in the network
+bench at 8230745 (296 to 298 ns for clk_rx at RXC periods of 7.99 to
+8.01 ns). The other figures follow from the synchronizers and the reset
+handshake of ``async_fifo``.
 
 Frame contexts
 ==============
 
 At the camera's start of frame the registers that shape a frame are copied
 into a new frame context: width, height, marker mode, marker offset and
-output mode. Later register writes never change a frame in progress (R8).
+output mode. Later writes to these registers never change a frame in
+progress (R8). MARKER_TIMEOUT and OVERDUE_BOUND are not copied, and a frame
+is judged by their values at the time. Both are kept within 10 us, because
+the scheduler compares ages in whole microseconds in a check pass every 8 us
+(the scheduler bench requires flag 6 on every frame that settles more than
+10 us after its bound).
 The context identifier (2 bits) travels with every job descriptor, DMA
 request and completion record, and a completion of an abandoned context is
 discarded (R7).
@@ -484,8 +524,9 @@ Requests wait in a queue of two and take their column slot strictly in
 request order, while both queued requests have their rows opened in other
 banks. Rows stay open until a row miss or a refresh. Auto precharge is never
 used. Each command is planned one clock before it is issued, and at most one
-PRECHARGE or ACTIVE goes out every second clock, which also keeps ACTIVEs
-tRRD apart.
+bank PRECHARGE or ACTIVE goes out every second clock, which also keeps ACTIVEs
+tRRD apart. The PRECHARGE ALL of a refresh can follow a bank PRECHARGE in the
+next clock.
 
 A refresh is done when the controller is idle 600 clocks after the last one,
 and is forced at 880 clocks: no new column command, the running burst ends,
@@ -684,6 +725,37 @@ rate, against an assumed worst arbiter wait of 2 us. The queue of segments
 has 32 places, two full 2048-pixel lines, so the ring and not the queue
 limits the backlog.
 
+FV may be low for one PCLK cycle between frames, and LV may rise and fall
+with FV. A line goes to SDRAM in bursts of up to 64 words (256 pixels), and
+the writer handles one burst at a time. With the memory otherwise idle, a
+line of up to 256 pixels costs it 14 clk_sys cycles, or 7 PCLK cycles. While
+every other client is busy, the camera's burst can wait for the four bursts
+ahead of it, and a line of up to 256 pixels then takes up to the total
+below (derived from the RTL of 8230745, not simulated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - clk_sys cycles
+   * - The burst on the pins, the two in the controller's queue and the one in
+       the arbiter's holding register, 64 words each
+     - 256
+   * - Two read-to-write turns
+     - 8
+   * - Four same-bank row changes
+     - 28
+   * - One refresh
+     - 16
+   * - The camera's two words and the writer's own steps
+     - 14
+   * - Total
+     - 322 (2.58 us, 161 PCLK cycles at 62.5 MHz)
+
+For lines of up to 256 pixels, LV must therefore rise at least 2.58 us after
+its previous rise. Lines that come closer may overflow the capture FIFO
+(flag 8).
+
 The camera's dual-clock FIFO closes its write end as soon as the clk_sys
 side's reset rises, through a flag set asynchronously by that reset and
 cleared by the joint reset handshake, so it never takes a word that the
@@ -710,8 +782,9 @@ Network
 
 The MAC runs 1000 Mb/s full duplex only. At start-up and after every clk_sys
 reset it holds PHY_RST_N low for 10 ms, waits 50 ms, and writes PHY
-registers 9 = 0x0200, 4 = 0x0001 and 0 = 0x1340 through MDIO (MDC at
-1.95 MHz), so the PHY advertises and negotiates 1000BASE-T full duplex only.
+registers 9 = 0x0200, 4 = 0x0001 and 0 = 0x1340 through MDIO at MDIO
+address 0 (MDC at 1.95 MHz), so the PHY advertises and negotiates 1000BASE-T
+full duplex only.
 Both RGMII delays come from the PHY: TXC leaves edge-aligned with the data,
 and RXC arrives delayed.
 
@@ -814,7 +887,7 @@ address bits. Status is polled until the part is idle, with a limit of about
 5.6 s (status 2 in the reply). After any reset the controller waits for the
 part to be idle and sends write-disable before it takes a command. On a
 reboot with the right key it drives PROGRAM_N low 1024 clk_sys cycles after
-the reply has left.
+the reply leaves the transmitter, 1017 after its last nibble on TXD.
 
 Errors and counts
 =================
