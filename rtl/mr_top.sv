@@ -4,11 +4,10 @@
 // clocks enter on their own pins, and each of the four logic domains gets
 // its reset from RESET_N, PLL lock and its soft reset bit.
 module mr_top #(
-  // clk_sdram shift against clk_sys, in VCO periods (1.333 ns) and eighths.
-  // Two steps (2.67 ns) sit inside the 2.3 to 3.6 ns window of the SDRAM
-  // timing budget, whose FPGA figures are still assumed.
-  parameter int SDRAM_PHASE_STEPS = 2,
-  parameter int SDRAM_PHASE_FINE  = 0
+  // clk_sdram shift against clk_sys, in VCO periods (1.333 ns) and eighths
+  // of one, 4.67 ns as set
+  parameter int SDRAM_PHASE_STEPS = 3,
+  parameter int SDRAM_PHASE_FINE  = 4
 ) (
   // clock and reset
   input  logic        clk_ref,
@@ -67,6 +66,9 @@ module mr_top #(
   localparam int VCO_DIVIDE_SYS   = 6;
   localparam int VCO_DIVIDE_ENG   = 10;
   localparam int VCO_DIVIDE_SDRAM = 6;
+
+  // DELAYG setting of the RGMII receive inputs, in delay steps
+  localparam int RX_DELAY_STEPS = 72;
 
   // clocks
   logic clk_sys, clk_eng, clk_sdram, clk_cam, clk_rx;
@@ -232,12 +234,23 @@ module mr_top #(
     ODDRX1F ddr (.SCLK(clk_sys), .RST(1'b0), .D0(rgmii_tx_data[i]), .D1(rgmii_tx_data[i+4]), .Q(rgmii_txd[i]));
   end
 
-  // RGMII receive; Q0 holds the rising-edge sample, Q1 the falling edge after it
-  IDDRX1F rx_control (.D(rgmii_rx_ctl), .SCLK(clk_rx), .RST(1'b0), .Q0(rgmii_rx_ctl_edges[0]),
+  // RGMII receive; Q0 holds the rising-edge sample, Q1 the falling edge after it.
+  // RXC reaches the IDDRX1F through the primary clock network, so each data
+  // input is delayed by about the same insertion delay, and the PHY's own
+  // receive delay then still places the sampling edges mid-nibble.
+  logic       rgmii_rx_ctl_delayed;
+  logic [3:0] rgmii_rxd_delayed;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rx_control_delay (
+    .A(rgmii_rx_ctl), .Z(rgmii_rx_ctl_delayed));
+  IDDRX1F rx_control (.D(rgmii_rx_ctl_delayed), .SCLK(clk_rx), .RST(1'b0), .Q0(rgmii_rx_ctl_edges[0]),
                       .Q1(rgmii_rx_ctl_edges[1]));
 
   for (genvar i = 0; i < 4; i++) begin : rx_data
-    IDDRX1F ddr (.D(rgmii_rxd[i]), .SCLK(clk_rx), .RST(1'b0), .Q0(rgmii_rx_data[i]), .Q1(rgmii_rx_data[i+4]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) delay (
+      .A(rgmii_rxd[i]), .Z(rgmii_rxd_delayed[i]));
+    IDDRX1F ddr (.D(rgmii_rxd_delayed[i]), .SCLK(clk_rx), .RST(1'b0), .Q0(rgmii_rx_data[i]),
+                 .Q1(rgmii_rx_data[i+4]));
   end
 
   // PHY management
