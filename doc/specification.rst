@@ -540,6 +540,101 @@ are refresh (16 clocks about every 912), a same-bank row change between tiles
 (7 clocks per 1122 words) and the four idle clocks of a read-to-write turn.
 The rates assume 70 %, which leaves a wide margin.
 
+SDRAM timing
+------------
+
+Every command, address, DQM and DQ output of a channel leaves an output
+register in its I/O cell on clk_sys, and DQ comes back into an input
+register of the same cell. The part's clock pin is driven by an ODDRX1F on
+clk_sdram, which the PLL shifts by φ against clk_sys. The part takes a
+command at the first rising edge of its clock after the clk_sys edge that
+launched it, so φ must give the part setup and hold, and the first read
+word must be valid at the input register at the fourth clk_sys edge. At CAS
+latency 3 that word is valid at the part from tAC after its second clock
+edge after the READ to tOH after its third. As for RGMII, nextpnr gives
+nothing between the pads and the I/O registers, so every figure except the
+clock period is assumed. Times count from the launching clk_sys edge at
+the I/O cells.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Clock period
+     - 8.00 ns
+   * - Skew and jitter of clk_sdram against clk_sys at the I/O cells
+       (assumed)
+     - ±0.20 ns
+   * - Output register clock to pad or to high impedance, LVCMOS33, 8 mA,
+       fast slew (assumed)
+     - 1.0 to 2.5 ns
+   * - Skew of the clock pin against a command, address, DQM or DQ pin of
+       its channel launched at the same edge (assumed)
+     - ±0.30 ns
+   * - DQ pad to input register (assumed)
+     - 0.4 to 1.0 ns
+   * - Input register setup and hold (assumed)
+     - 0.2 ns and 0.2 ns
+   * - Board flight time of a clock, command or DQ line (assumed)
+     - 0.3 to 0.6 ns
+   * - Board skew of a command or DQ line against its clock line (assumed)
+     - ±0.10 ns
+   * - Part input setup and hold, tIS and tIH, write data alike (assumed)
+     - 1.5 ns and 0.8 ns
+   * - Part access time at CAS latency 3, tAC (assumed)
+     - 5.4 ns
+   * - Part output hold tOH and turn-on tLZ (assumed)
+     - 2.7 ns and 1.0 ns
+   * - Part output turn-off tHZ after the edge of its last read word
+       (assumed)
+     - 5.4 ns
+   * - Round trip R from clk_sdram at the I/O cell through the clock pin,
+       the board both ways and the DQ input
+     - 2.0 to 4.7 ns
+
+.. list-table:: Window of φ
+   :header-rows: 1
+
+   * - Bound
+     - Figure
+   * - Command and write data setup at the part,
+       φ ≥ 0.20 + 0.30 + 0.10 + 1.5
+     - 2.10 ns
+   * - Command and write data hold at the part,
+       φ ≤ 8.00 - 0.20 - 0.30 - 0.10 - 0.8
+     - 6.60 ns
+   * - Read hold at the fourth edge, φ ≥ 32.00 + 0.2 + 0.20 - 24.00 - 2.7 - 2.0
+     - 3.70 ns
+   * - Read setup at the fourth edge, φ ≤ 32.00 - 0.2 - 0.20 - 16.00 - 5.4 - 4.7
+     - 5.50 ns
+   * - Setting, SDRAM_PHASE_STEPS 3 and SDRAM_PHASE_FINE 4, (3 + 4/8) x 1.333 ns
+     - 4.67 ns
+   * - Margins of read setup, read hold, command setup and command hold
+     - 0.83, 0.97, 2.57 and 1.93 ns
+
+The read decides the window, 3.70 to 5.50 ns, and the setting sits near its
+middle (4.60 ns).
+
+A read burst ends with BURST TERMINATE or the next column command, so the
+part releases DQ tHZ after the edge at which its last word is valid. The
+DQ lines are idle between the two drivers for at least the time below,
+taken at the end of the lines where it is shorter.
+
+.. list-table:: Bus turn-around
+   :header-rows: 1
+
+   * - Case
+     - Figure
+   * - Read to write, WRITE five clocks after the last read slot: the FPGA
+       drives from 40.00 + 1.0, the part is off by
+       24.00 + 4.67 + 0.20 + 2.5 + 0.6 + 5.4 + 0.6
+     - 3.0 ns
+   * - Write to read, READ in the clock after the last write word: the
+       part drives from 8.00 + 4.67 - 0.20 + 1.0 + 0.3 + 16.00 + 1.0, the
+       FPGA is off by 8.00 + 2.5 + 0.6
+     - 19.7 ns
+
 Memory arbiter and frame DMA
 ============================
 
@@ -705,6 +800,44 @@ not toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
 is closed with its flag, and the parser discards up to the next start
 marker. A frame with a start but no end is closed by the next start.
 
+Camera timing
+-------------
+
+PCLK enters on H2 (PCLKT6_0) and reaches the input registers of D, FV and
+LV in the I/O cells of banks 4 and 8 through the primary clock network,
+D_cam after the data. The camera launches on the falling edge and we sample
+on the rising edge, so setup has the low half of the period and hold the
+high half, and the clock delay takes from hold only. nextpnr gives no pad
+or clock route figure here either.
+
+.. list-table:: Camera inputs, at the I/O registers
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Shortest low or high time of PCLK, 16.0 ns at 45 to 55 % duty
+       (assumed)
+     - 7.2 ns
+   * - Camera output delay after the falling PCLK edge at its pins
+       (assumed)
+     - 0.5 to 5.0 ns
+   * - Board skew of D, FV and LV against PCLK (assumed)
+     - ±0.20 ns
+   * - Pad to input register (assumed)
+     - 0.4 to 1.0 ns
+   * - Input register setup and hold (assumed)
+     - 0.2 ns and 0.2 ns
+   * - Clock path from the H2 pad to the registers of banks 4 and 8, D_cam
+       (assumed)
+     - 1.3 to 2.8 ns
+   * - Setup margin, 7.2 - 5.0 - 0.20 - 1.0 - 0.2 + 1.3
+     - 2.1 ns
+   * - Hold margin, 7.2 + 0.5 - 0.20 + 0.4 - 0.2 - 2.8
+     - 4.9 ns
+
+With PCLK 4 % fast the low time shortens by 0.3 ns, inside both margins.
+The inputs need no delay element.
+
 Network
 =======
 
@@ -765,6 +898,17 @@ clock period is therefore assumed.
    * - Hold margin, 4.00 - 0.15 - 0.25 - 0.10 - 2.5 - 0.8
      - 0.20 ns
 
+Each RXD and RX_CTL input passes a DELAYG in its I/O cell before the
+IDDRX1F, set to 72 steps (RX_DELAY_STEPS in the top level). RXC reaches the
+registers through the primary clock network, later than the data by its
+insertion delay D, and the DELAYG adds about as much to the data, so the
+PHY's receive delay still puts the sampling edges in the middle of each
+nibble. We delay the data rather than turn the PHY's receive delay off
+because the start-up writes use only IEEE registers 0, 4 and 9, which
+every gigabit PHY has, while the receive delay is switched in a register
+or strap of the PHY's own, and the requirements fix no PHY. The setting is
+ours and is checked in the routed design (``tools/check_iologic.py``).
+
 .. list-table:: Receive, at the IDDRX1F registers
    :header-rows: 1
 
@@ -777,23 +921,25 @@ clock period is therefore assumed.
      - ±0.10 ns
    * - IDDRX1F setup and hold (assumed)
      - 0.2 ns and 0.2 ns
-   * - Clock path from the RXC pad less data path from the RXD pad, D
-     - not given by nextpnr
-   * - Setup margin, 1.2 - 0.10 - 0.2 + D
-     - 0.9 ns + D
-   * - Hold margin, 1.2 - 0.10 - 0.2 - D
-     - 0.9 ns - D
+   * - Clock path from the RXC pad less data path from the RXD pad without
+       delay, D (assumed)
+     - 1.30 to 2.30 ns
+   * - DELAYG step (assumed)
+     - 22 to 28 ps
+   * - DELAYG delay G at 72 steps
+     - 1.58 to 2.02 ns
+   * - Clock lag behind the delayed data, D - G
+     - -0.72 to +0.72 ns
+   * - Setup margin, 1.2 - 0.10 - 0.2 + (D - G) at least
+     - 0.18 ns
+   * - Hold margin, 1.2 - 0.10 - 0.2 - (D - G) at most
+     - 0.18 ns
 
 Transmit closes with 0.15 ns to spare on these figures, and it does not
 depend on the clock network, because TXC and its data share one clock path
-to their I/O cells. Receive closes only while D stays within 0.9 ns either
-way. The data inputs have no delay element, so D is the insertion delay of
-the primary clock network from A12 to the I/O cells of bank 0, which we
-take to be more than 0.9 ns (assumed). The IDDRX1F hold then fails, and
-either each RXD and RX_CTL input needs a DELAYG matched to the clock path,
-or the PHY's receive delay must be turned off so that the clock path itself
-places the sampling edge. The device's figure for D decides between the two
-before a release.
+to their I/O cells. Receive closes while D - G stays within ±0.9 ns, so 72
+steps serve any D from 0.9 to 2.7 ns at a step of 25 ps. When the device's
+figure for D is known, the setting becomes D divided by the step.
 
 Flash
 =====
