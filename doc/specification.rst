@@ -551,8 +551,8 @@ command at the first rising edge of its clock after the clk_sys edge that
 launched it, so φ must give the part setup and hold, and the first read
 word must be valid at the input register at the fourth clk_sys edge. At CAS
 latency 3 that word is valid at the part from tAC after its second clock
-edge after the READ to tOH after its third. As for RGMII, nextpnr gives
-nothing between the pads and the I/O registers, so every figure except the
+edge after the READ to tOH after its third. nextpnr gives nothing between
+the pads and the I/O registers (RGMII timing), so every figure except the
 clock period is assumed. Times count from the launching clk_sys edge at
 the I/O cells.
 
@@ -805,7 +805,7 @@ Camera timing
 
 PCLK enters on H2 (PCLKT6_0) and reaches the input registers of D, FV and
 LV in the I/O cells of banks 4 and 8 through the primary clock network,
-D_cam after the data. The camera launches on the falling edge and we sample
+which delays it by D_cam. The camera launches on the falling edge and we sample
 on the rising edge, so setup has the low half of the period and hold the
 high half, and the clock delay takes from hold only. nextpnr gives no pad
 or clock route figure here either.
@@ -930,9 +930,9 @@ ours and is checked in the routed design (``tools/check_iologic.py``).
      - 1.58 to 2.02 ns
    * - Clock lag behind the delayed data, D - G
      - -0.72 to +0.72 ns
-   * - Setup margin, 1.2 - 0.10 - 0.2 + (D - G) at least
+   * - Setup margin, 1.2 - 0.10 - 0.2 - 0.72
      - 0.18 ns
-   * - Hold margin, 1.2 - 0.10 - 0.2 - (D - G) at most
+   * - Hold margin, 1.2 - 0.10 - 0.2 - 0.72
      - 0.18 ns
 
 Transmit closes with 0.15 ns to spare on these figures, and it does not
