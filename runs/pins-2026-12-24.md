@@ -1,7 +1,7 @@
 # RGMII receive delay and the SDRAM and camera pin budgets, 2026-12-24
 
 Commits 5c5a91a (RTL and primitive model), 4afa2c3 (check_iologic) and
-b3c5b12 (specification), on 8230745. The RTL, constraints and flow of
+b3c5b12 and 92207aa (specification), on 8230745. The RTL, constraints and flow of
 8230745 are those of e293494, the design of the whole-design run record of
 2026-12-22.
 
@@ -99,6 +99,7 @@ Every other I/O cell has DEL_VALUE 0000000 and DELAY.OUTDEL DISABLED.
 | top level, boot (clock.sdram_phase) | `build/tb_top/obj/Vtb_top --only=boot` | 5c5a91a | 85 passed, 0 failed |
 | top level, CI suite | `make -C tb/top test` | b3c5b12 | 1414 passed, 0 failed |
 | four-state run | `make -f tb/xcheck/Makefile COMMIT=HEAD` | b3c5b12 | 2 passed, 0 failed (29 control outputs known) |
+| gate-level smoke test | `make -f tb/gate/Makefile COMMIT=HEAD` | b3c5b12 | 3 passed, 0 failed (boot.clocks, net.registers, frame.small; frame.small 1,401 reads met a write of the other port in 82 block RAMs) |
 | check_iologic on bad inputs | see tools/README | routed JSON of 5c5a91a seed 1 | 7 of 7 fail as listed |
 
 ## Not checked

@@ -35,7 +35,7 @@ sources, read at run time and never copied into the project:
 | `$_TBUF_` (PROGRAM_N) | `simcells.v` of the Yosys data folder |
 | DP16KD, PDPW16KD | `DP16KD.v`, `PDPW16KD.v` here, because the Yosys library has only a black box |
 | TRELLIS_IO | `TRELLIS_IO.v` here, because Verilator refuses the Yosys model's `T === 1'bz` on top-level pins |
-| EHXPLLL, IDDRX1F, ODDRX1F, USRMCLK | the project's models in `tb/primitives` |
+| EHXPLLL, DELAYG, IDDRX1F, ODDRX1F, USRMCLK | the project's models in `tb/primitives` |
 
 Our models come first in the file list, so Verilator keeps them and reports
 the Yosys ones as duplicates (MODDUP). The build fails unless the Verilator
