@@ -112,6 +112,8 @@ timing:
 	$(PYTHON) tools/report_timing.py $(BUILD)/impl/report-seed$(SEED).json --log $(BUILD)/impl/pnr-seed$(SEED).log \
 	  --stat $(BUILD)/impl/synth_stat.txt --lpf constraints/mr_top.lpf
 	$(PYTHON) tools/check_levels.py $(BUILD)/impl/mr_top.json --across 3 --show 10
+	$(PYTHON) tools/check_crossings.py $(BUILD)/impl/mr_top-routed-seed$(SEED).json \
+	  $(BUILD)/impl/mr_top-routed-seed$(SEED).sdf
 
 # protocol models, outside CI
 model:

@@ -25,6 +25,240 @@ Banks 0 and 1 are the only banks at 2.5 V and carry nothing but the PHY.
 Banks 4 and 8 have no primary clock input in this package, so the camera
 clock enters on H2 (PCLKT6_0) in bank 6.
 
+Clock and reset plan
+====================
+
+The design has four logic domains. clk_sys, clk_eng and clk_sdram come from
+one PLL but are treated as unrelated to each other, and clk_cam and clk_rx
+come from the camera and the PHY. ``tools/check_clock_plan.py`` checks the
+clocks below against the constraints, and ``tools/check_crossings.py``
+checks the crossings and bounds below against the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Domain
+   * - clk_ref
+     - 25 MHz
+     - pin clk_ref (C2)
+     - PLL reference only
+   * - clk_sys
+     - 125 MHz
+     - PLL CLKOP
+     - clk_sys
+   * - clk_eng
+     - 75 MHz
+     - PLL CLKOS
+     - clk_eng
+   * - clk_sdram
+     - 125 MHz
+     - PLL CLKOS2
+     - the SDRAM clock pins only
+   * - clk_cam
+     - 62.5 MHz
+     - pin cam_pclk (H2)
+     - clk_cam
+   * - clk_rx
+     - 125 MHz
+     - pin rgmii_rxc
+     - clk_rx
+
+Resets
+------
+
+Each domain reset comes out of a three-stage ``reset_sync`` clocked by that
+domain. Its input is asserted asynchronously by any of the sources below,
+and the domain leaves reset on the third or fourth edge of its clock after
+the last of them has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Kind
+     - Resets
+   * - RESET_N pin low
+     - asynchronous
+     - every domain
+   * - PLL lock low
+     - asynchronous
+     - every domain
+   * - SOFT_RESET bit 0, 1, 2, 3
+     - one clk_sys cycle
+     - clk_sys, clk_eng, clk_cam, clk_rx
+   * - clk_sys domain reset
+     - clk_sys register
+     - clk_eng
+
+At power-up the resets are released in this order once the PLL has locked
+and RESET_N is high: clk_sys first, then clk_eng three or four clk_eng edges
+later, because the clk_sys reset holds it. clk_cam and clk_rx are released
+on their own clocks, and stay in reset while their clock is stopped. Every
+FIFO end then follows the joint reset of the specification (the end that
+was reset restarts first). clk_sys sees the clk_eng, clk_cam and clk_rx
+resets through ``core.domain_reset_sync`` and PLL lock through
+``pll_lock_sync``. RESET_N and PLL lock are not timed, because they are
+asynchronous to every clock.
+
+Crossings
+---------
+
+Every path from a register or RAM of one domain to a register of another
+ends in one of the synchronizers below. The instance is the synchronizer's
+place in the hierarchy, with ``[*]`` for each of the six engines. A FIFO's
+From clock is its write clock, and its crossing covers the pointers and the
+reset handshake in both directions and the read data. The camera FIFO also
+has the write stop, a flag set asynchronously by the clk_sys reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Instance
+     - From
+     - To
+     - Synchronizer
+   * - engine jobs
+     - core.engines[*].slot.job_fifo
+     - clk_sys
+     - clk_eng
+     - async_fifo, 11 bits x 16
+   * - engine load beats
+     - core.engines[*].slot.load_fifo
+     - clk_sys
+     - clk_eng
+     - async_fifo, 36 bits x 32
+   * - engine store beats
+     - core.engines[*].slot.store_fifo
+     - clk_eng
+     - clk_sys
+     - async_fifo, 32 bits x 32
+   * - engine completions
+     - core.engines[*].slot.done_fifo
+     - clk_eng
+     - clk_sys
+     - async_fifo, 43 bits x 16
+   * - camera pixels and markers
+     - core.camera.crossing
+     - clk_cam
+     - clk_sys
+     - async_fifo with write stop, 17 bits x 16
+   * - received packets
+     - core.udp.receive_fifo
+     - clk_rx
+     - clk_sys
+     - async_fifo, 11 bits x 16
+   * - camera clock watchdog (divider toggle) and camera reset
+     - core.camera.camera_sync
+     - clk_cam
+     - clk_sys
+     - sync_level, 2 bits
+   * - domain resets seen by clk_sys
+     - core.domain_reset_sync
+     - clk_eng, clk_cam, clk_rx
+     - clk_sys
+     - sync_level, 3 bits
+   * - clk_eng reset (clk_sys reset, SOFT_RESET bit 1)
+     - eng_reset
+     - clk_sys
+     - clk_eng
+     - reset_sync
+   * - clk_cam reset (SOFT_RESET bit 2)
+     - cam_reset
+     - clk_sys
+     - clk_cam
+     - reset_sync
+   * - clk_rx reset (SOFT_RESET bit 3)
+     - rx_reset
+     - clk_sys
+     - clk_rx
+     - reset_sync
+
+Bounds
+------
+
+A crossing path is measured from the clock pin of the register or RAM that
+launches it to the data, enable or reset pin of the register that captures
+it, with the setup time of that pin, on the slow corner of the routed
+design. Clock insertion delays are left out. Between unrelated clocks the
+phase of the two clock trees is arbitrary, so the bound limits the data path
+alone, and both ends of a FIFO's pointer and data are launched and captured
+on the same two clock trees. The bounds, in ns, come from these rules:
+
+- A gray pointer or handshake phase steps at most once a cycle of its own
+  clock. Within one period of the faster clock, every bit of one step lands
+  before the next step leaves, so the first stage samples the old or the new
+  value and never a mix.
+- A level synchronizer takes the same bound, so that its latency stays
+  within one cycle of the figures the specification gives.
+- A word is read into the FIFO's output register no earlier than the second
+  read clock edge after its write pointer reached the first stage, and the
+  pointer leaves with the word. The RAM output must therefore arrive within
+  two read clock periods.
+- A reset into a reset synchronizer, and the write stop into its flag, must
+  arrive within one period of the capturing clock, so that at most one edge
+  of that clock passes before the reset or the stop holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - clk_sys to clk_eng
+     - clk_eng to clk_sys
+     - clk_sys to clk_cam
+     - clk_cam to clk_sys
+     - clk_sys to clk_rx
+     - clk_rx to clk_sys
+   * - FIFO pointer
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - FIFO reset handshake
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - level synchronizer
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - FIFO read data
+     - 26.6
+     - 16.0
+     - 32.0
+     - 16.0
+     - 16.0
+     - 16.0
+   * - reset synchronizer
+     - 13.3
+     - 8.0
+     - 16.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - FIFO write stop
+     - 13.3
+     - 8.0
+     - 16.0
+     - 8.0
+     - 8.0
+     - 8.0
+
+The pointer, handshake and level synchronizers must also be fed straight
+from a register, with no logic before the first stage. No other pair of
+clocks has a path between them.
+
 Frame geometry
 ==============
 

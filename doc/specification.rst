@@ -133,9 +133,9 @@ Clocks and resets
 
 clk_sys, clk_eng and clk_sdram come from one PLL and are related, but every
 crossing between them is treated as asynchronous and goes through a
-dual-clock FIFO or a synchronizer, so no path between them is timed. The
-crossings are listed in the clock and reset plan of the interface
-specification with the bound each must meet in the routed timing report.
+dual-clock FIFO or a synchronizer, so nextpnr times no path between them.
+The crossings are listed in the clock and reset plan of the interface
+specification with the bound each must meet in the routed delays.
 
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer in that domain. The sources are the RESET_N pin, PLL lock and
@@ -574,47 +574,8 @@ closes within one cycle of the reset end's clock plus three of its own, and
 words it took in that window are discarded. The end that was not reset
 reopens only after the reset end has left reset. If the far clock has
 stopped, as after a lost camera clock, both ends stay closed until it runs
-again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - From
-     - To
-     - Kind
-   * - engine job, per engine
-     - clk_sys
-     - clk_eng
-     - FIFO, 11 bits x 16
-   * - engine load, per engine
-     - clk_sys
-     - clk_eng
-     - FIFO, 36 bits x 32
-   * - engine store, per engine
-     - clk_eng
-     - clk_sys
-     - FIFO, 32 bits x 32
-   * - engine completion, per engine
-     - clk_eng
-     - clk_sys
-     - FIFO, 43 bits x 16
-   * - camera pixels and markers
-     - clk_cam
-     - clk_sys
-     - FIFO
-   * - received packets
-     - clk_rx
-     - clk_sys
-     - FIFO
-   * - camera clock watchdog
-     - clk_cam
-     - clk_sys
-     - level synchronizer
-   * - resets and PLL lock
-     - any
-     - each domain
-     - reset synchronizer, asynchronous assert
+again. Every crossing, with its synchronizer and its bound, is listed in the
+clock and reset plan of the interface specification.
 
 Every unit gets its own registered copy of its domain reset (rst) placed
 next to it, because one reset net across the die cost 9.4 ns in the first

@@ -2,7 +2,7 @@
 # Place and route mr_top on the LFE5U-85F-7 CABGA554 with one seed
 # usage: flow/pnr.sh [seed], after synthesis (flow/synth.tcl)
 # exit status 2 when nextpnr fails or a pin register is not in its I/O cell,
-# 1 when only the timing report fails
+# 1 when only the timing report or the crossing check fails
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -19,6 +19,7 @@ nextpnr-ecp5 -q --85k --speed 7 --package CABGA554 \
   --textcfg $impl/mr_top-seed$seed.config \
   --report $impl/report-seed$seed.json \
   --write $impl/mr_top-routed-seed$seed.json \
+  --sdf $impl/mr_top-routed-seed$seed.sdf \
   --log $impl/pnr-seed$seed.log || status=2
 
 # A run whose only errors are missed clock targets has still routed and
@@ -32,6 +33,10 @@ fi
 python3 tools/report_timing.py $impl/report-seed$seed.json --log $impl/pnr-seed$seed.log \
   --stat $impl/synth_stat.txt --lpf constraints/mr_top.lpf > $impl/timing-seed$seed.txt || [ $status -ne 0 ] || status=1
 cat $impl/timing-seed$seed.txt
+
+python3 tools/check_crossings.py $impl/mr_top-routed-seed$seed.json $impl/mr_top-routed-seed$seed.sdf \
+  > $impl/crossings-seed$seed.txt || [ $status -ne 0 ] || status=1
+tail -n 1 $impl/crossings-seed$seed.txt
 
 python3 tools/check_iologic.py $impl/mr_top-routed-seed$seed.json || status=2
 

@@ -182,7 +182,7 @@ def main():
         elif "<async>" in (source, target):
             print(f"  {source} -> {target}: {delay:.2f} ns, pin or asynchronous input, I/O budget")
         elif end_port == "LSR":
-            print(f"  {source} -> {target}: {delay:.2f} ns, asynchronous reset assertion, not bounded")
+            print(f"  {source} -> {target}: {delay:.2f} ns, asynchronous reset assertion, see check_crossings.py")
         else:
             bound = min(periods.get(source, float("inf")), periods.get(target, float("inf")))
             verdict = "within" if delay <= bound else "OVER"
