@@ -30,6 +30,9 @@ LEVEL = "level synchronizer"
 RESET = "reset synchronizer"
 UNSYNCHRONISED = "unsynchronised"
 
+# marks a path launched by the write clock of a distributed RAM
+RAM = "/ram"
+
 # first stages fed by a register with no logic between
 NO_LOGIC = {POINTER, HANDSHAKE, LEVEL}
 
@@ -378,7 +381,7 @@ class Design:
         elif kind in COMBINATIONAL:
             if kind == "TRELLIS_COMB" and info["parameters"].get("MODE") == "DPRAM" and port == "F":
                 delay = self.arcs.get(cell, {}).get(("WCK", port), self.ram_delay)
-                result[self.clock_of(cell, "WCK")] = (delay, (cell, "WCK"), None)
+                result[self.clock_of(cell, "WCK") + RAM] = (delay, (cell, "WCK"), None)
             for (source, target), delay in self.arcs.get(cell, {}).items():
                 if target != port or source == "WCK":
                     continue
@@ -391,8 +394,8 @@ class Design:
                     total = arrival + wire + delay
                     if clock not in result or total > result[clock][0]:
                         result[clock] = (total, start, (driver, source))
-        elif kind in ("DCCA", "$PACKER_GND", "$PACKER_VCC") or cell.startswith("$PACKER_"):
-            pass
+        elif kind == "DCCA":
+            raise CheckError(f"the clock out of {cell} is used as data")
         else:
             raise CheckError(f"cannot time through {kind} {cell}")
         self.memo[key] = result
@@ -408,7 +411,7 @@ class Design:
         if info["type"] in COMBINATIONAL:
             result = set()
             if info["type"] == "TRELLIS_COMB" and info["parameters"].get("MODE") == "DPRAM" and port == "F":
-                result.add(self.clock_of(cell, "WCK"))
+                result.add(self.clock_of(cell, "WCK") + RAM)
             # The write port of a RAM slice routes each input to one output, so
             # its arcs are taken from the SDF; every other cell counts as all inputs to all outputs.
             paired = {source for source, target in self.arcs.get(cell, {}) if target == port}
@@ -500,6 +503,7 @@ def main():
         # every clocked input, with the clocks that launch into it
         groups = {}
         asynchronous = {}
+        ram_reads = {}
         for name in sorted(design.cells):
             inputs = design.sequential(name)
             if not inputs:
@@ -520,11 +524,14 @@ def main():
                 for launch in sorted(design.reach(*driver) - set(timed)):
                     if launch != capture:
                         raise CheckError(f"{launch} reaches {name}/{pin} through a cell the SDF gives no delay for")
-                for launch, (arrival, start, _) in timed.items():
-                    if launch == capture:
-                        continue
+                for key, (arrival, start, _) in timed.items():
+                    launch = key[:-len(RAM)] if key.endswith(RAM) else key
                     total = (arrival + wire + setup) / 1000.0
-                    path = design.trace(*driver, launch) + [name]
+                    if launch == capture:
+                        if key.endswith(RAM) and total > ram_reads.get(capture, (-1.0,))[0]:
+                            ram_reads[capture] = (total, design.trace(*driver, key) + [name])
+                        continue
+                    path = design.trace(*driver, key) + [name]
                     levels = sum(1 for cell in path[1:-1] if design.cells[cell]["type"] == "TRELLIS_COMB"
                                  and design.cells[cell]["parameters"].get("MODE") != "RAMW")
                     if launch.startswith("pin ") or launch.startswith("PLL "):
@@ -610,6 +617,15 @@ def main():
         bound = f"{entry['bound']:.2f} ns" if entry["bound"] is not None else "none"
         print(f"  {launch} to {capture}: {kind} {instance}, {entry['worst']:.2f} ns against {bound}")
         print("    " + " -> ".join(entry["path"]))
+    print()
+    print("distributed RAM read after a write on the same clock, which nextpnr does not time")
+    periods = {name: period for name, period in clocks.values()}
+    for capture, (total, path) in sorted(ram_reads.items()):
+        verdict = "within" if total <= periods[capture] else "OVER"
+        print(f"  {capture}: {total:.2f} ns against its period of {periods[capture]:.2f} ns, {verdict}")
+        print("    " + " -> ".join(path))
+        if total > periods[capture]:
+            failures.append(f"distributed RAM read on {capture}: {total:.2f} ns over the period")
     print()
     print("asynchronous reset sources, not timed")
     for (launch, kind, instance, capture), paths in sorted(asynchronous.items()):
