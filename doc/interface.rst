@@ -40,31 +40,24 @@ checks the crossings and bounds below against the routed design.
    * - Clock
      - Frequency
      - Source
-     - Domain
    * - clk_ref
      - 25 MHz
      - pin clk_ref (C2)
-     - PLL reference only
    * - clk_sys
      - 125 MHz
      - PLL CLKOP
-     - clk_sys
    * - clk_eng
      - 75 MHz
      - PLL CLKOS
-     - clk_eng
    * - clk_sdram
      - 125 MHz
      - PLL CLKOS2
-     - the SDRAM clock pins only
    * - clk_cam
      - 62.5 MHz
      - pin cam_pclk (H2)
-     - clk_cam
    * - clk_rx
      - 125 MHz
      - pin rgmii_rxc
-     - clk_rx
 
 Resets
 ------
@@ -87,7 +80,7 @@ the last of them has ended.
      - asynchronous
      - every domain
    * - SOFT_RESET bit 0, 1, 2, 3
-     - one clk_sys cycle
+     - clk_sys register, one cycle
      - clk_sys, clk_eng, clk_cam, clk_rx
    * - clk_sys domain reset
      - clk_sys register
