@@ -5,7 +5,6 @@ import json
 import os
 import re
 import sys
-from fnmatch import fnmatchcase
 
 DEFAULT_TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 PLAN_TITLE = "Clock and reset plan"
@@ -532,8 +531,7 @@ def main():
                             ram_reads[capture] = (total, design.trace(*driver, key) + [name])
                         continue
                     path = design.trace(*driver, key) + [name]
-                    levels = sum(1 for cell in path[1:-1] if design.cells[cell]["type"] == "TRELLIS_COMB"
-                                 and design.cells[cell]["parameters"].get("MODE") != "RAMW")
+                    levels = sum(1 for cell in path[1:-1] if design.cells[cell]["type"] == "TRELLIS_COMB")
                     if launch.startswith("pin ") or launch.startswith("PLL "):
                         kind, instance = classify(design, name, pin, start[0])
                         asynchronous.setdefault((launch, kind, instance, capture), []).append((total, path))
@@ -554,7 +552,6 @@ def main():
     found = {}
     for row in crossings:
         row["instances"] = set()
-    listed = {}
     for key, entry in sorted(groups.items()):
         kind, instance, launch, capture = key
         owner = None
@@ -568,7 +565,6 @@ def main():
         else:
             owner["instances"].add(instance)
             found.setdefault((owner["name"], instance), set()).add((kind, launch, capture))
-        listed[key] = owner
         bound = bounds.get((kind, launch, capture))
         entry["bound"] = bound
         if kind == UNSYNCHRONISED:
