@@ -176,10 +176,10 @@ Bounds
 A crossing path is measured from the clock pin of the register or RAM that
 launches it to the data, enable or reset pin of the register that captures
 it, with the setup time of that pin, on the slow corner of the routed
-design. Clock insertion delays are left out. Between unrelated clocks the
-phase of the two clock trees is arbitrary, so the bound limits the data path
-alone, and both ends of a FIFO's pointer and data are launched and captured
-on the same two clock trees. The bounds, in ns, come from these rules:
+design. Clock insertion delays are left out. The phase between two unrelated
+clocks is arbitrary, so only the data path has a meaning, and a FIFO's
+pointer and its data leave on one clock tree and arrive on the other, so
+insertion shifts both alike. The bounds, in ns, come from these rules:
 
 - A gray pointer or handshake phase steps at most once a cycle of its own
   clock. Within one period of the faster clock, every bit of one step lands
