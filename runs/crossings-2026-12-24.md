@@ -5,8 +5,11 @@ The RTL and constraints of commit 8230745 were synthesized with
 `flow/pnr.sh 2` side by side. The only change to the flow was the `--sdf`
 output of nextpnr, which is written after routing. Both seeds reached the
 same figures as the run record of 2026-12-22 (clk_sys 128.95 and
-135.46 MHz, clk_eng 103.20 and 103.92 MHz), so placement and routing are
-unchanged. `tools/check_crossings.py` was then run on the routed JSON and SDF
+135.46 MHz, clk_eng 103.20 and 103.92 MHz). Seed 1 was then placed and
+routed twice more side by side, once by flow/pnr.sh and once by nextpnr
+with no --sdf, --report or --write, and the three configurations are
+identical (MD5 2900ce6a9837d09e11dbf63965c7edf1), so the added output
+changes neither placement nor routing. `tools/check_crossings.py` was then run on the routed JSON and SDF
 of each seed against the clock and reset plan of the interface
 specification.
 
