@@ -24,6 +24,7 @@ COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 POINTER = "FIFO pointer"
 HANDSHAKE = "FIFO reset handshake"
 READ_DATA = "FIFO read data"
+FAR_RESET = "FIFO far reset"
 WRITE_STOP = "FIFO write stop"
 LEVEL = "level synchronizer"
 RESET = "reset synchronizer"
@@ -148,6 +149,8 @@ def read_plan(path):
                         (HANDSHAKE, read, write), (READ_DATA, write, read)]
             if "write stop" in synchronizer:
                 expected.append((WRITE_STOP, read, write))
+            if "far reset" in synchronizer:
+                expected += [(FAR_RESET, write, read), (FAR_RESET, read, write)]
         elif synchronizer.startswith("sync_level"):
             expected = [(LEVEL, name, target) for name in sources]
         elif synchronizer.startswith("reset_sync"):
@@ -169,7 +172,7 @@ def read_plan(path):
     for row in table[1:]:
         if len(row) != len(header):
             raise CheckError(f"{path}: bound row '{row[0]}' has {len(row)} cells, not {len(header)}")
-        if row[0] not in (POINTER, HANDSHAKE, READ_DATA, WRITE_STOP, LEVEL, RESET):
+        if row[0] not in (POINTER, HANDSHAKE, READ_DATA, WRITE_STOP, FAR_RESET, LEVEL, RESET):
             raise CheckError(f"{path}: unknown path kind '{row[0]}' in the bound table")
         for direction, text in zip(directions, row[1:]):
             if text in ("-", "–", ""):
@@ -460,14 +463,18 @@ def classify(design, end, pin, start):
             return READ_DATA, memory.group(1)
         return UNSYNCHRONISED, end
     if origin == "reset_sync.sv" and pin == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
-        return RESET, design.reset_instance(end)
+        instance = design.reset_instance(end)
+        fifo = re.match(r"^(.*)\.(?:wr|rd)_reset\.[^.]+$", instance)
+        if fifo:
+            return FAR_RESET, fifo.group(1)
+        return RESET, instance
     if origin == "sync_level.sv" and pin in ("DI", "M"):
         stages = re.match(r"^(.*)\.stages_", end)
         instance = stages.group(1) if stages else parent(end)
         fifo = re.match(r"^(.*)\.(?:wr|rd)_pointer_sync$", instance)
         if fifo:
             return POINTER, fifo.group(1)
-        fifo = re.match(r"^(.*)\.(?:wr|rd)_reset\.far_sync$", instance)
+        fifo = re.match(r"^(.*)\.(?:wr|rd)_reset\.[^.]+$", instance)
         if fifo:
             return HANDSHAKE, fifo.group(1)
         return LEVEL, instance
