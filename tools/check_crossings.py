@@ -294,6 +294,12 @@ class Design:
         self.domains = {}
         self.memo = {}
         self.users = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input" and port in ("M", "DI"):
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.users.setdefault(bit, []).append(name)
         self.reached = {}
 
     def bit(self, cell, port):
@@ -432,12 +438,27 @@ class Design:
         return result
 
     def reset_instance(self, cell):
-        """Instance of a reset synchronizer, the one most of the stages on its reset net are named after."""
-        bit = self.bit(cell, "LSR")
-        if bit not in self.users:
-            self.users[bit] = [name for name, info in self.cells.items()
-                               if self.bit(name, "LSR") == bit and source_file(info) == "reset_sync.sv"]
-        parents = [parent(name) for name in self.users[bit]]
+        """Instance of a reset synchronizer, found from the names of the stages chained with this one."""
+        def stage(name):
+            info = self.cells.get(name)
+            return info is not None and info["type"] == "TRELLIS_FF" and \
+                source_file(info) == "reset_sync.sv" and self.bit(name, "LSR") == self.bit(cell, "LSR")
+
+        chain, todo = {cell}, [cell]
+        while todo:
+            name = todo.pop()
+            neighbours = []
+            for port in ("M", "DI"):
+                bit = self.bit(name, port)
+                if bit in self.driver:
+                    neighbours.append(self.driver[bit][0])
+            neighbours += self.users.get(self.bit(name, "Q"), [])
+            for other in neighbours:
+                if other not in chain and stage(other):
+                    chain.add(other)
+                    todo.append(other)
+        named = [re.match(r"^(.*)\.stages_", name) for name in chain]
+        parents = [match.group(1) for match in named if match] or [parent(name) for name in chain]
         return max(sorted(set(parents)), key=parents.count)
 
     def trace(self, cell, port, clock):
