@@ -245,7 +245,7 @@ def run_one(row, base):
     copy = os.path.join(base, row["id"])
     shutil.rmtree(copy, ignore_errors=True)
     os.makedirs(copy)
-    for entry in ("Makefile", "rtl", "tb", "refmodel", "constraints", "tools", "tests", "flow"):
+    for entry in ("Makefile", "rtl", "tb", "refmodel", "constraints", "tools", "tests", "flow", "doc"):
         source = os.path.join(ROOT, entry)
         if os.path.isdir(source):
             shutil.copytree(source, os.path.join(copy, entry), ignore=shutil.ignore_patterns("__pycache__"))
