@@ -68,57 +68,91 @@ module cam_capture
   localparam int MARK_LINE     = 1;
   localparam int MARK_FRAME    = 2;
   localparam int MARK_OVERFLOW = 3;
+  localparam int MARK_LOST     = 4;
 
   // camera side on clk_cam
 
-  // Beats go into the FIFO a clock late, so the start marker, taken from
-  // FV as it arrives, never meets a beat, and the line and frame markers
-  // never meet one either because they follow the last beat.
-  logic [15:0] data_late;
-  logic        frame_late, line_late, frame_later, beat_later;
-  logic        overflow_pending;
+  // A stop of PCLK is marked in the FIFO by a lost marker. clk_sys flips
+  // lost_toggle while PCLK is stopped, so its synchronizer takes the flip at
+  // the first edge after the restart, and the marker is written two edges
+  // later. Each event is written late enough to land on its own side of
+  // that marker: a start two edges after the edge at which the I/O cell
+  // samples FV, and a beat, line end or frame end three edges after. Within
+  // one marker the order is line end, frame end, lost, start. A beat that
+  // meets a marker is dropped, which only happens to a frame cut by the stop
+  // or to one whose start was refused.
+  logic [2:0]  frame_past;
+  logic [1:0]  line_past;
+  logic [15:0] data_past [2];
+  logic        beat_past;
+  logic        overflow_pending, start_pending, lost_pending, lost_toggle_previous;
   logic [2:0]  divider;
 
-  logic        beat, frame_rise, frame_fall, line_close, marker_write;
+  logic        beat, start, start_offer, start_refused, frame_fall, line_close;
+  logic        lost_toggle_seen, lost_change, lost_offer, marker_write;
   logic        cam_valid, cam_ready;
   logic [16:0] cam_word;
+  logic        lost_toggle;
 
-  assign beat         = frame_late && line_late;
-  assign frame_rise   = cam_fv && !frame_late;
-  assign frame_fall   = frame_later && !frame_late;
-  assign line_close   = beat_later && !beat;
-  assign marker_write = frame_rise || frame_fall || line_close;
-  assign cam_valid    = beat || marker_write;
-  assign cam_word     = marker_write ? {1'b1, 12'd0, overflow_pending, frame_fall, line_close, frame_rise}
-                                     : {1'b0, data_late};
+  sync_level lost_sync (
+    .clk   (clk_cam),
+    .clear (1'b0),
+    .d     (lost_toggle),
+    .q     (lost_toggle_seen)
+  );
+
+  assign lost_change   = lost_toggle_seen != lost_toggle_previous;
+  assign lost_offer    = lost_change || lost_pending;
+  assign start         = frame_past[0] && !frame_past[1];
+  assign start_offer   = start || start_pending;
+  assign start_refused = start_offer && !cam_ready;
+  assign beat          = frame_past[1] && line_past[1];
+  assign frame_fall    = frame_past[2] && !frame_past[1];
+  assign line_close    = beat_past && !beat;
+  assign marker_write  = start_offer || frame_fall || line_close || lost_offer;
+  assign cam_valid     = beat || marker_write;
+  assign cam_word      = marker_write ? {1'b1, 11'd0, lost_offer, overflow_pending, frame_fall, line_close, start_offer}
+                                      : {1'b0, data_past[1]};
 
   // FV is followed through reset, so a frame already running is never
   // seen to start and one rising at the first edge after the release is.
-  // A start the FIFO refuses, as it does for a few clocks after a reset of
-  // either side, is offered again, because the start marker is the only
-  // sign of it.
+  // A start or lost marker the FIFO refuses, as it does for a few clocks
+  // after a reset of either side, is offered again, because it is the only
+  // sign of its event. A stop seen during a reset is dropped with it.
   always_ff @(posedge clk_cam)
     if (rst_cam) begin
-      frame_late       <= cam_fv;
-      frame_later      <= cam_fv;
-      line_late        <= 1'b0;
-      beat_later       <= 1'b0;
+      frame_past       <= {3{cam_fv}};
+      line_past        <= '0;
+      beat_past        <= 1'b0;
       overflow_pending <= 1'b0;
+      start_pending    <= 1'b0;
+      lost_pending     <= 1'b0;
       divider          <= '0;
     end else begin
-      frame_late  <= cam_fv && !(frame_rise && !cam_ready);
-      frame_later <= frame_late;
-      line_late   <= cam_lv;
-      beat_later  <= beat;
-      divider     <= divider + 1'b1;
+      frame_past    <= {frame_past[1:0], cam_fv};
+      line_past     <= {line_past[0], cam_lv};
+      beat_past     <= beat;
+      start_pending <= start_refused;
+      divider       <= divider + 1'b1;
+      if (cam_ready)
+        lost_pending <= 1'b0;
+      else if (lost_change)
+        lost_pending <= 1'b1;
       if (cam_valid && !cam_ready)
         overflow_pending <= 1'b1;
       else if (marker_write)
         overflow_pending <= 1'b0;
     end
 
-  always_ff @(posedge clk_cam)
-    data_late <= cam_data;
+  // Set while FV was high at the two samples before the newest and no start
+  // waits, so with the newest FV high the open frame's start is in the FIFO.
+  logic frame_settled;
+
+  always_ff @(posedge clk_cam) begin
+    data_past            <= '{cam_data, data_past[0]};
+    lost_toggle_previous <= lost_toggle_seen;
+    frame_settled        <= cam_fv && frame_past[0] && !start_refused;
+  end
 
   // crossing into clk_sys
 
@@ -151,14 +185,24 @@ module cam_capture
 
   // clock watchdog and camera reset
   logic                     toggle_seen, toggle_previous, camera_reset_seen;
+  logic                     stop_frame_seen, stop_settled_seen;
   logic [WATCHDOG_BITS-1:0] watchdog;
-  logic                     camera_down;
+  logic                     clock_lost_previous, lost_rise, lost_outstanding;
 
   sync_level #(.WIDTH(2)) camera_sync (
     .clk   (clk),
     .clear (sys_rst),
     .d     ({divider[2], rst_cam}),
     .q     ({toggle_seen, camera_reset_seen})
+  );
+
+  // FV and frame_settled hold still while PCLK is stopped, so they are
+  // exact here by the time the watchdog fires.
+  sync_level #(.WIDTH(2)) stop_sync (
+    .clk   (clk),
+    .clear (sys_rst),
+    .d     ({cam_fv, frame_settled}),
+    .q     ({stop_frame_seen, stop_settled_seen})
   );
 
   always_ff @(posedge clk)
@@ -177,7 +221,25 @@ module cam_capture
         watchdog <= watchdog + 1'b1;
     end
 
-  assign camera_down = clock_lost || camera_reset_seen;
+  // The toggle flips once a stop, and not again before its lost marker has
+  // arrived, so two flips can never cancel while PCLK is stopped.
+  logic lost_taken;
+
+  assign lost_rise = clock_lost && !clock_lost_previous;
+
+  always_ff @(posedge clk)
+    if (sys_rst) begin
+      clock_lost_previous <= 1'b0;
+      lost_toggle         <= 1'b0;
+      lost_outstanding    <= 1'b0;
+    end else begin
+      clock_lost_previous <= clock_lost;
+      if (lost_rise && !lost_outstanding) begin
+        lost_toggle      <= !lost_toggle;
+        lost_outstanding <= 1'b1;
+      end else if (lost_taken || camera_reset_seen)
+        lost_outstanding <= 1'b0;
+    end
 
   // parser
 
@@ -212,15 +274,19 @@ module cam_capture
   logic        pending_valid;
   logic [5:0]  burst_words;
   logic        abort_lost, abort_reset, aborting;
-  logic        room, inject, take, marker;
+  logic        room, inject, take, marker, parse;
+  logic        discarding, lost_armed, lost_close;
 
   // A frame cut by a lost clock or a camera reset is closed by a segment of
-  // our own, held until there is room for it. Words taken meanwhile are
-  // dropped.
+  // our own, held until there is room for it. Words taken while the camera
+  // side is in reset are dropped, and so are words up to the lost marker
+  // after a frame was closed at a stop.
   assign inject     = aborting && room;
   assign fifo_ready = !sys_rst && room && !aborting;
   assign take       = word_valid && !inject;
   assign marker     = word[16];
+  assign lost_taken = take && marker && word[MARK_LOST];
+  assign parse      = take && !camera_reset_seen && (!discarding || lost_taken);
 
   always_ff @(posedge clk) begin
     word_valid <= fifo_valid && fifo_ready;
@@ -242,7 +308,7 @@ module cam_capture
       segment_in.frame_end = 1'b1;
       segment_in.lost      = abort_lost;
       segment_in.reset     = abort_reset;
-    end else if (take && !camera_down) begin
+    end else if (parse) begin
       if (!marker) begin
         ring_write       = in_frame && pending_valid;
         segment_push     = ring_write && burst_words == 6'd63;
@@ -254,9 +320,10 @@ module cam_capture
         segment_in.words     = in_frame ? 7'(burst_words) + 7'(ring_write) : '0;
         segment_in.half      = ring_write;
         segment_in.line_end  = in_frame && word[MARK_LINE];
-        segment_in.frame_end = in_frame && (word[MARK_FRAME] || word[MARK_START]);
+        segment_in.frame_end = in_frame && (word[MARK_FRAME] || word[MARK_START] || word[MARK_LOST]);
         segment_in.start     = word[MARK_START];
         segment_in.overflow  = in_frame && word[MARK_OVERFLOW];
+        segment_in.lost      = in_frame && word[MARK_LOST] && !word[MARK_FRAME];
       end
     end
   end
@@ -272,12 +339,33 @@ module cam_capture
       abort_reset <= 1'b0;
       aborting    <= 1'b0;
     end else if (in_frame) begin
-      if (clock_lost)
+      if (lost_close)
         abort_lost <= 1'b1;
       if (camera_reset_seen)
         abort_reset <= 1'b1;
-      if (clock_lost || camera_reset_seen)
+      if (lost_close || camera_reset_seen)
         aborting <= 1'b1;
+    end
+
+  // A frame still open when PCLK stops is closed at once, without waiting
+  // for its lost marker, because the clock may never return. We do that
+  // only with FV high at the stop, the frame's start written into the FIFO
+  // and the FIFO empty. Otherwise the frame open here may have ended before
+  // the stop with its end marker still in the front end, and it waits for
+  // the clock.
+  assign lost_close = lost_armed && in_frame && !fifo_valid && !word_valid;
+
+  always_ff @(posedge clk)
+    if (sys_rst || camera_reset_seen || lost_taken) begin
+      discarding <= 1'b0;
+      lost_armed <= 1'b0;
+    end else begin
+      if (lost_close)
+        discarding <= 1'b1;
+      if (lost_rise)
+        lost_armed <= stop_frame_seen && stop_settled_seen;
+      else if (!clock_lost || lost_close)
+        lost_armed <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -285,7 +373,7 @@ module cam_capture
       in_frame      <= 1'b0;
       pending_valid <= 1'b0;
       burst_words   <= '0;
-    end else if (take && !camera_down) begin
+    end else if (parse) begin
       if (!marker) begin
         pending_valid <= !pending_valid;
         if (pending_valid)
@@ -295,7 +383,7 @@ module cam_capture
         burst_words   <= '0;
         if (word[MARK_START])
           in_frame <= 1'b1;
-        else if (word[MARK_FRAME])
+        else if (word[MARK_FRAME] || word[MARK_LOST])
           in_frame <= 1'b0;
       end
     end
