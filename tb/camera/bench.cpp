@@ -164,6 +164,11 @@ public:
           fv = true;
           shot.rise_cycle = cycles;
           if (on_rise) on_rise(shot);
+          // no front porch: LV rises with FV
+          if (shot.front == 0 && !shot.beats.empty()) {
+            start_line();
+            if (phase == LINE) send_beat();
+          }
         }
         break;
       case FRONT:
@@ -178,16 +183,9 @@ public:
           }
         }
         break;
-      case LINE: {
-        fv = lv = true;
-        int x = 2 * beat;
-        data = static_cast<uint16_t>(pixel(shot.salt, x, line) | (pixel(shot.salt, x + 1, line) << 8));
-        if (++beat >= shot.beats[static_cast<size_t>(line)]) {
-          phase = GAP;
-          left = shot.gap;
-        }
+      case LINE:
+        send_beat();
         break;
-      }
       case GAP:
         fv = true;
         lv = false;
@@ -213,6 +211,19 @@ public:
   }
 
 private:
+  // no back porch: LV falls with FV after the last line
+  void send_beat() {
+    Shot& shot = *current;
+    fv = lv = true;
+    int x = 2 * beat;
+    data = static_cast<uint16_t>(pixel(shot.salt, x, line) | (pixel(shot.salt, x + 1, line) << 8));
+    if (++beat >= shot.beats[static_cast<size_t>(line)]) {
+      bool last = line + 1 == static_cast<int>(shot.beats.size());
+      phase = last && shot.back == 0 ? BACK : GAP;
+      left = phase == BACK ? 0 : shot.gap;
+    }
+  }
+
   void start_line() {
     phase = LINE;
     beat = 0;
@@ -731,7 +742,11 @@ void Bench::settle(uint64_t limit) {
 }
 
 void Bench::reset_sys(int cycles) {
+  // rst reaches the unit at the next falling edge of clk, so a handshake
+  // at a rising edge before that still belongs to the open frames
+  uint64_t end = sys_cycle + static_cast<uint64_t>(cycles);
   rst = true;
+  run_until([&] { return top->rst != 0; }, 2, "the clk_sys reset");
   for (FrameRecord& frame : frames)
     if (!frame.ended) frame.lost = true;
   for (Shot& shot : shots)
@@ -743,7 +758,7 @@ void Bench::reset_sys(int cycles) {
   }
   number_known = true;
   next_number = 0;
-  run_sys(static_cast<uint64_t>(cycles));
+  while (sys_cycle < end) step();
   rst = false;
   last_reset_cycles = cycles;
   sys_reset_end = sys_cycle;
@@ -924,6 +939,20 @@ void lost_clock(Bench& bench) {
   bench.end_of_test();
 }
 
+// The least camera timing: FV low for one cycle between frames, LV rising
+// and falling with FV, one cycle between lines
+void tight_frames(Bench& bench) {
+  for (int k = 0; k < 6; k++) {
+    Shot& shot = bench.shoot(k % 2 ? 32 : 200, 4 + k);
+    shot.front = 0;
+    shot.back = 0;
+    shot.gap = 1;
+    shot.idle = 1;
+  }
+  bench.settle();
+  bench.end_of_test();
+}
+
 void camera_reset(Bench& bench) {
   for (int round = 0; round < 3; round++) {
     Shot& cut = bench.shoot(320, 10);
@@ -1021,6 +1050,95 @@ void random_frames(Bench& bench) {
   bench.end_of_test();
 }
 
+// PCLK stopped next to FV edges, always after a falling edge, so the FV
+// the unit holds through the stop is the last one it samples before it. A
+// frame open at the stop carries flag 2 and, once its FV has been high for
+// three samples, ends before PCLK runs again. A frame that ended before the
+// stop, and one rising after it, must be exact. The stop lengths move the
+// restart across the phases of clk_sys.
+void clock_stop_edges(Bench& bench) {
+  const uint64_t stops[] = {2000000, 3004000, 4006000, 5010000};
+  int round = 0;
+  auto stop_after = [&](uint64_t cycle) {
+    bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 20000, "the stop");
+    bench.stop_clock(stops[round++ % 4]);
+  };
+
+  // FV high at the last samples
+  for (int samples = 1; samples <= 4; samples++)
+    for (int repeat = 0; repeat < 2; repeat++) {
+      Shot& open = bench.shoot(32, 4);
+      open.required = FLAG_LOST;
+      open.allowed = FLAG_SHORT | FLAG_LENGTH;
+      open.exact = false;
+      bench.shoot(32, 4);
+      bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
+      stop_after(open.rise_cycle + static_cast<uint64_t>(samples - 1));
+      if (samples >= 3) {
+        bench.run_until([&] { return bench.now >= bench.cam_stop_until ||
+                                     (open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended); },
+                        2000000, "the end of the stopped frame");
+        bool ended = open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended;
+        bench.checks.expect("frame.end", ended,
+                            format("shot %d, open with FV high for %d samples, did not end while PCLK was stopped",
+                                   open.id, samples));
+      }
+      bench.settle();
+    }
+
+  // FV low at the last samples
+  for (int samples = 1; samples <= 3; samples++)
+    for (int repeat = 0; repeat < 2; repeat++) {
+      Shot& closed = bench.shoot(32, 4);
+      Shot& next = bench.shoot(32, 4);
+      next.idle = 12;
+      bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
+      stop_after(bench.camera.cycles + static_cast<uint64_t>(samples - 1));
+      bench.settle();
+    }
+
+  // FV low for eight samples before the stop, rising at the first to
+  // fourth sample after it
+  for (int after = 1; after <= 4; after++)
+    for (int repeat = 0; repeat < 2; repeat++) {
+      Shot& closed = bench.shoot(32, 4);
+      Shot& next = bench.shoot(32, 4);
+      next.idle = 7 + after;
+      bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
+      stop_after(bench.camera.cycles + 7);
+      bench.settle();
+    }
+
+  // Stops about as long as the watchdog time next to either FV edge. The
+  // watchdog may fire after the restart, so the frame of the stop and the
+  // one after it may be flagged 2 or not, and the third must be exact.
+  const uint64_t near[] = {980000, 1020000, 1060000, 1100000};
+  for (uint64_t length : near)
+    for (int position = 0; position < 7; position++) {
+      Shot& first = bench.shoot(32, 4);
+      Shot& second = bench.shoot(32, 4);
+      second.idle = 10;
+      bench.shoot(32, 4);
+      for (Shot* shot : {&first, &second}) {
+        shot->allowed = FLAG_LOST | FLAG_SHORT | FLAG_LENGTH;
+        shot->exact = false;
+      }
+      if (position < 4) {
+        bench.run_until([&] { return first.rise_cycle != 0; }, 200000, "the FV rise");
+        bench.run_until([&] { return bench.camera.cycles >= first.rise_cycle + position && !bench.cam_level; }, 20000,
+                        "the stop");
+      } else {
+        bench.run_until([&] { return first.sent; }, 200000, "the FV fall");
+        uint64_t fall = bench.camera.cycles;
+        bench.run_until([&] { return bench.camera.cycles >= fall + position - 4 && !bench.cam_level; }, 20000,
+                        "the stop");
+      }
+      bench.stop_clock(length);
+      bench.settle();
+    }
+  bench.end_of_test();
+}
+
 struct Test {
   const char* name;
   void (*run)(Bench&);
@@ -1030,6 +1148,8 @@ const Test TESTS[] = {
     {"good_frames", good_frames},
     {"frame_errors", frame_errors},
     {"lost_clock", lost_clock},
+    {"clock_stop_edges", clock_stop_edges},
+    {"tight_frames", tight_frames},
     {"camera_reset", camera_reset},
     {"sys_reset", sys_reset},
     {"sys_reset_start", sys_reset_start},
