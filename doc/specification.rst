@@ -674,24 +674,24 @@ Camera capture
 The camera port carries two pixels a clock (D[7:0] the even pixel) with
 frame valid and line valid. The camera changes its outputs after the falling
 edge of PCLK, and the top level samples them in the I/O cells on the rising
-edge. On clk_cam the front end checks each line's length against the
-context's width and passes beats and in-band start-of-frame, end-of-line and
-end-of-frame markers through a dual-clock FIFO. A marker carries an overflow
-bit when words were lost before it. On clk_sys a parser packs the beats into
-32-bit words in a 1024-word ring (two EBR), cut into 64-word segments for
-the arbiter's camera client. The ring holds 32.8 us at the camera's peak
-rate, against an assumed worst arbiter wait of 2 us. The queue of segments
-has 32 places, two full 2048-pixel lines, so the ring and not the queue
-limits the backlog.
+edge. FV may be low for one PCLK cycle between frames, and LV may rise and
+fall with FV. On clk_cam the front end passes beats and in-band
+start-of-frame, end-of-line and end-of-frame markers through a dual-clock
+FIFO. A marker carries an overflow bit when words were lost before it. On
+clk_sys a parser packs the beats into 32-bit words in a 1024-word ring (two
+EBR), cut into 64-word segments for the arbiter's camera client. The ring
+holds 32.8 us at the camera's peak rate, against an assumed worst arbiter
+wait of 2 us. The queue of segments has 32 places, two full 2048-pixel
+lines, so the ring and not the queue limits the backlog.
 
 The camera's dual-clock FIFO closes its write end as soon as the clk_sys
 side's reset rises, through a flag set asynchronously by that reset and
 cleared by the joint reset handshake, so it never takes a word that the
-reset's clear drops. A start-of-frame marker offered during the reset is
-refused and offered again, so a frame whose FV rises after the reset began
-is still started. A start offered in the very instant the flag is set can
-still be lost, which simulation cannot show. The other crossings keep the
-handshake alone.
+reset's clear drops. A start-of-frame or lost-clock marker offered during
+the reset is refused and offered again, so a frame whose FV rises after the
+reset began is still started. A start offered in the very instant the flag
+is set can still be lost, which simulation cannot show. The other crossings
+keep the handshake alone.
 
 A frame starts only on a rising FV, and gets its frame number then, dropped
 frames included. The writer asks the scheduler for a context and mask
@@ -699,11 +699,72 @@ buffer. It clips each line at the frame width and drops lines at or beyond
 the height, setting flag 1. It reports each line once all its bursts are
 acknowledged, in line order, and ends the frame only when every burst is
 acknowledged, so no camera write can land after the scheduler frees the
-buffer. A clk_sys watchdog flags a lost clock when a clk_cam/4 divider has
-not toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
-3.9 MHz counts as lost. After a lost clock or a camera reset the open frame
-is closed with its flag, and the parser discards up to the next start
-marker. A frame with a start but no end is closed by the next start.
+buffer. A frame with a start but no end is closed by the next start.
+
+Lost camera clock
+-----------------
+
+A clk_sys watchdog raises clock_lost when a clk_cam/4 divider has not
+toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
+3.9 MHz counts as lost. The stop is then placed exactly in the stream of
+camera events. At each rise of clock_lost, clk_sys flips a toggle that a
+two-flop synchronizer carries into clk_cam. PCLK is stopped when the toggle
+flips, so the first flop takes the flip at the first PCLK edge after the
+restart, and the front end writes a lost-clock marker two edges later. The
+other events are written late enough to land on their own side of it: a
+start marker two edges after the edge at which the I/O cell samples FV high,
+and a beat, end-of-line or end-of-frame marker three edges after its sample.
+Every event of a sample taken before the stop therefore comes before the
+lost-clock marker, and every event of a later sample after it. One marker
+word can carry several events, which count in the order end of line, end of
+frame, lost clock, start. A beat due in the same edge as the lost-clock
+marker is dropped, which only happens to a frame open at the stop.
+
+The parser closes the frame it holds with flag 2 when a lost-clock marker
+arrives that does not also end that frame. Taking the last PCLK edge before
+the stop, this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Result
+   * - FV sampled high at that edge, whenever it rose
+     - numbered, and closed with flag 2 (with flag 0 too if lines are
+       missing). The rest of it after the restart has no start and is
+       dropped.
+   * - FV sampled low at that edge
+     - complete, exact and not flagged
+   * - FV rising at any edge after the restart
+     - numbered and exact
+
+The frame after each of these is exact without a reset.
+
+The clock may never return, so a frame that is open at the stop is not left
+waiting for its lost-clock marker. clk_sys also synchronizes FV and a flag
+that is set while FV was high at the two samples before the newest and no
+start marker waits in the front end. Both hold still while PCLK is stopped.
+If both were high when clock_lost rose, the start of the open frame has gone
+into the FIFO. Once the FIFO is empty the parser closes the frame it holds
+with flag 2, within a few cycles of clock_lost, and drops words up to the
+lost-clock marker. Otherwise clock_lost itself changes nothing in the
+parser. A frame whose FV was first sampled low at one of the last three
+edges before the clock stopped for good keeps waiting for its end-of-frame
+marker, which stays in the front end until PCLK runs again. Likewise a frame
+whose FV was first sampled high at one of the last two edges gets its number
+only when PCLK returns.
+
+The watchdog can also fire just after the clock has returned, or on a clock
+near 3.9 MHz. The lost-clock marker then lands at the first edge that takes
+the toggle, so one frame near it may be flagged 2 or not, but every frame is
+numbered once and the next frame is exact. The toggle flips again only after
+the previous lost-clock marker has reached the parser, so two flips never
+cancel while PCLK is stopped.
+
+After a camera reset the open frame is closed with flag 5, and the parser
+drops the words it takes while it sees the reset. The front end gives no
+start for a frame already running at the release, so the rest of that frame
+is dropped.
 
 Network
 =======
