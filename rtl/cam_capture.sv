@@ -85,11 +85,11 @@ module cam_capture
   logic [1:0]  line_past;
   logic [15:0] data_past [2];
   logic        beat_past;
-  logic        overflow_pending, start_pending, lost_pending, lost_toggle_previous;
+  logic        overflow_pending, start_pending, lost_pending, lost_toggle_previous, start_older;
   logic [2:0]  divider;
 
   logic        beat, start, start_offer, start_refused, frame_fall, line_close;
-  logic        lost_toggle_seen, lost_change, lost_offer, marker_write;
+  logic        lost_toggle_seen, lost_change, lost_hold, lost_offer, marker_write;
   logic        cam_valid, cam_ready;
   logic [16:0] cam_word;
   logic        lost_toggle;
@@ -101,8 +101,10 @@ module cam_capture
     .q     (lost_toggle_seen)
   );
 
+  // A start refused before the stop goes out ahead of the lost marker.
   assign lost_change   = lost_toggle_seen != lost_toggle_previous;
-  assign lost_offer    = lost_change || lost_pending;
+  assign lost_hold     = start_pending && (lost_change || start_older);
+  assign lost_offer    = (lost_change || lost_pending) && !lost_hold;
   assign start         = frame_past[0] && !frame_past[1];
   assign start_offer   = start || start_pending;
   assign start_refused = start_offer && !cam_ready;
@@ -126,6 +128,7 @@ module cam_capture
       beat_past        <= 1'b0;
       overflow_pending <= 1'b0;
       start_pending    <= 1'b0;
+      start_older      <= 1'b0;
       lost_pending     <= 1'b0;
       divider          <= '0;
     end else begin
@@ -133,8 +136,9 @@ module cam_capture
       line_past     <= {line_past[0], cam_lv};
       beat_past     <= beat;
       start_pending <= start_refused;
+      start_older   <= start_refused && lost_hold;
       divider       <= divider + 1'b1;
-      if (cam_ready)
+      if (cam_ready && !lost_hold)
         lost_pending <= 1'b0;
       else if (lost_change)
         lost_pending <= 1'b1;
@@ -185,9 +189,9 @@ module cam_capture
 
   // clock watchdog and camera reset
   logic                     toggle_seen, toggle_previous, camera_reset_seen;
-  logic                     stop_frame_seen, stop_settled_seen;
+  logic                     stop_frame_seen, stop_settled_seen, lost_echo;
   logic [WATCHDOG_BITS-1:0] watchdog;
-  logic                     clock_lost_previous, lost_rise, lost_outstanding;
+  logic                     clock_lost_previous, lost_rise;
 
   sync_level #(.WIDTH(2)) camera_sync (
     .clk   (clk),
@@ -196,13 +200,14 @@ module cam_capture
     .q     ({toggle_seen, camera_reset_seen})
   );
 
-  // FV and frame_settled hold still while PCLK is stopped, so they are
-  // exact here by the time the watchdog fires.
-  sync_level #(.WIDTH(2)) stop_sync (
+  // FV, frame_settled and the toggle as clk_cam last took it hold still
+  // while PCLK is stopped, so they are exact here by the time the watchdog
+  // fires.
+  sync_level #(.WIDTH(3)) stop_sync (
     .clk   (clk),
     .clear (sys_rst),
-    .d     ({cam_fv, frame_settled}),
-    .q     ({stop_frame_seen, stop_settled_seen})
+    .d     ({cam_fv, frame_settled, lost_toggle_previous}),
+    .q     ({stop_frame_seen, stop_settled_seen, lost_echo})
   );
 
   always_ff @(posedge clk)
@@ -221,8 +226,10 @@ module cam_capture
         watchdog <= watchdog + 1'b1;
     end
 
-  // The toggle flips once a stop, and not again before its lost marker has
-  // arrived, so two flips can never cancel while PCLK is stopped.
+  // The toggle flips only while clk_cam holds its value, so two flips never
+  // cancel while PCLK is stopped. Otherwise clk_cam will take a change at
+  // the restart anyway, including the one a reset of this side leaves when
+  // it clears the toggle during a stop.
   logic lost_taken;
 
   assign lost_rise = clock_lost && !clock_lost_previous;
@@ -231,14 +238,10 @@ module cam_capture
     if (sys_rst) begin
       clock_lost_previous <= 1'b0;
       lost_toggle         <= 1'b0;
-      lost_outstanding    <= 1'b0;
     end else begin
       clock_lost_previous <= clock_lost;
-      if (lost_rise && !lost_outstanding) begin
-        lost_toggle      <= !lost_toggle;
-        lost_outstanding <= 1'b1;
-      end else if (lost_taken || camera_reset_seen)
-        lost_outstanding <= 1'b0;
+      if (lost_rise && lost_echo == lost_toggle)
+        lost_toggle <= !lost_toggle;
     end
 
   // parser
