@@ -1059,32 +1059,58 @@ void random_frames(Bench& bench) {
 void clock_stop_edges(Bench& bench) {
   const uint64_t stops[] = {2000000, 3004000, 4006000, 5010000};
   int round = 0;
-  auto stop_after = [&](uint64_t cycle) {
+  auto stop_after = [&](uint64_t cycle, uint64_t length = 0) {
     bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 20000, "the stop");
-    bench.stop_clock(stops[round++ % 4]);
+    bench.stop_clock(length ? length : stops[round++ % 4]);
   };
 
   // FV high at the last samples
-  for (int samples = 1; samples <= 4; samples++)
-    for (int repeat = 0; repeat < 2; repeat++) {
-      Shot& open = bench.shoot(32, 4);
-      open.required = FLAG_LOST;
-      open.allowed = FLAG_SHORT | FLAG_LENGTH;
-      open.exact = false;
-      bench.shoot(32, 4);
-      bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
-      stop_after(open.rise_cycle + static_cast<uint64_t>(samples - 1));
-      if (samples >= 3) {
-        bench.run_until([&] { return bench.now >= bench.cam_stop_until ||
-                                     (open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended); },
-                        2000000, "the end of the stopped frame");
-        bool ended = open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended;
-        bench.checks.expect("frame.end", ended,
-                            format("shot %d, open with FV high for %d samples, did not end while PCLK was stopped",
-                                   open.id, samples));
-      }
-      bench.settle();
+  auto open_stop = [&](int samples) {
+    Shot& open = bench.shoot(32, 4);
+    open.required = FLAG_LOST;
+    open.allowed = FLAG_SHORT | FLAG_LENGTH;
+    open.exact = false;
+    bench.shoot(32, 4);
+    bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
+    stop_after(open.rise_cycle + static_cast<uint64_t>(samples - 1));
+    if (samples >= 3) {
+      bench.run_until([&] { return bench.now >= bench.cam_stop_until ||
+                                   (open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended); },
+                      2000000, "the end of the stopped frame");
+      bool ended = open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended;
+      bench.checks.expect("frame.end", ended,
+                          format("shot %d, open with FV high for %d samples, did not end while PCLK was stopped",
+                                 open.id, samples));
     }
+    bench.settle();
+  };
+  for (int samples = 1; samples <= 4; samples++)
+    for (int repeat = 0; repeat < 2; repeat++) open_stop(samples);
+
+  // A clk_sys reset inside a stop, then a stop with a frame open. A frame
+  // whose FV rose at the last sample has its start still in the front end
+  // at the reset, so it starts after the reset and carries flag 2. Every
+  // stop flips the toggle of the lost marker once and the reset clears it,
+  // so the one extra stop makes the last two rounds start with the toggle
+  // at 1, where the reset leaves clk_cam a change to take.
+  for (int repeat = 0; repeat < 4; repeat++) {
+    bool held = repeat % 2 == 0;
+    if (repeat == 2) open_stop(3);
+    Shot& cut = bench.shoot(32, 4);
+    cut.allowed = FLAG_LOST | FLAG_SHORT | FLAG_LENGTH;
+    cut.exact = false;
+    bench.shoot(32, 4);
+    bench.run_until([&] { return cut.rise_cycle != 0; }, 200000, "the FV rise");
+    stop_after(cut.rise_cycle + (held ? 0 : 3), 5000000);
+    bench.run_sys(300);
+    bench.reset_sys(5);
+    if (held) {
+      cut.start_expected = true;
+      cut.required = FLAG_LOST;
+    }
+    bench.settle();
+    open_stop(3);
+  }
 
   // FV low at the last samples
   for (int samples = 1; samples <= 3; samples++)
