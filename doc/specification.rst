@@ -688,8 +688,8 @@ The camera's dual-clock FIFO closes its write end as soon as the clk_sys
 side's reset rises, through a flag set asynchronously by that reset and
 cleared by the joint reset handshake, so it never takes a word that the
 reset's clear drops. A start-of-frame or lost-clock marker offered during
-the reset is refused and offered again, so a frame whose FV rises after the
-reset began is still started. A start offered in the very instant the flag
+the reset is refused and offered again, in the order of their samples, so a
+frame whose FV rises after the reset began is still started. A start offered in the very instant the flag
 is set can still be lost, which simulation cannot show. The other crossings
 keep the handshake alone.
 
@@ -707,7 +707,7 @@ Lost camera clock
 A clk_sys watchdog raises clock_lost when a clk_cam/4 divider has not
 toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
 3.9 MHz counts as lost. The stop is then placed exactly in the stream of
-camera events. At each rise of clock_lost, clk_sys flips a toggle that a
+camera events. At the rise of clock_lost, clk_sys flips a toggle that a
 two-flop synchronizer carries into clk_cam. PCLK is stopped when the toggle
 flips, so the first flop takes the flip at the first PCLK edge after the
 restart, and the front end writes a lost-clock marker two edges later. The
@@ -757,9 +757,13 @@ only when PCLK returns.
 The watchdog can also fire just after the clock has returned, or on a clock
 near 3.9 MHz. The lost-clock marker then lands at the first edge that takes
 the toggle, so one frame near it may be flagged 2 or not, but every frame is
-numbered once and the next frame is exact. The toggle flips again only after
-the previous lost-clock marker has reached the parser, so two flips never
-cancel while PCLK is stopped.
+numbered once and the next frame is exact. The toggle as clk_cam last took
+it is brought back to clk_sys, and the toggle flips only while the two
+agree, so two flips never cancel while PCLK is stopped. When they differ,
+clk_cam takes a change at the restart in any case. That also covers a
+clk_sys reset during a stop, which clears the toggle. Such a reset drops
+the frame the parser held, and a frame whose start marker was still in the
+front end is started after the reset and closed with flag 2.
 
 After a camera reset the open frame is closed with flag 5, and the parser
 drops the words it takes while it sees the reset. The front end gives no
