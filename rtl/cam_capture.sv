@@ -291,12 +291,28 @@ module cam_capture
   assign lost_taken = take && marker && word[MARK_LOST];
   assign parse      = take && !camera_reset_seen && (!discarding || lost_taken);
 
+  // A reset of this side clears lost_toggle, and while PCLK runs clk_cam
+  // writes a lost marker for that change too. Only a lost marker that a
+  // rise of clock_lost has asked for counts, so that one cannot cut the
+  // first frame after the reset. Another is taken out of its marker word,
+  // and the word is dropped when nothing else is left in it.
+  logic lost_expected, lost_alone;
+
+  assign lost_alone = fifo_word[16] && fifo_word[MARK_FRAME:MARK_START] == '0;
+
   always_ff @(posedge clk) begin
-    word_valid <= fifo_valid && fifo_ready;
-    word       <= fifo_word;
+    word_valid      <= fifo_valid && fifo_ready && (lost_expected || !lost_alone);
+    word            <= fifo_word;
+    word[MARK_LOST] <= fifo_word[MARK_LOST] && (lost_expected || !fifo_word[16]);
     if (sys_rst)
       word_valid <= 1'b0;
   end
+
+  always_ff @(posedge clk)
+    if (sys_rst || lost_taken)
+      lost_expected <= 1'b0;
+    else if (lost_rise)
+      lost_expected <= 1'b1;
 
   // One marker can end a line and a frame and start the next frame. A
   // start inside a frame also closes that frame, whose end marker was lost.
