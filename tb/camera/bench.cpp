@@ -1112,6 +1112,25 @@ void clock_stop_edges(Bench& bench) {
     open_stop(3);
   }
 
+  // A frame rising one to three samples into a clk_sys reset, the toggle of
+  // the lost marker at 1, so the reset leaves clk_cam a change that no stop
+  // asked for. Its first line comes after the FIFO has reopened, so the
+  // frame must be exact.
+  bench.reset_sys(3);
+  bench.settle();
+  for (int into = 1; into <= 3; into++)
+    for (int repeat = 0; repeat < 2; repeat++) {
+      open_stop(3);
+      Shot& rising = bench.shoot(32, 4);
+      rising.idle = 8;
+      rising.front = 32;
+      bench.run_until([&] { return bench.camera.current == &rising; }, 200000, "the next frame");
+      uint64_t rise = bench.camera.cycles + 7;
+      bench.run_until([&] { return bench.camera.cycles >= rise - into && !bench.cam_level; }, 20000, "the reset");
+      bench.reset_sys(4 + 2 * repeat);
+      bench.settle();
+    }
+
   // FV low at the last samples
   for (int samples = 1; samples <= 3; samples++)
     for (int repeat = 0; repeat < 2; repeat++) {
