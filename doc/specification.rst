@@ -763,7 +763,11 @@ agree, so two flips never cancel while PCLK is stopped. When they differ,
 clk_cam takes a change at the restart in any case. That also covers a
 clk_sys reset during a stop, which clears the toggle. Such a reset drops
 the frame the parser held, and a frame whose start marker was still in the
-front end is started after the reset and closed with flag 2.
+front end is started after the reset and closed with flag 2. A clk_sys
+reset while PCLK runs clears the toggle too, and clk_cam writes a
+lost-clock marker for that change. The parser counts a lost-clock marker
+only after a rise of clock_lost, until that marker arrives, so this one
+changes nothing.
 
 After a camera reset the open frame is closed with flag 5, and the parser
 drops the words it takes while it sees the reset. The front end gives no
