@@ -3,7 +3,9 @@
 // synchronizers, and the read end presents its head word from a register.
 // A reset of either end stops both ports, both ends clear their pointers,
 // and the end that was not reset restarts only after the one that was
-// (see sync_reset_handshake).
+// (see sync_reset_handshake). Each end's reset also holds the other end's
+// echo cleared, so a port never opens before the far end has been clocked
+// after the reset, even if the far clock is stopped.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16,
@@ -45,6 +47,7 @@ module async_fifo #(
   sync_reset_handshake wr_reset (
     .clk       (wr_clk),
     .reset     (wr_rst),
+    .far_reset (rd_rst),
     .phase     (wr_phase),
     .echo      (wr_echo),
     .far_phase (rd_phase),
@@ -56,6 +59,7 @@ module async_fifo #(
   sync_reset_handshake rd_reset (
     .clk       (rd_clk),
     .reset     (rd_rst),
+    .far_reset (wr_rst),
     .phase     (rd_phase),
     .echo      (rd_echo),
     .far_phase (wr_phase),

@@ -101,9 +101,20 @@ module mr_core
   (* keep *) always_ff @(posedge clk_sys) registers_rst    <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) mdio_rst         <= rst_sys;
   (* keep *) always_ff @(posedge clk_sys) flash_rst        <= rst_sys;
-  (* keep *) always_ff @(posedge clk_cam) camera_front_rst <= rst_cam;
-  (* keep *) always_ff @(posedge clk_rx)  udp_receive_rst  <= rst_rx;
-  (* keep *) always_ff @(posedge clk_rx)  mac_receive_rst  <= rst_rx;
+
+  // PCLK and RXC can be stopped while their domain is in reset, so these
+  // copies are set without their clock and released by it.
+  (* keep *) always_ff @(posedge clk_cam or posedge rst_cam)
+    if (rst_cam) camera_front_rst <= 1'b1;
+    else         camera_front_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) udp_receive_rst <= 1'b1;
+    else        udp_receive_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) mac_receive_rst <= 1'b1;
+    else        mac_receive_rst <= 1'b0;
 
   // The scheduler and the DMA see the other domains' resets as clk_sys levels.
   logic engine_reset, camera_reset, receive_reset;

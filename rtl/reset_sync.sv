@@ -9,11 +9,14 @@ module reset_sync #(
 
   logic [STAGES-1:0] stages;
 
+  // reset_in may be used as a synchronous reset in its own domain
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or posedge reset_in)
     if (reset_in)
       stages <= '1;
     else
       stages <= {stages[STAGES-2:0], 1'b0};
+  /* verilator lint_on SYNCASYNCNET */
 
   assign reset_out = stages[STAGES-1];
 

@@ -9,6 +9,7 @@
 module sync_reset_handshake (
   input  logic       clk,
   input  logic       reset,
+  input  logic       far_reset,
   output logic [1:0] phase,
   output logic [1:0] echo,
   input  logic [1:0] far_phase,
@@ -23,12 +24,22 @@ module sync_reset_handshake (
   logic       requesting;
   logic       far_requesting;
   logic       answered;
+  logic       echo_hold;
 
-  sync_level #(.WIDTH(4)) far_sync (
+  sync_level #(.WIDTH(2)) far_phase_sync (
     .clk   (clk),
     .clear (1'b0),
-    .d     ({far_phase, far_echo}),
-    .q     ({far_phase_seen, far_echo_seen})
+    .d     (far_phase),
+    .q     (far_phase_seen)
+  );
+
+  // Cleared through our own reset, so an answer is only ever taken from
+  // samples made after it.
+  sync_level #(.WIDTH(2)) far_echo_sync (
+    .clk   (clk),
+    .clear (reset),
+    .d     (far_echo),
+    .q     (far_echo_seen)
   );
 
   assign requesting     = ^phase;
@@ -47,10 +58,24 @@ module sync_reset_handshake (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     phase <= phase_next;
-    echo  <= far_phase_seen;
-  end
+
+  // The far end's reset clears the echo without our clock, and the echo
+  // follows again two clocks after that reset ends. An echo from before the
+  // far reset, power-up values included, can then never answer its request,
+  // even while this clock is stopped. 00 is not a request phase.
+  reset_sync #(.STAGES(2)) echo_hold_sync (
+    .clk       (clk),
+    .reset_in  (far_reset),
+    .reset_out (echo_hold)
+  );
+
+  always_ff @(posedge clk or posedge echo_hold)
+    if (echo_hold)
+      echo <= 2'b00;
+    else
+      echo <= far_phase_seen;
 
   assign stop  = reset || requesting || far_requesting;
   assign clear = far_requesting || (requesting && answered);

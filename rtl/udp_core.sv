@@ -117,7 +117,8 @@ module udp_core (
 
   // On clk_rx the MAC's bytes wait in a two-entry stage in front of the
   // crossing, so that rx_ready is a register. The stage and the crossing's
-  // write end reset from a copy of rst_rx. The terms without the port's
+  // write end reset from a copy of rst_rx, set without RXC, because the PHY
+  // drives no RXC while it is in reset. The terms without the port's
   // handshake are kept apart, so that it enters only the last gate in front
   // of each register.
   logic        rst_rx_local;
@@ -128,8 +129,11 @@ module udp_core (
   (* keep *) logic rx_stays_full, rx_fills_on_take, rx_empties;
   (* keep *) logic [1:0] rx_count_take, rx_count_stay;
 
-  always_ff @(posedge clk_rx)
-    rst_rx_local <= rst_rx;
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx)
+      rst_rx_local <= 1'b1;
+    else
+      rst_rx_local <= 1'b0;
 
   assign rx_take          = rx_valid && rx_ready;
   assign rx_push          = rx_present && fifo_ready;

@@ -15,7 +15,7 @@ while IFS=$'\t' read -r name file from to expected; do
   copy="$work/$name"
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
-  cp "$rtl/async_fifo.sv" "$rtl/sync_level.sv" "$rtl/sync_reset_handshake.sv" "$copy/rtl/"
+  cp "$rtl/async_fifo.sv" "$rtl/sync_level.sv" "$rtl/sync_reset_handshake.sv" "$rtl/reset_sync.sv" "$copy/rtl/"
 
   # the text must occur exactly once, or the fault has lost its line
   if ! python3 - "$copy/rtl/$file" "$from" "$to" <<'PLANT'
