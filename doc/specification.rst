@@ -145,6 +145,16 @@ its near side has, by a handshake through the synchronizers, so a stale word
 can never be read twice. While the logic behind a port is in reset, the port
 does not accept a transfer (its ready is low).
 
+PCLK and RXC come from outside and can stop at any time. A camera may stop
+PCLK, and a PHY drives no RXC while it is in reset, which covers the first
+10 ms after power-up. A domain reset whose clock is stopped is held by its
+synchronizer until the clock runs again, and the clk_cam and clk_rx unit
+copies of it are set asynchronously too, so the logic behind their ports is
+in reset without a clock. clk_sys and clk_eng can stop only together, if the
+PLL loses lock, and loss of lock resets every domain. The crossings are
+built so that no port opens on a value left from before a reset, power-up
+values included, however long the far clock is stopped (see Crossings).
+
 What a reset of one domain alone does:
 
 .. list-table::
@@ -614,8 +624,28 @@ whole FIFO. The end that was reset closes its port at once. The other end
 closes within one cycle of the reset end's clock plus three of its own, and
 words it took in that window are discarded. The end that was not reset
 reopens only after the reset end has left reset. If the far clock has
-stopped, as after a lost camera clock, both ends stay closed until it runs
-again.
+stopped, as after a lost camera clock or while the PHY is in reset, both
+ends stay closed until it runs again.
+
+The joint reset is a request and an answer. An end in reset moves its
+two-bit gray phase to the next odd value, the far end echoes the phase back
+through its synchronizer, and the reset end leaves its request when the echo
+matches and its reset has fallen. Two rules keep an old echo from answering
+a new request when the far clock is stopped:
+
+- The reset of each end holds the other end's echo at 00, which is no
+  request phase. The hold is a reset synchronizer in the echoing end's
+  domain, set asynchronously by the reset and released two of that domain's
+  clocks after the reset falls, so it takes effect without a clock.
+- An end clears its synchronizer of the far echo while it is in reset, so
+  it only takes an answer sampled after its reset has fallen.
+
+An end that was reset therefore reopens on an echo made after the far end
+has been clocked at least three times since the reset fell, and a port never
+opens on state from before the reset. With both clocks running, the end
+that was reset reopens three clocks of the far end plus three of its own
+after its reset falls, and the other end two or three of its own clocks
+later (48 ns and 64 ns with both clocks at 125 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +682,18 @@ again.
      - clk_cam
      - clk_sys
      - level synchronizer
+   * - FIFO reset phase and echo, per FIFO end
+     - either end
+     - the other end
+     - level synchronizer, 2 bits each
+   * - FIFO echo hold, per FIFO end
+     - reset of one end
+     - the other end's domain
+     - reset synchronizer, asynchronous assert, two stages
+   * - camera FIFO write stop
+     - clk_sys side reset
+     - clk_cam
+     - flag set asynchronously (see Camera capture)
    * - resets and PLL lock
      - any
      - each domain
@@ -659,7 +701,8 @@ again.
 
 Every unit gets its own registered copy of its domain reset (rst) placed
 next to it, because one reset net across the die cost 9.4 ns in the first
-place and route. The registers that drive a unit's valid, ready, accept and
+place and route. The clk_cam and clk_rx copies are set asynchronously and
+released by their clock. The registers that drive a unit's valid, ready, accept and
 pulse ports clear asynchronously on rst, so they are low in every clock in
 which rst is high, and their next value keeps them low until the logic
 behind them has left reset. That logic resets synchronously on rst, or on a
