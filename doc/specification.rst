@@ -207,12 +207,13 @@ domain leaves reset at the third rising edge of its own clock after it:
        least 60 ms later.
    * - 1, clk_eng
      - 300 to 320 ns
-     - The engines a clk_eng cycle later. The clk_sys ends of their FIFOs
-       reopen after the reset handshake, by 390 ns.
+     - The engines a clk_eng cycle later. Their FIFOs reopen after the reset
+       handshake, the clk_eng ends by 400 ns and the clk_sys ends by 415 ns.
    * - 2, clk_cam
      - 305 to 330 ns at 62.5 MHz
      - The front end a PCLK cycle later, and a frame whose FV rises after
-       that is started.
+       that is started. The camera FIFO reopens by 420 ns, and a start
+       marker refused before then is offered again.
    * - 3, clk_rx
      - 289 to 304 ns
      - A packet whose preamble starts in the next RXC cycle is taken.
