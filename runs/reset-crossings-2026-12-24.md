@@ -79,6 +79,7 @@ pass.
 | `make xcheck` (processes not lowered) | 2 passed, 0 failed, RXC running as in the bench |
 | top-level bench, `--only=reset.` and `--only=review.s3`, seed 1 | 183 and 112 checks passed, none failed |
 | `make top-test` (CI suite, seed 1, two shards) | 1414 passed, 0 failed, 494 s |
+| network bench self-check, row far_end_not_cleared alone | caught (6 checks failed); the coverage row fails, as it does for any partial run |
 
 Whole-design synthesis (`flow/synth.tcl`): 32,674 LUT4 and 30,686 FF
 against 32,686 and 30,582 on main (8230745), with 3,373 CCU2C, 894
@@ -103,16 +104,44 @@ stage's ready, as on main, with more routing. Nextpnr's worst path between
 the two clocks is now the asynchronous set of the echo hold (1.3 to 2.4 ns),
 not a pointer synchronizer.
 
+## Whole design, seed 1
+
+`make pnr SEED=1` and `make timing SEED=1` on the tree of 320a029 (RTL as
+b87cbaf):
+
+```
+clk_sys              125.00    138.89     0.800  met
+clk_eng               75.00    101.92     3.521  met
+rgmii_rxc            125.00    212.09     3.285  met
+cam_pclk              62.50    166.75    10.003  met
+hold: nextpnr reported no hold or minimum time violation
+design                                               44784   30686  124
+TRELLIS_COMB     47801   83640   57.2 %
+```
+
+Against main's seed 1 figures in the README (128.95 MHz for clk_sys,
+44,796 LUT4 and 30,582 FF at e293494) clk_sys is faster and the LUT count
+is 12 lower. Only seed 1 was run.
+
+The report of crossings changed for the worse. Nextpnr gives one worst path
+per clock pair, and for cam_pclk to clk_sys, clk_eng to clk_sys and clk_sys
+to cam_pclk that path is now the asynchronous set of an echo hold (3.24,
+2.16 and 2.85 ns), so `report_timing.py` prints "asynchronous reset
+assertion, not bounded" and bounds nothing else in those directions. Before
+this work, the first two were bounded on a pointer or handshake
+synchronizer. Only clk_sys to clk_eng (2.34 ns) and rgmii_rxc to clk_sys
+(1.59 ns) are bounded in this run.
+
 ## Not met or not checked
 
 - `tools/check_levels.py` on this branch's whole netlist finds one path over
   three levels: `cam_fv_sampled` into `cam_capture`'s `overflow_pending` on
   cam_pclk, 4.0 levels (3.0 on main). With `cam_capture` synthesized alone
   it is 4.0 on main and 3.0 here, so the mapping of that front-end term moves
-  with unrelated changes. `make timing` fails on it until it is settled in
-  `cam_capture`.
-- No whole-design place and route was run, so no routed crossing delay or
-  device Fmax is given for this change.
+  with unrelated changes. `make timing` fails on it (seed 1 above) until it
+  is settled in `cam_capture`.
+- The crossings into and out of cam_pclk and from clk_eng are not bounded
+  by `report_timing.py` in this run (see above).
 - `make xcheck LOWER=proc` and a four-state top-level run with RXC stopped
   were not run as checks. A scratch copy of the four-state bench with RXC
   stopped until 6 us showed the receive FIFO's read end closed throughout
