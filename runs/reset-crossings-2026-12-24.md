@@ -142,11 +142,18 @@ synchronizer. Only clk_sys to clk_eng (2.34 ns) and rgmii_rxc to clk_sys
   is settled in `cam_capture`.
 - The crossings into and out of cam_pclk and from clk_eng are not bounded
   by `report_timing.py` in this run (see above).
-- `make xcheck LOWER=proc` and a four-state top-level run with RXC stopped
-  were not run as checks. A scratch copy of the four-state bench with RXC
-  stopped until 6 us showed the receive FIFO's read end closed throughout
-  and RX_ERRORS 0 on both main and this branch, and no reply to its ID read
-  on either, which was not followed up.
+- `make xcheck LOWER=proc` was not run. A scratch copy of the four-state
+  bench (not committed) held RXC low until 6 us and sent the ID read 2 us
+  after the last domain reset fell. With RESET_N low from the first instant,
+  Icarus never fires the set of the clk_rx reset synchronizer, so rst_rx
+  stays unknown until RXC runs, the unit copies then take the else branch,
+  and the receive stage stays unknown: no reply, on main and on this branch
+  alike. With RESET_N driven high and then low 1 ps later, both main and this
+  branch answer the read, RX_ERRORS stays 0, and the receive FIFO's read end
+  is never valid while RXC is stopped. Its valid is unknown for the first
+  0.6 us on both, until clk_sys runs, because the clk_sys copies in mr_core
+  and udp_core are synchronous. This run does not tell main from this
+  branch, since the unknown answer keeps main closed as in the FIFO bench.
 - No top-level test powers up with RXC stopped (that test is written
   apart). Note that the top-level bench builds without `--x-initial-edge`,
   so there an asynchronous set whose input is high from the first
