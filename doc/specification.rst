@@ -145,6 +145,16 @@ its near side has, by a handshake through the synchronizers, so a stale word
 can never be read twice. While the logic behind a port is in reset, the port
 does not accept a transfer (its ready is low).
 
+PCLK and RXC come from outside and can stop at any time. A camera may stop
+PCLK, and a PHY drives no RXC while it is in reset, which covers the first
+10 ms after power-up. A domain reset whose clock is stopped is held by its
+synchronizer until the clock runs again, and the clk_cam and clk_rx unit
+copies of it are set asynchronously too, so the logic behind their ports is
+in reset without a clock. clk_sys and clk_eng can stop only together, if the
+PLL loses lock, and loss of lock resets every domain. The crossings are
+built so that no port opens on a value left from before a reset, power-up
+values included, however long the far clock is stopped (see Crossings).
+
 What a reset of one domain alone does:
 
 .. list-table::
@@ -197,12 +207,13 @@ domain leaves reset at the third rising edge of its own clock after it:
        least 60 ms later.
    * - 1, clk_eng
      - 300 to 320 ns
-     - The engines a clk_eng cycle later. The clk_sys ends of their FIFOs
-       reopen after the reset handshake, by 390 ns.
+     - The engines a clk_eng cycle later. Their FIFOs reopen after the reset
+       handshake, the clk_eng ends by 400 ns and the clk_sys ends by 415 ns.
    * - 2, clk_cam
      - 305 to 330 ns at 62.5 MHz
      - The front end a PCLK cycle later, and a frame whose FV rises after
-       that is started.
+       that is started. The camera FIFO reopens by 420 ns, and a start
+       marker refused before then is offered again.
    * - 3, clk_rx
      - 289 to 304 ns
      - A packet whose preamble starts in the next RXC cycle is taken.
@@ -709,13 +720,36 @@ whole FIFO. The end that was reset closes its port at once. The other end
 closes within one cycle of the reset end's clock plus three of its own, and
 words it took in that window are discarded. The end that was not reset
 reopens only after the reset end has left reset. If the far clock has
-stopped, as after a lost camera clock, both ends stay closed until it runs
-again. Every crossing, with its synchronizer and its bound, is listed in the
+stopped, as after a lost camera clock or while the PHY is in reset, both
+ends stay closed until it runs again.
+
+The joint reset is a request and an answer. An end in reset moves its
+two-bit gray phase to the next odd value, the far end echoes the phase back
+through its synchronizer, and the reset end leaves its request when the echo
+matches and its reset has fallen. Two rules keep an old echo from answering
+a new request when the far clock is stopped:
+
+- The reset of each end holds the other end's echo at 00, which is no
+  request phase. The hold is a reset synchronizer in the echoing end's
+  domain, set asynchronously by the reset and released two of that domain's
+  clocks after the reset falls, so it takes effect without a clock.
+- An end clears its synchronizer of the far echo while it is in reset, so
+  it only takes an answer sampled after its reset has fallen.
+
+An end that was reset therefore reopens on an echo made after the far end
+has been clocked at least three times since the reset fell, and a port never
+opens on state from before the reset. With both clocks running, the end
+that was reset reopens three clocks of the far end plus three of its own
+after its reset falls, and the other end two or three of its own clocks
+later (48 ns and 64 ns with both clocks at 125 MHz).
+
+Every crossing, with its synchronizer and its bound, is listed in the
 clock and reset plan of the interface specification.
 
 Every unit gets its own registered copy of its domain reset (rst) placed
 next to it, because one reset net across the die cost 9.4 ns in the first
-place and route. The registers that drive a unit's valid, ready, accept and
+place and route. The clk_cam and clk_rx copies are set asynchronously and
+released by their clock. The registers that drive a unit's valid, ready, accept and
 pulse ports clear asynchronously on rst, so they are low in every clock in
 which rst is high, and their next value keeps them low until the logic
 behind them has left reset. That logic resets synchronously on rst, or on a
