@@ -118,37 +118,47 @@ has the write stop, a flag set asynchronously by the clk_sys reset.
      - core.engines[*].slot.job_fifo
      - clk_sys
      - clk_eng
-     - async_fifo, 11 bits x 16
+     - async_fifo with far reset, 11 bits x 16
    * - engine load beats
      - core.engines[*].slot.load_fifo
      - clk_sys
      - clk_eng
-     - async_fifo, 36 bits x 32
+     - async_fifo with far reset, 36 bits x 32
    * - engine store beats
      - core.engines[*].slot.store_fifo
      - clk_eng
      - clk_sys
-     - async_fifo, 32 bits x 32
+     - async_fifo with far reset, 32 bits x 32
    * - engine completions
      - core.engines[*].slot.done_fifo
      - clk_eng
      - clk_sys
-     - async_fifo, 43 bits x 16
+     - async_fifo with far reset, 43 bits x 16
    * - camera pixels and markers
      - core.camera.crossing
      - clk_cam
      - clk_sys
-     - async_fifo with write stop, 17 bits x 16
+     - async_fifo with write stop and far reset, 17 bits x 16
    * - received packets
      - core.udp.receive_fifo
      - clk_rx
      - clk_sys
-     - async_fifo, 11 bits x 16
+     - async_fifo with far reset, 11 bits x 16
    * - camera clock watchdog (divider toggle) and camera reset
      - core.camera.camera_sync
      - clk_cam
      - clk_sys
      - sync_level, 2 bits
+   * - camera clock stop (lost-clock toggle)
+     - core.camera.lost_sync
+     - clk_sys
+     - clk_cam
+     - sync_level, 1 bit
+   * - FV, frame state and lost-clock toggle at a camera clock stop
+     - core.camera.stop_sync
+     - clk_cam
+     - clk_sys
+     - sync_level, 3 bits
    * - domain resets seen by clk_sys
      - core.domain_reset_sync
      - clk_eng, clk_cam, clk_rx
@@ -234,6 +244,13 @@ insertion shifts both alike. The bounds, in ns, come from these rules:
      - 16.0
      - 16.0
    * - reset synchronizer
+     - 13.3
+     - 8.0
+     - 16.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - FIFO far reset
      - 13.3
      - 8.0
      - 16.0
