@@ -1109,6 +1109,20 @@ module tile_scheduler
 
   assign hand_pick = oldest(hand_candidates, older);
 
+  // The check pass takes the contexts oldest first. Frames are captured one
+  // at a time, so that is also their deadline order, and of two frames that
+  // pass the bound between two passes the later one is the one overrun.
+  logic [CONTEXTS-1:0] checked;
+  context_id_t         check_next;
+
+  always_ff @(posedge clk) begin
+    if (!at[CHECK])
+      checked <= '0;
+    else if (step_at[int'(WORD_LAST_PIXEL)])
+      checked[work_context] <= 1'b1;
+    check_next <= index_of(oldest(~checked, older));
+  end
+
   // task of the idle sequencer, one bit each, in priority order
   typedef enum logic [3:0] {
     TASK_FLUSH_END,
@@ -1211,6 +1225,7 @@ module tile_scheduler
       task_choice[TASK_RETIRE]:  act_context_choice = hand_named;
       task_choice[TASK_CANCEL]:  act_context_choice = reserved_named;
       task_choice[TASK_RESERVE]: act_context_choice = free_named;
+      task_choice[TASK_CHECK]:   act_context_choice = check_next;
       default:                   act_context_choice = '0;
     endcase
 
@@ -1230,7 +1245,6 @@ module tile_scheduler
     unique case (1'b1)
       task_choice[TASK_START]:       act_slot <= {1'b0, reserved_named};
       task_choice[TASK_DROP_REPORT]: act_slot <= {1'b1, drop_head};
-      task_choice[TASK_CHECK]:       act_slot <= '0;
       default:                       act_slot <= {1'b0, act_context_choice};
     endcase
   end
@@ -1644,7 +1658,7 @@ module tile_scheduler
     leave[DISPATCH]      = step_at[13];
     leave[OFFER]         = !dma_job_valid;
     leave[CONVERGE]      = step_at[15];
-    leave[CHECK]         = step_at[16] && work_context == 2'(CONTEXTS - 1);
+    leave[CHECK]         = step_at[16] && checked == '1;
     leave[HAND_FIELDS]   = step_at[19];
     leave[HAND_STREAM]   = stream_done;
     leave[HAND_FREE]     = hand_drop || step_at[3];
@@ -1998,9 +2012,9 @@ module tile_scheduler
           if (step_at[16]) begin
             step         <= 6'(WORD_LAST_PIXEL);
             step_at      <= step_bit(int'(WORD_LAST_PIXEL));
-            record_slot  <= {1'b0, work_context + 2'd1};
-            work_context <= work_context + 2'd1;
-            if (work_context == 2'(CONTEXTS - 1)) begin
+            record_slot  <= {1'b0, check_next};
+            work_context <= check_next;
+            if (checked == '1) begin
               work_changed <= 1'b1;
             end
           end
