@@ -1,10 +1,13 @@
 // Host-marker writer: MARKER_LINE packets into the host-marker buffer of their frame context.
-// A packet is looked up by its tag among the open contexts and checked
-// against what that context expects next (sequence number, line and first
+// A packet is looked up by its tag among the open contexts and the next frame's slot, and checked
+// against what that marker expects next (sequence number, line and first
 // pixel in raster order), then its words go into a block RAM queue and out
-// to the memory arbiter in bursts of up to 64 words. A context counts a line
+// to the memory arbiter in bursts of up to 64 words. A marker counts a line
 // when the last burst of the line is acknowledged, in order per channel, and
-// flags a gap on any packet that does not continue its marker.
+// flags a gap on any packet that does not continue it. The progress of the
+// five markers is kept in five physical slots, and a map names the slot of
+// each context and of the next frame. At the next frame's start the slot
+// changes owner by a swap in the map, so nothing in flight has to move.
 module marker_writer
   import mr_pkg::*;
 (
@@ -32,6 +35,18 @@ module marker_writer
   output logic        marker_gap   [CONTEXTS],
   output logic        marker_busy  [CONTEXTS],
 
+  // the next frame's marker, taken ahead of its start
+  input  logic        next_marker_open,
+  input  logic [15:0] next_marker_frame,
+  input  logic [11:0] next_marker_width,
+  input  logic [11:0] next_marker_height,
+  input  buffer_id_t  next_marker_buffer,
+  input  logic        next_marker_hand,
+  input  context_id_t next_marker_context,
+  input  logic        next_marker_discard,
+  output logic        next_marker_gap,
+  output logic        next_marker_busy,
+
   // a packet whose tag matches no open context, one pulse a packet
   output logic        marker_error,
 
@@ -53,6 +68,12 @@ module marker_writer
   localparam int QUEUE_LIMIT = QUEUE_WORDS - 8;
   localparam int BURST_DEPTH = 8;
   localparam int ACK_DEPTH   = 8;
+  localparam int SLOTS       = CONTEXTS + 1;
+
+  // logical index of the next frame's marker, after the four contexts
+  localparam logic [2:0] NEXT = 3'(CONTEXTS);
+
+  typedef logic [2:0] slot_t;
 
   // The writer takes its reset through a register of its own, so the reset
   // net meets no logic on its way in; the writer enters and leaves reset a
@@ -75,17 +96,80 @@ module marker_writer
     PACKET_DATA
   } packet_state_t;
 
-  // per-context progress
-  logic [15:0] expected_sequence [CONTEXTS];
-  logic [10:0] expected_line     [CONTEXTS];
-  logic [9:0]  expected_word     [CONTEXTS];
-  logic [10:0] acked_lines       [2][CONTEXTS];
-  logic [5:0]  outstanding       [CONTEXTS];
+  // per-slot progress
+  logic [15:0] expected_sequence [SLOTS];
+  logic [10:0] expected_line     [SLOTS];
+  logic [9:0]  expected_word     [SLOTS];
+  logic [10:0] acked_lines       [2][SLOTS];
+  logic [5:0]  outstanding       [SLOTS];
+  logic        slot_gap          [SLOTS];
+  logic        slot_busy         [SLOTS];
+
+  // tables of the four contexts and the next frame
+  logic        table_open   [SLOTS];
+  logic [15:0] table_frame  [SLOTS];
+  logic [11:0] table_width  [SLOTS];
+  logic [11:0] table_height [SLOTS];
+  buffer_id_t  table_buffer [SLOTS];
+
+  always_comb begin
+    for (int index = 0; index < CONTEXTS; index++) begin
+      table_open[index]   = context_marker_open[index];
+      table_frame[index]  = context_frame[index];
+      table_width[index]  = context_width[index];
+      table_height[index] = context_height[index];
+      table_buffer[index] = context_host_marker_buffer[index];
+    end
+    table_open[NEXT]   = next_marker_open;
+    table_frame[NEXT]  = next_marker_frame;
+    table_width[NEXT]  = next_marker_width;
+    table_height[NEXT] = next_marker_height;
+    table_buffer[NEXT] = next_marker_buffer;
+  end
+
+  // Slot map and epochs. A hand gives the next frame's slot to the context
+  // and the context's idle slot to the next frame; a discard restarts the
+  // next frame's slot where it is. A restarted slot flips its epoch, and
+  // bursts and packet ends of the old epoch still in flight no longer
+  // count, because its buffer is taken up again at once. Both pulses come
+  // from registers that change in the same clock as the tables they match.
+  slot_t            slot_of [SLOTS];
+  slot_t            hand_logical;
+  logic [SLOTS-1:0] epoch, restart, changed;
+
+  assign hand_logical = {1'b0, next_marker_context};
+
+  always_comb begin
+    restart = '0;
+    changed = '0;
+    if (next_marker_hand) begin
+      restart[slot_of[hand_logical]] = 1'b1;
+      changed[hand_logical]          = 1'b1;
+      changed[NEXT]                       = 1'b1;
+    end else if (next_marker_discard) begin
+      restart[slot_of[NEXT]] = 1'b1;
+      changed[NEXT]          = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (writer_rst) begin
+      for (int index = 0; index < SLOTS; index++)
+        slot_of[index] <= slot_t'(index);
+      epoch <= '0;
+    end else begin
+      if (next_marker_hand) begin
+        slot_of[hand_logical] <= slot_of[NEXT];
+        slot_of[NEXT]              <= slot_of[hand_logical];
+      end
+      epoch <= epoch ^ restart;
+    end
 
   // packet
   packet_state_t packet_state;
   logic          packet_match;
-  context_id_t   packet_context;
+  slot_t         packet_logical, packet_slot;
+  logic          packet_epoch;
   logic          packet_ok;
   logic [9:0]    packet_word;
   logic [10:0]   packet_line;
@@ -204,9 +288,11 @@ module marker_writer
   // context table is sampled into registers in the lookup and fields steps
   // and worked on in the steps after, so it meets no logic on its way in.
   logic        match_found;
-  context_id_t match_context;
-  logic        lookup_open  [CONTEXTS];
-  logic [15:0] lookup_frame [CONTEXTS];
+  slot_t       match_logical;
+  logic        lookup_open  [SLOTS];
+  logic [15:0] lookup_frame [SLOTS];
+  slot_t       lookup_slot  [SLOTS];
+  logic        lookup_epoch [SLOTS];
   logic [11:0] frame_width;
   logic [9:0]  frame_words;
   logic [11:0] frame_height;
@@ -218,15 +304,15 @@ module marker_writer
   logic [10:0] words_ahead;
   logic [15:0] next_sequence;
 
-  logic [CONTEXTS-1:0] match_bits;
+  logic [SLOTS-1:0] match_bits;
 
   always_comb begin
     match_found   = 1'b0;
-    match_context = '0;
-    for (int index = CONTEXTS - 1; index >= 0; index--)
+    match_logical = '0;
+    for (int index = SLOTS - 1; index >= 0; index--)
       if (match_bits[index]) begin
         match_found   = 1'b1;
-        match_context = 2'(index);
+        match_logical = slot_t'(index);
       end
 
     header_ok = &header_checks;
@@ -253,7 +339,8 @@ module marker_writer
     logic [10:0] line;
     logic [8:0]  word;
     logic [5:0]  last;
-    context_id_t context_id;
+    slot_t       slot;
+    logic        epoch;
     logic        line_end;
   } burst_t;
 
@@ -274,7 +361,7 @@ module marker_writer
     if (burst_close) begin
       closed     <= '{channel: packet_line[0], buffer: packet_buffer, line: packet_line, word: burst_first,
                       last: word_write ? burst_words[5:0] : burst_words[5:0] - 6'd1,
-                      context_id: packet_context, line_end: word_last && line_complete};
+                      slot: packet_slot, epoch: packet_epoch, line_end: word_last && line_complete};
       closed_end <= write_pointer + 10'(word_write);
     end
     if (burst_push)
@@ -302,27 +389,32 @@ module marker_writer
         end
         PACKET_LOOKUP: begin
           packet_state <= PACKET_MATCH;
-          lookup_open  <= context_marker_open;
-          lookup_frame <= context_frame;
+          lookup_open  <= table_open;
+          lookup_frame <= table_frame;
+          lookup_slot  <= slot_of;
+          for (int index = 0; index < SLOTS; index++)
+            lookup_epoch[index] <= epoch[slot_of[index]];
         end
         PACKET_MATCH: begin
           packet_state <= PACKET_SELECT;
-          for (int index = 0; index < CONTEXTS; index++)
+          for (int index = 0; index < SLOTS; index++)
             match_bits[index] <= lookup_open[index] && lookup_frame[index] == header_tag;
         end
         PACKET_SELECT: begin
           packet_state   <= PACKET_FIELDS;
           packet_match   <= match_found;
-          packet_context <= match_context;
+          packet_logical <= match_logical;
+          packet_slot    <= lookup_slot[match_logical];
+          packet_epoch   <= lookup_epoch[match_logical];
         end
         PACKET_FIELDS: begin
           packet_state   <= PACKET_WORDS;
-          frame_width    <= context_width[packet_context];
-          frame_height   <= context_height[packet_context];
-          field_sequence <= expected_sequence[packet_context];
-          field_line     <= expected_line[packet_context];
-          field_word     <= expected_word[packet_context];
-          packet_buffer  <= context_host_marker_buffer[packet_context];
+          frame_width    <= table_width[packet_logical];
+          frame_height   <= table_height[packet_logical];
+          field_sequence <= expected_sequence[packet_slot];
+          field_line     <= expected_line[packet_slot];
+          field_word     <= expected_word[packet_slot];
+          packet_buffer  <= table_buffer[packet_logical];
         end
         PACKET_WORDS: begin
           packet_state <= PACKET_CHECK;
@@ -386,16 +478,17 @@ module marker_writer
     word_data <= input_data;
   end
 
-  // per-context state
-  logic [CONTEXTS-1:0] packet_end, packet_bad;
-  logic                ack_valid [2];
-  logic                ack_hit   [2][CONTEXTS];
-  logic                ack_line_end [2];
-  context_id_t         ack_context [2];
+  // per-slot state
+  logic [SLOTS-1:0] packet_end, packet_bad;
+  logic             ack_valid [2];
+  logic             ack_hit   [2][SLOTS];
+  logic             ack_line_end [2];
+  slot_t            ack_slot [2];
+  logic             ack_epoch [2];
 
   always_comb
-    for (int index = 0; index < CONTEXTS; index++) begin
-      packet_end[index] = word_beat && word_last && packet_match && packet_context == 2'(index);
+    for (int index = 0; index < SLOTS; index++) begin
+      packet_end[index] = word_beat && word_last && packet_match && packet_slot == slot_t'(index);
       packet_bad[index] = packet_end[index] && (!packet_ok || line_full);
     end
 
@@ -412,8 +505,8 @@ module marker_writer
   // The end of a packet reaches its context's progress a clock later, from
   // registers; the next packet's checks read that progress four clocks
   // after its first beat at the earliest.
-  logic [CONTEXTS-1:0] ended, ended_bad;
-  logic                ended_line, ended_ok;
+  logic [SLOTS-1:0]    ended, ended_bad;
+  logic                ended_line, ended_ok, ended_epoch;
   logic [10:0]         ended_next_line;
   logic [9:0]          ended_next_word;
   logic [15:0]         ended_sequence;
@@ -426,30 +519,22 @@ module marker_writer
     ended_next_line <= packet_line + 1'b1;
     ended_next_word <= packet_word + 10'(word_write);
     ended_sequence  <= next_sequence;
+    ended_epoch     <= packet_epoch;
   end
 
-  // A context starts afresh on the edge of its open flag, taken from a
-  // register, so the writer follows the flag a clock late. Its line count
-  // and gap flag are clear from the second clock after the flag rises.
-  logic [CONTEXTS-1:0] open_copy, opened;
-
+  // A slot starts afresh when it is restarted; the end of a packet and an
+  // acknowledge count only in the epoch they were matched in.
   always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++) begin
-      open_copy[index] <= !writer_rst && context_marker_open[index];
-      opened[index]    <= !writer_rst && context_marker_open[index] && !open_copy[index];
-    end
-
-  always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++) begin
-      if (writer_rst || opened[index]) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (writer_rst || restart[index]) begin
         expected_sequence[index] <= '0;
         expected_line[index]     <= '0;
         expected_word[index]     <= '0;
         acked_lines[0][index]    <= '0;
         acked_lines[1][index]    <= '0;
-        marker_gap[index]        <= 1'b0;
+        slot_gap[index]          <= 1'b0;
       end else begin
-        if (ended[index]) begin
+        if (ended[index] && ended_epoch == epoch[index]) begin
           expected_sequence[index] <= ended_sequence;
           if (ended_line) begin
             expected_line[index] <= ended_next_line;
@@ -458,12 +543,25 @@ module marker_writer
             expected_word[index] <= ended_next_word;
           end
         end
-        if (ended_bad[index])
-          marker_gap[index] <= 1'b1;
+        if (ended_bad[index] && ended_epoch == epoch[index])
+          slot_gap[index] <= 1'b1;
         for (int channel = 0; channel < 2; channel++)
-          if (ack_valid[channel] && ack_line_end[channel] && ack_context[channel] == 2'(index))
+          if (ack_valid[channel] && ack_line_end[channel] && ack_slot[channel] == slot_t'(index) &&
+              ack_epoch[channel] == epoch[index])
             acked_lines[channel][index] <= acked_lines[channel][index] + 1'b1;
       end
+    end
+
+  // Gap and busy of each context and of the next frame, from its slot. A
+  // value read in the clock its slot changes is stale and is cleared.
+  logic [11:0] lines_out [CONTEXTS];
+  logic        gap_out   [SLOTS];
+  logic        busy_out  [SLOTS];
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < SLOTS; index++) begin
+      gap_out[index]  <= !writer_rst && !changed[index] && slot_gap[slot_of[index]];
+      busy_out[index] <= !writer_rst && slot_busy[slot_of[index]];
     end
 
   // Lines 0 to n - 1 are complete when both channels have acknowledged
@@ -471,22 +569,29 @@ module marker_writer
   // One context a clock, in turn, in two register steps.
   context_id_t report_index, report_target;
   logic [11:0] even_cover, odd_cover;
-
-  // A count read in the clock its context is opened again is stale and is
-  // not written.
-  logic report_valid;
+  logic        report_valid;
 
   always_ff @(posedge clk) begin
     report_index  <= writer_rst ? '0 : report_index + 1'b1;
     report_target <= report_index;
-    report_valid  <= !opened[report_index];
-    even_cover    <= {acked_lines[0][report_index], 1'b0};
-    odd_cover     <= {acked_lines[1][report_index], 1'b1};
+    report_valid  <= !changed[{1'b0, report_index}];
+    even_cover    <= {acked_lines[0][slot_of[{1'b0, report_index}]], 1'b0};
+    odd_cover     <= {acked_lines[1][slot_of[{1'b0, report_index}]], 1'b1};
     if (report_valid)
-      marker_lines[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
+      lines_out[report_target] <= even_cover < odd_cover ? even_cover : odd_cover;
     for (int index = 0; index < CONTEXTS; index++)
-      if (writer_rst || opened[index])
-        marker_lines[index] <= '0;
+      if (writer_rst || changed[index])
+        lines_out[index] <= '0;
+  end
+
+  always_comb begin
+    for (int index = 0; index < CONTEXTS; index++) begin
+      marker_lines[index] = lines_out[index];
+      marker_gap[index]   = gap_out[index];
+      marker_busy[index]  = busy_out[index];
+    end
+    next_marker_gap   = gap_out[NEXT];
+    next_marker_busy  = busy_out[NEXT];
   end
 
   // word queue in block RAM
@@ -722,7 +827,8 @@ module marker_writer
       done_seen[channel] <= wr_done[channel] && !writer_rst;
 
   logic        ack_line_queue    [2][ACK_DEPTH];
-  context_id_t ack_context_queue [2][ACK_DEPTH];
+  slot_t       ack_slot_queue    [2][ACK_DEPTH];
+  logic        ack_epoch_queue   [2][ACK_DEPTH];
   logic [2:0]  ack_head [2], ack_tail [2];
 
   // an acknowledge is counted a clock after it pops its entry
@@ -730,10 +836,11 @@ module marker_writer
     for (int channel = 0; channel < 2; channel++) begin
       ack_valid[channel]    <= done_seen[channel] && !writer_rst;
       ack_line_end[channel] <= ack_line_queue[channel][ack_head[channel]];
-      ack_context[channel]  <= ack_context_queue[channel][ack_head[channel]];
-      for (int index = 0; index < CONTEXTS; index++)
+      ack_slot[channel]     <= ack_slot_queue[channel][ack_head[channel]];
+      ack_epoch[channel]    <= ack_epoch_queue[channel][ack_head[channel]];
+      for (int index = 0; index < SLOTS; index++)
         ack_hit[channel][index] <= done_seen[channel] && !writer_rst &&
-                                   ack_context_queue[channel][ack_head[channel]] == 2'(index);
+                                   ack_slot_queue[channel][ack_head[channel]] == slot_t'(index);
     end
 
   // a granted request is entered a clock later, long before its acknowledge
@@ -746,7 +853,8 @@ module marker_writer
     for (int channel = 0; channel < 2; channel++) begin
       if (granted && request.channel == 1'(channel)) begin
         ack_line_queue[channel][ack_tail[channel]]    <= request.line_end;
-        ack_context_queue[channel][ack_tail[channel]] <= request.context_id;
+        ack_slot_queue[channel][ack_tail[channel]]    <= request.slot;
+        ack_epoch_queue[channel][ack_tail[channel]]   <= request.epoch;
       end
       if (writer_rst) begin
         ack_head[channel]  <= '0;
@@ -765,35 +873,38 @@ module marker_writer
       end
     end
 
-  // Work in hand per context: closed bursts not yet acknowledged, and the
-  // packet being received. marker_busy is a register holding what these
+  // Work in hand per slot: closed bursts not yet acknowledged, and the
+  // packet being received. slot_busy is a register holding what these
   // say in the next clock, so it shows the same as a flag formed from them
   // would. Whether the count of closed bursts is 0, 1 or 2 is kept in
   // registers beside it, so the next count's zero test is short.
-  logic        out_zero [CONTEXTS];
-  logic        out_one  [CONTEXTS];
-  logic        out_two  [CONTEXTS];
-  logic        packet_next [CONTEXTS];
+  logic        out_zero [SLOTS];
+  logic        out_one  [SLOTS];
+  logic        out_two  [SLOTS];
+  logic        packet_next [SLOTS];
+  slot_t       match_slot;
+
+  assign match_slot = lookup_slot[match_logical];
 
   always_comb
-    for (int index = 0; index < CONTEXTS; index++)
+    for (int index = 0; index < SLOTS; index++)
       case (packet_state)
         PACKET_IDLE:   packet_next[index] = 1'b0;
-        PACKET_SELECT: packet_next[index] = match_found && match_context == 2'(index);
-        PACKET_DATA:   packet_next[index] = packet_match && packet_context == 2'(index) && !(beat && input_last);
-        default:       packet_next[index] = packet_match && packet_context == 2'(index);
+        PACKET_SELECT: packet_next[index] = match_found && match_slot == slot_t'(index);
+        PACKET_DATA:   packet_next[index] = packet_match && packet_slot == slot_t'(index) && !(beat && input_last);
+        default:       packet_next[index] = packet_match && packet_slot == slot_t'(index);
       endcase
 
   // The burst pushed and the acknowledges are decoded per context into
   // registers of their own, a clock ahead, so the counts start from flops.
-  logic push_hit [CONTEXTS];
+  logic push_hit [SLOTS];
 
   always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++)
-      push_hit[index] <= burst_close && !writer_rst && packet_context == 2'(index);
+    for (int index = 0; index < SLOTS; index++)
+      push_hit[index] <= burst_close && !writer_rst && packet_slot == slot_t'(index);
 
   always_ff @(posedge clk)
-    for (int index = 0; index < CONTEXTS; index++) begin
+    for (int index = 0; index < SLOTS; index++) begin
       logic       push, first_ack, second_ack;
       logic [5:0] next;
       push       = push_hit[index];
@@ -805,17 +916,17 @@ module marker_writer
         out_zero[index]    <= 1'b1;
         out_one[index]     <= 1'b0;
         out_two[index]     <= 1'b0;
-        marker_busy[index] <= 1'b0;
+        slot_busy[index]   <= 1'b0;
       end else begin
         outstanding[index] <= next;
         out_zero[index]    <= next == 6'd0;
         out_one[index]     <= next == 6'd1;
         out_two[index]     <= next == 6'd2;
-        marker_busy[index] <= !((out_zero[index] && !push && !first_ack && !second_ack) ||
+        slot_busy[index]   <= !((out_zero[index] && !push && !first_ack && !second_ack) ||
                                 (out_one[index] && 2'(first_ack) + 2'(second_ack) == 2'(push) + 2'd1) ||
                                 (out_two[index] && first_ack && second_ack && !push)) ||
-                              (burst_close && packet_context == 2'(index)) ||
-                              (beat && (packet_state == PACKET_SELECT ? match_context : packet_context) == 2'(index)) ||
+                              (burst_close && packet_slot == slot_t'(index)) ||
+                              (beat && (packet_state == PACKET_SELECT ? match_slot : packet_slot) == slot_t'(index)) ||
                               packet_next[index];
       end
     end

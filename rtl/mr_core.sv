@@ -195,6 +195,11 @@ module mr_core
   logic [11:0] marker_lines               [CONTEXTS];
   logic        marker_gap                 [CONTEXTS];
   logic        marker_busy                [CONTEXTS];
+  logic        next_marker_open, next_marker_hand, next_marker_discard, next_marker_gap, next_marker_busy;
+  logic [15:0] next_marker_frame;
+  logic [11:0] next_marker_width, next_marker_height;
+  buffer_id_t  next_marker_buffer;
+  context_id_t next_marker_context;
 
   // camera to scheduler
   logic        frame_start, frame_accept, frame_drop, line_done, frame_end;
@@ -269,6 +274,16 @@ module mr_core
     .marker_lines               (marker_lines),
     .marker_gap                 (marker_gap),
     .marker_busy                (marker_busy),
+    .next_marker_open           (next_marker_open),
+    .next_marker_frame          (next_marker_frame),
+    .next_marker_width          (next_marker_width),
+    .next_marker_height         (next_marker_height),
+    .next_marker_buffer         (next_marker_buffer),
+    .next_marker_hand           (next_marker_hand),
+    .next_marker_context        (next_marker_context),
+    .next_marker_discard        (next_marker_discard),
+    .next_marker_gap            (next_marker_gap),
+    .next_marker_busy           (next_marker_busy),
     .dma_job_valid              (dma_job_valid),
     .dma_job_ready              (dma_job_ready),
     .dma_job_engine             (dma_job_engine),
@@ -389,6 +404,16 @@ module mr_core
     .marker_lines               (marker_lines),
     .marker_gap                 (marker_gap),
     .marker_busy                (marker_busy),
+    .next_marker_open           (next_marker_open),
+    .next_marker_frame          (next_marker_frame),
+    .next_marker_width          (next_marker_width),
+    .next_marker_height         (next_marker_height),
+    .next_marker_buffer         (next_marker_buffer),
+    .next_marker_hand           (next_marker_hand),
+    .next_marker_context        (next_marker_context),
+    .next_marker_discard        (next_marker_discard),
+    .next_marker_gap            (next_marker_gap),
+    .next_marker_busy           (next_marker_busy),
     .marker_error               (marker_error),
     .req_valid                  (client_req_valid[CLIENT_MARKER]),
     .req_ready                  (client_req_ready[CLIENT_MARKER]),

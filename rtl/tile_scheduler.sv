@@ -63,6 +63,18 @@ module tile_scheduler
   input  logic        marker_gap   [CONTEXTS],
   input  logic        marker_busy  [CONTEXTS],
 
+  // the next frame's host marker
+  output logic        next_marker_open,
+  output logic [15:0] next_marker_frame,
+  output logic [11:0] next_marker_width,
+  output logic [11:0] next_marker_height,
+  output buffer_id_t  next_marker_buffer,
+  output logic        next_marker_hand,
+  output context_id_t next_marker_context,
+  output logic        next_marker_discard,
+  input  logic        next_marker_gap,
+  input  logic        next_marker_busy,
+
   // frame DMA
   output logic        dma_job_valid,
   input  logic        dma_job_ready,
@@ -122,7 +134,6 @@ module tile_scheduler
 
   typedef enum logic [2:0] {
     FREE,
-    RESERVED,
     ACTIVE,
     CONVERGED,
     ABANDONED
@@ -210,8 +221,8 @@ module tile_scheduler
 
   // Copy of the frame-shaping registers. It follows the registers and
   // freezes from frame_start to the answer, so the answered frame gets the
-  // values of the cycle before its start. A reservation takes it as well,
-  // with the number of the next frame.
+  // values of the cycle before its start. Between starts it holds the
+  // number of the next frame.
   logic        start_request;
   logic [15:0] start_number;
   logic [11:0] start_width, start_height;
@@ -263,13 +274,13 @@ module tile_scheduler
   // small memories with a write port for every context.
   context_state_t [CONTEXTS-1:0]      state;
   logic [CONTEXTS-1:0][8:0]           flags;
-  logic [CONTEXTS-1:0]                overdue, silent, started, flagged;
+  logic [CONTEXTS-1:0]                overdue;
   logic [CONTEXTS-1:0][3:0]           busy_count;
   logic [CONTEXTS-1:0][5:0]           tile_rows;
   logic [CONTEXTS-1:0][4:0]           tile_columns;
   logic [CONTEXTS-1:0][CONTEXTS-1:0]  older;
   logic [CONTEXTS-1:0][1:0]           open_age;
-  logic [CONTEXTS-1:0][2:0]           closed_age;
+  logic [CONTEXTS-1:0][3:0]           closed_age;
 
   // the one frame being captured
   logic        capture_active;
@@ -283,13 +294,13 @@ module tile_scheduler
   // Commands of the sequencer, all for the work context. They are issued
   // combinationally and take effect a clock later, from registers, with the
   // context decoded into command_target.
-  logic        command_table, command_reserve, command_allocate, command_cancel, command_converge;
+  logic        command_table, command_reserve, command_allocate, command_converge;
   logic        command_overdue, command_abandon, command_end, command_free;
   logic        command_busy_up, command_busy_down, command_flush_end;
   context_id_t command_context;
   logic [CONTEXTS-1:0] command_target;
   logic [8:0]  command_flags;
-  logic        issue_table, issue_reserve, issue_allocate, issue_cancel, issue_converge;
+  logic        issue_table, issue_reserve, issue_allocate, issue_converge;
   logic        issue_overdue, issue_abandon, issue_end, issue_free;
   logic        issue_busy_up, issue_busy_down, issue_flush_end;
   context_id_t issue_context;
@@ -300,7 +311,6 @@ module tile_scheduler
       command_table     <= 1'b0;
       command_reserve   <= 1'b0;
       command_allocate  <= 1'b0;
-      command_cancel    <= 1'b0;
       command_converge  <= 1'b0;
       command_overdue   <= 1'b0;
       command_abandon   <= 1'b0;
@@ -313,7 +323,6 @@ module tile_scheduler
       command_table     <= issue_table;
       command_reserve   <= issue_reserve;
       command_allocate  <= issue_allocate;
-      command_cancel    <= issue_cancel;
       command_converge  <= issue_converge;
       command_overdue   <= issue_overdue;
       command_abandon   <= issue_abandon;
@@ -329,8 +338,10 @@ module tile_scheduler
       command_target[c] <= issue_context == 2'(c);
   end
 
-  logic        start_reserved;
+  logic        start_handed;
   buffer_id_t  start_mask, start_result, start_marker;
+  logic [8:0]  next_flags;
+  logic        next_seen;
 
   logic        flushing;
   logic [2:0]  flush_wait;
@@ -344,16 +355,15 @@ module tile_scheduler
 
   // A context leaves once nothing can still write into its buffers: no job
   // or transfer, no camera line, no host-marker burst. The host-marker
-  // writer shows a packet it matched up to two clocks after open falls, so
-  // its busy flag counts only once open has been low for four clocks.
+  // writer shows a packet it matched up to three clocks after open falls, so
+  // its busy flag counts only once open has been low for five clocks.
   always_ff @(posedge clk) begin
     transfers_zero <= &transfers_idle;
     for (int c = 0; c < CONTEXTS; c++) begin
       open_age[c]        <= context_marker_open[c] ? {open_age[c][0], 1'b1} : 2'b00;
-      closed_age[c]      <= {closed_age[c][1:0], context_marker_open[c]};
+      closed_age[c]      <= {closed_age[c][2:0], context_marker_open[c]};
       lines_match[c]     <= host_lines[c] == context_height[c];
       marker_complete[c] <= !host[c] || (settled[c] && lines_match[c]);
-      flagged[c]         <= flags[c] != '0;
       retire_ready[c]    <= !context_marker_open[c] && closed_age[c] == '0 && !host_busy[c] &&
                             (state[c] == CONVERGED ||
                              (state[c] == ABANDONED && busy_count[c] == '0 && transfers_idle[c] && !capturing[c]));
@@ -380,14 +390,6 @@ module tile_scheduler
       context_state_t next;
       next = state[c];
 
-      // A reservation follows the frame registers until its first marker
-      // packet, so the packets are checked against the geometry the host
-      // set for that frame, not the one of the frame it was made behind.
-      if (state[c] == RESERVED && !marker_seen[c] && !host_busy[c] && !start_request) begin
-        context_width[c]  <= start_width;
-        context_height[c] <= start_height;
-      end
-
       // the table copy, which no reset clears
       if (command_target[c] && command_table) begin
         context_frame[c]              <= start_number;
@@ -406,8 +408,6 @@ module tile_scheduler
         next                   = FREE;
         flags[c]               <= '0;
         overdue[c]             <= 1'b0;
-        silent[c]              <= 1'b0;
-        started[c]             <= 1'b0;
         busy_count[c]          <= '0;
         context_marker_mode[c] <= MARKER_SUBTRACT;
         context_marker_open[c] <= 1'b0;
@@ -417,27 +417,11 @@ module tile_scheduler
           overdue[c]             <= 1'b0;
           busy_count[c]          <= '0;
         end
-        if (command_reserve) begin
-          next                   = RESERVED;
-          flags[c]               <= '0;
-          silent[c]              <= 1'b0;
-          started[c]             <= 1'b0;
-          context_marker_open[c] <= 1'b1;
-        end
-        // a reservation flagged before its frame started is abandoned at once
+        // a frame whose marker was flagged before it started is abandoned at once
         if (command_allocate) begin
-          next                   = start_reserved && flagged[c] ? ABANDONED : ACTIVE;
-          started[c]             <= 1'b1;
-          context_marker_open[c] <= start_marker_mode == MARKER_HOST && !(start_reserved && flagged[c]);
-          if (!start_reserved) begin
-            flags[c]  <= '0;
-            silent[c] <= 1'b0;
-          end
-        end
-        if (command_cancel) begin
-          next                   = ABANDONED;
-          silent[c]              <= 1'b1;
-          context_marker_open[c] <= 1'b0;
+          next                   = start_handed && next_flags != '0 ? ABANDONED : ACTIVE;
+          context_marker_open[c] <= start_marker_mode == MARKER_HOST && !(start_handed && next_flags != '0);
+          flags[c]               <= start_handed ? next_flags : '0;
         end
         if (command_converge && state[c] == ACTIVE) begin
           next                   = CONVERGED;
@@ -502,7 +486,7 @@ module tile_scheduler
   always_ff @(posedge clk)
     if (reset) begin
       older <= '0;
-    end else if (command_reserve || (command_allocate && !start_reserved)) begin
+    end else if (command_allocate) begin
       for (int c = 0; c < CONTEXTS; c++)
         if (2'(c) != command_context) begin
           older[command_context][c] <= 1'b0;
@@ -635,24 +619,77 @@ module tile_scheduler
 
   // A receive reset cuts only markers that had begun to arrive. The
   // contexts are taken as the reset rises, because by the check pass a
-  // marker sent after the release may have begun, and a reservation that
-  // had nothing yet must keep the marker it is about to get. The writer's
-  // busy flag still names the context of the last packet (or a power-up
-  // value) for the two lookup clocks of the next one, so a context counts
-  // as receiving only once it has been busy for three clocks in a row.
+  // marker sent after the release may have begun, and a next frame's
+  // marker that had nothing yet must keep the packets it is about to get.
+  // The writer's busy flag still names the slot of the last packet (or a
+  // power-up value) for the two lookup clocks of the next one, so a marker
+  // counts as receiving only once it has been busy for three clocks in a row.
   always_ff @(posedge clk)
     for (int c = 0; c < CONTEXTS; c++) begin
       busy_run[c]    <= {busy_run[c][0], host_busy[c]};
       marker_seen[c] <= context_marker_open[c] && (marker_seen[c] || (host_busy[c] && busy_run[c] == 2'b11));
+      if (command_allocate && command_target[c])
+        marker_seen[c] <= start_handed && next_seen;
       if (reset) begin
         receive_cut[c] <= 1'b0;
       end else begin
-        if (check_start || ((command_reserve || command_free) && command_target[c]))
+        if (check_start || (command_free && command_target[c]))
           receive_cut[c] <= 1'b0;
         if (receive_reset_in && !receive_reset_seen && marker_seen[c])
           receive_cut[c] <= 1'b1;
       end
     end
+
+  // Next frame's host marker. Its slot holds a buffer from the free list,
+  // the tag NEXT_FRAME and the flags found for it. At an accepted start in
+  // host-marker mode the writer hands the slot to the frame's context, with
+  // command_allocate, so the context table and the writer's map change in
+  // the same clock. When NEXT_FRAME moves on without a hand (a dropped
+  // frame, another marker mode, a camera reset), the slot is discarded in
+  // place and keeps its buffer; the discard comes a clock ahead of the new
+  // tag for the same reason. The geometry follows the registers until the
+  // first packet, as the frame's own copy will.
+  logic [1:0] next_busy_run, next_age;
+  logic       next_gap_in, next_busy_in, next_restart;
+
+  assign next_restart = next_marker_hand || next_marker_discard;
+
+  always_ff @(posedge clk) begin
+    next_gap_in         <= next_marker_gap;
+    next_busy_in        <= next_marker_busy;
+    next_busy_run       <= {next_busy_run[0], next_busy_in};
+    next_marker_context <= issue_context;
+    next_seen <= next_marker_open && !next_restart && (next_seen || (next_busy_in && next_busy_run == 2'b11));
+    next_age  <= next_marker_open && !next_restart ? {next_age[0], 1'b1} : 2'b00;
+    if (!next_seen && !next_busy_in && !start_request) begin
+      next_marker_width  <= start_width;
+      next_marker_height <= start_height;
+    end
+    if (reset || next_marker_discard)
+      next_marker_frame <= start_number;
+
+    if (reset) begin
+      next_marker_open    <= 1'b0;
+      next_marker_hand    <= 1'b0;
+      next_marker_discard <= 1'b0;
+      next_flags          <= '0;
+    end else begin
+      next_marker_hand    <= issue_allocate && start_marker_mode == MARKER_HOST;
+      next_marker_discard <= !next_marker_discard && !start_request && start_number != next_marker_frame;
+      if (command_reserve)
+        next_marker_open <= 1'b1;
+      if (next_marker_hand)
+        next_marker_open <= 1'b0;
+      if (next_restart || !next_marker_open) begin
+        next_flags <= '0;
+      end else begin
+        if (next_age == 2'b11 && next_gap_in)
+          next_flags[FLAG_MARKER] <= 1'b1;
+        if (receive_reset_in && !receive_reset_seen && next_seen)
+          next_flags[FLAG_RESET] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     engine_reset_seen  <= engine_reset_in;
@@ -777,7 +814,6 @@ module tile_scheduler
     INIT,
     IDLE,
     END_TIME,
-    CANCEL,
     START_CONTEXT,
     START_BUFFERS,
     START_ROWS,
@@ -799,7 +835,7 @@ module tile_scheduler
     HAND_FREE
   } sequencer_t;
 
-  localparam int STATES = 23;
+  localparam int STATES = 22;
   localparam int STEPS  = 35;
 
   function automatic logic [STATES-1:0] state_bit(input sequencer_t target);
@@ -825,7 +861,7 @@ module tile_scheduler
   logic [5:0]  rows_left;
   logic        work_changed, check_pending;
   logic [CONTEXTS-1:0] scanned;
-  logic        start_dropping, start_bad, hand_drop, hand_silent, hand_late;
+  logic        start_dropping, start_bad, hand_drop, hand_late;
   logic [2:0]  drop_count;
   logic [1:0]  drop_head, drop_tail;
   logic        three_buffers;
@@ -833,9 +869,8 @@ module tile_scheduler
   logic        end_pending;
   context_id_t end_context;
   logic [8:0]  end_flags;
-  logic        reservation_stale;
   buffer_id_t  hand_mask, hand_marker;
-  logic        give_mask, give_marker;
+  logic        give_marker;
 
   // A release waits for a state that does not write the dirty RAM.
   assign release_push        = release_pending &&
@@ -1038,10 +1073,10 @@ module tile_scheduler
   assign arrive = at[SCAN_ROWS] && tag_valid[1];
 
   // picks of the idle sequencer
-  logic [CONTEXTS-1:0] free_contexts, reserved_contexts, live_contexts, live_timely, leaving;
+  logic [CONTEXTS-1:0] free_contexts, live_contexts, live_timely, leaving;
   logic [CONTEXTS-1:0] scan_candidates, scan_choice, hand_candidates, hand_pick;
   context_id_t         scan_index, start_index;
-  logic                reserve_wanted, cancel_wanted, free_context_any, reserved_any;
+  logic                reserve_wanted, free_context_any;
 
   // The formatter's ready is taken a clock late into the picks, like every
   // other condition they act on. The beats of a hand-off wait for the
@@ -1077,13 +1112,10 @@ module tile_scheduler
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       free_contexts[c]     = state[c] == FREE;
-      reserved_contexts[c] = state[c] == RESERVED;
       live_contexts[c]     = state[c] == ACTIVE && !scanned[c];
     end
     live_timely    = live_contexts & ~overdue_held;
-    cancel_wanted  = reserved_contexts != '0 && (start_marker_mode != MARKER_HOST || reservation_stale);
-    reserve_wanted = start_marker_mode == MARKER_HOST && reserved_contexts == '0 && free_contexts != '0 &&
-                     free_any;
+    reserve_wanted = !next_marker_open && !start_request && free_any;
   end
 
   // Candidates are registered a clock before the oldest-first picks, and
@@ -1096,11 +1128,10 @@ module tile_scheduler
     for (int c = 0; c < CONTEXTS; c++) begin
       leaving[c]         <= retire_ready[c] && (state[c] == CONVERGED || state[c] == ABANDONED);
       hand_candidates[c] <= leaving[c] && (state[c] == CONVERGED || state[c] == ABANDONED) &&
-                            (silent[c] || report_ready_held) && !(late_context[c] && (late_held || timely_waiting));
+                            report_ready_held && !(late_context[c] && (late_held || timely_waiting));
     end
     timely_waiting <= (leaving & ~late_context) != '0;
     free_context_any <= free_contexts != '0;
-    reserved_any     <= reserved_contexts != '0;
   end
 
   always_comb
@@ -1131,13 +1162,12 @@ module tile_scheduler
     TASK_COMMIT,
     TASK_DROP_REPORT,
     TASK_RETIRE,
-    TASK_CANCEL,
     TASK_RESERVE,
     TASK_CHECK,
     TASK_SCAN
   } task_t;
 
-  localparam int TASKS = 10;
+  localparam int TASKS = 9;
 
   // The wider conditions, the choice and the contexts it names are
   // registered, and the idle sequencer acts from its fifth clock, so every
@@ -1146,17 +1176,17 @@ module tile_scheduler
   logic [TASKS-1:0] task_wanted, task_choice, idle_task;
   logic [1:0]  idle_count;
   logic        idle_act;
-  context_id_t free_index, reserved_index;
-  logic        hand_silent_next, hand_late_next;
+  context_id_t free_index;
+  logic        hand_late_next;
   logic [8:0]  hand_flags;
 
-  logic flush_ready, start_due, drop_due, hand_any, cancel_due, reserve_due, check_due;
+  logic flush_ready, start_due, drop_due, hand_any, reserve_due, check_due;
 
   // Each condition is registered with the context it names, and the
   // names are registered again with the choice, so an act uses the names
   // its choice was made with.
-  context_id_t hand_named, free_named, reserved_named;
-  logic        silent_named, late_named;
+  context_id_t hand_named, free_named;
+  logic        late_named;
   logic [8:0]  flags_named;
 
   always_ff @(posedge clk) begin
@@ -1166,12 +1196,9 @@ module tile_scheduler
     drop_due       <= drop_count != '0 && report_ready_held;
     hand_any       <= hand_pick != '0;
     hand_named     <= index_of(hand_pick);
-    silent_named   <= (hand_pick & silent) != '0;
     late_named     <= (hand_pick & late_context) != '0;
     flags_named    <= (hand_pick[0] ? flags[0] : '0) | (hand_pick[1] ? flags[1] : '0) |
                       (hand_pick[2] ? flags[2] : '0) | (hand_pick[3] ? flags[3] : '0);
-    cancel_due     <= cancel_wanted;
-    reserved_named <= index_of(reserved_contexts);
     reserve_due    <= reserve_wanted;
     free_named     <= index_of(oldest(free_contexts, older));
     check_due      <= check_pending || engine_pending || camera_pending || receive_pending;
@@ -1188,7 +1215,6 @@ module tile_scheduler
     task_wanted[TASK_COMMIT]      = commit_held;
     task_wanted[TASK_DROP_REPORT] = drop_due;
     task_wanted[TASK_RETIRE]      = hand_any;
-    task_wanted[TASK_CANCEL]      = cancel_due;
     task_wanted[TASK_RESERVE]     = reserve_due;
     task_wanted[TASK_CHECK]       = check_due;
     task_wanted[TASK_SCAN]        = work_changed;
@@ -1223,27 +1249,22 @@ module tile_scheduler
       task_choice[TASK_END]:     act_context_choice = end_context;
       task_choice[TASK_COMMIT]:  act_context_choice = commit_record.context_id;
       task_choice[TASK_RETIRE]:  act_context_choice = hand_named;
-      task_choice[TASK_CANCEL]:  act_context_choice = reserved_named;
-      task_choice[TASK_RESERVE]: act_context_choice = free_named;
       task_choice[TASK_CHECK]:   act_context_choice = check_next;
       default:                   act_context_choice = '0;
     endcase
 
   always_ff @(posedge clk) begin
     idle_task        <= task_choice;
-    hand_silent_next <= silent_named;
     hand_late_next   <= late_named;
     hand_flags       <= flags_named;
-    reserved_index   <= reserved_named;
     free_index       <= free_named;
-    start_index      <= reserved_any && start_marker_mode == MARKER_HOST ? reserved_index : free_index;
+    start_index      <= free_index;
     idle_count       <= reset || !at[IDLE] || idle_act ? 2'd0 : idle_count == 2'd3 ? 2'd3 : idle_count + 2'd1;
 
     act_context      <= act_context_choice;
     act_live         <= state[commit_record.context_id] == ACTIVE;
     act_rows         <= tile_rows[commit_record.context_id];
     unique case (1'b1)
-      task_choice[TASK_START]:       act_slot <= {1'b0, reserved_named};
       task_choice[TASK_DROP_REPORT]: act_slot <= {1'b1, drop_head};
       default:                       act_slot <= {1'b0, act_context_choice};
     endcase
@@ -1265,15 +1286,13 @@ module tile_scheduler
     end
     if (check_overrun)
       check_flags[FLAG_OVERRUN] = 1'b1;
-    if (work_state == ACTIVE || work_state == RESERVED) begin
+    if (work_state == ACTIVE) begin
       if (work_host && work_settled && work_gap)
         check_flags[FLAG_MARKER] = 1'b1;
-      if (work_state == ACTIVE && work_host && !work_capturing && !work_complete && over_timeout)
+      if (work_host && !work_capturing && !work_complete && over_timeout)
         check_flags[FLAG_MARKER] = 1'b1;
       if (check_receive && work_cut && work_host && !work_complete)
         check_flags[FLAG_RESET] = 1'b1;
-    end
-    if (work_state == ACTIVE) begin
       if (check_engine && !work_busy_zero)
         check_flags[FLAG_RESET] = 1'b1;
       if (check_camera && work_capturing)
@@ -1356,7 +1375,6 @@ module tile_scheduler
     issue_table     = 1'b0;
     issue_reserve   = 1'b0;
     issue_allocate  = 1'b0;
-    issue_cancel    = 1'b0;
     issue_converge  = 1'b0;
     issue_overdue   = 1'b0;
     issue_abandon   = 1'b0;
@@ -1388,9 +1406,6 @@ module tile_scheduler
           check_start     = idle_task[TASK_CHECK];
         end
 
-      at[CANCEL]:
-        issue_cancel = 1'b1;
-
       // value holds the time of the clock before
       at[END_TIME]: begin
         issue_end     = 1'b1;
@@ -1420,10 +1435,7 @@ module tile_scheduler
 
       at[RESERVE]: begin
         buffer_take   = step_at[9];
-        issue_table   = step_at[12];
         issue_reserve = step_at[12];
-        field_write   = step_at[12];
-        tile_write    = step_at[12];
       end
 
       at[COMMIT]:
@@ -1470,11 +1482,11 @@ module tile_scheduler
         if (!hand_drop) begin
           unique case (1'b1)
             step_at[0]: begin
-              buffer_give    = give_mask;
+              buffer_give    = 1'b1;
               buffer_give_id = hand_mask;
             end
             step_at[1]: begin
-              buffer_give    = give_mask && report_status_only;
+              buffer_give    = report_status_only;
               buffer_give_id = report_buffer;
             end
             step_at[2]: begin
@@ -1617,7 +1629,7 @@ module tile_scheduler
   // and the entries into each, so that every bit is a short sum of terms.
   logic [STATES-1:0] at_next, leave, enter;
   logic              record_done, scan_found, scan_dispatch, scan_converge, stream_done;
-  logic              act_end, act_start, act_commit, act_hand, act_record, act_cancel, act_reserve, act_check, act_scan;
+  logic              act_end, act_start, act_commit, act_hand, act_record, act_reserve, act_check, act_scan;
 
   always_comb begin
     record_done   = step[3:0] == record_last;
@@ -1630,19 +1642,17 @@ module tile_scheduler
     act_end     = idle_act && idle_task[TASK_END];
     act_start   = idle_act && idle_task[TASK_START];
     act_commit  = idle_act && idle_task[TASK_COMMIT];
-    act_hand    = idle_act && (idle_task[TASK_DROP_REPORT] || (idle_task[TASK_RETIRE] && hand_silent_next));
-    act_record  = idle_act && idle_task[TASK_RETIRE] && !hand_silent_next;
-    act_cancel  = idle_act && idle_task[TASK_CANCEL];
+    act_hand    = idle_act && idle_task[TASK_DROP_REPORT];
+    act_record  = idle_act && idle_task[TASK_RETIRE];
     act_reserve = idle_act && idle_task[TASK_RESERVE];
     act_check   = idle_act && idle_task[TASK_CHECK];
     act_scan    = idle_act && idle_task[TASK_SCAN];
 
     leave                = '0;
     leave[INIT]          = step_at[32];
-    leave[IDLE]          = act_end || act_start || act_commit || act_hand || act_record || act_cancel ||
-                           act_reserve || act_check || act_scan;
+    leave[IDLE]          = act_end || act_start || act_commit || act_hand || act_record || act_reserve ||
+                           act_check || act_scan;
     leave[END_TIME]      = 1'b1;
-    leave[CANCEL]        = 1'b1;
     leave[START_CONTEXT] = !step_at[int'(WORD_FRAME)];
     leave[START_BUFFERS] = three_buffers ? step_at[4] : step_at[3];
     leave[START_ROWS]    = step_at[34];
@@ -1665,11 +1675,10 @@ module tile_scheduler
     leave                = leave & at;
 
     enter                = '0;
-    enter[IDLE]          = leave[INIT] || leave[END_TIME] || leave[CANCEL] || leave[ANSWER] || leave[RESERVE] ||
+    enter[IDLE]          = leave[INIT] || leave[END_TIME] || leave[ANSWER] || leave[RESERVE] ||
                            leave[COMMIT] || (leave[SCAN_PICK] && scan_choice == '0) || leave[OFFER] ||
                            leave[CONVERGE] || leave[CHECK] || leave[HAND_FREE];
     enter[END_TIME]      = act_end;
-    enter[CANCEL]        = act_cancel;
     enter[START_CONTEXT] = act_start;
     enter[START_BUFFERS] = leave[START_CONTEXT] && !start_refused;
     enter[START_ROWS]    = leave[START_BUFFERS];
@@ -1687,8 +1696,8 @@ module tile_scheduler
     enter[CONVERGE]      = leave[SCAN_END] && !scan_dispatch && scan_converge;
     enter[CHECK]         = act_check;
     enter[HAND_FIELDS]   = act_hand || (leave[RECORD] && record_to_hand);
-    enter[HAND_STREAM]   = leave[HAND_FIELDS] && !hand_silent;
-    enter[HAND_FREE]     = (leave[HAND_FIELDS] && hand_silent) || leave[HAND_STREAM];
+    enter[HAND_STREAM]   = leave[HAND_FIELDS];
+    enter[HAND_FREE]     = leave[HAND_STREAM];
 
     at_next = (at & ~leave) | enter;
   end
@@ -1743,7 +1752,6 @@ module tile_scheduler
       drop_count        <= '0;
       drop_head         <= '0;
       drop_tail         <= '0;
-      reservation_stale <= 1'b0;
       dma_job_valid     <= 1'b0;
       report_valid      <= 1'b0;
     end else begin
@@ -1780,21 +1788,16 @@ module tile_scheduler
               end
               idle_task[TASK_DROP_REPORT]: begin
                 hand_drop   <= 1'b1;
-                hand_silent <= 1'b0;
                 hand_late   <= 1'b0;
                 step        <= 6'd1;
                 step_at     <= step_bit(1);
               end
-              // a cancelled reservation leaves without a report
               idle_task[TASK_RETIRE]: begin
                 hand_drop      <= 1'b0;
-                hand_silent    <= hand_silent_next;
                 hand_late      <= hand_late_next;
                 record_flags   <= hand_flags;
                 record_last    <= WORD_FLAGS;
                 record_to_hand <= 1'b1;
-                step           <= 6'(hand_silent_next);
-                step_at        <= step_bit(hand_silent_next ? 1 : 0);
               end
               idle_task[TASK_RESERVE]: begin
                 step         <= 6'd9;
@@ -1822,27 +1825,21 @@ module tile_scheduler
             end_pending <= 1'b0;
         end
 
-        at[CANCEL]: begin
-          reservation_stale <= 1'b0;
-        end
-
         // Start of frame: context, buffers, tile rows and record, then the
         // answer, so the copy of the registers holds for all of it. The
         // context is chosen at step 12 and taken at 13.
         at[START_CONTEXT]:
           if (step_at[int'(WORD_FRAME)]) begin
-            start_reserved <= reserved_any && start_marker_mode == MARKER_HOST;
-            three_buffers  <= start_marker_mode == MARKER_HOST && !reserved_any;
+            start_handed   <= start_marker_mode == MARKER_HOST && next_marker_open;
+            three_buffers  <= start_marker_mode == MARKER_HOST && !next_marker_open;
+            start_marker   <= next_marker_buffer;
             start_bad      <= start_geometry_bad;
             // the flags of a dropped frame; a started frame's flags word is
             // written again at its hand-off
             record_flags   <= start_geometry_bad ? 9'(1 << FLAG_GEOMETRY) : 9'(1 << FLAG_DROPPED);
-            start_refused  <= start_geometry_bad ||
-                              (!free_context_any && !(reserved_any && start_marker_mode == MARKER_HOST)) ||
-                              !(start_marker_mode == MARKER_HOST && !reserved_any ? free_three : free_two);
+            start_refused  <= start_geometry_bad || !free_context_any ||
+                              !(start_marker_mode == MARKER_HOST && !next_marker_open ? free_three : free_two);
             work_context   <= start_index;
-            if (reserved_any && start_marker_mode != MARKER_HOST)
-              reservation_stale <= 1'b1;
           end else begin
             step    <= '0;
             step_at <= step_bit(0);
@@ -1850,8 +1847,6 @@ module tile_scheduler
 
         // buffer ids arrive two clocks after their reads
         at[START_BUFFERS]: begin
-          if (step_at[0] && start_reserved)
-            start_marker <= tile_data[30:26];
           if (step_at[2])
             start_mask <= dirty_id;
           if (step_at[3])
@@ -1875,14 +1870,11 @@ module tile_scheduler
           end
 
         // A frame without a context, buffers or a valid geometry. Its
-        // report takes the next drop slot, which the start waited for. A
-        // reservation it does not take is stale.
+        // report takes the next drop slot, which the start waited for.
         at[DROP]: begin
           start_dropping <= 1'b1;
           step           <= '0;
           step_at        <= step_bit(0);
-          if (reserved_any)
-            reservation_stale <= 1'b1;
           record_slot    <= {1'b1, drop_tail};
           record_last    <= WORD_FRAME;
           record_to_hand <= 1'b0;
@@ -1912,7 +1904,7 @@ module tile_scheduler
 
         at[RESERVE]:
           if (step_at[11])
-            start_marker <= dirty_id;
+            next_marker_buffer <= dirty_id;
 
         // commit: visited, dirty marks and busy in the rows, then the sums
         at[COMMIT]: begin
@@ -2041,7 +2033,6 @@ module tile_scheduler
             hand_marker   <= tile_data[30:26];
           end
           hand_word   <= '0;
-          give_mask   <= started[work_context];
           give_marker <= host[work_context];
           if (step_at[19]) begin
             step    <= '0;

@@ -212,6 +212,32 @@ module tb_memory_top
   assign unused_marker_reads = ^{rd_valid[1][0], rd_valid[1][1], rd_data[1][0], rd_data[1][1],
                                  rd_last[1][0], rd_last[1][1]};
 
+  // The scheduler opens a context with a hand of the next frame's marker
+  // slot, one context a clock. The bench opens contexts through the table,
+  // so each open flag that rises is handed here in turn. The next frame's
+  // slot itself stays closed.
+  logic [CONTEXTS-1:0] open_seen, hand_wait, open_rise;
+  logic                marker_hand;
+  context_id_t         marker_hand_context;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++)
+      open_rise[c] = marker_open[c] && !open_seen[c];
+    marker_hand         = hand_wait != '0;
+    marker_hand_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--)
+      if (hand_wait[c])
+        marker_hand_context = 2'(c);
+  end
+
+  always_ff @(posedge clk_sys)
+    for (int c = 0; c < CONTEXTS; c++) begin
+      open_seen[c] <= !rst_sys && marker_open[c];
+      hand_wait[c] <= !rst_sys && (open_rise[c] || (hand_wait[c] && !(marker_hand && marker_hand_context == 2'(c))));
+    end
+
+  logic unused_next_marker;
+
   marker_writer writer (
     .clk                        (clk_sys),
     .rst                        (rst_sys),
@@ -231,6 +257,16 @@ module tb_memory_top
     .marker_lines               (lines),
     .marker_gap                 (gap),
     .marker_busy                (busy),
+    .next_marker_open           (1'b0),
+    .next_marker_frame          (16'd0),
+    .next_marker_width          (12'd0),
+    .next_marker_height         (12'd0),
+    .next_marker_buffer         ('0),
+    .next_marker_hand           (marker_hand),
+    .next_marker_context        (marker_hand_context),
+    .next_marker_discard        (1'b0),
+    .next_marker_gap            (unused_next_marker),
+    .next_marker_busy           (),
     .req_valid                  (req_valid[1]),
     .req_ready                  (req_ready[1]),
     .req_write                  (req_write[1]),

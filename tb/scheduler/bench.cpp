@@ -286,44 +286,60 @@ void Bench::camera_step() {
   if (options.verbose) std::printf("  frame %u ends at %u us\n", frame.number, time_us);
 }
 
-// The host-marker writer: lines of the frame an open context names, at the plan's pace.
+// The host-marker writer: lines of the frame an open context, or the next frame's slot, names, at the plan's
+// pace. The lines are counted per frame, so a frame whose marker began in the next frame's slot goes on from
+// there once its context opens.
 void Bench::marker_step() {
-  for (int context = 0; context < CONTEXTS; context++) {
-    bool open = !rst && top->context_marker_open[context];
-    uint16_t number = top->context_frame[context];
+  for (int slot = 0; slot < MARKER_SLOTS; slot++) {
+    bool next = slot == CONTEXTS;
+    bool open = !rst && (next ? top->next_marker_open : top->context_marker_open[slot]);
+    uint16_t number = next ? top->next_marker_frame : top->context_frame[slot];
     int owner = -1;
     if (open)
       for (const Frame& frame : frames)
-        if (frame.number == number && frame.marker_mode == 2 && !frame.lost && !frame.retired) owner = frame.id;
-    if (!open || owner != marker_owner[context] || receive_reset) {
-      if (marker_owner[context] >= 0 && !open) marker_busy[context] = false;
-      if (owner != marker_owner[context]) {
-        marker_owner[context] = owner;
-        marker_next[context] = cycle + (owner >= 0 ? static_cast<uint64_t>(frames[static_cast<size_t>(owner)].plan.marker_delay) : 0);
-        marker_busy[context] = false;
+        if (frame.number == number && frame.marker_mode == 2 && !frame.lost && !frame.retired &&
+            !(next && frame.answered))
+          owner = frame.id;
+    if (!open || owner != marker_owner[slot] || receive_reset) {
+      if (marker_owner[slot] >= 0 && !open) marker_busy[slot] = false;
+      if (owner != marker_owner[slot]) {
+        marker_owner[slot] = owner;
+        const Frame* frame = owner >= 0 ? &frames[static_cast<size_t>(owner)] : nullptr;
+        marker_next[slot] = cycle + (frame && frame->marker_lines == 0 ? static_cast<uint64_t>(frame->plan.marker_delay) : 0);
+        marker_busy[slot] = false;
       }
     }
-    if (receive_reset) marker_busy[context] = false;
-    top->marker_busy[context] = marker_busy[context];
+    if (receive_reset) marker_busy[slot] = false;
     if (owner < 0) {
-      top->marker_lines[context] = random.below(2) ? 0 : top->marker_lines[context];
-      top->marker_gap[context] = 0;
+      if (next) {
+        top->next_marker_busy = marker_busy[slot];
+        top->next_marker_gap = 0;
+      } else {
+        top->marker_busy[slot] = marker_busy[slot];
+        top->marker_lines[slot] = random.below(2) ? 0 : top->marker_lines[slot];
+        top->marker_gap[slot] = 0;
+      }
       continue;
     }
     Frame& frame = frames[static_cast<size_t>(owner)];
     int target = frame.plan.marker_lines < 0 ? frame.height : frame.plan.marker_lines;
-    if (!receive_reset && frame.marker_lines < target && cycle >= marker_next[context]) {
-      marker_busy[context] = true;
+    if (!receive_reset && frame.marker_lines < target && cycle >= marker_next[slot]) {
+      marker_busy[slot] = true;
       frame.marker_lines++;
       if (frame.plan.marker_gap_at >= 0 && frame.marker_lines > frame.plan.marker_gap_at) frame.marker_gap = true;
-      marker_next[context] = cycle + static_cast<uint64_t>(frame.plan.marker_interval);
+      marker_next[slot] = cycle + static_cast<uint64_t>(frame.plan.marker_interval);
       refresh(frame);
-    } else if (frame.marker_lines >= target && cycle >= marker_next[context]) {
-      marker_busy[context] = false;
+    } else if (frame.marker_lines >= target && cycle >= marker_next[slot]) {
+      marker_busy[slot] = false;
     }
-    top->marker_busy[context] = marker_busy[context];
-    top->marker_lines[context] = frame.marker_lines;
-    top->marker_gap[context] = frame.marker_gap;
+    if (next) {
+      top->next_marker_busy = marker_busy[slot];
+      top->next_marker_gap = frame.marker_gap;
+    } else {
+      top->marker_busy[slot] = marker_busy[slot];
+      top->marker_lines[slot] = frame.marker_lines;
+      top->marker_gap[slot] = frame.marker_gap;
+    }
   }
 }
 
@@ -935,11 +951,11 @@ void Bench::reset(int cycles) {
   presented = -1;
   releases.clear();
   formatter_held = 0;
-  for (int context = 0; context < CONTEXTS; context++) {
-    marker_owner[context] = -1;
-    marker_busy[context] = false;
-    context_owner[context] = -1;
+  for (int slot = 0; slot < MARKER_SLOTS; slot++) {
+    marker_owner[slot] = -1;
+    marker_busy[slot] = false;
   }
+  for (int context = 0; context < CONTEXTS; context++) context_owner[context] = -1;
   run(static_cast<uint64_t>(cycles));
   rst = false;
 }

@@ -200,10 +200,11 @@ public:
   int frame_gap = 200;
   bool hold_camera = false;
 
-  // host-marker writer
-  uint64_t marker_next[CONTEXTS] = {};
-  bool marker_busy[CONTEXTS] = {};
-  int marker_owner[CONTEXTS] = {-1, -1, -1, -1};
+  // host-marker writer: a slot for each context and one for the next frame
+  static constexpr int MARKER_SLOTS = CONTEXTS + 1;
+  uint64_t marker_next[MARKER_SLOTS] = {};
+  bool marker_busy[MARKER_SLOTS] = {};
+  int marker_owner[MARKER_SLOTS] = {-1, -1, -1, -1, -1};
 
   // DMA and engines
   std::vector<Job> jobs;
