@@ -1159,10 +1159,10 @@ module tile_scheduler
     TASK_FLUSH_END,
     TASK_END,
     TASK_START,
+    TASK_RESERVE,
     TASK_COMMIT,
     TASK_DROP_REPORT,
     TASK_RETIRE,
-    TASK_RESERVE,
     TASK_CHECK,
     TASK_SCAN
   } task_t;
@@ -1212,10 +1212,10 @@ module tile_scheduler
     task_wanted[TASK_FLUSH_END]   = flush_ready;
     task_wanted[TASK_END]         = end_pending;
     task_wanted[TASK_START]       = start_due;
+    task_wanted[TASK_RESERVE]     = reserve_due;
     task_wanted[TASK_COMMIT]      = commit_held;
     task_wanted[TASK_DROP_REPORT] = drop_due;
     task_wanted[TASK_RETIRE]      = hand_any;
-    task_wanted[TASK_RESERVE]     = reserve_due;
     task_wanted[TASK_CHECK]       = check_due;
     task_wanted[TASK_SCAN]        = work_changed;
     for (int k = 0; k < TASKS; k++) begin
