@@ -104,6 +104,7 @@ module marker_writer
   logic [5:0]  outstanding       [SLOTS];
   logic        slot_gap          [SLOTS];
   logic        slot_busy         [SLOTS];
+  logic        slot_receiving    [SLOTS];
 
   // tables of the four contexts and the next frame
   logic        table_open   [SLOTS];
@@ -131,22 +132,31 @@ module marker_writer
   // and the context's idle slot to the next frame; a discard restarts the
   // next frame's slot where it is. A restarted slot flips its epoch, and
   // bursts and packet ends of the old epoch still in flight no longer
-  // count, because its buffer is taken up again at once. Both pulses come
-  // from registers that change in the same clock as the tables they match.
+  // count, because its buffer is taken up again at once. The pulses come a
+  // clock ahead of the table changes they match and are registered here,
+  // so the map changes in the same clock as the tables. The restarted
+  // slot's progress is cleared a clock later, for timing. Nothing of the
+  // new epoch can reach it before then, and the outputs read from it in
+  // that clock are masked.
   slot_t            slot_of [SLOTS];
   slot_t            hand_logical;
-  logic [SLOTS-1:0] epoch, restart, changed;
+  logic             hand, discard;
+  logic [SLOTS-1:0] epoch, restart, changed, restart_held, changed_held, masked;
 
-  assign hand_logical = {1'b0, next_marker_context};
+  always_ff @(posedge clk) begin
+    hand         <= !writer_rst && next_marker_hand;
+    discard      <= !writer_rst && next_marker_discard;
+    hand_logical <= {1'b0, next_marker_context};
+  end
 
   always_comb begin
     restart = '0;
     changed = '0;
-    if (next_marker_hand) begin
+    if (hand) begin
       restart[slot_of[hand_logical]] = 1'b1;
       changed[hand_logical]          = 1'b1;
-      changed[NEXT]                       = 1'b1;
-    end else if (next_marker_discard) begin
+      changed[NEXT]                  = 1'b1;
+    end else if (discard) begin
       restart[slot_of[NEXT]] = 1'b1;
       changed[NEXT]          = 1'b1;
     end
@@ -158,12 +168,19 @@ module marker_writer
         slot_of[index] <= slot_t'(index);
       epoch <= '0;
     end else begin
-      if (next_marker_hand) begin
+      if (hand) begin
         slot_of[hand_logical] <= slot_of[NEXT];
         slot_of[NEXT]              <= slot_of[hand_logical];
       end
       epoch <= epoch ^ restart;
     end
+
+  always_ff @(posedge clk) begin
+    restart_held <= restart;
+    changed_held <= changed;
+  end
+
+  assign masked = changed | changed_held;
 
   // packet
   packet_state_t packet_state;
@@ -304,7 +321,10 @@ module marker_writer
   logic [10:0] words_ahead;
   logic [15:0] next_sequence;
 
-  logic [SLOTS-1:0] match_bits;
+  logic [SLOTS-1:0] match_bits, match_first;
+
+  // which slot each entry names, registered with the match
+  logic [SLOTS-1:0][SLOTS-1:0] slot_is;
 
   always_comb begin
     match_found   = 1'b0;
@@ -397,8 +417,11 @@ module marker_writer
         end
         PACKET_MATCH: begin
           packet_state <= PACKET_SELECT;
-          for (int index = 0; index < SLOTS; index++)
+          for (int index = 0; index < SLOTS; index++) begin
             match_bits[index] <= lookup_open[index] && lookup_frame[index] == header_tag;
+            for (int slot = 0; slot < SLOTS; slot++)
+              slot_is[index][slot] <= lookup_slot[index] == slot_t'(slot);
+          end
         end
         PACKET_SELECT: begin
           packet_state   <= PACKET_FIELDS;
@@ -526,7 +549,7 @@ module marker_writer
   // acknowledge count only in the epoch they were matched in.
   always_ff @(posedge clk)
     for (int index = 0; index < SLOTS; index++) begin
-      if (writer_rst || restart[index]) begin
+      if (writer_rst || restart_held[index]) begin
         expected_sequence[index] <= '0;
         expected_line[index]     <= '0;
         expected_word[index]     <= '0;
@@ -560,8 +583,8 @@ module marker_writer
 
   always_ff @(posedge clk)
     for (int index = 0; index < SLOTS; index++) begin
-      gap_out[index]  <= !writer_rst && !changed[index] && slot_gap[slot_of[index]];
-      busy_out[index] <= !writer_rst && slot_busy[slot_of[index]];
+      gap_out[index]  <= !writer_rst && !masked[index] && slot_gap[slot_of[index]];
+      busy_out[index] <= !writer_rst && (slot_busy[slot_of[index]] || slot_receiving[slot_of[index]]);
     end
 
   // Lines 0 to n - 1 are complete when both channels have acknowledged
@@ -574,7 +597,7 @@ module marker_writer
   always_ff @(posedge clk) begin
     report_index  <= writer_rst ? '0 : report_index + 1'b1;
     report_target <= report_index;
-    report_valid  <= !changed[{1'b0, report_index}];
+    report_valid  <= !masked[{1'b0, report_index}];
     even_cover    <= {acked_lines[0][slot_of[{1'b0, report_index}]], 1'b0};
     odd_cover     <= {acked_lines[1][slot_of[{1'b0, report_index}]], 1'b1};
     if (report_valid)
@@ -874,23 +897,37 @@ module marker_writer
     end
 
   // Work in hand per slot: closed bursts not yet acknowledged, and the
-  // packet being received. slot_busy is a register holding what these
-  // say in the next clock, so it shows the same as a flag formed from them
+  // packet being received. slot_busy and slot_receiving hold what these
+  // say in the next clock, so they show the same as a flag formed from them
   // would. Whether the count of closed bursts is 0, 1 or 2 is kept in
   // registers beside it, so the next count's zero test is short.
   logic        out_zero [SLOTS];
   logic        out_one  [SLOTS];
   logic        out_two  [SLOTS];
   logic        packet_next [SLOTS];
-  slot_t       match_slot;
+  logic        select_hit  [SLOTS];
 
-  assign match_slot = lookup_slot[match_logical];
+  // the slot of the first match, as a one-hot from registered terms
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      match_first[index] = match_bits[index];
+      for (int lower = 0; lower < index; lower++)
+        if (match_bits[lower])
+          match_first[index] = 1'b0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      select_hit[slot] = 1'b0;
+      for (int index = 0; index < SLOTS; index++)
+        if (match_first[index] && slot_is[index][slot])
+          select_hit[slot] = 1'b1;
+    end
+  end
 
   always_comb
     for (int index = 0; index < SLOTS; index++)
       case (packet_state)
         PACKET_IDLE:   packet_next[index] = 1'b0;
-        PACKET_SELECT: packet_next[index] = match_found && match_slot == slot_t'(index);
+        PACKET_SELECT: packet_next[index] = select_hit[index];
         PACKET_DATA:   packet_next[index] = packet_match && packet_slot == slot_t'(index) && !(beat && input_last);
         default:       packet_next[index] = packet_match && packet_slot == slot_t'(index);
       endcase
@@ -917,6 +954,7 @@ module marker_writer
         out_one[index]     <= 1'b0;
         out_two[index]     <= 1'b0;
         slot_busy[index]   <= 1'b0;
+        slot_receiving[index] <= 1'b0;
       end else begin
         outstanding[index] <= next;
         out_zero[index]    <= next == 6'd0;
@@ -925,9 +963,8 @@ module marker_writer
         slot_busy[index]   <= !((out_zero[index] && !push && !first_ack && !second_ack) ||
                                 (out_one[index] && 2'(first_ack) + 2'(second_ack) == 2'(push) + 2'd1) ||
                                 (out_two[index] && first_ack && second_ack && !push)) ||
-                              (burst_close && packet_slot == slot_t'(index)) ||
-                              (beat && (packet_state == PACKET_SELECT ? match_slot : packet_slot) == slot_t'(index)) ||
-                              packet_next[index];
+                              (burst_close && packet_slot == slot_t'(index));
+        slot_receiving[index] <= (beat && packet_slot == slot_t'(index)) || packet_next[index];
       end
     end
 

@@ -640,57 +640,6 @@ module tile_scheduler
       end
     end
 
-  // Next frame's host marker. Its slot holds a buffer from the free list,
-  // the tag NEXT_FRAME and the flags found for it. At an accepted start in
-  // host-marker mode the writer hands the slot to the frame's context, with
-  // command_allocate, so the context table and the writer's map change in
-  // the same clock. When NEXT_FRAME moves on without a hand (a dropped
-  // frame, another marker mode, a camera reset), the slot is discarded in
-  // place and keeps its buffer; the discard comes a clock ahead of the new
-  // tag for the same reason. The geometry follows the registers until the
-  // first packet, as the frame's own copy will.
-  logic [1:0] next_busy_run, next_age;
-  logic       next_gap_in, next_busy_in, next_restart;
-
-  assign next_restart = next_marker_hand || next_marker_discard;
-
-  always_ff @(posedge clk) begin
-    next_gap_in         <= next_marker_gap;
-    next_busy_in        <= next_marker_busy;
-    next_busy_run       <= {next_busy_run[0], next_busy_in};
-    next_marker_context <= issue_context;
-    next_seen <= next_marker_open && !next_restart && (next_seen || (next_busy_in && next_busy_run == 2'b11));
-    next_age  <= next_marker_open && !next_restart ? {next_age[0], 1'b1} : 2'b00;
-    if (!next_seen && !next_busy_in && !start_request) begin
-      next_marker_width  <= start_width;
-      next_marker_height <= start_height;
-    end
-    if (reset || next_marker_discard)
-      next_marker_frame <= start_number;
-
-    if (reset) begin
-      next_marker_open    <= 1'b0;
-      next_marker_hand    <= 1'b0;
-      next_marker_discard <= 1'b0;
-      next_flags          <= '0;
-    end else begin
-      next_marker_hand    <= issue_allocate && start_marker_mode == MARKER_HOST;
-      next_marker_discard <= !next_marker_discard && !start_request && start_number != next_marker_frame;
-      if (command_reserve)
-        next_marker_open <= 1'b1;
-      if (next_marker_hand)
-        next_marker_open <= 1'b0;
-      if (next_restart || !next_marker_open) begin
-        next_flags <= '0;
-      end else begin
-        if (next_age == 2'b11 && next_gap_in)
-          next_flags[FLAG_MARKER] <= 1'b1;
-        if (receive_reset_in && !receive_reset_seen && next_seen)
-          next_flags[FLAG_RESET] <= 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     engine_reset_seen  <= engine_reset_in;
     camera_reset_seen  <= camera_reset_in;
@@ -1700,6 +1649,65 @@ module tile_scheduler
     enter[HAND_FREE]     = leave[HAND_STREAM];
 
     at_next = (at & ~leave) | enter;
+  end
+
+  // Next frame's host marker. Its slot holds a buffer from the free list,
+  // the tag NEXT_FRAME and the flags found for it. At an accepted start in
+  // host-marker mode the writer hands the slot to the frame's context in
+  // the clock in which command_allocate changes the context table. When
+  // NEXT_FRAME moves on without a hand (a dropped frame, another marker
+  // mode, a camera reset), the slot is discarded in place, in the clock in
+  // which the tag changes, and keeps its buffer. The writer takes both
+  // pulses into registers first, so they leave here a clock early. The
+  // geometry follows the registers until the first packet, as the frame's
+  // own copy will.
+  logic [1:0] next_busy_run, next_age;
+  logic       next_gap_in, next_busy_in, next_restart, hand_now, discard_now;
+
+  assign next_restart = hand_now || discard_now;
+
+  always_ff @(posedge clk) begin
+    next_gap_in         <= next_marker_gap;
+    next_busy_in        <= next_marker_busy;
+    next_busy_run       <= {next_busy_run[0], next_busy_in};
+    next_marker_context <= work_context;
+    next_seen <= next_marker_open && !next_restart && (next_seen || (next_busy_in && next_busy_run == 2'b11));
+    next_age  <= next_marker_open && !next_restart ? {next_age[0], 1'b1} : 2'b00;
+    if (!next_seen && !next_busy_in && !start_request) begin
+      next_marker_width  <= start_width;
+      next_marker_height <= start_height;
+    end
+    if (reset || discard_now)
+      next_marker_frame <= start_number;
+
+    // the hand a clock ahead of the answer's allocate
+    if (reset) begin
+      next_marker_open    <= 1'b0;
+      next_marker_hand    <= 1'b0;
+      next_marker_discard <= 1'b0;
+      hand_now            <= 1'b0;
+      discard_now         <= 1'b0;
+      next_flags          <= '0;
+    end else begin
+      next_marker_hand    <= at[RECORD] && record_done && !record_to_hand && !start_dropping &&
+                             start_marker_mode == MARKER_HOST;
+      next_marker_discard <= !next_marker_discard && !discard_now && !start_request &&
+                             start_number != next_marker_frame;
+      hand_now            <= next_marker_hand;
+      discard_now         <= next_marker_discard;
+      if (command_reserve)
+        next_marker_open <= 1'b1;
+      if (hand_now)
+        next_marker_open <= 1'b0;
+      if (next_restart || !next_marker_open) begin
+        next_flags <= '0;
+      end else begin
+        if (next_age == 2'b11 && next_gap_in)
+          next_flags[FLAG_MARKER] <= 1'b1;
+        if (receive_reset_in && !receive_reset_seen && next_seen)
+          next_flags[FLAG_RESET] <= 1'b1;
+      end
+    end
   end
 
   // Tiles of a frame for its record, a row a clock while the rows are
