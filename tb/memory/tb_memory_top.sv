@@ -214,26 +214,26 @@ module tb_memory_top
 
   // The scheduler opens a context with a hand of the next frame's marker
   // slot, one context a clock. The bench opens contexts through the table,
-  // so each open flag that rises is handed here in turn. The next frame's
-  // slot itself stays closed.
-  logic [CONTEXTS-1:0] open_seen, hand_wait, open_rise;
+  // so each open flag that rises is handed here in turn, the first in the
+  // clock it rises. The next frame's slot itself stays closed.
+  logic [CONTEXTS-1:0] open_seen, hand_wait, hand_pending;
   logic                marker_hand;
   context_id_t         marker_hand_context;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)
-      open_rise[c] = marker_open[c] && !open_seen[c];
-    marker_hand         = hand_wait != '0;
+      hand_pending[c] = hand_wait[c] || (marker_open[c] && !open_seen[c]);
+    marker_hand         = !rst_sys && hand_pending != '0;
     marker_hand_context = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--)
-      if (hand_wait[c])
+      if (hand_pending[c])
         marker_hand_context = 2'(c);
   end
 
   always_ff @(posedge clk_sys)
     for (int c = 0; c < CONTEXTS; c++) begin
       open_seen[c] <= !rst_sys && marker_open[c];
-      hand_wait[c] <= !rst_sys && (open_rise[c] || (hand_wait[c] && !(marker_hand && marker_hand_context == 2'(c))));
+      hand_wait[c] <= !rst_sys && hand_pending[c] && !(marker_hand && marker_hand_context == 2'(c));
     end
 
   logic unused_next_marker;
