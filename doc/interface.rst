@@ -230,12 +230,16 @@ Host markers
 Host-marker packets carry as their frame tag the frame number of the camera
 frame they belong to. NEXT_FRAME tells the host which number the next start
 of frame will get, and every status packet names its frame. Lines may arrive
-up to one frame ahead of their frame's start of frame. Sequence numbers must
-rise by one from 0. A repeated or missing sequence number, or a marker not
+up to one frame ahead of their frame's start of frame. Packets tagged
+NEXT_FRAME are kept whatever MARKER_MODE is at the time and however many
+frames are in progress, because the frame takes its marker mode at its start
+of frame. Packets taken ahead for a frame that starts in another marker mode,
+or that is dropped, are dropped and not counted. Sequence numbers must rise
+by one from 0. A repeated or missing sequence number, or a marker not
 complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
-bit 3. Marker packets whose tag is neither the frame being captured, a frame
-still waiting for its marker, nor the next frame are discarded and counted in
-RX_ERRORS.
+bit 3. Marker packets whose tag is neither a frame in marker mode 2 being
+captured or still waiting for its marker, nor the next frame, are discarded
+and counted in RX_ERRORS.
 
 Results and status go to the MAC, IP address and UDP port that sent the
 latest accepted REGISTER_WRITE (HOST_MAC, HOST_IP, HOST_PORT).

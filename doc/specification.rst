@@ -191,10 +191,56 @@ There are four contexts. A frame is timely until OVERDUE_BOUND after its last
 pixel (80 ms by default, derived below) and overdue after that. At most two
 contexts hold overdue frames. A frame that becomes overdue while two others
 are overdue is abandoned with the overrun flag, so two timely contexts are
-always available to the camera. A new frame takes any free context and
-allocates its mask buffer (and its host-marker buffer) from the free list of
-image buffers. If no context or buffer is free the frame is dropped and its
-status packet carries flag 4.
+always available to the camera. Frames are judged in deadline order: when
+several pass OVERDUE_BOUND between two checks, the one with the earliest
+deadline is taken first, so of two frames that pass it while a third is
+already overdue, the one with the later deadline is overrun. Only deadlines
+in the same microsecond may be taken in either order. A new frame takes any
+free context and allocates its mask and result buffers from the free list of
+image buffers, and in marker mode 2 takes its host-marker buffer from the
+next-frame marker slot described below. If no context or buffer is free the
+frame is dropped and its status packet carries flag 4.
+
+The scheduler compares the ages of its frames with OVERDUE_BOUND and
+MARKER_TIMEOUT in a check pass that is due every 8 us. Ages are counted in
+whole microseconds from the last-pixel time of status word 10, so the pass
+due next finds a frame at most 7 us after its deadline and never before it.
+The pass then waits for the sequencer's work already wanted, which is at most
+one dispatch round (about 195 clk_sys cycles), a flush end and a frame end
+(11), one start of frame (62), the next-frame marker buffer (9), twelve
+commits (two jobs in each of six engines, 19 each), four drop reports (80
+each) and four hand-offs (85 each), 1,165 cycles or 9.3 us in all. This
+holds while the result formatter takes each status word as it is offered,
+the DMA takes an offered job at once and no second start of frame comes in
+that time. The pass itself takes 33 cycles. A frame is therefore found
+overdue, or its host marker late, within 17 us after the deadline.
+
+Because the host may send a frame's host marker up to one frame ahead, the
+marker of the next frame is held outside the four contexts, whatever the
+current marker mode and however many contexts are busy. The scheduler keeps
+one next-frame marker slot: a host-marker buffer from the free list, the tag
+NEXT_FRAME, and the flags found for the marker so far. The host-marker writer
+takes packets with that tag into the slot and checks them against the frame
+registers of the moment, which the slot follows until its first packet. The
+frame takes its marker mode at its start of frame:
+
+* Started in marker mode 2 and accepted, the frame's context takes over the
+  slot, with the packets taken so far and their buffer. A marker already
+  broken (a sequence gap, or a clk_rx reset in mid-marker) abandons the frame
+  at once with flag 3 or 5. A new buffer is then taken for the slot of the
+  frame after it.
+* Started in another mode, or dropped, the packets taken ahead are dropped
+  and not counted in RX_ERRORS. The slot starts again, with the same buffer,
+  for the new NEXT_FRAME.
+
+For example, with four frames captured and waiting for their markers, the
+host can send the whole marker of NEXT_FRAME first and the four missing
+markers after it. When the four have converged and a context is free, the
+next frame starts with its marker complete. The slot is not a context:
+STATUS bits 7:4 show the four contexts only, and a marker held for the next
+frame sets none of them. A packet of the next frame that arrives in the few
+clk_sys cycles between a start of frame and the slot taking its new buffer
+finds no slot and is counted as stray.
 
 A context is released when its frame has converged and its result buffer has
 been handed to the result formatter, or, for an abandoned frame, when its
@@ -463,8 +509,9 @@ column x / 4 and byte lane x mod 4 (lane 0 in bits 7:0). Every access pattern
 splits evenly between the channels, and consecutive lines of one channel fall
 in different banks, so activates hide behind the previous burst. There are 32
 image buffers, and mask, result and host-marker buffers are allocated from
-one free list. Four contexts need at most twelve, and the result buffers of
-the three frames the formatter can hold add three, 15 in all.
+one free list. Four contexts need at most twelve, the result buffers of the
+three frames the formatter can hold add three, and the next frame's host
+marker one, 16 in all.
 
 Because the output mode belongs to the context, the DMA stores each visited
 tile in the form that will be sent, J for the reconstruction or I - J for the
