@@ -81,6 +81,7 @@ Benches, on the RTL of the commit named:
 | `make -C tb/top test` (CI suite, 2 shards) | 481b70e, 3c30e23 | 1414 passed, 0 failed, 409 s and 460 s |
 | `make network-test` | 3c30e23 | 832 passed, 0 failed (the bench holds none of the changed units) |
 | `make lint` | 0d95672 | no warning |
+| `make -C tb/scheduler selfcheck` | 1197928 | 43 caught, 1 not caught: s19 is seen by dispatch.engine but no longer by the RTL assertion its row names, which reads held[6] outside the array (caught at 8230745) |
 
 The scheduler bench models the next frame's slot now: lines of a frame are
 counted per frame, so a marker begun in the slot goes on in the context.
