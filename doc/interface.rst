@@ -234,7 +234,11 @@ up to one frame ahead of their frame's start of frame. Packets tagged
 NEXT_FRAME are kept whatever MARKER_MODE is at the time and however many
 frames are in progress, because the frame takes its marker mode at its start
 of frame. Packets taken ahead for a frame that starts in another marker mode,
-or that is dropped, are dropped and not counted. Sequence numbers must rise
+or that is dropped, are dropped and not counted. Packets taken ahead are
+checked against FRAME_WIDTH and FRAME_HEIGHT as they stand at the first of
+them, so a new geometry is written before the first packet of the marker of
+the first frame that uses it. A frame that starts with another geometry is
+flagged with bit 3. Sequence numbers must rise
 by one from 0. A repeated or missing sequence number, or a marker not
 complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
 bit 3. Marker packets whose tag is neither a frame in marker mode 2 being

@@ -227,7 +227,9 @@ frame takes its marker mode at its start of frame:
 * Started in marker mode 2 and accepted, the frame's context takes over the
   slot, with the packets taken so far and their buffer. A marker already
   broken (a sequence gap, or a clk_rx reset in mid-marker) abandons the frame
-  at once with flag 3 or 5. A new buffer is then taken for the slot of the
+  at once with flag 3 or 5, and so does a frame whose FRAME_WIDTH or
+  FRAME_HEIGHT at its start differs from the geometry its packets were
+  checked against (flag 3). A new buffer is then taken for the slot of the
   frame after it.
 * Started in another mode, or dropped, the packets taken ahead are dropped
   and not counted in RX_ERRORS. The slot starts again, with the same buffer,

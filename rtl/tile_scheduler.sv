@@ -1663,6 +1663,7 @@ module tile_scheduler
   // own copy will.
   logic [1:0] next_busy_run, next_age;
   logic       next_gap_in, next_busy_in, next_restart, hand_now, discard_now;
+  logic       geometry_moved;
 
   assign next_restart = hand_now || discard_now;
 
@@ -1706,9 +1707,16 @@ module tile_scheduler
           next_flags[FLAG_MARKER] <= 1'b1;
         if (receive_reset_in && !receive_reset_seen && next_seen)
           next_flags[FLAG_RESET] <= 1'b1;
+        if (start_request && geometry_moved)
+          next_flags[FLAG_MARKER] <= 1'b1;
       end
     end
   end
+
+  // Packets taken ahead were checked against the geometry of their first
+  // packet, so a frame that starts with another one has a bad marker.
+  always_ff @(posedge clk)
+    geometry_moved <= next_seen && (start_width != next_marker_width || start_height != next_marker_height);
 
   // Tiles of a frame for its record, a row a clock while the rows are
   // cleared, and 0 for a dropped frame. The sum starts from 0 through the
