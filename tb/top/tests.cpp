@@ -1456,6 +1456,215 @@ void review_s4_two_slow(Bench& bench) {
   check_ahead(bench, runs[2], {&runs[0], &runs[1]});
 }
 
+// Host markers sent one frame ahead, and the order of overruns
+
+// A host-marker case of the given size, mask and marker from the bench's pattern
+FrameCase* pattern_host(Bench& bench, int width, int height, uint64_t seed) {
+  std::string name = "pattern_host_" + std::to_string(width) + "x" + std::to_string(height) + "_" + std::to_string(seed);
+  auto found = bench.cases.find(name);
+  if (found != bench.cases.end()) return found->second.get();
+  GrayImage marker = GrayImage::pattern(width, height, seed + 1);
+  return bench.make_case(name, GrayImage::pattern(width, height, seed), MarkerMode::host, 0, false, &marker);
+}
+
+// The frame whose marker went ahead: the camera sends it with the number
+// NEXT_FRAME gave when the marker was sent.
+bool start_ahead(Bench& bench, FrameRun& run, uint16_t number) {
+  run.marker_late = true;
+  if (!bench.start_frame(run, false)) return false;
+  bench.check("frame.number", run.number == number, "frame started as %u, its marker was sent for %u", run.number,
+              number);
+  return true;
+}
+
+void check_rx_errors(Bench& bench, const char* check, uint32_t before, const char* what) {
+  uint32_t after = 0;
+  if (!bench.read_register(reg::RX_ERRORS, after)) return;
+  uint32_t expected = planted(bench, "ahead_errors", before);
+  bench.check(check, after == expected, "RX_ERRORS went from %u to %u %s", before, after, what);
+}
+
+// Four frames wait for their markers in all four contexts when the whole
+// marker of the next frame arrives.
+void marker_ahead_no_context(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* holder = pattern_host(bench, 8, 2, 31);
+  FrameCase* ahead = resized(bench, "host_clamp_200x100_s11", 128, 64);
+  if (!holder || !ahead) return;
+  uint32_t status = 1;
+  if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_TIMEOUT, 1000}}, &status) && status == 0,
+                   "MARKER_TIMEOUT write: status %u", status) ||
+      !bench.configure(*holder))
+    return;
+  std::vector<FrameRun> holders;
+  for (int i = 0; i < 4; i++) {
+    holders.push_back(plain(bench, holder));
+    holders.back().marker_late = true;
+  }
+  for (FrameRun& run : holders)
+    if (!bench.start_frame(run, false)) return;
+  bench.run_for(5 * US);
+  uint32_t contexts = 0;
+  if (bench.read_register(reg::STATUS, contexts))
+    bench.check("premise.contexts", contexts == planted(bench, "ahead_contexts", 0x0F3),
+                "STATUS 0x%03X with four frames waiting for their markers", contexts);
+
+  if (!bench.configure(*ahead)) return;
+  uint32_t before = 0, next = 0;
+  if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
+  FrameRun run = plain(bench, ahead);
+  run.number = static_cast<uint16_t>(next);
+  bench.send_host_marker(run);
+  for (FrameRun& holding : holders) bench.send_host_marker(holding);
+  if (!bench.finish_frames(holders, 3 * MS)) return;
+  if (!start_ahead(bench, run, static_cast<uint16_t>(next))) return;
+  std::vector<FrameRun> runs = {run};
+  bench.finish_frames(runs, frame_limit(runs));
+  check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead while no context was free");
+}
+
+// The marker of the next frame arrives while MARKER_MODE is 0, and
+// MARKER_MODE 2 is written before the frame starts.
+void marker_ahead_mode_change(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* before_case = bench.load_case("noise_8x2_s6");
+  FrameCase* ahead = resized(bench, "host_clamp_200x100_s11", 128, 64);
+  if (!before_case || !ahead) return;
+  uint32_t status = 1;
+  if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_TIMEOUT, 1000}}, &status) && status == 0,
+                   "MARKER_TIMEOUT write: status %u", status))
+    return;
+  std::vector<FrameRun> first = {plain(bench, before_case)};
+  bench.run_frames(first, frame_limit(first));
+
+  uint32_t before = 0, next = 0;
+  if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
+  FrameRun run = plain(bench, ahead);
+  run.number = static_cast<uint16_t>(next);
+  bench.send_host_marker(run);
+  if (!bench.configure(*ahead)) return;
+  if (!start_ahead(bench, run, static_cast<uint16_t>(next))) return;
+  std::vector<FrameRun> runs = {run};
+  bench.finish_frames(runs, frame_limit(runs));
+  check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead in marker mode 0");
+}
+
+// Markers taken ahead for frames that start in another marker mode are
+// dropped without a count, and those frames are exact in their own mode.
+void marker_ahead_other_mode(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* marker_case = resized(bench, "host_clamp_200x100_s11", 128, 64);
+  FrameCase* subtract = resized(bench, "noise_200x100_s1", 128, 64);
+  FrameCase* border = resized(bench, "border_objects_260x130_s8", 128, 64);
+  FrameCase* host = pattern_host(bench, 128, 64, 33);
+  if (!marker_case || !subtract || !border || !host) return;
+  uint32_t status = 1;
+  if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_TIMEOUT, 1000}}, &status) && status == 0,
+                   "MARKER_TIMEOUT write: status %u", status))
+    return;
+
+  struct Change {
+    FrameCase* during;
+    FrameCase* starts;
+    const char* check;
+    const char* what;
+  };
+  const Change changes[] = {
+      {marker_case, subtract, "marker.rx_errors_host_to_subtract", "over a marker sent in mode 2 for a mode 0 frame"},
+      {subtract, border, "marker.rx_errors_subtract_to_border", "over a marker sent in mode 0 for a mode 1 frame"},
+  };
+  std::vector<FrameRun> runs;
+  for (const Change& change : changes) {
+    if (!bench.configure(*change.during)) return;
+    uint32_t before = 0, next = 0;
+    if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
+    FrameRun marker = plain(bench, marker_case);
+    marker.number = static_cast<uint16_t>(next);
+    bench.send_host_marker(marker);
+    if (!bench.configure(*change.starts)) return;
+    runs.push_back(plain(bench, change.starts));
+    if (!start_ahead(bench, runs.back(), static_cast<uint16_t>(next))) return;
+    if (!bench.finish_frames(runs, frame_limit(runs))) return;
+    check_rx_errors(bench, change.check, before, change.what);
+  }
+
+  // a host-marker frame after both, its marker sent ahead as usual
+  runs.push_back(plain(bench, host));
+  if (!bench.start_frame(runs.back())) return;
+  bench.finish_frames(runs, frame_limit(runs));
+}
+
+// Two frames pass OVERDUE_BOUND 1.2 to 1.7 us apart, close enough to share
+// one check pass of the scheduler, while an older frame is overdue already.
+// The one with the later deadline must be overrun. Each round leaves the
+// contexts free in another order, so the pair lands in other contexts.
+constexpr uint32_t ORDER_BOUND_US = 1000;
+
+void overrun_order(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = pattern_host(bench, 8, 2, 41);
+  if (!frame_case || !set_bound(bench, ORDER_BOUND_US) || !bench.configure(*frame_case)) return;
+  double period = bench.options.camera_period_ps;
+  const double spacings_us[] = {1.22, 1.36, 1.50, 1.68};
+  int round = 0;
+  for (double spacing_us : spacings_us) {
+    round++;
+    std::vector<FrameRun> runs = {plain(bench, frame_case), plain(bench, frame_case), plain(bench, frame_case)};
+    FrameRun &first = runs[0], &earlier = runs[1], &later = runs[2];
+    for (FrameRun& run : runs) run.marker_late = true;
+    first.overdue = earlier.overdue = true;
+    later.flags_required = flag::OVERRUN;
+
+    if (!bench.start_frame(first, false)) return;
+    if (!bench.run_until([&] { return bench.last_pixel_time(first) != 0; }, 1 * MS, "frame_end")) return;
+    bench.run_for(100 * US);
+    if (!bench.start_frame(earlier, false)) return;
+    if (!bench.run_until([&] { return bench.last_pixel_time(earlier) != 0; }, 1 * MS, "frame_end")) return;
+
+    // its FV rises on the first falling PCLK edge after it is queued
+    const SentFrame& sent = bench.camera.sent[earlier.camera_index];
+    uint64_t length = sent.end_time - sent.start_time;
+    uint64_t gap = static_cast<uint64_t>(spacing_us * US) - length;
+    later.number = bench.expected_frame_number++;
+    bench.at(sent.end_time + gap - static_cast<uint64_t>(period), [&bench, &later, frame_case] {
+      later.camera_index = bench.camera.sent.size();
+      bench.camera.queue_frame(frame_case->mask);
+    });
+    if (!bench.run_until([&] { return bench.last_pixel_time(later) != 0 && later.camera_index; }, 1 * MS,
+                         "frame_end"))
+      return;
+    later.started = true;
+    bench.claimed_frames.insert(later.number);
+    bench.run_for(5 * US);
+    int earlier_context = bench.context_of(earlier.number), later_context = bench.context_of(later.number);
+    double apart = (static_cast<double>(bench.last_pixel_time(later)) - bench.last_pixel_time(earlier)) / 1e6 +
+                   (bench.corrupt("order_spacing") ? 1.0 : 0.0);
+    bench.check("overrun.spacing", apart >= 1.2 && apart <= 1.7,
+                "round %d: last pixels of frames %u and %u %.3f us apart", round, earlier.number, later.number, apart);
+
+    // Every marker goes out once both deadlines have passed, so whichever
+    // frame was kept converges.
+    uint64_t deadline = bench.last_pixel_time(later) + (ORDER_BOUND_US + 30) * US;
+    bench.run_until([&] { bench.collect_frames(); return bench.now >= deadline; }, 2 * MS, "overdue");
+    bench.collect_frames();
+    bool later_overrun = bench.received.count(later.number) &&
+                         (bench.received[later.number].status[0] & flag::OVERRUN) != 0;
+    bool earlier_overrun = bench.received.count(earlier.number) &&
+                           (bench.received[earlier.number].status[0] & flag::OVERRUN) != 0;
+    bench.check("overrun.later_deadline", later_overrun && !earlier_overrun,
+                "round %d: frame %u (context %d, deadline %.1f us) %s, frame %u (context %d, deadline %.3f us "
+                "later) %s",
+                round, earlier.number, earlier_context, (bench.last_pixel_time(earlier) + ORDER_BOUND_US * US) / 1e6,
+                earlier_overrun ? "overrun" : "kept", later.number, later_context, apart,
+                later_overrun ? "overrun" : "kept");
+    bench.note("round %d: frames %u, %u, %u in contexts %d, %d, %d, last pixels of the pair %.3f us apart", round,
+               first.number, earlier.number, later.number, bench.context_of(first.number), earlier_context,
+               later_context, apart);
+    for (FrameRun& run : runs) bench.send_host_marker(run);
+    bench.finish_frames(runs, 3 * MS);
+  }
+}
+
 // flash
 
 void flash_update(Bench& bench) {
@@ -1635,6 +1844,10 @@ std::vector<Test> catalogue() {
   add("review.s3_sys", "ci", FRAME_PATH, review_s3_sys);
   add("review.s4_deadline", "ci", HOST_PATH, review_s4_deadline);
   add("review.s4_slow", "ci", FRAME_PATH, review_s4_slow);
+  add("marker.ahead_no_context", "ci", HOST_PATH, marker_ahead_no_context);
+  add("marker.ahead_mode_change", "ci", HOST_PATH, marker_ahead_mode_change);
+  add("marker.ahead_other_mode", "ci", HOST_PATH, marker_ahead_other_mode);
+  add("overrun.order", "ci", HOST_PATH, overrun_order);
 
   FrameFaults short_frame;
   short_frame.lines = 60;
@@ -1677,6 +1890,7 @@ CameraTiming timing_for(const std::string& name, const Options& options) {
   CameraTiming timing = camera_timing(options);
   if (name == "review.r5") timing.line_blank = 400;
   if (name == "reset.cam") timing.frame_blank = 1;
+  if (name == "overrun.order") timing.frame_blank = 16;
   if (name == "clock.drift" && !options.corrupt.count("no_drift")) {
     timing.drift = 0.04;
     timing.drift_clocks = 5000;
