@@ -1524,7 +1524,8 @@ void marker_ahead_no_context(Bench& bench) {
 }
 
 // The marker of the next frame arrives while MARKER_MODE is 0, and
-// MARKER_MODE 2 is written before the frame starts.
+// MARKER_MODE 2 is written before the frame starts. Then one arrives in
+// mode 2, and 0 and 2 again are written before its frame starts.
 void marker_ahead_mode_change(Bench& bench) {
   if (!boot_network(bench)) return;
   FrameCase* before_case = bench.load_case("noise_8x2_s6");
@@ -1539,14 +1540,27 @@ void marker_ahead_mode_change(Bench& bench) {
 
   uint32_t before = 0, next = 0;
   if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
-  FrameRun run = plain(bench, ahead);
-  run.number = static_cast<uint16_t>(next);
-  bench.send_host_marker(run);
+  std::vector<FrameRun> runs = {plain(bench, ahead)};
+  runs[0].number = static_cast<uint16_t>(next);
+  bench.send_host_marker(runs[0]);
   if (!bench.configure(*ahead)) return;
-  if (!start_ahead(bench, run, static_cast<uint16_t>(next))) return;
-  std::vector<FrameRun> runs = {run};
-  bench.finish_frames(runs, frame_limit(runs));
+  if (!start_ahead(bench, runs[0], static_cast<uint16_t>(next))) return;
+  if (!bench.finish_frames(runs, frame_limit(runs))) return;
   check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead in marker mode 0");
+
+  // mode 0 and back to 2 between the marker and its frame
+  if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
+  std::vector<FrameRun> again = {plain(bench, ahead)};
+  again[0].number = static_cast<uint16_t>(next);
+  bench.send_host_marker(again[0]);
+  for (uint32_t mode : {0u, 2u})
+    if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_MODE, mode}}, &status) && status == 0,
+                     "MARKER_MODE write: status %u", status))
+      return;
+  if (!start_ahead(bench, again[0], static_cast<uint16_t>(next))) return;
+  bench.finish_frames(again, frame_limit(again));
+  check_rx_errors(bench, "marker.rx_errors_mode_round_trip", before,
+                  "over a marker sent ahead in mode 2, then 0 and 2");
 }
 
 // Markers taken ahead for frames that start in another marker mode are

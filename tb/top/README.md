@@ -132,7 +132,7 @@ packet.
 | review.s4_deadline | two timely frames: a 1024 x 128 frame has begun to send when an older 128 x 100 frame, whose second tile row waited for the rest of its host marker, converges. The older one, with the earlier deadline, goes ahead within the result order rule. |
 | review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | marker.ahead_no_context | four 8 x 2 host-marker frames hold every context (STATUS 0x0F3) when the whole 64-line marker of NEXT_FRAME arrives, then their own markers, then that frame. RX_ERRORS does not change, and all five frames are exact. |
-| marker.ahead_mode_change | the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts. RX_ERRORS does not change, and the frame is exact. |
+| marker.ahead_mode_change | the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts. Then another arrives in mode 2, and 0 and 2 again are written before its frame. RX_ERRORS does not change, and both frames are exact. |
 | marker.ahead_other_mode | a marker sent ahead in mode 2 for a frame that starts in mode 0, and one sent in mode 0 for a frame that starts in mode 1. Neither marker is counted in RX_ERRORS, both frames are exact in their own mode, and a host-marker frame after them is exact. |
 | overrun.order | OVERDUE_BOUND of 1000 us, markers held back. An 8 x 2 frame is captured, and 100 us later a pair of 8 x 2 frames whose last pixels are 1.22, 1.36, 1.50 or 1.68 us apart. In each of the four rounds the later frame of the pair is overrun, and the earlier one is kept and sent, exact and overdue, once its marker comes. Each round leaves the contexts free in another order, so the pair takes other contexts in each round. |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
@@ -289,23 +289,23 @@ Every test below fails there, each through the named checks:
 | Test | Fails on 8230745 | What the RTL did |
 |---|---|---|
 | marker.ahead_no_context | marker.rx_errors, status.flags, frame.pixels | RX_ERRORS went from 0 to 64, every packet of the marker sent ahead. The frame was flagged 0x8 when its MARKER_TIMEOUT of 1 ms ran out. |
-| marker.ahead_mode_change | marker.rx_errors, status.flags, frame.pixels | RX_ERRORS 0 to 64, the frame flagged 0x8. |
+| marker.ahead_mode_change | marker.rx_errors, status.flags, frame.pixels | RX_ERRORS 0 to 64, the first frame flagged 0x8. The marker sent in mode 2 was not counted, but its frame was flagged 0x8 as well, after the writes of 0 and 2. |
 | marker.ahead_other_mode | marker.rx_errors_subtract_to_border | RX_ERRORS 0 to 64 for the marker sent in mode 0. |
 | overrun.order | overrun.later_deadline (3 of 4 rounds), status.flags, status.overdue, frame.pixels, frame.flagged_alone | The earlier frame of the pair was overrun and the later one sent as overdue whenever the later one had the lower context number: pairs in contexts (2, 1), (3, 2) and (1, 0), 1.216, 1.344 and 1.664 us apart. With (0, 3) at 1.488 us the round passed. |
 
-`marker.rx_errors_host_to_subtract` passes on 8230745 and cannot fail
-there, because that RTL sets a context aside for the next frame's marker
-only while MARKER_MODE is 2, and cancels it, dropping what it took, when
-the mode changes before the frame starts. That is the behaviour the check
-requires. The two premise checks pass as well. The three are shown to fail
-by option rows of `faults.tsv`. `selfcheck.py --only` with the three rows
-caught all three on 8230745 with the bench of 737ceea (the other rows were
-not run again):
+`marker.rx_errors_host_to_subtract` and `marker.rx_errors_mode_round_trip`
+pass on 8230745 and cannot fail there, because that RTL sets a context
+aside for the next frame's marker only while MARKER_MODE is 2, and cancels
+it, dropping what it took without a count, when the mode changes before
+the frame starts. The two premise checks pass as well. These four are shown
+to fail by option rows of `faults.tsv`, which `selfcheck.py --only` caught
+on 8230745 (the other rows were not run again):
 
 | Row | Bad input | Failed check, first case |
 |---|---|---|
 | ahead_contexts | STATUS compared with 0x0F4 | premise.contexts: STATUS 0x0F3 with four frames waiting for their markers |
 | ahead_errors | RX_ERRORS expected one above its count before the marker | marker.rx_errors_host_to_subtract: RX_ERRORS went from 0 to 0 |
+| ahead_errors_round_trip | the same | marker.rx_errors_mode_round_trip: RX_ERRORS went from 64 to 64 |
 | order_spacing | 1 us added to the measured spacing | overrun.spacing: last pixels of frames 1 and 2 2.216 us apart |
 
 With these tests the CI suite on 8230745 gave 1545 passed and 12 failed,
