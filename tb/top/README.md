@@ -283,8 +283,8 @@ within one check pass of the scheduler. Each round's premise is checked
 (the pair's last pixels 1.2 to 1.7 us apart), but whether both frames fell
 in one pass is not observed, so the rounds vary the spacing and contexts.
 
-These tests were run against the RTL of 8230745 with the bench of 737ceea.
-Every test below fails there, each through the named checks:
+These tests were run in the CI suite on the RTL of 8230745 with the bench
+of 4a6ad25. Every test below fails there, each through the named checks:
 
 | Test | Fails on 8230745 | What the RTL did |
 |---|---|---|
@@ -299,7 +299,8 @@ aside for the next frame's marker only while MARKER_MODE is 2, and cancels
 it, dropping what it took without a count, when the mode changes before
 the frame starts. The two premise checks pass as well. These four are shown
 to fail by option rows of `faults.tsv`, which `selfcheck.py --only` caught
-on 8230745 (the other rows were not run again):
+on 8230745, the first three with the bench of 737ceea and the last with
+that of 4a6ad25 (the other rows were not run again):
 
 | Row | Bad input | Failed check, first case |
 |---|---|---|
@@ -308,9 +309,10 @@ on 8230745 (the other rows were not run again):
 | ahead_errors_round_trip | the same | marker.rx_errors_mode_round_trip: RX_ERRORS went from 64 to 64 |
 | order_spacing | 1 us added to the measured spacing | overrun.spacing: last pixels of frames 1 and 2 2.216 us apart |
 
-With these tests the CI suite on 8230745 gave 1545 passed and 12 failed,
-all 12 in the four tests above, in shards of 362.7 and 362.3 s. The four
-took 22.3 s (overrun.order), 7.8, 6.3 and 6.0 s, 42.4 s of the two shards
+With these tests the CI suite on 8230745 gave 1546 passed and 12 failed,
+all 12 in the four tests above, in shards of 389.8 and 373.2 s at a load
+average of about 13. The four took 24.0 s (overrun.order), 10.4 s
+(marker.ahead_mode_change), 7.9 s and 6.8 s, 49.1 s of the two shards
 together.
 
 ### Full suite
