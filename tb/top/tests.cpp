@@ -1523,8 +1523,9 @@ void marker_ahead_no_context(Bench& bench) {
   check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead while no context was free");
 }
 
-// The marker of the next frame arrives while MARKER_MODE is 0, and
-// MARKER_MODE 2 is written before the frame starts. Then one arrives in
+// The marker of the next frame arrives while MARKER_MODE is 0 and the
+// geometry is still that of the 8 x 2 frame before, and mode 2 and the
+// frame's own geometry are written before it starts. Then one arrives in
 // mode 2, and 0 and 2 again are written before its frame starts.
 void marker_ahead_mode_change(Bench& bench) {
   if (!boot_network(bench)) return;

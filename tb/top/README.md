@@ -132,7 +132,7 @@ packet.
 | review.s4_deadline | two timely frames: a 1024 x 128 frame has begun to send when an older 128 x 100 frame, whose second tile row waited for the rest of its host marker, converges. The older one, with the earlier deadline, goes ahead within the result order rule. |
 | review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | marker.ahead_no_context | four 8 x 2 host-marker frames hold every context (STATUS 0x0F3) when the whole 64-line marker of NEXT_FRAME arrives, then their own markers, then that frame. RX_ERRORS does not change, and all five frames are exact. |
-| marker.ahead_mode_change | the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts. Then another arrives in mode 2, and 0 and 2 again are written before its frame. RX_ERRORS does not change, and both frames are exact. |
+| marker.ahead_mode_change | the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0 and the registers still hold the 8 x 2 geometry of the frame before, and mode 2 and 128 x 64 are written before the frame starts. Then another arrives in mode 2, and 0 and 2 again are written before its frame. RX_ERRORS does not change, and both frames are exact. |
 | marker.ahead_other_mode | a marker sent ahead in mode 2 for a frame that starts in mode 0, and one sent in mode 0 for a frame that starts in mode 1. Neither marker is counted in RX_ERRORS, both frames are exact in their own mode, and a host-marker frame after them is exact. |
 | overrun.order | OVERDUE_BOUND of 1000 us, markers held back. An 8 x 2 frame is captured, and 100 us later a pair of 8 x 2 frames whose last pixels are 1.22, 1.36, 1.50 or 1.68 us apart. In each of the four rounds the later frame of the pair is overrun, and the earlier one is kept and sent, exact and overdue, once its marker comes. Each round leaves the contexts free in another order, so the pair takes other contexts in each round. |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
