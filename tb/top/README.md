@@ -309,6 +309,13 @@ that of 4a6ad25 (the other rows were not run again):
 | ahead_errors_round_trip | the same | marker.rx_errors_mode_round_trip: RX_ERRORS went from 64 to 64 |
 | order_spacing | 1 us added to the measured spacing | overrun.spacing: last pixels of frames 1 and 2 2.216 us apart |
 
+Not tested here: a marker sent ahead for a frame that is dropped at its
+start, a marker sent in mode 1 for a frame that starts in mode 2, and two
+deadlines in the same microsecond, whose order is free. With one camera a
+frame's deadline order is also its start order, so `overrun.order` cannot
+tell a scheduler that orders by deadline from one that orders by start of
+frame.
+
 With these tests the CI suite on 8230745 gave 1546 passed and 12 failed,
 all 12 in the four tests above, in shards of 389.8 and 373.2 s at a load
 average of about 13. The four took 24.0 s (overrun.order), 10.4 s
