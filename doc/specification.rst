@@ -218,10 +218,11 @@ domain leaves reset at the third rising edge of its own clock after it:
      - 289 to 304 ns
      - A packet whose preamble starts in the next RXC cycle is taken.
 
-The pulse and the clk_sys and clk_rx releases were measured in the network
-bench at 8230745 (296 to 298 ns for clk_rx at RXC periods of 7.99 to
-8.01 ns). The other figures follow from the synchronizers and the reset
-handshake of ``async_fifo``.
+The pulse and the clk_sys and clk_rx releases were measured with printouts
+added to a copy of the network bench at 8230745, which is not kept (296 to
+298 ns for clk_rx at RXC periods of 7.99 to 8.01 ns). The other figures are
+worked out from the synchronizers and the reset handshake of ``async_fifo``
+and are not simulated.
 
 Frame contexts
 ==============

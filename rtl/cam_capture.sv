@@ -116,15 +116,27 @@ module cam_capture
   assign cam_word      = marker_write ? {1'b1, 11'd0, lost_offer, overflow_pending, frame_fall, line_close, start_offer}
                                       : {1'b0, data_past[1]};
 
+  // The front end takes rst_cam through a register of its own, set at once
+  // and released a clock after rst_cam, so the reset meets no logic on its
+  // way in. In reset the newest FV and LV samples still shift in, so the
+  // front end leaves reset in the state it would have had one clock earlier.
+  logic front_rst;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_cam or posedge rst_cam)
+    if (rst_cam) front_rst <= 1'b1;
+    else         front_rst <= 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+
   // FV is followed through reset, so a frame already running is never
   // seen to start and one rising at the first edge after the release is.
   // A start or lost marker the FIFO refuses, as it does for a few clocks
   // after a reset of either side, is offered again, because it is the only
   // sign of its event. A stop seen during a reset is dropped with it.
   always_ff @(posedge clk_cam)
-    if (rst_cam) begin
-      frame_past       <= {3{cam_fv}};
-      line_past        <= '0;
+    if (front_rst) begin
+      frame_past       <= {{2{frame_past[0]}}, cam_fv};
+      line_past        <= {1'b0, cam_lv};
       beat_past        <= 1'b0;
       overflow_pending <= 1'b0;
       start_pending    <= 1'b0;
