@@ -185,10 +185,17 @@ void CameraModel::rising() {
   next_is_rise = false;
 }
 
+void CameraModel::stop_after(int edges, uint64_t duration_ps) {
+  edges_to_stop = edges;
+  counted_stop_ps = duration_ps;
+}
+
 void CameraModel::falling() {
   double period = period_of(rising_edges - 1);
   out.pclk = false;
   next_slot();
+  // the slot just set up goes out at the first rising edge after the restart
+  if (edges_to_stop >= 0 && edges_to_stop-- == 0) stop_clock(counted_stop_ps);
   next_edge += period - period / 2;
   next_is_rise = true;
   if (stop_pending) {
@@ -260,6 +267,7 @@ void CameraModel::next_slot() {
         }
         phase = Phase::front;
         count = timing.frame_front;
+        if (frame.faults.stop_after_start >= 0) stop_after(frame.faults.stop_after_start, frame.faults.stop_ps);
         set(true, false);
         if (count > 0) {
           count--;
@@ -314,7 +322,8 @@ void CameraModel::next_slot() {
         }
         end_frame(false);
         phase = Phase::blank;
-        count = timing.frame_blank;
+        count = frame.faults.blank_after >= 1 ? frame.faults.blank_after : timing.frame_blank;
+        if (frame.faults.stop_after_end >= 0) stop_after(frame.faults.stop_after_end, frame.faults.stop_ps);
         continue;
     }
   }

@@ -42,6 +42,12 @@ struct FrameFaults {
   int stop_at_line = -1;            // the clock stops as this line would start
   uint64_t stop_ps = 0;             // for this long, 0 until restart_clock()
   bool abandon_after_stop = false;  // after the stop FV falls and the rest of the frame is not sent
+
+  // The clock stops for stop_ps after this many rising edges with FV high
+  // at the frame's start, or with FV low after its end.
+  int stop_after_start = -1;
+  int stop_after_end = -1;
+  int blank_after = -1;             // FV-low clocks after this frame, in place of frame_blank
 };
 
 struct CameraPins {
@@ -112,6 +118,11 @@ private:
   double shortest_period = 0, longest_period = 0;
   bool stop_pending = false;
   bool abandon_pending = false;
+
+  // stop at a count of rising edges
+  int edges_to_stop = -1;
+  uint64_t counted_stop_ps = 0;
+  void stop_after(int edges, uint64_t duration_ps);
 
   // frame
   std::deque<Pending> queue;

@@ -241,6 +241,54 @@ int main() {
            "next frame after the lost clock: %s", why.c_str());
   });
 
+  run("clock stops next to FV edges", [] {
+    // FV level at each rising edge, and where the 3 us gap falls among them
+    auto sample_edges = [](const std::vector<FrameFaults>& faults, std::vector<int>& levels, size_t& gap_at) {
+      CameraTiming timing;
+      timing.frame_blank = 20;
+      CameraModel camera(timing);
+      for (const FrameFaults& fault : faults) camera.queue_frame(GrayImage::pattern(8, 2, 10), fault);
+      bool pclk = false;
+      uint64_t last = 0;
+      gap_at = 0;
+      while (!(camera.idle() && camera.sent.size() == faults.size() && !camera.pins().fv) && levels.size() < 4000) {
+        uint64_t next = camera.next_event();
+        camera.advance(next);
+        if (camera.pins().pclk && !pclk) {
+          if (last && next - last > 2000000) gap_at = levels.size();
+          last = next;
+          levels.push_back(camera.pins().fv);
+        }
+        pclk = camera.pins().pclk;
+      }
+    };
+    auto run_length = [](const std::vector<int>& levels, size_t from, int level, int step) {
+      int count = 0;
+      for (long i = static_cast<long>(from); i >= 0 && i < static_cast<long>(levels.size()) && levels[i] == level;
+           i += step)
+        count++;
+      return count;
+    };
+
+    FrameFaults end, start;
+    end.stop_after_end = 8;
+    end.blank_after = 9;
+    end.stop_ps = 3000000;
+    start.stop_after_start = 1;
+    start.stop_ps = 3000000;
+    std::vector<int> levels;
+    size_t gap = 0;
+    sample_edges({end, FrameFaults()}, levels, gap);
+    expect(gap > 0 && run_length(levels, gap - 1, 0, -1) == 8 && run_length(levels, gap, 0, 1) == 1 &&
+               gap + 1 < levels.size() && levels[gap + 1],
+           "stop after the end: %d low edges before the gap and %d after, 8 and 1 set",
+           gap ? run_length(levels, gap - 1, 0, -1) : -1, run_length(levels, gap, 0, 1));
+    levels.clear();
+    sample_edges({start}, levels, gap);
+    expect(gap > 0 && run_length(levels, gap - 1, 1, -1) == 1 && levels[gap],
+           "stop after the start: %d high edges before the gap, 1 set", gap ? run_length(levels, gap - 1, 1, -1) : -1);
+  });
+
   run("short frame", [] {
     CameraModel camera;
     GrayImage image = GrayImage::pattern(24, 12, 7);
