@@ -146,7 +146,7 @@ void Bench::step() {
   apply(top->cam_fv, static_cast<uint8_t>(camera_pins.fv));
   apply(top->cam_lv, static_cast<uint8_t>(camera_pins.lv));
   const PhyPins& phy_pins = phy.pins();
-  apply(top->rgmii_rxc, static_cast<uint8_t>(phy_pins.rxc));
+  apply(top->rgmii_rxc, static_cast<uint8_t>(phy_pins.rxc && !rxc_stopped));
   apply(top->rgmii_rxd, static_cast<uint8_t>(phy_pins.rxd));
   apply(top->rgmii_rx_ctl, static_cast<uint8_t>(phy_pins.rx_ctl));
   apply(top->mdio, static_cast<uint8_t>(phy_pins.mdio));
@@ -183,6 +183,11 @@ void Bench::observe() {
       settled = true;
       context->assertOn(true);
       power_up_messages = context->errorCount();
+    }
+    if (settled && top->rx_word) {
+      rx_words++;
+      if (top->rx_first) rx_packets_read++;
+      if (phy.packets_sent() == 0 && phy.line_idle()) rx_words_before_traffic++;
     }
   }
   if (eng && !last_eng) eng_cycles++;
@@ -924,6 +929,19 @@ void Bench::finish(int& passed, int& failed, bool simulated) {
   std::fflush(stdout);
   passed += test_passed;
   failed += test_failed;
+}
+
+void Bench::merge_into(Bench& into, const std::string& label) {
+  end_checks();
+  for (const auto& entry : tallies) {
+    Tally& tally = into.tallies[entry.first];
+    if (entry.second.bad && !tally.bad) tally.first = label + ": " + entry.second.first;
+    tally.good += entry.second.good;
+    tally.bad += entry.second.bad;
+  }
+  for (const std::string& text : notes) into.notes.push_back(label + ": " + text);
+  into.evaluations += evaluations;
+  if (aborted) into.aborted = true;
 }
 
 // wired units

@@ -226,10 +226,16 @@ public:
   int jobs_of(uint16_t frame) const;
   void collect_frames();
 
+  // receive crossing: RXC held low at the pin, and the words udp_receive takes
+  bool rxc_stopped = false;
+  uint64_t rx_words = 0, rx_packets_read = 0, rx_words_before_traffic = 0;
+
   // bookkeeping at the end of a test
   std::array<uint64_t, 2> sdram_errors_allowed{};
   std::set<std::string> phy_errors_allowed;
   void finish(int& passed, int& failed, bool simulated = true);
+  // another power-up inside the same test: its end checks, tallies and notes go to `into`
+  void merge_into(Bench& into, const std::string& label);
 
 private:
   void end_checks();

@@ -58,7 +58,9 @@ module tb_top (
   output logic [3:0]  soft_reset,
   output logic [3:0]  context_busy,
   output logic [15:0] context_jobs,
-  output logic [63:0] context_frames
+  output logic [63:0] context_frames,
+  output logic        rx_word,
+  output logic        rx_first
 );
 
   mr_top dut (
@@ -121,5 +123,9 @@ module tb_top (
   for (genvar c = 0; c < 4; c++) begin : frame_tap
     assign context_frames[16*c +: 16] = dut.core.context_frame[c];
   end
+
+  // receive FIFO words as udp_receive takes them, and the first word of each packet
+  assign rx_word  = dut.core.udp.in_valid;
+  assign rx_first = dut.core.udp.in_valid && dut.core.udp.in_first;
 
 endmodule

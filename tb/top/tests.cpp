@@ -1591,6 +1591,158 @@ void full_frame(Bench& bench, std::string name, double plan_mb) {
   }
 }
 
+// Camera clock stopped next to an FV edge, 32 x 4 frames in marker mode 0
+// at 62.5 MHz. Each case is a pair of frames queued together, so the FV-low
+// clocks between them are exactly as set, and both are sent whole.
+
+constexpr uint64_t STOP_STATUS_LIMIT = 1 * MS;
+
+FrameCase* stop_case(Bench& bench, int index) {
+  std::string name = "pattern_32x4_" + std::to_string(index % 4);
+  auto found = bench.cases.find(name);
+  if (found != bench.cases.end()) return found->second.get();
+  return bench.make_case(name, GrayImage::pattern(32, 4, 40 + static_cast<uint64_t>(index % 4)), MarkerMode::subtract,
+                         20, false);
+}
+
+// 2 to 4.9 us in steps that move the restart by 0.5 ns against clk_sys
+uint64_t stop_time(int step) { return 2 * US + 37 + static_cast<uint64_t>(step) * 190500; }
+
+bool stop_boot(Bench& bench) { return boot_network(bench) && bench.configure(*stop_case(bench, 0)); }
+
+void stop_pair(Bench& bench, int index, const FrameFaults& faults, uint32_t required, uint32_t allowed) {
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  std::vector<FrameRun> runs = {plain(bench, stop_case(bench, 2 * index)), plain(bench, stop_case(bench, 2 * index + 1))};
+  runs[0].faults = faults;
+  runs[0].flags_required = required;
+  runs[0].flags_allowed = allowed;
+  for (size_t i = 0; i < runs.size(); i++) {
+    runs[i].number = static_cast<uint16_t>(before[0] + i);
+    runs[i].camera_index = bench.camera.sent.size() + i;
+    runs[i].started = true;
+    bench.claimed_frames.insert(runs[i].number);
+  }
+  for (const FrameRun& run : runs) bench.camera.queue_frame(run.frame_case->mask, run.faults);
+  size_t sent = runs[1].camera_index + 1;
+  if (!bench.run_until([&] { return bench.camera.idle() && bench.camera.sent.size() == sent && !bench.camera.pins().fv; },
+                       100 * US, "camera_idle"))
+    return;
+  bench.finish_frames(runs, STOP_STATUS_LIMIT);
+
+  std::vector<uint32_t> after;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, after) || after.size() != 2) return;
+  bench.check("frame.started", after[0] == before[0] + 2 && after[1] == before[1] + 2,
+              "case %d: NEXT_FRAME went from %u to %u and FRAMES_STARTED from %u to %u over two frames", index,
+              before[0], after[0], before[1], after[1]);
+  bench.expected_frame_number = static_cast<uint16_t>(after[0]);
+}
+
+// A frame ends, FV is low for 8 clocks, PCLK stops, and FV is high at the
+// second rising edge after the restart (16 restart phases), then at the first (8)
+void clock_stop_before_rise(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 24 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.stop_after_end = 8;
+    faults.blank_after = i < 16 ? 9 : 8;
+    faults.stop_ps = stop_time(i < 16 ? i : 2 * (i - 16));
+    stop_pair(bench, i, faults, 0, 0);
+  }
+}
+
+// FV high at one rising edge, then PCLK stops for 5 us: the frame was open, so it carries flag 2
+void clock_stop_after_rise(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 4 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.stop_after_start = 1;
+    faults.stop_ps = 5 * US + 37 + static_cast<uint64_t>(i) * 2000;
+    stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT);
+  }
+}
+
+// A whole frame, FV low at one or two rising edges, then PCLK stops for 5 us: the frame had ended and is exact
+void clock_stop_after_fall(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 4 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.stop_after_end = 1 + i % 2;
+    faults.stop_ps = 5 * US + 37 + static_cast<uint64_t>(i) * 3000;
+    stop_pair(bench, i, faults, 0, 0);
+  }
+}
+
+// Receive crossing at power-up: the flops start at random values and RXC
+// stays low at its pin through the power-up reset, as from a PHY held in
+// reset. RXC then runs for 2 us, as a PHY's clock does well before its link
+// is up, and the host sends one REGISTER_READ of RX_ERRORS and RX_PACKETS.
+
+constexpr uint64_t RXC_START = 20 * US;   // after RESET_N rises, where the PHY reset is not waited for
+
+void rx_power_up_once(Bench& bench, bool after_phy_reset) {
+  bench.phy.set_keep_link(true);
+  bench.rxc_stopped = true;
+  bench.power_on();
+  uint64_t released = bench.now;
+  if (!bench.run_until([&] { return bench.top->pll_locked && !bench.top->rst_sys; }, 20 * US, "pll_lock")) return;
+  if (after_phy_reset) {
+    if (!bench.run_until([&] { return bench.settled && bench.top->phy_rst_n; }, 12 * MS, "phy_reset")) return;
+    bench.run_for(2 * US);
+  } else {
+    bench.run_for(released + RXC_START - bench.now);
+  }
+  bench.rxc_stopped = false;
+  uint64_t start = bench.now;
+  if (!bench.corrupt("rx_early_read")) bench.run_for(2 * US);
+  if (bench.corrupt("rx_extra_requests"))
+    for (int i = 0; i < 2; i++) {
+      std::vector<uint32_t> id;
+      bench.read_registers({reg::ID}, id);
+    }
+
+  std::vector<uint32_t> values;
+  uint32_t error = 0;
+  bool answered = bench.read_registers({reg::RX_ERRORS, reg::RX_PACKETS}, values, &error, 200 * US);
+  if (bench.check("rx.read_answered", answered && values.size() == 2 && error == 0,
+                  "read of RX_ERRORS and RX_PACKETS, RXC running from %.2f us: %s", start / 1e6,
+                  answered ? "error reply" : "no reply")) {
+    bench.check("rx.errors", values[0] == planted(bench, "rx_errors", 0), "RX_ERRORS %u after a single request",
+                values[0]);
+    bench.check("rx.packets", values[1] <= 1, "RX_PACKETS %u after a single request", values[1]);
+  }
+  bench.run_for(5 * US);
+  bench.check("rx.phantom_words",
+              bench.rx_words_before_traffic == 0 && bench.rx_packets_read <= bench.phy.packets_sent(),
+              "%llu receive FIFO words before the host sent anything, %llu packets read out for %llu sent",
+              static_cast<unsigned long long>(bench.rx_words_before_traffic),
+              static_cast<unsigned long long>(bench.rx_packets_read),
+              static_cast<unsigned long long>(bench.phy.packets_sent()));
+}
+
+// Several power-ups, each with its own random start, in one test
+void reset_rx_power_up(Bench& bench, int power_ups, bool after_phy_reset) {
+  auto start = std::chrono::steady_clock::now();
+  rx_power_up_once(bench, after_phy_reset);
+  int done = 1;
+  for (int k = 1; k < power_ups && !bench.aborted; k++) {
+    double left = bench.wall_limit_s -
+                  std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    if (bench.wall_limit_s > 0 && left <= 0) {
+      bench.check("timeout.wall", false, "%d of %d power-ups within %.0f s of wall-clock time", done, power_ups,
+                  bench.wall_limit_s);
+      break;
+    }
+    Bench again(bench.options, "reset.rx_power_up#" + std::to_string(k), camera_timing(bench.options),
+                phy_config(bench.options));
+    again.wall_limit_s = bench.wall_limit_s > 0 ? left : 0;
+    rx_power_up_once(again, after_phy_reset);
+    again.merge_into(bench, "power-up " + std::to_string(k));
+    done++;
+  }
+  bench.note("%d power-ups", done);
+}
+
 std::vector<Test> catalogue() {
   std::vector<Test> tests;
   auto add = [&](const std::string& name, const std::string& suite, const std::vector<std::string>& needs,
@@ -1667,6 +1819,12 @@ std::vector<Test> catalogue() {
   add("flash.protect", "ci", FLASH_PATH, flash_protect);
   add("flash.reboot", "ci", FLASH_PATH, flash_reboot);
 
+  add("clock.stop_before_rise", "ci", FRAME_PATH, clock_stop_before_rise);
+  add("clock.stop_after_rise", "ci", FRAME_PATH, clock_stop_after_rise);
+  add("clock.stop_after_fall", "ci", FRAME_PATH, clock_stop_after_fall);
+  add("reset.rx_power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 100, false); });
+  add("reset.rx_power_up_phy", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 20, true); });
+
   add("full.rated", "full", FRAME_PATH, [](Bench& b) { full_frame(b, "full_domes_2048x2048", 20.5); });
   add("full.host", "full", HOST_PATH, [](Bench& b) { full_frame(b, "full_band_2048x2048", 29.3); });
   add("full.host_seeds", "full", HOST_PATH, [](Bench& b) { full_frame(b, "full_host_seeds_2048x2048", 29.3); });
@@ -1681,6 +1839,7 @@ CameraTiming timing_for(const std::string& name, const Options& options) {
     timing.drift = 0.04;
     timing.drift_clocks = 5000;
   }
+  if (name.rfind("clock.stop", 0) == 0) timing.period_ps = 16000.0;
   if (name.rfind("full.", 0) == 0) timing.line_blank = 226;   // 20 us lines, 20 frames a second
   return timing;
 }
