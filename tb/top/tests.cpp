@@ -1733,7 +1733,7 @@ void reset_rx_power_up(Bench& bench, int power_ups, bool after_phy_reset) {
                   bench.wall_limit_s);
       break;
     }
-    Bench again(bench.options, "reset.rx_power_up#" + std::to_string(k), camera_timing(bench.options),
+    Bench again(bench.options, "rx.power_up#" + std::to_string(k), camera_timing(bench.options),
                 phy_config(bench.options));
     again.wall_limit_s = bench.wall_limit_s > 0 ? left : 0;
     rx_power_up_once(again, after_phy_reset);
@@ -1822,8 +1822,8 @@ std::vector<Test> catalogue() {
   add("clock.stop_before_rise", "ci", FRAME_PATH, clock_stop_before_rise);
   add("clock.stop_after_rise", "ci", FRAME_PATH, clock_stop_after_rise);
   add("clock.stop_after_fall", "ci", FRAME_PATH, clock_stop_after_fall);
-  add("reset.rx_power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 100, false); });
-  add("reset.rx_power_up_phy", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 20, true); });
+  add("rx.power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 100, false); });
+  add("rx.after_phy_reset", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 20, true); });
 
   add("full.rated", "full", FRAME_PATH, [](Bench& b) { full_frame(b, "full_domes_2048x2048", 20.5); });
   add("full.host", "full", HOST_PATH, [](Bench& b) { full_frame(b, "full_band_2048x2048", 29.3); });
