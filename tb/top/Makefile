@@ -26,8 +26,11 @@ LIBRARY = $(BUILD)/refmodel/libmrmodel.a
 
 # --timing because the PLL model makes its clocks with delays; the inout
 # pins come out as separate input, output and enable ports.
+# --x-initial-edge lets a flop whose asynchronous set or reset starts high
+# take it at time zero, as the device's level-sensitive set does, where
+# Verilator would otherwise wait for an edge that a stopped clock never gives.
 VERILATOR_FLAGS = --cc --exe --build -j $(JOBS) --timing -O2 --timescale 1ps/1ps --pins-inout-enables \
-	--x-assign unique --x-initial $(X_INITIAL) -Wno-fatal -Wno-lint -Wno-style \
+	--x-assign unique --x-initial $(X_INITIAL) --x-initial-edge -Wno-fatal -Wno-lint -Wno-style \
 	$(if $(filter 1,$(THREADS)),,--threads $(THREADS)) \
 	--top-module tb_top --Mdir $(OBJ) \
 	-CFLAGS "-O2 -std=c++17 -I$(MODELS) -I$(SOURCE)/refmodel -I$(BUILD)" \
