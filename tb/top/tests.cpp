@@ -1678,7 +1678,7 @@ void clock_stop_after_fall(Bench& bench) {
 // reset. RXC then runs for 2 us, as a PHY's clock does well before its link
 // is up, and the host sends one REGISTER_READ of RX_ERRORS and RX_PACKETS.
 
-constexpr uint64_t RXC_START = 20 * US;   // after RESET_N rises, where the PHY reset is not waited for
+constexpr uint64_t RXC_START = 6 * US;   // after RESET_N rises, where the PHY reset is not waited for
 
 void rx_power_up_once(Bench& bench, bool after_phy_reset) {
   bench.phy.set_keep_link(true);
@@ -1720,16 +1720,31 @@ void rx_power_up_once(Bench& bench, bool after_phy_reset) {
               static_cast<unsigned long long>(bench.phy.packets_sent()));
 }
 
-// Several power-ups, each with its own random start, in one test
-void reset_rx_power_up(Bench& bench, int power_ups, bool after_phy_reset) {
+// Power-ups first to end - 1, each with its own random start. Power-up 0
+// runs in the test's own bench, the others in fresh ones named after
+// rx.power_up, so both tests start a power-up of one number alike.
+void reset_rx_power_up(Bench& bench, int first, int end, bool after_phy_reset) {
   auto start = std::chrono::steady_clock::now();
-  rx_power_up_once(bench, after_phy_reset);
-  int done = 1;
-  for (int k = 1; k < power_ups && !bench.aborted; k++) {
+  std::string failing;
+  auto record = [&](const Bench& run, int index) {
+    for (const auto& entry : run.tallies)
+      if (entry.second.bad) {
+        failing += " " + std::to_string(index);
+        return;
+      }
+  };
+  int done = 0;
+  for (int k = first; k < end && !bench.aborted; k++) {
+    if (k == 0) {
+      rx_power_up_once(bench, after_phy_reset);
+      record(bench, 0);
+      done++;
+      continue;
+    }
     double left = bench.wall_limit_s -
                   std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     if (bench.wall_limit_s > 0 && left <= 0) {
-      bench.check("timeout.wall", false, "%d of %d power-ups within %.0f s of wall-clock time", done, power_ups,
+      bench.check("timeout.wall", false, "%d of %d power-ups within %.0f s of wall-clock time", done, end - first,
                   bench.wall_limit_s);
       break;
     }
@@ -1738,9 +1753,10 @@ void reset_rx_power_up(Bench& bench, int power_ups, bool after_phy_reset) {
     again.wall_limit_s = bench.wall_limit_s > 0 ? left : 0;
     rx_power_up_once(again, after_phy_reset);
     again.merge_into(bench, "power-up " + std::to_string(k));
+    record(again, k);
     done++;
   }
-  bench.note("%d power-ups", done);
+  bench.note("%d power-ups, checks failed in power-ups:%s", done, failing.empty() ? " none" : failing.c_str());
 }
 
 std::vector<Test> catalogue() {
@@ -1822,8 +1838,8 @@ std::vector<Test> catalogue() {
   add("clock.stop_before_rise", "ci", FRAME_PATH, clock_stop_before_rise);
   add("clock.stop_after_rise", "ci", FRAME_PATH, clock_stop_after_rise);
   add("clock.stop_after_fall", "ci", FRAME_PATH, clock_stop_after_fall);
-  add("rx.power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 100, false); });
-  add("rx.after_phy_reset", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 20, true); });
+  add("rx.power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 0, 300, false); });
+  add("rx.after_phy_reset", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 70, 90, true); });
 
   add("full.rated", "full", FRAME_PATH, [](Bench& b) { full_frame(b, "full_domes_2048x2048", 20.5); });
   add("full.host", "full", HOST_PATH, [](Bench& b) { full_frame(b, "full_band_2048x2048", 29.3); });
