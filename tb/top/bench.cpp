@@ -940,7 +940,6 @@ void Bench::merge_into(Bench& into, const std::string& label) {
     tally.bad += entry.second.bad;
   }
   for (const std::string& text : notes) into.notes.push_back(label + ": " + text);
-  into.evaluations += evaluations;
   if (aborted) into.aborted = true;
 }
 

@@ -1855,7 +1855,11 @@ CameraTiming timing_for(const std::string& name, const Options& options) {
     timing.drift = 0.04;
     timing.drift_clocks = 5000;
   }
-  if (name.rfind("clock.stop", 0) == 0) timing.period_ps = 16000.0;
+  if (name.rfind("clock.stop", 0) == 0) {
+    // 62.5 MHz, and LV rising every 161 clocks, the least line time
+    timing.period_ps = 16000.0;
+    timing.line_blank = 145;
+  }
   if (name.rfind("full.", 0) == 0) timing.line_blank = 226;   // 20 us lines, 20 frames a second
   return timing;
 }
