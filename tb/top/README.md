@@ -13,7 +13,7 @@ linked as `libmrmodel.a`) bit for bit.
 
 | File | Content |
 |---|---|
-| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets, SOFT_RESET, and from the scheduler each context's busy bit, frame number and count of jobs issued and not yet retired |
+| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets, SOFT_RESET, from the scheduler each context's busy bit, frame number and count of jobs issued and not yet retired, and the receive FIFO words that `udp_receive` takes, with the first word of each packet marked |
 | `bench.h`, `bench.cpp` | time loop, pin hookup of every model, SDRAM word counts, host requests, frame runs and status checks, end-of-test checks |
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
@@ -44,7 +44,10 @@ the outputs:
 - PHY and flash pins go to their models whenever one changes.
 
 A simulator starts every flop at a random value (`--x-initial unique`),
-where the device starts from its configured state. The part models, the PHY
+where the device starts from its configured state. The build also uses
+`--x-initial-edge`, so that a flop whose asynchronous set or reset is high
+from time zero takes it at once, as the device's level-sensitive set does,
+even while its clock is stopped. The part models, the PHY
 and flash models and the PROGRAM_N watch therefore see the pins, and RTL
 assertions are enabled, from the eighth clk_sys edge on, once the power-up
 reset has passed the local reset copies and the output registers. Every test
@@ -106,6 +109,8 @@ packet.
 | Scaled latency | The S1 and S4 tests set OVERDUE_BOUND to 2.5 ms and start frames every 1.5625 ms, the ratio of 80 ms to 50 ms. A rated frame here settles in 1.2 to 1.8 ms alone, half to three quarters of the bound, as 42 ms is of 80 ms. A rated frame must be timely (no bit 6), and its last result packet must leave within the bound, its own sending and 3.8/80 of the bound after its last pixel, which is the 120 ms limit scaled. A slow frame must take at least three bounds. |
 | Sending | A result packet takes 82 bytes of framing, preamble and gap plus its pixels, at 8 ns a byte. A frame sends its packets and a status packet of 130 bytes. |
 | Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 448 words, plus two, and 10 us; the ring had 480 words before 3ca3f60, which gives the same count for the 1024-pixel packets of these tests). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
+| Camera clock stops | 32 x 4 frames in marker mode 0 at 16,000 ps, LV rising every 161 PCLK cycles (the least line time of the specification), queued two at a time so that the FV-low clocks between them are exactly as set, both sent whole. Over each pair NEXT_FRAME and FRAMES_STARTED must advance by two, and the pair's statuses are awaited for 1 ms after the camera has sent it. |
+| Receive power-up | RXC is held low at its pin from power-on. It starts 6 us after RESET_N rises (2 us after PHY_RST_N rises in `rx.after_phy_reset`) and runs for 2 us before the host sends anything, because a PHY's clock runs long before its link is up. A word that `udp_receive` takes before the host has sent anything, or more packets read out of the receive FIFO than the host sent, is a word that no packet carried. |
 | Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
 ## Tests
@@ -141,6 +146,11 @@ packet.
 | reset.sys_traffic | clk_sys reset while results go out: no status, counters from zero, next frame exact |
 | clock.drift | PCLK drifting 4 % either side, RXC at 7,992 ps, two frames exact |
 | flash.update, flash.protect, flash.reboot | erase, program and CRC check, protected range refused, reboot key and PROGRAM_N |
+| clock.stop_before_rise | a frame ends, FV is low for 8 PCLK cycles, PCLK stops for 2 to 4.9 us, and FV is high at the second rising edge after the restart (16 restart phases 0.5 ns apart against clk_sys) or at the first (8 phases 1 ns apart). Both frames of every pair are numbered and exact. |
+| clock.stop_after_rise | FV is high at one rising edge, PCLK stops for 5 us, and the frame is then sent whole (4 phases). That frame is flagged with bit 2 (bit 0 allowed) and sent as its status alone, and the next frame is exact. |
+| clock.stop_after_fall | a whole frame, FV low at one or two rising edges, then PCLK stops for 5 us (4 cases). That frame and the next are exact and unflagged. |
+| rx.power_up | 300 power-ups from random flop values with RXC stopped through the power-up reset, then one read of RX_ERRORS and RX_PACKETS: answered, RX_ERRORS 0, RX_PACKETS at most 1, and no receive FIFO word that no packet carried |
+| rx.after_phy_reset (full) | as rx.power_up for its power-ups 70 to 89, with RXC stopped until 2 us after PHY_RST_N rises, 10 ms after power-up |
 | full.rated, full.host (full) | 2048 x 2048 dome frame and host-marker frame: exact, latency against 120 ms, traffic against 20.5 and 29.3 MB |
 | frame.cases, net.link (full) | every manifest case not run above (maze, spiral and the rest); the PHY reset, set-up writes and link at 1000FD |
 
@@ -213,6 +223,52 @@ formatter's read-ahead, which gives the same allowance here.
 | flash.update | pass | 0.355 ms | 1.2 s |
 | flash.protect | pass | 0.209 ms | 0.6 s |
 | flash.reboot | pass | 0.235 ms | 0.8 s |
+
+### Camera clock stops and the receive power-up
+
+These four CI tests were written from the camera capture and crossing
+rules of the specification and the frame rule of the interface
+specification, and each fails on the RTL of 8230745. With the bench of
+755f5bf there, `make -C tb/top test` gave 1521 checks passed and 12
+failed, all 12 in these tests, and every other test passed. The two
+shards took 404 s and 436 s on a loaded machine. The bench of 6a2a9e4 then
+set the camera line time of the clock stop tests to the least line time,
+and the three were run again alone on 8230745. The table gives the runs of
+6a2a9e4 for them and of 755f5bf for rx.power_up.
+
+| Test | Result on 8230745 | Failing checks, first case | Wall |
+|---|---|---|---|
+| clock.stop_before_rise | fail | frame.started in 8 of 24 pairs: cases 4, 5, 6, 7 and 10 of the 16 with FV high at the second edge after the restart, and cases 19, 20 and 21 of the 8 with FV high at the first. One frame of the pair never started, so NEXT_FRAME and FRAMES_STARTED advanced by one (8 to 9 in case 4), and frame.status and timeout.frame_status found no status for it. The other 16 pairs were exact. | 57.4 s |
+| clock.stop_after_rise | fail | status.flags and frame.flagged_alone in all 4 cases: the frame whose clock stopped after FV rose came out unflagged (0x0) with its 4 result packets. frame.started, frame.status and timeout.frame_status in 3 of 4: the other frame of the pair never started. | 15.4 s |
+| clock.stop_after_fall | fail | status.flags and frame.pixels in all 4 cases: the whole frame was closed with flag 2 (0x4) and none of its results were sent. The next frame was exact. | 7.4 s |
+| rx.power_up | fail | rx.phantom_words in 4 of 300 power-ups (80, 141, 234 and 252): in power-up 80 a word came out of the receive FIFO after RXC had started and before the host had sent anything. rx.errors in power-up 234 (RX_ERRORS 1). Every read was answered. | 22.5 s |
+
+With lines 32 PCLK cycles apart (bench of 755f5bf) the clock stop tests
+failed in the same checks, with 6 of 24 pairs losing a frame in
+clock.stop_before_rise and 2 of 4 in clock.stop_after_rise.
+
+The fault of rx.power_up shows in about one power-up in 75 here, which is
+why the test makes 300. `rx.after_phy_reset` (full suite) passed on
+8230745 with the bench of 755f5bf: 20 of 20 power-ups (70 to 89) answered
+with RX_ERRORS 0 and no stray word, in 794 s. Power-up 80 fails when RXC
+starts 6 us after RESET_N and passes when it starts 2 us after PHY_RST_N,
+so where RXC starts against clk_sys decides the outcome, and 20 power-ups
+of 10 ms are too few to catch a fault of that rate.
+
+On a passing design clock.stop_before_rise loses the eight 1 ms waits for
+missing statuses, so the four tests should add about 70 s to the CI step
+at this load. A 32 x 4 frame took 344 to 359 us from its last pixel to
+convergence, which is most of the time of each pair.
+
+Two checks did not fail on 8230745 and were made to fail with bad inputs
+to the unchanged bench (rows of `faults.tsv`). With `--corrupt=rx_early_read`
+the read goes out as RXC starts, while the clk_rx reset still holds the
+receiver, and rx.read_answered fails in every power-up (no reply, 183
+power-ups before the 150 s limit). With `--corrupt=rx_extra_requests` two
+more reads go first, and rx.packets fails with RX_PACKETS 3 in 300 of 300.
+The row for rx.errors (`--corrupt=rx_errors`) cannot be caught on 8230745,
+because rx.errors already fails without it. These three rows were run
+alone with `selfcheck.py --only` and the bench of 755f5bf.
 
 ### Second review cases
 
@@ -361,12 +417,29 @@ were not run again.
 - The interface does not say where the error code of a register read goes.
   The design answers 0x82 with data 0 and the code in the header flags,
   which the bench accepts along with a 0xFF reply.
-- A start with RESET_N high from power-on is not simulated, because the
-  reset synchronizers' asynchronous set has no edge at time zero in
-  simulation and the domains would start from random state, which the
-  device does not.
+- A start with RESET_N high from power-on is not simulated.
 - The PLL model never loses lock, so a reset from PLL lock alone is not
   tested.
+- rx.power_up starts RXC 6 us after RESET_N rises, well after the clk_sys
+  end of the receive FIFO has left reset, and not after the 10 ms of PHY
+  reset, so that CI can afford 300 power-ups. `rx.after_phy_reset` in the
+  full suite waits for PHY_RST_N, with 20 power-ups. A power-up of one
+  number starts from the same random values in both.
+- rx.phantom_words reads `in_valid` and `in_first` inside `udp_core`
+  through taps, so a rename there stops the bench from building. It sees a
+  word no packet carried only before the host sends, or as an extra packet.
+  A stray word inside a real packet shows only as RX_ERRORS or a lost reply.
+- A packet whose preamble starts as RXC starts is lost, because the clk_rx
+  domain leaves reset only at the third rising edge of RXC (specification,
+  clocks and resets). rx.power_up lets RXC run for 2 us before the host
+  sends, so it does not test the earliest packet the device takes after a
+  stopped RXC starts.
+- The camera clock stop tests run PCLK at exactly 16,000 ps, so the stop
+  durations alone set the restart against clk_sys. Where the restart falls
+  against the clk_cam/4 divider is not controlled.
+- clock.stop_after_rise allows flag bit 0 beside bit 2, because no document
+  says whether a frame closed by a lost clock before its first line is also
+  short.
 - `mdio_master` takes its 10 ms and 50 ms PHY start from fixed parameters,
   so only the full suite runs it. A parameter on `mr_top` would let CI run
   it with short times.
