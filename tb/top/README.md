@@ -252,8 +252,8 @@ why the test makes 300. `rx.after_phy_reset` (full suite) passed on
 8230745 with the bench of 755f5bf: 20 of 20 power-ups (70 to 89) answered
 with RX_ERRORS 0 and no stray word, in 794 s. Power-up 80 fails when RXC
 starts 6 us after RESET_N and passes when it starts 2 us after PHY_RST_N,
-so where RXC starts against clk_sys decides the outcome, and 20 power-ups
-of 10 ms are too few to catch a fault of that rate.
+so the outcome depends on when RXC starts as well as on the random start,
+and 20 power-ups of 10 ms are too few to catch a fault of that rate.
 
 On a passing design clock.stop_before_rise loses the eight 1 ms waits for
 missing statuses, so the four tests should add about 70 s to the CI step
