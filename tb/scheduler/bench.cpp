@@ -223,12 +223,21 @@ void Bench::camera_step() {
   top->frame_end_flags = 0;
   if (rst || hold_camera) return;
 
+  // The host writes the next frame's geometry once the start before it has
+  // been answered, ahead of that frame's marker. The marker mode stays until
+  // just before the start, so markers sent ahead also meet a mode change.
+  if (!plans.empty()) {
+    const Frame& next = frames[static_cast<size_t>(plans.front())];
+    bool answered = capturing < 0 || (frames[static_cast<size_t>(capturing)].answered &&
+                                      cycle >= frames[static_cast<size_t>(capturing)].accept_cycle + 4);
+    if (answered && !next.plan.marker_before_geometry) write_geometry(next.plan.width, next.plan.height);
+  }
+
   if (capturing < 0) {
     if (plans.empty() || cycle < next_event) return;
     // the registers are set ahead of the start, then the start is given
     Frame& frame = frames[static_cast<size_t>(plans.front())];
-    reg_width = frame.plan.width;
-    reg_height = frame.plan.height;
+    write_geometry(frame.plan.width, frame.plan.height);
     reg_mode = frame.plan.marker_mode;
     reg_offset = frame.plan.offset;
     reg_output = frame.plan.output;
@@ -286,6 +295,17 @@ void Bench::camera_step() {
   if (options.verbose) std::printf("  frame %u ends at %u us\n", frame.number, time_us);
 }
 
+void Bench::write_geometry(int width, int height) {
+  if (width == reg_width && height == reg_height) return;
+  reg_width = width;
+  reg_height = height;
+  top->frame_width = reg_width;
+  top->frame_height = reg_height;
+  geometry_cycle = cycle;
+  for (Frame& frame : frames)
+    if (frame.ahead_cycle != 0 && cycle <= frame.ahead_cycle + GEOMETRY_SETTLE) frame.ahead_settled = false;
+}
+
 // The host-marker writer: lines of the frame an open context, or the next frame's slot, names, at the plan's
 // pace. The lines are counted per frame, so a frame whose marker began in the next frame's slot goes on from
 // there once its context opens.
@@ -323,7 +343,17 @@ void Bench::marker_step() {
     }
     Frame& frame = frames[static_cast<size_t>(owner)];
     int target = frame.plan.marker_lines < 0 ? frame.height : frame.plan.marker_lines;
-    if (!receive_reset && frame.marker_lines < target && cycle >= marker_next[slot]) {
+    // the next frame's marker waits for its geometry in the registers
+    bool geometry_written = reg_width == frame.width && reg_height == frame.height &&
+                            cycle >= geometry_cycle + GEOMETRY_SETTLE;
+    bool held = next && frame.marker_lines == 0 && !geometry_written && !frame.plan.marker_before_geometry;
+    if (!receive_reset && !held && frame.marker_lines < target && cycle >= marker_next[slot]) {
+      if (next && frame.marker_lines == 0) {
+        frame.ahead_cycle = cycle;
+        frame.ahead_width = reg_width;
+        frame.ahead_height = reg_height;
+        frame.ahead_settled = cycle >= geometry_cycle + GEOMETRY_SETTLE;
+      }
       marker_busy[slot] = true;
       frame.marker_lines++;
       if (frame.plan.marker_gap_at >= 0 && frame.marker_lines > frame.plan.marker_gap_at) frame.marker_gap = true;
@@ -482,6 +512,16 @@ void Bench::on_accept() {
   }
   context_owner[context] = frame.id;
 
+  // Packets taken ahead were checked against the registers at the first of
+  // them. A first line close to a geometry write or to the start may have
+  // been taken either way.
+  if (frame.marker_mode == 2 && frame.ahead_cycle != 0) {
+    bool moved = frame.ahead_width != frame.width || frame.ahead_height != frame.height;
+    bool close = !frame.ahead_settled || frame.ahead_cycle + GEOMETRY_SETTLE >= frame.start_cycle;
+    if (close) abandon(frame, FLAG_MARKER, false);
+    else if (moved) abandon(frame, FLAG_MARKER, true);
+  }
+
   // the context table holds the registers of the start and three buffers no one else holds
   frame.mask_buffer = top->context_mask_buffer[context];
   frame.result_buffer = top->context_result_buffer[context];
@@ -515,8 +555,8 @@ void Bench::on_accept() {
                 format("frame %u buffers mask %d result %d host %d, one already in use or repeated", frame.number,
                        frame.mask_buffer, frame.result_buffer, frame.host_buffer));
   if (options.verbose)
-    std::printf("  frame %u accepted in context %d, buffers %d %d %d\n", frame.number, context, frame.mask_buffer,
-                frame.result_buffer, frame.host_buffer);
+    std::printf("  frame %u accepted in context %d, buffers %d %d %d, %d marker lines ahead\n", frame.number, context,
+                frame.mask_buffer, frame.result_buffer, frame.host_buffer, frame.marker_mode == 2 ? frame.marker_lines : 0);
   refresh(frame);
 }
 

@@ -46,6 +46,10 @@ constexpr uint64_t PATIENCE = 500;
 // The scheduler looks at ages in a check pass, so a frame counts as
 // overdue for the policy once it has been overdue this long.
 constexpr int64_t AGE_MARGIN_US = 24;
+// The next frame's slot follows the registers through two flops until its
+// first packet, so the host sends that packet only once the geometry has
+// stood this long, and a write this close to it may go either way.
+constexpr uint64_t GEOMETRY_SETTLE = 8;
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 
@@ -111,6 +115,7 @@ struct Plan {
   int marker_lines = -1;         // host marker lines sent, -1 for height
   int marker_gap_at = -1;        // host marker: line at which a gap is reported
   int marker_delay = 0;          // host marker: clocks before the first line
+  bool marker_before_geometry = false;  // host marker: sent ahead before the frame's geometry is written
 };
 
 struct Frame {
@@ -128,6 +133,10 @@ struct Frame {
   uint64_t start_cycle = 0, accept_cycle = 0;
   int lines = 0;
   int marker_lines = 0;          // as driven to the scheduler
+  // registers at the first line taken ahead in the next frame's slot
+  uint64_t ahead_cycle = 0;
+  int ahead_width = 0, ahead_height = 0;
+  bool ahead_settled = true;     // no geometry write within GEOMETRY_SETTLE of that line
   bool marker_gap = false;
   bool ended = false;
   uint64_t end_cycle = 0;
@@ -189,6 +198,7 @@ public:
 
   // registers
   int reg_width = 256, reg_height = 128, reg_mode = 0, reg_offset = 0, reg_output = 0;
+  uint64_t geometry_cycle = 0;   // latest change of reg_width or reg_height
   uint32_t marker_timeout = 20000, overdue_bound = 80000;
 
   // camera
@@ -279,6 +289,7 @@ private:
   void drive();
   void stop_on_assertion();
   void camera_step();
+  void write_geometry(int width, int height);
   void marker_step();
   void dma_step();
   void on_accept();

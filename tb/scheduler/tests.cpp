@@ -197,6 +197,19 @@ void host_markers(Bench& bench) {
   bench.settle();
   bench.capture(slow);
   bench.settle();
+
+  // markers sent ahead before their geometry is written: flag 3 when the
+  // geometry changes at the start, none when it does not
+  Plan before = frame_of(384, 192, 6);
+  before.marker_mode = 2;
+  before.marker_interval = 10;
+  Plan early = slow;
+  early.marker_before_geometry = true;
+  bench.capture(before);
+  bench.capture(early);
+  bench.capture(slow);
+  bench.capture(early);
+  bench.settle();
   bench.marker_timeout = 20000;
   bench.end_of_test();
 }
