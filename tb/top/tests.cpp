@@ -1523,10 +1523,12 @@ void marker_ahead_no_context(Bench& bench) {
   check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead while no context was free");
 }
 
-// The marker of the next frame arrives while MARKER_MODE is 0 and the
-// geometry is still that of the 8 x 2 frame before, and mode 2 and the
-// frame's own geometry are written before it starts. Then one arrives in
-// mode 2, and 0 and 2 again are written before its frame starts.
+// Markers of NEXT_FRAME sent ahead are checked against the geometry in the
+// registers at their first packet. With 128 x 64 written first, a marker
+// sent in mode 0 whose frame starts after a write of mode 2 is exact. Sent
+// while the registers still hold the 8 x 2 of the frame before, or 128 x
+// 128, it flags its frame with bit 3 alone. Then one arrives in mode 2, and
+// 0 and 2 again are written before its frame starts.
 void marker_ahead_mode_change(Bench& bench) {
   if (!boot_network(bench)) return;
   FrameCase* before_case = bench.load_case("noise_8x2_s6");
@@ -1536,10 +1538,16 @@ void marker_ahead_mode_change(Bench& bench) {
   if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_TIMEOUT, 1000}}, &status) && status == 0,
                    "MARKER_TIMEOUT write: status %u", status))
     return;
+  auto write = [&](std::vector<std::pair<uint32_t, uint32_t>> writes, const char* what) {
+    return bench.check("host.configure", bench.write_registers(writes, &status) && status == 0, "%s write: status %u",
+                       what, status);
+  };
   std::vector<FrameRun> first = {plain(bench, before_case)};
   bench.run_frames(first, frame_limit(first));
 
+  // geometry first, marker in mode 0, then mode 2
   uint32_t before = 0, next = 0;
+  if (!write({{reg::FRAME_WIDTH, 128}, {reg::FRAME_HEIGHT, 64}}, "geometry")) return;
   if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
   std::vector<FrameRun> runs = {plain(bench, ahead)};
   runs[0].number = static_cast<uint16_t>(next);
@@ -1548,6 +1556,40 @@ void marker_ahead_mode_change(Bench& bench) {
   if (!start_ahead(bench, runs[0], static_cast<uint16_t>(next))) return;
   if (!bench.finish_frames(runs, frame_limit(runs))) return;
   check_rx_errors(bench, "marker.rx_errors", before, "over a marker sent ahead in marker mode 0");
+
+  // the marker under the 8 x 2 of the frame before, its geometry written after it
+  struct Stale {
+    FrameCase* frame_case;
+    int width, height;
+    const char* check;
+    const char* what;
+  };
+  const Stale stales[] = {
+      {before_case, 8, 2, "marker.rx_errors_geometry_after", "over a marker sent under the 8 x 2 geometry"},
+      {nullptr, 128, 128, "marker.rx_errors_geometry_taller", "over a marker sent under 128 x 128, every packet fitting"},
+  };
+  for (const Stale& stale : stales) {
+    if (stale.frame_case) {
+      std::vector<FrameRun> previous = {plain(bench, stale.frame_case)};
+      if (!bench.run_frames(previous, frame_limit(previous))) return;
+    } else if (!write({{reg::FRAME_WIDTH, static_cast<uint32_t>(stale.width)},
+                       {reg::FRAME_HEIGHT, static_cast<uint32_t>(stale.height)}},
+                      "geometry")) {
+      return;
+    }
+    if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
+    std::vector<FrameRun> flagged = {plain(bench, ahead)};
+    flagged[0].number = static_cast<uint16_t>(next);
+    flagged[0].flags_required = flag::MARKER;
+    bench.send_host_marker(flagged[0]);
+    if (!bench.configure(*ahead)) return;
+    if (!start_ahead(bench, flagged[0], static_cast<uint16_t>(next))) return;
+    if (!bench.finish_frames(flagged, frame_limit(flagged))) return;
+    check_rx_errors(bench, stale.check, before, stale.what);
+
+    std::vector<FrameRun> after = {plain(bench, ahead)};
+    if (!bench.run_frames(after, frame_limit(after))) return;
+  }
 
   // mode 0 and back to 2 between the marker and its frame
   if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) return;
