@@ -132,7 +132,7 @@ packet.
 | review.s4_deadline | two timely frames: a 1024 x 128 frame has begun to send when an older 128 x 100 frame, whose second tile row waited for the rest of its host marker, converges. The older one, with the earlier deadline, goes ahead within the result order rule. |
 | review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | marker.ahead_no_context | four 8 x 2 host-marker frames hold every context (STATUS 0x0F3) when the whole 64-line marker of NEXT_FRAME arrives, then their own markers, then that frame. RX_ERRORS does not change, and all five frames are exact. |
-| marker.ahead_mode_change | the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0 and the registers still hold the 8 x 2 geometry of the frame before, and mode 2 and 128 x 64 are written before the frame starts. Then another arrives in mode 2, and 0 and 2 again are written before its frame. RX_ERRORS does not change, and both frames are exact. |
+| marker.ahead_mode_change | after an 8 x 2 frame, 128 x 64 is written, the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts: the frame is exact. Then the marker arrives while the registers hold 8 x 2 (after a second 8 x 2 frame), and again while they hold 128 x 128, so that every packet fits, and 128 x 64 is written after it each time: the frame is flagged with bit 3 alone, and a frame after it is exact. Last, a marker arrives in mode 2, and 0 and 2 are written before its frame, which is exact. RX_ERRORS does not change over any of the four markers. |
 | marker.ahead_other_mode | a marker sent ahead in mode 2 for a frame that starts in mode 0, and one sent in mode 0 for a frame that starts in mode 1. Neither marker is counted in RX_ERRORS, both frames are exact in their own mode, and a host-marker frame after them is exact. |
 | overrun.order | OVERDUE_BOUND of 1000 us, markers held back. An 8 x 2 frame is captured, and 100 us later a pair of 8 x 2 frames whose last pixels are 1.22, 1.36, 1.50 or 1.68 us apart. In each of the four rounds the later frame of the pair is overrun, and the earlier one is kept and sent, exact and overdue, once its marker comes. Each round leaves the contexts free in another order, so the pair takes other contexts in each round. |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
@@ -276,7 +276,12 @@ one frame ahead of their frame's start of frame, with NEXT_FRAME as their
 tag, so `marker.ahead_*` send the whole marker before the frame and
 require RX_ERRORS unchanged and the frame exact, whatever the contexts hold
 and whatever MARKER_MODE is when the packets arrive. A marker taken ahead
-for a frame that starts in mode 0 or 1 is dropped without a count.
+for a frame that starts in mode 0 or 1 is dropped without a count. Packets
+taken ahead are checked against FRAME_WIDTH and FRAME_HEIGHT as they stand
+at the first of them, so the host writes the frame's geometry before its
+marker, and a frame that starts with another geometry than its packets
+were checked against is flagged with bit 3 and sends its status alone.
+`marker.ahead_mode_change` checks both sides of that rule.
 `overrun.order` holds the rule that a frame becoming overdue while two
 others are overdue is the one abandoned, for two frames that pass the bound
 within one check pass of the scheduler. Each round's premise is checked
@@ -284,7 +289,8 @@ within one check pass of the scheduler. Each round's premise is checked
 in one pass is not observed, so the rounds vary the spacing and contexts.
 
 These tests were run in the CI suite on the RTL of 8230745 with the bench
-of 4a6ad25. Every test below fails there, each through the named checks:
+of 4a6ad25. Every test below fails there, each through the named checks
+(marker.ahead_mode_change as it stood then, see below):
 
 | Test | Fails on 8230745 | What the RTL did |
 |---|---|---|
@@ -293,14 +299,45 @@ of 4a6ad25. Every test below fails there, each through the named checks:
 | marker.ahead_other_mode | marker.rx_errors_subtract_to_border | RX_ERRORS 0 to 64 for the marker sent in mode 0. |
 | overrun.order | overrun.later_deadline (3 of 4 rounds), status.flags, status.overdue, frame.pixels, frame.flagged_alone | The earlier frame of the pair was overrun and the later one sent as overdue whenever the later one had the lower context number: pairs in contexts (2, 1), (3, 2) and (1, 0), 1.216, 1.344 and 1.664 us apart. With (0, 3) at 1.488 us the round passed. |
 
+The first case of `marker.ahead_mode_change` first sent the marker while
+the registers still held the 8 x 2 geometry of the frame before and
+expected that frame exact. The interface specification now states that
+packets taken ahead are checked against the geometry at the first of them
+and that a frame starting with another geometry is flagged with bit 3.
+Under that rule the case's frame must be flagged, and on the RTL of
+7c7c528 it was (0x8, no result packet), so the old case failed status.flags
+and frame.pixels there. The case now writes 128 x 64 before the marker,
+which keeps the fault it was written for (a marker sent ahead in mode 0
+counted in RX_ERRORS and its frame flagged 0x8 at MARKER_TIMEOUT), and the
+frame sent under 8 x 2 moved to a round of its own that expects bit 3
+alone.
+
+The test as it is now was run alone (`--only=marker.ahead_mode_change`) on
+the RTL of 8230745 (an export of that commit built with the bench of this
+tree through SOURCE), and failed there through these checks:
+
+| Round | Failed check on 8230745 | What the RTL did |
+|---|---|---|
+| 128 x 64 written first, marker in mode 0 | marker.rx_errors, status.flags, frame.pixels | RX_ERRORS 0 to 64, the frame flagged 0x8 after its MARKER_TIMEOUT of 1 ms, no result packet |
+| marker under 8 x 2 | marker.rx_errors_geometry_after | RX_ERRORS 64 to 128. The frame was flagged 0x8 alone, as required, but by its MARKER_TIMEOUT. |
+| marker under 128 x 128 | status.flags, frame.flagged_alone | the frame was exact with flags 0x0 and sent 64 result packets; RX_ERRORS did not change |
+| mode 2, then 0 and 2 | status.flags, frame.pixels | flagged 0x8, as before |
+
+On the RTL of this tree (7c7c528 merged) the test passes with all 39
+checks, the frames of the two stale rounds flagged 0x8 with no result
+packet and RX_ERRORS unchanged over all four markers.
+
 `marker.rx_errors_host_to_subtract` and `marker.rx_errors_mode_round_trip`
 pass on 8230745 and cannot fail there, because that RTL sets a context
 aside for the next frame's marker only while MARKER_MODE is 2, and cancels
 it, dropping what it took without a count, when the mode changes before
-the frame starts. The two premise checks pass as well. These four are shown
-to fail by option rows of `faults.tsv`, which `selfcheck.py --only` caught
-on 8230745, the first three with the bench of 737ceea and the last with
-that of 4a6ad25 (the other rows were not run again):
+the frame starts. `marker.rx_errors_geometry_taller` passes there too,
+since its marker is sent in mode 2 and fits the geometry it meets. The two
+premise checks pass as well. These five are shown to fail by option rows of
+`faults.tsv`. `selfcheck.py --only` caught the first four on 8230745, the
+first three with the bench of 737ceea and the fourth with that of 4a6ad25,
+and caught ahead_errors_round_trip and ahead_errors_taller on the RTL of
+this tree with the bench of e7d05ed (the other rows were not run again):
 
 | Row | Bad input | Failed check, first case |
 |---|---|---|
@@ -308,9 +345,11 @@ that of 4a6ad25 (the other rows were not run again):
 | ahead_errors | RX_ERRORS expected one above its count before the marker | marker.rx_errors_host_to_subtract: RX_ERRORS went from 0 to 0 |
 | ahead_errors_round_trip | the same | marker.rx_errors_mode_round_trip: RX_ERRORS went from 64 to 64 |
 | order_spacing | 1 us added to the measured spacing | overrun.spacing: last pixels of frames 1 and 2 2.216 us apart |
+| ahead_errors_taller | the same | marker.rx_errors_geometry_taller: RX_ERRORS went from 0 to 0 |
 
 Not tested here: a marker sent ahead for a frame that is dropped at its
-start, a marker sent in mode 1 for a frame that starts in mode 2, and two
+start, a marker sent in mode 1 for a frame that starts in mode 2, a
+geometry written between the packets of one marker sent ahead, and two
 deadlines in the same microsecond, whose order is free. With one camera a
 frame's deadline order is also its start order, so `overrun.order` cannot
 tell a scheduler that orders by deadline from one that orders by start of
