@@ -361,6 +361,11 @@ average of about 13. The four took 24.0 s (overrun.order), 10.4 s
 (marker.ahead_mode_change), 7.9 s and 6.8 s, 49.1 s of the two shards
 together.
 
+On the RTL of 7c7c528 with the bench of e7d05ed the CI suite gave 1561
+passed and none failed, 468 s for the build check and both shards at a
+load average of about 15. marker.ahead_mode_change, now with seven frames,
+took 25.4 s of it.
+
 ### Full suite
 
 `runs/full-2026-12-21.md` records `make full` on an export of 3a48a56. All
