@@ -362,7 +362,7 @@ average of about 13. The four took 24.0 s (overrun.order), 10.4 s
 together.
 
 On the RTL of 7c7c528 with the bench of e7d05ed the CI suite gave 1561
-passed and none failed, 468 s for the build check and both shards at a
+passed and none failed, in shards of 468.0 and 435.0 s at a
 load average of about 15. marker.ahead_mode_change, now with seven frames,
 took 25.4 s of it.
 
