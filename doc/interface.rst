@@ -486,7 +486,8 @@ or that is dropped, are dropped and not counted. Packets taken ahead are
 checked against FRAME_WIDTH and FRAME_HEIGHT as they stand at the first of
 them, so a new geometry is written before the first packet of the marker of
 the first frame that uses it. A frame that starts with another geometry is
-flagged with bit 3. Sequence numbers must rise
+flagged with bit 3. Packets taken ahead that do not fit the geometry they
+are checked against are not counted in RX_ERRORS. Sequence numbers must rise
 by one from 0. A repeated or missing sequence number, or a marker not
 complete MARKER_TIMEOUT after the frame's last pixel, flags the frame with
 bit 3. Marker packets whose tag is neither a frame in marker mode 2 being
