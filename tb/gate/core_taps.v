@@ -3,7 +3,9 @@
 module gate_core_taps (
   input [3:0]  context_busy,
   input [63:0] context_frames,
-  input [15:0] busy_count
+  input [15:0] busy_count,
+  input        receive_valid,
+  input        receive_first
 );
 
   // Yosys flattens an unpacked array with element 0 in the highest slice.
@@ -17,10 +19,17 @@ module gate_core_taps (
   endgenerate
 
   gate_scheduler_taps scheduler (.busy_count(busy_count));
+  gate_udp_taps udp (.in_valid(receive_valid), .in_first(receive_first));
 
 endmodule
 
 module gate_scheduler_taps (
   input [15:0] busy_count
+);
+endmodule
+
+module gate_udp_taps (
+  input in_valid,
+  input in_first
 );
 endmodule

@@ -17,6 +17,8 @@ TAPS = {
     "context_busy": ("context_busy", "\\core.context_busy", None, 4),
     "context_frame": ("context_frames", "\\core.context_frame", None, 64),
     "scheduler.busy_count": ("busy_count", "busy_count", "\\core.scheduler", 16),
+    "udp.in_valid": ("receive_valid", "in_valid", "\\core.udp", 1),
+    "udp.in_first": ("receive_first", "in_first", "\\core.udp", 1),
 }
 
 
@@ -72,8 +74,8 @@ def add_taps(text, bench_top, problems, notes):
                 continue
             where, body = instance, text[span[0]:span[1]]
             reference = instance + " ." + net
-        declared = re.search(r"^\s*(?:wire|reg) \[(\d+):0\] " + re.escape(net) + r"\s*;", body, re.M)
-        if not declared or int(declared.group(1)) + 1 != width:
+        declared = re.search(r"^\s*(?:wire|reg)(?: \[(\d+):0\])? " + re.escape(net) + r"\s*;", body, re.M)
+        if not declared or int(declared.group(1) or 0) + 1 != width:
             problems.append("tap dut.core.%s: no %d-bit net %s in %s" % (name, width, net, where))
             continue
         connections.append("    .%s(%s)" % (port, reference))

@@ -18,7 +18,7 @@ linked as `libmrmodel.a`) bit for bit.
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
 | `units.py` | lists the modules instantiated under `mr_core` into `build/tb_top/wired_units.inc` |
-| `run.sh` | builds, runs the tests in two parallel shards under a time limit and prints one closing count |
+| `run.sh` | builds, runs the tests in three parallel shards (SHARDS) under a time limit and prints one closing count |
 | `selfcheck.py`, `faults.tsv` | planted faults and the checks each must trip |
 
 Time is kept in picoseconds. The bench drives clk_ref (25 MHz), and the
