@@ -861,9 +861,12 @@ start-of-frame, end-of-line and end-of-frame markers through a dual-clock
 FIFO. A marker carries an overflow bit when words were lost before it. On
 clk_sys a parser packs the beats into 32-bit words in a 1024-word ring (two
 EBR), cut into 64-word segments for the arbiter's camera client. The ring
-holds 32.8 us at the camera's peak rate, against an assumed worst arbiter
-wait of 2 us. The queue of segments has 32 places, two full 2048-pixel
-lines, so the ring and not the queue limits the backlog.
+holds 32.8 us at the camera's peak rate, against a worst arbiter wait of
+2.6 us (the line-time table below). The queue of segments has 32 places,
+which hold more than three full 2048-pixel lines at nine segments a line, so
+for long lines the ring and not the queue limits the backlog. Each line takes
+at least one segment, so lines of fewer than about 128 pixels fill the queue
+before the ring.
 
 FV may be low for one PCLK cycle between frames, and LV may rise and fall
 with FV. A line goes to SDRAM in bursts of up to 64 words (256 pixels), and
