@@ -11,6 +11,7 @@ module dma_stream
   input  logic        clk,
   input  logic        rst,
   input  logic        halt,
+  input  logic        queue_halt [ENGINES],
   input  logic        clear,
 
   // context table
@@ -485,7 +486,7 @@ module dma_stream
     logic        filled;
     logic [3:0]  count_kept, count_moved;
 
-    assign stored      = filled && !halt;
+    assign stored      = filled && !queue_halt[engine];
     assign count_kept  = count + 4'(beat_write[engine]);
     assign count_moved = count + 4'(beat_write[engine]) - 4'd1;
 
@@ -497,7 +498,7 @@ module dma_stream
       taken.count     = stored ? count_moved : count_kept;
       taken.filled    = stored ? count_moved != '0 : count_kept != '0;
       waited.move     = stored && !engine_load_valid[engine];
-      waited.valid    = !halt && !clear_seen && (engine_load_valid[engine] || filled);
+      waited.valid    = !queue_halt[engine] && !clear_seen && (engine_load_valid[engine] || filled);
       waited.beat_out = 1'b0;
       waited.count    = stored && !engine_load_valid[engine] ? count_moved : count_kept;
       waited.filled   = stored && !engine_load_valid[engine] ? count_moved != '0 : count_kept != '0;

@@ -192,6 +192,28 @@ module frame_dma
     end
   end
 
+  // A copy of flushing for each load queue of the stream, because the queues
+  // sit by their engines across the die and one register's route to all six
+  // took 4.7 ns. keep stops synthesis from merging the copies back into one.
+  logic queue_halt [ENGINES];
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_queue_halt
+    (* keep *) always_ff @(posedge clk)
+      if (rst)
+        queue_halt[engine] <= 1'b0;
+      else if (engine_reset && !flushing)
+        queue_halt[engine] <= 1'b1;
+      else if (flushing && flushed && !engine_reset)
+        queue_halt[engine] <= 1'b0;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int engine = 0; engine < ENGINES; engine++)
+      assert (queue_halt[engine] == flushing)
+        else $error("queue %0d: halt copy differs from flushing", engine);
+`endif
+
   // Job fields seen by the units, registered: they hold for a whole load or
   // store, and the units are placed apart from the job table.
   always_ff @(posedge clk)
@@ -617,6 +639,7 @@ module frame_dma
     .clk                   (clk),
     .rst                   (rst),
     .halt                  (flushing),
+    .queue_halt            (queue_halt),
     .clear                 (clear),
     .context_words         (context_words),
     .context_last_lanes    (context_last_lanes),
