@@ -565,8 +565,8 @@ the same error. Writes to read-only registers are ignored without error.
      - STATUS
      - RO
      -
-     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy (a
-       context set aside for the next frame's host marker is busy), bits
+     - bit 0 PLL locked, bit 1 capture enabled, bits 7:4 context busy (the
+       next frame's host marker, held outside the contexts, sets none), bits
        11:8 context overdue
    * - 0x008
      - SOFT_RESET

@@ -231,10 +231,8 @@ At the camera's start of frame the registers that shape a frame are copied
 into a new frame context: width, height, marker mode, marker offset and
 output mode. Later writes to these registers never change a frame in
 progress (R8). MARKER_TIMEOUT and OVERDUE_BOUND are not copied, and a frame
-is judged by their values at the time. Both are kept within 10 us, because
-the scheduler compares ages in whole microseconds in a check pass every 8 us
-(the scheduler bench requires flag 6 on every frame that settles more than
-10 us after its bound).
+is judged by their values at the time. Both are kept within 17 us after the
+deadline and never before it (the check pass, below).
 The context identifier (2 bits) travels with every job descriptor, DMA
 request and completion record, and a completion of an abandoned context is
 discarded (R7).
@@ -868,8 +866,7 @@ for long lines the ring and not the queue limits the backlog. Each line takes
 at least one segment, so lines of fewer than about 128 pixels fill the queue
 before the ring.
 
-FV may be low for one PCLK cycle between frames, and LV may rise and fall
-with FV. A line goes to SDRAM in bursts of up to 64 words (256 pixels), and
+A line goes to SDRAM in bursts of up to 64 words (256 pixels), and
 the writer handles one burst at a time. With the memory otherwise idle, a
 line of up to 256 pixels costs it 14 clk_sys cycles, or 7 PCLK cycles. While
 every other client is busy, the camera's burst can wait for the four bursts
