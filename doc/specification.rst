@@ -191,7 +191,8 @@ What a reset of one domain alone does:
 A SOFT_RESET bit asserts its domain reset for one clk_sys cycle. For a
 REGISTER_WRITE of that one entry, the cycle starts 33 to 34 clk_sys cycles
 (265 to 272 ns) after the request's end on RXD (RX_CTL falling), and the
-domain leaves reset at the third rising edge of its own clock after it:
+domain leaves reset at the third or fourth rising edge of its own clock after
+it (the clock and reset plan):
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ Other targets, outside CI:
 | `tests/cases/` | test frames with their generator |
 | `tb/` | testbenches and the project's own models of SDRAM, PHY and host, camera and flash |
 | `protocol/` | Murphi models |
-| `tools/` | pin, clock-plan and timing checkers, fault planting, test runner |
+| `tools/` | pin, clock-plan, timing and crossing checkers, fault planting, test runner |
 | `runs/` | run records and report excerpts |
 
 ## Status
