@@ -291,9 +291,13 @@ host can send the whole marker of NEXT_FRAME first and the four missing
 markers after it. When the four have converged and a context is free, the
 next frame starts with its marker complete. The slot is not a context:
 STATUS bits 7:4 show the four contexts only, and a marker held for the next
-frame sets none of them. A packet of the next frame that arrives in the few
-clk_sys cycles between a start of frame and the slot taking its new buffer
-finds no slot and is counted as stray.
+frame sets none of them. Between a start of frame and the slot taking its
+new buffer and tag (about 15 clk_sys cycles, at most the sequencer's wait of
+the check pass above) a packet tagged with the new NEXT_FRAME finds no slot.
+The writer then looks it up again, every 7 clock cycles and up to 255 times
+(about 14 us), so the packet waits for its slot rather than being taken as
+stray. A packet is judged during its lookup, so one that arrives within a
+few clock cycles of a start of frame may be judged by either number.
 
 A context is released when its frame has converged and its result buffer has
 been handed to the result formatter, or, for an abandoned frame, when its

@@ -47,6 +47,9 @@ module marker_writer
   output logic        next_marker_gap,
   output logic        next_marker_busy,
 
+  // the number the camera gives its next start of frame
+  input  logic [15:0] next_frame,
+
   // a packet whose tag matches no open context, one pulse a packet
   output logic        marker_error,
 
@@ -206,6 +209,16 @@ module marker_writer
   // checked.
   logic [15:0] header_tag, header_line, header_x, header_sequence;
   logic        processing;
+
+  // A packet tagged NEXT_FRAME that finds no slot came while the slot was
+  // changing over at a start of frame, so it is looked up again rather than
+  // dropped. The tries are bounded, so a slot that never reopens cannot
+  // hold up the receive path.
+  logic [15:0] next_frame_seen;
+  logic        tag_is_next, retry;
+  logic [7:0]  retries;
+
+  assign retry = !packet_match && tag_is_next && retries != '1;
   logic        word_beat, word_last;
   logic [31:0] word_data;
   logic [32:0] input_entry [2];
@@ -393,7 +406,11 @@ module marker_writer
   // margin for it.
   always_ff @(posedge clk)
     processing <= !writer_rst && queue_room && burst_room &&
-                  (packet_state == PACKET_VERDICT || (packet_state == PACKET_DATA && !(beat && input_last)));
+                  ((packet_state == PACKET_VERDICT && !retry) ||
+                   (packet_state == PACKET_DATA && !(beat && input_last)));
+
+  always_ff @(posedge clk)
+    next_frame_seen <= next_frame;
 
   // packet sequencer
   always_ff @(posedge clk) begin
@@ -404,6 +421,7 @@ module marker_writer
         PACKET_IDLE: begin
           // no stale context shows busy while the next packet is looked up
           packet_match <= 1'b0;
+          retries      <= '0;
           if (marker_valid && !accepting)
             packet_state <= PACKET_LOOKUP;
         end
@@ -453,9 +471,11 @@ module marker_writer
           header_checks[5] <= header_sequence == field_sequence;
           words_ahead      <= {1'b0, frame_words} - {1'b0, header_x[11:2]};
           next_sequence    <= header_sequence + 1'b1;
+          tag_is_next      <= header_tag == next_frame_seen;
         end
         PACKET_VERDICT: begin
-          packet_state       <= PACKET_DATA;
+          packet_state       <= retry ? PACKET_LOOKUP : PACKET_DATA;
+          retries            <= retries + 1'b1;
           packet_ok          <= packet_match && header_ok;
           words_left         <= words_ahead[9:0];
           line_full          <= words_ahead[10] || words_ahead == '0;

@@ -423,6 +423,7 @@ module mr_core
     .next_marker_hand           (next_marker_hand),
     .next_marker_context        (next_marker_context),
     .next_marker_discard        (next_marker_discard),
+    .next_frame                 (next_frame),
     .next_marker_gap            (next_marker_gap),
     .next_marker_busy           (next_marker_busy),
     .marker_error               (marker_error),

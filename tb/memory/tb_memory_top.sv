@@ -265,6 +265,7 @@ module tb_memory_top
     .next_marker_hand           (marker_hand),
     .next_marker_context        (marker_hand_context),
     .next_marker_discard        (1'b0),
+    .next_frame                 (16'hFFFF),
     .next_marker_gap            (unused_next_marker),
     .next_marker_busy           (),
     .req_valid                  (req_valid[1]),
