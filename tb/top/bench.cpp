@@ -186,7 +186,14 @@ void Bench::observe() {
     }
     if (settled && top->rx_word) {
       rx_words++;
-      if (top->rx_first) rx_packets_read++;
+      if (top->rx_first) {
+        rx_packets_read++;
+        rx_first_time = now;
+      }
+      if (top->rx_last) {
+        rx_packets_ended++;
+        rx_last_time = now;
+      }
       if (phy.packets_sent() == 0 && phy.line_idle()) rx_words_before_traffic++;
     }
   }

@@ -229,6 +229,8 @@ public:
   // receive crossing: RXC held low at the pin, and the words udp_receive takes
   bool rxc_stopped = false;
   uint64_t rx_words = 0, rx_packets_read = 0, rx_words_before_traffic = 0;
+  // clk_sys edge at which udp_receive took the latest packet's first and last word
+  uint64_t rx_first_time = 0, rx_last_time = 0, rx_packets_ended = 0;
 
   // bookkeeping at the end of a test
   std::array<uint64_t, 2> sdram_errors_allowed{};

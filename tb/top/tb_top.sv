@@ -59,8 +59,10 @@ module tb_top (
   output logic [3:0]  context_busy,
   output logic [15:0] context_jobs,
   output logic [63:0] context_frames,
+  output logic [15:0] next_frame,
   output logic        rx_word,
-  output logic        rx_first
+  output logic        rx_first,
+  output logic        rx_last
 );
 
   mr_top dut (
@@ -124,8 +126,12 @@ module tb_top (
     assign context_frames[16*c +: 16] = dut.core.context_frame[c];
   end
 
-  // receive FIFO words as udp_receive takes them, and the first word of each packet
+  // NEXT_FRAME as the register shows it
+  assign next_frame = dut.core.next_frame;
+
+  // receive FIFO words as udp_receive takes them, and the first and last word of each packet
   assign rx_word  = dut.core.udp.in_valid;
   assign rx_first = dut.core.udp.in_valid && dut.core.udp.in_first;
+  assign rx_last  = dut.core.udp.in_valid && dut.core.udp.in_last;
 
 endmodule

@@ -1651,6 +1651,140 @@ void marker_ahead_other_mode(Bench& bench) {
   bench.finish_frames(runs, frame_limit(runs));
 }
 
+// A host working one frame ahead sends the marker of frame N + 1 as soon as
+// frame N has started. Each round starts the next frame of a chain of 8 x 2
+// host-marker frames and aims the first marker packet of the frame after it
+// at a small delay after NEXT_FRAME moves on. Times are the clk_sys edges at
+// which the bench sees NEXT_FRAME change and udp_receive take the packet's
+// last byte (the packet has arrived) or its first byte (all of it arrived
+// after the start). Each round aims at the lowest 16 ns bin of 0 to 400 ns
+// not yet hit, last bytes first, from the latencies of the round before.
+constexpr int WINDOW_BINS = 25;
+constexpr int64_t WINDOW_BIN = 16 * NS;
+constexpr int WINDOW_ROUNDS = 70;
+
+void marker_ahead_at_start(Bench& bench) {
+  if (!boot_network(bench)) return;
+  FrameCase* frame_case = pattern_host(bench, 8, 2, 51);
+  if (!frame_case) return;
+  uint32_t status = 1;
+  if (!bench.check("host.configure", bench.write_registers({{reg::MARKER_TIMEOUT, 1000}}, &status) && status == 0,
+                   "MARKER_TIMEOUT write: status %u", status) ||
+      !bench.configure(*frame_case))
+    return;
+
+  std::vector<FrameRun> runs;
+  runs.reserve(WINDOW_ROUNDS + 2);
+  uint32_t next = 0;
+  if (!bench.read_register(reg::NEXT_FRAME, next)) return;
+  runs.push_back(plain(bench, frame_case));
+  runs[0].number = static_cast<uint16_t>(next);
+  bench.expected_frame_number = static_cast<uint16_t>(next + 1);
+  bench.send_host_marker(runs[0]);
+  if (!bench.run_until([&] { return bench.phy.line_idle(); }, 100 * US, "marker_sent")) return;
+
+  // bins of the last byte, then of the first; the first round only measures
+  std::array<std::array<int, WINDOW_BINS>, 2> hits{};
+  const char* const sweep_names[2] = {"last byte", "first byte"};
+  int early = 0, failed_rounds = 0;
+  int64_t queue_to_start = 0, send_to_first = 0, packet = 0;
+  int64_t aim = 1 * US;   // first byte after NEXT_FRAME
+  for (int round = 0; round <= WINDOW_ROUNDS; round++) {
+    FrameRun& frame = runs.back();
+    auto waiting = [&] {
+      bench.collect_frames();
+      int count = 0;
+      for (const FrameRun& run : runs)
+        if (run.started && !bench.received.count(run.number)) count++;
+      return count;
+    };
+    if (!bench.run_until([&] { return waiting() < 3 && bench.camera.idle(); }, 3 * MS, "frame_status")) break;
+    uint32_t before = 0;
+    if (!bench.read_register(reg::RX_ERRORS, before) || !bench.read_register(reg::NEXT_FRAME, next)) break;
+    bench.check("frame.number", next == frame.number, "NEXT_FRAME %u, %u expected", next, frame.number);
+    if (!bench.run_until([&] { return bench.phy.line_idle(); }, 100 * US, "line_idle")) break;
+
+    runs.push_back(plain(bench, frame_case));
+    FrameRun &current = runs[runs.size() - 2], &ahead = runs.back();
+    ahead.number = static_cast<uint16_t>(current.number + 1);
+    uint64_t queued = bench.now + 4 * US;
+    uint64_t send = static_cast<uint64_t>(static_cast<int64_t>(queued) + queue_to_start - send_to_first + aim);
+    if (round == 0) send = queued + aim;
+    bench.at(queued, [&bench, &current, frame_case] {
+      current.camera_index = bench.camera.sent.size();
+      bench.camera.queue_frame(frame_case->mask);
+    });
+    bench.at(send, [&bench, &ahead] { bench.send_host_marker(ahead); });
+    current.started = true;
+    bench.claimed_frames.insert(current.number);
+    bench.expected_frame_number = ahead.number;
+
+    uint64_t started = 0, taken = 0, first = 0, last = 0, firsts = bench.rx_packets_read, lasts = bench.rx_packets_ended;
+    if (!bench.run_until(
+            [&] {
+              if (!started && bench.top->next_frame == ahead.number) started = bench.sys_rise_time;
+              if (!taken && bench.context_of(current.number) >= 0) taken = bench.sys_rise_time;
+              if (!first && bench.now > send && bench.rx_packets_read > firsts) first = bench.rx_first_time;
+              if (!last && bench.now > send && bench.rx_packets_ended > lasts) last = bench.rx_last_time;
+              return started && taken && last;
+            },
+            100 * US, "window"))
+      break;
+    std::array<int64_t, 2> offsets = {static_cast<int64_t>(last - started), static_cast<int64_t>(first - started)};
+    queue_to_start = static_cast<int64_t>(started - queued);
+    send_to_first = static_cast<int64_t>(first - send);
+    packet = static_cast<int64_t>(last - first);
+    if (round > 0 && offsets[0] < 0) early++;
+    for (int sweep = 0; sweep < 2; sweep++)
+      if (round > 0 && offsets[sweep] >= 0 && offsets[sweep] < WINDOW_BINS * WINDOW_BIN)
+        hits[sweep][offsets[sweep] / WINDOW_BIN]++;
+
+    if (!bench.run_until([&] { return bench.phy.line_idle() && bench.rx_packets_ended >= lasts + 2; }, 100 * US,
+                         "marker_taken"))
+      break;
+    bench.run_for(1 * US);
+    uint32_t after = 0;
+    if (!bench.read_register(reg::RX_ERRORS, after)) break;
+    bool kept = bench.check("marker.rx_errors_at_start", after == planted(bench, "window_errors", before),
+                            "round %d: RX_ERRORS went from %u to %u over the marker of frame %u, its first packet "
+                            "taken from %.3f to %.3f us after NEXT_FRAME moved to it",
+                            round, before, after, ahead.number, offsets[1] / 1e6, offsets[0] / 1e6);
+    if (!kept) failed_rounds++;
+    bench.note("round %d: frame %u in its context %lld ns after NEXT_FRAME, first packet of frame %u taken %lld to "
+               "%lld ns after it, RX_ERRORS %u to %u",
+               round, current.number, static_cast<long long>((taken - started) / 1000), ahead.number,
+               static_cast<long long>(offsets[1] / 1000), static_cast<long long>(offsets[0] / 1000), before, after);
+
+    int sweep = 0, bin = 0;
+    for (; sweep < 2; sweep++) {
+      for (bin = 0; bin < WINDOW_BINS && hits[sweep][bin]; bin++) {
+      }
+      if (bin < WINDOW_BINS) break;
+    }
+    if (sweep == 2) break;
+    aim = bin * WINDOW_BIN + WINDOW_BIN / 2 - (sweep == 0 ? packet : 0);
+  }
+
+  // the last frame of the chain, then every status
+  FrameRun& last = runs.back();
+  last.marker_late = true;
+  if (!bench.aborted && bench.run_until([&] { return bench.camera.idle(); }, 1 * MS, "camera_idle"))
+    bench.start_frame(last, false);
+  bench.finish_frames(runs, 3 * MS);
+  bench.note("%zu frames, %d rounds with RX_ERRORS changed", runs.size(), failed_rounds);
+
+  std::string missed;
+  for (int sweep = 0; sweep < 2; sweep++) {
+    std::string bins;
+    for (int bin = 0; bin < WINDOW_BINS; bin++)
+      if (!hits[sweep][bin] || bench.corrupt("window_bins")) bins += " " + std::to_string(bin * WINDOW_BIN / NS);
+    if (!bins.empty()) missed += std::string(missed.empty() ? "" : ", ") + sweep_names[sweep] + bins;
+  }
+  bench.check("premise.window", missed.empty() && early == 0,
+              "16 ns bins not hit (ns from NEXT_FRAME): %s; %d packets ended before NEXT_FRAME moved",
+              missed.empty() ? "none" : missed.c_str(), early);
+}
+
 // Two frames pass OVERDUE_BOUND 1.2 to 1.7 us apart, close enough to share
 // one check pass of the scheduler, while an older frame is overdue already.
 // The one with the later deadline must be overrun. Each round leaves the
@@ -2072,6 +2206,7 @@ std::vector<Test> catalogue() {
   add("marker.ahead_no_context", "ci", HOST_PATH, marker_ahead_no_context);
   add("marker.ahead_mode_change", "ci", HOST_PATH, marker_ahead_mode_change);
   add("marker.ahead_other_mode", "ci", HOST_PATH, marker_ahead_other_mode);
+  add("marker.ahead_at_start", "ci", HOST_PATH, marker_ahead_at_start);
   add("overrun.order", "ci", HOST_PATH, overrun_order);
 
   FrameFaults short_frame;
