@@ -13,7 +13,7 @@ linked as `libmrmodel.a`) bit for bit.
 
 | File | Content |
 |---|---|
-| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets, SOFT_RESET, from the scheduler each context's busy bit, frame number and count of jobs issued and not yet retired, and the receive FIFO words that `udp_receive` takes, with the first word of each packet marked |
+| `tb_top.sv` | `mr_top` plus read-only taps: the flash clock from `USRMCLK`, clk_sys, clk_eng, PLL lock, the four domain resets, SOFT_RESET, from the scheduler each context's busy bit, frame number and count of jobs issued and not yet retired, NEXT_FRAME at the source of the register, and the receive FIFO words that `udp_receive` takes, with the first and last word of each packet marked |
 | `bench.h`, `bench.cpp` | time loop, pin hookup of every model, SDRAM word counts, host requests, frame runs and status checks, end-of-test checks |
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
@@ -138,6 +138,7 @@ packet.
 | review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | marker.ahead_no_context | four 8 x 2 host-marker frames hold every context (STATUS 0x0F3) when the whole 64-line marker of NEXT_FRAME arrives, then their own markers, then that frame. RX_ERRORS does not change, and all five frames are exact. |
 | marker.ahead_mode_change | after an 8 x 2 frame, 128 x 64 is written, the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts: the frame is exact. Then the marker arrives while the registers hold 8 x 2 (after a second 8 x 2 frame), and again while they hold 128 x 128, so that every packet fits, and 128 x 64 is written after it each time: the frame is flagged with bit 3 alone, and a frame after it is exact. Last, a marker arrives in mode 2, and 0 and 2 are written before its frame, which is exact. RX_ERRORS does not change over any of the four markers. |
+| marker.ahead_at_start | a chain of 8 x 2 host-marker frames. As each frame starts, the first marker packet of the frame after it arrives in one 16 ns bin of 0 to 400 ns after NEXT_FRAME has moved to that frame, timed by its last byte in the first 25 rounds and by its first byte in the next 25. RX_ERRORS does not change in any round, and every frame is exact. |
 | marker.ahead_other_mode | a marker sent ahead in mode 2 for a frame that starts in mode 0, and one sent in mode 0 for a frame that starts in mode 1. Neither marker is counted in RX_ERRORS, both frames are exact in their own mode, and a host-marker frame after them is exact. |
 | overrun.order | OVERDUE_BOUND of 1000 us, markers held back. An 8 x 2 frame is captured, and 100 us later a pair of 8 x 2 frames whose last pixels are 1.22, 1.36, 1.50 or 1.68 us apart. In each of the four rounds the later frame of the pair is overrun, and the earlier one is kept and sent, exact and overdue, once its marker comes. Each round leaves the contexts free in another order, so the pair takes other contexts in each round. |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
@@ -421,6 +422,61 @@ On the RTL of 7c7c528 with the bench of e7d05ed the CI suite gave 1561
 passed and none failed, in shards of 468.0 and 435.0 s at a
 load average of about 15. marker.ahead_mode_change, now with seven frames,
 took 25.4 s of it.
+
+### A marker packet right after a start of frame
+
+From the moment a frame starts, the next frame's number is NEXT_FRAME, so
+a host that works one frame ahead may send the next marker at once, and
+its packets must be kept however soon after the start they arrive.
+`marker.ahead_at_start` takes the start as the clk_sys edge at which the
+NEXT_FRAME register changes (a tap at its source), and the arrival of a
+packet as the clk_sys edge at which `udp_receive` takes its last byte,
+because only then is the packet whole and its FCS known. A second sweep
+times the first byte instead, so that the whole packet comes in after the
+change. Frames N and N + 1 of a round are both in marker mode 2, and
+frame N + 1 is frame N of the next round, so every marker is sent before
+its own frame starts.
+
+Each round queues the camera frame 4 us ahead and sends the marker at the
+time that the previous round's latencies give (camera queue to NEXT_FRAME,
+marker send to first byte), aiming at the middle of the lowest bin not yet
+hit. The aim lands within a few clk_sys cycles: FV rises on the first
+falling PCLK edge after the queue, NEXT_FRAME follows after a latency that
+varies by a cycle or two, and a marker packet takes 520 ns from its first
+byte to its last. After a measuring round, 54 rounds hit the 50 bins, with
+56 frames in all. `premise.window` fails if a bin is missed or a last byte comes
+before NEXT_FRAME changes.
+
+The test was run alone (`Vtb_top --only=marker.ahead_at_start`) on the RTL
+of 2c46ed1 with the bench of f82a78e. It took 3.962 ms of simulated time
+and 25.0 s of wall time at a load average of about 8, and failed through
+these checks:
+
+| Check | Fails on 2c46ed1 |
+|---|---|
+| marker.rx_errors_at_start | 26 of 55 rounds. RX_ERRORS rose by one in every round of the last-byte sweep (last byte 8 to 392 ns after NEXT_FRAME), and in one round of the first-byte sweep, with the first byte at 56 ns and the last at 576 ns. |
+| status.flags, frame.pixels | 26 of 56 frames: the frame of every such round was flagged 0x8 with no result packet, its marker having lost sequence number 0 |
+
+On this RTL the scheduler takes a started frame into a context 496 ns
+(62 clk_sys cycles) after NEXT_FRAME changes, and 560 to 1072 ns in five
+of the 55 rounds, when it had other work. Until then a packet tagged with
+the new NEXT_FRAME finds no slot. With the context at 496 ns, a last byte
+at 384 ns was counted as stray and one at 408 ns (a first byte at -112 ns,
+outside both sweeps) was kept, and every first-byte round passed except
+the one whose frame took its context at 1072 ns. The packets lost are
+therefore those that arrive from the change of NEXT_FRAME to about 100 ns
+before the frame takes its context, about 50 cycles with the usual latency
+and more under the scheduler's load, and not only the cycles between the
+context and the slot's new buffer.
+
+`marker.rx_errors_at_start` cannot be shown to fail by its option row
+(`window_errors`, RX_ERRORS expected one above its count) on 2c46ed1,
+because it fails there without it. The row `window_bins` (every bin taken
+as missed) made `premise.window` fail, run with `selfcheck.py --only` and
+the bench of f82a78e. The first-byte sweep finds the fault only when the
+scheduler is slow to take the frame, which the chain reaches by chance
+(one round in 25 here), so a fix that closes the window only for the usual
+latency of 62 cycles could pass that sweep.
 
 ### Full suite
 
