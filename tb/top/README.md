@@ -138,7 +138,7 @@ packet.
 | review.s4_two_slow | two overdue 1024 x 128 frames, held back by their host markers and released together, fill the formatter when a one-tile rated frame converges; the result order rule as in review.s4_slow |
 | marker.ahead_no_context | four 8 x 2 host-marker frames hold every context (STATUS 0x0F3) when the whole 64-line marker of NEXT_FRAME arrives, then their own markers, then that frame. RX_ERRORS does not change, and all five frames are exact. |
 | marker.ahead_mode_change | after an 8 x 2 frame, 128 x 64 is written, the 64-line marker of NEXT_FRAME arrives while MARKER_MODE is 0, and mode 2 is written before the frame starts: the frame is exact. Then the marker arrives while the registers hold 8 x 2 (after a second 8 x 2 frame), and again while they hold 128 x 128, so that every packet fits, and 128 x 64 is written after it each time: the frame is flagged with bit 3 alone, and a frame after it is exact. Last, a marker arrives in mode 2, and 0 and 2 are written before its frame, which is exact. RX_ERRORS does not change over any of the four markers. |
-| marker.ahead_at_start | a chain of 8 x 2 host-marker frames. As each frame starts, the first marker packet of the frame after it arrives in one 16 ns bin of 0 to 400 ns after NEXT_FRAME has moved to that frame, timed by its last byte in the first 25 rounds and by its first byte in the next 25. RX_ERRORS does not change in any round, and every frame is exact. |
+| marker.ahead_at_start | a chain of 8 x 2 host-marker frames. As each frame starts, the first marker packet of the frame after it arrives in one 16 ns bin of 0 to 400 ns after NEXT_FRAME has moved to that frame, timed by its last byte until every bin is hit, then by its first byte. RX_ERRORS does not change in any round, and every frame is exact. |
 | marker.ahead_other_mode | a marker sent ahead in mode 2 for a frame that starts in mode 0, and one sent in mode 0 for a frame that starts in mode 1. Neither marker is counted in RX_ERRORS, both frames are exact in their own mode, and a host-marker frame after them is exact. |
 | overrun.order | OVERDUE_BOUND of 1000 us, markers held back. An 8 x 2 frame is captured, and 100 us later a pair of 8 x 2 frames whose last pixels are 1.22, 1.36, 1.50 or 1.68 us apart. In each of the four rounds the later frame of the pair is overrun, and the earlier one is kept and sent, exact and overdue, once its marker comes. Each round leaves the contexts free in another order, so the pair takes other contexts in each round. |
 | stall.link | one register read outstanding all through the result packets, every reply and the frame exact |
