@@ -563,6 +563,12 @@ were not run again.
 - The second review tests read the scheduler's context busy bits, frame
   numbers and job counts (`busy_count`, `context_frame`) through taps, so
   a rename there stops the bench from building.
+- marker.ahead_at_start reads NEXT_FRAME at `next_frame` in `mr_core` and
+  `in_last` inside `udp_core` through taps, so a rename there stops the
+  bench from building. The interface specification does not say when a
+  packet arrives, and the test takes the clk_sys edge of its last byte at
+  `udp_receive`, so its last-byte sweep expects a packet to be kept whose
+  first byte came in up to 512 ns before NEXT_FRAME changed.
 - Their padded and cut frames (the maze frame at 1024 x 130, 128 x 64 and
   128 x 100 corners, frames at 1024 x 128) are made by the bench from the
   manifest cases.
