@@ -469,6 +469,11 @@ before the frame takes its context, about 50 cycles with the usual latency
 and more under the scheduler's load, and not only the cycles between the
 context and the slot's new buffer.
 
+In the CI suite (`make -C tb/top test`, three shards) on the same RTL and
+bench, 1709 checks passed and 3 failed, the three above, so every other
+test passed with the new taps. The shards took 456, 411 and 464 s at a
+load average of about 6, and marker.ahead_at_start 21.7 s of them.
+
 `marker.rx_errors_at_start` cannot be shown to fail by its option row
 (`window_errors`, RX_ERRORS expected one above its count) on 2c46ed1,
 because it fails there without it. The row `window_bins` (every bin taken
