@@ -444,8 +444,8 @@ hit. The aim lands within a few clk_sys cycles: FV rises on the first
 falling PCLK edge after the queue, NEXT_FRAME follows after a latency that
 varies by a cycle or two, and a marker packet takes 520 ns from its first
 byte to its last. After a measuring round, 54 rounds hit the 50 bins, with
-56 frames in all. `premise.window` fails if a bin is missed or a last byte comes
-before NEXT_FRAME changes.
+56 frames in all. `premise.window` fails if a bin is missed or a last
+byte comes before NEXT_FRAME changes.
 
 The test was run alone (`Vtb_top --only=marker.ahead_at_start`) on the RTL
 of 2c46ed1 with the bench of f82a78e. It took 3.962 ms of simulated time
@@ -454,13 +454,12 @@ these checks:
 
 | Check | Fails on 2c46ed1 |
 |---|---|
-| marker.rx_errors_at_start | 26 of 55 rounds. RX_ERRORS rose by one in every round of the last-byte sweep (last byte 8 to 392 ns after NEXT_FRAME), and in one round of the first-byte sweep, with the first byte at 56 ns and the last at 576 ns. |
+| marker.rx_errors_at_start | 26 of 55 rounds. RX_ERRORS rose by one in every round of the last-byte sweep (last byte 8 to 384 ns after NEXT_FRAME), and in one round of the first-byte sweep, with the first byte at 56 ns and the last at 576 ns. |
 | status.flags, frame.pixels | 26 of 56 frames: the frame of every such round was flagged 0x8 with no result packet, its marker having lost sequence number 0 |
 
 On this RTL the scheduler takes a started frame into a context 496 ns
 (62 clk_sys cycles) after NEXT_FRAME changes, and 560 to 1072 ns in five
-of the 55 rounds, when it had other work. Until then a packet tagged with
-the new NEXT_FRAME finds no slot. With the context at 496 ns, a last byte
+of the 55 rounds, when it had other work. With the context at 496 ns, a last byte
 at 384 ns was counted as stray and one at 408 ns (a first byte at -112 ns,
 outside both sweeps) was kept, and every first-byte round passed except
 the one whose frame took its context at 1072 ns. The packets lost are
