@@ -5,7 +5,9 @@ module gate_core_taps (
   input [63:0] context_frames,
   input [15:0] busy_count,
   input        receive_valid,
-  input        receive_first
+  input        receive_first,
+  input        receive_last,
+  input [15:0] next_frame
 );
 
   // Yosys flattens an unpacked array with element 0 in the highest slice.
@@ -19,7 +21,7 @@ module gate_core_taps (
   endgenerate
 
   gate_scheduler_taps scheduler (.busy_count(busy_count));
-  gate_udp_taps udp (.in_valid(receive_valid), .in_first(receive_first));
+  gate_udp_taps udp (.in_valid(receive_valid), .in_first(receive_first), .in_last(receive_last));
 
 endmodule
 
@@ -30,6 +32,7 @@ endmodule
 
 module gate_udp_taps (
   input in_valid,
-  input in_first
+  input in_first,
+  input in_last
 );
 endmodule

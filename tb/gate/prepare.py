@@ -19,6 +19,8 @@ TAPS = {
     "scheduler.busy_count": ("busy_count", "busy_count", "\\core.scheduler", 16),
     "udp.in_valid": ("receive_valid", "in_valid", "\\core.udp", 1),
     "udp.in_first": ("receive_first", "in_first", "\\core.udp", 1),
+    "udp.in_last": ("receive_last", "in_last", "\\core.udp", 1),
+    "next_frame": ("next_frame", "\\core.next_frame", None, 16),
 }
 
 
