@@ -252,7 +252,7 @@ module marker_writer
   function automatic input_next_t input_step(input logic push, input logic last);
     input_next_t next;
     next.count     = input_count + 2'(push) - 2'(beat);
-    next.accepting = in_verdict ? 1'b1 : accepting && !(push && last);
+    next.accepting = in_verdict && !retry ? 1'b1 : accepting && !(push && last);
     next.ready     = next.accepting && !writer_rst &&
                      !((input_count == 2'd2 && !beat) || (input_count == 2'd1 && push && !beat));
     return next;
