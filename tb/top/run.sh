@@ -4,7 +4,7 @@ make_command=$1
 build=$2
 bench_args=$3
 limit=${4:-600}
-shards=${SHARDS:-3}
+shards=${SHARDS:-4}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$build"

@@ -18,7 +18,7 @@ linked as `libmrmodel.a`) bit for bit.
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
 | `units.py` | lists the modules instantiated under `mr_core` into `build/tb_top/wired_units.inc` |
-| `run.sh` | builds, runs the tests in three parallel shards (SHARDS) under a time limit and prints one closing count |
+| `run.sh` | builds, runs the tests in four parallel shards (SHARDS) under a time limit and prints one closing count |
 | `selfcheck.py`, `faults.tsv` | planted faults and the checks each must trip |
 
 Time is kept in picoseconds. The bench drives clk_ref (25 MHz), and the
@@ -467,6 +467,13 @@ therefore those that arrive from the change of NEXT_FRAME to about 100 ns
 before the frame takes its context, about 50 cycles with the usual latency
 and more under the scheduler's load, and not only the cycles between the
 context and the slot's new buffer.
+
+At 2694297, where the host-marker writer looks a packet tagged NEXT_FRAME up
+again when it finds no slot, the test passes alone (`--only=marker`, 285
+checks, none failed): RX_ERRORS is unchanged in every round and all 56
+frames are exact. An earlier version of that change (782d16a), which let the
+writer's input take beats while a verdict was a retry, failed frame.pixels
+in 54 of 56 frames, and the test showed it.
 
 In the CI suite (`make -C tb/top test`, three shards) on the same RTL and
 bench, 1709 checks passed and 3 failed, the three above, so every other
