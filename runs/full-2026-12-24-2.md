@@ -15,10 +15,9 @@ make full
 | band per tile row, seeded at the left | host | yes | exact | 41.8 ms | 25.93 MB | 29.3 MB | 0 | 0 |
 | host seeds flooding the frame | host | no | exact | 97.9 ms | 67.05 MB | none, not rated | 1579 | 315,158 |
 
-Every figure equals that of 737ca36 (`runs/full-2026-12-24.md`): the
-host-marker writer's retry of a packet tagged NEXT_FRAME only acts on a
-packet that finds no slot, and none does in these frames, whose markers are
-all sent before their frames start.
+Every figure equals that of 737ca36 (`runs/full-2026-12-24.md`), to the
+microsecond and the word. Whether any packet of these frames was looked up
+again by the host-marker writer was not recorded.
 
 Not run here: the 20-frames-per-second rate over a sequence of full-size
 frames, and the second-review cases at full size (they run scaled down in
