@@ -57,10 +57,10 @@ Other targets, outside CI:
 
 Figures below come from the runs named with them, the newest at commit
 2694297, whose RTL is the one described; every run record is in `runs/`.
-CI at commit c99527b (`.ci/run` on a clean clone with an empty HOME)
-passed every step, the timing step with the crossing check included: 6,956
-checks passed, none failed, in 14 min 26 s on a machine busy with other
-runs. The commits after it change documents and run records only.
+CI at commit b20c7bd (`.ci/run` on a clean clone with an empty HOME)
+passed every step, the timing step with the crossing check included: 6,990
+checks passed, none failed, in 13 min 20 s. The commits after it change
+documents and run records only.
 
 ### Met
 
@@ -75,12 +75,12 @@ runs. The commits after it change documents and run records only.
 | Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-24-2.md` |
 | Pin timing budgets | RGMII transmit 0.15 ns setup and 0.20 ns hold margin; RGMII receive 0.18 and 0.18 ns with the DELAYG; SDRAM read 0.83 and 0.97 ns, command 2.57 and 1.93 ns at a clk_sdram shift of 4.67 ns inside its window of 3.70 to 5.50 ns; camera 2.1 and 4.9 ns. Every figure but the clock periods is assumed, because nextpnr reports no pad, DELAYG or clock-tree delay | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 2694297 |
-| Top-level bench, CI suite | TOP_COUNT checks passed, none failed, with the tests of camera clock stops next to FV edges, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, CI_COMMIT |
-| Unit benches | engine 3646, SDRAM 85, network 832, models 32, FIFO 30, memory 11, flash 8, result formatter 7, camera 10, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit c99527b |
+| Top-level bench, CI suite | 1712 checks passed, none failed, with the tests of camera clock stops next to FV edges, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, commit b20c7bd |
+| Unit benches | engine 3646, SDRAM 85, network 832, models 32, FIFO 30, memory 11, flash 8, result formatter 7, camera 10, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit b20c7bd |
 | Line coverage of the RTL by the CI suite, 90 % | 98.66 % of 5,823 lines | `make coverage`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
 | Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
 | No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
-| CI within 20 minutes | 14 min 26 s, place and route 14 min of it in the background | `.ci/run`, commit c99527b |
+| CI within 20 minutes | 13 min 20 s, place and route 13 min of it in the background | `.ci/run`, commit b20c7bd |
 | Engine alone at 100 MHz | 106.5 to 111.4 MHz, 4,321 LUT sites, 18 EBR | `runs/engine-lut-2026-12-21.md` |
 | SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 88.9 % alternating loads and stores | SDRAM bench, CI at commit 658c6ce |
 | Results at line rate | a burst of 35 result packets at link occupancy 0.9886, the ideal for its packet size, 916.1 Mb/s of pixels | network bench, CI at commit 658c6ce |
