@@ -527,8 +527,8 @@ Received frames reach the counters as follows.
        whatever its addresses
      -
      - counted
-   * - A UDP packet to DEVICE_IP and DEVICE_PORT with a bad IPv4 header or
-       UDP length
+   * - A UDP packet to DEVICE_IP and DEVICE_PORT with a bad IPv4 header
+       (other than options) or UDP length
      -
      - counted
    * - A request or ARP request dropped for want of receive space, or a
@@ -536,7 +536,7 @@ Received frames reach the counters as follows.
      -
      - counted
    * - A VLAN-tagged frame, another EtherType, MAC or IP address, another UDP
-       port, an ARP reply
+       port, an IPv4 header with options, an ARP reply
      -
      -
 

@@ -219,12 +219,6 @@ it (the clock and reset plan):
      - 289 to 304 ns
      - A packet whose preamble starts in the next RXC cycle is taken.
 
-The pulse and the clk_sys and clk_rx releases were measured with printouts
-added to a copy of the network bench at 8230745, which is not kept (296 to
-298 ns for clk_rx at RXC periods of 7.99 to 8.01 ns). The other figures are
-worked out from the synchronizers and the reset handshake of ``async_fifo``
-and are not simulated.
-
 Frame contexts
 ==============
 
@@ -876,7 +870,7 @@ the writer handles one burst at a time. With the memory otherwise idle, a
 line of up to 256 pixels costs it 14 clk_sys cycles, or 7 PCLK cycles. While
 every other client is busy, the camera's burst can wait for the four bursts
 ahead of it, and a line of up to 256 pixels then takes up to the total
-below (derived from the RTL of 8230745, not simulated):
+below:
 
 .. list-table::
    :header-rows: 1
