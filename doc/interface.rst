@@ -154,11 +154,11 @@ has the write stop, a flag set asynchronously by the clk_sys reset.
      - clk_sys
      - clk_cam
      - sync_level, 1 bit
-   * - FV, frame state and lost-clock toggle at a camera clock stop
+   * - front-end state and lost-clock toggle at a camera clock stop
      - core.camera.stop_sync
      - clk_cam
      - clk_sys
-     - sync_level, 3 bits
+     - sync_level, 10 bits
    * - domain resets seen by clk_sys
      - core.domain_reset_sync
      - clk_eng, clk_cam, clk_rx

@@ -931,9 +931,15 @@ word can carry several events, which count in the order end of line, end of
 frame, lost clock, start. A beat due in the same edge as the lost-clock
 marker is dropped, which only happens to a frame open at the stop.
 
-The parser closes the frame it holds with flag 2 when a lost-clock marker
-arrives that does not also end that frame. Taking the last PCLK edge before
-the stop, this gives:
+The clock may never return, so the parser does not wait for the lost-clock
+marker. clk_sys also synchronizes the front end's state: the last four FV
+samples, the two LV samples before the newest, whether the beat before those
+was taken, a refused start and the overflow bit. The state holds still while
+PCLK is stopped, and from it the parser works out which events of samples
+before the stop are still in the front end. Once the FIFO is empty, within
+a few cycles of clock_lost, the parser writes marker words of its own in
+their place and then drops words up to the lost-clock marker. Taking the
+last PCLK edge before the stop, this gives:
 
 .. list-table::
    :header-rows: 1
@@ -944,26 +950,28 @@ the stop, this gives:
      - numbered, and closed with flag 2 (with flag 0 too if lines are
        missing). The rest of it after the restart has no start and is
        dropped.
-   * - FV sampled low at that edge
+   * - FV sampled low at that edge, and FV or LV low at each of the two
+       samples before it
      - complete, exact and not flagged
+   * - FV sampled low at that edge, and FV and LV both high at one of the two
+       samples before it
+     - closed with flag 2, because its last beats are still in the front end
    * - FV rising at any edge after the restart
      - numbered and exact
 
-The frame after each of these is exact without a reset.
+The frame after each of these is exact without a reset. A frame closed at the
+stop sends its results or its status while PCLK is still stopped, however
+long the stop lasts. Its last-pixel time is taken as it is closed, so it is
+late by the watchdog's 1.024 us and a few cycles. When the clock returns
+before the parser has closed the frame, the lost-clock marker closes it
+instead, with flag 2 unless the same marker word also ends it.
 
-The clock may never return, so a frame that is open at the stop is not left
-waiting for its lost-clock marker. clk_sys also synchronizes FV and a flag
-that is set while FV was high at the two samples before the newest and no
-start marker waits in the front end. Both hold still while PCLK is stopped.
-If both were high when clock_lost rose, the start of the open frame has gone
-into the FIFO. Once the FIFO is empty the parser closes the frame it holds
-with flag 2, within a few cycles of clock_lost, and drops words up to the
-lost-clock marker. Otherwise clock_lost itself changes nothing in the
-parser. A frame whose FV was first sampled low at one of the last three
-edges before the clock stopped for good keeps waiting for its end-of-frame
-marker, which stays in the front end until PCLK runs again. Likewise a frame
-whose FV was first sampled high at one of the last two edges gets its number
-only when PCLK returns.
+In the front end's state, a frame's end is still to come when FV fell at one
+of the last three samples, and a start when FV rose at one of the last two
+or a start was refused. The parser reads the state two clocks later than the
+synchronizer gives it, so that a word written at a restart is in the FIFO
+before the state shows that edge, and uses it only when it is the same at
+both of those clocks, so that it never mixes two edges.
 
 The watchdog can also fire just after the clock has returned, or on a clock
 near 3.9 MHz. The lost-clock marker then lands at the first edge that takes

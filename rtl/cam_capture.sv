@@ -160,14 +160,9 @@ module cam_capture
         overflow_pending <= 1'b0;
     end
 
-  // Set while FV was high at the two samples before the newest and no start
-  // waits, so with the newest FV high the open frame's start is in the FIFO.
-  logic frame_settled;
-
   always_ff @(posedge clk_cam) begin
     data_past            <= '{cam_data, data_past[0]};
     lost_toggle_previous <= lost_toggle_seen;
-    frame_settled        <= cam_fv && frame_past[0] && !start_refused;
   end
 
   // crossing into clk_sys
@@ -201,7 +196,7 @@ module cam_capture
 
   // clock watchdog and camera reset
   logic                     toggle_seen, toggle_previous, camera_reset_seen;
-  logic                     stop_frame_seen, stop_settled_seen, lost_echo;
+  logic                     lost_echo;
   logic [WATCHDOG_BITS-1:0] watchdog;
   logic                     clock_lost_previous, lost_rise;
 
@@ -212,14 +207,25 @@ module cam_capture
     .q     ({toggle_seen, camera_reset_seen})
   );
 
-  // FV, frame_settled and the toggle as clk_cam last took it hold still
+  // The front-end state and the toggle as clk_cam last took it hold still
   // while PCLK is stopped, so they are exact here by the time the watchdog
-  // fires.
-  sync_level #(.WIDTH(3)) stop_sync (
+  // fires. The state tells the parser which events of the samples before
+  // the stop are still to be written.
+  typedef struct packed {
+    logic [3:0] frame;
+    logic [1:0] line;
+    logic       beat;
+    logic       start;
+    logic       overflow;
+  } front_t;
+
+  front_t front_seen;
+
+  sync_level #(.WIDTH($bits(front_t) + 1)) stop_sync (
     .clk   (clk),
     .clear (sys_rst),
-    .d     ({cam_fv, frame_settled, lost_toggle_previous}),
-    .q     ({stop_frame_seen, stop_settled_seen, lost_echo})
+    .d     ({frame_past, cam_fv, line_past, beat_past, start_pending, overflow_pending, lost_toggle_previous}),
+    .q     ({front_seen, lost_echo})
   );
 
   always_ff @(posedge clk)
@@ -288,20 +294,21 @@ module cam_capture
   logic [15:0] pending;
   logic        pending_valid;
   logic [5:0]  burst_words;
-  logic        abort_lost, abort_reset, aborting;
+  logic        abort_reset, aborting;
   logic        room, inject, take, marker, parse;
-  logic        discarding, lost_armed, lost_close;
+  logic        discarding, word_own, stop_close, stop_second, second_close;
 
-  // A frame cut by a lost clock or a camera reset is closed by a segment of
-  // our own, held until there is room for it. Words taken while the camera
-  // side is in reset are dropped, and so are words up to the lost marker
-  // after a frame was closed at a stop.
+  // A frame cut by a camera reset is closed by a segment of our own, held
+  // until there is room for it. Words taken while the camera side is in
+  // reset are dropped. At a clock stop the parser writes marker words of its
+  // own in place of the events still in the front end, and then drops words
+  // up to the lost marker.
   assign inject     = aborting && room;
-  assign fifo_ready = !sys_rst && room && !aborting;
+  assign fifo_ready = !sys_rst && room && !aborting && !stop_second;
   assign take       = word_valid && !inject;
   assign marker     = word[16];
-  assign lost_taken = take && marker && word[MARK_LOST];
-  assign parse      = take && !camera_reset_seen && (!discarding || lost_taken);
+  assign lost_taken = take && marker && word[MARK_LOST] && !word_own;
+  assign parse      = take && !camera_reset_seen && (!discarding || lost_taken || word_own);
 
   // A reset of this side clears lost_toggle, and while PCLK runs clk_cam
   // writes a lost marker for that change too. Only a lost marker that a
@@ -312,10 +319,17 @@ module cam_capture
 
   assign lost_alone = fifo_word[16] && fifo_word[MARK_FRAME:MARK_START] == '0;
 
+  logic [4:0] stop_marks;
+
   always_ff @(posedge clk) begin
-    word_valid      <= fifo_valid && fifo_ready && (lost_expected || !lost_alone);
+    word_valid      <= fifo_valid && fifo_ready && (lost_expected || !lost_alone) || stop_close || second_close;
+    word_own        <= stop_close || second_close;
     word            <= fifo_word;
     word[MARK_LOST] <= fifo_word[MARK_LOST] && (lost_expected || !fifo_word[16]);
+    if (stop_close)
+      word <= {1'b1, 11'd0, stop_marks};
+    if (second_close)
+      word <= {1'b1, 11'd0, 5'(1) << MARK_LOST};
     if (sys_rst)
       word_valid <= 1'b0;
   end
@@ -337,7 +351,6 @@ module cam_capture
       segment_push         = 1'b1;
       segment_in.words     = 7'(burst_words);
       segment_in.frame_end = 1'b1;
-      segment_in.lost      = abort_lost;
       segment_in.reset     = abort_reset;
     end else if (parse) begin
       if (!marker) begin
@@ -359,44 +372,78 @@ module cam_capture
     end
   end
 
-  // either abort flag, in a register of its own
   always_ff @(posedge clk)
-    if (sys_rst) begin
-      abort_lost  <= 1'b0;
+    if (sys_rst || inject) begin
       abort_reset <= 1'b0;
       aborting    <= 1'b0;
-    end else if (inject) begin
-      abort_lost  <= 1'b0;
-      abort_reset <= 1'b0;
-      aborting    <= 1'b0;
-    end else if (in_frame) begin
-      if (lost_close)
-        abort_lost <= 1'b1;
-      if (camera_reset_seen)
-        abort_reset <= 1'b1;
-      if (lost_close || camera_reset_seen)
-        aborting <= 1'b1;
+    end else if (in_frame && camera_reset_seen) begin
+      abort_reset <= 1'b1;
+      aborting    <= 1'b1;
     end
 
-  // A frame still open when PCLK stops is closed at once, without waiting
-  // for its lost marker, because the clock may never return. We do that
-  // only with FV high at the stop, the frame's start written into the FIFO
-  // and the FIFO empty. Otherwise the frame open here may have ended before
-  // the stop with its end marker still in the front end, and it waits for
-  // the clock.
-  assign lost_close = lost_armed && in_frame && !fifo_valid && !word_valid;
+  // Close at a clock stop
+
+  // The clock may never return, so at the watchdog the parser writes the
+  // events the front end still holds. From the front-end state it works
+  // out the end of the open frame, exact when only its end-of-line and
+  // end-of-frame are left and with the lost flag when beats are, and a
+  // start still to come, which it opens and closes lost at once. The state
+  // goes through two more registers, so a word written at a restart is
+  // always in the FIFO before the state shows its edge. It is used only
+  // when it was the same in both, which rules out a mix of two edges.
+  front_t front_late, front_used;
+  logic   stop_due, front_steady;
+
+  always_ff @(posedge clk) begin
+    front_late <= front_seen;
+    front_used <= front_late;
+  end
+
+  assign front_steady = front_late == front_used;
+
+  // samples before the stop, FV(S) in frame[0] and LV(S-1) in line[0]
+  logic [3:0] fv;
+  logic [2:1] beat_due;
+  logic       fall_due, start_due, beats_due, end_exact;
+
+  assign fv          = front_used.frame;
+  assign beat_due[2] = fv[2] && front_used.line[1];
+  assign beat_due[1] = fv[1] && front_used.line[0];
+  assign fall_due    = fv[3] && !fv[2] || fv[2] && !fv[1] || fv[1] && !fv[0];
+  assign start_due   = front_used.start || fv[1] && !fv[2] || fv[0] && !fv[1];
+  assign beats_due   = beat_due[2] || beat_due[1] && !fv[0];
+  assign end_exact   = fall_due && !beats_due;
+
+  // end of line, end of frame, lost, start and overflow, as the front end orders them
+  always_comb begin
+    stop_marks                = '0;
+    stop_marks[MARK_LINE]     = in_frame && end_exact && front_used.beat;
+    stop_marks[MARK_FRAME]    = in_frame && end_exact;
+    stop_marks[MARK_LOST]     = in_frame && !end_exact;
+    stop_marks[MARK_START]    = start_due;
+    stop_marks[MARK_OVERFLOW] = front_used.overflow;
+  end
+
+  assign stop_close   = stop_due && front_steady && (in_frame || start_due) && !fifo_valid && !word_valid &&
+                        room && !aborting && !camera_reset_seen;
+  assign second_close = stop_second && room;
 
   always_ff @(posedge clk)
     if (sys_rst || camera_reset_seen || lost_taken) begin
-      discarding <= 1'b0;
-      lost_armed <= 1'b0;
+      stop_due    <= 1'b0;
+      stop_second <= 1'b0;
+      discarding  <= 1'b0;
     end else begin
-      if (lost_close)
-        discarding <= 1'b1;
       if (lost_rise)
-        lost_armed <= stop_frame_seen && stop_settled_seen;
-      else if (!clock_lost || lost_close)
-        lost_armed <= 1'b0;
+        stop_due <= 1'b1;
+      else if (!clock_lost || stop_close)
+        stop_due <= 1'b0;
+      if (stop_close)
+        stop_second <= start_due;
+      else if (room)
+        stop_second <= 1'b0;
+      if (stop_close)
+        discarding <= 1'b1;
     end
 
   always_ff @(posedge clk)
