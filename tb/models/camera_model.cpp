@@ -284,7 +284,7 @@ void CameraModel::next_slot() {
         }
         if (line >= lines_to_send) {
           phase = Phase::back;
-          count = timing.frame_back;
+          count = frame.faults.back >= 0 ? frame.faults.back : timing.frame_back;
           continue;
         }
         if (!line_starts()) return;
@@ -307,7 +307,7 @@ void CameraModel::next_slot() {
         line++;
         if (line >= lines_to_send) {
           phase = Phase::back;
-          count = timing.frame_back;
+          count = frame.faults.back >= 0 ? frame.faults.back : timing.frame_back;
         } else {
           phase = Phase::line_blank;
           count = timing.line_blank;

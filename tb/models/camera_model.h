@@ -48,6 +48,7 @@ struct FrameFaults {
   int stop_after_start = -1;
   int stop_after_end = -1;
   int blank_after = -1;             // FV-low clocks after this frame, in place of frame_blank
+  int back = -1;                    // FV-high clocks after the last line, in place of frame_back
 };
 
 struct CameraPins {

@@ -287,6 +287,28 @@ int main() {
     sample_edges({start}, levels, gap);
     expect(gap > 0 && run_length(levels, gap - 1, 1, -1) == 1 && levels[gap],
            "stop after the start: %d high edges before the gap, 1 set", gap ? run_length(levels, gap - 1, 1, -1) : -1);
+
+    // LV falling with FV or one clock before it, then the stop
+    for (int back : {0, 1}) {
+      CameraModel camera;
+      GrayImage image = GrayImage::pattern(8, 2, 11);
+      FrameFaults short_back;
+      short_back.back = back;
+      short_back.stop_after_end = 1;
+      short_back.stop_ps = 3000000;
+      camera.queue_frame(image, short_back);
+      camera.queue_frame(image);
+      Capture capture(camera);
+      capture.run_until(UINT64_MAX, [&] { return camera.idle() && camera.sent.size() == 2 && !capture.fv; });
+      std::string why;
+      expect(capture.frames.size() == 2 && capture.frames[0].back == back && same_image(capture.frames[0], image, 2, why),
+             "back of %d set: %zu frames, FV high %d clocks after the last line %s", back, capture.frames.size(),
+             capture.frames.empty() ? -1 : capture.frames[0].back, why.c_str());
+      expect(capture.frames.size() == 2 && capture.frames[1].back == 8,
+             "the frame after it: FV high %d clocks after the last line, 8 in the timing",
+             capture.frames.size() < 2 ? -1 : capture.frames[1].back);
+      expect(capture.longest_gap >= 3000000, "no stop after the short back");
+    }
   });
 
   run("short frame", [] {

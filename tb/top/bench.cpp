@@ -673,7 +673,8 @@ uint64_t Bench::last_pixel_time(const FrameRun& run) const {
   if (run.camera_index >= camera.sent.size()) return 0;
   const SentFrame& sent = camera.sent[run.camera_index];
   if (!sent.end_time) return 0;
-  uint64_t back = static_cast<uint64_t>((CameraTiming().frame_back + 1) * options.camera_period_ps);
+  int back_clocks = run.faults.back >= 0 ? run.faults.back : CameraTiming().frame_back;
+  uint64_t back = static_cast<uint64_t>((back_clocks + 1) * options.camera_period_ps);
   return sent.end_time > back ? sent.end_time - back : sent.end_time;
 }
 

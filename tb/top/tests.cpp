@@ -2010,20 +2010,24 @@ uint64_t stop_time(int step) { return 2 * US + 37 + static_cast<uint64_t>(step) 
 
 bool stop_boot(Bench& bench) { return boot_network(bench) && bench.configure(*stop_case(bench, 0)); }
 
-void stop_pair(Bench& bench, int index, const FrameFaults& faults, uint32_t required, uint32_t allowed) {
-  std::vector<uint32_t> before;
-  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+// Both frames of a pair queued at once, numbered on from NEXT_FRAME as read before them
+std::vector<FrameRun> queue_pair(Bench& bench, int index, const FrameFaults& faults, uint32_t required,
+                                 uint32_t allowed, uint32_t next_frame) {
   std::vector<FrameRun> runs = {plain(bench, stop_case(bench, 2 * index)), plain(bench, stop_case(bench, 2 * index + 1))};
   runs[0].faults = faults;
   runs[0].flags_required = required;
   runs[0].flags_allowed = allowed;
   for (size_t i = 0; i < runs.size(); i++) {
-    runs[i].number = static_cast<uint16_t>(before[0] + i);
+    runs[i].number = static_cast<uint16_t>(next_frame + i);
     runs[i].camera_index = bench.camera.sent.size() + i;
     runs[i].started = true;
     bench.claimed_frames.insert(runs[i].number);
   }
   for (const FrameRun& run : runs) bench.camera.queue_frame(run.frame_case->mask, run.faults);
+  return runs;
+}
+
+void finish_pair(Bench& bench, int index, std::vector<FrameRun>& runs, const std::vector<uint32_t>& before) {
   size_t sent = runs[1].camera_index + 1;
   if (!bench.run_until([&] { return bench.camera.idle() && bench.camera.sent.size() == sent && !bench.camera.pins().fv; },
                        100 * US, "camera_idle"))
@@ -2036,6 +2040,13 @@ void stop_pair(Bench& bench, int index, const FrameFaults& faults, uint32_t requ
               "case %d: NEXT_FRAME went from %u to %u and FRAMES_STARTED from %u to %u over two frames", index,
               before[0], after[0], before[1], after[1]);
   bench.expected_frame_number = static_cast<uint16_t>(after[0]);
+}
+
+void stop_pair(Bench& bench, int index, const FrameFaults& faults, uint32_t required, uint32_t allowed) {
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  std::vector<FrameRun> runs = queue_pair(bench, index, faults, required, allowed, before[0]);
+  finish_pair(bench, index, runs, before);
 }
 
 // A frame ends, FV is low for 8 clocks, PCLK stops, and FV is high at the
@@ -2070,6 +2081,113 @@ void clock_stop_after_fall(Bench& bench) {
     faults.stop_after_end = 1 + i % 2;
     faults.stop_ps = 5 * US + 37 + static_cast<uint64_t>(i) * 3000;
     stop_pair(bench, i, faults, 0, 0);
+  }
+}
+
+// PCLK stopped for 2 ms next to an FV edge of the first frame of a pair.
+// The watchdog must close that frame without the clock, so its status has
+// left and the frame has its number before PCLK runs again.
+
+constexpr uint64_t LONG_STOP = 2 * MS;
+
+// Word 11 of a frame whose clock stopped after FV fell may sit this far
+// below the time the host sees. Unstopped 32 x 4 frames give 1.1 to 2.2 us
+// (the last packet's 0.9 us on the wire and whole microseconds), and a close
+// at the watchdog can add 1.024 us and up to four PCLK periods. A frame
+// closed only at the restart is off by the whole stop.
+constexpr uint32_t LONG_STOP_LATENCY_US = 5;
+
+void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t required, uint32_t allowed) {
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  faults.stop_ps = LONG_STOP + 37 + static_cast<uint64_t>(index) * 2500;
+  std::vector<FrameRun> runs = queue_pair(bench, index, faults, required, allowed, before[0]);
+  uint16_t number = runs[0].number;
+  if (!bench.run_until([&] { return !bench.camera.clock_running(); }, 100 * US, "camera_stop")) return;
+  uint64_t stopped = bench.now;
+  uint64_t restart = bench.camera.next_event();
+  auto status_in = [&] {
+    bench.collect_frames();
+    return bench.received.count(number) != 0;
+  };
+
+  // numbering while stopped
+  bench.run_until([&] { return status_in() || bench.now + 300 * US >= restart; }, faults.stop_ps, "status_or_read");
+  std::vector<uint32_t> during;
+  bool answered = bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, during) && during.size() == 2;
+  if (!answered || bench.camera.clock_running())
+    bench.check("stop.numbered", false, "case %d: %s", index,
+                answered ? "the read came back after PCLK restarted" : "no reply to the read while PCLK was stopped");
+  else
+    bench.check("stop.numbered", during[0] == before[0] + 1 && during[1] == before[1] + 1,
+                "case %d: NEXT_FRAME %u and FRAMES_STARTED %u %.1f us into the stop, %u and %u before the frame",
+                index, during[0], during[1], (bench.now - stopped) / 1e6, before[0], before[1]);
+
+  // status while stopped
+  uint64_t left = restart > bench.now ? restart - bench.now : 0;
+  bench.run_until([&] { return status_in() || bench.camera.clock_running(); }, left + US, "restart");
+  auto found = bench.received.find(number);
+  if (found == bench.received.end()) {
+    bench.check("stop.status_while_stopped", false, "case %d: no status of frame %u within the stop of %.1f us",
+                index, number, (restart - stopped) / 1e6);
+  } else {
+    const ResultFrame& result = found->second;
+    bench.check("stop.status_while_stopped", result.status_message.time < restart,
+                "case %d: status of frame %u (flags 0x%X, %zu result packets) %.1f us into the stop of %.1f us",
+                index, number, result.status[0], result.packets.size(), (result.status_message.time - stopped) / 1e6,
+                (restart - stopped) / 1e6);
+    if (bench.options.verbose)
+      std::printf("    case %d: PCLK stopped at %.3f us until %.3f us, status of frame %u at %.3f us\n", index,
+                  stopped / 1e6, restart / 1e6, number, result.status_message.time / 1e6);
+  }
+
+  finish_pair(bench, index, runs, before);
+
+  // latency of a frame that had ended
+  if (required) return;
+  found = bench.received.find(number);
+  uint64_t last_pixel = bench.last_pixel_time(runs[0]);
+  if (found == bench.received.end() || found->second.packets.empty() || !last_pixel ||
+      found->second.last_packet_time <= last_pixel) {
+    bench.check("stop.latency", false, "case %d: no result packet of frame %u to time", index, number);
+    return;
+  }
+  double measured_us = (found->second.last_packet_time - last_pixel) / 1e6;
+  uint32_t latency = found->second.status[11];
+  bench.check("stop.latency", latency <= measured_us + 2 && latency + LONG_STOP_LATENCY_US >= measured_us,
+              "case %d: frame %u status latency %u us, host saw the last packet %.1f us after the last pixel", index,
+              number, latency, measured_us);
+}
+
+// A whole frame, FV low at one, two or three rising edges, then PCLK stops for 2 ms
+void clock_long_stop_after_fall(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 3 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.stop_after_end = 1 + i;
+    long_stop_pair(bench, i, faults, 0, 0);
+  }
+}
+
+// LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two
+// edges later, with the frame's last beats still in the front end
+void clock_long_stop_after_fall_lv(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 4 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.back = i / 2;
+    faults.stop_after_end = 1 + i % 2;
+    long_stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT | flag::LINE_LENGTH);
+  }
+}
+
+// FV high at one or two rising edges, then PCLK stops for 2 ms
+void clock_long_stop_after_rise(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 2 && !bench.aborted; i++) {
+    FrameFaults faults;
+    faults.stop_after_start = 1 + i;
+    long_stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT);
   }
 }
 
@@ -2243,6 +2361,9 @@ std::vector<Test> catalogue() {
   add("clock.stop_before_rise", "ci", FRAME_PATH, clock_stop_before_rise);
   add("clock.stop_after_rise", "ci", FRAME_PATH, clock_stop_after_rise);
   add("clock.stop_after_fall", "ci", FRAME_PATH, clock_stop_after_fall);
+  add("clock.long_stop_after_fall", "ci", FRAME_PATH, clock_long_stop_after_fall);
+  add("clock.long_stop_after_fall_lv", "ci", FRAME_PATH, clock_long_stop_after_fall_lv);
+  add("clock.long_stop_after_rise", "ci", FRAME_PATH, clock_long_stop_after_rise);
   add("rx.power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 0, 300, false); });
   add("rx.after_phy_reset", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 70, 90, true); });
 
@@ -2261,7 +2382,7 @@ CameraTiming timing_for(const std::string& name, const Options& options) {
     timing.drift = 0.04;
     timing.drift_clocks = 5000;
   }
-  if (name.rfind("clock.stop", 0) == 0) {
+  if (name.rfind("clock.stop", 0) == 0 || name.rfind("clock.long_stop", 0) == 0) {
     // 62.5 MHz, and LV rising every 161 clocks, the least line time
     timing.period_ps = 16000.0;
     timing.line_blank = 145;

@@ -110,6 +110,7 @@ packet.
 | Sending | A result packet takes 82 bytes of framing, preamble and gap plus its pixels, at 8 ns a byte. A frame sends its packets and a status packet of 130 bytes. |
 | Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 448 words, plus two, and 10 us; the ring had 480 words before 3ca3f60, which gives the same count for the 1024-pixel packets of these tests). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
 | Camera clock stops | 32 x 4 frames in marker mode 0 at 16,000 ps, LV rising every 161 PCLK cycles (the least line time of the specification), queued two at a time so that the FV-low clocks between them are exactly as set, both sent whole. Over each pair NEXT_FRAME and FRAMES_STARTED must advance by two, and the pair's statuses are awaited for 1 ms after the camera has sent it. |
+| Long camera clock stops | As for the clock stops, with PCLK stopped for 2 ms plus 37 ps and 2.5 ns a case, so that the restart moves against clk_sys. NEXT_FRAME and FRAMES_STARTED are read while PCLK is stopped, once the first frame's status is in or 300 us before the restart, and must be one above their values before the pair. That status must reach the host before the restart. For a frame that had ended, word 11 may be at most 2 us above and 5 us below the time from its last pixel to the end of its last result packet at the host. Unstopped 32 x 4 frames come out 1.1 to 2.2 us below (the last packet's 0.9 us on the wire and whole microseconds), and a close at the watchdog can add 1.024 us and four PCLK periods, while a frame closed at the restart is off by the whole stop. |
 | Receive power-up | RXC is held low at its pin from power-on. It starts 6 us after RESET_N rises (2 us after PHY_RST_N rises in `rx.after_phy_reset`) and runs for 2 us before the host sends anything, because a PHY's clock runs long before its link is up. A word that `udp_receive` takes before the host has sent anything, or more packets read out of the receive FIFO than the host sent, is a word that no packet carried. |
 | Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
@@ -154,6 +155,9 @@ packet.
 | clock.stop_before_rise | a frame ends, FV is low for 8 PCLK cycles, PCLK stops for 2 to 4.9 us, and FV is high at the second rising edge after the restart (16 restart phases 0.5 ns apart against clk_sys) or at the first (8 phases 1 ns apart). Both frames of every pair are numbered and exact. |
 | clock.stop_after_rise | FV is high at one rising edge, PCLK stops for 5 us, and the frame is then sent whole (4 phases). That frame is flagged with bit 2 (bit 0 allowed) and sent as its status alone, and the next frame is exact. |
 | clock.stop_after_fall | a whole frame, FV low at one or two rising edges, then PCLK stops for 5 us (4 cases). That frame and the next are exact and unflagged. |
+| clock.long_stop_after_fall | a whole frame, FV low at one, two or three rising edges, then PCLK stops for 2 ms (3 cases). The frame has its result packets and status out before the restart, exact and unflagged, with word 11 within the long stop rule. The next frame is exact. |
+| clock.long_stop_after_fall_lv | LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two rising edges after FV falls (4 cases), so that the frame's last beats or its last end of line are still in the capture front end. The frame is flagged with bit 2 (bits 0 and 1 allowed) and its status alone reaches the host before the restart. The next frame is exact. |
+| clock.long_stop_after_rise | FV high at one or two rising edges, then PCLK stops for 2 ms (2 cases). The frame is numbered during the stop, flagged with bit 2 (bit 0 allowed), and its status alone reaches the host before the restart. The rest of it after the restart starts no frame, and the next frame is numbered once and exact. |
 | rx.power_up | 300 power-ups from random flop values with RXC stopped through the power-up reset, then one read of RX_ERRORS and RX_PACKETS: answered, RX_ERRORS 0, RX_PACKETS at most 1, and no receive FIFO word that no packet carried |
 | rx.after_phy_reset (full) | as rx.power_up for its power-ups 70 to 89, with RXC stopped until 2 us after PHY_RST_N rises, 10 ms after power-up |
 | full.rated, full.host (full) | 2048 x 2048 dome frame and host-marker frame: exact, latency against 120 ms, traffic against 20.5 and 29.3 MB |
@@ -608,12 +612,23 @@ were not run again.
   clocks and resets). rx.power_up lets RXC run for 2 us before the host
   sends, so it does not test the earliest packet the device takes after a
   stopped RXC starts.
-- The camera clock stop tests run PCLK at exactly 16,000 ps, so the stop
-  durations alone set the restart against clk_sys. Where the restart falls
-  against the clk_cam/4 divider is not controlled.
-- clock.stop_after_rise allows flag bit 0 beside bit 2, because no document
-  says whether a frame closed by a lost clock before its first line is also
-  short.
+- The camera clock stop tests, the long ones too, run PCLK at exactly
+  16,000 ps, so the stop durations alone set the restart against clk_sys.
+  Where the restart falls against the clk_cam/4 divider is not controlled.
+- clock.stop_after_rise and clock.long_stop_after_rise allow flag bit 0
+  beside bit 2, because no document says whether a frame closed by a lost
+  clock before its first line is also short.
+- The long stop cases are placed by the write delays of the capture front
+  end that the specification gives (three PCLK edges after its sample for a
+  beat or an end marker, two for a start). The bench does not see what the
+  front end holds at the stop.
+- In clock.long_stop_after_fall_lv, the case with LV low one clock before FV
+  falls and the stop two edges after the fall has every beat written and
+  only the last end of line left in the front end. The test requires flag 2
+  there as in its other three cases, although a capture could complete that
+  frame exactly.
+- A camera clock that never returns is not simulated. The long stop tests
+  stand for it by requiring the status before the restart.
 - `mdio_master` takes its 10 ms and 50 ms PHY start from fixed parameters,
   so only the full suite runs it. A parameter on `mr_top` would let CI run
   it with short times.
