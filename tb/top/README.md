@@ -279,6 +279,45 @@ The row for rx.errors (`--corrupt=rx_errors`) cannot be caught on 8230745,
 because rx.errors already fails without it. These three rows were run
 alone with `selfcheck.py --only` and the bench of 755f5bf.
 
+### Camera clock stopped for 2 ms
+
+PCLK can stop at any time and for any length of time, and a frame whose
+clock stopped must still reach the host in time or be flagged. The three
+long stop tests stop PCLK for 2 ms just after the first frame of a pair has
+ended or started, and require the capture to close that frame at the
+watchdog, long before the restart. They were written from the requirements'
+latency limit and lost-clock rule, the specification's rule that PCLK may
+stop at any time, and the interface specification's frame rule. The lost
+camera clock section of the specification at 586a3f6 still describes a frame
+whose FV fell, or rose, within the last few edges as waiting for PCLK, so
+there the tests fail.
+
+They were run on the RTL of 586a3f6 with the bench of 08d1eb7, one test to a
+process and three processes at a time (`Vtb_top --only=clock.long_stop
+--shard=K/3 --verbose`), on a machine where clock.stop_after_fall took
+20.4 s:
+
+| Test | Result on 586a3f6 | Failing checks, first case | Simulated | Wall |
+|---|---|---|---|---|
+| clock.long_stop_after_fall | fail | stop.status_while_stopped in 3 of 3 cases: no status of the frame within the stop. The frame went out after the restart, exact and unflagged, its last result packet 2006.7 to 2006.8 us after its last pixel. stop.latency and status.latency in 3 of 3: word 11 gave 5 us against 2006.8 us at the host in case 0 (5 or 6 us in all). | 7.320 ms | 77.1 s |
+| clock.long_stop_after_fall_lv | fail | stop.status_while_stopped in 4 of 4. status.flags and frame.flagged_alone in 4 of 4: the frame went out after the restart exact and unflagged (0x0) with its 4 result packets, 2364 us after its last pixel in case 0. | 9.746 ms | 111.5 s |
+| clock.long_stop_after_rise | fail | stop.numbered in 2 of 2: NEXT_FRAME and FRAMES_STARTED were still 0 and 0 1701.8 us into the stop in case 0. stop.status_while_stopped in 2 of 2. After the restart the frame was numbered and flagged 0x5 with no result packet. | 4.949 ms | 57.2 s |
+
+In all nine cases the next frame was exact, and every frame was numbered
+once (frame.started). stop.numbered passed where the frame had started long
+before the stop. The frames of clock.long_stop_after_fall_lv gave 361 or
+362 us in word 11 while the host saw their last packet about 2364 us after
+the last pixel. Word 11 is not checked for a frame that must be flagged, so
+that difference is only recorded here.
+
+The stops are fixed, so the tests take 22.0 ms of simulated time (2.75
+million clk_sys cycles) on a passing design as well, mostly the nine stops
+and the next frame behind each. Here they ran at 10,800 to 11,900 cycles a
+second and took 245.8 s together, and clock.long_stop_after_fall_lv came
+within 40 s of the 150 s limit of a CI test. At the 25,000 to 45,000 cycles
+a second of the speed section below they would add 61 to 110 s to the CI
+step.
+
 ### Second review cases
 
 Figures from `Vtb_top --only=review.s --verbose` with the bench of 07447ac
