@@ -110,6 +110,7 @@ packet.
 | Sending | A result packet takes 82 bytes of framing, preamble and gap plus its pixels, at 8 ns a byte. A frame sends its packets and a status packet of 130 bytes. |
 | Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 448 words, plus two, and 10 us; the ring had 480 words before 3ca3f60, which gives the same count for the 1024-pixel packets of these tests). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
 | Camera clock stops | 32 x 4 frames in marker mode 0 at 16,000 ps, LV rising every 161 PCLK cycles (the least line time of the specification), queued two at a time so that the FV-low clocks between them are exactly as set, both sent whole. Over each pair NEXT_FRAME and FRAMES_STARTED must advance by two, and the pair's statuses are awaited for 1 ms after the camera has sent it. |
+| Long camera clock stops | As for the clock stops, with PCLK stopped for 2 ms plus 37 ps and 2.5 ns a case, so that the restart moves against clk_sys. NEXT_FRAME and FRAMES_STARTED are read while PCLK is stopped, once the first frame's status is in or 300 us before the restart, and must be one above their values before the pair. That status must reach the host before the restart. For a frame that had ended, word 11 may be at most 2 us above and 5 us below the time from its last pixel to the end of its last result packet at the host. Unstopped 32 x 4 frames come out 1.1 to 2.2 us below (the last packet's 0.9 us on the wire and whole microseconds), and a close at the watchdog can add 1.024 us and four PCLK periods, while a frame closed at the restart is off by the whole stop. |
 | Receive power-up | RXC is held low at its pin from power-on. It starts 6 us after RESET_N rises (2 us after PHY_RST_N rises in `rx.after_phy_reset`) and runs for 2 us before the host sends anything, because a PHY's clock runs long before its link is up. A word that `udp_receive` takes before the host has sent anything, or more packets read out of the receive FIFO than the host sent, is a word that no packet carried. |
 | Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
@@ -154,6 +155,9 @@ packet.
 | clock.stop_before_rise | a frame ends, FV is low for 8 PCLK cycles, PCLK stops for 2 to 4.9 us, and FV is high at the second rising edge after the restart (16 restart phases 0.5 ns apart against clk_sys) or at the first (8 phases 1 ns apart). Both frames of every pair are numbered and exact. |
 | clock.stop_after_rise | FV is high at one rising edge, PCLK stops for 5 us, and the frame is then sent whole (4 phases). That frame is flagged with bit 2 (bit 0 allowed) and sent as its status alone, and the next frame is exact. |
 | clock.stop_after_fall | a whole frame, FV low at one or two rising edges, then PCLK stops for 5 us (4 cases). That frame and the next are exact and unflagged. |
+| clock.long_stop_after_fall | a whole frame, FV low at one, two or three rising edges, then PCLK stops for 2 ms (3 cases). The frame has its result packets and status out before the restart, exact and unflagged, with word 11 within the long stop rule. The next frame is exact. |
+| clock.long_stop_after_fall_lv | LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two rising edges after FV falls (4 cases), so that the frame's last beats or its last end of line are still in the capture front end. The frame is flagged with bit 2 (bits 0 and 1 allowed) and its status alone reaches the host before the restart. The next frame is exact. |
+| clock.long_stop_after_rise | FV high at one or two rising edges, then PCLK stops for 2 ms (2 cases). The frame is numbered during the stop, flagged with bit 2 (bit 0 allowed), and its status alone reaches the host before the restart. The rest of it after the restart starts no frame, and the next frame is numbered once and exact. |
 | rx.power_up | 300 power-ups from random flop values with RXC stopped through the power-up reset, then one read of RX_ERRORS and RX_PACKETS: answered, RX_ERRORS 0, RX_PACKETS at most 1, and no receive FIFO word that no packet carried |
 | rx.after_phy_reset (full) | as rx.power_up for its power-ups 70 to 89, with RXC stopped until 2 us after PHY_RST_N rises, 10 ms after power-up |
 | full.rated, full.host (full) | 2048 x 2048 dome frame and host-marker frame: exact, latency against 120 ms, traffic against 20.5 and 29.3 MB |
@@ -274,6 +278,45 @@ more reads go first, and rx.packets fails with RX_PACKETS 3 in 300 of 300.
 The row for rx.errors (`--corrupt=rx_errors`) cannot be caught on 8230745,
 because rx.errors already fails without it. These three rows were run
 alone with `selfcheck.py --only` and the bench of 755f5bf.
+
+### Camera clock stopped for 2 ms
+
+PCLK can stop at any time and for any length of time, and a frame whose
+clock stopped must still reach the host in time or be flagged. The three
+long stop tests stop PCLK for 2 ms just after the first frame of a pair has
+ended or started, and require the capture to close that frame at the
+watchdog, long before the restart. They were written from the requirements'
+latency limit and lost-clock rule, the specification's rule that PCLK may
+stop at any time, and the interface specification's frame rule. The lost
+camera clock section of the specification at 586a3f6 still describes a frame
+whose FV fell, or rose, within the last few edges as waiting for PCLK, so
+there the tests fail.
+
+They were run on the RTL of 586a3f6 with the bench of 08d1eb7, one test to a
+process and three processes at a time (`Vtb_top --only=clock.long_stop
+--shard=K/3 --verbose`), on a machine where clock.stop_after_fall took
+20.4 s:
+
+| Test | Result on 586a3f6 | Failing checks, first case | Simulated | Wall |
+|---|---|---|---|---|
+| clock.long_stop_after_fall | fail | stop.status_while_stopped in 3 of 3 cases: no status of the frame within the stop. The frame went out after the restart, exact and unflagged, its last result packet 2006.7 to 2006.8 us after its last pixel. stop.latency and status.latency in 3 of 3: word 11 gave 5 us against 2006.8 us at the host in case 0 (5 or 6 us in all). | 7.320 ms | 77.1 s |
+| clock.long_stop_after_fall_lv | fail | stop.status_while_stopped in 4 of 4. status.flags and frame.flagged_alone in 4 of 4: the frame went out after the restart exact and unflagged (0x0) with its 4 result packets, 2364 us after its last pixel in case 0. | 9.746 ms | 111.5 s |
+| clock.long_stop_after_rise | fail | stop.numbered in 2 of 2: NEXT_FRAME and FRAMES_STARTED were still 0 and 0 1701.8 us into the stop in case 0. stop.status_while_stopped in 2 of 2. After the restart the frame was numbered and flagged 0x5 with no result packet. | 4.949 ms | 57.2 s |
+
+In all nine cases the next frame was exact, and every frame was numbered
+once (frame.started). stop.numbered passed where the frame had started long
+before the stop. The frames of clock.long_stop_after_fall_lv gave 361 or
+362 us in word 11 while the host saw their last packet about 2364 us after
+the last pixel. Word 11 is not checked for a frame that must be flagged, so
+that difference is only recorded here.
+
+The stops are fixed, so the tests take 22.0 ms of simulated time (2.75
+million clk_sys cycles) on a passing design as well, mostly the nine stops
+and the next frame behind each. Here they ran at 10,800 to 11,900 cycles a
+second and took 245.8 s together, and clock.long_stop_after_fall_lv came
+within 40 s of the 150 s limit of a CI test. At the 25,000 to 45,000 cycles
+a second of the speed section below they would add 61 to 110 s to the CI
+step.
 
 ### Second review cases
 
@@ -608,12 +651,23 @@ were not run again.
   clocks and resets). rx.power_up lets RXC run for 2 us before the host
   sends, so it does not test the earliest packet the device takes after a
   stopped RXC starts.
-- The camera clock stop tests run PCLK at exactly 16,000 ps, so the stop
-  durations alone set the restart against clk_sys. Where the restart falls
-  against the clk_cam/4 divider is not controlled.
-- clock.stop_after_rise allows flag bit 0 beside bit 2, because no document
-  says whether a frame closed by a lost clock before its first line is also
-  short.
+- The camera clock stop tests, the long ones too, run PCLK at exactly
+  16,000 ps, so the stop durations alone set the restart against clk_sys.
+  Where the restart falls against the clk_cam/4 divider is not controlled.
+- clock.stop_after_rise and clock.long_stop_after_rise allow flag bit 0
+  beside bit 2, because no document says whether a frame closed by a lost
+  clock before its first line is also short.
+- The long stop cases are placed by the write delays of the capture front
+  end that the specification gives (three PCLK edges after its sample for a
+  beat or an end marker, two for a start). The bench does not see what the
+  front end holds at the stop.
+- In clock.long_stop_after_fall_lv, the case with LV low one clock before FV
+  falls and the stop two edges after the fall has every beat written and
+  only the last end of line left in the front end. The test requires flag 2
+  there as in its other three cases, although a capture could complete that
+  frame exactly.
+- A camera clock that never returns is not simulated. The long stop tests
+  stand for it by requiring the status before the restart.
 - `mdio_master` takes its 10 ms and 50 ms PHY start from fixed parameters,
   so only the full suite runs it. A parameter on `mr_top` would let CI run
   it with short times.
