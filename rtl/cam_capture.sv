@@ -389,17 +389,22 @@ module cam_capture
   // end-of-frame are left and with the lost flag when beats are, and a
   // start still to come, which it opens and closes lost at once. The state
   // goes through two more registers, so a word written at a restart is
-  // always in the FIFO before the state shows its edge. It is used only
-  // when it was the same in both, which rules out a mix of two edges.
-  front_t front_late, front_used;
-  logic   stop_due, front_steady;
+  // always in the FIFO before the state shows its edge, and it is used
+  // only while steady, which rules out a mix of two edges. The state at the
+  // watchdog is kept, and a change from it means that PCLK has returned:
+  // the events then arrive on their own and the close is called off.
+  front_t front_late, front_used, front_stopped;
+  logic   stop_due, stop_held, front_steady, front_still;
 
   always_ff @(posedge clk) begin
     front_late <= front_seen;
     front_used <= front_late;
+    if (!stop_held)
+      front_stopped <= front_used;
   end
 
   assign front_steady = front_late == front_used;
+  assign front_still  = front_steady && front_used == front_stopped;
 
   // samples before the stop, FV(S) in frame[0] and LV(S-1) in line[0]
   logic [3:0] fv;
@@ -424,20 +429,25 @@ module cam_capture
     stop_marks[MARK_OVERFLOW] = front_used.overflow;
   end
 
-  assign stop_close   = stop_due && front_steady && (in_frame || start_due) && !fifo_valid && !word_valid &&
-                        room && !aborting && !camera_reset_seen;
+  assign stop_close   = stop_due && stop_held && front_still && (in_frame || start_due) && !fifo_valid &&
+                        !word_valid && room && !aborting && !camera_reset_seen;
   assign second_close = stop_second && room;
 
   always_ff @(posedge clk)
     if (sys_rst || camera_reset_seen || lost_taken) begin
       stop_due    <= 1'b0;
+      stop_held   <= 1'b0;
       stop_second <= 1'b0;
       discarding  <= 1'b0;
     end else begin
-      if (lost_rise)
-        stop_due <= 1'b1;
-      else if (!clock_lost || stop_close)
-        stop_due <= 1'b0;
+      if (lost_rise) begin
+        stop_due  <= 1'b1;
+        stop_held <= 1'b0;
+      end else if (!clock_lost || stop_close || stop_held && !front_still) begin
+        stop_due  <= 1'b0;
+        stop_held <= 1'b0;
+      end else if (stop_due && front_steady)
+        stop_held <= 1'b1;
       if (stop_close)
         stop_second <= start_due;
       else if (room)

@@ -2141,6 +2141,9 @@ void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t requir
                   stopped / 1e6, restart / 1e6, number, result.status_message.time / 1e6);
   }
 
+  // the rest of the stop
+  left = restart > bench.now ? restart - bench.now : 0;
+  if (!bench.run_until([&] { return bench.camera.clock_running(); }, left + US, "restart")) return;
   finish_pair(bench, index, runs, before);
 
   // latency of a frame that had ended
@@ -2170,14 +2173,21 @@ void clock_long_stop_after_fall(Bench& bench) {
 }
 
 // LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two
-// edges later, with the frame's last beats still in the front end
+// edges later. With a beat at one of the two samples before the last edge,
+// the frame's last beats are still in the front end and it is flagged 2.
+// LV one clock ahead with the stop two edges after the fall leaves only the
+// end of line and the end of frame there, so that frame is exact.
 void clock_long_stop_after_fall_lv(Bench& bench) {
   if (!stop_boot(bench)) return;
   for (int i = 0; i < 4 && !bench.aborted; i++) {
     FrameFaults faults;
     faults.back = i / 2;
     faults.stop_after_end = 1 + i % 2;
-    long_stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT | flag::LINE_LENGTH);
+    bool exact = faults.back == 1 && faults.stop_after_end == 2;
+    if (exact)
+      long_stop_pair(bench, i, faults, 0, 0);
+    else
+      long_stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT | flag::LINE_LENGTH);
   }
 }
 
