@@ -971,7 +971,10 @@ of the last three samples, and a start when FV rose at one of the last two
 or a start was refused. The parser reads the state two clocks later than the
 synchronizer gives it, so that a word written at a restart is in the FIFO
 before the state shows that edge, and uses it only when it is the same at
-both of those clocks, so that it never mixes two edges.
+both of those clocks, so that it never mixes two edges. It keeps the state
+it first sees steady after clock_lost rises. If the state changes before the
+close, PCLK has returned, so the close is called off and the events arrive
+through the FIFO as usual.
 
 The watchdog can also fire just after the clock has returned, or on a clock
 near 3.9 MHz. The lost-clock marker then lands at the first edge that takes
