@@ -158,7 +158,7 @@ has the write stop, a flag set asynchronously by the clk_sys reset.
      - core.camera.stop_sync
      - clk_cam
      - clk_sys
-     - sync_level, 10 bits
+     - sync_level, 12 bits
    * - domain resets seen by clk_sys
      - core.domain_reset_sync
      - clk_eng, clk_cam, clk_rx

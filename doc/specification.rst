@@ -968,13 +968,22 @@ instead, with flag 2 unless the same marker word also ends it.
 
 In the front end's state, a frame's end is still to come when FV fell at one
 of the last three samples, and a start when FV rose at one of the last two
-or a start was refused. The parser reads the state two clocks later than the
-synchronizer gives it, so that a word written at a restart is in the FIFO
-before the state shows that edge, and uses it only when it is the same at
-both of those clocks, so that it never mixes two edges. It keeps the state
-it first sees steady after clock_lost rises. If the state changes before the
-close, PCLK has returned, so the close is called off and the events arrive
-through the FIFO as usual.
+or a start was refused. The state also carries the two low bits of the
+clk_cam/4 divider, so that every edge changes it. The parser reads the state
+two clocks later than the synchronizer gives it, so that a word written at a
+restart is in the FIFO before the state shows that edge. It keeps the state
+as it was at the rise of clock_lost, before the toggle's flip can reach
+clk_cam, and only if it was the same at both of those clocks, which rules
+out a mix of two edges. Any change from it before the close means that PCLK
+has run again, so the close is called off and the events arrive through the
+FIFO as usual.
+
+A stop is left to the lost-clock marker when, at the rise of clock_lost,
+clk_cam has not yet returned the previous flip of the toggle, because the
+newest samples may then already belong after that marker. This happens
+after a clk_sys reset during a stop that left clk_cam a change to take, and
+after a burst of fewer than three PCLK edges that moved the divider. A frame
+whose events are in the front end at such a stop waits for the clock.
 
 The watchdog can also fire just after the clock has returned, or on a clock
 near 3.9 MHz. The lost-clock marker then lands at the first edge that takes

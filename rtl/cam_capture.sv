@@ -217,6 +217,7 @@ module cam_capture
     logic       beat;
     logic       start;
     logic       overflow;
+    logic [1:0] edges;
   } front_t;
 
   front_t front_seen;
@@ -224,7 +225,8 @@ module cam_capture
   sync_level #(.WIDTH($bits(front_t) + 1)) stop_sync (
     .clk   (clk),
     .clear (sys_rst),
-    .d     ({frame_past, cam_fv, line_past, beat_past, start_pending, overflow_pending, lost_toggle_previous}),
+    .d     ({frame_past, cam_fv, line_past, beat_past, start_pending, overflow_pending, divider[1:0],
+             lost_toggle_previous}),
     .q     ({front_seen, lost_echo})
   );
 
@@ -389,17 +391,20 @@ module cam_capture
   // end-of-frame are left and with the lost flag when beats are, and a
   // start still to come, which it opens and closes lost at once. The state
   // goes through two more registers, so a word written at a restart is
-  // always in the FIFO before the state shows its edge, and it is used
-  // only while steady, which rules out a mix of two edges. The state at the
-  // watchdog is kept, and a change from it means that PCLK has returned:
-  // the events then arrive on their own and the close is called off.
+  // always in the FIFO before the state shows its edge. It is kept as it
+  // was at the rise of clock_lost, before the flip of the toggle can reach
+  // clk_cam, and any change from it, the edge count included, means that
+  // PCLK has run again: the events then arrive on their own and the close
+  // is called off. With a flip still on its way to clk_cam at the rise,
+  // some of the newest samples may already belong after the lost marker,
+  // so that stop is left to the marker.
   front_t front_late, front_used, front_stopped;
-  logic   stop_due, stop_held, front_steady, front_still;
+  logic   stop_held, front_steady, front_still;
 
   always_ff @(posedge clk) begin
     front_late <= front_seen;
     front_used <= front_late;
-    if (!stop_held)
+    if (lost_rise)
       front_stopped <= front_used;
   end
 
@@ -429,25 +434,20 @@ module cam_capture
     stop_marks[MARK_OVERFLOW] = front_used.overflow;
   end
 
-  assign stop_close   = stop_due && stop_held && front_still && (in_frame || start_due) && !fifo_valid &&
-                        !word_valid && room && !aborting && !camera_reset_seen;
+  assign stop_close   = stop_held && front_still && (in_frame || start_due) && !fifo_valid && !word_valid &&
+                        room && !aborting && !camera_reset_seen;
   assign second_close = stop_second && room;
 
   always_ff @(posedge clk)
     if (sys_rst || camera_reset_seen || lost_taken) begin
-      stop_due    <= 1'b0;
       stop_held   <= 1'b0;
       stop_second <= 1'b0;
       discarding  <= 1'b0;
     end else begin
-      if (lost_rise) begin
-        stop_due  <= 1'b1;
+      if (lost_rise)
+        stop_held <= front_steady && lost_echo == lost_toggle;
+      else if (!clock_lost || stop_close || !front_still)
         stop_held <= 1'b0;
-      end else if (!clock_lost || stop_close || stop_held && !front_still) begin
-        stop_due  <= 1'b0;
-        stop_held <= 1'b0;
-      end else if (stop_due && front_steady)
-        stop_held <= 1'b1;
       if (stop_close)
         stop_second <= start_due;
       else if (room)
