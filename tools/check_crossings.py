@@ -461,6 +461,35 @@ class Design:
         parents = [match.group(1) for match in named if match] or [parent(name) for name in chain]
         return max(sorted(set(parents)), key=parents.count)
 
+    def write_stop_instance(self, cell):
+        """FIFO of a write stop flag, found from the write pointer its output closes.
+
+        Synthesis may name the flag after a net of the logic it feeds, so the
+        name alone can point at the FIFO's parent."""
+        if not hasattr(self, "inputs"):
+            self.inputs = {}
+            for name, info in self.cells.items():
+                for port, bits in info["connections"].items():
+                    if info["port_directions"].get(port) == "input":
+                        for bit in bits:
+                            if isinstance(bit, int):
+                                self.inputs.setdefault(bit, []).append(name)
+        seen, level = {cell}, [cell]
+        for _ in range(4):
+            following = []
+            for name in level:
+                for user in self.inputs.get(self.bit(name, "Q"), []) + self.inputs.get(self.bit(name, "F"), []):
+                    if user in seen:
+                        continue
+                    seen.add(user)
+                    pointer = re.match(r"^(.*)\.wr_(?:binary|gray)_", user)
+                    if pointer and self.cells[user]["type"] == "TRELLIS_FF":
+                        return pointer.group(1)
+                    if self.cells[user]["type"] == "TRELLIS_COMB":
+                        following.append(user)
+            level = following
+        return re.sub(r"\.g_\w+$", "", parent(cell))
+
     def trace(self, cell, port, clock):
         """Cells of the worst path from the launching cell to the given output pin."""
         path = [cell]
@@ -500,7 +529,7 @@ def classify(design, end, pin, start):
             return HANDSHAKE, fifo.group(1)
         return LEVEL, instance
     if origin == "async_fifo.sv" and pin == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
-        return WRITE_STOP, re.sub(r"\.g_\w+$", "", parent(end))
+        return WRITE_STOP, design.write_stop_instance(end)
     return UNSYNCHRONISED, end
 
 
