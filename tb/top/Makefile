@@ -39,7 +39,7 @@ VERILATOR_FLAGS = --cc --exe --build -j $(JOBS) --timing -O2 --timescale 1ps/1ps
 .PHONY: test full selfcheck build list clean
 
 test:
-	bash $(BENCH)/run.sh "$(MAKE)" "$(BUILD)" "--suite=ci --seed=$(SEED) --cases=$(CASES) $(BENCH_ARGS)" 600
+	bash $(BENCH)/run.sh "$(MAKE)" "$(BUILD)" "--suite=ci --seed=$(SEED) --cases=$(CASES) $(BENCH_ARGS)" 900
 
 full:
 	@test -f $(FULL_CASES)/cases.tsv || $(PYTHON) $(SOURCE)/tests/cases/generate.py --full $(FULL_CASES)

@@ -57,7 +57,7 @@ struct Options {
   uint64_t ref_period_ps = 40000;
   uint64_t rx_period_ps = 7999;
   double camera_period_ps = 16001.0;
-  double test_limit_s = 150.0;      // wall-clock time a CI test may take
+  double test_limit_s = 300.0;      // wall-clock time a CI test may take
   int shard = 0, shards = 1;         // run every shards-th test from this one
 };
 

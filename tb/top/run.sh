@@ -4,7 +4,10 @@ make_command=$1
 build=$2
 bench_args=$3
 limit=${4:-600}
-shards=${SHARDS:-4}
+# one shard a core, leaving three for place and route and the rest of CI
+cores=$(nproc)
+default_shards=$((cores - 3 < 4 ? 4 : (cores - 3 > 12 ? 12 : cores - 3)))
+shards=${SHARDS:-$default_shards}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$build"

@@ -18,7 +18,7 @@ linked as `libmrmodel.a`) bit for bit.
 | `reference.cpp` | expected frame (marker, hybrid reconstruction, residue) and the tile-level mode in its three dispatch orders |
 | `tests.cpp` | the tests, the units each one needs, the command line |
 | `units.py` | lists the modules instantiated under `mr_core` into `build/tb_top/wired_units.inc` |
-| `run.sh` | builds, runs the tests in four parallel shards (SHARDS) under a time limit and prints one closing count |
+| `run.sh` | builds, runs the tests in parallel shards (SHARDS, by default one a core less three, 4 to 12) under a time limit and prints one closing count |
 | `selfcheck.py`, `faults.tsv` | planted faults and the checks each must trip |
 
 Time is kept in picoseconds. The bench drives clk_ref (25 MHz), and the
@@ -60,7 +60,7 @@ error from either SDRAM part, the PHY/host model or the flash model, DQ
 driven on all lanes or none, PROGRAM_N never driven high and never low
 outside the reboot test, no reply or frame nobody asked for, no result
 packet left without its status, and no RTL assertion message. A wait that
-runs out fails as `timeout.<what>`, and a CI test that runs past 150 s of
+runs out fails as `timeout.<what>`, and a CI test that runs past 300 s of
 wall-clock time fails as `timeout.wall` and stops. The bench prints
 `FAIL test.check` with the first failing case for every failed check, one
 line per test, and closes with `N passed, N failed` over all checks. It
@@ -73,7 +73,7 @@ as `test.runnable` with the list of missing modules.
 
 | Command | What it does |
 |---|---|
-| `make -C tb/top test` | CI suite, built into `build/tb_top/`, 600 s limit on each shard |
+| `make -C tb/top test` | CI suite, built into `build/tb_top/`, 900 s limit on each shard |
 | `make -C tb/top full` | 2048 x 2048 frames (generated into `build/tb_top/cases-full` on first use), the other manifest cases and the PHY start, figures in `build/tb_top/full-report.txt` |
 | `make -C tb/top selfcheck` | every planted fault of `faults.tsv` |
 | `make -C tb/top list` | every test with the units it still waits for |
