@@ -976,7 +976,10 @@ as it was at the rise of clock_lost, before the toggle's flip can reach
 clk_cam, and only if it was the same at both of those clocks, which rules
 out a mix of two edges. Any change from it before the close means that PCLK
 has run again, so the close is called off and the events arrive through the
-FIFO as usual.
+FIFO as usual. The watchdog can fire just after PCLK has returned, and an
+edge taken before the flip reaches clk_cam still writes its events ahead of
+the lost-clock marker, so the close waits 10 clk_sys cycles after the rise of
+clock_lost. Any such edge has changed the state by then.
 
 A stop is left to the lost-clock marker when, at the rise of clock_lost,
 clk_cam has not yet returned the previous flip of the toggle, because the

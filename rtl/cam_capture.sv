@@ -10,7 +10,9 @@ module cam_capture
   import mr_pkg::*;
 #(
   // clk_sys cycles without a toggle of the clk_cam divider (1.024 us)
-  parameter int WATCHDOG_CYCLES = 128
+  parameter int WATCHDOG_CYCLES = 128,
+  // clk_sys cycles from the rise of clock_lost to the earliest close at a stop
+  parameter int STOP_SETTLE = 10
 ) (
   // camera, registered in the I/O cells on clk_cam
   input  logic        clk_cam,
@@ -398,8 +400,20 @@ module cam_capture
   // is called off. With a flip still on its way to clk_cam at the rise,
   // some of the newest samples may already belong after the lost marker,
   // so that stop is left to the marker.
-  front_t front_late, front_used, front_stopped;
-  logic   stop_held, front_steady, front_still;
+  //
+  // The watchdog can fire just after PCLK has returned, and an edge taken
+  // before the flip reaches clk_cam still writes its events ahead of the
+  // lost marker. The close therefore waits STOP_SETTLE clocks, by which
+  // time any such edge has reached front_late and called the close off.
+  front_t           front_late, front_used, front_stopped;
+  logic             stop_held, front_steady, front_still;
+  logic [3:0]       stop_age;
+
+  always_ff @(posedge clk)
+    if (lost_rise)
+      stop_age <= '0;
+    else if (stop_age != 4'(STOP_SETTLE))
+      stop_age <= stop_age + 4'd1;
 
   always_ff @(posedge clk) begin
     front_late <= front_seen;
@@ -434,8 +448,8 @@ module cam_capture
     stop_marks[MARK_OVERFLOW] = front_used.overflow;
   end
 
-  assign stop_close   = stop_held && front_still && (in_frame || start_due) && !fifo_valid && !word_valid &&
-                        room && !aborting && !camera_reset_seen;
+  assign stop_close   = stop_held && stop_age == 4'(STOP_SETTLE) && front_still && (in_frame || start_due) &&
+                        !fifo_valid && !word_valid && room && !aborting && !camera_reset_seen;
   assign second_close = stop_second && room;
 
   always_ff @(posedge clk)
