@@ -38,9 +38,11 @@ std::string format(const char* pattern, ...) {
   return buffer;
 }
 
+// The seed is mixed once before use. Unmixed, seed s + 1 gave the stream
+// of seed s one draw later, and some pairs of seeds ran the same tests.
 class Random {
 public:
-  explicit Random(uint64_t seed) : state(seed * 0x9E3779B97F4A7C15ull + 0x51ED27) {}
+  explicit Random(uint64_t seed) : state(seed * 0x9E3779B97F4A7C15ull + 0x51ED27) { state = next(); }
   uint64_t next() {
     state += 0x9E3779B97F4A7C15ull;
     uint64_t z = state;
@@ -74,6 +76,7 @@ public:
       std::printf("FAIL %s: %s [clk_sys %llu]\n", check.c_str(), message.c_str(),
                   static_cast<unsigned long long>(clock ? *clock : 0));
     if (entry.failed == 6) std::printf("FAIL %s: further failures of this check not shown\n", check.c_str());
+    std::fflush(stdout);
   }
   void expect(const std::string& check, bool good, const std::string& message) {
     if (good) pass(check);
@@ -134,6 +137,7 @@ public:
   uint16_t data = 0;
   int line = 0, beat = 0;
   uint64_t cycles = 0;
+  uint32_t fv_history = 0, lv_history = 0;   // newest sample in bit 0
   std::function<void(Shot&)> on_rise;
 
   enum Phase { IDLE, FRONT, LINE, GAP, BACK } phase = IDLE;
@@ -143,6 +147,13 @@ public:
 
   // outputs for the next rising edge
   void step() {
+    advance();
+    fv_history = fv_history << 1 | fv;
+    lv_history = lv_history << 1 | lv;
+  }
+
+private:
+  void advance() {
     cycles++;
     if (!current) {
       fv = lv = false;
@@ -210,7 +221,6 @@ public:
     if (!lv) data = static_cast<uint16_t>(cycles * 0x9E37);
   }
 
-private:
   // no back porch: LV falls with FV after the last line
   void send_beat() {
     Shot& shot = *current;
@@ -246,6 +256,7 @@ struct FrameRecord {
   bool ended = false;
   unsigned flags = 0;
   bool lost = false;             // cut by a clk_sys reset
+  bool started_stopped = false, ended_stopped = false;   // while clk_cam was stopped
   std::map<std::pair<int, int>, uint32_t> words;   // (line, word) -> value written
   std::vector<int> line_bursts_open;               // bursts not yet acknowledged, per line
   uint64_t writes = 0;
@@ -295,6 +306,8 @@ public:
   Camera camera;
   std::deque<Shot> shots;        // stable addresses
   std::vector<FrameRecord> frames;
+  // shots and frames below these have left the books
+  size_t shots_from = 0, frames_from = 0;
 
   // time
   uint64_t now = 0;
@@ -361,7 +374,10 @@ public:
   void stop_clock(uint64_t ps) {
     cam_stop_until = now + ps;
   }
-  void end_of_test();
+  bool stopped() const { return now < cam_stop_until; }
+  uint16_t next_frame() const { return sample.next_frame; }
+  void end_of_test(uint64_t limit = 3000000);
+  void expect_end_in_stop(Shot& shot, const std::string& what);
   void expect_start(Shot& shot, const char* after);
 
 private:
@@ -373,7 +389,7 @@ private:
   void on_frame_end(int context, unsigned flags);
   void judge_frame(FrameRecord& frame);
   int frame_in_context(int context) const {
-    for (size_t k = frames.size(); k-- > 0;)
+    for (size_t k = frames.size(); k-- > frames_from;)
       if (frames[k].accepted && !frames[k].ended && !frames[k].lost && frames[k].context == context)
         return static_cast<int>(k);
     return -1;
@@ -453,7 +469,7 @@ void Bench::step() {
         Burst burst = sample.request[channel];
         burst.accept_after = sys_cycle + 1 + static_cast<uint64_t>(random.below(6));
         int frame_index = -1;
-        for (size_t k = frames.size(); k-- > 0;)
+        for (size_t k = frames.size(); k-- > frames_from;)
           if (frames[k].accepted && !frames[k].lost && !frames[k].ended && frames[k].buffer == burst.buffer) {
             frame_index = static_cast<int>(k);
             break;
@@ -627,7 +643,7 @@ void Bench::cam_fall() {
 void Bench::on_start(uint16_t number) {
   // the oldest shot whose FV rose with capture enabled and has no frame yet
   int shot_index = -1;
-  for (size_t k = 0; k < shots.size(); k++)
+  for (size_t k = shots_from; k < shots.size(); k++)
     if (shots[k].frame < 0 && shots[k].start_expected && shots[k].rise_cycle != 0) {
       shot_index = static_cast<int>(k);
       break;
@@ -636,6 +652,7 @@ void Bench::on_start(uint16_t number) {
   frame.shot = shot_index;
   frame.number = number;
   frame.start_cycle = sys_cycle;
+  frame.started_stopped = stopped();
   frames.push_back(frame);
   int index = static_cast<int>(frames.size()) - 1;
   if (shot_index < 0) checks.fail("frame.start", format("frame_start %u with no frame valid rise", number));
@@ -680,6 +697,7 @@ void Bench::on_frame_end(int context, unsigned flags) {
   }
   FrameRecord& frame = frames[static_cast<size_t>(index)];
   frame.ended = true;
+  frame.ended_stopped = stopped();
   frame.flags = flags;
   int open_bursts = 0;
   for (int count : frame.line_bursts_open) open_bursts += count;
@@ -703,7 +721,8 @@ void Bench::judge_frame(FrameRecord& frame) {
                        frame.flags, required, allowed));
   if (options.verbose)
     std::printf("  frame %u ends, flags 0x%03x, %d lines reported\n", frame.number, frame.flags, frame.lines_done);
-  if (!shot.exact) return;
+  // a frame that ends with no flag must be exact whatever its shot allowed
+  if (!shot.exact && frame.flags != 0) return;
   int differences = 0, missing = 0;
   std::string first;
   for (int y = 0; y < frame.height; y++)
@@ -728,7 +747,8 @@ void Bench::judge_frame(FrameRecord& frame) {
 void Bench::settle(uint64_t limit) {
   wait_camera(limit);
   run_until([&] {
-    for (const Shot& shot : shots) {
+    for (size_t k = shots_from; k < shots.size(); k++) {
+      const Shot& shot = shots[k];
       if (!shot.start_expected || shot.rise_cycle == 0) continue;
       if (shot.frame < 0) return false;
       const FrameRecord& frame = frames[static_cast<size_t>(shot.frame)];
@@ -749,6 +769,13 @@ void Bench::reset_sys(int cycles) {
   run_until([&] { return top->rst != 0; }, 2, "the clk_sys reset");
   for (FrameRecord& frame : frames)
     if (!frame.ended) frame.lost = true;
+
+  // The reset releases the claim of the frame the camera is sending. Its
+  // start marker may still be in the front end, and then the frame is
+  // started again after the reset in the new numbering. A test that expects
+  // that sets start_expected again; otherwise a second start fails.
+  Shot* sending = camera.current;
+  if (sending && sending->rise_cycle != 0 && !sending->sent) sending->frame = -1;
   for (Shot& shot : shots)
     if (shot.frame < 0 && shot.rise_cycle != 0) shot.start_expected = false;
   starts_waiting.clear();
@@ -774,8 +801,8 @@ void Bench::reset_cam(int cycles) {
   release_cam_cycle = camera.cycles;
 }
 
-void Bench::end_of_test() {
-  settle();
+void Bench::end_of_test(uint64_t limit) {
+  settle(limit);
   for (const Shot& shot : shots) {
     if (shot.rise_cycle == 0) continue;
     if (shot.start_expected && shot.frame < 0)
@@ -797,6 +824,14 @@ void Bench::end_of_test() {
   // finished shots leave the books
   for (Shot& shot : shots) shot.rise_cycle = 0;
   for (FrameRecord& frame : frames) frame.lost = true;
+  shots_from = shots.size();
+  frames_from = frames.size();
+}
+
+void Bench::expect_end_in_stop(Shot& shot, const std::string& what) {
+  auto ended = [&] { return shot.frame >= 0 && frames[static_cast<size_t>(shot.frame)].ended; };
+  run_until([&] { return !stopped() || ended(); }, 2000000, "the end of the frame");
+  checks.expect("frame.end", ended(), format("shot %d, %s, did not end while PCLK was stopped", shot.id, what.c_str()));
 }
 
 // A frame rising just after a reset must start; if it does not, it is
@@ -912,6 +947,7 @@ void lost_clock(Bench& bench) {
   bench.run_until([&] { return bench.camera.current == &lost && bench.camera.line == 5 && bench.camera.beat == 50; },
                   200000, "line 5 of the frame");
   bench.stop_clock(3000000);
+  bench.expect_end_in_stop(lost, "stopped in mid-line");
   bench.settle();
 
   // stopped in the blanking between lines, and a pause too short to count
@@ -923,6 +959,7 @@ void lost_clock(Bench& bench) {
   bench.run_until([&] { return bench.camera.current == &gap && bench.camera.line == 3 && bench.camera.phase == Camera::GAP; },
                   200000, "the gap after line 3");
   bench.stop_clock(5000000);
+  bench.expect_end_in_stop(gap, "stopped between lines");
   bench.settle();
   Shot& paused = bench.shoot(256, 8);
   bench.run_until([&] { return bench.camera.current == &paused && bench.camera.line == 2; }, 200000, "line 2");
@@ -1052,62 +1089,62 @@ void random_frames(Bench& bench) {
 
 // PCLK stopped next to FV edges, always after a falling edge, so the FV
 // the unit holds through the stop is the last one it samples before it. A
-// frame open at the stop carries flag 2 and, once its FV has been high for
-// three samples, ends before PCLK runs again. A frame that ended before the
-// stop, and one rising after it, must be exact. The stop lengths move the
-// restart across the phases of clk_sys.
+// frame open at the stop carries flag 2, and a frame that ended before the
+// stop is exact. Both end before PCLK runs again, and one rising after the
+// stop must be exact. The stop lengths move the restart across the phases
+// of clk_sys. The shortest is 2.5 us, because a frame numbered at the
+// watchdog can end only after the scheduler's answer, up to 120 clocks later.
 void clock_stop_edges(Bench& bench) {
-  const uint64_t stops[] = {2000000, 3004000, 4006000, 5010000};
+  const uint64_t stops[] = {2504000, 3004000, 4006000, 5010000};
   int round = 0;
   auto stop_after = [&](uint64_t cycle, uint64_t length = 0) {
     bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 20000, "the stop");
     bench.stop_clock(length ? length : stops[round++ % 4]);
   };
 
-  // FV high at the last samples
+  // FV high at the last samples. Rising at one of the last two, the frame
+  // is numbered while PCLK is stopped.
   auto open_stop = [&](int samples) {
     Shot& open = bench.shoot(32, 4);
     open.required = FLAG_LOST;
-    open.allowed = FLAG_SHORT | FLAG_LENGTH;
+    open.allowed = FLAG_SHORT;
     open.exact = false;
     bench.shoot(32, 4);
     bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
     stop_after(open.rise_cycle + static_cast<uint64_t>(samples - 1));
-    if (samples >= 3) {
-      bench.run_until([&] { return bench.now >= bench.cam_stop_until ||
-                                   (open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended); },
-                      2000000, "the end of the stopped frame");
-      bool ended = open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended;
-      bench.checks.expect("frame.end", ended,
-                          format("shot %d, open with FV high for %d samples, did not end while PCLK was stopped",
+    bench.expect_end_in_stop(open, format("open with FV high for %d samples", samples));
+    if (samples <= 2)
+      bench.checks.expect("frame.start", open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].started_stopped,
+                          format("shot %d, rising %d samples before the stop, not started while PCLK was stopped",
                                  open.id, samples));
-    }
     bench.settle();
   };
   for (int samples = 1; samples <= 4; samples++)
     for (int repeat = 0; repeat < 2; repeat++) open_stop(samples);
 
-  // A clk_sys reset inside a stop, then a stop with a frame open. A frame
-  // whose FV rose at the last sample has its start still in the front end
-  // at the reset, so it starts after the reset and carries flag 2. Every
-  // stop flips the toggle of the lost marker once and the reset clears it,
-  // so the one extra stop makes the last two rounds start with the toggle
-  // at 1, where the reset leaves clk_cam a change to take.
+  // A clk_sys reset inside a stop, then a stop with a frame open. The
+  // frame of the stop is numbered and closed with flag 2 at the watchdog,
+  // before the reset. If its FV rose at the last sample, its start marker
+  // is still in the front end at the reset, so it is started once more
+  // after the reset, in the new numbering, and closed with flag 2 again.
+  // Every stop flips the toggle of the lost marker once and the reset
+  // clears it, so the one extra stop makes the last two rounds start with
+  // the toggle at 1, where the reset leaves clk_cam a change to take.
   for (int repeat = 0; repeat < 4; repeat++) {
     bool held = repeat % 2 == 0;
     if (repeat == 2) open_stop(3);
     Shot& cut = bench.shoot(32, 4);
-    cut.allowed = FLAG_LOST | FLAG_SHORT | FLAG_LENGTH;
+    cut.required = FLAG_LOST;
+    cut.allowed = FLAG_SHORT;
     cut.exact = false;
     bench.shoot(32, 4);
     bench.run_until([&] { return cut.rise_cycle != 0; }, 200000, "the FV rise");
     stop_after(cut.rise_cycle + (held ? 0 : 3), 5000000);
     bench.run_sys(300);
+    bench.checks.expect("frame.start", cut.frame >= 0,
+                        format("shot %d, open at the stop, not started 2.4 us into it", cut.id));
     bench.reset_sys(5);
-    if (held) {
-      cut.start_expected = true;
-      cut.required = FLAG_LOST;
-    }
+    if (held) cut.start_expected = true;
     bench.settle();
     open_stop(3);
   }
@@ -1131,7 +1168,7 @@ void clock_stop_edges(Bench& bench) {
       bench.settle();
     }
 
-  // FV low at the last samples
+  // FV low at the last samples, LV low for at least the frame's last six
   for (int samples = 1; samples <= 3; samples++)
     for (int repeat = 0; repeat < 2; repeat++) {
       Shot& closed = bench.shoot(32, 4);
@@ -1139,18 +1176,7 @@ void clock_stop_edges(Bench& bench) {
       next.idle = 12;
       bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
       stop_after(bench.camera.cycles + static_cast<uint64_t>(samples - 1));
-      bench.settle();
-    }
-
-  // FV low for eight samples before the stop, rising at the first to
-  // fourth sample after it
-  for (int after = 1; after <= 4; after++)
-    for (int repeat = 0; repeat < 2; repeat++) {
-      Shot& closed = bench.shoot(32, 4);
-      Shot& next = bench.shoot(32, 4);
-      next.idle = 7 + after;
-      bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
-      stop_after(bench.camera.cycles + 7);
+      bench.expect_end_in_stop(closed, format("with FV low for the last %d samples", samples));
       bench.settle();
     }
 
@@ -1184,6 +1210,242 @@ void clock_stop_edges(Bench& bench) {
   bench.end_of_test();
 }
 
+// Stops of 20 us or more next to either FV edge, so PCLK plainly does not
+// run again before the close. What each frame must give is worked out from
+// the samples before the stop, by the table of the lost camera clock. A
+// frame open at the last sample is numbered and closed with flag 2. A frame
+// whose FV fell at one of the last three samples is exact unless a beat of
+// it is among those three, because a beat is written three edges after its
+// sample and such a beat is still in the front end. Both must be started
+// and ended while PCLK is stopped. The frame after the stop, rising one to
+// three samples after the restart where it can, must be exact.
+void clock_stop_close(Bench& bench) {
+  enum Ending { NONE, EXACT, CUT };
+  int open_count = 0, rising_count = 0, exact_count = 0, cut_count = 0, failed = 0, cases = 0;
+  std::string stop_case;
+  uint64_t case_failures = 0;
+
+  auto wait_sample = [&](uint64_t cycle) {
+    bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 20000, "the stop");
+  };
+  auto frame_of = [&](Shot* shot) -> FrameRecord* {
+    return shot && shot->frame >= 0 ? &bench.frames[static_cast<size_t>(shot->frame)] : nullptr;
+  };
+
+  // stop after the newest sample; meant says what the case aimed at
+  auto stop_here = [&](const char* what, Shot* ending, Ending meant, Shot* open, bool meant_rising, uint64_t length) {
+    stop_case = what;
+    case_failures = bench.checks.failures();
+    uint32_t fv = bench.camera.fv_history, lv = bench.camera.lv_history;
+    auto high = [](uint32_t history, int sample) { return (history >> sample & 1u) != 0; };
+    int fall = -1;
+    for (int sample = 0; sample <= 2 && fall < 0; sample++)
+      if (!high(fv, sample) && high(fv, sample + 1)) fall = sample;
+    bool beats_left = false;
+    for (int sample = fall + 1; fall >= 0 && sample <= 2; sample++)
+      beats_left = beats_left || (high(fv, sample) && high(lv, sample));
+    bool rising = high(fv, 0) && (!high(fv, 1) || !high(fv, 2));
+    Ending ending_row = fall < 0 ? NONE : beats_left ? CUT : EXACT;
+    bench.checks.expect("bench.progress",
+                        ending_row == meant && high(fv, 0) == (open != nullptr) && rising == meant_rising,
+                        format("%s: the stop came after FV %x LV %x (newest in bit 0)", what, fv & 0xFu, lv & 0xFu));
+
+    if (open) {
+      open->required = FLAG_LOST;
+      open->allowed = FLAG_SHORT;
+      open->exact = false;
+      (rising ? rising_count : open_count)++;
+    }
+    if (ending && ending_row == CUT) {
+      ending->required = FLAG_LOST;
+      ending->allowed = FLAG_SHORT;
+      ending->exact = false;
+    }
+    if (ending) (ending_row == CUT ? cut_count : exact_count)++;
+
+    bench.stop_clock(length);
+    auto done = [&](Shot* shot) { return !shot || (frame_of(shot) && frame_of(shot)->ended); };
+    bench.run_until([&] { return !bench.stopped() || (done(ending) && done(open)); }, length / 8000 + 100,
+                    "the frames of the stop");
+    for (Shot* shot : {ending, open}) {
+      if (!shot) continue;
+      FrameRecord* frame = frame_of(shot);
+      bench.checks.expect("frame.end", frame && frame->ended && frame->ended_stopped,
+                          format("%s: shot %d did not end while PCLK was stopped", what, shot->id));
+    }
+    if (open && rising)
+      bench.checks.expect("frame.start", frame_of(open) && frame_of(open)->started_stopped,
+                          format("%s: shot %d, rising at one of the last two samples, was not started while PCLK "
+                                 "was stopped", what, open->id));
+  };
+
+  // The frame after the stop is judged here. Each stop is closed on its
+  // own, so that a frame lost at one stop does not pair the frames of the
+  // next with the wrong shots.
+  auto settle_case = [&] {
+    bench.end_of_test(100000);
+    cases++;
+    if (bench.checks.failures() != case_failures && ++failed <= 10)
+      std::printf("  failed: %s\n", stop_case.c_str());
+  };
+
+  for (int repeat = 0; repeat < 2; repeat++) {
+    uint64_t length = 20000000 + 6000 * static_cast<uint64_t>(repeat);
+
+    // FV low at the last one to three samples, LV low for at least the
+    // frame's last six, then LV falling with FV, then LV falling one sample
+    // before FV
+    for (int back : {6, 0, 1})
+      for (int low = 1; low <= 3; low++) {
+        Shot& closed = bench.shoot(64, 4);
+        closed.back = back;
+        if (back == 1) closed.gap = 1;
+        Shot& next = bench.shoot(64, 4);
+        next.idle = low + bench.random.below(3);
+        bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
+        wait_sample(bench.camera.cycles + static_cast<uint64_t>(low - 1));
+        bool cut = (back == 0 && low <= 2) || (back == 1 && low == 1);
+        stop_here(format("FV low for %d samples, back porch %d", low, back).c_str(), &closed, cut ? CUT : EXACT,
+                  nullptr, false, length);
+        settle_case();
+      }
+
+    // FV high at the last one to four samples, and in mid-line
+    for (int high = 1; high <= 5; high++) {
+      Shot& open = bench.shoot(64, 4);
+      bench.shoot(64, 4);
+      if (high <= 4) {
+        bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
+        wait_sample(open.rise_cycle + static_cast<uint64_t>(high - 1));
+      } else {
+        bench.run_until([&] { return bench.camera.current == &open && bench.camera.line == 2 &&
+                                     bench.camera.beat == 5 && !bench.cam_level; },
+                        200000, "line 2 of the frame");
+      }
+      stop_here(high <= 4 ? format("FV high for %d samples", high).c_str() : "in mid-line", nullptr, NONE, &open,
+                high <= 2, length);
+      settle_case();
+    }
+
+    // FV low for one sample between two frames, the second rising at the
+    // last or the second last sample
+    for (int back : {0, 6})
+      for (int after = 0; after <= 1; after++) {
+        Shot& first = bench.shoot(64, 4);
+        first.back = back;
+        Shot& second = bench.shoot(64, 4);
+        second.idle = 1;
+        bench.shoot(64, 4);
+        bench.run_until([&] { return second.rise_cycle != 0; }, 200000, "the second FV rise");
+        wait_sample(second.rise_cycle + static_cast<uint64_t>(after));
+        stop_here(format("FV low for one sample, back porch %d, second frame high for %d samples", back, after + 1)
+                      .c_str(),
+                  &first, back == 0 && after == 0 ? CUT : EXACT, &second, true, length);
+        settle_case();
+      }
+  }
+
+  // A stop that outlasts every check of its frames. PCLK runs again only
+  // to hand the next test a running clock.
+  Shot& last = bench.shoot(64, 4);
+  bench.shoot(64, 4);
+  bench.run_until([&] { return last.rise_cycle != 0; }, 200000, "the FV rise");
+  wait_sample(last.rise_cycle);
+  stop_here("the last stop", nullptr, NONE, &last, true, 200000000);
+  bench.run_sys(5000);
+  bench.checks.expect("frame.start", bench.next_frame() == bench.next_number,
+                      format("next_frame %u after frame %u, with PCLK stopped", bench.next_frame(),
+                             static_cast<uint16_t>(bench.next_number - 1)));
+  bench.checks.expect("bench.progress", bench.stopped(), "the last stop ended before its checks");
+  settle_case();
+  std::printf("  frames open at a stop %d, rising at one of the last two samples %d, ended exact %d, ended with beats "
+              "left %d, %d of %d stops failed\n", open_count, rising_count, exact_count, cut_count, failed, cases);
+}
+
+// Stops with nothing left in the front end, FV low for eight samples or
+// more, and the next frame rising at the first to fourth sample after the
+// restart, which must be numbered once and exact. Each rise is met with
+// the stop at each of four PCLK cycles, so that the clk_cam divider of the
+// watchdog is at each of its phases, once in a stop of 2.5 to 5 us and once
+// in one of 20 us.
+void clock_stop_restart(Bench& bench) {
+  const uint64_t stops[] = {2504000, 3004000, 4006000, 5010000};
+  int failed = 0, cases = 0;
+  for (int after = 1; after <= 4; after++)
+    for (int phase = 0; phase < 4; phase++)
+      for (uint64_t length : {stops[phase], uint64_t{20000000}}) {
+        uint64_t failures = bench.checks.failures();
+        Shot& closed = bench.shoot(32, 4);
+        Shot& next = bench.shoot(32, 4);
+        bench.run_until([&] { return closed.sent; }, 200000, "the FV fall");
+        uint64_t fall = bench.camera.cycles;
+        uint64_t last = fall + 7;
+        while (last % 4 != static_cast<uint64_t>(phase)) last++;
+        next.idle = static_cast<int>(last - fall) + after;
+        bench.run_until([&] { return bench.camera.cycles >= last && !bench.cam_level; }, 20000, "the stop");
+        bench.stop_clock(length);
+        bench.end_of_test(100000);
+        cases++;
+        if (bench.checks.failures() != failures && ++failed <= 10)
+          std::printf("  failed: a stop of %.3f us after %d samples of FV low, the next frame rising at the %d%s "
+                      "sample after the restart (shots %d and %d)\n", length / 1e6, static_cast<int>(last - fall) + 1,
+                      after, after == 1 ? "st" : after == 2 ? "nd" : after == 3 ? "rd" : "th", closed.id, next.id);
+      }
+  std::printf("  %d of %d stops failed\n", failed, cases);
+}
+
+// Stops of 0.95 to 1.15 us in steps of 2.5 ns, so the watchdog fires just
+// before or just after the restart, at every phase of clk_sys, with FV
+// rising or falling at one of the last five samples. Whatever the race,
+// every frame is numbered once, a frame with no flag is exact, and the
+// third frame of each stop is exact.
+void clock_stop_sweep(Bench& bench) {
+  int flagged = 0, frames = 0, failed = 0, cases = 0;
+  for (int step = 0; step <= 80; step++)
+    for (int position = 0; position < 10; position++) {
+      uint64_t failures = bench.checks.failures();
+      uint64_t length = 950000 + 2500 * static_cast<uint64_t>(step);
+      Shot& first = bench.shoot(16, 2);
+      Shot& second = bench.shoot(16, 2);
+      Shot& third = bench.shoot(16, 2);
+      first.idle = 4;
+      third.idle = 4;
+      first.back = bench.random.below(3) == 0 ? 0 : 1 + bench.random.below(6);
+      for (Shot* shot : {&first, &second}) {
+        shot->allowed = FLAG_LOST | FLAG_SHORT | FLAG_LENGTH;
+        shot->exact = false;
+      }
+      int edge = position % 5;
+      if (position < 5) {
+        second.idle = 1 + bench.random.below(8);
+        bench.run_until([&] { return first.rise_cycle != 0; }, 200000, "the FV rise");
+        bench.run_until([&] { return bench.camera.cycles >= first.rise_cycle + edge && !bench.cam_level; }, 20000,
+                        "the stop");
+      } else {
+        // the second frame rises one to three samples after the restart
+        second.idle = edge + 1 + bench.random.below(3);
+        bench.run_until([&] { return first.sent; }, 200000, "the FV fall");
+        uint64_t fall = bench.camera.cycles;
+        bench.run_until([&] { return bench.camera.cycles >= fall + edge && !bench.cam_level; }, 20000, "the stop");
+      }
+      bench.stop_clock(length);
+
+      // Each stop is closed on its own, so that a frame lost at one stop
+      // does not pair the frames of the next with the wrong shots.
+      bench.end_of_test(20000);
+      cases++;
+      for (Shot* shot : {&first, &second})
+        if (shot->frame >= 0) {
+          frames++;
+          flagged += bench.frames[static_cast<size_t>(shot->frame)].flags != 0;
+        }
+      if (bench.checks.failures() != failures && ++failed <= 10)
+        std::printf("  failed: a stop of %.4f us after FV %s for the last %d samples (shots %d to %d)\n", length / 1e6,
+                    position < 5 ? "high" : "low", edge + 1, first.id, third.id);
+    }
+  std::printf("  %d of %d frames next to a stop flagged, %d of %d stops failed\n", flagged, frames, failed, cases);
+}
+
 struct Test {
   const char* name;
   void (*run)(Bench&);
@@ -1194,6 +1456,9 @@ const Test TESTS[] = {
     {"frame_errors", frame_errors},
     {"lost_clock", lost_clock},
     {"clock_stop_edges", clock_stop_edges},
+    {"clock_stop_close", clock_stop_close},
+    {"clock_stop_restart", clock_stop_restart},
+    {"clock_stop_sweep", clock_stop_sweep},
     {"tight_frames", tight_frames},
     {"camera_reset", camera_reset},
     {"sys_reset", sys_reset},
