@@ -284,7 +284,7 @@ module cam_capture
   segment_t   segment_queue [SEGMENT_DEPTH];
   logic [4:0] segment_head, segment_tail;
   logic [5:0] segment_count;
-  logic       segment_push, segment_pop;
+  logic       segment_push, segment_pop, segments_waiting, segment_one;
   segment_t   segment_in;
 
   logic [RING_BITS:0]   ring_used;
@@ -523,18 +523,32 @@ module cam_capture
     if (push_pending)
       segment_queue[segment_tail] <= push_segment;
 
+  // Whether segments wait is a register, with a flag for exactly one, as
+  // for the ring, so the pop is not decoded from the count.
   always_ff @(posedge clk)
     if (sys_rst) begin
-      segment_head  <= '0;
-      segment_tail  <= '0;
-      segment_count <= '0;
+      segment_head     <= '0;
+      segment_tail     <= '0;
+      segment_count    <= '0;
+      segments_waiting <= 1'b0;
+      segment_one      <= 1'b0;
     end else begin
       if (push_pending)
         segment_tail <= segment_tail + 1'b1;
       if (segment_pop)
         segment_head <= segment_head + 1'b1;
-      segment_count <= segment_count + 6'(push_pending) - 6'(segment_pop);
+      segment_count    <= segment_count + 6'(push_pending) - 6'(segment_pop);
+      segment_one      <= push_pending == segment_pop ? segment_count == 6'd1 :
+                          push_pending ? !segments_waiting : segment_count == 6'd2;
+      segments_waiting <= push_pending || (segments_waiting && !(segment_pop && segment_one));
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!sys_rst)
+      assert (segments_waiting == (segment_count != '0))
+        else $error("segment queue: waiting flag differs from the count");
+`endif
 
   // ring
 
@@ -747,7 +761,7 @@ module cam_capture
   assign stream_pop  = streaming && wr_accept[channel];
   assign discard_pop = state == DISCARD && head_valid;
   assign ring_pop    = stream_pop || discard_pop;
-  assign segment_pop = state == NEXT && segment_count != '0;
+  assign segment_pop = state == NEXT && segments_waiting;
   assign lines_clear = !waiting[0] && !waiting[1] && outstanding[0] == '0 && outstanding[1] == '0;
 
   // The scheduler's answer and the capture enable are taken into registers
