@@ -973,10 +973,9 @@ clk_cam/4 divider, so that every edge changes it. The parser reads the state
 two clocks later than the synchronizer gives it, so that a word written at a
 restart is in the FIFO before the state shows that edge. It keeps the state
 as it was at the rise of clock_lost, before the toggle's flip can reach
-clk_cam, and only if it was the same at both of those clocks, which rules
-out a mix of two edges. Any change from it before the close means that PCLK
-has run again, so the close is called off and the events arrive through the
-FIFO as usual. The watchdog can fire just after PCLK has returned, and an
+clk_cam. Any change from it before the close means that PCLK has run again,
+so the close is called off and the events arrive through the FIFO as usual.
+A state read while an edge's bits arrive differs from the kept one as well. The watchdog can fire just after PCLK has returned, and an
 edge taken before the flip reaches clk_cam still writes its events ahead of
 the lost-clock marker, so the close waits 10 clk_sys cycles after the rise of
 clock_lost. Any such edge has changed the state by then.

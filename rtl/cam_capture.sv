@@ -404,10 +404,11 @@ module cam_capture
   // The watchdog can fire just after PCLK has returned, and an edge taken
   // before the flip reaches clk_cam still writes its events ahead of the
   // lost marker. The close therefore waits STOP_SETTLE clocks, by which
-  // time any such edge has reached front_late and called the close off.
-  front_t           front_late, front_used, front_stopped;
-  logic             stop_held, front_steady, front_still;
-  logic [3:0]       stop_age;
+  // time any such edge has reached front_used and called the close off. A
+  // state caught between two edges differs from both, so it never passes.
+  front_t     front_late, front_used, front_stopped;
+  logic       stop_held, front_still;
+  logic [3:0] stop_age;
 
   always_ff @(posedge clk)
     if (lost_rise)
@@ -422,8 +423,7 @@ module cam_capture
       front_stopped <= front_used;
   end
 
-  assign front_steady = front_late == front_used;
-  assign front_still  = front_steady && front_used == front_stopped;
+  assign front_still = front_used == front_stopped;
 
   // samples before the stop, FV(S) in frame[0] and LV(S-1) in line[0]
   logic [3:0] fv;
@@ -459,7 +459,7 @@ module cam_capture
       discarding  <= 1'b0;
     end else begin
       if (lost_rise)
-        stop_held <= front_steady && lost_echo == lost_toggle;
+        stop_held <= lost_echo == lost_toggle;
       else if (!clock_lost || stop_close || !front_still)
         stop_held <= 1'b0;
       if (stop_close)

@@ -156,7 +156,7 @@ packet.
 | clock.stop_after_rise | FV is high at one rising edge, PCLK stops for 5 us, and the frame is then sent whole (4 phases). That frame is flagged with bit 2 (bit 0 allowed) and sent as its status alone, and the next frame is exact. |
 | clock.stop_after_fall | a whole frame, FV low at one or two rising edges, then PCLK stops for 5 us (4 cases). That frame and the next are exact and unflagged. |
 | clock.long_stop_after_fall | a whole frame, FV low at one, two or three rising edges, then PCLK stops for 2 ms (3 cases). The frame has its result packets and status out before the restart, exact and unflagged, with word 11 within the long stop rule. The next frame is exact. |
-| clock.long_stop_after_fall_lv | LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two rising edges after FV falls (4 cases), so that the frame's last beats or its last end of line are still in the capture front end. The frame is flagged with bit 2 (bits 0 and 1 allowed) and its status alone reaches the host before the restart. The next frame is exact. |
+| clock.long_stop_after_fall_lv | LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two rising edges after FV falls (4 cases). Where a beat of the frame is at one of the two samples before the last edge (three cases), its last beats are still in the capture front end, so the frame is flagged with bit 2 (bits 0 and 1 allowed) and its status alone reaches the host before the restart. With LV a clock ahead of FV and the stop two edges after the fall, only the end of line and end of frame are left there, and the frame is exact, its results and status out before the restart and word 11 within the long stop rule, as the specification's table gives. The next frame is exact. |
 | clock.long_stop_after_rise | FV high at one or two rising edges, then PCLK stops for 2 ms (2 cases). The frame is numbered during the stop, flagged with bit 2 (bit 0 allowed), and its status alone reaches the host before the restart. The rest of it after the restart starts no frame, and the next frame is numbered once and exact. |
 | rx.power_up | 300 power-ups from random flop values with RXC stopped through the power-up reset, then one read of RX_ERRORS and RX_PACKETS: answered, RX_ERRORS 0, RX_PACKETS at most 1, and no receive FIFO word that no packet carried |
 | rx.after_phy_reset (full) | as rx.power_up for its power-ups 70 to 89, with RXC stopped until 2 us after PHY_RST_N rises, 10 ms after power-up |
@@ -310,13 +310,26 @@ before the stop. The frames of clock.long_stop_after_fall_lv gave 361 or
 the last pixel. Word 11 is not checked for a frame that must be flagged, so
 that difference is only recorded here.
 
+The first form of clock.long_stop_after_fall_lv (08d1eb7) required flag 2
+in all four cases, as the run above shows. The specification's table
+gives the fourth case (LV a clock ahead, the stop two edges after the fall)
+as exact, so that case now expects an exact frame. The tests also wait for
+the restart before they wait for the camera to go idle, which they could
+not reach within 100 us while PCLK was still stopped once the status had
+come.
+
+On the RTL of aa7b224 and later, with the bench of this commit, the three
+tests pass (71, 36 and 35 checks), as do clock.stop_before_rise,
+clock.stop_after_rise and clock.stop_after_fall (97 checks). Each frame
+closed at a stop sent its status 3.0 to 3.5 us into the stop when flagged,
+and about 350 us into it when exact, the time a 32 x 4 frame takes to
+converge here with or without a stop. Word 11 of the exact frames read 347
+or 348 us. The whole CI suite results are in `runs/camera-stop-close-2026-12-24.md`.
+
 The stops are fixed, so the tests take 22.0 ms of simulated time (2.75
 million clk_sys cycles) on a passing design as well, mostly the nine stops
-and the next frame behind each. Here they ran at 10,800 to 11,900 cycles a
-second and took 245.8 s together, and clock.long_stop_after_fall_lv came
-within 40 s of the 150 s limit of a CI test. At the 25,000 to 45,000 cycles
-a second of the speed section below they would add 61 to 110 s to the CI
-step.
+and the next frame behind each. At 11,600 to 12,500 cycles a second they
+took 52.8 to 104.5 s each.
 
 ### Second review cases
 
@@ -543,9 +556,12 @@ and took 96.1 ms. `net.link` and `frame.cases` were not part of that record.
 
 ### Speed
 
-With the whole design, one process simulates 25,000 to 45,000 clk_sys
-cycles a second on this machine (15 cores shared with other work), at 7.4
-to 8.1 evaluations a clk_sys cycle. Most of the time is spent in the
+With the whole design, one process simulated 25,000 to 45,000 clk_sys
+cycles a second on the machine of the earlier records (15 cores shared with
+other work), at 7.4 to 8.1 evaluations a clk_sys cycle. The machine of
+2026-12-24 gives 11,000 to 14,000, 12,849 for clock.stop_after_fall alone
+on an idle machine, so CI now runs a shard a core (twelve on 15 cores)
+with 300 s a test and 900 s a shard. Most of the time is spent in the
 design's own evaluation, the engine slots included. A second Verilator
 thread made it slower, so the build uses none, and CI runs the tests in two
 processes instead. A rated 2048 x 2048 frame is about 83 ms of simulated
