@@ -544,10 +544,19 @@ module cam_capture
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!sys_rst)
+  // checked once this side has been through a reset, since the flops start
+  // at random values in simulation
+  logic reset_passed;
+
+  initial reset_passed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (sys_rst)
+      reset_passed <= 1'b1;
+    if (reset_passed && !sys_rst)
       assert (segments_waiting == (segment_count != '0))
         else $error("segment queue: waiting flag differs from the count");
+  end
 `endif
 
   // ring
