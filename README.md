@@ -56,30 +56,29 @@ Other targets, outside CI:
 ## Status
 
 Figures below come from the runs named with them, the newest at commit
-2694297, whose RTL is the one described; every run record is in `runs/`.
-CI at commit b20c7bd (`.ci/run` on a clean clone with an empty HOME)
-passed every step, the timing step with the crossing check included: 6,990
-checks passed, none failed, in 13 min 20 s. The commits after it change
-documents and run records only.
+365dca6; 6a83e79 synthesizes to the same netlist and differs only in the
+guard of a simulation assertion, so its RTL is the one described. Every run
+record is in `runs/`. CI figures are given with their commit below.
 
 ### Met
 
 | target | figure | run |
 |---|---|---|
-| Every clock met in the whole design | clk_sys 134.50, 147.04, 136.35 and 140.75 MHz against 125 on seeds 1 to 4 (seed 1 committed); clk_eng 100.6 to 104.6 MHz against 75; rgmii_rxc 206 to 230 MHz; cam_pclk 163 to 201 MHz; no hold violation | `runs/impl-2026-12-24-2.md`, commit 2694297 |
-| Logic within the plan's 45,700 LUTs | 45,201 LUT4 as the plan counts them (48,234 LUT sites placed, 57.7 %), 31,038 FF, 124 block RAMs against the plan's 141 | `runs/impl-2026-12-24-2.md` |
-| Clock crossings listed, synchronized and bounded in the routed delays | every crossing net of the routed design, in all six directions, traced by `tools/check_crossings.py` and bounded against the clock and reset plan of the interface specification: 192 groups within their bounds on each of the four seeds, the worst 5.09 ns against 8 ns (the clk_rx reset synchronizer) | `runs/impl-2026-12-24-2.md`, `runs/crossings-2026-12-24.md` |
-| Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, `runs/full-2026-12-24-2.md`, commit 2694297 |
-| Rated frame within 120 ms of its last pixel | last result packet 42.3 ms (dome frame, 124 revisits) and 41.8 ms (host-marker band frame) after the last pixel | `make full`, `runs/full-2026-12-24-2.md` |
-| Memory traffic of a rated frame | 20.58 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, `runs/full-2026-12-24-2.md` |
-| Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-24-2.md` |
+| Every clock met in the whole design | clk_sys 141.18, 134.01, 138.01 and 135.08 MHz against 125 on seeds 1 to 4 (seed 1 committed); clk_eng 103.2 to 105.5 MHz against 75; rgmii_rxc 187 to 203 MHz; cam_pclk 157 to 172 MHz; no hold violation | `runs/impl-2026-12-24-3.md`, commit 365dca6 |
+| Logic within the plan's 45,700 LUTs | 45,184 LUT4 as the plan counts them (48,217 LUT sites placed, 57.6 %), 30,836 FF, 124 block RAMs against the plan's 141 | `runs/impl-2026-12-24-3.md` |
+| Clock crossings listed, synchronized and bounded in the routed delays | every crossing net of the routed design, in all six directions, traced by `tools/check_crossings.py` and bounded against the clock and reset plan of the interface specification: 192 groups within their bounds on each of the four seeds, the least slack 2.94 ns (5.06 ns against 8 ns, the clk_rx FIFO far reset) | `runs/impl-2026-12-24-3.md`, `runs/crossings-2026-12-24.md` |
+| Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, `runs/full-2026-12-24-3.md`, commit 365dca6 |
+| Rated frame within 120 ms of its last pixel | last result packet 42.3 ms (dome frame, 124 revisits) and 41.8 ms (host-marker band frame) after the last pixel | `make full`, `runs/full-2026-12-24-3.md` |
+| Memory traffic of a rated frame | 20.58 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, `runs/full-2026-12-24-3.md` |
+| Frame ended or started just before PCLK stops | closed at the watchdog without the clock: exact when only its end of line and end of frame were left in the front end, flag 2 when beats were, a frame rising at one of the last two edges numbered and flagged 2; status out while PCLK is stopped, word 11 from the last pixel | `runs/camera-stop-close-2026-12-24.md`, top-level `clock.long_stop_*`, camera bench `clock_stop_close`, `clock_stop_restart`, `clock_stop_sweep` |
+| Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-24-3.md` |
 | Pin timing budgets | RGMII transmit 0.15 ns setup and 0.20 ns hold margin; RGMII receive 0.18 and 0.18 ns with the DELAYG; SDRAM read 0.83 and 0.97 ns, command 2.57 and 1.93 ns at a clk_sdram shift of 4.67 ns inside its window of 3.70 to 5.50 ns; camera 2.1 and 4.9 ns. Every figure but the clock periods is assumed, because nextpnr reports no pad, DELAYG or clock-tree delay | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
-| Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 2694297 |
+| Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 365dca6 |
 | Top-level bench, CI suite | 1712 checks passed, none failed, with the tests of camera clock stops next to FV edges, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, commit b20c7bd |
 | Unit benches | engine 3646, SDRAM 85, network 832, models 32, FIFO 30, memory 11, flash 8, result formatter 7, camera 10, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit b20c7bd |
-| Line coverage of the RTL by the CI suite, 90 % | 98.66 % of 5,823 lines | `make coverage`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
-| Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
-| No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-24-2.md`, commit 2694297 |
+| Line coverage of the RTL by the CI suite, 90 % | 98.67 % of 5,846 lines | `make coverage`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
+| Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
+| No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
 | CI within 20 minutes | 13 min 20 s, place and route 13 min of it in the background | `.ci/run`, commit b20c7bd |
 | Engine alone at 100 MHz | 106.5 to 111.4 MHz, 4,321 LUT sites, 18 EBR | `runs/engine-lut-2026-12-21.md` |
 | SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 88.9 % alternating loads and stores | SDRAM bench, CI at commit 658c6ce |
@@ -90,7 +89,7 @@ documents and run records only.
 
 | issue | best figure and cause | run |
 |---|---|---|
-| Units over their share of the plan | The design is under 45,700 LUTs, but the tile scheduler (2,075 LUT4 against 1,500), the memory arbiter, DMA and host-marker writer (8,528 against 5,100), the camera capture (877 against 700) and the result formatter (937 against 900 with the marker generator) are over their lines of the plan's table, mostly in the registers and buffers of the registered boundaries, the writer's next-frame marker slot and the formatter's third frame slot. The engines (4,637 LUT4 a slot against 5,000) make up for them. | `runs/impl-2026-12-24-2.md` |
+| Units over their share of the plan | The design is under 45,700 LUTs, but the tile scheduler (2,075 LUT4 against 1,500), the memory arbiter, DMA and host-marker writer (8,528 against 5,100), the camera capture (889 against 700) and the result formatter (937 against 900 with the marker generator) are over their lines of the plan's table, mostly in the registers and buffers of the registered boundaries, the writer's next-frame marker slot and the formatter's third frame slot. The engines (4,637 LUT4 a slot against 5,000) make up for them. | `runs/impl-2026-12-24-3.md` |
 | Pin timing rests on assumed figures | nextpnr gives every pad wire as 0.05 to 0.10 ns, every global clock route and the DELAYG as 0 ns, so the RGMII receive delay setting (72 steps, for an RXC insertion delay taken as 1.3 to 2.3 ns), the clk_sdram shift and the camera margins are derived on assumed FPGA, board and part figures. No simulation applies the DELAYG's delay. The SDRAM read-to-write turn-around assumes the part's output turns off within tHZ of the edge at which its last word is valid. | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | 36-bit block RAM halves | every 36-bit block RAM is a DP16KD wired as Yosys wires its own 36-bit memories (bits 17:0 on DIA and DOA); nextpnr packs a PDPW16KD the other way round, so one of the two is wrong on the device and no simulation tells which | `runs/release-checks-2026-12-21.md`, `runs/memory-resets-2026-12-22.md` |
 | Distributed RAM read delay | nextpnr neither times nor writes the write-clock-to-output delay of distributed RAM, so the crossing check takes it from the Trellis timing database (0.823 ns) and bounds same-clock reads of LUT RAM by the clock period itself; that figure is not compared with any other source | `runs/crossings-2026-12-24.md` |
@@ -98,8 +97,8 @@ documents and run records only.
 | Result order classes not shown failing | of the formatter's four packet classes, a flagged frame's status packet beside an overdue frame and a frame that passes OVERDUE_BOUND inside the formatter are reached by no test | `runs/scheduler-timing-2026-12-21.md` |
 | Full drop queue | with four dropped-frame reports waiting, the next start of frame waits for its answer and the camera's 1024-word ring could overflow; no test reaches this | `runs/scheduler-timing-2026-12-21.md` |
 | Early write stop of the camera crossing | the flag that closes the crossing's write end is set asynchronously from the other clock; a start offered in the same instant may be taken and dropped, which simulation cannot show | `runs/memory-resets-2026-12-22.md` |
-| A frame ended just before PCLK stops for good | a frame whose FV fell at one of the last three PCLK edges before a stop, or rose at one of the last two, waits for the clock to return, because its last events are still in the front end; a frame open at the stop is closed with flag 2 at once | specification, camera capture; `runs/camera-stop-2026-12-24.md` |
-| Camera bench at its slowest pace | `random_frames` of the camera bench overflows (flags 0x102, 0x103) on seeds 32, 34 and 36 of 1 to 40, where the bench's arbiter is slowest and the ring and segment queue fill; the RTL before the clock-stop repair overflows on other seeds of the same stream; CI runs seed 1 | `tb/camera/README` |
+| A stop with a toggle flip still outstanding | after a clk_sys reset during a stop that left clk_cam a change to take, or after a burst of one or two PCLK edges that moved the divider, the newest samples may already belong after the lost marker, so the capture does not close at the watchdog; a frame whose events are in the front end at such a stop waits for the clock, and no simulation holds the clock stopped for good there | specification, lost camera clock; `runs/camera-stop-close-2026-12-24.md` |
+| Camera bench at its slowest pace | `random_frames` of the camera bench overflows (flags 0x103) on seed 7 of 1 to 20, where the bench's arbiter is slowest and the ring and segment queue fill; the seed is now mixed before use, so these are other streams than the seeds 32, 34 and 36 of earlier records; CI runs seed 1 | `tb/camera/README` |
 | Receive power-up test strength | `rx.power_up` caught the old receive crossing in about one power-up in 75 (4 of 300 in CI), so another seed could miss it; its 10 ms PHY-reset form (`rx.after_phy_reset`, full suite) passed on the old design | `tb/top/README.md` |
 | Scheduler bench self-check | planted fault s19 is still caught by the bench (dispatch.engine), but the RTL assertion it names no longer fires | `tb/scheduler/README` |
 | Repeated bench boilerplate | the four unit benches added last (flash, result formatter, camera, scheduler) repeat their option parsing and self-check scripts after tb/memory | none |

@@ -31,7 +31,7 @@ Each step below was found by a test failing on the step before it.
 | aa7b224 | state kept at the first steady clock after the rise of clock_lost, the close called off on any change | top-level clock tests pass |
 | cc486df | state kept at the rise itself, with the divider bits so that every edge is a change; no close with a toggle flip still on its way to clk_cam | camera bench (its sweep under development): 5 of 810 stops lost a frame, when PCLK returned just before the watchdog fired and an edge taken before the flip reached clk_cam had not yet shown in the state |
 | 0a512b4 | the close waits 10 clk_sys cycles after the rise | camera bench 13 of 13, sweep 810 of 810 |
-| 365dca6 | the steadiness test dropped (redundant with the kept state and the wait; its planted fault was not caught) | see the sign-off below |
+| 365dca6 | the steadiness test dropped (redundant with the kept state and the wait; its planted fault was not caught) | none |
 
 The steady-state reasoning is in the RTL comment and the specification.
 Two corners are left to the lost marker, because clk_cam had not returned
@@ -45,9 +45,9 @@ end at such a stop still waits for the clock (README, known issues).
 The three tests written for this (`tb/top/README.md`) fail on 586a3f6 and
 pass from aa7b224 on:
 
-| test | 586a3f6 | 365dca6 |
+| test | 586a3f6 | aa7b224 and later |
 |---|---|---|
-| clock.long_stop_after_fall (FV low at 1, 2, 3 edges, 2 ms stop) | status only after the restart, 2006.8 us after the last pixel, word 11 gave 5 us | exact, status 350 us into the stop, word 11 347 us against 347.x us at the host |
+| clock.long_stop_after_fall (FV low at 1, 2, 3 edges, 2 ms stop) | status only after the restart, 2006.8 us after the last pixel, word 11 gave 5 us | exact, status about 350 us into the stop (the time a 32 x 4 frame takes to converge here), word 11 347 us against 349.2 us at the host |
 | clock.long_stop_after_fall_lv (LV with FV or a clock ahead) | exact and unflagged after the restart, 2364 us after the last pixel | flag 2 and status alone 3 us into the stop where beats were left; exact where only the end of line and end of frame were |
 | clock.long_stop_after_rise (FV high at 1 or 2 edges) | not numbered 1701.8 us into the stop | numbered, flag 2, status 3.5 us into the stop |
 
@@ -87,6 +87,17 @@ the 600 s limit (844 checks passed, 2 failed, 13 min 14 s). The bench now
 runs a shard a core (twelve here), with 300 s a test and 900 s a shard:
 at ef23118 the suite passed 1818 checks in 7 min 28 s, its longest shard
 314 s.
+
+## Sign-off
+
+At 365dca6, whose netlist 6a83e79 shares: every clock met with hold on
+seeds 1 to 4 (`runs/impl-2026-12-24-3.md`), the full-size frames exact with
+the figures of run 2 (`runs/full-2026-12-24-3.md`), coverage 98.67 %, the
+gate-level smoke test 3 of 3 and the four-state run passed
+(`runs/release-checks-2026-12-24-3.md`). Under coverage the CI suite passed
+1818 checks, none failed. The camera bench passes 13 of 13 at 6a83e79, and
+seeds 2 to 20 too except seed 7, whose random_frames overflows the ring
+(the known bench-pace miss); its self-check catches 39 of 39 faults.
 
 ## Not checked
 
