@@ -58,7 +58,10 @@ Other targets, outside CI:
 Figures below come from the runs named with them, the newest at commit
 365dca6; 6a83e79 synthesizes to the same netlist and differs only in the
 guard of a simulation assertion, so its RTL is the one described. Every run
-record is in `runs/`. CI figures are given with their commit below.
+record is in `runs/`. CI at commit 1ee8817 (`.ci/run` on a clean clone
+with an empty HOME) passed every step, the timing step with the crossing
+check included: 7,099 checks passed, none failed, in 32 min 10 s. The
+commits after it change documents only.
 
 ### Met
 
@@ -74,12 +77,11 @@ record is in `runs/`. CI figures are given with their commit below.
 | Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-24-3.md` |
 | Pin timing budgets | RGMII transmit 0.15 ns setup and 0.20 ns hold margin; RGMII receive 0.18 and 0.18 ns with the DELAYG; SDRAM read 0.83 and 0.97 ns, command 2.57 and 1.93 ns at a clk_sdram shift of 4.67 ns inside its window of 3.70 to 5.50 ns; camera 2.1 and 4.9 ns. Every figure but the clock periods is assumed, because nextpnr reports no pad, DELAYG or clock-tree delay | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 365dca6 |
-| Top-level bench, CI suite | 1712 checks passed, none failed, with the tests of camera clock stops next to FV edges, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, commit b20c7bd |
-| Unit benches | engine 3646, SDRAM 85, network 832, models 32, FIFO 30, memory 11, flash 8, result formatter 7, camera 10, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit b20c7bd |
+| Top-level bench, CI suite | 1818 checks passed, none failed, with the tests of camera clock stops next to FV edges and for 2 ms after them, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, commit 1ee8817 |
+| Unit benches | engine 3646, SDRAM 85, network 832, models 32, FIFO 30, memory 11, flash 8, result formatter 7, camera 13, scheduler 11 checks, none failed; four planted faults caught | `tools/testsuite.py`, commit 1ee8817 |
 | Line coverage of the RTL by the CI suite, 90 % | 98.67 % of 5,846 lines | `make coverage`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
 | Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
 | No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-24-3.md`, commit 365dca6 |
-| CI within 20 minutes | 13 min 20 s, place and route 13 min of it in the background | `.ci/run`, commit b20c7bd |
 | Engine alone at 100 MHz | 106.5 to 111.4 MHz, 4,321 LUT sites, 18 EBR | `runs/engine-lut-2026-12-21.md` |
 | SDRAM efficiency against the 70 % assumed | 98.2 % on tile loads, tile stores and line transfers, 88.9 % alternating loads and stores | SDRAM bench, CI at commit 658c6ce |
 | Results at line rate | a burst of 35 result packets at link occupancy 0.9886, the ideal for its packet size, 916.1 Mb/s of pixels | network bench, CI at commit 658c6ce |
@@ -89,6 +91,7 @@ record is in `runs/`. CI figures are given with their commit below.
 
 | issue | best figure and cause | run |
 |---|---|---|
+| CI over its 20-minute aim | 32 min 10 s at 1ee8817, well inside the 180-minute limit; place and route of seed 1 takes 31 min of it in the background, because this machine runs nextpnr and Verilator two to three times slower than the one of the earlier records (13 min 20 s at b20c7bd); the top-level suite runs in twelve shards in 9.8 min | `.ci/run`, `runs/camera-stop-close-2026-12-24.md` |
 | Units over their share of the plan | The design is under 45,700 LUTs, but the tile scheduler (2,075 LUT4 against 1,500), the memory arbiter, DMA and host-marker writer (8,528 against 5,100), the camera capture (889 against 700) and the result formatter (937 against 900 with the marker generator) are over their lines of the plan's table, mostly in the registers and buffers of the registered boundaries, the writer's next-frame marker slot and the formatter's third frame slot. The engines (4,637 LUT4 a slot against 5,000) make up for them. | `runs/impl-2026-12-24-3.md` |
 | Pin timing rests on assumed figures | nextpnr gives every pad wire as 0.05 to 0.10 ns, every global clock route and the DELAYG as 0 ns, so the RGMII receive delay setting (72 steps, for an RXC insertion delay taken as 1.3 to 2.3 ns), the clk_sdram shift and the camera margins are derived on assumed FPGA, board and part figures. No simulation applies the DELAYG's delay. The SDRAM read-to-write turn-around assumes the part's output turns off within tHZ of the edge at which its last word is valid. | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | 36-bit block RAM halves | every 36-bit block RAM is a DP16KD wired as Yosys wires its own 36-bit memories (bits 17:0 on DIA and DOA); nextpnr packs a PDPW16KD the other way round, so one of the two is wrong on the device and no simulation tells which | `runs/release-checks-2026-12-21.md`, `runs/memory-resets-2026-12-22.md` |
