@@ -73,7 +73,7 @@ commits after it change documents only.
 | Bit-exact reconstruction, whole device, full size | three 2048 x 2048 frames through `mr_top` in Verilator (a rated dome frame, a rated host-marker band frame, an unrated host-seed flood), every pixel equal to the reference model | `make full`, `runs/full-2026-12-24-3.md`, commit 365dca6 |
 | Rated frame within 120 ms of its last pixel | last result packet 42.3 ms (dome frame, 124 revisits) and 41.8 ms (host-marker band frame) after the last pixel | `make full`, `runs/full-2026-12-24-3.md` |
 | Memory traffic of a rated frame | 20.58 MB against the plan's 20.5 MB; 25.93 MB with a host marker against 29.3 MB | `make full`, `runs/full-2026-12-24-3.md` |
-| Frame ended or started just before PCLK stops | closed at the watchdog without the clock: exact when only its end of line and end of frame were left in the front end, flag 2 when beats were, a frame rising at one of the last two edges numbered and flagged 2; status out while PCLK is stopped, word 11 from the last pixel | `runs/camera-stop-close-2026-12-24.md`, top-level `clock.long_stop_*`, camera bench `clock_stop_close`, `clock_stop_restart`, `clock_stop_sweep` |
+| Frame ended or started just before PCLK stops | closed at the watchdog without the clock: exact when only its end of line and end of frame were left in the front end, flag 2 when beats were, a frame rising at one of the last two edges numbered and flagged 2; status out while PCLK is stopped, words 10 and 11 counted from the close, about 1.1 us after the last pixel | `runs/camera-stop-close-2026-12-24.md`, top-level `clock.long_stop_*`, camera bench `clock_stop_close`, `clock_stop_restart`, `clock_stop_sweep` |
 | Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-24-3.md` |
 | Pin timing budgets | RGMII transmit 0.15 ns setup and 0.20 ns hold margin; RGMII receive 0.18 and 0.18 ns with the DELAYG; SDRAM read 0.83 and 0.97 ns, command 2.57 and 1.93 ns at a clk_sdram shift of 4.67 ns inside its window of 3.70 to 5.50 ns; camera 2.1 and 4.9 ns. Every figure but the clock periods is assumed, because nextpnr reports no pad, DELAYG or clock-tree delay | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 365dca6 |
