@@ -144,21 +144,22 @@ has the write stop, a flag set asynchronously by the clk_sys reset.
      - clk_rx
      - clk_sys
      - async_fifo with far reset, 11 bits x 16
-   * - camera clock watchdog (divider toggle) and camera reset
+   * - camera reset
      - core.camera.camera_sync
      - clk_cam
      - clk_sys
-     - sync_level, 2 bits
-   * - camera clock stop (lost-clock toggle)
+     - sync_level, 1 bit
+   * - camera clock stop (gray stop count)
      - core.camera.lost_sync
      - clk_sys
      - clk_cam
-     - sync_level, 1 bit
-   * - front-end state and lost-clock toggle at a camera clock stop
+     - sync_echo, 2 bits, first stage echoed through core.camera.stop_sync
+   * - front-end state, edge count and the stop count's first stage, for the
+       clock watchdog and the close at a camera clock stop
      - core.camera.stop_sync
      - clk_cam
      - clk_sys
-     - sync_level, 12 bits
+     - sync_level, 13 bits
    * - domain resets seen by clk_sys
      - core.domain_reset_sync
      - clk_eng, clk_cam, clk_rx

@@ -915,21 +915,34 @@ buffer. A frame with a start but no end is closed by the next start.
 Lost camera clock
 -----------------
 
-A clk_sys watchdog raises clock_lost when a clk_cam/4 divider has not
-toggled for 128 clk_sys cycles (1.024 us), so any camera clock below about
-3.9 MHz counts as lost. The stop is then placed exactly in the stream of
-camera events. At the rise of clock_lost, clk_sys flips a toggle that a
-two-flop synchronizer carries into clk_cam. PCLK is stopped when the toggle
-flips, so the first flop takes the flip at the first PCLK edge after the
-restart, and the front end writes a lost-clock marker two edges later. The
-other events are written late enough to land on their own side of it: a
-start marker two edges after the edge at which the I/O cell samples FV high,
-and a beat, end-of-line or end-of-frame marker three edges after its sample.
-Every event of a sample taken before the stop therefore comes before the
-lost-clock marker, and every event of a later sample after it. One marker
-word can carry several events, which count in the order end of line, end of
-frame, lost clock, start. A beat due in the same edge as the lost-clock
-marker is dropped, which only happens to a frame open at the stop.
+A clk_sys watchdog raises clock_lost when no PCLK edge has been seen for
+128 clk_sys cycles (1.024 us), so any camera clock below about 0.98 MHz counts
+as lost. It sees every edge through a two-bit edge count in the front end,
+so a burst of a single edge between two stops gives each stop a rise of
+clock_lost of its own. The stop is then placed exactly in the stream of
+camera events. At the rise of clock_lost, clk_sys steps a two-bit gray stop
+count that a two-flop synchronizer carries into clk_cam. PCLK is stopped
+when the count steps, so the first flop takes the step at the first PCLK
+edge after the restart, and the front end writes a lost-clock marker, which
+carries the count, two edges later. The other events are written late
+enough to land on their own side of it: a start marker two edges after the
+edge at which the I/O cell samples FV high, and a beat, end-of-line or
+end-of-frame marker three edges after its sample. Every event of a sample
+taken before the stop therefore comes before the lost-clock marker, and
+every event of a later sample after it. One marker word can carry several
+events, which count in the order end of line, end of frame, lost clock,
+start. A beat due in the same edge as the lost-clock marker is dropped,
+which only happens to a frame open at the stop.
+
+The count steps only while clk_cam's first flop holds it, which that flop
+echoes back to clk_sys. Without a step no edge has come since the last one,
+and the step still on its way marks this stop as well. So the count is at
+most one step ahead of the first flop, each later flop of clk_cam is at most
+one step behind the one before, and the lost-clock markers still to come
+carry different counts, the newest one the count itself. No reset reaches
+the count, since none reaches clk_cam's copies of it either; it starts at
+zero with the device. Every lost-clock marker thus marks a stop, and a
+clk_sys reset writes none.
 
 The clock may never return, so the parser does not wait for the lost-clock
 marker. clk_sys also synchronizes the front end's state: the last four FV
@@ -938,8 +951,10 @@ was taken, a refused start and the overflow bit. The state holds still while
 PCLK is stopped, and from it the parser works out which events of samples
 before the stop are still in the front end. Once the FIFO is empty, within
 a few cycles of clock_lost, the parser writes marker words of its own in
-their place and then drops words up to the lost-clock marker. Taking the
-last PCLK edge before the stop, this gives:
+their place and then drops words up to the first lost-clock marker at or
+past the count of that stop. This holds at every stop, whatever ran between
+it and the stop before. Taking the last PCLK edge before the stop, this
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -968,39 +983,29 @@ instead, with flag 2 unless the same marker word also ends it.
 
 In the front end's state, a frame's end is still to come when FV fell at one
 of the last three samples, and a start when FV rose at one of the last two
-or a start was refused. The state also carries the two low bits of the
-clk_cam/4 divider, so that every edge changes it. The parser reads the state
-two clocks later than the synchronizer gives it, so that a word written at a
-restart is in the FIFO before the state shows that edge. It keeps the state
-as it was at the rise of clock_lost, before the toggle's flip can reach
-clk_cam. Any change from it before the close means that PCLK has run again,
-so the close is called off and the events arrive through the FIFO as usual.
-A state read while an edge's bits arrive differs from the kept one as well. The watchdog can fire just after PCLK has returned, and an
-edge taken before the flip reaches clk_cam still writes its events ahead of
-the lost-clock marker, so the close waits 10 clk_sys cycles after the rise of
-clock_lost. Any such edge has changed the state by then.
-
-A stop is left to the lost-clock marker when, at the rise of clock_lost,
-clk_cam has not yet returned the previous flip of the toggle, because the
-newest samples may then already belong after that marker. This happens
-after a clk_sys reset during a stop that left clk_cam a change to take, and
-after a burst of fewer than three PCLK edges that moved the divider. A frame
-whose events are in the front end at such a stop waits for the clock.
+or a start was refused. The edge count changes at every edge. The parser
+reads the state two clocks later than the synchronizer gives it, so that a
+word written at a restart is in the FIFO before the state shows that edge.
+It keeps the state as it was at the rise of clock_lost, before the count's
+step can reach clk_cam. Any change from it before the close means that PCLK
+has run again, so the close is called off and the events arrive through the
+FIFO as usual. A state read while an edge's bits arrive differs from the
+kept one as well. The watchdog can fire just after PCLK has returned, and an
+edge taken before the step reaches clk_cam still writes its events ahead of
+the lost-clock marker, so the close waits 10 clk_sys cycles after the rise
+of clock_lost. Any such edge has changed the state by then. A close while
+the parser still drops words for an earlier stop moves it on to the new
+stop's count, since what is still to come from before it belongs to samples
+the close has just accounted for.
 
 The watchdog can also fire just after the clock has returned, or on a clock
-near 3.9 MHz. The lost-clock marker then lands at the first edge that takes
-the toggle, so one frame near it may be flagged 2 or not, but every frame is
-numbered once and the next frame is exact. The toggle as clk_cam last took
-it is brought back to clk_sys, and the toggle flips only while the two
-agree, so two flips never cancel while PCLK is stopped. When they differ,
-clk_cam takes a change at the restart in any case. That also covers a
-clk_sys reset during a stop, which clears the toggle. Such a reset drops
-the frame the parser held, and a frame whose start marker was still in the
-front end is started after the reset and closed with flag 2. A clk_sys
-reset while PCLK runs clears the toggle too, and clk_cam writes a
-lost-clock marker for that change. The parser counts a lost-clock marker
-only after a rise of clock_lost, until that marker arrives, so this one
-changes nothing.
+near 0.98 MHz. The lost-clock marker then lands at the first edge that takes
+the step, so one frame near it may be flagged 2 or not, but every frame is
+numbered once and the next frame is exact. A clk_sys reset during a stop
+drops the frame the parser held, and the watchdog starts again with it, so
+the stop is closed again after the reset: a frame whose start marker was
+still in the front end is started in the new numbering and closed with
+flag 2 while PCLK is still stopped.
 
 After a camera reset the open frame is closed with flag 5, and the parser
 drops the words it takes while it sees the reset. The front end gives no

@@ -65,46 +65,47 @@ module cam_capture
   localparam int SEGMENT_DEPTH = 32;
   localparam int WATCHDOG_BITS = $clog2(WATCHDOG_CYCLES);
 
-  // marker bits, with bit 16 set
+  // marker bits, with bit 16 set; a lost marker carries the stop count
   localparam int MARK_START    = 0;
   localparam int MARK_LINE     = 1;
   localparam int MARK_FRAME    = 2;
   localparam int MARK_OVERFLOW = 3;
   localparam int MARK_LOST     = 4;
+  localparam int MARK_COUNT    = 5;
 
   // camera side on clk_cam
 
-  // A stop of PCLK is marked in the FIFO by a lost marker. clk_sys flips
-  // lost_toggle while PCLK is stopped, so its synchronizer takes the flip at
-  // the first edge after the restart, and the marker is written two edges
-  // later. Each event is written late enough to land on its own side of
-  // that marker: a start two edges after the edge at which the I/O cell
-  // samples FV, and a beat, line end or frame end three edges after. Within
-  // one marker the order is line end, frame end, lost, start. A beat that
-  // meets a marker is dropped, which only happens to a frame cut by the stop
-  // or to one whose start was refused.
+  // A stop of PCLK is marked in the FIFO by a lost marker. clk_sys steps a
+  // gray stop count while PCLK is stopped, so its synchronizer takes the
+  // step at the first edge after the restart, and the marker, which carries
+  // the count, is written two edges later. Each event is written late
+  // enough to land on its own side of that marker: a start two edges after
+  // the edge at which the I/O cell samples FV, and a beat, line end or frame
+  // end three edges after. Within one marker the order is line end, frame
+  // end, lost, start. A beat that meets a marker is dropped, which only
+  // happens to a frame cut by the stop or to one whose start was refused.
   logic [2:0]  frame_past;
   logic [1:0]  line_past;
   logic [15:0] data_past [2];
   logic        beat_past;
-  logic        overflow_pending, start_pending, lost_pending, lost_toggle_previous, start_older;
-  logic [2:0]  divider;
+  logic        overflow_pending, start_pending, lost_pending, start_older;
+  logic [1:0]  divider;
 
   logic        beat, start, start_offer, start_refused, frame_fall, line_close;
-  logic        lost_toggle_seen, lost_change, lost_hold, lost_offer, marker_write;
+  logic        lost_change, lost_hold, lost_offer, marker_write;
   logic        cam_valid, cam_ready;
   logic [16:0] cam_word;
-  logic        lost_toggle;
+  logic [1:0]  stop_count, stop_first, stop_seen, stop_previous;
 
-  sync_level lost_sync (
+  sync_echo #(.WIDTH(2)) lost_sync (
     .clk   (clk_cam),
-    .clear (1'b0),
-    .d     (lost_toggle),
-    .q     (lost_toggle_seen)
+    .d     (stop_count),
+    .first (stop_first),
+    .q     (stop_seen)
   );
 
   // A start refused before the stop goes out ahead of the lost marker.
-  assign lost_change   = lost_toggle_seen != lost_toggle_previous;
+  assign lost_change   = stop_seen != stop_previous;
   assign lost_hold     = start_pending && (lost_change || start_older);
   assign lost_offer    = (lost_change || lost_pending) && !lost_hold;
   assign start         = frame_past[0] && !frame_past[1];
@@ -115,7 +116,8 @@ module cam_capture
   assign line_close    = beat_past && !beat;
   assign marker_write  = start_offer || frame_fall || line_close || lost_offer;
   assign cam_valid     = beat || marker_write;
-  assign cam_word      = marker_write ? {1'b1, 11'd0, lost_offer, overflow_pending, frame_fall, line_close, start_offer}
+  assign cam_word      = marker_write ? {1'b1, 9'd0, stop_seen, lost_offer, overflow_pending, frame_fall, line_close,
+                                         start_offer}
                                       : {1'b0, data_past[1]};
 
   // The front end takes rst_cam through a register of its own, set at once
@@ -163,8 +165,8 @@ module cam_capture
     end
 
   always_ff @(posedge clk_cam) begin
-    data_past            <= '{cam_data, data_past[0]};
-    lost_toggle_previous <= lost_toggle_seen;
+    data_past     <= '{cam_data, data_past[0]};
+    stop_previous <= stop_seen;
   end
 
   // crossing into clk_sys
@@ -197,22 +199,23 @@ module cam_capture
   );
 
   // clock watchdog and camera reset
-  logic                     toggle_seen, toggle_previous, camera_reset_seen;
-  logic                     lost_echo;
+  logic                     camera_reset_seen;
+  logic [1:0]               stop_echo;
   logic [WATCHDOG_BITS-1:0] watchdog;
   logic                     clock_lost_previous, lost_rise;
 
-  sync_level #(.WIDTH(2)) camera_sync (
+  sync_level camera_sync (
     .clk   (clk),
     .clear (sys_rst),
-    .d     ({divider[2], rst_cam}),
-    .q     ({toggle_seen, camera_reset_seen})
+    .d     (rst_cam),
+    .q     (camera_reset_seen)
   );
 
-  // The front-end state and the toggle as clk_cam last took it hold still
-  // while PCLK is stopped, so they are exact here by the time the watchdog
-  // fires. The state tells the parser which events of the samples before
-  // the stop are still to be written.
+  // The front-end state and the stop count in clk_cam's first flop hold
+  // still while PCLK is stopped, so they are exact here by the time the
+  // watchdog fires. The state tells the parser which events of the samples
+  // before the stop are still to be written, and its edge count moves at
+  // every PCLK edge.
   typedef struct packed {
     logic [3:0] frame;
     logic [1:0] line;
@@ -222,49 +225,51 @@ module cam_capture
     logic [1:0] edges;
   } front_t;
 
-  front_t front_seen;
+  front_t front_seen, front_late, front_used;
 
-  sync_level #(.WIDTH($bits(front_t) + 1)) stop_sync (
+  sync_level #(.WIDTH($bits(front_t) + 2)) stop_sync (
     .clk   (clk),
     .clear (sys_rst),
-    .d     ({frame_past, cam_fv, line_past, beat_past, start_pending, overflow_pending, divider[1:0],
-             lost_toggle_previous}),
-    .q     ({front_seen, lost_echo})
+    .d     ({frame_past, cam_fv, line_past, beat_past, start_pending, overflow_pending, divider, stop_first}),
+    .q     ({front_seen, stop_echo})
   );
+
+  // two more stages, so a word written at a restart is always in the FIFO
+  // before the state shows its edge
+  always_ff @(posedge clk) begin
+    front_late <= front_seen;
+    front_used <= front_late;
+  end
 
   always_ff @(posedge clk)
     if (sys_rst) begin
-      toggle_previous <= 1'b0;
-      watchdog        <= '0;
-      clock_lost      <= 1'b0;
-    end else begin
-      toggle_previous <= toggle_seen;
-      if (toggle_seen != toggle_previous) begin
-        watchdog   <= '0;
-        clock_lost <= 1'b0;
-      end else if (watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1))
-        clock_lost <= 1'b1;
-      else
-        watchdog <= watchdog + 1'b1;
-    end
+      watchdog   <= '0;
+      clock_lost <= 1'b0;
+    end else if (front_late.edges != front_used.edges) begin
+      watchdog   <= '0;
+      clock_lost <= 1'b0;
+    end else if (watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1))
+      clock_lost <= 1'b1;
+    else
+      watchdog <= watchdog + 1'b1;
 
-  // The toggle flips only while clk_cam holds its value, so two flips never
-  // cancel while PCLK is stopped. Otherwise clk_cam will take a change at
-  // the restart anyway, including the one a reset of this side leaves when
-  // it clears the toggle during a stop.
-  logic lost_taken;
+  // The count steps only while clk_cam's first flop holds it, so it is at
+  // most one step ahead of that flop, each later flop at most one step
+  // behind the one before, and the four values from clk_cam's last one to
+  // the count are all different. A step never cancels another, and the
+  // newest lost marker is the only one that carries the count. Without a
+  // step, the step still on its way marks this stop: no edge has come since
+  // it was made. No reset reaches the count, so that it stays in step with
+  // clk_cam, which a reset of this side does not reach either.
+  initial stop_count = '0;
 
   assign lost_rise = clock_lost && !clock_lost_previous;
 
-  always_ff @(posedge clk)
-    if (sys_rst) begin
-      clock_lost_previous <= 1'b0;
-      lost_toggle         <= 1'b0;
-    end else begin
-      clock_lost_previous <= clock_lost;
-      if (lost_rise && lost_echo == lost_toggle)
-        lost_toggle <= !lost_toggle;
-    end
+  always_ff @(posedge clk) begin
+    clock_lost_previous <= clock_lost && !sys_rst;
+    if (lost_rise && !sys_rst && stop_echo == stop_count)
+      stop_count <= {stop_count[0], !stop_count[1]};
+  end
 
   // parser
 
@@ -301,35 +306,45 @@ module cam_capture
   logic        abort_reset, aborting;
   logic        room, inject, take, marker, parse;
   logic        discarding, word_own, stop_close, stop_second, second_close;
+  logic        lost_word, lost_newest, target_taken, word_newest, word_target;
+  logic [1:0]  stop_target;
 
   // A frame cut by a camera reset is closed by a segment of our own, held
   // until there is room for it. Words taken while the camera side is in
   // reset are dropped. At a clock stop the parser writes marker words of its
   // own in place of the events still in the front end, and then drops words
-  // up to the lost marker.
-  assign inject     = aborting && room;
-  assign fifo_ready = !sys_rst && room && !aborting && !stop_second;
-  assign take       = word_valid && !inject;
-  assign marker     = word[16];
-  assign lost_taken = take && marker && word[MARK_LOST] && !word_own;
-  assign parse      = take && !camera_reset_seen && (!discarding || lost_taken || word_own);
+  // up to the lost marker that carries the count of that stop. Every lost
+  // marker of clk_cam's marks a stop.
+  assign inject       = aborting && room;
+  assign fifo_ready   = !sys_rst && room && !aborting && !stop_second;
+  assign take         = word_valid && !inject;
+  assign marker       = word[16];
+  assign lost_word    = take && marker && word[MARK_LOST] && !word_own;
+  assign lost_newest  = lost_word && word_newest;
+  assign target_taken = lost_word && word_target;
+  assign parse        = take && !camera_reset_seen && (!discarding || target_taken || word_own);
 
-  // A reset of this side clears lost_toggle, and while PCLK runs clk_cam
-  // writes a lost marker for that change too. Only a lost marker that a
-  // rise of clock_lost has asked for counts, so that one cannot cut the
-  // first frame after the reset. Another is taken out of its marker word,
-  // and the word is dropped when nothing else is left in it.
-  logic lost_expected, lost_alone;
+  // The lost markers still to come carry counts from clk_cam's last flop
+  // up to the count, four at most, so a count is placed by how many steps
+  // it is behind. Words are dropped up to the first marker at or past the
+  // target, which is the target's own unless markers were merged.
+  function automatic logic [1:0] count_value(input logic [1:0] gray);
+    return {gray[1], gray[1] ^ gray[0]};
+  endfunction
 
-  assign lost_alone = fifo_word[16] && fifo_word[MARK_FRAME:MARK_START] == '0;
+  logic [1:0] fifo_behind, target_behind;
+
+  assign fifo_behind   = count_value(stop_count) - count_value(fifo_word[MARK_COUNT +: 2]);
+  assign target_behind = count_value(stop_count) - count_value(stop_target);
 
   logic [4:0] stop_marks;
 
   always_ff @(posedge clk) begin
-    word_valid      <= fifo_valid && fifo_ready && (lost_expected || !lost_alone) || stop_close || second_close;
-    word_own        <= stop_close || second_close;
-    word            <= fifo_word;
-    word[MARK_LOST] <= fifo_word[MARK_LOST] && (lost_expected || !fifo_word[16]);
+    word_valid  <= fifo_valid && fifo_ready || stop_close || second_close;
+    word_own    <= stop_close || second_close;
+    word        <= fifo_word;
+    word_newest <= fifo_behind == '0;
+    word_target <= fifo_behind <= target_behind;
     if (stop_close)
       word <= {1'b1, 11'd0, stop_marks};
     if (second_close)
@@ -337,12 +352,6 @@ module cam_capture
     if (sys_rst)
       word_valid <= 1'b0;
   end
-
-  always_ff @(posedge clk)
-    if (sys_rst || lost_taken)
-      lost_expected <= 1'b0;
-    else if (lost_rise)
-      lost_expected <= 1'b1;
 
   // One marker can end a line and a frame and start the next frame. A
   // start inside a frame also closes that frame, whose end marker was lost.
@@ -392,21 +401,17 @@ module cam_capture
   // out the end of the open frame, exact when only its end-of-line and
   // end-of-frame are left and with the lost flag when beats are, and a
   // start still to come, which it opens and closes lost at once. The state
-  // goes through two more registers, so a word written at a restart is
-  // always in the FIFO before the state shows its edge. It is kept as it
-  // was at the rise of clock_lost, before the flip of the toggle can reach
-  // clk_cam, and any change from it, the edge count included, means that
-  // PCLK has run again: the events then arrive on their own and the close
-  // is called off. With a flip still on its way to clk_cam at the rise,
-  // some of the newest samples may already belong after the lost marker,
-  // so that stop is left to the marker.
+  // is kept as it was at the rise of clock_lost, before the step of the
+  // count can reach clk_cam, and any change from it, the edge count
+  // included, means that PCLK has run again: the events then arrive on
+  // their own and the close is called off.
   //
   // The watchdog can fire just after PCLK has returned, and an edge taken
-  // before the flip reaches clk_cam still writes its events ahead of the
+  // before the step reaches clk_cam still writes its events ahead of the
   // lost marker. The close therefore waits STOP_SETTLE clocks, by which
   // time any such edge has reached front_used and called the close off. A
   // state caught between two edges differs from both, so it never passes.
-  front_t     front_late, front_used, front_stopped;
+  front_t     front_stopped;
   logic       stop_held, front_still;
   logic [3:0] stop_age;
 
@@ -416,12 +421,9 @@ module cam_capture
     else if (stop_age != 4'(STOP_SETTLE))
       stop_age <= stop_age + 4'd1;
 
-  always_ff @(posedge clk) begin
-    front_late <= front_seen;
-    front_used <= front_late;
+  always_ff @(posedge clk)
     if (lost_rise)
       front_stopped <= front_used;
-  end
 
   assign front_still = front_used == front_stopped;
 
@@ -452,15 +454,18 @@ module cam_capture
                         !fifo_valid && !word_valid && room && !aborting && !camera_reset_seen;
   assign second_close = stop_second && room;
 
+  // A close while words are still dropped for an earlier stop moves the
+  // target to this stop, since every word still to come from before it
+  // belongs to samples the close has just accounted for.
   always_ff @(posedge clk)
-    if (sys_rst || camera_reset_seen || lost_taken) begin
+    if (sys_rst || camera_reset_seen) begin
       stop_held   <= 1'b0;
       stop_second <= 1'b0;
       discarding  <= 1'b0;
     end else begin
       if (lost_rise)
-        stop_held <= lost_echo == lost_toggle;
-      else if (!clock_lost || stop_close || !front_still)
+        stop_held <= 1'b1;
+      else if (!clock_lost || stop_close || !front_still || lost_newest)
         stop_held <= 1'b0;
       if (stop_close)
         stop_second <= start_due;
@@ -468,7 +473,15 @@ module cam_capture
         stop_second <= 1'b0;
       if (stop_close)
         discarding <= 1'b1;
+      else if (target_taken)
+        discarding <= 1'b0;
     end
+
+  always_ff @(posedge clk)
+    if (sys_rst)
+      stop_target <= '0;
+    else if (stop_close)
+      stop_target <= stop_count;
 
   always_ff @(posedge clk)
     if (sys_rst || inject) begin

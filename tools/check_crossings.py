@@ -151,7 +151,7 @@ def read_plan(path):
                 expected.append((WRITE_STOP, read, write))
             if "far reset" in synchronizer:
                 expected += [(FAR_RESET, write, read), (FAR_RESET, read, write)]
-        elif synchronizer.startswith("sync_level"):
+        elif synchronizer.startswith(("sync_level", "sync_echo")):
             expected = [(LEVEL, name, target) for name in sources]
         elif synchronizer.startswith("reset_sync"):
             expected = [(RESET, name, target) for name in sources]
@@ -518,7 +518,7 @@ def classify(design, end, pin, start):
         if fifo:
             return FAR_RESET, fifo.group(1)
         return RESET, instance
-    if origin == "sync_level.sv" and pin in ("DI", "M"):
+    if origin in ("sync_level.sv", "sync_echo.sv") and pin in ("DI", "M"):
         stages = re.match(r"^(.*)\.stages_", end)
         instance = stages.group(1) if stages else parent(end)
         fifo = re.match(r"^(.*)\.(?:wr|rd)_pointer_sync$", instance)

@@ -8,7 +8,7 @@ JOBS ?= 2
 SEED ?= 1
 BENCH_ARGS ?=
 
-RTL_FILES = $(RTL_DIR)/mr_pkg.sv $(RTL_DIR)/cam_capture.sv $(RTL_DIR)/async_fifo.sv $(RTL_DIR)/sync_level.sv \
+RTL_FILES = $(RTL_DIR)/mr_pkg.sv $(RTL_DIR)/cam_capture.sv $(RTL_DIR)/async_fifo.sv $(RTL_DIR)/sync_level.sv $(RTL_DIR)/sync_echo.sv \
 	$(RTL_DIR)/sync_reset_handshake.sv $(RTL_DIR)/reset_sync.sv $(RTL_DIR)/word_queue.sv $(RTL_DIR)/late_select.sv
 BENCH_FILES = $(BENCH)/bench.cpp
 
