@@ -983,20 +983,26 @@ instead, with flag 2 unless the same marker word also ends it.
 
 In the front end's state, a frame's end is still to come when FV fell at one
 of the last three samples, and a start when FV rose at one of the last two
-or a start was refused. The edge count changes at every edge. The parser
-reads the state two clocks later than the synchronizer gives it, so that a
-word written at a restart is in the FIFO before the state shows that edge.
-It keeps the state as it was at the rise of clock_lost, before the count's
-step can reach clk_cam. Any change from it before the close means that PCLK
-has run again, so the close is called off and the events arrive through the
-FIFO as usual. A state read while an edge's bits arrive differs from the
-kept one as well. The watchdog can fire just after PCLK has returned, and an
-edge taken before the step reaches clk_cam still writes its events ahead of
-the lost-clock marker, so the close waits 10 clk_sys cycles after the rise
-of clock_lost. Any such edge has changed the state by then. A close while
-the parser still drops words for an earlier stop moves it on to the new
-stop's count, since what is still to come from before it belongs to samples
-the close has just accounted for.
+or a start was refused. The edge count changes at every edge, so the state
+changes at every edge, and the watchdog restarts at any change of it. The
+parser reads the state two clocks later than the synchronizer gives it, so
+that a word written at a restart is in the FIFO before the state shows that
+edge. Any change of the state lowers clock_lost and calls the close off, so
+the close uses the state of the rise of clock_lost, before the count's step
+can reach clk_cam; the events of a restart arrive through the FIFO as
+usual. A state read while an edge's bits arrive differs from the one before
+as well. The watchdog can fire just after PCLK has returned, and an edge
+taken before the step reaches clk_cam still writes its events ahead of the
+lost-clock marker, so the close waits 10 clk_sys cycles after the rise of
+clock_lost. Any such edge has changed the state by then.
+
+A close while the parser still drops words for an earlier close moves it on
+to the new stop's count, since what is still to come from before it belongs
+to samples the close has just accounted for. Fewer than three edges have
+then come since the earlier stop, as the third writes its lost-clock marker.
+After a single edge the sample before the newest is the last one of the
+earlier stop, and a frame that rose there was started by the earlier close,
+so the new close does not start it again.
 
 The watchdog can also fire just after the clock has returned, or on a clock
 near 0.98 MHz. The lost-clock marker then lands at the first edge that takes

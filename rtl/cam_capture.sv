@@ -215,7 +215,7 @@ module cam_capture
   // still while PCLK is stopped, so they are exact here by the time the
   // watchdog fires. The state tells the parser which events of the samples
   // before the stop are still to be written, and its edge count moves at
-  // every PCLK edge.
+  // every PCLK edge, so any change of it is an edge.
   typedef struct packed {
     logic [3:0] frame;
     logic [1:0] line;
@@ -245,7 +245,7 @@ module cam_capture
     if (sys_rst) begin
       watchdog   <= '0;
       clock_lost <= 1'b0;
-    end else if (front_late.edges != front_used.edges) begin
+    end else if (front_late != front_used) begin
       watchdog   <= '0;
       clock_lost <= 1'b0;
     end else if (watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1))
@@ -346,7 +346,7 @@ module cam_capture
     word_newest <= fifo_behind == '0;
     word_target <= fifo_behind <= target_behind;
     if (stop_close)
-      word <= {1'b1, 11'd0, stop_marks};
+      word <= {1'b1, 11'd0, marks_held};
     if (second_close)
       word <= {1'b1, 11'd0, 5'(1) << MARK_LOST};
     if (sys_rst)
@@ -400,19 +400,20 @@ module cam_capture
   // events the front end still holds. From the front-end state it works
   // out the end of the open frame, exact when only its end-of-line and
   // end-of-frame are left and with the lost flag when beats are, and a
-  // start still to come, which it opens and closes lost at once. The state
-  // is kept as it was at the rise of clock_lost, before the step of the
-  // count can reach clk_cam, and any change from it, the edge count
-  // included, means that PCLK has run again: the events then arrive on
-  // their own and the close is called off.
+  // start still to come, which it opens and closes lost at once. Any
+  // change of the state lowers clock_lost, which calls the close off, so
+  // the state used is the one of the rise of clock_lost, before the step of
+  // the count can reach clk_cam; the events of a restart arrive on their
+  // own.
   //
   // The watchdog can fire just after PCLK has returned, and an edge taken
   // before the step reaches clk_cam still writes its events ahead of the
   // lost marker. The close therefore waits STOP_SETTLE clocks, by which
-  // time any such edge has reached front_used and called the close off. A
+  // time any such edge has reached front_late and lowered clock_lost. A
   // state caught between two edges differs from both, so it never passes.
-  front_t     front_stopped;
-  logic       stop_held, front_still;
+  logic       stop_held, close_ready, start_held;
+  logic [4:0] marks_held;
+  logic [1:0] close_edges;
   logic [3:0] stop_age;
 
   always_ff @(posedge clk)
@@ -421,22 +422,22 @@ module cam_capture
     else if (stop_age != 4'(STOP_SETTLE))
       stop_age <= stop_age + 4'd1;
 
-  always_ff @(posedge clk)
-    if (lost_rise)
-      front_stopped <= front_used;
-
-  assign front_still = front_used == front_stopped;
-
   // samples before the stop, FV(S) in frame[0] and LV(S-1) in line[0]
   logic [3:0] fv;
   logic [2:1] beat_due;
-  logic       fall_due, start_due, beats_due, end_exact;
+  logic       fall_due, start_due, beats_due, end_exact, one_edge_since;
+
+  // While words are still dropped after a close, fewer than three edges have
+  // come since it, since the third writes the lost marker. With one, the
+  // sample before the newest was the last of that close's stop, and a start
+  // on it has been written already.
+  assign one_edge_since = discarding && front_used.edges - close_edges == 2'd1;
 
   assign fv          = front_used.frame;
   assign beat_due[2] = fv[2] && front_used.line[1];
   assign beat_due[1] = fv[1] && front_used.line[0];
   assign fall_due    = fv[3] && !fv[2] || fv[2] && !fv[1] || fv[1] && !fv[0];
-  assign start_due   = front_used.start || fv[1] && !fv[2] || fv[0] && !fv[1];
+  assign start_due   = front_used.start || fv[1] && !fv[2] && !one_edge_since || fv[0] && !fv[1];
   assign beats_due   = beat_due[2] || beat_due[1] && !fv[0];
   assign end_exact   = fall_due && !beats_due;
 
@@ -450,8 +451,17 @@ module cam_capture
     stop_marks[MARK_OVERFLOW] = front_used.overflow;
   end
 
-  assign stop_close   = stop_held && stop_age == 4'(STOP_SETTLE) && front_still && (in_frame || start_due) &&
-                        !fifo_valid && !word_valid && room && !aborting && !camera_reset_seen;
+  // The close is judged a clock ahead from what no word or clock edge can
+  // change in that clock, and the rest is checked as it goes out.
+  always_ff @(posedge clk) begin
+    close_ready <= !sys_rst && stop_held && clock_lost && stop_age == 4'(STOP_SETTLE) && (in_frame || start_due) &&
+                   !word_valid && !aborting;
+    marks_held  <= stop_marks;
+    start_held  <= start_due;
+  end
+
+  assign stop_close   = close_ready && clock_lost && !fifo_valid && !word_valid && room && !aborting &&
+                        !camera_reset_seen;
   assign second_close = stop_second && room;
 
   // A close while words are still dropped for an earlier stop moves the
@@ -465,10 +475,10 @@ module cam_capture
     end else begin
       if (lost_rise)
         stop_held <= 1'b1;
-      else if (!clock_lost || stop_close || !front_still || lost_newest)
+      else if (!clock_lost || stop_close || lost_newest)
         stop_held <= 1'b0;
       if (stop_close)
-        stop_second <= start_due;
+        stop_second <= start_held;
       else if (room)
         stop_second <= 1'b0;
       if (stop_close)
@@ -478,10 +488,13 @@ module cam_capture
     end
 
   always_ff @(posedge clk)
-    if (sys_rst)
+    if (sys_rst) begin
       stop_target <= '0;
-    else if (stop_close)
+      close_edges <= '0;
+    end else if (stop_close) begin
       stop_target <= stop_count;
+      close_edges <= front_used.edges;
+    end
 
   always_ff @(posedge clk)
     if (sys_rst || inject) begin
