@@ -337,7 +337,7 @@ module cam_capture
   assign fifo_behind   = count_value(stop_count) - count_value(fifo_word[MARK_COUNT +: 2]);
   assign target_behind = count_value(stop_count) - count_value(stop_target);
 
-  logic [4:0] stop_marks;
+  logic [4:0] stop_marks, marks_held;
 
   always_ff @(posedge clk) begin
     word_valid  <= fifo_valid && fifo_ready || stop_close || second_close;
@@ -412,7 +412,6 @@ module cam_capture
   // time any such edge has reached front_late and lowered clock_lost. A
   // state caught between two edges differs from both, so it never passes.
   logic       stop_held, close_ready, start_held;
-  logic [4:0] marks_held;
   logic [1:0] close_edges;
   logic [3:0] stop_age;
 
