@@ -186,8 +186,7 @@ void CameraModel::rising() {
 }
 
 void CameraModel::stop_after(int edges, uint64_t duration_ps) {
-  edges_to_stop = edges;
-  counted_stop_ps = duration_ps;
+  counted_stops.push_back({edges, duration_ps});
 }
 
 void CameraModel::falling() {
@@ -195,7 +194,14 @@ void CameraModel::falling() {
   out.pclk = false;
   next_slot();
   // the slot just set up goes out at the first rising edge after the restart
-  if (edges_to_stop >= 0 && edges_to_stop-- == 0) stop_clock(counted_stop_ps);
+  for (auto stop = counted_stops.begin(); stop != counted_stops.end();) {
+    if (stop->edges-- == 0) {
+      stop_clock(stop->duration_ps);
+      stop = counted_stops.erase(stop);
+    } else {
+      ++stop;
+    }
+  }
   next_edge += period - period / 2;
   next_is_rise = true;
   if (stop_pending) {

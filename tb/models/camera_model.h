@@ -44,7 +44,9 @@ struct FrameFaults {
   bool abandon_after_stop = false;  // after the stop FV falls and the rest of the frame is not sent
 
   // The clock stops for stop_ps after this many rising edges with FV high
-  // at the frame's start, or with FV low after its end.
+  // at the frame's start, or with FV low after its end. Each count runs on
+  // its own, so a stop after one frame's end and a stop after the next
+  // frame's start can both fall within a few edges.
   int stop_after_start = -1;
   int stop_after_end = -1;
   int blank_after = -1;             // FV-low clocks after this frame, in place of frame_blank
@@ -120,9 +122,12 @@ private:
   bool stop_pending = false;
   bool abandon_pending = false;
 
-  // stop at a count of rising edges
-  int edges_to_stop = -1;
-  uint64_t counted_stop_ps = 0;
+  // stops at a count of rising edges, each counted on its own
+  struct CountedStop {
+    int edges;
+    uint64_t duration_ps;
+  };
+  std::vector<CountedStop> counted_stops;
   void stop_after(int edges, uint64_t duration_ps);
 
   // frame

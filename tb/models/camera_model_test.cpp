@@ -311,6 +311,49 @@ int main() {
     }
   });
 
+  run("two stops around a short burst", [] {
+    // FV level at each rising edge, and the edges that follow a gap of over 2 us
+    for (int burst = 1; burst <= 5; burst++) {
+      CameraTiming timing;
+      timing.frame_blank = 20;
+      CameraModel camera(timing);
+      FrameFaults end, start;
+      end.stop_after_end = 8;
+      end.blank_after = burst == 1 ? 8 : 9;
+      end.stop_ps = 3000000;
+      start.stop_after_start = burst == 1 ? 1 : burst - 1;
+      start.stop_ps = 4000000;
+      camera.queue_frame(GrayImage::pattern(8, 2, 12), end);
+      camera.queue_frame(GrayImage::pattern(8, 2, 13), start);
+      std::vector<int> levels;
+      std::vector<size_t> gaps;
+      bool pclk = false;
+      uint64_t last = 0;
+      while (!(camera.idle() && camera.sent.size() == 2 && !camera.pins().fv) && levels.size() < 4000) {
+        uint64_t next = camera.next_event();
+        camera.advance(next);
+        if (camera.pins().pclk && !pclk) {
+          if (last && next - last > 2000000) gaps.push_back(levels.size());
+          last = next;
+          levels.push_back(camera.pins().fv);
+        }
+        pclk = camera.pins().pclk;
+      }
+      bool placed = gaps.size() == 2 && gaps[1] - gaps[0] == static_cast<size_t>(burst);
+      int low_before = 0, high_in_burst = 0;
+      if (placed) {
+        for (size_t i = gaps[0]; i-- > 0 && !levels[i];) low_before++;
+        for (size_t i = gaps[0]; i < gaps[1]; i++) high_in_burst += levels[i];
+      }
+      bool first_low = placed && (burst == 1 || !levels[gaps[0]]);
+      expect(placed && low_before == 8 && high_in_burst == (burst == 1 ? 1 : burst - 1) && first_low &&
+                 levels[gaps[1]] && camera.sent.size() == 2 && !camera.sent[1].abandoned,
+             "burst of %d: %zu gaps, %d edges between them, %d low edges before, %d high in the burst",
+             burst, gaps.size(), gaps.size() == 2 ? static_cast<int>(gaps[1] - gaps[0]) : -1, low_before,
+             high_in_burst);
+    }
+  });
+
   run("short frame", [] {
     CameraModel camera;
     GrayImage image = GrayImage::pattern(24, 12, 7);

@@ -91,8 +91,10 @@ model_fault camera_even_lines camera_model "s/line_length = custom != faults.lin
   "camera: lines of the wrong length"
 model_fault camera_idle_fv camera_model "/if (queue.empty()) {/{n;s/set(false, false);/set(true, false);/}" \
   "camera: idle camera keeps FV low and PCLK running"
-model_fault camera_late_edge_stop camera_model "s/  edges_to_stop = edges;/  edges_to_stop = edges + 1;/" \
+model_fault camera_late_edge_stop camera_model "s/counted_stops.push_back({edges, /counted_stops.push_back({edges + 1, /" \
   "camera: clock stops next to FV edges"
+model_fault camera_one_counted_stop camera_model "s/counted_stops.push_back({edges, /counted_stops.clear(); counted_stops.push_back({edges, /" \
+  "camera: two stops around a short burst"
 model_fault camera_blank_after camera_model "s/count = frame.faults.blank_after >= 1 ? frame.faults.blank_after : timing.frame_blank;/count = timing.frame_blank;/" \
   "camera: clock stops next to FV edges"
 model_fault camera_pgm_offset camera_model "s/position++;   \/\/ the single whitespace after the maximum//" "camera: PGM files"
