@@ -2028,7 +2028,7 @@ std::vector<FrameRun> queue_pair(Bench& bench, int index, const FrameFaults& fau
 }
 
 void finish_pair(Bench& bench, int index, std::vector<FrameRun>& runs, const std::vector<uint32_t>& before) {
-  size_t sent = runs[1].camera_index + 1;
+  size_t sent = runs.back().camera_index + 1;
   if (!bench.run_until([&] { return bench.camera.idle() && bench.camera.sent.size() == sent && !bench.camera.pins().fv; },
                        100 * US, "camera_idle"))
     return;
@@ -2036,9 +2036,10 @@ void finish_pair(Bench& bench, int index, std::vector<FrameRun>& runs, const std
 
   std::vector<uint32_t> after;
   if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, after) || after.size() != 2) return;
-  bench.check("frame.started", after[0] == before[0] + 2 && after[1] == before[1] + 2,
-              "case %d: NEXT_FRAME went from %u to %u and FRAMES_STARTED from %u to %u over two frames", index,
-              before[0], after[0], before[1], after[1]);
+  uint32_t count = static_cast<uint32_t>(runs.size());
+  bench.check("frame.started", after[0] == before[0] + count && after[1] == before[1] + count,
+              "case %d: NEXT_FRAME went from %u to %u and FRAMES_STARTED from %u to %u over %u frames", index,
+              before[0], after[0], before[1], after[1], count);
   bench.expected_frame_number = static_cast<uint16_t>(after[0]);
 }
 
@@ -2097,14 +2098,12 @@ constexpr uint64_t LONG_STOP = 2 * MS;
 // closed only at the restart is off by the whole stop.
 constexpr uint32_t LONG_STOP_LATENCY_US = 5;
 
-void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t required, uint32_t allowed) {
-  std::vector<uint32_t> before;
-  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
-  faults.stop_ps = LONG_STOP + 37 + static_cast<uint64_t>(index) * 2500;
-  std::vector<FrameRun> runs = queue_pair(bench, index, faults, required, allowed, before[0]);
-  uint16_t number = runs[0].number;
-  if (!bench.run_until([&] { return !bench.camera.clock_running(); }, 100 * US, "camera_stop")) return;
-  uint64_t stopped = bench.now;
+// Frame `number` is closed at the stop that began at `stopped`: NEXT_FRAME and
+// FRAMES_STARTED must count it while PCLK is stopped, read once its status is
+// in or 300 us before the restart, and its status must reach the host before
+// the restart. Returns once PCLK runs again.
+bool stopped_frame(Bench& bench, int index, uint16_t number, uint32_t next_frame, uint32_t started,
+                   uint64_t stopped) {
   uint64_t restart = bench.camera.next_event();
   auto status_in = [&] {
     bench.collect_frames();
@@ -2112,19 +2111,20 @@ void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t requir
   };
 
   // numbering while stopped
-  bench.run_until([&] { return status_in() || bench.now + 300 * US >= restart; }, faults.stop_ps, "status_or_read");
+  uint64_t left = restart > bench.now ? restart - bench.now : 0;
+  bench.run_until([&] { return status_in() || bench.now + 300 * US >= restart; }, left, "status_or_read");
   std::vector<uint32_t> during;
   bool answered = bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, during) && during.size() == 2;
   if (!answered || bench.camera.clock_running())
     bench.check("stop.numbered", false, "case %d: %s", index,
                 answered ? "the read came back after PCLK restarted" : "no reply to the read while PCLK was stopped");
   else
-    bench.check("stop.numbered", during[0] == before[0] + 1 && during[1] == before[1] + 1,
-                "case %d: NEXT_FRAME %u and FRAMES_STARTED %u %.1f us into the stop, %u and %u before the frame",
-                index, during[0], during[1], (bench.now - stopped) / 1e6, before[0], before[1]);
+    bench.check("stop.numbered", during[0] == next_frame && during[1] == started,
+                "case %d: NEXT_FRAME %u and FRAMES_STARTED %u %.1f us into the stop, %u and %u expected", index,
+                during[0], during[1], (bench.now - stopped) / 1e6, next_frame, started);
 
   // status while stopped
-  uint64_t left = restart > bench.now ? restart - bench.now : 0;
+  left = restart > bench.now ? restart - bench.now : 0;
   bench.run_until([&] { return status_in() || bench.camera.clock_running(); }, left + US, "restart");
   auto found = bench.received.find(number);
   if (found == bench.received.end()) {
@@ -2143,12 +2143,22 @@ void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t requir
 
   // the rest of the stop
   left = restart > bench.now ? restart - bench.now : 0;
-  if (!bench.run_until([&] { return bench.camera.clock_running(); }, left + US, "restart")) return;
+  return bench.run_until([&] { return bench.camera.clock_running(); }, left + US, "restart");
+}
+
+void long_stop_pair(Bench& bench, int index, FrameFaults faults, uint32_t required, uint32_t allowed) {
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  faults.stop_ps = LONG_STOP + 37 + static_cast<uint64_t>(index) * 2500;
+  std::vector<FrameRun> runs = queue_pair(bench, index, faults, required, allowed, before[0]);
+  uint16_t number = runs[0].number;
+  if (!bench.run_until([&] { return !bench.camera.clock_running(); }, 100 * US, "camera_stop")) return;
+  if (!stopped_frame(bench, index, number, before[0] + 1, before[1] + 1, bench.now)) return;
   finish_pair(bench, index, runs, before);
 
   // latency of a frame that had ended
   if (required) return;
-  found = bench.received.find(number);
+  auto found = bench.received.find(number);
   uint64_t last_pixel = bench.last_pixel_time(runs[0]);
   if (found == bench.received.end() || found->second.packets.empty() || !last_pixel ||
       found->second.last_packet_time <= last_pixel) {
@@ -2198,6 +2208,198 @@ void clock_long_stop_after_rise(Bench& bench) {
     FrameFaults faults;
     faults.stop_after_start = 1 + i;
     long_stop_pair(bench, i, faults, flag::CLOCK_LOST, flag::SHORT);
+  }
+}
+
+// A whole frame, FV low at 8 edges, PCLK stopped for 2 to 4.9 us, then a
+// burst of a few edges and a second stop of 1 ms. The next frame's FV is high
+// at the last edges of the burst, or for a burst of one already during the
+// first stop, so that frame must be closed at the second stop with flags 2
+// and 0 and send its status before PCLK runs again. Each burst length is run
+// with four first stops and four values of the camera's edge count modulo 8
+// at the queue, which is where the burst leaves the clk_cam/4 divider, up to
+// an offset the bench cannot see.
+
+constexpr uint64_t BURST_STOP = 1 * MS;
+
+// 2 us and 150.5 ns steps, which move the restart by 1.5 ns against clk_sys
+uint64_t first_stop(int step) { return 2 * US + 37 + static_cast<uint64_t>(step) * 150500; }
+
+void burst_case(Bench& bench, int index, int burst, uint64_t first, int phase) {
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  if (!bench.run_until([&] { return static_cast<int>(bench.camera.clocks() % 8) == phase; }, US, "divider_phase"))
+    return;
+  std::vector<FrameRun> runs;
+  for (int i = 0; i < 3; i++) {
+    runs.push_back(plain(bench, stop_case(bench, 3 * index + i)));
+    runs[i].number = static_cast<uint16_t>(before[0] + i);
+    runs[i].camera_index = bench.camera.sent.size() + i;
+    runs[i].started = true;
+    bench.claimed_frames.insert(runs[i].number);
+  }
+  runs[0].faults.stop_after_end = 8;
+  runs[0].faults.blank_after = burst == 1 ? 8 : 9;
+  runs[0].faults.stop_ps = first;
+  runs[1].faults.stop_after_start = burst == 1 ? 1 : burst - 1;
+  runs[1].faults.stop_ps = BURST_STOP + 37 + static_cast<uint64_t>(index) * 2500;
+  runs[1].flags_required = flag::CLOCK_LOST | flag::SHORT;
+  for (const FrameRun& run : runs) bench.camera.queue_frame(run.frame_case->mask, run.faults);
+
+  // the first stop and the burst
+  if (!bench.run_until([&] { return !bench.camera.clock_running(); }, 100 * US, "camera_stop")) return;
+  uint64_t edges = bench.camera.clocks();
+  if (!bench.run_until([&] { return bench.camera.clock_running(); }, first + US, "restart")) return;
+  if (!bench.run_until([&] { return !bench.camera.clock_running(); }, US, "camera_stop")) return;
+  uint64_t counted = bench.camera.clocks() - edges;
+  bench.check("premise.burst", counted == planted(bench, "burst_edges", burst),
+              "case %d: %llu rising edges between the stops, %d intended", index,
+              static_cast<unsigned long long>(counted), burst);
+
+  if (!stopped_frame(bench, index, runs[1].number, before[0] + 2, before[1] + 2, bench.now)) return;
+  finish_pair(bench, index, runs, before);
+}
+
+// Bursts of 1 to 5 edges, each twice, with the first stops and edge counts from `step` on
+void clock_stop_burst(Bench& bench, int step) {
+  if (!stop_boot(bench)) return;
+  for (int i = 0; i < 10 && !bench.aborted; i++)
+    burst_case(bench, i, 1 + i % 5, first_stop(step + i), (step / 10 * 4 + i) % 8);
+}
+
+// PCLK stopped for 1 ms one or two edges after FV rose, with a clk_sys reset
+// a few hundred ns or 30 us into the stop. Before each case PCLK stops once
+// or twice for 5 us with the camera idle and runs again for 20 us, so that
+// the lost-clock toggle meets the reset at either value. The reset restarts
+// the numbering at 0, and the frame, whose start is still in the front end,
+// must be started again as frame 0, closed with flags 2 and 0, and send its
+// status before the restart. The frame after it must be exact.
+//
+// The reset also clears CONTROL, and a start seen while capture is off is
+// skipped. The host therefore writes CONTROL as the reset ends, and that
+// write must be in before the watchdog can fire again, 1.024 us later.
+
+constexpr uint64_t RESET_STOP = 1 * MS;
+constexpr uint64_t LATE_RESET = 30 * US;
+constexpr uint64_t EARLY_RESET = 300 * NS;
+constexpr uint64_t CAPTURE_LIMIT = 900 * NS;
+
+struct ResetCase {
+  bool late;
+  int earlier_stops;
+  int edges_high;
+};
+
+void reset_case(Bench& bench, int index, const ResetCase& item, uint64_t& reset_latency) {
+  // ordinary stops
+  for (int i = 0; i < item.earlier_stops; i++) {
+    bench.camera.stop_clock(5 * US + 37 + static_cast<uint64_t>(index) * 1500);
+    if (!bench.run_until([&] { return !bench.camera.clock_running(); }, US, "camera_stop")) return;
+    if (!bench.run_until([&] { return bench.camera.clock_running(); }, 6 * US, "restart")) return;
+    bench.run_for(20 * US);
+  }
+
+  std::vector<uint32_t> before;
+  if (!bench.read_registers({reg::NEXT_FRAME, reg::FRAMES_STARTED}, before) || before.size() != 2) return;
+  std::vector<FrameRun> runs;
+  for (int i = 0; i < 2; i++) {
+    runs.push_back(plain(bench, stop_case(bench, 2 * index + i)));
+    runs[i].number = static_cast<uint16_t>(i);
+    runs[i].camera_index = bench.camera.sent.size() + i;
+    runs[i].started = true;
+  }
+  runs[0].faults.stop_after_start = item.edges_high;
+  runs[0].faults.stop_ps = RESET_STOP + 37 + static_cast<uint64_t>(index) * 2500;
+  runs[0].flags_required = flag::CLOCK_LOST | flag::SHORT;
+  auto queue = [&bench, &runs] {
+    for (const FrameRun& run : runs) bench.camera.queue_frame(run.frame_case->mask, run.faults);
+  };
+
+  // capture on again at the release
+  uint16_t capture_write = 0;
+  uint64_t release = 0;
+  bench.on_reset_release = [&](int domain) {
+    if (domain != 0 || capture_write) return;
+    release = bench.now;
+    capture_write = bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::CONTROL, 1}}));
+  };
+  auto send_reset = [&bench] {
+    bench.phy.allow_cut(bench.now, bench.now + 100 * US);
+    bench.send_message(message_type::REGISTER_WRITE, register_write_body({{reg::SOFT_RESET, 1}}));
+  };
+  uint64_t rises = bench.reset_rises[0];
+  auto reset_seen = [&] { return bench.reset_rises[0] > rises; };
+  uint64_t stopped = 0, sent = 0;
+
+  if (item.late) {
+    // closed in the old numbering first
+    FrameRun old = runs[0];
+    old.number = static_cast<uint16_t>(before[0]);
+    bench.claimed_frames.insert(old.number);
+    queue();
+    if (!bench.run_until([&] { return !bench.camera.clock_running(); }, 100 * US, "camera_stop")) return;
+    stopped = bench.now;
+    std::vector<FrameRun> closed = {old};
+    bench.finish_frames(closed, LATE_RESET - US);
+    bench.run_until([&] { return bench.now >= stopped + LATE_RESET; }, LATE_RESET, "reset_time");
+    sent = bench.now;
+    send_reset();
+  } else {
+    // queued so that PCLK stops EARLY_RESET ahead of the reset
+    if (!reset_latency) {
+      bench.check("premise.reset_time", false, "case %d: no late case has measured the reset latency", index);
+      return;
+    }
+    sent = bench.now;
+    send_reset();
+    uint64_t lead = EARLY_RESET + static_cast<uint64_t>(item.edges_high) * 16 * NS + 8 * NS;
+    bench.at(sent + reset_latency - lead, queue);
+    if (!bench.run_until([&] { return !bench.camera.clock_running(); }, reset_latency + 100 * US, "camera_stop"))
+      return;
+    stopped = bench.now;
+  }
+  if (!bench.run_until(reset_seen, 100 * US, "soft_reset")) return;
+  if (item.late) reset_latency = bench.now - sent;
+  uint64_t into = bench.now - stopped;
+  uint64_t planted_into = bench.corrupt("reset_time") ? into + 2 * US : into;
+  bench.check("premise.reset_time",
+              !bench.camera.clock_running() &&
+                  (item.late ? planted_into >= LATE_RESET : planted_into >= 100 * NS && planted_into <= 800 * NS),
+              "case %d: clk_sys reset %.3f us into the stop, %s", index, into / 1e6,
+              item.late ? "30 us or more intended" : "0.1 to 0.8 us intended");
+
+  // new numbering, every frame before the reset accounted for
+  bench.received.clear();
+  for (const FrameRun& run : runs) bench.claimed_frames.insert(run.number);
+  bench.expected_frame_number = 0;
+  if (!bench.run_until([&] { return capture_write != 0; }, 10 * US, "reset_release")) return;
+  bench.on_reset_release = nullptr;
+  DeviceMessage reply;
+  if (!bench.wait_reply(capture_write, reply)) return;
+  uint64_t taken = bench.rx_last_time > release ? bench.rx_last_time - release : 0;
+  uint64_t planted_taken = bench.corrupt("capture_time") ? taken + US : taken;
+  uint32_t status = reply.word(0) ? reply.word(0) : reply.header.flags;
+  bench.check("premise.capture_on",
+              reply.header.type == 0x81 && status == 0 && planted_taken && planted_taken <= CAPTURE_LIMIT,
+              "case %d: CONTROL write taken %.3f us after the release (type 0x%02X, status %u), %.1f us allowed",
+              index, taken / 1e6, reply.header.type, status, CAPTURE_LIMIT / 1e6);
+  if (bench.options.verbose)
+    std::printf("    case %d: PCLK stopped at %.3f us, reset %.3f us into the stop, CONTROL written %.3f us after the "
+                "release\n", index, stopped / 1e6, into / 1e6, taken / 1e6);
+  if (!bench.configure(*runs[1].frame_case)) return;
+  if (!stopped_frame(bench, index, runs[0].number, 1, 1, stopped)) return;
+  finish_pair(bench, index, runs, {0, 0});
+}
+
+void clock_stop_after_reset(Bench& bench) {
+  if (!stop_boot(bench)) return;
+  const ResetCase cases[] = {{true, 1, 1},  {true, 2, 2},  {true, 1, 2},  {true, 2, 1},
+                             {false, 1, 1}, {false, 2, 2}, {false, 1, 2}, {false, 2, 1}};
+  uint64_t reset_latency = 0;
+  int index = 0;
+  for (const ResetCase& item : cases) {
+    if (bench.aborted) break;
+    reset_case(bench, index++, item, reset_latency);
   }
 }
 
@@ -2374,6 +2576,9 @@ std::vector<Test> catalogue() {
   add("clock.long_stop_after_fall", "ci", FRAME_PATH, clock_long_stop_after_fall);
   add("clock.long_stop_after_fall_lv", "ci", FRAME_PATH, clock_long_stop_after_fall_lv);
   add("clock.long_stop_after_rise", "ci", FRAME_PATH, clock_long_stop_after_rise);
+  add("clock.stop_burst", "ci", FRAME_PATH, [](Bench& b) { clock_stop_burst(b, 0); });
+  add("clock.stop_burst_later", "ci", FRAME_PATH, [](Bench& b) { clock_stop_burst(b, 10); });
+  add("clock.stop_after_reset", "ci", FRAME_PATH, clock_stop_after_reset);
   add("rx.power_up", "ci", NETWORK, [](Bench& b) { reset_rx_power_up(b, 0, 300, false); });
   add("rx.after_phy_reset", "full", NETWORK, [](Bench& b) { reset_rx_power_up(b, 70, 90, true); });
 
