@@ -2252,9 +2252,9 @@ void burst_case(Bench& bench, int index, int burst, uint64_t first, int phase) {
   if (!bench.run_until([&] { return bench.camera.clock_running(); }, first + US, "restart")) return;
   if (!bench.run_until([&] { return !bench.camera.clock_running(); }, US, "camera_stop")) return;
   uint64_t counted = bench.camera.clocks() - edges;
-  bench.check("premise.burst", counted == planted(bench, "burst_edges", burst),
-              "case %d: %llu rising edges between the stops, %d intended", index,
-              static_cast<unsigned long long>(counted), burst);
+  uint32_t intended = planted(bench, "burst_edges", burst);
+  bench.check("premise.burst", counted == intended, "case %d: %llu rising edges between the stops, %u intended",
+              index, static_cast<unsigned long long>(counted), intended);
 
   if (!stopped_frame(bench, index, runs[1].number, before[0] + 2, before[1] + 2, bench.now)) return;
   finish_pair(bench, index, runs, before);
@@ -2365,7 +2365,7 @@ void reset_case(Bench& bench, int index, const ResetCase& item, uint64_t& reset_
   bench.check("premise.reset_time",
               !bench.camera.clock_running() &&
                   (item.late ? planted_into >= LATE_RESET : planted_into >= 100 * NS && planted_into <= 800 * NS),
-              "case %d: clk_sys reset %.3f us into the stop, %s", index, into / 1e6,
+              "case %d: clk_sys reset %.3f us into the stop, %s", index, planted_into / 1e6,
               item.late ? "30 us or more intended" : "0.1 to 0.8 us intended");
 
   // new numbering, every frame before the reset accounted for
@@ -2382,7 +2382,7 @@ void reset_case(Bench& bench, int index, const ResetCase& item, uint64_t& reset_
   bench.check("premise.capture_on",
               reply.header.type == 0x81 && status == 0 && planted_taken && planted_taken <= CAPTURE_LIMIT,
               "case %d: CONTROL write taken %.3f us after the release (type 0x%02X, status %u), %.1f us allowed",
-              index, taken / 1e6, reply.header.type, status, CAPTURE_LIMIT / 1e6);
+              index, planted_taken / 1e6, reply.header.type, status, CAPTURE_LIMIT / 1e6);
   if (bench.options.verbose)
     std::printf("    case %d: PCLK stopped at %.3f us, reset %.3f us into the stop, CONTROL written %.3f us after the "
                 "release\n", index, stopped / 1e6, into / 1e6, taken / 1e6);
