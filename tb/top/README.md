@@ -111,6 +111,8 @@ packet.
 | Result order | A frame converges at its last pixel plus status word 10. Packets of other frames may still go ahead of its first packet for as long as the formatter's read-ahead lasts (the packets that fit its ring of 448 words, plus two, and 10 us; the ring had 480 words before 3ca3f60, which gives the same count for the 1024-pixel packets of these tests). No packet of another frame may go out between its first and last packet, and its last packet must leave within its own sending plus that read-ahead of its convergence. |
 | Camera clock stops | 32 x 4 frames in marker mode 0 at 16,000 ps, LV rising every 161 PCLK cycles (the least line time of the specification), queued two at a time so that the FV-low clocks between them are exactly as set, both sent whole. Over each pair NEXT_FRAME and FRAMES_STARTED must advance by two, and the pair's statuses are awaited for 1 ms after the camera has sent it. |
 | Long camera clock stops | As for the clock stops, with PCLK stopped for 2 ms plus 37 ps and 2.5 ns a case, so that the restart moves against clk_sys. NEXT_FRAME and FRAMES_STARTED are read while PCLK is stopped, once the first frame's status is in or 300 us before the restart, and must be one above their values before the pair. That status must reach the host before the restart. For a frame that had ended, word 11 may be at most 2 us above and 5 us below the time from its last pixel to the end of its last result packet at the host. Unstopped 32 x 4 frames come out 1.1 to 2.2 us below (the last packet's 0.9 us on the wire and whole microseconds), and a close at the watchdog can add 1.024 us and four PCLK periods, while a frame closed at the restart is off by the whole stop. |
+| Stops around a burst | As for the long camera clock stops, with three frames queued at once. The first frame ends, FV is low at 8 rising edges, PCLK stops for 2 us plus 37 ps and 150.5 ns a step (up to 4.86 us), runs for n rising edges and stops for 1 ms. NEXT_FRAME and FRAMES_STARTED read during the second stop must be two above their values before the case, and three above after it. `premise.burst` counts the rising edges between the two stops. |
+| A clk_sys reset during a stop | The SOFT_RESET write is sent 30 us into the stop, or timed from the write-to-reset latency of the first case so that the reset comes 0.3 us into the stop, before the watchdog can fire. `premise.reset_time` requires 0.1 to 0.8 us, or at least 30 us. The reset clears CONTROL, and the capture skips a start while capture is off, so the host sends a CONTROL write at the release, as for the access after a reset, and `premise.capture_on` requires `udp_receive` to take it within 0.9 us of the release, ahead of the watchdog's 1.024 us. Frame numbers restart at 0, so the bench forgets the results of earlier frames at the reset. |
 | Receive power-up | RXC is held low at its pin from power-on. It starts 6 us after RESET_N rises (2 us after PHY_RST_N rises in `rx.after_phy_reset`) and runs for 2 us before the host sends anything, because a PHY's clock runs long before its link is up. A word that `udp_receive` takes before the host has sent anything, or more packets read out of the receive FIFO than the host sent, is a word that no packet carried. |
 | Jobs at a reset | The job count of the frame's context, read as the reset rises. A clk_eng reset clears the counts as the scheduler handles it, so there they are read as the reset is asked for. |
 
@@ -158,6 +160,8 @@ packet.
 | clock.long_stop_after_fall | a whole frame, FV low at one, two or three rising edges, then PCLK stops for 2 ms (3 cases). The frame has its result packets and status out before the restart, exact and unflagged, with word 11 within the long stop rule. The next frame is exact. |
 | clock.long_stop_after_fall_lv | LV falls with FV or one clock before it, and PCLK stops for 2 ms one or two rising edges after FV falls (4 cases). Where a beat of the frame is at one of the two samples before the last edge (three cases), its last beats are still in the capture front end, so the frame is flagged with bit 2 (bits 0 and 1 allowed) and its status alone reaches the host before the restart. With LV a clock ahead of FV and the stop two edges after the fall, only the end of line and end of frame are left there, and the frame is exact, its results and status out before the restart and word 11 within the long stop rule, as the specification's table gives. The next frame is exact. |
 | clock.long_stop_after_rise | FV high at one or two rising edges, then PCLK stops for 2 ms (2 cases). The frame is numbered during the stop, flagged with bit 2 (bit 0 allowed), and its status alone reaches the host before the restart. The rest of it after the restart starts no frame, and the next frame is numbered once and exact. |
+| clock.stop_burst, clock.stop_burst_later | a whole frame, FV low at 8 rising edges, PCLK stopped for 2 to 4.86 us, a burst of n rising edges and a stop of 1 ms (10 cases each, n = 1 to 5 twice). The next frame's FV is low at the first edge of the burst and high at the other n - 1, or for n = 1 high already during the first stop and at the single edge. The first frame is exact. The frame of the burst is numbered during the second stop, flagged with bits 2 and 0, and its status alone reaches the host before the restart. The rest of it starts no frame, and the third frame is exact. Each n is run with four first stops and four values of the camera's edge count modulo 8 at the queue, two of each in either test. |
+| clock.stop_after_reset | PCLK stops for 5 us once or twice with the camera idle and runs for 20 us after each. FV is then high at one or two rising edges and PCLK stops for 1 ms, with a clk_sys reset 0.3 us or 30 us into the stop (8 cases, every mix of the three choices). With the late reset the frame is first closed in the old numbering, flagged with bits 2 and 0. After the reset the frame is numbered as frame 0 during the stop, flagged with bits 2 and 0, and its status alone reaches the host before the restart. The next frame is frame 1 and exact. |
 | rx.power_up | 300 power-ups from random flop values with RXC stopped through the power-up reset, then one read of RX_ERRORS and RX_PACKETS: answered, RX_ERRORS 0, RX_PACKETS at most 1, and no receive FIFO word that no packet carried |
 | rx.after_phy_reset (full) | as rx.power_up for its power-ups 70 to 89, with RXC stopped until 2 us after PHY_RST_N rises, 10 ms after power-up |
 | full.rated, full.host (full) | 2048 x 2048 dome frame and host-marker frame: exact, latency against 120 ms, traffic against 20.5 and 29.3 MB |
@@ -330,6 +334,89 @@ The stops are fixed, so the tests take 22.0 ms of simulated time (2.75
 million clk_sys cycles) on a passing design as well, mostly the nine stops
 and the next frame behind each. At 11,600 to 12,500 cycles a second they
 took 52.8 to 104.5 s each.
+
+### A stop after a short burst and after a clk_sys reset
+
+The lost camera clock section of the specification closes a frame whose FV
+was high at the last edge before a stop, however long ago it rose and
+whatever ran between that stop and the one before, and sends its status
+while PCLK is still stopped. The three tests hold the RTL to that in two
+places where the RTL of 52acdab left the frame to the lost-clock marker, so
+that it went out only after the restart.
+
+After a burst of n edges, which small n fail depends on where the burst
+leaves the clk_cam/4 divider. The bench cannot see the divider, so each
+case waits for the camera's own edge count to reach a set value modulo 8
+before it queues its frames, and the value steps from case to case. At a
+clk_sys reset during a stop the outcome depends on whether clk_cam holds the
+lost-clock state of an odd or an even number of earlier stops, and a case
+leaves that state differently on a failing and on a passing RTL. Each of the
+four mixes of one or two earlier stops with an early or a late reset is
+therefore run twice, with one and two edges of FV high, and on 52acdab the
+cases fall on both values in each mix.
+
+The three tests were run one to a process, three at a time, with the bench
+of dfd1ac6, on the RTL of 52acdab and on that of 8add8b5 (the stop count in
+place of the lost-clock toggle, merged as 7eeb681):
+
+| Test | On 52acdab | On 8add8b5 | Simulated | Wall on 8add8b5 |
+|---|---|---|---|---|
+| clock.stop_burst | fail: stop.numbered, stop.status_while_stopped, status.flags and frame.flagged_alone in 5 of 10 cases | pass, 36 checks | 14.030 ms | 68.1 s |
+| clock.stop_burst_later | fail: the same four checks in 5 of 10 cases | pass, 36 checks | 14.044 ms | 66.0 s |
+| clock.stop_after_reset | fail: stop.numbered and stop.status_while_stopped in 4 of 8 cases | pass, 37 checks | 11.478 ms | 55.2 s |
+
+The machine gave about 26,000 clk_sys cycles a second, so at the 12,000 of
+a loaded machine each test takes about 150 s.
+
+On 52acdab the bursts of one and two edges failed in all four of their
+cases, the burst of three in one of its four (case 7 of both tests, edge
+count 7 and 3 at the queue), and the bursts of four and five passed. The
+failing lines of clock.stop_burst were
+
+    FAIL clock.stop_burst.stop.numbered: case 0: NEXT_FRAME 1 and FRAMES_STARTED 1 701.8 us into the stop, 2 and 2 expected (5 of 10)
+    FAIL clock.stop_burst.stop.status_while_stopped: case 0: no status of frame 1 within the stop of 1000.0 us (5 of 10)
+    FAIL clock.stop_burst.status.flags: frame 1 (pattern_32x4_1) flags 0x0, 0x5 required, 0x0 allowed (5 of 30)
+    FAIL clock.stop_burst.frame.flagged_alone: flagged frame 1 sent 4 result packets (5 of 10)
+
+In each failing case nothing of the frame came during the stop, and after
+the restart it was numbered and went out whole and unflagged, with its 4
+result packets. clk_sys reset cases 0 and 3 (late, one and two earlier
+stops) and 4 and 7 (early, one and two earlier stops) failed:
+
+    FAIL clock.stop_after_reset.stop.numbered: case 0: NEXT_FRAME 0 and FRAMES_STARTED 0 701.8 us into the stop, 1 and 1 expected (4 of 8)
+    FAIL clock.stop_after_reset.stop.status_while_stopped: case 0: no status of frame 0 within the stop of 1000.0 us (4 of 8)
+
+There the frame was numbered only at the restart and flagged 0x5 with no
+result packet, and the next frame was exact. The other four passed, as
+expected from the state each case leaves.
+
+On 8add8b5 every frame of a burst sent its status (0x5, no result packet)
+3.0 to 4.1 us into the second stop, and every frame behind a clk_sys reset
+sent it 4.25 to 4.29 us into the stop after an early reset and 34.85 to
+34.88 us after a late one, about 4 us after the reset in both. The CONTROL
+write was taken 0.696 to 0.704 us after the release, and the resets came
+0.301 to 0.308 us or 30.9 us into the stop.
+
+The three premise checks cannot fail on a passing camera model and bench,
+so option rows of `faults.tsv` show them failing. `selfcheck.py --only`
+caught all three on 52acdab with the bench of dfd1ac6, and again on 7eeb681
+(8add8b5 merged) with the bench of 741ed9e, whose messages give the
+value compared. The figures are from the second run:
+
+| Row | Bad input | Failed check, first case |
+|---|---|---|
+| burst_edges | one edge more expected between the stops | premise.burst in 10 of 10: 1 rising edge, 2 intended |
+| reset_time | 2 us added to the measured time of the reset | premise.reset_time in the 4 early cases: 2.308 us into the stop |
+| capture_time | 1 us added to the time the CONTROL write was taken | premise.capture_on in 8 of 8: 1.696 us after the release |
+
+`stop.numbered` and `stop.status_while_stopped` failed on 52acdab as shown
+above. The long stop tests, which share those two checks with the new ones
+through `stopped_frame()`, pass with the bench of dfd1ac6 on 52acdab and on
+7eeb681 (35, 36 and 35 checks), and clock.stop_before_rise,
+clock.stop_after_rise and clock.stop_after_fall pass on 7eeb681. With the
+bench of 741ed9e on 7eeb681 clock.stop_burst passes alone, and the other
+two pass in the self-check's runs without a fault. The camera model's two stops, which these tests rely on, are checked
+by its own unit test and self-check row (`camera_one_counted_stop`).
 
 ### Second review cases
 
@@ -669,7 +756,31 @@ were not run again.
   stopped RXC starts.
 - The camera clock stop tests, the long ones too, run PCLK at exactly
   16,000 ps, so the stop durations alone set the restart against clk_sys.
-  Where the restart falls against the clk_cam/4 divider is not controlled.
+  Where the restart falls against the clk_cam/4 divider is not controlled,
+  except in the burst tests, which step the camera's edge count modulo 8
+  at the queue. Even there the bench does not know the divider's offset
+  from that count.
+- A clk_sys reset clears CONTROL, and a start that the capture sees while
+  capture is off is skipped and not numbered. clock.stop_after_reset
+  therefore has the host enable capture within 0.9 us of the release,
+  which a real host, not knowing when the reset ends, cannot do. A first
+  form of the test, which configured the device only after the reset, saw
+  on 52acdab no frame numbered during the stop in any of its 8 cases.
+  After the restart the frame was numbered and flagged 0x5 in four cases,
+  and in the other four it went out whole and exact as frame 0 while the
+  frame after it was never numbered. The same test with the CONTROL write
+  5 us after the release (a change not kept in the bench) gave the second
+  outcome in all 8 cases on 7eeb681: NEXT_FRAME and FRAMES_STARTED 1 after
+  both frames, and no status for the frame after. No document says what
+  happens to a frame whose start is seen while capture is off, but the
+  frame after it rises with capture on and should be numbered.
+- The bench sends both SDRAM parts through their power-up at the rise of a
+  clk_sys reset. The controller notes that a command already in its pin
+  registers then still reaches the part, and the part model counts it as
+  a command inside the power-up wait. A first form of
+  clock.stop_after_reset on 52acdab failed `sdram.b_clean` once in 8
+  resets that way ("REFRESH after 0 clocks of the 25000-clock power-up
+  wait"). Any test with a clk_sys reset can meet it by chance.
 - clock.stop_after_rise and clock.long_stop_after_rise allow flag bit 0
   beside bit 2, because no document says whether a frame closed by a lost
   clock before its first line is also short.
