@@ -6,6 +6,7 @@ OUT := $(ROOT)/build/protocol
 CHECK := $(HERE)/check_model.sh $(OUT)
 TILE := $(HERE)/tile_protocol.m
 DRAIN := $(HERE)/drain_pipeline.m
+STOP := $(HERE)/stop_count.m
 
 # configurations of the tile model
 COLLIDE := ROWS=3 CONTEXTS=1
@@ -23,7 +24,11 @@ OVERFLOW := WIDTH=2 HEIGHT=2 TOP=3 CODES=65536 DEPTH=1
 # with its own error. Variants run on one thread so that the first error
 # found does not depend on scheduling. The _result runs of variants 8 and 9
 # leave out the wavefront check and must pass, because a first visit ahead
-# of the wavefront costs revisits but never a wrong result.
+# of the wavefront costs revisits but never a wrong result. The stop model's
+# slow_parser run lets a word wait in the camera FIFO across rises of
+# clock_lost and must be rejected, because the close counts on the parser
+# reading every word within one watchdog period. Its reach runs report a
+# scenario of the passing run as an error, to show that the run gets there.
 model:
 	@mkdir -p $(OUT)
 	@rm -f $(OUT)/summary.txt
@@ -88,6 +93,32 @@ model:
 	  "pop does not see an earlier pop's write" $(WIDE) PLANTED=6 || status=1; \
 	$(CHECK) drain_broken_6_result $(DRAIN) off 1 \
 	  "drain ended away from the fixed point" $(WIDE) PLANTED=6 EACH_POP=0 || status=1; \
+	$(CHECK) stop_count $(STOP) stuttering 2 pass || status=1; \
+	$(CHECK) stop_count_slow_parser $(STOP) stuttering 1 \
+	  "event of a sample before the stop parsed after its close" PROMPT=0 || status=1; \
+	for scene in 1 2 3 4 5; do \
+	  $(CHECK) stop_reach_$$scene $(STOP) stuttering 1 "reached: " REACH=$$scene || status=1; \
+	done; \
+	$(CHECK) stop_broken_1 $(STOP) stuttering 1 \
+	  "invariant \"stop count more than one step ahead of clk_cam's first flop\" failed" \
+	  PLANTED=1 || status=1; \
+	$(CHECK) stop_broken_1_close $(STOP) stuttering 1 \
+	  "no lost marker still to come carries the count" PLANTED=1 CHECKS=1 || status=1; \
+	$(CHECK) stop_broken_1_words $(STOP) stuttering 1 \
+	  "event of a sample before the stop parsed after its close" PLANTED=1 CHECKS=0 || status=1; \
+	$(CHECK) stop_broken_2 $(STOP) stuttering 1 \
+	  "event of a sample before the stop parsed after its close" PLANTED=2 || status=1; \
+	$(CHECK) stop_broken_3 $(STOP) stuttering 1 \
+	  "invariant \"span from clk_cam's last flop to the count over three steps\" failed" \
+	  PLANTED=3 || status=1; \
+	$(CHECK) stop_broken_3_close $(STOP) stuttering 1 \
+	  "two lost markers still to come carry one count" PLANTED=3 CHECKS=1 || status=1; \
+	$(CHECK) stop_broken_3_words $(STOP) stuttering 1 \
+	  "event of a sample before the stop parsed after its close" PLANTED=3 CHECKS=0 || status=1; \
+	$(CHECK) stop_broken_4 $(STOP) stuttering 1 \
+	  "event of a sample before the stop parsed after its close" PLANTED=4 || status=1; \
+	$(CHECK) stop_broken_5 $(STOP) stuttering 1 \
+	  "event of a sample after the stop dropped" PLANTED=5 || status=1; \
 	exit $$status
 
 clean:
