@@ -942,7 +942,14 @@ one step behind the one before, and the lost-clock markers still to come
 carry different counts, the newest one the count itself. No reset reaches
 the count, since none reaches clk_cam's copies of it either; it starts at
 zero with the device. Every lost-clock marker thus marks a stop, and a
-clk_sys reset writes none.
+clk_sys reset writes none. Two counts tell apart the markers still in
+clk_cam, but not one that waits unread in the FIFO through two more steps:
+that one would end the dropping early. The parser stops reading only while
+the camera ring is nearly full, so this takes a ring held full across two
+stops of PCLK with edges between them. The Murphi model of the stop count
+(``make model``) shows both: the close is right at every stop when the
+parser reads each word within a watchdog period, and goes wrong in that
+case when it does not.
 
 The clock may never return, so the parser does not wait for the lost-clock
 marker. clk_sys also synchronizes the front end's state: the last four FV

@@ -30,7 +30,7 @@ Other targets, outside CI:
 | target | what it does |
 |---|---|
 | `make full` | the 2048 x 2048 frames through the top-level bench, with their latency and traffic |
-| `make model` | Murphi models of the tile protocol and the drain pipeline (Debian's rumur) |
+| `make model` | Murphi models of the tile protocol, the drain pipeline and the camera stop count (Debian's rumur, `apt-get install rumur`) |
 | `make cases-full` | writes the 2048 x 2048 test frames into `build/cases-full` |
 | `make pnr SEED=N` | whole-design place and route with one seed, and its timing report |
 | `make coverage`, `make gate`, `make xcheck` | line coverage of the RTL under the CI suite, the smoke test on the synthesized netlist, and the four-state Icarus run; `COMMIT=<rev>` runs them on an export of that commit |
