@@ -1446,6 +1446,367 @@ void clock_stop_sweep(Bench& bench) {
   std::printf("  %d of %d frames next to a stop flagged, %d of %d stops failed\n", flagged, frames, failed, cases);
 }
 
+// FV (bit 0) and LV (bit 1) of the next samples of an idle camera, from a
+// copy of its queue
+std::vector<uint8_t> preview(const Bench& bench, size_t count) {
+  std::deque<Shot> copies;
+  Camera dry;
+  for (Shot* shot : bench.camera.queue) {
+    copies.push_back(*shot);
+    dry.queue.push_back(&copies.back());
+  }
+  std::vector<uint8_t> samples;
+  while (samples.size() < count) {
+    dry.step();
+    samples.push_back(static_cast<uint8_t>(dry.fv | dry.lv << 1));
+  }
+  return samples;
+}
+
+// Stops judged one at a time by the table of the lost camera clock, from
+// the samples before each, those of the bursts before it included. A frame
+// closed at one stop is not judged again at a later one, because the rest
+// of it after that restart is dropped. Every stop must be 2.5 us or more.
+class StopBook {
+public:
+  explicit StopBook(Bench& bench_under_test) : bench(bench_under_test) {}
+
+  // PCLK stops after the newest sample
+  void stop(uint64_t length, const std::string& what) {
+    uint32_t fv = bench.camera.fv_history, lv = bench.camera.lv_history;
+    auto high = [](uint32_t history, int sample) { return (history >> sample & 1u) != 0; };
+    Shot* open = high(fv, 0) ? bench.camera.current : nullptr;
+    bool rising = high(fv, 0) && (!high(fv, 1) || !high(fv, 2));
+    int fall = -1;
+    for (int sample = 0; sample <= 2 && fall < 0; sample++)
+      if (!high(fv, sample) && high(fv, sample + 1)) fall = sample;
+    bool beats_left = false;
+    for (int sample = fall + 1; fall >= 0 && sample <= 2; sample++)
+      beats_left = beats_left || (high(fv, sample) && high(lv, sample));
+    Shot* ending = nullptr;
+    for (size_t k = bench.shots.size(); fall >= 0 && k-- > bench.shots_from;)
+      if (bench.shots[k].sent) {
+        ending = &bench.shots[k];
+        break;
+      }
+    if (open && settled.count(open->id)) open = nullptr;
+    if (ending && settled.count(ending->id)) ending = nullptr;
+    for (Shot* shot : {open, beats_left ? ending : nullptr})
+      if (shot) {
+        shot->required = FLAG_LOST;
+        shot->allowed = FLAG_SHORT;
+        shot->exact = false;
+      }
+
+    stopped_after = bench.camera.cycles;
+    edges = bench.cam_cycle;
+    bench.stop_clock(length);
+    bench.run_sys(300);
+    if (open)
+      bench.checks.expect("frame.start", open->frame >= 0,
+                          format("%s: shot %d, open at the stop, not started 2.4 us into it", what.c_str(), open->id));
+    auto frame_of = [&](Shot* shot) -> FrameRecord* {
+      return shot && shot->frame >= 0 ? &bench.frames[static_cast<size_t>(shot->frame)] : nullptr;
+    };
+    auto done = [&](Shot* shot) { return !shot || (frame_of(shot) && frame_of(shot)->ended); };
+    bench.run_until([&] { return !bench.stopped() || (done(open) && done(ending)); }, length / 8000 + 100,
+                    "the frames of the stop");
+    for (Shot* shot : {ending, open}) {
+      if (!shot) continue;
+      FrameRecord* frame = frame_of(shot);
+      bench.checks.expect("frame.end", frame && frame->ended && frame->ended_stopped,
+                          format("%s: shot %d, %s at the stop, did not end while PCLK was stopped", what.c_str(),
+                                 shot->id, shot == open ? "open" : "falling"));
+      settled.insert(shot->id);
+    }
+    if (open && rising)
+      bench.checks.expect("frame.start", frame_of(open) && frame_of(open)->started_stopped,
+                          format("%s: shot %d, rising at one of the last two samples, was not started while PCLK "
+                                 "was stopped", what.c_str(), open->id));
+    if (bench.stopped() && bench.number_known)
+      bench.checks.expect("frame.start", bench.next_frame() == bench.next_number,
+                          format("%s: next_frame %u after frame %u, with PCLK stopped", what.c_str(),
+                                 bench.next_frame(), static_cast<uint16_t>(bench.next_number - 1)));
+  }
+
+  // a burst of PCLK edges after the stop, up to the sample after which
+  // the next stop comes
+  void burst(uint64_t last, const std::string& what) {
+    bench.run_until([&] { return !bench.stopped(); }, 20000000, "the restart");
+    bench.run_until([&] { return bench.camera.cycles >= last && !bench.cam_level; }, 20000, "the burst");
+    uint64_t samples = last - stopped_after;
+    bench.checks.expect("bench.progress", bench.camera.cycles == last && bench.cam_cycle - edges == samples,
+                        format("%s: a burst of %llu PCLK edges and %llu samples, meant %llu", what.c_str(),
+                               static_cast<unsigned long long>(bench.cam_cycle - edges),
+                               static_cast<unsigned long long>(bench.camera.cycles - stopped_after),
+                               static_cast<unsigned long long>(samples)));
+  }
+
+private:
+  Bench& bench;
+  std::set<int> settled;
+  uint64_t stopped_after = 0, edges = 0;
+};
+
+// A long stop, a burst of 1 to 8 PCLK edges, and a stop of 20 us, so the
+// close at the second stop must come before PCLK runs again. The first stop
+// is moved over four PCLK cycles, so the burst starts at each phase of the
+// watchdog's clk_cam divider. Around the burst there is nothing, a frame
+// rising at each of its samples, one falling at each of them (its last
+// beats in the burst, or a back porch of 12), or one open through it,
+// rising 1, 2 or 3 samples before the first stop or long before. Then two
+// and three bursts in a row, with a chain of short frames placed at random.
+void clock_stop_burst(Bench& bench) {
+  const uint64_t first_stops[] = {2504000, 3004000, 4006000, 5010000};
+  const uint64_t between_stops[] = {4006000, 5010000};
+  const uint64_t last_stop = 20000000;
+  int failed = 0, cases = 0, round = 0;
+  uint64_t case_failures = 0;
+  std::string what;
+
+  auto wait_sample = [&](uint64_t cycle) {
+    bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 200000, "the stop");
+  };
+  auto settle_case = [&] {
+    bench.end_of_test(100000);
+    cases++;
+    if (bench.checks.failures() != case_failures && ++failed <= 10) std::printf("  failed: %s\n", what.c_str());
+  };
+
+  enum Place { NOTHING, RISE, FALL_BEATS, FALL_BLANK, OPEN };
+  for (int phase = 0; phase < 4; phase++)
+    for (int edges = 1; edges <= 8; edges++) {
+      std::vector<std::pair<Place, int>> places = {{NOTHING, 1 + (phase + edges) % 3}};
+      for (int sample = 1; sample <= edges; sample++) places.push_back({RISE, sample});
+      for (int sample = 1; sample <= edges; sample++) {
+        places.push_back({FALL_BEATS, sample});
+        places.push_back({FALL_BLANK, sample});
+      }
+      for (int high : {1, 2, 3, 40}) places.push_back({OPEN, high});
+
+      for (const auto& [place, position] : places) {
+        case_failures = bench.checks.failures();
+        bench.wait_camera();
+        uint64_t base = bench.camera.cycles;
+        auto align = [&](uint64_t sample) { return (static_cast<uint64_t>(phase) + 4 - sample % 4) % 4; };
+        uint64_t first_stop = 0;
+        Shot& shot = bench.shoot(64, 4);
+        if (place == NOTHING) {
+          first_stop = base + 8 + align(base + 8);
+          shot.idle = static_cast<int>(first_stop + static_cast<uint64_t>(edges + position) - base);
+          what = format("nothing at the stops, the frame rising %d samples after the restart", position);
+        } else if (place == RISE) {
+          first_stop = base + 8 + align(base + 8);
+          shot.idle = static_cast<int>(first_stop + static_cast<uint64_t>(position) - base);
+          bench.shoot(64, 4);
+          what = format("the frame rising at sample %d of the burst", position);
+        } else if (place == OPEN) {
+          first_stop = base + 8 + static_cast<uint64_t>(position - 1);
+          first_stop += align(first_stop);
+          shot.idle = static_cast<int>(first_stop - static_cast<uint64_t>(position - 1) - base);
+          bench.shoot(64, 4);
+          what = position <= 3 ? format("the frame open through the burst, rising %d samples before the first stop",
+                                        position)
+                               : std::string("the frame open through the burst, rising long before the first stop");
+        } else {
+          // the fall placed from a preview, then the next frame rising 1 to 3 samples after the restart
+          shot.back = place == FALL_BEATS ? 0 : 12;
+          shot.idle = 1;
+          Shot& next = bench.shoot(64, 4);
+          std::vector<uint8_t> early = preview(bench, 400);
+          size_t index = 1;
+          while (index < early.size() && !((early[index - 1] & 1) && !(early[index] & 1))) index++;
+          uint64_t fall = base + 1 + index;
+          uint64_t shift = align(fall - static_cast<uint64_t>(position));
+          shot.idle += static_cast<int>(shift);
+          fall += shift;
+          first_stop = fall - static_cast<uint64_t>(position);
+          int after = 1 + (position + phase) % 3;
+          next.idle = static_cast<int>(first_stop + static_cast<uint64_t>(edges + after) - fall);
+          what = format("the frame falling at sample %d of the burst, %s, the next rising %d samples after the "
+                        "restart", position, place == FALL_BEATS ? "its last beats in the burst" : "back porch 12",
+                        after);
+        }
+        uint64_t second_stop = first_stop + static_cast<uint64_t>(edges);
+        uint64_t length = first_stops[round++ % 4];
+        what = format("a stop of %.3f us after a sample numbered %llu modulo 4, a burst of %d, ", length / 1e6,
+                      static_cast<unsigned long long>(first_stop % 4), edges) + what;
+
+        // the plan, and the case it was meant to give
+        std::vector<uint8_t> plan = preview(bench, static_cast<size_t>(second_stop + 8 - base));
+        auto fv_at = [&](uint64_t sample) { return sample > base && (plan[sample - base - 1] & 1) != 0; };
+        bool aimed = false;
+        uint64_t event = first_stop + static_cast<uint64_t>(position);
+        if (place == NOTHING) {
+          aimed = !fv_at(second_stop) && fv_at(second_stop + static_cast<uint64_t>(position)) &&
+                  !fv_at(second_stop + static_cast<uint64_t>(position) - 1);
+          for (uint64_t sample = base + 1; sample <= second_stop; sample++) aimed = aimed && !fv_at(sample);
+        } else if (place == RISE) {
+          aimed = !fv_at(event - 1);
+          for (uint64_t sample = event; sample <= second_stop; sample++) aimed = aimed && fv_at(sample);
+        } else if (place == OPEN) {
+          event = first_stop + 1 - static_cast<uint64_t>(position);
+          aimed = !fv_at(event - 1);
+          for (uint64_t sample = event; sample <= second_stop; sample++) aimed = aimed && fv_at(sample);
+        } else {
+          aimed = fv_at(first_stop) && fv_at(event - 1) && !fv_at(event) &&
+                  ((plan[event - base - 2] & 2) != 0) == (place == FALL_BEATS);
+        }
+        bench.checks.expect("bench.progress", aimed, what + ": the case is not where it was meant");
+        auto on_plan = [&](const char* stop) {
+          bool same = true;
+          for (uint64_t sample = bench.camera.cycles; sample > base && sample + 8 > bench.camera.cycles; sample--) {
+            int age = static_cast<int>(bench.camera.cycles - sample);
+            same = same && (bench.camera.fv_history >> age & 1u) == (plan[sample - base - 1] & 1u) &&
+                   (bench.camera.lv_history >> age & 1u) == (plan[sample - base - 1] >> 1 & 1u);
+          }
+          bench.checks.expect("bench.progress", same, format("%s: the %s stop came after other samples than planned",
+                                                             what.c_str(), stop));
+        };
+
+        StopBook book(bench);
+        wait_sample(first_stop);
+        on_plan("first");
+        book.stop(length, what + ", first stop");
+        book.burst(second_stop, what);
+        on_plan("second");
+        book.stop(last_stop, what + ", second stop");
+        settle_case();
+      }
+    }
+
+  // two and three bursts in a row
+  for (int bursts = 2; bursts <= 3; bursts++)
+    for (int chain = 0; chain < 24; chain++) {
+      case_failures = bench.checks.failures();
+      bench.wait_camera();
+      uint64_t base = bench.camera.cycles;
+      for (int k = 0; k < 8; k++) {
+        Shot& shot = bench.shoot(4 * (4 + bench.random.below(5)), 2);
+        shot.front = 1 + bench.random.below(3);
+        shot.gap = 1 + bench.random.below(3);
+        shot.back = bench.random.below(4);
+        shot.idle = 1 + bench.random.below(6);
+      }
+      uint64_t at = base + 24 + static_cast<uint64_t>(bench.random.below(40));
+      std::vector<int> sizes;
+      for (int burst = 0; burst < bursts; burst++) sizes.push_back(1 + bench.random.below(burst == 0 ? 8 : 4));
+      what = format("%d bursts of", bursts);
+      for (int size : sizes) what += format(" %d", size);
+      what += format(" after sample %llu (shots %d to %d)", static_cast<unsigned long long>(at),
+                     bench.shots[bench.shots.size() - 8].id, bench.shots.back().id);
+
+      StopBook book(bench);
+      wait_sample(at);
+      book.stop(first_stops[bench.random.below(4)], what + ", first stop");
+      for (int burst = 0; burst < bursts; burst++) {
+        at += static_cast<uint64_t>(sizes[static_cast<size_t>(burst)]);
+        book.burst(at, what);
+        bool last = burst + 1 == bursts;
+        book.stop(last ? last_stop : between_stops[bench.random.below(2)],
+                  what + format(", stop %d", burst + 2));
+      }
+      settle_case();
+    }
+  std::printf("  %d of %d stop sequences failed\n", failed, cases);
+}
+
+// A clk_sys reset during a stop, after none to three ordinary stops since
+// the last reset, each followed by a whole frame. The reset comes before
+// the watchdog fires, after the close, or four times in one stop. A frame
+// whose FV rose at one of the last two samples has its start in the front
+// end, so after every reset it is started again, numbered from 0, and
+// closed with flag 2 while PCLK is still stopped. One that rose three
+// samples before the stop had its start in the FIFO, which the reset
+// clears, so it is not started again. The next frame must be exact.
+void clock_stop_after_reset(Bench& bench) {
+  enum Reset { BEFORE_WATCHDOG, AFTER_CLOSE };
+  const std::vector<std::vector<Reset>> schedules = {
+      {BEFORE_WATCHDOG}, {AFTER_CLOSE}, {BEFORE_WATCHDOG, AFTER_CLOSE, BEFORE_WATCHDOG, AFTER_CLOSE}};
+  const char* schedule_names[] = {"a reset before the watchdog", "a reset after the close", "four resets"};
+  int failed = 0, cases = 0;
+  for (int earlier = 0; earlier <= 3; earlier++)
+    for (size_t schedule = 0; schedule < schedules.size(); schedule++)
+      for (int samples = 1; samples <= 3; samples++) {
+        uint64_t failures = bench.checks.failures();
+        std::string what = format("%d earlier stops, %s, FV high for %d samples", earlier, schedule_names[schedule],
+                                  samples);
+        bench.wait_camera();
+        bench.reset_sys(4);
+        bench.settle();
+
+        // ordinary stops in mid-line, each followed by a whole frame
+        for (int stop = 0; stop < earlier; stop++) {
+          Shot& cut = bench.shoot(64, 4);
+          cut.required = FLAG_LOST;
+          cut.allowed = FLAG_SHORT;
+          cut.exact = false;
+          bench.shoot(64, 4);
+          bench.run_until([&] { return bench.camera.current == &cut && bench.camera.line == 1 &&
+                                       bench.camera.beat == 5 && !bench.cam_level; },
+                          200000, "line 1 of the frame");
+          bench.stop_clock(3004000);
+          bench.expect_end_in_stop(cut, "stopped in mid-line");
+          bench.settle();
+        }
+
+        Shot& open = bench.shoot(64, 4);
+        open.required = FLAG_LOST;
+        open.allowed = FLAG_SHORT;
+        open.exact = false;
+        bench.shoot(64, 4);
+        bench.run_until([&] { return open.rise_cycle != 0; }, 200000, "the FV rise");
+        bench.run_until([&] { return bench.camera.cycles >= open.rise_cycle + static_cast<uint64_t>(samples - 1) &&
+                                     !bench.cam_level; }, 20000, "the stop");
+        bench.stop_clock(40000000);
+
+        auto ended = [&] { return open.frame >= 0 && bench.frames[static_cast<size_t>(open.frame)].ended; };
+        auto closed = [&](const std::string& when, bool restarted) {
+          // A close comes about 2.5 us after a reset, so a wait of 12 us
+          // leaves the stop running for the checks after it.
+          uint64_t end = bench.sys_cycle + 1500;
+          while (bench.stopped() && !ended() && bench.sys_cycle < end) bench.step();
+          bench.checks.expect("frame.end", ended() && bench.frames[static_cast<size_t>(open.frame)].ended_stopped,
+                              format("%s: shot %d not closed while PCLK was stopped %s", what.c_str(), open.id,
+                                     when.c_str()));
+          if (restarted || samples <= 2)
+            bench.checks.expect("frame.start", open.frame >= 0 &&
+                                                   bench.frames[static_cast<size_t>(open.frame)].started_stopped,
+                                format("%s: shot %d not started while PCLK was stopped %s", what.c_str(), open.id,
+                                       when.c_str()));
+          bench.checks.expect("frame.start", !bench.stopped() || bench.next_frame() == bench.next_number,
+                              format("%s: next_frame %u after frame %u, with PCLK stopped", what.c_str(),
+                                     bench.next_frame(), static_cast<uint16_t>(bench.next_number - 1)));
+        };
+
+        const std::vector<Reset>& resets = schedules[schedule];
+        for (size_t k = 0; k < resets.size(); k++) {
+          if (resets[k] == BEFORE_WATCHDOG) {
+            bench.run_sys(40);
+          } else {
+            if (k == 0) closed("before the reset", false);
+            bench.run_sys(20);
+          }
+          bench.reset_sys(5);
+          std::string when = format("after reset %zu", k + 1);
+          bool soon = k + 1 < resets.size() && resets[k + 1] == BEFORE_WATCHDOG;
+          if (samples <= 2) {
+            open.start_expected = true;
+            if (!soon) closed(when, true);
+          } else {
+            // nothing of the frame may start; a start would find no rise to pair with
+            bench.run_sys(soon ? 0 : 600);
+          }
+        }
+        bench.checks.expect("bench.progress", bench.stopped(), what + ": the stop ended before its checks");
+        bench.run_until([&] { return !bench.stopped(); }, 6000, "the restart");
+        bench.end_of_test(100000);
+        cases++;
+        if (bench.checks.failures() != failures && ++failed <= 10) std::printf("  failed: %s\n", what.c_str());
+      }
+  std::printf("  %d of %d stops failed\n", failed, cases);
+}
+
 struct Test {
   const char* name;
   void (*run)(Bench&);
@@ -1459,6 +1820,8 @@ const Test TESTS[] = {
     {"clock_stop_close", clock_stop_close},
     {"clock_stop_restart", clock_stop_restart},
     {"clock_stop_sweep", clock_stop_sweep},
+    {"clock_stop_burst", clock_stop_burst},
+    {"clock_stop_after_reset", clock_stop_after_reset},
     {"tight_frames", tight_frames},
     {"camera_reset", camera_reset},
     {"sys_reset", sys_reset},
