@@ -1552,13 +1552,11 @@ private:
 // close at the second stop must come before PCLK runs again. The first stop
 // is moved over four PCLK cycles, so the burst starts at each phase of the
 // watchdog's clk_cam divider. Around the burst there is nothing, a frame
-// rising at each of its samples, one falling at each of them (its last
-// beats in the burst, or a back porch of 12), or one open through it,
-// rising 1, 2 or 3 samples before the first stop or long before. Then two
-// and three bursts in a row, with a chain of short frames placed at random.
-void clock_stop_burst(Bench& bench) {
+// rising at each of its samples, or one falling at each of them (its last
+// beats in the burst, or a back porch of 12); or else a frame open through
+// it, rising 1, 2 or 3 samples before the first stop or long before.
+void burst_sequences(Bench& bench, bool open_through) {
   const uint64_t first_stops[] = {2504000, 3004000, 4006000, 5010000};
-  const uint64_t between_stops[] = {4006000, 5010000};
   const uint64_t last_stop = 20000000;
   int failed = 0, cases = 0, round = 0;
   uint64_t case_failures = 0;
@@ -1576,13 +1574,17 @@ void clock_stop_burst(Bench& bench) {
   enum Place { NOTHING, RISE, FALL_BEATS, FALL_BLANK, OPEN };
   for (int phase = 0; phase < 4; phase++)
     for (int edges = 1; edges <= 8; edges++) {
-      std::vector<std::pair<Place, int>> places = {{NOTHING, 1 + (phase + edges) % 3}};
-      for (int sample = 1; sample <= edges; sample++) places.push_back({RISE, sample});
-      for (int sample = 1; sample <= edges; sample++) {
-        places.push_back({FALL_BEATS, sample});
-        places.push_back({FALL_BLANK, sample});
+      std::vector<std::pair<Place, int>> places;
+      if (open_through) {
+        for (int high : {1, 2, 3, 40}) places.push_back({OPEN, high});
+      } else {
+        places.push_back({NOTHING, 1 + (phase + edges) % 3});
+        for (int sample = 1; sample <= edges; sample++) places.push_back({RISE, sample});
+        for (int sample = 1; sample <= edges; sample++) {
+          places.push_back({FALL_BEATS, sample});
+          places.push_back({FALL_BLANK, sample});
+        }
       }
-      for (int high : {1, 2, 3, 40}) places.push_back({OPEN, high});
 
       for (const auto& [place, position] : places) {
         case_failures = bench.checks.failures();
@@ -1674,8 +1676,28 @@ void clock_stop_burst(Bench& bench) {
         settle_case();
       }
     }
+  std::printf("  %d of %d stop sequences failed\n", failed, cases);
+}
 
-  // two and three bursts in a row
+void clock_stop_burst(Bench& bench) { burst_sequences(bench, false); }
+
+void clock_stop_open_burst(Bench& bench) { burst_sequences(bench, true); }
+
+// Two and three bursts in a row, the first of 1 to 8 PCLK edges and the
+// others of 1 to 4, between stops of 4 or 5 us, over a chain of short
+// frames, so the stops fall at random places in them
+void clock_stop_chains(Bench& bench) {
+  const uint64_t first_stops[] = {2504000, 3004000, 4006000, 5010000};
+  const uint64_t between_stops[] = {4006000, 5010000};
+  const uint64_t last_stop = 20000000;
+  int failed = 0, cases = 0;
+  uint64_t case_failures = 0;
+  std::string what;
+
+  auto wait_sample = [&](uint64_t cycle) {
+    bench.run_until([&] { return bench.camera.cycles >= cycle && !bench.cam_level; }, 200000, "the stop");
+  };
+
   for (int bursts = 2; bursts <= 3; bursts++)
     for (int chain = 0; chain < 24; chain++) {
       case_failures = bench.checks.failures();
@@ -1706,24 +1728,31 @@ void clock_stop_burst(Bench& bench) {
         book.stop(last ? last_stop : between_stops[bench.random.below(2)],
                   what + format(", stop %d", burst + 2));
       }
-      settle_case();
+      bench.end_of_test(100000);
+      cases++;
+      if (bench.checks.failures() != case_failures && ++failed <= 10) std::printf("  failed: %s\n", what.c_str());
     }
   std::printf("  %d of %d stop sequences failed\n", failed, cases);
 }
 
 // A clk_sys reset during a stop, after none to three ordinary stops since
 // the last reset, each followed by a whole frame. The reset comes before
-// the watchdog fires, after the close, or four times in one stop. A frame
-// whose FV rose at one of the last two samples has its start in the front
-// end, so after every reset it is started again, numbered from 0, and
-// closed with flag 2 while PCLK is still stopped. One that rose three
-// samples before the stop had its start in the FIFO, which the reset
-// clears, so it is not started again. The next frame must be exact.
+// the watchdog fires or after the close, four times in one stop, or three
+// times each after a close, so that clock_lost rises four times in the stop
+// with no PCLK edge between. A frame whose FV rose at one of the last two
+// samples has its start in the front end, so after every reset it is
+// started again, numbered from 0, and closed with flag 2 while PCLK is
+// still stopped. One that rose three samples before the stop had its start
+// in the FIFO, which the reset clears, so it is not started again. The next
+// frame must be exact.
 void clock_stop_after_reset(Bench& bench) {
   enum Reset { BEFORE_WATCHDOG, AFTER_CLOSE };
-  const std::vector<std::vector<Reset>> schedules = {
-      {BEFORE_WATCHDOG}, {AFTER_CLOSE}, {BEFORE_WATCHDOG, AFTER_CLOSE, BEFORE_WATCHDOG, AFTER_CLOSE}};
-  const char* schedule_names[] = {"a reset before the watchdog", "a reset after the close", "four resets"};
+  const std::vector<std::vector<Reset>> schedules = {{BEFORE_WATCHDOG},
+                                                     {AFTER_CLOSE},
+                                                     {BEFORE_WATCHDOG, AFTER_CLOSE, BEFORE_WATCHDOG, AFTER_CLOSE},
+                                                     {AFTER_CLOSE, AFTER_CLOSE, AFTER_CLOSE}};
+  const char* schedule_names[] = {"a reset before the watchdog", "a reset after the close", "four resets",
+                                  "three resets after closes"};
   int failed = 0, cases = 0;
   for (int earlier = 0; earlier <= 3; earlier++)
     for (size_t schedule = 0; schedule < schedules.size(); schedule++)
@@ -1821,6 +1850,8 @@ const Test TESTS[] = {
     {"clock_stop_restart", clock_stop_restart},
     {"clock_stop_sweep", clock_stop_sweep},
     {"clock_stop_burst", clock_stop_burst},
+    {"clock_stop_open_burst", clock_stop_open_burst},
+    {"clock_stop_chains", clock_stop_chains},
     {"clock_stop_after_reset", clock_stop_after_reset},
     {"tight_frames", tight_frames},
     {"camera_reset", camera_reset},
