@@ -40,9 +40,17 @@ std::string format(const char* pattern, ...) {
 
 // The seed is mixed once before use. Unmixed, seed s + 1 gave the stream
 // of seed s one draw later, and some pairs of seeds ran the same tests.
+// Every test draws from a stream of its own, from the seed and its name,
+// so that a test added or changed ahead of it leaves its draws alone.
 class Random {
 public:
-  explicit Random(uint64_t seed) : state(seed * 0x9E3779B97F4A7C15ull + 0x51ED27) { state = next(); }
+  explicit Random(uint64_t seed, const std::string& name = "") : state(seed * 0x9E3779B97F4A7C15ull + 0x51ED27) {
+    // FNV-1a of the name
+    uint64_t hash = 0xCBF29CE484222325ull;
+    for (char letter : name) hash = (hash ^ static_cast<unsigned char>(letter)) * 0x100000001B3ull;
+    state ^= hash;
+    state = next();
+  }
   uint64_t next() {
     state += 0x9E3779B97F4A7C15ull;
     uint64_t z = state;
@@ -107,6 +115,13 @@ uint8_t pixel(uint32_t salt, int x, int y) {
   return static_cast<uint8_t>(value);
 }
 
+// The arbiter's and the scheduler's pace: percentages of clocks with
+// req_ready and with a word taken, the latest acknowledge and the latest
+// answer in clk_sys cycles
+struct Pace {
+  int ready = 60, accept = 80, done_delay = 16, answer = 120;
+};
+
 // One frame as the camera sends it: beats per line and blanking in clk_cam cycles
 struct Shot {
   int id = 0;
@@ -121,6 +136,8 @@ struct Shot {
   unsigned required = 0;         // flags that must be set
   unsigned allowed = 0;          // flags that may be set besides them
   bool exact = true;             // every pixel must land
+  bool paced = false;            // pace taken up when the frame starts
+  Pace pace;
 
   // outcome
   int frame = -1;                // index of the frame record, once started
@@ -322,12 +339,10 @@ public:
   bool rst = true, rst_cam = true;
   int sys_reset_age = 0;
   bool capture_enabled = true;
-  int answer_low = 2, answer_high = 120;
+  int answer_low = 2;
   std::deque<int> starts_waiting;       // frames waiting for an answer
   uint64_t answer_at = 0;
-  int request_ready_percent = 60;
-  int accept_percent = 80;
-  int done_delay_high = 16;
+  Pace pace;
   uint64_t request_stall_until = 0;
   std::deque<Burst> bursts[2];
   struct Acknowledge {
@@ -504,7 +519,7 @@ void Bench::step() {
         }
         // the line's bursts are counted open until the acknowledge, which comes in order
         if (burst.taken++ == burst.last) {
-          uint64_t due = sys_cycle + 1 + static_cast<uint64_t>(random.below(done_delay_high));
+          uint64_t due = sys_cycle + 1 + static_cast<uint64_t>(random.below(pace.done_delay));
           if (!done_due[channel].empty()) due = std::max(due, done_due[channel].back().due + 1);
           done_due[channel].push_back({due, burst.frame, burst.line});
           bursts[channel].pop_front();
@@ -609,7 +624,7 @@ void Bench::sys_fall() {
     }
     frame.answered = true;
     starts_waiting.pop_front();
-    answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(answer_high - answer_low + 1));
+    answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(pace.answer - answer_low + 1));
   } else {
     top->accept_context = random.below(CONTEXTS);
     top->accept_buffer = random.below(32);
@@ -624,9 +639,9 @@ void Bench::sys_fall() {
   // arbiter: requests taken at random, words taken in order with gaps, acknowledges in order
   bool stalled = sys_cycle < request_stall_until;
   for (int channel = 0; channel < 2; channel++) {
-    top->req_ready[channel] = !rst && !stalled && bursts[channel].size() < 2 && random.chance(request_ready_percent);
+    top->req_ready[channel] = !rst && !stalled && bursts[channel].size() < 2 && random.chance(pace.ready);
     bool take = !bursts[channel].empty() && bursts[channel].front().accept_after <= sys_cycle && !rst && !stalled &&
-                random.chance(accept_percent);
+                random.chance(pace.accept);
     top->wr_accept[channel] = take;
     top->wr_done[channel] = !done_due[channel].empty() && done_due[channel].front().due <= sys_cycle && !rst;
   }
@@ -657,12 +672,14 @@ void Bench::on_start(uint16_t number) {
   int index = static_cast<int>(frames.size()) - 1;
   if (shot_index < 0) checks.fail("frame.start", format("frame_start %u with no frame valid rise", number));
   else shots[static_cast<size_t>(shot_index)].frame = index;
+  // the writer turns to this frame now, so its pace starts here
+  if (shot_index >= 0 && shots[static_cast<size_t>(shot_index)].paced) pace = shots[static_cast<size_t>(shot_index)].pace;
   bool numbered = !number_known || number == next_number;
   if (corrupt("frame.start") && number == 2) numbered = false;
   checks.expect("frame.start", numbered, format("frame number %u, expected %u", number, next_number));
   number_known = true;
   next_number = static_cast<uint16_t>(number + 1);
-  if (answer_at < sys_cycle) answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(answer_high - answer_low + 1));
+  if (answer_at < sys_cycle) answer_at = sys_cycle + static_cast<uint64_t>(answer_low + random.below(pace.answer - answer_low + 1));
   starts_waiting.push_back(index);
   if (options.verbose) std::printf("  frame %u starts for shot %d\n", number, shot_index);
 }
@@ -1055,12 +1072,38 @@ void sys_reset_start(Bench& bench) {
   std::printf("  %d of %d frames rising after a clk_sys reset never started\n", lost, cases);
 }
 
+// Expected clk_sys cycles the writer spends on a shot at a pace. A burst
+// costs 9 clocks of the writer's own steps, 2.5 on average before the
+// arbiter's first word, and the waits for req_ready and every word. A line
+// ends only once the line two before it is acknowledged and reported, and a
+// frame waits for the answer and for its last acknowledge, both counted at
+// their longest.
+double writer_cycles(const Shot& shot, const Pace& pace) {
+  double total = 24 + pace.answer + pace.done_delay;
+  for (int beats : shot.beats) {
+    int words = (beats + 1) / 2;
+    double line = words % 64 == 0 ? 5 : 0;
+    for (int left = words; left > 0; left -= 64)
+      line += 11.5 + 100.0 / pace.ready + 100.0 * std::min(left, 64) / pace.accept;
+    total += std::max(line, (pace.done_delay + 4) / 2.0);
+  }
+  return total;
+}
+
+// clk_cam at 62.5 MHz and no drift, blanking included
+double camera_cycles(const Shot& shot) {
+  int cycles = shot.idle + shot.front + shot.back;
+  for (int beats : shot.beats) cycles += beats + shot.gap;
+  return 2.0 * cycles;
+}
+
+// Each frame's pace is drawn until the writer's expected time for the
+// frame is within the camera's, and holds from the frame's start at the
+// writer. A frame that no draw fits gets the fastest pace.
 void random_frames(Bench& bench) {
+  const Pace fastest{100, 100, 2, 2};
+  int slow = 0, fastest_frames = 0, beyond = 0;
   for (int k = 0; k < 24; k++) {
-    bench.request_ready_percent = 10 + bench.random.below(90);
-    bench.accept_percent = 20 + bench.random.below(81);
-    bench.done_delay_high = 2 + bench.random.below(60);
-    bench.answer_high = 2 + bench.random.below(400);
     int width = 4 * (2 + bench.random.below(200));
     int height = 2 + bench.random.below(20);
     Shot& shot = bench.shoot(width, height);
@@ -1078,12 +1121,24 @@ void random_frames(Bench& bench) {
     } else if (choice == 2) {
       shot.drop = true;
     }
+
+    shot.paced = true;
+    shot.pace = fastest;
+    bool fits = false;
+    for (int tries = 0; tries < 1000 && !fits; tries++) {
+      Pace pace{10 + bench.random.below(90), 20 + bench.random.below(81), 2 + bench.random.below(60),
+                2 + bench.random.below(400)};
+      fits = writer_cycles(shot, pace) <= camera_cycles(shot);
+      if (fits) shot.pace = pace;
+      else slow++;
+    }
+    if (!fits) fastest_frames++;
+    if (!fits && writer_cycles(shot, fastest) > camera_cycles(shot)) beyond++;
   }
+  std::printf("  %d paces drawn too slow, %d frames at the fastest pace, %d of them beyond it\n", slow, fastest_frames,
+              beyond);
   bench.settle(8000000);
-  bench.request_ready_percent = 60;
-  bench.accept_percent = 80;
-  bench.done_delay_high = 16;
-  bench.answer_high = 120;
+  bench.pace = Pace();
   bench.end_of_test();
 }
 
@@ -1902,6 +1957,7 @@ int main(int argc, char** argv) {
   std::printf("camera bench, seed %llu%s%s\n", static_cast<unsigned long long>(options.seed),
               options.only.empty() ? "" : ", only ", options.only.c_str());
   int passed = 0, failed = 0;
+  bench.random = Random(options.seed, "power_up");
   power_up(bench);
   bool powered = bench.checks.failures() == 0;
   std::printf("%s power_up (%llu clk_sys cycles)\n", powered ? "PASS" : "FAIL",
@@ -1915,6 +1971,7 @@ int main(int argc, char** argv) {
     uint64_t failures = bench.checks.failures();
     uint64_t start = bench.sys_cycle;
     auto wall = std::chrono::steady_clock::now();
+    bench.random = Random(options.seed, test.name);
     test.run(bench);
     bool ok = bench.checks.failures() == failures;
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
