@@ -760,20 +760,24 @@ were not run again.
   except in the burst tests, which step the camera's edge count modulo 8
   at the queue. Even there the bench does not know the divider's offset
   from that count.
-- A clk_sys reset clears CONTROL, and a start that the capture sees while
-  capture is off is skipped and not numbered. clock.stop_after_reset
-  therefore has the host enable capture within 0.9 us of the release,
-  which a real host, not knowing when the reset ends, cannot do. A first
-  form of the test, which configured the device only after the reset, saw
-  on 52acdab no frame numbered during the stop in any of its 8 cases.
-  After the restart the frame was numbered and flagged 0x5 in four cases,
-  and in the other four it went out whole and exact as frame 0 while the
-  frame after it was never numbered. The same test with the CONTROL write
-  5 us after the release (a change not kept in the bench) gave the second
-  outcome in all 8 cases on 7eeb681: NEXT_FRAME and FRAMES_STARTED 1 after
-  both frames, and no status for the frame after. No document says what
-  happens to a frame whose start is seen while capture is off, but the
-  frame after it rises with capture on and should be numbered.
+- A clk_sys reset clears CONTROL, and a start that the capture takes while
+  capture is off is skipped and not numbered, as for any frame whose FV
+  rises with capture disabled. clock.stop_after_reset therefore has the host
+  enable capture within 0.9 us of the release, ahead of the close at the
+  watchdog, which a real host, not knowing when the reset ends, cannot do.
+  With the CONTROL write 5 us after the release (a change not kept in the
+  bench), run on 3728f00 (RTL of 57d3130), all 8 cases fail stop.numbered,
+  stop.status_while_stopped and status.flags: the frame of the stop is
+  skipped at the close, and the frame numbered 0 is the next one, whose
+  last pixel came 8 us after the restart (the stopped frame's rest ends
+  about 3 us after it) and which went out unflagged with its 4 packets;
+  NEXT_FRAME ends at 1. The bench judges frame 0 as the stopped frame, so
+  it reports that frame as unflagged and the frame after as missing. The
+  camera bench gives the same outcome with the capture enable low through
+  a clk_sys reset during a stop: the stopped frame is not started and the
+  next frame is numbered 0 and exact (a probe, not kept). No document says
+  whether a frame whose FV rose with capture on before a clk_sys reset
+  should be started after it while capture is still off.
 - The bench sends both SDRAM parts through their power-up at the rise of a
   clk_sys reset. The controller notes that a command already in its pin
   registers then still reaches the part, and the part model counts it as
