@@ -9,7 +9,7 @@ of stops after a short burst and after a clk_sys reset merged.
 | Check | Command | Result | Wall time |
 |---|---|---|---|
 | Line coverage of rtl/*.sv by the CI suite, 90 % required | `make coverage COMMIT=724bd6b SHARDS=4` | pass, 98.67 % of 5,856 lines, shards of 501, 471, 464 and 491 checks, none failed | 19 min 30 s |
-| Smoke test of the synthesized netlist | `make gate COMMIT=57d3130` | pass, boot.clocks, net.registers and frame.small exact (3 of 3) | 17 min 0 s, 197 s of it the smoke test |
+| Smoke test of the synthesized netlist | `make gate COMMIT=57d3130` | pass, boot.clocks, net.registers and frame.small exact (3 of 3) | 17 min 0 s, of it the smoke tests 6, 14 and 177 s |
 | Four-state run, no unknown control output after reset | `make xcheck COMMIT=57d3130` | pass, 29 control outputs known in all 7,999 samples from 2.06 us to 10.06 us, ID read back as 0x4D520001 | 2 min 0 s |
 
 cam_capture.sv is at 99.0 % (416 of 420 lines); the four lines never
