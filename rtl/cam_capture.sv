@@ -9,7 +9,7 @@
 module cam_capture
   import mr_pkg::*;
 #(
-  // clk_sys cycles without a toggle of the clk_cam divider (1.024 us)
+  // clk_sys cycles without a PCLK edge seen (1.024 us)
   parameter int WATCHDOG_CYCLES = 128,
   // clk_sys cycles from the rise of clock_lost to the earliest close at a stop
   parameter int STOP_SETTLE = 10

@@ -57,7 +57,7 @@ Other targets, outside CI:
 
 Figures below come from the runs named with them, the newest at commit
 57d3130, whose RTL is the one described; the commits after it change
-benches, documents and the protocol model only. Every run record is in
+benches, documents, the protocol model and one RTL comment only. Every run record is in
 `runs/`. CI at commit defa73d (`.ci/run` on a clean clone with an empty
 HOME) passed every step, the timing step with the crossing check included:
 7,213 checks passed, none failed, in 14 min 31 s. The commits after it
