@@ -57,11 +57,11 @@ Other targets, outside CI:
 
 Figures below come from the runs named with them, the newest at commit
 57d3130, whose RTL is the one described; the commits after it change
-benches, documents, the protocol model and one RTL comment only. Every run record is in
-`runs/`. CI at commit defa73d (`.ci/run` on a clean clone with an empty
-HOME) passed every step, the timing step with the crossing check included:
-7,213 checks passed, none failed, in 14 min 31 s. The commits after it
-change documents only.
+benches, documents, the protocol model and one RTL comment only. Every run
+record is in `runs/`. CI at commit f01ccf9 (`.ci/run` on a clean clone with
+an empty HOME) passed every step, the timing step with the crossing check
+included: 7,213 checks passed, none failed, in 13 min 9 s. The commits after
+it change documents only.
 
 ### Met
 
@@ -77,9 +77,9 @@ change documents only.
 | Pins, banks and I/O standards | 159 of 259 pins, checked against the Trellis database; every SDRAM, RGMII and camera register in IOLOGIC, and a DELAYG of 72 steps on each RGMII receive input, on every seed | `make pins`, `tools/check_iologic.py`, `runs/impl-2026-12-25.md` |
 | Pin timing budgets | RGMII transmit 0.15 ns setup and 0.20 ns hold margin; RGMII receive 0.18 and 0.18 ns with the DELAYG; SDRAM read 0.83 and 0.97 ns, command 2.57 and 1.93 ns at a clk_sdram shift of 4.67 ns inside its window of 3.70 to 5.50 ns; camera 2.1 and 4.9 ns. Every figure but the clock periods is assumed, because nextpnr reports no pad, DELAYG or clock-tree delay | specification, RGMII, SDRAM and camera timing; `runs/pins-2026-12-24.md` |
 | Registered unit boundaries | no path between units over 3 LUT levels (`tools/check_levels.py`, run by `make timing`) | commit 57d3130 |
-| Top-level bench, CI suite | 1927 checks passed, none failed, with the tests of camera clock stops next to FV edges, for 2 ms after them, after a short PCLK burst and after a clk_sys reset during a stop, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, CI at commit defa73d |
-| Unit benches | engine 3646, SDRAM 85, network 832, models 33, FIFO 30, memory 11, flash 8, result formatter 7, camera 17, scheduler 11 checks, none failed; four planted faults caught; the camera bench's 17 tests also on seeds 1 to 40 | `tools/testsuite.py`, CI at commit defa73d; `runs/camera-stop-count-2026-12-25.md` |
-| CI within its 20-minute aim | 14 min 31 s for `.ci/run` on a clean clone with an empty HOME, the place and route of seed 1 (14 min 10 s) in the background | CI at commit defa73d |
+| Top-level bench, CI suite | 1927 checks passed, none failed, with the tests of camera clock stops next to FV edges, for 2 ms after them, after a short PCLK burst and after a clk_sys reset during a stop, power-up with RXC stopped, host markers sent a frame ahead (also right after a start of frame) and the overrun order | `make -C tb/top test`, CI at commit f01ccf9 |
+| Unit benches | engine 3646, SDRAM 85, network 832, models 33, FIFO 30, memory 11, flash 8, result formatter 7, camera 17, scheduler 11 checks, none failed; four planted faults caught; the camera bench's 17 tests also on seeds 1 to 40 | `tools/testsuite.py`, CI at commit f01ccf9; `runs/camera-stop-count-2026-12-25.md` |
+| CI within its 20-minute aim | 13 min 9 s for `.ci/run` on a clean clone with an empty HOME, the place and route of seed 1 (12 min 52 s) in the background; 14 min 31 s at defa73d | CI at commit f01ccf9 |
 | Line coverage of the RTL by the CI suite, 90 % | 98.67 % of 5,856 lines | `make coverage`, `runs/release-checks-2026-12-25.md`, commit 724bd6b |
 | Smoke test on the synthesized netlist | boot, register access and one frame exact on the netlist (3 of 3) | `make gate`, `runs/release-checks-2026-12-25.md`, commit 57d3130 |
 | No unknown control output after reset, four-state | 29 control outputs known from the end of reset, ID read answered | `make xcheck`, `runs/release-checks-2026-12-25.md`, commit 57d3130 |
